@@ -112,14 +112,14 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(BUILD_DIR)/final/gds.log 2>&1; \
 	if ! GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final/$(DESIGN).def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
-	  -rd tech_file=$(BUILD_DIR)/final/klayout.lyt -rd out_file=$@.new \
+	  -rd tech_file=$(BUILD_DIR)/final/klayout.lyt -rd out_file=$(BUILD_DIR)/final/$(DESIGN).new.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/final/gds.log 2>&1; then \
 	  tail -n 20 $(BUILD_DIR)/final/gds.log; echo "== gds failed, log in $(BUILD_DIR)/final/gds.log"; exit 1; \
 	fi; \
 	if grep -qi "warn.*via" $(BUILD_DIR)/final/gds.log; then \
 	  grep -i "warn.*via" $(BUILD_DIR)/final/gds.log | head; echo "== gds: vias lost, log in $(BUILD_DIR)/final/gds.log"; exit 1; \
 	fi; \
-	mv $@.new $@; \
+	mv $(BUILD_DIR)/final/$(DESIGN).new.gds $@; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/final/gds_runtime.txt
 
 gds: $(BUILD_DIR)/final/$(DESIGN).gds

@@ -152,3 +152,15 @@ proc report_corners {file source} {
   }
   close $report
 }
+
+# Hold guards for the modes that the flow SDC folds together
+# In func and capture, sign-off times scan_in against the functional clocks, which reach the
+# chains' first flops about 3 ns after an ideal clk_scan edge. In shift it times the data ports
+# against clk_scan. Both references are added as minimum delays only, so that hold repair sees
+# them and setup is unchanged.
+proc add_hold_guards {} {
+  set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_in*]
+  set_input_delay -clock clk_smp -min 0.0 -add_delay [get_ports scan_in*]
+  set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay \
+    [get_ports {smp_i* smp_q* smp_chan* smp_valid cfg_data* cfg_valid sym_ready}]
+}

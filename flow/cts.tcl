@@ -232,7 +232,7 @@ if {$clock_trunk} {
 proc buffer_loads {net iterms name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_root_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   set x 0
   set y 0
@@ -274,6 +274,35 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf $cts_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -apply_ndr none
 
+# The tree builder leaves a few small gated nets with one buffer for all their sinks, over
+# the fanout limit. Their sinks are split by location behind buffers of their own.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {[$box xMin] + [$box yMin]}]]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $loads] / $groups}]
+    set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+    buffer_loads $net [lmap load [lrange $loads $first $last] {lindex $load 0}] [$inst getName]_split_$group
+  }
+  incr split
+}
+puts "Clock nets over the fanout limit, split: $split"
+
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 
@@ -290,15 +319,7 @@ report_worst_slack -min -digits 3 >> $report_dir/before_repair.rpt
 # Slew and capacitance on the data nets, which the tree and its buffers have moved
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 
-# Hold guards for the modes that the flow SDC folds together
-# In func and capture, sign-off times scan_in against the functional clocks, which reach the
-# chains' first flops about 3 ns after an ideal clk_scan edge. In shift it times the data ports
-# against clk_scan. Both references are added here as minimum delays only, so that hold
-# repair sees them and setup is unchanged.
-set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_in*]
-set_input_delay -clock clk_smp -min 0.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay \
-  [get_ports {smp_i* smp_q* smp_chan* smp_valid cfg_data* cfg_valid sym_ready}]
+add_hold_guards
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \

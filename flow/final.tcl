@@ -10,9 +10,14 @@ write_def $out_dir/$design.def
 write_verilog -remove_cells $fill_cells $out_dir/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/${design}_power.v
 
-# Timing with extracted parasitics, nominal rules
+# Timing with extracted parasitics, nominal rules. The SPEF is read once for each corner:
+# extracted in this session, the parasitics reach only one of them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out_dir/$design.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $out_dir/$design.spef
+}
 report_corners $report_dir/summary.rpt "flow/final.tcl, extracted parasitics"
 utl::redirectFileAppendBegin $report_dir/summary.rpt
 report_design_area

@@ -21,6 +21,17 @@ set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
 
+# Hold again with global-route parasitics. The clock trees' wires now have their real lengths,
+# which moves the skew between the domains' trees and at the SRAMs' write pins.
+estimate_parasitics -global_routing
+add_hold_guards
+global_route -start_incremental
+unset_dont_use $hold_delay_cell
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -verbose
+set_dont_use $hold_delay_cell
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_after_hold.rpt
+
 # Antennas: diodes where the ratio breaks the rule, then the changed nets again
 repair_antennas $antenna_diode -iterations $antenna_iterations
 if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {

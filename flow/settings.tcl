@@ -153,13 +153,15 @@ set trunk_levels 3
 set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Timing repair after the tree. Only this cell serves as a hold delay cell.
 set hold_delay_cell sg13g2_dlygate4sd3_1
-set setup_margin 0.0
+# Sign-off read setup about 0.4 ns worse than placement parasitics after the tree (its own
+# extraction at maximum RC), so setup is repaired with that margin
+set setup_margin 0.4
 set hold_margin 0.05
 set repair_tns_percent 100
 set repair_max_utilization 85
 
-# Global routing: capacity taken off each layer. Metal2 is kept freest because it is
-# crowded with pin access, and a crowded Metal2 slows detailed routing most.
+# Global routing: capacity taken off each layer. Metal2 keeps most of its tracks for pin
+# access, because a crowded Metal2 slows detailed routing most.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5

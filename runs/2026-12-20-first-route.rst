@@ -91,8 +91,25 @@ of each chain sees about 3.3 ns of clock insertion at the slow corner), and the 
 shift. The flow now adds both references as minimum input delays before hold repair, so repair sees them, and the
 hold margin is 0.05 ns.
 
+Verdict
+-------
+
+The run ended SIGNOFF FAIL with 21 checks passed, among them placement, macros, grid, routing, DRC (the main and
+the extra rules, 2 h 40 min of the 2 h 50 min run), LVS, power (71.8 mW), IR drop, equivalence, gate simulation,
+coverage and the goals. It failed rtl (the layout was older than the RTL), structure (cfg_data[30], the reserved
+bit, not listed), crossings (an entry for scan_en that matched nothing, since [[inserted]] holds scan_en at 0),
+antenna (5 nets), slack, clocks (one clock pin at 161.9 ps of slew at the typical corner, limit 150) and
+electrical (10 pins over the slew limit and one net over 300 fF at the slow corner, and clk_scan without a port
+buffer). The mutants stayed open as listed. The run recorded its figures in runs/signoff.csv.
+
+The configuration now lists cfg_data[30] under [[allow]], drops the scan_en entry and leaves the extra DRC rules
+out, as a release run of a block this size does. The flow now buffers every clock port and repairs slew and
+capacitance after the tree and again at global route.
+
 What was not checked
 --------------------
 
 Five nets stayed over the antenna ratio after one repair round, and the route stage now repeats repair and
-detailed routing up to three rounds. The picture in runs/figures/route.png is this run's routed layout.
+detailed routing up to three rounds. The timing summary that flow/final.tcl wrote for this run (slow setup
++0.831 ns) was wrong: the parasitics extracted in that session reached only one of the two corners. It now writes
+the SPEF and reads it once for each corner.

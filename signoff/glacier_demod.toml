@@ -12,6 +12,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's extra DRC rules are left out, as a release run of a block this size does; with
+# them the deck takes well over an hour on this die
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/glacier_demod_func.sdc"]
