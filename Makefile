@@ -182,6 +182,25 @@ flow_checks_test: $(BUILD_DIR)/synth/$(DESIGN).v
 	done; \
 	exit $$failed
 
+# Four-state reset simulation in Icarus
+.PHONY: reset_four_state reset_four_state_test
+reset_four_state:
+	tests/reset/run.sh
+
+# The simulation must fail, and name cfg_ready, on a copy of the RTL whose cfg_ready flop has lost its reset
+reset_four_state_test:
+	@dir=$(BUILD_DIR)/reset_four_state_test; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	sed -i "/^      cfg_ready <= 1'b0;$$/d" $$dir/rtl/config_output.sv; \
+	if cmp -s rtl/config_output.sv $$dir/rtl/config_output.sv; then echo "the reset of cfg_ready was not removed"; exit 1; fi; \
+	RESET_RTL_DIR=$$dir/rtl RESET_OUT=$$dir tests/reset/run.sh > $$dir/run.log 2>&1 && status=0 || status=$$?; \
+	grep "MISS\|RESET FOUR-STATE" $$dir/run.log || true; \
+	if [ $$status -ne 0 ] && grep -q "^MISS: cfg_ready is x" $$dir/run.log \
+	  && grep -q "^RESET FOUR-STATE FAIL" $$dir/run.log; then \
+	  echo "the reset simulation failed on the lost cfg_ready reset, as it must"; \
+	else \
+	  echo "the reset simulation did not report the lost cfg_ready reset"; exit 1; \
+	fi
+
 # The flow's part of continuous integration
 flow_ci: check_floorplan check_floorplan_test flow_checks_test
 

@@ -39,13 +39,17 @@ module dechirp (
                                                     input logic [8:0] m, input logic [3:0][1:0] y,
                                                     input logic [3:0] y_negative, input logic [8:0] n);
     logic [8:0][17:0] rows;
+    logic [17:0]      x_row;
+    logic [17:0]      y_row;
     for (int position = 0; position < 4; position++) begin
-      rows[position] = digit_row(x[position], m, x_negative[position], position);
-      rows[4 + position] = digit_row(y[position], n, y_negative[position], position);
+      x_row = digit_row(x[position], m, x_negative[position], position);
+      y_row = digit_row(y[position], n, y_negative[position], position);
       if (position > 0) begin
-        rows[position][2 * position - 2] = x_negative[position - 1];
-        rows[4 + position][2 * position - 2] = y_negative[position - 1];
+        x_row[2 * position - 2] = x_negative[position - 1];
+        y_row[2 * position - 2] = y_negative[position - 1];
       end
+      rows[position] = x_row;
+      rows[4 + position] = y_row;
     end
     rows[8] = 18'({1'b0, x_negative[3]} + {1'b0, y_negative[3]}) << 6;
     return rows;

@@ -200,7 +200,7 @@ module preamble_search #(
     case (slot.state)
       SLOT_RUN: begin
         if (hit != 3'b000) begin
-          update_kind_next = (count_next >= run_length) ? TAKE_PROMOTE : TAKE_EXTEND;
+          update_kind_next = update_t'((count_next >= run_length) ? TAKE_PROMOTE : TAKE_EXTEND);
         end
       end
       SLOT_CANDIDATE: begin

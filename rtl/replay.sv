@@ -206,27 +206,39 @@ module replay #(
 
   function automatic digits_t booth_digits(input logic [15:0] sample, input logic sin_negative,
                                            input logic cos_negative);
-    digits_t    digits;
-    logic [8:0] i_extended;
-    logic [8:0] q_extended;
+    digits_t         digits;
+    logic [8:0]      i_extended;
+    logic [8:0]      q_extended;
+    logic [3:0][1:0] i_select;
+    logic [3:0][1:0] q_select;
+    logic [3:0]      i_cos_negative;
+    logic [3:0]      q_sin_negative;
+    logic [3:0]      q_cos_negative;
+    logic [3:0]      i_sin_negative;
+    logic [1:0]      i_pair;
+    logic [1:0]      q_pair;
     i_extended = {sample[15:8], 1'b0};
     q_extended = {sample[7:0], 1'b0};
     for (int position = 0; position < 4; position++) begin
-      digits.i_select[position][0] = i_extended[2 * position + 1] ^ i_extended[2 * position];
-      digits.i_select[position][1] = (i_extended[2 * position + 2] && !i_extended[2 * position + 1]
-                                      && !i_extended[2 * position])
-                                  || (!i_extended[2 * position + 2] && i_extended[2 * position + 1]
-                                      && i_extended[2 * position]);
-      digits.q_select[position][0] = q_extended[2 * position + 1] ^ q_extended[2 * position];
-      digits.q_select[position][1] = (q_extended[2 * position + 2] && !q_extended[2 * position + 1]
-                                      && !q_extended[2 * position])
-                                  || (!q_extended[2 * position + 2] && q_extended[2 * position + 1]
-                                      && q_extended[2 * position]);
-      digits.i_cos_negative[position] = i_extended[2 * position + 2] ^ cos_negative;
-      digits.q_sin_negative[position] = q_extended[2 * position + 2] ^ sin_negative;
-      digits.q_cos_negative[position] = q_extended[2 * position + 2] ^ cos_negative;
-      digits.i_sin_negative[position] = !(i_extended[2 * position + 2] ^ sin_negative);
+      i_pair[0] = i_extended[2 * position + 1] ^ i_extended[2 * position];
+      i_pair[1] = (i_extended[2 * position + 2] && !i_extended[2 * position + 1] && !i_extended[2 * position])
+               || (!i_extended[2 * position + 2] && i_extended[2 * position + 1] && i_extended[2 * position]);
+      q_pair[0] = q_extended[2 * position + 1] ^ q_extended[2 * position];
+      q_pair[1] = (q_extended[2 * position + 2] && !q_extended[2 * position + 1] && !q_extended[2 * position])
+               || (!q_extended[2 * position + 2] && q_extended[2 * position + 1] && q_extended[2 * position]);
+      i_select[position] = i_pair;
+      q_select[position] = q_pair;
+      i_cos_negative[position] = i_extended[2 * position + 2] ^ cos_negative;
+      q_sin_negative[position] = q_extended[2 * position + 2] ^ sin_negative;
+      q_cos_negative[position] = q_extended[2 * position + 2] ^ cos_negative;
+      i_sin_negative[position] = !(i_extended[2 * position + 2] ^ sin_negative);
     end
+    digits.i_select = i_select;
+    digits.q_select = q_select;
+    digits.i_cos_negative = i_cos_negative;
+    digits.q_sin_negative = q_sin_negative;
+    digits.q_cos_negative = q_cos_negative;
+    digits.i_sin_negative = i_sin_negative;
     return digits;
   endfunction
 
