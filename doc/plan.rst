@@ -460,3 +460,30 @@ These follow from the text above but were open in it, so we state them here.
 - Lane-indexed writes into a wider vector use constant slices (the ring writer does). Yosys turns a variable-offset
   part-select into a select at a negative offset, which Verilator 5.046 misreads, and sign-off's mutant and gate
   simulations run Yosys's netlist in Verilator.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 957d42e. From there on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. Coverage joins continuous integration from the freeze on.
+
+The floorplan that sized the core at the starting utilization of 53% gives this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3,719.52 x 929.88 um, 3.459 mm2
+   * - Core
+     - 3,699.36 x 907.20 um, 3.356 mm2
+   * - Standard cells at the floorplan, scan flops included
+     - 61,291 cells, 1,123,614 um2
+   * - Macros (seven SRAMs)
+     - 658,436 um2
+   * - Utilization of the core
+     - 53.1%
+
+These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl,
+build/floorplan/reports/core_size.rpt); the outline is the same on the frozen RTL, whose netlist is identical.
