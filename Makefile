@@ -160,6 +160,24 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	  echo "check_floorplan did not report the rotated macro"; exit 1; \
 	fi
 
+# Skew and insertion delay of both fast domains, every mode at the slow and fast corners
+.PHONY: check_clock_tree check_clock_tree_test
+check_clock_tree: $(BUILD_DIR)/final/$(DESIGN).odb
+	$(OPENROAD) scripts/check_clock_tree.tcl
+
+# The check must fail on a chain of delay cells ahead of the burst-state macro's clock pin, and name the pin
+check_clock_tree_test: $(BUILD_DIR)/final/$(DESIGN).odb
+	@CHECK_OVERRIDE=tests/cases/clock_tree_delay_chain.tcl CHECK_MODES=func CHECK_CORNERS=slow \
+	  CHECK_OUT=$(BUILD_DIR)/check_clock_tree_test $(OPENROAD) scripts/check_clock_tree.tcl \
+	  > $(BUILD_DIR)/check_clock_tree_test.log 2>&1 && status=0 || status=$$?; \
+	grep "MISS\|CHECK CLOCK TREE" $(BUILD_DIR)/check_clock_tree_test.log; \
+	if [ $$status -ne 0 ] && grep -q "MISS: clk_core func slow: skew .* latest u_burst_state.u_macro/A_CLK" $(BUILD_DIR)/check_clock_tree_test.log \
+	  && grep -q "MISS: clk_core func slow: insertion .* at u_burst_state.u_macro/A_CLK" $(BUILD_DIR)/check_clock_tree_test.log; then \
+	  echo "check_clock_tree failed on the delayed macro clock, as it must"; \
+	else \
+	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
+	fi
+
 # The stage checks must stop the flow on each of these inputs, with their own message
 FLOW_CHECK_CASES := \
   flow_unconstrained:timing-setup-is-incomplete \
@@ -201,6 +219,17 @@ reset_four_state_test:
 	  echo "the reset simulation did not report the lost cfg_ready reset"; exit 1; \
 	fi
 
+# Scan shift through every chain of the routed netlist. The test must also fail on a listing
+# with chain 6 one flop short and on a netlist with links of chains 2 and 3 swapped.
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
+.PHONY: scan_shift scan_shift_test
+
+scan_shift:
+	tests/scan/run.sh $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/scan/$(DESIGN).chains $(SCAN_SHIFT_DIR)
+
+scan_shift_test:
+	tests/scan/bad_inputs.sh $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/scan/$(DESIGN).chains $(SCAN_SHIFT_DIR)/bad_inputs
+
 # The flow's part of continuous integration
 flow_ci: check_floorplan check_floorplan_test flow_checks_test
 
@@ -216,6 +245,7 @@ ci:
 	@status=0; \
 	python3 tests/model/run.py || status=1; \
 	tests/controller/run.sh || status=1; \
+	$(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
 	$(MAKE) --no-print-directory place check_floorplan flow_checks_test check_floorplan_test || status=1; \
 	sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).odb --out $(BUILD_DIR)/ci/early || status=1; \
@@ -234,6 +264,10 @@ signoff: $(BUILD_DIR)/views/done
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
+	$(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
+	$(MAKE) --no-print-directory check_clock_tree check_clock_tree_test || status=1; \
+	$(MAKE) --no-print-directory scan_shift scan_shift_test || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 
 clean_flow:
