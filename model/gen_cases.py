@@ -288,15 +288,21 @@ def case_back_to_back():
 
 
 def case_sf9_sweep():
-    case = Case('sf9_sweep', 21, 'One SF 9 burst on channel 2 with a frequency offset of -7 bins and three data '
-                'symbols, so that every transform dechirps over a full 512-sample sweep; closes by MAX_SYMBOLS. '
+    case = Case('sf9_sweep', 21, 'One SF 9 burst on channel 2 with a frequency offset of -6.82 bins and three '
+                'data symbols, so that every transform dechirps over a full 512-sample sweep; closes by MAX_SYMBOLS. '
+                'RATE_STEP is 8, and the first data symbol\'s powers at bins 511 and 510 differ by 0.02%. '
                 'Search is turned off once the burst is open, and the data symbols come at spacing 8.',
                 options='samples at spacing 8 after search is off')
-    case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
+
+    # With a RATE_STEP of 8 the burst opens with r_b = -8, so bit 2 of the first tracked rate is 0. The offset
+    # and phase put the first data symbol almost exactly between bins 511 and 510, so a frequency accumulator
+    # that runs 8 (of 2^24) a pair too fast, as with that rate bit stuck at 1, decodes 510.
+    case.write(REG_SEARCH, 0x000802)
     case.write(REG_TRACK, track_word(3, 3))
     case.write(REG_CHAN + 2, chan_word(True, 9))
     case.idle(32)
-    burst = signal.Burst(9, start=194.25, symbols=[511, 256, 1], preamble=3, offset=-7.0, amplitude=600, phase=2.0)
+    burst = signal.Burst(9, start=194.25, symbols=[511, 256, 1], preamble=3, offset=-6.816457, amplitude=600,
+                         phase=0.631015)
     case.stream(2, [burst], noise=200.0, seed=31)
     case.feed_to_chip(2, int(burst.data_start) + 256)
     case.write(REG_CTRL, 0x1)
