@@ -26,18 +26,136 @@ proc driver_of {net} {
   return ""
 }
 
-# Nets behind the clock gates on a net
-proc gated_nets {net} {
+# Clock trunks
+# Each domain's trunk is built by hand from its controller's mux down to a set of taps, and the
+# tree builder builds only below the taps. A tap serves the registers of one small region, with
+# a buffer at their centre, so that no leaf tree spans more than about a hundred registers.
+set trunk_nets {}
+set tap_nets {}
+set gate_master [$db findMaster $clock_gate_cell]
+
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::trunk_buffer] $name]
+  set x [expr {round($x / $::site_width) * $::site_width}]
+  set y [expr {round($y / $::row_height) * $::row_height}]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::trunk_nets [$output getName]
+  return $output
+}
+
+# Sinks of a net other than its driver, as {iterm x y} with the centre in um
+proc sinks_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq [$::db findMaster $::clock_gate_cell] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set output [[[$iterm getInst] findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend found [$output getName]
-      }
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend found [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
   return $found
+}
+
+# Leaves: the sinks of a net with every clock gate replaced by the sinks behind it, as
+# {iterm x y gate}
+proc leaves_of {net} {
+  set found {}
+  foreach sink [sinks_of $net] {
+    set inst [[lindex $sink 0] getInst]
+    if {[$inst getMaster] eq $::gate_master} {
+      foreach leaf [sinks_of [[$inst findITerm GCLK] getNet]] {
+        lappend found [list {*}$leaf $inst]
+      }
+    } else {
+      lappend found [list {*}$sink {}]
+    }
+  }
+  return $found
+}
+
+proc centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Halve a leaf list across its longer side until each part holds at most tap_size leaves, at
+# most the given number of parts in all
+proc bisect {leaves parts} {
+  if {$parts <= 1 || [llength $leaves] <= $::tap_size} {
+    return [list $leaves]
+  }
+  set xs [lmap leaf $leaves {lindex $leaf 1}]
+  set ys [lmap leaf $leaves {lindex $leaf 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $leaves]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] [expr {$parts / 2}]] \
+    [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+# Taps for the leaves of one branch end
+# Each tap gets its own copy of every clock gate whose registers it holds, on the same enable,
+# placed at the middle of those registers. A gated branch thus stays as small and local as the
+# tap's own tree, and its registers arrive with the ungated ones around them.
+set gate_copies 0
+proc make_taps {leaves net name} {
+  set index 0
+  foreach group [bisect $leaves $::tap_fanout] {
+    lassign [centre $group] x y
+    set tap [trunk_buffer ${name}_$index $x $y $net]
+    set gated {}
+    foreach leaf $group {
+      lassign $leaf iterm x y gate
+      if {$gate eq ""} {
+        $iterm connect $tap
+      } else {
+        dict lappend gated $gate $leaf
+      }
+    }
+    dict for {gate members} $gated {
+      if {[info exists ::gate_used($gate)]} {
+        set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_$index"]
+        set output [odb::dbNet_create [ord::get_db_block] "[[[$gate findITerm GCLK] getNet] getName]_${name}_$index"]
+        $output setSigType CLOCK
+        foreach pin {GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $output
+        foreach leaf $members {
+          [lindex $leaf 0] disconnect
+          [lindex $leaf 0] connect $output
+        }
+        incr ::gate_copies
+      } else {
+        set copy $gate
+        set ::gate_used($gate) 1
+      }
+      [$copy findITerm CLK] connect $tap
+      lassign [centre $members] x y
+      $copy setLocation [dbu $x] [dbu $y]
+      $copy setPlacementStatus PLACED
+      lappend ::gated_nets [[[$copy findITerm GCLK] getNet] getName]
+    }
+    lappend ::tap_nets [$tap getName]
+    incr index
+  }
+}
+
+# Sinks come off a net before its trunk hangs on it
+proc disconnect_sinks {net} {
+  foreach sink [sinks_of $net] {
+    [lindex $sink 0] disconnect
+  }
 }
 
 set core [$block getCoreArea]
@@ -47,18 +165,9 @@ set core_y0 [um [$core yMin]]
 set core_y1 [um [$core yMax]]
 set core_net [$block findNet core_clk]
 set smp_net [$block findNet smp_clk]
-set core_gated [gated_nets $core_net]
-set smp_gated [gated_nets $smp_net]
+set gated_nets {}
 
-# clk_core trunk
-# The feed runs from the controller's mux along the middle of the central band to the middle
-# of the strip, with a buffer about every trunk_feed_step. From there a balanced binary tree
-# reaches 2^trunk_levels taps spread evenly along the strip, each behind the same number of
-# buffers. Every sink of core_clk moves to its nearest tap.
-set trunk_nets {}
-set tap_nets {}
 if {$clock_trunk} {
-  set trunk_master [$db findMaster $trunk_buffer]
   set band_y0 $core_y0
   set band_y1 $core_y1
   foreach inst [macros] {
@@ -71,143 +180,100 @@ if {$clock_trunk} {
   }
   set trunk_y [expr {round(($band_y0 + $band_y1) / 2 / $row_height) * $row_height}]
 
-  proc trunk_buffer {name x y input} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::trunk_buffer] $name]
-    set x [expr {round($x / $::site_width) * $::site_width}]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    lappend ::trunk_nets [$output getName]
-    return $output
-  }
-
-  # Clock gates by region
-  # The registers of one gate can lie over a millimetre apart along the strip. Each gate is
-  # split by tap region: a copy on the same enable serves the registers of every further region,
-  # and each gate moves to the middle of its registers, so that no gated branch runs along
-  # the strip.
-  set tap_count [expr {1 << $trunk_levels}]
-  set strip [expr {$core_x1 - $core_x0}]
-  proc region_of {x} {
-    return [expr {min($::tap_count - 1, max(0, int(($x - $::core_x0) / $::strip * $::tap_count)))}]
-  }
-  proc centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-  }
-  set gate_master [$db findMaster $clock_gate_cell]
-  set gates {}
-  foreach iterm [$core_net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $gate_master} {
-      lappend gates [$iterm getInst]
-    }
-  }
-  set clones 0
-  foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set regions {}
-    foreach sink [$gated getITerms] {
-      if {![$sink isOutputSignal]} {
-        set box [[$sink getInst] getBBox]
-        dict lappend regions [region_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]] $sink
-      }
-    }
-    set sizes {}
-    dict for {region members} $regions {
-      lappend sizes [list $region [llength $members]]
-    }
-    set order [lsort -integer -decreasing -index 1 $sizes]
-    foreach entry [lrange $order 1 end] {
-      set region [lindex $entry 0]
-      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_region_$region"]
-      set output [odb::dbNet_create $block "[$gated getName]_region_$region"]
-      $output setSigType CLOCK
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      [$copy findITerm GCLK] connect $output
-      foreach sink [dict get $regions $region] {
-        $sink disconnect
-        $sink connect $output
-      }
-      $copy setLocation {*}[centre [dict get $regions $region]]
-      $copy setPlacementStatus PLACED
-      lappend core_gated [$output getName]
-      incr clones
-    }
-    $gate setLocation {*}[centre [dict get $regions [lindex $order 0 0]]]
-  }
-  puts "Clock gates: [llength $gates] on core_clk, $clones copies by region"
-
-  # Sinks, taken off core_clk before the trunk hangs on it
-  set mux_output [driver_of $core_net]
-  set sinks {}
-  foreach iterm [$core_net getITerms] {
-    if {$iterm ne $mux_output} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend sinks [list $iterm [um $x]]
-    }
-  }
-  foreach sink $sinks {
-    [lindex $sink 0] disconnect
-  }
-
-  # Feed
-  set mux_x [um [lindex [[$mux_output getInst] getLocation] 0]]
+  # clk_core feed
+  # The feed runs from the mux along the middle of the central band to the middle of the
+  # strip, with a buffer about every trunk_feed_step. The first buffer sits beside the mux,
+  # which is too weak for a long wire.
+  set leaves [leaves_of $core_net]
+  disconnect_sinks $core_net
+  set mux [[driver_of $core_net] getInst]
+  lassign [$mux getLocation] x y
+  set feed_x [um $x]
   set middle [expr {($core_x0 + $core_x1) / 2}]
-  set feed_segments [expr {max(1, int(ceil(($middle - $mux_x) / $trunk_feed_step)))}]
-  # The first feed buffer sits beside the mux, which is too weak for a long wire
-  set net [trunk_buffer clk_core_feed_0 $mux_x [um [lindex [[$mux_output getInst] getLocation] 1]] $core_net]
+  set feed_segments [expr {max(1, int(ceil(($middle - $feed_x) / $trunk_feed_step)))}]
+  set net [trunk_buffer clk_core_feed_0 $feed_x [um $y] $core_net]
   for {set i 1} {$i <= $feed_segments} {incr i} {
-    set x [expr {$mux_x + $i * ($middle - $mux_x) / $feed_segments}]
-    set net [trunk_buffer clk_core_feed_$i $x $trunk_y $net]
+    set net [trunk_buffer clk_core_feed_$i [expr {$feed_x + $i * ($middle - $feed_x) / $feed_segments}] $trunk_y $net]
   }
 
-  # Binary tree: level l has 2^l buffers at the middles of 2^l equal parts of the strip
-  set level_nets [list $net]
+  # clk_core branches: level l has 2^l buffers at the middles of 2^l equal parts of the strip,
+  # so every branch end sits behind the same length of wire and number of buffers
   set strip [expr {$core_x1 - $core_x0}]
+  set level_nets [list $net]
   for {set level 1} {$level <= $trunk_levels} {incr level} {
     set count [expr {1 << $level}]
     set next {}
     for {set i 0} {$i < $count} {incr i} {
       set x [expr {$core_x0 + ($i + 0.5) * $strip / $count}]
-      set name [expr {$level == $trunk_levels ? "clk_core_tap_$i" : "clk_core_branch_${level}_$i"}]
-      lappend next [trunk_buffer $name $x $trunk_y [lindex $level_nets [expr {$i / 2}]]]
+      lappend next [trunk_buffer clk_core_branch_${level}_$i $x $trunk_y [lindex $level_nets [expr {$i / 2}]]]
     }
     set level_nets $next
   }
-  set tap_count [llength $level_nets]
-  foreach sink $sinks {
-    lassign $sink iterm x
-    set tap [expr {min($tap_count - 1, max(0, int(($x - $core_x0) / $strip * $tap_count)))}]
-    $iterm connect [lindex $level_nets $tap]
+  set count [llength $level_nets]
+  set columns {}
+  foreach leaf $leaves {
+    dict lappend columns [expr {min($count - 1, max(0, int(([lindex $leaf 1] - $core_x0) / $strip * $count)))}] $leaf
   }
-  foreach net $level_nets {
-    lappend tap_nets [$net getName]
-    puts "Tap [$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
+  dict for {column members} $columns {
+    make_taps $members [lindex $level_nets $column] clk_core_tap_$column
   }
-  set tap_nets_report [open $report_dir/trunk.rpt w]
-  puts $tap_nets_report "# Written by flow/cts.tcl"
-  puts $tap_nets_report [format "trunk y %.2f um, feed %d buffers from x %.2f um, %d levels, %d taps" \
-    $trunk_y $feed_segments $mux_x $trunk_levels $tap_count]
+
+  # clk_smp
+  # A feed from the mux to the middle of the domain, then one level of branches to the halves
+  # across its longer side. Leaves farther than smp_reach from the middle get a repeated feed
+  # of their own.
+  set leaves [leaves_of $smp_net]
+  disconnect_sinks $smp_net
+  set mux [[driver_of $smp_net] getInst]
+  lassign [$mux getLocation] x y
+  set net [trunk_buffer clk_smp_feed_0 [um $x] [um $y] $smp_net]
+  set xs [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  set ys [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set near {}
+  set remote {}
+  foreach leaf $leaves {
+    if {abs([lindex $leaf 1] - $middle_x) + abs([lindex $leaf 2] - $middle_y) > $smp_reach} {
+      lappend remote $leaf
+    } else {
+      lappend near $leaf
+    }
+  }
+  lassign [centre $near] x y
+  set middle [trunk_buffer clk_smp_feed_1 $x $y $net]
+  set index 0
+  foreach half [bisect $near 2] {
+    lassign [centre $half] x y
+    make_taps $half [trunk_buffer clk_smp_branch_1_$index $x $y $middle] clk_smp_tap_$index
+    incr index
+  }
+  if {[llength $remote]} {
+    lassign [centre $near] x0 y0
+    lassign [centre $remote] x1 y1
+    set segments [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_feed_step)))}]
+    set net $middle
+    for {set i 1} {$i <= $segments} {incr i} {
+      set net [trunk_buffer clk_smp_remote_$i [expr {$x0 + $i * ($x1 - $x0) / $segments}] \
+        [expr {$y0 + $i * ($y1 - $y0) / $segments}] $net]
+    }
+    make_taps $remote $net clk_smp_tap_remote
+  }
+  puts "Clock taps: [llength $tap_nets], [llength $remote] clk_smp leaves on the remote feed, $gate_copies clock gate copies"
+
+  # Tap report
+  set tap_report [open $report_dir/trunk.rpt w]
+  puts $tap_report "# Written by flow/cts.tcl"
+  puts $tap_report [format "trunk y %.2f um, clk_core feed %d buffers from x %.2f um, %d branch levels, %d taps, %d gate copies" \
+    $trunk_y $feed_segments $feed_x $trunk_levels [llength $tap_nets] $gate_copies]
   foreach name $tap_nets {
     set net [$block findNet $name]
-    set inst [[driver_of $net] getInst]
-    puts $tap_nets_report [format "%-20s x %8.2f um  %5d sinks" $name [um [lindex [$inst getLocation] 0]] [expr {[llength [$net getITerms]] - 1}]]
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    puts $tap_report [format "%-26s x %8.2f y %7.2f um  %4d sinks" $name [um $x] [um $y] [expr {[llength [$net getITerms]] - 1}]]
   }
-  close $tap_nets_report
+  close $tap_report
 
-  # The trunk wires: double width and spacing
+  # The trunk wires above the taps: double width and spacing
   set ndr_width {}
   set ndr_spacing {}
   foreach name $trunk_ndr_layers {
@@ -216,12 +282,22 @@ if {$clock_trunk} {
     lappend ndr_spacing $name [expr {2 * [$layer getSpacing] / double($dbu)}]
   }
   create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
-  foreach name [concat [list core_clk] [lrange $trunk_nets 0 end-$tap_count]] {
-    assign_ndr -ndr clock_trunk -net $name
+  foreach name [concat {core_clk smp_clk} $trunk_nets] {
+    if {$name ni $tap_nets} {
+      assign_ndr -ndr clock_trunk -net $name
+    }
   }
-  set leaf_nets [concat $tap_nets $core_gated]
+  set leaf_nets [concat $tap_nets $gated_nets]
 } else {
-  set leaf_nets [concat [list core_clk] $core_gated]
+  foreach net [list $core_net $smp_net] {
+    foreach sink [sinks_of $net] {
+      set inst [[lindex $sink 0] getInst]
+      if {[$inst getMaster] eq $gate_master} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+  }
+  set leaf_nets [concat {core_clk smp_clk} $gated_nets]
 }
 
 # Clock ports
@@ -268,10 +344,10 @@ foreach port {clk_core clk_smp clk_scan} {
 }
 
 # Leaf trees
-lappend leaf_nets smp_clk {*}$smp_gated
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
 # The tree builder leaves a few small gated nets with one buffer for all their sinks, over
@@ -315,6 +391,84 @@ report_clock_skew -setup -digits 3 > $report_dir/skew_before_repair.rpt
 report_worst_slack -max -digits 3 > $report_dir/before_repair.rpt
 report_tns -max -digits 3 >> $report_dir/before_repair.rpt
 report_worst_slack -min -digits 3 >> $report_dir/before_repair.rpt
+
+# Tap balance
+# The tree builder balances nothing between taps, so a tap whose registers arrive early gets
+# buffers in front of it, one for every balance_step that it is short of the latest tap of its
+# domain at the slow corner.
+if {$clock_trunk} {
+  # Latest clock arrival at each register clock pin, from the clock paths only: the
+  # controllers' gates also pass their enables' data paths on to the tree.
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set latest 0.0
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\(clock prop\)} [$path tag]]} {
+        set latest [expr {max($latest, [$path arrival] * 1e9)}]
+      }
+    }
+    $paths finish
+    dict set arrivals [sta::get_full_name $pin] $latest
+  }
+  proc tap_latency {net} {
+    set latest 0.0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::arrivals $name]} {
+          set latest [expr {max($latest, [dict get $::arrivals $name])}]
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return $latest
+  }
+  set balance_report [open $report_dir/balance.rpt w]
+  puts $balance_report "# Written by flow/cts.tcl"
+  foreach domain {clk_core clk_smp} {
+    set latencies {}
+    foreach name $tap_nets {
+      if {[string match ${domain}_* $name]} {
+        dict set latencies $name [tap_latency [$block findNet $name]]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+    dict for {name latency} $latencies {
+      set count [expr {int(($latest - $latency) / $balance_step)}]
+      set tap [[driver_of [$block findNet $name]] getInst]
+      set input [$tap findITerm A]
+      lassign [$tap getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] "[$tap getName]_delay_$i"]
+        set net [odb::dbNet_create $block "[$tap getName]_delay_$i"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      puts $balance_report [format "%-26s latest %.3f ns, %d buffers" $name $latency $count]
+    }
+  }
+  close $balance_report
+  estimate_parasitics -placement
+  report_clock_skew -setup -digits 3 > $report_dir/skew_balanced.rpt
+}
 
 # Slew and capacitance on the data nets, which the tree and its buffers have moved
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20

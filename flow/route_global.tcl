@@ -21,11 +21,14 @@ set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
 
-# Hold again with global-route parasitics. The clock trees' wires now have their real lengths,
-# which moves the skew between the domains' trees and at the SRAMs' write pins.
+# Setup and hold again with global-route parasitics. The clock trees' wires now have their real
+# lengths, which moves the skew between the domains' trees and at the SRAMs' write pins. Sign-off
+# has read setup about 0.25 ns worse than this stage, hence the margin.
 estimate_parasitics -global_routing
 add_hold_guards
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent \
+  -max_utilization $repair_max_utilization -verbose
 unset_dont_use $hold_delay_cell
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -verbose
 set_dont_use $hold_delay_cell

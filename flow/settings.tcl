@@ -138,25 +138,38 @@ set place_pad_detail 0
 set scan_place_overflow 0.3
 
 # Clock trees
-# The tree builder's leaves obey the kit's fanout limit of 8, clock nets included
+# The tree builder's leaves obey the kit's fanout limit of 8, clock nets included, and a tap's
+# clock gates are clustered in eights like its registers
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set cts_macro_cluster_diameter 200
 set cts_buffer_distance 100
-# clk_core trunk: a feed from the controller to the middle of the strip, then a balanced
-# binary tree to eight taps. Set clock_trunk to 0 for the tree builder's own tree.
+# Trunks: for clk_core a feed from the controller to the middle of the strip, then a balanced
+# binary tree to eight branch ends; for clk_smp a feed to the middle of its registers and two
+# branches. Each branch end drives at most tap_fanout taps of about tap_size registers. Set
+# clock_trunk to 0 for the tree builder's own tree.
 set clock_trunk 1
 set trunk_buffer sg13g2_buf_16
 set trunk_feed_step 800.0
 set trunk_levels 3
 set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tap_size 140
+set tap_fanout 8
+# clk_smp registers farther than this from the middle of the domain, the output unit's drop
+# counter synchronizers in the east, get a feed of their own
+set smp_reach 800.0
+# An early tap gets one balance buffer for every balance_step that it arrives early
+set balance_buffer sg13g2_buf_8
+set balance_step 0.12
 # Timing repair after the tree. Only this cell serves as a hold delay cell.
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # Sign-off read setup about 0.4 ns worse than placement parasitics after the tree (its own
 # extraction at maximum RC), so setup is repaired with that margin
 set setup_margin 0.4
 set hold_margin 0.05
+set route_setup_margin 0.2
 set repair_tns_percent 100
 set repair_max_utilization 85
 
