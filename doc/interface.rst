@@ -279,3 +279,8 @@ Where requests meet
    * - First access after a reset
      - After clk_core reset: cfg_ready rises at the end of the sweep and a packet offered then is accepted in that
        cycle. After clk_smp reset: the first sample taken is at the tenth clk_smp edge after rst_smp_n rises.
+   * - Inputs during and after reset
+     - scan_mode, scan_en and clk_scan must be low while a reset is asserted. cfg_valid, cfg_data and sym_ready
+       may be unknown until cfg_ready first rises, the smp inputs until the tenth clk_smp edge after rst_smp_n
+       rises, and scan_in and the two capture triggers throughout functional mode. cfg_ready and sym_valid are
+       known from the first clk_core edge of a reset on (the four-state reset simulation, tests/reset).

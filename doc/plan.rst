@@ -487,3 +487,53 @@ The floorplan that sized the core at the starting utilization of 53% gives this 
 
 These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl,
 build/floorplan/reports/core_size.rpt); the outline is the same on the frozen RTL, whose netlist is identical.
+
+Clock trees
+-----------
+
+Both fast domains get a designed trunk from their controller at the west end. clk_core runs a feed of buf_16
+repeaters along the middle of the central band to the middle of the strip, then a balanced binary tree to eight
+branch ends. clk_smp gets a feed beside its mux, one buffer at the middle of its registers and two branches. The
+sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of the rest of
+their domain, so they get a feed of their own. Below each branch end the registers are split in two along the
+longer side, again and again, into at most eight taps of about 140 registers, and each tap buffer sits at the
+centre of its registers. Every tap gets its own copy of each clock gate whose registers it holds, on the same
+enable, so that no gated branch runs along the strip. The tree builder builds only below the taps. A tap that
+arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
+
+The trunk is a fixed cost: the port buffer, the controller's gate and mux and 3.6 mm of wire take about 2 ns at
+the slow corner, which leaves about 0.7 ns of the 2.7 ns insertion limit below the clk_core taps.
+
+The project's checks
+--------------------
+
+These cover the targets that the sign-off command does not measure. Each runs in ``make signoff`` and has a
+failing input of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - How it is measured
+   * - ``make check_clock_tree``
+     - skew at most 0.6 ns and insertion delay at most 2.7 ns, both fast domains, every mode, slow and fast corner
+     - Rising clock arrival at every register and macro clock pin behind each controller, from the block's clock
+       port (clk_scan in shift), one mode and corner a session. Late arrivals at the slow corner, early ones at the
+       fast corner, with the SDC's derates. Skew is the latest minus the earliest arrival of a domain in one
+       session. Capacitance from the flow's nominal extraction is scaled by 1.12 (slow) and 0.88 (fast). The
+       controllers' own 13 flops each are left out, because they run on the ungated clock ahead of the gate.
+   * - ``make scan_shift``
+     - every chain shifts
+     - Icarus on the routed netlist with four-state cell models: all eight chains shift a pseudo-random pattern
+       for 1,500 clk_scan cycles after the documented entry into shift, and each scan_out must return it after
+       exactly the listed chain length with no unknown bit.
+   * - ``make reset_four_state``
+     - no control output unknown after reset
+     - Icarus on the RTL, both resets held with every other input unknown, then register reads.
+   * - ``make check_floorplan``
+     - utilization 53% at the floorplan, keep-outs, pin sides, macro orientation, chains, routing layers
+     - The placed database and the flow's settings.
+   * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
+     - the controllers' pulses, and every fast-domain flop clocked through its controller
+     - Icarus on the controllers; OpenSTA on the netlist.
