@@ -113,3 +113,4 @@ Five nets stayed over the antenna ratio after one repair round, and the route st
 detailed routing up to three rounds. The timing summary that flow/final.tcl wrote for this run (slow setup
 +0.831 ns) was wrong: the parasitics extracted in that session reached only one of the two corners. It now writes
 the SPEF and reads it once for each corner.
+The picture of this run is runs/figures/route.png at commit 48b2a95.

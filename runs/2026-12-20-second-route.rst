@@ -55,3 +55,5 @@ What was not checked
 
 The rtl, ir, gatesim and mutants checks did not run on this layout. The insertion delay and skew targets were read
 off single paths in the timing reports, not measured over every clock pin.
+
+The routed layout of this run is runs/figures/second-route.png.

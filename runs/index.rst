@@ -65,6 +65,25 @@ macro area reported by OpenROAD.
      - 0
      - 1,960,449
 
+   * - second route, every clock port buffered, hold repaired at global route
+     - working tree between 48b2a95 and bc83a11
+     - GDS and sign-off up to the routing check
+     - -0.419
+     - -19.14
+     - met
+     - 0
+     - 0
+     - 2,003,652
+   * - release run in a clean clone
+     - bc83a11
+     - GDS, views and a full sign-off run
+     - -0.308
+     - -1.104
+     - +0.018
+     - 0
+     - 0
+     - 2,006,303
+
 The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
 drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
 
@@ -74,3 +93,5 @@ Records:
 - 2026-12-20-placement.rst: from -9.4 ns to -0.03 ns at placement.
 - 2026-12-20-mutants.rst: the mutant runs and their survivors.
 - 2026-12-20-first-route.rst: the first pass through clock trees, routing, GDS and sign-off.
+- 2026-12-20-second-route.rst: the second route on the current RTL, hold met.
+- 2026-12-21-release-bc83a11.rst: the first release run from a clean clone, with the project's checks.
