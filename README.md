@@ -8,49 +8,60 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Placed layout, commit d9e8f0a](runs/figures/place.png)
+![Routed layout, release run at bc83a11](runs/figures/release-bc83a11.png)
 
 ## Status
 
-Not signed off. The RTL, the reference model and the self-checking bench are complete at full size, and the flow
-reaches detailed placement on the designed floorplan with setup met to within 33 ps at the slow corner. The clock
-tree, routing, fill and GDS stages exist and have run once, on an earlier RTL (runs/2026-12-20-first-route.rst):
-no global-route overflow, no router violations, and a full sign-off run in all three modes whose misses stand in
-signoff/pending. The figures below name the run and commit they came from; runs/index.rst has the run table.
+Not signed off. The RTL is frozen at 957d42e (doc/plan.rst, "RTL freeze"). The last release run, `make signoff`
+in a clean clone of bc83a11 (runs/2026-12-21-release-bc83a11.rst), built the block from synthesis to GDS and
+hand-off views and ran the full sign-off in all three modes: SIGNOFF FAIL, with 20 checks passed and every miss
+now listed in signoff/pending. Routing, DRC, LVS, antennas, equivalence, gate simulation, power and IR drop pass,
+and hold is met in every mode and corner. The misses are a setup shortfall of 0.308 ns on 7 endpoints, one SRAM
+pin's slew and another's load, 57 registers that sign-off's rtl check finds different from the RTL, the clock
+trees' insertion delay and skew, and the bench's simulation time. The block is one flat level, so there is no
+partition and no flat-timing script.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | bench workload, d9e8f0a |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | bench workload, d9e8f0a |
-| Placed cells | about 32,000 | 78,001 standard cells, 7 macros | make place, d9e8f0a |
-| Setup at placement, slow corner, 5% derate | within about 5% of each period | clk_core WNS -0.033 ns, TNS -0.071 ns; clk_smp +1.377 ns | make place, d9e8f0a |
-| Utilization when the core is sized | 53% | 53.17% (core 3,699.36 x 907.20 um, die 3,719.52 x 929.88 um) | make place, d9e8f0a |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,305 to 1,306 flops), 2 on clk_smp (1,007 and 1,008) | CI rehearsal, 065b1c1 |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 45 to 80 s of simulation depending on machine load | signoff --only bench, d9e8f0a and 065b1c1 |
-| Mutants | 85% of 30 and 70% of 20 caught | 25 of 30 and 15 of 20 | signoff --only mutants, working tree before d9e8f0a |
-| Coverage by the bench's runs | 90% of lines and of branches | 98.46% of lines, 97.62% of branches | signoff --only coverage, 9a9311c |
-| Routing, LVS, static IR drop | clean, clean, 3% per rail | no router violations, LVS passes, IR drop check passes | first routed run, working tree after a29bcfb |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | about 2.8 ns at the registers, slow corner; the project's skew script is not written yet | first routed run |
+| Setup, every mode, slow corner | met | -0.308 ns (func and capture, 7 endpoints, TNS -1.104 ns); shift +1.248 ns | release run, bc83a11 |
+| Hold, every mode, fast corner | met | +0.018 ns (func, capture), +0.021 ns (shift) | release run, bc83a11 |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.127 ns, clk_smp 3.644 ns (`make check_clock_tree`) | release run, bc83a11 |
+| Skew, both fast domains | at most 0.6 ns | clk_core 1.077 ns, clk_smp 0.492 ns at the slow corner; 0.410 and 0.173 ns at the fast corner | release run, bc83a11 |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run, bc83a11 |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run, bc83a11 |
+| Placed cells | about 32,000 | 82,919 placed cells (61,289 logic cells), 7 macros | release run, bc83a11 |
+| Utilization when the core is sized | 53% | 53.1% at the floorplan; 59.8% routed | release run, bc83a11 |
+| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run, bc83a11 |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run, bc83a11 |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 80 s of simulation | release run, bc83a11 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only mutants, 4902bd3 |
+| Coverage by the bench's runs | 90% of lines and of branches | 98.46% of lines, 97.62% of branches | release run, bc83a11 |
+| Power, static IR drop | IR drop at most 3% a rail | 78.3 mW, 0.09% | release run, bc83a11 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run, bc83a11 |
 
 ## Closed and open
 
 Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with their tests
-(doc/design_review.rst), the reference model and its cases, the bench at full size, the controller simulation,
-the clocking check, constraints for the three modes, and the flow through placement with its stage checks.
+(doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze, the flow from
+synthesis to GDS and hand-off views with its stage checks, and the project's own checks: controller simulation,
+clocking through the controllers, skew and insertion delay, scan shift through every chain, four-state reset
+simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI or
+`make signoff` runs.
 
-Open:
-- Mutants over all modules: 25 of 30 caught against 26 needed (signoff/pending, runs/2026-12-20-mutants.rst).
-- The bench's eleven runs take more than the 40 s the specification gives them (45 s in the CI rehearsal, up to
-  80 s on a loaded machine). Most of the extra time is the tracker's bit-level parallel-prefix adders, which
-  Verilator evaluates gate by gate.
-- The design is 2.4 times the planned cell count and 1.4 times the planned cell area (runs/2026-12-20-trial-synthesis.rst).
-- The routed run predates the pipelined RTL: its setup (-1.900 ns), hold (-3.274 ns, scan inputs timed against
-  the functional clocks), antenna, slew and clock-slew misses are in signoff/pending with the fixes the flow now
-  carries, and the flow has not been rerun through routing on the current RTL. The DRC result of that run is not
-  recorded here.
-- The project's own scripts for skew and insertion delay, the scan shift simulation and the four-state reset
-  simulation are not written yet (the RTL does not elaborate in Icarus). Hand-off views are not built. RTL freeze
-  is not declared.
+Open (signoff/pending has each with its figure):
+- Setup: -0.308 ns on 7 endpoints at the slow corner, from the cfg_data port through a hold delay cell and an
+  undersized gate. Two SRAM pins are over the slow-corner slew and capacitance limits. These are meant for a
+  scripted ECO on the routed database, which is not part of a release run yet.
+- Sign-off's rtl check finds 57 registers of the preamble search's update path whose next states differ from the
+  RTL, while the final netlist equals the synthesized one and every simulation passes. Not yet traced.
+- Insertion delay at the slow corner is over 2.7 ns in both fast domains, and clk_core's skew is over 0.6 ns. The
+  clock trees of af8f34b bring clk_smp within both limits and clk_core's skew to about 0.7 ns at global route;
+  clk_core's insertion stays about 3.1 ns, because the controller and 3.6 mm of trunk take about 2 ns.
+- The bench's eleven runs take about 80 s against the specification's 40 s. Most of it is the tracker's bit-level
+  parallel-prefix adders, which Verilator evaluates gate by gate.
+- Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
+- The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+- runs/signoff.csv still holds the first route's figures, so sign-off's record check fails until it is renewed.
 
 ## Layout of the repository
 
@@ -80,5 +91,18 @@ in `$PDK_ROOT/ihp-sg13g2` with the OpenROAD flow scripts' platform in `$FLOW_HOM
 It runs what CI runs: the locked limits, design description, bench, coverage and mutants (`signoff run --only
 lock,design,bench,coverage,mutants`, in the background), the model's self-tests, the controller simulation, the flow
 through detailed placement with its stage checks and their failing inputs, the clocking check on the synthesized
-netlist, `signoff run --early` on the placed database, and the floorplan and scan target check. It ends with
-CI PASS or CI FAIL. `make place` alone builds the placed database in build/.
+netlist, the four-state reset simulation and its failing input, `signoff run --early` on the placed database,
+and the floorplan and scan target check. It ends with CI PASS or CI FAIL. `make place` alone builds the placed
+database in build/.
+
+## Sign-off
+
+    make signoff THREADS=8
+
+It rebuilds the block from a clean checkout to GDS and hand-off views (about 2 hours on 8 threads), runs
+`signoff run signoff/glacier_demod.toml` in all three modes (about 40 minutes), then the project's own checks on
+the result: floorplan and scan targets, clocking through the controllers, controller simulation, four-state reset
+simulation, skew and insertion delay (`make check_clock_tree`), scan shift through every chain (`make scan_shift`),
+each with its failing input. Every check runs, and the target fails if any failed. Results are under build/;
+the hand-off views (LEF, Liberty for each corner, SPEF, SDC for each mode, netlist, scan-chain listing and scan
+DEF, GDS) are in build/views/. Stages keep content stamps, so a rerun rebuilds only what changed.
