@@ -61,9 +61,20 @@ The rtl check::
     fail registers: 57 of 10508 registers' next states differ from the RTL: open_nu2[7], open_nu2[8], open_nu2[9],
          search_write_data[17], search_write_data[18] and 52 more
 
-All of them lie in the preamble search's update path and the burst-state write data it drives (update_kind,
-pair_value, open_nu2, search_write_data). equiv passed, so the difference lies between the RTL and synthesis. The
-bench and both gate-level simulations pass. The cause was not traced in this run.
+All of them lie in the preamble search. Synthesis re-encodes ``update_kind``, a 3-bit enum of five values, as a
+one-hot state machine (synthesis log: "mapping auto encoding to one-hot"), and merges ``size[9]`` into ``mask[8]``,
+since both load ``job_sf[1]`` every cycle. The check pairs registers by name, so it compares the RTL's binary
+``update_kind[1:2]`` with one-hot bits of the same names, and from a random start with ``size[9]`` unequal to
+``mask[8]`` the offset and frequency arithmetic differs in bits 7 and up. The search's slot register
+(``search_write_data[17:63]``) goes through the one-hot decode in its update step.
+
+From reset both behave alike. Induction on the RTL module shows that ``update_kind`` is at most TAKE_CLEAR whenever
+the update step reads it, and that ``size[9]`` equals ``mask[8]`` from the second cycle on. A module-level
+comparison that pairs the one-hot bits with their states and ``size[9]`` with ``mask[8]`` proves all 363 points
+equal. The change for the next build is in the RTL: ``update_kind`` as four registered flags (all low for the
+fresh case) and ``mask`` derived from ``size`` without a register of its own. On a copy this was shown equivalent
+to the current RTL on all 626 registers and outputs of the module, and the checker-style comparison then proves
+362 of 362 points. It was not built here, because the RTL is frozen and the change needs a full rebuild.
 
 Project checks on this database
 -------------------------------

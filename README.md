@@ -52,8 +52,10 @@ Open (signoff/pending has each with its figure):
 - Setup: -0.308 ns on 7 endpoints at the slow corner, from the cfg_data port through a hold delay cell and an
   undersized gate. Two SRAM pins are over the slow-corner slew and capacitance limits. These are meant for a
   scripted ECO on the routed database, which is not part of a release run yet.
-- Sign-off's rtl check finds 57 registers of the preamble search's update path whose next states differ from the
-  RTL, while the final netlist equals the synthesized one and every simulation passes. Not yet traced.
+- Sign-off's rtl check finds 57 registers of the preamble search whose next states differ from the RTL. Synthesis
+  re-encodes one selector one-hot and merges two registers that load the same bit, so the check pairs registers
+  that hold different things; from reset both behave alike. An RTL rewrite that keeps the encoding is shown
+  equivalent on the module and waits for the next build (runs/2026-12-21-release-bc83a11.rst).
 - Insertion delay at the slow corner is over 2.7 ns in both fast domains, and clk_core's skew is over 0.6 ns. The
   clock trees of af8f34b bring clk_smp within both limits and clk_core's skew to about 0.7 ns at global route;
   clk_core's insertion stays about 3.1 ns, because the controller and 3.6 mm of trunk take about 2 ns.
