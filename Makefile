@@ -40,7 +40,7 @@ endef
 # Databases stay when make is interrupted
 .PRECIOUS: $(BUILD_DIR)/%/$(DESIGN).odb $(BUILD_DIR)/synth/$(DESIGN).v
 
-.PHONY: FORCE synth floorplan pdn scan place_global place cts route_global route final gds views signoff \
+.PHONY: FORCE synth floorplan pdn scan place_global place cts route_global route eco final gds views signoff \
   check_floorplan check_floorplan_test flow_checks_test flow_ci clean_flow
 
 # Synthesis
@@ -77,7 +77,11 @@ $(BUILD_DIR)/route_global/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/route_global/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
-$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+# ECO on the routed database for the misses that routing leaves
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(BUILD_DIR)/%/$(DESIGN).odb: $(BUILD_DIR)/%/inputs.sha256
@@ -91,6 +95,7 @@ place: $(BUILD_DIR)/place/$(DESIGN).odb
 cts: $(BUILD_DIR)/cts/$(DESIGN).odb
 route_global: $(BUILD_DIR)/route_global/$(DESIGN).odb
 route: $(BUILD_DIR)/route/$(DESIGN).odb
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 final: $(BUILD_DIR)/final/$(DESIGN).gds
 
 # GDS: KLayout streams the DEF with the kit's cell and SRAM layouts, read in place. The
@@ -271,4 +276,4 @@ signoff: $(BUILD_DIR)/views/done
 	exit $$status
 
 clean_flow:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place_global place cts route_global route final views)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place_global place cts route_global route eco final views)

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and the routed picture
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set out_dir $build_dir/final
 set report_dir [report_stage final]
 

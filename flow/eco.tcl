@@ -1,0 +1,347 @@
+# ECO on the routed database: leftover slew, capacitance and setup misses, then the changed nets routed again
+source flow/common.tcl
+set ::clock_tree_built 1
+set out_dir $build_dir/eco
+set report_dir [report_stage eco]
+
+read_libraries
+read_db $build_dir/route/$design.odb
+set block [ord::get_db_block]
+
+# Parasitics as sign-off reads them
+# Extraction reorders the wires of the database in its session, and the detailed router then
+# takes the routed nets for unrouted ones, so it runs in a session of its own.
+proc extract_nominal {odb spef} {
+  set script [file rootname $spef].tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  if {[catch {exec openroad -no_init -exit -threads $::threads $script >& [file rootname $spef].log} message]} {
+    fail "extraction of $odb failed, see [file rootname $spef].log: $message"
+  }
+}
+extract_nominal $build_dir/route/$design.odb $out_dir/nominal.spef
+
+# The extraction rules are nominal. Max RC at the slow corner is their capacitance times 1.12
+# and min RC at the fast corner times 0.88, so each corner reads a copy of the SPEF whose
+# capacitance unit carries its factor.
+proc read_corner_spefs {nominal} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+      fail "$nominal: no capacitance unit of 1 PF to scale"
+    }
+    set spef [file rootname $nominal]_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef
+  }
+}
+read_corner_spefs $out_dir/nominal.spef
+
+# The port budgets count from the registers' mean clock arrival, so the constraints are read
+# once the clock nets carry their extracted parasitics
+read_checked_sdc $flow_sdc
+add_hold_guards
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+
+report_corners $report_dir/before.rpt "flow/eco.tcl, routed database before the ECO"
+report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
+
+# Cells and nets before the edits
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Fill out, incremental global routing in
+remove_fillers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Slew and capacitance
+# Pins over their limit at the slow corner, by kind. Antenna diodes add to a net's capacitance
+# but are no fanout here, so fanout is left out.
+proc limit_misses {} {
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set misses {}
+  set kind {}
+  foreach line [split $report \n] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> found]} {
+      set kind $found
+    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+      if {$kind eq ""} {
+        fail "limit report: a violation outside a section: $line"
+      }
+      lappend misses $kind $pin_name
+    }
+  }
+  return $misses
+}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The next drive strength of the same cell, or nothing
+proc stronger_cell {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} {
+    return ""
+  }
+  set choices {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      set suffix [string range $other_name [string length ${stem}_] end]
+      if {[string match ${stem}_* $other_name] && [string is digit -strict $suffix] && $suffix > $drive} {
+        lappend choices [list $other_name $suffix]
+      }
+    }
+  }
+  foreach choice [lsort -integer -index 1 $choices] {
+    set name [lindex $choice 0]
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# A slow edge at a load pin gets a buffer right at the pin, whatever made the edge slow. An
+# overloaded driver is made stronger, or, where it is a macro, buffered at its pin so that the
+# long wire hangs on the buffer.
+set eco_buffer sg13g2_buf_4
+set changes [open $report_dir/changes.rpt w]
+puts $changes "# Written by flow/eco.tcl"
+foreach {kind pin_name} [limit_misses] {
+  set pin [get_pins $pin_name]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property $pin direction] eq "input"} {
+    insert_buffer -buffer_cell $eco_buffer -net $net_name -load_pins [list $pin_name] \
+      -location [pin_xy $pin] -buffer_name eco_buffer -net_name eco_net
+    puts $changes "$kind at $pin_name: a buffer ($eco_buffer) ahead of the pin"
+    continue
+  }
+  set stronger [expr {[[$inst getMaster] isBlock] ? "" : [stronger_cell $inst]}]
+  if {$stronger ne ""} {
+    set weaker [[$inst getMaster] getName]
+    replace_cell $inst_name $stronger
+    puts $changes "$kind at $pin_name: $inst_name from $weaker to $stronger"
+  } else {
+    insert_buffer -buffer_cell $eco_buffer -net $net_name -location [pin_xy $pin] \
+      -buffer_name eco_buffer -net_name eco_net
+    puts $changes "$kind at $pin_name: a buffer ($eco_buffer) at the driver, for every load"
+  }
+}
+
+# Setup on the few endpoints left, with a margin for the new wires. Resized cells lose their
+# extracted wires here, so repair reads them about 0.07 ns too well (an endpoint predicted at
+# +0.045 ns was -0.028 ns at sign-off); the margin covers that. Hold is repaired only where it
+# fails, to keep the edits small.
+set eco_setup_margin 0.15
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -max_utilization $repair_max_utilization -verbose
+if {[sta::worst_slack -min -scene fast] < 0.0 || [sta::worst_slack -min -scene slow] < 0.0} {
+  unset_dont_use $hold_delay_cell
+  repair_timing -hold -hold_margin 0.0 -max_utilization $repair_max_utilization -verbose
+  set_dont_use $hold_delay_cell
+}
+
+# What the edits changed
+set changed_insts {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed_insts $inst
+    puts $changes "added $name ($master)"
+    incr added
+  } elseif {[dict get $masters_before $name] ne $master} {
+    lappend changed_insts $inst
+    puts $changes "resized $name from [dict get $masters_before $name] to $master"
+    incr resized
+  }
+  dict unset masters_before $name
+}
+set removed 0
+dict for {name master} $masters_before {
+  if {[lsearch -exact $fill_cells $master] < 0} {
+    puts $changes "removed $name ($master)"
+    incr removed
+  }
+}
+puts $changes "cells added $added, resized $resized, removed $removed"
+close $changes
+puts "ECO: cells added $added, resized $resized, removed $removed"
+
+# Legalize the changed cells alone: the others are locked while the placer runs
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $changed_insts]} {
+  set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
+  fail "placement is not legal after the ECO: $violations"
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again. Pin swaps and
+# removed buffers leave the cells in place, so every net's pins are compared too.
+set touched {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set touched_count [dict size $touched]
+
+# The detailed router reads a path that begins with an extended point, as at off-grid macro
+# and port pins, as a diagonal wire (DRT-1010) and stops. Those nets lose their wires as well.
+proc extended_nets {} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+if {$touched_count} {
+  foreach net [extended_nets] {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $touched_count nets changed, [dict size $touched] to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# Detailed routing and antennas. With nothing touched, the route stage's result stands.
+set drc_file $build_dir/route/reports/drc.rpt
+if {[dict size $touched]} {
+  set drc_file $report_dir/drc.rpt
+  detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+set round 0
+while {[check_antennas -report_file $report_dir/antennas_round_$round.rpt] && $round < $antenna_route_rounds} {
+  set drc_file $report_dir/drc.rpt
+  repair_antennas $antenna_diode -iterations 1
+  detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
+    -droute_end_iter $route_end_iteration -verbose 1
+  incr round
+}
+set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
+
+set drc_count 0
+if {[file exists $drc_file]} {
+  set file [open $drc_file]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+filler_placement $fill_cells
+if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
+  fail "placement is not legal after fill: $violations"
+}
+check_supplies
+check_grid
+
+if {$drc_count > 0} {
+  fail "$drc_count router violations left, see $drc_file"
+}
+if {$antenna_nets > 0} {
+  fail "$antenna_nets nets break the antenna rule, see $report_dir/antennas.rpt"
+}
+
+# Timing after the ECO, extracted again from a copy of the database
+write_db $out_dir/extract.odb
+extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
+file delete $out_dir/extract.odb
+read_corner_spefs $out_dir/nominal.spef
+report_corners $report_dir/after.rpt "flow/eco.tcl, after the ECO"
+report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $report_dir/setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $report_dir/hold_ends.rpt
+
+set summary [open $report_dir/summary.rpt w]
+puts $summary "# Written by flow/eco.tcl"
+puts $summary "cells added $added, resized $resized, removed $removed"
+puts $summary "nets changed $touched_count, routed again [dict size $touched]"
+puts $summary "router violations after the last pass: $drc_count"
+puts $summary "antenna rounds: $round"
+close $summary
+utl::redirectFileAppendBegin $report_dir/summary.rpt
+report_design_area
+utl::redirectFileEnd
+
+save_stage eco
