@@ -453,7 +453,7 @@ if {$clock_trunk} {
       lassign [$tap getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
         set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] "[$tap getName]_delay_$i"]
-        set net [odb::dbNet_create $block "[$tap getName]_delay_$i"]
+        set net [odb::dbNet_create $block "[$tap getName]_delay_${i}_out"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [$input getNet]
         [$buffer findITerm X] connect $net

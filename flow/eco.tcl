@@ -8,6 +8,18 @@ read_libraries
 read_db $build_dir/route/$design.odb
 set block [ord::get_db_block]
 
+# Net names
+# A net named like an instance makes the written netlist unreadable for Yosys. The tap
+# balance buffers of af8f34b gave their output nets the buffers' own names, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "Nets renamed because an instance has their name: $renamed"
+
 # Parasitics as sign-off reads them
 # Extraction reorders the wires of the database in its session, and the detailed router then
 # takes the routed nets for unrouted ones, so it runs in a session of its own.
