@@ -84,6 +84,16 @@ macro area reported by OpenROAD.
      - 0
      - 2,006,303
 
+   * - release run, designed trunks for both domains
+     - af8f34b
+     - GDS, views and sign-off; the netlist checks could not read its netlist
+     - -0.392
+     - -1.256
+     - -0.007
+     - 0
+     - 0
+     - 2,036,342
+
 The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
 drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
 
@@ -95,3 +105,4 @@ Records:
 - 2026-12-20-first-route.rst: the first pass through clock trees, routing, GDS and sign-off.
 - 2026-12-20-second-route.rst: the second route on the current RTL, hold met.
 - 2026-12-21-release-bc83a11.rst: the first release run from a clean clone, with the project's checks.
+- 2026-12-21-release-af8f34b.rst: the release run with the new clock trees.
