@@ -8,25 +8,31 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Routed layout, release run at bc83a11](runs/figures/release-bc83a11.png)
+![Routed layout, release run at af8f34b](runs/figures/release-af8f34b.png)
 
 ## Status
 
-Not signed off. The RTL is frozen at 957d42e (doc/plan.rst, "RTL freeze"). The last release run, `make signoff`
-in a clean clone of bc83a11 (runs/2026-12-21-release-bc83a11.rst), built the block from synthesis to GDS and
-hand-off views and ran the full sign-off in all three modes: SIGNOFF FAIL, with 20 checks passed and every miss
-now listed in signoff/pending. Routing, DRC, LVS, antennas, equivalence, gate simulation, power and IR drop pass,
-and hold is met in every mode and corner. The misses are a setup shortfall of 0.308 ns on 7 endpoints, one SRAM
-pin's slew and another's load, 57 registers that sign-off's rtl check finds different from the RTL, the clock
-trees' insertion delay and skew, and the bench's simulation time. The block is one flat level, so there is no
-partition and no flat-timing script.
+Not signed off. The RTL is frozen at 957d42e (doc/plan.rst, "RTL freeze"). Two release runs, each `make signoff`
+in a clean clone with an empty build folder, have built the block from synthesis to GDS and hand-off views and run
+the full sign-off in all three modes (runs/index.rst):
+
+- bc83a11 (runs/2026-12-21-release-bc83a11.rst): SIGNOFF FAIL with 20 checks passed. Routing, DRC, LVS, antennas,
+  equivalence, gate simulation, power and IR drop pass, hold is met everywhere, setup misses by 0.308 ns on 7
+  endpoints. The failures that were stale rows are gone from signoff/pending.
+- af8f34b (runs/2026-12-21-release-af8f34b.rst), with designed clock trees for both domains: clk_smp now meets its
+  insertion and skew limits, clk_core misses them by 0.29 ns and 0.05 ns. Its tap balance buffers' nets carried
+  the buffers' own names, so sign-off could not read its netlist, and setup misses by 0.392 ns on 14 endpoints.
+
+The flow now ends with an ECO stage on the routed database (flow/eco.tcl). On the bc83a11 database it took setup
+from -0.308 ns to -0.028 ns and cleared the SRAM slew and load misses; it also renames nets that share an
+instance's name. The block is one flat level, so there is no partition and no flat-timing script.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | -0.308 ns (func and capture, 7 endpoints, TNS -1.104 ns); shift +1.248 ns | release run, bc83a11 |
-| Hold, every mode, fast corner | met | +0.018 ns (func, capture), +0.021 ns (shift) | release run, bc83a11 |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.127 ns, clk_smp 3.644 ns (`make check_clock_tree`) | release run, bc83a11 |
-| Skew, both fast domains | at most 0.6 ns | clk_core 1.077 ns, clk_smp 0.492 ns at the slow corner; 0.410 and 0.173 ns at the fast corner | release run, bc83a11 |
+| Setup, every mode, slow corner | met | -0.392 ns (func and capture, 14 endpoints, TNS -1.256 ns) before the ECO stage | release run, af8f34b |
+| Hold, every mode, fast corner | met | -0.007 ns on two SRAM write-data pins before the ECO stage | release run, af8f34b |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.993 ns, clk_smp 2.008 ns (`make check_clock_tree`) | release run, af8f34b |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.651 ns, clk_smp 0.445 ns at the slow corner; 0.245 and 0.163 ns at the fast corner | release run, af8f34b |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run, bc83a11 |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run, bc83a11 |
 | Placed cells | about 32,000 | 82,919 placed cells (61,289 logic cells), 7 macros | release run, bc83a11 |
@@ -49,16 +55,13 @@ simulation in Icarus, floorplan and scan targets. Each project check has a faili
 `make signoff` runs.
 
 Open (signoff/pending has each with its figure):
-- Setup: -0.308 ns on 7 endpoints at the slow corner, from the cfg_data port through a hold delay cell and an
-  undersized gate. Two SRAM pins are over the slow-corner slew and capacitance limits. These are meant for a
-  scripted ECO on the routed database, which is not part of a release run yet.
+- Setup and hold: the misses above, before the ECO stage; no release run has included that stage yet.
 - Sign-off's rtl check finds 57 registers of the preamble search whose next states differ from the RTL. Synthesis
   re-encodes one selector one-hot and merges two registers that load the same bit, so the check pairs registers
   that hold different things; from reset both behave alike. An RTL rewrite that keeps the encoding is shown
   equivalent on the module and waits for the next build (runs/2026-12-21-release-bc83a11.rst).
-- Insertion delay at the slow corner is over 2.7 ns in both fast domains, and clk_core's skew is over 0.6 ns. The
-  clock trees of af8f34b bring clk_smp within both limits and clk_core's skew to about 0.7 ns at global route;
-  clk_core's insertion stays about 3.1 ns, because the controller and 3.6 mm of trunk take about 2 ns.
+- clk_core's insertion delay (2.99 ns) and skew (0.65 ns) at the slow corner. The controller and 3.6 mm of trunk
+  take about 2 ns, which leaves about 0.7 ns below the taps.
 - The bench's eleven runs take about 80 s against the specification's 40 s. Most of it is the tracker's bit-level
   parallel-prefix adders, which Verilator evaluates gate by gate.
 - Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
