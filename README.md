@@ -104,7 +104,7 @@ database in build/.
 
     make signoff THREADS=8
 
-It rebuilds the block from a clean checkout to GDS and hand-off views (about 2 hours on 8 threads), runs
+It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 2.5 hours on 8 threads), runs
 `signoff run signoff/glacier_demod.toml` in all three modes (about 40 minutes), then the project's own checks on
 the result: floorplan and scan targets, clocking through the controllers, controller simulation, four-state reset
 simulation, skew and insertion delay (`make check_clock_tree`), scan shift through every chain (`make scan_shift`),
