@@ -87,8 +87,35 @@ setup, hold and slew misses.
 
 The routed layout is runs/figures/release-af8f34b.png.
 
+The run ended ``SIGNOFF FAIL`` with 18 checks passed, DRC, LVS, clocks, routing, antennas and mutants (26 of 30)
+among them. gatesim, equiv, structure, crossings, power and IR drop failed because they could not read the netlist,
+and parasitics on the 63 nets; rtl, slack, electrical and record stayed open on their rows.
+
+ECO stage on this database
+--------------------------
+
+The ECO stage (with the net renaming) ran on this routed database in a scratch clone whose flow/cts.tcl was kept at
+af8f34b, so that no earlier stage was rebuilt. It buffered three slew pins and the SRAM address pin, resized 29
+cells, rerouted 2,642 nets with no router or antenna violation, and with its own extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, flow's own extraction at maximum RC
+     - Before the ECO
+     - After the ECO
+   * - setup WNS, TNS
+     - -0.392 ns, -1.252 ns
+     - -0.439 ns, -0.583 ns
+   * - hold WNS at the fast corner
+     - -0.008 ns
+     - -0.000 ns
+
+TNS halved and hold was repaired, but the worst endpoint got worse: repair_timing judged resized cells without
+their extracted wires, and the rerouted nets came out longer. A second ECO round, or a setup repair that keeps
+the extracted parasitics, is the next step.
+
 What was not checked
 --------------------
 
-The netlist checks above did not run on this layout. The remaining checks of the run were still running when this
-record was written.
+The netlist checks above did not run on this layout.
