@@ -115,7 +115,26 @@ TNS halved and hold was repaired, but the worst endpoint got worse: repair_timin
 their extracted wires, and the rerouted nets came out longer. A second ECO round, or a setup repair that keeps
 the extracted parasitics, is the next step.
 
+Sign-off after the ECO stage
+----------------------------
+
+In the same scratch clone (60d8c38 with flow/cts.tcl of af8f34b, and the pending list of 9c44b60), ``make signoff``
+then built final, GDS and views from the ECO database and ran the full sign-off::
+
+    SIGNOFF FAIL glacier_demod (not signed off): 25 passed; failed: electrical; open: rtl, slack, record
+
+electrical failed only on its stale row: the ECO had cleared every slew and load miss. With the renamed nets,
+structure, crossings, equiv, parasitics, gatesim (22 of 22), power (86.2 mW) and IR drop (0.11%) ran and passed,
+as did DRC, LVS, routing, antennas, clocks and mutants (26 of 30). Open on their rows::
+
+    fail setup/func/slow_1p08V_125C: -0.4387 ns (at least 0), u_sample_crossing.read_select[1]$_DFF_PN0_/Q to
+         _234629_/GATE; 3 of 21553 endpoints miss, by 0.5829 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.000267 ns (at least 0), bank0_write_data[30]$_DFF_P_/Q to
+         u_bank_0.u_macro/B_DIN[30]; 1 of 21523 endpoints miss, by 0.000267 ns in all
+    fail registers: 57 of 10508 registers' next states differ from the RTL (the one-hot recoding, as at bc83a11)
+
 What was not checked
 --------------------
 
-The netlist checks above did not run on this layout.
+The netlist checks did not run on the layout before the ECO stage. No release run from a clean clone has yet
+included the ECO stage and the fixed tap balance names together.

@@ -8,7 +8,7 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Routed layout, release run at af8f34b](runs/figures/release-af8f34b.png)
+![Routed layout, release run at af8f34b before the ECO stage](runs/figures/release-af8f34b.png)
 
 ## Status
 
@@ -21,29 +21,29 @@ the full sign-off in all three modes (runs/index.rst):
   endpoints. The failures that were stale rows are gone from signoff/pending.
 - af8f34b (runs/2026-12-21-release-af8f34b.rst), with designed clock trees for both domains: clk_smp now meets its
   insertion and skew limits, clk_core misses them by 0.29 ns and 0.05 ns. Its tap balance buffers' nets carried
-  the buffers' own names, so sign-off could not read its netlist, and setup misses by 0.392 ns on 14 endpoints.
+  the buffers' own names, so sign-off could not read its netlist. The ECO stage (flow/eco.tcl, which also renames
+  such nets) then ran on its routed database, and `make signoff` on the result gave SIGNOFF FAIL with 25 checks passed. Its only failed check was electrical, whose pending row no longer matched anything (the ECO had cleared the slew misses; the row is gone now); rtl, slack and record stayed open on their rows. Power is 86.2 mW and IR drop 0.11% there.
 
-The flow now ends with an ECO stage on the routed database (flow/eco.tcl). On the bc83a11 database it took setup
-from -0.308 ns to -0.028 ns and cleared the SRAM slew and load misses; it also renames nets that share an
-instance's name. The block is one flat level, so there is no partition and no flat-timing script.
+On the bc83a11 database the ECO stage took setup from -0.308 ns to -0.028 ns and cleared the SRAM slew and load
+misses. The block is one flat level, so there is no partition and no flat-timing script.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | -0.392 ns (func and capture, 14 endpoints, TNS -1.256 ns) before the ECO stage | release run, af8f34b |
-| Hold, every mode, fast corner | met | -0.007 ns on two SRAM write-data pins before the ECO stage | release run, af8f34b |
+| Setup, every mode, slow corner | met | -0.439 ns (func and capture, 3 endpoints, TNS -0.583 ns); shift met | release run af8f34b with the ECO stage of 60d8c38 |
+| Hold, every mode, fast corner | met | -0.0003 ns on one SRAM write-data pin | release run af8f34b with the ECO stage of 60d8c38 |
 | Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.993 ns, clk_smp 2.008 ns (`make check_clock_tree`) | release run, af8f34b |
 | Skew, both fast domains | at most 0.6 ns | clk_core 0.651 ns, clk_smp 0.445 ns at the slow corner; 0.245 and 0.163 ns at the fast corner | release run, af8f34b |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run, bc83a11 |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run, bc83a11 |
-| Placed cells | about 32,000 | 82,919 placed cells (61,289 logic cells), 7 macros | release run, bc83a11 |
+| Placed cells | about 32,000 | 84,268 placed cells (61,289 logic cells), 7 macros | release run af8f34b with the ECO stage of 60d8c38 |
 | Utilization when the core is sized | 53% | 53.1% at the floorplan; 59.8% routed | release run, bc83a11 |
 | Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run, bc83a11 |
 | Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run, bc83a11 |
 | Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 80 s of simulation | release run, bc83a11 |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only mutants, 4902bd3 |
 | Coverage by the bench's runs | 90% of lines and of branches | 98.46% of lines, 97.62% of branches | release run, bc83a11 |
-| Power, static IR drop | IR drop at most 3% a rail | 78.3 mW, 0.09% | release run, bc83a11 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run, bc83a11 |
+| Power, static IR drop | IR drop at most 3% a rail | 86.2 mW, 0.11% | release run af8f34b with the ECO stage of 60d8c38 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run af8f34b with the ECO stage of 60d8c38 |
 
 ## Closed and open
 
@@ -55,7 +55,8 @@ simulation in Icarus, floorplan and scan targets. Each project check has a faili
 `make signoff` runs.
 
 Open (signoff/pending has each with its figure):
-- Setup and hold: the misses above, before the ECO stage; no release run has included that stage yet.
+- Setup -0.439 ns on 3 clock-gate enable endpoints and hold -0.0003 ns on one SRAM pin after the ECO stage. The
+  ECO halved TNS but made the worst endpoint worse, since repair judged resized cells without their extracted wires.
 - Sign-off's rtl check finds 57 registers of the preamble search whose next states differ from the RTL. Synthesis
   re-encodes one selector one-hot and merges two registers that load the same bit, so the check pairs registers
   that hold different things; from reset both behave alike. An RTL rewrite that keeps the encoding is shown
