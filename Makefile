@@ -269,9 +269,9 @@ signoff: $(BUILD_DIR)/views/done
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
-	$(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
-	$(MAKE) --no-print-directory check_clock_tree check_clock_tree_test || status=1; \
-	$(MAKE) --no-print-directory scan_shift scan_shift_test || status=1; \
+	for check in reset_four_state reset_four_state_test check_clock_tree check_clock_tree_test scan_shift scan_shift_test; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 

@@ -133,6 +133,13 @@ as did DRC, LVS, routing, antennas, clocks and mutants (26 of 30). Open on their
          u_bank_0.u_macro/B_DIN[30]; 1 of 21523 endpoints miss, by 0.000267 ns in all
     fail registers: 57 of 10508 registers' next states differ from the RTL (the one-hot recoding, as at bc83a11)
 
+The project's checks in the same make signoff: floorplan and scan targets, clocking (10,865 clock pins behind
+their controllers), controller simulation and the four-state reset simulation passed, each failing input failed
+as it must; scan shift passed on all eight chains. check_clock_tree failed on clk_core at the slow corner (func and
+capture 3.010 ns insertion and 0.657 ns skew, shift 2.847 ns) and passed on clk_smp (2.010 ns, 0.447 ns) and at the
+fast corner. Because make stopped at that failure, its failing-input test did not run in this invocation; the
+Makefile now runs every project check on its own.
+
 What was not checked
 --------------------
 
