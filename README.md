@@ -31,14 +31,14 @@ misses. The block is one flat level, so there is no partition and no flat-timing
 |---|---|---|---|
 | Setup, every mode, slow corner | met | -0.439 ns (func and capture, 3 endpoints, TNS -0.583 ns); shift met | release run af8f34b with the ECO stage of 60d8c38 |
 | Hold, every mode, fast corner | met | -0.0003 ns on one SRAM write-data pin | release run af8f34b with the ECO stage of 60d8c38 |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.993 ns, clk_smp 2.008 ns (`make check_clock_tree`) | release run, af8f34b |
-| Skew, both fast domains | at most 0.6 ns | clk_core 0.651 ns, clk_smp 0.445 ns at the slow corner; 0.245 and 0.163 ns at the fast corner | release run, af8f34b |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.010 ns, clk_smp 2.010 ns (`make check_clock_tree`) | release run af8f34b with the ECO stage of 60d8c38 |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.657 ns, clk_smp 0.447 ns at the slow corner; 0.252 and 0.164 ns at the fast corner | release run af8f34b with the ECO stage of 60d8c38 |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run, bc83a11 |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run, bc83a11 |
 | Placed cells | about 32,000 | 84,268 placed cells (61,289 logic cells), 7 macros | release run af8f34b with the ECO stage of 60d8c38 |
 | Utilization when the core is sized | 53% | 53.1% at the floorplan; 59.8% routed | release run, bc83a11 |
 | Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run, bc83a11 |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run, bc83a11 |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run af8f34b with the ECO stage of 60d8c38 |
 | Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 80 s of simulation | release run, bc83a11 |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only mutants, 4902bd3 |
 | Coverage by the bench's runs | 90% of lines and of branches | 98.46% of lines, 97.62% of branches | release run, bc83a11 |
@@ -61,7 +61,7 @@ Open (signoff/pending has each with its figure):
   re-encodes one selector one-hot and merges two registers that load the same bit, so the check pairs registers
   that hold different things; from reset both behave alike. An RTL rewrite that keeps the encoding is shown
   equivalent on the module and waits for the next build (runs/2026-12-21-release-bc83a11.rst).
-- clk_core's insertion delay (2.99 ns) and skew (0.65 ns) at the slow corner. The controller and 3.6 mm of trunk
+- clk_core's insertion delay (3.01 ns) and skew (0.66 ns) at the slow corner. The controller and 3.6 mm of trunk
   take about 2 ns, which leaves about 0.7 ns below the taps.
 - The bench's eleven runs take about 80 s against the specification's 40 s. Most of it is the tracker's bit-level
   parallel-prefix adders, which Verilator evaluates gate by gate.
