@@ -94,6 +94,16 @@ macro area reported by OpenROAD.
      - 0
      - 2,036,342
 
+   * - ECO stage on the af8f34b routed database, scratch clone
+     - 60d8c38 (flow/cts.tcl of af8f34b)
+     - ECO, GDS, views and a full sign-off run
+     - -0.439
+     - -0.583
+     - -0.0003
+     - 0
+     - 0
+     - 2,036,514
+
 The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
 drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
 
