@@ -134,12 +134,11 @@ module preamble_search #(
       2'd1: size <= 10'd256;
       default: size <= 10'd512;
     endcase
-    case (job_sf)
-      2'd0: mask <= 9'd127;
-      2'd1: mask <= 9'd255;
-      default: mask <= 9'd511;
-    endcase
   end
+
+  // The bin mask is decoded from size rather than registered on its own. As a register it shared a bit with size,
+  // synthesis merged the two, and the netlist's flops then no longer matched the RTL's by name.
+  assign mask = 9'(size - 10'd1);
 
   // Matches of the three bins against the slot's bin, within one bin modulo N
   logic [2:0] near;
@@ -176,7 +175,8 @@ module preamble_search #(
   end
 
   // Up-job slot update. DECIDE registers which of five new slot values UPDATE takes, so UPDATE is one
-  // multiplexer behind a registered select.
+  // multiplexer behind registered selects. The select is kept as one flag for each value but the fresh run, all low
+  // for that one, because synthesis recoded an encoded select one-hot and its flops no longer matched the RTL's.
   typedef enum logic [2:0] {
     TAKE_FRESH,
     TAKE_EXTEND,
@@ -185,7 +185,10 @@ module preamble_search #(
     TAKE_CLEAR
   } update_t;
 
-  update_t     update_kind;
+  logic        take_extend;
+  logic        take_promote;
+  logic        take_wait;
+  logic        take_clear;
   update_t     update_kind_next;
   slot_t       fresh;
   slot_t       updated;
@@ -229,32 +232,26 @@ module preamble_search #(
       end
     end
 
-    case (update_kind)
-      TAKE_EXTEND: begin
-        updated.state = SLOT_RUN;
-        updated.count = count_next;
-        updated.bin = hit_bin;
-        updated.power = '0;
-      end
-      TAKE_PROMOTE: begin
-        updated.state = SLOT_CANDIDATE;
-        updated.count = 4'd0;
-        updated.bin = hit_bin;
-        updated.power = hit_power;
-      end
-      TAKE_WAIT: begin
-        updated.state = SLOT_CANDIDATE;
-        updated.count = count_next;
-        updated.bin = slot.bin;
-        updated.power = '0;
-      end
-      TAKE_CLEAR: begin
-        updated = '0;
-      end
-      default: begin
-        updated = fresh;
-      end
-    endcase
+    if (take_extend) begin
+      updated.state = SLOT_RUN;
+      updated.count = count_next;
+      updated.bin = hit_bin;
+      updated.power = '0;
+    end else if (take_promote) begin
+      updated.state = SLOT_CANDIDATE;
+      updated.count = 4'd0;
+      updated.bin = hit_bin;
+      updated.power = hit_power;
+    end else if (take_wait) begin
+      updated.state = SLOT_CANDIDATE;
+      updated.count = count_next;
+      updated.bin = slot.bin;
+      updated.power = '0;
+    end else if (take_clear) begin
+      updated = '0;
+    end else begin
+      updated = fresh;
+    end
   end
 
   // Pairing with the down-chirp peak, one short add per step. The rate is negated and the start added in two
@@ -416,7 +413,10 @@ module preamble_search #(
       DECIDE: begin
         hit_bin <= hit_bin_next;
         hit_power <= hit_power_next;
-        update_kind <= update_kind_next;
+        take_extend <= (update_kind_next == TAKE_EXTEND);
+        take_promote <= (update_kind_next == TAKE_PROMOTE);
+        take_wait <= (update_kind_next == TAKE_WAIT);
+        take_clear <= (update_kind_next == TAKE_CLEAR);
       end
       UPDATE: begin
         slot <= updated;
