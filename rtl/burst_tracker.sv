@@ -94,21 +94,14 @@ module burst_tracker (
     logic [33:0] group_generate;
     logic [33:0] group_propagate;
     propagate = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_generate = (a & b) | {33'd0, propagate[0] & carry_in};
     group_propagate = propagate;
+
+    // Each level works on whole words, because a loop over single bits simulates many times slower. The
+    // shifted-in zeros and the mask of ones leave the positions below the distance as they are.
     for (int distance = 1; distance < 34; distance = 2 * distance) begin
-      logic [33:0] next_generate;
-      logic [33:0] next_propagate;
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int position = distance; position < 34; position++) begin
-        next_generate[position] = group_generate[position]
-                                | (group_propagate[position] & group_generate[position - distance]);
-        next_propagate[position] = group_propagate[position] & group_propagate[position - distance];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
+      group_generate = group_generate | (group_propagate & (group_generate << distance));
+      group_propagate = group_propagate & ((group_propagate << distance) | ((34'd1 << distance) - 34'd1));
     end
     return propagate ^ {group_generate[32:0], carry_in};
   endfunction
