@@ -1,4 +1,4 @@
-# ECO on the routed database: leftover slew, capacitance and setup misses, then the changed nets routed again
+# ECO on the routed database: rebuffer chains, leftover slew, capacitance, setup and hold misses, then the changed nets routed again
 source flow/common.tcl
 set ::clock_tree_built 1
 set out_dir $build_dir/eco
@@ -55,14 +55,20 @@ proc read_corner_spefs {nominal} {
     read_spef -corner $corner $spef
   }
 }
+
+# Nets that the edits change are timed with placement estimates, every other net with its
+# extracted parasitics. The fill cells go first: removing cells once the estimates are set
+# leaves the estimator inconsistent (EST-0104), and repair then stops.
+remove_fillers
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
 read_corner_spefs $out_dir/nominal.spef
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are read
 # once the clock nets carry their extracted parasitics
 read_checked_sdc $flow_sdc
 add_hold_guards
-source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
 report_corners $report_dir/before.rpt "flow/eco.tcl, routed database before the ECO"
@@ -81,12 +87,83 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Fill out, incremental global routing in
-remove_fillers
+# Rebuffer chains
+# Setup repair in the earlier stages left runs of a dozen or more single-load buffers within a
+# few microns of each other, up to 3 ns of plain delay on the worst paths. A run of three or
+# more that carries a path under the setup margin is removed before any repair. The list is
+# checked to be non-empty, because remove_buffers without names strips every buffer, the
+# clock tree too.
+set eco_setup_margin 0.15
+proc chain_buffer {inst} {
+  expr {$inst ne "NULL" && [string match rebuffer* [$inst getName]]
+    && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+# The next buffer of a chain: the only load of this one, itself a chain buffer
+proc next_in_chain {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [chain_buffer [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+proc driver_iterm {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set chain_names {}
+set chain_drivers {}
+foreach inst [$block getInsts] {
+  if {![chain_buffer $inst]} {
+    continue
+  }
+  set driver [driver_iterm $inst]
+  if {$driver ne "NULL" && [chain_buffer [$driver getInst]] && [next_in_chain [$driver getInst]] eq $inst} {
+    continue
+  }
+  set chain [list $inst]
+  while {[set next [next_in_chain [lindex $chain end]]] ne "NULL"} {
+    lappend chain $next
+  }
+  set slack [get_property [get_pins [$inst getName]/X] slack_max]
+  if {[llength $chain] >= 3 && $driver ne "NULL" && $slack < $eco_setup_margin} {
+    puts [format "Rebuffer chain of %d after %s, slack %.3f ns" [llength $chain] [[$driver getInst] getName] $slack]
+    lappend chain_drivers $driver
+    foreach buffer $chain {
+      lappend chain_names [$buffer getName]
+    }
+  }
+}
+if {[llength $chain_names]} {
+  remove_buffers {*}$chain_names
+}
+puts [format "Rebuffer chains removed: %d, %d buffers, setup WNS %.3f ns" [llength $chain_drivers] \
+  [llength $chain_names] [sta::worst_slack -max -scene slow]]
+
+# Incremental global routing in. The router takes up only nets that change from here on, so
+# each net that a removed chain merged is disconnected from its driver and connected again.
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+foreach driver $chain_drivers {
+  set net [$driver getNet]
+  $driver disconnect
+  $driver connect $net
+}
 
 # Slew and capacitance
 # Pins over their limit at the slow corner, by kind. Antenna diodes add to a net's capacitance
@@ -180,16 +257,15 @@ foreach {kind pin_name} [limit_misses] {
   }
 }
 
-# Setup on the few endpoints left, with a margin for the new wires. Resized cells lose their
-# extracted wires here, so repair reads them about 0.07 ns too well (an endpoint predicted at
-# +0.045 ns was -0.028 ns at sign-off); the margin covers that. Hold is repaired only where it
-# fails, to keep the edits small.
-set eco_setup_margin 0.15
+# Setup on the few endpoints left, with a margin for the new wires. Hold is repaired only
+# where it is under its margin, to keep the edits small. With a hold margin of zero, an SRAM
+# data pin repaired here still missed by 0.3 ps at sign-off.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_utilization $repair_max_utilization -verbose
-if {[sta::worst_slack -min -scene fast] < 0.0 || [sta::worst_slack -min -scene slow] < 0.0} {
+set eco_hold_margin 0.03
+if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
   unset_dont_use $hold_delay_cell
-  repair_timing -hold -hold_margin 0.0 -max_utilization $repair_max_utilization -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell
 }
 
