@@ -87,10 +87,10 @@ proc centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
-# Halve a leaf list across its longer side until each part holds at most tap_size leaves, at
-# most the given number of parts in all
-proc bisect {leaves parts} {
-  if {$parts <= 1 || [llength $leaves] <= $::tap_size} {
+# Halve a leaf list across its longer side until each part holds at most size leaves, at most
+# the given number of parts in all
+proc bisect {leaves parts size} {
+  if {$parts <= 1 || [llength $leaves] <= $size} {
     return [list $leaves]
   }
   set xs [lmap leaf $leaves {lindex $leaf 1}]
@@ -99,18 +99,21 @@ proc bisect {leaves parts} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $leaves]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 $half-1] [expr {$parts / 2}]] \
-    [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
+  return [concat [bisect [lrange $sorted 0 $half-1] [expr {$parts / 2}] $size] \
+    [bisect [lrange $sorted $half end] [expr {$parts / 2}] $size]]
 }
 
 # Taps for the leaves of one branch end
-# Each tap gets its own copy of every clock gate whose registers it holds, on the same enable,
-# placed at the middle of those registers. A gated branch thus stays as small and local as the
-# tap's own tree, and its registers arrive with the ungated ones around them.
+# Each tap gets its own copies of every clock gate whose registers it holds, on the same enable,
+# one for each group of at most cts_cluster_size of those registers, placed at their middle
+# with one buffer that drives the group. The tree builder treats a copy as one more sink of the
+# tap's tree and builds nothing behind it, so a gated register arrives a gate and a buffer after
+# its ungated neighbours. Left to the tree builder, even eight registers behind a gate got two
+# buffer levels.
 set gate_copies 0
 proc make_taps {leaves net name} {
   set index 0
-  foreach group [bisect $leaves $::tap_fanout] {
+  foreach group [bisect $leaves $::tap_fanout $::tap_size] {
     lassign [centre $group] x y
     set tap [trunk_buffer ${name}_$index $x $y $net]
     set gated {}
@@ -123,28 +126,38 @@ proc make_taps {leaves net name} {
       }
     }
     dict for {gate members} $gated {
-      if {[info exists ::gate_used($gate)]} {
-        set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_$index"]
-        set output [odb::dbNet_create [ord::get_db_block] "[[[$gate findITerm GCLK] getNet] getName]_${name}_$index"]
-        $output setSigType CLOCK
-        foreach pin {GATE SCE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      set part 0
+      foreach cluster [bisect $members [llength $members] $::cts_cluster_size] {
+        if {[info exists ::gate_used($gate)]} {
+          set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_${index}_$part"]
+          set output [odb::dbNet_create [ord::get_db_block] "[[[$gate findITerm GCLK] getNet] getName]_${name}_${index}_$part"]
+          $output setSigType CLOCK
+          foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          [$copy findITerm GCLK] connect $output
+          incr ::gate_copies
+        } else {
+          set copy $gate
+          set ::gate_used($gate) 1
         }
-        [$copy findITerm GCLK] connect $output
-        foreach leaf $members {
+        [$copy findITerm CLK] connect $tap
+        lassign [centre $cluster] x y
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] "[$copy getName]_leaf"]
+        set output [odb::dbNet_create [ord::get_db_block] "[$copy getName]_leaf_out"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$copy findITerm GCLK] getNet]
+        [$buffer findITerm X] connect $output
+        foreach leaf $cluster {
           [lindex $leaf 0] disconnect
           [lindex $leaf 0] connect $output
         }
-        incr ::gate_copies
-      } else {
-        set copy $gate
-        set ::gate_used($gate) 1
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        incr part
       }
-      [$copy findITerm CLK] connect $tap
-      lassign [centre $members] x y
-      $copy setLocation [dbu $x] [dbu $y]
-      $copy setPlacementStatus PLACED
-      lappend ::gated_nets [[[$copy findITerm GCLK] getNet] getName]
     }
     lappend ::tap_nets [$tap getName]
     incr index
@@ -243,7 +256,7 @@ if {$clock_trunk} {
   lassign [centre $near] x y
   set middle [trunk_buffer clk_smp_feed_1 $x $y $net]
   set index 0
-  foreach half [bisect $near 2] {
+  foreach half [bisect $near 2 $tap_size] {
     lassign [centre $half] x y
     make_taps $half [trunk_buffer clk_smp_branch_1_$index $x $y $middle] clk_smp_tap_$index
     incr index
@@ -287,7 +300,11 @@ if {$clock_trunk} {
       assign_ndr -ndr clock_trunk -net $name
     }
   }
-  set leaf_nets [concat $tap_nets $gated_nets]
+
+  # The global router keeps clock nets above the leaves, the trunks first of all, on these
+  # layers. The range is stored in the database, so global routing takes it from here.
+  set_routing_layers -clock [join $trunk_route_layers -]
+  set leaf_nets $tap_nets
 } else {
   foreach net [list $core_net $smp_net] {
     foreach sink [sinks_of $net] {
@@ -395,7 +412,7 @@ report_worst_slack -min -digits 3 >> $report_dir/before_repair.rpt
 # Tap balance
 # The tree builder balances nothing between taps, so a tap whose registers arrive early gets
 # buffers in front of it, one for every balance_step that it is short of the latest tap of its
-# domain at the slow corner.
+# domain at the slow corner. SRAM clock pins are balanced against their own tap's registers.
 if {$clock_trunk} {
   # Latest clock arrival at each register clock pin, from the clock paths only: the
   # controllers' gates also pass their enables' data paths on to the tree.
@@ -412,8 +429,9 @@ if {$clock_trunk} {
     $paths finish
     dict set arrivals [sta::get_full_name $pin] $latest
   }
-  proc tap_latency {net} {
-    set latest 0.0
+  # Register and macro clock pins behind a tap, as {iterm arrival}
+  proc tap_sinks {net} {
+    set found {}
     set nets [list $net]
     while {[llength $nets]} {
       set nets [lassign $nets net]
@@ -424,7 +442,7 @@ if {$clock_trunk} {
         set inst [$iterm getInst]
         set name "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
         if {[dict exists $::arrivals $name]} {
-          set latest [expr {max($latest, [dict get $::arrivals $name])}]
+          lappend found [list $iterm [dict get $::arrivals $name]]
         } else {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -434,35 +452,69 @@ if {$clock_trunk} {
         }
       }
     }
-    return $latest
+    return $found
   }
+
+  # A chain of balance buffers ahead of an input pin, next to the given instance
+  proc delay_pin {input count name beside} {
+    lassign [$beside getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::balance_buffer] "${name}_delay_$i"]
+      set net [odb::dbNet_create [ord::get_db_block] "${name}_delay_${i}_out"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      [$buffer findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+
   set balance_report [open $report_dir/balance.rpt w]
   puts $balance_report "# Written by flow/cts.tcl"
   foreach domain {clk_core clk_smp} {
     set latencies {}
+    set early_macros {}
     foreach name $tap_nets {
-      if {[string match ${domain}_* $name]} {
-        dict set latencies $name [tap_latency [$block findNet $name]]
+      if {![string match ${domain}_* $name]} {
+        continue
+      }
+      set sinks [tap_sinks [$block findNet $name]]
+      dict set latencies $name [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+      set earliest ""
+      foreach sink $sinks {
+        lassign $sink iterm arrival
+        if {![[[$iterm getInst] getMaster] isBlock] && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+        }
+      }
+      foreach sink $sinks {
+        lassign $sink iterm arrival
+        if {[[[$iterm getInst] getMaster] isBlock] && $earliest ne ""} {
+          lappend early_macros [list $iterm [expr {$earliest - $arrival}]]
+        }
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $latencies]]
     dict for {name latency} $latencies {
       set count [expr {int(($latest - $latency) / $balance_step)}]
       set tap [[driver_of [$block findNet $name]] getInst]
-      set input [$tap findITerm A]
-      lassign [$tap getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] "[$tap getName]_delay_$i"]
-        set net [odb::dbNet_create $block "[$tap getName]_delay_${i}_out"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$input getNet]
-        [$buffer findITerm X] connect $net
-        $input disconnect
-        $input connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-      }
+      delay_pin [$tap findITerm A] $count [$tap getName] $tap
       puts $balance_report [format "%-26s latest %.3f ns, %d buffers" $name $latency $count]
+    }
+
+    # The tree builder puts the SRAMs' clock pins on a tree of their own with the clock gates,
+    # which is shallower than the registers' tree, so they arrived up to 0.3 ns ahead of every
+    # register of their tap. Each pin gets a balance buffer for every balance_step of that.
+    foreach macro $early_macros {
+      lassign $macro iterm early
+      set count [expr {max(0, int($early / $balance_step))}]
+      set inst [$iterm getInst]
+      set pin_name "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+      set driver [[driver_of [$iterm getNet]] getInst]
+      delay_pin $iterm $count "[string map {. _ / _ [ _ ] _} $pin_name]" $driver
+      puts $balance_report [format "%-40s %.3f ns ahead of its tap's registers, %d buffers" $pin_name $early $count]
     }
   }
   close $balance_report

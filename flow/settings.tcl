@@ -152,11 +152,13 @@ set cts_buffer_distance 100
 # clock_trunk to 0 for the tree builder's own tree.
 set clock_trunk 1
 set trunk_buffer sg13g2_buf_16
-set trunk_feed_step 800.0
+set trunk_feed_step 900.0
 set trunk_levels 3
 set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set trunk_route_layers {Metal4 Metal5}
 set tap_size 140
 set tap_fanout 8
+set gate_buffer sg13g2_buf_8
 # clk_smp registers farther than this from the middle of the domain, the output unit's drop
 # counter synchronizers in the east, get a feed of their own
 set smp_reach 800.0
