@@ -492,17 +492,37 @@ Clock trees
 -----------
 
 Both fast domains get a designed trunk from their controller at the west end. clk_core runs a feed of buf_16
-repeaters along the middle of the central band to the middle of the strip, then a balanced binary tree to eight
-branch ends. clk_smp gets a feed beside its mux, one buffer at the middle of its registers and two branches. The
-sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of the rest of
-their domain, so they get a feed of their own. Below each branch end the registers are split in two along the
-longer side, again and again, into at most eight taps of about 140 registers, and each tap buffer sits at the
-centre of its registers. Every tap gets its own copy of each clock gate whose registers it holds, on the same
-enable, so that no gated branch runs along the strip. The tree builder builds only below the taps. A tap that
-arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
+repeaters, one every 900 um, along the middle of the central band to the middle of the strip, then a balanced
+binary tree to eight branch ends. clk_smp gets a feed beside its mux, one buffer at the middle of its registers and
+two branches. The sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of
+the rest of their domain, so they get a feed of their own. Below each branch end the registers are split in two
+along the longer side, again and again, into at most eight taps of about 140 registers, and each tap buffer sits at
+the centre of its registers. The trunk nets above the taps are routed on Metal4 and Metal5 with double width and
+spacing.
 
-The trunk is a fixed cost: the port buffer, the controller's gate and mux and 3.6 mm of wire take about 2 ns at
-the slow corner, which leaves about 0.7 ns of the 2.7 ns insertion limit below the clk_core taps.
+Every tap gets its own copies of each clock gate whose registers it holds, on the same enable, one copy for each
+group of at most eight of those registers. The copy sits at the middle of its group and drives it through one buf_8.
+The tree builder builds only below the taps and treats each copy as one more sink, so a gated register arrives one
+gate and one buffer after its ungated neighbours. Left to the tree builder, even eight registers behind a gate got
+two buffer levels, which cost 0.59 ns of skew. A tap that arrives early gets one buf_8 in front of it for every
+0.12 ns, judged at the slow corner after the tree. An SRAM clock pin gets the same against the registers of its own
+tap, because the tree builder clocks the macros from a shallower tree than the registers (design review, finding 10:
+no early macro clock).
+
+The trunk is a fixed cost. At the slow corner the port buffer and the controller take about 0.49 ns, the feed
+0.56 ns, the branches 0.56 ns and the tap 0.18 ns, so about 1.8 ns of the 2.7 ns insertion limit is spent before the
+leaves. The leaves add about 0.4 ns and a gate copy with its buffer about 0.4 ns. These figures are global-route
+estimates on the placed database of the af8f34b release run (clk_core 2.12 to 2.59 ns, skew 0.47 ns).
+
+ECO stage
+---------
+
+The routed database gets one scripted ECO round before fill and GDS. It first removes chains of three or more
+single-load rebuffer cells that earlier setup repair left on paths under the setup margin, because such a chain
+added up to 3 ns of plain delay. It then fixes slew and capacitance at SRAM pins, repairs setup to a margin of
+0.15 ns and hold to a margin of 0.03 ns, and routes the changed nets again. Nets that the round changes are timed
+with placement estimates and every other net keeps its extracted parasitics, so the repair sees what sign-off will
+see.
 
 The project's checks
 --------------------
