@@ -467,6 +467,24 @@ RTL freeze
 The RTL is frozen as it stands at commit 957d42e. From there on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. Coverage joins continuous integration from the freeze on.
 
+Changes since the freeze, each proven equal to the module it replaces by Yosys's equivalence checker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Module
+     - Reason
+   * - b843a43
+     - preamble_search
+     - Sign-off's rtl check (release run at bc83a11) found 57 registers whose next states differ from the RTL,
+       because synthesis recoded the update select one-hot and merged a bit of the bin mask with the size
+       register. The select is now four registered flags and the mask is decoded from the size.
+   * - 4ee829b
+     - burst_tracker
+     - The bench took about 80 s against the 40 s that the plan allows, half of it in the tracker's bit-level
+       prefix adders. They now work on whole words, and the bench takes 36.8 s of CPU time.
+
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
 .. list-table::
