@@ -1,6 +1,10 @@
 include = "signoff/glacier_demod.limits.toml"
 design = "design.json"
 
+# The power check's workload run on the final netlist takes about 27 minutes of its 40 on an idle machine, and
+# the release run at 9e23b8e timed out there with two other runs beside it
+patience = 2
+
 [files]
 synth = "build/synth/glacier_demod.v"
 odb = "build/final/glacier_demod.odb"
