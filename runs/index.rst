@@ -104,6 +104,34 @@ macro area reported by OpenROAD.
      - 0
      - 2,036,514
 
+   * - release run in a clean clone, old ECO stage
+     - 9e23b8e
+     - GDS, views, a full sign-off run and every project check; power and IR timed out
+     - -0.439
+     - -0.583
+     - -0.00017
+     - 0
+     - 0
+     - 2,036,498
+   * - ECO stage of 9f8e881 on the 9e23b8e routed database, scratch clone
+     - 9e23b8e (flow/eco.tcl of 9f8e881)
+     - ECO, GDS, views, a full sign-off run and every project check
+     - +0.134
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 2,035,977
+   * - release run in a clean clone, new clock trees and RTL changes; figures at global route
+     - 60c5dcd
+     - global route (the run went on to detailed routing)
+     - +0.196
+     - 0
+     - +0.051
+     - 0
+     - not routed
+     - 2,029,765
+
 The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
 drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
 
@@ -116,3 +144,6 @@ Records:
 - 2026-12-20-second-route.rst: the second route on the current RTL, hold met.
 - 2026-12-21-release-bc83a11.rst: the first release run from a clean clone, with the project's checks.
 - 2026-12-21-release-af8f34b.rst: the release run with the new clock trees.
+- 2026-12-21-release-9e23b8e.rst: the release run with the ECO stage and every project check, and the new ECO stage on
+  its routed database.
+- 2026-12-21-clock-trees-60c5dcd.rst: where clk_core's insertion went, the new gate copies, judged at global route.

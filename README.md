@@ -8,66 +8,68 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Routed layout, release run at af8f34b before the ECO stage](runs/figures/release-af8f34b.png)
+![Routed layout after the ECO stage of 9f8e881 on the 9e23b8e release database](runs/figures/eco-9f8e881.png)
 
 ## Status
 
-Not signed off. The RTL is frozen at 957d42e (doc/plan.rst, "RTL freeze"). Two release runs, each `make signoff`
-in a clean clone with an empty build folder, have built the block from synthesis to GDS and hand-off views and run
-the full sign-off in all three modes (runs/index.rst):
+Not signed off. The RTL was frozen at 957d42e (doc/plan.rst, "RTL freeze"), and two changes have followed with
+reasons from sign-off reports (b843a43, 4ee829b). The release run at 9e23b8e (runs/2026-12-21-release-9e23b8e.rst),
+`make signoff` in a clean clone with an empty build folder, built the block from synthesis through the ECO stage to
+GDS and hand-off views, ran the full sign-off in func, shift and capture, and ran every project check with its
+failing input. It ended SIGNOFF FAIL with 24 checks passed. Setup missed by 0.439 ns on 3 clock-gate enables, hold
+by 0.00017 ns on one SRAM pin, and power and IR drop stopped on a time-out of their gate-level workload run while
+two other runs loaded the machine.
 
-- bc83a11 (runs/2026-12-21-release-bc83a11.rst): SIGNOFF FAIL with 20 checks passed. Routing, DRC, LVS, antennas,
-  equivalence, gate simulation, power and IR drop pass, hold is met everywhere, setup misses by 0.308 ns on 7
-  endpoints. The failures that were stale rows are gone from signoff/pending.
-- af8f34b (runs/2026-12-21-release-af8f34b.rst), with designed clock trees for both domains: clk_smp now meets its
-  insertion and skew limits, clk_core misses them by 0.29 ns and 0.05 ns. Its tap balance buffers' nets carried
-  the buffers' own names, so sign-off could not read its netlist. The ECO stage (flow/eco.tcl, which also renames
-  such nets) then ran on its routed database, and `make signoff` on the result gave SIGNOFF FAIL with 25 checks passed. Its only failed check was electrical, whose pending row no longer matched anything (the ECO had cleared the slew misses; the row is gone now); rtl, slack and record stayed open on their rows. Power is 86.2 mW and IR drop 0.11% there.
+The ECO stage of 9f8e881 then ran on that routed database in a scratch clone of 9e23b8e, followed by `make
+signoff`: setup +0.134 ns and hold +0.031 ns in every mode and corner, 26 checks passed, power and IR drop pass.
+Its only failed check was the stale slack row, now gone, and rtl and record stayed open.
 
-On the bc83a11 database the ECO stage took setup from -0.308 ns to -0.028 ns and cleared the SRAM slew and load
-misses. The block is one flat level, so there is no partition and no flat-timing script.
+The current commit also carries new clock trees (60c5dcd), which met the clk_core limits at global route but have
+not been routed yet, and two RTL changes that clear the rtl check and bring the bench under 40 s. A release run
+of all of it is the next step. The block is one flat level, so there is no partition and no flat-timing script.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | -0.439 ns (func and capture, 3 endpoints, TNS -0.583 ns); shift met | release run af8f34b with the ECO stage of 60d8c38 |
-| Hold, every mode, fast corner | met | -0.0003 ns on one SRAM write-data pin | release run af8f34b with the ECO stage of 60d8c38 |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.010 ns, clk_smp 2.010 ns (`make check_clock_tree`) | release run af8f34b with the ECO stage of 60d8c38 |
-| Skew, both fast domains | at most 0.6 ns | clk_core 0.657 ns, clk_smp 0.447 ns at the slow corner; 0.252 and 0.164 ns at the fast corner | release run af8f34b with the ECO stage of 60d8c38 |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run, bc83a11 |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run, bc83a11 |
-| Placed cells | about 32,000 | 84,268 placed cells (61,289 logic cells), 7 macros | release run af8f34b with the ECO stage of 60d8c38 |
-| Utilization when the core is sized | 53% | 53.1% at the floorplan; 59.8% routed | release run, bc83a11 |
-| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run, bc83a11 |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run af8f34b with the ECO stage of 60d8c38 |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 80 s of simulation | release run, bc83a11 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only mutants, 4902bd3 |
-| Coverage by the bench's runs | 90% of lines and of branches | 98.46% of lines, 97.62% of branches | release run, bc83a11 |
-| Power, static IR drop | IR drop at most 3% a rail | 86.2 mW, 0.11% | release run af8f34b with the ECO stage of 60d8c38 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run af8f34b with the ECO stage of 60d8c38 |
+| Setup, every mode, slow corner | met | +0.134 ns (func and capture; shift +0.856 ns) | ECO of 9f8e881 on the 9e23b8e database |
+| Hold, every mode, fast corner | met | +0.031 ns | ECO of 9f8e881 on the 9e23b8e database |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.010 ns, clk_smp 2.010 ns (`make check_clock_tree`); clk_core 2.592 ns at global route with the trees of 60c5dcd | release run 9e23b8e; runs/2026-12-21-clock-trees-60c5dcd.rst |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.657 ns, clk_smp 0.447 ns at the slow corner; 0.252 and 0.164 ns at the fast corner; clk_core 0.468 ns at global route with the trees of 60c5dcd | release run 9e23b8e; runs/2026-12-21-clock-trees-60c5dcd.rst |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 9e23b8e |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 9e23b8e |
+| Placed cells | about 32,000 | 84,190 placed cells (61,289 logic cells), 7 macros | ECO of 9f8e881 on the 9e23b8e database |
+| Utilization when the core is sized | 53% | 53.1% at the floorplan; 60.7% routed | release run 9e23b8e |
+| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 9e23b8e |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 9e23b8e |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 36.8 s of CPU time (80.6 s before 4ee829b) | signoff --only design,bench,coverage,mutants on 4ee829b |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only design,bench,coverage,mutants on 4ee829b |
+| Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | signoff --only design,bench,coverage,mutants on 4ee829b |
+| Power, static IR drop | IR drop at most 3% a rail | 86.2 mW, 0.11% | ECO of 9f8e881 on the 9e23b8e database |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run 9e23b8e and the ECO of 9f8e881 on it |
 
 ## Closed and open
 
 Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with their tests
 (doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze, the flow from
-synthesis to GDS and hand-off views with its stage checks, and the project's own checks: controller simulation,
-clocking through the controllers, skew and insertion delay, scan shift through every chain, four-state reset
-simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI or
-`make signoff` runs.
+synthesis to GDS and hand-off views with its stage checks and the ECO stage, and the project's own checks:
+controller simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain,
+four-state reset simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI
+or `make signoff` runs. Setup and hold are met on the 9e23b8e database with the ECO stage of 9f8e881.
 
 Open (signoff/pending has each with its figure):
-- Setup -0.439 ns on 3 clock-gate enable endpoints and hold -0.0003 ns on one SRAM pin after the ECO stage. The
-  ECO halved TNS but made the worst endpoint worse, since repair judged resized cells without their extracted wires.
-- Sign-off's rtl check finds 57 registers of the preamble search whose next states differ from the RTL. Synthesis
-  re-encodes one selector one-hot and merges two registers that load the same bit, so the check pairs registers
-  that hold different things; from reset both behave alike. An RTL rewrite that keeps the encoding is shown
-  equivalent on the module and waits for the next build (runs/2026-12-21-release-bc83a11.rst).
-- clk_core's insertion delay (3.01 ns) and skew (0.66 ns) at the slow corner. The controller and 3.6 mm of trunk
-  take about 2 ns, which leaves about 0.7 ns below the taps.
-- The bench's eleven runs take about 80 s against the specification's 40 s. Most of it is the tracker's bit-level
-  parallel-prefix adders, which Verilator evaluates gate by gate.
+- clk_core's insertion delay (3.010 ns) and skew (0.657 ns) at the slow corner on the routed 9e23b8e database. The
+  trees of 60c5dcd gave 2.592 ns and 0.468 ns at global route; the routed figure is not in yet.
+- runs/signoff.csv still holds the first route's figures, so sign-off's record check fails until it is renewed.
+
+Fixed at this commit but not yet seen in a release run:
+- Sign-off's rtl check found 57 registers of the preamble search differing in the 9e23b8e run. The RTL change of
+  b843a43 removes that on a synthesized and scan-stitched database (0 of 10,501 registers differ), but no routed
+  database of it has been checked.
+- The bench takes 36.8 s of CPU time since 4ee829b, measured on a loaded machine, which leaves little margin
+  under 40 s.
+
+Known and accepted:
 - Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
 - The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
-- runs/signoff.csv still holds the first route's figures, so sign-off's record check fails until it is renewed.
 
 ## Layout of the repository
 
@@ -105,8 +107,8 @@ database in build/.
 
     make signoff THREADS=8
 
-It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 2.5 hours on 8 threads), runs
-`signoff run signoff/glacier_demod.toml` in all three modes (about 40 minutes), then the project's own checks on
+It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 2.7 hours on 8 threads), runs
+`signoff run signoff/glacier_demod.toml` in all three modes (about 50 minutes), then the project's own checks on
 the result: floorplan and scan targets, clocking through the controllers, controller simulation, four-state reset
 simulation, skew and insertion delay (`make check_clock_tree`), scan shift through every chain (`make scan_shift`),
 each with its failing input. Every check runs, and the target fails if any failed. Results are under build/;
