@@ -47,7 +47,9 @@ the final netlist::
 
 That run takes about 27 minutes on an idle machine (1,593 s in the ECO run on the af8f34b database). Here it had
 two other flow runs beside it, and the load average reached 33 on 15 cores. The sign-off configuration now sets
-``patience = 2``, and ``signoff run --only power,ir`` was run again on this database afterwards (below).
+``patience = 2``. ``signoff run --only power,ir`` then ran again on this database in the same clone, with the
+machine less loaded and the configuration of 9e23b8e (no patience), and both passed: 86.17 mW and 0.11% IR drop,
+the power check taking 1,632 s in all.
 
 Worst paths of each mode and corner, with sign-off's extraction:
 
@@ -134,8 +136,8 @@ flow/eco.tcl was taken from 9f8e881, so that no earlier stage was rebuilt, and t
      - 84,267, 1,378,062 um2
      - 84,190, 1,377,541 um2
    * - Power, IR drop
-     - time-out
-     - 86.2 mW, 0.11%
+     - time-out; 86.17 mW, 0.11% when run again
+     - 86.18 mW, 0.11%
    * - Checks passed
      - 24
      - 26

@@ -18,7 +18,7 @@ reasons from sign-off reports (b843a43, 4ee829b). The release run at 9e23b8e (ru
 GDS and hand-off views, ran the full sign-off in func, shift and capture, and ran every project check with its
 failing input. It ended SIGNOFF FAIL with 24 checks passed. Setup missed by 0.439 ns on 3 clock-gate enables, hold
 by 0.00017 ns on one SRAM pin, and power and IR drop stopped on a time-out of their gate-level workload run while
-two other runs loaded the machine.
+two other runs loaded the machine. Run again on the same database, power (86.17 mW) and IR drop (0.11%) passed.
 
 The ECO stage of 9f8e881 then ran on that routed database in a scratch clone of 9e23b8e, followed by `make
 signoff`: setup +0.134 ns and hold +0.031 ns in every mode and corner, 26 checks passed, power and IR drop pass.
