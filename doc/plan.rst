@@ -483,7 +483,7 @@ Changes since the freeze, each proven equal to the module it replaces by Yosys's
    * - 4ee829b
      - burst_tracker
      - The bench took about 80 s against the 40 s that the plan allows, half of it in the tracker's bit-level
-       prefix adders. They now work on whole words, and the bench takes 36.8 s of CPU time.
+       prefix adders. They now work on whole words, and the bench takes 36.8 to 40.2 s of CPU time.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 

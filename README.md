@@ -40,7 +40,7 @@ of all of it is the next step. The block is one flat level, so there is no parti
 | Utilization when the core is sized | 53% | 53.1% at the floorplan; 60.7% routed | release run 9e23b8e |
 | Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 9e23b8e |
 | Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 9e23b8e |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 36.8 s of CPU time (80.6 s before 4ee829b) | signoff --only design,bench,coverage,mutants on 4ee829b |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 36.8 s and 40.2 s of CPU time on a loaded machine (80.6 s before 4ee829b) | signoff --only design,bench,coverage,mutants on 4ee829b; CI at 45a56a5 |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only design,bench,coverage,mutants on 4ee829b |
 | Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | signoff --only design,bench,coverage,mutants on 4ee829b |
 | Power, static IR drop | IR drop at most 3% a rail | 86.2 mW, 0.11% | ECO of 9f8e881 on the 9e23b8e database |
@@ -58,14 +58,15 @@ or `make signoff` runs. Setup and hold are met on the 9e23b8e database with the 
 Open (signoff/pending has each with its figure):
 - clk_core's insertion delay (3.010 ns) and skew (0.657 ns) at the slow corner on the routed 9e23b8e database. The
   trees of 60c5dcd gave 2.592 ns and 0.468 ns at global route; the routed figure is not in yet.
-- runs/signoff.csv still holds the first route's figures, so sign-off's record check fails until it is renewed.
+- The bench takes 36.8 to 40.2 s of CPU time since 4ee829b (80.6 s before), measured on a loaded machine, so it sits
+  at the specification's 40 s.
 
 Fixed at this commit but not yet seen in a release run:
 - Sign-off's rtl check found 57 registers of the preamble search differing in the 9e23b8e run. The RTL change of
   b843a43 removes that on a synthesized and scan-stitched database (0 of 10,501 registers differ), but no routed
   database of it has been checked.
-- The bench takes 36.8 s of CPU time since 4ee829b, measured on a loaded machine, which leaves little margin
-  under 40 s.
+- runs/signoff.csv now holds the figures of the ECO run of 9f8e881 on the 9e23b8e database. The next release run
+  at this commit moves cell area, wire length and slack by design, and will be recorded again.
 
 Known and accepted:
 - Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
