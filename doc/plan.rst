@@ -530,7 +530,8 @@ no early macro clock).
 The trunk is a fixed cost. At the slow corner the port buffer and the controller take about 0.49 ns, the feed
 0.56 ns, the branches 0.56 ns and the tap 0.18 ns, so about 1.8 ns of the 2.7 ns insertion limit is spent before the
 leaves. The leaves add about 0.4 ns and a gate copy with its buffer about 0.4 ns. These figures are global-route
-estimates on the placed database of the af8f34b release run (clk_core 2.12 to 2.59 ns, skew 0.47 ns).
+estimates on the placed database of the af8f34b release run (clk_core 2.12 to 2.59 ns, skew 0.47 ns). Routed, in the
+release run at 60c5dcd, clk_core reads 2.25 to 2.72 ns with a skew of 0.47 ns at the slow corner.
 
 ECO stage
 ---------

@@ -80,8 +80,10 @@ with 627 gate copies instead of 372, no clock cell over a fanout of 8, and the w
 76 ps. The estimate at global route ignores the trunk's double width, and in the 9e23b8e run the routed figure came
 out 0.24 to 0.34 ns below the global-route estimate, so the routed figure still has to be read.
 
-The release run at 60c5dcd (clean clone, THREADS=8, with the RTL changes b843a43 and 4ee829b) reached global route
-with these figures from the flow's own reports:
+The release run at 60c5dcd (clean clone, THREADS=8, with the RTL changes b843a43 and 4ee829b) then built the
+trees from scratch. After routing, clk_core reads 2.247 to 2.721 ns with a skew of 0.474 ns at the slow corner,
+19 pins over the limit by up to 21 ps (runs/2026-12-21-release-60c5dcd.rst). Its flow reports at the tree and at
+global route:
 
 .. list-table::
    :header-rows: 1

@@ -122,15 +122,15 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,035,977
-   * - release run in a clean clone, new clock trees and RTL changes; figures at global route
+   * - release run in a clean clone, new clock trees, RTL changes and the new ECO stage
      - 60c5dcd
-     - global route (the run went on to detailed routing)
-     - +0.196
+     - GDS, views, a full sign-off run and every project check
+     - +0.146
      - 0
-     - +0.051
+     - +0.025
      - 0
-     - not routed
-     - 2,029,765
+     - 0
+     - 2,030,349
 
 The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
 drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
@@ -147,3 +147,4 @@ Records:
 - 2026-12-21-release-9e23b8e.rst: the release run with the ECO stage and every project check, and the new ECO stage on
   its routed database.
 - 2026-12-21-clock-trees-60c5dcd.rst: where clk_core's insertion went, the new gate copies, judged at global route.
+- 2026-12-21-release-60c5dcd.rst: the release run with the new clock trees, the RTL changes and the new ECO stage.

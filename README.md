@@ -8,43 +8,40 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Routed layout after the ECO stage of 9f8e881 on the 9e23b8e release database](runs/figures/eco-9f8e881.png)
+![Routed layout, release run at 60c5dcd](runs/figures/release-60c5dcd.png)
 
 ## Status
 
 Not signed off. The RTL was frozen at 957d42e (doc/plan.rst, "RTL freeze"), and two changes have followed with
-reasons from sign-off reports (b843a43, 4ee829b). The release run at 9e23b8e (runs/2026-12-21-release-9e23b8e.rst),
-`make signoff` in a clean clone with an empty build folder, built the block from synthesis through the ECO stage to
-GDS and hand-off views, ran the full sign-off in func, shift and capture, and ran every project check with its
-failing input. It ended SIGNOFF FAIL with 24 checks passed. Setup missed by 0.439 ns on 3 clock-gate enables, hold
-by 0.00017 ns on one SRAM pin, and power and IR drop stopped on a time-out of their gate-level workload run while
-two other runs loaded the machine. Run again on the same database, power (86.17 mW) and IR drop (0.11%) passed.
+reasons from sign-off reports (b843a43, 4ee829b). The latest release run, at 60c5dcd (runs/2026-12-21-release-60c5dcd.rst),
+was `make signoff` in a clean clone with an empty build folder: synthesis through the ECO stage to GDS and
+hand-off views, the full sign-off in func, shift and capture, and every project check with its failing input. Its
+sign-off passed 26 checks, with setup (+0.146 ns) and hold (+0.025 ns) met in every mode and corner and the rtl
+check clean. It ended SIGNOFF FAIL only because the pending list of its clone still held rows for slack and rtl that
+nothing failed under any more; those rows are gone now. Open items are clk_core's insertion delay, 21 ps over its
+limit on 19 pins, and the bench's time, which sits at the 40 s limit.
 
-The ECO stage of 9f8e881 then ran on that routed database in a scratch clone of 9e23b8e, followed by `make
-signoff`: setup +0.134 ns and hold +0.031 ns in every mode and corner, 26 checks passed, power and IR drop pass.
-Its only failed check was the stale slack row, now gone, and rtl and record stayed open.
-
-The current commit also carries new clock trees (60c5dcd), which met the clk_core limits at global route but have
-not been routed yet, and two RTL changes that clear the rtl check and bring the bench under 40 s. A release run
-of all of it is the next step. The block is one flat level, so there is no partition and no flat-timing script.
+The release run at 9e23b8e (runs/2026-12-21-release-9e23b8e.rst) before it had the old ECO stage and clock trees,
+and the ECO stage of 9f8e881 was first tried on its routed database. The block is one flat level, so there is no
+partition and no flat-timing script.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | +0.134 ns (func and capture; shift +0.856 ns) | ECO of 9f8e881 on the 9e23b8e database |
-| Hold, every mode, fast corner | met | +0.031 ns | ECO of 9f8e881 on the 9e23b8e database |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 3.010 ns, clk_smp 2.010 ns (`make check_clock_tree`); clk_core 2.592 ns at global route with the trees of 60c5dcd | release run 9e23b8e; runs/2026-12-21-clock-trees-60c5dcd.rst |
-| Skew, both fast domains | at most 0.6 ns | clk_core 0.657 ns, clk_smp 0.447 ns at the slow corner; 0.252 and 0.164 ns at the fast corner; clk_core 0.468 ns at global route with the trees of 60c5dcd | release run 9e23b8e; runs/2026-12-21-clock-trees-60c5dcd.rst |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 9e23b8e |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 9e23b8e |
-| Placed cells | about 32,000 | 84,190 placed cells (61,289 logic cells), 7 macros | ECO of 9f8e881 on the 9e23b8e database |
-| Utilization when the core is sized | 53% | 53.1% at the floorplan; 60.7% routed | release run 9e23b8e |
-| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 9e23b8e |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 9e23b8e |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 36.8 s and 40.2 s of CPU time on a loaded machine (80.6 s before 4ee829b) | signoff --only design,bench,coverage,mutants on 4ee829b; CI at 45a56a5 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | signoff --only design,bench,coverage,mutants on 4ee829b |
-| Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | signoff --only design,bench,coverage,mutants on 4ee829b |
-| Power, static IR drop | IR drop at most 3% a rail | 86.2 mW, 0.11% | ECO of 9f8e881 on the 9e23b8e database |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run 9e23b8e and the ECO of 9f8e881 on it |
+| Setup, every mode, slow corner | met | +0.146 ns (func and capture; shift +1.330 ns) | release run 60c5dcd |
+| Hold, every mode, fast corner | met | +0.025 ns | release run 60c5dcd |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.721 ns (19 of 8,279 pins over; 2.561 ns in shift), clk_smp 2.001 ns (`make check_clock_tree`) | release run 60c5dcd |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.474 ns, clk_smp 0.483 ns at the slow corner; 0.174 and 0.181 ns at the fast corner | release run 60c5dcd |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 60c5dcd |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 60c5dcd |
+| Placed cells | about 32,000 | 83,748 placed cells (61,279 logic cells), 7 macros | release run 60c5dcd |
+| Utilization when the core is sized | 53% | 53.1% at the floorplan; 60.5% routed | release run 60c5dcd |
+| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 60c5dcd |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 60c5dcd |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 39.0 s of CPU time on a loaded machine (36.8 to 40.2 s in other runs; 80.6 s before 4ee829b) | release run 60c5dcd |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | release run 60c5dcd |
+| Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | release run 60c5dcd |
+| Power, static IR drop | IR drop at most 3% a rail | 87.6 mW, 0.10% | release run 60c5dcd |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run 60c5dcd |
 
 ## Closed and open
 
@@ -53,20 +50,13 @@ Closed: specification and interface (doc/plan.rst, doc/interface.rst), both desi
 synthesis to GDS and hand-off views with its stage checks and the ECO stage, and the project's own checks:
 controller simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain,
 four-state reset simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI
-or `make signoff` runs. Setup and hold are met on the 9e23b8e database with the ECO stage of 9f8e881.
+or `make signoff` runs. Setup, hold, the rtl check, power, IR drop, DRC and LVS pass in the release run at 60c5dcd.
 
 Open (signoff/pending has each with its figure):
-- clk_core's insertion delay (3.010 ns) and skew (0.657 ns) at the slow corner on the routed 9e23b8e database. The
-  trees of 60c5dcd gave 2.592 ns and 0.468 ns at global route; the routed figure is not in yet.
-- The bench takes 36.8 to 40.2 s of CPU time since 4ee829b (80.6 s before), measured on a loaded machine, so it sits
+- clk_core's insertion delay at the slow corner in func and capture: 2.721 ns on 19 of 8,279 pins, all behind one
+  tap whose tree-builder tree is a level deeper than the rest, against 2.7 ns. Skew passes.
+- The bench takes 36.8 to 40.2 s of CPU time (39.0 s in the release run), measured on a loaded machine, so it sits
   at the specification's 40 s.
-
-Fixed at this commit but not yet seen in a release run:
-- Sign-off's rtl check found 57 registers of the preamble search differing in the 9e23b8e run. The RTL change of
-  b843a43 removes that on a synthesized and scan-stitched database (0 of 10,501 registers differ), but no routed
-  database of it has been checked.
-- runs/signoff.csv now holds the figures of the ECO run of 9f8e881 on the 9e23b8e database. The next release run
-  at this commit moves cell area, wire length and slack by design, and will be recorded again.
 
 Known and accepted:
 - Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
