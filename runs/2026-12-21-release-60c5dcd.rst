@@ -5,7 +5,7 @@ Release run at 60c5dcd
 the two RTL changes since the freeze (b843a43 in the preamble search, 4ee829b in the burst tracker), the new ECO
 stage (9f8e881) and the new clock trees (60c5dcd). Its clone was brought forward to f52e6c8 before sign-off
 started, which changed only the specification and the sign-off configuration's patience, so its pending list was
-still that of 9e23b8e.
+still that of 9e23b8e. It took 3 h 24 min, the project checks included.
 
 Stages
 ------
@@ -18,7 +18,7 @@ Stages
      - Result
    * - synth to place
      - 13.4 min
-     - as before, 53.10% at the floorplan
+     - 128,469 cells after synthesis, 61,279 without ABC's buffers; 53.04% at the floorplan
    * - cts
      - 7.5 min
      - 69 taps, 667 gate copies; slow WNS +0.027 ns, hold +0.037 ns fast (placement parasitics)
@@ -122,3 +122,33 @@ the rtl check finds no register of the preamble search differing any more. recor
      - 26 of 30, 15 of 20; 98.5%, 97.6%
 
 The routed layout is runs/figures/release-60c5dcd.png.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check_floorplan
+     - pass, 53.04% at the floorplan
+   * - check_clocking
+     - pass, 11,159 clock pins, 37 excepted (the controllers' own cells and the SRAMs' BIST clocks)
+   * - controller simulation
+     - pass at 6.944 and 15.625 ns; the bad select fails as it must
+   * - reset_four_state
+     - pass; the lost cfg_ready reset fails as it must
+   * - check_clock_tree
+     - fail on clk_core insertion at the slow corner in func and capture (above); the delayed macro clock fails as
+       it must
+   * - scan_shift
+     - pass, all eight chains (six of 1,371 flops on clk_core, 1,007 and 1,008 on clk_smp); the short and the
+       swapped chains fail as they must
+
+Record
+------
+
+``signoff run --only bench,size,placement,routing,slack,constrained,exceptions,goals --record`` on this database
+wrote 15 figures to runs/signoff.csv. Power was left out of that run to save its 27 minutes of gate-level
+simulation, so power_mw stays at the 86.18 mW of the ECO run on the 9e23b8e database, 1.6% under this run's.

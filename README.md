@@ -34,9 +34,9 @@ partition and no flat-timing script.
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 60c5dcd |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 60c5dcd |
 | Placed cells | about 32,000 | 83,748 placed cells (61,279 logic cells), 7 macros | release run 60c5dcd |
-| Utilization when the core is sized | 53% | 53.1% at the floorplan; 60.5% routed | release run 60c5dcd |
+| Utilization when the core is sized | 53% | 53.04% at the floorplan; 60.5% routed | release run 60c5dcd |
 | Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 60c5dcd |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 to 1,372 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 60c5dcd |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 60c5dcd |
 | Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 39.0 s of CPU time on a loaded machine (36.8 to 40.2 s in other runs; 80.6 s before 4ee829b) | release run 60c5dcd |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | release run 60c5dcd |
 | Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | release run 60c5dcd |
