@@ -69,8 +69,11 @@ set signal_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_min_distance 1.92
-# Override the computed core as {width height} in um, e.g. once the outline is frozen
-set core_size {}
+# The outline is frozen at the RTL freeze for four channels: a 3,719.52 x 929.88 um die
+# (3,699.36 x 907.2 um core, 240 rows), the strip that the 53% target gave then. A later
+# netlist change no longer moves it; the floorplan check still reports the utilization against
+# 53%. Other channel counts size the core from the target utilization.
+set core_size [expr {$channels == 4 ? {3699.36 907.2} : {}}]
 
 # Macro slots: column (0 = A from the west) and row (north, south or the central band).
 # The burst state moves into the central band of column A when the fourth column does
