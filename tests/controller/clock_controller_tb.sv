@@ -5,6 +5,7 @@ module clock_controller_tb;
 
   // Protocol waits, in clk_smp periods
   localparam realtime SLOW_PERIOD = 15.625;
+  localparam realtime RESET_TO_MODE = 3 * SLOW_PERIOD;
   localparam realtime MODE_TO_SCAN_EN = 4 * SLOW_PERIOD;
   localparam realtime SCAN_EN_TO_SCAN_CLOCK = 5 * SLOW_PERIOD;
   localparam realtime TRIGGER_TO_SCAN_EN = 7 * SLOW_PERIOD;
@@ -64,9 +65,16 @@ module clock_controller_tb;
   realtime shortest_low;
   int rises;
 
+  // Short phases that a test provokes on purpose are counted here instead of failing
+  logic expect_short;
+  int short_highs;
+  realtime short_high;
+
   initial begin
     last_edge = 0.0;
     rises = 0;
+    expect_short = 1'b0;
+    short_highs = 0;
     shortest_high = 1.0e9;
     shortest_low = 1.0e9;
   end
@@ -84,9 +92,16 @@ module clock_controller_tb;
           rises++;
           rise_time.push_back($realtime);
         end else begin
-          if ($realtime - last_edge < shortest_high) shortest_high = $realtime - last_edge;
-          if ($realtime - last_edge < min_phase - TOLERANCE) begin
-            fail($sformatf("high phase of %0.3f ns", $realtime - last_edge));
+          if (expect_short) begin
+            if ($realtime - last_edge < min_phase - TOLERANCE) begin
+              short_highs++;
+              short_high = $realtime - last_edge;
+            end
+          end else begin
+            if ($realtime - last_edge < shortest_high) shortest_high = $realtime - last_edge;
+            if ($realtime - last_edge < min_phase - TOLERANCE) begin
+              fail($sformatf("high phase of %0.3f ns", $realtime - last_edge));
+            end
           end
           fall_time.push_back($realtime);
         end
@@ -228,9 +243,9 @@ module clock_controller_tb;
     rst_n = 1'b1;
     check_functional("after a reset in functional mode");
 
-    // No capture before the first shift
+    // Trigger before the first shift after a reset, with the controller not armed
     enter_scan(0.25 * func_period);
-    capture(0.5 * func_period, 0, "trigger before the first shift");
+    capture(0.5 * func_period, 0, "trigger before the first shift after a reset");
     leave_scan(0.75 * func_period);
     check_functional("after a trigger before the first shift");
 
@@ -248,15 +263,36 @@ module clock_controller_tb;
       check_functional({name, ", back to functional"});
     end
 
-    // A trigger in functional mode neither captures nor uses up the last shift's arm
-    name = "trigger in functional mode";
+    // New test that shifts before its first trigger
+    name = "new test, shift first";
     align(0.2 * func_period);
     trigger = 1'b1;
     #(TRIGGER_WIDTH);
     trigger = 1'b0;
-    check_functional(name);
+    check_functional({name, ", trigger in functional mode"});
     enter_scan(0.9 * func_period);
-    capture(0.1 * func_period, 2, {name, ", then in scan mode"});
+    first = rises;
+    #(TRIGGER_TO_SCAN_EN);
+    expect_rises(first, 0, {name, ", before the first shift"});
+    start_shift(name);
+    end_shift(name);
+    capture(0.1 * func_period, 2, name);
+    capture(0.6 * func_period, 0, {name, ", second trigger"});
+    start_shift({name, ", unload"});
+    end_shift({name, ", unload"});
+    leave_scan(0.5 * func_period);
+    check_functional({name, ", back to functional"});
+
+    // Trigger before the first shift of a new test, which captures on the last test's arm
+    name = "trigger before the first shift of a new test";
+    enter_scan(0.9 * func_period);
+    capture(0.1 * func_period, 2, name);
+    capture(0.6 * func_period, 0, {name, ", second trigger"});
+    start_shift(name);
+    end_shift(name);
+    capture(0.3 * func_period, 2, {name, ", after the shift"});
+    start_shift({name, ", unload"});
+    end_shift({name, ", unload"});
     leave_scan(0.5 * func_period);
     check_functional({name, ", back to functional"});
 
@@ -337,6 +373,74 @@ module clock_controller_tb;
     shifts++;
     end_shift(name);
     leave_scan(0.0);
+    check_functional({name, ", back to functional"});
+
+    // Reset released 3T before scan_mode rises, and asserted 1 ns after scan_mode falls
+    name = "reset next to scan mode";
+    align(0.3 * func_period);
+    rst_n = 1'b0;
+    check_functional({name, ", in reset"});
+    rst_n = 1'b1;
+    #(RESET_TO_MODE);
+    scan_mode = 1'b1;
+    mode_changes++;
+    #(MODE_TO_SCAN_EN);
+    start_shift(name);
+    end_shift(name);
+    capture(0.8 * func_period, 2, name);
+    start_shift({name, ", unload"});
+    end_shift({name, ", unload"});
+    align(0.4 * func_period);
+    scan_mode = 1'b0;
+    mode_changes++;
+    #1.0;
+    rst_n = 1'b0;
+    check_functional({name, ", reset after scan_mode falls"});
+    rst_n = 1'b1;
+    check_functional({name, ", back to functional"});
+
+    // Reset in shift, which cuts the clk_scan pulse and lets clk_func through
+    // clk_scan rises 0.5 ns after a clk_func edge and the reset comes 2 ns later, while
+    // clk_func is still high, so the cut pulse is the only short phase.
+    name = "reset in shift";
+    enter_scan(0.1 * func_period);
+    start_shift(name);
+    align(0.5);
+    expect_short = 1'b1;
+    short_highs = 0;
+    clk_scan = 1'b1;
+    #2.0;
+    rst_n = 1'b0;
+    #0.1;
+    expect_short = 1'b0;
+    if (clk_out !== 1'b0 || short_highs != 1) begin
+      fail($sformatf("%s: clk_scan pulse not cut (%0d short high phases)", name, short_highs));
+    end else begin
+      $display("%s: clk_scan pulse cut to %0.3f ns", name, short_high);
+    end
+    #(SCAN_PERIOD / 2.0 - 2.1);
+    clk_scan = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    fork
+      check_functional({name, ", clk_func in place of clk_scan"});
+      shift_pulses(SHIFT_PULSES);
+    join
+    align(0.3 * func_period);
+    rst_n = 1'b1;
+    first = rises;
+    repeat (10) @(posedge clk_func);
+    #(func_period / 4.0);
+    expect_rises(first, 5, {name, ", pulses after rst_n rises"});
+    #(SCAN_EN_TO_SCAN_CLOCK);
+    first = rises;
+    shift_pulses(SHIFT_PULSES);
+    expect_rises(first, SHIFT_PULSES, {name, ", shift after the reset"});
+    shifts++;
+    end_shift(name);
+    capture(0.2 * func_period, 2, {name, ", after the shift"});
+    start_shift({name, ", unload"});
+    end_shift({name, ", unload"});
+    leave_scan(0.6 * func_period);
     check_functional({name, ", back to functional"});
 
     if (errors == 0) begin

@@ -30,37 +30,73 @@ controller_rtl="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv"
 # Controller bench at both functional periods
 # The kit's flop models take RESET_B through a net that only a specify-block timing check
 # drives. Verilator ignores it and holds every flop in reset, so it only builds this bench.
+bench=tests/controller/clock_controller_tb.sv
+
 run_bench() {
-  local name=$1 controller=$2 expect=$3
+  local name=$1 controller=$2 bench=$3 expect_fast=$4 expect_slow=$5
+  shift 5
   iverilog -g2012 -o "$out/$name.vvp" -s clock_controller_tb $models $controller_rtl "$controller" \
-    tests/controller/clock_controller_tb.sv > "$out/$name.compile.log" 2>&1 || {
+    "$bench" > "$out/$name.compile.log" 2>&1 || {
     miss "$name: Icarus compile failed, see $out/$name.compile.log"
     return
   }
   for period in 6.944 15.625; do
-    vvp -n "$out/$name.vvp" +period_ns=$period > "$out/$name.$period.log" 2>&1
-    verdict=$(grep -E "^CONTROLLER (PASS|FAIL)" "$out/$name.$period.log" | tail -1)
+    local expect=$expect_fast log=$out/$name.$period.log
+    [ $period = 15.625 ] && expect=$expect_slow
+    vvp -n "$out/$name.vvp" +period_ns=$period > "$log" 2>&1
+    verdict=$(grep -E "^CONTROLLER (PASS|FAIL)" "$log" | tail -1)
     echo "$name, clk_func $period ns: ${verdict:-no verdict}"
     case "$verdict" in
       "CONTROLLER $expect"*) ;;
       *) miss "$name at $period ns: expected CONTROLLER $expect" ;;
     esac
+    [ "$expect" = FAIL ] || continue
+    for error in "$@"; do
+      line=$(grep "^ERROR" "$log" | grep -m 1 -F "$error")
+      if [ -n "$line" ]; then
+        echo "  $line"
+      else
+        miss "$name at $period ns: no error '$error'"
+      fi
+    done
   done
 }
 
-run_bench controller rtl/clock_controller.sv PASS
+run_bench controller rtl/clock_controller.sv $bench PASS PASS
 
-mkdir -p "$out/bad_select"
-# patch writes to stdout because it refuses the build link as an output path
-if patch -s -o - rtl/clock_controller.sv < tests/controller/bad_select.patch > "$out/bad_select/clock_controller.sv"; then
-  run_bench bad_select "$out/bad_select/clock_controller.sv" FAIL
-else
-  miss "bad_select.patch does not apply"
-fi
+# Bad inputs, each a patch on the controller or on the bench
+# patch writes to stdout because it refuses the build link as an output path.
+# A test controller that raises scan_mode 1 ns after the reset only upsets the clk_smp
+# controller, because the clk_core one is out of reset and closed within the 4T wait.
+bad_input() {
+  local name=$1 file=$2
+  shift 2
+  local controller=rtl/clock_controller.sv
+  local source=$bench
+  local copy=$out/$name/$(basename "$file")
+  mkdir -p "$out/$name"
+  if ! patch -s -o - "$file" < "tests/controller/$name.patch" > "$copy"; then
+    miss "$name.patch does not apply"
+    return
+  fi
+  if [ "$file" = "$bench" ]; then
+    source=$copy
+  else
+    controller=$copy
+  fi
+  run_bench "$name" "$controller" "$source" "$@"
+}
+
+bad_input bad_select rtl/clock_controller.sv FAIL FAIL "high phase of"
+bad_input bad_reset_wait $bench PASS FAIL "reset next to scan mode, gate closed before shift"
+bad_input bad_reset_bypass rtl/clock_controller.sv FAIL FAIL "reset in shift: clk_scan pulse not cut" \
+  "reset in shift, clk_func in place of clk_scan" "reset in shift, pulses after rst_n rises"
+bad_input bad_trigger_first $bench FAIL FAIL "new test, shift first, before the first shift"
+bad_input bad_arm_cleared rtl/clock_controller.sv FAIL FAIL "trigger before the first shift of a new test, capture"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module clock_controller_tb -Mdir "$out/verilator" $models $controller_rtl rtl/clock_controller.sv \
-  rtl/reset_sync.sv tests/controller/clock_controller_tb.sv > "$out/verilator.log" 2>&1 \
+  rtl/reset_sync.sv $bench > "$out/verilator.log" 2>&1 \
   && echo "verilator: controller bench and wrappers build" \
   || miss "Verilator build failed, see $out/verilator.log"
 
@@ -132,5 +168,5 @@ if [ ${#misses[@]} -gt 0 ]; then
   echo "CONTROLLER CHECKS FAIL: ${#misses[@]} misses"
   exit 1
 fi
-echo "CONTROLLER CHECKS PASS: bench at 6.944 and 15.625 ns, bad select caught, SRAM wrappers, clock-tree check passes and catches both bad clocks"
+echo "CONTROLLER CHECKS PASS: bench at 6.944 and 15.625 ns, five bad inputs caught, SRAM wrappers, clock-tree check passes and catches both bad clocks"
 exit 0
