@@ -3,11 +3,23 @@ Design review
 
 The plan was reviewed twice before the RTL was written, each time from the requirements and the plan alone, by
 working concrete cases through it. Every finding below changed the plan or is covered by a test or run. The test
-names are the bench runs (``+case=...``), the project's own scripts and the sign-off checks. At the commit that
-last edited this file every bench run named below passes, and so do the controller simulation, the clocking
-check, the floorplan and scan target check and the early sign-off run (all modes). The tests of findings 9 and 10,
-and the skew part of 14, need the clock tree and the full sign-off run, which have not run yet, so those findings
-are fixed in the plan but not yet shown.
+names are the bench runs (``+case=...``), the project's own scripts and the sign-off checks. In the release run at
+60c5dcd every bench run named below passes, and so do the controller simulation, the clocking check, the floorplan
+and scan target check, the scan shift simulation, the crossings check and setup and hold in all three modes.
+
+Findings 9 and 10 and the skew part of 14 needed the clock tree and a routed database, and the release run at
+60c5dcd shows them. Skew behind each controller, with the controllers' own flops left out, passes in every mode
+and corner. At the slow corner it is 0.474 ns on clk_core and 0.483 ns on clk_smp (func and capture), and at the
+fast corner 0.174 and 0.181 ns, against 0.6 ns. The release run at 9e23b8e still had 0.657 ns on clk_core. In the
+release run at 60c5dcd every SRAM clock pin is balanced to its tap's registers and hold is met at both corners
+(+0.077 ns slow and +0.025 ns fast, both at SRAM input pins). Hold was met before, in the release run at bc83a11
+(+0.018 ns) and by the ECO stage of 9f8e881 on the 9e23b8e database (+0.031 ns). On the 9e23b8e database the SRAM
+clock pins arrived up to 0.34 ns ahead of their taps' registers (clock trees of 60c5dcd, judged at global route),
+and no record gives them for bc83a11, so neither run shows finding 10.
+
+The test of finding 9 still fails as a whole, on insertion delay rather than skew. clk_core reaches 2.721 ns at
+the slow corner in func and capture, with 19 of its 8,279 pins over 2.7 ns, so the insertion limit that the same
+script checks is not yet shown.
 
 First review
 ------------
@@ -79,13 +91,15 @@ First review
      - A serial clock trunk from the west end puts the east taps 0.9 to 1.2 ns after the west ones.
      - serious
      - Untapped feed to the middle of the strip and a balanced tree to eight taps.
-     - Skew and insertion script after the clock tree, both corners, every mode; signoff clocks.
+     - Skew and insertion script after the clock tree, both corners, every mode; signoff clocks. Skew passes in
+       the release run at 60c5dcd, insertion does not (above).
    * - 10
      - An early SRAM clock takes half of the skew budget and is not needed. DIN hold is 1.06 ns at the slow
        corner.
      - serious
      - No early macro clock. Delay cells budgeted on the write-side pins.
-     - signoff slack (hold, slow and fast) after the clock tree.
+     - signoff slack (hold, slow and fast) after the clock tree. Met with balanced SRAM clocks in the release
+       run at 60c5dcd.
    * - 11
      - Eight domain-pure chains balanced within 10% overall fit only narrow clk_smp shares.
      - minor
@@ -105,7 +119,8 @@ First review
      - The controllers' own flops run on the ungated clock and would spoil a skew set of every register.
      - minor
      - Skew and insertion are measured behind each controller, its own flops left out.
-     - Skew and insertion script; clocking check.
+     - Skew and insertion script; clocking check. Both measure behind the controllers in the release run at
+       60c5dcd, where skew and the clocking check pass.
 
 Second review
 -------------

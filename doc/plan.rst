@@ -506,6 +506,151 @@ The floorplan that sized the core at the starting utilization of 53% gives this 
 These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl,
 build/floorplan/reports/core_size.rpt); the outline is the same on the frozen RTL, whose netlist is identical.
 
+Floorplan and power grid
+------------------------
+
+The block is a 4:1 strip with the channelizer to the north, the packet processor to the south, and the clocks and
+the test controller at the west end. The seven SRAMs sit in two rows along the north and south core edges, in four
+columns from the west, with their pins facing the central band between the rows, which holds all the logic. The
+north row is placed R0 and the south row MX, so both rows have their pins on the band side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - North row
+     - South row
+   * - A
+     - 10.08 to 794.56
+     - ring 0
+     - ring 1
+   * - B
+     - 824.64 to 1,609.12
+     - ring 2
+     - ring 3
+   * - C
+     - 1,639.20 to 2,342.03
+     - FFT bank 0
+     - FFT bank 1
+   * - D
+     - 2,371.68 to 3,156.16
+     - burst state
+     - none
+
+The order follows the data. Samples come in at the north edge above the channel between columns A and B, so the
+front end, the sample crossing and the ring writer can work within about 800 um of all four rings. The replay unit
+reads the rings and fills the FFT banks, so the rings take the two western columns and the banks the third. The
+butterfly reads both banks and writes both on every cycle, the heaviest memory traffic in the block, so the banks
+face each other across the band and the butterfly works between their pin rows, which are 633 um apart. The peak
+detector, the preamble search and the burst tracker follow to the east. They share the burst-state macro with the
+scheduler, so it takes the north slot of column D. The south slot of column D stays free for the configuration and
+output unit, whose pins start one channel east of bank 1. We set no fences and leave the order of the units to the
+placer.
+
+The longest memory path is a ring read from column A into the replay unit, which can cross about 1.6 mm. Every
+SRAM output is captured in a register at the macro's pins, and the replay unit's channel select is the only logic
+between that register and the next, so the wire gets nearly a whole clk_core cycle.
+
+Outline
+~~~~~~~
+
+The core holds the cells, scan flops included, and the macros at the specification's starting utilization of 53%,
+and the die is four times as wide as it is high. At the freeze the floorplan counted 1,123,614 um2 of cells and
+658,436 um2 of macros (see RTL freeze), so the core needed 3,362,358 um2. The core margins are 10.08 um (21 sites)
+at the ends and 11.34 um (three rows) at the edges. For a 4:1 die the core width is then 4h + 70.56 um for a core
+height h, and 4h^2 + 70.56h = 3,362,358 gives h = 908.06 um. We round that to 240 rows of 3.78 um, 907.2 um, which
+makes the core 3,699.36 um wide (7,707 sites) and the die 3,719.52 x 929.88 um, exactly 4:1. That outline is now
+frozen in the flow's settings for four channels, so a later netlist change no longer moves it. The netlist of
+60c5dcd fills it to 53.04% at the floorplan (release run at 60c5dcd), and the floorplan check allows one point
+either side of 53%.
+
+The macros fit in both directions. Four columns take 784.48 + 784.48 + 702.83 + 784.48 = 3,056.27 um of macros and
+three 30 um channels, 3,146.27 um of the 3,699.36 um core, which leaves 553 um of band at full height east of
+column D. Across the strip the rings take 118.78 um and the banks 136.97 um at each edge, so the band is 669.64 um
+high under columns A and B and 633.26 um under column C. With a core narrower than 3,146 um the floorplan moves the
+burst-state macro into the band of column A, and with five channels the fifth ring takes column D.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Neighbouring columns are 30 um apart (29.65 to 30.08 um after the macros are put on the site grid). Each macro has
+a keep-out of 15 um sideways, half a channel, and 5 um across its pin edge, and no row is made inside a keep-out.
+The channels therefore hold wires only. The A-B channel carries the 28 sample wires from the north pins down to the
+band. Across 30 um it has 62 vertical tracks on each of Metal2 and Metal4, and after the global router's capacity
+adjustments (Metal2 0.65, Metal4 0.15) about 74 remain, more than twice the 28 needed.
+
+Rows are also cut where a segment would be narrower than 77.8 um, a TopMetal1 pitch plus one strap. A segment of
+that width always lies under a strap of each net, so its rails reach both supplies.
+
+Pins
+~~~~
+
+The sample pins are on the north edge, over the A-B channel. Both packet-processor streams are on the south edge,
+east of bank 1 and its channel, where the configuration and output unit sits. Clocks, resets and the test ports
+are on the west edge between the tallest macros of the two rows, next to the clock controllers. Pins on the north
+and south edges use Metal4 and those on the west edge Metal3, the layers that run across each edge. The spans of
+positions are given in the integration notes (Pins).
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Runs
+     - Width (um)
+     - Pitch of one net (um)
+     - Position
+   * - Metal1 rails
+     - along the rows
+     - 0.44
+     - 7.56, two rows
+     - every row edge, VDD and VSS alternating
+   * - Metal5 core straps
+     - west to east
+     - 1.2
+     - 60.48, 16 rows
+     - VSS along the middle of row 4 and VDD along row 12 of every 16
+   * - Metal5 SRAM straps
+     - west to east
+     - 2.0
+     - 20.0
+     - across each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, with a 2 um halo
+   * - TopMetal1 straps, the supply pins
+     - south to north
+     - 2.2
+     - 75.6
+     - first VSS strap 13.6 um east of the core edge, VDD 37.8 um east of each VSS strap
+
+Every crossing of a rail with a TopMetal1 strap of its net gets a via stack from Metal1 to TopMetal1, and the
+Metal5 straps of both grids join the TopMetal1 straps where they cross. The Metal5 core straps tie the TopMetal1
+straps together along the strip. They are no wider than 1.2 um, because wider straps come too close to the rails'
+stacks and pdngen then fails to connect the rails (PDN-0179). TopMetal2 is the chip's, and its straps are expected
+to cross ours.
+
+IR drop
+~~~~~~~
+
+The specification's 3% a rail covers the chip and the block together. Our sign-off feeds each rail over the whole
+length of its TopMetal1 straps, so the block's figure is the drop from TopMetal1 down to the cells. The workload
+takes 87.6 mW at the typical corner (release run at 60c5dcd), 73 mA on each rail at 1.2 V, or 0.0218 uA per um2 of
+core on average. We follow that current down from a strap.
+
+- Stacks. A rail feeds the two rows beside it, 7.56 um of core, and meets a strap of its net every 75.6 um, so
+  each stack passes 7.56 x 75.6 x 0.0218 = 12.4 uA. pdngen gives it five cuts on each of Via1 to Via4 (20 ohm a
+  cut) and two on TopVia1 (4 ohm), 4 x 4 + 2 = 18 ohm, so it drops 0.22 mV.
+- Rails. Between two stacks a rail draws 0.164 uA a um and has 0.307 ohm a um (Metal1 at 0.135 ohm a square,
+  0.44 um wide). Fed from both ends it drops i r L^2 / 8 = 0.036 mV at L = 75.6 um.
+
+That is about 0.26 mV, 0.02% of 1.2 V, at the average current density. Sign-off reads 0.10% (release run at
+60c5dcd), about five times as much. The estimate takes the average density everywhere and a stack at both ends of
+every rail span, and we have not located the point that sign-off reports. Either way the block uses a thirtieth of
+the 3%, and the chip keeps the other 2.90% for its own grid down to our TopMetal1 straps (integration notes,
+Supplies). The sign-off figure is an estimate as far as the SRAMs go, because sign-off sees each SRAM through its
+abstract.
+
 Clock trees
 -----------
 
@@ -576,3 +721,64 @@ failing input of its own.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
      - Icarus on the controllers; OpenSTA on the netlist.
+
+Known limitations
+-----------------
+
+These follow from the arithmetic that this specification gives and that the model and the RTL share.
+
+Symbols under a stronger preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of up-chirps is one continuous chirp, so a window at any alignment gathers all of its energy in one bin. A
+data symbol of another burst is cut by the window's boundary and splits its energy between two bins. While a
+stronger burst on the same channel sends its up-chirps, its peak therefore wins in every window of a weaker
+tracked burst, and the tracker, which always takes the largest bin, reports that peak as the weaker burst's symbol.
+The record is not marked weak, because the peak is above threshold.
+
+The bench's workload run shows it. Each channel carries four SF 9 bursts staggered by 2.75 symbols, each about
+0.4 dB stronger than the one before, and 28 of the 85 symbol records carry a wrong value. The bench passes in the
+release run at 60c5dcd, so the RTL gives exactly the model's records. 24 of the 28 lie wholly under the up-chirps
+of a stronger burst. On every channel the first burst loses its second and third data symbols to the third burst's
+preamble, and the first burst's fifth and sixth and the second burst's second and third symbols go to the fourth
+burst's preamble. The other four lie where the channel's strongest burst sends its down-chirps or its first data
+symbols, and we have not traced them further. Wherever the run goes on, the burst decodes its next symbol
+correctly.
+
+Timing near half a symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A search window whose delta is close to N/2 holds nearly equal parts of the last up-chirp and the first
+down-chirp, so noise decides which of its two powers is larger. When the down power wins in a window with delta
+just below N/2, the burst is placed a symbol early. When it loses in a window with delta just above N/2, the next
+window of that phase places the burst a symbol late. The other window phase sees the burst with delta N/2 away and
+places it correctly, but its request lies a whole symbol from the first, so it is merged into whichever request
+came first. A burst placed a symbol early reports the second down-chirp as its first symbol and every later symbol
+one count late, and one placed late loses its first data symbol. The bench keeps delta away from N/2.
+
+Half-bin offsets
+~~~~~~~~~~~~~~~~
+
+At a frequency offset halfway between two bins the up and the down peak can each fall on either neighbour. When the
+up peak lands on the upper bin and the down peak on the lower one, the pairing gives a delta one too large, and the
+burst is placed one sample early. For example, with N = 128, delta = 20 and an offset of 3.5 bins, peaks at 24 and
+111 give nu2 = 7 and delta = 21, while 23 and 111, 23 and 112 or 24 and 112 all give delta = 20. A window one
+sample early moves every dechirped peak by one bin, and the tracker follows frequency and rate but not timing, so
+every symbol value of that burst comes out one bin off.
+
+Rate resolution
+~~~~~~~~~~~~~~~
+
+The oscillator's phase has 24 bits a cycle and advances once a sample at the chip rate fs = 250 ksample/s, so one
+step of the rate term is fs^2 / 2^24 = 3,725 Hz/s, about 3.7 kHz/s. The tracked rate r_b and the search's
+RATE_STEP count in these steps, so with RATE_STEP at its reset value of one step the three hypotheses are -3.7, 0
+and +3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
+
+The specification names no carrier, so we can only say what the step resolves. Rates are held in whole steps of
+3.7 kHz/s. The loop brings r_b to within one step of the true rate and no closer, because at SF 9 the rate update
+rounds to zero until eps reaches 4/64 bin, and a residual of one step leaves eps only 2/64 bin behind. A drift well
+under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the hypothesis
+that found the preamble, and the frequency path carries the difference. With a drift that small all three
+hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s.
+For orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of
+the carrier a second, which reaches one step only at carriers above about 12 GHz.

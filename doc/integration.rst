@@ -1,0 +1,316 @@
+Glacier-DEMOD integration notes
+===============================
+
+Glacier-DEMOD is one hard block, ``glacier_demod``, in IHP SG13G2. It is a 4:1 strip between the channelizer on
+its north edge and the packet processor on its south edge, and its clocks, resets and test ports come in at the
+west end. What the ports and registers do is specified in the interface specification, and the internal
+operation, the floorplan and the budgets in the Glacier-DEMOD specification.
+
+Figures name the run that made them. Most come from the release run at 60c5dcd, the newest routed database. Its
+outline and floorplan are the ones that the flow's settings now freeze.
+
+Outline
+-------
+
+The die is 3,719.52 um from west to east and 929.88 um from south to north (3.459 mm2), with its origin at the
+south-west corner. The core is inset by 10.08 um at both ends and by 11.34 um at the north and south edges. The
+views describe the block in R0, which puts the channelizer to the north, and every side named below is for R0.
+The outline is frozen for four channels and no longer moves with the netlist.
+
+Signals are routed on Metal1 to Metal5, and TopMetal1 holds the supply straps. TopMetal2 is left to the chip, which
+can route over the whole block on it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Side
+     - Layer
+     - Span of positions (um)
+   * - Channelizer samples
+     - smp_i[11:0], smp_q[11:0], smp_chan[2:0], smp_valid (28)
+     - north
+     - Metal4
+     - x = 769.56 to 849.56
+   * - Packet processor, both streams
+     - cfg_data[31:0], cfg_valid, cfg_ready, sym_data[31:0], sym_valid, sym_ready (68)
+     - south
+     - Metal4
+     - x = 2,372.03 to 3,709.44
+   * - Clocks and resets
+     - clk_core, clk_smp, clk_scan, rst_core_n, rst_smp_n (5)
+     - west
+     - Metal3
+     - y = 148.31 to 781.57
+   * - Test controller
+     - scan_mode, scan_en, scan_in[7:0], scan_out[7:0], scan_trig_core, scan_trig_smp (20)
+     - west
+     - Metal3
+     - y = 148.31 to 781.57
+   * - Supplies
+     - VDD, VSS (49 straps each)
+     - top face
+     - TopMetal1
+     - see Supplies
+
+The spans are fixed by the floorplan script from the macro positions. The north span is 80 um wide and centred on
+the channel between the first two ring columns, through which the sample wires reach the logic. The south span
+starts one channel east of the south FFT bank and runs to the east end of the core. The west span is the part of
+the west edge between the tallest macros of the two rows. The pin placer picks the positions inside each span
+again at every build, after a rough placement, so the exact places are those in the LEF of the release. A signal
+pin is a 0.20 x 0.72 um rectangle on Metal4, or 0.72 x 0.20 um on Metal3, at the die edge, and neighbouring pins
+are at least 1.92 um apart.
+
+Each input drives a port buffer inside the block. The LEF is OpenROAD's abstract, which gives no antenna area
+for a pin, so the chip's router cannot judge a long wire that ends on one of our inputs. We ask for an
+sg13g2_antennanp diode beside each input pin on the chip side.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Every SRAM's VDD!, VDDARRAY! and VSS! are joined to them inside. The
+supply pins are the block's TopMetal1 straps, 49 for each net. They are 2.2 um wide, run north to south over the
+core height (y from about 11 to 919 um), and repeat every 75.6 um for each net, so VDD and VSS alternate every
+37.8 um. The first VSS strap is centred at x = 23.68 um and the first VDD strap at x = 61.48 um, so strap k
+(k = 0 to 48) is centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD).
+
+We expect the chip's TopMetal2 straps to run east to west across the block and to drop TopVia2 wherever a strap
+crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
+
+The specification's static IR-drop limit is 3% a rail, and it covers the chip's drop and ours together, because
+they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.10% at the
+workload's 87.6 mW (release run at 60c5dcd, typical corner), is the drop from TopMetal1 down to the cells. That is
+a thirtieth of the limit. It leaves 2.90% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
+stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
+because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
+
+The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW each rail carries 73 mA at 1.2 V, about
+1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
+apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossings of one net, every
+     - Drop along TopMetal1
+     - Share of 1.2 V
+   * - 150 um
+     - 0.04 mV
+     - 0.004%
+   * - 300 um
+     - 0.18 mV
+     - 0.015%
+   * - 907 um (one at each of the north and south edges)
+     - 1.6 mV
+     - 0.13%
+
+TopVia2 has 2.2 ohm a cut. At a 150 um pitch a crossing passes about 0.25 mA, so a single cut adds 0.54 mV
+(0.045%) and four cuts about a quarter of that.
+
+Clocks
+------
+
+clk_core (144 MHz) and clk_smp (64 MHz) each pass a port buffer and their clock controller at the west end before
+their trees. In shift, both controllers select clk_scan (25 MHz), which then clocks both domains. The specification
+asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in every mode, so that
+neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
+behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
+release run at 60c5dcd). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+SDC's derates, and the controllers' own flops are left out because they run ahead of the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock port
+     - Mode
+     - Corner
+     - Earliest to latest (ns)
+     - Skew (ns)
+   * - clk_core
+     - clk_core
+     - func, capture
+     - slow
+     - 2.247 to 2.721
+     - 0.474
+   * - clk_core
+     - clk_scan
+     - shift
+     - slow
+     - 2.087 to 2.561
+     - 0.474
+   * - clk_core
+     - clk_core
+     - not named in the record
+     - fast
+     - 0.930 to 1.104
+     - 0.174
+   * - clk_smp
+     - clk_smp
+     - func, capture
+     - slow
+     - 1.518 to 2.001
+     - 0.483
+   * - clk_smp
+     - clk_smp
+     - not named in the record
+     - fast
+     - not recorded
+     - 0.181
+
+The run record does not give clk_smp's shift tree or its fast-corner arrivals, which were within both limits. Skew
+is met everywhere. clk_core's insertion delay is not. At the slow corner in func and capture, 19 of its 8,279
+pins arrive after 2.7 ns, by up to 21 ps. A neighbour need not match our latest pin, because the port budgets
+below count from the mean arrival at our registers.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at our registers, as sign-off measures them, so a neighbour whose
+clock arrives with ours sees them unchanged. Minimum delays are 0 ns. Our hold checks assume that a neighbour's
+data may change right at the clock edge, and our outputs change no earlier than that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay (ns)
+     - Output delay (ns)
+   * - smp_i, smp_q, smp_chan, smp_valid
+     - clk_smp, 15.625 ns
+     - func, capture
+     - 7.0
+     -
+   * - cfg_data, cfg_valid, sym_ready
+     - clk_core, 6.944 ns
+     - func, capture
+     - 3.1
+     -
+   * - cfg_ready, sym_data, sym_valid
+     - clk_core, 6.944 ns
+     - func, capture
+     -
+     - 2.8
+   * - scan_in, scan_en, scan_mode, scan_trig_core, scan_trig_smp
+     - clk_scan, 40 ns
+     - all three
+     - 20.0
+     -
+   * - scan_out
+     - clk_scan, 40 ns
+     - all three
+     -
+     - 20.0
+   * - every smp, cfg and sym port
+     - clk_scan, 40 ns
+     - shift
+     - 20.0
+     - 20.0
+
+The channelizer may therefore launch a sample up to 7.0 ns after the clk_smp edge. The packet processor may launch
+up to 3.1 ns after the clk_core edge, and it gets our outputs 2.8 ns before the next edge. Inputs are taken as
+driven by sg13g2_buf_4 (the clock ports by sg13g2_buf_8), and every output drives 20 fF. Setup uncertainty is 3%
+of each period and the derates are 5%. The resets are asynchronous and are bounded to one clk_core period from
+their ports. The capture triggers are bounded to 26.944 ns, their 20 ns input delay and one clk_core period.
+
+In the release run at 60c5dcd sign-off's sdc and clocks checks passed, so every budget is the specification's and
+the registers on port paths arrive near the mean, as the clocks check requires. Setup is met by +0.146 ns and hold
+by +0.025 ns over all paths, port paths included. That record gives no slack for port paths alone at the slow
+corner. At the typical corner the worst path of func starts at a port (sym_ready, +1.718 ns).
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer. A
+reset of one domain alone never clears flops of the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Sample input
+     - cfg stream
+     - sym stream
+   * - rst_smp_n
+     - Ignored while the reset is low. The first sample taken is the one at the tenth clk_smp edge after
+       rst_smp_n rises.
+     - Keeps working. Registers keep their values, INPUT_DROPS restarts at 0, and a read of it in the cycle of
+       the reset may return any value.
+     - Every tracked burst closes with a close record (reason 2), and the search restarts on every channel.
+   * - rst_core_n
+     - Samples are dropped until the 256-cycle burst-state sweep after the release has ended.
+     - cfg_ready is low from the first clk_core edge of the reset until the sweep ends. A packet offered then is
+       accepted in that cycle.
+     - sym_valid is low over the same time. Records still in the output FIFO are lost, and bursts that were open
+       end without a close record, because every register on clk_core resets.
+
+While a reset is asserted, scan_mode, scan_en and clk_scan must be low. cfg_valid, cfg_data and sym_ready may be
+unknown until cfg_ready first rises, and the sample inputs until the tenth clk_smp edge after rst_smp_n rises.
+cfg_ready and sym_valid are known from the first clk_core edge of a reset on. In scan mode both resets must stay
+high. The registers' reset synchronizers are bypassed then, and a controller's own reset would switch it back to
+the functional clock and cut the shift.
+
+Scan and test
+-------------
+
+The block has eight scan chains of rising-edge scan flops, each in one clock domain, so no chain needs a lockup
+latch. Chain k runs from scan_in[k] to scan_out[k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 5
+     - clk_core
+     - 1,371
+   * - 6
+     - clk_smp
+     - 1,007
+   * - 7
+     - clk_smp
+     - 1,008
+
+These are the chains of the release run at 60c5dcd, whose scan shift simulation (``make scan_shift``) passed on
+all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The controllers'
+own flops, the synchronizers and the reset synchronizers are not scanned.
+
+In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
+two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be
+raised per pattern. The waits between scan_mode, scan_en, clk_scan and the triggers are set out in the controller
+description (Clock controllers and the test controller protocol, Timing rules for the test controller), and the
+test controller must keep them, or a clock pulse can be cut.
+
+Views
+-----
+
+.. File names, corners and the views' own check are still to be filled in here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - The chip's GDS merge, DRC and LVS.
+   * - LEF (abstract)
+     - The chip's floorplan, placement and routing: outline, pins and obstructions.
+   * - Liberty, one file for each corner (slow, fast, typical)
+     - The chip's static timing at that corner, with our clock tree inside the arcs.
+   * - Netlist
+     - The chip's LVS, gate-level simulation and flat timing.
+   * - SPEF, one file for each corner
+     - Flat timing, with the netlist.
+   * - SDC, one file for each mode (func, shift, capture)
+     - Flat timing of the block in each mode, and the budgets that the chip's own constraints must meet.
+   * - Scan-chain listing
+     - The test controller's patterns: each chain's domain, length and order.
+   * - Scan DEF
+     - The chip's scan stitching and pattern generation.
