@@ -146,8 +146,8 @@ Registers
    * - 0x02
      - ALPHA
      - RW
-     - 0x50
-     - [7:0] threshold factor, 4.4 fixed point (5.0 at reset)
+     - 0xD1
+     - [7:0] threshold factor, 4.4 fixed point (13.0625 at reset)
    * - 0x03
      - SEARCH
      - RW

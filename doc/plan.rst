@@ -276,6 +276,106 @@ false-alarm rate (Neyman-Pearson) of "Detector de señales satelitales en VHDL" 
 The result (three bins with powers, above-threshold flags, the largest bin's neighbours, and thr) is ready a fixed
 number of cycles after the last bin streams, and that cycle is cycle 0 of the tracker's table.
 
+Threshold at reset
+~~~~~~~~~~~~~~~~~~
+
+ALPHA resets to 0xD1 (13.0625), the smallest code that keeps the false-alarm rate on noise alone at or below 1e-3
+per window at every SF. The reference detector was designed for that rate ("Detector de señales satelitales en
+VHDL", section on the detection model), and it is also what the tracker needs. A burst that fades into noise closes
+LOSS_LIMIT symbols later unless one of those noise windows passes the threshold, which happens with a probability of
+about LOSS_LIMIT x 1e-3 (0.3% at the reset LOSS_LIMIT of 3). The former reset value of 5.0 let noise through in 59%
+of SF 7 windows and 98% of SF 9 windows, so a faded burst seldom closed and kept its row from new bursts.
+
+On noise alone the N bin powers of a window are independent and exponential with a common mean, because the dechirp
+only rotates white noise and the FFT keeps it white. The mean in thr is estimated from the same N bins, peak
+included. With S the sum of the bins, bin k is above threshold when ``P_k > (ALPHA / N) * S``. The ratio P_k / S
+has a Beta(1, N - 1) distribution whatever the noise level, and j given bins are all above threshold with a
+probability of ``(1 - j * ALPHA / N)^(N - 1)``. Inclusion and exclusion over the bins then give the exact rate,
+which is the distribution of Fisher's g statistic::
+
+    Pfa(ALPHA, N) = sum over j = 1 .. floor(N / ALPHA) of (-1)^(j + 1) * C(N, j) * (1 - j * ALPHA / N)^(N - 1)
+
+The first term, ``N * (1 - ALPHA / N)^(N - 1)``, is within 0.1% of the sum near 1e-3. With a known mean the rate
+would be ``1 - (1 - exp(-ALPHA))^N``, 15% higher at SF 9 and 84% higher at SF 7, so counting the peak in its own
+mean makes the test stricter. ALPHA moves in steps of 1/16, and we take the smallest code that meets the target.
+The two truncations lower thr by less than one part in the mean. For noise at the normalizer's output the mean is
+above 50,000 in every window of the Monte-Carlo below, so they move the rate by far less than one step of ALPHA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SF
+     - Smallest code for 1e-3
+     - Pfa at 0xD1
+     - Pfa at 0x50
+     - SNR per symbol for 90% detection at 0xD1
+     - The same at 0x50
+   * - 7
+     - 0xB6 (11.375), 9.4e-4
+     - 1.5e-4
+     - 0.59
+     - 13.4 dB (-7.7 dB per chip)
+     - 9.8 dB
+   * - 8
+     - 0xC4 (12.25), 9.5e-4
+     - 4.1e-4
+     - 0.84
+     - 13.2 dB (-10.9 dB per chip)
+     - 9.7 dB
+   * - 9
+     - 0xD1 (13.0625), 9.4e-4
+     - 9.4e-4
+     - 0.98
+     - 13.1 dB (-14.0 dB per chip)
+     - 9.7 dB
+
+SF 9 needs the largest value. A higher threshold only lowers the rate at SF 7 and 8, so one reset value serves all
+three and ALPHA stays one register. At SF 7 the price is 0.55 dB against its own code of 0xB6, and a host that
+wants it back can write 0xB6.
+
+The model checks the rate by Monte-Carlo (``test_false_alarm_rate_of_reset_alpha`` in ``tests/model``). Complex
+Gaussian noise of 100 per component at the 12-bit input goes through the model's halfband decimator and normalizer,
+so the 8-bit levels and the normalizer's shift steps inside a window are those of the front end. Up-job windows
+then go through the bit-exact dechirp and FFT, and the test counts the windows whose largest bin is above thr at
+ALPHA 0x50, 0x90, 0xB6 and 0xD1. Every count must lie within four standard deviations (plus 2) of the exact rate.
+The counts at 0xD1 below are those that ``python3 tests/model/run.py`` prints at the change that set the reset
+value (table "Changes since the freeze"). The test's seeds are fixed, so every run repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SF
+     - Windows
+     - Above thr
+     - Expected from Pfa
+   * - 7
+     - 30,000
+     - 7
+     - 4.4
+   * - 8
+     - 30,000
+     - 24
+     - 12.2
+   * - 9
+     - 60,000
+     - 41
+     - 56.5
+
+At SF 9 the 60,000 windows resolve a rate of 1e-3 to about 13%. The SF 8 count lies 3.4 standard deviations above
+its expectation, and the test does not explain it, though it is still below 1e-3. At 0x90, where every SF sees
+several hundred false alarms, the counts agree with Pfa within 1%.
+
+Detection cost. A tone on a whole bin, with SNR per symbol gamma (its bin's signal power over one bin's noise
+power, which is N times the SNR per chip), passes when its bin X exceeds ``ALPHA * (X + Y) / N``, with X Rician and
+the other bins' sum Y of Gamma(N - 1) distribution. The table above gives the gamma for 90% detection, computed by
+``test_detection_cost_of_reset_alpha``. The new value costs about 3.4 dB against 5.0, and a tone halfway between
+two bins needs up to 3.9 dB more at either value.
+
+A strong signal raises its own mean, so a bin passes only when it holds more than ALPHA / N of the window's energy,
+which is 10% at SF 7 and 2.6% at SF 9. A search window that straddles two chirps of a strong burst therefore passes
+at SF 7 only when one chirp fills about a third of it (a fifth at 5.0), so ALPHA also decides which windows of a
+preamble take part in its run.
+
 Preamble search
 ---------------
 
@@ -467,7 +567,8 @@ RTL freeze
 The RTL is frozen as it stands at commit 957d42e. From there on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. Coverage joins continuous integration from the freeze on.
 
-Changes since the freeze, each proven equal to the module it replaces by Yosys's equivalence checker:
+Changes since the freeze are listed below. A change that reworks logic is proven equal to the module it replaces by
+Yosys's equivalence checker. A change of a reset value cannot be an equivalence, so its reason says what shows it.
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +585,13 @@ Changes since the freeze, each proven equal to the module it replaces by Yosys's
      - burst_tracker
      - The bench took about 80 s against the 40 s that the plan allows, half of it in the tracker's bit-level
        prefix adders. They now work on whole words, and the bench takes 36.8 to 40.2 s of CPU time.
+   * - this change
+     - config_output
+     - ALPHA reset 0x50 (5.0) let noise alone pass in 59% of SF 7 windows and 98% of SF 9 windows, so a burst that
+       faded into noise rarely closed by LOSS_LIMIT and held its row. The reset value is now 0xD1 (13.0625), set
+       for 1e-3 per window in section "Threshold at reset". Nothing else changes. The bench's ``reset_core``
+       reads 0xD1 back after a clk_core reset and closes a faded burst by LOSS_LIMIT over seven weak noise windows
+       (it fails at 0x50), and the model's tests measure the rate.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 

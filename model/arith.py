@@ -168,30 +168,39 @@ def twiddle_index(a, s, sf, plan_stride=False):
 
 
 def fft(re, im, sf, plan_stride=False):
-    """In-place radix-2 DIT with bit-reversed fill. Returns (re, im) in natural order."""
+    """In-place radix-2 DIT with bit-reversed fill. Returns (re, im) in natural order.
+
+    The inputs may carry leading axes, one window per row.
+    """
     n_points = 1 << sf
     order = np.array([bit_reverse(n, sf) for n in range(n_points)])
-    x_re = np.zeros(n_points, dtype=np.int64)
-    x_im = np.zeros(n_points, dtype=np.int64)
-    x_re[order] = np.asarray(re, dtype=np.int64)
-    x_im[order] = np.asarray(im, dtype=np.int64)
+    re = np.asarray(re, dtype=np.int64)
+    im = np.asarray(im, dtype=np.int64)
+    x_re = np.zeros(re.shape, dtype=np.int64)
+    x_im = np.zeros(im.shape, dtype=np.int64)
+    x_re[..., order] = re
+    x_im[..., order] = im
     for s in range(sf):
         span = 1 << s
-        a = np.array([i for i in range(n_points) if not (i >> s) & 1])
-        b = a + span
-        k = np.array([twiddle_index(int(i), s, sf, plan_stride) for i in a])
+        # Butterfly (a, a + span) is column a mod span of a block of 2 * span, so both halves are views
+        k = np.array([twiddle_index(j, s, sf, plan_stride) for j in range(span)])
         wr = TWIDDLE_REAL[k]
         ws = TWIDDLE_IMAG[k]
-        br = x_re[b]
-        bi = x_im[b]
+        blocks = x_re.shape[:-1] + (n_points // (2 * span), 2, span)
+        v_re = x_re.reshape(blocks)
+        v_im = x_im.reshape(blocks)
+        ar = v_re[..., 0, :]
+        ai = v_im[..., 0, :]
+        br = v_re[..., 1, :]
+        bi = v_im[..., 1, :]
         tr = (br * wr + bi * ws + (1 << 14)) >> 15
         ti = (bi * wr - br * ws + (1 << 14)) >> 15
-        ar = x_re[a]
-        ai = x_im[a]
-        x_re[a] = np.clip((ar + tr) >> 1, -32768, 32767)
-        x_im[a] = np.clip((ai + ti) >> 1, -32768, 32767)
-        x_re[b] = np.clip((ar - tr) >> 1, -32768, 32767)
-        x_im[b] = np.clip((ai - ti) >> 1, -32768, 32767)
+        sum_re = np.clip((ar + tr) >> 1, -32768, 32767)
+        sum_im = np.clip((ai + ti) >> 1, -32768, 32767)
+        v_re[..., 1, :] = np.clip((ar - tr) >> 1, -32768, 32767)
+        v_im[..., 1, :] = np.clip((ai - ti) >> 1, -32768, 32767)
+        v_re[..., 0, :] = sum_re
+        v_im[..., 0, :] = sum_im
     return x_re, x_im
 
 
@@ -211,6 +220,12 @@ class PeakResult:
         return 'Peak(bins=%s powers=%s above=%s thr=%d)' % (self.bins, self.powers, self.above, self.threshold)
 
 
+def detection_threshold(total, sf, alpha):
+    """thr from the sum of the window's N bin powers. Works on integers and on int64 arrays."""
+    mean = total >> sf
+    return (alpha * mean) >> 4
+
+
 def peak_detect(re, im, sf, alpha):
     n_points = 1 << sf
     power = [int(v) for v in (np.asarray(re, dtype=np.int64) ** 2 + np.asarray(im, dtype=np.int64) ** 2)]
@@ -218,8 +233,7 @@ def peak_detect(re, im, sf, alpha):
     total = sum(power)
     # Largest first, ties to the lower bin
     ranked = sorted(range(n_points), key=lambda k: (-power[k], k))[:3]
-    mean = total >> sf
-    threshold = (alpha * mean) >> 4
+    threshold = detection_threshold(total, sf, alpha)
     bins = ranked
     powers = [power[k] for k in bins]
     above = [p > threshold for p in powers]

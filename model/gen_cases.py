@@ -383,11 +383,16 @@ def case_reset_smp():
     return case
 
 
+NOISE_LOSS_LIMIT = 7
+
+
 def case_reset_core():
     case = Case('reset_core', 14, 'clk_core reset alone while the tracked job of symbol 2 of a burst on channel 3 '
                 'is in the engine. The first packet after the reset (a read of CHAN 3) is accepted in the first '
                 'cycle cfg_ready is high and returns the reset value. The old burst leaves no close record, and '
-                'a new burst after the reset decodes exactly in the same row.',
+                'a new burst after the reset decodes exactly in the same row at the reset ALPHA. With LOSS_LIMIT 7 '
+                'its signal then stops while the noise goes on. The seven noise windows are weak and close the '
+                'burst by LOSS_LIMIT (reason 0), and search opens nothing on the noise alone.',
                 options='samples padded to 20 clk_smp cycles, the last one before the reset not padded')
     pad = 6
     case.write(REG_ALPHA, 0x60)
@@ -404,24 +409,36 @@ def case_reset_core():
     case.stimulus.core_reset(8)
     case.read(REG_CHAN + 3)
     case.read(REG_ALPHA)
-    case.write(REG_TRACK, track_word(3, 3))
+
+    # Seven noise windows after the burst's signal stops, every one of which the reset ALPHA must judge weak
+    case.write(REG_TRACK, track_word(NOISE_LOSS_LIMIT, 0))
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_CHAN + 3, chan_word(True, 7))
     case.idle(16)
     second = signal.Burst(7, start=49.0, symbols=[66, 1, 127], preamble=3, offset=2.0, amplitude=900, phase=0.1)
     case.stream(3, [second], chip_base=0, noise=100.0, seed=52)
-    case.feed_to_chip(3, int(second.end) + 8, pad)
+    case.feed_to_chip(3, int(second.end) + (NOISE_LOSS_LIMIT + 1) * 128 + 8, pad)
     case.idle(100)
     case.read(REG_MERGED)
+    case.read(REG_ROWS)
     case.stimulus.wait(RECORD_WAIT)
 
     def check(models, expected):
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 12)]
         require([w >> 30 for w in words].count(1) == 1 and words[-1] >> 30 == 1, 'reset_core closes')
-        counts = [w & 127 for w in words[:-1]]
-        require(counts == [0, 1, 0, 1, 2], 'reset_core symbol counts %s' % counts)
-        values = [(w >> 14) & 511 for w in words[:-1]]
+        symbols = words[:-1]
+        counts = [w & 127 for w in symbols]
+        require(counts == [0, 1] + list(range(3 + NOISE_LOSS_LIMIT)), 'reset_core symbol counts %s' % counts)
+        values = [(w >> 14) & 511 for w in symbols[:5]]
         require(values == [3, 33, 66, 1, 127], 'reset_core values %s' % values)
+        weak = [(w >> 24) & 1 for w in symbols[2:]]
+        require(weak == [0] * 3 + [1] * NOISE_LOSS_LIMIT, 'reset_core weak flags %s' % weak)
+        close = words[-1]
+        require((close >> 23) & 3 == 0 and close & 255 == 3 + NOISE_LOSS_LIMIT,
+                'reset_core close reason %d count %d' % ((close >> 23) & 3, close & 255))
+        rows = [entry[1] & 0xFFFFFF for entry in expected if (entry[1] >> 30) & 3 == 3
+                and (entry[1] >> 24) & 63 == REG_ROWS]
+        require(rows == [0], 'reset_core rows open at the end %s' % rows)
     case.expect(check)
     return case
 

@@ -207,7 +207,7 @@ class Demod:
         self.core_generation += 1
         self.engine_run = True
         self.search_run = True
-        self.alpha = 0x50
+        self.alpha = 0xD1
         self.run_min_field = 4
         self.rate_step = 1
         self.loss_limit_field = 3

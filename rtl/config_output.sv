@@ -75,7 +75,7 @@ module config_output #(
     if (!rst_n) begin
       engine_run <= 1'b1;
       search_run <= 1'b1;
-      alpha <= 8'h50;
+      alpha <= 8'hD1;
       run_min <= 4'd4;
       rate_step <= 16'd1;
       loss_limit <= 3'd3;

@@ -309,3 +309,151 @@ def test_sf9_sweep_sees_frequency_error():
     wrong_values = [(record.word >> 14) & 511 for record in wrong.delivered if record.kind == 'symbol']
     assert good_values == [511, 256, 1]
     assert wrong_values[0] == 510
+
+
+# False-alarm rate of the reset threshold
+
+def exact_false_alarm_rate(alpha, n_points):
+    """P(max P_k > alpha * sum P / N) for N exponential bins, summed by inclusion and exclusion."""
+    total = 0.0
+    j = 1
+    while j * alpha < n_points:
+        total += (-1) ** (j + 1) * math.comb(n_points, j) * (1 - j * alpha / n_points) ** (n_points - 1)
+        j += 1
+    return total
+
+
+def halfband_lanes(inputs):
+    """Halfband outputs of many channels at once, inputs shaped (lanes, count)."""
+    padded = np.concatenate([np.zeros((inputs.shape[0], 14), dtype=np.int64), inputs], axis=1)
+    count = inputs.shape[1]
+
+    def tap(delay):
+        return padded[:, 14 - delay + 1:14 - delay + count:2]
+
+    acc = (2048 * tap(7) + 1223 * (tap(6) + tap(8)) - 241 * (tap(4) + tap(10))
+           + 45 * (tap(2) + tap(12)) - 3 * (tap(0) + tap(14)))
+    return (acc + 2048) >> 12
+
+
+def normalizer_lanes(yi, yq):
+    level = np.zeros(yi.shape[0], dtype=np.int64)
+    out_i = np.empty_like(yi)
+    out_q = np.empty_like(yq)
+    for n in range(yi.shape[1]):
+        magnitude = np.maximum(np.abs(yi[:, n]), np.abs(yq[:, n]))
+        level = np.maximum(magnitude << 4, level - (level >> 6))
+        shift = np.full(level.shape, 6, dtype=np.int64)
+        for e in range(6, -1, -1):
+            shift = np.where((level >> (4 + e)) < 96, e, shift)
+        rounding = (1 << shift) >> 1
+        out_i[:, n] = np.clip((yi[:, n] + rounding) >> shift, -128, 127)
+        out_q[:, n] = np.clip((yq[:, n] + rounding) >> shift, -128, 127)
+    return out_i, out_q
+
+
+def noise_chips(lanes, chips, sigma, seed):
+    """8-bit front-end output of complex Gaussian noise at the 12-bit input, one stream per lane."""
+    generator = np.random.default_rng(seed)
+    shape = (lanes, 2 * chips)
+    inputs_i = np.clip(np.round(sigma * generator.standard_normal(shape)), -2048, 2047).astype(np.int64)
+    inputs_q = np.clip(np.round(sigma * generator.standard_normal(shape)), -2048, 2047).astype(np.int64)
+    return inputs_i, inputs_q, normalizer_lanes(halfband_lanes(inputs_i), halfband_lanes(inputs_q))
+
+
+def test_noise_front_end_lanes_match_model():
+    inputs_i, inputs_q, (chips_i, chips_q) = noise_chips(3, 300, 100.0, 5)
+    for lane in range(3):
+        channel = system.FrontEndChannel()
+        expected = [channel.take(int(i), int(q)) for i, q in zip(inputs_i[lane], inputs_q[lane])]
+        expected = [chip for chip in expected if chip is not None]
+        assert expected == list(zip(chips_i[lane].tolist(), chips_q[lane].tolist()))
+
+
+def noise_windows(sf, windows, seed, sigma=100.0):
+    """Largest bin power and bin-power sum of up-job windows on noise alone, plus the first window's data.
+
+    Every window has its own stream and starts 128 chips in, once the normalizer's level has built up.
+    """
+    n_points = 1 << sf
+    settle = 128
+    theta = arith.oscillator_recurrence(n_points, *arith.oscillator_parameters(sf, 'up'))
+    largest = []
+    totals = []
+    first = None
+    for block in range(0, windows, 10000):
+        lanes = min(10000, windows - block)
+        _, _, (chips_i, chips_q) = noise_chips(lanes, settle + n_points, sigma, seed * 1000 + block // 10000)
+        chips_i = chips_i[:, settle:]
+        chips_q = chips_q[:, settle:]
+        re, im = arith.dechirp(chips_i, chips_q, theta)
+        out_re, out_im = arith.fft(re, im, sf)
+        power = out_re ** 2 + out_im ** 2
+        largest.append(power.max(axis=1))
+        totals.append(power.sum(axis=1))
+        if first is None:
+            first = (chips_i[0], chips_q[0], out_re[0], out_im[0])
+    return np.concatenate(largest), np.concatenate(totals), first
+
+
+def test_false_alarm_rate_of_reset_alpha():
+    """Monte-Carlo of the noise-only rate against the exact figure, through the front end and the transform."""
+    reset_alpha = system.Demod(system.NOMINAL, 1).alpha
+    windows = {7: 30000, 8: 30000, 9: 60000}
+    for sf in (7, 8, 9):
+        n_points = 1 << sf
+        largest, totals, first = noise_windows(sf, windows[sf], seed=sf)
+
+        # The batch follows the per-window model
+        chips_i, chips_q, out_re, out_im = first
+        theta = arith.oscillator_recurrence(n_points, *arith.oscillator_parameters(sf, 'up'))
+        single = arith.transform(chips_i.tolist(), chips_q.tolist(), sf, *arith.oscillator_parameters(sf, 'up'),
+                                 reset_alpha)
+        assert single.powers[0] == largest[0] and single.total == totals[0]
+        re, im = arith.dechirp(chips_i, chips_q, theta)
+        assert np.array_equal(arith.fft(re, im, sf)[0], out_re)
+
+        # The truncations of mean and thr stay far below one step of ALPHA
+        assert totals.min() >> sf > 50000
+        for alpha in (0x50, 0x90, 0xB6, reset_alpha):
+            expected = exact_false_alarm_rate(alpha / 16, n_points)
+            alarms = int(np.count_nonzero(largest > arith.detection_threshold(totals, sf, alpha)))
+            spread = math.sqrt(len(largest) * expected * (1 - expected))
+            print('      SF %d ALPHA 0x%02X: %d of %d noise windows above thr, %.1f expected (%.2e)'
+                  % (sf, alpha, alarms, len(largest), len(largest) * expected, expected))
+            assert abs(alarms - len(largest) * expected) <= 4 * spread + 2, (sf, hex(alpha), alarms, expected)
+        assert exact_false_alarm_rate(reset_alpha / 16, n_points) < 1e-3
+
+
+def detection_probability(snr, alpha, n_points):
+    """P(X > alpha * (X + Y) / N) with the tone's bin X Rician at snr (signal over noise power per bin) and the
+    other N - 1 bins' sum Y in Gamma(N - 1)."""
+    x = np.linspace(0.0, 400.0, 200001)
+    density = np.exp(-(x + snr)) * np.i0(2 * np.sqrt(snr * x))
+    tail = np.cumsum(density[::-1])[::-1] * (x[1] - x[0])
+    y = np.linspace(n_points - 1 - 8 * math.sqrt(n_points), n_points - 1 + 8 * math.sqrt(n_points), 801)
+    weight = np.exp((n_points - 2) * np.log(y) - y - ((n_points - 2) * math.log(n_points - 2) - (n_points - 2)))
+    weight /= weight.sum()
+    return float((np.interp(alpha * y / (n_points - alpha), x, tail) * weight).sum())
+
+
+def snr_for_detection(probability, alpha, n_points):
+    low, high = 1.0, 200.0
+    for _ in range(40):
+        middle = math.sqrt(low * high)
+        if detection_probability(middle, alpha, n_points) < probability:
+            low = middle
+        else:
+            high = middle
+    return 10 * math.log10(middle)
+
+
+def test_detection_cost_of_reset_alpha():
+    """SNR per symbol for 90% detection of a tone on a whole bin, at the reset and at the former value."""
+    reset_alpha = system.Demod(system.NOMINAL, 1).alpha
+    for sf, at_reset, at_former in ((7, 13.38, 9.80), (8, 13.18, 9.74), (9, 13.08, 9.70)):
+        n_points = 1 << sf
+        snr = snr_for_detection(0.9, reset_alpha / 16, n_points)
+        former = snr_for_detection(0.9, 5.0, n_points)
+        print('      SF %d: %.2f dB at ALPHA 0x%02X, %.2f dB at 0x50' % (sf, snr, reset_alpha, former))
+        assert abs(snr - at_reset) < 0.02 and abs(former - at_former) < 0.02
