@@ -585,7 +585,7 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
      - burst_tracker
      - The bench took about 80 s against the 40 s that the plan allows, half of it in the tracker's bit-level
        prefix adders. They now work on whole words, and the bench takes 36.8 to 40.2 s of CPU time.
-   * - this change
+   * - 9625c35
      - config_output
      - ALPHA reset 0x50 (5.0) let noise alone pass in 59% of SF 7 windows and 98% of SF 9 windows, so a burst that
        faded into noise rarely closed by LOSS_LIMIT and held its row. The reset value is now 0xD1 (13.0625), set
