@@ -771,20 +771,41 @@ along the longer side, again and again, into at most eight taps of about 140 reg
 the centre of its registers. The trunk nets above the taps are routed on Metal4 and Metal5 with double width and
 spacing.
 
-Every tap gets its own copies of each clock gate whose registers it holds, on the same enable, one copy for each
-group of at most eight of those registers. The copy sits at the middle of its group and drives it through one buf_8.
-The tree builder builds only below the taps and treats each copy as one more sink, so a gated register arrives one
-gate and one buffer after its ungated neighbours. Left to the tree builder, even eight registers behind a gate got
-two buffer levels, which cost 0.59 ns of skew. A tap that arrives early gets one buf_8 in front of it for every
-0.12 ns, judged at the slow corner after the tree. An SRAM clock pin gets the same against the registers of its own
-tap, because the tree builder clocks the macros from a shallower tree than the registers (design review, finding 10:
-no early macro clock).
+Below each tap we build the tree ourselves, in three fixed levels. The tap's registers are split by location into
+clusters of at most eight, and every cluster gets one buf_8 at its middle that drives it. A cluster of gated
+registers gets its own copy of their clock gate, on the same enable, with the buf_8 behind it. The tap then drives
+these cluster drivers through group buffers (buf_8), at most eight a group, placed at the middle of their clusters.
+An ungated register therefore sits two cells below its tap (group buffer, leaf buffer) and a gated one three
+(group buffer, gate copy, leaf buffer). A tap with at most eight cluster drivers needs no group buffers. The tree builder did this part before, with the gate
+copies as sinks, and gave a tap two to five levels above its registers. After the tap balancing the deepest tap set
+the whole domain's insertion, and in the release run at 60c5dcd clk_core missed 2.7 ns by 21 ps on 19 pins behind
+one tap whose gate copies sat under three buf_8 levels.
+
+A tap that arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
+An SRAM clock pin gets the same against the earliest register of its own tap, so that no macro is clocked early
+(design review, finding 10). With our leaves the SRAM pins arrive with the ungated registers, and none needs one.
 
 The trunk is a fixed cost. At the slow corner the port buffer and the controller take about 0.49 ns, the feed
 0.56 ns, the branches 0.56 ns and the tap 0.18 ns, so about 1.8 ns of the 2.7 ns insertion limit is spent before the
-leaves. The leaves add about 0.4 ns and a gate copy with its buffer about 0.4 ns. These figures are global-route
-estimates on the placed database of the af8f34b release run (clk_core 2.12 to 2.59 ns, skew 0.47 ns). Routed, in the
-release run at 60c5dcd, clk_core reads 2.25 to 2.72 ns with a skew of 0.47 ns at the slow corner.
+leaves. These figures are global-route estimates on the placed database of the af8f34b release run. Below the tap,
+the leaves and a gate copy add about 0.35 to 0.55 ns. On one placement (commit e2bcd4f, global-route parasitics,
+``make check_clock_tree`` read on them) the two leaf structures compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, func
+     - Tree builder below the taps
+     - Own leaves
+   * - clk_core arrival
+     - 2.107 to 2.564 ns, skew 0.457 ns
+     - 2.036 to 2.368 ns, skew 0.332 ns
+   * - clk_smp arrival
+     - 1.511 to 2.017 ns, skew 0.506 ns
+     - 1.571 to 1.818 ns, skew 0.247 ns
+
+The routed figure came out 0.13 ns above the global-route estimate in the release run at 60c5dcd (2.721 against
+2.592 ns), so we expect clk_core to land near 2.5 ns routed.
 
 ECO stage
 ---------

@@ -27,9 +27,9 @@ proc driver_of {net} {
 }
 
 # Clock trunks
-# Each domain's trunk is built by hand from its controller's mux down to a set of taps, and the
-# tree builder builds only below the taps. A tap serves the registers of one small region, with
-# a buffer at their centre, so that no leaf tree spans more than about a hundred registers.
+# Each domain's trunk is built by hand from its controller's mux down to a set of taps. A tap
+# serves the registers of one small region, with a buffer at their centre, so that no leaf tree
+# spans more than about a hundred registers.
 set trunk_nets {}
 set tap_nets {}
 set gate_master [$db findMaster $clock_gate_cell]
@@ -104,25 +104,86 @@ proc bisect {leaves parts size} {
 }
 
 # Taps for the leaves of one branch end
-# Each tap gets its own copies of every clock gate whose registers it holds, on the same enable,
-# one for each group of at most cts_cluster_size of those registers, placed at their middle
-# with one buffer that drives the group. The tree builder treats a copy as one more sink of the
-# tap's tree and builds nothing behind it, so a gated register arrives a gate and a buffer after
-# its ungated neighbours. Left to the tree builder, even eight registers behind a gate got two
-# buffer levels.
+# Below each tap we build the tree ourselves, in three fixed levels: group buffers, then one
+# driver for each cluster of at most cts_cluster_size registers, then the registers. A cluster
+# of gated registers is driven by its own copy of their clock gate, on the same enable, and a
+# buffer behind it; a cluster of ungated registers by a buffer. Left to the tree builder, the
+# gate copies sat two or three buffer levels below the tap, and the deepest tap set the whole
+# domain's insertion delay after balancing.
 set gate_copies 0
+
+proc place_at {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer at the middle of its leaves that drives them, as {input-iterm x y}
+proc cluster_buffer {cluster name} {
+  lassign [centre $cluster] x y
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] $name]
+  set output [clock_net ${name}_out]
+  [$buffer findITerm X] connect $output
+  foreach leaf $cluster {
+    [lindex $leaf 0] disconnect
+    [lindex $leaf 0] connect $output
+  }
+  place_at $buffer $x $y
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Drive the given inputs from a net, through one level of group buffers when there are more
+# than the fanout limit
+proc drive_inputs {net inputs name} {
+  if {[llength $inputs] <= $::cts_cluster_size} {
+    foreach input $inputs {
+      [lindex $input 0] connect $net
+    }
+    return
+  }
+  set parts [expr {int(ceil([llength $inputs] / double($::cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $inputs] / double($parts)))}]
+  set index 0
+  foreach group [bisect $inputs $::cts_cluster_size $size] {
+    lassign [centre $group] x y
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] ${name}_group_$index]
+    set output [clock_net ${name}_group_${index}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    place_at $buffer $x $y
+    drive_inputs $output $group ${name}_group_$index
+    incr index
+  }
+}
+
 proc make_taps {leaves net name} {
   set index 0
   foreach group [bisect $leaves $::tap_fanout $::tap_size] {
     lassign [centre $group] x y
     set tap [trunk_buffer ${name}_$index $x $y $net]
     set gated {}
+    set ungated {}
     foreach leaf $group {
       lassign $leaf iterm x y gate
       if {$gate eq ""} {
-        $iterm connect $tap
+        lappend ungated $leaf
       } else {
         dict lappend gated $gate $leaf
+      }
+    }
+
+    # Cluster drivers
+    set inputs {}
+    set part 0
+    foreach cluster [bisect $ungated [llength $ungated] $::cts_cluster_size] {
+      if {[llength $cluster]} {
+        lappend inputs [cluster_buffer $cluster "${name}_${index}_leaf_$part"]
+        incr part
       }
     }
     dict for {gate members} $gated {
@@ -130,8 +191,7 @@ proc make_taps {leaves net name} {
       foreach cluster [bisect $members [llength $members] $::cts_cluster_size] {
         if {[info exists ::gate_used($gate)]} {
           set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_${index}_$part"]
-          set output [odb::dbNet_create [ord::get_db_block] "[[[$gate findITerm GCLK] getNet] getName]_${name}_${index}_$part"]
-          $output setSigType CLOCK
+          set output [clock_net "[[[$gate findITerm GCLK] getNet] getName]_${name}_${index}_$part"]
           foreach pin {GATE SCE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
           }
@@ -141,24 +201,15 @@ proc make_taps {leaves net name} {
           set copy $gate
           set ::gate_used($gate) 1
         }
-        [$copy findITerm CLK] connect $tap
         lassign [centre $cluster] x y
-        $copy setLocation [dbu $x] [dbu $y]
-        $copy setPlacementStatus PLACED
-        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] "[$copy getName]_leaf"]
-        set output [odb::dbNet_create [ord::get_db_block] "[$copy getName]_leaf_out"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect [[$copy findITerm GCLK] getNet]
-        [$buffer findITerm X] connect $output
-        foreach leaf $cluster {
-          [lindex $leaf 0] disconnect
-          [lindex $leaf 0] connect $output
-        }
-        $buffer setLocation [dbu $x] [dbu $y]
-        $buffer setPlacementStatus PLACED
+        place_at $copy $x $y
+        set leaf [cluster_buffer $cluster "[$copy getName]_leaf"]
+        [lindex $leaf 0] connect [[$copy findITerm GCLK] getNet]
+        lappend inputs [list [$copy findITerm CLK] $x $y]
         incr part
       }
     }
+    drive_inputs $tap $inputs ${name}_$index
     lappend ::tap_nets [$tap getName]
     incr index
   }
@@ -360,15 +411,18 @@ foreach port {clk_core clk_smp clk_scan} {
   puts "Clock port $port: one buffer, $groups more for [llength $flops] controller flops"
 }
 
-# Leaf trees
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
-  -repair_clock_nets -apply_ndr none
+# Leaf trees: the tree builder's, where the trunks are not ours
+if {!$clock_trunk} {
+  clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+    -repair_clock_nets -apply_ndr none
+}
 
 # The tree builder leaves a few small gated nets with one buffer for all their sinks, over
-# the fanout limit. Their sinks are split by location behind buffers of their own.
+# the fanout limit. Their sinks are split by location behind buffers of their own. Our own
+# leaves have no such nets.
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -410,8 +464,8 @@ report_tns -max -digits 3 >> $report_dir/before_repair.rpt
 report_worst_slack -min -digits 3 >> $report_dir/before_repair.rpt
 
 # Tap balance
-# The tree builder balances nothing between taps, so a tap whose registers arrive early gets
-# buffers in front of it, one for every balance_step that it is short of the latest tap of its
+# The taps' trees differ in wire length and in how many levels they need, so a tap whose
+# registers arrive early gets buffers in front of it, one for every balance_step that it is short of the latest tap of its
 # domain at the slow corner. SRAM clock pins are balanced against their own tap's registers.
 if {$clock_trunk} {
   # Latest clock arrival at each register clock pin, from the clock paths only: the
@@ -501,12 +555,11 @@ if {$clock_trunk} {
       set count [expr {int(($latest - $latency) / $balance_step)}]
       set tap [[driver_of [$block findNet $name]] getInst]
       delay_pin [$tap findITerm A] $count [$tap getName] $tap
-      puts $balance_report [format "%-26s latest %.3f ns, %d buffers" $name $latency $count]
+      puts $balance_report [format "%-26s %.3f ns ahead of the latest tap, %d buffers" $name [expr {$latest - $latency}] $count]
     }
 
-    # The tree builder puts the SRAMs' clock pins on a tree of their own with the clock gates,
-    # which is shallower than the registers' tree, so they arrived up to 0.3 ns ahead of every
-    # register of their tap. Each pin gets a balance buffer for every balance_step of that.
+    # An SRAM clock pin must not arrive ahead of its tap's registers (its write pins' hold
+    # needs that), so it gets a balance buffer for every balance_step that it is early.
     foreach macro $early_macros {
       lassign $macro iterm early
       set count [expr {max(0, int($early / $balance_step))}]
@@ -551,7 +604,6 @@ report_design_area
 utl::redirectFileEnd
 report_clock_skew -setup -digits 3 > $report_dir/skew.rpt
 report_clock_skew -hold -digits 3 >> $report_dir/skew.rpt
-report_clock_latency -digits 3 > $report_dir/latency.rpt
 foreach group {clk_core clk_smp clk_scan} {
   report_checks -path_delay max -group_path_count 5 -path_group $group -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $report_dir/paths_$group.rpt

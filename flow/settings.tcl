@@ -141,8 +141,9 @@ set place_pad_detail 0
 set scan_place_overflow 0.3
 
 # Clock trees
-# The tree builder's leaves obey the kit's fanout limit of 8, clock nets included, and a tap's
-# clock gates are clustered in eights like its registers
+# Every clock net obeys the kit's fanout limit of 8: a leaf driver takes at most eight registers,
+# and each gate copy or leaf buffer hangs below its tap through group buffers of eight. The tree
+# builder's settings serve only when clock_trunk is 0.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8

@@ -351,6 +351,9 @@ proc walk_clock {start} {
         lappend queue [net_of [output_pins $cell]]
       } elseif {[get_property $load is_register_clock]} {
         lappend sinks $load
+      } elseif {$ref eq $::antenna_diode} {
+        # Antenna repair puts diodes on long leaf nets too; they load the net and end nothing
+        incr dummies
       } else {
         session_miss "[get_full_name $load] ($ref) on clock net [get_full_name $net] is neither a register clock pin nor a buffer or clock gate"
       }
@@ -551,7 +554,7 @@ proc run_session {} {
       set high [format %.3f $high]
     }
     puts $result [list row $domain $expected [llength $sinks] $low $high $low_pin $high_pin $over]
-    puts "$domain: $expected at [llength $sinks] pins ($dummies dummy loads), $analysis arrival $low to $high ns, earliest $low_pin, latest $high_pin"
+    puts "$domain: $expected at [llength $sinks] pins ($dummies dummy loads and diodes), $analysis arrival $low to $high ns, earliest $low_pin, latest $high_pin"
   }
 
   foreach miss $::session_misses {
