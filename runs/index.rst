@@ -132,8 +132,9 @@ macro area reported by OpenROAD.
      - 0
      - 2,030,349
 
-The two placements of the same RTL (d9e8f0a, and 9a9311c whose only RTL change gates two assertions that synthesis
-drops) differ by 55 ps of WNS. Both ran at THREADS=4; we have not traced where they part.
+The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
+of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8 gave byte-identical
+databases through detailed placement (2026-12-21-repeat-placement.rst).
 
 Records:
 
@@ -148,3 +149,5 @@ Records:
   its routed database.
 - 2026-12-21-clock-trees-60c5dcd.rst: where clk_core's insertion went, the new gate copies, judged at global route.
 - 2026-12-21-release-60c5dcd.rst: the release run with the new clock trees, the RTL changes and the new ECO stage.
+- 2026-12-21-repeat-placement.rst: one commit placed twice at THREADS=8, byte-identical; why two earlier
+  placements differed.
