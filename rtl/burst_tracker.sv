@@ -138,12 +138,33 @@ module burst_tracker (
   end
 
   // Cycle 2: leading one of the denominator at bit e, the six bits below it, and the shifts that follow from e.
-  // The leading one is found in two levels, the highest non-zero byte and the highest one inside each byte.
+  // An OR smeared down the word marks e and every bit below it, so its top edge is the leading one. Each result
+  // bit is then an OR over the positions that set it, which keeps the search shallow and word-wide.
+  function automatic logic [5:0][32:0] position_masks(input int offset, input int direction);
+    logic [5:0][32:0] masks;
+    for (int weight = 0; weight < 6; weight++) begin
+      for (int position = 0; position <= 32; position++) begin
+        masks[weight][position] = 1'(((offset + direction * position) >> weight) & 1);
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [5:0][32:0] ZEROS_MASKS = position_masks(32, -1);
+  localparam logic [5:0][32:0] LIMIT_MASKS = position_masks(2, 1);
+  localparam logic [5:0][32:0] WIDTH_MASKS = position_masks(1, 1);
+
+  function automatic logic [32:0] leading_one(input logic [32:0] word);
+    logic [32:0] smeared;
+    smeared = word;
+    for (int distance = 1; distance <= 32; distance = 2 * distance) begin
+      smeared = smeared | (smeared >> distance);
+    end
+    return smeared & ~(smeared >> 1);
+  endfunction
+
   logic [32:0] magnitude;
-  logic [39:0] magnitude_wide;
   logic [38:0] padded;
-  logic [4:0]  byte_any;
-  logic [4:0]  byte_first;
   logic [32:0] leading;
   logic        found;
   logic [5:0]  index_next;
@@ -156,61 +177,28 @@ module burst_tracker (
 
   always_comb begin
     magnitude = denominator[32:0];
-    magnitude_wide = {7'd0, magnitude};
     padded = {magnitude, 6'd0};
-    for (int byte_index = 0; byte_index < 5; byte_index++) begin
-      byte_any[byte_index] = |magnitude_wide[8 * byte_index +: 8];
-    end
-    for (int byte_index = 0; byte_index < 5; byte_index++) begin
-      byte_first[byte_index] = byte_any[byte_index];
-      for (int higher = byte_index + 1; higher < 5; higher++) begin
-        byte_first[byte_index] = byte_first[byte_index] && !byte_any[higher];
-      end
-    end
-    for (int bit_index = 0; bit_index <= 32; bit_index++) begin
-      leading[bit_index] = magnitude[bit_index] && byte_first[bit_index / 8];
-      for (int higher = bit_index + 1; higher < 8 * (bit_index / 8) + 8; higher++) begin
-        leading[bit_index] = leading[bit_index] && !magnitude_wide[higher];
-      end
-    end
-    found = |byte_any;
-    index_next = '0;
-    zeros_next = '0;
-    limit_next = '0;
-    for (int bit_index = 0; bit_index <= 32; bit_index++) begin
-      index_next = index_next | ({6{leading[bit_index]}} & padded[bit_index +: 6]);
-      zeros_next = zeros_next | ({6{leading[bit_index]}} & 6'(32 - bit_index));
-      limit_next = limit_next | ({6{leading[bit_index]}} & 6'(bit_index + 2));
+    leading = leading_one(magnitude);
+    found = |magnitude;
+    for (int weight = 0; weight < 6; weight++) begin
+      index_next[weight] = |(leading & 33'(padded >> weight));
+      zeros_next[weight] = |(leading & ZEROS_MASKS[weight]);
+      limit_next[weight] = |(leading & LIMIT_MASKS[weight]);
     end
   end
 
   // Cycle 2 also finds how many bits the numerator needs besides its sign: one more than the highest bit that
-  // differs from the sign, the same two-level way.
+  // differs from the sign, the same way.
   logic [31:0] numerator_flipped;
-  logic [3:0]  flipped_any;
-  logic [3:0]  flipped_first;
+  logic [32:0] flipped_leading;
   logic [5:0]  numerator_width_next;
   logic [5:0]  numerator_width;
 
   always_comb begin
     numerator_flipped = numerator[31:0] ^ {32{numerator[32]}};
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      flipped_any[byte_index] = |numerator_flipped[8 * byte_index +: 8];
-    end
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      flipped_first[byte_index] = flipped_any[byte_index];
-      for (int higher = byte_index + 1; higher < 4; higher++) begin
-        flipped_first[byte_index] = flipped_first[byte_index] && !flipped_any[higher];
-      end
-    end
-    numerator_width_next = '0;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      logic highest;
-      highest = numerator_flipped[bit_index] && flipped_first[bit_index / 8];
-      for (int higher = bit_index + 1; higher < 8 * (bit_index / 8) + 8; higher++) begin
-        highest = highest && !numerator_flipped[higher];
-      end
-      numerator_width_next = numerator_width_next | ({6{highest}} & 6'(bit_index + 1));
+    flipped_leading = leading_one({1'b0, numerator_flipped});
+    for (int weight = 0; weight < 6; weight++) begin
+      numerator_width_next[weight] = |(flipped_leading & WIDTH_MASKS[weight]);
     end
   end
 
@@ -275,14 +263,14 @@ module burst_tracker (
   // and the constant SIGN_OFFSET undoes the inversions. The plus ones and that constant share the extra row.
   localparam logic [48:0] SIGN_OFFSET = 49'h1_5558_0000_0000;
 
-  logic [35:0]       multiplicand;
-  logic [8:0][48:0]  rows;
-  logic [5:0][48:0]  level_1;
-  logic [3:0][48:0]  level_2;
-  logic [3:0][48:0]  product_rows;
-  logic [2:0][48:0]  level_3;
-  logic [48:0]       product_sum;
-  logic [48:0]       product_carry;
+  logic [35:0] multiplicand;
+  logic [48:0] rows [8:0];
+  logic [48:0] level_1 [5:0];
+  logic [48:0] level_2 [3:0];
+  logic [48:0] product_rows [3:0];
+  logic [48:0] level_3 [2:0];
+  logic [48:0] product_sum;
+  logic [48:0] product_carry;
 
   function automatic logic [48:0] csa_sum(input logic [48:0] a, input logic [48:0] b, input logic [48:0] c);
     return a ^ b ^ c;

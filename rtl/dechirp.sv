@@ -17,30 +17,33 @@ module dechirp (
   output logic [31:0]     result
 );
 
+  // Every row and partial sum is kept in a 32-bit word, so that simulation works on whole words. Only bits 17:0
+  // are summed into the result, and carries only move up, so the upper bits never reach them.
+
   // Row of one digit: 0, m or 2m shifted by two bits a digit, inverted when negative. The +1 that completes a
   // negative row goes into the free low bits of the next row of the same product.
-  function automatic logic [17:0] digit_row(input logic [1:0] digit, input logic [8:0] magnitude,
+  function automatic logic [31:0] digit_row(input logic [1:0] digit, input logic [8:0] magnitude,
                                             input logic negative, input int position);
     logic [10:0] multiple;
     multiple = digit[0] ? {2'b00, magnitude} : (digit[1] ? {1'b0, magnitude, 1'b0} : 11'd0);
-    return ({7'd0, multiple} ^ {18{negative}}) << (2 * position);
+    return 32'(({7'd0, multiple} ^ {18{negative}}) << (2 * position));
   endfunction
 
-  function automatic logic [17:0] csa_sum(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+  function automatic logic [31:0] csa_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     return a ^ b ^ c;
   endfunction
 
-  function automatic logic [17:0] csa_carry(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+  function automatic logic [31:0] csa_carry(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   // Nine rows of x * m + y * n, with the sign of every row of each product given
-  function automatic logic [8:0][17:0] product_rows(input logic [3:0][1:0] x, input logic [3:0] x_negative,
+  function automatic logic [8:0][31:0] product_rows(input logic [3:0][1:0] x, input logic [3:0] x_negative,
                                                     input logic [8:0] m, input logic [3:0][1:0] y,
                                                     input logic [3:0] y_negative, input logic [8:0] n);
-    logic [8:0][17:0] rows;
-    logic [17:0]      x_row;
-    logic [17:0]      y_row;
+    logic [8:0][31:0] rows;
+    logic [31:0]      x_row;
+    logic [31:0]      y_row;
     for (int position = 0; position < 4; position++) begin
       x_row = digit_row(x[position], m, x_negative[position], position);
       y_row = digit_row(y[position], n, y_negative[position], position);
@@ -51,15 +54,14 @@ module dechirp (
       rows[position] = x_row;
       rows[4 + position] = y_row;
     end
-    rows[8] = 18'({1'b0, x_negative[3]} + {1'b0, y_negative[3]}) << 6;
+    rows[8] = 32'({1'b0, x_negative[3]} + {1'b0, y_negative[3]}) << 6;
     return rows;
   endfunction
 
-  function automatic logic [1:0][17:0] reduce(input logic [8:0][17:0] rows);
-    logic [5:0][17:0] level_1;
-    logic [3:0][17:0] level_2;
-    logic [2:0][17:0] level_3;
-    logic [1:0][17:0] level_4;
+  function automatic logic [1:0][17:0] reduce(input logic [8:0][31:0] rows);
+    logic [5:0][31:0] level_1;
+    logic [3:0][31:0] level_2;
+    logic [2:0][31:0] level_3;
     for (int group = 0; group < 3; group++) begin
       level_1[2 * group] = csa_sum(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
       level_1[2 * group + 1] = csa_carry(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
@@ -71,9 +73,7 @@ module dechirp (
     level_3[0] = csa_sum(level_2[0], level_2[1], level_2[2]);
     level_3[1] = csa_carry(level_2[0], level_2[1], level_2[2]);
     level_3[2] = level_2[3];
-    level_4[0] = csa_sum(level_3[0], level_3[1], level_3[2]);
-    level_4[1] = csa_carry(level_3[0], level_3[1], level_3[2]);
-    return level_4;
+    return {18'(csa_carry(level_3[0], level_3[1], level_3[2])), 18'(csa_sum(level_3[0], level_3[1], level_3[2]))};
   endfunction
 
   // re = x_i cos + x_q sin and im = x_q cos - x_i sin

@@ -127,11 +127,7 @@ module scheduler #(
   // Readiness from level - start as a signed 24-bit difference. A burst opens with its first window ahead of the
   // level, so a negative difference must read as not ready rather than as overrun.
   function automatic logic window_ready(input logic [23:0] difference, input logic [1:0] sf);
-    case (sf)
-      2'd0: return ~difference[23] & (|difference[22:7]);
-      2'd1: return ~difference[23] & (|difference[22:8]);
-      default: return ~difference[23] & (|difference[22:9]);
-    endcase
+    return ~difference[23] & ((|difference[22:9]) | (difference[8] & ~sf[1]) | (difference[7] & (sf == 2'd0)));
   endfunction
 
   function automatic logic window_overrun(input logic [23:0] difference);
@@ -154,15 +150,18 @@ module scheduler #(
   logic [ROWS-1:0]        row_closing;
   logic [ROWS-1:0]        row_close_pending;
   logic [ROWS-1:0][1:0]   row_reason;
-  logic [ROWS-1:0][7:0]   row_count;
-  logic [ROWS-1:0][23:0]  row_start;
   logic [ROWS-1:0][1:0]   row_sf;
-  logic [ROWS-1:0][9:0]   row_nu2;
+
+  // The wide row fields are unpacked arrays, because Verilator handles a packed array wider than 64 bits as
+  // a multi-word vector and shifts and masks it on every access.
+  logic [7:0]             row_count [ROWS-1:0];
+  logic [23:0]            row_start [ROWS-1:0];
+  logic [9:0]             row_nu2 [ROWS-1:0];
 
   // Search walk per channel
-  logic [CHANNELS-1:0][23:0] search_next;
+  logic [23:0]               search_next [CHANNELS-1:0];
   logic [CHANNELS-1:0]       search_next_phase;
-  logic [CHANNELS-1:0][2:0]  search_next_job;
+  logic [2:0]                search_next_job [CHANNELS-1:0];
 
   // Window flags, one cycle behind the row and channel state. Every flag is qualified with the live valid, pending
   // and restart state, and the state machine spends a cycle in S_SETTLE after it moves a search window, so a stale
@@ -172,15 +171,17 @@ module scheduler #(
   logic [CHANNELS-1:0] search_ready;
   logic [CHANNELS-1:0] search_overrun;
 
-  logic [ROWS-1:0][23:0]     row_difference;
-  logic [CHANNELS-1:0][23:0] search_difference;
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_row_difference
-    assign row_difference[r] = level[r / 4] - row_start[r];
-  end
+  logic [23:0] channel_level [CHANNELS-1:0];
+  logic [23:0] row_difference [ROWS-1:0];
+  logic [23:0] search_difference [CHANNELS-1:0];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_search_difference
-    assign search_difference[c] = level[c] - search_next[c];
+    assign channel_level[c] = level[c];
+    assign search_difference[c] = channel_level[c] - search_next[c];
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_difference
+    assign row_difference[r] = channel_level[r / 4] - row_start[r];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -464,9 +465,9 @@ module scheduler #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_next <= '0;
+      search_next <= '{default: '0};
       search_next_phase <= '0;
-      search_next_job <= '0;
+      search_next_job <= '{default: '0};
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (restart_now[c]) begin
@@ -727,6 +728,41 @@ module scheduler #(
     assign row_close_event[r] = restart_now[r / 4] & row_valid[r];
   end
 
+  // The per-row decisions are one-hot masks and whole-word updates, because a loop of row compares runs
+  // every cycle in simulation. A row index of ROWS or more selects no row.
+  logic [ROWS-1:0] done_hit;
+  logic [ROWS-1:0] pick_hit;
+  logic [ROWS-1:0] grant_hit;
+  logic [ROWS-1:0] open_hit;
+  logic [ROWS-1:0] commit_hit;
+  logic [ROWS-1:0] accept_hit;
+  logic [ROWS-1:0] count_hit;
+  logic [ROWS-1:0] done_closing;
+  logic [ROWS-1:0] done_closed;
+  logic [ROWS-1:0] event_deferred;
+  logic [ROWS-1:0] event_closed;
+  logic [ROWS-1:0] row_reason_event;
+
+  assign done_hit = {ROWS{done_valid}} & (ROWS'(1) << done_row);
+  assign pick_hit = {ROWS{pick_row}} & (ROWS'(1) << picked_row);
+  assign grant_hit = {ROWS{(job_state == S_READ) & schedule_grant}} & (ROWS'(1) << job_row);
+  assign open_hit = {ROWS{open_written}} & (ROWS'(1) << open_row);
+  assign commit_hit = {ROWS{open_commit}} & (ROWS'(1) << open_row);
+
+  // close_row is decoded with compares rather than a shift, so that synthesis keeps treating it as a state register
+  for (genvar r = 0; r < ROWS; r++) begin : g_accept_hit
+    assign accept_hit[r] = close_valid & close_accept & (close_row == 5'(r));
+  end
+
+  assign done_closing = done_hit & (row_closing | row_close_event);
+  assign done_closed = done_hit & ~(row_closing | row_close_event) & {ROWS{done_close}};
+  assign event_deferred = ~done_hit & row_close_event & row_pending;
+  assign event_closed = ~done_hit & row_close_event & ~row_pending;
+  assign row_reason_event = (event_deferred & ~row_closing) | event_closed | (done_closing & ~row_closing);
+
+  assign count_hit = done_hit & ~(done_closing & {ROWS{tracker_closing}});
+
+  // A closing row closes at its write-back. Its count stays if the tracker discarded that symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= '0;
@@ -734,64 +770,43 @@ module scheduler #(
       row_closing <= '0;
       row_close_pending <= '0;
       row_reason <= '0;
-      row_count <= '0;
-      row_start <= '0;
+    end else begin
+      row_valid <= (row_valid & ~(done_closing | done_closed | event_closed)) | commit_hit;
+      row_pending <= (row_pending & ~done_hit) | pick_hit;
+      row_closing <= (row_closing & ~done_closing) | event_deferred;
+      row_close_pending <= (row_close_pending | done_closing | done_closed | event_closed) & ~accept_hit;
+      for (int r = 0; r < ROWS; r++) begin
+        if (row_reason_event[r]) begin
+          row_reason[r] <= event_reason;
+        end else if (done_closed[r]) begin
+          row_reason[r] <= done_reason;
+        end
+      end
+    end
+  end
+
+  // The fields of the chosen row are written on the grant even when the open is discarded, because that
+  // row stays free until open_commit and its fields are unused meanwhile. Each row's fields keep their own
+  // enable, so that synthesis still gates their clocks.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_count <= '{default: '0};
+      row_start <= '{default: '0};
       row_sf <= '0;
-      row_nu2 <= '0;
+      row_nu2 <= '{default: '0};
     end else begin
       for (int r = 0; r < ROWS; r++) begin
-        // A closing row closes at its write-back. Its count stays if the tracker discarded that symbol.
-        if (done_valid && done_row == 5'(r)) begin
-          row_pending[r] <= 1'b0;
-          if (row_closing[r] || row_close_event[r]) begin
-            row_valid[r] <= 1'b0;
-            row_closing[r] <= 1'b0;
-            row_close_pending[r] <= 1'b1;
-            row_reason[r] <= row_closing[r] ? row_reason[r] : event_reason;
-            row_count[r] <= tracker_closing ? row_count[r] : done_symbol_count;
-          end else if (done_close) begin
-            row_valid[r] <= 1'b0;
-            row_close_pending[r] <= 1'b1;
-            row_reason[r] <= done_reason;
-            row_count[r] <= done_symbol_count;
-          end else begin
-            row_count[r] <= done_symbol_count;
-          end
-        end else if (row_close_event[r]) begin
-          if (row_pending[r]) begin
-            if (!row_closing[r]) begin
-              row_closing[r] <= 1'b1;
-              row_reason[r] <= event_reason;
-            end
-          end else begin
-            row_valid[r] <= 1'b0;
-            row_close_pending[r] <= 1'b1;
-            row_reason[r] <= event_reason;
-          end
+        if (count_hit[r]) begin
+          row_count[r] <= done_symbol_count;
         end
-
-        if (pick_row && picked_row == 5'(r)) begin
-          row_pending[r] <= 1'b1;
-        end
-
-        if (job_state == S_READ && schedule_grant && job_row == 5'(r)) begin
+        if (grant_hit[r]) begin
           row_start[r] <= advanced_row_start;
         end
-
-        // The fields of the chosen row are written on the grant even when the open is discarded, because that
-        // row stays free until open_commit and its fields are unused meanwhile.
-        if (open_written && open_row == 5'(r)) begin
+        if (open_hit[r]) begin
           row_count[r] <= 8'd0;
           row_start[r] <= open_start;
           row_sf[r] <= open_sf;
           row_nu2[r] <= open_nu2;
-        end
-        if (open_commit && open_row == 5'(r)) begin
-          row_valid[r] <= 1'b1;
-        end
-
-        if (close_valid && close_accept && close_row == 5'(r)) begin
-          row_close_pending[r] <= 1'b0;
         end
       end
     end
