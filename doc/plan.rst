@@ -592,17 +592,17 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
        for 1e-3 per window in section "Threshold at reset". Nothing else changes. The bench's ``reset_core``
        reads 0xD1 back after a clk_core reset and closes a faded burst by LOSS_LIMIT over seven weak noise windows
        (it fails at 0x50), and the model's tests measure the rate.
-   * - this change
+   * - 5d0e8c2
      - scheduler
      - The bench's time (36.8 to 40.2 s of CPU time against 40 s). The row state is updated through one-hot row
        masks on whole words, the start, count and nu2 fields and the search walk are unpacked arrays, and the
        window-ready test has no case on SF. Proven equal (2,388 of 2,388 points).
-   * - this change
+   * - 5d0e8c2
      - burst_tracker
      - The bench's time. The leading-one searches smear an OR down the word and take each result bit from constant
        masks, and the Booth rows and their carry-save levels are unpacked arrays. Proven equal (3,340 of 3,340
        points).
-   * - this change
+   * - 5d0e8c2
      - dechirp
      - The bench's time. Rows and partial sums are kept in 32-bit words, of which only bits 17:0 reach the result.
        Proven equal (140 of 140 points). With the two changes above, the eleven runs execute 9.8% fewer
