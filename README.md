@@ -52,11 +52,13 @@ controller simulation, clocking through the controllers, skew and insertion dela
 four-state reset simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI
 or `make signoff` runs. Setup, hold, the rtl check, power, IR drop, DRC and LVS pass in the release run at 60c5dcd.
 
-Open (signoff/pending has each with its figure):
-- clk_core's insertion delay at the slow corner in func and capture: 2.721 ns on 19 of 8,279 pins, all behind one
-  tap whose tree-builder tree is a level deeper than the rest, against 2.7 ns. Skew passes.
-- The bench takes 36.8 to 40.2 s of CPU time (39.0 s in the release run), measured on a loaded machine, so it sits
-  at the specification's 40 s.
+Open: the two items that the release run at 60c5dcd left open are addressed by later commits, and no release run
+has shown them yet, so signoff/pending is empty and the block is not signed off until one does.
+- clk_core's insertion delay was 2.721 ns against 2.7 ns on 19 of 8,279 pins, behind one tap whose tree-builder tree
+  was a level deeper than the rest. The taps now get our own three-level leaves (213d7ff); on one placement at
+  global route clk_core reads 2.036 to 2.368 ns, skew 0.332 ns (doc/plan.rst, "Clock trees").
+- The bench took 36.8 to 40.2 s of CPU time against 40 s. The scheduler, tracker and dechirp now work on whole
+  words (5d0e8c2), 9.8% fewer instructions; the ALPHA change (9625c35) adds about 0.6 s.
 
 Known and accepted:
 - Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
