@@ -140,19 +140,20 @@ module burst_tracker (
   // Cycle 2: leading one of the denominator at bit e, the six bits below it, and the shifts that follow from e.
   // An OR smeared down the word marks e and every bit below it, so its top edge is the leading one. Each result
   // bit is then an OR over the positions that set it, which keeps the search shallow and word-wide.
-  function automatic logic [5:0][32:0] position_masks(input int offset, input int direction);
-    logic [5:0][32:0] masks;
+  // The masks are flat words of six 33-bit fields, one a weight, because Icarus takes no packed-array parameter.
+  function automatic logic [197:0] position_masks(input int offset, input int direction);
+    logic [197:0] masks;
     for (int weight = 0; weight < 6; weight++) begin
       for (int position = 0; position <= 32; position++) begin
-        masks[weight][position] = 1'(((offset + direction * position) >> weight) & 1);
+        masks[33 * weight + position] = 1'(((offset + direction * position) >> weight) & 1);
       end
     end
     return masks;
   endfunction
 
-  localparam logic [5:0][32:0] ZEROS_MASKS = position_masks(32, -1);
-  localparam logic [5:0][32:0] LIMIT_MASKS = position_masks(2, 1);
-  localparam logic [5:0][32:0] WIDTH_MASKS = position_masks(1, 1);
+  localparam logic [197:0] ZEROS_MASKS = position_masks(32, -1);
+  localparam logic [197:0] LIMIT_MASKS = position_masks(2, 1);
+  localparam logic [197:0] WIDTH_MASKS = position_masks(1, 1);
 
   function automatic logic [32:0] leading_one(input logic [32:0] word);
     logic [32:0] smeared;
@@ -182,8 +183,8 @@ module burst_tracker (
     found = |magnitude;
     for (int weight = 0; weight < 6; weight++) begin
       index_next[weight] = |(leading & 33'(padded >> weight));
-      zeros_next[weight] = |(leading & ZEROS_MASKS[weight]);
-      limit_next[weight] = |(leading & LIMIT_MASKS[weight]);
+      zeros_next[weight] = |(leading & ZEROS_MASKS[33 * weight +: 33]);
+      limit_next[weight] = |(leading & LIMIT_MASKS[33 * weight +: 33]);
     end
   end
 
@@ -198,7 +199,7 @@ module burst_tracker (
     numerator_flipped = numerator[31:0] ^ {32{numerator[32]}};
     flipped_leading = leading_one({1'b0, numerator_flipped});
     for (int weight = 0; weight < 6; weight++) begin
-      numerator_width_next[weight] = |(flipped_leading & WIDTH_MASKS[weight]);
+      numerator_width_next[weight] = |(flipped_leading & WIDTH_MASKS[33 * weight +: 33]);
     end
   end
 
@@ -308,7 +309,9 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    product_rows <= level_2;
+    for (int row = 0; row < 4; row++) begin
+      product_rows[row] <= level_2[row];
+    end
     product_sum <= csa_sum(level_3[0], level_3[1], level_3[2]);
     product_carry <= csa_carry(level_3[0], level_3[1], level_3[2]);
   end

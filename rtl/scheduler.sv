@@ -465,9 +465,11 @@ module scheduler #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_next <= '{default: '0};
+      for (int c = 0; c < CHANNELS; c++) begin
+        search_next[c] <= '0;
+        search_next_job[c] <= '0;
+      end
       search_next_phase <= '0;
-      search_next_job <= '{default: '0};
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (restart_now[c]) begin
@@ -790,10 +792,12 @@ module scheduler #(
   // enable, so that synthesis still gates their clocks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_count <= '{default: '0};
-      row_start <= '{default: '0};
+      for (int r = 0; r < ROWS; r++) begin
+        row_count[r] <= '0;
+        row_start[r] <= '0;
+        row_nu2[r] <= '0;
+      end
       row_sf <= '0;
-      row_nu2 <= '{default: '0};
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         if (count_hit[r]) begin

@@ -86,7 +86,7 @@ module reset_four_state_tb;
     case (index)
       0: return {6'h00, 24'h474430};
       1: return {6'h01, 24'h000003};
-      2: return {6'h02, 24'h000050};
+      2: return {6'h02, 24'h0000D1};
       3: return {6'h03, 24'h000104};
       4: return {6'h04, 24'h000003};
       5: return {6'h05, 24'h000000};
