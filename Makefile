@@ -129,25 +129,82 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb
 
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
-# Hand-off views, one session for each corner and for each mode
+# Hand-off views
+# One session writes the parasitics of each corner, the abstract, the netlist and the scan files,
+# one for each corner the slews of the SDC's port drivers, one for each mode its constraints, and one
+# for each mode and corner its timing model. Run with -j to take several at once.
+VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-$(BUILD_DIR)/views/done: $(BUILD_DIR)/final/$(DESIGN).gds flow/views.tcl
-	@mkdir -p $(BUILD_DIR)/views
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "== views $$corner"; \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(BUILD_DIR)/views/views_$$corner.log; exit 1; }; \
-	done
-	@for mode in $(VIEW_MODES); do \
-	  echo "== views $$mode"; \
-	  VIEW_CORNER=typ VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views/views_$$mode.log 2>&1 \
-	    || { tail -n 20 $(BUILD_DIR)/views/views_$$mode.log; exit 1; }; \
-	done
-	@cp $(BUILD_DIR)/final/$(DESIGN).gds $(BUILD_DIR)/views/
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SLEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/port_slews_$(corner).tcl)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_INPUTS := flow/views.tcl $(FLOW_COMMON) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc)
+
+define view_session
+	@echo "== views $(2)"
+	@start=$$(date +%s); \
+	if ! $(1) $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$(2).log 2>&1; then \
+	  tail -n 20 $(VIEW_DIR)/views_$(2).log; echo "== views $(2) failed, log in $(VIEW_DIR)/views_$(2).log"; exit 1; \
+	fi; \
+	echo "views $(2) $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/runtime.txt
+endef
+
+$(VIEW_DIR)/layout.done: $(BUILD_DIR)/final/$(DESIGN).gds $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	@rm -f $(VIEW_DIR)/runtime.txt
+	$(call view_session,VIEW_PART=layout,layout)
 	@touch $@
 
-views: $(BUILD_DIR)/views/done
+$(VIEW_DIR)/port_slews_%.tcl: $(VIEW_DIR)/layout.done
+	$(call view_session,VIEW_PART=slews VIEW_CORNER=$*,slews_$*)
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/layout.done
+	$(call view_session,VIEW_MODE=$*,$*)
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SLEWS)
+	$(call view_session,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)),$*)
+
+$(VIEW_DIR)/done: $(VIEW_SDCS) $(VIEW_MODELS)
+	@cp $(BUILD_DIR)/final/$(DESIGN).gds $(VIEW_DIR)/
+	@touch $@
+
+views: $(VIEW_DIR)/done
+
+# Every view read back by the tool that will use it
+.PHONY: check_views check_views_test
+check_views: $(VIEW_DIR)/done
+	$(OPENROAD) scripts/check_views.tcl
+
+# The check must fail on each bad view, with the lines that its case file expects. Each case
+# runs only the part that it breaks, the timing part for func at the slow corner.
+VIEW_CHECK_CASES := views_lef_missing_pin views_liberty_skewed_arc views_netlist_missing_cell \
+  views_sdc_missing_port views_scan_swapped_flops
+
+check_views_test: $(VIEW_DIR)/done
+	@failed=0; \
+	for name in $(VIEW_CHECK_CASES); do \
+	  case=tests/cases/$$name.tcl; dir=$(BUILD_DIR)/check_views_test/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/views; \
+	  for file in $(VIEW_DIR)/*; do ln -s $$(realpath $$file) $$dir/views/; done; \
+	  if ! tclsh $$case $(VIEW_DIR) $$dir/views > $$dir/case.log 2>&1; then \
+	    echo "$$name: the bad input was not made, see $$dir/case.log"; failed=1; continue; \
+	  fi; \
+	  parts=$$(sed -n 's/^# Parts: //p' $$case); \
+	  VIEW_DIR=$$dir/views CHECK_OUT=$$dir CHECK_PARTS="$$parts" CHECK_MODES=func CHECK_CORNERS=slow \
+	    $(OPENROAD) scripts/check_views.tcl > $$dir/check.log 2>&1 && status=0 || status=$$?; \
+	  seen=1; \
+	  while read -r expected; do \
+	    if ! grep -q -e "^$$expected" $$dir/check.log; then echo "$$name: no line '$$expected'"; seen=0; fi; \
+	  done < <(sed -n 's/^# Expected: //p' $$case); \
+	  if [ $$status -ne 0 ] && [ $$seen = 1 ] && grep -q "^CHECK VIEWS FAIL" $$dir/check.log; then \
+	    echo "$$name: $$(grep -m1 -e "$$(sed -n 's/^# Expected: //p' $$case | head -n 1)" $$dir/check.log)"; \
+	  else \
+	    echo "$$name: check_views did not fail as it must, see $$dir/check.log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check_views failed on every bad view, as it must"; fi; \
+	exit $$failed
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
@@ -269,7 +326,8 @@ signoff: $(BUILD_DIR)/views/done
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
-	for check in reset_four_state reset_four_state_test check_clock_tree check_clock_tree_test scan_shift scan_shift_test; do \
+	for check in reset_four_state reset_four_state_test check_clock_tree check_clock_tree_test scan_shift scan_shift_test \
+	    check_views check_views_test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \

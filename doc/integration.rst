@@ -291,26 +291,113 @@ test controller must keep them, or a clock pulse can be cut.
 Views
 -----
 
-.. File names, corners and the views' own check are still to be filled in here.
+``make views`` writes every view of the routed block into ``build/views/`` (``make -j4 views`` runs four
+sessions at once), and ``make check_views`` reads each one back with the tool that will use it. A
+``README.txt`` beside the views says which database and commit they come from. Every view but the GDS says
+in a header line which corner and mode it serves, and the names of the SPEF, SDC and model files name them
+too.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Corner
+     - Mode
      - Use
-   * - GDS
-     - The chip's GDS merge, DRC and LVS.
-   * - LEF (abstract)
-     - The chip's floorplan, placement and routing: outline, pins and obstructions.
-   * - Liberty, one file for each corner (slow, fast, typical)
-     - The chip's static timing at that corner, with our clock tree inside the arcs.
-   * - Netlist
-     - The chip's LVS, gate-level simulation and flat timing.
-   * - SPEF, one file for each corner
-     - Flat timing, with the netlist.
-   * - SDC, one file for each mode (func, shift, capture)
-     - Flat timing of the block in each mode, and the budgets that the chip's own constraints must meet.
-   * - Scan-chain listing
-     - The test controller's patterns: each chain's domain, length and order.
-   * - Scan DEF
-     - The chip's scan stitching and pattern generation.
+   * - ``glacier_demod.gds``
+     - every
+     - every
+     - layout, streamed into the chip
+   * - ``glacier_demod.lef``
+     - every
+     - every
+     - abstract for placing and routing the block at the top
+   * - ``glacier_demod.v``
+     - every
+     - every
+     - netlist of the routed block without fill cells, for flat timing and gate-level simulation
+   * - ``glacier_demod_slow.spef``, ``_typ``, ``_fast``
+     - one each
+     - every
+     - parasitics for flat timing
+   * - ``glacier_demod_func.sdc``, ``_shift``, ``_capture``
+     - every
+     - one each
+     - the block's constraints as sign-off reads them, for flat timing of the block
+   * - ``glacier_demod_MODE_CORNER.lib``
+     - one each
+     - one each
+     - timing model, nine in all, for timing the top with the block as one cell
+   * - ``glacier_demod.chains``, ``glacier_demod.scandef``
+     - every
+     - shift
+     - the eight scan chains, scan_in[k] through its flops to scan_out[k], as a listing and as DEF
+
+The slow corner is 1.08 V and 125 C with maximum RC, typ 1.2 V and 25 C with nominal RC, and fast 1.32 V and
+-40 C (the SRAMs' -55 C) with minimum RC. We extract once with the kit's OpenRCX rules and the technology LEF's
+via resistance (20 ohm a cut on Via1 to Via4), as sign-off does, and each SPEF carries its corner's
+capacitance scale in ``*C_UNIT``: 1.12 at slow, 1.0 at typ and 0.88 at fast. Resistance stays nominal.
+
+For sign-off of the chip we expect flat timing: the netlist with the corner's SPEF and the mode's SDC, next to
+the top's own netlist. The SDC names inner register clock pins as ``-reference_pin`` of the port delays, which
+is why it only reads on the flat netlist. The timing models are for planning the top and for timing it
+quickly, within the accuracy below.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session that loads one corner only, from the
+mode's SDC. With several corners loaded, a model gets the slow corner's clock-to-output delays at the fast
+corner too, and the top would miss hold. So there is one model for each mode and corner, and the top loads
+the model of the mode that it times:
+
+- func: scan_mode and scan_en are 0, the registers run on clk_core and clk_smp, and the ports are timed
+  against those clocks.
+- shift: scan_mode is 1, both clock controllers pass clk_scan to their registers, and every port, scan_in,
+  scan_out and scan_en included, is timed against clk_scan.
+- capture: scan_mode is 1 and scan_en 0, and the registers see the controllers' capture pulses of clk_core
+  and clk_smp. scan_in and scan_out have arcs to those clocks.
+
+The SDC's drivers are not in the models, because the top times its own driver of each port; a model that
+kept them would count the clock port's buffer twice in every arc. Each port gets its driver's slew
+instead. OpenSTA leaves the SDC's 5% on-chip variation out of a model, and a top cannot derate a setup or
+hold value, so ``flow/views.tcl`` measures each input's setup and hold values again with the derates, end
+by end as the writer does, and puts them in the model. The same measure without the derates must give
+the writer's own values to 1 ps, or the session fails. The clock-to-output arcs are plain delays, and the
+top derates them with its own derates. An output has one delay table for each edge, taken from the late
+path, and it serves for hold as well.
+
+A model cannot hold a bound of ``set_max_delay -ignore_clock_latency``. It shows such a port as an ordinary
+setup arc that counts the clock's latency. These ports are rst_core_n, rst_smp_n, scan_trig_core and
+scan_trig_smp in every mode, scan_in and scan_out (setup) in func and capture, and scan_en into the
+controllers' synchronizers in shift. The top must time them flat, or apply the SDC's bounds itself.
+
+``make check_views`` puts each model into a wrapper netlist that has the block's ports, reads the mode's
+constraints at the boundary, and compares the worst setup and hold slack of every port with the flat block
+at the same corner. Both count the port delays from the clock's edge at the port, because that is what a
+model's arcs count from. The ports above are listed as not compared. We allow 20 ps: the top keeps the
+specification's 50 ps of hold uncertainty for the clocks between the blocks, and a model's own error may take
+20 ps of it. The faults the comparison is there to catch are larger. In the trial run below, a model without
+on-chip variation was off by 80 to 260 ps at the slow corner, and one written from an SDC with
+``-reference_pin`` port delays had every clock-to-output arc about 30 ps late.
+
+The figures here come from a trial run of the views and of ``make check_views`` on the globally routed database
+of e2bcd4f, with parasitics estimated from placement (``VIEW_PARASITICS=estimate``), not on the release
+database. On ports whose net inside the block is short the models came within 2 ps of flat timing. A model lumps a
+port's whole net into its pin capacitance, though, and a neighbour's driver then sees all of it at once,
+while in the flat block part of it lies behind the wire's resistance. Thirteen inputs of this block have
+nets of 60 to 135 fF there, because their input buffers sit 500 to 560 um from the pins (cfg_data[0], [1], [2],
+[24] to [27], smp_i[9], smp_q[0] to [3] and smp_q[10]). There the models were pessimistic for setup by up
+to 41 ps and optimistic for hold by up to 33 ps at the slow corner, 25 ps at typ and 18 ps at fast, and
+``make check_views`` lists them as misses.
+
+Abstract, netlist and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``: the outline, every pin with its
+shapes, and an obstruction over the block on each routing layer that holds a shape, Metal1 to Metal5 and
+TopMetal1. ``make check_views`` reads it with the kit's technology LEF and holds its size, pins,
+directions, pin shapes and obstruction layers to the routed database. It links the netlist against the kit's
+standard cells and the SRAMs' Liberty, finds every instance and port of the database in it, reads each
+mode's SDC on it without a warning, and follows each chain from scan_in[k] through buffers to every flop's
+SCD pin and on from its Q to scan_out[k], in the order that the listing and the scan DEF give.
