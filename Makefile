@@ -248,17 +248,23 @@ FLOW_CHECK_CASES := \
   flow_open_supply:supply-pins-are-not-connected
 
 flow_checks_test: $(BUILD_DIR)/synth/$(DESIGN).v
-	@failed=0; \
-	for entry in $(FLOW_CHECK_CASES); do \
+	@for entry in $(FLOW_CHECK_CASES); do \
 	  name=$${entry%%:*}; message=$${entry#*:}; message=$${message//-/ }; \
-	  dir=$(BUILD_DIR)/flow_checks/$$name; mkdir -p $$dir; ln -sfn ../../synth $$dir/synth; \
-	  if BUILD_DIR=$$dir FLOW_OVERRIDE=tests/cases/$$name.tcl $(OPENROAD) flow/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
-	    echo "$$name: the floorplan passed, it must fail"; failed=1; \
-	  elif grep -q "FLOW FAIL: .*$$message" $$dir/floorplan.log; then \
-	    echo "$$name: $$(grep 'FLOW FAIL' $$dir/floorplan.log)"; \
-	  else \
-	    echo "$$name: failed without the expected '$$message', see $$dir/floorplan.log"; failed=1; \
-	  fi; \
+	  dir=$(BUILD_DIR)/flow_checks/$$name; mkdir -p $$dir; ln -sfn ../../synth $$dir/synth; rm -f $$dir/result; \
+	  ( if BUILD_DIR=$$dir FLOW_OVERRIDE=tests/cases/$$name.tcl $(OPENROAD) flow/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
+	      echo "fail $$name: the floorplan passed, it must fail"; \
+	    elif grep -q "FLOW FAIL: .*$$message" $$dir/floorplan.log; then \
+	      echo "pass $$name: $$(grep 'FLOW FAIL' $$dir/floorplan.log)"; \
+	    else \
+	      echo "fail $$name: failed without the expected '$$message', see $$dir/floorplan.log"; \
+	    fi > $$dir/result ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for entry in $(FLOW_CHECK_CASES); do \
+	  result=$$(cat $(BUILD_DIR)/flow_checks/$${entry%%:*}/result 2>/dev/null); \
+	  echo "$${result#* }"; \
+	  [ "$${result%% *}" = pass ] || failed=1; \
 	done; \
 	exit $$failed
 
@@ -300,20 +306,25 @@ CI_JOBS ?= 6
 .PHONY: ci ci_function ci_early ci_checks
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
-	@echo "== function checks (lock, design, bench, mutants) in the background"
-	@rm -f $(BUILD_DIR)/ci/function.status
+	@echo "== function checks (lock, design, bench, coverage, mutants) and simulations in the background"
+	@rm -f $(BUILD_DIR)/ci/function.status $(BUILD_DIR)/ci/simulations.status
 	@( signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(BUILD_DIR)/ci/function > $(BUILD_DIR)/ci/function.log 2>&1; echo $$? > $(BUILD_DIR)/ci/function.status ) &
+	@( status=0; \
+	  python3 tests/model/run.py || status=1; \
+	  tests/controller/run.sh || status=1; \
+	  $(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
+	  echo $$status > $(BUILD_DIR)/ci/simulations.status ) > $(BUILD_DIR)/ci/simulations.log 2>&1 &
 	@status=0; \
-	python3 tests/model/run.py || status=1; \
-	tests/controller/run.sh || status=1; \
-	$(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
-	$(MAKE) --no-print-directory place check_floorplan flow_checks_test check_floorplan_test || status=1; \
+	$(MAKE) --no-print-directory place || status=1; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target check_floorplan flow_checks_test check_floorplan_test || status=1; \
 	sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).odb --out $(BUILD_DIR)/ci/early || status=1; \
-	while [ ! -s $(BUILD_DIR)/ci/function.status ]; do sleep 10; done; \
-	cat $(BUILD_DIR)/ci/function.log; \
-	[ "$$(cat $(BUILD_DIR)/ci/function.status)" = 0 ] || status=1; \
+	for part in simulations function; do \
+	  while [ ! -s $(BUILD_DIR)/ci/$$part.status ]; do sleep 10; done; \
+	  cat $(BUILD_DIR)/ci/$$part.log; \
+	  [ "$$(cat $(BUILD_DIR)/ci/$$part.status)" = 0 ] || status=1; \
+	done; \
 	if [ $$status = 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
 	exit $$status
 
