@@ -1,15 +1,16 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time from the requirements and the plan alone, by
-working concrete cases through it. Every finding below changed the plan or is covered by a test or run. The test
-names are the bench runs (``+case=...``), the project's own scripts and the sign-off checks. In the release run at
-60c5dcd every bench run named below passes, and so do the controller simulation, the clocking check, the floorplan
-and scan target check, the scan shift simulation, the crossings check and setup and hold in all three modes.
+The specification was reviewed twice before the RTL was written, each time from the requirements and the
+specification alone, by working concrete cases through it. Each finding below changed the specification or is
+covered by a test or run. The tests named are testbench runs (``+case=...``), the project's scripts and the sign-off
+checks. In the release run at 60c5dcd all testbench runs named below pass, and so do the controller simulation, the
+clocking check, the floorplan and scan target check, the scan shift simulation, the crossings check and setup and
+hold in all three modes.
 
 Findings 9 and 10 and the skew part of 14 needed the clock tree and a routed database, and the release run at
-60c5dcd shows them. Skew behind each controller, with the controllers' own flops left out, passes in every mode
-and corner. At the slow corner it is 0.474 ns on clk_core and 0.483 ns on clk_smp (func and capture), and at the
+60c5dcd shows them. Skew behind each controller, with the flops of the controllers left out, passes in all modes
+and corners. At the slow corner it is 0.474 ns on clk_core and 0.483 ns on clk_smp (func and capture), and at the
 fast corner 0.174 and 0.181 ns, against 0.6 ns. The release run at 9e23b8e still had 0.657 ns on clk_core. In the
 release run at 60c5dcd every SRAM clock pin is balanced to its tap's registers and hold is met at both corners
 (+0.077 ns slow and +0.025 ns fast, both at SRAM input pins). Hold was met before, in the release run at bc83a11
@@ -18,8 +19,8 @@ clock pins arrived up to 0.34 ns ahead of their taps' registers (clock trees of 
 and no record gives them for bc83a11, so neither run shows finding 10.
 
 The test of finding 9 still fails as a whole, on insertion delay rather than skew. clk_core reaches 2.721 ns at
-the slow corner in func and capture, with 19 of its 8,279 pins over 2.7 ns, so the insertion limit that the same
-script checks is not yet shown.
+the slow corner in func and capture, with 19 of its 8,279 pins over 2.7 ns. The insertion limit that the same
+script checks is therefore not yet met.
 
 First review
 ------------
@@ -28,37 +29,37 @@ First review
    :header-rows: 1
    :widths: 4 36 8 26 26
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
      - Test or run
    * - 1
-     - Sample FIFO after a reset of one domain: a clk_core reset with write pointer 13 and read pointer 12 clears
-       only the read pointer, so the read side sees 13 stale entries. A clk_smp reset pops stale entries the other
+     - Sample FIFO after a reset of one domain. A clk_core reset with write pointer 13 and read pointer 12 clears
+       only the read pointer, and the read side sees 13 stale entries. A clk_smp reset pops stale entries the other
        way. Either moves each channel's sample count.
      - serious
      - Neither side is cleared by the other's reset. The read side discards the FIFO while clk_smp is down, the
-       write side clears its pointer and accepts nothing while clk_core is down or sweeping (plan, Sample crossing
-       and resets).
+       write side clears its pointer and accepts nothing while clk_core is down or sweeping (specification, Sample
+       crossing and resets).
      - Bench runs reset_smp and reset_core (each reset alone, FIFO not empty, then a burst decoded exactly).
    * - 2
-     - Output FIFO with one free slot: a read accepted at t, a record pushed at t+1, and the response at t+2 finds
-       the FIFO full. Held backpressure can also starve reads behind records.
+     - Output FIFO with one free slot. A read is accepted at t, a record is pushed at t+1, and the response at t+2
+       finds the FIFO full. Held backpressure can also starve reads behind records.
      - serious
-     - Reads only while occupancy plus outstanding is below 8, symbol records dropped from 7 (interface, Output
-       stream).
-     - Bench run output_full: every response arrives, drops counted.
+     - Reads only while occupancy plus outstanding is below 8, symbol records dropped from 7 (interface
+       specification, Output stream).
+     - Bench run output_full, in which all responses arrive and drops are counted.
    * - 3
-     - Shift-mode constraints: scan_en held by case analysis in every mode leaves its fanout to the scan-enable
+     - Shift-mode constraints. scan_en held by case analysis in all modes leaves its fanout to the scan-enable
        pins untimed, and the functional ports had no shift budget.
      - serious
-     - In shift scan_en is free and timed at 20 ns, the select pins are held by case analysis with comments, the
-       functional ports are timed against clk_scan at 20 ns.
+     - In shift, scan_en is free and timed at 20 ns, the select pins are held by case analysis with comments, and
+       the functional ports are timed against clk_scan at 20 ns.
      - signoff early run in CI (shift mode), full run at sign-off.
    * - 4
-     - A burst closed while its job is in flight: the tracker's write-back restores the closed row and a symbol
-       record follows the close record.
+     - A burst closed while its job is in flight. The write-back of the tracker restores the closed row, and a
+       symbol record follows the close record.
      - serious
      - A close of a pending row only sets its closing bit. The tracker discards that job's write-back and record.
      - Bench runs reset_smp and sf_change.
@@ -79,11 +80,12 @@ First review
      - Tracker update with neighbours read back from the banks, magnitude and a divider takes 13 to 16 cycles
        against 12.
      - serious
-     - Neighbours held from the last stage's stream, reciprocal table and one multiply, cycle table in the plan.
+     - Neighbours held from the stream of the last stage, reciprocal table and one multiply (specification, Burst
+       tracker).
      - Assertion in the tracker (write-back within 12 cycles) and bench run back_to_back.
    * - 8
-     - A two-register oscillator cannot make the odd sample: f recovered from g is wrong by half a cycle for half
-       the samples of a full sweep.
+     - A two-register oscillator cannot make the odd sample. An f recovered from g is wrong by half a cycle for
+       half the samples of a full sweep.
      - serious
      - Third accumulator f, odd sample phase + f.
      - Model self-test (recurrence equals closed form over a full SF 9 sweep) and bench run sf9_sweep.
@@ -91,8 +93,8 @@ First review
      - A serial clock trunk from the west end puts the east taps 0.9 to 1.2 ns after the west ones.
      - serious
      - Untapped feed to the middle of the strip and a balanced tree to eight taps.
-     - Skew and insertion script after the clock tree, both corners, every mode; signoff clocks. Skew passes in
-       the release run at 60c5dcd, insertion does not (above).
+     - Skew and insertion script after the clock tree, both corners, all modes, and signoff clocks. Skew passes
+       in the release run at 60c5dcd, insertion does not (above).
    * - 10
      - An early SRAM clock takes half of the skew budget and is not needed. DIN hold is 1.06 ns at the slow
        corner.
@@ -116,10 +118,10 @@ First review
      - One ring per channel, tracked rows 0 to 4 x CHANNELS - 1, search slots after them.
      - Synthesis at the chosen CHANNELS.
    * - 14
-     - The controllers' own flops run on the ungated clock and would spoil a skew set of every register.
+     - The flops of the controllers run on the ungated clock and would spoil a skew set of all registers.
      - minor
-     - Skew and insertion are measured behind each controller, its own flops left out.
-     - Skew and insertion script; clocking check. Both measure behind the controllers in the release run at
+     - Skew and insertion are measured behind each controller, with the flops of the controller left out.
+     - Skew and insertion script and clocking check. Both measure behind the controllers in the release run at
        60c5dcd, where skew and the clocking check pass.
 
 Second review
@@ -129,7 +131,7 @@ Second review
    :header-rows: 1
    :widths: 4 36 8 26 26
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
@@ -141,8 +143,8 @@ Second review
      - serious
      - No flop is reset by the other domain's reset. Each side sees the other's state through a two-flop
        synchronizer and acts on both edges synchronously. Both levels stay low for many receiving-clock cycles, so
-       a short reset is not missed (plan, Sample crossing and resets).
-     - Bench runs reset_smp and reset_core; signoff crossings.
+       a short reset is not missed (specification, Sample crossing and resets).
+     - Bench runs reset_smp and reset_core, and signoff crossings.
    * - 2
      - A tracked job dropped for ring overrun leaves its pending bit set for good, so the burst gets no further
        job and four such drops end tracking on the channel.
@@ -157,8 +159,8 @@ Second review
        the FIFO.
      - Bench run output_full.
    * - 4
-     - One preamble opens two or more bursts: both window phases, and several rate hypotheses, form candidates for
-       the same transmission.
+     - One preamble opens two or more bursts, because both window phases and several rate hypotheses form
+       candidates for the same transmission.
      - serious
      - An open request that matches a valid row of the channel in start (within 2 samples modulo N) and frequency
        (within 2 bins) is discarded and counted in MERGED.

@@ -61,30 +61,30 @@ The spans are fixed by the floorplan script from the macro positions. The north 
 the channel between the first two ring columns, through which the sample wires reach the logic. The south span
 starts one channel east of the south FFT bank and runs to the east end of the core. The west span is the part of
 the west edge between the tallest macros of the two rows. The pin placer picks the positions inside each span
-again at every build, after a rough placement, so the exact places are those in the LEF of the release. A signal
+again at each build, after a rough placement, and the exact places are those in the LEF of the release. A signal
 pin is a 0.20 x 0.72 um rectangle on Metal4, or 0.72 x 0.20 um on Metal3, at the die edge, and neighbouring pins
 are at least 1.92 um apart.
 
-Each input drives a port buffer inside the block. The LEF is OpenROAD's abstract, which gives no antenna area
-for a pin, so the chip's router cannot judge a long wire that ends on one of our inputs. We ask for an
-sg13g2_antennanp diode beside each input pin on the chip side.
+Each input drives a port buffer inside the block. The LEF is the abstract written by OpenROAD, which gives no
+antenna area for a pin, and a router at chip level therefore cannot judge a long wire that ends on one of our
+inputs. We ask for an sg13g2_antennanp diode beside each input pin on the chip side.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Every SRAM's VDD!, VDDARRAY! and VSS! are joined to them inside. The
-supply pins are the block's TopMetal1 straps, 49 for each net. They are 2.2 um wide, run north to south over the
-core height (y from about 11 to 919 um), and repeat every 75.6 um for each net, so VDD and VSS alternate every
-37.8 um. The first VSS strap is centred at x = 23.68 um and the first VDD strap at x = 61.48 um, so strap k
-(k = 0 to 48) is centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD).
+The block has one supply pair, VDD and VSS. The VDD!, VDDARRAY! and VSS! pins of each SRAM are joined to them
+inside. The supply pins are the TopMetal1 straps of the block, 49 for each net. They are 2.2 um wide, run north to
+south over the core height (y from about 11 to 919 um), and repeat every 75.6 um for each net, so VDD and VSS
+alternate every 37.8 um. The first VSS strap is centred at x = 23.68 um and the first VDD strap at x = 61.48 um, so
+strap k (k = 0 to 48) is centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD).
 
 We expect the chip's TopMetal2 straps to run east to west across the block and to drop TopVia2 wherever a strap
 crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
 
-The specification's static IR-drop limit is 3% a rail, and it covers the chip's drop and ours together, because
-they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.10% at the
-workload's 87.6 mW (release run at 60c5dcd, typical corner), is the drop from TopMetal1 down to the cells. That is
-a thirtieth of the limit. It leaves 2.90% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
+The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
+because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.10% at
+the workload's 87.6 mW (release run at 60c5dcd, typical corner), is the drop from TopMetal1 down to the cells. That
+is a thirtieth of the limit. It leaves 2.90% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
 stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
 because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
 
@@ -116,11 +116,11 @@ Clocks
 
 clk_core (144 MHz) and clk_smp (64 MHz) each pass a port buffer and their clock controller at the west end before
 their trees. In shift, both controllers select clk_scan (25 MHz), which then clocks both domains. The specification
-asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in every mode, so that
+asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
 behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
 release run at 60c5dcd). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
-SDC's derates, and the controllers' own flops are left out because they run ahead of the gate.
+SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ SDC's derates, and the controllers' own flops are left out because they run ahea
      - 0.181
 
 The run record does not give clk_smp's shift tree or its fast-corner arrivals, which were within both limits. Skew
-is met everywhere. clk_core's insertion delay is not. At the slow corner in func and capture, 19 of its 8,279
+is met everywhere. The insertion delay of clk_core is not. At the slow corner in func and capture, 19 of its 8,279
 pins arrive after 2.7 ns, by up to 21 ps. A neighbour need not match our latest pin, because the port budgets
 below count from the mean arrival at our registers.
 
@@ -219,10 +219,10 @@ driven by sg13g2_buf_4 (the clock ports by sg13g2_buf_8), and every output drive
 of each period and the derates are 5%. The resets are asynchronous and are bounded to one clk_core period from
 their ports. The capture triggers are bounded to 26.944 ns, their 20 ns input delay and one clk_core period.
 
-In the release run at 60c5dcd sign-off's sdc and clocks checks passed, so every budget is the specification's and
-the registers on port paths arrive near the mean, as the clocks check requires. Setup is met by +0.146 ns and hold
-by +0.025 ns over all paths, port paths included. That record gives no slack for port paths alone at the slow
-corner. At the typical corner the worst path of func starts at a port (sym_ready, +1.718 ns).
+In the release run at 60c5dcd the sdc and clocks checks of sign-off passed. Every budget is therefore the one in the
+specification, and the registers on port paths arrive near the mean, as the clocks check requires. Setup is met by
++0.146 ns and hold by +0.025 ns over all paths, port paths included. That record gives no slack for port paths alone
+at the slow corner. At the typical corner the worst path of func starts at a port (sym_ready, +1.718 ns).
 
 Resets
 ------
@@ -279,22 +279,22 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - 1,008
 
 These are the chains of the release run at 60c5dcd, whose scan shift simulation (``make scan_shift``) passed on
-all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The controllers'
-own flops, the synchronizers and the reset synchronizers are not scanned.
+all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The flops of the
+controllers, the synchronizers and the reset synchronizers are not scanned.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be
-raised per pattern. The waits between scan_mode, scan_en, clk_scan and the triggers are set out in the controller
-description (Clock controllers and the test controller protocol, Timing rules for the test controller), and the
-test controller must keep them, or a clock pulse can be cut.
+raised per pattern. The test controller must keep the waits between scan_mode, scan_en, clk_scan and the
+triggers, or a clock pulse can be cut. They are set out in the controller description (Clock controllers and the
+test controller protocol, Running a test).
 
 Views
 -----
 
 ``make views`` writes every view of the routed block into ``build/views/`` (``make -j4 views`` runs four
 sessions at once), and ``make check_views`` reads each one back with the tool that will use it. A
-``README.txt`` beside the views says which database and commit they come from. Every view but the GDS says
-in a header line which corner and mode it serves, and the names of the SPEF, SDC and model files name them
+``README.txt`` beside the views says which database and commit they come from. Each view but the GDS states
+in a header line which corner and mode it serves, and the names of the SPEF, SDC and model files carry them
 too.
 
 .. list-table::
@@ -334,22 +334,22 @@ too.
      - the eight scan chains, scan_in[k] through its flops to scan_out[k], as a listing and as DEF
 
 The slow corner is 1.08 V and 125 C with maximum RC, typ 1.2 V and 25 C with nominal RC, and fast 1.32 V and
--40 C (the SRAMs' -55 C) with minimum RC. We extract once with the kit's OpenRCX rules and the technology LEF's
+-40 C (the SRAMs' -55 C) with minimum RC. We extract once with the OpenRCX rules of the PDK and the technology LEF's
 via resistance (20 ohm a cut on Via1 to Via4), as sign-off does, and each SPEF carries its corner's
 capacitance scale in ``*C_UNIT``: 1.12 at slow, 1.0 at typ and 0.88 at fast. Resistance stays nominal.
 
-For sign-off of the chip we expect flat timing: the netlist with the corner's SPEF and the mode's SDC, next to
-the top's own netlist. The SDC names inner register clock pins as ``-reference_pin`` of the port delays, which
-is why it only reads on the flat netlist. The timing models are for planning the top and for timing it
+For sign-off of the chip we expect flat timing, with the netlist, the SPEF of the corner and the SDC of the mode
+read next to the netlist of the top. The SDC names inner register clock pins as ``-reference_pin`` of the port
+delays, which is why it only reads on the flat netlist. The timing models are for planning the top and for timing it
 quickly, within the accuracy below.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by OpenSTA's ``write_timing_model`` in a session that loads one corner only, from the
-mode's SDC. With several corners loaded, a model gets the slow corner's clock-to-output delays at the fast
-corner too, and the top would miss hold. So there is one model for each mode and corner, and the top loads
-the model of the mode that it times:
+Each model is written by the OpenSTA command ``write_timing_model`` in a session that loads one corner only, from the
+SDC of the mode. With several corners loaded, a model gets the clock-to-output delays of the slow corner at the
+fast corner too, and the top would miss hold. There is therefore one model for each mode and corner, and the top
+loads the model of the mode that it times.
 
 - func: scan_mode and scan_en are 0, the registers run on clk_core and clk_smp, and the ports are timed
   against those clocks.
@@ -358,14 +358,13 @@ the model of the mode that it times:
 - capture: scan_mode is 1 and scan_en 0, and the registers see the controllers' capture pulses of clk_core
   and clk_smp. scan_in and scan_out have arcs to those clocks.
 
-The SDC's drivers are not in the models, because the top times its own driver of each port; a model that
-kept them would count the clock port's buffer twice in every arc. Each port gets its driver's slew
-instead. OpenSTA leaves the SDC's 5% on-chip variation out of a model, and a top cannot derate a setup or
-hold value, so ``flow/views.tcl`` measures each input's setup and hold values again with the derates, end
-by end as the writer does, and puts them in the model. The same measure without the derates must give
-the writer's own values to 1 ps, or the session fails. The clock-to-output arcs are plain delays, and the
-top derates them with its own derates. An output has one delay table for each edge, taken from the late
-path, and it serves for hold as well.
+The drivers set in the SDC are not in the models, because the top times its own driver of each port. A model that
+kept them would count the buffer of the clock port twice in each arc. Each port gets the slew of its driver instead.
+OpenSTA leaves the SDC's 5% on-chip variation out of a model, and a top cannot derate a setup or hold value, so
+``flow/views.tcl`` measures each input's setup and hold values again with the derates, end by end as the writer
+does, and puts them in the model. The same measure without the derates must give the values that the writer gives to
+within 1 ps, or the session fails. The clock-to-output arcs are plain delays, and the top derates them with its own
+derates. An output has one delay table for each edge, taken from the late path, and it serves for hold as well.
 
 A model cannot hold a bound of ``set_max_delay -ignore_clock_latency``. It shows such a port as an ordinary
 setup arc that counts the clock's latency. These ports are rst_core_n, rst_smp_n, scan_trig_core and
@@ -375,9 +374,9 @@ controllers' synchronizers in shift. The top must time them flat, or apply the S
 ``make check_views`` puts each model into a wrapper netlist that has the block's ports, reads the mode's
 constraints at the boundary, and compares the worst setup and hold slack of every port with the flat block
 at the same corner. Both count the port delays from the clock's edge at the port, because that is what a
-model's arcs count from. The ports above are listed as not compared. We allow 20 ps: the top keeps the
-specification's 50 ps of hold uncertainty for the clocks between the blocks, and a model's own error may take
-20 ps of it. The faults the comparison is there to catch are larger. In the trial run below, a model without
+model's arcs count from. The ports above are listed as not compared. We allow 20 ps, because the top keeps
+the specification's 50 ps of hold uncertainty for the clocks between the blocks, and the error of a model
+may take 20 ps of it. The faults the comparison is there to catch are larger. In the trial run below, a model without
 on-chip variation was off by 80 to 260 ps at the slow corner, and one written from an SDC with
 ``-reference_pin`` port delays had every clock-to-output arc about 30 ps late.
 
@@ -396,8 +395,8 @@ Abstract, netlist and scan chains
 
 The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``: the outline, every pin with its
 shapes, and an obstruction over the block on each routing layer that holds a shape, Metal1 to Metal5 and
-TopMetal1. ``make check_views`` reads it with the kit's technology LEF and holds its size, pins,
-directions, pin shapes and obstruction layers to the routed database. It links the netlist against the kit's
+TopMetal1. ``make check_views`` reads it with the technology LEF of the PDK and holds its size, pins,
+directions, pin shapes and obstruction layers to the routed database. It links the netlist against the PDK
 standard cells and the SRAMs' Liberty, finds every instance and port of the database in it, reads each
 mode's SDC on it without a warning, and follows each chain from scan_in[k] through buffers to every flop's
 SCD pin and on from its Q to scan_out[k], in the order that the listing and the scan DEF give.

@@ -1,9 +1,9 @@
 Glacier-DEMOD interface
 =======================
 
-The block has three clocked interfaces: samples from the channelizer on clk_smp, and the configuration and symbol
-streams of the packet processor on clk_core. Test access (scan and the two clock controllers) is described in the
-test controller description (doc/test_controller.rst).
+The block has three clocked interfaces. Samples come from the channelizer on clk_smp, and the packet processor
+exchanges a configuration stream and a symbol stream with the block on clk_core. Test access (scan and the two
+clock controllers) is described in "Clock controllers and the test controller protocol".
 
 Ports
 -----
@@ -50,7 +50,7 @@ Ports
      - in
      - 1
      - clk_smp
-     - sample present; no backpressure
+     - sample present, no backpressure
    * - cfg_data
      - in
      - 32
@@ -87,8 +87,8 @@ Ports
      - asynchronous
      - capture trigger of each clock controller
 
-A transfer takes place on a rising clock edge at which valid and ready are both high. The block never lowers
-sym_valid or changes sym_data before the transfer. cfg_ready does not depend on cfg_valid.
+A transfer takes place on a rising clock edge at which valid and ready are both high. Once sym_valid is asserted,
+the block holds it and sym_data until the transfer. cfg_ready does not depend on cfg_valid.
 
 Sample input
 ------------
@@ -97,8 +97,8 @@ A sample is taken at every clk_smp edge with smp_valid high, outside reset, at m
 (nominally one every 32). A sample with ``smp_chan >= CHANNELS`` or one that comes too soon is dropped and counted in
 INPUT_DROPS. Samples are ignored while clk_smp or clk_core is in reset and in the burst-state sweep after a clk_core
 reset. After a clk_smp reset the first sample taken is the one at the tenth clk_smp edge after rst_smp_n rises (two
-edges in the reset synchronizer, then eight). Per channel, samples are taken in order and every second input gives
-one decimated chip sample in the channel's ring.
+edges in the reset synchronizer, then eight). Within a channel, samples are taken in order, and each second input
+gives one decimated chip sample in the ring of that channel.
 
 Configuration packets
 ---------------------
@@ -205,7 +205,7 @@ Registers
      - [23:0] cycles in which the engine had a job, wrapping
 
 Writes to read-only or unused addresses are accepted and ignored. Reads of unused addresses return 0. The counters
-count from the clk_core reset. INPUT_DROPS is counted on clk_smp and crosses as a Gray code, so it may lag by a few
+start from the clk_core reset. INPUT_DROPS is counted on clk_smp and crosses as a Gray code, so it may lag by a few
 cycles. It restarts at 0 after either reset, and a read in the cycle of a clk_smp reset may return any value.
 
 Output stream
@@ -229,15 +229,27 @@ Records leave through an 8-entry output FIFO in the order in which they entered 
      - 11
      - [29:24] address, [23:0] data
 
-A row is ``4 x channel + slot``. The first symbol of a burst has symbol count 0, and the close record is the burst's
-last record. A row's next burst starts only after the close record has entered the FIFO.
+A row is ``4 x channel + slot``. The first symbol of a burst has symbol count 0, and the close record is the last
+record of the burst. A row's next burst starts only after the close record has entered the FIFO.
 
-FIFO admission, with occupancy the number of records in the FIFO and outstanding the reads accepted but not yet
-answered:
+Admission to the FIFO depends on its occupancy (the number of records in it) plus the number of outstanding reads
+(accepted but not yet answered).
 
-- A read is accepted only while occupancy plus outstanding is below 8, so its response always has a slot.
-- A symbol record is dropped and counted in RECORD_DROPS when occupancy plus outstanding is 7 or more.
-- A close record waits (never dropped) until occupancy plus outstanding is below 7, so responses keep their slot.
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Admitted when occupancy plus outstanding is
+     - Otherwise
+   * - Read (cfg stream)
+     - below 8, which keeps a slot for its response
+     - not accepted
+   * - Symbol record
+     - below 7
+     - dropped and counted in RECORD_DROPS
+   * - Close record
+     - below 7, which keeps the slots of the responses
+     - waits, and is not dropped
 
 Where requests meet
 -------------------
@@ -248,7 +260,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Write to CHAN c that changes enable or SF while c is searching or tracking
-     - Every tracked burst of c closes with reason 1 (a pending one when its job completes). Search results of c still
+     - Each tracked burst of c closes with reason 1 (a pending one when its job completes). Search results of c still
        in the engine are discarded. Search restarts at the next window after the write, with the new SF.
    * - Write to CHAN c that changes neither
      - No effect.
@@ -262,23 +274,24 @@ Where requests meet
    * - A job for a pending or closing burst
      - Not issued. A pending burst gets its next job only after its write-back.
    * - A close for a pending burst
-     - Only the closing bit is set. The job's write-back and symbol record are discarded and the close record is
-       the burst's last.
+     - Only the closing bit is set. The write-back and symbol record of the job are discarded, and the close record
+       is the last record of the burst.
    * - A tracked window overwritten in the ring
-     - The symbol is reported with the missed flag, the burst goes on (or closes on LOSS_LIMIT).
+     - The symbol is reported with the missed flag, and the burst goes on (or closes on LOSS_LIMIT).
    * - Ring read against ring write
-     - Never in the same cycle: reads on even cycles, writes on odd cycles.
+     - Never in the same cycle. Reads take the even cycles and writes the odd cycles.
    * - FFT bank read and write at one address
      - Never in the same cycle (in-place schedule, stage bubble).
    * - clk_smp reset alone
-     - Samples in the FIFO are discarded, every channel's ring gets a gap, searches restart, every tracked burst
-       closes with reason 2. Registers and counters on clk_core keep their values (INPUT_DROPS restarts).
+     - Samples in the FIFO are discarded, the ring of each channel gets a gap, searches restart, and each tracked
+       burst closes with reason 2. Registers and counters on clk_core keep their values (INPUT_DROPS restarts).
    * - clk_core reset alone
-     - Everything on clk_core resets, the sample FIFO empties, cfg_ready and sym_valid are low until the 256-cycle
-       sweep ends. Samples that arrive meanwhile are dropped.
+     - Everything on clk_core resets and the sample FIFO empties. cfg_ready and sym_valid are low until the
+       256-cycle sweep ends. Samples that arrive meanwhile are dropped.
    * - First access after a reset
-     - After clk_core reset: cfg_ready rises at the end of the sweep and a packet offered then is accepted in that
-       cycle. After clk_smp reset: the first sample taken is at the tenth clk_smp edge after rst_smp_n rises.
+     - After a clk_core reset, cfg_ready rises at the end of the sweep, and a packet offered then is accepted in
+       that cycle. After a clk_smp reset, the first sample taken is at the tenth clk_smp edge after rst_smp_n
+       rises.
    * - Inputs during and after reset
      - scan_mode, scan_en and clk_scan must be low while a reset is asserted. cfg_valid, cfg_data and sym_ready
        may be unknown until cfg_ready first rises, the smp inputs until the tenth clk_smp edge after rst_smp_n

@@ -13,8 +13,8 @@ responses leave on the 32-bit sym stream to the packet processor. The packet pro
 the 32-bit cfg stream.
 
 The block is one flat level, ``glacier_demod``, in IHP SG13G2 at 144 MHz. What the ports and registers show is
-specified in the interface specification (doc/interface.rst). This document gives the internal operation, all the
-arithmetic that the reference model and the RTL share bit for bit, and the budgets.
+specified in the interface specification. The arithmetic given below is shared bit for bit by the reference model
+and the RTL.
 
 Sizes and rates
 ---------------
@@ -61,9 +61,9 @@ Each channel has a 15-entry delay line for I and one for Q, d[0] the newest. Aft
 
 ``>>>`` is an arithmetic shift (floor). The coefficients are a Blackman-windowed halfband quantized to 12
 fractional bits with a DC gain of exactly 4096. It is down 0.1 dB at an eighth of the input rate and 39 dB at
-three eighths, and reaches -40 dB from about 0.377 of the input rate. y fits 13 bits signed. The delay lines start at zero
-after a clk_smp reset. We time-share one multiply-accumulate for I and one for Q over the five folded terms, so an
-output takes about 8 cycles, well inside the 64 cycles that a channel allows.
+three eighths, and reaches -40 dB from about 0.377 of the input rate. y fits 13 bits signed. The delay lines start
+at zero after a clk_smp reset. One multiply-accumulate for I and one for Q are time-shared over the five folded
+terms. An output then takes about 8 cycles, well inside the 64 cycles that a channel allows.
 
 The reference documents use the same time-shared filter-and-decimate structure ("Detector de señales satelitales
 en VHDL", section on the VHDL detection hardware).
@@ -78,17 +78,17 @@ Each channel keeps a level L (17 bits, reset 0) and scales to 8 bits by a shift 
     e = smallest e in 0..6 with (L >> (4 + e)) < 96
     i = sat8((yi + round) >>> e),  q = sat8((yq + round) >>> e),  round = e ? 1 << (e-1) : 0
 
-sat8 saturates to -128..127. The level decays by 1/64 a sample, so the gain follows a burst within about 64 samples
-and never clips a sample that raised L. The normalized sample {channel tag, I, Q} (19 bits) goes to the sample
-crossing.
+sat8 saturates to -128..127. The level decays by 1/64 a sample. The gain therefore follows a burst within about 64
+samples, and a sample that raised L is not clipped. The normalized sample {channel tag, I, Q} (19 bits) goes to the
+sample crossing.
 
 Sample crossing and resets
 --------------------------
 
 The crossing is an asynchronous FIFO of 8 entries of 19 bits. Pointers are 4-bit Gray codes, each bit through a
-two-flop synchronizer. The difficult part is a reset of one domain alone, which must never clear flops of the other
-domain asynchronously. So each domain's flops are reset only by that domain's own reset synchronizer, and each side
-learns of the other side's state through a synchronized level:
+two-flop synchronizer. The difficult part is a reset of one domain alone, which must not clear flops of the other
+domain asynchronously. The flops of a domain are therefore reset only by the reset synchronizer of that domain, and
+each side learns of the state of the other through a synchronized level.
 
 - ``smp_run`` (clk_smp) is 0 in reset and rises 4 clk_smp cycles after the reset releases. The front end pushes only
   while ``smp_run`` is 1 and waits 4 more cycles after it rises before its first push.
@@ -97,24 +97,23 @@ learns of the other side's state through a synchronized level:
   synchronized ``core_run`` is 0 it clears the write pointer synchronously. The write pointer and the ``core_run``
   synchronizer are not reset by the clk_smp reset, because a reset-time jump of the pointer could otherwise reach
   the read side before the read side knows of the reset.
-- The read side pops only while ``core_run`` and the synchronized ``smp_run`` are 1. Whenever it may not pop it
-  sets its read pointer to the synchronized write pointer every cycle, which discards every entry written before
-  the reset. Following the write pointer while ``core_run`` is low matters too: after a clk_core reset of a few
+- The read side pops only while ``core_run`` and the synchronized ``smp_run`` are 1. In any cycle in which it may
+  not pop, it sets its read pointer to the synchronized write pointer, which discards all entries written before
+  the reset. Following the write pointer while ``core_run`` is low matters too. After a clk_core reset of a few
   cycles the read side is out of reset before the write side has cleared its pointer, and a read pointer frozen
   at the old value would replay up to 15 stale entries when the write pointer drops to 0.
 
-Timing of the two cases:
+When clk_smp is reset alone, the front end stops at once and the write pointer holds. The read side sees
+``smp_run`` fall 2 to 3 clk_core cycles later and from then on discards what is in the FIFO. That falling edge is
+the one sample reset event in clk_core. The ring writer drops all partial ring words and marks a gap, the search
+restarts on all channels, and each tracked burst is closed with a close record (reason 2). A push after the reset
+can only come 8 clk_smp cycles after ``smp_run`` rises, which the read side sees within 3 clk_core cycles, so no
+new sample is discarded.
 
-- clk_smp reset alone: the front end stops at once, the write pointer holds. The read side sees ``smp_run`` fall
-  2 to 3 clk_core cycles later and from then on discards what is in the FIFO. That falling edge is the one sample
-  reset event in clk_core: the ring writer drops every partial ring word and marks a gap, the search restarts on
-  every channel, and every tracked burst is closed with a close record (reason 2). A push after the reset can only
-  come 8 clk_smp cycles after ``smp_run`` rises, which the read side sees within 3 clk_core cycles, so no new sample
-  is discarded.
-- clk_core reset alone: everything on clk_core resets. The write side sees ``core_run`` fall within 3 clk_smp
-  cycles, clears its pointer and accepts nothing, so the front end's samples are dropped until the read side is out
-  of reset and has swept burst state. ``core_run`` stays low for at least 258 clk_core cycles, so even a short reset
-  pulse is seen.
+When clk_core is reset alone, everything on clk_core resets. The write side sees ``core_run`` fall within 3 clk_smp
+cycles, clears its pointer and accepts nothing, and the samples of the front end are dropped until the read side is
+out of reset and has swept burst state. ``core_run`` stays low for at least 258 clk_core cycles, which makes even a
+short reset pulse visible.
 
 Samples that the read side popped before it saw a clk_smp reset are kept. A sample still in the FIFO then is
 discarded. The FIFO never fills in operation (one pop a cycle against one push every 64 clk_core cycles at most), and
@@ -128,16 +127,16 @@ reset or in that sweep.
 Ring writer
 -----------
 
-Each channel has a sample count ``count[c]`` (24 bits, wrapping, reset 0). A popped sample of channel c goes to
-ring c at word address ``count[c][9:2]``, lane ``count[c][1:0]``, bits 16 x lane + 15 down to 16 x lane, with I in the
-upper byte. When lane 3 is filled the word is written at the next ring write slot. Ring ports alternate: even
-clk_core cycles belong to the replay unit's reads and odd cycles to the ring writer's writes (a free-running phase
-bit, reset to even), so reads and writes never meet. ``level[c]`` is the count up to which words have landed in the
-ring, always a multiple of 4. The scheduler judges windows by ``level``.
+Each channel has a sample count ``count[c]`` (24 bits, wrapping, reset 0). A popped sample of channel c goes to ring
+c at word address ``count[c][9:2]``, lane ``count[c][1:0]``, bits 16 x lane + 15 down to 16 x lane, with I in the
+upper byte. When lane 3 is filled the word is written at the next ring write slot. The ring ports alternate. Even
+clk_core cycles belong to the reads of the replay unit and odd cycles to the writes of the ring writer (a
+free-running phase bit, reset to even), so reads and writes never meet. ``level[c]`` is the count up to which words
+have landed in the ring, always a multiple of 4. The scheduler judges windows by ``level``.
 
-On the sample reset event each channel's partial word is dropped and ``count`` rounds up to the next multiple of 4,
-which marks the gap. ``level`` then equals ``count``. No window that the search or a burst uses after the event
-reaches back across the gap, because every search restarts at the new level and every burst closes.
+On the sample reset event the partial word of each channel is dropped and ``count`` rounds up to the next multiple
+of 4, which marks the gap. ``level`` then equals ``count``. No window that the search or a burst uses after the event
+reaches back across the gap, because each search restarts at the new level and each burst closes.
 
 Scheduler
 ---------
@@ -147,8 +146,7 @@ job, tracked jobs first in round-robin order of rows, then search jobs in round-
 
 A window of channel c with start sample w is ready when ``level[c] - w >= N`` and still intact when
 ``level[c] - w <= 1020``, both differences read as signed 24-bit numbers (a window still ahead of the level is
-not ready, not dropped). A ready window that is no longer intact is dropped and counted in
-JOB_DROPS.
+not ready, not dropped). A ready window that is no longer intact is dropped and counted in JOB_DROPS.
 
 Search jobs. An enabled channel with ``CTRL.search_run`` set walks windows ``w_j = base + j x N/2``, with
 ``base`` the channel's level at enable, at a SF change or at the sample reset event. Window j has phase
@@ -158,11 +156,11 @@ then down-chirp reference at h = -1, 0, +1. A dropped window drops all six and m
 Tracked jobs. Row r (channel ``r / 4``) holds in flops: valid, pending, closing, close-pending, next start sample
 (24 bits), SF and the opening frequency ``nu2`` (10 bits). A valid, not pending, not closing row whose window is ready
 gets a job. At issue the scheduler reads the row from burst state for the frequency and rate, sets pending and
-advances the next start by N. A dropped tracked window is not lost: it goes to the tracker as a missed symbol
-(see Burst tracker), which writes back and clears pending.
+advances the next start by N. A dropped tracked window is not lost. It goes to the tracker as a missed symbol
+(see Burst tracker), and the tracker writes back and clears pending.
 
-Closing. A burst is closed by the sample reset event (reason 2), by a configuration write that changes its channel's
-enable or SF (reason 1), or by the tracker (lost, reason 0, or length, reason 3). A row closed while pending only
+Closing. A burst is closed by the sample reset event (reason 2), by a configuration write that changes the enable or
+SF of its channel (reason 1), or by the tracker (lost, reason 0, or length, reason 3). A row closed while pending only
 gets its closing bit. The tracker then discards that job's write-back and record and the row closes when the job
 completes. A closed row sets close-pending. Close-pending rows are not free until their close record is in the
 output FIFO, and close records are never dropped (interface specification, Output stream).
@@ -230,11 +228,11 @@ so that t = B x exp(-j 2 pi k / 512), with ``Wr = round(32767 * cos(2*pi*k/512))
     k < 128:   Wr = Q[k],                                Ws = (k == 0) ? 0 : Q[128 - k]
     k >= 128:  Wr = (k == 128) ? 0 : -Q[256 - k],        Ws = Q[k - 128]
 
-sat16 saturates to -32768..32767. Every stage halves the values, so the result is the DFT divided by N with rounding toward minus infinity at each
-step. Stage s + 1 starts only after the last write of stage s has landed, a bubble of D cycles (D = the butterfly
-pipeline depth from read request to write, at most 16). Within a stage the butterflies issue in increasing order of
-a. In the last stage (s = SF - 1) that order is k = 0 .. N/2 - 1 and the two results are bins k and k + N/2, which
-stream to the peak detector in natural order as they are written.
+sat16 saturates to -32768..32767. Each stage halves the values, and the result is the DFT divided by N with rounding
+toward minus infinity at each step. Stage s + 1 starts only after the last write of stage s has landed, a bubble of
+D cycles (D = the butterfly pipeline depth from read request to write, at most 16). Within a stage the butterflies
+issue in increasing order of a. In the last stage (s = SF - 1) that order is k = 0 .. N/2 - 1 and the two results
+are bins k and k + N/2, which stream to the peak detector in natural order as they are written.
 
 Cycle budget of one transform: N/2 fill cycles, SF stages of N/2 + D cycles, and the peak finish. We built the
 butterfly with D = 7 (operand registers, Booth carry-save products, the upper add, the halved sum and difference,
@@ -257,16 +255,21 @@ streamed. From job start, with the replay's first fill pair 9 to 12 cycles in:
      - 2,632 to 2,635
      - 2,644 to 2,647
 
-The 512-point figure leaves 253 cycles of the 2,900 required. The plan's first estimate, at D = 12, was 2,688.
+The 512-point figure leaves 253 cycles of the 2,900 required. The first estimate, made at D = 12, was 2,688.
 
 Peak detector
 -------------
 
-For every streamed bin ``P = re^2 + im^2`` (32 bits unsigned). The detector keeps the sum of P over all N bins
-and the three largest bins by P (ties go to the lower bin number), each with the P of its two neighbours
-``k - 1`` and ``k + 1`` modulo N, taken from the streams: bin 0's left neighbour is bin N - 1 (last of the second
-stream), bin N/2 - 1's right neighbour is bin N/2 (first of the second stream), bin N/2's left neighbour is bin
-N/2 - 1, and bin N - 1's right neighbour is bin 0. The threshold is::
+For each streamed bin the detector forms ``P = re^2 + im^2`` (32 bits unsigned). It keeps the sum of P over all
+N bins and the three largest bins by P (ties go to the lower bin number), each with the P of its two neighbours
+``k - 1`` and ``k + 1`` modulo N. The neighbours are taken from the two streams, which wrap as follows.
+
+- The left neighbour of bin 0 is bin N - 1, the last of the second stream.
+- The right neighbour of bin N/2 - 1 is bin N/2, the first of the second stream.
+- The left neighbour of bin N/2 is bin N/2 - 1.
+- The right neighbour of bin N - 1 is bin 0.
+
+The threshold is::
 
     mean = sum >> SF
     thr  = (ALPHA * mean) >> 4          (ALPHA in 4.4 fixed point)
@@ -280,7 +283,7 @@ Threshold at reset
 ~~~~~~~~~~~~~~~~~~
 
 ALPHA resets to 0xD1 (13.0625), the smallest code that keeps the false-alarm rate on noise alone at or below 1e-3
-per window at every SF. The reference detector was designed for that rate ("Detector de señales satelitales en
+per window at all three SFs. The reference detector was designed for that rate ("Detector de señales satelitales en
 VHDL", section on the detection model), and it is also what the tracker needs. A burst that fades into noise closes
 LOSS_LIMIT symbols later unless one of those noise windows passes the threshold, which happens with a probability of
 about LOSS_LIMIT x 1e-3 (0.3% at the reset LOSS_LIMIT of 3). The former reset value of 5.0 let noise through in 59%
@@ -296,8 +299,8 @@ which is the distribution of Fisher's g statistic::
     Pfa(ALPHA, N) = sum over j = 1 .. floor(N / ALPHA) of (-1)^(j + 1) * C(N, j) * (1 - j * ALPHA / N)^(N - 1)
 
 The first term, ``N * (1 - ALPHA / N)^(N - 1)``, is within 0.1% of the sum near 1e-3. With a known mean the rate
-would be ``1 - (1 - exp(-ALPHA))^N``, 15% higher at SF 9 and 84% higher at SF 7, so counting the peak in its own
-mean makes the test stricter. ALPHA moves in steps of 1/16, and we take the smallest code that meets the target.
+would be ``1 - (1 - exp(-ALPHA))^N``, 15% higher at SF 9 and 84% higher at SF 7. Counting the peak in the mean
+therefore makes the test stricter. ALPHA moves in steps of 1/16, and we take the smallest code that meets the target.
 The two truncations lower thr by less than one part in the mean. For noise at the normalizer's output the mean is
 above 50,000 in every window of the Monte-Carlo below, so they move the rate by far less than one step of ALPHA.
 
@@ -339,7 +342,7 @@ so the 8-bit levels and the normalizer's shift steps inside a window are those o
 then go through the bit-exact dechirp and FFT, and the test counts the windows whose largest bin is above thr at
 ALPHA 0x50, 0x90, 0xB6 and 0xD1. Every count must lie within four standard deviations (plus 2) of the exact rate.
 The counts at 0xD1 below are those that ``python3 tests/model/run.py`` prints at the change that set the reset
-value (table "Changes since the freeze"). The test's seeds are fixed, so every run repeats them.
+value (see RTL freeze). The seeds of the test are fixed, and a rerun repeats the counts.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +365,8 @@ value (table "Changes since the freeze"). The test's seeds are fixed, so every r
      - 56.5
 
 At SF 9 the 60,000 windows resolve a rate of 1e-3 to about 13%. The SF 8 count lies 3.4 standard deviations above
-its expectation, and the test does not explain it, though it is still below 1e-3. At 0x90, where every SF sees
-several hundred false alarms, the counts agree with Pfa within 1%.
+its expectation. The test does not explain it, though it is still below 1e-3. At 0x90, where each SF sees several
+hundred false alarms, the counts agree with Pfa within 1%.
 
 Detection cost. A tone on a whole bin, with SNR per symbol gamma (its bin's signal power over one bin's noise
 power, which is N times the SNR per chip), passes when its bin X exceeds ``ALPHA * (X + Y) / N``, with X Rician and
@@ -371,10 +374,10 @@ the other bins' sum Y of Gamma(N - 1) distribution. The table above gives the ga
 ``test_detection_cost_of_reset_alpha``. The new value costs about 3.4 dB against 5.0, and a tone halfway between
 two bins needs up to 3.9 dB more at either value.
 
-A strong signal raises its own mean, so a bin passes only when it holds more than ALPHA / N of the window's energy,
-which is 10% at SF 7 and 2.6% at SF 9. A search window that straddles two chirps of a strong burst therefore passes
-at SF 7 only when one chirp fills about a third of it (a fifth at 5.0), so ALPHA also decides which windows of a
-preamble take part in its run.
+A strong signal raises the mean as well. A bin therefore passes only when it holds more than ALPHA / N of the
+energy of the window, which is 10% at SF 7 and 2.6% at SF 9. A search window that straddles two chirps of a strong
+burst passes at SF 7 only when one chirp fills about a third of it (a fifth at 5.0). ALPHA thus also decides which
+windows of a preamble take part in its run.
 
 Preamble search
 ---------------
@@ -408,13 +411,14 @@ preamble is found. With k_u the slot's bin::
     start = T_d + 2N                                 (first data symbol)
     f_b   = nu2 << (23 - SF),  r_b = h * RATE_STEP
 
-and the slot goes IDLE. The second case of T_d covers a window that starts in the last up-chirp: it holds more down
-than up when delta is at least N/2. At delta close to N/2 the two powers are nearly equal, so a burst may then be
-placed a symbol late. We accept that, and the bench avoids it.
+and the slot goes IDLE. The second case of T_d covers a window that starts in the last up-chirp, because such a
+window holds more down than up when delta is at least N/2. At delta close to N/2 the two powers are nearly equal,
+and a burst may then be placed a symbol early or late (Known limitations, Timing near half a symbol). We
+accept that, and the testbench avoids it.
 
 Open. The search asks the scheduler to open a burst on channel c. The request is a duplicate when a valid row of the
 channel has ``(start - next_start) mod N`` within 2 samples of 0 (circularly) and an ``nu2`` within 4 of the new
-one; it is then discarded and counted in MERGED. This catches the second phase, the other hypotheses and the other
+one. A duplicate is discarded and counted in MERGED. This catches the second phase, the other hypotheses and the other
 down window of one preamble. Otherwise the lowest free row of the channel is written (f_b, r_b, counts 0) and made
 valid with next start = start. With no free row the request is counted in NO_ROW.
 
@@ -430,15 +434,15 @@ Parabolic interpolation on the largest bin k (power P0, neighbours Pm = P(k-1), 
     R[idx] = floor(2^20 / (64 + idx))
     eps = clamp((num * R[idx]) >>> (9 + e), -32, 31)     (in 1/64 bin)
 
-The symbol value is k. When P0 is not above threshold the symbol is weak: eps counts as 0 and the miss count goes
-up, otherwise the miss count is cleared. Loop update, all 24-bit and wrapping::
+The symbol value is k. When P0 is not above threshold the symbol is weak, eps counts as 0 and the miss count goes
+up. Otherwise the miss count is cleared. The loop update is 24-bit and wraps::
 
     ferr = eps << (18 - SF)
     r_b' = r_b + ((ferr + 2^(SF+2)) >>> (SF + 3))
     f_b' = f_b + ((ferr + 1) >>> 1) + (r_b' << SF)
 
 A missed symbol (its window was dropped) takes eps = 0, counts as weak, and gives value 0 with the missed flag.
-The symbol count goes up by one for every symbol. The tracker closes the burst when the miss count reaches
+The symbol count goes up by one for each symbol. The tracker closes the burst when the miss count reaches
 LOSS_LIMIT (reason 0) or when MAX_SYMBOLS is not 0 and the symbol count reaches it (reason 3), after that symbol's
 record.
 
@@ -472,8 +476,8 @@ Cycle table, counted from cycle 0 (peak result ready):
    * - 12
      - spare
 
-The bench's back_to_back run decodes back-to-back symbols of one burst exactly, and an assertion in the tracker
-checks every write-back within 12 cycles.
+The back_to_back run of the testbench decodes back-to-back symbols of one burst exactly, and an assertion in the
+tracker checks that each write-back lands within 12 cycles.
 
 Burst-state memory
 ------------------
@@ -500,8 +504,8 @@ change and the sample reset event, so the slot then reads as IDLE.
 Memories
 --------
 
-All seven are kit macros behind wrappers that tie A_DLY (and B_DLY) to 1, the BIST inputs off and the bit masks to
-all ones. Every read is captured in a register at the macro's pins, so a read requested at one edge is available
+All seven are PDK macros behind wrappers that tie A_DLY (and B_DLY) to 1, the BIST inputs off and the bit masks to
+all ones. Each read is captured in a register at the macro pins, and a read requested at one edge is available
 after the second.
 
 .. list-table::
@@ -520,8 +524,9 @@ after the second.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - tracked rows and search slots
 
-The 2P macro has no collision handling. In place, each address is read once and written once per stage and the stage
-bubble separates the stages, so no cycle reads and writes one address. An assertion in the engine checks it.
+The 2P macro has no collision handling. In place, each address is read once and written once per stage, and the
+stage bubble separates the stages. No cycle therefore reads and writes one address, which an assertion in the
+engine checks.
 
 Engine load
 -----------
@@ -537,29 +542,29 @@ These follow from the text above but were open in it, so we state them here.
 
 - The scheduler judges windows (ready, intact, dropped, missed) only when it picks a job, that is with
   ``engine_run`` set and both the engine and the tracker idle. JOB_DROPS counts once per dropped window, also for a
-  search window that becomes overrun partway through its six jobs. Clearing ``search_run`` freezes a channel's walk,
-  and on resume the stale windows are dropped one per pick.
+  search window that becomes overrun partway through its six jobs. Clearing ``search_run`` freezes the walk of a
+  channel, and on resume the stale windows are dropped one per pick.
 - A search job whose channel restarts before its job start is not started, one that restarts later has its result
-  discarded, and an open request for a channel that restarted since its last delivered search result is discarded
-  without moving a counter, so no burst opens on data from before a gap.
+  discarded. An open request for a channel that restarted since its last delivered search result is discarded
+  without moving a counter. No burst opens on data from before a gap.
 - The duplicate test compares every valid row of the channel, pending and closing ones included. The start distance
   is taken modulo N within 2 samples and nu2 as a plain signed difference of at most 4.
 - ``track_closing`` is the row's closing bit as it stood when the result reached the tracker. A close that arrives
   while the tracker works lets that symbol through, and the close record follows it. The close record's count is the
   number of symbol records the burst emitted. A second close keeps the first reason.
 - The miss count saturates at 7. The tracker closes on a miss count of at least LOSS_LIMIT after the increment
-  (reason 0), or on a symbol count equal to MAX_SYMBOLS after the increment (reason 3); loss wins when both apply.
+  (reason 0), or on a symbol count equal to MAX_SYMBOLS after the increment (reason 3). Loss wins when both apply.
   A weak symbol's record carries eps = 0 and value k, a missed one value 0.
 - A search candidate with no match for four windows goes to IDLE and starts no new run in that window. With
   RUN_MIN of 0 or 1 a new run is a candidate at once.
-- Burst-state port: open, schedule and search requests are granted at least one cycle after they are made, the
-  tracker in the same cycle, and read data always arrives two cycles after the grant. The macro pins come from flops.
+- On the burst-state port, open, schedule and search requests are granted at least one cycle after they are made
+  and the tracker in the same cycle. Read data arrives two cycles after the grant. The macro pins come from flops.
 - The read side of the sample crossing pops from the cycle after the sweep ends. INPUT_DROPS restarts at 0 after
   either reset.
 - Records that enter the output FIFO in one cycle go in the order symbol, close, response.
 - Lane-indexed writes into a wider vector use constant slices (the ring writer does). Yosys turns a variable-offset
-  part-select into a select at a negative offset, which Verilator 5.046 misreads, and sign-off's mutant and gate
-  simulations run Yosys's netlist in Verilator.
+  part-select into a select at a negative offset, which Verilator 5.046 misreads, and the mutant and gate
+  simulations of sign-off run the Yosys netlist in Verilator.
 
 RTL freeze
 ----------
@@ -583,8 +588,8 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
        register. The select is now four registered flags and the mask is decoded from the size.
    * - 4ee829b
      - burst_tracker
-     - The bench took about 80 s against the 40 s that the plan allows, half of it in the tracker's bit-level
-       prefix adders. They now work on whole words, and the bench takes 36.8 to 40.2 s of CPU time.
+     - The bench took about 80 s against its budget of 40 s, half of it in the bit-level prefix adders of the
+       tracker. They now work on whole words, and the bench takes 36.8 to 40.2 s of CPU time.
    * - 9625c35
      - config_output
      - ALPHA reset 0x50 (5.0) let noise alone pass in 59% of SF 7 windows and 98% of SF 9 windows, so a burst that
@@ -626,8 +631,8 @@ The floorplan that sized the core at the starting utilization of 53% gives this 
    * - Utilization of the core
      - 53.1%
 
-These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl,
-build/floorplan/reports/core_size.rpt); the outline is the same on the frozen RTL, whose netlist is identical.
+These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl, report
+build/floorplan/reports/core_size.rpt). The outline is the same on the frozen RTL, whose netlist is identical.
 
 Floorplan and power grid
 ------------------------
@@ -661,19 +666,19 @@ north row is placed R0 and the south row MX, so both rows have their pins on the
      - burst state
      - none
 
-The order follows the data. Samples come in at the north edge above the channel between columns A and B, so the
-front end, the sample crossing and the ring writer can work within about 800 um of all four rings. The replay unit
-reads the rings and fills the FFT banks, so the rings take the two western columns and the banks the third. The
-butterfly reads both banks and writes both on every cycle, the heaviest memory traffic in the block, so the banks
-face each other across the band and the butterfly works between their pin rows, which are 633 um apart. The peak
-detector, the preamble search and the burst tracker follow to the east. They share the burst-state macro with the
-scheduler, so it takes the north slot of column D. The south slot of column D stays free for the configuration and
-output unit, whose pins start one channel east of bank 1. We set no fences and leave the order of the units to the
-placer.
+The order follows the data. Samples come in at the north edge above the channel between columns A and B, which keeps
+the front end, the sample crossing and the ring writer within about 800 um of all four rings. The replay unit reads
+the rings and fills the FFT banks, which puts the rings in the two western columns and the banks in the third. The
+butterfly reads both banks and writes both in each cycle, the heaviest memory traffic in the block. The banks
+therefore face each other across the band, and the butterfly works between their pin rows, which are 633 um apart.
+The peak detector, the preamble search and the burst tracker follow to the east. They share the burst-state macro
+with the scheduler, and the macro therefore takes the north slot of column D. The south slot of column D stays free
+for the configuration and output unit, whose pins start one channel east of bank 1. We set no fences and leave the
+order of the units to the placer.
 
-The longest memory path is a ring read from column A into the replay unit, which can cross about 1.6 mm. Every
-SRAM output is captured in a register at the macro's pins, and the replay unit's channel select is the only logic
-between that register and the next, so the wire gets nearly a whole clk_core cycle.
+The longest memory path is a ring read from column A into the replay unit, which can cross about 1.6 mm. Each SRAM
+output is captured in a register at the macro pins, and the channel select of the replay unit is the only logic
+between that register and the next. The wire thus gets nearly a whole clk_core cycle.
 
 Outline
 ~~~~~~~
@@ -684,7 +689,7 @@ and the die is four times as wide as it is high. At the freeze the floorplan cou
 at the ends and 11.34 um (three rows) at the edges. For a 4:1 die the core width is then 4h + 70.56 um for a core
 height h, and 4h^2 + 70.56h = 3,362,358 gives h = 908.06 um. We round that to 240 rows of 3.78 um, 907.2 um, which
 makes the core 3,699.36 um wide (7,707 sites) and the die 3,719.52 x 929.88 um, exactly 4:1. That outline is now
-frozen in the flow's settings for four channels, so a later netlist change no longer moves it. The netlist of
+frozen in the flow settings for four channels, and a later netlist change no longer moves it. The netlist of
 60c5dcd fills it to 53.04% at the floorplan (release run at 60c5dcd), and the floorplan check allows one point
 either side of 53%.
 
@@ -749,27 +754,27 @@ Power grid
 
 Every crossing of a rail with a TopMetal1 strap of its net gets a via stack from Metal1 to TopMetal1, and the
 Metal5 straps of both grids join the TopMetal1 straps where they cross. The Metal5 core straps tie the TopMetal1
-straps together along the strip. They are no wider than 1.2 um, because wider straps come too close to the rails'
-stacks and pdngen then fails to connect the rails (PDN-0179). TopMetal2 is the chip's, and its straps are expected
-to cross ours.
+straps together along the strip. They are no wider than 1.2 um, because wider straps come too close to the via stacks
+of the rails and pdngen then fails to connect the rails (PDN-0179). TopMetal2 belongs to the chip, and its straps
+are expected to cross ours.
 
 IR drop
 ~~~~~~~
 
 The specification's 3% a rail covers the chip and the block together. Our sign-off feeds each rail over the whole
-length of its TopMetal1 straps, so the block's figure is the drop from TopMetal1 down to the cells. The workload
-takes 87.6 mW at the typical corner (release run at 60c5dcd), 73 mA on each rail at 1.2 V, or 0.0218 uA per um2 of
-core on average. We follow that current down from a strap.
+length of its TopMetal1 straps, and the figure for the block is the drop from TopMetal1 down to the cells. The
+workload takes 87.6 mW at the typical corner (release run at 60c5dcd), 73 mA on each rail at 1.2 V, or 0.0218 uA per
+um2 of core on average. We follow that current down from a strap.
 
-- Stacks. A rail feeds the two rows beside it, 7.56 um of core, and meets a strap of its net every 75.6 um, so
-  each stack passes 7.56 x 75.6 x 0.0218 = 12.4 uA. pdngen gives it five cuts on each of Via1 to Via4 (20 ohm a
-  cut) and two on TopVia1 (4 ohm), 4 x 4 + 2 = 18 ohm, so it drops 0.22 mV.
+- Stacks. A rail feeds the two rows beside it, 7.56 um of core, and meets a strap of its net every 75.6 um. Each
+  stack then passes 7.56 x 75.6 x 0.0218 = 12.4 uA. pdngen gives it five cuts on each of Via1 to Via4 (20 ohm a
+  cut) and two on TopVia1 (4 ohm), 4 x 4 + 2 = 18 ohm, and it drops 0.22 mV.
 - Rails. Between two stacks a rail draws 0.164 uA a um and has 0.307 ohm a um (Metal1 at 0.135 ohm a square,
   0.44 um wide). Fed from both ends it drops i r L^2 / 8 = 0.036 mV at L = 75.6 um.
 
 That is about 0.26 mV, 0.02% of 1.2 V, at the average current density. Sign-off reads 0.10% (release run at
 60c5dcd), about five times as much. The estimate takes the average density everywhere and a stack at both ends of
-every rail span, and we have not located the point that sign-off reports. Either way the block uses a thirtieth of
+each rail span, and we have not located the point that sign-off reports. Either way the block uses a thirtieth of
 the 3%, and the chip keeps the other 2.90% for its own grid down to our TopMetal1 straps (integration notes,
 Supplies). The sign-off figure is an estimate as far as the SRAMs go, because sign-off sees each SRAM through its
 abstract.
@@ -781,28 +786,28 @@ Both fast domains get a designed trunk from their controller at the west end. cl
 repeaters, one every 900 um, along the middle of the central band to the middle of the strip, then a balanced
 binary tree to eight branch ends. clk_smp gets a feed beside its mux, one buffer at the middle of its registers and
 two branches. The sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of
-the rest of their domain, so they get a feed of their own. Below each branch end the registers are split in two
+the rest of their domain and get a separate feed. Below each branch end the registers are split in two
 along the longer side, again and again, into at most eight taps of about 140 registers, and each tap buffer sits at
 the centre of its registers. The trunk nets above the taps are routed on Metal4 and Metal5 with double width and
 spacing.
 
-Below each tap we build the tree ourselves, in three fixed levels. The tap's registers are split by location into
-clusters of at most eight, and every cluster gets one buf_8 at its middle that drives it. A cluster of gated
-registers gets its own copy of their clock gate, on the same enable, with the buf_8 behind it. The tap then drives
-these cluster drivers through group buffers (buf_8), at most eight a group, placed at the middle of their clusters.
-An ungated register therefore sits two cells below its tap (group buffer, leaf buffer) and a gated one three
-(group buffer, gate copy, leaf buffer). A tap with at most eight cluster drivers needs no group buffers. The tree builder did this part before, with the gate
-copies as sinks, and gave a tap two to five levels above its registers. After the tap balancing the deepest tap set
-the whole domain's insertion, and in the release run at 60c5dcd clk_core missed 2.7 ns by 21 ps on 19 pins behind
-one tap whose gate copies sat under three buf_8 levels.
+Below each tap we build the tree ourselves, in three fixed levels. The registers of a tap are split by location
+into clusters of at most eight, and each cluster is driven by one buf_8 at its middle. A cluster of gated registers
+gets a copy of their clock gate, on the same enable, with the buf_8 behind it. The tap then drives these cluster
+drivers through group buffers (buf_8), at most eight a group, placed at the middle of their clusters. An ungated
+register therefore sits two cells below its tap (group buffer, leaf buffer) and a gated one three (group buffer,
+gate copy, leaf buffer). A tap with at most eight cluster drivers needs no group buffers. The tree builder did this
+part before, with the gate copies as sinks, and gave a tap two to five levels above its registers. After the tap
+balancing the deepest tap set the insertion of the whole domain. In the release run at 60c5dcd clk_core missed
+2.7 ns by 21 ps on 19 pins behind one tap whose gate copies sat under three buf_8 levels.
 
 A tap that arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
-An SRAM clock pin gets the same against the earliest register of its own tap, so that no macro is clocked early
+An SRAM clock pin gets the same against the earliest register of its tap, so that no macro is clocked early
 (design review, finding 10). With our leaves the SRAM pins arrive with the ungated registers, and none needs one.
 
 The trunk is a fixed cost. At the slow corner the port buffer and the controller take about 0.49 ns, the feed
-0.56 ns, the branches 0.56 ns and the tap 0.18 ns, so about 1.8 ns of the 2.7 ns insertion limit is spent before the
-leaves. These figures are global-route estimates on the placed database of the af8f34b release run. Below the tap,
+0.56 ns, the branches 0.56 ns and the tap 0.18 ns. About 1.8 ns of the 2.7 ns insertion limit is thus spent before
+the leaves. These figures are global-route estimates on the placed database of the af8f34b release run. Below the tap,
 the leaves and a gate copy add about 0.35 to 0.55 ns. On one placement (commit e2bcd4f, global-route parasitics,
 ``make check_clock_tree`` read on them) the two leaf structures compare as follows.
 
@@ -819,8 +824,8 @@ the leaves and a gate copy add about 0.35 to 0.55 ns. On one placement (commit e
      - 1.511 to 2.017 ns, skew 0.506 ns
      - 1.571 to 1.818 ns, skew 0.247 ns
 
-The routed figure came out 0.13 ns above the global-route estimate in the release run at 60c5dcd (2.721 against
-2.592 ns), so we expect clk_core to land near 2.5 ns routed.
+In the release run at 60c5dcd the routed figure came out 0.13 ns above the global-route estimate (2.721 against
+2.592 ns). We therefore expect clk_core to land near 2.5 ns routed.
 
 ECO stage
 ---------
@@ -829,14 +834,15 @@ The routed database gets one scripted ECO round before fill and GDS. It first re
 single-load rebuffer cells that earlier setup repair left on paths under the setup margin, because such a chain
 added up to 3 ns of plain delay. It then fixes slew and capacitance at SRAM pins, repairs setup to a margin of
 0.15 ns and hold to a margin of 0.03 ns, and routes the changed nets again. Nets that the round changes are timed
-with placement estimates and every other net keeps its extracted parasitics, so the repair sees what sign-off will
-see.
+with placement estimates and all other nets keep their extracted parasitics, so the repair sees close to what
+sign-off will see. The flow's extraction takes the platform's 2 ohm a via cut, where sign-off takes the
+technology LEF's 20 ohm on Via1 to Via4, so the flow's own slack is slightly optimistic on via-heavy nets.
 
 The project's checks
 --------------------
 
 These cover the targets that the sign-off command does not measure. Each runs in ``make signoff`` and has a
-failing input of its own.
+failing input.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +859,7 @@ failing input of its own.
        controllers' own 13 flops each are left out, because they run on the ungated clock ahead of the gate.
    * - ``make scan_shift``
      - every chain shifts
-     - Icarus on the routed netlist with four-state cell models: all eight chains shift a pseudo-random pattern
+     - Icarus on the routed netlist with four-state cell models. All eight chains shift a pseudo-random pattern
        for 1,500 clk_scan cycles after the documented entry into shift, and each scan_out must return it after
        exactly the listed chain length with no unknown bit.
    * - ``make reset_four_state``
@@ -864,7 +870,7 @@ failing input of its own.
      - The placed database and the flow's settings.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
-     - Icarus on the controllers; OpenSTA on the netlist.
+     - Icarus on the controllers, OpenSTA on the netlist.
 
 Known limitations
 -----------------
@@ -874,31 +880,31 @@ These follow from the arithmetic that this specification gives and that the mode
 Symbols under a stronger preamble
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run of up-chirps is one continuous chirp, so a window at any alignment gathers all of its energy in one bin. A
-data symbol of another burst is cut by the window's boundary and splits its energy between two bins. While a
-stronger burst on the same channel sends its up-chirps, its peak therefore wins in every window of a weaker
-tracked burst, and the tracker, which always takes the largest bin, reports that peak as the weaker burst's symbol.
-The record is not marked weak, because the peak is above threshold.
+A run of up-chirps is one continuous chirp, and a window at any alignment gathers all of its energy in one bin. A
+data symbol of another burst is cut by the window boundary and splits its energy between two bins. While a
+stronger burst on the same channel sends its up-chirps, its peak therefore wins in each window of a weaker tracked
+burst. The tracker takes the largest bin and reports that peak as the symbol of the weaker burst. The record is not
+marked weak, because the peak is above threshold.
 
-The bench's workload run shows it. Each channel carries four SF 9 bursts staggered by 2.75 symbols, each about
-0.4 dB stronger than the one before, and 28 of the 85 symbol records carry a wrong value. The bench passes in the
-release run at 60c5dcd, so the RTL gives exactly the model's records. 24 of the 28 lie wholly under the up-chirps
-of a stronger burst. On every channel the first burst loses its second and third data symbols to the third burst's
-preamble, and the first burst's fifth and sixth and the second burst's second and third symbols go to the fourth
-burst's preamble. The other four lie where the channel's strongest burst sends its down-chirps or its first data
-symbols, and we have not traced them further. Wherever the run goes on, the burst decodes its next symbol
-correctly.
+The workload run of the testbench shows this. Each channel carries four SF 9 bursts staggered by 2.75 symbols, each
+about 0.4 dB stronger than the one before, and 28 of the 85 symbol records carry a wrong value. The testbench
+passes in the release run at 60c5dcd, which means that the RTL gives the same records as the model. 24 of the 28
+lie wholly under the up-chirps of a stronger burst. On each channel the first burst loses its second and third data
+symbols to the preamble of the third burst. The fifth and sixth symbols of the first burst and the second and third
+symbols of the second burst go to the preamble of the fourth burst. The other four lie where the strongest burst of
+the channel sends its down-chirps or its first data symbols, and we have not traced them further. Wherever the run
+goes on, the burst decodes its next symbol correctly.
 
 Timing near half a symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A search window whose delta is close to N/2 holds nearly equal parts of the last up-chirp and the first
-down-chirp, so noise decides which of its two powers is larger. When the down power wins in a window with delta
+down-chirp, and noise decides which of its two powers is larger. When the down power wins in a window with delta
 just below N/2, the burst is placed a symbol early. When it loses in a window with delta just above N/2, the next
 window of that phase places the burst a symbol late. The other window phase sees the burst with delta N/2 away and
-places it correctly, but its request lies a whole symbol from the first, so it is merged into whichever request
-came first. A burst placed a symbol early reports the second down-chirp as its first symbol and every later symbol
-one count late, and one placed late loses its first data symbol. The bench keeps delta away from N/2.
+places it correctly, but its request lies a whole symbol from the first and is merged into whichever request came
+first. A burst placed a symbol early reports the second down-chirp as its first symbol and each later symbol one
+count late. A burst placed late loses its first data symbol. The bench keeps delta away from N/2.
 
 Half-bin offsets
 ~~~~~~~~~~~~~~~~
@@ -907,22 +913,22 @@ At a frequency offset halfway between two bins the up and the down peak can each
 up peak lands on the upper bin and the down peak on the lower one, the pairing gives a delta one too large, and the
 burst is placed one sample early. For example, with N = 128, delta = 20 and an offset of 3.5 bins, peaks at 24 and
 111 give nu2 = 7 and delta = 21, while 23 and 111, 23 and 112 or 24 and 112 all give delta = 20. A window one
-sample early moves every dechirped peak by one bin, and the tracker follows frequency and rate but not timing, so
-every symbol value of that burst comes out one bin off.
+sample early moves each dechirped peak by one bin. The tracker follows frequency and rate but not timing, and all
+symbol values of that burst come out one bin off.
 
 Rate resolution
 ~~~~~~~~~~~~~~~
 
-The oscillator's phase has 24 bits a cycle and advances once a sample at the chip rate fs = 250 ksample/s, so one
-step of the rate term is fs^2 / 2^24 = 3,725 Hz/s, about 3.7 kHz/s. The tracked rate r_b and the search's
-RATE_STEP count in these steps, so with RATE_STEP at its reset value of one step the three hypotheses are -3.7, 0
-and +3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
+The oscillator phase has 24 bits a cycle and advances once a sample at the chip rate fs = 250 ksample/s. One step
+of the rate term is then fs^2 / 2^24 = 3,725 Hz/s, about 3.7 kHz/s. The tracked rate r_b and RATE_STEP of the
+search count in these steps. With RATE_STEP at its reset value of one step, the three hypotheses are -3.7, 0 and
++3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
 
-The specification names no carrier, so we can only say what the step resolves. Rates are held in whole steps of
-3.7 kHz/s. The loop brings r_b to within one step of the true rate and no closer, because at SF 9 the rate update
-rounds to zero until eps reaches 4/64 bin, and a residual of one step leaves eps only 2/64 bin behind. A drift well
-under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the hypothesis
-that found the preamble, and the frequency path carries the difference. With a drift that small all three
-hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s.
-For orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of
-the carrier a second, which reaches one step only at carriers above about 12 GHz.
+No carrier frequency is given for the block, so we can only say what the step resolves. Rates are held in whole
+steps of 3.7 kHz/s. The loop brings r_b to within one step of the true rate and no closer, because at SF 9 the rate
+update rounds to zero until eps reaches 4/64 bin, and a residual of one step leaves eps only 2/64 bin behind. A
+drift well under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the
+hypothesis that found the preamble, and the frequency path carries the difference. With a drift that small all three
+hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s. For
+orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of the
+carrier a second, which reaches one step only at carriers above about 12 GHz.

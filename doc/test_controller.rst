@@ -1,10 +1,10 @@
 Clock controllers and the test controller protocol
 ==================================================
 
-Glacier-DEMOD has two fast clock domains, clk_core (6.944 ns) and clk_smp (15.625 ns), and each has its own
-clock controller at the root of its tree. In functional mode the controller passes its functional clock, in scan
-shift it selects clk_scan, and in capture it passes exactly two functional pulses when the chip's test controller
-raises that domain's trigger. Both controllers rely on the test controller to keep a few waits and rules.
+Glacier-DEMOD has two fast clock domains, clk_core (6.944 ns) and clk_smp (15.625 ns), and each has a clock
+controller at the root of its tree. In functional mode the controller passes its functional clock, in scan shift it
+selects clk_scan, and in capture it passes exactly two functional pulses when the chip's test controller raises
+the trigger of that domain. Both controllers rely on the test controller to keep a few waits and rules.
 
 Structure
 ---------
@@ -14,12 +14,12 @@ enable comes from the register ``enable_q`` and the mux select from ``select_q``
 functional clock ahead of the gate, together with two-flop synchronizers for scan_mode, scan_en and the trigger, and
 a reset synchronizer for the domain's reset port. None of these flops is scanned.
 
-The gate latches ``enable_q`` while the functional clock is low, so a new enable only takes effect from the next full
-pulse. The mux moves only while the gated clock is low, and the test controller keeps clk_scan low at those moments
-too. The clock at the domain's registers therefore never has a pulse or a gap shorter than half a period.
+The gate latches ``enable_q`` while the functional clock is low, and a new enable only takes effect from the next
+full pulse. The mux moves only while the gated clock is low, and the test controller keeps clk_scan low at those
+moments too. The clock at the registers of the domain therefore has no pulse or gap shorter than half a period.
 
 The domain's registers get their reset through a second synchronizer, which is bypassed in scan mode so that the
-test controller drives their reset pins directly. The controller's own reset synchronizer is not bypassed.
+test controller drives their reset pins directly. The reset synchronizer of the controller itself is not bypassed.
 
 .. list-table:: Controller ports
    :header-rows: 1
@@ -106,7 +106,7 @@ Running a test
 --------------
 
 Waits are counted in periods of the slower functional clock, clk_smp (T = 15.625 ns). The clk_core controller reacts
-faster, so the same waits serve both domains. A test starts in functional mode with both domain resets released and
+faster, and the same waits serve both domains. A test starts in functional mode with both domain resets released and
 runs as follows.
 
 .. list-table::
@@ -137,7 +137,7 @@ runs as follows.
      - Lower scan_en, wait 5T with clk_scan low, then lower scan_mode
      - The functional clock is back within 5T
 
-A test therefore opens and closes with a shift, and every trigger comes after a shift. On the way out, the
+A test therefore opens and closes with a shift, and each trigger comes after a shift. On the way out, the
 synchronized scan_mode falls, select_q returns to 0 while the gate is still closed, and ``enable_q`` opens the gate
 only in a later cycle. The controller handles scan_mode falling during a shift in the same way, as long as clk_scan is
 held low from that moment.
@@ -155,8 +155,9 @@ Where the waits come from
 
 The waits follow from the synchronizer latency. An input that changes at an arbitrary time is seen at the
 synchronizer output after more than one and at most two periods. If the first stage goes metastable and settles to
-the old value, it takes one period more, so we count 3T. A register that reacts to it changes at the next edge, within
-4T. The release of a reset behaves the same way, so the controller's own reset is off within 3T of rst_n rising.
+the old value, it takes one period more, and we therefore count 3T. A register that reacts to it changes at the next
+edge, within 4T. The release of a reset behaves the same way, and the reset of the controller itself is off within 3T
+of rst_n rising.
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +315,10 @@ flops. The controller protects the clock in that case, not the pattern.
 Verification
 ------------
 
-The controller testbench (tests/controller/clock_controller_tb.sv) runs in Icarus with the kit's cell models for the
+The controller testbench (tests/controller/clock_controller_tb.sv) runs in Icarus with the PDK cell models for the
 gate, the mux and the synchronizer flops, and judges only the clk_out waveform. tests/controller/run.sh runs it once
 with clk_func at 6.944 ns and once at 15.625 ns, with clk_scan at 40 ns. Every high and low phase of clk_out is
-measured against half the shorter of the two clock periods, and every capture must give exactly two pulses one
+measured against half the shorter of the two clock periods, and each capture must give exactly two pulses one
 clk_func period apart, each high for half a period.
 
 Apart from the examples and the broken rules below, which break a wait or a rule on purpose, the tests follow the
@@ -369,7 +370,8 @@ Both rules are also broken on purpose, and the consequences given above are chec
      - 7.8125
      - pass
 
-The shortest phase in either run is the functional clock's own half period, so no mode change produced a shorter one.
+The shortest phase in either run is half the period of the functional clock, which means that no mode change
+produced a shorter one.
 The cut pulse of the reset test is counted apart from these figures, because it is the expected result there. The
 script also runs the testbench on five bad inputs, each a patch in tests/controller, and passes only if each fails
 with the error given below. Both periods must fail, except for the late scan_mode, which only the clk_smp controller
@@ -414,5 +416,5 @@ metastability. The extra period in each wait is there for it and is not exercise
 are those without it. The testbench sees only clk_out, so what the pulses do to the domain (chains moving, registers
 leaving reset through the bypass) follows from the RTL and is not simulated. It also cannot tell a reset asserted just
 after scan_mode falls from one asserted just before, because with select_q already at 0 both give clk_func on clk_out.
-The kit's flop models keep their reset input behind a timing check that Verilator ignores, so Verilator builds the
-testbench but cannot run it, and the controller is simulated in Icarus only.
+The flop models of the PDK keep their reset input behind a timing check that Verilator ignores. Verilator builds
+the testbench but cannot run it, and the controller is simulated in Icarus only.

@@ -14,7 +14,7 @@ set skew_limit 0.6
 set insertion_limit 2.7
 
 # Parasitics
-# We read the flow's SPEF, extracted with the kit's nominal rules. Sign-off scales capacitance from
+# We read the flow's SPEF, extracted with the nominal PDK rules. Sign-off scales capacitance from
 # those rules by 1.12 at the slow corner and 0.88 at the fast one, so every capacitance of the SPEF,
 # coupling included, is scaled by the same factor here. Resistance stays nominal.
 set capacitance_factor {slow 1.12 fast 0.88}

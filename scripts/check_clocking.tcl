@@ -55,8 +55,8 @@ proc pin_of {instance name} {
   return ""
 }
 
-# First driver of a pin's net, looking through buffers and inverters.
-# Returns {port NAME}, {pin PIN} or {undriven NET}.
+# First driver through buffers and inverters
+# The result is {port NAME}, {pin PIN} or {undriven NET}.
 proc driver_of {pin} {
   for {set hops 0} {$hops < 200} {incr hops} {
     set net [get_nets -quiet -of_objects $pin]
@@ -82,8 +82,8 @@ proc driver_of {pin} {
   return [list undriven "loop at [get_full_name $pin]"]
 }
 
-# Clock source of a clock pin, worked out once per net.
-# Before the clock tree one net has thousands of pins, and walking it again for every pin takes minutes.
+# Clock source, cached per net
+# Before the clock tree one net has thousands of pins, and walking it again for each pin takes minutes.
 proc clock_source {pin} {
   global source_of_net
   set net [get_nets -quiet -of_objects $pin]
@@ -97,7 +97,7 @@ proc clock_source {pin} {
   return $source_of_net($net_name)
 }
 
-# Walk back to a controller's mux, a port, or something else.
+# Walk back to a controller mux, a port or another cell
 # Clock gates outside the controllers are looked through at their CLK pin.
 proc trace_clock {pin} {
   global mux_owner

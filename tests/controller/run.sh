@@ -28,7 +28,7 @@ models="$cells/verilog/sg13g2_udp.v $cells/verilog/sg13g2_stdcell.v"
 controller_rtl="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv"
 
 # Controller bench at both functional periods
-# The kit's flop models take RESET_B through a net that only a specify-block timing check
+# The PDK flop models take RESET_B through a net that only a specify-block timing check
 # drives. Verilator ignores it and holds every flop in reset, so it only builds this bench.
 bench=tests/controller/clock_controller_tb.sv
 
@@ -100,7 +100,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   && echo "verilator: controller bench and wrappers build" \
   || miss "Verilator build failed, see $out/verilator.log"
 
-# SRAM wrappers with the kit's macro models, in both simulators
+# SRAM wrappers with the PDK macro models, in both simulators
 ram_models="$sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 ram_sources="rtl/ram_1p_256x64.sv rtl/ram_2p_256x32.sv tests/controller/ram_wrappers_tb.sv"

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Four-state reset simulation of the glacier_demod RTL in Icarus, with the kit's cell and SRAM models
+// Four-state reset simulation of the glacier_demod RTL in Icarus, with the PDK cell and SRAM models
 module reset_four_state_tb;
 
   localparam int CHANNELS = 4;

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of the RTL in Icarus. RESET_RTL_DIR and RESET_OUT replace rtl/ and the output folder.
+# Four-state reset simulation of the RTL in Icarus
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
+
+# RESET_RTL_DIR and RESET_OUT replace rtl/ and the output folder
 rtl_dir=${RESET_RTL_DIR:-rtl}
 out=${RESET_OUT:-${BUILD_DIR:-build}/reset_four_state}
 mkdir -p "$out"
@@ -35,7 +37,7 @@ for source in $sources; do
   [ -r "$source" ] || fail "$source not found"
 done
 
-# Without -gspecify Icarus applies none of the kit's specify delays, so the simulation has zero
+# Without -gspecify Icarus applies none of the specify delays in the PDK models, so the simulation has zero
 # delay. Its 'sorry' lines on those specify paths, and on the constant selects in the ring writer's
 # always_comb (which only widen that block's sensitivity), stay in the compile log.
 iverilog -g2012 -o "$out/reset_four_state.vvp" -s reset_four_state_tb $models $sources \

@@ -1,4 +1,4 @@
-// Models of the kit's two clock gates, which Yosys leaves out when it reads the Liberty file
+// Models of the two PDK clock gates, which Yosys leaves out when it reads the Liberty file
 
 module sg13g2_lgcp_1 (CLK, GATE, GCLK);
   input  CLK;

@@ -105,11 +105,11 @@ flop_count=$(cat "$out/lengths.txt.total")
 plusargs=$(awk '{ printf "+chain_length%d=%d ", $1, $3 }' "$out/lengths.txt")
 
 # Cell models
-# Flops take the kit's Liberty functions through Yosys, which writes them with nonblocking
-# assignments. The kit's Verilog flops change Q in the same step as their clock pin, so in a
+# Flops take the PDK Liberty functions through Yosys, which writes them with nonblocking
+# assignments. The PDK Verilog flops change Q in the same step as their clock pin, so in a
 # zero-delay simulation a flop deeper in the clock tree takes its neighbour's new value and the
 # chain loses bits. Yosys leaves out the clock gates, modelled in clock_gate_cells.v, and the
-# SRAMs are the kit's behavioural models. We simulate in Icarus rather than Verilator because it
+# SRAMs are the PDK behavioural models. We simulate in Icarus rather than Verilator because it
 # keeps four states, so an unknown that reaches scan_out is seen.
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" \
   > /dev/null 2>&1 || fail "Yosys could not read $liberty, see $out/cells.log"
