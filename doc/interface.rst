@@ -221,7 +221,7 @@ Records leave through an 8-entry output FIFO in the order in which they entered 
      - Fields
    * - symbol
      - 00
-     - [29:25] row, [24] weak, [23] missed, [22:14] value, [13:7] eps (signed, 1/64 bin), [6:0] symbol count
+     - [29:25] row, [24] weak, [23] missed, [22:14] value, [13:7] eps (signed, 1/64 bin), [6:0] symbol count, low seven bits
    * - close
      - 01
      - [29:25] row, [24:23] reason (0 lost, 1 configuration, 2 sample reset, 3 length), [7:0] symbol count
