@@ -224,11 +224,11 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 
 # Skew and insertion delay of both fast domains, every mode at the slow and fast corners
 .PHONY: check_clock_tree check_clock_tree_test
-check_clock_tree: $(BUILD_DIR)/final/$(DESIGN).odb
+check_clock_tree: $(VIEW_DIR)/done
 	$(OPENROAD) scripts/check_clock_tree.tcl
 
 # The check must fail on a chain of delay cells ahead of the burst-state macro's clock pin, and name the pin
-check_clock_tree_test: $(BUILD_DIR)/final/$(DESIGN).odb
+check_clock_tree_test: $(VIEW_DIR)/done
 	@CHECK_OVERRIDE=tests/cases/clock_tree_delay_chain.tcl CHECK_MODES=func CHECK_CORNERS=slow \
 	  CHECK_OUT=$(BUILD_DIR)/check_clock_tree_test $(OPENROAD) scripts/check_clock_tree.tcl \
 	  > $(BUILD_DIR)/check_clock_tree_test.log 2>&1 && status=0 || status=$$?; \
