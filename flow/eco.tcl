@@ -228,6 +228,16 @@ proc stronger_cell {inst} {
   return ""
 }
 
+# Driver of a net among its instance pins, or NULL for a port
+proc driver_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # A slow edge at a load pin gets a buffer right at the pin, whatever made the edge slow. An
 # overloaded driver is made stronger, or, where it is a macro, buffered at its pin so that the
 # long wire hangs on the buffer.
@@ -254,6 +264,36 @@ foreach {kind pin_name} [limit_misses] {
     insert_buffer -buffer_cell $eco_buffer -net $net_name -location [pin_xy $pin] \
       -buffer_name eco_buffer -net_name eco_net
     puts $changes "$kind at $pin_name: a buffer ($eco_buffer) at the driver, for every load"
+  }
+}
+
+# Controller inputs
+# The flow's constraints hold the functional clocks and clk_scan exclusive, so no earlier stage
+# times scan_en, scan_mode or the triggers into the controllers' synchronizers, which shift and
+# capture bound to one clk_core period after their 20 ns input delay. In the release run at
+# 7623291 scan_en reached the clk_core controller 0.23 ns late, through buf_1 fanout stages with
+# edges of up to 1.5 ns. Each buffer from such a port to a synchronizer gets stronger sizes until
+# its output edge at the slow corner is under control_input_slew.
+set control_input_slew 0.3
+foreach controller {u_clock_ctrl_core u_clock_ctrl_smp} {
+  foreach sync {u_scan_en_sync u_scan_mode_sync u_trigger_sync} {
+    set flop [$block findInst $controller.$sync.u_stage1]
+    if {$flop eq "NULL"} {
+      fail "no synchronizer $controller.$sync.u_stage1"
+    }
+    set net [[$flop findITerm D] getNet]
+    while {$net ne "NULL" && [set driver [driver_iterm_of_net $net]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        break
+      }
+      set name [$inst getName]
+      while {[get_property [get_pins $name/X] slew_max] > $control_input_slew && [set stronger [stronger_cell $inst]] ne ""} {
+        puts $changes "controller input $controller.$sync: $name from [[$inst getMaster] getName] to $stronger"
+        replace_cell $name $stronger
+      }
+      set net [[$inst findITerm A] getNet]
+    }
   }
 }
 
