@@ -330,10 +330,13 @@ ci:
 
 # Sign-off of the routed block, then the project's own checks on it. Every check runs, and
 # the target fails if any of them failed.
+# A run after a change that moves the main figures gives SIGNOFF_FLAGS=--record, so that sign-off
+# writes them to runs/signoff.csv instead of comparing them with the old ones.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/views/done
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
