@@ -334,9 +334,8 @@ too.
      - the eight scan chains, scan_in[k] through its flops to scan_out[k], as a listing and as DEF
 
 The slow corner is 1.08 V and 125 C with maximum RC, typ 1.2 V and 25 C with nominal RC, and fast 1.32 V and
--40 C (the SRAMs' -55 C) with minimum RC. We extract once with the OpenRCX rules of the PDK and the technology LEF's
-via resistance (20 ohm a cut on Via1 to Via4), as sign-off does, and each SPEF carries its corner's
-capacitance scale in ``*C_UNIT``: 1.12 at slow, 1.0 at typ and 0.88 at fast. Resistance stays nominal.
+-40 C (the SRAMs' -55 C) with minimum RC. We extract once with the OpenRCX rules of the PDK, as sign-off does, and
+each SPEF carries its corner's capacitance scale in ``*C_UNIT``: 1.12 at slow, 1.0 at typ and 0.88 at fast. Resistance stays nominal.
 
 For sign-off of the chip we expect flat timing, with the netlist, the SPEF of the corner and the SDC of the mode
 read next to the netlist of the top. The SDC names inner register clock pins as ``-reference_pin`` of the port

@@ -835,8 +835,7 @@ single-load rebuffer cells that earlier setup repair left on paths under the set
 added up to 3 ns of plain delay. It then fixes slew and capacitance at SRAM pins, repairs setup to a margin of
 0.15 ns and hold to a margin of 0.03 ns, and routes the changed nets again. Nets that the round changes are timed
 with placement estimates and all other nets keep their extracted parasitics, so the repair sees close to what
-sign-off will see. The flow's extraction takes the platform's 2 ohm a via cut, where sign-off takes the
-technology LEF's 20 ohm on Via1 to Via4, so the flow's own slack is slightly optimistic on via-heavy nets.
+sign-off will see.
 
 The project's checks
 --------------------

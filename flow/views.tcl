@@ -54,8 +54,9 @@ if {$part eq "layout"} {
     }
   }
 
-  # The flow's set_layer_rc left 2 ohm a cut in the database. Sign-off takes the technology
-  # LEF's values (20 ohm for Via1 to Via4), so they are put back before extraction.
+  # The cut resistances go back to the technology LEF's values, which the platform's
+  # set_layer_rc changed in the database. The extraction takes its vias from the rules file, and
+  # its SPEF came out the same with either value on the release database of 7623291.
   set tech [ord::get_db_tech]
   set layer ""
   foreach line [split [text_of $tech_lef] \n] {

@@ -14,10 +14,9 @@ set skew_limit 0.6
 set insertion_limit 2.7
 
 # Parasitics
-# We read the typical view's SPEF, extracted with the nominal PDK rules and the technology LEF's via
-# resistance, as sign-off extracts. The flow's own SPEF takes the platform's 2 ohm a via cut instead of
-# 20. Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, so every
-# capacitance of the SPEF, coupling included, is scaled by the same factor here. Resistance stays nominal.
+# We read the typical view's SPEF, extracted with the nominal PDK rules. Sign-off scales capacitance
+# from those rules by 1.12 at the slow corner and 0.88 at the fast one, so every capacitance of the
+# SPEF, coupling included, is scaled by the same factor here. Resistance stays nominal.
 set capacitance_factor {slow 1.12 fast 0.88}
 
 # The slow corner is judged on late arrivals and the fast corner on early ones, with the SDC's derates
