@@ -240,6 +240,39 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
 	fi
 
+# The ECO stage must stop on router violations and on the antenna rule, each with its own message, and
+# the report that the message names must list a net that the case broke. Every case runs in a folder of
+# its own whose route/ is this build's routed stage.
+ECO_CASES ?= \
+  eco_blocked_pins:router-violations-left \
+  eco_removed_diodes:nets-break-the-antenna-rule
+
+.PHONY: eco_test
+eco_test: $(BUILD_DIR)/route/$(DESIGN).odb
+	@failed=0; \
+	for entry in $(ECO_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; message=$${message//-/ }; \
+	  dir=$(BUILD_DIR)/eco_test/$$name; rm -rf $$dir; mkdir -p $$dir; ln -sfn ../../route $$dir/route; \
+	  start=$$(date +%s); \
+	  if BUILD_DIR=$$dir FLOW_OVERRIDE=tests/cases/$$name.tcl $(OPENROAD) flow/eco.tcl > $$dir/eco.log 2>&1; then \
+	    echo "$$name: the ECO passed, it must fail"; failed=1; continue; \
+	  fi; \
+	  if ! grep -Eq "^FLOW FAIL: [1-9][0-9]* $$message, see " $$dir/eco.log; then \
+	    echo "$$name: failed without the expected '$$message', see $$dir/eco.log"; failed=1; continue; \
+	  fi; \
+	  grep "^Case\|^FLOW FAIL" $$dir/eco.log; \
+	  report=$$(sed -n "s/^FLOW FAIL: .*, see //p" $$dir/eco.log); listed=""; \
+	  while read -r net; do \
+	    if grep -qwF -e "$$net" -e "$${net//\\/}" $$report; then listed="$$listed $$net"; fi; \
+	  done < <(sed -n "s/^Case net: //p" $$dir/eco.log); \
+	  if [ -n "$$listed" ]; then \
+	    echo "the ECO failed on $$name after $$(( $$(date +%s) - start )) s, as it must, and its report lists$$listed"; \
+	  else \
+	    echo "$$name: $$report lists no net that the case broke"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # The stage checks must stop the flow on each of these inputs, with their own message
 FLOW_CHECK_CASES := \
   flow_unconstrained:timing-setup-is-incomplete \
