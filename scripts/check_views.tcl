@@ -199,7 +199,6 @@ proc run_layout {} {
       }
     }
   }
-  set shape [odb::dbShape]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -212,11 +211,11 @@ proc run_layout {} {
     if {$wire eq "NULL"} {
       continue
     }
-    set shapes_of_net [odb::dbWireShapeItr]
-    $shapes_of_net begin $wire
-    while {[$shapes_of_net next $shape]} {
-      if {![$shape isVia]} {
-        dict set used [[$shape getTechLayer] getName] wires
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        dict set used [[$decoder getLayer] getName] wires
       }
     }
   }
