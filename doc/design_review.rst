@@ -4,23 +4,17 @@ Design review
 The specification was reviewed twice before the RTL was written, each time from the requirements and the
 specification alone, by working concrete cases through it. Each finding below changed the specification or is
 covered by a test or run. The tests named are testbench runs (``+case=...``), the project's scripts and the sign-off
-checks. In the release run at 60c5dcd all testbench runs named below pass, and so do the controller simulation, the
-clocking check, the floorplan and scan target check, the scan shift simulation, the crossings check and setup and
-hold in all three modes.
+checks. In the release run at f463c55 (the release run at 7623291, carried on from its ECO stage) all testbench
+runs named below pass, and so do the controller simulation, the clocking check, the floorplan and scan target check,
+the scan shift simulation, the crossings check and setup and hold in all three modes.
 
 Findings 9 and 10 and the skew part of 14 needed the clock tree and a routed database, and the release run at
-60c5dcd shows them. Skew behind each controller, with the flops of the controllers left out, passes in all modes
-and corners. At the slow corner it is 0.474 ns on clk_core and 0.483 ns on clk_smp (func and capture), and at the
-fast corner 0.174 and 0.181 ns, against 0.6 ns. The release run at 9e23b8e still had 0.657 ns on clk_core. In the
-release run at 60c5dcd every SRAM clock pin is balanced to its tap's registers and hold is met at both corners
-(+0.077 ns slow and +0.025 ns fast, both at SRAM input pins). Hold was met before, in the release run at bc83a11
-(+0.018 ns) and by the ECO stage of 9f8e881 on the 9e23b8e database (+0.031 ns). On the 9e23b8e database the SRAM
-clock pins arrived up to 0.34 ns ahead of their taps' registers (clock trees of 60c5dcd, judged at global route),
-and no record gives them for bc83a11, so neither run shows finding 10.
-
-The test of finding 9 still fails as a whole, on insertion delay rather than skew. clk_core reaches 2.721 ns at
-the slow corner in func and capture, with 19 of its 8,279 pins over 2.7 ns. The insertion limit that the same
-script checks is therefore not yet met.
+f463c55 shows all three. Behind each controller, with the flops of the controllers left out, clk_core arrives from
+2.292 to 2.678 ns and clk_smp from 1.445 to 1.793 ns at the slow corner in func and capture, against 2.7 ns, with
+skews of 0.386 and 0.348 ns (0.170 and 0.129 ns at the fast corner) against 0.6 ns. The release run at 60c5dcd had
+met skew but missed the insertion limit by 21 ps, and the one at 9e23b8e had 0.657 ns of skew on clk_core. The
+clock trees of f463c55 put every SRAM clock pin at or after the earliest register of its tap (cts stage, placement
+parasitics), so no macro is clocked early, and hold is met at both corners (+0.019 ns at the fast corner).
 
 First review
 ------------
@@ -93,15 +87,15 @@ First review
      - A serial clock trunk from the west end puts the east taps 0.9 to 1.2 ns after the west ones.
      - serious
      - Untapped feed to the middle of the strip and a balanced tree to eight taps.
-     - Skew and insertion script after the clock tree, both corners, all modes, and signoff clocks. Skew passes
-       in the release run at 60c5dcd, insertion does not (above).
+     - Skew and insertion script after the clock tree, both corners, all modes, and signoff clocks. Both pass
+       in the release run at f463c55 (above).
    * - 10
      - An early SRAM clock takes half of the skew budget and is not needed. DIN hold is 1.06 ns at the slow
        corner.
      - serious
      - No early macro clock. Delay cells budgeted on the write-side pins.
      - signoff slack (hold, slow and fast) after the clock tree. Met with balanced SRAM clocks in the release
-       run at 60c5dcd.
+       runs at 60c5dcd and f463c55.
    * - 11
      - Eight domain-pure chains balanced within 10% overall fit only narrow clk_smp shares.
      - minor
@@ -122,7 +116,7 @@ First review
      - minor
      - Skew and insertion are measured behind each controller, with the flops of the controller left out.
      - Skew and insertion script and clocking check. Both measure behind the controllers in the release run at
-       60c5dcd, where skew and the clocking check pass.
+       f463c55, where both pass.
 
 Second review
 -------------

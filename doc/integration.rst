@@ -6,8 +6,9 @@ its north edge and the packet processor on its south edge, and its clocks, reset
 west end. What the ports and registers do is specified in the interface specification, and the internal
 operation, the floorplan and the budgets in the Glacier-DEMOD specification.
 
-Figures name the run that made them. Most come from the release run at 60c5dcd, the newest routed database. Its
-outline and floorplan are the ones that the flow's settings now freeze.
+Figures name the run that made them. Most come from the release run at 7623291, carried on from its ECO stage at
+f463c55 (called the release run at f463c55 below), the newest routed database. Its outline is the one that the
+flow's settings freeze.
 
 Outline
 -------
@@ -82,13 +83,14 @@ We expect the chip's TopMetal2 straps to run east to west across the block and t
 crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
 
 The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
-because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.10% at
-the workload's 87.6 mW (release run at 60c5dcd, typical corner), is the drop from TopMetal1 down to the cells. That
-is a thirtieth of the limit. It leaves 2.90% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
+because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.084% at
+the workload's 76.7 mW (release run at f463c55, typical corner), is the drop from TopMetal1 down to the cells. That
+is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
 stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
 because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
 
-The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW each rail carries 73 mA at 1.2 V, about
+The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; the release run
+at f463c55 draws 76.7 mW) each rail carries 73 mA at 1.2 V, about
 1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
 apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
 
@@ -119,7 +121,7 @@ their trees. In shift, both controllers select clk_scan (25 MHz), which then clo
 asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
 behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
-release run at 60c5dcd). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+release run at f463c55). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
 SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
@@ -135,37 +137,54 @@ SDC derates. The flops of the controllers are left out, because they run ahead o
      - clk_core
      - func, capture
      - slow
-     - 2.247 to 2.721
-     - 0.474
+     - 2.292 to 2.678
+     - 0.386
+   * - clk_core
+     - clk_core
+     - func, capture
+     - fast
+     - 0.967 to 1.137
+     - 0.170
    * - clk_core
      - clk_scan
      - shift
      - slow
-     - 2.087 to 2.561
-     - 0.474
+     - 2.131 to 2.516
+     - 0.385
    * - clk_core
-     - clk_core
-     - not named in the record
+     - clk_scan
+     - shift
      - fast
-     - 0.930 to 1.104
-     - 0.174
+     - 0.904 to 1.074
+     - 0.170
    * - clk_smp
      - clk_smp
      - func, capture
      - slow
-     - 1.518 to 2.001
-     - 0.483
+     - 1.445 to 1.793
+     - 0.348
    * - clk_smp
      - clk_smp
-     - not named in the record
+     - func, capture
      - fast
-     - not recorded
-     - 0.181
+     - 0.573 to 0.702
+     - 0.129
+   * - clk_smp
+     - clk_scan
+     - shift
+     - slow
+     - 1.283 to 1.631
+     - 0.348
+   * - clk_smp
+     - clk_scan
+     - shift
+     - fast
+     - 0.509 to 0.638
+     - 0.129
 
-The run record does not give clk_smp's shift tree or its fast-corner arrivals, which were within both limits. Skew
-is met everywhere. The insertion delay of clk_core is not. At the slow corner in func and capture, 19 of its 8,279
-pins arrive after 2.7 ns, by up to 21 ps. A neighbour need not match our latest pin, because the port budgets
-below count from the mean arrival at our registers.
+Both limits are met in every mode and at both corners. The latest clk_core pin arrives 22 ps inside the 2.7 ns
+limit. A neighbour need not match our latest pin, because the port budgets below count from the mean arrival at our
+registers.
 
 Port budgets
 ------------
@@ -219,7 +238,7 @@ driven by sg13g2_buf_4 (the clock ports by sg13g2_buf_8), and every output drive
 of each period and the derates are 5%. The resets are asynchronous and are bounded to one clk_core period from
 their ports. The capture triggers are bounded to 26.944 ns, their 20 ns input delay and one clk_core period.
 
-In the release run at 60c5dcd the sdc and clocks checks of sign-off passed. Every budget is therefore the one in the
+In the release run at f463c55 the sdc and clocks checks of sign-off passed. Every budget is therefore the one in the
 specification, and the registers on port paths arrive near the mean, as the clocks check requires. Setup is met by
 +0.146 ns and hold by +0.025 ns over all paths, port paths included. That record gives no slack for port paths alone
 at the slow corner. At the typical corner the worst path of func starts at a port (sym_ready, +1.718 ns).
@@ -278,7 +297,7 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - clk_smp
      - 1,008
 
-These are the chains of the release run at 60c5dcd, whose scan shift simulation (``make scan_shift``) passed on
+These are the chains of the release run at f463c55, whose scan shift simulation (``make scan_shift``) passed on
 all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned.
 
@@ -379,15 +398,13 @@ may take 20 ps of it. The faults the comparison is there to catch are larger. In
 on-chip variation was off by 80 to 260 ps at the slow corner, and one written from an SDC with
 ``-reference_pin`` port delays had every clock-to-output arc about 30 ps late.
 
-The figures here come from a trial run of the views and of ``make check_views`` on the globally routed database
-of e2bcd4f, with parasitics estimated from placement (``VIEW_PARASITICS=estimate``), not on the release
-database. On ports whose net inside the block is short the models came within 2 ps of flat timing. A model lumps a
-port's whole net into its pin capacitance, though, and a neighbour's driver then sees all of it at once,
-while in the flat block part of it lies behind the wire's resistance. Thirteen inputs of this block have
-nets of 60 to 135 fF there, because their input buffers sit 500 to 560 um from the pins (cfg_data[0], [1], [2],
-[24] to [27], smp_i[9], smp_q[0] to [3] and smp_q[10]). There the models were pessimistic for setup by up
-to 41 ps and optimistic for hold by up to 33 ps at the slow corner, 25 ps at typ and 18 ps at fast, and
-``make check_views`` lists them as misses.
+On the release database (release run at f463c55, ``make check_views``) the models of every mode and corner came
+within 20 ps of flat timing on every port but one. A model lumps a port's whole net into its pin capacitance, and a
+neighbour's driver then sees all of it at once, while in the flat block part of it lies behind the wire's
+resistance. cfg_data[2]'s input buffer sits far from its pin, and there the models were pessimistic for setup by
+31 ps at the slow corner, 25 ps at typ and 22 ps at fast, and optimistic for hold by up to 28 ps. The check lists
+this as a miss, and the chip should time cfg_data[2] flat or add 31 ps of margin to it. A trial on the global-route
+database of e2bcd4f had found 13 such inputs.
 
 Abstract, netlist and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

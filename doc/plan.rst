@@ -824,8 +824,10 @@ the leaves and a gate copy add about 0.35 to 0.55 ns. On one placement (commit e
      - 1.511 to 2.017 ns, skew 0.506 ns
      - 1.571 to 1.818 ns, skew 0.247 ns
 
-In the release run at 60c5dcd the routed figure came out 0.13 ns above the global-route estimate (2.721 against
-2.592 ns). We therefore expect clk_core to land near 2.5 ns routed.
+Routed, in the release run at f463c55, clk_core reads 2.292 to 2.678 ns with a skew of 0.386 ns and clk_smp 1.445
+to 1.793 ns with 0.348 ns (slow corner, func). The global-route estimate came out 0.31 ns low there, against 0.13 ns
+in the release run at 60c5dcd, mostly in the trunk: routed, the feed takes 0.74 ns and the branches 0.63 ns. The
+insertion limit holds by 22 ps.
 
 ECO stage
 ---------

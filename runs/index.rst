@@ -131,6 +131,24 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,030,349
+   * - release run in a clean clone: own clock leaves, ALPHA reset, bench-time RTL, frozen outline
+     - 7623291
+     - GDS, views, a full sign-off run and every project check
+     - -0.225 (shift; func +0.153)
+     - -0.225
+     - +0.019
+     - 0
+     - 0
+     - 2,003,296
+   * - the same run carried on from its ECO stage, controller inputs sized
+     - f463c55
+     - ECO, GDS, views, a full sign-off run (recorded) and every project check
+     - +0.153
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 2,003,371
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8 gave byte-identical
@@ -151,3 +169,5 @@ Records:
 - 2026-12-21-release-60c5dcd.rst: the release run with the new clock trees, the RTL changes and the new ECO stage.
 - 2026-12-21-repeat-placement.rst: one commit placed twice at THREADS=8, byte-identical; why two earlier
   placements differed.
+- 2026-12-21-release-7623291.rst: the release run with the own clock leaves and the RTL changes, carried on from its
+  ECO stage at f463c55.

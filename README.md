@@ -8,61 +8,68 @@ which configures the block over a second 32-bit stream. The block is one flat le
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
 Being flat, it has one level, so no flat-timing script is needed.
 
-![Routed layout, release run at 60c5dcd](runs/figures/release-60c5dcd.png)
-
-## Status
-
-Not signed off. The RTL was frozen at 957d42e (doc/plan.rst, "RTL freeze"), and two changes have followed with
-reasons from sign-off reports (b843a43, 4ee829b). The latest release run, at 60c5dcd (runs/2026-12-21-release-60c5dcd.rst),
-was `make signoff` in a clean clone with an empty build folder: synthesis through the ECO stage to GDS and
-hand-off views, the full sign-off in func, shift and capture, and every project check with its failing input. Its
-sign-off passed 26 checks, with setup (+0.146 ns) and hold (+0.025 ns) met in every mode and corner and the rtl
-check clean. It ended SIGNOFF FAIL only because the pending list of its clone still held rows for slack and rtl that
-nothing failed under any more; those rows are gone now. Open items are clk_core's insertion delay, 21 ps over its
-limit on 19 pins, and the bench's time, which sits at the 40 s limit.
-
-The release run at 9e23b8e (runs/2026-12-21-release-9e23b8e.rst) before it had the old ECO stage and clock trees,
-and the ECO stage of 9f8e881 was first tried on its routed database. The block is one flat level, so there is no
-partition and no flat-timing script.
+![Routed layout of the release run at f463c55](runs/figures/layout-small.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | +0.146 ns (func and capture; shift +1.330 ns) | release run 60c5dcd |
-| Hold, every mode, fast corner | met | +0.025 ns | release run 60c5dcd |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.721 ns (19 of 8,279 pins over; 2.561 ns in shift), clk_smp 2.001 ns (`make check_clock_tree`) | release run 60c5dcd |
-| Skew, both fast domains | at most 0.6 ns | clk_core 0.474 ns, clk_smp 0.483 ns at the slow corner; 0.174 and 0.181 ns at the fast corner | release run 60c5dcd |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 60c5dcd |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 60c5dcd |
-| Placed cells | about 32,000 | 83,748 placed cells (61,279 logic cells), 7 macros | release run 60c5dcd |
-| Utilization when the core is sized | 53% | 53.04% at the floorplan; 60.5% routed | release run 60c5dcd |
-| Die outline | from 53% utilization | 3,719.52 x 929.88 um, 3.459 mm2 | release run 60c5dcd |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 60c5dcd |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 39.0 s of CPU time on a loaded machine (36.8 to 40.2 s in other runs; 80.6 s before 4ee829b) | release run 60c5dcd |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | release run 60c5dcd |
-| Coverage by the bench's runs | 90% of lines and of branches | 98.47% of lines, 97.61% of branches | release run 60c5dcd |
-| Power, static IR drop | IR drop at most 3% a rail | 87.6 mW, 0.10% | release run 60c5dcd |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run 60c5dcd |
+| Setup, every mode, slow corner | met | +0.153 ns (func and capture), +1.650 ns (shift) | release run f463c55 |
+| Hold, every mode, fast corner | met | +0.019 ns | release run f463c55 |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.678 ns (2.516 ns in shift), clk_smp 1.793 ns (`make check_clock_tree`) | release run f463c55 |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.386 ns, clk_smp 0.348 ns at the slow corner; 0.170 and 0.129 ns at the fast corner | release run f463c55 |
+| Slew, capacitance, fanout | within the Liberty limits | one SRAM output over: g_ring[3].u_ring.u_macro/A_DOUT[2] 65.68 fF against 64 fF (slow) | release run f463c55, open |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run f463c55 |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run f463c55 |
+| Placed cells | about 32,000 | 82,623 placed cells (61,526 logic cells, 10,323 registers), 7 macros | release run f463c55 |
+| Utilization when the core is sized | 53% | 52.95% at the floorplan; 59.7% routed | release run f463c55 |
+| Die outline | at most 3,460,000 um2 | 3,719.52 x 929.88 um, 3,458,707 um2, frozen in the flow settings | release run f463c55 |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run f463c55 |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 26.2 s of CPU time (39.0 s at 60c5dcd) | release run f463c55 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | release run f463c55 |
+| Coverage by the bench's runs | 90% of lines and of branches | 98.84% of lines, 98.30% of branches | release run f463c55 |
+| Power, static IR drop | IR drop at most 3% a rail | 76.7 mW, 0.084% | release run f463c55 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run f463c55 |
+
+The release run is `make signoff THREADS=8` of 7623291 in a clean clone with an empty build folder, carried on from
+its ECO stage at f463c55 after its sign-off found a setup miss (runs/2026-12-21-release-7623291.rst). Every figure
+above comes from that run.
+
+## Release 1.0
+
+Release 1.0 is the build of f463c55 (the flow and RTL of 0842911). It is not signed off. The release run's sign-off ended SIGNOFF FAIL with 27 checks
+passed and one failed, electrical, on one SRAM output pin 1.7 fF over its capacitance limit, and
+`signoff run signoff/glacier_demod.toml --release` on the same build was started after it, and its verdict is
+not in yet at this commit. Every project check passed
+except the views' check, on one port (below).
+
+The hand-off is built by `make signoff THREADS=8` (or `make views` after the flow) into build/views/: the GDS, the
+abstract (LEF), the netlist, SPEF for the slow, typical and fast corners, SDC for func, shift and capture, a timing
+model for each mode and corner, and the scan chains as a listing and as scan DEF, with a README.txt of what each
+file is for. doc/integration.rst is the integration note for the chip team, and doc/test_controller.rst the
+controller description for the chip's test controller. The views are not committed.
+
+Open, with its figure and cause in signoff/pending: the capacitance at g_ring[3].u_ring.u_macro/A_DOUT[2] (65.68 fF
+against 64 fF at the slow corner). The ECO stage checks the limits before it routes the changed nets again, and this
+SRAM output came out 1.7 fF longer after routing. The fix is to read the limits again on the routed result inside
+the ECO stage, and it needs another routed run.
 
 ## Closed and open
 
-Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with their tests
-(doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze, the flow from
-synthesis to GDS and hand-off views with its stage checks and the ECO stage, and the project's own checks:
-controller simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain,
-four-state reset simulation in Icarus, floorplan and scan targets. Each project check has a failing input that CI
-or `make signoff` runs. Setup, hold, the rtl check, power, IR drop, DRC and LVS pass in the release run at 60c5dcd.
+Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with the runs that
+show them (doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze and
+five changes since with their reasons (doc/plan.rst, "RTL freeze"), the flow from synthesis through the ECO stage to
+GDS and hand-off views with its stage checks, and the project's own checks, each with a failing input: controller
+simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain, four-state
+reset simulation in Icarus, floorplan and scan targets, the views read back (`make check_views`), and the ECO
+stage's stops on router and antenna violations (`make eco_test`, outside CI and `make signoff` because each case
+runs the stage for 30 to 50 minutes). Setup, hold, crossings, the rtl and equivalence checks, power, IR drop,
+routing, DRC and LVS pass in the release run.
 
-Open: the two items that the release run at 60c5dcd left open are addressed by later commits, and no release run
-has shown them yet, so signoff/pending is empty and the block is not signed off until one does.
-- clk_core's insertion delay was 2.721 ns against 2.7 ns on 19 of 8,279 pins, behind one tap whose tree-builder tree
-  was a level deeper than the rest. The taps now get our own three-level leaves (213d7ff); on one placement at
-  global route clk_core reads 2.036 to 2.368 ns, skew 0.332 ns (doc/plan.rst, "Clock trees").
-- The bench took 36.8 to 40.2 s of CPU time against 40 s. The scheduler, tracker and dechirp now work on whole
-  words (5d0e8c2), 9.8% fewer instructions; the ALPHA change (9625c35) adds about 0.6 s.
+Open: the one capacitance miss above. The views' check (`make check_views`) finds cfg_data[2]'s timing models 22 to 31 ps off the flat block, against
+the 20 ps it allows, because that port's input buffer sits far from its pin (signoff/pending).
 
-Known and accepted:
-- Four mutants over all modules survive (runs/2026-12-20-mutants.rst); the bar is met.
-- The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+Known limitations of the design are listed with their causes in the specification ("Known limitations"). Four
+mutants over all modules survive (runs/2026-12-20-mutants.rst), and the bar is met. The design is 2.6 times the
+planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 ## Layout of the repository
 
@@ -76,7 +83,7 @@ Known and accepted:
 | flow/ | Yosys and OpenROAD stage scripts |
 | scripts/ | table generators and the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
-| doc/ | specification, interface, design review, test controller description |
+| doc/ | specification, interface, design review, test controller description, integration notes |
 | runs/ | the run table and a record of each deciding run |
 
 ## Tools
@@ -90,20 +97,28 @@ in `$PDK_ROOT/ihp-sg13g2` with the OpenROAD flow scripts' platform in `$FLOW_HOM
     make ci
 
 It runs what CI runs: the locked limits, design description, bench, coverage and mutants (`signoff run --only
-lock,design,bench,coverage,mutants`, in the background), the model's self-tests, the controller simulation, the flow
-through detailed placement with its stage checks and their failing inputs, the clocking check on the synthesized
-netlist, the four-state reset simulation and its failing input, `signoff run --early` on the placed database,
-and the floorplan and scan target check. It ends with CI PASS or CI FAIL. `make place` alone builds the placed
-database in build/.
+lock,design,bench,coverage,mutants`) and the simulations (the model's self-tests, the controller simulation, the
+four-state reset simulation and its failing input) in the background, and beside them the flow through detailed
+placement with its stage checks and their failing inputs, the floorplan and scan target check, the clocking check
+on the synthesized netlist and `signoff run --early` on the placed database. It ends with CI PASS or CI FAIL. CI at
+7623291 took 16 min 45 s in a clean clone with an empty HOME (about 30 min before the bench-time changes); the
+mutant runs, about 10 minutes, are the longest part. `make place` alone builds the placed database in build/.
 
 ## Sign-off
 
     make signoff THREADS=8
 
-It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 2.7 hours on 8 threads), runs
-`signoff run signoff/glacier_demod.toml` in all three modes (about 50 minutes), then the project's own checks on
-the result: floorplan and scan targets, clocking through the controllers, controller simulation, four-state reset
-simulation, skew and insertion delay (`make check_clock_tree`), scan shift through every chain (`make scan_shift`),
-each with its failing input. Every check runs, and the target fails if any failed. Results are under build/;
-the hand-off views (LEF, Liberty for each corner, SPEF, SDC for each mode, netlist, scan-chain listing and scan
-DEF, GDS) are in build/views/. Stages keep content stamps, so a rerun rebuilds only what changed.
+It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 1 h 50 min on
+8 threads: routing 33 min, the ECO stage 21 min), runs `signoff run signoff/glacier_demod.toml` in all three modes
+(35 to 50 minutes), then the project's own checks on the result: floorplan and scan targets, clocking through the
+controllers, controller simulation, four-state reset simulation, skew and insertion delay (`make check_clock_tree`),
+scan shift through every chain (`make scan_shift`) and the views read back (`make check_views`), each with its
+failing input. Every check runs, and the target fails if any failed. After a change that moves the main figures,
+`SIGNOFF_FLAGS=--record` makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under
+build/, and the hand-off views in build/views/. `make eco_test` shows the ECO stage stopping on its two bad inputs.
+
+Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. A build repeats exactly:
+the same commit, THREADS value, tools and PDK gave byte-identical databases through detailed placement
+(runs/2026-12-21-repeat-placement.rst; the later stages were not compared twice), so a rerun of the release commit at THREADS=8 is expected to give the figures above to the last digit, except the
+bench's CPU time, which depends on the machine's load. The stamps include THREADS, and another thread count gives
+another placement with figures of its own.
