@@ -612,6 +612,12 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
      - The bench's time. Rows and partial sums are kept in 32-bit words, of which only bits 17:0 reach the result.
        Proven equal (140 of 140 points). With the two changes above, the eleven runs execute 9.8% fewer
        instructions (callgrind, 123.85 to 111.75 G).
+   * - 7623291
+     - scheduler, burst_tracker
+     - The four-state reset simulation in Icarus could not read 5d0e8c2 (an assignment pattern on an unpacked
+       array, a packed-array parameter, a whole unpacked-array assignment). The resets loop over rows and
+       channels, the masks are flat words, and product_rows is copied a row at a time. Proven equal to 5d0e8c2
+       (2,676 and 3,177 points).
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 

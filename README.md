@@ -56,7 +56,7 @@ the ECO stage, and it needs another routed run.
 
 Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with the runs that
 show them (doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze and
-five changes since with their reasons (doc/plan.rst, "RTL freeze"), the flow from synthesis through the ECO stage to
+the changes since with their reasons (doc/plan.rst, "RTL freeze"), the flow from synthesis through the ECO stage to
 GDS and hand-off views with its stage checks, and the project's own checks, each with a failing input: controller
 simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain, four-state
 reset simulation in Icarus, floorplan and scan targets, the views read back (`make check_views`), and the ECO
