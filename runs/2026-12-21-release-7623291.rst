@@ -147,7 +147,9 @@ What was not run or failed
 --------------------------
 
 - SIGNOFF FAIL on electrical, listed in signoff/pending.
-- ``signoff run signoff/glacier_demod.toml --release`` ran on the same build after the project checks (below).
+- ``signoff run signoff/glacier_demod.toml --release`` on the same build, with the pending list of 4a28c8b, ended
+  ``SIGNOFF FAIL glacier_demod (not signed off): 28 passed; failed: electrical`` (1,767 s). The record check passed
+  against the figures that the recorded run wrote.
 - ``make eco_test`` ran on the routed database of the first part, outside ``make signoff``
   (tests/cases/README.rst).
 - The kit's extra DRC rules and density were not run (decks.extra_rules = false).

@@ -35,11 +35,11 @@ above comes from that run.
 
 ## Release 1.0
 
-Release 1.0 is the build of f463c55 (the flow and RTL of 0842911). It is not signed off. The release run's sign-off ended SIGNOFF FAIL with 27 checks
-passed and one failed, electrical, on one SRAM output pin 1.7 fF over its capacitance limit, and
-`signoff run signoff/glacier_demod.toml --release` on the same build was started after it, and its verdict is
-not in yet at this commit. Every project check passed
-except the views' check, on one port (below).
+Release 1.0 is the build of f463c55 (the flow and RTL of 0842911), and it is not signed off. The release run's
+sign-off ended SIGNOFF FAIL with 27 checks passed and one failed, electrical, on one SRAM output pin 1.7 fF over its
+capacitance limit. `signoff run signoff/glacier_demod.toml --release` on the same build ended SIGNOFF FAIL with 28
+checks passed (the record among them) and electrical failed, because a release allows no open item. Every project
+check passed except the views' check, on one port (below).
 
 The hand-off is built by `make signoff THREADS=8` (or `make views` after the flow) into build/views/: the GDS, the
 abstract (LEF), the netlist, SPEF for the slow, typical and fast corners, SDC for func, shift and capture, a timing
@@ -64,8 +64,9 @@ stage's stops on router and antenna violations (`make eco_test`, outside CI and 
 runs the stage for 30 to 50 minutes). Setup, hold, crossings, the rtl and equivalence checks, power, IR drop,
 routing, DRC and LVS pass in the release run.
 
-Open: the one capacitance miss above. The views' check (`make check_views`) finds cfg_data[2]'s timing models 22 to 31 ps off the flat block, against
-the 20 ps it allows, because that port's input buffer sits far from its pin (signoff/pending).
+Open: the one capacitance miss above. The views' check (`make check_views`) finds cfg_data[2]'s timing models 22
+to 31 ps off the flat block, against the 20 ps it allows, because that port's input buffer sits far from its pin
+(signoff/pending).
 
 Known limitations of the design are listed with their causes in the specification ("Known limitations"). Four
 mutants over all modules survive (runs/2026-12-20-mutants.rst), and the bar is met. The design is 2.6 times the
