@@ -240,12 +240,14 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
 	fi
 
-# The ECO stage must stop on router violations and on the antenna rule, each with its own message, and
-# the report that the message names must list a net that the case broke. Every case runs in a folder of
+# The ECO stage must stop on router violations, on the antenna rule and on limits missed after routing,
+# each with its own message, and the report that the message names must list a net or pin that the
+# case broke. Every case runs in a folder of
 # its own whose route/ is this build's routed stage.
 ECO_CASES ?= \
   eco_blocked_pins:router-violations-left \
-  eco_removed_diodes:nets-break-the-antenna-rule
+  eco_removed_diodes:nets-break-the-antenna-rule \
+  eco_routed_load:limit-misses-left-after-routing
 
 .PHONY: eco_test
 eco_test: $(BUILD_DIR)/route/$(DESIGN).odb
@@ -264,7 +266,7 @@ eco_test: $(BUILD_DIR)/route/$(DESIGN).odb
 	  report=$$(sed -n "s/^FLOW FAIL: .*, see //p" $$dir/eco.log); listed=""; \
 	  while read -r net; do \
 	    if grep -qwF -e "$$net" -e "$${net//\\/}" $$report; then listed="$$listed $$net"; fi; \
-	  done < <(sed -n "s/^Case net: //p" $$dir/eco.log); \
+	  done < <(sed -n "s/^Case \(net\|pin\): //p" $$dir/eco.log); \
 	  if [ -n "$$listed" ]; then \
 	    echo "the ECO failed on $$name after $$(( $$(date +%s) - start )) s, as it must, and its report lists$$listed"; \
 	  else \

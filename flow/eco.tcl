@@ -1,11 +1,65 @@
-# ECO on the routed database: rebuffer chains, leftover slew, capacitance, setup and hold misses, then the changed nets routed again
+# ECO on the routed database: rebuffer chains, input port cells, leftover slew, capacitance, setup and
+# hold misses, then the changed nets routed again and the limits read again on the extracted result
 source flow/common.tcl
 set ::clock_tree_built 1
 set out_dir $build_dir/eco
-set report_dir [report_stage eco]
+file mkdir $out_dir
+
+# Rounds
+# Each round is a session of its own on the database of the round before, the first on the routed
+# stage. A round ends with the slew and capacitance limits read on its extracted wires; a round
+# with no miss gives the stage's database. The release run at 7623291 met every limit before its
+# ECO routed about 2,580 nets again and missed one after it (an SRAM output, 65.68 fF against
+# 64 fF), which only a reading after routing sees. The number of rounds is eco_rounds.
+if {![info exists ::env(ECO_ROUND)]} {
+  set input $build_dir/route/$design.odb
+  set summary [open [report_stage eco]/summary.rpt w]
+  puts $summary "# Written by flow/eco.tcl"
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set log $out_dir/round_$round.log
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_INPUT) $input
+    set failed [catch {exec openroad -no_init -exit -threads $threads flow/eco.tcl >& $log}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    puts "== ECO round $round"
+    puts $text
+    if {$failed} {
+      # The round's own stop is in its log, shown above
+      if {[regexp -line {^FLOW FAIL: } $text]} {
+        exit 1
+      }
+      fail "ECO round $round stopped without a message, see $log"
+    }
+    set file [open $out_dir/round_$round.misses]
+    set misses [split [string trim [read $file]] \n]
+    close $file
+    set file [open [report_stage eco]/round_$round/summary.rpt]
+    puts $summary "round $round:"
+    puts -nonewline $summary [read $file]
+    close $file
+    puts $summary "limit misses after routing: [llength $misses]"
+    if {[llength $misses] == 0} {
+      close $summary
+      foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt} {
+        file copy -force [report_stage eco]/round_$round/$report [report_stage eco]/$report
+      }
+      file copy -force $out_dir/round_$round.odb $out_dir/$design.odb
+      puts "ECO: no limit miss after round $round"
+      exit 0
+    }
+    set input $out_dir/round_$round.odb
+  }
+  close $summary
+  fail "[llength $misses] limit misses left after routing, see [report_stage eco]/round_[expr {$round - 1}]/electrical_after.rpt"
+}
+set round $::env(ECO_ROUND)
+set report_dir [report_stage eco]/round_$round
+file mkdir $report_dir
 
 read_libraries
-read_db $build_dir/route/$design.odb
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Net names
@@ -35,7 +89,7 @@ proc extract_nominal {odb spef} {
     fail "extraction of $odb failed, see [file rootname $spef].log: $message"
   }
 }
-extract_nominal $build_dir/route/$design.odb $out_dir/nominal.spef
+extract_nominal $::env(ECO_INPUT) $out_dir/nominal.spef
 
 # The extraction rules are nominal. Max RC at the slow corner is their capacitance times 1.12
 # and min RC at the fast corner times 0.88, so each corner reads a copy of the SPEF whose
@@ -71,7 +125,7 @@ read_checked_sdc $flow_sdc
 add_hold_guards
 set_dont_use $dont_use_cells
 
-report_corners $report_dir/before.rpt "flow/eco.tcl, routed database before the ECO"
+report_corners $report_dir/before.rpt "flow/eco.tcl, round $round, routed database before its edits"
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
 
 # Cells and nets before the edits
@@ -165,6 +219,65 @@ foreach driver $chain_drivers {
   $driver connect $net
 }
 
+# Input port cells
+# The placer leaves the first cell on some input ports' nets hundreds of microns from the port, so
+# that the port's net is a long wire. A timing model lumps a port's net into one pin capacitance: in
+# the views of the release run at 7623291 that put cfg_data[2] 22 to 31 ps off the flat block, where
+# hold repair had put a delay cell 580 um from the port on the port's net. An input port whose net
+# has one cell besides antenna diodes, further than port_cell_distance from the port, gets that cell
+# and its diodes moved to the port; the legalization below places them. Where many ports lie side by
+# side, legalization spreads their cells along the edge, some further than port_cell_distance, and a
+# later round moves those again. The clocks' ports keep their tree roots where the trees were built.
+set port_cell_distance 25.0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_cells_moved {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set cells {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $antenna_diode} {
+      lappend diodes $inst
+    } else {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] != 1} {
+    puts "Input port [$bterm getName]: [llength $cells] cells on its net, left in place"
+    continue
+  }
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cell_box [[lindex $cells 0] getBBox]
+  set distance [expr {(abs(([$cell_box xMin] + [$cell_box xMax]) / 2 - $port_x)
+    + abs(([$cell_box yMin] + [$cell_box yMax]) / 2 - $port_y)) / double($dbu)}]
+  if {$distance <= $port_cell_distance} {
+    continue
+  }
+  foreach inst [concat $cells $diodes] {
+    set master [$inst getMaster]
+    set x [expr {min(max($port_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($port_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend port_cells_moved [$inst getName]
+  }
+  puts [format "Input port %s: %s (%s) and %d diodes moved %.0f um to the port" [$bterm getName] \
+    [[lindex $cells 0] getName] [[[lindex $cells 0] getMaster] getName] [llength $diodes] $distance]
+}
+
 # Slew and capacitance
 # Pins over their limit at the slow corner, by kind. Antenna diodes add to a net's capacitance
 # but are no fanout here, so fanout is left out.
@@ -185,6 +298,43 @@ proc limit_misses {} {
     }
   }
   return $misses
+}
+
+# The limits on the routed and extracted result, one line a miss
+proc routed_limits {file} {
+  set channel [open $file w]
+  foreach {kind pin_name} [limit_misses] {
+    puts $channel "$kind $pin_name"
+  }
+  close $channel
+}
+
+# Macro outputs within macro_output_margin of their capacitance limit. Every round routes the
+# macros' pin nets again (see below), and in the release run at 7623291 one SRAM output came out
+# 3% over its limit, so those near it are mended ahead of routing too.
+set macro_output_margin 0.85
+proc macro_output_margins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_check_types -max_capacitance -net [get_nets [[$iterm getNet] getName]] -scenes slow -digits 5
+      set report [sta::redirect_string_end]
+      if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $report -> pin_name limit cap]} {
+        fail "no capacitance check on the net of [$inst getName]/[[$iterm getMTerm] getName]: $report"
+      }
+      if {$cap > $::macro_output_margin * $limit} {
+        lappend found $pin_name
+      }
+    }
+  }
+  return $found
 }
 
 proc pin_xy {pin} {
@@ -244,7 +394,15 @@ proc driver_iterm_of_net {net} {
 set eco_buffer sg13g2_buf_4
 set changes [open $report_dir/changes.rpt w]
 puts $changes "# Written by flow/eco.tcl"
-foreach {kind pin_name} [limit_misses] {
+set misses [limit_misses]
+set macro_margin_buffers 0
+foreach pin_name [macro_output_margins] {
+  if {[lsearch -exact $misses $pin_name] < 0} {
+    lappend misses "capacitance margin" $pin_name
+    incr macro_margin_buffers
+  }
+}
+foreach {kind pin_name} $misses {
   set pin [get_pins $pin_name]
   set net_name [get_full_name [get_nets -of_objects $pin]]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -326,6 +484,14 @@ foreach inst [$block getInsts] {
     incr resized
   }
   dict unset masters_before $name
+}
+# Repair may have removed a moved cell since, so they are found again by name
+foreach name $port_cells_moved {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lsearch -exact $changed_insts $inst] < 0} {
+    lappend changed_insts $inst
+    puts $changes "moved [$inst getName] ([[$inst getMaster] getName]) to its input port"
+  }
 }
 set removed 0
 dict for {name master} $masters_before {
@@ -413,20 +579,20 @@ dict for {name net} $touched {
 puts "ECO: $touched_count nets changed, [dict size $touched] to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-# Detailed routing and antennas. With nothing touched, the route stage's result stands.
-set drc_file $build_dir/route/reports/drc.rpt
+# Detailed routing and antennas. With nothing touched, the input's routing and its router report stand.
+set drc_file [expr {$round == 0 ? "$build_dir/route/reports/drc.rpt" : "[file dirname $report_dir]/round_[expr {$round - 1}]/drc.rpt"}]
 if {[dict size $touched]} {
   set drc_file $report_dir/drc.rpt
   detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
     -droute_end_iter $route_end_iteration -verbose 1
 }
-set round 0
-while {[check_antennas -report_file $report_dir/antennas_round_$round.rpt] && $round < $antenna_route_rounds} {
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/antennas_round_$antenna_round.rpt] && $antenna_round < $antenna_route_rounds} {
   set drc_file $report_dir/drc.rpt
   repair_antennas $antenna_diode -iterations 1
   detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
     -droute_end_iter $route_end_iteration -verbose 1
-  incr round
+  incr antenna_round
 }
 set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
 
@@ -456,8 +622,9 @@ write_db $out_dir/extract.odb
 extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
 file delete $out_dir/extract.odb
 read_corner_spefs $out_dir/nominal.spef
-report_corners $report_dir/after.rpt "flow/eco.tcl, after the ECO"
+report_corners $report_dir/after.rpt "flow/eco.tcl, round $round, after its edits and routing"
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
+routed_limits $out_dir/round_$round.misses
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $report_dir/hold_ends.rpt
 
@@ -466,10 +633,12 @@ puts $summary "# Written by flow/eco.tcl"
 puts $summary "cells added $added, resized $resized, removed $removed"
 puts $summary "nets changed $touched_count, routed again [dict size $touched]"
 puts $summary "router violations after the last pass: $drc_count"
-puts $summary "antenna rounds: $round"
+puts $summary "antenna rounds: $antenna_round"
+puts $summary "cells moved to their input ports, diodes included: [llength $port_cells_moved]"
+puts $summary "macro outputs buffered within the margin of their limit: $macro_margin_buffers"
 close $summary
 utl::redirectFileAppendBegin $report_dir/summary.rpt
 report_design_area
 utl::redirectFileEnd
 
-save_stage eco
+write_db $out_dir/round_$round.odb

@@ -189,6 +189,8 @@ set antenna_iterations 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set antenna_route_rounds 3
+# ECO rounds, each routed and read against the limits again, before the stage gives up
+set eco_rounds 3
 
 # Hand-off views
 set corner_libs_typ [list \

@@ -116,7 +116,7 @@ controllers, controller simulation, four-state reset simulation, skew and insert
 scan shift through every chain (`make scan_shift`) and the views read back (`make check_views`), each with its
 failing input. Every check runs, and the target fails if any failed. After a change that moves the main figures,
 `SIGNOFF_FLAGS=--record` makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under
-build/, and the hand-off views in build/views/. `make eco_test` shows the ECO stage stopping on its two bad inputs.
+build/, and the hand-off views in build/views/. `make eco_test` shows the ECO stage stopping on its three bad inputs.
 
 Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. A build repeats exactly:
 the same commit, THREADS value, tools and PDK gave byte-identical databases through detailed placement
