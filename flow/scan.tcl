@@ -137,8 +137,12 @@ foreach chain $chains {
   incr index
 }
 
-# The tie cells that held scan_out low go once nothing else reads them
-foreach tie [lsort -unique $ties] {
+# The tie cells that held scan_out low go once nothing else reads them. They are taken in the order
+# of their names. Sorted as object handles, the order followed memory addresses: this stage's database
+# then came out with other bytes from run to run (the same DEF), and global placement of the same
+# netlist came out differently after it.
+foreach tie_name [lsort -unique [lmap tie $ties {$tie getName}]] {
+  set tie [$block findInst $tie_name]
   set loads 0
   foreach iterm [$tie getITerms] {
     set net [$iterm getNet]
