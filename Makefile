@@ -240,14 +240,14 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
 	fi
 
-# The ECO stage must stop on router violations, on the antenna rule and on limits missed after routing,
+# The ECO stage must stop on router violations, on the antenna rule and on limits or slack missed after routing,
 # each with its own message, and the report that the message names must list a net or pin that the
 # case broke. Every case runs in a folder of
 # its own whose route/ is this build's routed stage.
 ECO_CASES ?= \
   eco_blocked_pins:router-violations-left \
   eco_removed_diodes:nets-break-the-antenna-rule \
-  eco_routed_load:limit-misses-left-after-routing
+  eco_routed_load:misses-left-after-routing
 
 .PHONY: eco_test
 eco_test: $(BUILD_DIR)/route/$(DESIGN).odb

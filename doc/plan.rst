@@ -845,16 +845,17 @@ an input port's net to the port where the placer left it more than 25 um away, s
 port's net into one pin capacitance (the views' check found cfg_data[2] off by up to 31 ps with its cell 580 um
 from the port). It then fixes slew and capacitance misses, buffers SRAM outputs loaded to more than 85% of their
 limit, sizes the buffers from the scan and trigger ports to the controllers' synchronizers, repairs setup to a
-margin of 0.15 ns and hold to a margin of 0.03 ns, and routes the changed nets again, together with every net
+margin of 0.15 ns and hold to a margin of 0.06 ns, and routes the changed nets again, together with every net
 whose wires the detailed router cannot read back (the SRAM pin nets among them). Nets that the round changes are
 timed with placement estimates and all other nets keep their extracted parasitics, so the repair sees close to
 what sign-off will see.
 
-A round ends with fill, a new extraction and the slew and capacitance limits read on it. A round with no miss
-gives the stage's database; otherwise the next round starts from its result, and after three rounds with misses
-the stage fails. The reading after routing is needed because the rerouted SRAM pin nets come out with other
-lengths: in the release run at 7623291 one SRAM output met its limit before the ECO's routing and was 1.7 fF over
-after it.
+A round ends with fill, a new extraction, and the slew and capacitance limits and the setup and hold slack of
+every corner read on it. A round with no miss gives the stage's database; otherwise the next round starts from
+its result, and after three rounds with misses the stage fails. The reading after routing is needed because the
+rerouted SRAM pin nets come out with other lengths: in the release run at 7623291 one SRAM output met its limit
+before the ECO's routing and was 1.7 fF over after it, and in the first ECO of the release run at c13b64d hold was
+repaired to 0.03 ns and one SRAM data pin read -0.001 ns after routing, hence the hold margin of 0.06 ns.
 
 The project's checks
 --------------------

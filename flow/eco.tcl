@@ -7,10 +7,12 @@ file mkdir $out_dir
 
 # Rounds
 # Each round is a session of its own on the database of the round before, the first on the routed
-# stage. A round ends with the slew and capacitance limits read on its extracted wires; a round
-# with no miss gives the stage's database. The release run at 7623291 met every limit before its
-# ECO routed about 2,580 nets again and missed one after it (an SRAM output, 65.68 fF against
-# 64 fF), which only a reading after routing sees. The number of rounds is eco_rounds.
+# stage. A round ends with the slew and capacitance limits and the setup and hold slack read on its
+# extracted wires; a round with no miss gives the stage's database. The release run at 7623291 met
+# every limit before its ECO routed about 2,580 nets again and missed one after it (an SRAM output,
+# 65.68 fF against 64 fF), and the release run at c13b64d repaired hold to 0.030 ns and read
+# -0.001 ns at an SRAM data pin after routing. Only a reading after routing sees such misses. The
+# number of rounds is eco_rounds.
 if {![info exists ::env(ECO_ROUND)]} {
   set input $build_dir/route/$design.odb
   set summary [open [report_stage eco]/summary.rpt w]
@@ -39,20 +41,21 @@ if {![info exists ::env(ECO_ROUND)]} {
     puts $summary "round $round:"
     puts -nonewline $summary [read $file]
     close $file
-    puts $summary "limit misses after routing: [llength $misses]"
+    puts $summary "misses after routing: [llength $misses]"
     if {[llength $misses] == 0} {
       close $summary
       foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt} {
         file copy -force [report_stage eco]/round_$round/$report [report_stage eco]/$report
       }
       file copy -force $out_dir/round_$round.odb $out_dir/$design.odb
-      puts "ECO: no limit miss after round $round"
+      puts "ECO: no miss after round $round"
       exit 0
     }
     set input $out_dir/round_$round.odb
   }
   close $summary
-  fail "[llength $misses] limit misses left after routing, see [report_stage eco]/round_[expr {$round - 1}]/electrical_after.rpt"
+  puts "Misses after the last round:\n[join $misses \n]"
+  fail "[llength $misses] misses left after routing, see $out_dir/round_[expr {$round - 1}].misses"
 }
 set round $::env(ECO_ROUND)
 set report_dir [report_stage eco]/round_$round
@@ -300,11 +303,27 @@ proc limit_misses {} {
   return $misses
 }
 
-# The limits on the routed and extracted result, one line a miss
-proc routed_limits {file} {
+# Limits and slack on the routed and extracted result, one line a miss: a pin over its slew or
+# capacitance limit, or a corner's worst setup or hold slack under zero with its endpoint
+proc routed_misses {file} {
   set channel [open $file w]
   foreach {kind pin_name} [limit_misses] {
     puts $channel "$kind $pin_name"
+  }
+  foreach corner $::corner_names {
+    foreach {check limit} {setup max hold min} {
+      set slack [sta::worst_slack -$limit -scene $corner]
+      if {$slack < 0} {
+        # One path a group; the worst of them ends where the corner's worst slack is
+        set worst ""
+        foreach end [find_timing_paths -path_delay $limit -scenes $corner -group_path_count 1] {
+          if {$worst eq "" || [$end slack] < [$worst slack]} {
+            set worst $end
+          }
+        }
+        puts $channel [format "%s %s %.4f ns %s" $check $corner $slack [get_full_name [$worst pin]]]
+      }
+    }
   }
   close $channel
 }
@@ -457,10 +476,11 @@ foreach controller {u_clock_ctrl_core u_clock_ctrl_smp} {
 
 # Setup on the few endpoints left, with a margin for the new wires. Hold is repaired only
 # where it is under its margin, to keep the edits small. With a hold margin of zero, an SRAM
-# data pin repaired here still missed by 0.3 ps at sign-off.
+# data pin repaired here still missed by 0.3 ps at sign-off; with 0.03 ns, routing again took one
+# SRAM data pin from 0.030 ns or more to -0.001 ns (release run at c13b64d).
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_utilization $repair_max_utilization -verbose
-set eco_hold_margin 0.03
+set eco_hold_margin 0.06
 if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
   unset_dont_use $hold_delay_cell
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
@@ -624,7 +644,7 @@ file delete $out_dir/extract.odb
 read_corner_spefs $out_dir/nominal.spef
 report_corners $report_dir/after.rpt "flow/eco.tcl, round $round, after its edits and routing"
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
-routed_limits $out_dir/round_$round.misses
+routed_misses $out_dir/round_$round.misses
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $report_dir/hold_ends.rpt
 

@@ -35,13 +35,46 @@ compared every stage's output byte for byte.
      - 168, 155
      - database identical
 
-So a run repeats exactly at a fixed thread count, whatever else the machine is doing. We then synthesized
+Both builds ran side by side, and this alone did not show that a run repeats: see "A run that did not repeat"
+below. We then synthesized
 d9e8f0a and 9a9311c again with the flow of each commit. Their netlists are not the same: 128,790 and 128,491 cell
 instances, 2,303,291 and 2,301,765 um2. Gating the assertions with the reset changes what Yosys builds around
 them before it drops them, so the two placements started from different netlists, and their 55 ps says nothing
 about repeatability.
 
-What a rerun reproduces: the same commit, THREADS value, tools and kit give the same databases, so ``make signoff
-THREADS=8`` in a clean clone gives the same figures as the release run of that commit. A different thread count
-gives another placement and its own figures (the stage stamps include THREADS, so a change of thread count rebuilds
-every stage). Only the cts stage and later were not compared twice here.
+A run that did not repeat
+-------------------------
+
+The release run at a5e31b6 (stopped at routing) had the same stage scripts up to routing as the release run at
+7623291; only a variable for the ECO stage had been added to flow/settings.tcl. Both gave the same netlist and
+byte-identical floorplan and power-grid databases, but their scan databases differed in 39 bytes, although the
+DEF written from each was the same. Global placement then came out differently from its 20th iteration (HPWL
+2.289139e+06 against 2.289142e+06), and so did every later stage.
+
+The scan stage removed the tie cells that had held scan_out low in the order of ``lsort -unique`` over their object
+handles, that is in an order that follows memory addresses. We take this to be the cause, without having traced
+it inside OpenROAD: the database keeps the slots that it frees in that order, cells that later stages add take
+those slots, and global placement reads the cells in the database's order. On the power-grid database of the
+a5e31b6 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan stage
+     - Runs
+     - Databases (first 16 hex digits of SHA-256)
+   * - a5e31b6 (handle order)
+     - the release runs at 7623291 and at a5e31b6; two more side by side, with the settings of each commit
+     - 43644e49b14c9967, 1b5db156198c7366, and 26b1aae8ebc30c05 for both of the pair
+   * - c13b64d (name order)
+     - two side by side, with the settings of each commit, and one alone a few minutes later
+     - 9074309d7d129e6c for all three
+
+Runs side by side may share their memory layout, which would explain why the builds above, and the pair here,
+matched with the old stage.
+
+What a rerun reproduces: from c13b64d on, the same commit, THREADS value, tools and kit are expected to give the
+same databases, so that ``make signoff THREADS=8`` in a clean clone gives the same figures as the release run of
+that commit. This has been shown for the scan stage only; no full build of c13b64d or later was repeated. Builds
+before c13b64d need not repeat from the scan stage on. A different thread count gives another placement and its
+own figures (the stage stamps include THREADS, so a change of thread count rebuilds every stage).

@@ -118,8 +118,10 @@ failing input. Every check runs, and the target fails if any failed. After a cha
 `SIGNOFF_FLAGS=--record` makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under
 build/, and the hand-off views in build/views/. `make eco_test` shows the ECO stage stopping on its three bad inputs.
 
-Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. A build repeats exactly:
-the same commit, THREADS value, tools and PDK gave byte-identical databases through detailed placement
-(runs/2026-12-21-repeat-placement.rst; the later stages were not compared twice), so a rerun of the release commit at THREADS=8 is expected to give the figures above to the last digit, except the
-bench's CPU time, which depends on the machine's load. The stamps include THREADS, and another thread count gives
-another placement with figures of its own.
+Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. Up to a5e31b6 a build did
+not always repeat: the scan stage removed its tie cells in an order that followed memory addresses, and the
+placement of one netlist differed between runs (runs/2026-12-21-repeat-placement.rst). From c13b64d on the order
+is by name, and three runs of the scan stage gave one database. A rerun of the release commit at THREADS=8 is
+therefore expected to give the figures above to the last digit, except the bench's CPU time, which depends on the
+machine's load; no full build has been repeated to show it. The stamps include THREADS, and another thread count
+gives another placement with figures of its own.
