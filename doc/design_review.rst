@@ -4,17 +4,18 @@ Design review
 The specification was reviewed twice before the RTL was written, each time from the requirements and the
 specification alone, by working concrete cases through it. Each finding below changed the specification or is
 covered by a test or run. The tests named are testbench runs (``+case=...``), the project's scripts and the sign-off
-checks. In the release run at f463c55 (the release run at 7623291, carried on from its ECO stage) all testbench
+checks. In the release run at 8323ea4 (the release run at c13b64d, carried on from its ECO stage) all testbench
 runs named below pass, and so do the controller simulation, the clocking check, the floorplan and scan target check,
 the scan shift simulation, the crossings check and setup and hold in all three modes.
 
 Findings 9 and 10 and the skew part of 14 needed the clock tree and a routed database, and the release run at
-f463c55 shows all three. Behind each controller, with the flops of the controllers left out, clk_core arrives from
-2.292 to 2.678 ns and clk_smp from 1.445 to 1.793 ns at the slow corner in func and capture, against 2.7 ns, with
-skews of 0.386 and 0.348 ns (0.170 and 0.129 ns at the fast corner) against 0.6 ns. The release run at 60c5dcd had
+8323ea4 shows all three. Behind each controller, with the flops of the controllers left out, clk_core arrives from
+2.243 to 2.632 ns and clk_smp from 1.451 to 1.796 ns at the slow corner in func and capture, against 2.7 ns, with
+skews of 0.389 and 0.345 ns (0.178 and 0.132 ns at the fast corner) against 0.6 ns. The release run at 60c5dcd had
 met skew but missed the insertion limit by 21 ps, and the one at 9e23b8e had 0.657 ns of skew on clk_core. The
 clock trees of f463c55 put every SRAM clock pin at or after the earliest register of its tap (cts stage, placement
-parasitics), so no macro is clocked early, and hold is met at both corners (+0.019 ns at the fast corner).
+parasitics), so no macro is clocked early; hold is met at both corners in the release run at 8323ea4 (+0.018 ns at
+the fast corner).
 
 First review
 ------------
@@ -88,14 +89,14 @@ First review
      - serious
      - Untapped feed to the middle of the strip and a balanced tree to eight taps.
      - Skew and insertion script after the clock tree, both corners, all modes, and signoff clocks. Both pass
-       in the release run at f463c55 (above).
+       in the release run at 8323ea4 (above).
    * - 10
      - An early SRAM clock takes half of the skew budget and is not needed. DIN hold is 1.06 ns at the slow
        corner.
      - serious
      - No early macro clock. Delay cells budgeted on the write-side pins.
      - signoff slack (hold, slow and fast) after the clock tree. Met with balanced SRAM clocks in the release
-       runs at 60c5dcd and f463c55.
+       runs at 60c5dcd, f463c55 and 8323ea4.
    * - 11
      - Eight domain-pure chains balanced within 10% overall fit only narrow clk_smp shares.
      - minor
@@ -116,7 +117,7 @@ First review
      - minor
      - Skew and insertion are measured behind each controller, with the flops of the controller left out.
      - Skew and insertion script and clocking check. Both measure behind the controllers in the release run at
-       f463c55, where both pass.
+       8323ea4, where both pass.
 
 Second review
 -------------

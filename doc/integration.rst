@@ -6,8 +6,8 @@ its north edge and the packet processor on its south edge, and its clocks, reset
 west end. What the ports and registers do is specified in the interface specification, and the internal
 operation, the floorplan and the budgets in the Glacier-DEMOD specification.
 
-Figures name the run that made them. Most come from the release run at 7623291, carried on from its ECO stage at
-f463c55 (called the release run at f463c55 below), the newest routed database. Its outline is the one that the
+Figures name the run that made them. Most come from the release run at c13b64d, carried on from its ECO stage at
+8323ea4 (called the release run at 8323ea4 below), the newest routed database, which is Release 1.0. Its outline is the one that the
 flow's settings freeze.
 
 Outline
@@ -83,14 +83,14 @@ We expect the chip's TopMetal2 straps to run east to west across the block and t
 crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
 
 The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
-because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.084% at
-the workload's 76.7 mW (release run at f463c55, typical corner), is the drop from TopMetal1 down to the cells. That
+because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.085% at
+the workload's 76.7 mW (release run at 8323ea4, typical corner), is the drop from TopMetal1 down to the cells. That
 is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
 stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
 because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
 
 The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; the release run
-at f463c55 draws 76.7 mW) each rail carries 73 mA at 1.2 V, about
+at 8323ea4 draws 76.7 mW) each rail carries 73 mA at 1.2 V, about
 1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
 apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
 
@@ -121,7 +121,7 @@ their trees. In shift, both controllers select clk_scan (25 MHz), which then clo
 asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
 behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
-release run at f463c55). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+release run at 8323ea4). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
 SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
@@ -137,52 +137,52 @@ SDC derates. The flops of the controllers are left out, because they run ahead o
      - clk_core
      - func, capture
      - slow
-     - 2.292 to 2.678
-     - 0.386
+     - 2.243 to 2.632
+     - 0.389
    * - clk_core
      - clk_core
      - func, capture
      - fast
-     - 0.967 to 1.137
-     - 0.170
+     - 0.938 to 1.116
+     - 0.178
    * - clk_core
      - clk_scan
      - shift
      - slow
-     - 2.131 to 2.516
-     - 0.385
+     - 2.083 to 2.472
+     - 0.389
    * - clk_core
      - clk_scan
      - shift
      - fast
-     - 0.904 to 1.074
-     - 0.170
+     - 0.875 to 1.053
+     - 0.178
    * - clk_smp
      - clk_smp
      - func, capture
      - slow
-     - 1.445 to 1.793
-     - 0.348
+     - 1.451 to 1.796
+     - 0.345
    * - clk_smp
      - clk_smp
      - func, capture
      - fast
-     - 0.573 to 0.702
-     - 0.129
+     - 0.567 to 0.699
+     - 0.132
    * - clk_smp
      - clk_scan
      - shift
      - slow
-     - 1.283 to 1.631
-     - 0.348
+     - 1.286 to 1.631
+     - 0.345
    * - clk_smp
      - clk_scan
      - shift
      - fast
-     - 0.509 to 0.638
-     - 0.129
+     - 0.503 to 0.635
+     - 0.132
 
-Both limits are met in every mode and at both corners. The latest clk_core pin arrives 22 ps inside the 2.7 ns
+Both limits are met in every mode and at both corners. The latest clk_core pin arrives 68 ps inside the 2.7 ns
 limit. A neighbour need not match our latest pin, because the port budgets below count from the mean arrival at our
 registers.
 
@@ -238,10 +238,10 @@ driven by sg13g2_buf_4 (the clock ports by sg13g2_buf_8), and every output drive
 of each period and the derates are 5%. The resets are asynchronous and are bounded to one clk_core period from
 their ports. The capture triggers are bounded to 26.944 ns, their 20 ns input delay and one clk_core period.
 
-In the release run at f463c55 the sdc and clocks checks of sign-off passed. Every budget is therefore the one in the
+In the release run at 8323ea4 the sdc and clocks checks of sign-off passed. Every budget is therefore the one in the
 specification, and the registers on port paths arrive near the mean, as the clocks check requires. Setup is met by
-+0.146 ns and hold by +0.025 ns over all paths, port paths included. That record gives no slack for port paths alone
-at the slow corner. At the typical corner the worst path of func starts at a port (sym_ready, +1.718 ns).
++0.173 ns and hold by +0.018 ns over all paths, port paths included. At every corner the worst setup path of func
+starts at a port: cfg_data[25] into channel_sf[1], +0.173 ns at the slow corner and +1.570 ns at the typical one.
 
 Resets
 ------
@@ -297,7 +297,7 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - clk_smp
      - 1,008
 
-These are the chains of the release run at f463c55, whose scan shift simulation (``make scan_shift``) passed on
+These are the chains of the release run at 8323ea4, whose scan shift simulation (``make scan_shift``) passed on
 all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned.
 
@@ -398,13 +398,15 @@ may take 20 ps of it. The faults the comparison is there to catch are larger. In
 on-chip variation was off by 80 to 260 ps at the slow corner, and one written from an SDC with
 ``-reference_pin`` port delays had every clock-to-output arc about 30 ps late.
 
-On the release database (release run at f463c55, ``make check_views``) the models of every mode and corner came
-within 20 ps of flat timing on every port but one. A model lumps a port's whole net into its pin capacitance, and a
-neighbour's driver then sees all of it at once, while in the flat block part of it lies behind the wire's
-resistance. cfg_data[2]'s input buffer sits far from its pin, and there the models were pessimistic for setup by
-31 ps at the slow corner, 25 ps at typ and 22 ps at fast, and optimistic for hold by up to 28 ps. The check lists
-this as a miss, and the chip should time cfg_data[2] flat or add 31 ps of margin to it. A trial on the global-route
-database of e2bcd4f had found 13 such inputs.
+A model lumps a port's whole net into its pin capacitance, and a neighbour's driver then sees all of it at once,
+while in the flat block part of it lies behind the wire's resistance. Where a port's first cell stands far from the
+port, the model is off by that wire. In the release run at f463c55 cfg_data[2]'s first cell stood 580 um from its
+port, and its models were off by 22 to 31 ps. The ECO stage now moves the first cell of every input port that
+stands more than 25 um away to the port. In the release run at 8323ea4 cfg_data[2]'s first cell stands 30 um from
+its port (legalization spreads the cells of neighbouring ports along the edge), and the sample ports' buffers 140
+to 154 um, in the first free rows below the SRAMs under those ports. On the release database (release run at 8323ea4, ``make check_views``) the
+models of every mode and corner came within 5 ps of flat timing on every port (largest: smp_i[4], +0.005 ns hold
+at the slow corner). A trial on the global-route database of e2bcd4f had found 13 inputs over 20 ps.
 
 Abstract, netlist and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -833,7 +833,8 @@ the leaves and a gate copy add about 0.35 to 0.55 ns. On one placement (commit e
 Routed, in the release run at f463c55, clk_core reads 2.292 to 2.678 ns with a skew of 0.386 ns and clk_smp 1.445
 to 1.793 ns with 0.348 ns (slow corner, func). The global-route estimate came out 0.31 ns low there, against 0.13 ns
 in the release run at 60c5dcd, mostly in the trunk: routed, the feed takes 0.74 ns and the branches 0.63 ns. The
-insertion limit holds by 22 ps.
+insertion limit holds by 22 ps. In the release run at 8323ea4 clk_core reads 2.243 to 2.632 ns
+(skew 0.389 ns) and clk_smp 1.451 to 1.796 ns (0.345 ns), and the limit holds by 68 ps.
 
 ECO stage
 ---------

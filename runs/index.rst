@@ -149,10 +149,47 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,003,371
+   * - ECO rounds on the 7623291 routed database, scratch folder (the stage's own timing after routing)
+     - 34dd4f4
+     - two ECO rounds, final, views and the views' check
+     - +0.152
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 2,003,503
+   * - release run in a clean clone, stopped: placement differed from 7623291's (global-route figures)
+     - a5e31b6
+     - detailed routing, stopped
+     - +0.192
+     - 0
+     - +0.054
+     - 0
+     - not routed
+     - 2,002,010
+   * - release run in a clean clone, scan tie cells in name order (the ECO stage's own timing)
+     - c13b64d
+     - ECO, GDS, views, stopped before sign-off
+     - +0.171
+     - 0
+     - -0.001
+     - 0
+     - 0
+     - 2,003,115
+   * - the same run carried on from its ECO stage, slack read after routing, hold margin 0.06 ns
+     - 8323ea4
+     - ECO, GDS, views, a full sign-off run (recorded, SIGNOFF PASS) and every project check
+     - +0.173
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2,003,523
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
-of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8 gave byte-identical
-databases through detailed placement (2026-12-21-repeat-placement.rst).
+of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
+byte-identical databases through detailed placement, but up to a5e31b6 the scan stage's database could differ
+between runs, and the placement with it (2026-12-21-repeat-placement.rst).
 
 Records:
 
@@ -167,7 +204,12 @@ Records:
   its routed database.
 - 2026-12-21-clock-trees-60c5dcd.rst: where clk_core's insertion went, the new gate copies, judged at global route.
 - 2026-12-21-release-60c5dcd.rst: the release run with the new clock trees, the RTL changes and the new ECO stage.
-- 2026-12-21-repeat-placement.rst: one commit placed twice at THREADS=8, byte-identical; why two earlier
+- 2026-12-21-repeat-placement.rst: one commit placed twice at THREADS=8, byte-identical; a later run that did not
+  repeat and the scan stage fix; why two earlier
   placements differed.
 - 2026-12-21-release-7623291.rst: the release run with the own clock leaves and the RTL changes, carried on from its
   ECO stage at f463c55.
+- 2026-12-21-eco-rounds.rst: the ECO stage in rounds, read again after routing, tried on the 7623291 routed
+  database; the views' check within 5 ps.
+- 2026-12-21-release-8323ea4.rst: the release run at c13b64d, carried on from its ECO stage at 8323ea4: SIGNOFF
+  PASS and every project check.
