@@ -148,7 +148,15 @@ and a minimum input delay of -3 ns on cfg_data[5], put in after routing, with on
     the ECO failed on eco_routed_load after 1301 s, as it must, and its report lists output9351/X alpha[5]$_DFF_PN0_/D
 
 The list held the slew and the capacitance at output9351/X, and hold at alpha[5]$_DFF_PN0_/D at the slow
-(-4.520 ns) and fast (-3.803 ns) corners. The other two cases (router violations, antennas) were not run again.
+(-4.520 ns) and fast (-3.803 ns) corners. After the release bars, the other two cases ran again on the same
+routed database, side by side at THREADS=4 each, with the ECO stage in rounds::
+
+    FLOW FAIL: 3 router violations left, see build/eco_test/eco_blocked_pins/eco/reports/round_0/drc.rpt
+    the ECO failed on eco_blocked_pins after 1537 s, as it must, and its report lists _039301_ u_config_output.committed\[2\]
+    FLOW FAIL: 18 nets break the antenna rule, see build/eco_test/eco_removed_diodes/eco/reports/round_0/antennas.rpt
+    the ECO failed on eco_removed_diodes after 805 s, as it must, and its report lists net10151
+
+The antenna report lists one of the four nets whose diodes the case removed; the check asks for at least one.
 
 What was not run or failed
 --------------------------

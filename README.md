@@ -97,7 +97,7 @@ lock,design,bench,coverage,mutants`) and the simulations (the model's self-tests
 four-state reset simulation and its failing input) in the background, and beside them the flow through detailed
 placement with its stage checks and their failing inputs, the floorplan and scan target check, the clocking check
 on the synthesized netlist and `signoff run --early` on the placed database. It ends with CI PASS or CI FAIL. In a clean
-clone with an empty HOME it took 9 min 24 s at 34dd4f4 (11 min 25 s at 03cecad on a busier machine, 16 min 45 s at
+clone with an empty HOME it took 8 min 11 s at a13abd9 and 9 min 24 s at 34dd4f4 (11 min 25 s at 03cecad on a busier machine, 16 min 45 s at
 7623291 before the simulations ran beside the flow, and about 30 min before the bench-time changes). The mutant runs, about 10 minutes, are the longest part. `make place` alone builds the placed database in build/.
 
 ## Sign-off
