@@ -110,6 +110,14 @@ class Case:
             if stream.chips < chip and pad:
                 self.stimulus.idle(pad)
 
+    def feed_by_capture(self, channel, inputs, spacing):
+        """`inputs` samples of one channel that the bench delivers through capture patterns of the clk_smp
+        controller, one every 8 capture edges, then a return to `spacing`. The model takes them as samples at a
+        spacing of 8."""
+        self.stimulus.entries.append((8 << 28) | SMP_CAPTURE_FLAG | 8)
+        self.feed([channel], inputs)
+        self.stimulus.spacing(spacing)
+
     def probe(self):
         """Nominal run of the stimulus so far, with its trace."""
         return system.run(self.stimulus.entries, system.NOMINAL, self.spacing, trace=True)
@@ -149,6 +157,13 @@ def require(condition, text):
 # the wait begins, and a run that misses one ends this much later.
 RECORD_WAIT = 20000
 
+# Bit of a spacing entry that sends the samples after it through capture patterns of the clk_smp controller
+SMP_CAPTURE_FLAG = 1 << 16
+
+# Samples taken at capture edges while clk_core stands still. Six chips wait in the sample FIFO when clk_core
+# runs again, and at most one more can follow from before.
+CAPTURE_INPUTS = 12
+
 SEARCH_RUN_MIN_2 = 0x000102
 SEARCH_RUN_MIN_3 = 0x000103
 
@@ -156,7 +171,9 @@ SEARCH_RUN_MIN_3 = 0x000103
 def case_sf7_basic():
     case = Case('sf7_basic', 20, 'Register reset values after a clk_core reset (first access in the first cycle '
                 'cfg_ready is high), writes and read-back of every kind, and one SF 7 burst on channel 0 found with '
-                'the reset RUN_MIN of 4, decoded exactly and closed by LOSS_LIMIT (reason 0).')
+                'the reset RUN_MIN of 4, decoded exactly and closed by LOSS_LIMIT (reason 0). Six chips of the '
+                'second data symbol are taken through capture patterns of the clk_smp controller while clk_core '
+                'stands still in scan mode.')
     case.stimulus.core_reset(4)
     case.read(REG_ID)
     for address in (REG_CTRL, REG_ALPHA, REG_SEARCH, REG_TRACK, REG_CHAN, REG_CHAN + 1, REG_CHAN + 2,
@@ -184,6 +201,12 @@ def case_sf7_basic():
     burst = signal.Burst(7, start=49.0, symbols=symbols, preamble=5, offset=2.0011033, amplitude=900,
                          phase=0.301821)
     case.stream(0, [burst])
+
+    # Halfway through the second data symbol's window, six chips are taken through the clk_smp controller with
+    # clk_core stopped. The FIFO then holds them all, and the ring writer takes them back to back, waiting for
+    # each full word's write slot.
+    case.feed_to_chip(0, int(burst.data_start) + 128 + 64)
+    case.feed_by_capture(0, CAPTURE_INPUTS, case.spacing)
     case.feed_to_chip(0, int(burst.end) + 2 * 128 + 4)
     case.idle(2500)
     case.read(REG_MERGED)
@@ -330,55 +353,128 @@ def in_flight_point(case, channel, row, symbol, sf):
 # after the reset ends, and the model's front end takes samples from 8 to 12 cycles on.
 SETTLING_SAMPLE = 5
 
+# Search window of channel 1 that reset_smp's restart takes first, exactly 1,020 chips behind the level
+RESET_SMP_TAKEN = 2
+
+
+def kept_level_records(entries, spacing):
+    """Records of a nominal run in which the last channel to give a chip keeps its normalizer level through a
+    reset. A normalizer that wrote the level in the cycles without a sample instead of those with one would
+    restore it from its stage registers once the reset ends."""
+    take = system.FrontEndChannel.take
+    resets = (system.Demod.sample_reset, system.Demod.core_reset)
+    last = {}
+
+    def counting_take(channel, i, q):
+        chip = take(channel, i, q)
+        if chip is not None:
+            last['channel'] = channel
+            last['level'] = channel.level
+        return chip
+
+    def keeping(reset):
+        def wrapped(model, cycles):
+            reset(model, cycles)
+            if last.get('channel') in model.front:
+                last['channel'].level = last['level']
+        return wrapped
+
+    system.FrontEndChannel.take = counting_take
+    system.Demod.sample_reset = keeping(resets[0])
+    system.Demod.core_reset = keeping(resets[1])
+    try:
+        model = system.run(entries, system.NOMINAL, spacing)
+    finally:
+        system.FrontEndChannel.take = take
+        system.Demod.sample_reset, system.Demod.core_reset = resets
+    return [record.word for record in model.delivered]
+
 
 def case_reset_smp():
-    case = Case('reset_smp', 14, 'clk_smp reset alone while the tracked job of symbol 3 of a burst on channel 2 '
+    case = Case('reset_smp', 14, 'clk_smp reset alone while the tracked job of symbol 3 of a burst on channel 3 '
                 'is in the engine and the last chip may still be in the sample FIFO. The burst closes with '
                 'reason 2 and count 3 as its last record, a full-scale sample %d clk_smp cycles after the reset is '
-                'ignored, INPUT_DROPS restarts at 0, MERGED keeps its value, and a second burst after the reset '
-                'decodes exactly.' % SETTLING_SAMPLE,
-                options='samples padded to 20 clk_smp cycles, the last one before the reset not padded')
+                'ignored, INPUT_DROPS restarts at 0, and MERGED keeps its value. A weak second burst with a '
+                'single up-chirp starts 4 chips after the reset and is found with RUN_MIN 1 while the normalizer '
+                'level builds up from 0, and it decodes exactly. Channel 1 has one chip in its ring at the reset, '
+                'so that its search restarts at 4. The engine is then stopped while channel 1 alone gets samples, '
+                'and JOB_DROPS counts its windows more than 1,020 chips behind the level at the restart but not '
+                'the one exactly 1,020 behind.' % SETTLING_SAMPLE,
+                options='samples padded to 20 clk_smp cycles, the last one before the reset not padded, spacing 8 '
+                'while the engine is stopped')
     pad = 6
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_TRACK, track_word(3, 5))
-    case.write(REG_CHAN + 2, chan_word(True, 7))
+    case.write(REG_CHAN + 1, chan_word(True, 7))
+    case.write(REG_CHAN + 3, chan_word(True, 7))
     case.idle(32)
+    case.stream(1, [], noise=30.0, seed=43)
+    case.feed([1], 2, pad)
     first = signal.Burst(7, start=48.0, symbols=[9, 19, 29, 39, 49, 59, 69, 79], preamble=3, offset=1.0,
                          amplitude=900, phase=0.4)
-    case.stream(2, [first], noise=100.0, seed=41)
-    case.feed_to_chip(2, int(first.data_start) - 64, pad)
+    case.stream(3, [first], noise=100.0, seed=41)
+    case.feed_to_chip(3, int(first.data_start) - 64, pad)
     case.stimulus.sample(7, 0, 0)
     case.idle(pad)
-    level = in_flight_point(case, 2, 8, 3, 7)
-    case.feed_to_chip(2, level - 8, pad)
+    level = in_flight_point(case, 3, 12, 3, 7)
+    case.feed_to_chip(3, level - 8, pad)
     case.read(REG_INPUT_DROPS)
-    case.feed_to_chip(2, level, pad)
-    case.feed_to_chip_bare(2, level + 2, pad)
+    case.feed_to_chip(3, level, pad)
+    case.feed_to_chip_bare(3, level + 2, pad)
     case.stimulus.smp_reset(6)
 
     # A full-scale sample while the write side is still settling after the reset must be ignored
     case.idle(SETTLING_SAMPLE)
-    case.stimulus.sample(2, 2047, -2048)
+    case.stimulus.sample(3, 2047, -2048)
     case.idle(16)
     case.write(REG_TRACK, track_word(3, 3))
+    case.write(REG_SEARCH, 0x000101)
+
+    # The phase-1 window at base + 64 holds 68 chips of the up-chirp and 60 of the first down-chirp. Its up peak is
+    # the larger, so it does not pair. Had the level started from the first burst's instead of 0, the earlier
+    # chips would be scaled down more, the window would pair, and the burst would open a symbol early.
     base = ((level + 2 + 3) // 4) * 4
-    second = signal.Burst(7, start=base + 48.0, symbols=[120, 7, 64], preamble=3, offset=-2.0, amplitude=900,
+    second = signal.Burst(7, start=base + 4.0, symbols=[120, 7, 64], preamble=1, offset=-2.0, amplitude=90,
                           phase=1.5)
-    case.stream(2, [second], chip_base=base, noise=100.0, seed=42)
-    case.feed_to_chip(2, int(second.end) + 8, pad)
-    case.idle(100)
+    case.stream(3, [second], chip_base=base, noise=30.0, seed=42)
+    case.feed_to_chip(3, int(second.end) + 8, pad)
+    case.idle(2000)
+    case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
+
+    # Channel 1 walks windows 4 + 64 j since the reset. Its samples stop 1,020 chips ahead of window
+    # RESET_SMP_TAKEN, which is then the first that search runs after the restart, and every older one is dropped.
+    # A walk from 0, as a level that kept the last whole word at the reset would start it, drops one more.
+    case.write(REG_CTRL, 0x2)
+    channel_base = 4
+    restart_level = channel_base + 64 * RESET_SMP_TAKEN + 1020
+    case.stream(1, [], chip_base=channel_base, noise=30.0, seed=44)
+    case.stimulus.spacing(8)
+    case.feed_to_chip(1, restart_level)
+    case.idle(40)
+    case.write(REG_CTRL, 0x3)
+    case.idle(150)
+    case.read(REG_JOB_DROPS)
+    case.write(REG_CTRL, 0x1)
+    case.idle(3000)
     case.read(REG_INPUT_DROPS)
     case.read(REG_MERGED)
     case.stimulus.wait(RECORD_WAIT)
+    entries = list(case.stimulus.entries)
 
     def check(models, expected):
-        records = records_of(expected, 8)
+        records = records_of(expected, 12)
         words = [entry[1] & 0xFFFFFFFF for entry in records]
         closes = [index for index, word in enumerate(words) if word >> 30 == 1]
         require(len(closes) == 2 and closes[0] == 3, 'reset_smp records %s' % [hex(w) for w in words])
-        require(words[3] == (1 << 30) | (8 << 25) | (2 << 23) | 3, 'reset_smp close 0x%08x' % words[3])
+        require(words[3] == (1 << 30) | (12 << 25) | (2 << 23) | 3, 'reset_smp close 0x%08x' % words[3])
         values = [(word >> 14) & 511 for word in words[4:7]]
         require(values == [120, 7, 64], 'reset_smp second burst %s' % values)
+        drops = [entry[1] & 0xFFFFFF for entry in expected if (entry[1] >> 30) & 3 == 3
+                 and (entry[1] >> 24) & 63 == REG_JOB_DROPS]
+        require(drops == [RESET_SMP_TAKEN], 'reset_smp JOB_DROPS %s' % drops)
+        delivered = [record.word for record in models[0].delivered]
+        require(kept_level_records(entries, case.spacing) != delivered,
+                'reset_smp: a normalizer level kept through the reset changes no record')
     case.expect(check)
     return case
 

@@ -39,6 +39,15 @@ module glacier_demod_tb;
   localparam int SCAN_EN_WAIT = 16;
   localparam int TRIGGER_HIGH = 6;
 
+  // Samples through capture patterns of the clk_smp controller, after a spacing entry with this bit set
+  localparam int SMP_CAPTURE_FLAG = 16;
+  localparam int SMP_CAPTURE_SPACING = 8;
+  localparam int SMP_CAPTURE_PATTERNS = 4;
+  localparam int SMP_SCAN_WAIT = 6;
+  localparam int SMP_TRIGGER_HIGH = 3;
+  localparam int SMP_CAPTURE_WAIT = 8;
+  localparam int SMP_PATTERN_CYCLES = 2 * SMP_SCAN_WAIT + SMP_CAPTURE_WAIT;
+
   // Ports
   logic        clk_core;
   logic        clk_smp;
@@ -169,6 +178,8 @@ module glacier_demod_tb;
   bit          capture_run;
   bit          capture_active;
   int          capture_responses;
+  bit          smp_capture;
+  int          smp_captured;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL: %s", reason);
@@ -280,6 +291,7 @@ module glacier_demod_tb;
     real smp_cycles;
     real core_cycles;
     int file_spacing;
+    bit file_capture;
 
     for (int index = 0; index < STIMULUS_DEPTH; index++) begin
       stimulus[index] = 32'hffff_ffff;
@@ -304,13 +316,20 @@ module glacier_demod_tb;
     smp_cycles = 0.0;
     core_cycles = 2.0 * READY_LIMIT;
     file_spacing = spacing;
+    file_capture = 1'b0;
     for (int index = 1; index <= stimulus_count; index++) begin
       if ($isunknown(stimulus[index])) begin
         fail($sformatf("stimulus entry %0d is unknown or missing", index));
       end
       opcode = int'(stimulus[index][31:28]);
       case (opcode)
-        0: smp_cycles = smp_cycles + file_spacing;
+        0: begin
+          if (file_capture) begin
+            smp_cycles = smp_cycles + SMP_CAPTURE_PATTERNS * SMP_PATTERN_CYCLES;
+          end else begin
+            smp_cycles = smp_cycles + file_spacing;
+          end
+        end
         1: begin
           if (index == stimulus_count || $isunknown(stimulus[index + 1])) begin
             fail($sformatf("stimulus entry %0d: configuration word missing", index));
@@ -339,6 +358,14 @@ module glacier_demod_tb;
             fail($sformatf("stimulus entry %0d: spacing of 0", index));
           end
           file_spacing = int'(stimulus[index][15:0]);
+          file_capture = stimulus[index][SMP_CAPTURE_FLAG];
+          if (file_capture && file_spacing != SMP_CAPTURE_SPACING) begin
+            fail($sformatf("stimulus entry %0d: samples through capture patterns need a spacing of %0d, not %0d",
+                           index, SMP_CAPTURE_SPACING, file_spacing));
+          end
+          if (file_capture) begin
+            smp_cycles = smp_cycles + 4 * SMP_SCAN_WAIT;
+          end
         end
         default: fail($sformatf("stimulus entry %0d: unknown operation %0d", index, opcode));
       endcase
@@ -761,6 +788,73 @@ module glacier_demod_tb;
              CAPTURE_FIRST_EDGE + 1);
   endtask
 
+  // Samples through the clk_smp controller. clk_core stands still in scan mode while each sample is taken at a
+  // capture edge, so the sample FIFO holds several chips when clk_core runs again and pops them back to back.
+  // sym_ready is held low throughout, so that no record can move in the cycles before the clk_core gate closes.
+  // Every wait is at least one clk_smp period longer than the test controller protocol asks.
+  task automatic enter_smp_capture();
+    waiting_for = "entering scan mode for samples through the clk_smp controller";
+    align_core();
+    capture_active = 1'b1;
+    sym_ready = 1'b0;
+    align_smp();
+    scan_mode = 1'b1;
+    repeat (SMP_SCAN_WAIT) @(negedge clk_smp);
+    smp_capture = 1'b1;
+  endtask
+
+  // A shift without clk_scan pulses arms both controllers and changes no register
+  task automatic empty_shift();
+    scan_en = 1'b1;
+    repeat (SMP_SCAN_WAIT) @(negedge clk_smp);
+    scan_en = 1'b0;
+    repeat (SMP_SCAN_WAIT) @(negedge clk_smp);
+  endtask
+
+  // The capture edges are the fourth and fifth clk_smp edges after the trigger rises. A sample is on the ports
+  // at the first of them only, because the second would count it again as one that came too soon.
+  task automatic smp_capture_pattern(input bit with_sample, input logic [31:0] word);
+    empty_shift();
+    scan_trig_smp = 1'b1;
+    for (int edge_index = 1; edge_index <= SMP_CAPTURE_WAIT; edge_index++) begin
+      @(negedge clk_smp);
+      if (edge_index == CAPTURE_FIRST_EDGE - 1 && with_sample) begin
+        smp_valid = 1'b1;
+        smp_chan = word[26:24];
+        smp_i = word[23:12];
+        smp_q = word[11:0];
+      end
+      if (edge_index == CAPTURE_FIRST_EDGE) begin
+        smp_valid = 1'b0;
+      end
+      if (edge_index == SMP_TRIGGER_HIGH) begin
+        scan_trig_smp = 1'b0;
+      end
+    end
+  endtask
+
+  // One sample every eight capture edges, which the front end's spacing rule allows
+  task automatic capture_sample(input logic [31:0] word);
+    waiting_for = "taking a sample through the clk_smp controller";
+    smp_capture_pattern(1'b1, word);
+    repeat (SMP_CAPTURE_PATTERNS - 1) begin
+      smp_capture_pattern(1'b0, 32'd0);
+    end
+    smp_captured = smp_captured + 1;
+  endtask
+
+  // A test ends with a shift, and the functional clocks are back within five periods of scan_mode falling
+  task automatic leave_smp_capture();
+    waiting_for = "leaving scan mode after samples through the clk_smp controller";
+    empty_shift();
+    scan_mode = 1'b0;
+    repeat (SMP_SCAN_WAIT) @(negedge clk_smp);
+    smp_capture = 1'b0;
+    align_core();
+    capture_active = 1'b0;
+    sym_ready = ready_level;
+  endtask
+
   // After the last entry the run ends once the engine is idle, which BUSY_CYCLES shows by standing still between
   // two reads (it counts every cycle with a job, so a transform in between would move it). No record can follow
   // then, because no sample arrives.
@@ -879,6 +973,8 @@ module glacier_demod_tb;
     probe_responses = 0;
     capture_active = 1'b0;
     capture_responses = 0;
+    smp_capture = 1'b0;
+    smp_captured = 0;
     entry = 0;
     watchdog_ns = 0.0;
     waiting_for = "loading the case";
@@ -918,7 +1014,9 @@ module glacier_demod_tb;
              expected_count, remaining_mandatory, watchdog_ns);
 
     // Both resets from time 0, released apart from any edge. From a random start an asynchronous reset may only
-    // act at a clock edge, so outputs are judged from the twelfth edge of the first reset on.
+    // act at a clock edge, so outputs are judged from the twelfth edge of the first reset on. The branches are
+    // waited for rather than joined, because with line coverage on Verilator puts a join's declaration and its use
+    // in different C++ functions here, and the model does not compile.
     fork
       begin
         repeat (8) @(posedge clk_smp);
@@ -930,7 +1028,8 @@ module glacier_demod_tb;
         #(CORE_PERIOD * 0.37);
         rst_core_n = 1'b1;
       end
-    join
+    join_none
+    wait (rst_smp_n && rst_core_n);
     waiting_for = "waiting for cfg_ready after the first reset";
     do begin
       @(posedge clk_core);
@@ -941,8 +1040,17 @@ module glacier_demod_tb;
 
     for (entry = 1; entry <= stimulus_count; entry++) begin
       waiting_for = $sformatf("operation %0d", stimulus[entry][31:28]);
+      if (smp_capture && stimulus[entry][31:28] != 4'd0) begin
+        leave_smp_capture();
+      end
       case (stimulus[entry][31:28])
-        4'd0: drive_sample(stimulus[entry]);
+        4'd0: begin
+          if (smp_capture) begin
+            capture_sample(stimulus[entry]);
+          end else begin
+            drive_sample(stimulus[entry]);
+          end
+        end
         4'd1: begin
           entry = entry + 1;
           send_cfg(stimulus[entry], TAG_CASE);
@@ -956,8 +1064,19 @@ module glacier_demod_tb;
         4'd5: set_ready(stimulus[entry][0]);
         4'd6: wait_records(int'(stimulus[entry][23:0]));
         4'd7: figure_point(int'(stimulus[entry][3:0]));
-        default: spacing = int'(stimulus[entry][15:0]);
+        default: begin
+          spacing = int'(stimulus[entry][15:0]);
+          if (stimulus[entry][SMP_CAPTURE_FLAG]) begin
+            enter_smp_capture();
+          end
+        end
       endcase
+    end
+    if (smp_capture) begin
+      leave_smp_capture();
+    end
+    if (smp_captured > 0) begin
+      $display("%0d samples taken through capture patterns of the clk_smp controller", smp_captured);
     end
 
     finish_run();
