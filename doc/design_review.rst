@@ -167,3 +167,100 @@ Second review
      - The select changes only while the gate is closed and no capture is in progress. The controller description
        gives the minimum waits.
      - Controller simulation, including both timelines of the case.
+
+Release 1.1 review
+------------------
+
+The half-bin rounding change of release 1.1 and its ECO plan were reviewed from the requirements, the
+specification and the RTL change alone, before the change was built into the routed database. The first review
+read a variant that kept the up peak's rounding side in each search slot. Its findings 1, 3, 4, 5 and 7 carried
+over to the revised change, finding 2 applies to the down peak's neighbours in the same way, and finding 6 no
+longer applies, because the revised change adds no register. The model then rejected that variant: it placed two
+bench bursts (``preamble_phases`` and ``sf9_sweep``) one sample late that release 1.0 placed right, so the pairing
+now takes the down window's own neighbours. The second review read the revised change. Severity here follows the
+reviews' scale, in which high means a wrong function or a sign-off miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1.1
+     - The example of the specification (N = 128, delta = 20, offset 3.5 bins), rows 23/111 and 24/112: t is even
+       and the first data symbol lies half a bin from its value in both releases. The limitation named only the
+       odd case.
+     - medium
+     - The example table gives r for each row, and "Half-bin offsets" states both marginal sets.
+     - Model tests test_half_bin_residual and test_pairing_half_bin_example.
+   * - 1.2
+     - At the SNR of 90% detection, noise decides the neighbour comparison for a peak near the middle of its bin
+       (39% wrong at 0.2 bin from the half bin for an ideal peak), and a wrong comparison with odd t decodes the
+       burst one bin off.
+     - medium
+     - Documented with the reviewer's ideal-spectrum rates (Preamble search, Rounding of delta). Averaging the
+       comparison over several windows is left out of release 1.1.
+     - Model test test_half_bin_sweep measures the noisy and noise-free bursts together. No test measures the rate
+       of wrong comparisons alone.
+   * - 1.3
+     - N = 128, true delta 63, offset 3.5, pair 67/68, the window that holds both chirps finds the preamble:
+       release 1.0 placed the burst one sample early, release 1.1 places it a whole symbol early.
+     - medium
+     - Documented under Timing near half a symbol. The bench keeps delta away from N/2.
+     - Model test test_pairing_delta_near_half_symbol.
+   * - 1.4
+     - "Rounded apart" is not the condition: offset 3.3 with a timing fraction of 0.4 rounds both peaks up and
+       gives odd t.
+     - low
+     - The specification states the condition as t odd with the up peak rounded up.
+     - Model test test_half_bin_sweep (five bursts with odd t and both peaks rounded down).
+   * - 1.5
+     - The delta formula shifts a value that can be negative and odd: k_u = 0 and k_d = 2 give -1, which a floor
+       shift takes to N - 1 and a truncating one to 0.
+     - low
+     - The formula writes the floor shift, as the RTL has it.
+     - Model test test_pairing_bin_wraps.
+   * - 1.7
+     - Offsets above N/4 bins alias with a delta N/2 away (N = 128, offset 32.5, delta 20, peaks 52 and 13 give
+       nu2 = -63). This predates release 1.1.
+     - low
+     - New known limitation "Large frequency offsets".
+     - None. The channels are specified to keep the carrier within a quarter of the band.
+   * - 2.1
+     - Bursts timed to a fraction of a sample: t can be odd with both peaks rounded the same way, and the
+       reviewer's own emulation lost about 45% of such bursts with either rule.
+     - high
+     - Measured in the model: release 1.1 decodes 75%, 66% and 62% of the bursts at SF 7, 8 and 9 against 69%,
+       65% and 61% for release 1.0, fixes 46 of 1,440 bursts and breaks 5 (odd t, both peaks rounded down). The
+       loss is documented as "Timing at a fraction of a sample". A finer estimate of timing and frequency would be
+       needed to remove it, and release 1.1 does not have one.
+     - Model test test_half_bin_sweep (fixed-seed subset, with the five broken bursts listed), and the full sweep
+       of 1,440 bursts behind it.
+   * - 2.2
+     - The ECO takes a new cone net from a 1.0 gate whose values equal it on the random patterns. A gate computing
+       Pp >= Pm matches the new Pp > Pm unless some pattern has equal words, which about 22% of pattern sets lack.
+     - medium
+     - A quarter of the patterns now draws bit k of every word alike, so that equal words occur, and constant
+       nets are never taken. Sign-off's equivalence check proves the result, and flow/eco_cones.py --copy-all
+       copies whole cones if it fails.
+     - Sign-off equiv on the ECO database.
+   * - 2.3
+     - Near N/2 the text missed two cases: a true delta of N/2 with a comparison that noise reverses (a symbol
+       early where release 1.0 was right), and the window wholly in the down-chirps at a true delta of N/2 - 1
+       (placed right where release 1.0 placed it a symbol late).
+     - low
+     - Both are now in Preamble search, Rounding of delta.
+     - Model test test_pairing_delta_near_half_symbol.
+   * - 2.4
+     - The example of "Large frequency offsets" assumed peaks that move linearly with a timing fraction.
+     - low
+     - The example uses whole-sample timing.
+     - None.
+   * - 2.5
+     - "e_d = -e_u" holds only exactly at half a bin. Rounding apart means e_u - e_d = +1 or -1.
+     - low
+     - Corrected.
+     - None.

@@ -406,7 +406,8 @@ preamble is found. With k_u the slot's bin::
 
     t     = (k_u + k_d) mod N
     nu2   = t > N/2 ? t - N : t                      (twice the offset, in bins)
-    delta = ((2*k_u - nu2 + 1) >> 1) mod N
+    c     = (t odd and P(k_d + 1) > P(k_d - 1)) ? -1 : +1
+    delta = ((2*k_u - nu2 + c) >>> 1) mod N          (>>> rounds towards minus infinity)
     T_d   = delta < N/2 ? w - delta : w - delta + N  (start of the down-chirps)
     start = T_d + 2N                                 (first data symbol)
     f_b   = nu2 << (23 - SF),  r_b = h * RATE_STEP
@@ -415,6 +416,124 @@ and the slot goes IDLE. The second case of T_d covers a window that starts in th
 window holds more down than up when delta is at least N/2. At delta close to N/2 the two powers are nearly equal,
 and a burst may then be placed a symbol early or late (Known limitations, Timing near half a symbol). We
 accept that, and the testbench avoids it.
+
+Rounding of delta. A peak falls on the bin nearest to its true position, so the up peak lies at
+``x_u = k_u - e_u`` and the down peak at ``x_d = k_d - e_d``, with rounding errors e_u and e_d of at most half a
+bin. The true positions give ``x_u + x_d = 2 nu`` and ``x_u - x_d = 2 delta``. The tracker dechirps the first data
+symbol at the found start with the frequency nu2 / 2, and since data symbols are up-chirps, their peaks lie
+``r = (nu - nu2/2) + (delta_true - delta)`` bins from the symbol value. Putting the formula in gives ``r = -e_u``
+when t is even and ``r = -e_u - c/2`` when t is odd. A symbol is read correctly when |r| is below half a bin. For
+even t that holds unless the up peak lies exactly halfway between two bins, and for odd t it holds exactly when
+c = -1 for an up peak that was rounded up (e_u > 0) and c = +1 for one rounded down. Release 1.0 used c = +1
+always, so every burst with odd t and an up peak rounded up was placed one sample early and decoded one bin off.
+
+The two peaks of a window with a whole-sample delta have the same fraction, that of nu, so they round the same
+way and t is even, except near half a bin, where each may round either way. t is then odd exactly when they rounded
+apart, ``e_u - e_d = +1`` or ``-1``, and the down peak's side tells which case it is. A down peak rounded down lies below its true
+position, so its right neighbour P(k_d + 1) is the larger, and the up peak was the one rounded up. The neighbours
+are those of the largest bin that the detector gives the tracker, from the down job's own window. We first tried
+the up peak's side instead, kept in the search slot, and the model rejected it. The up job of the window that finds
+the preamble sets the slot's bin from a window that holds less than half an up-chirp, whose peak and neighbours are
+distorted, and in the bench's ``preamble_phases`` and ``sf9_sweep`` runs that variant placed bursts one sample late
+that release 1.0 placed right.
+
+A burst whose timing is not a whole number of samples is another matter. The two peaks then need not share a
+fraction, t can be odd with both peaks rounded the same way, and the down peak's side no longer tells the case.
+More often the up bin itself is off, because the up job of the window that finds the preamble takes it from that
+window's short up-chirp tail. The model's sweep (tests/model, test_half_bin_sweep, and its full form of 1,440
+bursts with timing and offset fractions drawn evenly) gives the share of bursts with any data symbol wrong:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SF
+     - Release 1.0
+     - Release 1.1
+     - Fixed by 1.1
+     - Broken by 1.1
+   * - 7
+     - 30.8%
+     - 24.8%
+     - 31
+     - 2
+   * - 8
+     - 35.2%
+     - 34.2%
+     - 6
+     - 1
+   * - 9
+     - 39.0%
+     - 37.5%
+     - 9
+     - 2
+
+Release 1.1 fixes the bursts with odd t whose up peak was rounded up and breaks those with odd t whose peaks both
+rounded down (5 of 1,440). Almost all of the remaining loss lies at timing fractions from 0.25 to 0.75 of a sample
+and is the same for both releases (Known limitations, Timing at a fraction of a sample).
+
+For the example of N = 128, delta = 20 and an offset of 3.5 bins, the true peaks lie at 23.5 and 111.5, and the
+four ways the two peaks can round give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k_u
+     - k_d
+     - t
+     - down peak's larger neighbour
+     - delta, release 1.0
+     - delta
+     - r
+   * - 23
+     - 111
+     - 6
+     - 112
+     - 20
+     - 20
+     - +0.5
+   * - 24
+     - 112
+     - 8
+     - 111
+     - 20
+     - 20
+     - -0.5
+   * - 23
+     - 112
+     - 7
+     - 111
+     - 20
+     - 20
+     - 0
+   * - 24
+     - 111
+     - 7
+     - 112
+     - 21 (r = -1)
+     - 20
+     - 0
+
+The two rows with even t leave the first data symbol on a bin edge in both releases, which is the half-bin case
+that remains (Known limitations, Half-bin offsets). The same holds at SF 8 and 9, since nothing in the derivation
+depends on N. A wrap of k_d changes nothing either: the neighbours are taken modulo N (Peak detector), so the
+comparison at k_d = 0 is between P(1) and P(N - 1), and t, nu2 and delta are reduced modulo N as before.
+
+What the comparison leaves. The two neighbours hold only a few percent of the peak's power when the peak is near
+the middle of its bin, so noise can decide the comparison, and a wrong one with odd t decodes the burst one bin
+off, as release 1.0 did. For an ideal peak in white noise at the SNR of 90% detection (13.1 dB a symbol at SF 9),
+the comparison is wrong for 39% of peaks rounded by 0.2 bin and 11% at 0.4 bin, and the share of odd-t bursts
+decoded one bin off falls from 30% in release 1.0 to 11%, while 5.6% of them that release 1.0 decoded well now come
+out one bin off. At 20 dB the share falls to 2.9%. These figures come from an independent estimate with an ideal
+spectrum, not from the model. Averaging the comparison over several windows would make it steadier, and release
+1.1 does not do that.
+
+Near delta = N/2 the rounding can move delta across N/2 and so change the chirp that T_d picks. c only lowers
+delta, so this happens when 2*k_u - nu2 = N - 1 with c = -1. With a true delta just below N/2 (63 at N = 128), the
+window that lies wholly in the down-chirps is now placed right where release 1.0 placed it a symbol late, but if
+the window that holds both chirps finds the preamble, release 1.1 places the burst a whole symbol early where
+release 1.0 placed it one sample early. With a true delta of N/2, only a comparison that noise reverses gives
+c = -1, and the burst is then placed a symbol early where release 1.0 was right (Known limitations, Timing near
+half a symbol).
 
 Open. The search asks the scheduler to open a burst on channel c. The request is a duplicate when a valid row of the
 channel has ``(start - next_start) mod N`` within 2 samples of 0 (circularly) and an ``nu2`` within 4 of the new
@@ -619,6 +738,29 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
        channels, the masks are flat words, and product_rows is copied a row at a time. Proven equal to 5d0e8c2
        (2,676 and 3,177 points).
 
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is the routed database of the release run at 8323ea4, signed off, and ``make signoff`` still builds
+it from the frozen RTL. Later changes are functional ECOs on that database. Each has an RTL, model and test patch
+in ``eco/`` that the Makefile applies to a copy of the tree, a script that edits the routed database, and a
+sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Patch
+     - Modules
+     - Reason
+   * - 1.1
+     - ``eco/half_bin_rounding.patch``
+     - preamble_search, glacier_demod
+     - A burst was placed one sample early and every data symbol came out one bin off whenever t was odd and
+       the up peak had been rounded up (Preamble search, Rounding of delta). With t odd, the pairing now rounds
+       delta down when the down peak's right neighbour is the larger. The bench's ``half_bin`` run fails on
+       release 1.0 and passes on 1.1.
+
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
 .. list-table::
@@ -631,14 +773,15 @@ The floorplan that sized the core at the starting utilization of 53% gives this 
    * - Core
      - 3,699.36 x 907.20 um, 3.356 mm2
    * - Standard cells at the floorplan, scan flops included
-     - 61,291 cells, 1,123,614 um2
+     - 61,528 cells, 1,118,755 um2
    * - Macros (seven SRAMs)
      - 658,436 um2
    * - Utilization of the core
-     - 53.1%
+     - 52.95%
 
-These figures are from the floorplan stage of the release run at bc83a11 (flow/floorplan.tcl, report
-build/floorplan/reports/core_size.rpt). The outline is the same on the frozen RTL, whose netlist is identical.
+These figures are from the floorplan stage of the release 1.0 run at 8323ea4 (flow/floorplan.tcl, report
+build/floorplan/reports/core_size.rpt). The outline was sized on the floorplan of the release run at bc83a11
+(61,291 cells, 1,123,614 um2, 53.1%) and has been frozen since.
 
 Floorplan and power grid
 ------------------------
@@ -691,7 +834,7 @@ Outline
 
 The core holds the cells, scan flops included, and the macros at the specification's starting utilization of 53%,
 and the die is four times as wide as it is high. At the freeze the floorplan counted 1,123,614 um2 of cells and
-658,436 um2 of macros (see RTL freeze), so the core needed 3,362,358 um2. The core margins are 10.08 um (21 sites)
+658,436 um2 of macros (release run at bc83a11), so the core needed 3,362,358 um2. The core margins are 10.08 um (21 sites)
 at the ends and 11.34 um (three rows) at the edges. For a 4:1 die the core width is then 4h + 70.56 um for a core
 height h, and 4h^2 + 70.56h = 3,362,358 gives h = 908.06 um. We round that to 240 rows of 3.78 um, 907.2 um, which
 makes the core 3,699.36 um wide (7,707 sites) and the die 3,719.52 x 929.88 um, exactly 4:1. That outline is now
@@ -858,6 +1001,43 @@ rerouted SRAM pin nets come out with other lengths: in the release run at 762329
 before the ECO's routing and was 1.7 fF over after it, and in the first ECO of the release run at c13b64d hold was
 repaired to 0.03 ns and one SRAM data pin read -0.001 ns after routing, hence the hold margin of 0.06 ns.
 
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A functional change after release 1.0 is made on the routed 1.0 database, which ``make signoff`` builds first
+and leaves as it is. The change's patch is applied to a copy of the tree, and its RTL is synthesized by
+flow/synth.tcl with the frozen settings. flow/eco_cones.py then finds the endpoints whose logic changed. It
+simulates the 1.0 netlist and the new one on the same 8,192 random patterns, with every register output, macro
+output and port drawn by its name, and compares each register input, macro input, clock gate enable and output
+port. A quarter of the patterns is drawn uniform, a quarter each with one bit in eight and seven bits in eight
+set, so that carries run through whole words and wide conditions come true, and in the last quarter bit k of every
+word is drawn alike, so that comparisons meet equal words. Registers keep their names from the RTL in
+both netlists. Clock gates have numbered names, so each new gate takes the name of the old gate that drives most
+of its registers. Equal patterns prove nothing, and sign-off's equivalence check proves the edited database
+against the new netlist. A changed endpoint that the patterns miss keeps its old logic and fails that check.
+
+The script flow/functional_eco.tcl copies the changed endpoints' fan-in cones into the database as new cells, read
+up to registers, macros, clock gates and ports, with buffers looked through. A net inside a cone whose values
+equal those of a gate output of the 1.0 netlist is taken from that gate in the database, so only the logic that is
+new is added. Only gates within 800 um of a changed register serve, because the peak detector's result registers
+lie up to 700 um from the search's and a gate further away would bring a long wire. The endpoints move to the new cones, and every cell that then drives nothing is removed. A new
+register would become a scan flop on the leaf clock net with the fewest registers among those of its clock gate,
+placed at a register of that leaf and entered in its chain just ahead of it, and the scan listing and scan DEF
+follow. The new cells are put at the mean position of the pins that they connect and legalized with every 1.0 cell
+locked, and timing repair may add buffers but never touches a 1.0 cell. Only nets whose pins changed lose their
+wires, and the router routes those and whatever it must move around them. Antennas are repaired, the fill is put
+back, and the limits and the setup and hold slack are read on a new extraction, as in the ECO stage. The ECO's
+database then gets the final stage, GDS, views and every project check of its own, ``make check_clock_tree`` and
+``make scan_shift`` among them.
+
+For release 1.1 the comparison finds nine endpoints, the bits of ``pair_value`` that take delta, and no new
+register. Their cones hold 198 new cells and take 78 nets from gates of the 1.0 netlist and 23 from registers and
+ports (flow/eco_cones.py on the netlists of the release 1.0 run and of the patched RTL). We bound the ECO by the
+sign-off configuration's goals: at most 400 cells added (the cones, with room for buffers from timing repair and
+antenna diodes), no 1.0 cell moved, and at most 800 nets routed again (about 200 new nets, the 101 edge nets,
+which gain loads, the nets of the removed cells' inputs, which lose them, and the neighbours that the router
+moves). The removed cells are listed in the configuration's frozen table with the reason.
+
 The project's checks
 --------------------
 
@@ -926,15 +1106,42 @@ places it correctly, but its request lies a whole symbol from the first and is m
 first. A burst placed a symbol early reports the second down-chirp as its first symbol and each later symbol one
 count late. A burst placed late loses its first data symbol. The bench keeps delta away from N/2.
 
+The rounded delta, not the powers alone, decides the chirp once the window that holds both chirps has found the
+preamble. From release 1.1 on, a delta with odd t and c = -1 that rounds to N/2 - 1 places the burst a whole
+symbol early where release 1.0 placed it one sample early (Preamble search, Rounding of delta).
+
 Half-bin offsets
 ~~~~~~~~~~~~~~~~
 
-At a frequency offset halfway between two bins the up and the down peak can each fall on either neighbour. When the
-up peak lands on the upper bin and the down peak on the lower one, the pairing gives a delta one too large, and the
-burst is placed one sample early. For example, with N = 128, delta = 20 and an offset of 3.5 bins, peaks at 24 and
-111 give nu2 = 7 and delta = 21, while 23 and 111, 23 and 112 or 24 and 112 all give delta = 20. A window one
-sample early moves each dechirped peak by one bin. The tracker follows frequency and rate but not timing, and all
-symbol values of that burst come out one bin off.
+Release 1.0 placed a burst one sample early whenever t was odd and the up peak had been rounded up, which happens
+at offsets near half a bin (Preamble search, Rounding of delta). Release 1.1 removes that where the down peak's
+neighbour comparison is right. What remains is the marginal set in which the first data symbol lies
+close to a bin edge whatever the rounding: t even with the up peak near halfway between two bins (both even rows
+of the example, r = +0.5 and -0.5), and t odd with the up peak near the middle of its bin. Noise then decides
+the first data symbols, and the tracker's frequency loop does not pull a whole bin back. On top of that, a
+comparison that noise decides wrongly decodes an odd-t burst one bin off (Rounding of delta gives the rates). The bench's ``half_bin`` run
+has no burst in the marginal set.
+
+Timing at a fraction of a sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search finds the start only to the nearest sample and the offset only to half a bin, and the tracker follows
+frequency but not timing. A burst whose start lies a fraction of a sample from the sample grid therefore begins
+with a residual that the rounding of delta cannot always remove, and its data symbols can come out one bin off.
+In the model's sweep of 1,440 bursts with timing and offset fractions drawn evenly (Preamble search, Rounding of
+delta), release 1.1 decodes every symbol of 75% of the SF 7 bursts, 66% at SF 8 and 62% at SF 9. Of the bursts
+that start up to a quarter of a sample after a sample, 9 of 343 are lost, and of those between 0.375 and 0.625 of a
+sample, 277 of 382. Much of it comes from the up bin that the window finding the preamble takes from its short
+up-chirp tail. A finer estimate of timing and frequency when a burst is opened would be needed to remove it, and no
+release has one.
+
+Large frequency offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nu2 is taken in (-N/2, N/2], so the pairing resolves offsets of up to a quarter of the band, N/4 bins (62.5 kHz
+at 250 ksample/s). A larger offset aliases with a delta N/2 away and places the burst half a symbol off. For
+example, at N = 128 an offset of 32.5 bins with delta 20 can give peaks 52 and 13, t = 65 and nu2 = -63. The channelizer's channels
+must therefore keep the carrier within a quarter of the band.
 
 Rate resolution
 ~~~~~~~~~~~~~~~
