@@ -342,9 +342,16 @@ CI_JOBS ?= 6
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
 	@echo "== function checks (lock, design, bench, coverage, mutants) and simulations in the background"
-	@rm -f $(BUILD_DIR)/ci/function.status $(BUILD_DIR)/ci/simulations.status
+	@rm -f $(BUILD_DIR)/ci/function.status $(BUILD_DIR)/ci/simulations.status $(BUILD_DIR)/ci/eco_function.status
 	@( signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(BUILD_DIR)/ci/function > $(BUILD_DIR)/ci/function.log 2>&1; echo $$? > $(BUILD_DIR)/ci/function.status ) &
+	@echo "== the ECO's function checks and model tests on the patched copy, in the background"
+	@( status=0; \
+	  $(MAKE) --no-print-directory eco_tree || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out $(BUILD_DIR)/ci/eco_function || status=1; \
+	  ( cd $(ECO_TREE) && python3 tests/model/run.py && python3 model/gen_cases.py --check ) || status=1; \
+	  echo $$status > $(BUILD_DIR)/ci/eco_function.status ) > $(BUILD_DIR)/ci/eco_function.log 2>&1 &
 	@( status=0; \
 	  python3 tests/model/run.py || status=1; \
 	  tests/controller/run.sh || status=1; \
@@ -355,7 +362,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target check_floorplan flow_checks_test check_floorplan_test || status=1; \
 	sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).odb --out $(BUILD_DIR)/ci/early || status=1; \
-	for part in simulations function; do \
+	for part in simulations function eco_function; do \
 	  while [ ! -s $(BUILD_DIR)/ci/$$part.status ]; do sleep 10; done; \
 	  cat $(BUILD_DIR)/ci/$$part.log; \
 	  [ "$$(cat $(BUILD_DIR)/ci/$$part.status)" = 0 ] || status=1; \
@@ -363,15 +370,99 @@ ci:
 	if [ $$status = 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
 	exit $$status
 
+# Functional ECO of release 1.1 on the routed release 1.0 database
+# The patch in eco/ is applied to a copy of the sources, whose RTL is synthesized with the frozen
+# settings. flow/eco_cones.py finds the endpoints whose logic changed, flow/functional_eco.tcl
+# copies their cones into the database of build/final, and the result gets a final stage, GDS and
+# views of its own under ECO_DIR, made by this Makefile with BUILD_DIR set to ECO_DIR.
+ECO_NAME := half_bin_rounding
+ECO_DIR := $(BUILD_DIR)/eco_$(ECO_NAME)
+ECO_TREE := $(ECO_DIR)/tree
+ECO_COPY := Makefile design.json rtl tb model tests flow constraints scripts doc signoff
+ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+# The ECO's own stages read the start database and never rebuild it
+ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/eco/$(DESIGN).odb
+
+define eco_stage
+	@echo "== $(1)"
+	@mkdir -p $(ECO_DIR)/$(1)
+	@start=$$(date +%s); \
+	if ! $(2) > $(ECO_DIR)/$(1)/$(1).log 2>&1; then \
+	  tail -n 40 $(ECO_DIR)/$(1)/$(1).log; echo "== $(1) failed, log in $(ECO_DIR)/$(1)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/$(1)/runtime.txt
+endef
+
+.PHONY: eco_tree eco_synth eco eco_views signoff_release signoff_eco
+
+$(ECO_DIR)/tree.sha256: FORCE
+	$(call stamp,eco/$(ECO_NAME).patch $$(find $(ECO_COPY) -type f | sort))
+
+$(ECO_TREE)/applied: $(ECO_DIR)/tree.sha256
+	@rm -rf $(ECO_TREE) $(ECO_TREE).new
+	@mkdir -p $(ECO_TREE).new
+	@cp -r $(ECO_COPY) $(ECO_TREE).new/
+	@patch -s -p1 --no-backup-if-mismatch --forward -d $(ECO_TREE).new < eco/$(ECO_NAME).patch
+	@mv $(ECO_TREE).new $(ECO_TREE)
+	@touch $@
+
+# Sign-off reads a design description's files from the project's root, so the ECO's description
+# names the copy's files with their path from the root
+$(ECO_DIR)/design.json: $(ECO_TREE)/applied
+	@python3 -c 'import json, sys; tree = sys.argv[1]; d = json.load(open(tree + "/design.json")); \
+	  prefix = lambda path: path if path is None else tree + "/" + path; \
+	  d["files"] = [prefix(p) for p in d["files"]]; d["inc"] = [prefix(p) for p in d["inc"]]; \
+	  d["bench"] = dict(d["bench"], files=[prefix(p) for p in d["bench"]["files"]], inc=[prefix(p) for p in d["bench"]["inc"]], \
+	    data=[prefix(p) for p in d["bench"]["data"]]); \
+	  d["spec"] = prefix(d["spec"]); d["model"] = prefix(d["model"]); \
+	  d["flow"] = dict(d["flow"], config=prefix(d["flow"]["config"]), sdc=[prefix(p) for p in d["flow"]["sdc"]]); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_TREE) $@
+
+eco_tree: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_TREE)/applied FORCE
+	$(call stamp,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)) flow/synth.tcl flow/settings.tcl)
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth/inputs.sha256
+	$(call eco_stage,synth,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(sort $(wildcard $(ECO_TREE)/rtl/*.sv))" yosys -c flow/synth.tcl)
+
+eco_synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+$(ECO_DIR)/cones/inputs.sha256: $(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).gds FORCE
+	$(call stamp,$(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).def flow/eco_cones.py)
+
+$(ECO_DIR)/cones/cones.tcl: $(ECO_DIR)/cones/inputs.sha256
+	$(call eco_stage,cones,python3 flow/eco_cones.py --old $(BUILD_DIR)/synth/$(DESIGN).v \
+	  --new $(ECO_DIR)/synth/$(DESIGN).v $(addprefix --liberty ,$(ECO_LIBS)) --placed-def $(BUILD_DIR)/final/$(DESIGN).def \
+	  --out $@.new --report $(ECO_DIR)/cones/cones.rpt)
+	@mv $@.new $@
+
+$(ECO_DIR)/eco/inputs.sha256: $(BUILD_DIR)/final/$(DESIGN).odb $(ECO_DIR)/cones/cones.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/final/$(DESIGN).odb $(ECO_DIR)/cones/cones.tcl $(BUILD_DIR)/scan/$(DESIGN).chains \
+	  flow/functional_eco.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
+	$(call eco_stage,eco,BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final/$(DESIGN).odb ECO_CONES=$(ECO_DIR)/cones/cones.tcl \
+	  ECO_CHAINS=$(BUILD_DIR)/scan/$(DESIGN).chains $(OPENROAD) flow/functional_eco.tcl)
+
+eco: $(ECO_DIR)/eco/$(DESIGN).odb
+
+eco_views: $(ECO_DIR)/eco/$(DESIGN).odb
+	@$(ECO_MAKE) views
+
 # Sign-off of the routed block, then the project's own checks on it. Every check runs, and
-# the target fails if any of them failed.
-# A run after a change that moves the main figures gives SIGNOFF_FLAGS=--record, so that sign-off
-# writes them to runs/signoff.csv instead of comparing them with the old ones.
+# the target fails if any of them failed. make signoff signs off release 1.0 and then the ECO.
+# A run after a change that moves the main figures gives SIGNOFF_FLAGS=--record (release 1.0)
+# or ECO_SIGNOFF_FLAGS=--record (the ECO), so that sign-off writes them to runs/signoff.csv
+# instead of comparing them with the old ones.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD_DIR)/views/done
+ECO_SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+signoff_release: $(BUILD_DIR)/views/done
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
@@ -379,8 +470,38 @@ signoff: $(BUILD_DIR)/views/done
 	    check_views check_views_test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	if [ $$status = 0 ]; then echo "make signoff_release: every check passed"; else echo "make signoff_release: some checks failed, see above"; fi; \
+	exit $$status
+
+# The ECO's checks run with BUILD_DIR set to ECO_DIR. The floorplan check reads the ECO's routed
+# database against the release floorplan, and the reset simulation reads the patched RTL.
+signoff_eco: eco_views
+	@status=0; \
+	$(ECO_MAKE) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" signoff_eco_checks || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff_eco: every check passed"; else echo "make signoff_eco: some checks failed, see above"; fi; \
+	exit $$status
+
+.PHONY: signoff_eco_checks
+signoff_eco_checks: $(BUILD_DIR)/views/done
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
+	PLACED_DB=$(BUILD_DIR)/final/$(DESIGN).odb FLOORPLAN_DB=$(dir $(BUILD_DIR))floorplan/$(DESIGN).odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
+	RESET_RTL_DIR=$(BUILD_DIR)/tree/rtl $(MAKE) --no-print-directory reset_four_state || status=1; \
+	for check in check_clock_tree check_clock_tree_test scan_shift scan_shift_test check_views check_views_test; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.0's sign-off and the ECO's build and sign-off run side by side once the release
+# database is routed
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff_release signoff_eco || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 
 clean_flow:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place_global place cts route_global route eco final views)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place_global place cts route_global route eco final views) $(ECO_DIR)

@@ -175,7 +175,8 @@ The half-bin rounding change of release 1.1 and its ECO plan were reviewed from 
 specification and the RTL change alone, before the change was built into the routed database. The first review
 read a variant that kept the up peak's rounding side in each search slot. Its findings 1, 3, 4, 5 and 7 carried
 over to the revised change, finding 2 applies to the down peak's neighbours in the same way, and finding 6 no
-longer applies, because the revised change adds no register. The model then rejected that variant: it placed two
+longer applies: the revised change adds one register, and the ECO script puts an added register on a leaf clock
+net of fewer than eight registers (row 1.6). The model then rejected that variant: it placed two
 bench bursts (``preamble_phases`` and ``sf9_sweep``) one sample late that release 1.0 placed right, so the pairing
 now takes the down window's own neighbours. The second review read the revised change. Severity here follows the
 reviews' scale, in which high means a wrong function or a sign-off miss.
@@ -223,6 +224,14 @@ reviews' scale, in which high means a wrong function or a sign-off miss.
      - low
      - The formula writes the floor shift, as the RTL has it.
      - Model test test_pairing_bin_wraps.
+   * - 1.6
+     - An added register on a leaf clock net that already drives eight registers breaks the kit's fanout limit of
+       8, and placed at the mean of its pins it can lie far from the leaf buffer while clk_core insertion held by
+       68 ps in release 1.0.
+     - low
+     - flow/functional_eco.tcl puts an added register on the leaf net with the fewest registers among those of its
+       clock gate or module, fails if all have eight, and places it at a register of that leaf.
+     - ``make check_clock_tree`` and ``make scan_shift`` on the ECO database in ``make signoff``.
    * - 1.7
      - Offsets above N/4 bins alias with a delta N/2 away (N = 128, offset 32.5, delta 20, peaks 52 and 13 give
        nu2 = -63). This predates release 1.1.
@@ -264,3 +273,12 @@ reviews' scale, in which high means a wrong function or a sign-off miss.
      - low
      - Corrected.
      - None.
+   * - E.1
+     - Found by the ECO's first routing, not by a review. Unregistered, the neighbour comparison fed the delta adder
+       in PAIR_DELTA directly, and from the detector's result registers, up to 700 um away, through the tracker's
+       comparison gates that the ECO reuses and the adder, the path took 7.6 ns against 6.39 ns at the slow corner
+       (-1.21 ns after routing, +0.61 ns in the placement estimate).
+     - high
+     - The comparison is registered in the MATCH step of the down job, two steps before PAIR_DELTA. The bundle
+       holds until the next result, so the value is the same.
+     - ECO run runs/2026-12-22-eco-half-bin.rst; bench and sign-off bench and equiv on the ECO database.

@@ -431,7 +431,10 @@ The two peaks of a window with a whole-sample delta have the same fraction, that
 way and t is even, except near half a bin, where each may round either way. t is then odd exactly when they rounded
 apart, ``e_u - e_d = +1`` or ``-1``, and the down peak's side tells which case it is. A down peak rounded down lies below its true
 position, so its right neighbour P(k_d + 1) is the larger, and the up peak was the one rounded up. The neighbours
-are those of the largest bin that the detector gives the tracker, from the down job's own window. We first tried
+are those of the largest bin that the detector gives the tracker, from the down job's own window. The search
+registers the comparison in the MATCH step of the down job, two steps before PAIR_DELTA, because the detector's
+result registers lie up to 700 um from the search, and unregistered, the comparison and the delta adder took
+7.6 ns in the first routing of the ECO (runs/2026-12-22-eco-half-bin.rst). We first tried
 the up peak's side instead, kept in the search slot, and the model rejected it. The up job of the window that finds
 the preamble sets the slot's bin from a window that holds less than half an up-chirp, whose peak and neighbours are
 distorted, and in the bench's ``preamble_phases`` and ``sf9_sweep`` runs that variant placed bursts one sample late
@@ -1030,11 +1033,13 @@ back, and the limits and the setup and hold slack are read on a new extraction, 
 database then gets the final stage, GDS, views and every project check of its own, ``make check_clock_tree`` and
 ``make scan_shift`` among them.
 
-For release 1.1 the comparison finds nine endpoints, the bits of ``pair_value`` that take delta, and no new
-register. Their cones hold 198 new cells and take 78 nets from gates of the 1.0 netlist and 23 from registers and
-ports (flow/eco_cones.py on the netlists of the release 1.0 run and of the patched RTL). We bound the ECO by the
+For release 1.1 the comparison finds the nine bits of ``pair_value`` that take delta and one new register, the
+registered neighbour comparison, with its reset pin tied. Their cones hold 162 new cells and take 83 nets from
+gates of the 1.0 netlist and 25 from registers and ports (flow/eco_cones.py on the netlists of the release 1.0 run
+and of the patched RTL). The new register is clocked like the search's other ungated registers and enters the
+chain of one of them. We bound the ECO by the
 sign-off configuration's goals: at most 400 cells added (the cones, with room for buffers from timing repair and
-antenna diodes), no 1.0 cell moved, and at most 800 nets routed again (about 200 new nets, the 101 edge nets,
+antenna diodes), no 1.0 cell moved, and at most 800 nets routed again (about 170 new nets, the 108 edge nets,
 which gain loads, the nets of the removed cells' inputs, which lose them, and the neighbours that the router
 moves). The removed cells are listed in the configuration's frozen table with the reason.
 
