@@ -45,10 +45,6 @@ proc read_corner_spefs {nominal} {
     read_spef -corner $corner $spef
   }
 }
-# ECO_REUSE_SPEF keeps an earlier run's extraction of the same start, to try the later steps quickly
-if {![info exists ::env(ECO_REUSE_SPEF)] || ![file exists $out_dir/start.spef]} {
-  extract_nominal $start_odb $out_dir/start.spef
-}
 
 # The start database, as the frozen check will compare it
 set start_places {}
@@ -79,51 +75,6 @@ proc changed_nets {} {
     }
   }
   return $found
-}
-
-# Parasitics: placement estimates for the changed nets, the start's extraction for every other net.
-# The SPEF is read without the changed nets' sections, since it would override their estimates
-# with the wires that they had before the edit.
-proc read_parasitics {nominal} {
-  set skip [changed_nets]
-  set file [open $nominal]
-  set text [read $file]
-  close $file
-  set names {}
-  set start [string first "*NAME_MAP" $text]
-  set end [string first "*PORTS" $text]
-  if {$end < 0} {
-    set end [string first "*D_NET" $text]
-  }
-  foreach {match index name} [regexp -all -inline -line {^(\*\d+) (\S+)$} [string range $text $start $end]] {
-    dict set names $index [string map {\\ {}} $name]
-  }
-  set kept {}
-  set dropped 0
-  set first [string first "\n*D_NET" $text]
-  lappend kept [string range $text 0 $first]
-  foreach section [lrange [split [string map [list "\n*D_NET" "\x01*D_NET"] [string range $text [expr {$first + 1}] end]] \x01] 0 end] {
-    regexp {^\*D_NET (\S+)} $section -> index
-    set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
-    if {[dict exists $skip [string map {\\ {}} $name]] || [dict exists $skip $name]} {
-      incr dropped
-      continue
-    }
-    lappend kept \n$section
-  }
-  set text [join $kept ""]
-  estimate_parasitics -placement
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
-      fail "$nominal: no capacitance unit of 1 PF to scale"
-    }
-    set spef [file rootname $nominal]_$corner.spef
-    set file [open $spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $spef
-  }
-  puts "Parasitics: [dict size $skip] changed nets estimated, $dropped of their SPEF sections left out"
 }
 
 remove_fillers
@@ -513,19 +464,23 @@ proc legalize_new {keep} {
 }
 legalize_new $start_places
 
-# Timing of the new logic. Nets that the edit changed are timed with placement estimates and all
-# others with the start's extracted parasitics. Only the changed endpoints' paths are new, so they
-# alone are repaired: setup by sizing the new cells, hold by delay cells ahead of the endpoint.
+# Timing of the new logic, in rounds. Round 0 times every net with placement estimates, since the
+# edit's nets have no wires yet and a SPEF read after the estimates clears them. Each round repairs
+# the paths through the new logic, routes the nets that changed, and reads the limits and slack on
+# a new extraction; a later round starts from that extraction, which is exact for every net. A round
+# may size the new cells and add buffers and delay cells, but never touches a start cell.
 read_checked_sdc $flow_sdc
 add_hold_guards
 set_dont_use $dont_use_cells
-read_parasitics $out_dir/start.spef
+estimate_parasitics -placement
 report_corners $report_dir/edited.rpt "flow/functional_eco.tcl, after the netlist edit and placement"
 
 set endpoint_pins {}
 foreach entry $eco_endpoints {
   lassign $entry kind inst_name pin
-  lappend endpoint_pins "[db_name $inst_name]/$pin"
+  if {$pin ne "RESET_B"} {
+    lappend endpoint_pins "[db_name $inst_name]/$pin"
+  }
 }
 proc endpoint_slacks {pins file} {
   set channel [open $file w]
@@ -542,173 +497,234 @@ proc endpoint_slacks {pins file} {
   close $channel
   return $worst
 }
+
+# Endpoints to repair: the changed ones, and any other whose setup or hold slack is under zero
+proc repair_endpoints {pins limit} {
+  set found $pins
+  foreach end [find_timing_paths -path_delay $limit -group_path_count 100 -slack_max 0] {
+    lappend found [get_full_name [$end pin]]
+  }
+  return [lsort -unique $found]
+}
+
 set eco_setup_margin 0.15
 set eco_hold_margin 0.06
-set worst [endpoint_slacks $endpoint_pins $report_dir/endpoints_placed.rpt]
-puts "ECO endpoints after placement: setup [dict get $worst setup] ns, hold [dict get $worst hold] ns"
-
-# Slew and capacitance on the changed nets: a new driver gets stronger, and a start cell's net gets a
-# buffer for its new loads, placed among them
 set eco_buffer sg13g2_buf_4
-set limit_fixes 0
-for {set round 0} {$round < 4} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -scenes slow -max_slew -max_capacitance -violators
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
-      lappend pins $pin_name
-    }
-  }
-  set changed [changed_nets]
-  set nets_fixed {}
-  foreach pin_name [lsort -unique $pins] {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
-    if {![dict exists $changed [$net getName]] || [lsearch -exact $nets_fixed [$net getName]] >= 0} {
-      continue
-    }
-    lappend nets_fixed [$net getName]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne "" && ![dict exists $start_places [$driver getName]] && [set stronger [stronger_cell $driver]] ne ""} {
-      replace_cell [$driver getName] $stronger
-      incr limit_fixes
-      continue
-    }
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![dict exists $start_places [[$iterm getInst] getName]]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-    if {[llength $loads] == 0} {
-      fail "limit miss on $pin_name: net [$net getName] has no new load to buffer"
-    }
-    insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins $loads \
-      -location [list [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]] \
-      -buffer_name eco_buffer -net_name eco_buffer_net
-    incr limit_fixes
-  }
-  if {[llength $nets_fixed] == 0} {
-    break
-  }
-  read_parasitics $out_dir/start.spef
-}
-puts "ECO: $limit_fixes slew and capacitance fixes on changed nets"
-
-# Setup: the new cells one size up on the worst path, a step at a time
+set eco_rounds 3
 set new_names [lmap inst $added_insts {$inst getName}]
-for {set step 0} {$step < 50 && [dict get $worst setup] < $eco_setup_margin} {incr step} {
-  set path [lindex [find_timing_paths -to [get_pins $endpoint_pins] -path_delay max -sort_by_slack] 0]
+set summary_lines {}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set round_dir $report_dir/round_$round
+  file mkdir $round_dir
+  if {$round > 0} {
+    remove_fillers
+    global_route -start_incremental
+  }
+  set worst [endpoint_slacks $endpoint_pins $round_dir/endpoints_before.rpt]
+  puts "ECO round $round, changed endpoints: setup [dict get $worst setup] ns, hold [dict get $worst hold] ns"
+  set resized {}
+
+  # Slew and capacitance on the changed nets: a new driver gets stronger, and a start cell's net
+  # gets a buffer for its new loads, placed among them
+  set limit_fixes 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -scenes slow -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+        lappend pins $pin_name
+      }
+    }
+    set changed [changed_nets]
+    set nets_fixed {}
+    foreach pin_name [lsort -unique $pins] {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+      if {![dict exists $changed [$net getName]] || [lsearch -exact $nets_fixed [$net getName]] >= 0} {
+        continue
+      }
+      lappend nets_fixed [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && ![dict exists $start_places [$driver getName]] && [set stronger [stronger_cell $driver]] ne ""} {
+        replace_cell [$driver getName] $stronger
+        lappend resized [$driver getName]
+        incr limit_fixes
+        continue
+      }
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $start_places [[$iterm getInst] getName]]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      if {[llength $loads] == 0} {
+        fail "limit miss on $pin_name: net [$net getName] has no new load to buffer"
+      }
+      insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins $loads \
+        -location [list [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]] \
+        -buffer_name eco_buffer -net_name eco_buffer_net
+      incr limit_fixes
+    }
+    if {[llength $nets_fixed] == 0} {
+      break
+    }
+  }
+
+  # Setup: the new cells one size up on the worst path to each endpoint under the margin, a step at
+  # a time while it helps
   set sized 0
-  foreach pin [get_property $path pins] {
-    set inst_name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [lsearch -exact $new_names $inst_name] >= 0 && [get_property $pin direction] eq "output"} {
-      set stronger [stronger_cell $inst]
-      if {$stronger ne ""} {
-        replace_cell $inst_name $stronger
+  foreach pin_name [repair_endpoints $endpoint_pins max] {
+    for {set step 0} {$step < 12 && [get_property [get_pins $pin_name] slack_max] < $eco_setup_margin} {incr step} {
+      set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max -sort_by_slack] 0]
+      set before [get_property $path slack]
+      set changed_here {}
+      foreach pin [[$path path] pins] {
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [lsearch -exact $new_names $inst_name] >= 0 && [get_property $pin direction] eq "output"
+            && [set stronger [stronger_cell $inst]] ne ""} {
+          lappend changed_here [list $inst_name [[$inst getMaster] getName]]
+          replace_cell $inst_name $stronger
+        }
+      }
+      if {[llength $changed_here] == 0} {
+        break
+      }
+      if {[get_property [get_pins $pin_name] slack_max] <= $before} {
+        foreach change $changed_here {
+          replace_cell {*}$change
+        }
+        break
+      }
+      foreach change $changed_here {
+        lappend resized [lindex $change 0]
         incr sized
       }
     }
   }
-  if {$sized == 0} {
+
+  # Hold: a delay cell ahead of each endpoint under the margin, again while needed
+  set hold_cells 0
+  foreach pin_name [repair_endpoints $endpoint_pins min] {
+    for {set step 0} {$step < 4 && [get_property [get_pins $pin_name] slack_min] < $eco_hold_margin} {incr step} {
+      set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+      insert_buffer -buffer_cell $hold_delay_cell -net $net_name -load_pins [list $pin_name] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr hold_cells
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && [lsearch -exact $new_names [$inst getName]] < 0} {
+      lappend added_insts $inst
+      lappend new_names [$inst getName]
+    }
+  }
+  set worst [endpoint_slacks $endpoint_pins $round_dir/endpoints_repaired.rpt]
+  set repair_line "round $round: $limit_fixes limit fixes, $sized cells sized up, $hold_cells delay cells; changed endpoints setup [format %.3f [dict get $worst setup]] ns, hold [format %.3f [dict get $worst hold]] ns before routing"
+  puts "ECO $repair_line"
+  legalize_new $start_places
+  # The placed database is kept, and ECO_PLACE_ONLY stops here to judge a placement before routing
+  if {$round == 0} {
+    write_db $out_dir/placed.odb
+    if {[info exists ::env(ECO_PLACE_ONLY)]} {
+      exit 0
+    }
+  }
+
+  # Nets that changed against the start, and the nets of cells sized in this round, lose their
+  # wires, and the router routes them and whatever it must move around them
+  set touched [changed_nets]
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [lrange [dict get $start_places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      fail "start cell $name moved"
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $round: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
+
+  set drc_file $round_dir/drc.rpt
+  detailed_route -output_drc $drc_file -output_maze $round_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
+  set antenna_round 0
+  while {[check_antennas -report_file $round_dir/antennas_round_$antenna_round.rpt] && $antenna_round < $antenna_route_rounds} {
+    repair_antennas $antenna_diode -iterations 1
+    detailed_route -output_drc $drc_file -output_maze $round_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
+    incr antenna_round
+  }
+  set antenna_nets [check_antennas -report_file $round_dir/antennas.rpt]
+  set file [open $drc_file]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+
+  filler_placement $fill_cells
+  if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
+    fail "placement is not legal after fill: $violations"
+  }
+  check_supplies
+  check_grid
+  if {$drc_count > 0} {
+    fail "$drc_count router violations left, see $drc_file"
+  }
+  if {$antenna_nets > 0} {
+    fail "$antenna_nets nets break the antenna rule, see $round_dir/antennas.rpt"
+  }
+
+  # Limits and slack on a new extraction of the routed result, from a copy of the database
+  write_db $out_dir/extract.odb
+  extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
+  file delete $out_dir/extract.odb
+  read_corner_spefs $out_dir/nominal.spef
+  report_corners $round_dir/after.rpt "flow/functional_eco.tcl, round $round, after routing"
+  report_check_types -scenes slow -max_slew -max_capacitance -violators > $round_dir/electrical_after.rpt
+  report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $round_dir/setup_ends.rpt
+  report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $round_dir/hold_ends.rpt
+  endpoint_slacks $endpoint_pins $round_dir/endpoints_routed.rpt
+  set misses {}
+  foreach corner $corner_names {
+    foreach {check limit} {setup max hold min} {
+      set slack [sta::worst_slack -$limit -scene $corner]
+      if {$slack < 0} {
+        lappend misses [format "%s %s %.4f ns" $check $corner $slack]
+      }
+    }
+  }
+  set file [open $round_dir/electrical_after.rpt]
+  set limit_misses [regexp -all -line {\(VIOLATED\)$} [read $file]]
+  close $file
+  lappend summary_lines $repair_line
+  lappend summary_lines "round $round: [dict size $touched] nets routed again, $drc_count router violations, $antenna_round antenna rounds, $limit_misses limit misses and [llength $misses] slack misses after routing [join $misses {, }]"
+  puts "ECO [lindex $summary_lines end]"
+  if {$limit_misses == 0 && [llength $misses] == 0} {
     break
   }
-  read_parasitics $out_dir/start.spef
-  set worst [endpoint_slacks $endpoint_pins $report_dir/endpoints_sized.rpt]
 }
-
-# Hold: a delay cell ahead of each endpoint under the margin, again while needed
-set hold_cells 0
-foreach pin_name $endpoint_pins {
-  for {set step 0} {$step < 4 && [get_property [get_pins $pin_name] slack_min] < $eco_hold_margin} {incr step} {
-    set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
-    insert_buffer -buffer_cell $hold_delay_cell -net $net_name -load_pins [list $pin_name] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    incr hold_cells
-    read_parasitics $out_dir/start.spef
-  }
-}
-set worst [endpoint_slacks $endpoint_pins $report_dir/endpoints_repaired.rpt]
-puts "ECO endpoints after repair: setup [dict get $worst setup] ns, hold [dict get $worst hold] ns, $hold_cells delay cells"
-if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0} {
-  fail "changed endpoints miss timing after repair, see $report_dir/endpoints_repaired.rpt"
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added_insts $inst] < 0} {
-    lappend added_insts $inst
-  }
-}
-legalize_new $start_places
-write_db $out_dir/placed.odb
-if {[info exists ::env(ECO_PLACE_ONLY)]} {
-  exit 0
-}
-
-# Changed nets lose their wires
-set touched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_places $name] && [lrange [dict get $start_places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    fail "start cell $name moved"
-  }
-}
-if {[info exists ::env(ECO_WIRE_FIX)] && $::env(ECO_WIRE_FIX) ne ""} {
-  source $::env(ECO_WIRE_FIX)
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets changed and routed again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-set drc_file $report_dir/drc.rpt
-detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
-set antenna_round 0
-while {[check_antennas -report_file $report_dir/antennas_round_$antenna_round.rpt] && $antenna_round < $antenna_route_rounds} {
-  repair_antennas $antenna_diode -iterations 1
-  detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
-  incr antenna_round
-}
-set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
-set file [open $drc_file]
-set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-
-filler_placement $fill_cells
-if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
-  fail "placement is not legal after fill: $violations"
-}
-check_supplies
-check_grid
-if {$drc_count > 0} {
-  fail "$drc_count router violations left, see $drc_file"
-}
-if {$antenna_nets > 0} {
-  fail "$antenna_nets nets break the antenna rule, see $report_dir/antennas.rpt"
+foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt endpoints_routed.rpt} {
+  file copy -force $round_dir/$report $report_dir/$report
 }
 
 # What changed against the start
@@ -739,37 +755,12 @@ foreach line $removed_cells {
 }
 close $file
 
-# Timing after the ECO on a new extraction
-write_db $out_dir/extract.odb
-extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
-file delete $out_dir/extract.odb
-read_corner_spefs $out_dir/nominal.spef
-report_corners $report_dir/after.rpt "flow/functional_eco.tcl, after its edits and routing"
-report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
-report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $report_dir/setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $report_dir/hold_ends.rpt
-set misses {}
-foreach corner $corner_names {
-  foreach {check limit} {setup max hold min} {
-    set slack [sta::worst_slack -$limit -scene $corner]
-    if {$slack < 0} {
-      lappend misses [format "%s %s %.4f ns" $check $corner $slack]
-    }
-  }
-}
-set file [open $report_dir/electrical_after.rpt]
-set electrical [read $file]
-close $file
-set limit_misses [regexp -all -line {\(VIOLATED\)$} $electrical]
-
 set summary [open $report_dir/summary.rpt w]
 puts $summary "# Written by flow/functional_eco.tcl"
 puts $summary "cells added [llength $added], removed [llength $removed_cells]"
-puts $summary "nets changed and routed again [dict size $touched]"
-puts $summary "router violations after the last pass: $drc_count"
-puts $summary "antenna rounds: $antenna_round"
-puts $summary "limit misses after routing: $limit_misses"
-puts $summary "slack misses after routing: [llength $misses] [join $misses {, }]"
+foreach line $summary_lines {
+  puts $summary $line
+}
 close $summary
 utl::redirectFileAppendBegin $report_dir/summary.rpt
 report_design_area
@@ -818,29 +809,6 @@ foreach chain $chain_lines {
 puts $scandef "END SCANCHAINS"
 close $chains_out
 close $scandef
-
-# Pictures with the new cells marked, of the block and of the area around them
-set area {}
-foreach line $added {
-  set inst [$block findInst [lindex $line 0]]
-  gui::highlight_inst [$inst getName] 0
-  set box [$inst getBBox]
-  if {$area eq ""} {
-    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $area x0 y0 x1 y1
-    set area [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-}
-set picture_options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 2400 {*}$picture_options $report_dir/eco.png
-if {$area ne ""} {
-  set margin [expr {30 * $dbu}]
-  lassign $area x0 y0 x1 y1
-  save_image -width 1600 -area [list [expr {double($x0 - $margin) / $dbu}] [expr {double($y0 - $margin) / $dbu}] \
-    [expr {double($x1 + $margin) / $dbu}] [expr {double($y1 + $margin) / $dbu}]] {*}$picture_options $report_dir/eco_area.png
-}
 
 write_db $out_dir/$design.odb
 if {$limit_misses || [llength $misses]} {
