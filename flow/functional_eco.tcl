@@ -464,6 +464,116 @@ proc legalize_new {keep} {
 }
 legalize_new $start_places
 
+# Routed wires through the incremental detailed routing
+# Nets with a non-default rule (the clock_trunk nets) lose their wires in every round. The
+# detailed router reads their wires back without the rule's tapers and finds spacing
+# violations on them that the routing stage did not have. The trunk that it routes again then
+# comes back with segments missing (paths of one point), and it reports no violation. Laid
+# again from their guides, the trunk nets come back whole and almost unchanged.
+proc nondefault_rule_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The detailed router writes a wire one segment, via or patch a path and reads such a wire
+# back as it was written, extended points included (the truncated ends on off-grid macro and
+# port pins). Once odb puts a wire in order, as extract_parasitics and read_def do for every
+# wire of their session, the reader joins an extended point after a turn to the segment
+# before the turn and stops with DRT-1010, and the ordering has already dropped every patch.
+# Such a session must not route.
+proc check_router_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set wires 0
+  set extended 0
+  set ordered {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr wires
+    $decoder begin $wire
+    set points 0
+    set vias 0
+    set has_extension 0
+    set in_order 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set points 0
+        set vias 0
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        incr points
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        incr points
+        set has_extension 1
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        incr vias
+      } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                          $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
+        set in_order 1
+      }
+      if {$points + $vias > 2 || $vias > 1} {
+        set in_order 1
+      }
+    }
+    if {$in_order} {
+      lappend ordered [$net getName]
+    } elseif {$has_extension} {
+      incr extended
+    }
+  }
+  puts "Routed wires: $wires, $extended of them with extended points, [llength $ordered] in order"
+  if {[llength $ordered]} {
+    fail "[llength $ordered] wires were put in order in this session (first [lindex $ordered 0]),\
+      and the detailed router misreads them"
+  }
+}
+
+# A path of one point, with no via or patch on it, is a segment the router has lost
+proc check_lone_points {} {
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set points 0
+    set shapes 0
+    set lone 0
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
+        if {$points == 1 && $shapes == 0} {
+          incr lone
+        }
+        set points 0
+        set shapes 0
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+          break
+        }
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        incr points
+      } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]} {
+        incr shapes
+      }
+    }
+    if {$lone} {
+      lappend found "[$net getName] ($lone)"
+    }
+  }
+  if {[llength $found]} {
+    fail "[llength $found] nets have paths of one point after routing: [lrange $found 0 4]"
+  }
+  puts "Routed wires: no path of one point"
+}
+
 # Timing of the new logic, in rounds. Round 0 times every net with placement estimates, since the
 # edit's nets have no wires yet and a SPEF read after the estimates clears them. Each round repairs
 # the paths through the new logic, routes the nets that changed, and reads the limits and slack on
@@ -510,6 +620,7 @@ proc repair_endpoints {pins limit} {
 set eco_setup_margin 0.15
 set eco_hold_margin 0.06
 set eco_buffer sg13g2_buf_4
+set max_fanout 8
 set eco_rounds 3
 set new_names [lmap inst $added_insts {$inst getName}]
 set summary_lines {}
@@ -524,12 +635,13 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   puts "ECO round $round, changed endpoints: setup [dict get $worst setup] ns, hold [dict get $worst hold] ns"
   set resized {}
 
-  # Slew and capacitance on the changed nets: a new driver gets stronger, and a start cell's net
-  # gets a buffer for its new loads, placed among them
+  # Slew, capacitance and fanout on the changed nets. A driver over the fanout limit gets buffers
+  # for groups of its loads, new loads first. Otherwise a new driver gets stronger, and a start
+  # cell's net gets a buffer for its new loads, placed among them.
   set limit_fixes 0
   for {set pass 0} {$pass < 4} {incr pass} {
     sta::redirect_string_begin
-    report_check_types -scenes slow -max_slew -max_capacitance -violators
+    report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
     set report [sta::redirect_string_end]
     set pins {}
     foreach line [split $report \n] {
@@ -539,17 +651,66 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     set changed [changed_nets]
     set nets_fixed {}
+    set candidates {}
     foreach pin_name [lsort -unique $pins] {
-      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+      if {$net ne "NULL" && $net ne ""} {
+        lappend candidates $net
+      }
+    }
+    # The flow's timing does not apply the Liberty fanout limit, so every changed net is counted
+    dict for {name net} $changed {
+      set count [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+          incr count
+        }
+      }
+      if {$count > $max_fanout} {
+        lappend candidates $net
+      }
+    }
+    foreach net $candidates {
       if {![dict exists $changed [$net getName]] || [lsearch -exact $nets_fixed [$net getName]] >= 0} {
         continue
       }
       lappend nets_fixed [$net getName]
       set driver ""
+      set new_loads {}
+      set old_loads {}
       foreach iterm [$net getITerms] {
+        set load_inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+          set driver $load_inst
+        } elseif {[$iterm isInputSignal] && [[$load_inst getMaster] getName] ne $antenna_diode} {
+          set load "[$load_inst getName]/[[$iterm getMTerm] getName]"
+          if {[dict exists $start_places [$load_inst getName]]} {
+            lappend old_loads $load
+          } else {
+            lappend new_loads $load
+          }
         }
+      }
+      set loads [concat $new_loads $old_loads]
+      set buffers 0
+      if {[llength $loads] + [llength [$net getBTerms]] > $max_fanout} {
+        while {[llength $loads] + $buffers + [llength [$net getBTerms]] > $max_fanout} {
+          set group [lrange $loads 0 [expr {$max_fanout - 1}]]
+          set loads [lrange $loads $max_fanout end]
+          set sum_x 0
+          set sum_y 0
+          foreach load $group {
+            lassign [[$block findInst [file dirname $load]] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+          }
+          insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins $group \
+            -location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]] \
+            -buffer_name eco_fanout -net_name eco_fanout_net
+          incr buffers
+          incr limit_fixes
+        }
+        continue
       }
       if {$driver ne "" && ![dict exists $start_places [$driver getName]] && [set stronger [stronger_cell $driver]] ne ""} {
         replace_cell [$driver getName] $stronger
@@ -569,7 +730,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         }
       }
       if {[llength $loads] == 0} {
-        fail "limit miss on $pin_name: net [$net getName] has no new load to buffer"
+        fail "limit miss on net [$net getName], which has no new load to buffer"
       }
       insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins $loads \
         -location [list [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]] \
@@ -645,6 +806,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   # Nets that changed against the start, and the nets of cells sized in this round, lose their
   # wires, and the router routes them and whatever it must move around them
   set touched [changed_nets]
+  foreach net [nondefault_rule_nets] {
+    dict set touched [$net getName] $net
+  }
   foreach name $resized {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -666,14 +830,17 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
   }
   puts "ECO round $round: [dict size $touched] nets routed again"
+  check_router_wires
   global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
 
   set drc_file $round_dir/drc.rpt
   detailed_route -output_drc $drc_file -output_maze $round_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
+  check_lone_points
   set antenna_round 0
   while {[check_antennas -report_file $round_dir/antennas_round_$antenna_round.rpt] && $antenna_round < $antenna_route_rounds} {
     repair_antennas $antenna_diode -iterations 1
     detailed_route -output_drc $drc_file -output_maze $round_dir/maze.log -droute_end_iter $route_end_iteration -verbose 1
+    check_lone_points
     incr antenna_round
   }
   set antenna_nets [check_antennas -report_file $round_dir/antennas.rpt]
