@@ -475,7 +475,7 @@ signoff_release: $(BUILD_DIR)/views/done
 
 # The ECO's checks run with BUILD_DIR set to ECO_DIR. The floorplan check reads the ECO's routed
 # database against the release floorplan, and the reset simulation reads the patched RTL.
-signoff_eco: eco_views
+signoff_eco: eco_views $(ECO_DIR)/design.json
 	@status=0; \
 	$(ECO_MAKE) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" signoff_eco_checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff_eco: every check passed"; else echo "make signoff_eco: some checks failed, see above"; fi; \
