@@ -221,6 +221,7 @@ foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
   }
 }
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -234,8 +235,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::dbWire_getShapes $wire] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 5} {
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+          && [[$decoder getLayer] getRoutingLevel] > 5} {
         incr high_wires
       }
     }
@@ -275,7 +278,8 @@ proc driver_of {net} {
 }
 proc domain_of {inst roots} {
   set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 8 && $iterm ne "NULL"} {incr depth} {
+  # A routed database has the clock tree's buffers and delay cells between a flop and its controller
+  for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
@@ -294,7 +298,7 @@ proc domain_of {inst roots} {
   }
   return ""
 }
-# Scan pins and scan outputs reached from a net, through buffers
+# Scan pins and scan outputs reached from a net, through buffers and, on a routed database, hold delay cells
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -308,7 +312,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
