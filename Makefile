@@ -29,6 +29,9 @@ endef
 
 define run_stage
 	@echo "== $(1)"
+	@if [ -e $(BUILD_DIR)/tree/applied ]; then \
+	  echo "== $(1): $(BUILD_DIR) holds an ECO, whose database comes from flow/functional_eco.tcl"; exit 1; \
+	fi
 	@mkdir -p $(BUILD_DIR)/$(1)
 	@start=$$(date +%s); \
 	if ! $(2) > $(BUILD_DIR)/$(1)/$(1).log 2>&1; then \
@@ -474,7 +477,10 @@ signoff_release: $(BUILD_DIR)/views/done
 	exit $$status
 
 # The ECO's checks run with BUILD_DIR set to ECO_DIR. The floorplan check reads the ECO's routed
-# database against the release floorplan, and the reset simulation reads the patched RTL.
+# database against the release floorplan, and the reset simulation reads the patched RTL. Each
+# check's own make is told again that the ECO's database is not to be made, since -o does not
+# reach a make started from a recipe; without it, the release run at 25f2e8a began to build the
+# release flow inside ECO_DIR.
 signoff_eco: eco_views $(ECO_DIR)/design.json
 	@status=0; \
 	$(ECO_MAKE) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" signoff_eco_checks || status=1; \
@@ -489,9 +495,9 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	PLACED_DB=$(BUILD_DIR)/final/$(DESIGN).odb FLOORPLAN_DB=$(dir $(BUILD_DIR))floorplan/$(DESIGN).odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
-	RESET_RTL_DIR=$(BUILD_DIR)/tree/rtl $(MAKE) --no-print-directory reset_four_state || status=1; \
+	RESET_RTL_DIR=$(BUILD_DIR)/tree/rtl $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb reset_four_state || status=1; \
 	for check in check_clock_tree check_clock_tree_test scan_shift scan_shift_test check_views check_views_test; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb $$check || status=1; \
 	done; \
 	exit $$status
 
