@@ -15,3 +15,19 @@ glacier_demod,setup_slack_ns,0.172747
 glacier_demod,synth_cells,128902
 glacier_demod,timed_endpoints,84447
 glacier_demod,wire_length_um,4.13686e+06
+glacier_demod_eco,bench_engine_load_pct,57
+glacier_demod_eco,bench_fft512_cycles,2644
+glacier_demod_eco,cell_area_um2,1.34586e+06
+glacier_demod_eco,core_area_um2,3.35606e+06
+glacier_demod_eco,die_area_um2,3.45871e+06
+glacier_demod_eco,engine_load_pct,57
+glacier_demod_eco,excepted_endpoints,12632
+glacier_demod_eco,exceptions,37
+glacier_demod_eco,hold_slack_ns,0.017996
+glacier_demod_eco,max_delays_ns,73.888
+glacier_demod_eco,period_ns,6.944
+glacier_demod_eco,power_mw,76.6953
+glacier_demod_eco,setup_slack_ns,0.172726
+glacier_demod_eco,synth_cells,128762
+glacier_demod_eco,timed_endpoints,84454
+glacier_demod_eco,wire_length_um,4.14782e+06
