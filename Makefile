@@ -477,7 +477,8 @@ signoff_release: $(BUILD_DIR)/views/done
 	exit $$status
 
 # The ECO's checks run with BUILD_DIR set to ECO_DIR. The floorplan check reads the ECO's routed
-# database against the release floorplan, and the reset simulation reads the patched RTL. Each
+# database against the release floorplan, and the controller and reset simulations read the patched
+# copy's RTL. Each
 # check's own make is told again that the ECO's database is not to be made, since -o does not
 # reach a make started from a recipe; without it, the release run at 25f2e8a began to build the
 # release flow inside ECO_DIR.
@@ -495,6 +496,7 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	PLACED_DB=$(BUILD_DIR)/final/$(DESIGN).odb FLOORPLAN_DB=$(dir $(BUILD_DIR))floorplan/$(DESIGN).odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
+	CONTROLLER_OUT=$(abspath $(BUILD_DIR))/ctrl $(BUILD_DIR)/tree/tests/controller/run.sh || status=1; \
 	RESET_RTL_DIR=$(BUILD_DIR)/tree/rtl $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb reset_four_state || status=1; \
 	for check in check_clock_tree check_clock_tree_test scan_shift scan_shift_test check_views check_views_test; do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb $$check || status=1; \

@@ -7,7 +7,7 @@ import struct
 import sys
 import zlib
 
-COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
+COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
 BACKGROUND = (0, 0, 0)
 CELL = (70, 70, 70)
 MACRO = (40, 60, 150)

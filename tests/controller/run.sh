@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/ctrl
+# CONTROLLER_OUT, an absolute path, gives the ECO's run a folder of its own
+out=${CONTROLLER_OUT:-build/ctrl}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
