@@ -27,9 +27,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# In a folder that holds an ECO, only the final stage runs, on the database of flow/functional_eco.tcl
 define run_stage
 	@echo "== $(1)"
-	@if [ -e $(BUILD_DIR)/tree/applied ]; then \
+	@if [ "$(1)" != final ] && [ -e $(BUILD_DIR)/tree/applied ]; then \
 	  echo "== $(1): $(BUILD_DIR) holds an ECO, whose database comes from flow/functional_eco.tcl"; exit 1; \
 	fi
 	@mkdir -p $(BUILD_DIR)/$(1)

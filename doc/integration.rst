@@ -6,6 +6,11 @@ its north edge and the packet processor on its south edge, and its clocks, reset
 west end. What the ports and registers do is specified in the interface specification, and the internal
 operation, the floorplan and the budgets in the Glacier-DEMOD specification.
 
+Release 1.1 is a functional ECO of Release 1.0 (a change in the preamble search, specification, Changes since
+release 1.0). Its ports, pins, outline, supplies and clock tree cells are those of Release 1.0, and only its netlist,
+its timing figures and scan chain 4 differ. Its views are built beside those of Release 1.0 in
+``build/eco_half_bin_rounding/views/``, and its figures are in the README.
+
 Figures name the run that made them. Most come from the release run at c13b64d, carried on from its ECO stage at
 8323ea4 (called the release run at 8323ea4 below), the newest routed database, which is Release 1.0. Its outline is the one that the
 flow's settings freeze.
@@ -306,6 +311,11 @@ two at-speed pulses of one domain's functional clock when that domain's trigger 
 raised per pattern. The test controller must keep the waits between scan_mode, scan_en, clk_scan and the
 triggers, or a clock pulse can be cut. They are set out in the controller description (Clock controllers and the
 test controller protocol, Running a test).
+
+Release 1.1 changes the test view in one place: the ECO adds one scan flop,
+``u_preamble_search.down_right_larger``, to chain 4, just ahead of ``u_preamble_search.found``, so chain 4 holds
+1,372 flops and a full load of it takes 1,372 clk_scan cycles. The scan listing and scan DEF of release 1.1 give the
+new order.
 
 Views
 -----

@@ -422,7 +422,7 @@ Rounding of delta. A peak falls on the bin nearest to its true position, so the 
 bin. The true positions give ``x_u + x_d = 2 nu`` and ``x_u - x_d = 2 delta``. The tracker dechirps the first data
 symbol at the found start with the frequency nu2 / 2, and since data symbols are up-chirps, their peaks lie
 ``r = (nu - nu2/2) + (delta_true - delta)`` bins from the symbol value. Putting the formula in gives ``r = -e_u``
-when t is even and ``r = -e_u - c/2`` when t is odd. A symbol is read correctly when |r| is below half a bin. For
+when t is even and ``r = -e_u - c/2`` when t is odd. A symbol is read correctly when ``|r|`` is below half a bin. For
 even t that holds unless the up peak lies exactly halfway between two bins, and for odd t it holds exactly when
 c = -1 for an up peak that was rounded up (e_u > 0) and c = +1 for one rounded down. Release 1.0 used c = +1
 always, so every burst with odd t and an up peak rounded up was placed one sample early and decoded one bin off.
@@ -1023,25 +1023,32 @@ The script flow/functional_eco.tcl copies the changed endpoints' fan-in cones in
 up to registers, macros, clock gates and ports, with buffers looked through. A net inside a cone whose values
 equal those of a gate output of the 1.0 netlist is taken from that gate in the database, so only the logic that is
 new is added. Only gates within 800 um of a changed register serve, because the peak detector's result registers
-lie up to 700 um from the search's and a gate further away would bring a long wire. The endpoints move to the new cones, and every cell that then drives nothing is removed. A new
-register would become a scan flop on the leaf clock net with the fewest registers among those of its clock gate,
-placed at a register of that leaf and entered in its chain just ahead of it, and the scan listing and scan DEF
-follow. The new cells are put at the mean position of the pins that they connect and legalized with every 1.0 cell
-locked, and timing repair may add buffers but never touches a 1.0 cell. Only nets whose pins changed lose their
-wires, and the router routes those and whatever it must move around them. Antennas are repaired, the fill is put
-back, and the limits and the setup and hold slack are read on a new extraction, as in the ECO stage. The ECO's
-database then gets the final stage, GDS, views and every project check of its own, ``make check_clock_tree`` and
-``make scan_shift`` among them.
+lie up to 700 um from the search's and a gate further away would bring a long wire. The endpoints move to the new
+cones, and every cell that then drives nothing is removed. A new register becomes a scan flop on the leaf clock net
+with the fewest registers among those of its clock gate (or of its module, on an ungated clock), placed at a
+register of that leaf and entered in its chain just ahead of it, and the scan listing and scan DEF follow.
+
+The new cells are put at the mean position of the pins that they connect and legalized with every 1.0 cell locked.
+Timing repair may size the new cells and add buffers and delay cells, but never touches a 1.0 cell, and changed
+nets over the Liberty fanout limit of 8 get buffers for groups of their loads. Only nets whose pins changed lose
+their wires, together with the 26 clock trunk nets, whose tapered wires the router reads back without their rule
+and would route again with segments missing. The router routes those and whatever it must move around them.
+Antennas are repaired, the fill is put back, and the limits and the setup and hold slack are read on a new
+extraction. The ECO runs in rounds: round 0 times every net with placement estimates, and a round with a miss after
+routing hands its extraction to the next. The ECO's database then gets the final stage, GDS, views and every
+project check of its own, ``make check_clock_tree`` and ``make scan_shift`` among them.
 
 For release 1.1 the comparison finds the nine bits of ``pair_value`` that take delta and one new register, the
 registered neighbour comparison, with its reset pin tied. Their cones hold 162 new cells and take 83 nets from
 gates of the 1.0 netlist and 25 from registers and ports (flow/eco_cones.py on the netlists of the release 1.0 run
 and of the patched RTL). The new register is clocked like the search's other ungated registers and enters the
-chain of one of them. We bound the ECO by the
-sign-off configuration's goals: at most 400 cells added (the cones, with room for buffers from timing repair and
-antenna diodes), no 1.0 cell moved, and at most 800 nets routed again (about 170 new nets, the 108 edge nets,
-which gain loads, the nets of the removed cells' inputs, which lose them, and the neighbours that the router
-moves). The removed cells are listed in the configuration's frozen table with the reason.
+chain of one of them. We bound the ECO by the sign-off configuration's goals: at most 400 cells added (the cones,
+with room for buffers from timing repair and antenna diodes), no 1.0 cell moved, and at most 800 nets routed again
+(about 170 new nets, the 108 edge nets, which gain loads, the nets of the removed cells' inputs, which lose them,
+the 26 clock trunk nets and the neighbours that the router moves). The removed cells are listed in the
+configuration's frozen table with the reason. The release 1.1 run added 170 cells (the 162 of the cones, the new
+register and 7 buffers for fanout) and removed 95, moved and resized none of the 1.0 cells, and sign-off counted
+477 nets routed again, of the 328 whose wires the script destroyed (runs/2026-12-22-eco-half-bin.rst).
 
 The project's checks
 --------------------

@@ -185,6 +185,51 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,003,523
+   * - ECO trial, old gates taken anywhere, release 1.0 database
+     - working tree after 22a4145
+     - functional ECO, routed
+     - -6.180
+     - -51.069
+     - +0.012
+     - 0
+     - 0
+     - 2,004,499
+   * - ECO trial, comparison not registered
+     - working tree after 22a4145
+     - functional ECO, routed
+     - -1.214
+     - -6.983
+     - +0.012
+     - 0
+     - 0
+     - 2,004,505
+   * - ECO trial in rounds
+     - 4834dc5
+     - functional ECO, routed
+     - +0.089
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 2,004,198
+   * - release 1.1 run, release 1.0 part
+     - 5452f35 (carried on to cf55994)
+     - sign-off
+     - +0.173
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2,003,523
+   * - release 1.1 run, ECO
+     - 5452f35 (carried on to cf55994)
+     - sign-off
+     - +0.173
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2,004,300
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -213,3 +258,7 @@ Records:
   database; the views' check within 5 ps.
 - 2026-12-21-release-8323ea4.rst: the release run at c13b64d, carried on from its ECO stage at 8323ea4: SIGNOFF
   PASS and every project check.
+- 2026-12-22-half-bin-rule.rst: the half_bin case failing on release 1.0, the rejected up-peak rule and the model's
+  sweep over random timing.
+- 2026-12-22-eco-half-bin.rst: the functional ECO of release 1.1, its trials, why the off-grid nets need not be
+  routed again, and the release 1.1 run with both sign-offs.

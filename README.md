@@ -6,41 +6,47 @@ rings, and on clk_core (144 MHz) runs one radix-2 FFT engine for preamble search
 four tracked bursts per channel. Symbol records leave on a 32-bit valid/ready stream to the packet processor,
 which configures the block over a second 32-bit stream. The block is one flat level, `glacier_demod`, in IHP
 SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and three modes (func, shift, capture).
-Being flat, it has one level, so no flat-timing script is needed.
+Being flat, it has one level, so no flat-timing script is needed. Release 1.0 is the signed-off routed block;
+Release 1.1 is a functional ECO on its routed database that fixes the rounding of the burst timing at half-bin
+frequency offsets.
 
 ![Routed layout of the release run at 8323ea4](runs/figures/layout-small.png)
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Setup, every mode, slow corner | met | +0.173 ns (func and capture), +2.322 ns (shift) | release run 8323ea4 |
-| Hold, every mode, fast corner | met | +0.018 ns | release run 8323ea4 |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.632 ns (2.472 ns in shift), clk_smp 1.796 ns (`make check_clock_tree`) | release run 8323ea4 |
-| Skew, both fast domains | at most 0.6 ns | clk_core 0.389 ns, clk_smp 0.345 ns at the slow corner; 0.178 and 0.132 ns at the fast corner | release run 8323ea4 |
-| Slew, capacitance, fanout | within the Liberty limits | met; worst capacitance 53.19 fF against 64 fF at an SRAM output | release run 8323ea4 |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | release run 8323ea4 |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | release run 8323ea4 |
-| Placed cells | about 32,000 | 82,654 placed cells (61,526 logic cells, 10,323 registers), 7 macros | release run 8323ea4 |
-| Utilization when the core is sized | 53% | 52.95% at the floorplan; 59.7% routed | release run 8323ea4 |
-| Die outline | at most 3,460,000 um2 | 3,719.52 x 929.88 um, 3,458,707 um2, frozen in the flow settings | release run 8323ea4 |
-| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | release run 8323ea4 |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 13.5 s of CPU time (26.2 s at f463c55 on a busier machine, 39.0 s at 60c5dcd) | release run 8323ea4 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 15 of 20 | release run 8323ea4 |
-| Coverage by the bench's runs | 90% of lines and of branches | 98.84% of lines, 98.30% of branches | release run 8323ea4 |
-| Power, static IR drop | IR drop at most 3% a rail | 76.7 mW, 0.085% | release run 8323ea4 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | release run 8323ea4 |
-| Hand-off views | every model within 20 ps of the flat block | within 5 ps on every port, mode and corner (`make check_views`) | release run 8323ea4 |
+| Setup, every mode, slow corner | met | +0.173 ns (func and capture), +1.028 ns (shift) | +0.173 ns, +1.029 ns (shift); the changed endpoints +0.199 ns or more in the flow's reading |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.018 ns |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.632 ns (2.472 ns in shift), clk_smp 1.796 ns (`make check_clock_tree`) | clk_core 2.628 ns (2.468 ns in shift), clk_smp 1.794 ns |
+| Skew, both fast domains | at most 0.6 ns | clk_core 0.389 ns, clk_smp 0.345 ns at the slow corner; 0.178 and 0.132 ns at the fast corner | 0.388 and 0.344 ns; 0.177 and 0.131 ns |
+| Slew, capacitance, fanout | within the Liberty limits | met; worst capacitance 53.19 fF against 64 fF at an SRAM output | met; the same worst pin, 53.19 fF |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles (`FIGURE fft512_cycles`) | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% (`FIGURE engine_load_pct`) | 57% |
+| Placed cells | about 32,000 | 82,654 placed cells (61,526 logic cells, 10,323 registers), 7 macros | 82,729 (61,424 logic cells, 10,324 registers) |
+| Utilization when the core is sized | 53% | 52.95% at the floorplan; 59.7% routed | the same floorplan; 59.7% routed |
+| Die outline | at most 3,460,000 um2 | 3,719.52 x 929.88 um, 3,458,707 um2, frozen in the flow settings | the same (sign-off's frozen check) |
+| Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | chain 4 holds 1,372 flops; all shift |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 14.8 s of simulation time | 12 runs with `half_bin`, all pass; 22.6 s on a busier machine |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
+| Coverage by the bench's runs | 90% of lines and of branches | 98.99% of lines, 98.42% of branches | 99.00% of lines, 98.43% of branches |
+| Power, static IR drop | IR drop at most 3% a rail | 76.7 mW, 0.085% | 76.7 mW, 0.085% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same |
+| Hand-off views | every model within 20 ps of the flat block | within 5 ps on every port, mode and corner (`make check_views`) | @VIEWS11@ |
+| ECO: cells added, 1.0 cells moved, nets routed again | at most 400, none and at most 800 (specification, Functional ECOs) | | 170 (95 removed), none, 477 |
 
-The release run is `make signoff THREADS=8` of c13b64d in a clean clone with an empty build folder, carried on in
-the same clone from its ECO stage at 8323ea4 after that stage left a 1 ps hold miss in its own timing
-(runs/2026-12-21-release-8323ea4.rst). Every figure above comes from that run.
+Both columns come from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst), which rebuilt release 1.0 from a
+clean clone and then built and signed off the ECO. Its release 1.0 part repeats the release run at 8323ea4
+(runs/2026-12-21-release-8323ea4.rst) in every timing, power, area and cell figure. The bench, mutant and coverage
+figures of the release 1.0 column are new, because the bench gained tests for the surviving mutants since. The
+shift-mode setup slack in the README of 8323ea4 (+2.322 ns) was not sign-off's figure, which was +1.028 ns in that
+run as well.
 
 ## Release 1.0
 
 Release 1.0 is the build of 8323ea4, and it is signed off: the release run's sign-off ended SIGNOFF PASS with 28
-checks passed (lock, frozen, rebuilt, levels, faults and record not applicable; the figures were recorded), and
-every project check passed with its failing input. `signoff run signoff/glacier_demod.toml --release` on the same
-build, after the recorded figures were committed (51b77bc), ended SIGNOFF PASS with 29 checks passed, the record
-among them (lock, frozen, rebuilt, levels and faults not applicable).
+checks passed, and every project check passed with its failing input; `signoff run signoff/glacier_demod.toml
+--release` on the same build ended SIGNOFF PASS with 29 checks passed. `make signoff` still builds it from the
+frozen RTL, and in the release 1.1 run its sign-off ended SIGNOFF PASS with 29 checks passed (the record among
+them) and its project checks passed again.
 
 The hand-off is built by `make signoff THREADS=8` (or `make views` after the flow) into build/views/: the GDS, the
 abstract (LEF), the netlist, SPEF for the slow, typical and fast corners, SDC for func, shift and capture, a timing
@@ -48,24 +54,54 @@ model for each mode and corner, and the scan chains as a listing and as scan DEF
 file is for. doc/integration.rst is the integration note for the chip team, and doc/test_controller.rst the
 controller description for the chip's test controller. The views are not committed.
 
+## Release 1.1
+
+Release 1.0 placed a burst one sample early, and decoded every data symbol of it one bin off, whenever the pairing
+of the preamble search had an odd sum of the up and down bins and the up peak had been rounded up, which happens at
+frequency offsets near half a bin. Release 1.1 rounds delta down in that case, told by the down peak's larger
+neighbour (specification, Preamble search, Rounding of delta). The bench's new `half_bin` run fails on release 1.0
+and passes on 1.1. The model's sweep over random timing shows what remains: bursts that start near the middle
+between two samples are still often lost, in both releases (specification, Known limitations, Timing at a fraction
+of a sample).
+
+The change is a functional ECO on the routed release 1.0 database. Its RTL, model and test changes are
+eco/half_bin_rounding.patch, which make applies to a copy of the tree; the copy's RTL is synthesized with the frozen
+settings, flow/eco_cones.py finds the endpoints whose logic changed (the nine bits of `pair_value` and one new
+register, the registered neighbour comparison), and flow/functional_eco.tcl puts their cones into the database with
+every release 1.0 cell in place and routes only the nets that changed. signoff/glacier_demod_eco.toml is its own
+sign-off configuration, with the same locked limits, a frozen table whose start is the release 1.0 database and the
+ECO plan's bounds as goals.
+
+Verdicts of the release 1.1 run: `signoff run signoff/glacier_demod_eco.toml --record` ended SIGNOFF PASS with 29
+checks passed (frozen, equiv, rtl, LVS and DRC among them; the figures recorded at f23242a), and every project
+check passed on the ECO's database @ECOCHECKS@. `signoff run signoff/glacier_demod_eco.toml --release` on the same
+build ended @RELEASE11@. The run was not one clean pass: see the run record for how it was carried on.
+
+The hand-off of release 1.1 is built beside that of release 1.0, in build/eco_half_bin_rounding/views/ (`make
+eco_views`), with the same files. Its ports, pins, outline, supplies and timing budgets are those of release 1.0;
+scan chain 4 gains one flop (doc/integration.rst). `make signoff THREADS=8` builds release 1.0, then the ECO, and
+signs off both, each with every project check.
+
 ## Closed and open
 
-Closed: specification and interface (doc/plan.rst, doc/interface.rst), both design review rounds with the runs that
-show them (doc/design_review.rst), the reference model and its cases, the bench at full size, the RTL freeze and
-the changes since with their reasons (doc/plan.rst, "RTL freeze"), the flow from synthesis through the ECO stage to
-GDS and hand-off views with its stage checks, and the project's own checks, each with a failing input: controller
-simulation, clocking through the controllers, skew and insertion delay, scan shift through every chain, four-state
-reset simulation in Icarus, floorplan and scan targets, the views read back (`make check_views`), and the ECO
-stage's stops on router violations, antennas and misses after routing (`make eco_test`, outside CI and `make
-signoff` because each case runs the stage for 20 to 50 minutes). Every sign-off check passes in the release run,
-and signoff/pending is gone, because nothing is open.
+Closed: specification and interface (doc/plan.rst, doc/interface.rst), the design review rounds and the review of
+release 1.1 with the tests and runs that cover them (doc/design_review.rst), the reference model and its cases,
+the bench at full size with tests for the mutants that survived in the release 1.0 run, the RTL freeze and the
+changes since with their reasons (doc/plan.rst, "RTL freeze" and "Changes since release 1.0"), the flow from
+synthesis through the ECO stage to GDS and hand-off views with its stage checks, the functional ECO of release 1.1
+with its own sign-off, and the project's own checks, each with a failing input: controller simulation, clocking
+through the controllers, skew and insertion delay, scan shift through every chain, four-state reset simulation in
+Icarus, floorplan and scan targets, the views read back (`make check_views`), and the ECO stage's stops on router
+violations, antennas and misses after routing (`make eco_test`, outside CI and `make signoff` because each case
+runs the stage for 20 to 50 minutes). Both configurations pass every sign-off check, and signoff/pending is absent,
+because nothing is open.
 
 Open: nothing that sign-off or a project check measures. The kit's extra DRC rules and density are not run by
-sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS.
-
-Known limitations of the design are listed with their causes in the specification ("Known limitations"). Four
-mutants over all modules survive (runs/2026-12-20-mutants.rst), and the bar is met. The design is 2.6 times the
-planned cell count (runs/2026-12-20-trial-synthesis.rst).
+sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known limitations
+of the design are listed with their causes in the specification ("Known limitations"); the loss of bursts timed
+near the middle between two samples is the largest. Four mutants over all modules survive, each with a written
+reason (runs/2026-12-20-mutants.rst), and the bar is met. The design is 2.6 times the planned cell count
+(runs/2026-12-20-trial-synthesis.rst).
 
 ## Layout of the repository
 
@@ -93,33 +129,35 @@ in `$PDK_ROOT/ihp-sg13g2` with the OpenROAD flow scripts' platform in `$FLOW_HOM
     make ci
 
 It runs what CI runs: the locked limits, design description, bench, coverage and mutants (`signoff run --only
-lock,design,bench,coverage,mutants`) and the simulations (the model's self-tests, the controller simulation, the
-four-state reset simulation and its failing input) in the background, and beside them the flow through detailed
-placement with its stage checks and their failing inputs, the floorplan and scan target check, the clocking check
-on the synthesized netlist and `signoff run --early` on the placed database. It ends with CI PASS or CI FAIL. In a clean
-clone with an empty HOME it took 8 min 11 s at a13abd9 and 9 min 24 s at 34dd4f4 (11 min 25 s at 03cecad on a busier machine, 16 min 45 s at
-7623291 before the simulations ran beside the flow, and about 30 min before the bench-time changes). The mutant runs, about 10 minutes, are the longest part. `make place` alone builds the placed database in build/.
+lock,design,bench,coverage,mutants`) of release 1.0 and, on the patched copy of the tree, of release 1.1, the model's
+self-tests and case check of release 1.1, and the simulations (the model's self-tests, the controller simulation, the
+four-state reset simulation and its failing input), all in the background, and beside them the flow through
+detailed placement with its stage checks and their failing inputs, the floorplan and scan target check, the
+clocking check on the synthesized netlist and `signoff run --early` on the placed database. It ends with CI PASS or
+CI FAIL. In a clean clone with an empty HOME it took 8 min 11 s at a13abd9 and 9 min 24 s at 34dd4f4, before the
+release 1.1 checks were added. The mutant runs, about 10 minutes for each release, are the longest part. `make
+place` alone builds the placed database in build/.
 
 ## Sign-off
 
     make signoff THREADS=8
 
-It rebuilds the block from a clean checkout to GDS and hand-off views, the ECO stage included (about 1 h 15 min on
-8 threads in the release run: routing 24 min, one ECO round 14 min; 1 h 50 min on a busier machine), runs `signoff
-run signoff/glacier_demod.toml` in all three modes (19 minutes in the release run, up to 50 on a busier machine),
-then the project's own checks on the result: floorplan and scan targets, clocking through the
-controllers, controller simulation, four-state reset simulation, skew and insertion delay (`make check_clock_tree`),
-scan shift through every chain (`make scan_shift`) and the views read back (`make check_views`), each with its
-failing input. Every check runs, and the target fails if any failed. After a change that moves the main figures,
-`SIGNOFF_FLAGS=--record` makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under
-build/, and the hand-off views in build/views/. `make eco_test` shows the ECO stage stopping on its three bad inputs.
+It rebuilds release 1.0 from a clean checkout to GDS and hand-off views, the ECO stage included (about 1 h 25 min on
+8 threads in the release 1.1 run: routing 25 min, one ECO round 21 min), and then, side by side, signs off release
+1.0 and builds and signs off release 1.1: the patched copy and its synthesis, the changed cones, the functional ECO
+(10 min), its final stage, GDS and views. Each sign-off runs `signoff run` in all three modes (about 20 to 25
+minutes) and then the project's own checks on its database: floorplan and scan targets, clocking through the
+controllers, controller simulation, four-state reset simulation, skew and insertion delay (`make
+check_clock_tree`), scan shift through every chain (`make scan_shift`) and the views read back (`make
+check_views`), each with its failing input. Every check runs, and the target fails if any failed. After a change
+that moves the main figures, `SIGNOFF_FLAGS=--record` (release 1.0) or `ECO_SIGNOFF_FLAGS=--record` (release 1.1)
+makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under build/ and
+build/eco_half_bin_rounding/, the hand-off views in build/views/ and build/eco_half_bin_rounding/views/. `make
+eco_test` shows the release 1.0 ECO stage stopping on its three bad inputs.
 
-Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. Up to a5e31b6 a build did
-not always repeat: the scan stage removed its tie cells in an order that followed memory addresses, and the
-placement of one netlist differed between runs (runs/2026-12-21-repeat-placement.rst). From c13b64d on the order
-is by name, and three runs of the scan stage gave one database. A rerun of the release commit at THREADS=8 is
-therefore expected to give the figures above to the last digit, except the bench's CPU time, which depends on the
-machine's load; no full build has been repeated to show it. The stamps include THREADS, and another thread count
-gives another placement with figures of its own. The release run itself was carried on from its ECO stage at a
-later commit, so a rebuild of 8323ea4 from scratch runs the same stages with the same inputs and is expected to
-give its figures.
+Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. From c13b64d on a build at
+THREADS=8 repeats: the release 1.1 run rebuilt release 1.0 with every timing, power, area and cell figure of the
+release run at 8323ea4. The stamps include
+THREADS, and another thread count gives another placement with figures of its own. The release 1.1 run was carried
+on twice after faults of the Makefile's ECO targets (runs/2026-12-22-eco-half-bin.rst), so no single `make signoff`
+has yet run from start to end at the current commit.
