@@ -212,7 +212,7 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,004,198
-   * - release 1.1 run, release 1.0 part
+   * - earlier release 1.1 run, release 1.0 part
      - 5452f35 (carried on to cf55994)
      - sign-off
      - +0.173
@@ -221,9 +221,27 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,003,523
-   * - release 1.1 run, ECO
+   * - earlier release 1.1 run, ECO (recorded)
      - 5452f35 (carried on to cf55994)
      - sign-off
+     - +0.173
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2,004,300
+   * - release 1.1 run, release 1.0 part
+     - 5b85377
+     - sign-off
+     - +0.173
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2,003,523
+   * - release 1.1 run, ECO
+     - 5b85377 (ECO from its final stage at baf4bc9)
+     - sign-off and --release
      - +0.173
      - 0
      - +0.018

@@ -25,18 +25,21 @@ frequency offsets.
 | Utilization when the core is sized | 53% | 52.95% at the floorplan; 59.7% routed | the same floorplan; 59.7% routed |
 | Die outline | at most 3,460,000 um2 | 3,719.52 x 929.88 um, 3,458,707 um2, frozen in the flow settings | the same (sign-off's frozen check) |
 | Scan chains | 8, domain-pure, balanced in each domain | 6 on clk_core (1,371 flops each), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | chain 4 holds 1,372 flops; all shift |
-| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 14.8 s of simulation time | 12 runs with `half_bin`, all pass; 22.6 s on a busier machine |
+| Bench | at most 12 runs, under 40 s together | 11 runs, all pass; 29.3 s of simulation time | 12 runs with `half_bin`, all pass; 49.1 s, over the target (see Closed and open) |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
 | Coverage by the bench's runs | 90% of lines and of branches | 98.99% of lines, 98.42% of branches | 99.00% of lines, 98.43% of branches |
 | Power, static IR drop | IR drop at most 3% a rail | 76.7 mW, 0.085% | 76.7 mW, 0.085% |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same |
-| Hand-off views | every model within 20 ps of the flat block | within 5 ps on every port, mode and corner (`make check_views`) | @VIEWS11@ |
+| Hand-off views | every model within 20 ps of the flat block | within 5 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views` on the ECO's views) |
 | ECO: cells added, 1.0 cells moved, nets routed again | at most 400, none and at most 800 (specification, Functional ECOs) | | 170 (95 removed), none, 477 |
 
-Both columns come from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst), which rebuilt release 1.0 from a
-clean clone and then built and signed off the ECO. Its release 1.0 part repeats the release run at 8323ea4
-(runs/2026-12-21-release-8323ea4.rst) in every timing, power, area and cell figure. The bench, mutant and coverage
-figures of the release 1.0 column are new, because the bench gained tests for the surviving mutants since. The
+Both columns come from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst): `make signoff THREADS=8` of 5b85377
+in a clean clone, which rebuilt release 1.0 and signed it off, and then, after the ECO's final stage had stopped on a
+fault of the Makefile, `make signoff_eco THREADS=8` of baf4bc9 on the same build. Its release 1.0 part repeats the
+release run at 8323ea4 (runs/2026-12-21-release-8323ea4.rst) in every timing, power, area and cell figure, and its
+ECO part repeats the figures that an earlier release 1.1 run recorded at f23242a (sign-off's record check passed on
+both). The bench, mutant and coverage figures of the release 1.0 column are new, because the bench gained tests for
+the surviving mutants since. The bench's time is CPU time as sign-off reads it and varies with the machine's load. The
 shift-mode setup slack in the README of 8323ea4 (+2.322 ns) was not sign-off's figure, which was +1.028 ns in that
 run as well.
 
@@ -45,8 +48,8 @@ run as well.
 Release 1.0 is the build of 8323ea4, and it is signed off: the release run's sign-off ended SIGNOFF PASS with 28
 checks passed, and every project check passed with its failing input; `signoff run signoff/glacier_demod.toml
 --release` on the same build ended SIGNOFF PASS with 29 checks passed. `make signoff` still builds it from the
-frozen RTL, and in the release 1.1 run its sign-off ended SIGNOFF PASS with 29 checks passed (the record among
-them) and its project checks passed again.
+frozen RTL, and in the release 1.1 run its sign-off ended SIGNOFF PASS with 30 checks passed (the lock and the
+record among them) and its project checks passed again.
 
 The hand-off is built by `make signoff THREADS=8` (or `make views` after the flow) into build/views/: the GDS, the
 abstract (LEF), the netlist, SPEF for the slow, typical and fast corners, SDC for func, shift and capture, a timing
@@ -72,10 +75,15 @@ every release 1.0 cell in place and routes only the nets that changed. signoff/g
 sign-off configuration, with the same locked limits, a frozen table whose start is the release 1.0 database and the
 ECO plan's bounds as goals.
 
-Verdicts of the release 1.1 run: `signoff run signoff/glacier_demod_eco.toml --record` ended SIGNOFF PASS with 29
-checks passed (frozen, equiv, rtl, LVS and DRC among them; the figures recorded at f23242a), and every project
-check passed on the ECO's database @ECOCHECKS@. `signoff run signoff/glacier_demod_eco.toml --release` on the same
-build ended @RELEASE11@. The run was not one clean pass: see the run record for how it was carried on.
+Verdicts of the release 1.1 run: the ECO's sign-off, `signoff run signoff/glacier_demod_eco.toml` in `make
+signoff_eco` of baf4bc9, ended `SIGNOFF PASS glacier_demod_eco: 31 passed` (lock, frozen, goals, equiv, rtl, LVS,
+DRC and record among them; not applicable: rebuilt, levels, faults), and `make signoff_eco: every check passed`
+(floorplan and scan targets, clocking through the controllers, controller simulation, four-state reset, skew and
+insertion delay, scan shift, views read back, each with its failing input except the four-state reset, whose
+failing input is the same RTL test and ran in the release 1.0 part). `signoff run
+signoff/glacier_demod_eco.toml --release` on the same build ended `SIGNOFF PASS glacier_demod_eco: 31 passed` (the lock, the frozen table, the goals and the
+record among them). Release 1.1 is signed off. Release 1.0's sign-off in the same
+run ended `SIGNOFF PASS glacier_demod: 30 passed` and `make signoff_release: every check passed`.
 
 The hand-off of release 1.1 is built beside that of release 1.0, in build/eco_half_bin_rounding/views/ (`make
 eco_views`), with the same files. Its ports, pins, outline, supplies and timing budgets are those of release 1.0;
@@ -93,10 +101,14 @@ with its own sign-off, and the project's own checks, each with a failing input: 
 through the controllers, skew and insertion delay, scan shift through every chain, four-state reset simulation in
 Icarus, floorplan and scan targets, the views read back (`make check_views`), and the ECO stage's stops on router
 violations, antennas and misses after routing (`make eco_test`, outside CI and `make signoff` because each case
-runs the stage for 20 to 50 minutes). Both configurations pass every sign-off check, and signoff/pending is absent,
-because nothing is open.
+runs the stage for 20 to 50 minutes). Both configurations pass every sign-off check, and signoff/pending is absent.
 
-Open: nothing that sign-off or a project check measures. The kit's extra DRC rules and density are not run by
+Open: the bench's time. The bench's twelve runs took 49.1 s of CPU time in the ECO's sign-off of the release 1.1
+run, over the specification's 40 s; sign-off passes the bench with the note "over 40 s makes gatesim and mutants
+slow". Release 1.0's eleven runs took 29.3 s in the same run, and the twelve took 22.6 s in the earlier release 1.1
+run. The reading moves with the machine's load (this run's routing took twice as long as the earlier one's), and no
+run has measured the bench alone on an idle machine. Nothing else that sign-off or a project check measures is
+open. The kit's extra DRC rules and density are not run by
 sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known limitations
 of the design are listed with their causes in the specification ("Known limitations"); the loss of bursts timed
 near the middle between two samples is the largest. Four mutants over all modules survive, each with a written
@@ -142,22 +154,23 @@ place` alone builds the placed database in build/.
 
     make signoff THREADS=8
 
-It rebuilds release 1.0 from a clean checkout to GDS and hand-off views, the ECO stage included (about 1 h 25 min on
-8 threads in the release 1.1 run: routing 25 min, one ECO round 21 min), and then, side by side, signs off release
-1.0 and builds and signs off release 1.1: the patched copy and its synthesis, the changed cones, the functional ECO
-(10 min), its final stage, GDS and views. Each sign-off runs `signoff run` in all three modes (about 20 to 25
-minutes) and then the project's own checks on its database: floorplan and scan targets, clocking through the
-controllers, controller simulation, four-state reset simulation, skew and insertion delay (`make
-check_clock_tree`), scan shift through every chain (`make scan_shift`) and the views read back (`make
-check_views`), each with its failing input. Every check runs, and the target fails if any failed. After a change
-that moves the main figures, `SIGNOFF_FLAGS=--record` (release 1.0) or `ECO_SIGNOFF_FLAGS=--record` (release 1.1)
-makes sign-off write them to runs/signoff.csv instead of comparing them. Results are under build/ and
-build/eco_half_bin_rounding/, the hand-off views in build/views/ and build/eco_half_bin_rounding/views/. `make
-eco_test` shows the release 1.0 ECO stage stopping on its three bad inputs.
+It rebuilds release 1.0 from a clean checkout to GDS and hand-off views, the ECO stage included (115 min on 8
+threads in the release 1.1 run: detailed routing 51 min, the ECO stage 32 min; an earlier run on a less loaded
+machine took about half that for both), and then, side by side, signs off release 1.0 and builds and signs off
+release 1.1: the patched copy and its synthesis, the changed cones, the functional ECO (18 min), its final stage,
+GDS and views. Each sign-off runs `signoff run` in all three modes (about 30 minutes) and then the project's own
+checks on its database: floorplan and scan targets, clocking through the controllers, controller simulation,
+four-state reset simulation, skew and insertion delay (`make check_clock_tree`), scan shift through every chain
+(`make scan_shift`) and the views read back (`make check_views`), each with its failing input. Every check runs,
+and the target fails if any failed. After a change that moves the main figures, `SIGNOFF_FLAGS=--record` (release
+1.0) or `ECO_SIGNOFF_FLAGS=--record` (release 1.1) makes sign-off write them to runs/signoff.csv instead of
+comparing them. Results are under build/ and build/eco_half_bin_rounding/, the hand-off views in build/views/ and
+build/eco_half_bin_rounding/views/. `make eco_test` shows the release 1.0 ECO stage stopping on its three bad
+inputs.
 
 Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. From c13b64d on a build at
-THREADS=8 repeats: the release 1.1 run rebuilt release 1.0 with every timing, power, area and cell figure of the
-release run at 8323ea4. The stamps include
-THREADS, and another thread count gives another placement with figures of its own. The release 1.1 run was carried
-on twice after faults of the Makefile's ECO targets (runs/2026-12-22-eco-half-bin.rst), so no single `make signoff`
-has yet run from start to end at the current commit.
+THREADS=8 repeats: the release 1.1 run rebuilt release 1.0 with every recorded figure of the release run at 8323ea4,
+and the ECO with every recorded figure of the earlier release 1.1 run. The stamps include THREADS, and another
+thread count gives another placement with figures of its own. No single `make signoff` has yet run from start to end
+without a stop: the release 1.1 run of 5b85377 stopped at the ECO's final stage and went on at baf4bc9 with `make
+signoff_eco` (runs/2026-12-22-eco-half-bin.rst).
