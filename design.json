@@ -83,7 +83,8 @@
       "+case=output_full +spacing=20",
       "+case=overrun +spacing=20",
       "+case=input_drops +spacing=5",
-      "+case=workload +spacing=32"
+      "+case=workload +spacing=32",
+      "+case=half_bin +spacing=21"
     ],
     "timescale": "1ns/1ps"
   },

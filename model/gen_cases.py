@@ -12,7 +12,7 @@ if __package__ in (None, ''):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = 'model'
 
-from model import casefile, signal, system  # noqa: E402
+from model import casefile, search, signal, system  # noqa: E402
 from model.system import (REG_ALPHA, REG_CHAN, REG_CTRL, REG_ID, REG_INPUT_DROPS, REG_JOB_DROPS,  # noqa: E402
                           REG_MERGED, REG_NO_ROW, REG_RECORD_DROPS, REG_ROWS, REG_SEARCH, REG_TRACK,
                           REG_BUSY_CYCLES, REG_TRANSFORM_CYCLES, T_CORE)
@@ -777,6 +777,139 @@ def case_workload():
     return case
 
 
+# Half-bin pairing. Each burst is (channel, SF, start, offset, phase, data symbols, opening pair), and the opening
+# pair is (k_u, k_d, down peak's right neighbour the larger) as the nominal run finds it.
+HALF_BIN_BURSTS = (
+    (0, 7, 157.0, 3.5, 0.035, (62, 115, 8), (103, 32, True)),
+    (0, 7, 1368.25, -1.3, 0.306, (73, 52, 16), (103, 23, False)),
+    (0, 7, 2475.25, 7.5, 6.113, (0, 120, 38), (28, 115, False)),
+    (1, 8, 290.75, -5.5, 2.173, (148, 130, 177), (216, 29, True)),
+    (1, 8, 2512.25, 0.5, 1.739, (185, 41, 82), (176, 81, False)),
+    (1, 8, 4692.25, 1.7, 0.18, (124, 37, 102), (174, 86, False)),
+    (2, 9, 46.75, -0.5, 5.829, (75, 280, 36), (465, 46, True)),
+    (3, 9, 197.25, -7.5, 2.173, (95, 296, 261), (307, 190, False)),
+    (3, 9, 4476.25, 7.7, 1.189, (102, 91, 297), (396, 132, False)),
+)
+
+
+def opening_pairs(entries, spacing):
+    """(channel, k_u, k_d, down peak's right neighbour the larger) of every pair that opens a row in a nominal
+    run."""
+    # The trace gives only start and nu2, so the down job is wrapped to see the bins of each pair
+    found = []
+    down_job = search.down_job
+
+    def recording_down_job(slot, peak, window, sf):
+        k_u = slot.bin
+        result = down_job(slot, peak, window, sf)
+        if result is not None:
+            found.append((k_u, peak.bins[0], peak.right[0] > peak.left[0]))
+        return result
+
+    search.down_job = recording_down_job
+    try:
+        model = system.run(entries, system.NOMINAL, spacing, trace=True)
+    finally:
+        search.down_job = down_job
+
+    # Every found preamble is noted once, followed by its open or merge
+    pairs = iter(found)
+    last = None
+    opened = []
+    for _, _, text in model.trace:
+        if text.startswith('preamble found'):
+            last = (int(text.split()[3]),) + next(pairs)
+        elif text.startswith('open row'):
+            opened.append(last)
+    return opened
+
+
+def half_bin_kind(k_u, k_d, right_larger):
+    if (k_u + k_d) % 2 == 0:
+        return 't even'
+    if right_larger:
+        return 't odd, up peak rounded up'
+    return 't odd, up peak rounded down'
+
+
+def case_half_bin():
+    sfs = {burst[0]: burst[1] for burst in HALF_BIN_BURSTS}
+    pairs = []
+    kinds = set()
+    for channel, sf, start, offset, _, _, (k_u, k_d, right_larger) in HALF_BIN_BURSTS:
+        require(sfs[channel] == sf, 'half_bin channel %d has two SFs' % channel)
+        n_points = 1 << sf
+        phase_delta = -start % (n_points // 2)
+        require(min(phase_delta, n_points // 2 - phase_delta) >= n_points / 12,
+                'half_bin burst at %.2f has delta near N/2' % start)
+        kind = half_bin_kind(k_u, k_d, right_larger)
+        kinds.add((sf, kind))
+        pairs.append('channel %d at %.2f, k_u %d and k_d %d (t %d, %s neighbour larger)'
+                     % (channel, start, k_u, k_d, (k_u + k_d) % n_points, 'right' if right_larger else 'left'))
+    require(len(kinds) == 9, 'half_bin covers %s' % sorted(kinds))
+    case = Case('half_bin', 21, 'Nine bursts with three data symbols each, found with RUN_MIN 2 and closed by '
+                'MAX_SYMBOLS. Channel 0 carries three at SF 7, channel 1 three at SF 8, and channels 2 and 3 one '
+                'and two at SF 9. At each SF one burst opens from a pair with t odd and the up peak rounded up, one '
+                'from a pair with t odd and the up peak rounded down, and one from a pair with t even. With t odd '
+                'the down peak was rounded the other way, so its right neighbour is the larger exactly when the up '
+                'peak was rounded up. Release 1.0 places the three bursts of that kind one sample early and '
+                'decodes every data symbol of them one bin low. Every data symbol must decode to the value sent, '
+                'and the generator checks that the nominal run opens the bursts from these pairs: %s. The bursts '
+                'with t odd are exactly on a half-bin offset and those with t even 0.2 bin off it, because at the '
+                'half bin itself an even t leaves the first data symbol on a bin edge whatever the rounding. Both '
+                'window phases of every burst have delta at least N/12 away from N/2.'
+                % '; '.join(pairs))
+    case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
+    case.write(REG_TRACK, track_word(3, 3))
+    for channel, sf in sorted(sfs.items()):
+        case.write(REG_CHAN + channel, chan_word(True, sf))
+    case.idle(32)
+
+    sent = {}
+    ends = {}
+    for channel, sf in sorted(sfs.items()):
+        bursts = [signal.Burst(sf, start=start, symbols=symbols, preamble=3, offset=offset, amplitude=900,
+                               phase=phase)
+                  for burst_channel, _, start, offset, phase, symbols, _ in HALF_BIN_BURSTS if burst_channel == channel]
+        case.stream(channel, bursts, noise=100.0, seed=120 + channel)
+        sent[channel] = [burst.symbols for burst in bursts]
+        ends[channel] = int(bursts[-1].end) + 8
+
+    # Channels whose bursts are over are no longer fed
+    active = sorted(sfs)
+    while active:
+        case.feed(active, 1)
+        active = [channel for channel in active if case.streams[channel].chips < ends[channel]]
+    case.idle(3000)
+    case.read(REG_NO_ROW)
+    case.read(REG_ROWS)
+    case.stimulus.wait(RECORD_WAIT)
+
+    def check(models, expected):
+        for model in models:
+            require(model.job_drops == 0, 'half_bin drops %d windows under %s' % (model.job_drops,
+                                                                                 model.timing.name))
+        wrong = []
+        for channel in sorted(sfs):
+            decoded = [[]]
+            for _, word, _ in records_of(expected, 4 * channel):
+                if word >> 30 == 1:
+                    require((word >> 23) & 3 == 3, 'half_bin channel %d closes with reason %d'
+                            % (channel, (word >> 23) & 3))
+                    decoded.append([])
+                else:
+                    decoded[-1].append((word >> 14) & 511)
+            if decoded[:-1] != sent[channel]:
+                wrong.append('channel %d decodes %s, sent %s' % (channel, decoded[:-1], sent[channel]))
+        require(not wrong, 'half_bin: ' + '; '.join(wrong))
+        opened = opening_pairs(case.stimulus.entries, case.spacing)
+        intended = [(burst[0],) + burst[6] for burst in HALF_BIN_BURSTS]
+        require(sorted(opened) == sorted(intended), 'half_bin opens from pairs %s, intended %s'
+                % (opened, intended))
+    case.expect(check)
+    return case
+
+
 CASE_FUNCTIONS = {
     'sf7_basic': case_sf7_basic,
     'preamble_phases': case_preamble_phases,
@@ -789,6 +922,7 @@ CASE_FUNCTIONS = {
     'overrun': case_overrun,
     'input_drops': case_input_drops,
     'workload': case_workload,
+    'half_bin': case_half_bin,
 }
 
 

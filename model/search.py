@@ -90,12 +90,16 @@ def up_job(slot, peak, n_points, run_min):
             slot.bin = 0
 
 
-def pair(k_u, k_d, window, sf):
-    """Timing and frequency from an up bin and a down bin. Returns (start, nu2, delta, T_d)."""
+def pair(k_u, k_d, window, sf, down_rounded_down=False):
+    """Timing and frequency from an up bin and a down bin. Returns (start, nu2, delta, T_d).
+
+    down_rounded_down says that the down peak's right neighbour is the larger, so k_d lies below the peak."""
     n_points = 1 << sf
     total = (k_u + k_d) % n_points
     nu2 = total - n_points if total > n_points // 2 else total
-    delta = ((2 * k_u - nu2 + 1) >> 1) % n_points
+    # With t odd, delta rounds down when the up peak was the one rounded up
+    rounding = -1 if (nu2 & 1) and down_rounded_down else 1
+    delta = ((2 * k_u - nu2 + rounding) >> 1) % n_points
     if delta < n_points // 2:
         down_start = wrap24(window - delta)
     else:
@@ -110,7 +114,7 @@ def down_job(slot, peak, window, sf):
         return None
     if not peak.above[0] or peak.powers[0] <= slot.power:
         return None
-    start, nu2, _, _ = pair(slot.bin, peak.bins[0], window, sf)
+    start, nu2, _, _ = pair(slot.bin, peak.bins[0], window, sf, peak.right[0] > peak.left[0])
     slot.state = IDLE
     slot.count = 0
     slot.bin = 0

@@ -518,6 +518,8 @@ module glacier_demod #(
     .peak_bin            (peak_bin),
     .peak_power          (peak_power),
     .peak_above          (peak_above),
+    .peak_left_power     (left_power[0]),
+    .peak_right_power    (right_power[0]),
     .run_min             (run_min),
     .rate_step           (rate_step),
     .search_request      (search_request),

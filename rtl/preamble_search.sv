@@ -21,6 +21,8 @@ module preamble_search #(
   input  logic [2:0][8:0]     peak_bin,
   input  logic [2:0][31:0]    peak_power,
   input  logic [2:0]          peak_above,
+  input  logic [31:0]         peak_left_power,
+  input  logic [31:0]         peak_right_power,
   input  logic [3:0]          run_min,
   input  logic [15:0]         rate_step,
   output logic                search_request,
@@ -87,6 +89,7 @@ module preamble_search #(
   slot_t                  slot;
   logic                   granted;
   logic                   found;
+  logic                   down_right_larger;
   logic [8:0]             hit_bin;
   logic [31:0]            hit_power;
 
@@ -266,10 +269,14 @@ module preamble_search #(
   logic signed [23:0] nu2_wide;
   logic [12:0]        rate_negated_low;
   logic               start_carry;
+  logic signed [11:0] delta_rounding;
 
   always_comb begin
     pair_sum = (slot.bin + peak_bin[0]) & mask;
-    twice_offset = $signed({2'b00, slot.bin, 1'b0}) - $signed({{2{nu2[9]}}, nu2}) + 12'sd1;
+    // With t odd, k_u - k_d is odd and one of the two peaks was rounded up. A down peak whose right neighbour is
+    // the larger was rounded down, so the up peak was the one rounded up and delta rounds down.
+    delta_rounding = (nu2[0] && down_right_larger) ? -12'sd1 : 12'sd1;
+    twice_offset = $signed({2'b00, slot.bin, 1'b0}) - $signed({{2{nu2[9]}}, nu2}) + delta_rounding;
     delta = 9'(twice_offset >>> 1) & mask;
     start_offset = {size, 1'b0} + ((pair_value[8:0] >= 9'(size >> 1)) ? 12'(size) : 12'd0) - 12'(pair_value[8:0]);
     rate_wide = {{8{job_rate[15]}}, job_rate};
@@ -409,6 +416,9 @@ module preamble_search #(
       MATCH: begin
         hit <= hit_next;
         found <= found_next;
+        // Registered here, two steps before PAIR_DELTA uses it, because the comparison and the delta adder together
+        // take longer than a cycle
+        down_right_larger <= peak_right_power > peak_left_power;
       end
       DECIDE: begin
         hit_bin <= hit_bin_next;
