@@ -103,6 +103,28 @@ proc bisect {leaves parts size} {
     [bisect [lrange $sorted $half end] [expr {$parts / 2}] $size]]
 }
 
+# Split a leaf list into the fewest parts of at most size leaves, by cuts across the longer side
+# in proportion to the parts on each side, so that the parts come out nearly full
+proc partition {leaves size} {
+  set count [expr {int(ceil([llength $leaves] / double($size)))}]
+  return [split_parts $leaves [expr {max(1, $count)}]]
+}
+
+proc split_parts {leaves count} {
+  if {$count <= 1} {
+    return [list $leaves]
+  }
+  set xs [lmap leaf $leaves {lindex $leaf 1}]
+  set ys [lmap leaf $leaves {lindex $leaf 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $leaves]
+  set first_count [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $first_count / double($count))}]
+  return [concat [split_parts [lrange $sorted 0 $cut-1] $first_count] \
+    [split_parts [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
 # Taps for the leaves of one branch end
 # Below each tap we build the tree ourselves, in three fixed levels: group buffers, then one
 # driver for each cluster of at most cts_cluster_size registers, then the registers. A cluster
@@ -124,9 +146,15 @@ proc clock_net {name} {
 }
 
 # A buffer at the middle of its leaves that drives them, as {input-iterm x y}
-proc cluster_buffer {cluster name} {
+proc cluster_buffer {cluster name master} {
   lassign [centre $cluster] x y
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] $name]
+  set xs [lmap leaf $cluster {lindex $leaf 1}]
+  set ys [lmap leaf $cluster {lindex $leaf 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $::leaf_long_span} {
+    set master $::long_leaf_buffer
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   set output [clock_net ${name}_out]
   [$buffer findITerm X] connect $output
   foreach leaf $cluster {
@@ -146,12 +174,10 @@ proc drive_inputs {net inputs name} {
     }
     return
   }
-  set parts [expr {int(ceil([llength $inputs] / double($::cts_cluster_size)))}]
-  set size [expr {int(ceil([llength $inputs] / double($parts)))}]
   set index 0
-  foreach group [bisect $inputs $::cts_cluster_size $size] {
+  foreach group [partition $inputs $::cts_cluster_size] {
     lassign [centre $group] x y
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::gate_buffer] ${name}_group_$index]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::group_buffer] ${name}_group_$index]
     set output [clock_net ${name}_group_${index}_out]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -180,15 +206,15 @@ proc make_taps {leaves net name} {
     # Cluster drivers
     set inputs {}
     set part 0
-    foreach cluster [bisect $ungated [llength $ungated] $::cts_cluster_size] {
+    foreach cluster [partition $ungated $::cts_cluster_size] {
       if {[llength $cluster]} {
-        lappend inputs [cluster_buffer $cluster "${name}_${index}_leaf_$part"]
+        lappend inputs [cluster_buffer $cluster "${name}_${index}_leaf_$part" $::leaf_buffer]
         incr part
       }
     }
     dict for {gate members} $gated {
       set part 0
-      foreach cluster [bisect $members [llength $members] $::cts_cluster_size] {
+      foreach cluster [partition $members $::cts_cluster_size] {
         if {[info exists ::gate_used($gate)]} {
           set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_${index}_$part"]
           set output [clock_net "[[[$gate findITerm GCLK] getNet] getName]_${name}_${index}_$part"]
@@ -203,7 +229,7 @@ proc make_taps {leaves net name} {
         }
         lassign [centre $cluster] x y
         place_at $copy $x $y
-        set leaf [cluster_buffer $cluster "[$copy getName]_leaf"]
+        set leaf [cluster_buffer $cluster "[$copy getName]_leaf" $::gated_leaf_buffer]
         [lindex $leaf 0] connect [[$copy findITerm GCLK] getNet]
         lappend inputs [list [$copy findITerm CLK] $x $y]
         incr part

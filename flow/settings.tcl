@@ -101,6 +101,8 @@ set north_pins {smp_*}
 set south_pins {cfg_* sym_*}
 # Width of the samples' pin group, centred on the A-B channel
 set north_pin_span 80.0
+# Since release 1.2 the pins stay where release 1.1 has them. Empty: the pin placer places them.
+set pin_start_def signoff/glacier_demod_1_1_interface.def
 
 # Power grid
 # Supply pins by pattern; an SRAM's VDDARRAY! joins VDD
@@ -162,7 +164,15 @@ set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set trunk_route_layers {Metal4 Metal5}
 set tap_size 140
 set tap_fanout 8
-set gate_buffer sg13g2_buf_8
+# Leaf drivers take at most eight register clock pins (about 25 fF with their wire), which a buf_4
+# drives within the clock slew limit. Group buffers drive eight leaf drivers spread over a tap.
+set leaf_buffer sg13g2_buf_4
+set gated_leaf_buffer sg13g2_buf_4
+# A cluster spread wider than this (half perimeter, um), along an SRAM's pin row say, adds up to
+# 60 fF of wire and gets a buf_8
+set leaf_long_span 200.0
+set long_leaf_buffer sg13g2_buf_8
+set group_buffer sg13g2_buf_8
 # clk_smp registers farther than this from the middle of the domain, the output unit's drop
 # counter synchronizers in the east, get a feed of their own
 set smp_reach 800.0
