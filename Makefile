@@ -58,7 +58,7 @@ synth: $(BUILD_DIR)/synth/$(DESIGN).v
 
 # Physical stages, each on the database of the one before
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/floorplan.tcl signoff/glacier_demod_1_1_interface.def $(FLOW_COMMON) $(FLOW_SDC))
 
 $(BUILD_DIR)/pdn/inputs.sha256: $(BUILD_DIR)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC))
@@ -346,18 +346,12 @@ CI_JOBS ?= 6
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
 	@echo "== function checks (lock, design, bench, coverage, mutants) and simulations in the background"
-	@rm -f $(BUILD_DIR)/ci/function.status $(BUILD_DIR)/ci/simulations.status $(BUILD_DIR)/ci/eco_function.status
+	@rm -f $(BUILD_DIR)/ci/function.status $(BUILD_DIR)/ci/simulations.status
 	@( signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(BUILD_DIR)/ci/function > $(BUILD_DIR)/ci/function.log 2>&1; echo $$? > $(BUILD_DIR)/ci/function.status ) &
-	@echo "== the ECO's function checks and model tests on the patched copy, in the background"
-	@( status=0; \
-	  $(MAKE) --no-print-directory eco_tree || status=1; \
-	  signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
-	    --out $(BUILD_DIR)/ci/eco_function || status=1; \
-	  ( cd $(ECO_TREE) && python3 tests/model/run.py && python3 model/gen_cases.py --check ) || status=1; \
-	  echo $$status > $(BUILD_DIR)/ci/eco_function.status ) > $(BUILD_DIR)/ci/eco_function.log 2>&1 &
 	@( status=0; \
 	  python3 tests/model/run.py || status=1; \
+	  python3 model/gen_cases.py --check || status=1; \
 	  tests/controller/run.sh || status=1; \
 	  $(MAKE) --no-print-directory reset_four_state reset_four_state_test || status=1; \
 	  echo $$status > $(BUILD_DIR)/ci/simulations.status ) > $(BUILD_DIR)/ci/simulations.log 2>&1 &
@@ -366,7 +360,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target check_floorplan flow_checks_test check_floorplan_test || status=1; \
 	sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).odb --out $(BUILD_DIR)/ci/early || status=1; \
-	for part in simulations function eco_function; do \
+	for part in simulations function; do \
 	  while [ ! -s $(BUILD_DIR)/ci/$$part.status ]; do sleep 10; done; \
 	  cat $(BUILD_DIR)/ci/$$part.log; \
 	  [ "$$(cat $(BUILD_DIR)/ci/$$part.status)" = 0 ] || status=1; \
@@ -374,12 +368,19 @@ ci:
 	if [ $$status = 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
 	exit $$status
 
-# Functional ECO of release 1.1 on the routed release 1.0 database
-# The patch in eco/ is applied to a copy of the sources, whose RTL is synthesized with the frozen
-# settings. flow/eco_cones.py finds the endpoints whose logic changed, flow/functional_eco.tcl
+# Functional ECO on the routed database of build/final
+# The patch eco/$(ECO_NAME).patch is applied to a copy of the sources, whose RTL is synthesized with
+# the frozen settings. flow/eco_cones.py finds the endpoints whose logic changed, flow/functional_eco.tcl
 # copies their cones into the database of build/final, and the result gets a final stage, GDS and
-# views of its own under ECO_DIR, made by this Makefile with BUILD_DIR set to ECO_DIR.
-ECO_NAME := half_bin_rounding
+# views of its own under ECO_DIR, made by this Makefile with BUILD_DIR set to ECO_DIR. Its sign-off
+# configuration is signoff/$(DESIGN)_eco.toml, written for each ECO. Release 1.1 was such an ECO
+# (eco/half_bin_rounding.patch, built from commit 289876d); its change is in the tree since release 1.2.
+ECO_NAME ?=
+ifneq ($(filter eco_tree eco_synth functional_eco eco_views signoff_eco signoff_eco_checks,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error a functional ECO needs ECO_NAME, the name of its patch in eco/)
+endif
+endif
 ECO_DIR := $(BUILD_DIR)/eco_$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_COPY := Makefile design.json rtl tb model tests flow constraints scripts doc signoff
@@ -398,7 +399,7 @@ define eco_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: eco_tree eco_synth eco eco_views signoff_release signoff_eco
+.PHONY: eco_tree eco_synth functional_eco eco_views signoff_release signoff_eco
 
 $(ECO_DIR)/tree.sha256: FORCE
 	$(call stamp,eco/$(ECO_NAME).patch $$(find $(ECO_COPY) -type f | sort))
@@ -450,16 +451,15 @@ $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 	$(call eco_stage,eco,BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final/$(DESIGN).odb ECO_CONES=$(ECO_DIR)/cones/cones.tcl \
 	  ECO_CHAINS=$(BUILD_DIR)/scan/$(DESIGN).chains $(OPENROAD) flow/functional_eco.tcl)
 
-eco: $(ECO_DIR)/eco/$(DESIGN).odb
+functional_eco: $(ECO_DIR)/eco/$(DESIGN).odb
 
 eco_views: $(ECO_DIR)/eco/$(DESIGN).odb
 	@$(ECO_MAKE) views
 
 # Sign-off of the routed block, then the project's own checks on it. Every check runs, and
-# the target fails if any of them failed. make signoff signs off release 1.0 and then the ECO.
-# A run after a change that moves the main figures gives SIGNOFF_FLAGS=--record (release 1.0)
-# or ECO_SIGNOFF_FLAGS=--record (the ECO), so that sign-off writes them to runs/signoff.csv
-# instead of comparing them with the old ones.
+# the target fails if any of them failed. A run after a change that moves the main figures gives
+# SIGNOFF_FLAGS=--record, so that sign-off writes them to runs/signoff.csv instead of comparing them
+# with the old ones; a functional ECO gives ECO_SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -504,11 +504,9 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	done; \
 	exit $$status
 
-# Release 1.0's sign-off and the ECO's build and sign-off run side by side once the release
-# database is routed
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff_release signoff_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_release || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 

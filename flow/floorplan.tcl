@@ -254,7 +254,45 @@ set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:$band_
 set_io_pin_constraint -pin_names [ports_matching $north_pins] \
   -region top:[expr {$ab_channel - $north_pin_span / 2}]-[expr {$ab_channel + $north_pin_span / 2}]
 set_io_pin_constraint -pin_names [ports_matching $south_pins] -region bottom:[expr {$bank_x1 + $channel_width}]-$core_x1
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+if {$pin_start_def eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+} else {
+  # Pins of a released interface
+  # The pin placer follows the netlist, so a new netlist would move the pins. Every signal pin is
+  # put back exactly where the released interface has it.
+  set channel [open $pin_start_def]
+  set def_text [read $channel]
+  close $channel
+  set tech [[ord::get_db] getTech]
+  set placed 0
+  foreach {match name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;} $def_text] {
+    if {$orient ne "N"} {
+      fail "$pin_start_def: pin $name has orientation $orient"
+    }
+    set bterm [[ord::get_db_block] findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} {
+      fail "$pin_start_def: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    fail "$pin_start_def places $placed pins, the netlist has $ports ports"
+  }
+  puts "Pins: $placed placed from $pin_start_def"
+}
 
 # Supplies
 foreach {net pattern kind} $supply_connections {
