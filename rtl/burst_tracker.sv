@@ -3,8 +3,8 @@
 // Every tracked result and every missed window enters a ten-stage pipeline with its row's context in its
 // track_valid cycle, so symbols may follow each other at any spacing, and the new row word is written back ten
 // cycles later. The parabolic interpolation runs on the peak bundle, which the peak detector holds for at least 600
-// cycles after each result, so its stages recompute from held values every cycle and need no copy per symbol. The
-// loop update, the close decision and the symbol record follow in the last stages.
+// cycles after each result, so its stages need no copy per symbol. The loop update, the close decision and the
+// symbol record follow in the last stages. The stages are clocked only while a symbol is in flight.
 module burst_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -61,6 +61,13 @@ module burst_tracker (
     end
   end
 
+  // Datapath clock enable. The stages load only while a symbol is entering or in flight, which leaves every
+  // symbol's values as before, because each stage reads only earlier stages and the inputs, and every consumer
+  // reads the outputs under their valids.
+  logic advance;
+
+  assign advance = track_valid || (|stage_valid);
+
   // Row context
   symbol_t incoming;
   symbol_t marked;
@@ -80,10 +87,12 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    symbol[1] <= incoming;
-    symbol[2] <= marked;
-    for (int stage = 3; stage <= 8; stage++) begin
-      symbol[stage] <= symbol[stage - 1];
+    if (advance) begin
+      symbol[1] <= incoming;
+      symbol[2] <= marked;
+      for (int stage = 3; stage <= 8; stage++) begin
+        symbol[stage] <= symbol[stage - 1];
+      end
     end
   end
 
@@ -133,8 +142,10 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    numerator <= numerator_sum;
-    denominator <= denominator_sum;
+    if (advance) begin
+      numerator <= numerator_sum;
+      denominator <= denominator_sum;
+    end
   end
 
   // Cycle 2: leading one of the denominator at bit e, the six bits below it, and the shifts that follow from e.
@@ -204,10 +215,12 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    positive <= !denominator[33] && found;
-    leading_zeros <= zeros_next;
-    fit_shift <= limit_next;
-    numerator_width <= numerator_width_next;
+    if (advance) begin
+      positive <= !denominator[33] && found;
+      leading_zeros <= zeros_next;
+      fit_shift <= limit_next;
+      numerator_width <= numerator_width_next;
+    end
   end
 
   // The index flops have a reset only so that synthesis keeps them ahead of the reciprocal table instead of folding
@@ -215,7 +228,7 @@ module burst_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
-    end else begin
+    end else if (advance) begin
       index <= index_next;
     end
   end
@@ -252,11 +265,13 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    digit_one <= digit_one_next;
-    digit_two <= digit_two_next;
-    digit_negative <= digit_negative_next;
-    aligned <= {{2{numerator[32]}}, numerator} <<< leading_zeros;
-    saturated <= numerator_width > fit_shift;
+    if (advance) begin
+      digit_one <= digit_one_next;
+      digit_two <= digit_two_next;
+      digit_negative <= digit_negative_next;
+      aligned <= {{2{numerator[32]}}, numerator} <<< leading_zeros;
+      saturated <= numerator_width > fit_shift;
+    end
   end
 
   // Cycles 4 and 5: aligned numerator times reciprocal, the Booth rows into a carry-save tree that is registered
@@ -309,11 +324,13 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
-      product_rows[row] <= level_2[row];
+    if (advance) begin
+      for (int row = 0; row < 4; row++) begin
+        product_rows[row] <= level_2[row];
+      end
+      product_sum <= csa_sum(level_3[0], level_3[1], level_3[2]);
+      product_carry <= csa_carry(level_3[0], level_3[1], level_3[2]);
     end
-    product_sum <= csa_sum(level_3[0], level_3[1], level_3[2]);
-    product_carry <= csa_carry(level_3[0], level_3[1], level_3[2]);
   end
 
   // Cycle 6: product bits 48:41 for either carry out of the low 24 bits, and that carry, all with the prefix adder
@@ -322,9 +339,11 @@ module burst_tracker (
   logic [7:0] quotient_1;
 
   always_ff @(posedge clk) begin
-    low_carry <= 1'(prefix_sum({10'd0, product_sum[23:0]}, {10'd0, product_carry[23:0]}, 1'b0) >> 24);
-    quotient_0 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b0) >> 17);
-    quotient_1 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b1) >> 17);
+    if (advance) begin
+      low_carry <= 1'(prefix_sum({10'd0, product_sum[23:0]}, {10'd0, product_carry[23:0]}, 1'b0) >> 24);
+      quotient_0 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b0) >> 17);
+      quotient_1 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b1) >> 17);
+    end
   end
 
   // Cycle 7: clamp, eps of the held peak
@@ -348,7 +367,9 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    peak_eps <= eps_next;
+    if (advance) begin
+      peak_eps <= eps_next;
+    end
   end
 
   // Loop update. With ferr = eps << (18 - SF), the new rate is r_b + rate_change and the new frequency is
@@ -391,15 +412,17 @@ module burst_tracker (
   assign base_high_sum = symbol[8].f_b[23:16] + shifted_high;
 
   always_ff @(posedge clk) begin
-    {base_carry_7, base_low_7} <= {1'b0, symbol[6].f_b[7:0]} + {1'b0, shifted_low};
+    if (advance) begin
+      {base_carry_7, base_low_7} <= {1'b0, symbol[6].f_b[7:0]} + {1'b0, shifted_low};
 
-    base_low_8 <= base_low_7;
-    {base_carry_8, base_middle_8} <= {1'b0, symbol[7].f_b[15:8]} + {1'b0, shifted_middle} + {8'd0, base_carry_7};
+      base_low_8 <= base_low_7;
+      {base_carry_8, base_middle_8} <= {1'b0, symbol[7].f_b[15:8]} + {1'b0, shifted_middle} + {8'd0, base_carry_7};
 
-    base_low_9 <= base_low_8;
-    base_high_9 <= base_high_sum + {7'd0, base_carry_8};
-    base_high_up_9 <= base_high_sum + {7'd0, base_carry_8} + 8'd1;
-    base_high_down_9 <= base_high_sum + {7'd0, base_carry_8} - 8'd1;
+      base_low_9 <= base_low_8;
+      base_high_9 <= base_high_sum + {7'd0, base_carry_8};
+      base_high_up_9 <= base_high_sum + {7'd0, base_carry_8} + 8'd1;
+      base_high_down_9 <= base_high_sum + {7'd0, base_carry_8} - 8'd1;
+    end
   end
 
   // Cycles 7 and 8: the upper rate bits, and the same plus and minus one
@@ -410,12 +433,14 @@ module burst_tracker (
   logic [15:0] rate_high_down_9;
 
   always_ff @(posedge clk) begin
-    rate_middle_up_8 <= {1'b0, symbol[7].r_b[15:8]} + 9'd1;
-    rate_middle_down_8 <= {1'b0, symbol[7].r_b[15:8]} - 9'd1;
+    if (advance) begin
+      rate_middle_up_8 <= {1'b0, symbol[7].r_b[15:8]} + 9'd1;
+      rate_middle_down_8 <= {1'b0, symbol[7].r_b[15:8]} - 9'd1;
 
-    rate_high_9 <= symbol[8].r_b[23:8];
-    rate_high_up_9 <= {symbol[8].r_b[23:16] + {7'd0, rate_middle_up_8[8]}, rate_middle_up_8[7:0]};
-    rate_high_down_9 <= {symbol[8].r_b[23:16] - {7'd0, rate_middle_down_8[8]}, rate_middle_down_8[7:0]};
+      rate_high_9 <= symbol[8].r_b[23:8];
+      rate_high_up_9 <= {symbol[8].r_b[23:16] + {7'd0, rate_middle_up_8[8]}, rate_middle_up_8[7:0]};
+      rate_high_down_9 <= {symbol[8].r_b[23:16] - {7'd0, rate_middle_down_8[8]}, rate_middle_down_8[7:0]};
+    end
   end
 
   // Cycle 7: eps of the symbol, 0 when weak, the rate change and the frequency step
@@ -433,21 +458,23 @@ module burst_tracker (
   end
 
   always_ff @(posedge clk) begin
-    eps_8 <= eps_7;
-    case (symbol[7].sf)
-      2'd0: begin
-        rate_change_8 <= 8'(eps_7) <<< 1;
-        frequency_step_8 <= (9'(eps_7) <<< 2) + 9'(eps_7);
-      end
-      2'd1: begin
-        rate_change_8 <= 8'(eps_up_1);
-        frequency_step_8 <= (9'(eps_7) <<< 1) + 9'(eps_up_1);
-      end
-      default: begin
-        rate_change_8 <= 8'(eps_up_4);
-        frequency_step_8 <= 9'(eps_7) + (9'(eps_up_4) <<< 1);
-      end
-    endcase
+    if (advance) begin
+      eps_8 <= eps_7;
+      case (symbol[7].sf)
+        2'd0: begin
+          rate_change_8 <= 8'(eps_7) <<< 1;
+          frequency_step_8 <= (9'(eps_7) <<< 2) + 9'(eps_7);
+        end
+        2'd1: begin
+          rate_change_8 <= 8'(eps_up_1);
+          frequency_step_8 <= (9'(eps_7) <<< 1) + 9'(eps_up_1);
+        end
+        default: begin
+          rate_change_8 <= 8'(eps_up_4);
+          frequency_step_8 <= 9'(eps_7) + (9'(eps_up_4) <<< 1);
+        end
+      endcase
+    end
   end
 
   // Cycle 8: low bytes of the new rate and frequency, with their carry or borrow in bits 9:8
@@ -455,8 +482,10 @@ module burst_tracker (
   logic signed [9:0] frequency_low_9;
 
   always_ff @(posedge clk) begin
-    rate_low_9 <= $signed({2'b00, symbol[8].r_b[7:0]}) + 10'(rate_change_8);
-    frequency_low_9 <= $signed({2'b00, base_middle_8}) + 10'(frequency_step_8);
+    if (advance) begin
+      rate_low_9 <= $signed({2'b00, symbol[8].r_b[7:0]}) + 10'(rate_change_8);
+      frequency_low_9 <= $signed({2'b00, base_middle_8}) + 10'(frequency_step_8);
+    end
   end
 
   // Cycle 8: counts and the close decision
@@ -526,28 +555,30 @@ module burst_tracker (
   assign tracker_write_data = word_10;
 
   always_ff @(posedge clk) begin
-    row_9 <= symbol[8].row;
-    count_9 <= symbol[8].count[6:0];
-    count_next_9 <= count_next;
-    miss_next_9 <= miss_next;
-    weak_9 <= symbol[8].weak_symbol;
-    missed_9 <= symbol[8].missed;
-    eps_9 <= eps_8;
-    close_9 <= lost || long_enough;
-    reason_9 <= lost ? 2'd0 : 2'd3;
+    if (advance) begin
+      row_9 <= symbol[8].row;
+      count_9 <= symbol[8].count[6:0];
+      count_next_9 <= count_next;
+      miss_next_9 <= miss_next;
+      weak_9 <= symbol[8].weak_symbol;
+      missed_9 <= symbol[8].missed;
+      eps_9 <= eps_8;
+      close_9 <= lost || long_enough;
+      reason_9 <= lost ? 2'd0 : 2'd3;
 
-    row_10 <= row_9;
-    word_10 <= {frequency, rate, count_next_9, miss_next_9, 5'd0};
-    record_10 <= {2'b00, row_9, weak_9, missed_9, value, {eps_9[5], eps_9}, count_9};
-    count_10 <= count_next_9;
-    close_10 <= close_9;
-    reason_10 <= reason_9;
+      row_10 <= row_9;
+      word_10 <= {frequency, rate, count_next_9, miss_next_9, 5'd0};
+      record_10 <= {2'b00, row_9, weak_9, missed_9, value, {eps_9[5], eps_9}, count_9};
+      count_10 <= count_next_9;
+      close_10 <= close_9;
+      reason_10 <= reason_9;
 
-    record_data <= record_10;
-    done_row <= row_10;
-    done_close <= track_closing || close_10;
-    done_reason <= reason_10;
-    done_symbol_count <= count_10;
+      record_data <= record_10;
+      done_row <= row_10;
+      done_close <= track_closing || close_10;
+      done_reason <= reason_10;
+      done_symbol_count <= count_10;
+    end
   end
 
   // Cycle 11: record and done report

@@ -49,13 +49,17 @@ module halfband_decimator #(
       end
     end
 
+    // The load condition stands alone as the outer if, because Yosys puts no clock gate on a flop whose
+    // synchronous clear outranks its enable.
     always_ff @(posedge clk) begin
-      if (clear) begin
-        line_i[c] <= '0;
-        line_q[c] <= '0;
-      end else if (take) begin
-        line_i[c] <= {line_i[c][13:0], sample_i};
-        line_q[c] <= {line_q[c][13:0], sample_q};
+      if (clear || take) begin
+        if (clear) begin
+          line_i[c] <= '0;
+          line_q[c] <= '0;
+        end else begin
+          line_i[c] <= {line_i[c][13:0], sample_i};
+          line_q[c] <= {line_q[c][13:0], sample_q};
+        end
       end
     end
   end
