@@ -399,19 +399,23 @@ module peak_detector (
         assign above_pending = slot_pending[stream][i-1];
       end
 
+      // The load condition stands alone as the outer if, because Yosys puts no clock gate on a flop whose
+      // synchronous clear outranks its enable.
       always_ff @(posedge clk) begin
-        if (clear) begin
-          slot_power[stream][i] <= '0;
-          slot_high[stream][i] <= 1'b1;
-          slot_index[stream][i] <= '1;
-        end else if (shift) begin
-          slot_power[stream][i] <= above_power;
-          slot_high[stream][i] <= above_high;
-          slot_index[stream][i] <= above_index;
-        end else if (candidate_beats[stream][i]) begin
-          slot_power[stream][i] <= previous_power[stream];
-          slot_high[stream][i] <= candidate_high;
-          slot_index[stream][i] <= previous_index;
+        if (clear || shift || candidate_beats[stream][i]) begin
+          if (clear) begin
+            slot_power[stream][i] <= '0;
+            slot_high[stream][i] <= 1'b1;
+            slot_index[stream][i] <= '1;
+          end else if (shift) begin
+            slot_power[stream][i] <= above_power;
+            slot_high[stream][i] <= above_high;
+            slot_index[stream][i] <= above_index;
+          end else begin
+            slot_power[stream][i] <= previous_power[stream];
+            slot_high[stream][i] <= candidate_high;
+            slot_index[stream][i] <= previous_index;
+          end
         end
       end
 
@@ -458,8 +462,12 @@ module peak_detector (
   end
 
   // Threshold: resolve the sum, mean = sum >> SF, thr = (alpha * mean) >> 4. Alpha is read four cycles before
-  // result_valid.
+  // result_valid. The stages are clocked from the first merged bin to the cycle of finish[6], which covers every
+  // cycle in which the sum or the size can move them, and the threshold is taken in that last cycle.
+  logic       summing;
   logic [1:0] size;
+
+  assign summing = merge_valid || (|finish);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,10 +483,12 @@ module peak_detector (
   logic [33:0] mean;
 
   always_ff @(posedge clk) begin
-    total_lower <= {1'b0, total_sum[20:0]} + {1'b0, total_carry[20:0]};
-    total_upper <= total_sum[40:21] + total_carry[40:21];
-    total <= {total_upper + {19'd0, total_lower[21]}, total_lower[20:0]};
-    mean <= 34'(total >> (4'd7 + {2'd0, size}));
+    if (summing) begin
+      total_lower <= {1'b0, total_sum[20:0]} + {1'b0, total_carry[20:0]};
+      total_upper <= total_sum[40:21] + total_carry[40:21];
+      total <= {total_upper + {19'd0, total_lower[21]}, total_lower[20:0]};
+      mean <= 34'(total >> (4'd7 + {2'd0, size}));
+    end
   end
 
   logic [7:0][41:0] scaled_rows;
@@ -504,11 +514,13 @@ module peak_detector (
   );
 
   always_ff @(posedge clk) begin
-    scaled_sum <= scaled_sum_next;
-    scaled_carry <= scaled_carry_next;
-    scaled_lower <= {1'b0, scaled_sum[20:0]} + {1'b0, scaled_carry[20:0]};
-    scaled_upper <= scaled_sum[41:21] + scaled_carry[41:21];
-    level <= 38'({scaled_upper + {20'd0, scaled_lower[21]}, scaled_lower[20:0]} >> 4);
+    if (summing) begin
+      scaled_sum <= scaled_sum_next;
+      scaled_carry <= scaled_carry_next;
+      scaled_lower <= {1'b0, scaled_sum[20:0]} + {1'b0, scaled_carry[20:0]};
+      scaled_upper <= scaled_sum[41:21] + scaled_carry[41:21];
+      level <= 38'({scaled_upper + {20'd0, scaled_lower[21]}, scaled_lower[20:0]} >> 4);
+    end
   end
 
   // Results from the low list, which holds the overall top three once drained. They hold until the next
