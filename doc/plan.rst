@@ -744,10 +744,12 @@ Yosys's equivalence checker. A change of a reset value cannot be an equivalence,
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is the routed database of the release run at 8323ea4, signed off, and ``make signoff`` still builds
-it from the frozen RTL. Later changes are functional ECOs on that database. Each has an RTL, model and test patch
-in ``eco/`` that the Makefile applies to a copy of the tree, a script that edits the routed database, and a
-sign-off configuration of its own.
+Release 1.0 is the routed database of the release run at 8323ea4. Release 1.1 was a functional ECO on that
+database, with its RTL, model and test change as a patch in ``eco/`` that the Makefile applied to a copy of the
+tree. Both are built from commit 289876d (``make signoff THREADS=8`` there builds release 1.0 and then the ECO).
+Release 1.2 starts from release 1.1's function, with ``eco/half_bin_rounding.patch`` applied in the tree, and is a
+new layout of it with the clock and register power changes below. The hand-off's interface stays that of release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -763,6 +765,15 @@ sign-off configuration of its own.
        the up peak had been rounded up (Preamble search, Rounding of delta). With t odd, the pairing now rounds
        delta down when the down peak's right neighbour is the larger. The bench's ``half_bin`` run fails on
        release 1.0 and passes on 1.1.
+   * - 1.2
+     - none (in the tree)
+     - halfband_decimator, burst_tracker, peak_detector, and the clock tree stage
+     - Power. In the release 1.1 run of 289876d, sign-off's power/instances.tsv gave 34.44 mW to the 10,232 scan
+       flops, 34.1 mW of it to the 6,845 registers clocked in every cycle, and 14.20 mW to the 852 clk_core leaf
+       buffers (buf_8) of ungated clusters. The decimator's delay lines, the tracker's datapath and the peak
+       detector's slots and threshold stages now load under an enable, which synthesis turns into a clock gate
+       (Power, Register clock gating). The leaves are rebuilt with fewer, fuller clusters and buf_4 drivers
+       (Clock trees). No port sees a change.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -944,14 +955,26 @@ the centre of its registers. The trunk nets above the taps are routed on Metal4 
 spacing.
 
 Below each tap we build the tree ourselves, in three fixed levels. The registers of a tap are split by location
-into clusters of at most eight, and each cluster is driven by one buf_8 at its middle. A cluster of gated registers
-gets a copy of their clock gate, on the same enable, with the buf_8 behind it. The tap then drives these cluster
-drivers through group buffers (buf_8), at most eight a group, placed at the middle of their clusters. An ungated
-register therefore sits two cells below its tap (group buffer, leaf buffer) and a gated one three (group buffer,
-gate copy, leaf buffer). A tap with at most eight cluster drivers needs no group buffers. The tree builder did this
-part before, with the gate copies as sinks, and gave a tap two to five levels above its registers. After the tap
-balancing the deepest tap set the insertion of the whole domain. In the release run at 60c5dcd clk_core missed
-2.7 ns by 21 ps on 19 pins behind one tap whose gate copies sat under three buf_8 levels.
+into the fewest clusters of at most eight, by cuts across the longer side in proportion to the clusters on each
+side, so that the clusters come out nearly full. Each ungated cluster is driven by one buf_4 at its middle. A
+cluster of gated registers gets a copy of their clock gate, on the same enable, with a buf_4 behind it. The tap
+then drives these cluster drivers through group buffers (buf_8), at most eight a group, split the same way and
+placed at the middle of their clusters. An ungated register therefore sits two cells below its tap (group
+buffer, leaf driver) and a gated one three (group buffer, gate copy, leaf driver). A tap with at most eight cluster
+drivers needs no group buffers. The tree builder did this part before release 1.0, with the gate copies as sinks,
+and gave a tap two to five levels above its registers. After the tap balancing the deepest tap set the insertion
+of the whole domain.
+
+The leaf driver's size follows its load. Eight register clock pins take 23.5 fF (2.94 fF each at the typical
+corner), and a cluster's wire about 0.145 fF a um of its length. Half the clusters span less than 80 um (half
+perimeter), about 14 fF of wire, and 99% less than 280 um. A buf_4 (3.7 fF of input) keeps every register's clock
+slew under 90 ps at the typical corner against sign-off's 150 ps, where a buf_2 made the latest clk_core register
+0.2 ns later. A cluster that spans more than 200 um, along an SRAM's data pins say, carries up to 60 fF of wire and
+keeps a buf_8. Up to release 1.1 every leaf driver and group buffer was a buf_8 (8.6 fF of input). A buf_8 leaf took
+16.7 uW in the routed release 1.1 run, most of it the cell's own internal power, and the group buffers paid for the
+larger inputs on their nets as well. The group buffers stay buf_8, because with buf_4 groups the latest clk_core
+register moved 0.17 ns later, more than the insertion margin. Fuller clusters need about a fifth fewer drivers
+than halving did, which left clusters of four to eight registers.
 
 A tap that arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
 An SRAM clock pin gets the same against the earliest register of its tap, so that no macro is clocked early
@@ -981,6 +1004,98 @@ to 1.793 ns with 0.348 ns (slow corner, func). The global-route estimate came ou
 in the release run at 60c5dcd, mostly in the trunk: routed, the feed takes 0.74 ns and the branches 0.63 ns. The
 insertion limit holds by 22 ps. In the release run at 8323ea4 clk_core reads 2.243 to 2.632 ns
 (skew 0.389 ns) and clk_smp 1.451 to 1.796 ns (0.345 ns), and the limit holds by 68 ps.
+
+Power
+-----
+
+Sign-off measures power on the bench's workload run (SF 9 on every channel), simulated on the final netlist
+with extracted parasitics, in func mode at the typical corner. In the release 1.1 run of 289876d it read
+76.69 mW: 34.99 mW in registers, 29.59 mW in the clock network, 7.50 mW in the SRAMs and 4.61 mW in logic.
+Summed by cell from that run's power/instances.tsv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power
+   * - Scan flops (sdfrbpq_1)
+     - 10,232
+     - 34.44 mW, of which 34.1 mW in the 6,845 ungated ones
+   * - clk_core leaf buffers of ungated clusters (buf_8)
+     - 852
+     - 14.20 mW
+   * - clk_core group buffers (buf_8)
+     - 280
+     - 6.45 mW
+   * - clk_core tap buffers (buf_16)
+     - 51
+     - 2.07 mW
+   * - clk_smp taps, group and leaf buffers
+     - 290
+     - 2.59 mW
+   * - Clock gates and their copies (slgcp_1)
+     - 791
+     - 1.87 mW
+   * - clk_core leaf buffers behind a gate copy (buf_8)
+     - 568
+     - 0.90 mW
+   * - Trunks, branches and feeds (buf_16)
+     - 24
+     - 1.12 mW
+
+A register behind a closed gate takes under 1 uW, and an ungated one on clk_core about 5 uW, most of it in its
+clock pin. A leaf behind a gate copy costs a tenth of an ungated one.
+
+Targets
+~~~~~~~
+
+The block must take at most 60 mW at sign-off's workload, and its clock network at most 18 mW (goals of the
+sign-off configuration). They follow from the table. Sizing the leaf drivers to their load and filling the
+clusters takes the ungated leaves and the group buffers (20.65 mW) to about a third, which saves about 13 mW of
+the clock network and leaves about 16.6 mW. Gating the registers that hold their value in most workload cycles
+saves at least a fifth of the ungated registers' 34.1 mW, about 6 mW. That gives about 57.7 mW in all. The
+targets leave about 2 mW and 1.4 mW for the estimates.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives every enable that at least eight flops share a clock gate (Yosys ``clockgate``, sg13g2_slgcp_1,
+with its test enable joined to scan_en by the scan stage). A register is gated when its RTL loads it under an
+enable. Yosys finds no enable in a register whose synchronous clear has priority over its load
+(``if (clear) ... else if (load) ...``), so such a register is written with the load condition outside
+(``if (clear || load)``), which is the same logic.
+
+A workload simulation of the release 1.1 RTL counted, for each register, the share of its clock's cycles in which
+it took a new value. The decimator's delay lines (1,440 clk_smp flops) load in 5.1% of the cycles, the tracker's
+datapath (1,275 clk_core flops) in 0.1%, and the peak detector's slots and threshold stages (about 500) in under
+8%. Each now loads under an enable that the design already has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Why the ports see no change
+   * - Decimator delay lines and folded sums (halfband_decimator)
+     - clear or take
+     - The same logic as before, with the load condition outside. Every register holds the same value in every cycle.
+   * - Peak detector top-three slots (peak_detector)
+     - clear, shift or a candidate that beats the slot
+     - The same logic as before, with the load condition outside.
+   * - Burst tracker datapath stages (burst_tracker)
+     - ``advance``, a symbol in any stage
+     - A stage reads only earlier stages and the inputs, and the enable holds from a symbol's first cycle until
+       its last stage has loaded, so every symbol sees the values of release 1.1. Between symbols the stages may
+       hold other values, and nothing reads them there (the scheduler, the output unit and the burst-state port
+       take the tracker's outputs only under their valids).
+   * - Peak detector threshold stages (peak_detector)
+     - ``summing``, a merged bin or a finishing step
+     - ``level`` is read only in the seventh cycle after the last merged bin, and depends only on loads in the
+       six cycles before, all under the enable.
+
+The bench exercises every new enable both ways (coverage of both arms of each new condition), and sign-off's
+equivalence check proves the final netlist against this RTL.
 
 ECO stage
 ---------
