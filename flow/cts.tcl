@@ -194,9 +194,12 @@ proc make_taps {leaves net name} {
     set tap [trunk_buffer ${name}_$index $x $y $net]
     set gated {}
     set ungated {}
+    set macro_pins {}
     foreach leaf $group {
       lassign $leaf iterm x y gate
-      if {$gate eq ""} {
+      if {$gate eq "" && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $leaf
+      } elseif {$gate eq ""} {
         lappend ungated $leaf
       } else {
         dict lappend gated $gate $leaf
@@ -211,6 +214,12 @@ proc make_taps {leaves net name} {
         lappend inputs [cluster_buffer $cluster "${name}_${index}_leaf_$part" $::leaf_buffer]
         incr part
       }
+    }
+    # An SRAM clock pin gets a driver of its own: in a cluster with registers spread along the
+    # SRAM's pin row, its slew passed 150 ps at the typical corner
+    foreach leaf $macro_pins {
+      lappend inputs [cluster_buffer [list $leaf] "${name}_${index}_leaf_$part" $::long_leaf_buffer]
+      incr part
     }
     dict for {gate members} $gated {
       set part 0

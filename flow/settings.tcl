@@ -167,7 +167,9 @@ set tap_fanout 8
 # Leaf drivers take at most eight register clock pins (about 25 fF with their wire), which a buf_4
 # drives within the clock slew limit. Group buffers drive eight leaf drivers spread over a tap.
 set leaf_buffer sg13g2_buf_4
-set gated_leaf_buffer sg13g2_buf_4
+# Behind a gate copy a buf_8: those leaves switch only while their gate is open, and the gate copy
+# with a buf_4 made the gated registers the latest of clk_core
+set gated_leaf_buffer sg13g2_buf_8
 # A cluster spread wider than this (half perimeter, um), along an SRAM's pin row say, adds up to
 # 60 fF of wire and gets a buf_8
 set leaf_long_span 200.0
