@@ -957,7 +957,8 @@ spacing.
 Below each tap we build the tree ourselves, in three fixed levels. The registers of a tap are split by location
 into the fewest clusters of at most eight, by cuts across the longer side in proportion to the clusters on each
 side, so that the clusters come out nearly full. Each ungated cluster is driven by one buf_4 at its middle. A
-cluster of gated registers gets a copy of their clock gate, on the same enable, with a buf_4 behind it. The tap
+cluster of gated registers gets a copy of their clock gate, on the same enable, with a buf_8 behind it, and each
+SRAM clock pin gets a buf_8 of its own. The tap
 then drives these cluster drivers through group buffers (buf_8), at most eight a group, split the same way and
 placed at the middle of their clusters. An ungated register therefore sits two cells below its tap (group
 buffer, leaf driver) and a gated one three (group buffer, gate copy, leaf driver). A tap with at most eight cluster
@@ -970,7 +971,9 @@ corner), and a cluster's wire about 0.145 fF a um of its length. Half the cluste
 perimeter), about 14 fF of wire, and 99% less than 280 um. A buf_4 (3.7 fF of input) keeps every register's clock
 slew under 90 ps at the typical corner against sign-off's 150 ps, where a buf_2 made the latest clk_core register
 0.2 ns later. A cluster that spans more than 200 um, along an SRAM's data pins say, carries up to 60 fF of wire and
-keeps a buf_8. Up to release 1.1 every leaf driver and group buffer was a buf_8 (8.6 fF of input). A buf_8 leaf took
+keeps a buf_8. An SRAM clock pin in such a cluster read 154 ps, hence its own driver. Behind a gate copy a buf_4
+made the gated registers the latest of clk_core, 33 ps later than with a buf_8, and those leaves switch only while
+their gate is open, so they keep the buf_8. Up to release 1.1 every leaf driver and group buffer was a buf_8 (8.6 fF of input). A buf_8 leaf took
 16.7 uW in the routed release 1.1 run, most of it the cell's own internal power, and the group buffers paid for the
 larger inputs on their nets as well. The group buffers stay buf_8, because with buf_4 groups the latest clk_core
 register moved 0.17 ns later, more than the insertion margin. Fuller clusters need about a fifth fewer drivers
