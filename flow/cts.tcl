@@ -594,10 +594,11 @@ if {$clock_trunk} {
     }
 
     # An SRAM clock pin must not arrive ahead of its tap's registers (its write pins' hold
-    # needs that), so it gets a balance buffer for every balance_step that it is early.
+    # needs that). With a driver of its own it comes 40 to 75 ps early, less than a step, so it
+    # gets a balance buffer for every balance_step or part of one past macro_early_allowance.
     foreach macro $early_macros {
       lassign $macro iterm early
-      set count [expr {max(0, int($early / $balance_step))}]
+      set count [expr {$early > $macro_early_allowance ? int(ceil($early / $balance_step)) : 0}]
       set inst [$iterm getInst]
       set pin_name "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
       set driver [[driver_of [$iterm getNet]] getInst]

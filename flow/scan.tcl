@@ -7,7 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Rough placement for the chain order and the pins
 global_placement -skip_io -density $place_density -overflow $scan_place_overflow \
   -pad_left $place_pad_global -pad_right $place_pad_global
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+if {$pin_start_def eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+}
 
 # One tie cell beside each tied pin, now that the pins have places
 foreach tie [list $tie_low $tie_high] {

@@ -164,8 +164,8 @@ set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set trunk_route_layers {Metal4 Metal5}
 set tap_size 140
 set tap_fanout 8
-# Leaf drivers take at most eight register clock pins (about 25 fF with their wire), which a buf_4
-# drives within the clock slew limit. Group buffers drive eight leaf drivers spread over a tap.
+# Leaf drivers take at most eight register clock pins and their wire (about 37 fF for a cluster of
+# median size), which a buf_4 drives within the clock slew limit. Group buffers drive eight leaf drivers spread over a tap.
 set leaf_buffer sg13g2_buf_4
 # Behind a gate copy a buf_8: those leaves switch only while their gate is open, and the gate copy
 # with a buf_4 made the gated registers the latest of clk_core
@@ -181,6 +181,7 @@ set smp_reach 800.0
 # An early tap gets one balance buffer for every balance_step that it arrives early
 set balance_buffer sg13g2_buf_8
 set balance_step 0.12
+set macro_early_allowance 0.02
 # Timing repair after the tree. Only this cell serves as a hold delay cell.
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # Sign-off read setup about 0.4 ns worse than placement parasitics after the tree (its own
