@@ -280,11 +280,15 @@ module scheduler #(
 
   // Selected row or channel. A row's next start advances when its read is granted, at least one cycle into
   // S_READ, so the sum is taken from flops. A channel's window advances in S_SELECT so that S_SETTLE sees it.
+  // The sum is only clocked in S_READ, because the grant is its only reader and job_window and job_sf hold
+  // from S_SELECT on.
   logic [23:0] advanced_row_start;
   logic [23:0] selected_search_next;
 
   always_ff @(posedge clk) begin
-    advanced_row_start <= job_window + symbol_length(job_sf);
+    if (job_state == S_READ) begin
+      advanced_row_start <= job_window + symbol_length(job_sf);
+    end
   end
 
   assign selected_search_next = search_next[job_channel[CHANNEL_BITS-1:0]];
@@ -454,12 +458,15 @@ module scheduler #(
 
   // Search walk: six jobs per window, a dropped window moves on at once. The next window of every channel is kept
   // ready in flops. Neither search_next nor channel_sf changes in the pick cycle without a restart, and a restart
-  // overrides the step, so the copy is never stale when S_SELECT takes it.
+  // overrides the step, so the copy is never stale when S_SELECT takes it. The copies are clocked only in a
+  // search pick, because the S_SELECT that follows it is their only reader.
   logic [CHANNELS-1:0][23:0] search_step;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      search_step[c] <= search_next[c] + half_symbol(channel_sf[c]);
+    if (pick_search) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        search_step[c] <= search_next[c] + half_symbol(channel_sf[c]);
+      end
     end
   end
 
