@@ -90,7 +90,9 @@ module ring_writer #(
     // running_fell only selects a 2-bit step. The bits above the lane then only choose, by the
     // carry of lane + step, between values formed ahead of it. The upper part plus one is
     // registered a cycle ahead. It is stale only in the cycle after the upper part changed, when
-    // bits 7:2 are 0 and cannot carry into it.
+    // bits 7:2 are 0 and cannot carry into it. It is clocked only for a count write while bits
+    // 7:2 are 0. Bits 7:2 step by one at most, so the last such write comes after the upper part
+    // last changed and before the next carry into it.
     always_comb begin
       count_step = 2'd0;
       if (running_fell) begin
@@ -108,7 +110,7 @@ module ring_writer #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_high_up <= 16'd1;
-      end else begin
+      end else if (count[c][7:2] == 6'd0 && (running_fell || take)) begin
         count_high_up[7:0] <= count[c][15:8] + 8'd1;
         count_high_up[15:8] <= count[c][23:16] + {7'd0, &count[c][15:8]};
       end
