@@ -270,20 +270,33 @@ module config_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (symbol_push) begin
-      push_first <= record_data;
-    end else if (close_push) begin
-      push_first <= close_record;
-    end else begin
-      push_first <= response_data;
+  // The stage is clocked in a push and in the cycle after one. In any other cycle it would take response_data
+  // again, which has not moved since response_data only loads in the cycle before a response push. The reset
+  // gives the stage the value of response_data, which an empty FIFO shows on sym_data before the first push.
+  logic push_active;
+
+  assign push_active = symbol_push || close_push || response_push || push_count != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_first <= 32'd0;
+      push_second <= 32'd0;
+      push_third <= 32'd0;
+    end else if (push_active) begin
+      if (symbol_push) begin
+        push_first <= record_data;
+      end else if (close_push) begin
+        push_first <= close_record;
+      end else begin
+        push_first <= response_data;
+      end
+      if (symbol_push & close_push) begin
+        push_second <= close_record;
+      end else begin
+        push_second <= response_data;
+      end
+      push_third <= response_data;
     end
-    if (symbol_push & close_push) begin
-      push_second <= close_record;
-    end else begin
-      push_second <= response_data;
-    end
-    push_third <= response_data;
   end
 
   // FIFO storage, the head is also held in sym_data
