@@ -6,6 +6,8 @@
 // |x| <= 128 and |table| <= 511.
 module dechirp (
   input  logic            clk,
+  input  logic            vector_enable,
+  input  logic            result_enable,
   input  logic [3:0][1:0] i_select,
   input  logic [3:0][1:0] q_select,
   input  logic [3:0]      i_cos_negative,
@@ -83,17 +85,21 @@ module dechirp (
   logic [17:0]      imag_sum;
 
   always_ff @(posedge clk) begin
-    real_vectors <= reduce(product_rows(i_select, i_cos_negative, cos_magnitude, q_select, q_sin_negative,
-                                        sin_magnitude));
-    imag_vectors <= reduce(product_rows(q_select, q_cos_negative, cos_magnitude, i_select, i_sin_negative,
-                                        sin_magnitude));
+    if (vector_enable) begin
+      real_vectors <= reduce(product_rows(i_select, i_cos_negative, cos_magnitude, q_select, q_sin_negative,
+                                          sin_magnitude));
+      imag_vectors <= reduce(product_rows(q_select, q_cos_negative, cos_magnitude, i_select, i_sin_negative,
+                                          sin_magnitude));
+    end
   end
 
   assign real_sum = real_vectors[0] + real_vectors[1];
   assign imag_sum = imag_vectors[0] + imag_vectors[1];
 
   always_ff @(posedge clk) begin
-    result <= {real_sum[17:2], imag_sum[17:2]};
+    if (result_enable) begin
+      result <= {real_sum[17:2], imag_sum[17:2]};
+    end
   end
 
 endmodule

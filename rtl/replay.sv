@@ -248,11 +248,17 @@ module replay #(
   digits_t     odd_digits;
   logic [3:0]  valid_delay;
 
+  // Each stage up to fill_even and fill_odd is clocked only while a pair is in it, since the FFT fill reads
+  // them only under fill_valid. In that cycle a stage takes what it would take if clocked every cycle.
   always_ff @(posedge clk) begin
-    sample_even <= lanes[lane_even];
-    sample_odd <= lanes[lane_odd];
-    even_digits <= booth_digits(sample_even, sign_ahead[0], sign_ahead[1]);
-    odd_digits <= booth_digits(sample_odd, sign_ahead[2], sign_ahead[3]);
+    if (emit) begin
+      sample_even <= lanes[lane_even];
+      sample_odd <= lanes[lane_odd];
+    end
+    if (valid_delay[0]) begin
+      even_digits <= booth_digits(sample_even, sign_ahead[0], sign_ahead[1]);
+      odd_digits <= booth_digits(sample_odd, sign_ahead[2], sign_ahead[3]);
+    end
   end
 
   // Pair numbers are counted at the output, where the pairs leave in order
@@ -275,6 +281,8 @@ module replay #(
   // Dechirp of both samples
   dechirp u_dechirp_even (
     .clk            (clk),
+    .vector_enable  (valid_delay[1]),
+    .result_enable  (valid_delay[2]),
     .i_select       (even_digits.i_select),
     .q_select       (even_digits.q_select),
     .i_cos_negative (even_digits.i_cos_negative),
@@ -288,6 +296,8 @@ module replay #(
 
   dechirp u_dechirp_odd (
     .clk            (clk),
+    .vector_enable  (valid_delay[1]),
+    .result_enable  (valid_delay[2]),
     .i_select       (odd_digits.i_select),
     .q_select       (odd_digits.q_select),
     .i_cos_negative (odd_digits.i_cos_negative),
