@@ -152,10 +152,14 @@ module halfband_decimator #(
   assign newer_q = channel_q[tap_newer];
   assign older_q = channel_q[tap_older];
 
+  // Pre-add and multiply are clocked only for a step in them, because the accumulator takes a product only
+  // under multiply_flags[0]. A clear drops the flags, so a step it cuts off is never read.
   always_ff @(posedge clk) begin
-    folded_i <= newer_i + older_i;
-    folded_q <= newer_q + older_q;
-    weight <= coefficient;
+    if (stepping) begin
+      folded_i <= newer_i + older_i;
+      folded_q <= newer_q + older_q;
+      weight <= coefficient;
+    end
   end
 
   // Multiply
@@ -164,8 +168,10 @@ module halfband_decimator #(
   logic [2:0]         multiply_flags;
 
   always_ff @(posedge clk) begin
-    product_i <= folded_i * weight;
-    product_q <= folded_q * weight;
+    if (select_flags[0]) begin
+      product_i <= folded_i * weight;
+      product_q <= folded_q * weight;
+    end
   end
 
   // Accumulate
