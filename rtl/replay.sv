@@ -33,6 +33,7 @@ module replay #(
   logic        skip_word;
   logic        emit_second;
   logic        emit;
+  logic [3:0]  valid_delay;
   logic [63:0] word_selected;
   logic [63:0] word_current;
   logic [63:0] word_previous;
@@ -179,17 +180,18 @@ module replay #(
   end
 
   table_oscillator u_oscillator (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .load       (oscillator_load),
-    .f0         (start_f0),
-    .r          (start_r),
-    .advance    (emit),
-    .sign_ahead (sign_ahead),
-    .sin_even   (sin_even),
-    .cos_even   (cos_even),
-    .sin_odd    (sin_odd),
-    .cos_odd    (cos_odd)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load          (oscillator_load),
+    .f0            (start_f0),
+    .r             (start_r),
+    .advance       (emit),
+    .lookup_enable (valid_delay[0]),
+    .sign_ahead    (sign_ahead),
+    .sin_even      (sin_even),
+    .cos_even      (cos_even),
+    .sin_odd       (sin_odd),
+    .cos_odd       (cos_odd)
   );
 
   // Samples wait two cycles for the oscillator, the second as radix-4 Booth digits for the dechirp. Each digit
@@ -246,7 +248,6 @@ module replay #(
   logic [15:0] sample_odd;
   digits_t     even_digits;
   digits_t     odd_digits;
-  logic [3:0]  valid_delay;
 
   // Each stage up to fill_even and fill_odd is clocked only while a pair is in it, since the FFT fill reads
   // them only under fill_valid. In that cycle a stage takes what it would take if clocked every cycle.

@@ -10,6 +10,7 @@ module table_oscillator (
   input  logic [23:0]       f0,
   input  logic [23:0]       r,
   input  logic              advance,
+  input  logic              lookup_enable,
   output logic [3:0]        sign_ahead,
   output logic [8:0]        sin_even,
   output logic [8:0]        cos_even,
@@ -32,16 +33,25 @@ module table_oscillator (
     end
   end
 
-  // Accumulators
+  // Accumulators. The phase has its load condition as the outer if, because Yosys puts no clock
+  // gate on a flop whose synchronous clear outranks its enable.
+  always_ff @(posedge clk) begin
+    if (load || (advance && !prime)) begin
+      if (load) begin
+        phase <= '0;
+      end else begin
+        phase <= phase + pair_step;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      phase <= '0;
       frequency <= f0;
       pair_step <= {f0[22:0], 1'b0};
     end else if (prime) begin
       pair_step <= pair_step + r;
     end else if (advance) begin
-      phase <= phase + pair_step;
       frequency <= frequency + {r[22:0], 1'b0};
       pair_step <= pair_step + {r[21:0], 2'b00};
     end
@@ -65,11 +75,13 @@ module table_oscillator (
 
   // These flops have a reset only to keep synthesis from merging them into the table as a
   // registered read port, which would move them behind the table and into the adder's cycle.
+  // They and the table outputs are clocked only for a pair on its way to the dechirp (advance,
+  // then lookup_enable), since the replay reads signs and magnitudes only for such a pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_index <= '0;
       negative <= '0;
-    end else begin
+    end else if (advance) begin
       table_index[0] <= phase[22] ? ~phase[21:14] : phase[21:14];
       table_index[1] <= phase[22] ? phase[21:14] : ~phase[21:14];
       table_index[2] <= phase_odd[22] ? ~phase_odd[21:14] : phase_odd[21:14];
@@ -94,7 +106,9 @@ module table_oscillator (
     );
 
     always_ff @(posedge clk) begin
-      value[k] <= magnitude[k];
+      if (lookup_enable) begin
+        value[k] <= magnitude[k];
+      end
     end
   end
 
