@@ -1071,8 +1071,12 @@ enable. Yosys finds no enable in a register whose synchronous clear has priority
 
 A workload simulation of the release 1.1 RTL counted, for each register, the share of its clock's cycles in which
 it took a new value. The decimator's delay lines (1,440 clk_smp flops) load in 5.1% of the cycles, the tracker's
-datapath (1,275 clk_core flops) in 0.1%, and the peak detector's slots and threshold stages (about 500) in under
-8%. Each now loads under an enable that the design already has.
+datapath (1,275 clk_core flops) in 0.1%, the peak detector's slots and threshold stages (about 500) in under 8%,
+the replay pipeline (411) in 7.2%, and the scheduler's, ring writer's and output unit's idle registers (about 280)
+almost never. Each now loads under an enable that the design already has. Synthesis puts 7,762 of the 10,322
+flops behind a clock gate, against 3,815 of 10,324 in release 1.1. The rest load in most cycles (the FFT engine's
+pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not be shown to keep the function
+(the peak detector's stream pipeline, about 600 flops).
 
 .. list-table::
    :header-rows: 1
@@ -1080,9 +1084,13 @@ datapath (1,275 clk_core flops) in 0.1%, and the peak detector's slots and thres
    * - Registers
      - Enable
      - Why the ports see no change
-   * - Decimator delay lines and folded sums (halfband_decimator)
+   * - Decimator delay lines (halfband_decimator)
      - clear or take
      - The same logic as before, with the load condition outside. Every register holds the same value in every cycle.
+   * - Decimator pre-add and multiply (halfband_decimator)
+     - ``stepping``, and the first select flag
+     - The accumulator takes a product only under its multiply flag, and a clear drops the flags, so no step
+       that the enable leaves out is ever read.
    * - Peak detector top-three slots (peak_detector)
      - clear, shift or a candidate that beats the slot
      - The same logic as before, with the load condition outside.
@@ -1092,6 +1100,24 @@ datapath (1,275 clk_core flops) in 0.1%, and the peak detector's slots and thres
        its last stage has loaded, so every symbol sees the values of release 1.1. Between symbols the stages may
        hold other values, and nothing reads them there (the scheduler, the output unit and the burst-state port
        take the tracker's outputs only under their valids).
+   * - Scheduler search step and advanced row start (scheduler)
+     - a search pick, and the read state
+     - ``search_step`` is read only in the select state right after a search pick. ``advanced_row_start`` is read
+       only on the grant, which comes at the earliest in the second read cycle, and its inputs change only in
+       the select state.
+   * - Ring writer high count (ring_writer)
+     - a count write while count bits 7:2 are 0
+     - Those bits step by at most one and pass through 0 before they carry, so the last load comes after the
+       upper part last changed and before the next carry reads it.
+   * - Output push stages (config_output)
+     - a push in this cycle or the last
+     - Without a push the stage would take ``response_data`` again, which has not moved. The stages now reset
+       to 0, the reset value of ``response_data``, so they match release 1.1 from the first clock edge.
+   * - Replay, dechirp and oscillator pipeline (replay, dechirp, table_oscillator)
+     - a pair in the stage (``emit``, then the valid delay line), and the oscillator's ``advance``
+     - Each stage takes the same value as before in the cycle that it holds a pair, and the FFT engine reads the
+       fill words only under ``fill_valid``. The oscillator's phase keeps its old load condition, written
+       outside its clear.
    * - Peak detector threshold stages (peak_detector)
      - ``summing``, a merged bin or a finishing step
      - ``level`` is read only in the seventh cycle after the last merged bin, and depends only on loads in the
