@@ -110,6 +110,36 @@ proc partition {leaves size} {
   return [split_parts $leaves [expr {max(1, $count)}]]
 }
 
+# Leaf clusters are also kept narrow
+proc leaf_clusters {leaves span} {
+  set parts {}
+  foreach part [partition $leaves $::cts_cluster_size] {
+    lappend parts {*}[split_wide $part $span]
+  }
+  return $parts
+}
+
+proc span_of {leaves} {
+  set xs [lmap leaf $leaves {lindex $leaf 1}]
+  set ys [lmap leaf $leaves {lindex $leaf 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halve a part until it spans at most the given length. Once most of a tap's registers are gated,
+# the few ungated ones lie far apart, and a full cluster of them spanned 760 um. A gated cluster
+# switches only while its gate is open, so its wire costs little, but each split costs a gate
+# copy that switches in every cycle: it may span more.
+proc split_wide {leaves span} {
+  if {[llength $leaves] < 2 || [span_of $leaves] <= $span} {
+    return [list $leaves]
+  }
+  set parts {}
+  foreach part [split_parts $leaves 2] {
+    lappend parts {*}[split_wide $part $span]
+  }
+  return $parts
+}
+
 proc split_parts {leaves count} {
   if {$count <= 1} {
     return [list $leaves]
@@ -148,10 +178,7 @@ proc clock_net {name} {
 # A buffer at the middle of its leaves that drives them, as {input-iterm x y}
 proc cluster_buffer {cluster name master} {
   lassign [centre $cluster] x y
-  set xs [lmap leaf $cluster {lindex $leaf 1}]
-  set ys [lmap leaf $cluster {lindex $leaf 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span > $::leaf_long_span} {
+  if {[span_of $cluster] > $::leaf_long_span} {
     set master $::long_leaf_buffer
   }
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -209,7 +236,7 @@ proc make_taps {leaves net name} {
     # Cluster drivers
     set inputs {}
     set part 0
-    foreach cluster [partition $ungated $::cts_cluster_size] {
+    foreach cluster [leaf_clusters $ungated $::cts_cluster_span] {
       if {[llength $cluster]} {
         lappend inputs [cluster_buffer $cluster "${name}_${index}_leaf_$part" $::leaf_buffer]
         incr part
@@ -223,7 +250,7 @@ proc make_taps {leaves net name} {
     }
     dict for {gate members} $gated {
       set part 0
-      foreach cluster [partition $members $::cts_cluster_size] {
+      foreach cluster [leaf_clusters $members $::cts_gated_cluster_span] {
         if {[info exists ::gate_used($gate)]} {
           set copy [odb::dbInst_create [ord::get_db_block] $::gate_master "[$gate getName]_${name}_${index}_$part"]
           set output [clock_net "[[[$gate findITerm GCLK] getNet] getName]_${name}_${index}_$part"]

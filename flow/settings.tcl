@@ -150,6 +150,9 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Our own leaves: a cluster spans at most this (half perimeter, um), ungated and gated
+set cts_cluster_span 150.0
+set cts_gated_cluster_span 400.0
 set cts_macro_cluster_diameter 200
 set cts_buffer_distance 100
 # Trunks: for clk_core a feed from the controller to the middle of the strip, then a balanced
