@@ -16,6 +16,7 @@ export QT_QPA_PLATFORM ?= offscreen
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_SDC := constraints/glacier_demod_flow.sdc
+MODE_SDCS := $(foreach mode,func shift capture,constraints/$(DESIGN)_$(mode).sdc)
 
 # Content stamps
 # Each stage records a digest of its inputs beside its database and reruns when the digest
@@ -73,7 +74,7 @@ $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/place_global/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(MODE_SDCS))
 
 $(BUILD_DIR)/route_global/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC))
@@ -83,7 +84,7 @@ $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/route_global/$(DESIGN).odb FORCE
 
 # ECO on the routed database for the misses that routing leaves
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(MODE_SDCS))
 
 $(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC))
@@ -242,6 +243,21 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree failed on the delayed macro clock, as it must"; \
 	else \
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
+	fi
+
+# The clock tree stage must stop on a hold miss in one of sign-off's modes that it may not mend, and its
+# mode report must list the missed endpoints. It runs in a folder of its own whose place/ is this build's.
+.PHONY: modes_test
+modes_test: $(BUILD_DIR)/place/$(DESIGN).odb
+	@dir=$(BUILD_DIR)/modes_test; rm -rf $$dir; mkdir -p $$dir; ln -sfn ../place $$dir/place; \
+	if BUILD_DIR=$$dir FLOW_OVERRIDE=tests/cases/cts_mode_hold.tcl $(OPENROAD) flow/cts.tcl > $$dir/cts.log 2>&1; then \
+	  echo "cts_mode_hold: the stage passed, it must fail"; exit 1; \
+	fi; \
+	if grep -Eq "^FLOW FAIL: [1-9][0-9]* mode misses left, see " $$dir/cts.log \
+	  && grep -Eq "^shift +fast +hold +-[0-9.]+  \S" $$dir/cts/reports/modes.rpt; then \
+	  echo "the clock tree stage failed on cts_mode_hold, as it must: $$(grep '^FLOW FAIL' $$dir/cts.log)"; \
+	else \
+	  echo "cts_mode_hold: failed without the mode misses, see $$dir/cts.log"; exit 1; \
 	fi
 
 # The ECO stage must stop on router violations, on the antenna rule and on limits or slack missed after routing,

@@ -164,3 +164,299 @@ proc add_hold_guards {} {
   set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay \
     [get_ports {smp_i* smp_q* smp_chan* smp_valid cfg_data* cfg_valid sym_ready}]
 }
+
+# Parasitics as sign-off reads them
+# Extraction puts every wire of its session in order, and the detailed router then misreads the
+# wires (see check_router_wires), so it runs in a session of its own.
+proc extract_nominal {odb spef} {
+  set script [file rootname $spef].tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  if {[catch {exec openroad -no_init -exit -threads $::threads $script >& [file rootname $spef].log} message]} {
+    fail "extraction of $odb failed, see [file rootname $spef].log: $message"
+  }
+}
+
+# The extraction rules are nominal. Max RC at the slow corner is their capacitance times 1.12
+# and min RC at the fast corner times 0.88, so each corner reads a copy of the SPEF whose
+# capacitance unit carries its factor.
+proc read_corner_spefs {nominal} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+      fail "$nominal: no capacitance unit of 1 PF to scale"
+    }
+    set spef [file rootname $nominal]_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef
+  }
+}
+
+# Routed wires in the ECOs
+# Nets with a non-default rule (the clock_trunk nets) lose their wires in every round that
+# routes. The detailed router reads their wires back without the rule's tapers and finds spacing
+# violations on them that the routing stage did not have. The trunk that it routes again then
+# comes back with segments missing (paths of one point), and it reports no violation. Laid
+# again from their guides, the trunk nets come back whole and almost unchanged.
+proc nondefault_rule_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The detailed router writes a wire one segment, via or patch a path and reads such a wire
+# back as it was written, extended points included (the truncated ends on off-grid macro and
+# port pins). Once odb puts a wire in order, as extract_parasitics and read_def do for every
+# wire of their session, the reader joins an extended point after a turn to the segment
+# before the turn and stops with DRT-1010, and the ordering has already dropped every patch.
+# Such a session must not route.
+proc check_router_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set wires 0
+  set extended 0
+  set ordered {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr wires
+    $decoder begin $wire
+    set points 0
+    set vias 0
+    set has_extension 0
+    set in_order 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set points 0
+        set vias 0
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        incr points
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        incr points
+        set has_extension 1
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        incr vias
+      } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                          $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
+        set in_order 1
+      }
+      if {$points + $vias > 2 || $vias > 1} {
+        set in_order 1
+      }
+    }
+    if {$in_order} {
+      lappend ordered [$net getName]
+    } elseif {$has_extension} {
+      incr extended
+    }
+  }
+  puts "Routed wires: $wires, $extended of them with extended points, [llength $ordered] in order"
+  if {[llength $ordered]} {
+    fail "[llength $ordered] wires were put in order in this session (first [lindex $ordered 0]),\
+      and the detailed router misreads them"
+  }
+}
+
+# A path of one point, with no via or patch on it, is a segment the router has lost
+proc check_lone_points {} {
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set points 0
+    set shapes 0
+    set lone 0
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_END_DECODE} {
+        if {$points == 1 && $shapes == 0} {
+          incr lone
+        }
+        set points 0
+        set shapes 0
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+          break
+        }
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        incr points
+      } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]} {
+        incr shapes
+      }
+    }
+    if {$lone} {
+      lappend found "[$net getName] ($lone)"
+    }
+  }
+  if {[llength $found]} {
+    fail "[llength $found] nets have paths of one point after routing: [lrange $found 0 4]"
+  }
+  puts "Routed wires: no path of one point"
+}
+
+# Timing in sign-off's modes
+# Each mode and corner is read in a session of its own with only that corner loaded, as sign-off
+# reads it. With both corners in one session, a divided or generated clock gets the slow corner's
+# latency at the fast corner too, and the reading no longer matches sign-off's. Parasitics are
+# placement estimates, or with a SPEF the copies of it that read_corner_spefs scaled for each corner.
+proc read_modes {odb spef dir} {
+  file mkdir $dir
+  set results {}
+  foreach {mode sdc} $::mode_sdcs {
+    foreach corner $::corner_names {
+      set stem $dir/${mode}_$corner
+      set file [open $stem.tcl w]
+      puts $file "source flow/common.tcl"
+      puts $file "set ::clock_tree_built 1"
+      puts $file "set corner_names $corner"
+      puts $file "read_libraries"
+      puts $file "read_db $odb"
+      puts $file "source \$platform_dir/setRC.tcl"
+      puts $file "set_routing_layers -signal \[join \$signal_layers -\]"
+      if {$spef eq ""} {
+        puts $file "estimate_parasitics -placement"
+      } else {
+        puts $file "read_spef -corner $corner [file rootname $spef]_$corner.spef"
+      }
+      puts $file "read_checked_sdc $sdc"
+      puts $file "write_mode_reading $mode $corner $stem.result"
+      close $file
+      if {[catch {exec openroad -no_init -exit -threads $::threads $stem.tcl >& $stem.log} message]} {
+        fail "timing of mode $mode at the $corner corner failed, see $stem.log: $message"
+      }
+      set file [open $stem.result]
+      set lines [split [string trim [read $file]] \n]
+      close $file
+      if {[llength [lsearch -all -index 0 $lines reading]] != 1} {
+        fail "timing of mode $mode at the $corner corner: no reading in $stem.result"
+      }
+      lappend results {*}$lines
+    }
+  }
+  return $results
+}
+
+# One line a reading and one a missed endpoint, as Tcl lists
+proc write_mode_reading {mode corner file} {
+  set channel [open $file w]
+  set line [list reading $mode $corner]
+  foreach {check limit} {setup max hold min} {
+    lappend line [sta::worst_slack -$limit] [sta::total_negative_slack -$limit]
+  }
+  puts $channel $line
+  foreach {check limit} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $limit -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      puts $channel [list miss $mode $corner $check [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+    }
+  }
+  close $channel
+}
+
+proc mode_misses {results} {
+  lsearch -all -inline -index 0 $results miss
+}
+
+proc write_mode_report {file source results} {
+  set channel [open $file w]
+  puts $channel "# Written by $source, one session a mode and corner"
+  puts $channel [format "%-8s %-5s %9s %11s %9s %11s %7s %7s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
+    "setup" "hold"]
+  foreach line [lsearch -all -inline -index 0 $results reading] {
+    lassign $line - mode corner setup setup_tns hold hold_tns
+    set misses [lsearch -all -inline -index 1 [lsearch -all -inline -index 2 [mode_misses $results] $corner] $mode]
+    puts $channel [format "%-8s %-5s %9.3f %11.3f %9.3f %11.3f %7d %7d" $mode $corner $setup \
+      $setup_tns $hold $hold_tns \
+      [llength [lsearch -all -index 3 $misses setup]] [llength [lsearch -all -index 3 $misses hold]]]
+  }
+  set misses [mode_misses $results]
+  if {[llength $misses]} {
+    puts $channel "\nMissed endpoints (slack in ns), the worst 50:"
+    foreach miss [lrange [lsort -real -index 4 $misses] 0 49] {
+      lassign $miss - mode corner check slack pin
+      puts $channel [format "%-8s %-5s %-5s %8.3f  %s" $mode $corner $check $slack $pin]
+    }
+  }
+  close $channel
+}
+
+# A hold miss in any mode gets a delay cell ahead of its endpoint, as long as the flow's own
+# setup reading of that pin stays at mode_setup_floor or more. Setup misses are not mended here: the
+# flow's constraints already time setup in func and shift, so one in a mode points to a fault
+# elsewhere. Returns the number of delay cells added.
+proc repair_mode_holds {misses} {
+  set worst {}
+  foreach miss $misses {
+    lassign $miss - mode corner check slack pin_name
+    if {$check eq "setup"} {
+      continue
+    }
+    if {![dict exists $worst $pin_name] || $slack < [dict get $worst $pin_name]} {
+      dict set worst $pin_name $slack
+    }
+  }
+  set added 0
+  set left {}
+  dict for {pin_name slack} $worst {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      # An output port, which needs its hold from the driver side
+      lappend left $pin_name
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $::hold_delay_cell -net $net_name -load_pins [list $pin_name] \
+      -buffer_name mode_hold -net_name mode_hold_net
+    set setup [get_property $pin slack_max]
+    if {$setup < $::mode_setup_floor} {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output] 0]
+      remove_buffers [get_full_name [get_cells -of_objects $driver]]
+      lappend left $pin_name
+      puts [format "Mode hold at %s (%.3f ns): a delay cell would leave %.3f ns of setup, not added" $pin_name \
+        $slack $setup]
+      continue
+    }
+    incr added
+  }
+  puts "Mode holds: [dict size $worst] endpoints, $added delay cells, [llength $left] left"
+  return $added
+}
+
+# Modes on a placed database: read, mend the hold misses, legalize and read again, up to
+# mode_rounds times. The last reading goes to reports/modes.rpt, and a miss left fails the stage.
+proc repair_modes {stage} {
+  set dir $::build_dir/$stage/modes
+  set report_dir [report_stage $stage]
+  for {set round 0} {1} {incr round} {
+    file mkdir $dir
+    write_db $dir/round_$round.odb
+    set results [read_modes $dir/round_$round.odb "" $dir/round_$round]
+    file delete $dir/round_$round.odb
+    write_mode_report $report_dir/modes_round_$round.rpt "flow/$stage.tcl, mode round $round" $results
+    set misses [mode_misses $results]
+    puts "Modes, round $round: [llength $misses] missed endpoints"
+    if {![llength $misses] || $round == $::mode_rounds || ![repair_mode_holds $misses]} {
+      break
+    }
+    detailed_placement
+  }
+  file copy -force $report_dir/modes_round_$round.rpt $report_dir/modes.rpt
+  if {[llength $misses]} {
+    fail "[llength $misses] mode misses left, see $report_dir/modes.rpt"
+  }
+}

@@ -589,6 +589,7 @@ set_dont_use $hold_delay_cell
 
 detailed_placement
 optimize_mirroring
+repair_modes cts
 if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
   fail "placement is not legal: $violations"
 }

@@ -8,11 +8,11 @@ file mkdir $out_dir
 # Rounds
 # Each round is a session of its own on the database of the round before, the first on the routed
 # stage. A round ends with the slew and capacitance limits and the setup and hold slack read on its
-# extracted wires; a round with no miss gives the stage's database. The release run at 7623291 met
-# every limit before its ECO routed about 2,580 nets again and missed one after it (an SRAM output,
-# 65.68 fF against 64 fF), and the release run at c13b64d repaired hold to 0.030 ns and read
-# -0.001 ns at an SRAM data pin after routing. Only a reading after routing sees such misses. The
-# number of rounds is eco_rounds.
+# extracted wires, with the flow's constraints and in each of sign-off's modes; a round with no
+# miss gives the stage's database. The release run at 7623291 met every limit before its ECO
+# routed about 2,580 nets again and missed one after it (an SRAM output, 65.68 fF against 64 fF),
+# and the release run at c13b64d repaired hold to 0.030 ns and read -0.001 ns at an SRAM data pin
+# after routing. Only a reading after routing sees such misses. The number of rounds is eco_rounds.
 if {![info exists ::env(ECO_ROUND)]} {
   set input $build_dir/route/$design.odb
   set summary [open [report_stage eco]/summary.rpt w]
@@ -44,7 +44,7 @@ if {![info exists ::env(ECO_ROUND)]} {
     puts $summary "misses after routing: [llength $misses]"
     if {[llength $misses] == 0} {
       close $summary
-      foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt} {
+      foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt modes.rpt} {
         file copy -force [report_stage eco]/round_$round/$report [report_stage eco]/$report
       }
       file copy -force $out_dir/round_$round.odb $out_dir/$design.odb
@@ -78,40 +78,7 @@ foreach net [$block getNets] {
 puts "Nets renamed because an instance has their name: $renamed"
 
 # Parasitics as sign-off reads them
-# Extraction reorders the wires of the database in its session, and the detailed router then
-# takes the routed nets for unrouted ones, so it runs in a session of its own.
-proc extract_nominal {odb spef} {
-  set script [file rootname $spef].tcl
-  set file [open $script w]
-  puts $file "read_db $odb"
-  puts $file "define_process_corner -ext_model_index 0 X"
-  puts $file "extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules"
-  puts $file "write_spef $spef"
-  close $file
-  if {[catch {exec openroad -no_init -exit -threads $::threads $script >& [file rootname $spef].log} message]} {
-    fail "extraction of $odb failed, see [file rootname $spef].log: $message"
-  }
-}
 extract_nominal $::env(ECO_INPUT) $out_dir/nominal.spef
-
-# The extraction rules are nominal. Max RC at the slow corner is their capacitance times 1.12
-# and min RC at the fast corner times 0.88, so each corner reads a copy of the SPEF whose
-# capacitance unit carries its factor.
-proc read_corner_spefs {nominal} {
-  set file [open $nominal]
-  set text [read $file]
-  close $file
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
-      fail "$nominal: no capacitance unit of 1 PF to scale"
-    }
-    set spef [file rootname $nominal]_$corner.spef
-    set file [open $spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $spef
-  }
-}
 
 # Nets that the edits change are timed with placement estimates, every other net with its
 # extracted parasitics. The fill cells go first: removing cells once the estimates are set
@@ -130,6 +97,10 @@ set_dont_use $dont_use_cells
 
 report_corners $report_dir/before.rpt "flow/eco.tcl, round $round, routed database before its edits"
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
+
+# Sign-off's modes on the same parasitics, mended after the flow's own repair below
+set mode_results [read_modes $::env(ECO_INPUT) $out_dir/nominal.spef $report_dir/modes_before]
+write_mode_report $report_dir/modes_before.rpt "flow/eco.tcl, round $round, routed database before its edits" $mode_results
 
 # Cells and nets before the edits
 set masters_before {}
@@ -486,6 +457,7 @@ if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack 
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell
 }
+repair_mode_holds [mode_misses $mode_results]
 
 # What the edits changed
 set changed_insts {}
@@ -565,28 +537,11 @@ foreach net [$block getNets] {
 }
 set touched_count [dict size $touched]
 
-# The detailed router reads a path that begins with an extended point, as at off-grid macro
-# and port pins, as a diagonal wire (DRT-1010) and stops. Those nets lose their wires as well.
-proc extended_nets {} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
+# When the round routes, the clock trunk nets go too (see nondefault_rule_nets). Every other net
+# keeps its wires, those on off-grid pins as well, since the router reads back what it wrote as
+# long as no wire of this session has been put in order (see check_router_wires).
 if {$touched_count} {
-  foreach net [extended_nets] {
+  foreach net [nondefault_rule_nets] {
     dict set touched [$net getName] $net
   }
 }
@@ -597,6 +552,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: $touched_count nets changed, [dict size $touched] to route again"
+check_router_wires
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 # Detailed routing and antennas. With nothing touched, the input's routing and its router report stand.
@@ -605,6 +561,7 @@ if {[dict size $touched]} {
   set drc_file $report_dir/drc.rpt
   detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
     -droute_end_iter $route_end_iteration -verbose 1
+  check_lone_points
 }
 set antenna_round 0
 while {[check_antennas -report_file $report_dir/antennas_round_$antenna_round.rpt] && $antenna_round < $antenna_route_rounds} {
@@ -612,6 +569,7 @@ while {[check_antennas -report_file $report_dir/antennas_round_$antenna_round.rp
   repair_antennas $antenna_diode -iterations 1
   detailed_route -output_drc $drc_file -output_maze $report_dir/maze.log \
     -droute_end_iter $route_end_iteration -verbose 1
+  check_lone_points
   incr antenna_round
 }
 set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
@@ -640,11 +598,19 @@ if {$antenna_nets > 0} {
 # Timing after the ECO, extracted again from a copy of the database
 write_db $out_dir/extract.odb
 extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
-file delete $out_dir/extract.odb
 read_corner_spefs $out_dir/nominal.spef
+set mode_results [read_modes $out_dir/extract.odb $out_dir/nominal.spef $report_dir/modes_after]
+file delete $out_dir/extract.odb
+write_mode_report $report_dir/modes.rpt "flow/eco.tcl, round $round, after its edits and routing" $mode_results
 report_corners $report_dir/after.rpt "flow/eco.tcl, round $round, after its edits and routing"
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
 routed_misses $out_dir/round_$round.misses
+set channel [open $out_dir/round_$round.misses a]
+foreach miss [mode_misses $mode_results] {
+  lassign $miss - mode corner check slack pin_name
+  puts $channel [format "%s %s %s %.4f ns %s" $mode $check $corner $slack $pin_name]
+}
+close $channel
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $report_dir/hold_ends.rpt
 

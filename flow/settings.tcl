@@ -178,6 +178,10 @@ set hold_margin 0.05
 set route_setup_margin 0.2
 set repair_tns_percent 100
 set repair_max_utilization 85
+# Sign-off's modes, read after the repair: rounds of hold delay cells, and the setup slack that
+# a delay cell must leave in the flow's own reading
+set mode_rounds 3
+set mode_setup_floor 0.1
 
 # Global routing: capacity taken off each layer. Metal2 keeps most of its tracks for pin
 # access, because a crowded Metal2 slows detailed routing most.
