@@ -992,10 +992,13 @@ an input port's net to the port where the placer left it more than 25 um away, s
 port's net into one pin capacitance (the views' check found cfg_data[2] off by up to 31 ps with its cell 580 um
 from the port). It then fixes slew and capacitance misses, buffers SRAM outputs loaded to more than 85% of their
 limit, sizes the buffers from the scan and trigger ports to the controllers' synchronizers, repairs setup to a
-margin of 0.15 ns and hold to a margin of 0.06 ns, and routes the changed nets again, together with every net
-whose wires the detailed router cannot read back (the SRAM pin nets among them). Nets that the round changes are
-timed with placement estimates and all other nets keep their extracted parasitics, so the repair sees close to
-what sign-off will see.
+margin of 0.15 ns and hold to a margin of 0.06 ns, and routes the changed nets again, together with the 26 clock
+trunk nets (see Functional ECOs). Every other net keeps its wires, those that start off the routing grid at SRAM
+and port pins too. The router reads back the wires that it wrote, and it stops on them (DRT-1010) only once odb
+has put them in order, which extraction does to every wire of its session. Extraction therefore runs in a session
+of its own, and a round whose routing session holds a wire in order stops before it routes. Nets that the round
+changes are timed with placement estimates and all other nets keep their extracted parasitics, so the repair sees
+close to what sign-off will see.
 
 A round ends with fill, a new extraction, and the slew and capacitance limits and the setup and hold slack of
 every corner read on it. A round with no miss gives the stage's database; otherwise the next round starts from
@@ -1003,6 +1006,24 @@ its result, and after three rounds with misses the stage fails. The reading afte
 rerouted SRAM pin nets come out with other lengths: in the release run at 7623291 one SRAM output met its limit
 before the ECO's routing and was 1.7 fF over after it, and in the first ECO of the release run at c13b64d hold was
 repaired to 0.03 ns and one SRAM data pin read -0.001 ns after routing, hence the hold margin of 0.06 ns.
+
+Timing modes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own constraints time func and shift together, with the controllers' selects free and clk_scan
+logically exclusive with the functional clocks, and every repair of the flow works on them. Sign-off reads func,
+shift and capture each with its own constraints, and the shift tree (clk_scan through the controllers' muxes)
+loads hold differently. So the clock tree stage, after its repair, and every ECO round read setup and hold in all
+three modes at the slow and the fast corner, each mode and corner in a session of its own with only that corner
+loaded, as sign-off reads them. With both corners loaded in one session a generated clock takes the slow corner's
+latency at the fast corner too. On the placed 1.1 database a session with both corners read func setup at the
+fast corner 6 ps lower than the session with that corner alone, and hold the same.
+
+A hold miss in any mode gets a delay cell ahead of its endpoint, unless the flow's own setup reading of that pin
+would then drop under 0.1 ns, and the modes are read again, for up to three rounds in the clock tree stage. A
+miss that is left stops the stage. An ECO round reads the modes on its input, mends their hold misses after its
+own repair, and reads them again after routing, where a miss counts like any other. The last reading of each
+stage is in its reports/modes.rpt.
 
 Functional ECOs
 ~~~~~~~~~~~~~~~

@@ -372,6 +372,18 @@ proc mode_misses {results} {
   lsearch -all -inline -index 0 $results miss
 }
 
+# The flow's own hold slack at each pin of the misses, as a dict
+proc flow_hold_slacks {misses} {
+  set found {}
+  foreach miss $misses {
+    set pin [get_pins -quiet [lindex $miss 5]]
+    if {$pin ne ""} {
+      dict set found [lindex $miss 5] [get_property $pin slack_min]
+    }
+  }
+  return $found
+}
+
 proc write_mode_report {file source results} {
   set channel [open $file w]
   puts $channel "# Written by $source, one session a mode and corner"
@@ -398,8 +410,10 @@ proc write_mode_report {file source results} {
 # A hold miss in any mode gets a delay cell ahead of its endpoint, as long as the flow's own
 # setup reading of that pin stays at mode_setup_floor or more. Setup misses are not mended here: the
 # flow's constraints already time setup in func and shift, so one in a mode points to a fault
-# elsewhere. Returns the number of delay cells added.
-proc repair_mode_holds {misses} {
+# elsewhere. With flow_holds, the flow's own hold slack of each pin when the modes were read, a
+# pin whose flow reading has since gained its whole miss is left to the repair that gained it.
+# Returns the number of delay cells added.
+proc repair_mode_holds {misses {flow_holds {}}} {
   set worst {}
   foreach miss $misses {
     lassign $miss - mode corner check slack pin_name
@@ -417,6 +431,10 @@ proc repair_mode_holds {misses} {
     if {$pin eq ""} {
       # An output port, which needs its hold from the driver side
       lappend left $pin_name
+      continue
+    }
+    if {[dict exists $flow_holds $pin_name] && [get_property $pin slack_min] - [dict get $flow_holds $pin_name] >= -$slack} {
+      puts [format "Mode hold at %s (%.3f ns): mended by the flow's own repair" $pin_name $slack]
       continue
     }
     set net_name [get_full_name [get_nets -of_objects $pin]]

@@ -101,6 +101,7 @@ report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_
 # Sign-off's modes on the same parasitics, mended after the flow's own repair below
 set mode_results [read_modes $::env(ECO_INPUT) $out_dir/nominal.spef $report_dir/modes_before]
 write_mode_report $report_dir/modes_before.rpt "flow/eco.tcl, round $round, routed database before its edits" $mode_results
+set mode_flow_holds [flow_hold_slacks [mode_misses $mode_results]]
 
 # Cells and nets before the edits
 set masters_before {}
@@ -457,7 +458,7 @@ if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack 
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell
 }
-repair_mode_holds [mode_misses $mode_results]
+repair_mode_holds [mode_misses $mode_results] $mode_flow_holds
 
 # What the edits changed
 set changed_insts {}
