@@ -282,3 +282,57 @@ reviews' scale, in which high means a wrong function or a sign-off miss.
      - The comparison is registered in the MATCH step of the down job, two steps before PAIR_DELTA. The bundle
        holds until the next result, so the value is the same.
      - ECO run runs/2026-12-22-eco-half-bin.rst; bench and sign-off bench and equiv on the ECO database.
+
+Release 1.2 review
+------------------
+
+The clocking and power change of release 1.2 (the register enables, the new leaves and the held interface) was
+reviewed from the requirements, the specification and the change against release 1.1 alone, before the first full
+run. The review read the change with the first round of enables and the leaves with buf_8 behind each gate copy
+and on each SRAM clock pin. It found the enables' arguments sound, the cluster split within the fanout limit,
+and the scan, controller and reset logic untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 3.1
+     - The floorplan put the 121 signal pins back from the release 1.1 interface as PLACED, and the scan stage's
+       rough placement then ran the pin placer again, which would have moved them all from the new netlist's
+       placement. A frozen check at the floorplan alone could not see it.
+     - high
+     - The scan stage places no pins when the floorplan took them from the interface file, and the floorplan
+       marks them FIRM.
+     - Sign-off's frozen table on the clock tree database of the release 1.2 RTL: 0 pin and 0 order changes; on
+       the release 1.1 function with the pin placer, 121 and 110. The release run's frozen check.
+   * - 3.2
+     - The 18 mW clock target does not follow from the breakdown as written. A buf_4 has about half a buf_8's
+       internal energy, not a third, the leaf nets' own switching does not change with the driver, and the
+       derivation leaves out what the new gating takes off the tree. The review's own estimate came to 18 to
+       19 mW.
+     - medium
+     - Measured, not derived again: the release run's power check gives the clock network's figure against the
+       goal.
+     - The release run's power and goals checks.
+   * - 3.3
+     - On a driver of its own each SRAM clock pin arrives 50 to 95 ps ahead of its tap's registers, and the
+       balance rule adds a buffer only for a whole 0.12 ns step, so no macro got one.
+     - low
+     - An SRAM pin more than 20 ps early gets a balance buffer for each step or part of one.
+     - Clock tree stage of the release 1.2 RTL (reports/balance.rpt): eight of the nine SRAM pins 48 to 75 ps
+       early, one buffer each; the release run's hold check.
+   * - 3.4
+     - The gating table listed the decimator's folded sums under the delay lines' enable; they loaded every cycle.
+     - low
+     - They are now gated under their own enable, and the table lists them apart.
+     - Bench and coverage.
+   * - 3.5
+     - A settings comment gave a leaf's load as 25 fF; pins and wire of a median cluster give about 37 fF.
+     - low
+     - Corrected.
+     - None.
