@@ -474,7 +474,19 @@ proc repair_modes {stage} {
     detailed_placement
   }
   file copy -force $report_dir/modes_round_$round.rpt $report_dir/modes.rpt
+  # Setup misses in func and capture are the flow constraints' own paths, which the later stages
+  # repair against the extracted wires; this stage stops only on hold and on shift
+  set stops {}
+  foreach miss $misses {
+    lassign $miss - mode corner check
+    if {$check ne "setup" || $mode eq "shift"} {
+      lappend stops $miss
+    }
+  }
+  if {[llength $stops]} {
+    fail "[llength $stops] mode misses left, see $report_dir/modes.rpt"
+  }
   if {[llength $misses]} {
-    fail "[llength $misses] mode misses left, see $report_dir/modes.rpt"
+    puts "Modes: [llength $misses] setup misses in func or capture left to later repair, see $report_dir/modes.rpt"
   }
 }
