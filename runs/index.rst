@@ -280,3 +280,5 @@ Records:
   sweep over random timing.
 - 2026-12-22-eco-half-bin.rst: the functional ECO of release 1.1, its trials, why the off-grid nets need not be
   routed again, and the release 1.1 run with both sign-offs.
+- 2026-12-22-flow-modes.rst: sign-off's three modes read and mended in the clock tree stage and the ECO rounds, and
+  the ECO stage routing only the nets it changed, tried on a routed 1.1 database.
