@@ -91,10 +91,38 @@ proc split_chains {members count} {
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last [expr {($i + 1) * $total / $count - 1}]
-    lappend chains [serpentine [lrange $members $first $last]]
+    lappend chains [end_outside_crossings [serpentine [lrange $members $first $last]]]
   }
   return $chains
 }
+# No chain ends on a register that starts a clock domain crossing. Its scan output would take the
+# crossing's data past its synchronizer or select, and sign-off's crossing check fails that path
+# (chain 7 ended on a sample FIFO word in the first release 1.2 run). The last such register
+# moves behind the nearest register that starts none.
+proc end_outside_crossings {members} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set name [string map {\\ {}} [[lindex $members $index 0] getName]]
+    set excluded 0
+    foreach pattern $::scan_end_excluded {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      break
+    }
+  }
+  if {$index < 0} {
+    fail "every flop of a chain starts a crossing"
+  }
+  if {$index == $last} {
+    return $members
+  }
+  puts "Scan: [string map {\\ {}} [[lindex $members $index 0] getName]] moved to the end of its chain"
+  return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+}
+
 set chains {}
 foreach chain [split_chains [dict get $flops clk_core] $core_chains] {
   lappend chains [list clk_core $chain]

@@ -135,6 +135,8 @@ set scan_flop_map {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_balance 0.10
+# Registers that start a crossing (sign-off configuration, crossings) end no chain
+set scan_end_excluded {u_sample_crossing.entries* u_sample_crossing.smp_run* core_run* *.u_sync.d*}
 
 # Placement
 set place_density 0.62
