@@ -6,10 +6,17 @@ its north edge and the packet processor on its south edge, and its clocks, reset
 west end. What the ports and registers do is specified in the interface specification, and the internal
 operation, the floorplan and the budgets in the Glacier-DEMOD specification.
 
+Release 1.2 is the coming release, not yet signed off (README). It has the function of release 1.1 and a new layout that takes less power:
+48.97 mW at the workload against 76.7 mW, from register clock enables and a rebuilt clock tree (specification,
+Power). Its ports, pins, pin order, outline, supply pins and port budgets are those of release 1.1, and sign-off's
+frozen table shows the pins and outline unchanged. Its netlist, scan chain order, clock tree, timing figures and
+views are new, so the chip must take all of its views again. Its views are in ``build/views/`` of a
+``make signoff`` build of the tree, and its figures are in the README.
+
 Release 1.1 is a functional ECO of Release 1.0 (a change in the preamble search, specification, Changes since
 release 1.0). Its ports, pins, outline, supplies and clock tree cells are those of Release 1.0, and only its netlist,
-its timing figures and scan chain 4 differ. Its views are built beside those of Release 1.0 in
-``build/eco_half_bin_rounding/views/``, and its figures are in the README.
+its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from commit 289876d, the views of
+release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. Most come from the release run at c13b64d, carried on from its ECO stage at
 8323ea4 (called the release run at 8323ea4 below), the newest routed database, which is Release 1.0. Its outline is the one that the
@@ -88,14 +95,14 @@ We expect the chip's TopMetal2 straps to run east to west across the block and t
 crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
 
 The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
-because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure, 0.085% at
-the workload's 76.7 mW (release run at 8323ea4, typical corner), is the drop from TopMetal1 down to the cells. That
-is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
+because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure,
+0.089% at the workload's 48.97 mW (release 1.2 run at a1aa76b, typical corner; 0.085% at 76.7 mW in release
+1.0), is the drop from TopMetal1 down to the cells. That is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
 stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
 because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
 
-The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; the release run
-at 8323ea4 draws 76.7 mW) each rail carries 73 mA at 1.2 V, about
+The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; release 1.2
+draws 48.97 mW, so the drops below shrink in proportion) each rail carries 73 mA at 1.2 V, about
 1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
 apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
 

@@ -248,6 +248,15 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,004,300
+   * - release 1.2, first run (crossings failed on chain 7's end)
+     - a1aa76b
+     - sign-off
+     - +0.041
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 1,986,016
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -282,3 +291,7 @@ Records:
   routed again, and the release 1.1 run with both sign-offs.
 - 2026-12-22-flow-modes.rst: sign-off's three modes read and mended in the clock tree stage and the ECO rounds, and
   the ECO stage routing only the nets it changed, tried on a routed 1.1 database.
+- 2026-12-22-power-breakdown-1-1.rst: release 1.1's power by clock tree level and by module, and the plan of
+  release 1.2 that follows from it.
+- 2026-12-22-release-1-2.rst: the release 1.2 runs, the crossing failure of the first and its fix, and the power by
+  level of the tree.
