@@ -309,7 +309,7 @@ and the scan, controller and reset logic untouched.
      - The scan stage places no pins when the floorplan took them from the interface file, and the floorplan
        marks them FIRM.
      - Sign-off's frozen table on the clock tree database of the release 1.2 RTL: 0 pin and 0 order changes; on
-       the release 1.1 function with the pin placer, 121 and 110. The release run's frozen check.
+       the release 1.1 function with the pin placer, 121 and 110. The release 1.2 run's frozen check: 4 of 4.
    * - 3.2
      - The 18 mW clock target does not follow from the breakdown as written. A buf_4 has about half a buf_8's
        internal energy, not a third, the leaf nets' own switching does not change with the driver, and the
@@ -318,14 +318,15 @@ and the scan, controller and reset logic untouched.
      - medium
      - Measured, not derived again: the release run's power check gives the clock network's figure against the
        goal.
-     - The release run's power and goals checks.
+     - The release 1.2 run's power and goals checks: 17.93 mW against 18 mW, 72 uW of margin (specification,
+       Power).
    * - 3.3
      - On a driver of its own each SRAM clock pin arrives 50 to 95 ps ahead of its tap's registers, and the
        balance rule adds a buffer only for a whole 0.12 ns step, so no macro got one.
      - low
      - An SRAM pin more than 20 ps early gets a balance buffer for each step or part of one.
-     - Clock tree stage of the release 1.2 RTL (reports/balance.rpt): eight of the nine SRAM pins 48 to 75 ps
-       early, one buffer each; the release run's hold check.
+     - Clock tree stage of the release 1.2 run at fc2a8fe (reports/balance.rpt): all nine SRAM pins 24 to 70 ps
+       early, one buffer each; hold met in that run's sign-off (+0.061 ns).
    * - 3.4
      - The gating table listed the decimator's folded sums under the delay lines' enable; they loaded every cycle.
      - low
@@ -336,3 +337,13 @@ and the scan, controller and reset logic untouched.
      - low
      - Corrected.
      - None.
+   * - 3.6
+     - The second round of enables (scheduler, ring writer, output push stages, replay, dechirp and oscillator
+       pipeline, decimator pre-add and multiply) was reviewed the same way, from the requirements, the
+       specification's Register clock gating and the RTL change alone. The review found no fault; it also ran
+       each changed unit's old and new RTL side by side in Verilator on the same random stimulus (2 to 4 million
+       cycles each) and found no difference at the ports, the replay's fill words apart outside ``fill_valid``.
+       Those harnesses are not in the repository.
+     - none
+     - None needed.
+     - Bench, coverage and mutants in the release 1.2 run; sign-off's equivalence check.

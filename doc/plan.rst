@@ -1008,6 +1008,15 @@ in the release run at 60c5dcd, mostly in the trunk: routed, the feed takes 0.74 
 insertion limit holds by 22 ps. In the release run at 8323ea4 clk_core reads 2.243 to 2.632 ns
 (skew 0.389 ns) and clk_smp 1.451 to 1.796 ns (0.345 ns), and the limit holds by 68 ps.
 
+Release 1.2 keeps the trunk and the taps. In its release run at fc2a8fe clk_core reads 2.270 to 2.730 ns (skew
+0.460 ns) and clk_smp 1.440 to 1.766 ns (0.326 ns), and clk_core misses the insertion limit by 30 ps on 65 pins.
+The leaves are not the cause: on the same function the new leaves put the latest register at 2.703 ns and the old
+ones at 2.747 ns (clock tree stage, placement parasitics). The feed is. It gets a repeater for every 900 um or part
+of it, and with release 1.2's placement the controller's mux sits at x = 42.7 um instead of 62.9 um, so the feed
+runs 1,817 um and gets three repeaters instead of two, about 0.13 ns more. The first release 1.2 run (a1aa76b) had
+the same three and still met the limit at 2.669 ns. The feed should be cut into a number of equal steps that does
+not jump with a few microns of placement (two, as in release 1.1); that change has not been made or run.
+
 Power
 -----
 
@@ -1125,6 +1134,14 @@ pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not 
 
 The bench exercises every new enable both ways (coverage of both arms of each new condition), and sign-off's
 equivalence check proves the final netlist against this RTL.
+
+In the release 1.2 run at fc2a8fe sign-off read 48.99 mW at the workload: 19.02 mW in registers, 17.93 mW in the
+clock network, 7.50 mW in the SRAMs and 4.54 mW in logic. The 2,534 registers still clocked in every cycle take
+15.85 mW, most of them the FFT engine's pipeline, which loads in two thirds of the cycles, and the peak detector's
+stream pipeline. The clock network's saving (11.7 mW) is about what the targets assumed, but its parts differ from
+the derivation: the ungated leaves fell from 14.20 mW (clk_core alone) to 5.05 mW (both domains), mostly because the gating took most of their
+registers, and the group buffers only from 6.45 to 5.33 mW, while the gate copies and their leaves rose from 2.77
+to 4.03 mW. The clock network's goal therefore holds by only 72 uW.
 
 ECO stage
 ---------

@@ -118,15 +118,98 @@ in release 1.1. Of the 2,534 registers still clocked in every cycle, the FFT eng
 loads in about two thirds of the cycles. The peak detector's stream pipeline (3.61 mW) is the largest group that
 holds its value in most cycles and has no enable yet.
 
-.. image:: figures/leaves-1-2.png
-
-The leaves of the first run's final database (scripts/clock_leaves_picture.py): 441 ungated clusters (orange)
-and 1,338 behind a gate copy (blue), against 1,083 and 752 in release 1.1's tree (runs/2026-12-22-power-breakdown-1-1.rst).
 
 Second run, fc2a8fe
 -------------------
 
-The second run, of fc2a8fe, is under way.
+Started at 23:53 in a fresh clean clone, with the first run's sign-off and project checks still running beside it
+for its first 40 minutes, and the power estimate's simulation for 12 minutes. ``make signoff`` took 136 minutes
+and ended with exit 2 (synthesis 54 s, scan 57 s, placement 103 s, clock tree 230 s, global route 303 s, detailed
+route 1,756 s, ECO stage 2,533 s in two rounds, final stage 78 s). The ECO's first round read one setup miss after
+routing (-0.022 ns at ``channel_changed[1]``, behind a port cell that the round moves to its port), and the second
+round ended with none: setup +0.107 ns and hold +0.061 ns in the flow's own reading.
+
+Sign-off ended ``SIGNOFF PASS glacier_demod: 30 passed; not applicable: rebuilt, levels, faults, record`` (crossings
+17 of 17, frozen 4 of 4, goals 4 of 4), and wrote its figures with ``--record`` to runs/signoff.csv. Every project
+check passed with its failing input, except the skew and insertion check:
+
+::
+
+  clk_core  func     slow   clk_core    8278     2.270     2.730     0.460  fail
+  clk_smp   func     slow   clk_smp     2027     1.440     1.766     0.326  pass
+  clk_core  shift    slow   clk_scan    8278     2.100     2.559     0.459  pass
+  MISS: clk_core func slow: insertion 2.730 ns over 2.7 ns at u_config_output.entries[250]$_DFF_P_/CLK, 65 of 8278 pins over
+  CHECK CLOCK TREE FAIL: 2 misses
+
+The latest pins hang on a gate copy and its buf_8 below tap 5_2. In both release 1.2 runs the clk_core feed has
+three repeaters where release 1.1 had two: the feed gets one for every 900 um or part of it, and the controller's
+mux now sits at x = 42.7 um against 62.9 um, which puts the feed at 1,817 um, past 1,800. The extra buf_16 costs
+about 0.13 ns. The first run still met the limit (2.669 ns), the second missed it by 30 ps. Two repeaters, as in
+release 1.1, would give about 2.60 ns. That change (the feed's step or its rounding) was not made or run, so
+release 1.2 is not closed on insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (fc2a8fe)
+   * - Power at sign-off's workload
+     - 76.69 mW
+     - 48.99 mW (goal 60)
+   * - Clock network
+     - 29.59 mW
+     - 17.93 mW (goal 18)
+   * - Registers
+     - 34.99 mW
+     - 19.02 mW
+   * - SRAMs, logic
+     - 7.50, 4.61 mW
+     - 7.50, 4.54 mW
+   * - Setup, slow corner (func and capture; shift)
+     - +0.173 ns; +1.029 ns
+     - +0.107 ns; +1.482 ns
+   * - Hold, fast corner
+     - +0.018 ns
+     - +0.061 ns
+   * - clk_core insertion and skew, slow corner
+     - 2.628 ns, 0.388 ns
+     - 2.730 ns (over 2.7), 0.460 ns
+   * - clk_smp insertion and skew, slow corner
+     - 1.794 ns, 0.344 ns
+     - 1.766 ns, 0.326 ns
+   * - Skew at the fast corner, clk_core and clk_smp
+     - 0.177, 0.131 ns
+     - 0.195, 0.126 ns
+   * - Worst register clock-pin slew, typical corner
+     -
+     - 70 ps (at most 150)
+   * - Placed cells
+     - 82,729
+     - 79,860 (58,916 logic cells)
+   * - Static IR drop
+     - 0.085%
+     - 0.087%
+   * - Bench, CPU time in sign-off
+     - 49.1 s
+     - 19.1 s
+
+By level of the tree (scripts/power_levels.py on this run's power table): trunk 1.16 mW, taps and balance
+buffers 2.28 mW, group buffers 5.33 mW, gates and copies 2.86 mW, 432 ungated leaf drivers 5.05 mW, 1,340 leaf
+drivers behind a gate copy 1.17 mW, the 2,534 registers clocked in every cycle 15.85 mW and the 7,762 behind a gate
+3.03 mW. The clock network sits 72 uW under its goal.
+
+``signoff run signoff/glacier_demod.toml --release`` on the same build was under way when this was written.
+
+.. image:: figures/release-1-2.png
+
+The routed layout of the second run.
+
+.. image:: figures/leaves-1-2.png
+
+The leaves of the second run's final database (scripts/clock_leaves_picture.py): 432 ungated clusters (orange)
+and 1,340 behind a gate copy (blue), against 1,083 and 752 in release 1.1's tree
+(runs/2026-12-22-power-breakdown-1-1.rst, figures/leaves-1-1.png).
 
 Not run or not measured
 -----------------------

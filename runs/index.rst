@@ -257,6 +257,15 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 1,986,016
+   * - release 1.2 run (SIGNOFF PASS; clk_core insertion 2.730 ns in the project check)
+     - fc2a8fe
+     - sign-off
+     - +0.107
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,986,504
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave

@@ -11,36 +11,36 @@ release 1.1 was a functional ECO on its routed database that fixed the rounding 
 frequency offsets; release 1.2 is a new layout of release 1.1's function that recovers clock and register power,
 in release 1.1's interface.
 
-![Routed layout of the release 1.2 run at a1aa76b](runs/figures/release-1-2.png)
+![Routed layout of the release 1.2 run at fc2a8fe](runs/figures/release-1-2.png)
 
 | Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.97 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.92 mW |
-| Register power | | 34.99 mW | 19.03 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.041 ns, +1.135 ns (shift) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.007 ns |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.669 ns, clk_smp 1.780 ns (`make check_clock_tree`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.434 and 0.245 ns; 0.180 and 0.097 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst clock-pin slew 76 ps at typical (limit 150 ps) |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.99 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.93 mW |
+| Register power | | 34.99 mW | 19.02 mW |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.107 ns, +1.482 ns (shift) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.061 ns |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core **2.730 ns, over the limit** on 65 pins (func and capture; 2.559 ns in shift), clk_smp 1.766 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.460 and 0.326 ns; 0.195 and 0.126 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 70 ps at typical (limit 150 ps) |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,854 (58,916 logic cells, 10,322 registers) |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,860 (58,916 logic cells, 10,322 registers) |
 | Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis |
 | Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs; 17.1 s in that run (19.2 s for release 1.1's RTL alone on an idle machine) |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 19.1 s in that run, 19.2 s for release 1.1's RTL alone on an idle machine |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.82% of lines, 98.30% of branches |
-| Static IR drop | at most 3% a rail | 0.085% | 0.089% |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | met (`make check_views`) |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
 to end without a stop in 117 minutes, gave the same figures to the last digit, and its sign-off's power table
 gave the release 1.1 power figures and the breakdown in runs/2026-12-22-power-breakdown-1-1.rst. The release 1.2
-column comes from the release 1.2 run of a1aa76b (runs/2026-12-22-release-1-2.rst). The bench's time is CPU time
+column comes from the release 1.2 run of fc2a8fe (runs/2026-12-22-release-1-2.rst). The bench's time is CPU time
 as sign-off reads it and varies with the machine's load.
 
 ## Release 1.2
@@ -65,12 +65,17 @@ The flow also reads setup and hold in func, shift and capture at both corners in
 every ECO round, each mode with its own SDC, and repairs hold misses (specification, Timing modes in the flow),
 and the ECO stage routes only the nets that it changed (runs/2026-12-22-flow-modes.rst).
 
-Verdicts so far. The first release 1.2 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of a1aa76b in a clean
-clone, ended `SIGNOFF FAIL glacier_demod (not signed off): 29 passed; failed: crossings`: scan chain 7 ended on a
-word of the sample FIFO, whose output then reached scan_out[7] past the FIFO's select. Every other sign-off check
-and every project check passed, the power and clock power goals among them (48.97 mW against 60, 17.92 mW against
-18). The scan stage no longer ends a chain on a register that starts a crossing (fc2a8fe), and the second release
-run, of fc2a8fe, is under way. Release 1.2 is not signed off yet. The figures in the table are the first run's
+Verdicts of the release 1.2 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of fc2a8fe in a clean clone with
+an empty build folder: sign-off ended `SIGNOFF PASS glacier_demod: 30 passed` (the lock, the frozen table, the
+goals, crossings, equivalence, DRC and LVS among them; not applicable: rebuilt, levels, faults, record), and
+`signoff run --release` on the same build ended (under way when this was written). The project's checks passed with their failing
+inputs except one: `make check_clock_tree` read clk_core's insertion delay at 2.730 ns on 65 pins in func and
+capture at the slow corner, over the specification's 2.7 ns, so `make signoff` ended "some checks failed" and
+release 1.2 is not closed. The cause is known and not yet fixed: the clk_core feed gets a buf_16 for every 900 um
+or part of it, and the controller now sits 20 um further west than in release 1.1, so the feed has three
+repeaters instead of two, about 0.13 ns more. The first release 1.2 run, of a1aa76b, met the limit (2.669 ns) with
+the same feed, and failed sign-off's crossing check on the end of scan chain 7, which fc2a8fe fixed. Power fell
+from 76.69 to 48.99 mW and the clock network from 29.59 to 17.93 mW, with 72 uW to spare under its goal
 (runs/2026-12-22-release-1-2.rst).
 
 How to build each release:
@@ -79,7 +84,7 @@ How to build each release:
 |---|---|---|
 | 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
 | 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
-| 1.2 | a1aa76b or later | `make signoff THREADS=8` |
+| 1.2 | fc2a8fe or later | `make signoff THREADS=8` |
 
 
 ## Release 1.0 and release 1.1
@@ -108,14 +113,14 @@ targets, the views read back (`make check_views`), the clock tree stage's mode r
 ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50
 minutes).
 
-Open: the sign-off of release 1.2 (its second run is under way). The clock network's power reads 77 uW under its
-18 mW goal in the first run, so a small change of the tree can cross it. The peak detector's stream pipeline (about
-600 flops, 3.6 mW) holds its value in most cycles and has no enable, because no argument for one could be made. The
-kit's extra DRC rules and density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs
-are black boxes to DRC and LVS. Known limitations of the design are listed with their causes in the specification
-("Known limitations"); the loss of bursts timed near the middle between two samples is the largest. Four mutants
-over all modules survive and the bar is met. The design is 2.6 times the planned cell count
-(runs/2026-12-20-trial-synthesis.rst).
+Open: clk_core's insertion delay in release 1.2, 2.730 ns against 2.7 ns on 65 pins (cause above; the fix is a
+feed with two repeaters, not yet made or run). The clock network's power is 72 uW under its 18 mW goal, so a small
+change of the tree can cross it. The peak detector's stream pipeline (about 600 flops, 3.6 mW) holds its value in
+most cycles and has no enable, because no argument for one could be made in time. The kit's extra DRC rules and
+density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and
+LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"); the
+loss of bursts timed near the middle between two samples is the largest. Four mutants over all modules survive and
+the bar is met. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 ## Layout of the repository
 
@@ -154,7 +159,7 @@ build/.
 
     make signoff THREADS=8
 
-It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (48 minutes on 8 threads in the first release 1.2 run: detailed routing 17 min, the ECO stage 17 min), and
+It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (136 minutes on 8 threads in the release 1.2 run, on a machine shared for its first 40 minutes: detailed routing 29 min, the ECO stage 42 min in two rounds; the first release 1.2 run took 48 minutes), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
