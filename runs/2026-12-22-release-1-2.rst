@@ -199,7 +199,11 @@ buffers 2.28 mW, group buffers 5.33 mW, gates and copies 2.86 mW, 432 ungated le
 drivers behind a gate copy 1.17 mW, the 2,534 registers clocked in every cycle 15.85 mW and the 7,762 behind a gate
 3.03 mW. The clock network sits 72 uW under its goal.
 
-``signoff run signoff/glacier_demod.toml --release`` on the same build was under way when this was written.
+``signoff run signoff/glacier_demod.toml --release`` on the same build ended ``SIGNOFF PASS glacier_demod: 31
+passed; not applicable: rebuilt, levels, faults`` in 1,580 s, with the record check comparing the recorded figures
+(18 of 18). CI (``.ci/run`` in a clean clone of 24d7500 with an empty HOME) ran beside it for its last 7 minutes
+and ended CI PASS. The bench alone on the idle machine afterwards (``signoff run --only bench`` at 160a1d8, the
+same RTL) took 20.2 s of simulation time.
 
 .. image:: figures/release-1-2.png
 

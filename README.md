@@ -29,7 +29,7 @@ in release 1.1's interface.
 | Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis |
 | Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) |
 | Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 19.1 s in that run, 19.2 s for release 1.1's RTL alone on an idle machine |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 19.1 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8; 19.2 s for release 1.1's RTL) |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches |
 | Static IR drop | at most 3% a rail | 0.085% | 0.087% |
@@ -68,7 +68,7 @@ and the ECO stage routes only the nets that it changed (runs/2026-12-22-flow-mod
 Verdicts of the release 1.2 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of fc2a8fe in a clean clone with
 an empty build folder: sign-off ended `SIGNOFF PASS glacier_demod: 30 passed` (the lock, the frozen table, the
 goals, crossings, equivalence, DRC and LVS among them; not applicable: rebuilt, levels, faults, record), and
-`signoff run --release` on the same build ended (under way when this was written). The project's checks passed with their failing
+`signoff run --release` on the same build ended `SIGNOFF PASS glacier_demod: 31 passed` (the record among them). The project's checks passed with their failing
 inputs except one: `make check_clock_tree` read clk_core's insertion delay at 2.730 ns on 65 pins in func and
 capture at the slow corner, over the specification's 2.7 ns, so `make signoff` ended "some checks failed" and
 release 1.2 is not closed. The cause is known and not yet fixed: the clk_core feed gets a buf_16 for every 900 um
@@ -152,7 +152,7 @@ lock,design,bench,coverage,mutants`), the model's self-tests and case check, and
 simulation, the four-state reset simulation and its failing input), all in the background, and beside them the
 flow through detailed placement with its stage checks and their failing inputs, the floorplan and scan target
 check, the clocking check on the synthesized netlist and `signoff run --early` on the placed database. It ends with
-CI PASS or CI FAIL. In a clean clone with an empty HOME it took 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
+CI PASS or CI FAIL. In a clean clone with an empty HOME it took 6 min 56 s at 24d7500 (CI PASS), beside a sign-off run, and 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
 build/.
 
 ## Sign-off
