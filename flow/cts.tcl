@@ -308,15 +308,15 @@ if {$clock_trunk} {
 
   # clk_core feed
   # The feed runs from the mux along the middle of the central band to the middle of the
-  # strip, with a buffer about every trunk_feed_step. The first buffer sits beside the mux,
-  # which is too weak for a long wire.
+  # strip, in the fewest equal steps of at most trunk_feed_reach. The first buffer sits beside
+  # the mux, which is too weak for a long wire.
   set leaves [leaves_of $core_net]
   disconnect_sinks $core_net
   set mux [[driver_of $core_net] getInst]
   lassign [$mux getLocation] x y
   set feed_x [um $x]
   set middle [expr {($core_x0 + $core_x1) / 2}]
-  set feed_segments [expr {max(1, int(ceil(($middle - $feed_x) / $trunk_feed_step)))}]
+  set feed_segments [expr {max(1, int(ceil(($middle - $feed_x) / $trunk_feed_reach)))}]
   set net [trunk_buffer clk_core_feed_0 $feed_x [um $y] $core_net]
   for {set i 1} {$i <= $feed_segments} {incr i} {
     set net [trunk_buffer clk_core_feed_$i [expr {$feed_x + $i * ($middle - $feed_x) / $feed_segments}] $trunk_y $net]

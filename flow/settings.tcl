@@ -163,6 +163,14 @@ set cts_buffer_distance 100
 # clock_trunk to 0 for the tree builder's own tree.
 set clock_trunk 1
 set trunk_buffer sg13g2_buf_16
+# The clk_core feed is cut into the fewest equal steps of at most trunk_feed_reach. Routed on
+# Metal4 and Metal5 at double width, a buf_16 step of 606 um took 22 ps of wire at the slow corner
+# (release run of fc2a8fe), and wire delay grows with the square of the length, so two steps of about
+# 910 um are about 0.13 ns faster than three, and still end with a slew near 0.1 ns. With the
+# controller anywhere along the west edge the feed runs 1,800 to 1,860 um, well inside two reaches,
+# so its step count no longer depends on where the placer puts the mux. The clk_smp remote feed
+# keeps a buffer every trunk_feed_step.
+set trunk_feed_reach 1000.0
 set trunk_feed_step 900.0
 set trunk_levels 3
 set trunk_ndr_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
