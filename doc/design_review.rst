@@ -318,15 +318,16 @@ and the scan, controller and reset logic untouched.
      - medium
      - Measured, not derived again: the release run's power check gives the clock network's figure against the
        goal.
-     - The release 1.2 run's power and goals checks: 17.93 mW against 18 mW, 72 uW of margin (specification,
-       Power).
+     - The release 1.2 run's power and goals checks: 17.90 mW against 18 mW, 96 uW of margin (run of 7d1ab54;
+       17.93 mW in the run of fc2a8fe; specification, Power).
    * - 3.3
      - On a driver of its own each SRAM clock pin arrives 50 to 95 ps ahead of its tap's registers, and the
        balance rule adds a buffer only for a whole 0.12 ns step, so no macro got one.
      - low
      - An SRAM pin more than 20 ps early gets a balance buffer for each step or part of one.
-     - Clock tree stage of the release 1.2 run at fc2a8fe (reports/balance.rpt): all nine SRAM pins 24 to 70 ps
-       early, one buffer each; hold met in that run's sign-off (+0.061 ns).
+     - Clock tree stage of the release 1.2 runs at fc2a8fe and 7d1ab54 (reports/balance.rpt, the same SRAM
+       lines in both): all nine SRAM pins 24 to 70 ps early, one buffer each; hold met in sign-off (+0.061 ns and
+       +0.053 ns).
    * - 3.4
      - The gating table listed the decimator's folded sums under the delay lines' enable; they loaded every cycle.
      - low

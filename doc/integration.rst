@@ -6,9 +6,9 @@ its north edge and the packet processor on its south edge, and its clocks, reset
 west end. What the ports and registers do is specified in the interface specification, and the internal
 operation, the floorplan and the budgets in the Glacier-DEMOD specification.
 
-Release 1.2 is the current release. Sign-off passes it, but its clk_core insertion delay is 30 ps over the
-specification's 2.7 ns on 65 pins (README, Release 1.2), so it is not closed. It has the function of release 1.1
-and a new layout that takes less power: 48.99 mW at the workload against 76.7 mW, from register clock enables and a rebuilt clock tree (specification,
+Release 1.2 is the current release. Sign-off passes it, ``signoff run --release`` passes it, and every check of the
+project passes (README, Release 1.2). It has the function of release 1.1
+and a new layout that takes less power: 48.96 mW at the workload against 76.7 mW, from register clock enables and a rebuilt clock tree (specification,
 Power). Its ports, pins, pin order, outline, supply pins and port budgets are those of release 1.1, and sign-off's
 frozen table shows the pins and outline unchanged. Its netlist, scan chain order, clock tree, timing figures and
 views are new, so the chip must take all of its views again. Its views are in ``build/views/`` of a
@@ -20,7 +20,7 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The power, supply and clock figures come from the release 1.2 run at
-fc2a8fe; the others from the release run at c13b64d, carried on from its ECO stage at
+7d1ab54; the others from the release run at c13b64d, carried on from its ECO stage at
 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0. Its outline is the one that the
 flow's settings freeze.
 
@@ -98,13 +98,13 @@ crosses a TopMetal1 strap of its own net. The block needs no other supply connec
 
 The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
 because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure,
-0.087% at the workload's 48.99 mW (release 1.2 run at fc2a8fe, typical corner; 0.085% at 76.7 mW in release
+0.087% at the workload's 48.96 mW (release 1.2 run at 7d1ab54, typical corner; 0.085% at 76.7 mW in release
 1.0), is the drop from TopMetal1 down to the cells. That is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
 stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
 because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
 
 The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; release 1.2
-draws 48.99 mW, so the drops below shrink in proportion) each rail carries 73 mA at 1.2 V, about
+draws 48.96 mW, so the drops below shrink in proportion) each rail carries 73 mA at 1.2 V, about
 1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
 apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
 
@@ -135,7 +135,7 @@ their trees. In shift, both controllers select clk_scan (25 MHz), which then clo
 asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
 behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
-release 1.2 run at fc2a8fe). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+release 1.2 run at 7d1ab54). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
 SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
@@ -151,55 +151,54 @@ SDC derates. The flops of the controllers are left out, because they run ahead o
      - clk_core
      - func, capture
      - slow
-     - 2.270 to 2.730
-     - 0.460
+     - 2.232 to 2.587
+     - 0.355
    * - clk_core
      - clk_core
      - func, capture
      - fast
-     - 0.927 to 1.122
-     - 0.195
+     - 0.914 to 1.071
+     - 0.157
    * - clk_core
      - clk_scan
      - shift
      - slow
-     - 2.100 to 2.559
-     - 0.459
+     - 2.069 to 2.423
+     - 0.354
    * - clk_core
      - clk_scan
      - shift
      - fast
-     - 0.862 to 1.056
-     - 0.194
+     - 0.851 to 1.008
+     - 0.157
    * - clk_smp
      - clk_smp
      - func, capture
      - slow
-     - 1.440 to 1.766
-     - 0.326
+     - 1.442 to 1.771
+     - 0.329
    * - clk_smp
      - clk_smp
      - func, capture
      - fast
-     - 0.560 to 0.686
-     - 0.126
+     - 0.561 to 0.691
+     - 0.130
    * - clk_smp
      - clk_scan
      - shift
      - slow
-     - 1.282 to 1.608
-     - 0.326
+     - 1.284 to 1.614
+     - 0.330
    * - clk_smp
      - clk_scan
      - shift
      - fast
-     - 0.499 to 0.625
-     - 0.126
+     - 0.500 to 0.630
+     - 0.130
 
-Skew is met in every mode and at both corners. The latest clk_core pins arrive 30 ps after the 2.7 ns limit in
-func and capture at the slow corner, because the clk_core feed has one repeater more than in release 1.1 (release
-1.1 read 2.243 to 2.632 ns there). A neighbour balanced to release 1.1's latency sees release 1.2's registers up to
-about 0.1 ns later. A neighbour need not match our latest pin, because the port budgets below count from the mean arrival at our
+Insertion delay and skew are met in every mode and at both corners; the latest clk_core pins arrive 113 ps inside
+the 2.7 ns limit. Release 1.1 read 2.243 to 2.632 ns for clk_core in func at the slow corner, so release 1.2's
+registers arrive from 11 ps earlier to 45 ps earlier than a neighbour balanced to release 1.1 expects. A neighbour need not match our latest pin, because the port budgets below count from the mean arrival at our
 registers.
 
 Port budgets

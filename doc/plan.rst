@@ -946,9 +946,9 @@ Clock trees
 -----------
 
 Both fast domains get a designed trunk from their controller at the west end. clk_core runs a feed of buf_16
-repeaters, one every 900 um, along the middle of the central band to the middle of the strip, then a balanced
-binary tree to eight branch ends. clk_smp gets a feed beside its mux, one buffer at the middle of its registers and
-two branches. The sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of
+repeaters in the fewest equal steps of at most 1,000 um (two) along the middle of the central band to the
+middle of the strip, then a balanced binary tree to eight branch ends. clk_smp gets a feed beside its mux, one
+buffer at the middle of its registers and two branches. The sixteen clk_smp flops of the drop-count synchronizers in the output unit sit about 1.7 mm east of
 the rest of their domain and get a separate feed. Below each branch end the registers are split in two
 along the longer side, again and again, into at most eight taps of about 140 registers, and each tap buffer sits at
 the centre of its registers. The trunk nets above the taps are routed on Metal4 and Metal5 with double width and
@@ -1008,14 +1008,23 @@ in the release run at 60c5dcd, mostly in the trunk: routed, the feed takes 0.74 
 insertion limit holds by 22 ps. In the release run at 8323ea4 clk_core reads 2.243 to 2.632 ns
 (skew 0.389 ns) and clk_smp 1.451 to 1.796 ns (0.345 ns), and the limit holds by 68 ps.
 
-Release 1.2 keeps the trunk and the taps. In its release run at fc2a8fe clk_core reads 2.270 to 2.730 ns (skew
-0.460 ns) and clk_smp 1.440 to 1.766 ns (0.326 ns), and clk_core misses the insertion limit by 30 ps on 65 pins.
-The leaves are not the cause: on the same function the new leaves put the latest register at 2.703 ns and the old
-ones at 2.747 ns (clock tree stage, placement parasitics). The feed is. It gets a repeater for every 900 um or part
-of it, and with release 1.2's placement the controller's mux sits at x = 42.7 um instead of 62.9 um, so the feed
-runs 1,817 um and gets three repeaters instead of two, about 0.13 ns more. The first release 1.2 run (a1aa76b) had
-the same three and still met the limit at 2.669 ns. The feed should be cut into a number of equal steps that does
-not jump with a few microns of placement (two, as in release 1.1); that change has not been made or run.
+Release 1.2 keeps the trunk and the taps. In its second release run, at fc2a8fe, clk_core read 2.270 to 2.730 ns
+(skew 0.460 ns) and missed the insertion limit by 30 ps on 65 pins. The leaves were not the cause: on the same
+function the new leaves put the latest register at 2.703 ns and the old ones at 2.747 ns (clock tree stage,
+placement parasitics). The feed was. It got a repeater for every 900 um or part of it, and with release 1.2's
+placement the controller's mux sits at x = 42.7 um instead of 62.9 um, so the feed ran 1,817 um and got three
+repeaters instead of two. The feed is now cut into the fewest equal steps of at most 1,000 um. With the controller
+anywhere along the west edge it runs 1,800 to 1,860 um, so it keeps two steps of about 910 um. Routed on Metal4 and
+Metal5 at double width, a step of 606 um took 22 ps of wire at the slow corner and ended with a slew of 63 ps; one
+of 909 um takes 37 to 44 ps and ends at 94 to 111 ps, which costs less than a third buf_16 (about 0.13 ns). A single
+step of 1,817 um has four times the wire RC of one of 909 um, and was not tried. On the fc2a8fe run's routed database, with
+the feed cut to two steps and routed again (scripts/feed_probe.tcl), the latest register moved from 2.730 to
+2.603 ns. The placement estimate cannot judge this, because the platform's estimate gives a clock wire
+2.49 ohm/um: on it two steps look 75 ps slower than three.
+
+In the release run at 7d1ab54, whose placement is byte-identical to that of fc2a8fe, clk_core reads 2.232 to
+2.587 ns (skew 0.355 ns) and clk_smp 1.442 to 1.771 ns (0.329 ns) at the slow corner in func, and the insertion
+limit holds by 113 ps.
 
 Power
 -----
@@ -1135,13 +1144,14 @@ pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not 
 The bench exercises every new enable both ways (coverage of both arms of each new condition), and sign-off's
 equivalence check proves the final netlist against this RTL.
 
-In the release 1.2 run at fc2a8fe sign-off read 48.99 mW at the workload: 19.02 mW in registers, 17.93 mW in the
-clock network, 7.50 mW in the SRAMs and 4.54 mW in logic. The 2,534 registers still clocked in every cycle take
-15.85 mW, most of them the FFT engine's pipeline, which loads in two thirds of the cycles, and the peak detector's
+In the release 1.2 run at 7d1ab54 sign-off read 48.96 mW at the workload: 19.02 mW in registers, 17.90 mW in the
+clock network, 7.50 mW in the SRAMs and 4.52 mW in logic. The 2,534 registers still clocked in every cycle take
+15.84 mW, most of them the FFT engine's pipeline, which loads in two thirds of the cycles, and the peak detector's
 stream pipeline. The clock network's saving (11.7 mW) is about what the targets assumed, but its parts differ from
 the derivation: the ungated leaves fell from 14.20 mW (clk_core alone) to 5.05 mW (both domains), mostly because the gating took most of their
 registers, and the group buffers only from 6.45 to 5.33 mW, while the gate copies and their leaves rose from 2.77
-to 4.03 mW. The clock network's goal therefore holds by only 72 uW.
+to 4.03 mW. The clock network's goal therefore holds by only 96 uW (72 uW in the fc2a8fe run, whose feed had one
+buf_16 more).
 
 ECO stage
 ---------

@@ -2,8 +2,9 @@ Release 1.2: clock and register power
 =====================================
 
 Release 1.2 is a new layout of release 1.1's function with register clock enables and a rebuilt clock tree
-(specification, Power and Clock trees), in release 1.1's interface. It was built twice with
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder.
+(specification, Power and Clock trees), in release 1.1's interface. It was built three times with
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder. The third run, of
+7d1ab54, is release 1.2.
 
 First run, a1aa76b
 ------------------
@@ -145,8 +146,7 @@ The latest pins hang on a gate copy and its buf_8 below tap 5_2. In both release
 three repeaters where release 1.1 had two: the feed gets one for every 900 um or part of it, and the controller's
 mux now sits at x = 42.7 um against 62.9 um, which puts the feed at 1,817 um, past 1,800. The extra buf_16 costs
 about 0.13 ns. The first run still met the limit (2.669 ns), the second missed it by 30 ps. Two repeaters, as in
-release 1.1, would give about 2.60 ns. That change (the feed's step or its rounding) was not made or run, so
-release 1.2 is not closed on insertion delay.
+release 1.1, would give about 2.60 ns. The third run makes that change.
 
 .. list-table::
    :header-rows: 1
@@ -205,15 +205,125 @@ passed; not applicable: rebuilt, levels, faults`` in 1,580 s, with the record ch
 and ended CI PASS. The bench alone on the idle machine afterwards (``signoff run --only bench`` at 160a1d8, the
 same RTL) took 20.2 s of simulation time.
 
+Third run, 7d1ab54: the feed in two steps
+------------------------------------------
+
+The clk_core feed now runs in the fewest equal steps of at most 1,000 um (trunk_feed_reach in flow/settings.tcl)
+instead of one buf_16 for every 900 um or part of it. Before the run, scripts/feed_probe.tcl took the routed
+database of the fc2a8fe run, removed ``clk_core_feed_2``, put ``clk_core_feed_1`` halfway, routed the changed
+nets and the trunk again incrementally (0 router violations) and extracted the result. At the slow corner in func,
+with the extraction's capacitance times 1.12 as ``make check_clock_tree`` reads it, the latest clk_core register
+moved from 2.730 to 2.603 ns:
+
+::
+
+  three steps of 606 um (fc2a8fe, routed)          two steps of 909 um (probe)
+  clk_core_feed_0/X   0.142   0.630                clk_core_feed_0/X   0.148   0.637
+  clk_core_feed_1/A   0.022   0.651  slew 0.063    clk_core_feed_1/A   0.037   0.674  slew 0.094
+  clk_core_feed_1/X   0.133   0.784                clk_core_feed_1/X   0.159   0.833
+  clk_core_feed_2/A   0.022   0.806  slew 0.065    clk_core_feed_3/A   0.044   0.877  slew 0.111
+  clk_core_feed_2/X   0.133   0.939
+  clk_core_feed_3/A   0.058   0.997  slew 0.125
+  latest register     2.730                        latest register     2.603
+
+The clock tree stage with the new rule on that run's placement built two steps (reports/trunk.rpt), and its
+placement estimate put the latest register later, not earlier: the platform's estimate gives a clock wire
+2.49 ohm/um, and the trunk is routed on Metal4 and Metal5 at double width. The estimate therefore cannot judge the
+feed, and the probe on the routed database did.
+
+The run started at 03:06 in a clean clone of 7d1ab54 with an empty build folder, alone on the machine, and
+``make signoff`` ended at 05:19 with ``make signoff: every check passed`` (133 minutes; synthesis 70 s, scan 58 s,
+placement 123 s, clock tree 289 s, global route 448 s, detailed route 1,920 s, ECO stage 1,849 s in one round,
+final stage 85 s). The synthesized netlist and the scan and placement databases are byte-identical to the fc2a8fe
+run's (the controller's mux again at x = 42.72 um), and the feed has two steps. The ECO's first round ended with no miss after routing (setup +0.033 ns, hold +0.050 ns in the flow's
+own reading).
+
+Sign-off ended ``SIGNOFF PASS glacier_demod: 30 passed; not applicable: rebuilt, levels, faults, record``
+(crossings 17 of 17, frozen 4 of 4, goals 4 of 4) and wrote its figures with ``--record`` to runs/signoff.csv. Every
+project check passed with its failing input, the skew and insertion check among them:
+
+::
+
+  domain    mode     corner clock       pins  min (ns)  max (ns) skew (ns)  result
+  clk_core  func     slow   clk_core    8278     2.232     2.587     0.355  pass
+  clk_smp   func     slow   clk_smp     2027     1.442     1.771     0.329  pass
+  clk_core  func     fast   clk_core    8278     0.914     1.071     0.157  pass
+  clk_smp   func     fast   clk_smp     2027     0.561     0.691     0.130  pass
+  clk_core  shift    slow   clk_scan    8278     2.069     2.423     0.354  pass
+  clk_smp   shift    slow   clk_scan    2027     1.284     1.614     0.330  pass
+  CHECK CLOCK TREE PASS: 12 rows, insertion at most 2.7 ns, skew at most 0.6 ns
+
+The clock arrives 0.13 ns earlier at every clk_core register, and the worst setup path, from the input port
+``cfg_data[29]`` to ``channel_sf[0]``, has 11 ps left (+0.107 ns in the fc2a8fe run, whose worst path was
+internal). The port budgets count from the mean arrival at our registers, which moved with the feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (7d1ab54)
+   * - Power at sign-off's workload
+     - 76.69 mW
+     - 48.96 mW (goal 60)
+   * - Clock network
+     - 29.59 mW
+     - 17.90 mW (goal 18)
+   * - Registers
+     - 34.99 mW
+     - 19.02 mW
+   * - SRAMs, logic
+     - 7.50, 4.61 mW
+     - 7.50, 4.52 mW
+   * - Setup, slow corner (func and capture; shift)
+     - +0.173 ns; +1.029 ns
+     - +0.011 ns; +1.474 ns
+   * - Hold, fast corner
+     - +0.018 ns
+     - +0.053 ns
+   * - clk_core insertion and skew, slow corner
+     - 2.628 ns, 0.388 ns
+     - 2.587 ns, 0.355 ns
+   * - clk_smp insertion and skew, slow corner
+     - 1.794 ns, 0.344 ns
+     - 1.771 ns, 0.329 ns
+   * - Skew at the fast corner, clk_core and clk_smp
+     - 0.177, 0.131 ns
+     - 0.157, 0.130 ns
+   * - Worst register clock-pin slew, typical corner
+     -
+     - 71 ps (at most 150)
+   * - Placed cells
+     - 82,729
+     - 79,831 (58,916 logic cells)
+   * - Static IR drop
+     - 0.085%
+     - 0.087%
+   * - Bench, CPU time in sign-off
+     - 49.1 s
+     - 18.2 s
+
+By level of the tree (scripts/power_levels.py on this run's power table): controllers and port buffers 0.24 mW,
+trunk 1.14 mW (24 cells, one buf_16 fewer), taps 2.07 mW and balance buffers 0.21 mW, group buffers 5.33 mW,
+gates and copies 2.86 mW, 432 ungated leaf drivers 5.05 mW, 1,340 leaf drivers behind a gate copy 1.17 mW, the
+2,534 registers clocked in every cycle 15.84 mW and the 7,762 behind a gate 3.03 mW. The clock network sits 96 uW
+under its goal.
+
+``signoff run signoff/glacier_demod.toml --release`` on the same build ended ``SIGNOFF PASS glacier_demod: 31
+passed; not applicable: rebuilt, levels, faults`` in 1,640 s, with the record check comparing the recorded figures
+(18 of 18). Nothing else ran on the machine during ``make signoff``; beside ``--release`` ran the power by level
+(scripts/power_levels.py) and the two pictures below, about two minutes of one core.
+
 .. image:: figures/release-1-2.png
 
-The routed layout of the second run.
+The routed layout of the third run.
 
 .. image:: figures/leaves-1-2.png
 
-The leaves of the second run's final database (scripts/clock_leaves_picture.py): 432 ungated clusters (orange)
+The leaves of the third run's final database (scripts/clock_leaves_picture.py): 432 ungated clusters (orange)
 and 1,340 behind a gate copy (blue), against 1,083 and 752 in release 1.1's tree
-(runs/2026-12-22-power-breakdown-1-1.rst, figures/leaves-1-1.png).
+(runs/2026-12-22-power-breakdown-1-1.rst, figures/leaves-1-1.png). The pictures of the second run were replaced
+by these.
 
 Not run or not measured
 -----------------------

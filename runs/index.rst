@@ -266,6 +266,15 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 1,986,504
+   * - release 1.2 run, feed in two steps (SIGNOFF PASS, every project check passed; release 1.2)
+     - 7d1ab54
+     - sign-off
+     - +0.011
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,986,070
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -302,5 +311,5 @@ Records:
   the ECO stage routing only the nets it changed, tried on a routed 1.1 database.
 - 2026-12-22-power-breakdown-1-1.rst: release 1.1's power by clock tree level and by module, and the plan of
   release 1.2 that follows from it.
-- 2026-12-22-release-1-2.rst: the release 1.2 runs, the crossing failure of the first and its fix, and the power by
-  level of the tree.
+- 2026-12-22-release-1-2.rst: the release 1.2 runs, the crossing failure of the first and its fix, the insertion
+  miss of the second and the feed in two steps that closed it in the third, and the power by level of the tree.

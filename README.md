@@ -11,25 +11,25 @@ release 1.1 was a functional ECO on its routed database that fixed the rounding 
 frequency offsets; release 1.2 is a new layout of release 1.1's function that recovers clock and register power,
 in release 1.1's interface.
 
-![Routed layout of the release 1.2 run at fc2a8fe](runs/figures/release-1-2.png)
+![Routed layout of the release 1.2 run at 7d1ab54](runs/figures/release-1-2.png)
 
 | Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.99 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.93 mW |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW |
 | Register power | | 34.99 mW | 19.02 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.107 ns, +1.482 ns (shift) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.061 ns |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core **2.730 ns, over the limit** on 65 pins (func and capture; 2.559 ns in shift), clk_smp 1.766 ns (`make check_clock_tree`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.460 and 0.326 ns; 0.195 and 0.126 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 70 ps at typical (limit 150 ps) |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles |
 | Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,860 (58,916 logic cells, 10,322 registers) |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) |
 | Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis |
 | Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) |
 | Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 19.1 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8; 19.2 s for release 1.1's RTL) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches |
 | Static IR drop | at most 3% a rail | 0.085% | 0.087% |
@@ -40,7 +40,7 @@ The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
 to end without a stop in 117 minutes, gave the same figures to the last digit, and its sign-off's power table
 gave the release 1.1 power figures and the breakdown in runs/2026-12-22-power-breakdown-1-1.rst. The release 1.2
-column comes from the release 1.2 run of fc2a8fe (runs/2026-12-22-release-1-2.rst). The bench's time is CPU time
+column comes from the release 1.2 run of 7d1ab54 (runs/2026-12-22-release-1-2.rst, third run). The bench's time is CPU time
 as sign-off reads it and varies with the machine's load.
 
 ## Release 1.2
@@ -65,18 +65,23 @@ The flow also reads setup and hold in func, shift and capture at both corners in
 every ECO round, each mode with its own SDC, and repairs hold misses (specification, Timing modes in the flow),
 and the ECO stage routes only the nets that it changed (runs/2026-12-22-flow-modes.rst).
 
-Verdicts of the release 1.2 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of fc2a8fe in a clean clone with
-an empty build folder: sign-off ended `SIGNOFF PASS glacier_demod: 30 passed` (the lock, the frozen table, the
-goals, crossings, equivalence, DRC and LVS among them; not applicable: rebuilt, levels, faults, record), and
-`signoff run --release` on the same build ended `SIGNOFF PASS glacier_demod: 31 passed` (the record among them). The project's checks passed with their failing
-inputs except one: `make check_clock_tree` read clk_core's insertion delay at 2.730 ns on 65 pins in func and
-capture at the slow corner, over the specification's 2.7 ns, so `make signoff` ended "some checks failed" and
-release 1.2 is not closed. The cause is known and not yet fixed: the clk_core feed gets a buf_16 for every 900 um
-or part of it, and the controller now sits 20 um further west than in release 1.1, so the feed has three
-repeaters instead of two, about 0.13 ns more. The first release 1.2 run, of a1aa76b, met the limit (2.669 ns) with
-the same feed, and failed sign-off's crossing check on the end of scan chain 7, which fc2a8fe fixed. Power fell
-from 76.69 to 48.99 mW and the clock network from 29.59 to 17.93 mW, with 72 uW to spare under its goal
-(runs/2026-12-22-release-1-2.rst).
+Verdicts of the release 1.2 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of 7d1ab54 in a clean clone with
+an empty build folder, alone on the machine: sign-off ended `SIGNOFF PASS glacier_demod: 30 passed` (the lock, the
+frozen table, the goals, crossings, equivalence, DRC and LVS among them; not applicable: rebuilt, levels, faults,
+record), every project check passed with its failing input, and `make signoff` ended `make signoff: every check
+passed` after 133 minutes. `signoff run --release` on the same build ended `SIGNOFF PASS glacier_demod: 31 passed` (the record among
+them). Power fell from 76.69 to
+48.96 mW and the clock network from 29.59 to 17.90 mW, 96 uW under its goal; clk_core's insertion delay is 2.587 ns
+(2.628 ns in release 1.1) with a skew of 0.355 ns (0.388 ns), clk_smp's 1.771 ns (1.794 ns) with 0.329 ns (0.344 ns).
+
+Two earlier runs of release 1.2 did not close it (runs/2026-12-22-release-1-2.rst). The first, of a1aa76b, failed
+sign-off's crossing check on the end of scan chain 7, which fc2a8fe fixed. The second, of fc2a8fe, ended SIGNOFF
+PASS, but `make check_clock_tree` read clk_core's insertion delay at 2.730 ns on 65 pins, over the specification's
+2.7 ns: the clk_core feed got a buf_16 for every 900 um or part of it, and the controller sat 20 um further west
+than in release 1.1, so the feed had three repeaters instead of two. The feed is now cut into the fewest equal
+steps of at most 1,000 um, two for any controller position along the west edge; on the fc2a8fe run's routed
+database this moved the latest clk_core register from 2.730 to 2.603 ns (scripts/feed_probe.tcl), and the run of
+7d1ab54, on a byte-identical placement, read 2.587 ns.
 
 How to build each release:
 
@@ -84,7 +89,7 @@ How to build each release:
 |---|---|---|
 | 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
 | 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
-| 1.2 | fc2a8fe or later | `make signoff THREADS=8` |
+| 1.2 | 7d1ab54 or later | `make signoff THREADS=8` |
 
 
 ## Release 1.0 and release 1.1
@@ -103,7 +108,7 @@ tree since release 1.2; the functional ECO scripts stay for the next ECO (`make 
 
 ## Closed and open
 
-Closed: specification and interface (doc/plan.rst, doc/interface.rst), the design review rounds and the reviews of
+Closed: release 1.2, with every limit and both power goals met (above), specification and interface (doc/plan.rst, doc/interface.rst), the design review rounds and the reviews of
 releases 1.1 and 1.2 with the tests and runs that cover them (doc/design_review.rst), the reference model and its
 cases, the bench at full size, the changes since the RTL freeze with their reasons (doc/plan.rst, "Changes since
 release 1.0"), the flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks, and
@@ -113,9 +118,10 @@ targets, the views read back (`make check_views`), the clock tree stage's mode r
 ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50
 minutes).
 
-Open: clk_core's insertion delay in release 1.2, 2.730 ns against 2.7 ns on 65 pins (cause above; the fix is a
-feed with two repeaters, not yet made or run). The clock network's power is 72 uW under its 18 mW goal, so a small
-change of the tree can cross it. The peak detector's stream pipeline (about 600 flops, 3.6 mW) holds its value in
+Open: setup at the slow corner holds by 11 ps in release 1.2, on the input path from `cfg_data[29]` to
+`channel_sf[0]`; the clock now reaches clk_core's registers 0.13 ns earlier, and the port budgets count from their
+mean arrival. The clock network's power is 96 uW under its 18 mW goal, so a small change of the tree can cross it.
+The peak detector's stream pipeline (about 600 flops, 3.6 mW) holds its value in
 most cycles and has no enable, because no argument for one could be made in time. The kit's extra DRC rules and
 density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and
 LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"); the
