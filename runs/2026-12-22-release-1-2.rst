@@ -312,7 +312,8 @@ under its goal.
 ``signoff run signoff/glacier_demod.toml --release`` on the same build ended ``SIGNOFF PASS glacier_demod: 31
 passed; not applicable: rebuilt, levels, faults`` in 1,640 s, with the record check comparing the recorded figures
 (18 of 18). Nothing else ran on the machine during ``make signoff``; beside ``--release`` ran the power by level
-(scripts/power_levels.py) and the two pictures below, about two minutes of one core.
+(scripts/power_levels.py) and the two pictures below, about two minutes of one core. CI (``.ci/run`` in a clean clone of 6db6bfa,
+the commit that records this run, with an empty HOME) ran alone afterwards and ended CI PASS in 416 s.
 
 .. image:: figures/release-1-2.png
 

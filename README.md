@@ -158,7 +158,7 @@ lock,design,bench,coverage,mutants`), the model's self-tests and case check, and
 simulation, the four-state reset simulation and its failing input), all in the background, and beside them the
 flow through detailed placement with its stage checks and their failing inputs, the floorplan and scan target
 check, the clocking check on the synthesized netlist and `signoff run --early` on the placed database. It ends with
-CI PASS or CI FAIL. In a clean clone with an empty HOME it took 6 min 56 s at 24d7500 (CI PASS), beside a sign-off run, and 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
+CI PASS or CI FAIL. In a clean clone with an empty HOME it took 6 min 56 s at 6db6bfa (CI PASS, alone on the machine) and 6 min 56 s at 24d7500 (CI PASS), beside a sign-off run, and 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
 build/.
 
 ## Sign-off
