@@ -229,7 +229,8 @@ moved from 2.730 to 2.603 ns:
 The clock tree stage with the new rule on that run's placement built two steps (reports/trunk.rpt), and its
 placement estimate put the latest register later, not earlier: the platform's estimate gives a clock wire
 2.49 ohm/um, and the trunk is routed on Metal4 and Metal5 at double width. The estimate therefore cannot judge the
-feed, and the probe on the routed database did.
+feed, and the probe on the routed database did. The probe stops on a database whose feed has not three steps: on this
+run's final database it ended ``FLOW FAIL: ... has no clk_core feed of three steps``.
 
 The run started at 03:06 in a clean clone of 7d1ab54 with an empty build folder, alone on the machine, and
 ``make signoff`` ended at 05:19 with ``make signoff: every check passed`` (133 minutes; synthesis 70 s, scan 58 s,
