@@ -254,9 +254,21 @@ project check passed with its failing input, the skew and insertion check among 
   clk_smp   shift    slow   clk_scan    2027     1.284     1.614     0.330  pass
   CHECK CLOCK TREE PASS: 12 rows, insertion at most 2.7 ns, skew at most 0.6 ns
 
-The clock arrives 0.13 ns earlier at every clk_core register, and the worst setup path, from the input port
-``cfg_data[29]`` to ``channel_sf[0]``, has 11 ps left (+0.107 ns in the fc2a8fe run, whose worst path was
-internal). The port budgets count from the mean arrival at our registers, which moved with the feed.
+The worst setup path, from the input port ``cfg_data[29]`` to ``channel_sf[0]`` at the slow corner in func and
+capture, has 11 ps left (+0.107 ns in the fc2a8fe run, whose 20 worst paths in sign-off's report do not include
+it). Sign-off's report shows where its time goes:
+
+::
+
+     1    5.4695    0.0694    0.6306    6.1685 v hold17445/X (sg13g2_dlygate4sd3_1)
+     2  109.4935    0.1568    0.2339    6.4024 v input9201/X (sg13g2_buf_4)
+     1   64.0909    1.1672    1.0176    7.8684 v _165790_/Y (sg13g2_nand4_1)
+     7   78.8310    0.1091    0.4526    8.3210 v wire9871/X (sg13g2_buf_8)
+                                        0.0114   slack (MET)
+
+A hold delay cell at the port and a nand4_1 that drives a long wire take 1.6 ns of it. The capture register
+arrives 0.26 ns before the register that sign-off takes as the port's reference. The path was not repaired,
+because it meets the limit and another full run did not fit in the time left.
 
 .. list-table::
    :header-rows: 1

@@ -119,8 +119,9 @@ ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each c
 minutes).
 
 Open: setup at the slow corner holds by 11 ps in release 1.2, on the input path from `cfg_data[29]` to
-`channel_sf[0]`; the clock now reaches clk_core's registers 0.13 ns earlier, and the port budgets count from their
-mean arrival. The clock network's power is 96 uW under its 18 mW goal, so a small change of the tree can cross it.
+`channel_sf[0]`. In sign-off's report that path carries a hold delay cell at the port (0.63 ns) and a nand4_1 that
+drives 64 fF in 1.02 ns with a 1.17 ns slew; no repair of it was tried, because it meets the limit and another
+full run did not fit. The clock network's power is 96 uW under its 18 mW goal, so a small change of the tree can cross it.
 The peak detector's stream pipeline (about 600 flops, 3.6 mW) holds its value in
 most cycles and has no enable, because no argument for one could be made in time. The kit's extra DRC rules and
 density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and
