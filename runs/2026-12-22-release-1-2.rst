@@ -266,7 +266,7 @@ it). Sign-off's report shows where its time goes:
      7   78.8310    0.1091    0.4526    8.3210 v wire9871/X (sg13g2_buf_8)
                                         0.0114   slack (MET)
 
-A hold delay cell at the port and a nand4_1 that drives a long wire take 1.6 ns of it. The capture register
+A hold delay cell at the port and a nand4_1 that drives a long wire take 1.65 ns of it. The capture register
 arrives 0.26 ns before the register that sign-off takes as the port's reference. The path was not repaired,
 because it meets the limit and another full run did not fit in the time left.
 
