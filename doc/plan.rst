@@ -773,7 +773,8 @@ new layout of it with the clock and register power changes below. The hand-off's
        buffers (buf_8) of ungated clusters. The decimator's delay lines, the tracker's datapath and the peak
        detector's slots and threshold stages now load under an enable, which synthesis turns into a clock gate
        (Power, Register clock gating). The leaves are rebuilt with fewer, fuller clusters and buf_4 drivers
-       (Clock trees). No port sees a change.
+       (Clock trees). No port sees a change. The clk_core feed is cut into the fewest equal steps of at most
+       1,000 um, since one repeater more had put the insertion delay over its limit (Clock trees).
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
