@@ -35,6 +35,39 @@ TWIDDLE_QUARTER = [round_half_up(32767 * math.cos(2 * math.pi * j / 512)) for j 
 RECIPROCAL_TABLE = [(1 << 20) // (64 + i) for i in range(64)]
 
 
+def refine_ratio(length, offset):
+    """P(k + 1) / P(k) of a tone offset bins above bin k, held for length (a fraction of N) of the window."""
+    if offset == 0.0:
+        return (math.sin(math.pi * length) / (math.pi * length)) ** 2
+    near = math.sin(math.pi * length * offset) / offset
+    far = math.sin(math.pi * length * (1.0 - offset)) / (1.0 - offset)
+    return (far / near) ** 2
+
+
+def refine_table(length):
+    """Offset in 1/64 bin for each of 256 steps of the neighbour ratio, at the middle of the step."""
+    entries = []
+    for index in range(256):
+        target = (index + 0.5) / 256
+        low, high = 0.0, 0.5
+        if target <= refine_ratio(length, 0.0):
+            entries.append(0)
+            continue
+        for _ in range(60):
+            middle = (low + high) / 2
+            if refine_ratio(length, middle) < target:
+                low = middle
+            else:
+                high = middle
+        entries.append(round_half_up(64 * low))
+    return entries
+
+
+# Refinement windows: the up job keeps N/2 samples of the last up-chirp, the down job 3N/4 of the first down-chirp
+REFINE_UP_TABLE = refine_table(0.5)
+REFINE_DOWN_TABLE = refine_table(0.75)
+
+
 def sine(p):
     quadrant = (p >> 8) & 3
     index = p & 255
@@ -122,11 +155,15 @@ def oscillator_closed(length, f0, r, phase0=0):
     return [int(v) & MASK24 for v in (phase0 + f0 * n + r * (n * (n - 1) // 2))]
 
 
-def oscillator_parameters(sf, reference, f_b=0, r_b=0, hypothesis=0, rate_step=0):
-    """f0 and r (24-bit) of a job. reference is 'up' or 'down'."""
+def oscillator_parameters(sf, reference, f_b=0, r_b=0, hypothesis=0, rate_step=0, tracked=False):
+    """f0 and r (24-bit) of a job. reference is 'up' or 'down'. A tracked down job (a refinement) takes the
+    row's frequency and rate, a search down job its hypothesis."""
     if reference == 'up':
         f0 = wrap24((1 << 23 >> sf) - (1 << 23) + f_b)
         r = wrap24((1 << 24 >> sf) + r_b)
+    elif tracked:
+        f0 = wrap24((1 << 23) - (1 << 23 >> sf) + f_b)
+        r = wrap24(-(1 << 24 >> sf) + r_b)
     else:
         f0 = wrap24((1 << 23) - (1 << 23 >> sf))
         r = wrap24(-(1 << 24 >> sf) + hypothesis * rate_step)
@@ -264,6 +301,36 @@ def interpolate(p0, pm, pp):
         index = (den << (6 - e)) & 63
     product = num * RECIPROCAL_TABLE[index]
     return max(-32, min(31, product >> (9 + e)))
+
+
+def refine_offset(p0, p_side, table):
+    """Offset of a refinement job's peak from its largest bin toward the larger neighbour, in 1/64 bin."""
+    e = p0.bit_length() - 1
+    if e >= 6:
+        index = (p0 >> (e - 6)) & 63
+    else:
+        index = (p0 << (6 - e)) & 63
+    ratio = min(255, (p_side * RECIPROCAL_TABLE[index]) >> (e + 6))
+    return table[ratio]
+
+
+def refine_position(peak, table, sf):
+    """Fine position of a refinement job's largest bin, in 1/64 bin, signed modulo N."""
+    if peak.right[0] > peak.left[0]:
+        position = 64 * peak.bins[0] + refine_offset(peak.powers[0], peak.right[0], table)
+    else:
+        position = 64 * peak.bins[0] - refine_offset(peak.powers[0], peak.left[0], table)
+    return signed(position, sf + 6)
+
+
+def fractional_samples(samples, fraction):
+    """N samples at fraction / 8 of a sample past each of the first N of the N + 1 given."""
+    result = []
+    for (i0, q0), (i1, q1) in zip(samples[:-1], samples[1:]):
+        i = ((8 - fraction) * i0 + fraction * i1 + 4) >> 3
+        q = ((8 - fraction) * q0 + fraction * q1 + 4) >> 3
+        result.append((i, q))
+    return result
 
 
 def loop_update(f_b, r_b, eps, sf):

@@ -88,6 +88,9 @@ class Row:
         self.next_start = 0
         self.sf = 7
         self.nu2 = 0
+        # Refinement step (0 data, 1 up job next, 2 down job next) and the start's fraction in eighths
+        self.refine = 0
+        self.fraction = 0
         # Burst-state word
         self.f_b = 0
         self.r_b = 0
@@ -147,7 +150,7 @@ class SearchChannel:
 
 class Job:
     def __init__(self, kind, channel, window, sf, f0, r, row=None, phase=0, hypothesis=0, down=False,
-                 epoch=0):
+                 epoch=0, refine=0, fraction=0):
         self.kind = kind
         self.channel = channel
         self.window = window
@@ -159,6 +162,8 @@ class Job:
         self.hypothesis = hypothesis
         self.down = down
         self.epoch = epoch
+        self.refine = refine
+        self.fraction = fraction
         self.peak = None
         self.issue_time = 0.0
         self.done_time = 0.0
@@ -175,8 +180,9 @@ class Record:
 
 
 class Demod:
-    def __init__(self, timing=NOMINAL, channels=4, trace=False):
+    def __init__(self, timing=NOMINAL, channels=4, trace=False, refine=True):
         self.timing = timing
+        self.refine_on = refine
         self.channels = channels
         self.trace_on = trace
         self.trace = []
@@ -378,9 +384,9 @@ class Demod:
 
     # Scheduler
 
-    def window_state(self, c, window, n_points):
+    def window_state(self, c, window, n_points, extra=0):
         distance = signed24(self.level[c] - window)
-        if distance < n_points:
+        if distance < n_points + extra:
             return 'wait'
         if distance > 1020:
             return 'drop'
@@ -396,16 +402,17 @@ class Demod:
             while row.valid and not row.pending and not row.closing:
                 c = r // 4
                 n_points = 1 << row.sf
-                state = self.window_state(c, row.next_start, n_points)
+                window = self.row_window(row)
+                state = self.window_state(c, window, n_points, int(row.fraction != 0))
                 if state == 'wait':
                     break
                 if state == 'drop':
                     self.job_drops += 1
-                    window = row.next_start
                     row.pending = True
-                    row.next_start = wrap24(row.next_start + n_points)
+                    if not row.refine:
+                        row.next_start = wrap24(row.next_start + n_points)
                     self.note('row %d window %d dropped (missed)' % (r, window))
-                    job = Job('track', c, window, row.sf, 0, 0, row=r)
+                    job = Job('track', c, window, row.sf, 0, 0, row=r, refine=row.refine)
                     self.at(self.time + T_CORE, self.tracker, job, True)
                     break
                 self.issue_tracked(row)
@@ -432,14 +439,27 @@ class Demod:
                 self.channel_pointer = (c + 1) % self.channels
                 return
 
+    @staticmethod
+    def row_window(row):
+        """First sample of the row's next job: 21N/8 and 2N before the data for the two refinement jobs."""
+        n_points = 1 << row.sf
+        if row.refine == 1:
+            return wrap24(row.next_start - 21 * n_points // 8)
+        if row.refine == 2:
+            return wrap24(row.next_start - 2 * n_points)
+        return row.next_start
+
     def issue_tracked(self, row):
         c = row.index // 4
         sf = row.sf
-        f0, r = arith.oscillator_parameters(sf, 'up', f_b=row.f_b, r_b=row.r_b)
-        job = Job('track', c, row.next_start, sf, f0, r, row=row.index)
-        self.note('issue row %d window %d' % (row.index, row.next_start))
+        reference = 'down' if row.refine == 2 else 'up'
+        f0, r = arith.oscillator_parameters(sf, reference, f_b=row.f_b, r_b=row.r_b, tracked=True)
+        window = self.row_window(row)
+        job = Job('track', c, window, sf, f0, r, row=row.index, refine=row.refine, fraction=row.fraction)
+        self.note('issue row %d window %d refine %d fraction %d' % (row.index, window, row.refine, row.fraction))
         row.pending = True
-        row.next_start = wrap24(row.next_start + (1 << sf))
+        if not row.refine:
+            row.next_start = wrap24(row.next_start + (1 << sf))
         self.start_job(job)
 
     def issue_search(self, c, window):
@@ -464,10 +484,18 @@ class Demod:
         self.engine_busy = True
         self.engine_job = job
         n_points = 1 << job.sf
-        samples = [self.ring[job.channel].get(wrap24(job.window + n)) for n in range(n_points)]
+        length = n_points + int(job.fraction != 0)
+        samples = [self.ring[job.channel].get(wrap24(job.window + n)) for n in range(length)]
         if any(s is None for s in samples):
             raise ModelError('window %d of channel %d reads a sample that was never written'
                              % (job.window, job.channel))
+        if job.fraction:
+            samples = arith.fractional_samples(samples, job.fraction)
+        if job.refine == 1:
+            samples = [sample if n < n_points // 2 else (0, 0) for n, sample in enumerate(samples)]
+        elif job.refine == 2:
+            samples = [sample if n_points // 8 <= n < 7 * n_points // 8 else (0, 0)
+                       for n, sample in enumerate(samples)]
         job.samples = samples
         job.issue_time = self.time
         duration = self.timing.issue_cycles + self.timing.transform_cycles(job.sf)
@@ -529,6 +557,7 @@ class Demod:
                 row.nu2 = nu2
                 row.f_b = wrap24(nu2 << (23 - sf))
                 row.r_b = r_b
+                row.refine = 1 if self.refine_on else 0
                 self.note('open row %d start %d nu2 %d' % (row.index, start, nu2))
                 self.try_schedule()
                 return
@@ -545,6 +574,11 @@ class Demod:
             row.closing = False
             self.finish_close(row, row.closing_reason)
             self.try_schedule()
+            return
+
+        if job.refine:
+            self.refine_update(row, job, missed)
+            self.at(self.time + T_CORE, self.tracker_written, row.index, None)
             return
 
         if missed:
@@ -572,6 +606,35 @@ class Demod:
         elif self.max_symbols and row.symbol_count == self.max_symbols:
             reason = REASON_LENGTH
         self.at(self.time + T_CORE, self.tracker_written, row.index, reason)
+
+    def refine_update(self, row, job, missed):
+        """Folds a refinement job's peak into the row. A weak, missed or implausible peak ends the refinement."""
+        sf = row.sf
+        step = job.refine
+        row.refine = 0
+        if missed or not job.peak.above[0]:
+            self.note('row %d refinement %d ends (%s)' % (row.index, step, 'missed' if missed else 'weak'))
+            return
+        if step == 1:
+            # The up job's window starts 3N/8 into the last up-chirp
+            offset = arith.signed(arith.refine_position(job.peak, arith.REFINE_UP_TABLE, sf) - 24 * (1 << sf),
+                                  sf + 6)
+            if abs(offset) > 128:
+                self.note('row %d refinement 1 ends (offset %d)' % (row.index, offset))
+                return
+            row.f_b = wrap24(row.f_b + (offset << (18 - sf)))
+            row.refine = 2
+            self.note('row %d refinement 1 offset %d' % (row.index, offset))
+            return
+        offset = arith.refine_position(job.peak, arith.REFINE_DOWN_TABLE, sf)
+        shift = (offset + 8) >> 4
+        if abs(shift) > 15:
+            self.note('row %d refinement 2 ends (shift %d)' % (row.index, shift))
+            return
+        row.f_b = wrap24(row.f_b + (shift << (21 - sf)))
+        row.next_start = wrap24(row.next_start + (shift >> 3))
+        row.fraction = shift & 7
+        self.note('row %d refinement 2 offset %d shift %d' % (row.index, offset, shift))
 
     def tracker_written(self, index, reason):
         row = self.rows[index]
@@ -759,9 +822,11 @@ class Stimulus:
         self.labels[name] = len(self.entries)
 
 
-def run(entries, timing=NOMINAL, spacing=32, channels=4, trace=False):
-    """Applies the stimulus as the bench does and returns the model after the last op."""
-    model = Demod(timing, channels, trace)
+def run(entries, timing=NOMINAL, spacing=32, channels=4, trace=False, refine=True):
+    """Applies the stimulus as the bench does and returns the model after the last op.
+
+    refine=False gives release 1.2, which opens a burst straight at the search's start and frequency."""
+    model = Demod(timing, channels, trace, refine)
     model.sweep_done_time = (10 + 2 + 256 + 1) * T_CORE
     model.front_closed_until = model.sweep_done_time + 4 * T_SMP
     cycle = 0

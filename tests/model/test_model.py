@@ -408,11 +408,12 @@ def test_down_job_rounding():
         assert (slot.state, slot.bin, slot.power) == (search.IDLE, 0, 0)
 
 
-def half_bin_decoding(sf, bursts, former, noise=(60.0,) * 4, seeds=None):
+def half_bin_decoding(sf, bursts, former, noise=(60.0,) * 4, seeds=None, refine=False):
     """Symbol values, opening start and opening pair of bursts on channels 0 to 3 in a nominal run.
 
     former selects the pairing of release 1.0, which always rounds delta up. An opening pair is (k_u, k_d, t,
-    down peak's right neighbour the larger, window).
+    down peak's right neighbour the larger, window). refine=False opens each burst straight at the pairing's start
+    and frequency, as release 1.2 did, which is what the pairing tests study.
     """
     if seeds is None:
         seeds = [10 * sf + channel for channel in range(len(bursts))]
@@ -448,7 +449,7 @@ def half_bin_decoding(sf, bursts, former, noise=(60.0,) * 4, seeds=None):
     if former:
         search.pair = lambda k_u, k_d, window, job_sf, down_rounded_down=False: pair(k_u, k_d, window, job_sf)
     try:
-        model = system.run(stimulus.entries, system.NOMINAL, 21, trace=True)
+        model = system.run(stimulus.entries, system.NOMINAL, 21, trace=True, refine=refine)
     finally:
         search.down_job = down_job
         search.pair = pair
