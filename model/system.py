@@ -404,6 +404,9 @@ class Demod:
                 n_points = 1 << row.sf
                 window = self.row_window(row)
                 state = self.window_state(c, window, n_points, int(row.fraction != 0))
+                # A refinement window that starts before the channel's base would read the ring across a gap
+                if row.refine and signed24(window - self.search[c].base) < 0:
+                    state = 'drop'
                 if state == 'wait':
                     break
                 if state == 'drop':
