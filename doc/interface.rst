@@ -172,7 +172,8 @@ Registers
      - JOB_DROPS
      - RO
      - 0
-     - [15:0] windows dropped because the ring overran them
+     - [15:0] windows dropped because the ring overran them, and refinement windows that start before their
+       channel's search base
    * - 0x12
      - RECORD_DROPS
      - RO
@@ -278,6 +279,9 @@ Where requests meet
        is the last record of the burst.
    * - A tracked window overwritten in the ring
      - The symbol is reported with the missed flag, and the burst goes on (or closes on LOSS_LIMIT).
+   * - One of a burst's two refinement windows overwritten, or starting before the channel's search base
+     - Counted in JOB_DROPS. No record; the burst goes on from the timing and frequency it has (specification,
+       Burst tracker, Refinement at burst open).
    * - Ring read against ring write
      - Never in the same cycle. Reads take the even cycles and writes the odd cycles.
    * - FFT bank read and write at one address

@@ -154,10 +154,38 @@ Search jobs. An enabled channel with ``CTRL.search_run`` set walks windows ``w_j
 then down-chirp reference at h = -1, 0, +1. A dropped window drops all six and moves on.
 
 Tracked jobs. Row r (channel ``r / 4``) holds in flops: valid, pending, closing, close-pending, next start sample
-(24 bits), SF and the opening frequency ``nu2`` (10 bits). A valid, not pending, not closing row whose window is ready
-gets a job. At issue the scheduler reads the row from burst state for the frequency and rate, sets pending and
-advances the next start by N. A dropped tracked window is not lost. It goes to the tracker as a missed symbol
-(see Burst tracker), and the tracker writes back and clears pending.
+(24 bits), SF, the opening frequency ``nu2`` (10 bits), the refinement step (2 bits) and the start fraction (3 bits,
+eighths of a sample). A valid, not pending, not closing row whose window is ready gets a job. At issue the
+scheduler reads the row from burst state for the frequency and rate, sets pending and advances the next start by
+N. A dropped tracked window is not lost. It goes to the tracker as a missed symbol (see Burst tracker), and the
+tracker writes back and clears pending.
+
+Refinement jobs. A burst opens with the refinement step at 1, and its first two jobs measure the preamble's last
+up-chirp and first down-chirp before any data symbol (Burst tracker, Refinement at burst open). The row's window is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refinement step
+     - Window start w
+     - Reference
+   * - 1
+     - next start - 21N/8
+     - up, with the row's f_b and r_b
+   * - 2
+     - next start - 2N
+     - down, with the row's f_b and r_b
+   * - 0
+     - next start
+     - up, with the row's f_b and r_b (data symbol)
+
+The next start keeps pointing at the first data symbol, so the duplicate test of an open request (Preamble search,
+Open) sees the same start during the refinement. A refinement job does not advance the next start. A data window
+with a start fraction other than 0 needs one sample more, so it is ready when ``level[c] - w >= N + 1``. A
+refinement window that starts before the channel's base (``w - base`` negative as a signed 24-bit number) is
+dropped like a window that is no longer intact, because the ring may hold samples from before a gap there. Step 1
+starts at most 9N/8 before the window that found the preamble, so this happens only to a burst that the search
+found in its first windows after the base.
 
 Closing. A burst is closed by the sample reset event (reason 2), by a configuration write that changes the enable or
 SF of its channel (reason 1), or by the tracker (lost, reason 0, or length, reason 3). A row closed while pending only
@@ -169,6 +197,7 @@ Oscillator parameters for a job of length N::
 
     up reference:    f0 = (2^23 >> SF) - 2^23 + f_b,   r = (2^24 >> SF) + r_b
     down reference:  f0 = 2^23 - (2^23 >> SF),          r = -(2^24 >> SF) + h * RATE_STEP
+    tracked down:    f0 = 2^23 - (2^23 >> SF) + f_b,    r = -(2^24 >> SF) + r_b
     search up:       f_b = 0, r_b = h * RATE_STEP
     phase0 = 0
 
@@ -180,6 +209,14 @@ Replay, oscillator and dechirp
 The replay unit reads the N samples from ``w`` to ``w + N - 1`` out of ring c, one word on every even cycle (the
 first word holds ``w`` at lane ``w[1:0]``, so it reads ``N/4 + 1`` words when w is not word aligned) and produces two
 samples a cycle, n = 2m and 2m + 1.
+
+A data window with a start fraction u (eighths, 1 to 7) starts u/8 of a sample after w. The replay then reads
+``w`` to ``w + N``, which ``N/4 + 1`` words hold in every alignment, and interpolates each of I and Q::
+
+    y(n) = ((8 - u) * x(w + n) + u * x(w + n + 1) + 4) >>> 3
+
+which stays within 8 bits. A refinement job zeroes part of its window before the dechirp: step 1 keeps
+``n < N/2`` and step 2 keeps ``N/8 <= n < 7N/8``.
 
 Table oscillator. Three 24-bit accumulators, one add and a load-or-accumulate select each::
 
@@ -443,7 +480,8 @@ that release 1.0 placed right.
 A burst whose timing is not a whole number of samples is another matter. The two peaks then need not share a
 fraction, t can be odd with both peaks rounded the same way, and the down peak's side no longer tells the case.
 More often the up bin itself is off, because the up job of the window that finds the preamble takes it from that
-window's short up-chirp tail. The model's sweep (tests/model, test_half_bin_sweep, and its full form of 1,440
+window's short up-chirp tail, and a whole-sample start leaves the phase step at each data symbol's wrap that the
+refinement's text describes. The model's sweep (tests/model, test_half_bin_sweep, and its full form of 1,440
 bursts with timing and offset fractions drawn evenly) gives the share of bursts with any data symbol wrong:
 
 .. list-table::
@@ -472,7 +510,9 @@ bursts with timing and offset fractions drawn evenly) gives the share of bursts 
 
 Release 1.1 fixes the bursts with odd t whose up peak was rounded up and breaks those with odd t whose peaks both
 rounded down (5 of 1,440). Almost all of the remaining loss lies at timing fractions from 0.25 to 0.75 of a sample
-and is the same for both releases (Known limitations, Timing at a fraction of a sample).
+and is the same for both releases and for release 1.2. The pairing's start and frequency are therefore only the
+coarse values, and from release 1.3 on the tracker refines both before the first data symbol (Burst tracker,
+Refinement at burst open). The table above compares the pairings with the refinement off, as release 1.2 opened.
 
 For the example of N = 128, delta = 20 and an offset of 3.5 bins, the true peaks lie at 23.5 and 111.5, and the
 four ways the two peaks can round give:
@@ -601,6 +641,159 @@ Cycle table, counted from cycle 0 (peak result ready):
 The back_to_back run of the testbench decodes back-to-back symbols of one burst exactly, and an assertion in the
 tracker checks that each write-back lands within 12 cycles.
 
+Refinement at burst open
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pairing of the search places a burst only to the nearest sample and its offset to half a bin (Preamble
+search). That is not enough. A burst whose start lies a fraction a of a sample off the sample grid leaves every
+data symbol with a phase step of a cycles at the sample where the chirp wraps: the chirp's frequency jumps by the
+sample rate there, which is invisible at whole-sample times and a phase of a cycles at the others. A symbol of
+value s wraps at sample N - s, so its two parts add with that step and its power spreads to the neighbouring bins.
+Release 1.2 met such bursts with up to half a sample of step and up to half a bin of frequency error, and lost a
+third of the bursts of the sweep below. The tracker therefore measures the burst once more when it opens and
+starts the data symbols at a fraction of a sample.
+
+The search's own windows cannot give that measurement, because each of them holds a wrap (or the change from up to
+down) somewhere inside. With a step of only 0.1 cycle at the middle of a window, a three-bin estimate of its peak
+is off by up to 0.2 bin, and by a whole bin at 0.5 cycle. The tracker takes two windows of its own instead,
+placed on the found boundary so that no wrap falls inside. Let T be the found start of the down-chirps (next
+start - 2N) and nu2/2 the found offset in f_b.
+
+- Step 1, up: the window starts at T - 5N/8, 3N/8 into the last up-chirp, and keeps its first N/2 samples. They
+  cover chirp frequencies from -1/8 to +3/8 of the sample rate.
+- Step 2, down: the window starts at T, on the first down-chirp, and keeps samples N/8 to 7N/8, frequencies from
+  +3/8 to -3/8.
+
+Both keep away from the band edges on purpose. Near +-1/2 of the sample rate the halfband passes the chirp at half
+amplitude, and the normalizer then lowers its shift and doubles the gain for a few samples at a time. In a study
+of the sweep's bursts through the model's front end, with a floating-point transform (not committed), these steps
+bent the peak of a whole down-chirp window by up to half a bin. Within the kept samples the halfband's gain is at
+least 0.85, and in the same study the masked windows kept both estimates within about 0.1 bin.
+
+A kept part of fraction L of the window is a rectangle, so a tone that lies d bins above its largest bin k (d from
+0 to 1/2) gives the larger neighbour a power ratio of::
+
+    rho_L(d) = ( sin(pi L (1 - d)) * d / (sin(pi L d) * (1 - d)) )^2        rho_L(0) = ( sin(pi L) / (pi L) )^2
+
+which rises from 0.405 to 1 for L = 1/2 and from 0.090 to 1 for L = 3/4. The fine position comes from a table of
+its inverse, with the tracker's reciprocal table for the division::
+
+    side  = +1 when P(k+1) > P(k-1), else -1;  Ps = the larger neighbour
+    e     = position of P0's leading one,  idx = the 6 bits below it
+    ratio = min(255, (Ps * R[idx]) >> (e + 6))          (256 * Ps / P0, floored)
+    d     = D_L[ratio]                                  (1/64 bin, 0 to 32)
+    x     = 64k + side * d, taken as a signed (SF + 6)-bit number (position modulo N in 1/64 bin)
+
+``D_L[i]`` is round(64 d) for the d at which ``rho_L(d) = (i + 0.5) / 256`` (0 where that is below rho_L(0)), one
+table of 256 entries for each step, D_1/2 and D_3/4. Weighting the kept samples with the halfband's gain would move
+no entry by more than about one step, so the tables leave it out. The model computes them (``model/arith.py``), and
+``scripts/gen_refine_rom.py`` writes them into the RTL.
+
+Step 1 dechirps with the found frequency, so its peak lies at 3N/8 plus the up-chirp's residual, which is the
+frequency error less the timing error. Step 2 dechirps the down-chirp with the frequency that step 1 leaves, so its
+peak lies at twice the timing error, because timing moves an up-chirp's peak one way and a down-chirp's the
+other. In 1/64 bin, with all adds 24-bit and wrapping::
+
+    step 1:   u  = x - 24N  (signed, SF + 6 bits);   f_b' = f_b + (u << (18 - SF))
+    step 2:   t  = (x + 8) >>> 4                     (the timing error in eighths of a sample)
+              f_b' = f_b + (t << (21 - SF));  next start' = next start + (t >>> 3);  fraction = t & 7
+
+Step 2 moves the start by t/8 of a sample and adds the same t/8 bin to the frequency, so the data symbols'
+up-chirp peaks stay where step 1 put them while the phase step at the wrap drops to the rounding of t. A weak peak
+(not above threshold), a missed window or an estimate out of its range (``|u| > 128``, two bins, or ``|t| > 15``)
+ends the refinement. The burst then goes on from what it has: from the pairing alone when step 1 fails, with the
+frequency of step 1 and a whole-sample start when step 2 fails. Neither job emits a record or moves a count. Both
+run through the cycle table above, with Ps and P0 in place of num and den and e + 6 in place of 9 + e in cycle 6,
+and the table and the adds in cycles 7 and 8, so the 12-cycle bound holds for them too.
+
+What is needed. With a timing residual a (samples) and a frequency residual r (bins) left, a noise-free data
+symbol of value s keeps its power on bin s by the following worst ratio over all s against its larger neighbour
+(N = 128, ideal rectangle; the worst s lies near N/2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - r = 0
+     - r = 0.1
+     - r = 0.2
+     - r = 0.3
+   * - 0.05
+     - 98
+     - 19
+     - 6.5
+     - 2.7
+   * - 0.10
+     - 23
+     - 7.8
+     - 3.2
+     - 1.4
+   * - 0.15
+     - 9.5
+     - 3.9
+     - 1.7
+     - 0.75
+   * - 0.25
+     - 2.5
+     - 1.1
+     - 0.44
+     - 0.15
+
+A symbol is lost below 1, and noise needs some margin above it. We set the budget at a of 0.1 sample and r of 0.2
+bin, a ratio of 3 or more. The start's rounding to eighths takes 1/16 of a sample of it. In the model's sweep the
+refinement leaves at most 0.093 sample and 0.059 bin (0.038 and 0.013 rms), well inside the budget. Release 1.2
+left up to half a sample and half a bin.
+
+Example. SF 7, a burst whose up-chirps start at 300.5 with an offset of 3.3 bins (four up-chirps, no noise). The
+search finds it in window 768 with start 1069 and nu2 = 6, so T = 813 and f_b = 393,216 (3 bins of 131,072).
+The true down-chirps start at 812.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Window
+     - Peak k, P(k-1), P0, P(k+1)
+     - ratio, d
+     - Result
+   * - 1
+     - 733
+     - 49; 7,644,085, 13,267,189, 3,327,410
+     - 147, 12 (side -1)
+     - x = 3,124, u = 52 (0.8125 bin), f_b = 499,712
+   * - 2
+     - 813
+     - 127; 2,628,980, 29,814,889, 2,235,748
+     - 22, 0 (side -1)
+     - x = -64, t = -4, f_b = 434,176 (3.3125 bins), start 1068 and 4/8
+
+The data symbols start at 1068.5, as sent, and decode as [64, 10, 100]. Release 1.2's opening, at 1069 and 3 bins,
+decodes them as [64, 11, 101].
+
+In the model's sweep (tests/model, the full form of the sweep, jobs 0 to 59 of every SF, with and without noise)
+the refinement decodes every data symbol of all 1,440 bursts, where release 1.2's opening decodes 977, and it
+loses none that release 1.2 decodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SF
+     - Bursts
+     - Release 1.2
+     - Release 1.3
+   * - 7
+     - 480
+     - 361 (75.2%)
+     - 480 (100%)
+   * - 8
+     - 480
+     - 316 (65.8%)
+     - 480 (100%)
+   * - 9
+     - 480
+     - 300 (62.5%)
+     - 480 (100%)
+
 Burst-state memory
 ------------------
 
@@ -656,6 +849,10 @@ Engine load
 Per channel and SF 9 symbol the engine runs 4 tracked and 12 search transforms, 64 at CHANNELS = 4. At the budget of
 2,900 cycles each that is 185,600 of 294,912 cycles, 63%. With the measured 2,647 cycles it is 57%, at SF 7
 (585 cycles, 73,728 a symbol) 51%, and CHANNELS = 5 would give 72% at SF 9.
+
+The two refinement jobs of an opening burst fall between its finding and its first data symbol, two symbols in
+which the burst has no other tracked job, so they keep to one tracked transform a symbol and leave the figures
+above as they are.
 
 Rules settled while building the units
 --------------------------------------
@@ -775,6 +972,16 @@ new layout of it with the clock and register power changes below. The hand-off's
        (Power, Register clock gating). The leaves are rebuilt with fewer, fuller clusters and buf_4 drivers
        (Clock trees). No port sees a change. The clk_core feed is cut into the fewest equal steps of at most
        1,000 um, since one repeater more had put the insertion delay over its limit (Clock trees).
+   * - 1.3
+     - none (in the tree)
+     - scheduler, replay, burst_tracker, refine_rom (new), glacier_demod
+     - Function. Releases 1.0 to 1.2 lost a third of the bursts whose start lies off the sample grid (Known
+       limitations, Timing at a fraction of a sample): in the model's sweep of 1,440 bursts release 1.2 decodes
+       977. Each opening burst now gets two refinement jobs on its last up-chirp and first down-chirp, aligned to
+       the found start with the band edges masked, and its data windows start at a fraction of a sample that the
+       replay interpolates (Burst tracker, Refinement at burst open). The sweep then decodes all 1,440, and none
+       that release 1.2 decodes is lost. Record format, registers and read responses stay as they are; records
+       come later by the two refinement transforms.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -1319,26 +1526,34 @@ Half-bin offsets
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 placed a burst one sample early whenever t was odd and the up peak had been rounded up, which happens
-at offsets near half a bin (Preamble search, Rounding of delta). Release 1.1 removes that where the down peak's
-neighbour comparison is right. What remains is the marginal set in which the first data symbol lies
-close to a bin edge whatever the rounding: t even with the up peak near halfway between two bins (both even rows
-of the example, r = +0.5 and -0.5), and t odd with the up peak near the middle of its bin. Noise then decides
-the first data symbols, and the tracker's frequency loop does not pull a whole bin back. On top of that, a
-comparison that noise decides wrongly decodes an odd-t burst one bin off (Rounding of delta gives the rates). The bench's ``half_bin`` run
-has no burst in the marginal set.
+at offsets near half a bin (Preamble search, Rounding of delta). Release 1.1 removed that where the down peak's
+neighbour comparison was right, and left a marginal set in which the first data symbol lay close to a bin edge
+whatever the rounding. From release 1.3 on the refinement sets the frequency to a small part of a bin before the
+first data symbol (Burst tracker, Refinement at burst open), so the pairing's rounding decides only the coarse
+start. A pairing that is off by more than the refinement's range (two bins up, two samples in time) still decodes
+the burst off, which the sweep does not show.
 
 Timing at a fraction of a sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search finds the start only to the nearest sample and the offset only to half a bin, and the tracker follows
-frequency but not timing. A burst whose start lies a fraction of a sample from the sample grid therefore begins
-with a residual that the rounding of delta cannot always remove, and its data symbols can come out one bin off.
-In the model's sweep of 1,440 bursts with timing and offset fractions drawn evenly (Preamble search, Rounding of
-delta), release 1.1 decodes every symbol of 75% of the SF 7 bursts, 66% at SF 8 and 62% at SF 9. Of the bursts
-that start up to a quarter of a sample after a sample, 9 of 343 are lost, and of those between 0.375 and 0.625 of a
-sample, 277 of 382. Much of it comes from the up bin that the window finding the preamble takes from its short
-up-chirp tail. A finer estimate of timing and frequency when a burst is opened would be needed to remove it, and no
-release has one.
+Up to release 1.2 the search found the start only to the nearest sample and the offset only to half a bin, and
+the tracker followed frequency but not timing, so a third of the bursts at random timing were lost (Burst tracker,
+Refinement at burst open, with the sweep's figures). Release 1.3 decodes all 1,440 bursts of the sweep. What is
+left is what the sweep does not cover:
+
+- A refinement step that fails leaves the burst with what it had (the pairing alone, or step 1's frequency with a
+  whole-sample start). That happens when its peak is not above threshold, which at the sweep's strong signal never
+  occurs but will at the detection limit, where the kept half or three quarters of a chirp give 3 dB and 1.2 dB
+  less than a whole window. It also happens when its window is dropped: step 1 starts 5N/8 before the down-chirps, so at
+  SF 9 it is still intact only while the level is at most 188 samples past the end of the first down-chirp, and a
+  burst found late (by the second window phase, or under a full engine) loses it.
+- A refinement window before the channel's base is dropped, so a burst found in the search's first windows after
+  an enable, an SF change or a sample reset opens without it.
+- The tracker still follows frequency only. A drift of the burst's timing (a sample clock offset at the
+  transmitter) moves the data symbols off the refined start, and nothing pulls them back.
+- The interpolation is linear. It passes the chirp near the band edges at reduced amplitude (down to
+  ``|1 - 2u/8|`` at half the sample rate) and filters the noise less, which costs 0.04, 0.22, 0.57 and 0.91 dB of
+  a data symbol's SNR at fractions of 1 (or 7), 2 (6), 3 (5) and 4 eighths.
 
 Large frequency offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
