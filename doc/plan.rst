@@ -183,7 +183,10 @@ The next start keeps pointing at the first data symbol, so the duplicate test of
 Open) sees the same start during the refinement. A refinement job does not advance the next start. A data window
 with a start fraction other than 0 needs one sample more, so it is ready when ``level[c] - w >= N + 1``. A
 refinement window that starts before the channel's base (``w - base`` negative as a signed 24-bit number) is
-dropped like a window that is no longer intact, because the ring may hold samples from before a gap there. Step 1
+dropped like a window that is no longer intact, because the ring may hold samples from before a gap there. The test
+applies only until the level is more than 1,020 past the base. After that every intact window lies after the base,
+and the signed difference, which wraps after 2^23 samples (33.6 s), would drop refinements in every other such
+span. Step 1
 starts at most 9N/8 before the window that found the preamble, so this happens only to a burst that the search
 found in its first windows after the base.
 

@@ -132,6 +132,8 @@ class SearchChannel:
         self.sf = 9
         self.epoch = 0
         self.base = 0
+        # Set while the ring may still hold samples from before the base
+        self.fresh = True
         self.window_index = 0
         self.sub_job = 0
         self.slots = {}
@@ -142,6 +144,7 @@ class SearchChannel:
     def restart(self, base):
         self.epoch += 1
         self.base = base
+        self.fresh = True
         self.window_index = 0
         self.sub_job = 0
         for slot in self.slots.values():
@@ -380,6 +383,9 @@ class Demod:
     def level_update(self, c, level):
         if signed24(level - self.level[c]) > 0:
             self.level[c] = level
+            channel = self.search[c]
+            if channel.fresh and signed24(level - channel.base) > 1020:
+                channel.fresh = False
             self.try_schedule()
 
     # Scheduler
@@ -404,8 +410,11 @@ class Demod:
                 n_points = 1 << row.sf
                 window = self.row_window(row)
                 state = self.window_state(c, window, n_points, int(row.fraction != 0))
-                # A refinement window that starts before the channel's base would read the ring across a gap
-                if row.refine and signed24(window - self.search[c].base) < 0:
+                # A refinement window that starts before the channel's base would read the ring across a gap.
+                # Once the level is more than 1,020 past the base, every intact window lies after it, and the
+                # signed difference, which wraps after 2^23 samples, is no longer consulted.
+                channel = self.search[c]
+                if row.refine and channel.fresh and signed24(window - channel.base) < 0:
                     state = 'drop'
                 if state == 'wait':
                     break
