@@ -26,6 +26,7 @@
     "rtl/burst_state_port.sv",
     "rtl/scheduler.sv",
     "rtl/reciprocal_rom.sv",
+    "rtl/refine_rom.sv",
     "rtl/carry_save_tree.sv",
     "rtl/burst_tracker.sv",
     "rtl/preamble_search.sv",

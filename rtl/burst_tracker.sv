@@ -1,15 +1,18 @@
 // Burst tracker
 //
 // Every tracked result and every missed window enters a ten-stage pipeline with its row's context in its
-// track_valid cycle, so symbols may follow each other at any spacing, and the new row word is written back ten
-// cycles later. The parabolic interpolation runs on the peak bundle, which the peak detector holds for at least 600
-// cycles after each result, so its stages need no copy per symbol. The loop update, the close decision and the
-// symbol record follow in the last stages. The stages are clocked only while a symbol is in flight.
+// track_valid cycle, so jobs may follow each other at any spacing, and the new row word is written back ten cycles
+// later. A data job interpolates its peak on the peak bundle, which the peak detector holds for at least 600 cycles
+// after each result, and then runs the loop update, the close decision and the symbol record. A refinement job
+// sends the larger neighbour's ratio to the peak through the same reciprocal and multiplier, looks up the fine
+// offset in a table and folds it into the row's frequency, with no record. The stages are clocked only while a job
+// is in flight.
 module burst_tracker (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        track_valid,
   input  logic        track_missed,
+  input  logic [1:0]  track_refine,
   input  logic [4:0]  track_row,
   input  logic [1:0]  track_sf,
   input  logic [23:0] track_f_b,
@@ -34,7 +37,10 @@ module burst_tracker (
   output logic [4:0]  done_row,
   output logic        done_close,
   output logic [1:0]  done_reason,
-  output logic [7:0]  done_symbol_count
+  output logic [7:0]  done_symbol_count,
+  output logic [1:0]  done_refine,
+  output logic        done_shift_valid,
+  output logic [4:0]  done_shift
 );
 
   localparam int LAST = 10;
@@ -42,8 +48,10 @@ module burst_tracker (
   typedef struct packed {
     logic [4:0]  row;
     logic [1:0]  sf;
+    logic [1:0]  refine;
     logic        missed;
     logic        weak_symbol;
+    logic        right_larger;
     logic [23:0] f_b;
     logic [23:0] r_b;
     logic [7:0]  count;
@@ -72,18 +80,22 @@ module burst_tracker (
   symbol_t incoming;
   symbol_t marked;
   symbol_t [8:1] symbol;
+  logic          right_larger;
 
   always_comb begin
     incoming.row = track_row;
     incoming.sf = track_sf;
+    incoming.refine = track_refine;
     incoming.missed = track_missed;
     incoming.weak_symbol = 1'b0;
+    incoming.right_larger = 1'b0;
     incoming.f_b = track_f_b;
     incoming.r_b = track_r_b;
     incoming.count = track_symbol_count;
     incoming.miss = track_miss_count;
     marked = symbol[1];
     marked.weak_symbol = symbol[1].missed || !peak_above;
+    marked.right_larger = right_larger;
   end
 
   always_ff @(posedge clk) begin
@@ -96,8 +108,8 @@ module burst_tracker (
     end
   end
 
-  // Cycle 1: numerator Pp - Pm and denominator 2*P0 - Pm - Pp. Both carry-propagate adds, and those of cycle 6,
-  // are parallel-prefix (Kogge-Stone) adders, six levels for 34 bits.
+  // Cycle 1: numerator Pp - Pm and denominator 2*P0 - Pm - Pp, or P0 for a refinement job. Both carry-propagate
+  // adds, and those of cycle 6, are parallel-prefix (Kogge-Stone) adders, six levels for 34 bits.
   function automatic logic [33:0] prefix_sum(input logic [33:0] a, input logic [33:0] b, input logic carry_in);
     logic [33:0] propagate;
     logic [33:0] group_generate;
@@ -125,6 +137,8 @@ module burst_tracker (
   logic [33:0]        denominator_sum;
   logic signed [32:0] numerator;
   logic signed [33:0] denominator;
+  logic               refinement_next;
+  logic               refinement_result;
 
   // The +1 of the numerator's negation is the carry input. The two +1 of the denominator go into the free
   // carry bit 0 and the carry input.
@@ -141,12 +155,21 @@ module burst_tracker (
     denominator_sum = prefix_sum(partial_sum, partial_carry, 1'b1);
   end
 
+  // The clamp in cycle 7 reads positive and saturated as the stages recompute them from the held peak bundle, not
+  // as they were loaded for its job. The denominator's select is therefore held with the bundle. It follows the
+  // last job that was not missed, because a missed job uses no peak.
+  assign refinement_next = (track_valid && !track_missed) ? (|track_refine) : refinement_result;
+
   always_ff @(posedge clk) begin
     if (advance) begin
       numerator <= numerator_sum;
-      denominator <= denominator_sum;
+      denominator <= refinement_next ? {2'b00, peak_power} : denominator_sum;
+      refinement_result <= refinement_next;
     end
   end
+
+  // A tie goes to the left neighbour
+  assign right_larger = !numerator[32] && (|numerator[31:0]);
 
   // Cycle 2: leading one of the denominator at bit e, the six bits below it, and the shifts that follow from e.
   // An OR smeared down the word marks e and every bit below it, so its top edge is the leading one. Each result
@@ -214,9 +237,10 @@ module burst_tracker (
     end
   end
 
+  // A refinement job takes eps as 0, so the loop update leaves its rate as it was
   always_ff @(posedge clk) begin
     if (advance) begin
-      positive <= !denominator[33] && found;
+      positive <= !denominator[33] && found && !refinement_result;
       leading_zeros <= zeros_next;
       fit_shift <= limit_next;
       numerator_width <= numerator_width_next;
@@ -236,6 +260,8 @@ module burst_tracker (
   // Cycle 3: reciprocal in radix-4 Booth digits, and the numerator aligned so that the quotient always sits at bit
   // 41. A numerator that needs more than e + 2 bits besides its sign always clamps, because R is at least 8256 and
   // the quotient then reaches 64, so the aligned value num << (32 - e) fits 35 bits whenever it is used.
+  // A refinement job aligns the larger neighbour one bit higher instead, which puts its ratio at bits 47:39. The
+  // neighbour is never above the peak, so it is below 2^(e + 1) and the aligned value fits 34 bits.
   logic [14:0]        reciprocal_next;
   logic [15:0]        multiplier;
   logic [7:0]         digit_one_next;
@@ -244,6 +270,8 @@ module burst_tracker (
   logic [7:0]         digit_one;
   logic [7:0]         digit_two;
   logic [7:0]         digit_negative;
+  logic [31:0]        side_power;
+  logic [34:0]        dividend;
   logic signed [34:0] aligned;
   logic               saturated;
 
@@ -264,13 +292,29 @@ module burst_tracker (
     end
   end
 
+  always_comb begin
+    side_power = symbol[2].right_larger ? right_power : left_power;
+    if (|symbol[2].refine) begin
+      dividend = {2'b00, side_power, 1'b0};
+    end else begin
+      dividend = {{2{numerator[32]}}, numerator};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       digit_one <= digit_one_next;
       digit_two <= digit_two_next;
       digit_negative <= digit_negative_next;
-      aligned <= {{2{numerator[32]}}, numerator} <<< leading_zeros;
+      aligned <= dividend <<< leading_zeros;
       saturated <= numerator_width > fit_shift;
+    end
+  end
+
+  // The aligned width above rests on this
+  always_ff @(posedge clk) begin
+    if (stage_valid[2] && (|symbol[2].refine)) begin
+      assert (side_power <= peak_power);
     end
   end
 
@@ -333,26 +377,28 @@ module burst_tracker (
     end
   end
 
-  // Cycle 6: product bits 48:41 for either carry out of the low 24 bits, and that carry, all with the prefix adder
+  // Cycle 6: product bits 48:39 for either carry out of the low 24 bits, and that carry, all with the prefix adder
   logic       low_carry;
-  logic [7:0] quotient_0;
-  logic [7:0] quotient_1;
+  logic [9:0] quotient_0;
+  logic [9:0] quotient_1;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       low_carry <= 1'(prefix_sum({10'd0, product_sum[23:0]}, {10'd0, product_carry[23:0]}, 1'b0) >> 24);
-      quotient_0 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b0) >> 17);
-      quotient_1 <= 8'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b1) >> 17);
+      quotient_0 <= 10'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b0) >> 15);
+      quotient_1 <= 10'(prefix_sum({9'd0, product_sum[48:24]}, {9'd0, product_carry[48:24]}, 1'b1) >> 15);
     end
   end
 
   // Cycle 7: clamp, eps of the held peak
+  logic [9:0]        product_high;
   logic signed [7:0] quotient;
   logic signed [5:0] eps_next;
   logic signed [5:0] peak_eps;
 
   always_comb begin
-    quotient = low_carry ? quotient_1 : quotient_0;
+    product_high = low_carry ? quotient_1 : quotient_0;
+    quotient = product_high[9:2];
     if (!positive) begin
       eps_next = '0;
     end else if (saturated) begin
@@ -372,13 +418,33 @@ module burst_tracker (
     end
   end
 
+  // Cycle 7: a refinement job's ratio, at most 259, clamped to 255, and its fine offset from the table
+  logic [7:0] ratio;
+  logic [5:0] distance_next;
+  logic [5:0] distance_7;
+
+  assign ratio = product_high[7:0] | {8{product_high[8]}};
+
+  refine_rom u_refine_rom (
+    .index (ratio),
+    .down  (symbol[6].refine[1]),
+    .value (distance_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      distance_7 <= distance_next;
+    end
+  end
+
   // Loop update. With ferr = eps << (18 - SF), the new rate is r_b + rate_change and the new frequency is
   // f_b + (r_b << SF) + (step << 8), where rate_change and step are small functions of eps and SF:
   //   SF 7: rate_change = 2 eps,                 step = 5 eps
   //   SF 8: rate_change = (eps + 1) >>> 1,       step = 2 eps + rate_change
   //   SF 9: rate_change = (eps + 4) >>> 3,       step = eps + 2 rate_change
   // f_b + (r_b << SF) does not depend on eps and is summed a byte per cycle ahead of it. The low byte of each
-  // final sum is added in cycle 8, and cycle 9 picks the upper bits from three precomputed values.
+  // final sum is added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
+  // job takes eps and the rate as 0 here, which leaves r_b as it was and f_b for its own step in cycle 9.
 
   // Cycles 6 to 8: f_b + (r_b << SF) a byte at a time
   function automatic logic [7:0] shifted_rate_byte(input logic [23:0] rate, input logic [1:0] sf,
@@ -406,9 +472,9 @@ module burst_tracker (
   logic [7:0] shifted_middle;
   logic [7:0] shifted_high;
 
-  assign shifted_low = shifted_rate_byte(symbol[6].r_b, symbol[6].sf, 0);
-  assign shifted_middle = shifted_rate_byte(symbol[7].r_b, symbol[7].sf, 1);
-  assign shifted_high = shifted_rate_byte(symbol[8].r_b, symbol[8].sf, 2);
+  assign shifted_low = (|symbol[6].refine) ? 8'd0 : shifted_rate_byte(symbol[6].r_b, symbol[6].sf, 0);
+  assign shifted_middle = (|symbol[7].refine) ? 8'd0 : shifted_rate_byte(symbol[7].r_b, symbol[7].sf, 1);
+  assign shifted_high = (|symbol[8].refine) ? 8'd0 : shifted_rate_byte(symbol[8].r_b, symbol[8].sf, 2);
   assign base_high_sum = symbol[8].f_b[23:16] + shifted_high;
 
   always_ff @(posedge clk) begin
@@ -488,7 +554,90 @@ module burst_tracker (
     end
   end
 
-  // Cycle 8: counts and the close decision
+  // Cycle 7: fine position 64 k + d toward the larger neighbour, wrapped to SF + 6 bits. The up job's window starts
+  // 3N/8 into the chirp, so 3N/8 bins come off its position.
+  logic [5:0]         position_fine;
+  logic               position_borrow;
+  logic [8:0]         window_bins;
+  logic [8:0]         position_bins;
+  logic signed [14:0] offset_next;
+  logic signed [14:0] offset_8;
+
+  always_comb begin
+    if (symbol[7].right_larger) begin
+      position_fine = distance_7;
+      position_borrow = 1'b0;
+    end else begin
+      position_fine = 6'd0 - distance_7;
+      position_borrow = |distance_7;
+    end
+
+    if (symbol[7].refine[1]) begin
+      window_bins = 9'd0;
+    end else begin
+      case (symbol[7].sf)
+        2'd0: window_bins = 9'd48;
+        2'd1: window_bins = 9'd96;
+        default: window_bins = 9'd192;
+      endcase
+    end
+    position_bins = peak_bin - window_bins - {8'd0, position_borrow};
+
+    case (symbol[7].sf)
+      2'd0: offset_next = {{2{position_bins[6]}}, position_bins[6:0], position_fine};
+      2'd1: offset_next = {position_bins[7], position_bins[7:0], position_fine};
+      default: offset_next = {position_bins, position_fine};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      offset_8 <= offset_next;
+    end
+  end
+
+  // Cycle 8: an up job's offset (1/64 bin) goes into f_b at 2^(18 - SF) when it is at most 128. A down job's
+  // offset is rounded to a shift in eighths of a sample, which goes in at 2^(21 - SF) when it is at most 15. Both
+  // steps sit at bit 8 of f_b or above.
+  logic signed [14:0] rounded;
+  logic               accept_next;
+  logic signed [11:0] step_next;
+  logic [1:0]         refine_9;
+  logic               accept_9;
+  logic signed [11:0] step_9;
+  logic [4:0]         shift_9;
+
+  always_comb begin
+    rounded = (offset_8 + 15'sd8) >>> 4;
+    if (symbol[8].refine[1]) begin
+      accept_next = (rounded >= -15'sd15) && (rounded <= 15'sd15);
+      case (symbol[8].sf)
+        2'd0: step_next = 12'(rounded) <<< 6;
+        2'd1: step_next = 12'(rounded) <<< 5;
+        default: step_next = 12'(rounded) <<< 4;
+      endcase
+    end else begin
+      accept_next = (offset_8 >= -15'sd128) && (offset_8 <= 15'sd128);
+      case (symbol[8].sf)
+        2'd0: step_next = 12'(offset_8) <<< 3;
+        2'd1: step_next = 12'(offset_8) <<< 2;
+        default: step_next = 12'(offset_8) <<< 1;
+      endcase
+    end
+    accept_next = accept_next && !symbol[8].weak_symbol;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      refine_9 <= symbol[8].refine;
+      accept_9 <= accept_next;
+      step_9 <= accept_next ? step_next : 12'sd0;
+      shift_9 <= rounded[4:0];
+    end
+  end
+
+  // Cycle 8: counts and the close decision, none of which a refinement job changes
+  logic       data_job;
   logic [7:0] count_next;
   logic [2:0] miss_next;
   logic [2:0] miss_limit;
@@ -496,8 +645,11 @@ module burst_tracker (
   logic       long_enough;
 
   always_comb begin
-    count_next = symbol[8].count + 8'd1;
-    if (!symbol[8].weak_symbol) begin
+    data_job = !(|symbol[8].refine);
+    count_next = symbol[8].count + {7'd0, data_job};
+    if (!data_job) begin
+      miss_next = symbol[8].miss;
+    end else if (!symbol[8].weak_symbol) begin
       miss_next = 3'd0;
     end else if (symbol[8].miss == 3'd7) begin
       miss_next = 3'd7;
@@ -505,14 +657,15 @@ module burst_tracker (
       miss_next = symbol[8].miss + 3'd1;
     end
     miss_limit = (loss_limit == 3'd0) ? 3'd1 : loss_limit;
-    lost = symbol[8].weak_symbol && (miss_next >= miss_limit);
-    long_enough = (max_symbols != 8'd0) && (count_next == max_symbols);
+    lost = data_job && symbol[8].weak_symbol && (miss_next >= miss_limit);
+    long_enough = data_job && (max_symbols != 8'd0) && (count_next == max_symbols);
   end
 
   // Cycle 9: new rate and frequency, row word and symbol record
   logic [4:0]        row_9;
   logic [23:0]       rate;
   logic [23:0]       frequency;
+  logic [15:0]       refined_high;
   logic [6:0]        count_9;
   logic [7:0]        count_next_9;
   logic [2:0]        miss_next_9;
@@ -540,6 +693,10 @@ module burst_tracker (
     end else begin
       frequency = {base_high_9, frequency_low_9[7:0], base_low_9};
     end
+    refined_high = {base_high_9, frequency_low_9[7:0]} + 16'(step_9);
+    if (|refine_9) begin
+      frequency = {refined_high, base_low_9};
+    end
   end
 
   // Cycle 10: write-back unless the row closed meanwhile
@@ -549,6 +706,10 @@ module burst_tracker (
   logic [7:0]  count_10;
   logic        close_10;
   logic [1:0]  reason_10;
+  logic        refinement_10;
+  logic [1:0]  next_refine_10;
+  logic        shift_valid_10;
+  logic [4:0]  shift_10;
 
   assign tracker_request = stage_valid[10] && !track_closing;
   assign tracker_address = {3'd0, row_10};
@@ -572,22 +733,29 @@ module burst_tracker (
       count_10 <= count_next_9;
       close_10 <= close_9;
       reason_10 <= reason_9;
+      refinement_10 <= |refine_9;
+      next_refine_10 <= (refine_9 == 2'd1 && accept_9) ? 2'd2 : 2'd0;
+      shift_valid_10 <= (refine_9 == 2'd2) && accept_9;
+      shift_10 <= shift_9;
 
       record_data <= record_10;
       done_row <= row_10;
       done_close <= track_closing || close_10;
       done_reason <= reason_10;
       done_symbol_count <= count_10;
+      done_refine <= next_refine_10;
+      done_shift_valid <= shift_valid_10;
+      done_shift <= shift_10;
     end
   end
 
-  // Cycle 11: record and done report
+  // Cycle 11: record, and the done report with the row's next refinement step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
       done_valid <= 1'b0;
     end else begin
-      record_valid <= stage_valid[10] && !track_closing;
+      record_valid <= stage_valid[10] && !track_closing && !refinement_10;
       done_valid <= stage_valid[10];
     end
   end
