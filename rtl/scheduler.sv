@@ -1,8 +1,9 @@
 // Job scheduler for the FFT engine, owner of the tracked-row flops, burst opens and close records.
 // Whenever the engine and the tracker are idle we pick one job, a tracked row first in round-robin order of rows,
-// else a search job in round-robin order of channels. A tracked job first reads its row from burst state, and an
-// overrun window goes to the tracker as a missed symbol instead of the engine. The job context is held until the
-// peak result arrives and is then handed to the tracker or to the preamble search.
+// else a search job in round-robin order of channels. A newly opened row first runs an up and a down refinement
+// job on the preamble, and the tracker's answer to them moves the row's data windows by eighths of a sample. A
+// tracked job reads its row from burst state, and an overrun window goes to the tracker as a missed job instead
+// of the engine.
 module scheduler #(
   parameter int CHANNELS = 4
 ) (
@@ -22,6 +23,8 @@ module scheduler #(
   output logic [1:0]                    job_sf,
   output logic [23:0]                   job_f0,
   output logic [23:0]                   job_r,
+  output logic [1:0]                    job_refine,
+  output logic [2:0]                    job_fraction,
   input  logic                          engine_busy,
   input  logic                          result_valid,
   output logic                          search_result_valid,
@@ -53,11 +56,15 @@ module scheduler #(
   output logic [7:0]                    track_symbol_count,
   output logic [2:0]                    track_miss_count,
   output logic                          track_closing,
+  output logic [1:0]                    track_refine,
   input  logic                          done_valid,
   input  logic [4:0]                    done_row,
   input  logic                          done_close,
   input  logic [1:0]                    done_reason,
   input  logic [7:0]                    done_symbol_count,
+  input  logic [1:0]                    done_refine,
+  input  logic                          done_shift_valid,
+  input  logic [4:0]                    done_shift,
   output logic                          schedule_request,
   output logic [7:0]                    schedule_address,
   input  logic                          schedule_grant,
@@ -124,6 +131,26 @@ module scheduler #(
     endcase
   endfunction
 
+  // 5N/8, the data start less the up refinement window, modulo N
+  function automatic logic [8:0] five_eighths(input logic [1:0] sf);
+    case (sf)
+      2'd0: return 9'd80;
+      2'd1: return 9'd160;
+      default: return 9'd320;
+    endcase
+  endfunction
+
+  // How far a row's window lies before its data start: 21N/8 for the up refinement, 2N for the down refinement
+  function automatic logic [11:0] refine_offset(input logic [1:0] refine, input logic [1:0] sf);
+    logic [11:0] length;
+    length = 12'(symbol_length(sf));
+    case (refine)
+      2'd1: return (length << 1) + (length >> 1) + (length >> 3);
+      2'd2: return length << 1;
+      default: return 12'd0;
+    endcase
+  endfunction
+
   // Readiness from level - start as a signed 24-bit difference. A burst opens with its first window ahead of the
   // level, so a negative difference must read as not ready rather than as overrun.
   function automatic logic window_ready(input logic [23:0] difference, input logic [1:0] sf);
@@ -151,15 +178,22 @@ module scheduler #(
   logic [ROWS-1:0]        row_close_pending;
   logic [ROWS-1:0][1:0]   row_reason;
   logic [ROWS-1:0][1:0]   row_sf;
+  logic [ROWS-1:0][1:0]   row_refine;
+  logic [ROWS-1:0][2:0]   row_fraction;
+  logic [ROWS-1:0]        row_up_early;
+  logic [ROWS-1:0]        row_down_early;
 
   // The wide row fields are unpacked arrays, because Verilator handles a packed array wider than 64 bits as
-  // a multi-word vector and shifts and masks it on every access.
+  // a multi-word vector and shifts and masks it on every access. row_window is the first sample of the row's
+  // next job, which lies 21N/8 (up refinement) or 2N (down refinement) before the data start while the row
+  // refines, so the window tests need no add per row.
   logic [7:0]             row_count [ROWS-1:0];
-  logic [23:0]            row_start [ROWS-1:0];
+  logic [23:0]            row_window [ROWS-1:0];
   logic [9:0]             row_nu2 [ROWS-1:0];
 
-  // Search walk per channel
+  // Search walk per channel, and its base at the last restart
   logic [23:0]               search_next [CHANNELS-1:0];
+  logic [23:0]               channel_base [CHANNELS-1:0];
   logic [CHANNELS-1:0]       search_next_phase;
   logic [2:0]                search_next_job [CHANNELS-1:0];
 
@@ -181,7 +215,19 @@ module scheduler #(
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row_difference
-    assign row_difference[r] = channel_level[r / 4] - row_start[r];
+    assign row_difference[r] = channel_level[r / 4] - row_window[r];
+  end
+
+  // A refinement window that starts before its channel's base is dropped at once, ready or not, because the
+  // ring may hold a gap there. Both windows are fixed from the open on and a restart closes the row, so the
+  // test is made once at the open.
+  logic [ROWS-1:0] row_early;
+  logic [ROWS-1:0] row_one_more;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_early
+    assign row_early[r] = (row_refine[r] == 2'd1) ? row_up_early[r] : ((row_refine[r] == 2'd2) & row_down_early[r]);
+    // A window at a fraction of a sample reads one sample more
+    assign row_one_more[r] = (row_fraction[r] != 3'd0) & (row_difference[r] == symbol_length(row_sf[r]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,8 +238,8 @@ module scheduler #(
       search_overrun <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
-        row_ready[r] <= row_valid[r] & window_ready(row_difference[r], row_sf[r]);
-        row_overrun[r] <= window_overrun(row_difference[r]);
+        row_ready[r] <= row_valid[r] & ((window_ready(row_difference[r], row_sf[r]) & ~row_one_more[r]) | row_early[r]);
+        row_overrun[r] <= window_overrun(row_difference[r]) | row_early[r];
       end
       for (int c = 0; c < CHANNELS; c++) begin
         search_ready[c] <= ~restart_now[c] & window_ready(search_difference[c], channel_sf[c]);
@@ -234,6 +280,7 @@ module scheduler #(
   logic [2:0]  job_miss_count;
   logic [4:0]  last_row;
   logic [2:0]  last_channel;
+  logic        refine_settle;
 
   // Round-robin pick
   logic [ROWS-1:0]     row_eligible;
@@ -246,7 +293,8 @@ module scheduler #(
 
   assign row_eligible = row_ready & row_valid & ~row_pending;
   assign search_eligible = search_ready & channel_enable & {CHANNELS{search_run}};
-  assign can_pick = (job_state == S_IDLE) & engine_run & ~in_flight & ~job_start & ~tracker_busy & ~restart_any;
+  assign can_pick = (job_state == S_IDLE) & engine_run & ~in_flight & ~job_start & ~tracker_busy & ~refine_settle
+                  & ~restart_any;
   assign pick_row = can_pick & (|row_eligible);
   assign pick_search = can_pick & (|search_eligible);
 
@@ -278,7 +326,7 @@ module scheduler #(
     end
   end
 
-  // Selected row or channel. A row's next start advances when its read is granted, at least one cycle into
+  // Selected row or channel. A data row's window advances when its read is granted, at least one cycle into
   // S_READ, so the sum is taken from flops. A channel's window advances in S_SELECT so that S_SETTLE sees it.
   // The sum is only clocked in S_READ, because the grant is its only reader and job_window and job_sf hold
   // from S_SELECT on.
@@ -330,6 +378,8 @@ module scheduler #(
       job_miss_count <= 3'd0;
       job_f0 <= 24'd0;
       job_r <= 24'd0;
+      job_refine <= 2'd0;
+      job_fraction <= 3'd0;
       last_row <= 5'(ROWS - 1);
       last_channel <= 3'(CHANNELS - 1);
       job_drop <= 1'b0;
@@ -356,13 +406,17 @@ module scheduler #(
         S_SELECT: begin
           job_drop <= job_overrun;
           if (job_tracked) begin
-            job_window <= row_start[job_row[ROW_BITS-1:0]];
+            job_window <= row_window[job_row[ROW_BITS-1:0]];
             job_sf <= row_sf[job_row];
+            job_refine <= row_refine[job_row];
+            job_fraction <= row_fraction[job_row];
             job_down <= 1'b0;
             job_state <= S_READ;
           end else begin
             job_window <= selected_search_next;
             job_sf <= channel_sf[job_channel];
+            job_refine <= 2'd0;
+            job_fraction <= 3'd0;
             job_phase <= search_next_phase[job_channel[CHANNEL_BITS-1:0]];
             job_down <= (search_next_job[job_channel] >= 3'd3);
             case (search_next_job[job_channel])
@@ -412,9 +466,10 @@ module scheduler #(
           job_state <= S_PARAMS;
         end
 
+        // A search job's f_b is 0, so both references add it
         S_PARAMS: begin
-          if (job_down) begin
-            job_f0 <= down_f0(job_sf);
+          if (job_down || job_refine == 2'd2) begin
+            job_f0 <= down_f0(job_sf) + job_f_b;
             job_r <= job_r_b - chirp_rate(job_sf);
           end else begin
             job_f0 <= up_f0_base(job_sf) + job_f_b;
@@ -473,6 +528,7 @@ module scheduler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
+        channel_base[c] <= '0;
         search_next[c] <= '0;
         search_next_job[c] <= '0;
       end
@@ -480,6 +536,7 @@ module scheduler #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (restart_now[c]) begin
+          channel_base[c] <= level[c];
           search_next[c] <= level[c];
           search_next_phase[c] <= 1'b0;
           search_next_job[c] <= 3'd0;
@@ -506,6 +563,7 @@ module scheduler #(
       transform_cycles <= 16'd0;
       tracker_busy <= 1'b0;
       tracker_closing <= 1'b0;
+      refine_settle <= 1'b0;
       job_cancelled <= 1'b0;
     end else begin
       if (job_start) begin
@@ -526,6 +584,9 @@ module scheduler #(
       end else if (done_valid) begin
         tracker_busy <= 1'b0;
       end
+      // A refinement job moves the row's window at done_valid, and the row's window flags catch up one cycle
+      // later, so the next pick waits for them.
+      refine_settle <= done_valid & (job_refine != 2'd0);
       if (can_pick) begin
         job_cancelled <= 1'b0;
       end else if (restart_now[job_channel[CHANNEL_BITS-1:0]]) begin
@@ -548,6 +609,7 @@ module scheduler #(
   // The tracker reads the closing bit only at its write-back decision, while it is busy, so it gets the copy frozen
   // at track_valid straight from the flop. The live bit would put a row mux in front of the burst-state port.
   assign track_closing = tracker_closing;
+  assign track_refine = job_refine;
 
   assign search_result_valid = result_valid & ~job_tracked & ~job_cancelled & ~restart_now[job_channel[CHANNEL_BITS-1:0]];
   assign search_down = job_down;
@@ -595,7 +657,29 @@ module scheduler #(
   logic [3:0] open_duplicate_next;
   logic [3:0] open_free_next;
 
-  // The channel's four rows are copied in O_IDLE and compared in O_TEST
+  // First window of a new row (the up refinement), and whether either refinement window starts before the
+  // channel's base
+  logic [23:0] open_window;
+  logic [23:0] open_up_distance;
+  logic [23:0] open_down_distance;
+  logic        open_up_early;
+  logic        open_down_early;
+
+  assign open_up_distance = open_window - channel_base[open_channel[CHANNEL_BITS-1:0]];
+  assign open_down_distance = open_up_distance + 24'(five_eighths(open_sf));
+
+  always_ff @(posedge clk) begin
+    if (open_state == O_IDLE) begin
+      open_window <= open_start - 24'(refine_offset(2'd1, open_sf));
+    end
+    if (open_state == O_TEST) begin
+      open_up_early <= open_up_distance[23];
+      open_down_early <= open_down_distance[23];
+    end
+  end
+
+  // The channel's four rows are copied in O_IDLE and compared in O_TEST. A row's data start is its window plus
+  // 5N/8 during the up refinement and its window otherwise, modulo N.
   for (genvar k = 0; k < 4; k++) begin : g_open_test
     logic [ROW_BITS-1:0] row;
     logic [8:0]          row_start_low;
@@ -612,7 +696,7 @@ module scheduler #(
 
     always_ff @(posedge clk) begin
       if (open_state == O_IDLE) begin
-        row_start_low <= 9'(row_start[row]);
+        row_start_low <= 9'(row_window[row]) + ((row_refine[row] == 2'd1) ? five_eighths(row_sf[row]) : 9'd0);
         row_nu2_word <= row_nu2[row];
         row_taken <= row_valid[row];
         row_held <= row_close_pending[row];
@@ -746,6 +830,8 @@ module scheduler #(
   logic [ROWS-1:0] commit_hit;
   logic [ROWS-1:0] accept_hit;
   logic [ROWS-1:0] count_hit;
+  logic [ROWS-1:0] refine_hit;
+  logic [ROWS-1:0] window_hit;
   logic [ROWS-1:0] done_closing;
   logic [ROWS-1:0] done_closed;
   logic [ROWS-1:0] event_deferred;
@@ -754,7 +840,7 @@ module scheduler #(
 
   assign done_hit = {ROWS{done_valid}} & (ROWS'(1) << done_row);
   assign pick_hit = {ROWS{pick_row}} & (ROWS'(1) << picked_row);
-  assign grant_hit = {ROWS{(job_state == S_READ) & schedule_grant}} & (ROWS'(1) << job_row);
+  assign grant_hit = {ROWS{(job_state == S_READ) & schedule_grant & (job_refine == 2'd0)}} & (ROWS'(1) << job_row);
   assign open_hit = {ROWS{open_written}} & (ROWS'(1) << open_row);
   assign commit_hit = {ROWS{open_commit}} & (ROWS'(1) << open_row);
 
@@ -769,7 +855,23 @@ module scheduler #(
   assign event_closed = ~done_hit & row_close_event & ~row_pending;
   assign row_reason_event = (event_deferred & ~row_closing) | event_closed | (done_closing & ~row_closing);
 
-  assign count_hit = done_hit & ~(done_closing & {ROWS{tracker_closing}});
+  assign count_hit = done_hit & ~(done_closing & {ROWS{tracker_closing}}) & {ROWS{job_refine == 2'd0}};
+  assign refine_hit = done_hit & {ROWS{job_refine != 2'd0}};
+
+  // A refinement job's done moves the row's window from the job's window by the difference of the two windows'
+  // offsets, and a successful down refinement adds its shift in whole samples (shift >>> 3)
+  logic [11:0] refine_step;
+  logic [23:0] refined_window;
+
+  assign refine_step = refine_offset(job_refine, job_sf) - refine_offset(done_refine, job_sf)
+                     + (done_shift_valid ? {{10{done_shift[4]}}, done_shift[4:3]} : 12'd0);
+  assign refined_window = job_window + {{12{refine_step[11]}}, refine_step};
+
+  // A data job moves its row's window on the grant and a refinement job on its done, so one value serves both
+  logic [23:0] window_update;
+
+  assign window_hit = grant_hit | refine_hit;
+  assign window_update = (job_refine != 2'd0) ? refined_window : advanced_row_start;
 
   // A closing row closes at its write-back. Its count stays if the tracker discarded that symbol.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -801,23 +903,37 @@ module scheduler #(
     if (!rst_n) begin
       for (int r = 0; r < ROWS; r++) begin
         row_count[r] <= '0;
-        row_start[r] <= '0;
+        row_window[r] <= '0;
         row_nu2[r] <= '0;
       end
       row_sf <= '0;
+      row_refine <= '0;
+      row_fraction <= '0;
+      row_up_early <= '0;
+      row_down_early <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         if (count_hit[r]) begin
           row_count[r] <= done_symbol_count;
         end
-        if (grant_hit[r]) begin
-          row_start[r] <= advanced_row_start;
+        if (window_hit[r]) begin
+          row_window[r] <= window_update;
+        end
+        if (refine_hit[r]) begin
+          row_refine[r] <= done_refine;
+        end
+        if (refine_hit[r] && done_shift_valid) begin
+          row_fraction[r] <= done_shift[2:0];
         end
         if (open_hit[r]) begin
           row_count[r] <= 8'd0;
-          row_start[r] <= open_start;
+          row_window[r] <= open_window;
           row_sf[r] <= open_sf;
           row_nu2[r] <= open_nu2;
+          row_refine[r] <= 2'd1;
+          row_fraction[r] <= 3'd0;
+          row_up_early[r] <= open_up_early;
+          row_down_early[r] <= open_down_early;
         end
       end
     end
@@ -831,6 +947,11 @@ module scheduler #(
       assert (!(job_start && engine_busy));
       assert (!result_valid || in_flight);
       assert (!done_valid || tracker_busy);
+      // A refinement job ends the refinement, moves on from the up to the down job, or keeps its step for a
+      // closing row
+      assert (!done_valid || job_refine == 2'd0 || done_refine == 2'd0 || done_refine == job_refine
+              || (job_refine == 2'd1 && done_refine == 2'd2));
+      assert (!done_valid || !done_shift_valid || (job_refine == 2'd2 && done_refine == 2'd0));
     end
   end
 
