@@ -1,8 +1,9 @@
-// Replay of one window from a sample ring into the FFT fill. We read one ring word in every read
-// slot and keep the last two words, so the two samples of a pair can come from either. Each word
-// gives two pairs, in the cycle it arrives and the next, which fills at two samples a cycle from
-// any sample offset. A window that does not start on a word boundary reads one extra word, whose
-// first only fills the word pair. The table oscillator steps once a pair for the dechirp.
+// Replay of one window from a sample ring into the FFT fill. We read one ring word in every read slot and keep
+// the last two words, so a pair and the sample after it can come from either, and each word gives two pairs, in
+// the cycle it arrives and the next. A window that does not start on a word boundary, or starts at a fraction of
+// a sample, reads one extra word, whose first only fills the word pair. Fractional windows are interpolated in
+// eighths between neighbouring samples, refinement windows have their band edges zeroed, and the table oscillator
+// steps once a pair for the dechirp.
 module replay #(
   parameter int CHANNELS = 4
 ) (
@@ -14,6 +15,8 @@ module replay #(
   input  logic [1:0]                 job_sf,
   input  logic [23:0]                job_f0,
   input  logic [23:0]                job_r,
+  input  logic [1:0]                 job_refine,
+  input  logic [2:0]                 job_fraction,
   input  logic                       read_phase,
   output logic [CHANNELS-1:0]        ring_read,
   output logic [7:0]                 ring_read_address,
@@ -48,6 +51,8 @@ module replay #(
   logic [1:0]  start_sf;
   logic [23:0] start_f0;
   logic [23:0] start_r;
+  logic [1:0]  start_refine;
+  logic [2:0]  start_fraction;
 
   always_ff @(posedge clk) begin
     if (job_start) begin
@@ -56,6 +61,8 @@ module replay #(
       start_sf <= job_sf;
       start_f0 <= job_f0;
       start_r <= job_r;
+      start_refine <= job_refine;
+      start_fraction <= job_fraction;
     end
   end
 
@@ -67,11 +74,11 @@ module replay #(
     end
   end
 
-  // Job setup
+  // Job setup. A fractional window needs sample w + N as well, so it reads like a misaligned one.
   logic       misaligned;
   logic [7:0] quarter_length;
 
-  assign misaligned = start_window[1:0] != 2'd0;
+  assign misaligned = (start_window[1:0] != 2'd0) | (start_fraction != 3'd0);
   assign quarter_length = start_sf[1] ? 8'd128 : (start_sf[0] ? 8'd64 : 8'd32);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,10 +145,11 @@ module replay #(
     end
   end
 
-  // Pair emission: the arrival cycle and the one after it, each taking two lanes
+  // Pair emission: the arrival cycle and the one after it, each taking two lanes and the lane after them
   logic        emit_first;
   logic [2:0]  lane_even;
   logic [2:0]  lane_odd;
+  logic [2:0]  lane_next;
   logic [7:0][15:0] lanes;
 
   assign emit_first = word_arrived && !skip_word;
@@ -154,12 +162,55 @@ module replay #(
       emit_second <= 1'b0;
       lane_even <= '0;
       lane_odd <= '0;
+      lane_next <= '0;
     end else begin
       emit_second <= emit_first;
       lane_even <= emit_first ? lane_base + 3'd2 : lane_base;
       lane_odd <= emit_first ? lane_base + 3'd3 : lane_base + 3'd1;
+      lane_next <= emit_first ? lane_base + 3'd4 : lane_base + 3'd2;
     end
   end
+
+  // Pairs emitted so far, for the band-edge masks
+  logic [7:0] emit_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_count <= '0;
+    end else if (start || emit) begin
+      emit_count <= start ? 8'd0 : emit_count + 8'd1;
+    end
+  end
+
+  // Samples n >= N/2 of an up refinement and n < N/8 or n >= 7N/8 of a down refinement are replaced by 0.
+  // Both bounds are even, so whole pairs are masked.
+  logic [7:0] up_end;
+  logic [7:0] down_begin;
+  logic [7:0] down_end;
+  logic       edge_zero;
+
+  assign up_end = quarter_length;
+  assign down_begin = quarter_length >> 2;
+  assign down_end = quarter_length + (quarter_length >> 1) + (quarter_length >> 2);
+  assign edge_zero = ((start_refine == 2'd1) & (emit_count >= up_end))
+                   | ((start_refine == 2'd2) & ((emit_count < down_begin) | (emit_count >= down_end)));
+
+  // Sample at fraction / 8 of the way to the next one, for I and Q alike:
+  // ((8 - fraction) * near + fraction * far + 4) >>> 3, formed as near + ((fraction * (far - near) + 4) >>> 3),
+  // which stays within 8 bits. A fraction of 0 gives near.
+  function automatic logic [7:0] between(input logic [7:0] near, input logic [7:0] far, input logic [2:0] fraction);
+    logic [12:0] step;
+    logic [12:0] weighted;
+    step = {{5{far[7]}}, far} - {{5{near[7]}}, near};
+    weighted = (fraction[2] ? step << 2 : 13'd0) + (fraction[1] ? step << 1 : 13'd0) + (fraction[0] ? step : 13'd0)
+             + 13'd4;
+    return near + weighted[10:3];
+  endfunction
+
+  function automatic logic [15:0] interpolate(input logic [15:0] near, input logic [15:0] far,
+                                              input logic [2:0] fraction);
+    return {between(near[15:8], far[15:8], fraction), between(near[7:0], far[7:0], fraction)};
+  endfunction
 
   // Oscillator, two cycles from advance to cosine and sine. It loads two cycles after the job start, so that
   // the load can leave a flop, and is ready before the first pair, which comes five cycles after the job start
@@ -253,8 +304,8 @@ module replay #(
   // them only under fill_valid. In that cycle a stage takes what it would take if clocked every cycle.
   always_ff @(posedge clk) begin
     if (emit) begin
-      sample_even <= lanes[lane_even];
-      sample_odd <= lanes[lane_odd];
+      sample_even <= edge_zero ? 16'd0 : interpolate(lanes[lane_even], lanes[lane_odd], start_fraction);
+      sample_odd <= edge_zero ? 16'd0 : interpolate(lanes[lane_odd], lanes[lane_next], start_fraction);
     end
     if (valid_delay[0]) begin
       even_digits <= booth_digits(sample_even, sign_ahead[0], sign_ahead[1]);
