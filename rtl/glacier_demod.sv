@@ -283,6 +283,8 @@ module glacier_demod #(
   logic [1:0]  job_sf;
   logic [23:0] job_f0;
   logic [23:0] job_r;
+  logic [1:0]  job_refine;
+  logic [2:0]  job_fraction;
   logic        engine_busy;
   logic        result_valid;
   logic        search_result_valid;
@@ -310,11 +312,15 @@ module glacier_demod #(
   logic [7:0]  track_symbol_count;
   logic [2:0]  track_miss_count;
   logic        track_closing;
+  logic [1:0]  track_refine;
   logic        done_valid;
   logic [4:0]  done_row;
   logic        done_close;
   logic [1:0]  done_reason;
   logic [7:0]  done_symbol_count;
+  logic [1:0]  done_refine;
+  logic        done_shift_valid;
+  logic [4:0]  done_shift;
 
   scheduler #(.CHANNELS(CHANNELS)) u_scheduler (
     .clk                 (core_clk),
@@ -333,6 +339,8 @@ module glacier_demod #(
     .job_sf              (job_sf),
     .job_f0              (job_f0),
     .job_r               (job_r),
+    .job_refine          (job_refine),
+    .job_fraction        (job_fraction),
     .engine_busy         (engine_busy),
     .result_valid        (result_valid),
     .search_result_valid (search_result_valid),
@@ -364,11 +372,15 @@ module glacier_demod #(
     .track_symbol_count  (track_symbol_count),
     .track_miss_count    (track_miss_count),
     .track_closing       (track_closing),
+    .track_refine        (track_refine),
     .done_valid          (done_valid),
     .done_row            (done_row),
     .done_close          (done_close),
     .done_reason         (done_reason),
     .done_symbol_count   (done_symbol_count),
+    .done_refine         (done_refine),
+    .done_shift_valid    (done_shift_valid),
+    .done_shift          (done_shift),
     .schedule_request    (schedule_request),
     .schedule_address    (schedule_address),
     .schedule_grant      (schedule_grant),
@@ -399,6 +411,8 @@ module glacier_demod #(
     .job_sf            (job_sf),
     .job_f0            (job_f0),
     .job_r             (job_r),
+    .job_refine        (job_refine),
+    .job_fraction      (job_fraction),
     .read_phase        (~ring_phase),
     .ring_read         (ring_read),
     .ring_read_address (ring_read_address),
@@ -551,6 +565,7 @@ module glacier_demod #(
     .track_symbol_count (track_symbol_count),
     .track_miss_count   (track_miss_count),
     .track_closing      (track_closing),
+    .track_refine       (track_refine),
     .peak_bin           (peak_bin[0]),
     .peak_power         (peak_power[0]),
     .peak_above         (peak_above[0]),
@@ -568,7 +583,10 @@ module glacier_demod #(
     .done_row           (done_row),
     .done_close         (done_close),
     .done_reason        (done_reason),
-    .done_symbol_count  (done_symbol_count)
+    .done_symbol_count  (done_symbol_count),
+    .done_refine        (done_refine),
+    .done_shift_valid   (done_shift_valid),
+    .done_shift         (done_shift)
   );
 
 endmodule
