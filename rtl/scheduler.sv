@@ -194,6 +194,7 @@ module scheduler #(
   // Search walk per channel, and its base at the last restart
   logic [23:0]               search_next [CHANNELS-1:0];
   logic [23:0]               channel_base [CHANNELS-1:0];
+  logic [CHANNELS-1:0]       channel_fresh;
   logic [CHANNELS-1:0]       search_next_phase;
   logic [2:0]                search_next_job [CHANNELS-1:0];
 
@@ -216,6 +217,24 @@ module scheduler #(
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row_difference
     assign row_difference[r] = channel_level[r / 4] - row_window[r];
+  end
+
+  // The base test holds only while the ring may still reach back past the base. The level - base difference wraps
+  // after 2^23 samples, so once it exceeds the intact limit the flag clears and the test stops.
+  logic [23:0] base_difference [CHANNELS-1:0];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_fresh
+    assign base_difference[c] = channel_level[c] - channel_base[c];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_fresh[c] <= 1'b1;
+      end else if (restart_now[c]) begin
+        channel_fresh[c] <= 1'b1;
+      end else if (channel_fresh[c] && !base_difference[c][23] && base_difference[c] > 24'd1020) begin
+        channel_fresh[c] <= 1'b0;
+      end
+    end
   end
 
   // A refinement window that starts before its channel's base is dropped at once, ready or not, because the
@@ -673,8 +692,8 @@ module scheduler #(
       open_window <= open_start - 24'(refine_offset(2'd1, open_sf));
     end
     if (open_state == O_TEST) begin
-      open_up_early <= open_up_distance[23];
-      open_down_early <= open_down_distance[23];
+      open_up_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_up_distance[23];
+      open_down_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_down_distance[23];
     end
   end
 
