@@ -706,8 +706,10 @@ up-chirp peaks stay where step 1 put them while the phase step at the wrap drops
 (not above threshold), a missed window or an estimate out of its range (``|u| > 128``, two bins, or ``|t| > 15``)
 ends the refinement. The burst then goes on from what it has: from the pairing alone when step 1 fails, with the
 frequency of step 1 and a whole-sample start when step 2 fails. Neither job emits a record or moves a count. Both
-run through the cycle table above, with Ps and P0 in place of num and den and e + 6 in place of 9 + e in cycle 6,
-and the table and the adds in cycles 7 and 8, so the 12-cycle bound holds for them too.
+run through the cycle table above: P0 in place of den in cycle 1, Ps in place of num in cycle 2, the ratio from the
+same product with e + 6 in place of 9 + e and the table in cycle 6, the position and u in cycle 7, the range tests,
+t and the frequency step in cycle 8, and the add into f_b while the row word is formed in cycle 9. The write-back
+stays at cycle 10, so the 12-cycle bound holds for them too.
 
 What is needed. With a timing residual a (samples) and a frequency residual r (bins) left, a noise-free data
 symbol of value s keeps its power on bin s by the following worst ratio over all s against its larger neighbour
@@ -884,6 +886,12 @@ These follow from the text above but were open in it, so we state them here.
 - The read side of the sample crossing pops from the cycle after the sweep ends. INPUT_DROPS restarts at 0 after
   either reset.
 - Records that enter the output FIFO in one cycle go in the order symbol, close, response.
+- The scheduler keeps in each row's window flop the first sample of the row's next job, so during the refinement it
+  holds next start - 21N/8 or next start - 2N. The duplicate test of an open request rebuilds the data start from it
+  modulo N. The base test of the refinement windows is made once, when the row opens, which gives the same result
+  as a test at each pick because a restart of the channel closes its rows.
+- After a refinement job's write-back the scheduler waits one cycle more before its next pick, because the row's
+  window moves at that write-back and its ready flag follows a cycle later. Data jobs pick as before.
 - Lane-indexed writes into a wider vector use constant slices (the ring writer does). Yosys turns a variable-offset
   part-select into a select at a negative offset, which Verilator 5.046 misreads, and the mutant and gate
   simulations of sign-off run the Yosys netlist in Verilator.
