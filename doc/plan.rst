@@ -213,10 +213,10 @@ The replay unit reads the N samples from ``w`` to ``w + N - 1`` out of ring c, o
 first word holds ``w`` at lane ``w[1:0]``, so it reads ``N/4 + 1`` words when w is not word aligned) and produces two
 samples a cycle, n = 2m and 2m + 1.
 
-A data window with a start fraction u (eighths, 1 to 7) starts u/8 of a sample after w. The replay then reads
+A data window with a start fraction f (eighths, 1 to 7) starts f/8 of a sample after w. The replay then reads
 ``w`` to ``w + N``, which ``N/4 + 1`` words hold in every alignment, and interpolates each of I and Q::
 
-    y(n) = ((8 - u) * x(w + n) + u * x(w + n + 1) + 4) >>> 3
+    y(n) = ((8 - f) * x(w + n) + f * x(w + n + 1) + 4) >>> 3
 
 which stays within 8 bits. A refinement job zeroes part of its window before the dechirp: step 1 keeps
 ``n < N/2`` and step 2 keeps ``N/8 <= n < 7N/8``.
@@ -671,7 +671,9 @@ Both keep away from the band edges on purpose. Near +-1/2 of the sample rate the
 amplitude, and the normalizer then lowers its shift and doubles the gain for a few samples at a time. In a study
 of the sweep's bursts through the model's front end, with a floating-point transform (not committed), these steps
 bent the peak of a whole down-chirp window by up to half a bin. Within the kept samples the halfband's gain is at
-least 0.85, and in the same study the masked windows kept both estimates within about 0.1 bin.
+least 0.86 for a burst at the channel's centre and 0.80 at the example's offset of 3.3 bins below (an offset moves
+the kept frequencies, see Known limitations), and in the same study the masked windows kept both estimates within
+about 0.1 bin.
 
 A kept part of fraction L of the window is a rectangle, so a tone that lies d bins above its largest bin k (d from
 0 to 1/2) gives the larger neighbour a power ratio of::
@@ -683,11 +685,12 @@ its inverse, with the tracker's reciprocal table for the division::
 
     side  = +1 when P(k+1) > P(k-1), else -1;  Ps = the larger neighbour
     e     = position of P0's leading one,  idx = the 6 bits below it
-    ratio = min(255, (Ps * R[idx]) >> (e + 6))          (256 * Ps / P0, floored)
+    ratio = min(255, (Ps * R[idx]) >> (e + 6))          (about 256 * Ps / P0, up to 1/64 high)
     d     = D_L[ratio]                                  (1/64 bin, 0 to 32)
     x     = 64k + side * d, taken as a signed (SF + 6)-bit number (position modulo N in 1/64 bin)
 
-``D_L[i]`` is round(64 d) for the d at which ``rho_L(d) = (i + 0.5) / 256`` (0 where that is below rho_L(0)), one
+The reciprocal takes P0 to seven significant bits, so the ratio can come out up to 1.6% above 256 Ps / P0, which
+moves d by about 1/64 bin at most. ``D_L[i]`` is round(64 d) for the d at which ``rho_L(d) = (i + 0.5) / 256`` (0 where that is below rho_L(0)), one
 table of 256 entries for each step, D_1/2 and D_3/4. Weighting the kept samples with the halfband's gain would move
 no entry by more than about one step, so the tables leave it out. The model computes them (``model/arith.py``), and
 ``scripts/gen_refine_rom.py`` writes them into the RTL.
@@ -702,7 +705,10 @@ other. In 1/64 bin, with all adds 24-bit and wrapping::
               f_b' = f_b + (t << (21 - SF));  next start' = next start + (t >>> 3);  fraction = t & 7
 
 Step 2 moves the start by t/8 of a sample and adds the same t/8 bin to the frequency, so the data symbols'
-up-chirp peaks stay where step 1 put them while the phase step at the wrap drops to the rounding of t. A weak peak
+up-chirp peaks stay where step 1 put them while the phase step at the wrap drops to the rounding of t. The tracker
+returns the row's next refinement step, and after step 2 also t, with its write-back, and the scheduler moves the
+row's start and fraction in the cycle in which it clears pending, so the row's next pick already sees them. An
+open sets the step to 1 and the fraction to 0. A weak peak
 (not above threshold), a missed window or an estimate out of its range (``|u| > 128``, two bins, or ``|t| > 15``)
 ends the refinement. The burst then goes on from what it has: from the pairing alone when step 1 fails, with the
 frequency of step 1 and a whole-sample start when step 2 fails. Neither job emits a record or moves a count. Both
@@ -711,43 +717,52 @@ same product with e + 6 in place of 9 + e and the table in cycle 6, the position
 t and the frequency step in cycle 8, and the add into f_b while the row word is formed in cycle 9. The write-back
 stays at cycle 10, so the 12-cycle bound holds for them too.
 
-What is needed. With a timing residual a (samples) and a frequency residual r (bins) left, a noise-free data
-symbol of value s keeps its power on bin s by the following worst ratio over all s against its larger neighbour
-(N = 128, ideal rectangle; the worst s lies near N/2):
+What is needed. With a timing residual a (samples) and a frequency residual r (bins) left after the refinement, a
+noise-free data symbol keeps its power on its own bin by the following worst ratio against its larger neighbour,
+taken over every symbol value and both signs of a and r. The samples pass the halfband and the replay's linear
+interpolation at fraction f, so the table holds the interpolator's own error too (N = 128; fractions 5 to 7 mirror
+3 to 1; ``test_refinement_margin`` in tests/model computes it):
 
 .. list-table::
    :header-rows: 1
 
-   * - a
-     - r = 0
-     - r = 0.1
-     - r = 0.2
-     - r = 0.3
-   * - 0.05
-     - 98
-     - 19
-     - 6.5
-     - 2.7
-   * - 0.10
-     - 23
-     - 7.8
-     - 3.2
-     - 1.4
-   * - 0.15
-     - 9.5
+   * - f
+     - a = 0, r = 0
+     - a = 0.05, r = 0.06
+     - a = 0.093, r = 0.059
+     - a = 0.1, r = 0.2
+   * - 0
+     - 133
+     - 25
+     - 14
      - 3.9
-     - 1.7
-     - 0.75
-   * - 0.25
-     - 2.5
-     - 1.1
-     - 0.44
-     - 0.15
+   * - 1
+     - 24
+     - 9.0
+     - 6.1
+     - 2.2
+   * - 2
+     - 10
+     - 5.0
+     - 3.7
+     - 1.6
+   * - 3
+     - 7.1
+     - 3.9
+     - 3.2
+     - 1.6
+   * - 4
+     - 7.5
+     - 4.3
+     - 3.6
+     - 2.0
 
-A symbol is lost below 1, and noise needs some margin above it. We set the budget at a of 0.1 sample and r of 0.2
-bin, a ratio of 3 or more. The start's rounding to eighths takes 1/16 of a sample of it. In the model's sweep the
-refinement leaves at most 0.093 sample and 0.059 bin (0.038 and 0.013 rms), well inside the budget. Release 1.2
-left up to half a sample and half a bin.
+A symbol is lost below 1, and noise needs some margin above it. The interpolator alone brings the ratio from 133
+down to 7 at the middle fractions, because its gain and phase are uneven across the chirp's sweep. In the model's
+sweep the refinement leaves at most 0.093 sample and 0.059 bin (0.038 and 0.013 rms, of which the start's rounding
+to eighths is up to 1/16 of a sample), where every fraction keeps a ratio of at least 3.2 (5 dB). At 0.1 sample
+and 0.2 bin the middle fractions keep only 1.6, so the frequency is the tighter of the two. Release 1.2 left up to
+half a sample and half a bin.
 
 Example. SF 7, a burst whose up-chirps start at 300.5 with an offset of 3.3 bins (four up-chirps, no noise). The
 search finds it in window 768 with start 1069 and nu2 = 6, so T = 813 and f_b = 393,216 (3 bins of 131,072).
@@ -855,9 +870,11 @@ Per channel and SF 9 symbol the engine runs 4 tracked and 12 search transforms, 
 2,900 cycles each that is 185,600 of 294,912 cycles, 63%. With the measured 2,647 cycles it is 57%, at SF 7
 (585 cycles, 73,728 a symbol) 51%, and CHANNELS = 5 would give 72% at SF 9.
 
-The two refinement jobs of an opening burst fall between its finding and its first data symbol, two symbols in
-which the burst has no other tracked job, so they keep to one tracked transform a symbol and leave the figures
-above as they are.
+Each opening adds two refinement transforms (5,800 cycles at SF 9 at the budget). They fall between the burst's
+finding and its first data window, 1.5 to 2.5 symbols in which the burst has no other tracked job, so on average
+they keep to one tracked transform a symbol. A burst found at or after the start of its down-chirps has both
+windows ready at once and runs them back to back, so openings bunch. If all 16 rows opened within one SF 9 symbol,
+that symbol would carry 80 transforms, 79% of it at the budget and 72% at the measured 2,647 cycles.
 
 Rules settled while building the units
 --------------------------------------
@@ -991,8 +1008,10 @@ new layout of it with the clock and register power changes below. The hand-off's
        977. Each opening burst now gets two refinement jobs on its last up-chirp and first down-chirp, aligned to
        the found start with the band edges masked, and its data windows start at a fraction of a sample that the
        replay interpolates (Burst tracker, Refinement at burst open). The sweep then decodes all 1,440, and none
-       that release 1.2 decodes is lost. Record format, registers and read responses stay as they are; records
-       come later by the two refinement transforms.
+       that release 1.2 decodes is lost. Record format, registers and read responses stay as they are, and
+       JOB_DROPS also counts a refinement window that starts before its channel's base. A data window with a
+       start fraction waits for one sample more, and the start moves by up to two samples, so a burst's
+       records can come up to one ring word (four samples) earlier or later than in release 1.2.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -1541,8 +1560,9 @@ at offsets near half a bin (Preamble search, Rounding of delta). Release 1.1 rem
 neighbour comparison was right, and left a marginal set in which the first data symbol lay close to a bin edge
 whatever the rounding. From release 1.3 on the refinement sets the frequency to a small part of a bin before the
 first data symbol (Burst tracker, Refinement at burst open), so the pairing's rounding decides only the coarse
-start. A pairing that is off by more than the refinement's range (two bins up, two samples in time) still decodes
-the burst off, which the sweep does not show.
+start. A pairing that is off by more than the refinement's range still decodes the burst off, which the sweep does not
+show. Step 1 ends when the frequency error less the timing error exceeds two bins (a sample counts as a bin), and
+step 2 corrects at most 1.875 samples.
 
 Timing at a fraction of a sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1559,12 +1579,19 @@ left is what the sweep does not cover:
   SF 9 it is still intact only while the level is at most 188 samples past the end of the first down-chirp, and a
   burst found late (by the second window phase, or under a full engine) loses it.
 - A refinement window before the channel's base is dropped, so a burst found in the search's first windows after
-  an enable, an SF change or a sample reset opens without it.
+  an enable, an SF change or a sample reset opens without it. The earliest window that can find a preamble is
+  window 2(RUN_MIN - 1), so with RUN_MIN of 3 or more step 1 always lies after the base and the rule never fires.
+  After an enable or an SF change the ring holds good samples before the base, and the rule gives them up to keep
+  one rule for every restart.
 - The tracker still follows frequency only. A drift of the burst's timing (a sample clock offset at the
   transmitter) moves the data symbols off the refined start, and nothing pulls them back.
-- The interpolation is linear. It passes the chirp near the band edges at reduced amplitude (down to
-  ``|1 - 2u/8|`` at half the sample rate) and filters the noise less, which costs 0.04, 0.22, 0.57 and 0.91 dB of
-  a data symbol's SNR at fractions of 1 (or 7), 2 (6), 3 (5) and 4 eighths.
+- The interpolation is linear. Its gain and phase are uneven across the chirp's sweep (the gain falls to
+  ``|1 - 2f/8|`` at half the sample rate), which costs 0.14, 0.45, 0.78 and 0.91 dB of a data symbol's SNR at
+  fractions of 1 (or 7), 2 (6), 3 (5) and 4 eighths, against a perfect fractional delay.
+- The masks keep the chirp away from the band edges only for small frequency offsets. An offset of nu bins moves
+  the kept frequencies by nu/N of the sample rate, so toward the largest offset that the pairing resolves (N/4)
+  the kept parts reach 5/8 of the sample rate, where the halfband passes 0.14, and the fine estimates lose
+  accuracy there.
 
 Large frequency offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
