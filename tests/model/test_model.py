@@ -183,6 +183,128 @@ def test_loop_update():
     assert arith.signed24(f_b) == 5 + ((-(32 << 9) + 1) >> 1) + (arith.signed24(r_b) << 9)
 
 
+# Refinement at burst open
+
+def test_refine_tables():
+    """Each table rises from 0 to 32 and inverts refine_ratio to within half a step of 1/64 bin."""
+    for table, length in ((arith.REFINE_UP_TABLE, 0.5), (arith.REFINE_DOWN_TABLE, 0.75)):
+        assert len(table) == 256
+        assert table[0] == 0 and table[-1] == 32
+        assert all(low <= high for low, high in zip(table, table[1:]))
+        for index, value in enumerate(table):
+            ratio = (index + 0.5) / 256
+            if ratio <= arith.refine_ratio(length, 0.0):
+                assert value == 0, (length, index)
+                continue
+            assert arith.refine_ratio(length, (value - 0.5) / 64) <= ratio, (length, index)
+            assert ratio <= arith.refine_ratio(length, min(0.5, (value + 0.5) / 64)), (length, index)
+
+
+def test_refine_offset_quotient():
+    """The ratio index is P_side / P0 in 256ths, truncated, from the reciprocal table and the leading one of P0."""
+    table = list(range(256))
+    for p0 in (40, 63, 64, 100, 5000, 123456, 987654321):
+        for share in (0.0, 0.1, 0.37, 0.5, 0.9, 0.999):
+            p_side = int(share * p0)
+            index = arith.refine_offset(p0, p_side, table)
+            assert abs(index - 256 * p_side / p0) <= 2 + 256 / 64, (p0, p_side, index)
+    assert arith.refine_offset(1000, 1000, table) == 255
+
+
+def test_fractional_samples():
+    """Linear interpolation in eighths, rounded, with an arithmetic shift that keeps 8-bit samples 8-bit."""
+    samples = [(0, 0), (8, -8), (-128, 127), (127, -128), (5, 5)]
+    assert arith.fractional_samples(samples, 0) == samples[:-1]
+    assert arith.fractional_samples(samples, 3)[:2] == [(3, -3), (-43, 43)]
+    for fraction in range(8):
+        for first, second in ((-128, 127), (127, -128), (-128, -128), (-1, 0)):
+            value = arith.fractional_samples([(first, second), (second, first)], fraction)[0]
+            exact = ((8 - fraction) * first + fraction * second) / 8
+            assert value[0] == math.floor(exact + 0.5) and -128 <= value[0] <= 127, (fraction, first, second)
+    assert len(arith.fractional_samples([(1, 1)] * 129, 5)) == 128
+
+
+def test_refine_position_sign_and_wrap():
+    """The offset goes toward the larger neighbour (left on a tie), and the position wraps into -32N .. 32N - 1."""
+    table = [32] * 256
+    for sf in (7, 9):
+        n_points = 1 << sf
+        assert arith.refine_position(FakePeak([5, 0, 0], [1000, 0, 0], [True] * 3, left=[10, 0, 0],
+                                              right=[900, 0, 0]), table, sf) == 64 * 5 + 32
+        assert arith.refine_position(FakePeak([5, 0, 0], [1000, 0, 0], [True] * 3, left=[900, 0, 0],
+                                              right=[10, 0, 0]), table, sf) == 64 * 5 - 32
+        assert arith.refine_position(FakePeak([5, 0, 0], [1000, 0, 0], [True] * 3, left=[300, 0, 0],
+                                              right=[300, 0, 0]), table, sf) == 64 * 5 - 32
+        assert arith.refine_position(FakePeak([0, 0, 0], [1000, 0, 0], [True] * 3, left=[900, 0, 0],
+                                              right=[10, 0, 0]), table, sf) == -32
+        assert arith.refine_position(FakePeak([n_points - 1, 0, 0], [1000, 0, 0], [True] * 3, left=[10, 0, 0],
+                                              right=[900, 0, 0]), table, sf) == -32
+        assert arith.refine_position(FakePeak([n_points // 2, 0, 0], [1000, 0, 0], [True] * 3,
+                                              left=[10, 0, 0], right=[900, 0, 0]), table, sf) == 32 - 32 * n_points
+        assert arith.refine_position(FakePeak([n_points // 2, 0, 0], [1000, 0, 0], [True] * 3,
+                                              left=[900, 0, 0], right=[10, 0, 0]), table, sf) == 32 * n_points - 32
+
+
+def test_oscillator_parameters_tracked_down():
+    """A refinement's down reference takes the row's frequency and rate, a search down job only its hypothesis."""
+    f_b = wrap24(-37 << 14)
+    r_b = wrap24(-3)
+    for sf in (7, 8, 9):
+        f0, r = arith.oscillator_parameters(sf, 'down', f_b=f_b, r_b=r_b, tracked=True)
+        assert f0 == wrap24((1 << 23) - (1 << 23 >> sf) + f_b)
+        assert r == wrap24(-(1 << 24 >> sf) + r_b)
+        search_down = arith.oscillator_parameters(sf, 'down', f_b=f_b, r_b=r_b, hypothesis=1, rate_step=5)
+        assert search_down == (wrap24((1 << 23) - (1 << 23 >> sf)), wrap24(-(1 << 24 >> sf) + 5))
+
+        # The down reference of a row is the up reference mirrored about the row's frequency
+        up_f0, up_r = arith.oscillator_parameters(sf, 'up', f_b=f_b, r_b=r_b)
+        assert wrap24(f0 + up_f0) == wrap24(2 * f_b) and wrap24(r + up_r) == wrap24(2 * r_b)
+
+    # The scheduler issues a row's down refinement with these values
+    model = system.Demod(system.NOMINAL, 1)
+    row = model.rows[0]
+    row.valid, row.sf, row.refine, row.f_b, row.r_b = True, 7, 2, f_b, r_b
+    row.next_start = 2 * 128
+    model.level[0] = 3 * 128
+    model.ring[0] = {index: (0, 0) for index in range(4 * 128)}
+    model.try_schedule()
+    job = model.engine_job
+    assert (job.window, job.refine, job.f0, job.r) == ((0, 2) + arith.oscillator_parameters(7, 'down', f_b=f_b,
+                                                                                            r_b=r_b, tracked=True))
+
+
+def refine_drop_model(base, refine):
+    """A one-channel model with row 0 at SF 7 whose next window starts 8 samples before base when base is 1,000."""
+    model = system.Demod(system.NOMINAL, 1)
+    model.search[0].base = base
+    row = model.rows[0]
+    row.valid, row.sf, row.refine = True, 7, refine
+    row.next_start = 992 + (21 * 128 // 8 if refine == 1 else 0)
+    model.level[0] = 1400
+    model.ring[0] = {index: (0, 0) for index in range(1400)}
+    model.try_schedule()
+    return model, row
+
+
+def test_refine_drop_before_base():
+    """A refinement window that starts before the channel's base is dropped, counted and left unadvanced, and the
+    tracker ends the refinement. A data window there, or a refinement window at the base, is issued."""
+    model, row = refine_drop_model(1000, 1)
+    assert model.job_drops == 1 and not model.engine_busy and row.pending
+    assert row.next_start == 992 + 336
+    model.run_until(model.time + 4 * system.T_CORE)
+    assert (row.refine, row.pending, row.symbol_count, row.miss_count) == (0, False, 0, 0)
+    assert not model.delivered and not model.fifo
+
+    model, row = refine_drop_model(992, 1)
+    assert model.job_drops == 0 and model.engine_job.window == 992 and model.engine_job.refine == 1
+    assert row.next_start == 992 + 336
+
+    model, row = refine_drop_model(1000, 0)
+    assert model.job_drops == 0 and model.engine_job.window == 992 and model.engine_job.refine == 0
+    assert row.next_start == 992 + 128
+
+
 def test_pairing():
     for sf in (7, 8, 9):
         n_points = 1 << sf
@@ -566,6 +688,42 @@ def half_bin_sweep(runs):
     return wrong[True], wrong[False]
 
 
+def opening_sweep(runs):
+    """Each burst of the given runs of the half-bin sweep, decoded with release 1.2's opening and with the
+    refinement. Returns (SF, noisy, job, channel, timing fraction, decoded by 1.2, decoded with refinement) rows.
+    """
+    rows = []
+    for sf, noisy, job in runs:
+        bursts, noise, seeds = sweep_bursts(sf, noisy, job)
+        decoded = {}
+        for refine in (False, True):
+            values, _ = half_bin_decoding(sf, bursts, False, noise, seeds, refine=refine)
+            decoded[refine] = [values[channel] == burst.symbols for channel, burst in enumerate(bursts)]
+        for channel, burst in enumerate(bursts):
+            rows.append((sf, noisy, job, channel, burst.start % 1.0, decoded[False][channel], decoded[True][channel]))
+    return rows
+
+
+def opening_verdict(rows, rate=0.95, lost_share=0.01):
+    """Failures of a set of opening_sweep rows: a decode rate with refinement below rate at any SF and noise
+    setting, or more of release 1.2's decoded bursts lost than lost_share of them."""
+    failures = []
+    for sf in sorted({row[0] for row in rows}):
+        for noisy in (False, True):
+            group = [row for row in rows if row[0] == sf and row[1] == noisy]
+            if not group:
+                continue
+            refined = sum(row[6] for row in group)
+            former = sum(row[5] for row in group)
+            lost = sum(row[5] and not row[6] for row in group)
+            name = 'SF %d %s' % (sf, 'noise' if noisy else 'clean')
+            if refined < rate * len(group):
+                failures.append('%s decodes %d of %d bursts' % (name, refined, len(group)))
+            if lost > lost_share * former:
+                failures.append('%s loses %d of the %d bursts that release 1.2 decodes' % (name, lost, former))
+    return failures
+
+
 # The sweep over jobs 0 to 59 of every SF, with and without noise, misdecodes 504 of its 1,440 bursts with release
 # 1.0 and 463 with the down-neighbour rule. These are the five that only the new rule misdecodes. All have t odd and
 # both peaks below their true positions, so the down peak's right neighbour is the larger although the up peak was
@@ -601,6 +759,23 @@ def test_half_bin_sweep():
     broken = (current - former) | (listed_current - listed_former)
     print('      broken by the new rule: %s' % sorted(broken))
     assert broken <= HALF_BIN_SWEEP_BROKEN, sorted(broken - HALF_BIN_SWEEP_BROKEN)
+
+
+def test_opening_sweep():
+    """Jobs 0 to 2 of the sweep at every SF, with and without noise, with release 1.2's opening and with the
+    refinement. At least 95% of the bursts of each SF and noise setting decode every data symbol with the
+    refinement, none that release 1.2 decodes is lost, and at least one that it loses is gained. The full form
+    (jobs 0 to 59) is tests/model/sweep.py, run by make sweep.
+    """
+    rows = opening_sweep([(sf, noisy, job) for sf in (7, 8, 9) for noisy in (False, True) for job in range(3)])
+    former = sum(row[5] for row in rows)
+    refined = sum(row[6] for row in rows)
+    gained = sum(row[6] and not row[5] for row in rows)
+    print('      %d bursts: %d decoded with release 1.2\'s opening, %d with the refinement, %d gained'
+          % (len(rows), former, refined, gained))
+    failures = opening_verdict(rows, lost_share=0.0)
+    assert not failures, failures
+    assert gained
 
 
 def test_decoded_burst():
