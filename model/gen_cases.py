@@ -146,6 +146,17 @@ def records_of(expected, row):
             and not entry[1] & casefile.FLAG_OPTIONAL]
 
 
+def symbol_values(expected, row):
+    """Values of a row's symbol records, one list per burst, split at its close records."""
+    bursts = [[]]
+    for _, word, _ in records_of(expected, row):
+        if word >> 30 == 1:
+            bursts.append([])
+        else:
+            bursts[-1].append((word >> 14) & 511)
+    return bursts if bursts[-1] else bursts[:-1]
+
+
 def require(condition, text):
     if not condition:
         raise casefile.CaseError(text)
@@ -223,6 +234,9 @@ def case_sf7_basic():
     return case
 
 
+PREAMBLE_PHASES_SYMBOLS = (17, 47, 77, 107)
+
+
 def case_preamble_phases():
     case = Case('preamble_phases', 19, 'Four SF 7 bursts at once on channels 0 to 3: whole-bin and half-bin '
                 'frequency offsets, symbol boundaries such that either window phase has delta below N/2, and '
@@ -236,7 +250,7 @@ def case_preamble_phases():
     layouts = [(48.0, 3.0), (48.25, -5.5), (112.0, -2.0), (112.5, 6.5)]
     ends = []
     for channel, (start, offset) in enumerate(layouts):
-        burst = signal.Burst(7, start=start, symbols=[17 + 30 * channel], preamble=4, offset=offset,
+        burst = signal.Burst(7, start=start, symbols=[PREAMBLE_PHASES_SYMBOLS[channel]], preamble=4, offset=offset,
                              amplitude=800 + 50 * channel, phase=0.7 * channel)
         case.stream(channel, [burst], noise=150.0, seed=11 + channel)
         ends.append(burst.end)
@@ -255,6 +269,8 @@ def case_preamble_phases():
             words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
             require(len(words) == 2 and words[-1] >> 30 == 1 and (words[-1] >> 23) & 3 == 3,
                     'preamble_phases row %d records %s' % (row, [hex(w) for w in words]))
+            require(symbol_values(expected, row) == [[PREAMBLE_PHASES_SYMBOLS[row // 4]]],
+                    'preamble_phases row %d decodes %s' % (row, symbol_values(expected, row)))
     case.expect(check)
     return case
 
@@ -270,8 +286,10 @@ def case_back_to_back():
     case.write(REG_TRACK, track_word(3, 6))
     case.write(REG_CHAN, chan_word(True, 7))
     case.idle(32)
+    sent = {}
     burst = signal.Burst(7, start=50.0, symbols=[(37 * k + 5) % 128 for k in range(6)], preamble=3, offset=-4.0,
                          amplitude=700, phase=1.1)
+    sent[0] = burst.symbols
     case.stream(0, [burst], noise=120.0, seed=21)
     case.feed_to_chip(0, int(burst.data_start) + 2 * 128)
     case.idle(1500)
@@ -290,6 +308,7 @@ def case_back_to_back():
     case.idle(32)
     burst = signal.Burst(8, start=48.0, symbols=[(91 * k + 200) % 256 for k in range(5)], preamble=3, offset=6.0,
                          amplitude=700, phase=0.2)
+    sent[4] = burst.symbols
     case.stream(1, [burst], noise=120.0, seed=22)
     case.feed_to_chip(1, int(burst.data_start) + 2 * 256)
     case.idle(3000)
@@ -306,39 +325,63 @@ def case_back_to_back():
             records = records_of(expected, row)
             require(len(records) == count + 1 and records[-1][1] >> 30 == 1 and (records[-1][1] >> 23) & 3 == 3,
                     'back_to_back row %d' % row)
+            require(symbol_values(expected, row) == [sent[row]], 'back_to_back row %d decodes %s, sent %s'
+                    % (row, symbol_values(expected, row), sent[row]))
     case.expect(check)
     return case
+
+
+SF9_SWEEP_OFFSET = -6.816457
+SF9_SWEEP_PHASE = 0.631015
+
+# Level at which channel 2 is enabled, 194 chips before the down-chirps. The first search window finds the
+# preamble from the up-chirps' tail with RUN_MIN 1, as the window at that place did before release 1.3, and the up
+# refinement window starts 126 chips before the base, so it is dropped and the burst keeps the search's opening.
+SF9_SWEEP_BASE = 1536
 
 
 def case_sf9_sweep():
     case = Case('sf9_sweep', 21, 'One SF 9 burst on channel 2 with a frequency offset of -6.82 bins and three '
                 'data symbols, so that every transform dechirps over a full 512-sample sweep; closes by MAX_SYMBOLS. '
                 'RATE_STEP is 8, and the first data symbol\'s powers at bins 511 and 510 differ by 0.02%. '
+                'The channel is enabled 194 chips before the down-chirps with RUN_MIN 1, so the first search window '
+                'finds the preamble and the up refinement window, which starts before the search base, is dropped '
+                '(JOB_DROPS reads 1) and the burst keeps the search\'s opening. '
                 'Search is turned off once the burst is open, and the data symbols come at spacing 8.',
                 options='samples at spacing 8 after search is off')
 
     # With a RATE_STEP of 8 the burst opens with r_b = -8, so bit 2 of the first tracked rate is 0. The offset
     # and phase put the first data symbol almost exactly between bins 511 and 510, so a frequency accumulator
     # that runs 8 (of 2^24) a pair too fast, as with that rate bit stuck at 1, decodes 510.
-    case.write(REG_SEARCH, 0x000802)
+    case.write(REG_SEARCH, 0x000801)
     case.write(REG_TRACK, track_word(3, 3))
-    case.write(REG_CHAN + 2, chan_word(True, 9))
     case.idle(32)
-    burst = signal.Burst(9, start=194.25, symbols=[511, 256, 1], preamble=3, offset=-6.816457, amplitude=600,
-                         phase=0.631015)
+    burst = signal.Burst(9, start=194.25, symbols=[511, 256, 1], preamble=3, offset=SF9_SWEEP_OFFSET, amplitude=600,
+                         phase=SF9_SWEEP_PHASE)
     case.stream(2, [burst], noise=200.0, seed=31)
+    case.feed_to_chip(2, SF9_SWEEP_BASE)
+    case.idle(64)
+    case.write(REG_CHAN + 2, chan_word(True, 9))
     case.feed_to_chip(2, int(burst.data_start) + 256)
     case.write(REG_CTRL, 0x1)
     case.stimulus.spacing(8)
     case.feed_to_chip(2, int(burst.end) + 8)
     case.idle(200)
     case.read(REG_MERGED)
+    case.read(REG_JOB_DROPS)
     case.stimulus.wait(RECORD_WAIT)
 
     def check(models, expected):
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 8)]
         values = [(w >> 14) & 511 for w in words[:-1]]
         require(values == [511, 256, 1] and words[-1] >> 30 == 1, 'sf9_sweep records %s' % [hex(w) for w in words])
+        drops = [entry[1] & 0xFFFFFF for entry in expected if (entry[1] >> 30) & 3 == 3
+                 and (entry[1] >> 24) & 63 == REG_JOB_DROPS]
+        require(drops == [1], 'sf9_sweep JOB_DROPS %s' % drops)
+        for model in models:
+            ends = [text for _, _, text in model.trace if text.startswith('row 8 refinement')]
+            require(ends == ['row 8 refinement 1 ends (missed)'], 'sf9_sweep refinement under %s: %s'
+                    % (model.timing.name, ends))
     case.expect(check)
     return case
 
@@ -564,6 +607,7 @@ def case_sf_change():
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 4)]
         require(len(words) == 4 and words[-1] == (1 << 30) | (4 << 25) | (1 << 23) | 3,
                 'sf_change records %s' % [hex(w) for w in words])
+        require(symbol_values(expected, 4) == [burst.symbols[:3]], 'sf_change decodes %s' % symbol_values(expected, 4))
     case.expect(check)
     return case
 
@@ -605,6 +649,8 @@ def case_output_full():
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 0)]
         require(len(words) == 7 and words[-1] >> 30 == 1 and (words[-1] & 255) == 10,
                 'output_full records %s' % [hex(w) for w in words])
+        require(symbol_values(expected, 0) == [burst.symbols[:6]], 'output_full decodes %s'
+                % symbol_values(expected, 0))
         require(models[0].record_drops == 4, 'output_full drops %d records' % models[0].record_drops)
     case.expect(check)
     return case
@@ -648,6 +694,9 @@ def case_overrun():
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 0)]
         missed = [w for w in words if w >> 30 == 0 and (w >> 23) & 1]
         require(len(missed) == 2, 'overrun missed %d' % len(missed))
+        wrong = [(w & 127, (w >> 14) & 511) for w in words if w >> 30 == 0 and not (w >> 23) & 1
+                 and (w >> 14) & 511 != burst.symbols[w & 127]]
+        require(not wrong, 'overrun decodes (count, value) %s, sent %s' % (wrong, burst.symbols))
         require(words[-1] >> 30 == 1 and (words[-1] >> 23) & 3 == 3, 'overrun close')
         require(models[0].job_drops > 2, 'overrun drops no search window')
     case.expect(check)
@@ -705,6 +754,17 @@ WORKLOAD_STAGGER = 2.75
 WORKLOAD_PREAMBLE = 3
 WORKLOAD_SETTLE = 128
 
+# First burst's start on every channel. Its down-chirps begin 100 chips past a search window, those of the next
+# burst 228 chips past one, so the later window of each burst's down-chirps starts 156 or 28 chips into them.
+WORKLOAD_FIRST = 100
+
+# Input pause at each group's opening level, in clk_smp cycles. An SF 9 up refinement window starts 1,344 chips
+# before the data, so it is intact only while the level stays at most 700 chips past the down-chirps' start. The
+# search lags the input by up to about 420 chips here under the slow estimates, so the input stops there until
+# every estimate has opened the group and taken its refinement windows (20,000 cycles were not enough for the slow
+# estimates, 30,000 were).
+WORKLOAD_PAUSE = 40000
+
 # Acquisition spacing by ring count: the engine has fewer tracked rows to serve early on, so the samples can come
 # faster then. The slow timing set must still drop no window (see the check).
 WORKLOAD_RAMP = ((0, 16), (2600, 18), (4000, 20), (5400, 21))
@@ -718,9 +778,15 @@ def case_workload():
                 'nominal spacing of 32 for the %d chips before figure point 1, which is placed when all 16 rows '
                 'are in their data symbols. Figure point 2 follows exactly one SF 9 symbol (512 samples per '
                 'channel) later. SEARCH.RUN_MIN is 2 so that the preambles (three up-chirps) can be staggered by '
-                '%.2f symbols.' % (ramp, WORKLOAD_SETTLE, WORKLOAD_STAGGER),
-                options='stagger %.2f symbols, preamble %d, acquisition spacing %s'
-                % (WORKLOAD_STAGGER, WORKLOAD_PREAMBLE, ramp))
+                '%.2f symbols, and the k-th burst of every channel starts at the same ring count. The input pauses '
+                'for %d clk_smp cycles once the later search window of each group\'s down-chirps is ready, so that '
+                'under every timing estimate the search opens the group\'s four bursts and their up refinement '
+                'windows, which start 1,344 chips before the data, are taken while still intact. Without the pause '
+                'the search lags the input by up to about 420 chips under the slow estimates, and whether a '
+                'refinement window is dropped would depend on the transform time.'
+                % (ramp, WORKLOAD_SETTLE, WORKLOAD_STAGGER, WORKLOAD_PAUSE),
+                options='stagger %.2f symbols, preamble %d, acquisition spacing %s, pause %d clk_smp cycles a group'
+                % (WORKLOAD_STAGGER, WORKLOAD_PREAMBLE, ramp, WORKLOAD_PAUSE))
     n_points = 512
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     for channel in range(4):
@@ -731,7 +797,7 @@ def case_workload():
     for channel in range(4):
         bursts = []
         for k in range(4):
-            start = 128 + 96 * channel + k * WORKLOAD_STAGGER * n_points
+            start = WORKLOAD_FIRST + k * WORKLOAD_STAGGER * n_points
             symbols = [int(value) for value in generator.integers(0, n_points, 40)]
             burst = signal.Burst(9, start=start, symbols=symbols, preamble=WORKLOAD_PREAMBLE,
                                  offset=[3, -11, 20, -30][k] + 7 * channel, amplitude=1000 + 50 * k, phase=k)
@@ -746,6 +812,17 @@ def case_workload():
             case.feed(range(4), 2 * max(0, threshold - case.streams[0].chips))
             case.stimulus.spacing(spacing)
         case.feed(range(4), 2 * max(0, chip - case.streams[0].chips))
+
+    # Pause once each group's later down window is ready, before the level passes 1,020 chips beyond its up
+    # refinement windows
+    for k in range(4):
+        down_start = int(WORKLOAD_FIRST + k * WORKLOAD_STAGGER * n_points) + WORKLOAD_PREAMBLE * n_points
+        level = ready_level(down_start + (-down_start) % (n_points // 2), n_points)
+        refine_window = down_start + 2 * n_points - 21 * n_points // 8
+        require(level - refine_window <= 1012, 'workload group %d pauses %d chips past its refinement windows'
+                % (k, level - refine_window))
+        acquire(level)
+        case.idle(WORKLOAD_PAUSE)
 
     # Every row's first data window must become ready inside the measured window
     acquire(int(max(data_starts)) + 64)
@@ -773,6 +850,23 @@ def case_workload():
         require(figures[2] - figures[1] == 64, 'workload window holds %d transforms' % (figures[2] - figures[1]))
         closes = [entry for entry in expected if entry[1] >> 30 & 3 == 1]
         require(not closes, 'workload closes %d bursts' % len(closes))
+
+        # Every symbol decodes to the value sent unless its window meets a stronger burst's up- or down-chirps
+        wrong = []
+        for row, start in opened_rows(models[0]).items():
+            bursts = case.streams[row // 4].bursts
+            burst = [candidate for candidate in bursts if candidate.data_start == start]
+            require(len(burst) == 1, 'workload row %d opens at %d, no burst has its data there' % (row, start))
+            burst = burst[0]
+            for _, word, _ in records_of(expected, row):
+                count = word & 127
+                value = (word >> 14) & 511
+                window = start + count * n_points
+                covered = any(other.amplitude > burst.amplitude and window < other.data_start
+                              and window + n_points > other.start for other in bursts)
+                if value != burst.symbols[count] and not covered:
+                    wrong.append((row, count, value, burst.symbols[count]))
+        require(not wrong, 'workload decodes (row, count, value, sent) %s' % wrong)
     case.expect(check)
     return case
 
@@ -789,6 +883,19 @@ HALF_BIN_BURSTS = (
     (2, 9, 46.75, -0.5, 5.829, (75, 280, 36), (465, 46, True)),
     (3, 9, 197.25, -7.5, 2.173, (95, 296, 261), (307, 190, False)),
     (3, 9, 4476.25, 7.7, 1.189, (102, 91, 297), (396, 132, False)),
+)
+
+
+# Bursts timed a fraction of a sample off the grid, with fractional offsets, one on each channel after its half-bin
+# bursts: (channel, SF, start, offset, phase, data symbols). Release 1.2 opened such bursts a fraction of a sample
+# and up to half a bin off, and the refinement at burst open must place them. Channel 3's burst starts 1,284 chips
+# after the one before ends. Closer, a search candidate left from that burst's tail, with pu 0, pairs with the new
+# burst's down-chirps and opens a row at a wrong start.
+FRACTION_BURSTS = (
+    (0, 7, 3616.375, 2.3, 0.4, (17, 99, 64)),
+    (1, 8, 6848.5, -3.7, 1.3, (5, 200, 131)),
+    (2, 9, 4480.625, 5.4, 2.6, (300, 45, 499)),
+    (3, 9, 9856.7, -2.6, 0.9, (77, 410, 256)),
 )
 
 
@@ -847,6 +954,15 @@ def case_half_bin():
         pairs.append('channel %d at %.2f, k_u %d and k_d %d (t %d, %s neighbour larger)'
                      % (channel, start, k_u, k_d, (k_u + k_d) % n_points, 'right' if right_larger else 'left'))
     require(len(kinds) == 9, 'half_bin covers %s' % sorted(kinds))
+    fractions = []
+    for channel, sf, start, offset, _, _ in FRACTION_BURSTS:
+        require(sfs[channel] == sf, 'half_bin fraction burst on channel %d is not at SF %d' % (channel, sf))
+        n_points = 1 << sf
+        phase_delta = -start % (n_points // 2)
+        require(min(phase_delta, n_points // 2 - phase_delta) >= n_points / 12,
+                'half_bin burst at %.2f has delta near N/2' % start)
+        require(0.25 <= start % 1 <= 0.75, 'half_bin burst at %.3f is not a fraction of a sample off' % start)
+        fractions.append('channel %d at %.3f with %.1f bins' % (channel, start, offset))
     case = Case('half_bin', 21, 'Nine bursts with three data symbols each, found with RUN_MIN 2 and closed by '
                 'MAX_SYMBOLS. Channel 0 carries three at SF 7, channel 1 three at SF 8, and channels 2 and 3 one '
                 'and two at SF 9. At each SF one burst opens from a pair with t odd and the up peak rounded up, one '
@@ -857,8 +973,10 @@ def case_half_bin():
                 'and the generator checks that the nominal run opens the bursts from these pairs: %s. The bursts '
                 'with t odd are exactly on a half-bin offset and those with t even 0.2 bin off it, because at the '
                 'half bin itself an even t leaves the first data symbol on a bin edge whatever the rounding. Both '
-                'window phases of every burst have delta at least N/12 away from N/2.'
-                % '; '.join(pairs))
+                'window phases of every burst have delta at least N/12 away from N/2. After them each channel '
+                'carries a burst timed a fraction of a sample off the sample grid with a fractional offset (%s), '
+                'which the refinement at burst open must place for its data symbols to decode.'
+                % ('; '.join(pairs), '; '.join(fractions)))
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_TRACK, track_word(3, 3))
     for channel, sf in sorted(sfs.items()):
@@ -871,6 +989,9 @@ def case_half_bin():
         bursts = [signal.Burst(sf, start=start, symbols=symbols, preamble=3, offset=offset, amplitude=900,
                                phase=phase)
                   for burst_channel, _, start, offset, phase, symbols, _ in HALF_BIN_BURSTS if burst_channel == channel]
+        bursts += [signal.Burst(sf, start=start, symbols=symbols, preamble=3, offset=offset, amplitude=900,
+                                phase=phase)
+                   for burst_channel, _, start, offset, phase, symbols in FRACTION_BURSTS if burst_channel == channel]
         case.stream(channel, bursts, noise=100.0, seed=120 + channel)
         sent[channel] = [burst.symbols for burst in bursts]
         ends[channel] = int(bursts[-1].end) + 8
@@ -904,8 +1025,8 @@ def case_half_bin():
         require(not wrong, 'half_bin: ' + '; '.join(wrong))
         opened = opening_pairs(case.stimulus.entries, case.spacing)
         intended = [(burst[0],) + burst[6] for burst in HALF_BIN_BURSTS]
-        require(sorted(opened) == sorted(intended), 'half_bin opens from pairs %s, intended %s'
-                % (opened, intended))
+        require(len(opened) == len(HALF_BIN_BURSTS) + len(FRACTION_BURSTS) and all(pair in opened for pair in intended),
+                'half_bin opens from pairs %s, intended %s among them' % (opened, intended))
     case.expect(check)
     return case
 
