@@ -733,17 +733,17 @@ interpolation at fraction f, so the table holds the interpolator's own error too
      - a = 0.1, r = 0.2
    * - 0
      - 133
-     - 25
+     - 23
      - 14
      - 3.9
    * - 1
      - 24
-     - 9.0
+     - 8.4
      - 6.1
      - 2.2
    * - 2
      - 10
-     - 5.0
+     - 4.8
      - 3.7
      - 1.6
    * - 3

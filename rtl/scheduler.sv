@@ -220,19 +220,33 @@ module scheduler #(
   end
 
   // The base test holds only while the ring may still reach back past the base. The level - base difference wraps
-  // after 2^23 samples, so once it exceeds the intact limit the flag clears and the test stops.
-  logic [23:0] base_difference [CHANNELS-1:0];
+  // after 2^23 samples, so the flag clears once the level has moved 256 words (1,024 samples) past the base, and
+  // the test stops. The level moves one word at a time between restarts. A flag that clears a little late changes
+  // nothing, because a window before the base is then more than 1,020 behind the level and dropped anyway.
+  logic [7:0]  level_seen [CHANNELS-1:0];
+  logic [7:0]  words_since_base [CHANNELS-1:0];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_fresh
-    assign base_difference[c] = channel_level[c] - channel_base[c];
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         channel_fresh[c] <= 1'b1;
+        words_since_base[c] <= 8'd0;
       end else if (restart_now[c]) begin
         channel_fresh[c] <= 1'b1;
-      end else if (channel_fresh[c] && !base_difference[c][23] && base_difference[c] > 24'd1020) begin
-        channel_fresh[c] <= 1'b0;
+        words_since_base[c] <= 8'd0;
+      end else if (channel_fresh[c] && level_seen[c] != channel_level[c][9:2]) begin
+        words_since_base[c] <= words_since_base[c] + 8'd1;
+        if (words_since_base[c] == 8'd255) begin
+          channel_fresh[c] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level_seen[c] <= 8'd0;
+      end else if (channel_fresh[c]) begin
+        level_seen[c] <= channel_level[c][9:2];
       end
     end
   end
@@ -879,12 +893,21 @@ module scheduler #(
 
   // A refinement job's done moves the row's window from the job's window by the difference of the two windows'
   // offsets, and a successful down refinement adds its shift in whole samples (shift >>> 3)
-  logic [11:0] refine_step;
+  // Both windows that a refinement's done can choose are formed while the job runs, so that only the whole
+  // samples of the shift are added at the done.
+  logic [23:0] refined_data_start;
+  logic [23:0] refined_down_window;
   logic [23:0] refined_window;
 
-  assign refine_step = refine_offset(job_refine, job_sf) - refine_offset(done_refine, job_sf)
-                     + (done_shift_valid ? {{10{done_shift[4]}}, done_shift[4:3]} : 12'd0);
-  assign refined_window = job_window + {{12{refine_step[11]}}, refine_step};
+  always_ff @(posedge clk) begin
+    if (job_state == S_READ) begin
+      refined_data_start <= job_window + 24'(refine_offset(job_refine, job_sf));
+      refined_down_window <= job_window + 24'(refine_offset(job_refine, job_sf)) - 24'(refine_offset(2'd2, job_sf));
+    end
+  end
+
+  assign refined_window = (done_refine == 2'd2) ? refined_down_window
+                        : refined_data_start + (done_shift_valid ? {{22{done_shift[4]}}, done_shift[4:3]} : 24'd0);
 
   // A data job moves its row's window on the grant and a refinement job on its done, so one value serves both
   logic [23:0] window_update;

@@ -50,6 +50,19 @@ def summary(rows):
             line(str(sf), 'yes' if noisy else 'no', [row for row in rows if row[0] == sf and row[1] == noisy])
     line('all', '', rows)
     lines.append('')
+    lines.append('residual after the refinement (samples, bins): largest and rms')
+    for sf in (7, 8, 9):
+        residuals = [row[7] for row in rows if row[0] == sf and row[7] is not None]
+        unrefined = sum(1 for row in rows if row[0] == sf and row[7] is None)
+        if not residuals:
+            lines.append('%-5s no refined burst' % sf)
+            continue
+        timing = [abs(value[0]) for value in residuals]
+        frequency = [abs(value[1]) for value in residuals]
+        lines.append('%-5s timing %.3f %.3f   frequency %.3f %.3f   not refined %d'
+                     % (sf, max(timing), (sum(v * v for v in timing) / len(timing)) ** 0.5, max(frequency),
+                        (sum(v * v for v in frequency) / len(frequency)) ** 0.5, unrefined))
+    lines.append('')
     lines.append('by timing fraction (start past a whole chip), all SFs')
     for low, high in FRACTION_BANDS:
         line('%.2f-%.2f' % (low, high), '', [row for row in rows if low <= row[4] < high])

@@ -589,7 +589,29 @@ def half_bin_decoding(sf, bursts, former, noise=(60.0,) * 4, seeds=None, refine=
             openings.setdefault(int(words[2]) // 4, (int(words[4]), last))
     values = [[(record.word >> 14) & 511 for record in model.delivered
                if record.kind == 'symbol' and record.row == 4 * channel] for channel in range(len(bursts))]
+    half_bin_decoding.last_trace = model.trace
     return values, [openings.get(channel, (None, None)) for channel in range(len(bursts))]
+
+
+def opening_residual(trace, row, burst):
+    """Timing (samples) and frequency (bins) residual that the refinement leaves a burst opened in row, from the
+    run's trace, or None when the burst did not open or a step ended. The data symbols' peaks move by the
+    frequency residual, and the timing residual is the phase step at each symbol's wrap."""
+    start = nu2 = offset = shift = None
+    for _, _, text in trace:
+        words = text.split()
+        if text.startswith('open row %d ' % row) and start is None:
+            start = int(words[4])
+            nu2 = int(words[6])
+        elif text.startswith('row %d refinement 1 offset' % row) and offset is None:
+            offset = int(words[5])
+        elif text.startswith('row %d refinement 2 offset' % row) and shift is None:
+            shift = int(words[7])
+    if start is None or offset is None or shift is None:
+        return None
+    timing = start + shift / 8.0 - burst.data_start
+    frequency = burst.offset + timing - (nu2 / 2.0 + offset / 64.0 + shift / 8.0)
+    return timing, frequency
 
 
 def test_half_bin_bursts():
@@ -690,7 +712,8 @@ def half_bin_sweep(runs):
 
 def opening_sweep(runs):
     """Each burst of the given runs of the half-bin sweep, decoded with release 1.2's opening and with the
-    refinement. Returns (SF, noisy, job, channel, timing fraction, decoded by 1.2, decoded with refinement) rows.
+    refinement. Returns (SF, noisy, job, channel, timing fraction, decoded by 1.2, decoded with refinement, residual)
+    rows, with the residual of opening_residual.
     """
     rows = []
     for sf, noisy, job in runs:
@@ -699,8 +722,10 @@ def opening_sweep(runs):
         for refine in (False, True):
             values, _ = half_bin_decoding(sf, bursts, False, noise, seeds, refine=refine)
             decoded[refine] = [values[channel] == burst.symbols for channel, burst in enumerate(bursts)]
+        trace = half_bin_decoding.last_trace
         for channel, burst in enumerate(bursts):
-            rows.append((sf, noisy, job, channel, burst.start % 1.0, decoded[False][channel], decoded[True][channel]))
+            rows.append((sf, noisy, job, channel, burst.start % 1.0, decoded[False][channel], decoded[True][channel],
+                         opening_residual(trace, 4 * channel, burst)))
     return rows
 
 
@@ -776,6 +801,49 @@ def test_opening_sweep():
     failures = opening_verdict(rows, lost_share=0.0)
     assert not failures, failures
     assert gained
+
+
+def refinement_margin(fraction, timing, frequency, n_points=128):
+    """Worst power ratio, over every symbol value, of a noise-free data symbol's bin to its larger neighbour. The
+    chirp passes the halfband (in floating point) and the replay's linear interpolation at fraction eighths, with
+    the symbol starting timing samples after the interpolated start and frequency bins above the dechirp. The
+    symbol repeats, so the samples past the window's edges belong to the same chirp."""
+    weight = fraction / 8.0
+    n = np.arange(n_points)
+    chips = np.arange(n_points + 1, dtype=np.float64)
+    reference = np.exp(-2j * np.pi * (n * n / (2.0 * n_points) - n / 2.0))
+    worst = None
+    for value in range(n_points):
+        filtered = np.zeros(n_points + 1, dtype=np.complex128)
+        for index, tap in arith.HALFBAND_TAPS.items():
+            time = chips + (index - 7) / 2.0
+            tau = np.mod(time - weight - timing + value, n_points)
+            filtered += tap * np.exp(2j * np.pi * (tau * tau / (2.0 * n_points) - tau / 2.0
+                                                   + frequency * time / n_points))
+        samples = ((1 - weight) * filtered[:-1] + weight * filtered[1:]) / 4096.0
+        power = np.abs(np.fft.fft(samples * reference)) ** 2
+        ratio = power[value] / max(power[(value + 1) % n_points], power[(value - 1) % n_points])
+        worst = ratio if worst is None else min(worst, ratio)
+    return worst
+
+
+# Residuals of the specification's margin table, and the largest that the full sweep leaves
+MARGIN_COLUMNS = ((0.0, 0.0), (0.05, 0.06), (0.093, 0.059), (0.1, 0.2))
+SWEEP_RESIDUAL = (0.093, 0.059)
+
+
+def test_refinement_margin():
+    """The specification's margin table (Burst tracker, Refinement at burst open): the worst ratio over both signs
+    of each residual, at fractions 0 to 4. At the sweep's largest residuals every fraction keeps a ratio of 3."""
+    def worst(fraction, timing, frequency):
+        return min(refinement_margin(fraction, timing * timing_sign, frequency * frequency_sign)
+                   for timing_sign in (1, -1) for frequency_sign in (1, -1))
+
+    for fraction in range(5):
+        print('      fraction %d: %s' % (fraction, '  '.join('%.2f' % worst(fraction, timing, frequency)
+                                                           for timing, frequency in MARGIN_COLUMNS)))
+    for fraction in range(5):
+        assert worst(fraction, *SWEEP_RESIDUAL) >= 3.0, fraction
 
 
 def test_decoded_burst():
