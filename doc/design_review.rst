@@ -348,3 +348,110 @@ and the scan, controller and reset logic untouched.
      - none
      - None needed.
      - Bench, coverage and mutants in the release 1.2 run; sign-off's equivalence check.
+
+Release 1.3 review
+------------------
+
+The function change of release 1.3, the refinement at burst open, was reviewed from the requirements, the
+specification and the change to the specification and interface alone (at 48e54ca). The review recomputed the
+refinement tables and their end points, the worked example and the margin table, and worked each case below
+through the text. It ran while the RTL of the change was being written; every fix below went into the
+specification, the model and the RTL before they were merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 4.1
+     - The base test reads ``w - base`` as a signed 24-bit number. From 2^23 samples (33.6 s) after an enable it
+       reads every refinement window as before the base, so no burst is refined for 33.6 s in every 67 s.
+     - high
+     - The test applies only while the channel is fresh, until the level is 1,020 past the base (256 words in
+       the RTL). The same fault was found in the model while the RTL was written and fixed at 5b3758b.
+     - Model: the scheduler's drop-rule unit test. The bench cannot reach 2^23 samples, so the RTL's flag is
+       exercised only in its fresh state (sf9_sweep drops its step 1 before the base).
+   * - 4.2
+     - The margin table left out the interpolator. With the halfband and the linear interpolation, the sweep's
+       largest residuals keep a ratio of about 2 to 2.5 in the review's own computation, not the 3 that the text
+       set, and the corner of 0.1 sample and 0.2 bin falls to 1.2 to 1.4.
+     - medium
+     - The table now holds the halfband and the interpolator for fractions 0 to 4, from a committed computation.
+       It gives at least 3.2 at the sweep's largest residuals and 1.6 at the corner, and the text says that the
+       frequency is the tighter budget. The two computations differ in how the chirp is filtered; the committed
+       one is the specification's.
+     - ``test_refinement_margin`` (tests/model), which fails at a residual of 0.25 sample.
+   * - 4.3
+     - No rule clears the start fraction when a row opens, so a reused row whose step 1 fails would read its data
+       windows at the previous burst's fraction.
+     - medium
+     - An open sets the step to 1 and the fraction to 0 (model: the row's reset; RTL: the open's write).
+     - The bench runs pass with rows reused; no case has a reused row whose step 1 fails.
+   * - 4.4
+     - Which unit moves the start, and when, was open. A start or step that lands a cycle after pending clears
+       lets the row's next pick reissue step 2 or start the data at the old start.
+     - medium
+     - The tracker returns the step and t with its write-back, and the scheduler moves the row's window and
+       fraction in the cycle in which it clears pending, then waits one cycle before its next pick (Rules
+       settled while building the units). An assertion in the scheduler accepts only legal step changes.
+     - Bench: every run's bursts refine in both steps and decode; removing the extra pick cycle fails six runs.
+   * - 4.5
+     - "Records come later by the two refinement transforms" is wrong. The refinement jobs run in the symbols
+       before the first data window, while the N + 1 readiness and the start's shift of -2 to +1 samples move
+       a burst's records by up to one ring word.
+     - medium
+     - The change row says so.
+     - None needed; the bench compares records in order, not their cycle.
+   * - 4.6
+     - The interpolator's loss counted amplitude only, and the text said that it filters the noise less.
+     - low
+     - The coherent loss against a perfect fractional delay, 0.14, 0.45, 0.78 and 0.91 dB at fractions 1 to 4.
+     - None (a closed form).
+   * - 4.7
+     - The masks keep the chirp off the band edges only for small offsets. At N/4 the kept parts reach 5/8 of the
+       sample rate, where the halfband passes 0.14.
+     - low
+     - The claim names the offset, and Known limitations gives the case.
+     - None. A probe of 124 noisy bursts with offsets between N/8 and N/4 (not committed) decoded all of them.
+   * - 4.8
+     - The refinement's range was given as two bins and two samples. Step 1 limits the frequency error less the
+       timing error, and step 2 corrects at most 1.875 samples.
+     - low
+     - Restated.
+     - None.
+   * - 4.9
+     - The engine-load claim holds on average only. A burst found in its down-chirps runs both refinements back
+       to back, and 16 openings in one SF 9 symbol would take 79% of it at the budget.
+     - low
+     - Engine load gives the cost per opening and that peak.
+     - The workload run (bench): engine load 57% at SF 9.
+   * - 4.10
+     - The ratio is not exactly the floor of 256 Ps / P0, because the reciprocal takes P0 to seven bits.
+     - low
+     - Restated: up to 1.6% high, about 1/64 bin at most.
+     - Model unit test of the ratio quotient against the RTL's form; bench.
+   * - 4.11
+     - The base rule cannot fire at RUN_MIN of 3 or more, and after an enable or an SF change it gives up good
+       samples.
+     - low
+     - Known limitations says both.
+     - Bench: sf9_sweep opens with RUN_MIN 1 and drops its step 1 before the base (JOB_DROPS reads 1).
+   * - 4.12
+     - u named both step 1's estimate and the start fraction, and the change row did not mention JOB_DROPS.
+     - low
+     - The fraction is f in the replay's text, and the change row names JOB_DROPS.
+     - None.
+   * - 4.13
+     - Found while the cases were written, not by the review: at SF 9 step 1's window lies 1,344 samples before
+       the data, so it is intact only while the level is at most 188 samples past the end of the first
+       down-chirp. A burst found late, by the window in the down-chirps or under a busy engine, loses its
+       refinement and opens as in release 1.2. The workload case lost up to 13 refinements this way under the
+       model's slow timing.
+     - medium
+     - Known limitations gives the case. The workload case paces its input so that every burst is found in time,
+       which its description says.
+     - The workload run: 0 refinement windows dropped, no optional record.
