@@ -373,7 +373,7 @@ specification, the model and the RTL before they were merged.
      - high
      - The test applies only while the channel is fresh, until the level is 1,020 past the base (256 words in
        the RTL). The same fault was found in the model while the RTL was written and fixed at 5b3758b.
-     - Model: the scheduler's drop-rule unit test. The bench cannot reach 2^23 samples, so the RTL's flag is
+     - Model: test_refine_base_test_ends (fails when the flag never clears). The bench cannot reach 2^23 samples, so the RTL's flag is
        exercised only in its fresh state (sf9_sweep drops its step 1 before the base).
    * - 4.2
      - The margin table left out the interpolator. With the halfband and the linear interpolation, the sweep's

@@ -305,6 +305,35 @@ def test_refine_drop_before_base():
     assert row.next_start == 992 + 128
 
 
+def test_refine_base_test_ends():
+    """Once the level is more than 1,020 past the base, the base test stops. A refinement window 8,399,600
+    samples after a base of 0 reads as negative in 24 bits and would be dropped by the test, but it is issued."""
+    model = system.Demod(system.NOMINAL, 1)
+    model.search[0].base = 0
+    model.level_update(0, 1020)
+    assert model.search[0].fresh
+    model.level_update(0, 1024)
+    assert not model.search[0].fresh
+    window = 8399600
+    row = model.rows[0]
+    row.valid, row.sf, row.refine = True, 7, 1
+    row.next_start = window + 21 * 128 // 8
+    model.level[0] = window + 400
+    model.ring[0] = {index: (0, 0) for index in range(window, window + 400)}
+    model.try_schedule()
+    assert model.job_drops == 0 and model.engine_job.window == window and model.engine_job.refine == 1
+
+    # A fresh channel would take the wrapped difference for a window before the base
+    model = system.Demod(system.NOMINAL, 1)
+    row = model.rows[0]
+    row.valid, row.sf, row.refine = True, 7, 1
+    row.next_start = window + 21 * 128 // 8
+    model.level[0] = window + 400
+    model.ring[0] = {index: (0, 0) for index in range(window, window + 400)}
+    model.try_schedule()
+    assert model.job_drops == 1
+
+
 def test_pairing():
     for sf in (7, 8, 9):
         n_points = 1 << sf
