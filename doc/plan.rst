@@ -1529,13 +1529,13 @@ burst. The tracker takes the largest bin and reports that peak as the symbol of 
 marked weak, because the peak is above threshold.
 
 The workload run of the testbench shows this. Each channel carries four SF 9 bursts staggered by 2.75 symbols, each
-about 0.4 dB stronger than the one before, and 28 of the 85 symbol records carry a wrong value. The testbench
-passes in the release run at 60c5dcd, which means that the RTL gives the same records as the model. 24 of the 28
-lie wholly under the up-chirps of a stronger burst. On each channel the first burst loses its second and third data
-symbols to the preamble of the third burst. The fifth and sixth symbols of the first burst and the second and third
-symbols of the second burst go to the preamble of the fourth burst. The other four lie where the strongest burst of
-the channel sends its down-chirps or its first data symbols, and we have not traced them further. Wherever the run
-goes on, the burst decodes its next symbol correctly.
+about 0.4 dB stronger than the one before, and 26 of the 80 symbol records carry a wrong value (release 1.3's case;
+the bench gives the same records as the model). 23 of the 26 lie wholly under the up-chirps of a stronger burst.
+On each channel the first burst loses its second and third data symbols and its fifth and sixth, and the second
+burst its second and third (on one channel only its third). The other three, the first burst's eighth symbol on two
+channels and its ninth on one, overlap a stronger burst's down-chirps. The case's check requires every wrong value to
+lie under a stronger burst's up- or down-chirps. Wherever the run goes on, the burst decodes its next symbol
+correctly.
 
 Timing near half a symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~
