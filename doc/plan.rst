@@ -1532,8 +1532,8 @@ The workload run of the testbench shows this. Each channel carries four SF 9 bur
 about 0.4 dB stronger than the one before, and 26 of the 80 symbol records carry a wrong value (release 1.3's case;
 the bench gives the same records as the model). 23 of the 26 lie wholly under the up-chirps of a stronger burst.
 On each channel the first burst loses its second and third data symbols and its fifth and sixth, and the second
-burst its second and third (on one channel only its third). The other three, the first burst's eighth symbol on two
-channels and its ninth on one, overlap a stronger burst's down-chirps. The case's check requires every wrong value to
+burst its second and third (on one channel only its third). The other three, the first burst's eighth symbol on one
+channel and its ninth on two, overlap a stronger burst's down-chirps. The case's check requires every wrong value to
 lie under a stronger burst's up- or down-chirps. Wherever the run goes on, the burst decodes its next symbol
 correctly.
 
