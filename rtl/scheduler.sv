@@ -193,7 +193,7 @@ module scheduler #(
 
   // Search walk per channel, and its base at the last restart
   logic [23:0]               search_next [CHANNELS-1:0];
-  logic [23:0]               channel_base [CHANNELS-1:0];
+  logic [12:0]               channel_base [CHANNELS-1:0];
   logic [CHANNELS-1:0]       channel_fresh;
   logic [CHANNELS-1:0]       search_next_phase;
   logic [2:0]                search_next_job [CHANNELS-1:0];
@@ -220,33 +220,27 @@ module scheduler #(
   end
 
   // The base test holds only while the ring may still reach back past the base. The level - base difference wraps
-  // after 2^23 samples, so the flag clears once the level has moved 256 words (1,024 samples) past the base, and
-  // the test stops. The level moves one word at a time between restarts. A flag that clears a little late changes
-  // nothing, because a window before the base is then more than 1,020 behind the level and dropped anyway.
-  logic [7:0]  level_seen [CHANNELS-1:0];
-  logic [7:0]  words_since_base [CHANNELS-1:0];
+  // after 2^23 samples, so the flag clears once the level has moved 256 words (1,024 samples) past the base, which
+  // is when its word bits 9:2 come back to the base's after having left them, and the test stops. The level moves
+  // one word at a time between restarts.
+  logic [CHANNELS-1:0] level_left_base;
+  logic [CHANNELS-1:0] level_at_base;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_fresh
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        channel_fresh[c] <= 1'b1;
-        words_since_base[c] <= 8'd0;
-      end else if (restart_now[c]) begin
-        channel_fresh[c] <= 1'b1;
-        words_since_base[c] <= 8'd0;
-      end else if (channel_fresh[c] && level_seen[c] != channel_level[c][9:2]) begin
-        words_since_base[c] <= words_since_base[c] + 8'd1;
-        if (words_since_base[c] == 8'd255) begin
-          channel_fresh[c] <= 1'b0;
-        end
-      end
-    end
+    assign level_at_base[c] = (channel_level[c][9:2] == channel_base[c][9:2]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        level_seen[c] <= 8'd0;
+        channel_fresh[c] <= 1'b1;
+        level_left_base[c] <= 1'b0;
+      end else if (restart_now[c]) begin
+        channel_fresh[c] <= 1'b1;
+        level_left_base[c] <= 1'b0;
       end else if (channel_fresh[c]) begin
-        level_seen[c] <= channel_level[c][9:2];
+        level_left_base[c] <= level_left_base[c] | ~level_at_base[c];
+        if (level_left_base[c] && level_at_base[c]) begin
+          channel_fresh[c] <= 1'b0;
+        end
       end
     end
   end
@@ -569,7 +563,7 @@ module scheduler #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (restart_now[c]) begin
-          channel_base[c] <= level[c];
+          channel_base[c] <= level[c][12:0];
           search_next[c] <= level[c];
           search_next_phase[c] <= 1'b0;
           search_next_job[c] <= 3'd0;
@@ -693,21 +687,23 @@ module scheduler #(
   // First window of a new row (the up refinement), and whether either refinement window starts before the
   // channel's base
   logic [23:0] open_window;
-  logic [23:0] open_up_distance;
-  logic [23:0] open_down_distance;
+  // While the channel is fresh the level is at most 1,024 past the base, and a new row's windows lie at most
+  // 13N/8 + 1,020 behind the level, so both distances fit 13 bits signed.
+  logic [12:0] open_up_distance;
+  logic [12:0] open_down_distance;
   logic        open_up_early;
   logic        open_down_early;
 
-  assign open_up_distance = open_window - channel_base[open_channel[CHANNEL_BITS-1:0]];
-  assign open_down_distance = open_up_distance + 24'(five_eighths(open_sf));
+  assign open_up_distance = open_window[12:0] - channel_base[open_channel[CHANNEL_BITS-1:0]];
+  assign open_down_distance = open_up_distance + 13'(five_eighths(open_sf));
 
   always_ff @(posedge clk) begin
     if (open_state == O_IDLE) begin
       open_window <= open_start - 24'(refine_offset(2'd1, open_sf));
     end
     if (open_state == O_TEST) begin
-      open_up_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_up_distance[23];
-      open_down_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_down_distance[23];
+      open_up_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_up_distance[12];
+      open_down_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_down_distance[12];
     end
   end
 
@@ -893,21 +889,23 @@ module scheduler #(
 
   // A refinement job's done moves the row's window from the job's window by the difference of the two windows'
   // offsets, and a successful down refinement adds its shift in whole samples (shift >>> 3)
-  // Both windows that a refinement's done can choose are formed while the job runs, so that only the whole
-  // samples of the shift are added at the done.
-  logic [23:0] refined_data_start;
-  logic [23:0] refined_down_window;
+  // Both steps that a refinement's done can choose are formed while the job runs, so that the done adds only the
+  // chosen step and the shift's whole samples to the job's window.
+  logic [11:0] step_to_data;
+  logic [11:0] step_to_down;
+  logic [11:0] refine_step;
   logic [23:0] refined_window;
 
   always_ff @(posedge clk) begin
     if (job_state == S_READ) begin
-      refined_data_start <= job_window + 24'(refine_offset(job_refine, job_sf));
-      refined_down_window <= job_window + 24'(refine_offset(job_refine, job_sf)) - 24'(refine_offset(2'd2, job_sf));
+      step_to_data <= refine_offset(job_refine, job_sf);
+      step_to_down <= refine_offset(job_refine, job_sf) - refine_offset(2'd2, job_sf);
     end
   end
 
-  assign refined_window = (done_refine == 2'd2) ? refined_down_window
-                        : refined_data_start + (done_shift_valid ? {{22{done_shift[4]}}, done_shift[4:3]} : 24'd0);
+  assign refine_step = ((done_refine == 2'd2) ? step_to_down : step_to_data)
+                     + (done_shift_valid ? {{10{done_shift[4]}}, done_shift[4:3]} : 12'd0);
+  assign refined_window = job_window + {{12{refine_step[11]}}, refine_step};
 
   // A data job moves its row's window on the grant and a refinement job on its done, so one value serves both
   logic [23:0] window_update;
