@@ -89,7 +89,7 @@ How to build each release:
 |---|---|---|
 | 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
 | 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
-| 1.2 | 7d1ab54 or later | `make signoff THREADS=8` |
+| 1.2 | 7d1ab54 | `make signoff THREADS=8` |
 
 
 ## Release 1.0 and release 1.1
