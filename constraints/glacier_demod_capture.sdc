@@ -27,6 +27,8 @@ set_case_analysis 0 [get_pins u_clock_ctrl_smp.u_mux.u_cell/S]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_smp clk_scan}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+# Every edge within the specification's transition limit, which the Liberty's 2.5 ns leaves far behind
+set_max_transition 0.6 [current_design]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -20,6 +20,13 @@ set_clock_groups -logically_exclusive -group [get_clocks {clk_core clk_smp}] -gr
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_smp clk_scan}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+# Every edge within the specification's transition limit, which the Liberty's 2.5 ns leaves far behind.
+# Only once the tree is built: at placement, repair_design's repeater trees for the largest nets
+# rebuilt the whole net's Steiner tree for each repeater at this limit, and the stage had not ended
+# after 15 minutes. By the tree those nets are split into small ones.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_transition 0.6 [current_design]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -1197,6 +1197,43 @@ miss that is left stops the stage. An ECO round reads the modes on its input, me
 own repair, and reads them again after routing, where a miss counts like any other. The last reading of each
 stage is in its reports/modes.rpt.
 
+Transition limit
+~~~~~~~~~~~~~~~~
+
+No data or clock edge may take more than 0.6 ns at any corner. Every mode's constraints set it with
+``set_max_transition``, so that sign-off checks it on the routed block, where only its extraction counts, and the
+hand-off constraints carry it. The flow's constraints set it from the clock tree stage on, so that every repair
+after the tree works to it. At placement, repair to it on the largest nets, not yet split, had not ended after
+15 minutes. The Liberty allows
+2.5 ns, the end of the cells' tables, whose input edges are characterized at 0.33, 0.64, 1.26 and 2.51 ns.
+Beyond 0.64 ns a delay is read across a step twice as wide, and it grows quickly with the edge: at the slow
+corner a nand4_1 takes 0.52 ns to make an edge of 0.6 ns and 0.94 ns to make one of 1.16 ns, and the gate that
+it drives about 0.1 ns more again. A configuration input has 6.944 - 3.1 - 0.21 - 0.36 = 3.27 ns for its logic
+(period, input delay, setup uncertainty and the scan flop's setup time at the slow corner), so a single edge at
+the Liberty's limit can take a third of it, and one at 0.6 ns about a sixth. The limit is under a tenth of the
+cycle (0.69 ns) and inside the tables' dense part. In the routed block of release 1.2 (7d1ab54, sign-off's
+parasitics at the slow corner) 1,178 output pins were slower, the slowest at 2.49 ns.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+An input path is short, and its minimum input delay of 0 counts from the registers' mean clock arrival, so at
+the fast corner a capture register that sits later in the tree misses hold by some tens of ps. Up to release 1.2
+hold repair had a single delay cell, sg13g2_dlygate4sd3_1 (0.27 ns at the fast corner, 0.6 ns at the slow one),
+and put it on the port's net ahead of the input buffer, where every endpoint of the port pays for it. On the
+clock tree database of release 1.2 the 27 such cells at ports gave 0.25 to 0.38 ns each, where the scan inputs
+missed by up to 0.18 ns and the configuration inputs by about 0.05 ns at most. In the ECO stage of the release run at 7d1ab54, one went
+ahead of the input buffer of ``cfg_data[29]`` for ``u_config_output.read_address[5]``, whose hold was under the
+stage's 0.06 ns margin, and the port's path to ``channel_sf[0]`` then held setup by 11 ps.
+
+So every stage that repairs hold first takes each endpoint that a port path leaves under the margin and puts,
+ahead of that endpoint's pin alone, the smallest of sg13g2_buf_1, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and
+sg13g2_dlygate4sd3_1 (0.06, 0.10, 0.14 and 0.27 ns at the fast corner) that lifts it to the margin, unless the
+flow's setup reading of that pin would drop under 0.1 ns. The general repair follows for everything else. The
+two smaller delay cells serve only in this step. On the clock tree database of release 1.2, with its port delay
+cells taken out, the step gave the 37 endpoints under 0.05 ns 16 buf_1, 16 dlygate4sd1_1, one dlygate4sd2_1 and
+four dlygate4sd3_1, the last for scan inputs that missed by 0.09 to 0.17 ns.
+
 Functional ECOs
 ~~~~~~~~~~~~~~~
 

@@ -165,6 +165,65 @@ proc add_hold_guards {} {
     [get_ports {smp_i* smp_q* smp_chan* smp_valid cfg_data* cfg_valid sym_ready}]
 }
 
+# Hold at the input ports
+# A port path misses hold by some tens of ps at the fast corner: its minimum input delay counts from
+# the registers' mean clock arrival, and a capture register later in the tree needs more. Hold
+# repair has only one delay cell, 0.27 ns at the fast corner and 0.6 ns at the slow one, and puts it
+# on the port's net, ahead of every endpoint of the port. So each endpoint that a port path leaves
+# under the margin first gets, ahead of its own pin, the smallest of port_hold_cells that lifts it to
+# the margin, and none where the flow's setup reading of the pin would drop under setup_floor; what
+# is left goes to the general repair. Returns the number of cells added.
+# insert_buffer and replace_cell leave the nets' parasitics as they were until the next estimate
+proc estimate_cell_nets {inst_name} {
+  foreach pin [get_pins $inst_name/*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+proc repair_port_holds {margin setup_floor} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set name [get_full_name [$path pin]]
+    if {[get_pins -quiet $name] ne ""} {
+      dict set ends $name [$path slack]
+    }
+  }
+  set added 0
+  set sizes {}
+  dict for {name slack} $ends {
+    set pin [get_pins $name]
+    set slack [sta::time_sta_ui $slack]
+    set inst [insert_buffer -buffer_cell [lindex $::port_hold_cells 0] -load_pins [list $name] \
+      -buffer_name port_hold -net_name port_hold_net]
+    set inst_name [get_full_name $inst]
+    estimate_cell_nets $inst_name
+    foreach cell [lrange $::port_hold_cells 1 end] {
+      if {[get_property $pin slack_min] >= $margin} {
+        break
+      }
+      replace_cell $inst_name $cell
+      estimate_cell_nets $inst_name
+    }
+    set setup [get_property $pin slack_max]
+    set cell [get_property [get_cells $inst_name] ref_name]
+    if {$setup < $setup_floor} {
+      remove_buffers $inst_name
+      puts [format "Port hold at %s (%.3f ns): %s would leave %.3f ns of setup, left to the general repair" \
+        $name $slack $cell $setup]
+      continue
+    }
+    puts [format "Port hold at %s: %.3f to %.3f ns with %s" $name $slack [get_property $pin slack_min] $cell]
+    dict incr sizes $cell
+    incr added
+  }
+  puts "Port holds: [dict size $ends] endpoints under [format %.3f $margin] ns, $added cells ([join [lmap {cell count} $sizes {list $count $cell}] {, }])"
+  return $added
+}
+
 # Parasitics as sign-off reads them
 # Extraction puts every wire of its session in order, and the detailed router then misreads the
 # wires (see check_router_wires), so it runs in a session of its own.

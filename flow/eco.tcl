@@ -454,6 +454,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_utilization $repair_max_utilization -verbose
 set eco_hold_margin 0.06
 if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
+  repair_port_holds $eco_hold_margin $mode_setup_floor
   unset_dont_use $hold_delay_cell
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell

@@ -29,6 +29,7 @@ add_hold_guards
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent \
   -max_utilization $repair_max_utilization -verbose
+repair_port_holds $hold_margin $mode_setup_floor
 unset_dont_use $hold_delay_cell
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -verbose
 set_dont_use $hold_delay_cell

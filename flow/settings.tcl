@@ -197,6 +197,11 @@ set balance_step 0.12
 set macro_early_allowance 0.02
 # Timing repair after the tree. Only this cell serves as a hold delay cell.
 set hold_delay_cell sg13g2_dlygate4sd3_1
+# Hold at the input ports, smallest first. Delay at the fast and the slow corner (6 fF, 50 ps edge):
+# 0.06 and 0.11 ns, 0.10 and 0.23, 0.14 and 0.30, 0.27 and 0.60. The port misses are tens of ps,
+# and hold_delay_cell alone cost the input path cfg_data[29] to channel_sf[0] 0.63 ns of setup at
+# the slow corner in release 1.2.
+set port_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Sign-off read setup about 0.4 ns worse than placement parasitics after the tree (its own
 # extraction at maximum RC), so setup is repaired with that margin
 set setup_margin 0.4
