@@ -245,6 +245,32 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
 	fi
 
+# Setup margin in func and capture at the slow corner, from sign-off's timing tables
+.PHONY: check_setup_margin check_setup_margin_test
+check_setup_margin:
+	tclsh scripts/check_setup_margin.tcl
+
+# The check must fail on a copy of the tables whose func worst setup slack is edited to 0.05 ns
+SETUP_TABLE := slow_1p08V_125C/sta.tsv
+check_setup_margin_test:
+	@dir=$(BUILD_DIR)/check_setup_margin_test; rm -rf $$dir; \
+	for mode in func capture; do \
+	  mkdir -p $$dir/timing/$$mode/slow_1p08V_125C; \
+	  cp $(BUILD_DIR)/signoff/full/timing/$$mode/$(SETUP_TABLE) $$dir/timing/$$mode/$(SETUP_TABLE) || exit 1; \
+	done; \
+	sed -i 's/^worst\tmax\t.*$$/worst\tmax\t0.050000/' $$dir/timing/func/$(SETUP_TABLE); \
+	if cmp -s $(BUILD_DIR)/signoff/full/timing/func/$(SETUP_TABLE) $$dir/timing/func/$(SETUP_TABLE); then \
+	  echo "the worst setup slack was not edited"; exit 1; \
+	fi; \
+	SETUP_TIMING_DIR=$$dir/timing tclsh scripts/check_setup_margin.tcl > $$dir/check.log 2>&1 && status=0 || status=$$?; \
+	cat $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^MISS: func .* setup +0.050 ns.*under 0.10 ns" $$dir/check.log \
+	  && grep -q "^CHECK SETUP MARGIN FAIL" $$dir/check.log; then \
+	  echo "check_setup_margin failed on the edited slack, as it must"; \
+	else \
+	  echo "check_setup_margin did not report the edited slack"; exit 1; \
+	fi
+
 # The clock tree stage must stop on a hold miss in one of sign-off's modes that it may not mend, and its
 # mode report must list the missed endpoints. It runs in a folder of its own whose place/ is this build's.
 .PHONY: modes_test
@@ -487,7 +513,7 @@ signoff_release: $(BUILD_DIR)/views/done
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	tests/controller/run.sh || status=1; \
 	for check in reset_four_state reset_four_state_test check_clock_tree check_clock_tree_test scan_shift scan_shift_test \
-	    check_views check_views_test; do \
+	    check_views check_views_test check_setup_margin check_setup_margin_test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff_release: every check passed"; else echo "make signoff_release: some checks failed, see above"; fi; \
@@ -515,7 +541,8 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
 	CONTROLLER_OUT=$(abspath $(BUILD_DIR))/ctrl $(BUILD_DIR)/tree/tests/controller/run.sh || status=1; \
 	RESET_RTL_DIR=$(BUILD_DIR)/tree/rtl $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb reset_four_state || status=1; \
-	for check in check_clock_tree check_clock_tree_test scan_shift scan_shift_test check_views check_views_test; do \
+	for check in check_clock_tree check_clock_tree_test scan_shift scan_shift_test check_views check_views_test \
+	    check_setup_margin check_setup_margin_test; do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco/$(DESIGN).odb $$check || status=1; \
 	done; \
 	exit $$status

@@ -1234,6 +1234,17 @@ two smaller delay cells serve only in this step. On the clock tree database of r
 cells taken out, the step gave the 37 endpoints under 0.05 ns 16 buf_1, 16 dlygate4sd1_1, one dlygate4sd2_1 and
 four dlygate4sd3_1, the last for scan inputs that missed by 0.09 to 0.17 ns.
 
+Setup margin
+~~~~~~~~~~~~
+
+Sign-off's worst setup slack must be at least +0.10 ns in func and capture at the slow corner. A chip that times
+the block through its hand-off models can see 20 ps less (the views' limit), and the flow's last reading on its
+own extraction came within 22 ps of sign-off's on the same routed database in the release 1.2 runs (the ECO
+stage's reading against sign-off's: 0.054 and 0.041 ns at a1aa76b, 0.108 and 0.107 ns at fc2a8fe, 0.033 and
+0.011 ns at 7d1ab54). We keep twice the sum of the two, rounded up, because the spread rests on three runs.
+``make check_setup_margin`` reads the worst setup slack from sign-off's timing table of each mode at the slow
+corner and fails under the target. Release 1.2 held +0.011 ns and does not meet it.
+
 Functional ECOs
 ~~~~~~~~~~~~~~~
 
@@ -1313,6 +1324,10 @@ failing input.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
      - Icarus on the controllers, OpenSTA on the netlist.
+   * - ``make check_setup_margin``
+     - setup at least +0.10 ns in func and capture at the slow corner (Setup margin)
+     - The line ``worst max`` of sign-off's timing table of each mode at the slow corner
+       (build/signoff/full/timing/MODE/slow_1p08V_125C/sta.tsv). A missing table or line fails.
 
 Known limitations
 -----------------
