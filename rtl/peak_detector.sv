@@ -45,11 +45,16 @@ module peak_detector (
     end
   end
 
+  // The stream stages load only when the stage before them has just loaded. The engine moves
+  // stream_low and stream_high only with stream_valid, so every stage holds exactly the value that it
+  // would take again, and the enables leave every register as it was.
   always_ff @(posedge clk) begin
-    input_low <= stream_low;
-    input_high <= stream_high;
-    input_low_inverted <= ~stream_low;
-    input_high_inverted <= ~stream_high;
+    if (stream_valid) begin
+      input_low <= stream_low;
+      input_high <= stream_high;
+      input_low_inverted <= ~stream_low;
+      input_high_inverted <= ~stream_high;
+    end
   end
 
   // Power, first stage: re^2 + im^2 of both bins in carry-save form
@@ -82,10 +87,12 @@ module peak_detector (
   logic [31:0] high_carry_square;
 
   always_ff @(posedge clk) begin
-    low_sum_square <= low_sum;
-    low_carry_square <= low_carry;
-    high_sum_square <= high_sum;
-    high_carry_square <= high_carry;
+    if (input_valid) begin
+      low_sum_square <= low_sum;
+      low_carry_square <= low_carry;
+      high_sum_square <= high_sum;
+      high_carry_square <= high_carry;
+    end
   end
 
   // Power tags through the first two stages
@@ -115,10 +122,12 @@ module peak_detector (
   logic [15:0] high_upper;
 
   always_ff @(posedge clk) begin
-    low_lower <= {1'b0, low_sum_square[15:0]} + {1'b0, low_carry_square[15:0]};
-    low_upper <= low_sum_square[31:16] + low_carry_square[31:16];
-    high_lower <= {1'b0, high_sum_square[15:0]} + {1'b0, high_carry_square[15:0]};
-    high_upper <= high_sum_square[31:16] + high_carry_square[31:16];
+    if (square_valid[0]) begin
+      low_lower <= {1'b0, low_sum_square[15:0]} + {1'b0, low_carry_square[15:0]};
+      low_upper <= low_sum_square[31:16] + low_carry_square[31:16];
+      high_lower <= {1'b0, high_sum_square[15:0]} + {1'b0, high_carry_square[15:0]};
+      high_upper <= high_sum_square[31:16] + high_carry_square[31:16];
+    end
   end
 
   // Top three of each stream, [0] largest, in slots of power, stream, index and neighbours. The high list is
@@ -174,12 +183,22 @@ module peak_detector (
 
   assign power_high_next = {high_upper + {15'd0, high_lower[16]}, high_lower[15:0]};
 
-  // The list comparisons read an inverted copy, which keeps their load off the power registers
+  // The list comparisons read an inverted copy, which keeps their load off the power registers. The low
+  // side also loads while draining (finish[3:1]) and in the cycle after, when its select returns to the
+  // stream.
+  logic power_low_load;
+
+  assign power_low_load = square_valid[1] || (|finish[4:1]);
+
   always_ff @(posedge clk) begin
-    power_low <= power_low_next;
-    power_high <= power_high_next;
-    power_low_inverted <= ~power_low_next;
-    power_high_inverted <= ~power_high_next;
+    if (power_low_load) begin
+      power_low <= power_low_next;
+      power_low_inverted <= ~power_low_next;
+    end
+    if (square_valid[1]) begin
+      power_high <= power_high_next;
+      power_high_inverted <= ~power_high_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,7 +227,8 @@ module peak_detector (
 
   // Stream history. Bin k - 1 is the candidate while bin k streams, so both its neighbours are known, and the
   // last bin of each stream follows in the tail cycle with the first bin of the other stream on its right. The
-  // engine streams a transform's bins on consecutive cycles, so the history shifts every cycle.
+  // engine streams a transform's bins on consecutive cycles, so the history shifts in every cycle of a
+  // stream and of the drain.
   logic [1:0][31:0] power;
   logic [1:0][31:0] previous_power;
   logic [1:0][31:0] earlier_power;
@@ -223,9 +243,30 @@ module peak_detector (
   assign power = {power_high, power_low};
   assign power_compared = ~{power_high_inverted, power_low_inverted};
 
+  // The history loads one and two cycles after the power registers did
+  logic previous_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+    end else begin
+      previous_valid <= merge_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    previous_power <= power;
-    earlier_power <= previous_power;
+    if (merge_valid || (|finish[5:2])) begin
+      previous_power[0] <= power[0];
+    end
+    if (merge_valid) begin
+      previous_power[1] <= power[1];
+    end
+    if (previous_valid || (|finish[6:3])) begin
+      earlier_power[0] <= previous_power[0];
+    end
+    if (previous_valid) begin
+      earlier_power[1] <= previous_power[1];
+    end
     previous_index <= merge_index;
     if (merge_valid && merge_first) begin
       first_power <= power;
@@ -557,7 +598,7 @@ module peak_detector (
     end
   end
 
-  // The history shifts every cycle, so a transform's bins must come on consecutive cycles, and the lists must
+  // The history shifts once a cycle, so a transform's bins must come on consecutive cycles, and the lists must
   // not change before they are copied out
   logic stream_expected;
 
