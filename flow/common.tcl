@@ -188,8 +188,10 @@ proc repair_port_holds {margin setup_floor} {
   foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $margin] {
     set name [get_full_name [$path pin]]
-    if {[get_pins -quiet $name] ne ""} {
-      dict set ends $name [$path slack]
+    set slack [$path slack]
+    # An endpoint comes once for each clock that times it
+    if {[get_pins -quiet $name] ne "" && (![dict exists $ends $name] || $slack < [dict get $ends $name])} {
+      dict set ends $name $slack
     }
   }
   set added 0
@@ -216,7 +218,12 @@ proc repair_port_holds {margin setup_floor} {
         $name $slack $cell $setup]
       continue
     }
-    puts [format "Port hold at %s: %.3f to %.3f ns with %s" $name $slack [get_property $pin slack_min] $cell]
+    set hold [get_property $pin slack_min]
+    if {$hold < $margin} {
+      puts [format "Port hold at %s: %.3f to %.3f ns with %s, the rest left to the general repair" $name $slack $hold $cell]
+    } else {
+      puts [format "Port hold at %s: %.3f to %.3f ns with %s" $name $slack $hold $cell]
+    }
     dict incr sizes $cell
     incr added
   }
