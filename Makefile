@@ -245,6 +245,27 @@ check_clock_tree_test: $(VIEW_DIR)/done
 	  echo "check_clock_tree did not report the delayed macro clock"; exit 1; \
 	fi
 
+# The FFT stream path (engine and peak detector) proven equal to release 1.2's, whose peak detector had no
+# stream enables. The proof must fail on a copy whose low power registers skip the drain.
+EQUIV_OLD ?= 7d1ab54
+.PHONY: equiv_stream equiv_stream_test
+equiv_stream:
+	tests/equiv/run.sh $(EQUIV_OLD)
+
+equiv_stream_test:
+	@dir=$(BUILD_DIR)/equiv_stream_test; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	sed -i 's/^  assign power_low_load = square_valid\[1\] || (|finish\[4:1\]);$$/  assign power_low_load = square_valid[1];/' \
+	  $$dir/rtl/peak_detector.sv; \
+	if cmp -s rtl/peak_detector.sv $$dir/rtl/peak_detector.sv; then echo "the drain was not taken out of the enable"; exit 1; fi; \
+	EQUIV_OUT=$$dir/equiv tests/equiv/run.sh $(EQUIV_OLD) $$dir/rtl > $$dir/run.log 2>&1 && status=0 || status=$$?; \
+	tail -n 5 $$dir/run.log; \
+	if [ $$status -ne 0 ] && grep -q "^EQUIVALENCE FAIL" $$dir/run.log \
+	  && grep -q "u_peak_detector.power_low" $$dir/run.log; then \
+	  echo "the proof failed on the enable without the drain, as it must"; \
+	else \
+	  echo "the proof did not fail on the enable without the drain"; exit 1; \
+	fi
+
 # Setup margin in func and capture at the slow corner, from sign-off's timing tables
 .PHONY: check_setup_margin check_setup_margin_test
 check_setup_margin:
