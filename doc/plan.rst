@@ -1097,6 +1097,29 @@ flops behind a clock gate, against 3,815 of 10,324 in release 1.1. The rest load
 pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not be shown to keep the function
 (the peak detector's stream pipeline, about 600 flops).
 
+Release 1.3 gates the peak detector's stream pipeline as well (578 flops: the input registers, the squares, the
+halves, the power registers and the two history stages). The engine moves ``stream_low`` and ``stream_high``
+only in a cycle with ``stream_valid`` (both load from the same ``done_stream``), and every later stage loads when
+the stage before it has just loaded, so a stage skips only loads that would give it the value that it already
+holds. Each register therefore holds release 1.2's value in every cycle, except after a clk_core reset that
+lands while bins stream: the reset clears the tags at once and the stages keep what they hold, so until the next
+stream word has passed through them they may hold other values than release 1.2's. None of those values
+reaches a result: every stage is read only under its own tag, except that bin 0 takes ``earlier_power`` as its
+left neighbour, which is marked pending and replaced by the last bin's power. No port sees a change. With these
+enables on release 1.2's RTL, synthesis puts 8,328 of 10,325 flops behind a clock gate.
+
+``make equiv_stream`` (tests/equiv/run.sh) proves this with Yosys's equivalence checker on the FFT engine and the
+peak detector together, wired as in the block, against release 1.2 (7d1ab54): every register and port is paired
+by name, equiv_simple proves what four cycles settle, and equiv_induct the rest by induction over 12 cycles, more
+than the eight from the engine's stream registers to the last history stage. The engine is in the proof because
+the argument rests on its stream registers. The butterfly and the twiddle table are black boxes shared by both
+sides, and the squarer is replaced on both sides by a small stand-in function, since the argument needs each stage
+only to be a function of the stage before and the SAT steps do not get through two copies of a multiplier in
+different cycles (with the squarer in, equiv_simple had not ended after five minutes). The reset is held inactive,
+so the reset case above rests on the argument and not on the proof. The proof pairs 4,750 signals and takes about
+20 s. ``make equiv_stream_test`` takes the drain out of the low power registers' enable in a copy, and the proof
+must fail on it (it leaves 64 of ``power_low``'s signals unproven).
+
 .. list-table::
    :header-rows: 1
 
@@ -1141,6 +1164,21 @@ pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not 
      - ``summing``, a merged bin or a finishing step
      - ``level`` is read only in the seventh cycle after the last merged bin, and depends only on loads in the
        six cycles before, all under the enable.
+   * - Peak detector input registers, squares and halves (peak_detector, release 1.3)
+     - ``stream_valid``, ``input_valid`` and ``square_valid[0]``
+     - Each tag is set in exactly the cycles after its stage's input moved: the engine's stream registers and
+       ``stream_valid`` load from the same ``done_stream``. Every register holds the same value as before,
+       outside a clk_core reset (see above).
+   * - Peak detector power registers (peak_detector, release 1.3)
+     - ``square_valid[1]``, on the low side also ``finish[4:1]``
+     - The low side's select takes the high list's slots while ``finish[3:1]`` drains it and returns to the
+       stream in the cycle of ``finish[4]``, so the low side also loads in those four cycles. The same values as
+       before, outside a reset.
+   * - Peak detector history, ``previous_power`` and ``earlier_power`` (peak_detector, release 1.3)
+     - one and two cycles after a power register loaded: ``merge_valid`` or ``finish[5:2]``, and
+       ``previous_valid`` (``merge_valid`` a cycle later) or ``finish[6:3]``
+     - Each stage loads in every cycle after the one before it moved. The same values as before, outside a
+       reset. ``previous_valid`` is the one register that the change adds.
 
 The bench exercises every new enable both ways (coverage of both arms of each new condition), and sign-off's
 equivalence check proves the final netlist against this RTL.
@@ -1153,6 +1191,16 @@ the derivation: the ungated leaves fell from 14.20 mW (clk_core alone) to 5.05 m
 registers, and the group buffers only from 6.45 to 5.33 mW, while the gate copies and their leaves rose from 2.77
 to 4.03 mW. The clock network's goal therefore holds by only 96 uW (72 uW in the fc2a8fe run, whose feed had one
 buf_16 more).
+
+Release 1.3's margin comes from the peak detector's stream pipeline, which is now gated (Register clock gating).
+Its registers no longer need 74 of the 408 ungated clk_core leaf drivers, which outweighs the 64 gate copies and
+their leaves that they need instead. The clock tree stage's estimate (scripts/power_report.tcl on the workload
+run simulated on each synthesized netlist) put the clock network at 17.59 mW against 18.35 mW for release 1.2's
+clock tree database, and the registers at 16.26 mW against 19.00 mW. In release 1.2 that estimate read 2.5% over
+sign-off's figure, so release 1.3 should keep about 0.8 mW under the goal before its new logic. That logic (50 to
+100 flops in the replay's interpolator and the tracker's refinement) costs about 0.15 mW of clock network even
+if none of it is gated, one leaf driver (12 uW) for every eight ungated flops. These are estimates on the clock
+tree database, not sign-off figures.
 
 ECO stage
 ---------
