@@ -907,6 +907,9 @@ These follow from the text above but were open in it, so we state them here.
   holds next start - 21N/8 or next start - 2N. The duplicate test of an open request rebuilds the data start from it
   modulo N. The base test of the refinement windows is made once, when the row opens, which gives the same result
   as a test at each pick because a restart of the channel closes its rows.
+- The search sets the open request's SF when its job starts, so the SF is stable for many cycles before the
+  request. The scheduler forms a new row's first window from a copy of it taken a cycle earlier, because the search
+  sits over a millimetre away, and an assertion holds the copy equal to the SF whenever a request is taken.
 - After a refinement job's write-back the scheduler waits one cycle more before its next pick, because the row's
   window moves at that write-back and its ready flag follows a cycle later. Data jobs pick as before.
 - Lane-indexed writes into a wider vector use constant slices (the ring writer does). Yosys turns a variable-offset

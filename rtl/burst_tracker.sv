@@ -210,10 +210,26 @@ module burst_tracker (
   logic [5:0]  leading_zeros;
   logic [5:0]  fit_shift;
 
+  // The smear's levels are kept as wires. Without them synthesis maps the smear as a chain of 33 OR gates, which
+  // with the wire to the index flops missed the cycle by 0.6 ns at the clock tree stage.
+  (* keep *) logic [32:0] smeared_1;
+  (* keep *) logic [32:0] smeared_2;
+  (* keep *) logic [32:0] smeared_4;
+  (* keep *) logic [32:0] smeared_8;
+  (* keep *) logic [32:0] smeared_16;
+  logic [32:0] smeared_32;
+
+  assign smeared_1 = denominator[32:0] | (denominator[32:0] >> 1);
+  assign smeared_2 = smeared_1 | (smeared_1 >> 2);
+  assign smeared_4 = smeared_2 | (smeared_2 >> 4);
+  assign smeared_8 = smeared_4 | (smeared_4 >> 8);
+  assign smeared_16 = smeared_8 | (smeared_8 >> 16);
+  assign smeared_32 = smeared_16 | (smeared_16 >> 32);
+
   always_comb begin
     magnitude = denominator[32:0];
     padded = {magnitude, 6'd0};
-    leading = leading_one(magnitude);
+    leading = smeared_32 & ~(smeared_32 >> 1);
     found = |magnitude;
     for (int weight = 0; weight < 6; weight++) begin
       index_next[weight] = |(leading & 33'(padded >> weight));

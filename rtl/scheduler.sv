@@ -697,9 +697,23 @@ module scheduler #(
   assign open_up_distance = open_window[12:0] - channel_base[open_channel[CHANNEL_BITS-1:0]];
   assign open_down_distance = open_up_distance + 13'(five_eighths(open_sf));
 
+  // The search sets open_sf when its job starts, long before it asks to open, so the window is formed from a copy
+  // taken next to it. The search sits over a millimetre away.
+  logic [1:0] open_sf_held;
+
+  always_ff @(posedge clk) begin
+    open_sf_held <= open_sf;
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_state == O_IDLE && open_valid) begin
+      assert (open_sf_held == open_sf);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (open_state == O_IDLE) begin
-      open_window <= open_start - 24'(refine_offset(2'd1, open_sf));
+      open_window <= open_start - 24'(refine_offset(2'd1, open_sf_held));
     end
     if (open_state == O_TEST) begin
       open_up_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_up_distance[12];
