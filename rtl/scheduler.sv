@@ -563,7 +563,7 @@ module scheduler #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (restart_now[c]) begin
-          channel_base[c] <= level[c][12:0];
+          channel_base[c] <= 13'(level[c]);
           search_next[c] <= level[c];
           search_next_phase[c] <= 1'b0;
           search_next_job[c] <= 3'd0;
