@@ -582,16 +582,37 @@ def case_reset_core():
     return case
 
 
+# Start of the SF 8 burst that sf_change sends after the SF change, and the fraction of an SF 8 transform at which
+# the CHAN 1 write lands in its up refinement job in the nominal run
+SF_CHANGE_SECOND_START = 1800.0
+SF_CHANGE_WRITE_POINT = 0.4
+
+
+def refine_issue_time(model, row, step, after):
+    """Time of a run's first issue of a refinement step of a row after a given time, or None."""
+    for when, _, text in model.trace:
+        if when > after and text.startswith('issue row %d ' % row) and text.split()[6] == str(step):
+            return when
+    return None
+
+
 def case_sf_change():
     case = Case('sf_change', 20, 'A write to CHAN 1 that changes the SF from 7 to 8 while the tracked job of '
                 'symbol 3 is in the engine. The job\'s record is discarded and the close record (reason 1, '
-                'count 3) is the burst\'s last. Search restarts at SF 8 and opens nothing.')
+                'count 3) is the burst\'s last. Search restarts at SF 8 and opens nothing until a second burst, at '
+                'SF 8, opens the same row. A write that turns channel 1 off lands in that row\'s up refinement '
+                'job (about 40% into the transform in the nominal run), so the row closes when the job ends, '
+                'with reason 1 and count 0, and the refinement\'s result is discarded. The input stops before the '
+                'burst\'s first data window is complete, so under every timing estimate the write lands between '
+                'the open and the first data job and the close record is the same.')
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_CHAN + 1, chan_word(True, 7))
     case.idle(32)
     burst = signal.Burst(7, start=48.0, symbols=[100, 50, 25, 12, 6, 3], preamble=3, offset=4.0, amplitude=900,
                          phase=2.2)
-    case.stream(1, [burst], noise=100.0, seed=61)
+    second = signal.Burst(8, start=SF_CHANGE_SECOND_START, symbols=[30, 160, 222], preamble=3, offset=-2.0,
+                          amplitude=900, phase=0.3)
+    case.stream(1, [burst, second], noise=100.0, seed=61)
     case.feed_to_chip(1, int(burst.data_start), 0)
     level = in_flight_point(case, 1, 4, 3, 7)
     case.feed_to_chip(1, level, 0)
@@ -601,13 +622,47 @@ def case_sf_change():
     case.idle(100)
     case.read(REG_ROWS)
     case.read(REG_CHAN + 1)
+
+    # The input stops once the search window that finds the second burst is ready, so neither its down refinement
+    # window nor any data window becomes ready, and the write that turns the channel off is placed in the nominal
+    # run's up refinement job
+    entries = list(case.stimulus.entries)
+    stream = case.streams[1]
+    taken = (stream.next_input, stream.block, stream.block_start)
+    case.feed_to_chip(1, int(second.data_start) + 128, 0)
+    found = [int(text.split()[5]) for _, _, text in case.probe().trace
+             if text.startswith('preamble found: channel 1') and int(text.split()[5]) > SF_CHANGE_SECOND_START]
+    case.stimulus.entries = list(entries)
+    stream.next_input, stream.block, stream.block_start = taken
+    case.feed_to_chip(1, ready_level(found[0], 256), 0)
+    entries = list(case.stimulus.entries)
+    # A write of CTRL's present value marks in the probe's trace when the input stops
+    case.idle(1)
+    case.write(REG_CTRL, 0x3)
+    probe = case.probe()
+    written = [when for when, _, text in probe.trace if text.startswith('CTRL')][-1]
+    issue = refine_issue_time(probe, 4, 1, written)
+    require(issue is not None, 'sf_change: the second burst opens before the input stops')
+    target = issue + SF_CHANGE_WRITE_POINT * system.NOMINAL.transform_cycles(8) * T_CORE
+    case.stimulus.entries = entries
+    case.idle(1 + int(round((target - written) / system.T_SMP)))
+    case.write(REG_CHAN + 1, chan_word(False, 8))
+    case.idle(3000)
+    case.read(REG_ROWS)
     case.stimulus.wait(RECORD_WAIT)
 
     def check(models, expected):
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, 4)]
-        require(len(words) == 4 and words[-1] == (1 << 30) | (4 << 25) | (1 << 23) | 3,
+        require(len(words) == 5 and words[3] == (1 << 30) | (4 << 25) | (1 << 23) | 3
+                and words[4] == (1 << 30) | (4 << 25) | (1 << 23),
                 'sf_change records %s' % [hex(w) for w in words])
-        require(symbol_values(expected, 4) == [burst.symbols[:3]], 'sf_change decodes %s' % symbol_values(expected, 4))
+        require(symbol_values(expected, 4) == [burst.symbols[:3], []], 'sf_change decodes %s'
+                % symbol_values(expected, 4))
+        issued = [text for _, _, text in models[0].trace if text.startswith('issue row 4 ') or text.startswith('CHAN 1')]
+        require(issued[-2].split()[6] == '1' and issued[-1].startswith('CHAN 1 enable=0'),
+                'sf_change: the write that turns channel 1 off follows %s' % issued[-2])
+        require('row 4 closing (reason 1, job in flight)' in [text for _, _, text in models[0].trace],
+                'sf_change: no row closes with its job in flight')
     case.expect(check)
     return case
 
@@ -622,7 +677,7 @@ def case_output_full():
     case.write(REG_TRACK, track_word(3, 10))
     case.write(REG_CHAN, chan_word(True, 7))
     case.idle(32)
-    burst = signal.Burst(7, start=51.0, symbols=[(53 * k + 11) % 128 for k in range(10)], preamble=3,
+    burst = signal.Burst(7, start=52.875, symbols=[(53 * k + 11) % 128 for k in range(10)], preamble=3,
                          offset=-1.0, amplitude=900, phase=0.6)
     case.stream(0, [burst], noise=100.0, seed=71)
     case.feed_to_chip(0, int(burst.data_start) + 128)
@@ -899,6 +954,13 @@ FRACTION_BURSTS = (
 )
 
 
+# A burst on channel 0 after its fraction burst, whose last up-chirp is lost to a fade: (channel, SF, start, offset,
+# phase, data symbols). It opens in row 0, which the fraction burst left with a start fraction of 3. Its up
+# refinement window holds only noise, so the refinement ends at its first step and the data windows must start at
+# a fraction of 0 again.
+FADED_BURST = (0, 7, 4800.0, 3.0, 1.1, (40, 90, 7))
+
+
 def opening_pairs(entries, spacing):
     """(channel, k_u, k_d, down peak's right neighbour the larger) of every pair that opens a row in a nominal
     run."""
@@ -992,6 +1054,10 @@ def case_half_bin():
         bursts += [signal.Burst(sf, start=start, symbols=symbols, preamble=3, offset=offset, amplitude=900,
                                 phase=phase)
                    for burst_channel, _, start, offset, phase, symbols in FRACTION_BURSTS if burst_channel == channel]
+        if channel == FADED_BURST[0]:
+            _, _, start, offset, phase, symbols = FADED_BURST
+            bursts.append(signal.Burst(sf, start=start, symbols=symbols, preamble=4, offset=offset, amplitude=900,
+                                       phase=phase, silent=1))
         case.stream(channel, bursts, noise=100.0, seed=120 + channel)
         sent[channel] = [burst.symbols for burst in bursts]
         ends[channel] = int(bursts[-1].end) + 8
@@ -1025,7 +1091,7 @@ def case_half_bin():
         require(not wrong, 'half_bin: ' + '; '.join(wrong))
         opened = opening_pairs(case.stimulus.entries, case.spacing)
         intended = [(burst[0],) + burst[6] for burst in HALF_BIN_BURSTS]
-        require(len(opened) == len(HALF_BIN_BURSTS) + len(FRACTION_BURSTS) and all(pair in opened for pair in intended),
+        require(len(opened) == len(HALF_BIN_BURSTS) + len(FRACTION_BURSTS) + 1 and all(pair in opened for pair in intended),
                 'half_bin opens from pairs %s, intended %s among them' % (opened, intended))
     case.expect(check)
     return case

@@ -12,10 +12,12 @@ class Burst:
     """Preamble of up-chirps, two down-chirps, then data symbols.
 
     start is the time of the first up-chirp in the channel's chip count (fractions allowed),
-    offset the frequency offset in bins, rate a frequency drift in bins per symbol.
+    offset the frequency offset in bins, rate a frequency drift in bins per symbol. The last `silent` up-chirps
+    of the preamble are sent as silence, as when a fade takes them.
     """
 
-    def __init__(self, sf, start, symbols, preamble=8, offset=0.0, amplitude=1000.0, phase=0.0, rate=0.0):
+    def __init__(self, sf, start, symbols, preamble=8, offset=0.0, amplitude=1000.0, phase=0.0, rate=0.0,
+                 silent=0):
         self.sf = sf
         self.n_points = 1 << sf
         self.start = start
@@ -25,6 +27,7 @@ class Burst:
         self.amplitude = amplitude
         self.phase = phase
         self.rate = rate
+        self.silent = silent
 
     @property
     def length(self):
@@ -62,7 +65,8 @@ class Burst:
         drift = self.rate * local * local / (2.0 * n * n)
         cycles += self.offset * local / n + drift + self.phase
         result = np.zeros(len(times), dtype=np.complex128)
-        result[inside] = self.amplitude * np.exp(2j * np.pi * cycles[inside])
+        sent = inside & ~(up & (symbol >= self.preamble - self.silent))
+        result[sent] = self.amplitude * np.exp(2j * np.pi * cycles[sent])
         return result
 
 

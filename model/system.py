@@ -417,6 +417,8 @@ class Demod:
                 if row.refine and channel.fresh and signed24(window - channel.base) < 0:
                     state = 'drop'
                 if state == 'wait':
+                    if row.fraction and signed24(self.level[c] - window) == n_points:
+                        self.note('row %d window %d waits for the sample after it' % (r, window))
                     break
                 if state == 'drop':
                     self.job_drops += 1
