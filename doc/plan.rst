@@ -907,6 +907,9 @@ These follow from the text above but were open in it, so we state them here.
   holds next start - 21N/8 or next start - 2N. The duplicate test of an open request rebuilds the data start from it
   modulo N. The base test of the refinement windows is made once, when the row opens, which gives the same result
   as a test at each pick because a restart of the channel closes its rows.
+- The search sets the open request's SF when its job starts, so the SF is stable for many cycles before the
+  request. The scheduler forms a new row's first window from a copy of it taken a cycle earlier, because the search
+  sits over a millimetre away, and an assertion holds the copy equal to the SF whenever a request is taken.
 - After a refinement job's write-back the scheduler waits one cycle more before its next pick, because the row's
   window moves at that write-back and its ready flag follows a cycle later. Data jobs pick as before.
 - Lane-indexed writes into a wider vector use constant slices (the ring writer does). Yosys turns a variable-offset
@@ -1334,6 +1337,29 @@ flops behind a clock gate, against 3,815 of 10,324 in release 1.1. The rest load
 pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not be shown to keep the function
 (the peak detector's stream pipeline, about 600 flops).
 
+Release 1.3 gates the peak detector's stream pipeline as well (578 flops: the input registers, the squares, the
+halves, the power registers and the two history stages). The engine moves ``stream_low`` and ``stream_high``
+only in a cycle with ``stream_valid`` (both load from the same ``done_stream``), and every later stage loads when
+the stage before it has just loaded, so a stage skips only loads that would give it the value that it already
+holds. Each register therefore holds release 1.2's value in every cycle, except after a clk_core reset that
+lands while bins stream: the reset clears the tags at once and the stages keep what they hold, so until the next
+stream word has passed through them they may hold other values than release 1.2's. None of those values
+reaches a result: every stage is read only under its own tag, except that bin 0 takes ``earlier_power`` as its
+left neighbour, which is marked pending and replaced by the last bin's power. No port sees a change. With these
+enables on release 1.2's RTL, synthesis puts 8,328 of 10,325 flops behind a clock gate.
+
+``make equiv_stream`` (tests/equiv/run.sh) proves this with Yosys's equivalence checker on the FFT engine and the
+peak detector together, wired as in the block, against release 1.2 (7d1ab54): every register and port is paired
+by name, equiv_simple proves what four cycles settle, and equiv_induct the rest by induction over 12 cycles, more
+than the eight from the engine's stream registers to the last history stage. The engine is in the proof because
+the argument rests on its stream registers. The butterfly and the twiddle table are black boxes shared by both
+sides, and the squarer is replaced on both sides by a small stand-in function, since the argument needs each stage
+only to be a function of the stage before and the SAT steps do not get through two copies of a multiplier in
+different cycles (with the squarer in, equiv_simple had not ended after five minutes). The reset is held inactive,
+so the reset case above rests on the argument and not on the proof. The proof pairs 4,750 signals and takes about
+20 s. ``make equiv_stream_test`` takes the drain out of the low power registers' enable in a copy, and the proof
+must fail on it (it leaves 64 of ``power_low``'s signals unproven).
+
 .. list-table::
    :header-rows: 1
 
@@ -1378,6 +1404,21 @@ pipeline, about two thirds), sit behind an SRAM wrapper or a port, or could not 
      - ``summing``, a merged bin or a finishing step
      - ``level`` is read only in the seventh cycle after the last merged bin, and depends only on loads in the
        six cycles before, all under the enable.
+   * - Peak detector input registers, squares and halves (peak_detector, release 1.3)
+     - ``stream_valid``, ``input_valid`` and ``square_valid[0]``
+     - Each tag is set in exactly the cycles after its stage's input moved: the engine's stream registers and
+       ``stream_valid`` load from the same ``done_stream``. Every register holds the same value as before,
+       outside a clk_core reset (see above).
+   * - Peak detector power registers (peak_detector, release 1.3)
+     - ``square_valid[1]``, on the low side also ``finish[4:1]``
+     - The low side's select takes the high list's slots while ``finish[3:1]`` drains it and returns to the
+       stream in the cycle of ``finish[4]``, so the low side also loads in those four cycles. The same values as
+       before, outside a reset.
+   * - Peak detector history, ``previous_power`` and ``earlier_power`` (peak_detector, release 1.3)
+     - one and two cycles after a power register loaded: ``merge_valid`` or ``finish[5:2]``, and
+       ``previous_valid`` (``merge_valid`` a cycle later) or ``finish[6:3]``
+     - Each stage loads in every cycle after the one before it moved. The same values as before, outside a
+       reset. ``previous_valid`` is the one register that the change adds.
 
 The bench exercises every new enable both ways (coverage of both arms of each new condition), and sign-off's
 equivalence check proves the final netlist against this RTL.
@@ -1390,6 +1431,16 @@ the derivation: the ungated leaves fell from 14.20 mW (clk_core alone) to 5.05 m
 registers, and the group buffers only from 6.45 to 5.33 mW, while the gate copies and their leaves rose from 2.77
 to 4.03 mW. The clock network's goal therefore holds by only 96 uW (72 uW in the fc2a8fe run, whose feed had one
 buf_16 more).
+
+Release 1.3's margin comes from the peak detector's stream pipeline, which is now gated (Register clock gating).
+Its registers no longer need 74 of the 408 ungated clk_core leaf drivers, which outweighs the 64 gate copies and
+their leaves that they need instead. The clock tree stage's estimate (scripts/power_report.tcl on the workload
+run simulated on each synthesized netlist) put the clock network at 17.59 mW against 18.35 mW for release 1.2's
+clock tree database, and the registers at 16.26 mW against 19.00 mW. In release 1.2 that estimate read 2.5% over
+sign-off's figure, so release 1.3 should keep about 0.8 mW under the goal before its new logic. That logic (50 to
+100 flops in the replay's interpolator and the tracker's refinement) costs about 0.15 mW of clock network even
+if none of it is gated, one leaf driver (12 uW) for every eight ungated flops. These are estimates on the clock
+tree database, not sign-off figures.
 
 ECO stage
 ---------
@@ -1433,6 +1484,54 @@ would then drop under 0.1 ns, and the modes are read again, for up to three roun
 miss that is left stops the stage. An ECO round reads the modes on its input, mends their hold misses after its
 own repair, and reads them again after routing, where a miss counts like any other. The last reading of each
 stage is in its reports/modes.rpt.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+No data or clock edge may take more than 0.6 ns at any corner. Every mode's constraints set it with
+``set_max_transition``, so that sign-off checks it on the routed block, where only its extraction counts, and the
+hand-off constraints carry it. The flow's constraints set it from the clock tree stage on, so that every repair
+after the tree works to it. At placement, repair to it on the largest nets, not yet split, had not ended after
+15 minutes. The Liberty allows
+2.5 ns, the end of the cells' tables, whose input edges are characterized at 0.33, 0.64, 1.26 and 2.51 ns.
+Beyond 0.64 ns a delay is read across a step twice as wide, and it grows quickly with the edge: at the slow
+corner a nand4_1 takes 0.52 ns to make an edge of 0.6 ns and 0.94 ns to make one of 1.16 ns, and the gate that
+it drives about 0.1 ns more again. A configuration input has 6.944 - 3.1 - 0.21 - 0.36 = 3.27 ns for its logic
+(period, input delay, setup uncertainty and the scan flop's setup time at the slow corner), so a single edge at
+the Liberty's limit can take a third of it, and one at 0.6 ns about a sixth. The limit is under a tenth of the
+cycle (0.69 ns) and inside the tables' dense part. In the routed block of release 1.2 (7d1ab54, sign-off's
+parasitics at the slow corner) 1,178 output pins were slower, the slowest at 2.49 ns.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+An input path is short, and its minimum input delay of 0 counts from the registers' mean clock arrival, so at
+the fast corner a capture register that sits later in the tree misses hold by some tens of ps. Up to release 1.2
+hold repair had a single delay cell, sg13g2_dlygate4sd3_1 (0.27 ns at the fast corner, 0.6 ns at the slow one),
+and put it on the port's net ahead of the input buffer, where every endpoint of the port pays for it. On the
+clock tree database of release 1.2 the 27 such cells at ports gave 0.25 to 0.38 ns each, where the scan inputs
+missed by up to 0.18 ns and the configuration inputs by about 0.05 ns at most. In the ECO stage of the release run at 7d1ab54, one went
+ahead of the input buffer of ``cfg_data[29]`` for ``u_config_output.read_address[5]``, whose hold was under the
+stage's 0.06 ns margin, and the port's path to ``channel_sf[0]`` then held setup by 11 ps.
+
+So every stage that repairs hold first takes each endpoint that a port path leaves under the margin and puts,
+ahead of that endpoint's pin alone, the smallest of sg13g2_buf_1, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and
+sg13g2_dlygate4sd3_1 (0.06, 0.10, 0.14 and 0.27 ns at the fast corner) that lifts it to the margin, unless the
+flow's setup reading of that pin would drop under 0.1 ns. The general repair follows for everything else. The
+two smaller delay cells serve only in this step. On the clock tree database of release 1.2, with its port delay
+cells taken out, the step gave the 37 endpoints under 0.05 ns 16 buf_1, 16 dlygate4sd1_1, one dlygate4sd2_1 and
+four dlygate4sd3_1, the last for scan inputs that missed by 0.09 to 0.17 ns.
+
+Setup margin
+~~~~~~~~~~~~
+
+Sign-off's worst setup slack must be at least +0.10 ns in func and capture at the slow corner. A chip that times
+the block through its hand-off models can see 20 ps less (the views' limit), and the flow's last reading on its
+own extraction came within 22 ps of sign-off's on the same routed database in the release 1.2 runs (the ECO
+stage's reading against sign-off's: 0.054 and 0.041 ns at a1aa76b, 0.108 and 0.107 ns at fc2a8fe, 0.033 and
+0.011 ns at 7d1ab54). We keep twice the sum of the two, rounded up, because the spread rests on three runs.
+``make check_setup_margin`` reads the worst setup slack from sign-off's timing table of each mode at the slow
+corner and fails under the target. Release 1.2 held +0.011 ns and does not meet it.
 
 Functional ECOs
 ~~~~~~~~~~~~~~~
@@ -1513,6 +1612,10 @@ failing input.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
      - Icarus on the controllers, OpenSTA on the netlist.
+   * - ``make check_setup_margin``
+     - setup at least +0.10 ns in func and capture at the slow corner (Setup margin)
+     - The line ``worst max`` of sign-off's timing table of each mode at the slow corner
+       (build/signoff/full/timing/MODE/slow_1p08V_125C/sta.tsv). A missing table or line fails.
 
 Known limitations
 -----------------
