@@ -1037,7 +1037,10 @@ def case_half_bin():
                 'half bin itself an even t leaves the first data symbol on a bin edge whatever the rounding. Both '
                 'window phases of every burst have delta at least N/12 away from N/2. After them each channel '
                 'carries a burst timed a fraction of a sample off the sample grid with a fractional offset (%s), '
-                'which the refinement at burst open must place for its data symbols to decode.'
+                'which the refinement at burst open must place for its data symbols to decode. Last, a burst on '
+                'channel 0 whose last up-chirp is lost to a fade opens in row 0, which the fraction burst left '
+                'with a start fraction of 3. Its up refinement window holds only noise, so the refinement ends at '
+                'step 1 and its data windows start at a fraction of 0 again.'
                 % ('; '.join(pairs), '; '.join(fractions)))
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_TRACK, track_word(3, 3))
@@ -1093,6 +1096,17 @@ def case_half_bin():
         intended = [(burst[0],) + burst[6] for burst in HALF_BIN_BURSTS]
         require(len(opened) == len(HALF_BIN_BURSTS) + len(FRACTION_BURSTS) + 1 and all(pair in opened for pair in intended),
                 'half_bin opens from pairs %s, intended %s among them' % (opened, intended))
+
+        # The faded burst reuses row 0 after a fraction of 3 and ends its refinement at step 1
+        for model in models:
+            texts = [text for _, _, text in model.trace if text.startswith(('open row 0 ', 'issue row 0 ',
+                                                                             'row 0 refinement'))]
+            last_open = max(i for i, text in enumerate(texts) if text.startswith('open row 0 '))
+            before = [text for text in texts[:last_open] if text.startswith('issue row 0 ')]
+            after = texts[last_open + 1:]
+            require(before[-1].endswith('fraction 3') and after[1] == 'row 0 refinement 1 ends (weak)'
+                    and all(text.endswith('fraction 0') for text in after if text.startswith('issue row 0 ')),
+                    'half_bin: row 0 under %s after its last open: %s' % (model.timing.name, after))
     case.expect(check)
     return case
 
