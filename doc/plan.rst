@@ -1617,6 +1617,53 @@ failing input.
      - The line ``worst max`` of sign-off's timing table of each mode at the slow corner
        (build/signoff/full/timing/MODE/slow_1p08V_125C/sta.tsv). A missing table or line fails.
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check at 239b1c9 (``signoff run signoff/glacier_demod.toml --only mutants -j 5``, 437 s) caught
+25 of the 30 mutants drawn over all modules, one short of its bar of 26, and 18 of the 20 in control logic (bar
+14, two more proved equivalent). The miss stands in signoff/pending. The five survivors over all modules change
+nothing that a port sequence allowed by the interface specification can show, as far as we can tell from the RTL.
+None of them has a test that kills it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no port sees it
+   * - 7
+     - The scheduler's ``job_refine`` is loaded in every state except S_SELECT.
+     - It then holds the previous job's step in S_SELECT and the first S_READ cycle and follows the picked row's
+       step from then on. Nothing reads it in those two cycles. The refinement step registers are loaded again in
+       the grant cycle, which is at least the second S_READ cycle because a grant comes from a flop, and the
+       grant's own row update needs the grant. The replay unit and the tracker take the step at job_start and at
+       track_valid. After a write-back it follows the row's new step, but the scheduler picks nothing until both
+       the engine and the tracker are idle, so no grant, start or done reads it before the next pick loads it.
+   * - 9
+     - The FFT engine's tag pipeline loses its reset.
+     - A clk_core reset spans at least two core_clk edges inside the block, and each edge shifts an invalid tag in,
+       so after a short reset the later tags still hold butterflies from before it. Their bank writes are
+       rewritten by the next fill wherever that transform reads. Streamed bins restart nothing, because the peak
+       detector starts its sums and lists again at bin 0, and a stale last bin gives a search result for channel
+       0 during the sweep, which the enable of that channel clears. A scratch sweep of reset_core with a one-cycle
+       reset at 141 points one clk_smp cycle apart around the end of the tracked job (the mutated netlist of that
+       run) gave the same records as the design at every point.
+   * - 11
+     - The peak detector's ``input_first`` loses its reset.
+     - It is loaded in every cycle from ``stream_valid``, which is reset, so it matches the design from the first
+       core_clk edge inside a reset. A reset without an edge needs scan_mode high, where the interface
+       specification allows no reset.
+   * - 13
+     - The replay unit reads every ring in each of its read slots.
+     - The extra reads fall in read slots, which ring writes never use, and the replay takes a word only from its
+       job's ring.
+   * - 15
+     - A search request wins the burst-state port beside a tracker write.
+     - Counted from a search result in cycle s, the search's last port request comes at s + 11 at the latest and
+       the tracker's first at s + 17 (a missed window picked at once), and a tracked result comes more than 500
+       cycles after a search result.
+
 Known limitations
 -----------------
 

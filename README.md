@@ -127,7 +127,8 @@ most cycles and has no enable, because no argument for one could be made in time
 density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and
 LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"); the
 loss of bursts timed near the middle between two samples is the largest. Four mutants over all modules survive and
-the bar is met. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+the bar is met. At 239b1c9 the check catches 25 of 30 over all modules, one short of its bar, and the
+five survivors are argued in the specification (The project's checks, Mutant survivors). The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 ## Layout of the repository
 
