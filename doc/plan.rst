@@ -1005,7 +1005,7 @@ new layout of it with the clock and register power changes below. The hand-off's
        1,000 um, since one repeater more had put the insertion delay over its limit (Clock trees).
    * - 1.3
      - none (in the tree)
-     - scheduler, replay, burst_tracker, refine_rom (new), glacier_demod
+     - scheduler, replay, burst_tracker, refine_rom (new), peak_detector, glacier_demod, constraints and flow
      - Function. Releases 1.0 to 1.2 lost a third of the bursts whose start lies off the sample grid (Known
        limitations, Timing at a fraction of a sample): in the model's sweep of 1,440 bursts release 1.2 decodes
        977. Each opening burst now gets two refinement jobs on its last up-chirp and first down-chirp, aligned to
@@ -1015,6 +1015,10 @@ new layout of it with the clock and register power changes below. The hand-off's
        JOB_DROPS also counts a refinement window that starts before its channel's base. A data window with a
        start fraction waits for one sample more, and the start moves by up to two samples, so a burst's
        records can come up to one ring word (four samples) earlier or later than in release 1.2.
+       Layout. The peak detector's stream pipeline loads under its tags (Power, Register clock gating), which
+       pays for the new logic's clock power. The constraints set a 0.6 ns transition limit, hold repair at the
+       ports uses the smallest delay cell that a miss needs, and setup must hold by +0.10 ns in func and capture
+       (ECO stage), because release 1.2 held by 11 ps on a path with a 1.17 ns edge and a 0.63 ns hold cell.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
