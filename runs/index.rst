@@ -275,6 +275,42 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 1,986,070
+   * - release 1.3 clock tree trial (refinement RTL and stream enables)
+     - 253c65b
+     - clock tree
+     - -1.369
+     - -11.849
+     - +0.035
+     - not routed
+     - not routed
+     - not read
+   * - release 1.3 clock tree trial, open_sf copy and kept smear levels
+     - a0ae39c
+     - clock tree
+     - +0.155
+     - 0
+     - +0.045
+     - not routed
+     - not routed
+     - 2,088,555
+   * - release 1.3, full run in the working tree (SIGNOFF FAIL: mutants, record; reset simulation did not compile)
+     - a0ae39c
+     - sign-off
+     - +0.172
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2,093,278
+   * - release 1.3 run (SIGNOFF OPEN: mutants pending; release 1.3)
+     - b0ec83d
+     - sign-off
+     - +0.172
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2,093,278
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -313,3 +349,7 @@ Records:
   release 1.2 that follows from it.
 - 2026-12-22-release-1-2.rst: the release 1.2 runs, the crossing failure of the first and its fix, the insertion
   miss of the second and the feed in two steps that closed it in the third, and the power by level of the tree.
+- 2026-12-23-review-1-2-layout.rst: the release 1.2 review's thin setup path and clock power margin taken to their
+  causes, the transition limit, hold at the ports and the stream enables judged at the clock tree stage.
+- 2026-12-23-release-1-3.rst: the release 1.3 trials, the two paths fixed at their cause, the full run's reset
+  simulation failure, and the release run.

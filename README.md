@@ -9,39 +9,86 @@ SG13G2 with seven SRAM macros, three clocks (clk_core, clk_smp, clk_scan) and th
 Being flat, it has one level, so no flat-timing script is needed. Release 1.0 is the signed-off routed block;
 release 1.1 was a functional ECO on its routed database that fixed the rounding of the burst timing at half-bin
 frequency offsets; release 1.2 is a new layout of release 1.1's function that recovers clock and register power,
-in release 1.1's interface.
+in release 1.1's interface. Release 1.3 refines each burst's timing and frequency to a fraction of a sample and of a
+bin at burst open, which removes the loss of a third of the bursts at random timing, in the same interface.
 
-![Routed layout of the release 1.2 run at 7d1ab54](runs/figures/release-1-2.png)
+![Routed layout of the release 1.3 run at b0ec83d](runs/figures/release-1-3.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW |
-| Register power | | 34.99 mW | 19.02 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) |
-| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) |
+| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run (not timed alone on an idle machine) |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
 to end without a stop in 117 minutes, gave the same figures to the last digit, and its sign-off's power table
 gave the release 1.1 power figures and the breakdown in runs/2026-12-22-power-breakdown-1-1.rst. The release 1.2
-column comes from the release 1.2 run of 7d1ab54 (runs/2026-12-22-release-1-2.rst, third run). The bench's time is CPU time
+column comes from the release 1.2 run of 7d1ab54 (runs/2026-12-22-release-1-2.rst, third run), and the release 1.3
+column from the release 1.3 run of b0ec83d (runs/2026-12-23-release-1-3.rst). The bench's time is CPU time
 as sign-off reads it and varies with the machine's load.
+
+## Release 1.3
+
+Up to release 1.2 the search found a burst's start only to the nearest sample and its offset only to half a bin,
+and the tracker followed frequency but not timing. In the model's sweep of 1,440 bursts at random timing and
+offset fractions, release 1.2 decodes every data symbol of only 977 (75% at SF 7, 66% at SF 8, 62% at SF 9), and
+of the bursts that start 0.25 to 0.75 of a sample off the grid it decodes 47.5%. Signal strength is not the cause.
+Release 1.3 makes these changes.
+
+- Refinement at burst open. Each opened burst gets two refinement jobs, one on its last up-chirp and one on its
+  first down-chirp, with the band edges masked. The larger neighbour of each peak gives the fine offset through a
+  table, step 1 folds the frequency into the oscillator and step 2 the remaining frequency and a start fraction in
+  eighths of a sample, which the replay interpolates (specification, Burst tracker, Refinement at burst open). The
+  sweep decodes all 1,440 bursts, loses none that release 1.2 decodes, and leaves at most 0.093 sample of timing
+  and 0.059 bin of frequency. Record format, registers and read responses stay as release 1.1 has them.
+- Clock power. The peak detector's stream pipeline (578 flops) now loads under its tags and gets clock gates, which
+  pays for the new logic's clock power. `make equiv_stream` proves the FFT engine and peak detector equal to release
+  1.2's (with the squarer replaced by a stand-in on both sides), and fails on a copy without the drain.
+- Timing margin. Release 1.2 held setup by 11 ps on `cfg_data[29]` to `channel_sf[0]`, through a 0.63 ns hold cell
+  and a 1.17 ns edge. Every mode's constraints now set a 0.6 ns transition limit, hold repair at the ports uses
+  the smallest delay cell that a miss needs, and `make signoff` holds setup to +0.10 ns in func and capture
+  (`make check_setup_margin`, specification, ECO stage).
+- Two paths that the first clock tree trial missed by 1.37 and 0.62 ns were fixed at their cause: the scheduler
+  forms a new row's window from a local copy of the search's SF, and the tracker's leading-one search keeps its
+  levels (runs/2026-12-23-release-1-3.rst).
+
+Verdicts of the release 1.3 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of b0ec83d in a clean clone with
+an empty build folder, alone on the machine: sign-off ended `SIGNOFF OPEN glacier_demod (not signed off): 29 passed;
+open: mutants` (the frozen table, crossings, equivalence, DRC, LVS and the goals among the passed), every project
+check passed with its failing input, and `make signoff` ended `make signoff: every check passed` after 112
+minutes. Release 1.3 is therefore not signed off: the mutant check catches 25 of 30 against 26 (Closed and open).
+Power is 45.32 mW and the clock network 17.70 mW (48.96 and 17.90 mW in release 1.2), setup +0.172 ns at the
+slow corner (+0.011 ns), hold +0.033 ns, clk_core's insertion 2.531 ns with a skew of 0.389 ns and clk_smp's
+1.787 ns with 0.246 ns. `signoff run --release` was started on the same build; it cannot pass while an item is
+open.
+
+How to build each release:
+
+| Release | Commit | Command |
+|---|---|---|
+| 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
+| 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
+| 1.2 | 7d1ab54 | `make signoff THREADS=8` |
+| 1.3 | b0ec83d | `make signoff THREADS=8` |
 
 ## Release 1.2
 
@@ -83,13 +130,6 @@ steps of at most 1,000 um, two for any controller position along the west edge; 
 database this moved the latest clk_core register from 2.730 to 2.603 ns (scripts/feed_probe.tcl), and the run of
 7d1ab54, on a byte-identical placement, read 2.587 ns.
 
-How to build each release:
-
-| Release | Commit | Command |
-|---|---|---|
-| 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
-| 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
-| 1.2 | 7d1ab54 | `make signoff THREADS=8` |
 
 
 ## Release 1.0 and release 1.1
@@ -108,27 +148,28 @@ tree since release 1.2; the functional ECO scripts stay for the next ECO (`make 
 
 ## Closed and open
 
-Closed: release 1.2, with every limit and both power goals met (above), specification and interface (doc/plan.rst, doc/interface.rst), the design review rounds and the reviews of
-releases 1.1 and 1.2 with the tests and runs that cover them (doc/design_review.rst), the reference model and its
-cases, the bench at full size, the changes since the RTL freeze with their reasons (doc/plan.rst, "Changes since
-release 1.0"), the flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks, and
-the project's own checks, each with a failing input: controller simulation, clocking through the controllers, skew
-and insertion delay, scan shift through every chain, four-state reset simulation in Icarus, floorplan and scan
-targets, the views read back (`make check_views`), the clock tree stage's mode readings (`make modes_test`) and the
-ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50
-minutes).
+Closed: release 1.3's function (refinement at burst open, fractional replay), with the specification and interface
+(doc/plan.rst, doc/interface.rst), the release 1.3 review rows (doc/design_review.rst), the model and its sweep, the
+bench cases for fractional bursts on every channel at SF 7, 8 and 9; every limit and both power goals in the
+release 1.3 run (above); the setup margin of +0.10 ns; the peak detector's stream enables with their proof; the
+flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks; and the project's own
+checks, each with a failing input: controller simulation, clocking through the controllers, skew and insertion
+delay, scan shift through every chain, four-state reset simulation in Icarus, floorplan and scan targets, the
+views read back (`make check_views`), the setup margin (`make check_setup_margin`), the clock tree stage's mode
+readings (`make modes_test`) and the ECO stage's stops (`make eco_test`, outside CI and `make signoff` because
+each case runs the stage for 20 to 50 minutes). Releases 1.0 to 1.2 stay as built by their commits.
 
-Open: setup at the slow corner holds by 11 ps in release 1.2, on the input path from `cfg_data[29]` to
-`channel_sf[0]`. In sign-off's report that path carries a hold delay cell at the port (0.63 ns) and a nand4_1 that
-drives 64 fF in 1.02 ns with a 1.17 ns slew; no repair of it was tried, because it meets the limit and another
-full run did not fit. The clock network's power is 96 uW under its 18 mW goal, so a small change of the tree can cross it.
-The peak detector's stream pipeline (about 600 flops, 3.6 mW) holds its value in
-most cycles and has no enable, because no argument for one could be made in time. The kit's extra DRC rules and
-density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and
-LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"); the
-loss of bursts timed near the middle between two samples is the largest. Four mutants over all modules survive and
-the bar is met. At 239b1c9 the check catches 25 of 30 over all modules, one short of its bar, and the
-five survivors are argued in the specification (The project's checks, Mutant survivors). The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 (18 of 20 in control logic
+against 14), so release 1.3 is not signed off: sign-off ends SIGNOFF OPEN with that one item in signoff/pending.
+The five survivors are argued in the specification (The project's checks, Mutant survivors); one of them (a
+scheduler register loaded a cycle late) is new with the refinement, and three attempts at a test for them failed.
+`signoff run --release` can't pass while an item is open. The bench was not timed alone on an idle machine at the
+release commit. The stream proof holds the reset inactive and replaces the squarer. The refinement's base rule
+after 1,020 samples is covered by a model test only (the bench would need 2^23 samples). The kit's extra DRC rules
+and density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC
+and LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"):
+the largest left are symbols under a stronger burst's preamble and, at the detection limit, refinement steps that
+fail. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 ## Layout of the repository
 
@@ -160,14 +201,14 @@ lock,design,bench,coverage,mutants`), the model's self-tests and case check, and
 simulation, the four-state reset simulation and its failing input), all in the background, and beside them the
 flow through detailed placement with its stage checks and their failing inputs, the floorplan and scan target
 check, the clocking check on the synthesized netlist and `signoff run --early` on the placed database. It ends with
-CI PASS or CI FAIL. In a clean clone with an empty HOME it took 6 min 56 s at 6db6bfa (CI PASS, alone on the machine) and 6 min 56 s at 24d7500 (CI PASS), beside a sign-off run, and 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
+CI PASS or CI FAIL. In a clean clone with an empty HOME it took 7 min 47 s at af1b48e (CI PASS, with the mutant check open as pending), 6 min 56 s at 6db6bfa (CI PASS, alone on the machine) and 6 min 56 s at 24d7500 (CI PASS), beside a sign-off run, and 14 min 59 s at 289876d, with the release 1.1 checks of that commit. The mutant runs are the longest part. `make place` alone builds the placed database in
 build/.
 
 ## Sign-off
 
     make signoff THREADS=8
 
-It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (136 minutes on 8 threads in the release 1.2 run, on a machine shared for its first 40 minutes: detailed routing 29 min, the ECO stage 42 min in two rounds; the first release 1.2 run took 48 minutes), and
+It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (112 minutes on 8 threads in the release 1.3 run of b0ec83d, alone on the machine; 136 minutes in the release 1.2 run, on a machine shared for its first 40 minutes: detailed routing 29 min, the ECO stage 42 min in two rounds; the first release 1.2 run took 48 minutes), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
