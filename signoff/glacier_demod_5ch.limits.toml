@@ -75,3 +75,8 @@ max = 2900
 [[goal]]
 figure = "engine_load_pct"
 value = "bench_engine_load_pct"
+
+# Outline at the RTL freeze: 3,931.20 x 982.80 um, the 4:1 strip that 53% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 3865000
