@@ -222,12 +222,17 @@ check_floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a macro turned against its row and on a stream pin west of the south row's last
-# macro, and name each. Both cases run at once.
+# macro, and name each. At five channels the settings fence ring 4's read register, and the check must also
+# fail on one register moved out of the fence. The cases run at once.
 check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	@CHECK_OVERRIDE=tests/cases/floorplan_rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_floorplan_test.log 2>&1 & rotated=$$!; \
 	CHECK_OVERRIDE=tests/cases/floorplan_stream_pin_west.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_floorplan_pin_test.log 2>&1 & pin=$$!; \
+	if [ "$(CHANNELS)" = 5 ]; then \
+	  CHECK_OVERRIDE=tests/cases/floorplan_ring_fence_missing.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/check_floorplan_fence_test.log 2>&1 & fence=$$!; \
+	fi; \
 	wait $$rotated && status=0 || status=$$?; \
 	wait $$pin && pin_status=0 || pin_status=$$?; \
 	failed=0; \
@@ -244,6 +249,16 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	  echo "check_floorplan failed on the stream pin west of the south row, as it must"; \
 	else \
 	  echo "check_floorplan did not report the stream pin west of the south row"; failed=1; \
+	fi; \
+	if [ "$(CHANNELS)" = 5 ]; then \
+	  wait $$fence && fence_status=0 || fence_status=$$?; \
+	  grep "MISS\|CHECK FLOORPLAN" $(BUILD_DIR)/check_floorplan_fence_test.log || true; \
+	  if [ $$fence_status -ne 0 ] && grep -q "^MISS: register g_ring\[4\].u_ring.read_data\[[0-9]*\].* of ring_4_read at [0-9.]* [0-9.]* lies outside its box" \
+	      $(BUILD_DIR)/check_floorplan_fence_test.log && grep -q "^CHECK FLOORPLAN FAIL: 1 misses" $(BUILD_DIR)/check_floorplan_fence_test.log; then \
+	    echo "check_floorplan failed on the read register moved out of ring 4's fence, as it must"; \
+	  else \
+	    echo "check_floorplan did not report the read register moved out of ring 4's fence"; failed=1; \
+	  fi; \
 	fi; \
 	exit $$failed
 

@@ -564,8 +564,14 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - The section describes the fence and its reason, the four-channel sentence says that it holds for four
        channels, and the floorplan check fails when the fence or its registers are missing.
      - Fence at 121505c: the macro's read went from +0.054 to +0.665 ns at placement, and the path on to the
-       replay's lane register keeps 2.601 ns. The specification now gives the fence. ``make check_floorplan_5ch``
-       passes but does not hold the fence: to be added.
+       replay's lane register keeps 2.601 ns. The specification now gives the fence. The floorplan check holds
+       it, with the region exclusive, its box on the five rows along the macro's pin edge and all 64 read
+       registers in its group and inside the box. On the derivative's placed database built at 5652ce5
+       ``make check_floorplan_5ch`` passes with 64 of 64 read registers in the region and none outside its box.
+       ``make check_floorplan_test_5ch`` moves one register a row above the box and reports "check_floorplan
+       failed on the read register moved out of ring 4's fence, as it must", after CHECK FLOORPLAN FAIL with that
+       one miss. The four-channel check and its test have not been run since, because no four-channel placed
+       database was built.
    * - 5.8
      - At SF 9 step 1 of a burst must be picked within 188 + d samples of its finding window becoming ready, for a
        window that starts d samples before the down-chirps (Known limitations). Five channels enabled together

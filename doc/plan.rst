@@ -1882,8 +1882,8 @@ macro's read has +0.665 ns at placement, and the path on from the read register 
 lane register keeps 2.601 ns (commit 121505c, placement parasitics). The ring's read register and the replay's lane
 register are therefore the two registers of the read path, and the columns are crossed between them with 2.6 ns to
 spare, so no pipeline register is added on either path and ring 4 keeps the slot timing of the other rings. The
-fence is set for ring 4 in the derivative only. The floorplan stage fails when it finds no register for a fence, but
-the floorplan check does not yet hold the placed database to the fence.
+fence is set for ring 4 in the derivative only. The floorplan stage fails when it finds no register for a fence, and
+the floorplan check holds the placed database to the fence (The project's checks).
 
 Outline at five channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2076,7 +2076,6 @@ signed off. These points are open:
   The cause has not been traced.
 - clk_smp misses the 0.6 ns skew limit at the slow corner in every mode (0.828 ns, Clock trees at five channels).
 - That pass predates the derivative's identifier (f364fbf), whose RTL went only through global routing.
-- The floorplan check does not yet hold the placed database to the fence of ring 4's read register.
 - ``make signoff`` builds and checks the four-channel block only, and the derivative's run is ``make signoff_5ch``.
 - No testbench case measures the reach of refinement step 1 at five channels (Known limitations, Refinement reach at
   five channels).
@@ -2113,8 +2112,11 @@ alone and is run on its own, outside both.
      - Icarus on the RTL of the configuration's design file, both resets held with every other input unknown,
        then register reads (one CHAN register a channel).
    * - ``make check_floorplan``
-     - utilization 53% at the floorplan, keep-outs, pin sides, macro orientation, chains, routing layers
-     - The placed database and the flow's settings.
+     - utilization 53% at the floorplan, keep-outs, pin sides, macro orientation, chains, routing layers, and in the
+       derivative the fence of ring 4's read register
+     - The placed database and the flow's settings. A fenced ring's region must be exclusive, and each edge of its box
+       must lie within two site widths (0.96 um) of the settings' rows along the macro's pin edge over the macro's
+       width. Every read register of the ring must be in the region's group and placed inside the box.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
      - Icarus on the controllers, OpenSTA on the netlist.

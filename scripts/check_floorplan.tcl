@@ -162,6 +162,108 @@ if {$intruders > 10} {
   miss "[expr {$intruders - 10}] more cells in keep-outs"
 }
 
+# Read-register fences along the pin edge of each fenced ring
+if {![llength $ring_fence_rings]} {
+  puts "Ring fences: none set"
+}
+foreach ring $ring_fence_rings {
+  set fence ring_${ring}_read
+  set macro_name "g_ring\[$ring\].u_ring.u_macro"
+  set region [$block findRegion $fence]
+  if {$region eq "NULL"} {
+    miss "no region $fence for the read register of ring $ring"
+    continue
+  }
+  if {![dict exists $macros $macro_name]} {
+    miss "no macro $macro_name for $fence"
+    continue
+  }
+  set type [$region getRegionType]
+  if {$type ne "EXCLUSIVE"} {
+    miss "region $fence is $type, target EXCLUSIVE"
+  }
+
+  # The box: ring_fence_rows whole rows clear of the macro's keep-out across its pin edge, over its width
+  set macro_box [[dict get $macros $macro_name] getBBox]
+  set core_y0 [um [$core yMin]]
+  if {[lindex [dict get $slots $macro_name] 1] eq "south"} {
+    set y0 [expr {$core_y0 + ceil(([um [$macro_box yMax]] + $macro_halo_y - $core_y0) / $row_height) * $row_height}]
+    set y1 [expr {$y0 + $ring_fence_rows * $row_height}]
+  } else {
+    set y1 [expr {$core_y0 + floor(([um [$macro_box yMin]] - $macro_halo_y - $core_y0) / $row_height) * $row_height}]
+    set y0 [expr {$y1 - $ring_fence_rows * $row_height}]
+  }
+  set target [list [$macro_box xMin] [expr {round($y0 * $dbu)}] [$macro_box xMax] [expr {round($y1 * $dbu)}]]
+  set boxes [$region getBoundaries]
+  set box ""
+  set extent "with [llength $boxes] boxes"
+  if {[llength $boxes] != 1} {
+    miss "region $fence has [llength $boxes] boxes, target one"
+  } else {
+    set box [lindex $boxes 0]
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set extent [format "at %.2f %.2f %.2f %.2f" {*}[lmap value $found {um $value}]]
+    foreach edge $found planned $target {
+      if {abs($edge - $planned) > 2 * $site_width * $dbu} {
+        miss [format "region %s at %.2f %.2f %.2f %.2f, target %.2f %.2f %.2f %.2f (%d rows along the pin edge of %s)" \
+          $fence {*}[lmap value $found {um $value}] {*}[lmap value $target {um $value}] $ring_fence_rows $macro_name]
+        break
+      }
+    }
+  }
+
+  # Members: every read register of the ring, each placed inside the box
+  set group [$block findGroup $fence]
+  set members {}
+  if {$group eq "NULL" || [$group getRegion] ne $region} {
+    miss "no group $fence in region $fence"
+    set group ""
+  } else {
+    set members [$group getInsts]
+  }
+  set registers 0
+  set strays 0
+  # The tie cells of the registers' resets take the registers' names with a suffix, so only flops count
+  foreach inst [$block getInsts] {
+    if {![string match "g_ring?$ring?.u_ring.read_data*" [plain [$inst getName]]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    incr registers
+    if {$group ne "" && [$inst getGroup] ne $group} {
+      if {$strays < 10} {
+        miss "read register [plain [$inst getName]] is not in $fence"
+      }
+      incr strays
+    }
+  }
+  if {$strays > 10} {
+    miss "[expr {$strays - 10}] more read registers of ring $ring not in $fence"
+  }
+  if {$registers == 0} {
+    miss "no read register of ring $ring"
+  }
+  set outside 0
+  if {$box ne ""} {
+    foreach inst $members {
+      set cell [$inst getBBox]
+      if {![$inst isPlaced] || [$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin]
+          || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+        if {$outside < 10} {
+          miss [format "register %s of %s at %.2f %.2f lies outside its box" [plain [$inst getName]] $fence \
+            [um [$cell xMin]] [um [$cell yMin]]]
+        }
+        incr outside
+      }
+    }
+  }
+  if {$outside > 10} {
+    miss "[expr {$outside - 10}] more registers outside $fence"
+  }
+  set fenced [expr {$group eq "" ? 0 : $registers - $strays}]
+  puts [format "Fence %s: %s %s, %d rows along %s, %d of %d read registers in it, %d of %d members outside its box" \
+    $fence $type $extent $ring_fence_rows $macro_name $fenced $registers $outside [llength $members]]
+}
+
 # Pins by edge
 set die [$block getDieArea]
 set ab_west [[dict get $macros "g_ring\[0\].u_ring.u_macro"] getBBox]
