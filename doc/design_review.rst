@@ -526,8 +526,10 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
        four-channel value stays, and the interface specification gives both.
      - The derivative returns 0x474435 (f364fbf), and ``sf7_basic_5ch`` and ``output_full_5ch`` expect it while
        ``sf7_basic`` expects 0x474430. Both benches pass 12 of 12 on f364fbf's RTL (83f2c7d), and so does the
-       four-state reset simulation, which reads 0x00 (daf3481). A read after a write of 0 to CHAN 4: to be run.
-       The first full pass predates f364fbf.
+       four-state reset simulation, which reads 0x00 (daf3481). ``sf7_basic_5ch`` now writes 0 to CHAN 4, reads
+       0 back and then reads 0x474435 from 0x00, each against the model's response. Sign-off's bench check on
+       5652ce5 with that case passes all 12 runs (``signoff run signoff/glacier_demod_5ch.toml --only bench``):
+       "PASS  bench  17 of 17 items passed, 46 s". The first full pass predates f364fbf.
    * - 5.5
      - The scan shift simulation shifts for 1,500 clk_scan cycles (The project's checks). The derivative's clk_core
        chains hold 1,514 and 1,515 flops in its first scan stage (6d6c5c9), against 1,424 at four channels, so a

@@ -2182,6 +2182,66 @@ None of them has a test that kills it.
        the tracker's first at s + 17 (a missed window picked at once), and a tracked result comes more than 500
        cycles after a search result.
 
+The derivative's check at 5652ce5 with the identifier read that ``sf7_basic_5ch`` makes after CHAN 4 is written 0
+(``signoff run signoff/glacier_demod_5ch.toml --only mutants -j 4``, 831 s on a shared machine) caught 25 of the 30
+mutants over all modules, again one short of 26, and 19 of the 20 in control logic (bar 14, two more proved
+equivalent). That miss stands in signoff/pending too. We looked each of its five survivors up in the run's mutated
+netlist and read it against the RTL at CHANNELS = 5, because a mutant inside a loop over channels or on one field
+of a register array changes that one copy only. For 11 and 17 the netlist shows a narrower change than the draw's
+text. None of the five changes anything that a port sequence allowed by the interface specification can show, and
+none has a test that kills it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes at five channels
+     - Why no port sees it
+   * - 7
+     - The scheduler's ``job_refine`` is loaded in every state except S_SELECT, where it holds.
+     - It keeps the previous job's step through S_SELECT and the first S_READ cycle and follows the picked row's
+       step after that. Its readers are the grant's row update and the step registers in S_READ, S_PARAMS, the
+       replay unit at job_start and the tracker at track_valid, and the scheduler again at done_valid. The grant
+       comes from a flop, so no earlier than the second S_READ cycle, and every reader sees the design's value.
+       After a write-back it follows the row's new step, and nothing reads it before the next job's S_READ. Twenty
+       rows only widen the row select.
+   * - 11
+     - ``tag[4].index`` of the FFT engine loses its reset. Every valid bit, the other fields and the other tags
+       keep theirs (in the mutated netlist the 8-bit register between ``tag[3].index`` and ``tag[5].index``).
+     - It is loaded in every cycle from ``tag[3].index``, which is held at 0 in reset, and its only load,
+       ``tag[5].index``, has a reset. It therefore matches the design from the first core_clk edge inside a
+       clk_core reset on. In functional mode every such reset spans at least two edges, because the controller
+       keeps its gate open in reset and the synchronizer releases the domain two edges after rst_core_n rises. A
+       reset without an edge needs scan_mode high, and the interface specification allows a reset only while
+       scan_mode is low.
+   * - 13
+     - The peak detector's ``input_first`` loses its reset.
+     - It is loaded in every cycle from ``stream_valid && stream_index == 0``, and stream_valid is held at 0 in
+       reset. Its only load, square_first, has a reset, so it matches the design from the first edge inside a
+       reset, as 11 does. The peak detector has no channel parameter.
+   * - 16
+     - A search request wins the burst-state port beside a tracker write.
+     - It acts only in a cycle in which the tracker requests while a search request is eligible. From a search
+       result in cycle s the search reads its slot at s + 2 and asks for its write-back at s + 10 (s + 6 without a
+       read). No open is pending then, and the one scheduler read that can come meanwhile delays it by a cycle at
+       most, so its last request is at s + 11. The tracker requests 10 cycles after track_valid. A missed window
+       reaches track_valid through a pick at s + 1 at the earliest and S_SELECT, S_READ, S_WAIT, S_CAPTURE and
+       S_MISS, so the tracker requests at s + 17 or later, and a tracked result comes a whole transform after its
+       job starts. None of these steps depends on the channel count.
+   * - 17
+     - Ring 2 alone is read in every read slot while the replay unit reads a window (``channel == 2`` stuck at 1
+       in ring 2's read enable).
+     - The extra reads fall in read slots, and ring writes take the other phase of ring_phase on every ring,
+       ring 4 included, so ring 2's contents stay as they are. The replay unit takes a word only from its job's
+       ring, two cycles after its own read, and nothing else reads ring 2's read data. For a job on channel 2 the
+       design makes the same reads.
+
+The control survivor, 97, loads the replay unit's ``start_r`` in every cycle instead of at job_start. Only the
+oscillator reads it, from its load to the last advance of the fill. The scheduler writes job_r only in S_PARAMS,
+and it reaches S_PARAMS again only through a pick, which waits for the result of the job in the engine. We have
+not simulated any of these arguments at five channels. The one-cycle reset sweep of 9 above was made on the
+four-channel block only.
+
 Known limitations
 -----------------
 

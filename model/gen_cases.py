@@ -190,11 +190,13 @@ def case_sf7_basic(channels=4):
     # channel 0, because the capture samples catch a ring writer that lets channels 0 to 3 take a chip while their
     # full word waits.
     channel = 0
+    identifier = ('' if channels == 4 else ' CHAN 4 is written 0 and read back, and the identifier is read after '
+                  'it.')
     case = Case(five_channel('sf7_basic', channels), 20, 'Register reset values after a clk_core reset (first '
                 'access in the first cycle cfg_ready is high), writes and read-back of every kind, and one SF 7 '
                 'burst on channel %d found with the reset RUN_MIN of 4, decoded exactly and closed by LOSS_LIMIT '
                 '(reason 0). Six chips of the second data symbol are taken through capture patterns of the clk_smp '
-                'controller while clk_core stands still in scan mode.' % channel, channels=channels)
+                'controller while clk_core stands still in scan mode.%s' % (channel, identifier), channels=channels)
     case.stimulus.core_reset(4)
     case.read(REG_ID)
     for address in ((REG_CTRL, REG_ALPHA, REG_SEARCH, REG_TRACK) + tuple(REG_CHAN + c for c in range(channels))
@@ -214,6 +216,13 @@ def case_sf7_basic(channels=4):
         written.append(REG_CHAN + channels)
     for address in written:
         case.read(address)
+
+    # CHAN 4 written 0 reads 0 like an unused address, so the identifier alone must tell the derivative apart
+    if channels != 4:
+        case.write(REG_CHAN + 4, 0)
+        case.read(REG_CHAN + 4)
+        case.read(REG_ID)
+
     case.write(REG_CHAN + 1, chan_word(False, 9))
     case.write(REG_SEARCH, 0x000104)
     case.write(REG_CHAN + channel, chan_word(True, 7))
