@@ -694,7 +694,22 @@ module scheduler #(
   logic        open_up_early;
   logic        open_down_early;
 
-  assign open_up_distance = open_window[12:0] - channel_base[open_channel[CHANNEL_BITS-1:0]];
+`ifdef GLACIER_DEMOD_5CH
+  // With five channels, channel numbers 5 to 7 would index past the channel and row arrays, where the RTL
+  // leaves the read undefined, and synthesis and the comparison with the RTL filled it in differently. No
+  // search reports such a channel (asserted below), so they read channel 0. The four-channel block indexes
+  // in range and keeps its released elaboration.
+  logic [CHANNEL_BITS-1:0] open_index;
+
+  assign open_index = (open_channel < 3'(CHANNELS)) ? open_channel[CHANNEL_BITS-1:0] : '0;
+  `define OPEN_INDEX open_index
+  `define OPEN_ROW_CHANNEL open_index
+`else
+  `define OPEN_INDEX open_channel[CHANNEL_BITS-1:0]
+  `define OPEN_ROW_CHANNEL open_channel
+`endif
+
+  assign open_up_distance = open_window[12:0] - channel_base[`OPEN_INDEX];
   assign open_down_distance = open_up_distance + 13'(five_eighths(open_sf));
 
   // The search sets open_sf when its job starts, long before it asks to open, so the window is formed from a copy
@@ -708,6 +723,7 @@ module scheduler #(
   always_ff @(posedge clk) begin
     if (open_state == O_IDLE && open_valid) begin
       assert (open_sf_held == open_sf);
+      assert (open_channel < 3'(CHANNELS));
     end
   end
 
@@ -716,8 +732,8 @@ module scheduler #(
       open_window <= open_start - 24'(refine_offset(2'd1, open_sf_held));
     end
     if (open_state == O_TEST) begin
-      open_up_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_up_distance[12];
-      open_down_early <= channel_fresh[open_channel[CHANNEL_BITS-1:0]] & open_down_distance[12];
+      open_up_early <= channel_fresh[`OPEN_INDEX] & open_up_distance[12];
+      open_down_early <= channel_fresh[`OPEN_INDEX] & open_down_distance[12];
     end
   end
 
@@ -735,7 +751,7 @@ module scheduler #(
     logic                start_match;
     logic                nu2_match;
 
-    assign row = ROW_BITS'({open_channel, 2'(k)});
+    assign row = ROW_BITS'({`OPEN_ROW_CHANNEL, 2'(k)});
 
     always_ff @(posedge clk) begin
       if (open_state == O_IDLE) begin
@@ -758,7 +774,7 @@ module scheduler #(
     assign open_free_next[k] = ~row_taken & ~row_held;
   end
 
-  assign open_discard = open_blocked[open_channel[CHANNEL_BITS-1:0]] | restart_now[open_channel[CHANNEL_BITS-1:0]];
+  assign open_discard = open_blocked[`OPEN_INDEX] | restart_now[`OPEN_INDEX];
   assign open_written = (open_state == O_WRITE) & open_grant;
   assign open_commit = open_written & ~open_discard;
 
@@ -822,6 +838,9 @@ module scheduler #(
       endcase
     end
   end
+
+  `undef OPEN_INDEX
+  `undef OPEN_ROW_CHANNEL
 
   assign open_ready = (open_state == O_DONE);
   assign open_request = (open_state == O_WRITE);
