@@ -222,8 +222,8 @@ check_floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a macro turned against its row and on a stream pin west of the south row's last
-# macro, and name each. At five channels the settings fence ring 4's read register, and the check must also
-# fail on one register moved out of the fence. The cases run at once.
+# macro, and name each. At five channels the settings fence ring 4's read register and the drop counter, and
+# the check must also fail on one register moved out of each fence. The cases run at once.
 check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	@CHECK_OVERRIDE=tests/cases/floorplan_rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_floorplan_test.log 2>&1 & rotated=$$!; \
@@ -232,6 +232,8 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	if [ "$(CHANNELS)" = 5 ]; then \
 	  CHECK_OVERRIDE=tests/cases/floorplan_ring_fence_missing.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD_DIR)/check_floorplan_fence_test.log 2>&1 & fence=$$!; \
+	  CHECK_OVERRIDE=tests/cases/floorplan_drop_fence_missing.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/check_floorplan_drop_test.log 2>&1 & drop=$$!; \
 	fi; \
 	wait $$rotated && status=0 || status=$$?; \
 	wait $$pin && pin_status=0 || pin_status=$$?; \
@@ -258,6 +260,14 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	    echo "check_floorplan failed on the read register moved out of ring 4's fence, as it must"; \
 	  else \
 	    echo "check_floorplan did not report the read register moved out of ring 4's fence"; failed=1; \
+	  fi; \
+	  wait $$drop && drop_status=0 || drop_status=$$?; \
+	  grep "MISS\|CHECK FLOORPLAN" $(BUILD_DIR)/check_floorplan_drop_test.log || true; \
+	  if [ $$drop_status -ne 0 ] && grep -q "^MISS: register .* of drop_counter at [0-9.]* [0-9.]* lies outside its box" \
+	      $(BUILD_DIR)/check_floorplan_drop_test.log && grep -q "^CHECK FLOORPLAN FAIL: 1 misses" $(BUILD_DIR)/check_floorplan_drop_test.log; then \
+	    echo "check_floorplan failed on the drop counter register moved out of its fence, as it must"; \
+	  else \
+	    echo "check_floorplan did not report the drop counter register moved out of its fence"; failed=1; \
 	  fi; \
 	fi; \
 	exit $$failed

@@ -381,7 +381,7 @@ proc check_lone_points {} {
 # reads it. With both corners in one session, a divided or generated clock gets the slow corner's
 # latency at the fast corner too, and the reading no longer matches sign-off's. Parasitics are
 # placement estimates, or with a SPEF the copies of it that read_corner_spefs scaled for each corner.
-proc read_modes {odb spef dir} {
+proc read_modes {odb spef dir {hold_floor 0}} {
   file mkdir $dir
   set results {}
   foreach {mode sdc} $::mode_sdcs {
@@ -401,7 +401,7 @@ proc read_modes {odb spef dir} {
         puts $file "read_spef -corner $corner [file rootname $spef]_$corner.spef"
       }
       puts $file "read_checked_sdc $sdc"
-      puts $file "write_mode_reading $mode $corner $stem.result"
+      puts $file "write_mode_reading $mode $corner $stem.result $hold_floor"
       close $file
       if {[catch {exec openroad -no_init -exit -threads $::threads $stem.tcl >& $stem.log} message]} {
         fail "timing of mode $mode at the $corner corner failed, see $stem.log: $message"
@@ -418,8 +418,8 @@ proc read_modes {odb spef dir} {
   return $results
 }
 
-# One line a reading and one a missed endpoint, as Tcl lists
-proc write_mode_reading {mode corner file} {
+# One line a reading and one a missed endpoint, as Tcl lists. A hold slack under hold_floor counts as a miss.
+proc write_mode_reading {mode corner file {hold_floor 0}} {
   set channel [open $file w]
   set line [list reading $mode $corner]
   foreach {check limit} {setup max hold min} {
@@ -427,7 +427,8 @@ proc write_mode_reading {mode corner file} {
   }
   puts $channel $line
   foreach {check limit} {setup max hold min} {
-    foreach end [find_timing_paths -path_delay $limit -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set floor [expr {$check eq "hold" ? $hold_floor : 0}]
+    foreach end [find_timing_paths -path_delay $limit -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
       puts $channel [list miss $mode $corner $check [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
     }
   }
@@ -478,8 +479,8 @@ proc write_mode_report {file source results} {
 # flow's constraints already time setup in func and shift, so one in a mode points to a fault
 # elsewhere. With flow_holds, the flow's own hold slack of each pin when the modes were read, a
 # pin whose flow reading has since gained its whole miss is left to the repair that gained it.
-# Returns the number of delay cells added.
-proc repair_mode_holds {misses {flow_holds {}}} {
+# A miss may also be a slack under the reading's hold floor. Returns the number of delay cells added.
+proc repair_mode_holds {misses {flow_holds {}} {hold_floor 0}} {
   set worst {}
   foreach miss $misses {
     lassign $miss - mode corner check slack pin_name
@@ -499,7 +500,7 @@ proc repair_mode_holds {misses {flow_holds {}}} {
       lappend left $pin_name
       continue
     }
-    if {[dict exists $flow_holds $pin_name] && [get_property $pin slack_min] - [dict get $flow_holds $pin_name] >= -$slack} {
+    if {[dict exists $flow_holds $pin_name] && [get_property $pin slack_min] - [dict get $flow_holds $pin_name] >= $hold_floor - $slack} {
       puts [format "Mode hold at %s (%.3f ns): mended by the flow's own repair" $pin_name $slack]
       continue
     }

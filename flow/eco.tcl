@@ -42,6 +42,13 @@ if {![info exists ::env(ECO_ROUND)]} {
     puts -nonewline $summary [read $file]
     close $file
     puts $summary "misses after routing: [llength $misses]"
+    # In the last round, mode hold slack left between zero and the floor is reported and kept
+    set short [lsearch -all -inline -regexp $misses {^(func|shift|capture) hold (slow|fast) [0-9.]+ ns }]
+    if {[llength $misses] > 0 && $round == $eco_rounds - 1 && [llength $short] == [llength $misses]} {
+      puts "ECO: [llength $short] mode hold endpoints under the floor of $eco_mode_hold_floor ns left:\n[join $short \n]"
+      puts $summary "mode hold endpoints under the floor left: [llength $short]"
+      set misses {}
+    }
     if {[llength $misses] == 0} {
       close $summary
       foreach report {after.rpt electrical_after.rpt setup_ends.rpt hold_ends.rpt modes.rpt} {
@@ -99,7 +106,7 @@ report_corners $report_dir/before.rpt "flow/eco.tcl, round $round, routed databa
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
 
 # Sign-off's modes on the same parasitics, mended after the flow's own repair below
-set mode_results [read_modes $::env(ECO_INPUT) $out_dir/nominal.spef $report_dir/modes_before]
+set mode_results [read_modes $::env(ECO_INPUT) $out_dir/nominal.spef $report_dir/modes_before $eco_mode_hold_floor]
 write_mode_report $report_dir/modes_before.rpt "flow/eco.tcl, round $round, routed database before its edits" $mode_results
 set mode_flow_holds [flow_hold_slacks [mode_misses $mode_results]]
 
@@ -438,7 +445,7 @@ if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack 
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell
 }
-repair_mode_holds [mode_misses $mode_results] $mode_flow_holds
+repair_mode_holds [mode_misses $mode_results] $mode_flow_holds $eco_mode_hold_floor
 
 # What the edits changed
 set changed_insts {}
@@ -580,7 +587,7 @@ if {$antenna_nets > 0} {
 write_db $out_dir/extract.odb
 extract_nominal $out_dir/extract.odb $out_dir/nominal.spef
 read_corner_spefs $out_dir/nominal.spef
-set mode_results [read_modes $out_dir/extract.odb $out_dir/nominal.spef $report_dir/modes_after]
+set mode_results [read_modes $out_dir/extract.odb $out_dir/nominal.spef $report_dir/modes_after $eco_mode_hold_floor]
 file delete $out_dir/extract.odb
 write_mode_report $report_dir/modes.rpt "flow/eco.tcl, round $round, after its edits and routing" $mode_results
 report_corners $report_dir/after.rpt "flow/eco.tcl, round $round, after its edits and routing"

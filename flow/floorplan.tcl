@@ -328,6 +328,47 @@ foreach ring $ring_fence_rings {
   puts [format "Fence ring_%d_read: %d registers in %.2f %.2f %.2f %.2f" $ring $members $x0 $fence_y0 $x1 $fence_y1]
 }
 
+# Drop counter fenced under the samples' pins
+if {[llength $drop_counter_fence]} {
+  lassign $drop_counter_fence fence_width fence_rows
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set counter {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set name "u_config_output.g_drops_sync\[$bit\].u_sync.u_stage1"
+    if {![dict exists $names $name]} {
+      fail "no synchronizer $name for the drop counter's fence"
+    }
+    set driver NULL
+    foreach iterm [[[[dict get $names $name] findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isSequential]} {
+      fail "the drop counter's bit $bit into $name is not a register"
+    }
+    lappend counter $driver
+  }
+  lassign [macro_box [find_macro "g_ring\[0\].u_ring.u_macro"]] - north_y0
+  set fence_y1 [expr {$core_y0 + floor(($north_y0 - $macro_halo_y - $core_y0) / $row_height) * $row_height}]
+  set fence_y0 [expr {$fence_y1 - $fence_rows * $row_height}]
+  set fence_x0 [expr {$core_x0 + round(($ab_channel - $fence_width / 2 - $core_x0) / $site_width) * $site_width}]
+  set fence_x1 [expr {$fence_x0 + round($fence_width / $site_width) * $site_width}]
+  set region [odb::dbRegion_create $block drop_counter]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region drop_counter]
+  foreach inst $counter {
+    $group addInst $inst
+  }
+  puts [format "Fence drop_counter: %d registers in %.2f %.2f %.2f %.2f" [llength $counter] $fence_x0 $fence_y0 \
+    $fence_x1 $fence_y1]
+}
+
 # Supplies
 foreach {net pattern kind} $supply_connections {
   add_global_connection -net $net -pin_pattern $pattern {*}[expr {$kind eq "" ? "" : "-$kind"}]

@@ -105,6 +105,11 @@ set row_orientation {north R0 south MX band R0}
 # 2.6 ns to cross the columns.
 set ring_fence_rings [expr {$channels == 5 ? {4} : {}}]
 set ring_fence_rows 5
+# The output unit's INPUT_DROPS synchronizers lie at the east end of the derivative's strip, and the
+# placer, left free, took the front end's drop counter with them, 1.3 mm east of every other clk_smp
+# register. The counter is fenced in a few rows under the samples' pins instead (width in um, rows), so
+# that the long wire lies on the crossing, which its maximum delay times, and not in the clk_smp tree.
+set drop_counter_fence [expr {$channels == 5 ? {240.0 4} : {}}]
 
 # Pins by edge
 set west_pins {clk_core clk_smp clk_scan rst_core_n rst_smp_n scan_mode scan_en scan_in* scan_out* scan_trig_core scan_trig_smp}
@@ -242,6 +247,9 @@ set route_end_iteration 64
 set antenna_route_rounds 3
 # ECO rounds, each routed and read against the limits again, before the stage gives up
 set eco_rounds 3
+# Hold slack in sign-off's modes under this floor is mended in the ECO stage as a miss would be. The
+# derivative keeps the clock uncertainty's worth (50 ps): its first full pass ended at +0.042 ns.
+set eco_mode_hold_floor [expr {$design eq "glacier_demod" ? 0 : 0.05}]
 
 # Hand-off views
 set corner_libs_typ [list \

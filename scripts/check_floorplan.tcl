@@ -264,6 +264,106 @@ foreach ring $ring_fence_rings {
     $fence $type $extent $ring_fence_rows $macro_name $fenced $registers $outside [llength $members]]
 }
 
+# The drop counter's fence under the samples' pins, holding the registers that feed the output unit's
+# INPUT_DROPS synchronizers
+if {![llength $drop_counter_fence]} {
+  puts "Drop counter fence: none set"
+} else {
+  lassign $drop_counter_fence fence_width fence_rows
+  set fence drop_counter
+  set region [$block findRegion $fence]
+  set box ""
+  set type -
+  set extent "missing"
+  if {$region eq "NULL"} {
+    miss "no region $fence"
+  } else {
+    set type [$region getRegionType]
+    if {$type ne "EXCLUSIVE"} {
+      miss "region $fence is $type, target EXCLUSIVE"
+    }
+    set north_name "g_ring\[0\].u_ring.u_macro"
+    set column_b_name "g_ring\[2\].u_ring.u_macro"
+    if {![dict exists $macros $north_name] || ![dict exists $macros $column_b_name]} {
+      miss "no macros $north_name and $column_b_name to place $fence by"
+    } else {
+      set core_x0 [um [$core xMin]]
+      set core_y0 [um [$core yMin]]
+      set north_y0 [um [[[dict get $macros $north_name] getBBox] yMin]]
+      set channel_x [expr {[um [[[dict get $macros $column_b_name] getBBox] xMin]] - $channel_width / 2}]
+      set y1 [expr {$core_y0 + floor(($north_y0 - $macro_halo_y - $core_y0) / $row_height) * $row_height}]
+      set y0 [expr {$y1 - $fence_rows * $row_height}]
+      set x0 [expr {$core_x0 + round(($channel_x - $fence_width / 2 - $core_x0) / $site_width) * $site_width}]
+      set x1 [expr {$x0 + round($fence_width / $site_width) * $site_width}]
+      set target [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      set boxes [$region getBoundaries]
+      if {[llength $boxes] != 1} {
+        miss "region $fence has [llength $boxes] boxes, target one"
+      } else {
+        set box [lindex $boxes 0]
+        set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set extent [format "at %.2f %.2f %.2f %.2f" {*}[lmap value $found {um $value}]]
+        foreach edge $found planned $target {
+          if {abs($edge - $planned) > 2 * $site_width * $dbu} {
+            miss [format "region %s at %.2f %.2f %.2f %.2f, target %.2f %.2f %.2f %.2f" $fence \
+              {*}[lmap value $found {um $value}] {*}[lmap value $target {um $value}]]
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # Members: the register driving each synchronizer's first stage, each placed inside the box
+  set group [$block findGroup $fence]
+  if {$group eq "NULL" || $region eq "NULL" || [$group getRegion] ne $region} {
+    miss "no group $fence in region $fence"
+    set group ""
+  }
+  set counted 0
+  set outside 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set stage [$block findInst "u_config_output.g_drops_sync\\\[$bit\\\].u_sync.u_stage1"]
+    if {$stage eq "NULL"} {
+      miss "no synchronizer u_config_output.g_drops_sync\[$bit\].u_sync.u_stage1"
+      continue
+    }
+    # Back from the first stage's input through the buffers that repair put on the long wire
+    set net [[$stage findITerm D] getNet]
+    set driver ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} {
+      miss "bit $bit of the drop counter is not driven by a register"
+      continue
+    }
+    incr counted
+    if {$group ne "" && [$driver getGroup] ne $group} {
+      miss "drop counter register [plain [$driver getName]] is not in $fence"
+      continue
+    }
+    set cell [$driver getBBox]
+    if {$box ne "" && (![$driver isPlaced] || [$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin]
+        || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax])} {
+      miss [format "register %s of %s at %.2f %.2f lies outside its box" [plain [$driver getName]] $fence \
+        [um [$cell xMin]] [um [$cell yMin]]]
+      incr outside
+    }
+  }
+  puts [format "Fence %s: %s %s, %d of 16 counter registers found, %d outside its box" $fence $type $extent \
+    $counted $outside]
+}
+
 # Pins by edge
 set die [$block getDieArea]
 set ab_west [[dict get $macros "g_ring\[0\].u_ring.u_macro"] getBBox]
