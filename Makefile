@@ -681,9 +681,11 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	done; \
 	exit $$status
 
+# The four-channel release also proves its netlist equal to release 1.3's
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_release || status=1; \
+	if [ "$(DESIGN)" = glacier_demod ]; then $(MAKE) --no-print-directory equiv_release || status=1; fi; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 
