@@ -1760,7 +1760,12 @@ wrapping from channel 4 to channel 0. The turn passes after every search job, no
 When all five channels have a window ready, as they do when they were enabled together, the engine runs the first
 job of channels 0 to 4, then the second job of each, and so on, with tracked jobs taken first whenever one is ready.
 The four-channel block does the same over four channels. Row r belongs to channel r / 4, and an open request of
-channel c tests and fills only rows 4c to 4c + 3, so the open logic stays four rows wide. The tracker's cycle table,
+channel c tests and fills only rows 4c to 4c + 3, so the open logic stays four rows wide. The open logic's channel
+number has three bits at five channels, and numbers 5 to 7 would index past the five-entry channel arrays and the
+20 rows. No search reports such a number, and an assertion checks that, but the RTL must not leave those reads
+undefined: sign-off's rtl check and our synthesis filled them in differently, and 1,232 registers failed rtl in the
+first full pass. So with the derivative's define the open logic reads channel 0 for them, and the four-channel
+elaboration keeps its released text (run record, Five-channel rtl check). The tracker's cycle table,
 the oscillator's one-cycle loops and the transform's cycle count do not depend on CHANNELS, so the 12-cycle tracked
 update, the one-cycle accumulators and the 512-point transform of at most 2,647 cycles from job start (against 2,900
 required) hold as they stand.
@@ -1970,11 +1975,12 @@ are estimates made before placement from the four-channel measurements. The fast
 earlier, keep more margin.
 
 clk_smp keeps its feed, middle buffer and two branches under the A-B channel, where its registers stay, and gains the
-378 bits of channel 4's decimator and normalizer there. The sixteen clk_smp flops of the drop-count synchronizers in
-the output unit move east with that unit, from about 1.7 mm to about 2.6 mm from the rest of their domain, so their
-feed gets a third repeater (one for every 900 um or part of it). That adds about 0.15 ns to those flops. Release 1.3
-read 1.787 ns and a skew of 0.246 ns on clk_smp, so even as the latest flops of their domain they should stay near
-1.95 ns and a skew of 0.4 ns.
+378 bits of channel 4's decimator and normalizer there. The estimate below took the sixteen clk_smp flops that feed
+the output unit's drop-count synchronizers to move east with that unit, from about 1.7 mm to about 2.6 mm from the
+rest of their domain, on a feed with a third repeater (one for every 900 um or part of it), about 0.15 ns later.
+Release 1.3 read 1.787 ns and a skew of 0.246 ns on clk_smp, so even as the latest flops of their domain they were
+expected near 1.95 ns and a skew of 0.4 ns. The first full pass showed otherwise, and the derivative now fences
+those flops at the front end (below).
 
 The derivative's first full pass (``make signoff_5ch`` at 9e7c28e, ``make check_clock_tree`` on its routed block)
 measured these estimates.
@@ -1992,11 +1998,21 @@ measured these estimates.
      - up to about 1.95 ns, skew near 0.4 ns
      - 1.565 to 2.393 ns, skew 0.828 ns
 
-clk_core holds the insertion limit by 80 ps, 50 ps later than estimated. clk_smp misses the skew limit of 0.6 ns at
-the slow corner in every mode, and its latest pin is not in the output unit but in the decimator's delay lines
+clk_core holds the insertion limit by 80 ps, 50 ps later than estimated. clk_smp missed the skew limit of 0.6 ns at
+the slow corner in every mode, and its latest pin was not in the output unit but in the decimator's delay lines
 (``u_front_end.u_decimator.line_q[798]`` at 2.393 ns, the earliest ``u_front_end.u_normalizer.shifted_q[5]`` at
-1.565 ns). The estimate above did not foresee that, and its cause has not been traced. At the fast corner clk_smp
-reads 0.618 to 0.936 ns (skew 0.318 ns).
+1.565 ns). At the fast corner clk_smp read 0.618 to 0.936 ns (skew 0.318 ns).
+
+The sixteen flops are the front end's Gray-coded drop counter, which synthesis names after the synchronizer inputs
+that it drives (``u_config_output.g_drops_sync[b].u_sync.d``). The tree put them on a remote feed, which arrived
+about 0.8 ns after the local taps, and the balance buffers given to every local tap to meet it left the local taps
+spread. The derivative's floorplan therefore fences the counter in an exclusive region of four rows under the
+samples' pins, 240 um wide about the A-B channel (689.76 to 929.76 um by 831.60 to 846.72 um), so that no clk_smp
+register leaves the front end's region. The counter's Gray code crosses the strip on the wire to the synchronizers'
+first stages, which lies on the crossing and is bounded by its maximum delay of one clk_core period, like the
+crossing's other paths. At the clock tree stage (placement estimates) clk_smp then reads 1.661 to 1.936 ns, a spread
+of 0.275 ns, against 1.769 to 2.636 ns without the fence (run record, clk_smp skew at five channels). The fence is
+set in the derivative only, and the floorplan check holds it.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -2007,8 +2023,7 @@ either configuration. The flow treats the synchronized reset as an ordinary net,
 it for slew, capacitance and fanout like any other net, and setup repair works on its paths. Its release is timed as
 a recovery check at every reset pin in the clk_core path group (OpenSTA checks recovery and removal by default, and
 the flow leaves that on), so the release reaches every flop within the cycle in which the synchronizer lets it go.
-The same holds for the clk_smp reset, whose flops stay under the A-B channel except the sixteen of the drop-count
-synchronizers in the output unit.
+The same holds for the clk_smp reset, whose flops all stay under the A-B channel, the fenced drop counter included.
 
 In the derivative's first full pass (``make signoff_5ch`` at 9e7c28e) setup in func and capture at the slow corner
 read +0.149 ns after routing and the ECO stage over every path group, recovery included (the ECO stage's mode
@@ -2086,7 +2101,7 @@ The project's checks
 These cover the targets that the sign-off command does not measure. Each has a failing input and runs for both
 configurations: in ``make signoff`` for the four-channel block and in ``make signoff_5ch`` for the derivative, where
 ``make NAME_5ch`` runs check NAME on the derivative's build. ``make equiv_release`` concerns the four-channel block
-alone and is run on its own, outside both.
+alone and runs at the end of its ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -2113,10 +2128,13 @@ alone and is run on its own, outside both.
        then register reads (one CHAN register a channel).
    * - ``make check_floorplan``
      - utilization 53% at the floorplan, keep-outs, pin sides, macro orientation, chains, routing layers, and in the
-       derivative the fence of ring 4's read register
+       derivative the fences of ring 4's read register and of the drop counter
      - The placed database and the flow's settings. A fenced ring's region must be exclusive, and each edge of its box
        must lie within two site widths (0.96 um) of the settings' rows along the macro's pin edge over the macro's
-       width. Every read register of the ring must be in the region's group and placed inside the box.
+       width. Every read register of the ring must be in the region's group and placed inside the box. The drop
+       counter's region must be exclusive and lie within the same tolerance of the settings' rows under ring 0 about
+       the A-B channel, and the register that drives each of the 16 INPUT_DROPS synchronizers, found back through
+       buffers, must be in its group and inside its box.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
      - Icarus on the controllers, OpenSTA on the netlist.
