@@ -519,6 +519,14 @@ sweep:
 	@mkdir -p $(BUILD_DIR)/sweep
 	python3 tests/model/sweep.py --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) | tee $(BUILD_DIR)/sweep/summary.txt
 
+# The same 1,440 bursts at the nominal input rate, each alone on the last channel while every other channel tracks
+# four bursts, with the windows that refinement step 1 loses, outside CI. make sweep_busy_5ch runs the derivative.
+.PHONY: sweep_busy
+sweep_busy:
+	@mkdir -p $(BUILD_DIR)/sweep_busy
+	python3 tests/model/sweep.py --busy --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) \
+	  | tee $(BUILD_DIR)/sweep_busy/summary.txt
+
 # Functional ECO on the routed database of build/final
 # The patch eco/$(ECO_NAME).patch is applied to a copy of the sources, whose RTL is synthesized with
 # the frozen settings. flow/eco_cones.py finds the endpoints whose logic changed, flow/functional_eco.tcl

@@ -578,9 +578,15 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - The section states the search order that the RTL has and this reach at five channels, and the model's
        five-channel workload counts the refinement windows dropped. The workload case's pacing (4.13) is checked
        again at five channels.
-     - The search order (turns by job) and the reach are stated under Known limitations. Not run: no case
-       measures the reach at the nominal rate, because ``workload_5ch`` pauses its input at each group's opening
-       so that every refinement window is taken.
+     - The search order (turns by job) and the reach are stated under Known limitations. The model's busy sweep
+       (run record, Refinement step 1's reach at five channels), ``make sweep_busy_5ch`` on the working tree after
+       5652ce5, runs the sweep's 1,440 bursts on channel 4 at the nominal rate while channels 0 to 3 track four
+       bursts each. All decode in full at SF 7, 8 and 9 with and without noise and no step 1 window is dropped. At
+       SF 9 the h = +1 down result came at most 184 samples after its window was ready (144 at four channels) and
+       step 1 at most 116. Every burst of the sweep is found by h = -1 with d of 64 or more, so a burst found by
+       h = +1 with a small d is not in it, and by the same figures it would lose step 1 for d below about 1
+       sample. Not run: no bench case measures the reach at the nominal rate, because ``workload_5ch`` pauses its
+       input at each group's opening so that every refinement window is taken.
    * - 5.9
      - The derivative's first placement (121505c) has its worst slack, -0.108 ns, on a reset recovery path at the
        east end. The synchronized clk_core reset now reaches about 3.9 mm from its synchronizer at the west end,

@@ -2270,15 +2270,21 @@ have their search windows ready in the same cycle, and since the turn passes aft
 derivative, Burst state, scheduler and tracker at five channels), the last channel's down job at h = +1 comes after
 the jobs of all the others.
 
-The design review's own probe of the pick rules, a model of the rules as this specification states them and not of
-the RTL, gives the figures (design review, Five-channel derivative review, finding 5.8). With turns by job and every
-channel's windows ready at once, the h = +1 down result came up to 190 samples after the window became ready at five
-channels, against 147 at four, and the h = -1 down result up to 138 samples (111 at four). Step 1 follows about one
-job, 4.6 samples, after its burst opens. So at five channels a burst found by h = +1 in a window that starts less
-than about 6 samples before its down-chirps loses its refinement and opens from the pairing alone, where four
-channels keep about 37 samples to spare. A burst found by h = -1 keeps its refinement with about 45 samples to
-spare. No testbench case measures this reach. The five-channel workload pauses its input at each group's opening, so
-that every refinement window is taken under every timing estimate (Testbench cases, Five-channel cases).
+The model's busy sweep gives the figures (run record, Refinement step 1's reach at five channels), from ``make
+sweep_busy_5ch`` and ``make sweep_busy`` on the working tree after 5652ce5. It runs each of the sweep's 1,440 bursts
+on the last channel at the nominal rate while every other channel tracks four bursts, with every channel's windows
+ready at once.
+At SF 9 the finding window's down results came at most 112, 156 and 184 samples after the window became ready for
+h = -1, 0 and +1 at five channels, against 88, 120 and 144 at four, and step 1 follows about one job, 4.7 samples,
+after its burst opens. A burst found by h = -1 therefore keeps its refinement with about 72 + d samples to spare at
+five channels (96 + d at four). One found by h = +1 would have step 1 picked about 189 samples after its window
+became ready, so at five channels it loses its refinement when d is below about 1 sample and opens from the pairing
+alone, where four channels keep about 39 + d samples. The sweep's own bursts start their down-chirps at least N/8
+after a window and have no frequency drift, so all of them are found by h = -1. All decode in full and none loses
+step 1, and the h = +1 case is derived from the figures, not measured. The design review's probe of the pick rules
+(finding 5.8) had given 190 and 147 samples for h = +1 and 138 and 111 for h = -1. No testbench case measures this
+reach. The five-channel workload pauses its input at each group's opening, so that every refinement window is taken
+under every timing estimate (Testbench cases, Five-channel cases).
 
 Large frequency offsets
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -393,3 +393,5 @@ Records:
   placement and after the clock tree, judged on the five-channel derivative.
 - 2026-12-23-five-channel-first-pass.rst: the five-channel derivative's floorplan, ring 4's read register fence,
   its first full pass with sign-off and the project checks, and its RTL freeze.
+- 2026-12-23-five-channel-reach.rst: refinement step 1's reach in the model's busy sweep at four and five channels,
+  at the nominal rate with every channel busy; no burst of the sweep lost step 1, and the traffic's late finds did.

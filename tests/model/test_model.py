@@ -1,5 +1,6 @@
 """Self-tests of the reference model."""
 
+import collections
 import math
 import os
 import sys
@@ -11,7 +12,7 @@ if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model import arith, casefile, search, signal, system  # noqa: E402
-from model.arith import wrap24  # noqa: E402
+from model.arith import signed24, wrap24  # noqa: E402
 
 
 def test_sine_table():
@@ -772,6 +773,188 @@ def channel_sweep(runs, channels=5):
             rows.append((sf, noisy, job, channel, burst.start % 1.0, values[channel] == burst.symbols,
                          opening_residual(trace, 4 * channel, burst)))
     return rows
+
+
+# Busy sweep
+# Each burst of the sweep runs alone on the last channel, which the search serves last in its turn, while every
+# other channel tracks bursts of its own and all channels take input at the nominal rate.
+BUSY_SHIFT = 12
+BUSY_TRAFFIC = 4
+BUSY_STAGGER = 2.75
+NOMINAL_ROUND = 128
+
+
+def round_pads(channels, round_cycles=NOMINAL_ROUND):
+    """Spacing and the idle cycles after each channel's input, so that a round of inputs takes round_cycles."""
+    extra = round_cycles % channels
+    return round_cycles // channels, [int((channel * extra) % channels < extra) for channel in range(channels)]
+
+
+def busy_stimulus(sf, noisy, job, index, channels=5, round_cycles=NOMINAL_ROUND):
+    """Stimulus of one busy run and its spacing, with burst `index` of the sweep's run as the burst under test.
+
+    The burst keeps the inputs it has in the sweep, after BUSY_SHIFT symbols of its channel's noise, so its windows
+    keep their alignment. Every other channel carries BUSY_TRAFFIC bursts BUSY_STAGGER symbols apart, each 3 dB
+    above the one before, which open before the burst under test arrives and last until after its end."""
+    n_points = 1 << sf
+    bursts, noise, seeds = sweep_bursts(sf, noisy, job)
+    burst = bursts[index]
+    own = signal.channel_inputs(int(2 * (max(other.end for other in bursts) + 8)), [burst], noise=noise[index],
+                                seed=seeds[index])
+    shift = BUSY_SHIFT * n_points
+    moved = signal.Burst(sf, start=burst.start + shift, symbols=burst.symbols, preamble=burst.preamble,
+                         offset=burst.offset, amplitude=burst.amplitude, phase=burst.phase)
+    end = moved.end + 2 * n_points
+    count = int(2 * (end + 8))
+    generator = np.random.default_rng([sf, int(not noisy), job, index, channels])
+    inputs = []
+    for _ in range(channels - 1):
+        first = n_points / 4.0 + float(generator.random()) * n_points
+        traffic = []
+        for k in range(BUSY_TRAFFIC):
+            start = first + k * BUSY_STAGGER * n_points
+            length = int(math.ceil((end - start) / n_points)) - 5
+            symbols = [int(value) for value in generator.integers(0, n_points, length)]
+            traffic.append(signal.Burst(sf, start=start, symbols=symbols, preamble=3, amplitude=300.0 * 2 ** (k / 2.0),
+                                        offset=float(generator.uniform(-n_points / 16.0, n_points / 16.0)),
+                                        phase=float(generator.random())))
+        level = float(generator.uniform(100.0, 150.0)) if noisy else 0.0
+        inputs.append(signal.channel_inputs(count, traffic, noise=level, seed=int(generator.integers(1 << 30))))
+    lead = signal.channel_inputs(2 * shift, [], noise=noise[index], seed=int(generator.integers(1 << 30)))
+    tail = signal.channel_inputs(count - 2 * shift - len(own), [], noise=noise[index],
+                                 seed=int(generator.integers(1 << 30)))
+    inputs.append(lead + own + tail)
+
+    stimulus = system.Stimulus()
+    stimulus.write(system.REG_SEARCH, 0x000102)
+    stimulus.write(system.REG_TRACK, 3)
+    for channel in range(channels):
+        stimulus.write(system.REG_CHAN + channel, 1 | ((sf - 7) << 1))
+    stimulus.idle(32)
+    spacing, pads = round_pads(channels, round_cycles)
+    for sample in range(count):
+        for channel in range(channels):
+            stimulus.sample(channel, *inputs[channel][sample])
+            if pads[channel]:
+                stimulus.idle(pads[channel])
+    stimulus.idle(3000)
+    return stimulus.entries, spacing, moved
+
+
+BusyRow = collections.namedtuple('BusyRow', 'sf noisy job index decoded opening down busy_rows busy_channels '
+                                             'job_drops traffic')
+Opening = collections.namedtuple('Opening', 'hypothesis d step lateness margin')
+
+
+def busy_decoding(sf, noisy, job, index, channels=5, round_cycles=NOMINAL_ROUND):
+    """One busy run as a BusyRow.
+
+    opening is the Opening of the burst under test, or None when it did not open, and traffic holds one for each
+    burst that the other channels opened. An Opening gives h, the hypothesis whose down result opened the burst,
+    and d, how far the finding window starts before the opening's down-chirps. Its step is 'picked' or 'dropped'
+    for refinement step 1, or None when step 1 did not come. Lateness is the level at that pick or drop past the
+    level at which the finding window became ready, and the margin is what the ring's reach of 1,020 samples had
+    left of step 1's window then, negative once dropped. down holds the lateness of the finding window's down
+    results at h = -1, 0 and +1 on the burst's channel (None where one did not come). busy_rows and busy_channels
+    count the other channels' valid rows at the open, and the other channels with at least one."""
+    n_points = 1 << sf
+    test_channel = channels - 1
+    entries, spacing, burst = busy_stimulus(sf, noisy, job, index, channels, round_cycles)
+
+    # The model's search, open, pick and tracker steps are wrapped to see the levels at which they act
+    downs = []
+    opens = []
+    steps = []
+    current = []
+    search_result = system.Demod.search_result
+    open_burst = system.Demod.open_burst
+    issue_tracked = system.Demod.issue_tracked
+    tracker = system.Demod.tracker
+
+    def recording_search_result(model, job):
+        if job.channel == test_channel and job.down and job.epoch == model.search[job.channel].epoch:
+            downs.append((job.window, job.hypothesis, model.level[test_channel]))
+        current[:] = [job]
+        search_result(model, job)
+
+    def recording_open_burst(model, c, start, nu2, job_sf, r_b):
+        before = {row.index for row in model.rows if row.valid}
+        others = [row.index // 4 for row in model.rows if row.valid and row.index // 4 != c]
+        open_burst(model, c, start, nu2, job_sf, r_b)
+        new = [row.index for row in model.rows if row.valid and row.index not in before]
+        if new:
+            opens.append((model.time, c, current[0].window, current[0].hypothesis, start, new[0], len(others),
+                          len(set(others))))
+
+    def recording_issue_tracked(model, row):
+        if row.refine == 1:
+            steps.append((model.time, row.index, 'picked', model.row_window(row), model.level[row.index // 4]))
+        issue_tracked(model, row)
+
+    def recording_tracker(model, job, missed):
+        if missed and job.refine == 1:
+            steps.append((model.time, job.row, 'dropped', job.window, model.level[job.channel]))
+        tracker(model, job, missed)
+
+    system.Demod.search_result = recording_search_result
+    system.Demod.open_burst = recording_open_burst
+    system.Demod.issue_tracked = recording_issue_tracked
+    system.Demod.tracker = recording_tracker
+    try:
+        model = system.run(entries, system.NOMINAL, spacing, channels, refine=True)
+    finally:
+        system.Demod.search_result = search_result
+        system.Demod.open_burst = open_burst
+        system.Demod.issue_tracked = issue_tracked
+        system.Demod.tracker = tracker
+
+    def opening(opened, window, hypothesis, start, row):
+        ready = (window + n_points + 3) // 4 * 4
+        d = signed24(start - 2 * n_points - window)
+        for time, step_row, step, refine_window, level in steps:
+            if step_row == row and time >= opened:
+                return Opening(hypothesis, d, step, signed24(level - ready), 1020 - signed24(level - refine_window))
+        return Opening(hypothesis, d, None, None, None)
+
+    traffic = tuple(opening(opened, window, hypothesis, start, row)
+                    for opened, c, window, hypothesis, start, row, _, _ in opens if c != test_channel)
+    own = [entry for entry in opens if entry[1] == test_channel]
+    if not own:
+        return BusyRow(sf, noisy, job, index, False, None, (None, None, None), None, None, model.job_drops, traffic)
+    opened, _, window, hypothesis, start, row, busy_rows, busy_channels = own[0]
+    down = tuple(next((signed24(level - (window + n_points + 3) // 4 * 4) for down_window, h, level in downs
+                       if down_window == window and h == hypothesis_index), None) for hypothesis_index in (-1, 0, 1))
+    values = [(record.word >> 14) & 511 for record in model.delivered
+              if record.kind == 'symbol' and record.row == row and record.enter_time >= opened]
+    return BusyRow(sf, noisy, job, index, values[:len(burst.symbols)] == burst.symbols,
+                   opening(opened, window, hypothesis, start, row), down, busy_rows, busy_channels, model.job_drops,
+                   traffic)
+
+
+def busy_sweep(runs, channels=5, round_cycles=NOMINAL_ROUND):
+    """busy_decoding rows of each burst of the given runs of the sweep. runs holds (SF, noisy, job)."""
+    return [busy_decoding(sf, noisy, job, index, channels, round_cycles)
+            for sf, noisy, job in runs for index in range(4)]
+
+
+def busy_verdict(rows, channels, rate=0.95):
+    """Failures of a set of busy_sweep rows: a decode rate below rate at any SF and noise setting, or a burst under
+    test that opened while another channel had no tracked burst, which would not test the load that the sweep
+    states."""
+    failures = []
+    for sf in sorted({row.sf for row in rows}):
+        for noisy in (False, True):
+            group = [row for row in rows if row.sf == sf and row.noisy == noisy]
+            if not group:
+                continue
+            decoded = sum(row.decoded for row in group)
+            if decoded < rate * len(group):
+                failures.append('SF %d %s decodes %d of %d bursts'
+                                % (sf, 'noise' if noisy else 'clean', decoded, len(group)))
+    idle = [row for row in rows if row.busy_channels is not None and row.busy_channels < channels - 1]
+    if idle:
+        failures.append('%d bursts opened while another channel tracked no burst' % len(idle))
+    return failures
 
 
 def channel_verdict(rows, rate=0.95):
