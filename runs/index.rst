@@ -347,6 +347,15 @@ macro area reported by OpenROAD.
      - 0
      - not routed
      - 2,316,943
+   * - five-channel derivative, drop counter fenced (trial)
+     - working tree after 5652ce5, the fence of beae99f
+     - clock tree
+     - +0.265
+     - 0
+     - +0.042
+     - not routed
+     - not routed
+     - 2,313,338
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -395,3 +404,7 @@ Records:
   its first full pass with sign-off and the project checks, and its RTL freeze.
 - 2026-12-23-five-channel-reach.rst: refinement step 1's reach in the model's busy sweep at four and five channels,
   at the nominal rate with every channel busy; no burst of the sweep lost step 1, and the traffic's late finds did.
+- 2026-12-23-five-channel-rtl-index.rst: the derivative's rtl failure found on the synthesized netlist, its cause
+  (channel numbers past the open path's arrays) and the fix that keeps the four-channel netlist as released.
+- 2026-12-23-clk-smp-drop-counter.rst: the derivative's clk_smp skew traced to the drop counter at the east end,
+  and its fence at the front end.
