@@ -451,14 +451,11 @@ smp_chan accepts tag 4, and the ID register reads 0x474435 (interface specificat
 it in ``build/glacier_demod_5ch`` and writes its views to ``build/glacier_demod_5ch/views/``.
 
 The four-channel column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
-release 1.1. The figures of the derivative come from its first full pass (make signoff_5ch at 9e7c28e), whose flow
-stages read the files of that commit. Its views were written from the same RTL and flow scripts, and their README
-names b36584f. That pass predates the derivative's own identifier, so its netlist still returns 0x474430. It ended
-in SIGNOFF FAIL on two checks, mutants (25 of 30 mutants caught, 83.3% against at least 85%) and rtl (1,232 of
-11,727 registers whose next states differ from the RTL), and of the project's checks the clock tree check failed on
-clk_smp skew (Clocks below), so the derivative is not signed off. The floorplan, clocking, controller, reset, scan
-shift, views and setup margin checks passed, each with its failing input caught. ``make check_views_5ch`` read every
-view back and found every timing model within 0.020 ns of flat timing.
+release 1.1. The derivative's column gives release 1.4 (release run of 049b350, ``make signoff_5ch``), whose views
+carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed item, the mutant check (25 of 30
+mutants caught, 83.3% against at least 85%), so the derivative is not signed off, though its layout meets every
+limit. Every project check passed, each with its failing input caught, and ``make check_views_5ch`` read every view
+back and found every timing model within 0.020 ns of flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +486,24 @@ view back and found every timing model within 0.020 ns of flat timing.
      - 1,514 (chain 0) or 1,515 flops each, 1,196 and 1,197
    * - Power at the workload, typical corner
      - 45.32 mW, 17.70 mW of it in the clock network
-     - 49.10 mW, 19.53 mW of it in the clock network
+     - 48.60 mW, 18.97 mW of it in the clock network
 
 The derivative's pins are not fixed from an earlier release. The pin placer places them within the spans at each
 build, and the exact places are those in the LEF of the build that the chip takes. The north span is the
 four-channel one, centred on the A-B channel. The south span starts one channel east of ring 4, the last macro of
 the south row, and runs to the east end of the core. The west span runs between the tallest macros of the two rows,
-which the taller core moves 52.92 um up (floorplan stage of the first full pass). The straps keep their positions,
+which the taller core moves 52.92 um up (floorplan stage of the release 1.4 run). The straps keep their positions,
 strap k centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD) for k = 0 to 51, and sign-off's IR-drop check fed
-each rail over its 52 TopMetal1 shapes and read 0.079% on VDD and 0.078% on VSS at the workload, under a thirtieth
+each rail over its 52 TopMetal1 shapes and read 0.086% on VDD and 0.080% on VSS at the workload, under a thirtieth
 of the 3% that the chip and the block share.
 
 Power comes from sign-off's power check on the derivative's workload run (``workload_5ch``, SF 9 on all five
-channels and 20 tracked bursts), in func mode at the typical corner: 49.10 mW against the limit of 60 mW, of which
-19.53 mW in the clock network, 17.69 mW in registers, 6.98 mW in the SRAMs and 4.91 mW in logic. The same run
+channels and 20 tracked bursts), in func mode at the typical corner: 48.60 mW against the limit of 60 mW, of which
+18.97 mW in the clock network, 17.52 mW in registers, 6.98 mW in the SRAMs and 5.14 mW in logic (by tree level,
+scripts/power_levels.py). The same run
 measured an engine load of 72% and 2,644 cycles for a 512-point transform.
 
-``make check_clock_tree`` on the derivative's routed block (first full pass) reads these arrivals, from the block's
+``make check_clock_tree`` on the derivative's routed block (release 1.4 run) reads these arrivals, from the block's
 clock port with the controller included and the controllers' own flops left out:
 
 .. list-table::
@@ -519,47 +517,46 @@ clock port with the controller included and the controllers' own flops left out:
    * - clk_core
      - func, capture
      - slow
-     - 2.213 to 2.620
-     - 0.407
+     - 2.196 to 2.588
+     - 0.392
    * - clk_core
      - func, capture
      - fast
-     - 0.911 to 1.073
-     - 0.162
+     - 0.894 to 1.071
+     - 0.177
    * - clk_core
      - shift
      - slow
-     - 2.056 to 2.463
-     - 0.407
+     - 2.030 to 2.422
+     - 0.392
    * - clk_core
      - shift
      - fast
-     - 0.850 to 1.011
-     - 0.161
+     - 0.829 to 1.007
+     - 0.178
    * - clk_smp
      - func, capture
      - slow
-     - 1.565 to 2.393
-     - 0.828
+     - 1.527 to 1.788
+     - 0.261
    * - clk_smp
      - func, capture
      - fast
-     - 0.618 to 0.936
-     - 0.318
+     - 0.604 to 0.704
+     - 0.100
    * - clk_smp
      - shift
      - slow
-     - 1.401 to 2.229
-     - 0.828
+     - 1.375 to 1.636
+     - 0.261
    * - clk_smp
      - shift
      - fast
-     - 0.554 to 0.872
-     - 0.318
+     - 0.544 to 0.644
+     - 0.100
 
-Insertion delay is met everywhere, and the latest clk_core pins arrive 80 ps inside the 2.7 ns limit. clk_smp misses
-the 0.6 ns skew limit at the slow corner in every mode, with the earliest pin in the normalizer
-(``u_front_end.u_normalizer.shifted_q[5]``) and the latest in the decimator's delay lines
-(``u_front_end.u_decimator.line_q[798]``), so a neighbour on clk_smp cannot yet take these figures as final. Port
-budgets count from the mean arrival at the registers on port paths, as for the four-channel block. In that pass it
-is 2.329 ns for clk_core and 2.145 ns for clk_smp at the slow corner in func (sign-off's clocks check).
+Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 112 ps inside the 2.7 ns limit.
+clk_smp's registers all lie at the front end now, its drop counter included, so its tree spans columns A and B only.
+Port budgets count from the mean arrival at the registers on port paths, as for the four-channel block. In the
+release 1.4 run it is 2.353 ns for clk_core and 1.644 ns for clk_smp at the slow corner in func (sign-off's clocks
+check).

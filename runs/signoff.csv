@@ -17,20 +17,20 @@ glacier_demod,timed_endpoints,90071
 glacier_demod,wire_length_um,4.39603e+06
 glacier_demod_5ch,bench_engine_load_pct,72
 glacier_demod_5ch,bench_fft512_cycles,2644
-glacier_demod_5ch,cell_area_um2,1.56723e+06
+glacier_demod_5ch,cell_area_um2,1.56661e+06
 glacier_demod_5ch,core_area_um2,3.75507e+06
 glacier_demod_5ch,die_area_um2,3.86358e+06
 glacier_demod_5ch,engine_load_pct,72
-glacier_demod_5ch,excepted_endpoints,15928
+glacier_demod_5ch,excepted_endpoints,15896
 glacier_demod_5ch,exceptions,37
-glacier_demod_5ch,hold_slack_ns,0.041639
+glacier_demod_5ch,hold_slack_ns,0.059957
 glacier_demod_5ch,max_delays_ns,73.888
 glacier_demod_5ch,period_ns,6.944
-glacier_demod_5ch,power_mw,49.1001
-glacier_demod_5ch,setup_slack_ns,0.149359
-glacier_demod_5ch,synth_cells,138174
+glacier_demod_5ch,power_mw,48.6046
+glacier_demod_5ch,setup_slack_ns,0.210268
+glacier_demod_5ch,synth_cells,138893
 glacier_demod_5ch,timed_endpoints,98579
-glacier_demod_5ch,wire_length_um,5.25421e+06
+glacier_demod_5ch,wire_length_um,5.25776e+06
 glacier_demod_eco,bench_engine_load_pct,57
 glacier_demod_eco,bench_fft512_cycles,2644
 glacier_demod_eco,cell_area_um2,1.34586e+06
