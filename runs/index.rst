@@ -356,6 +356,24 @@ macro area reported by OpenROAD.
      - not routed
      - not routed
      - 2,313,338
+   * - release 1.4 run, five-channel derivative (SIGNOFF OPEN: mutants pending; release 1.4)
+     - 049b350
+     - sign-off
+     - +0.210
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 2,318,224
+   * - four-channel block at the release 1.4 commit (SIGNOFF FAIL: gatesim time-outs under load)
+     - 049b350
+     - sign-off
+     - +0.172
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2,093,278
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -408,3 +426,5 @@ Records:
   (channel numbers past the open path's arrays) and the fix that keeps the four-channel netlist as released.
 - 2026-12-23-clk-smp-drop-counter.rst: the derivative's clk_smp skew traced to the drop counter at the east end,
   and its fence at the front end.
+- 2026-12-24-release-1-4.rst: the release 1.4 run of the five-channel derivative and the four-channel block's run
+  at the same commit, with both sign-offs and the project checks.
