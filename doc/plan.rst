@@ -2012,7 +2012,9 @@ register leaves the front end's region. The counter's Gray code crosses the stri
 first stages, which lies on the crossing and is bounded by its maximum delay of one clk_core period, like the
 crossing's other paths. At the clock tree stage (placement estimates) clk_smp then reads 1.661 to 1.936 ns, a spread
 of 0.275 ns, against 1.769 to 2.636 ns without the fence (run record, clk_smp skew at five channels). The fence is
-set in the derivative only, and the floorplan check holds it.
+set in the derivative only, and the floorplan check holds it. On the routed block of the release run (049b350,
+``make check_clock_tree``) clk_smp reads 1.527 to 1.788 ns at the slow corner in func (skew 0.261 ns, 0.100 ns at
+the fast corner) and clk_core 2.196 to 2.588 ns (skew 0.392 ns, 0.177 ns at the fast corner).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -2078,22 +2080,22 @@ part by part.
 
 The estimate left about 8 mW to the 60 mW limit. Sign-off's power check on ``workload_5ch`` in the derivative's
 first full pass (``make signoff_5ch`` at 9e7c28e, func mode, typical corner) then read 49.10 mW, 10.9 mW under the
-limit. The clock network came out 0.9 mW above the estimate and the registers and the rest 3.4 mW below it.
+limit. The clock network came out 0.9 mW above the estimate and the registers and the rest 3.4 mW below it. The
+release run (049b350) read 48.60 mW, 18.97 mW of it in the clock network, which lost the clk_smp remote feed.
 
 Open points
 ~~~~~~~~~~~
 
-The derivative's first full pass (``make signoff_5ch`` at 9e7c28e) ended in SIGNOFF FAIL, so the derivative is not
-signed off. These points are open:
+The derivative's release run (``make signoff_5ch`` at 049b350) ended SIGNOFF OPEN with one item, so the derivative
+is not signed off:
 
-- Sign-off's mutant check caught 25 of the 30 mutants drawn over all modules (83.3%, at least 85% required).
-- Sign-off's rtl check found 1,232 of 11,727 registers of the final netlist whose next states differ from the RTL.
-  The cause has not been traced.
-- clk_smp misses the 0.6 ns skew limit at the slow corner in every mode (0.828 ns, Clock trees at five channels).
-- That pass predates the derivative's identifier (f364fbf), whose RTL went only through global routing.
-- ``make signoff`` builds and checks the four-channel block only, and the derivative's run is ``make signoff_5ch``.
-- No testbench case measures the reach of refinement step 1 at five channels (Known limitations, Refinement reach at
-  five channels).
+- Sign-off's mutant check caught 25 of the 30 mutants drawn over all modules (83.3%, at least 85% required). The
+  survivors are argued against this configuration's RTL (Mutant survivors).
+- No testbench case measures the reach of refinement step 1 at five channels. The model's busy sweep does (Known
+  limitations, Refinement reach at five channels).
+
+The first full pass's other misses are closed: the rtl check passes since the open logic's channel index was
+fixed, and clk_smp's skew is 0.261 ns since the drop counter was fenced (Clock trees at five channels).
 
 The project's checks
 --------------------
