@@ -505,7 +505,12 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - ``make equiv_release`` (5ea29f4): at 6d6c5c9 the two netlists were identical text and 62,424 equivalence
        cells were proven in 701 s. ``make equiv_release_test`` fails on a NAND2 turned into a NOR2 (one unproven
        cell, at cad009c). After the identifier change the netlist is again identical text, and all 62,613 cells
-       are proven (b72d6a5, 784 s). The proof is not in CI or ``make signoff``.
+       are proven (b72d6a5, 784 s). The scheduler's change for the derivative (c18a38c) is taken with the
+       derivative's define only, because a change written with a parameter test gave the four-channel netlist
+       129,158 cells against release 1.3's 129,598. At the release commit 049b350 the four-channel netlist is
+       identical text to release 1.3's, ``make signoff`` reproduces release 1.3's figures to the last digit and
+       ends with ``make equiv_release``: "NETLIST EQUIVALENCE PASS", all 62,613
+       cells proven (1,799 s under load).
    * - 5.3
      - The open points call the first synthesis 79 cells over the derivative's limit of 66,000. Sign-off reads that
        setting as the planned count and bars 1.5 times it, and the release 1.3 run reads "62181 cells (at most
@@ -554,8 +559,9 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - ``make ci`` runs both configurations side by side (c1a8f17, 2e6cfa3), the reset simulation reads the
        configuration's design file (4ced083, 21 of 21 reads), and the scan shift (dbcbfc8), floorplan check
        (6291da2), controller simulation and clocking check cover the derivative. In the first full pass the
-       floorplan, clocking, controller and reset checks pass. ``make signoff`` still builds the four-channel
-       block only, and CI's time with both configurations against the 20-minute aim is not recorded here.
+       floorplan, clocking, controller and reset checks pass. The release 1.4 run (``make signoff_5ch`` at
+       049b350) ran every project check on the derivative and all passed, each with its failing input. CI with both
+       configurations passed in 810 s in a clean clone of 800b046 with an empty HOME.
    * - 5.7
      - The section says that ring 4's read data leaves the register at the macro pins, and Floorplan and power grid
        says that we set no fences. The flow at 121505c fences ring 4's read register in five rows along its
@@ -572,8 +578,9 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
        ``make check_floorplan_5ch`` passes with 64 of 64 read registers in the region and none outside its box.
        ``make check_floorplan_test_5ch`` moves one register a row above the box and reports "check_floorplan
        failed on the read register moved out of ring 4's fence, as it must", after CHECK FLOORPLAN FAIL with that
-       one miss. The four-channel check and its test have not been run since, because no four-channel placed
-       database was built.
+       one miss. The drop counter's fence (beae99f) is held the same way, and ``make check_floorplan_test_5ch``
+       also fails on a counter register moved out of it. In the release runs of 049b350 the derivative reads both
+       fences with every register inside, and the four-channel check passes with "Ring fences: none set" and "Drop counter fence: none set".
    * - 5.8
      - At SF 9 step 1 of a burst must be picked within 188 + d samples of its finding window becoming ready, for a
        window that starts d samples before the down-chirps (Known limitations). Five channels enabled together
@@ -605,7 +612,8 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - First full pass: setup in func and capture at the slow corner +0.149 ns after routing and the ECO stage
        over every path group, recovery included, and sign-off's recovery slack +1.861 ns (func, slow). The
        -0.108 ns path of the first placement ends at the data pin of ``sample_reset_event`` through 16 rebuffer
-       cells, not at a reset pin.
+       cells, not at a reset pin. Release 1.4 run (049b350): setup +0.210 ns in func and capture after the ECO
+       stage, placement at -0.036 ns.
    * - 5.10
      - The integration notes give the four-channel outline, pins and supplies only. The derivative's pins are
        placed by the pin placer in new spans (south x = 3,186.16 to 3,921.12 um, west along a band 53 um higher),
@@ -616,7 +624,7 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - Integration notes, Five-channel derivative, from the first full pass (outline, pin spans from its
        floorplan, straps, chains, clock arrivals and power). ``make check_views_5ch`` in that pass: every
        view read back, and every model within 0.020 ns of flat timing. ``make check_views_test_5ch`` fails on every
-       bad view.
+       bad view. The notes now give release 1.4's figures (release 1.4 run of 049b350).
    * - 5.11
      - Power at five channels gives no estimate against 60 mW. Release 1.3's 45.32 mW scaled by about 5% for the
        clock network, about 15% for the registers and 72/57 for the SRAMs and logic gives about 50 to 53 mW, so no
@@ -624,7 +632,8 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - editorial
      - The section derives its estimate, marks it as one and names the run that measures it.
      - Estimate about 52 mW in the specification. Sign-off's power on ``workload_5ch`` in the first full pass:
-       49.10 mW, 19.53 mW of it in the clock network.
+       49.10 mW, 19.53 mW of it in the clock network. Release 1.4 run (049b350): 48.60 mW, 18.97 mW of it in the
+       clock network.
    * - 5.12
      - With the tags in turn, every channel's input count turns even on the same five consecutive inputs, so
        decimator outputs come 25 or 26 clk_smp cycles apart, not the 51 that the section gives (8 still fits).

@@ -219,7 +219,9 @@ Not run or not met
   --release`` cannot pass while the row stands.
 - The four-channel gatesim time-outs above: its rerun alone on the same build was stopped after a few minutes
   to leave the machine to the derivative's ``--release`` read, and was not run again.
-- The derivative's bench time alone on an idle machine was not measured at 049b350 (41 s in the loaded run).
+- The derivative's bench alone on an idle machine, after the runs (``signoff run --only bench`` at 049b350), read
+  38.3 s of simulation (24 s wall), against 41 s in the loaded run and 29.7 s at 83f2c7d on an earlier machine.
+  The four-channel bench was not timed alone.
 - The first ``--release`` read, started beside the record run, was stopped at 01:49 when the machine reached a
   load of 30, so that the record run's gatesim would not time out, and started again at 02:07.
 - No bench case measures refinement step 1's reach at the nominal rate (the model's busy sweep does, run record

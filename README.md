@@ -34,7 +34,7 @@ beside the four-channel block, which stays as release 1.3 built it.
 | Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table |
 | Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer |
 | Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 |
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches |
 | Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% |
@@ -276,8 +276,12 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of daf3481 with an empty HOME, on the
-whole machine with nothing else running, `.ci/run` passed in 11 min 8 s (668 s): the shared part in 245 s, the
+Both configurations stay in CI and run at the same time. In a clean clone of 800b046 (the release 1.4 commit
+049b350 with documents on top) with an empty HOME, `.ci/run` passed in 13 min 30 s (810 s): the shared part in
+346 s, the four-channel block in 737 s and the derivative in 810 s, whose mutant check ended OPEN on its row. For
+its first few minutes the machine also ran the end of the derivative's `--release` read, at a load of about 17.
+Before that, in a clean clone of daf3481, on the whole machine with nothing else running, it passed in 11 min 8 s
+(668 s): the shared part in 245 s, the
 four-channel block in 596 s and the derivative in 668 s, whose mutant check ended OPEN on its row in
 signoff/pending. The clean clone of b72d6a5 before it failed on the derivative's four-state reset simulation, which
 still expected the four-channel identifier. An earlier run of b125bc4, held to 4 cores of a loaded machine, took
