@@ -493,7 +493,8 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - The derivative's bench runs its own cases (``NAME_5ch``). ``workload_5ch`` runs at ``+spacing=25`` with 20
        rows (26, 25, 26, 25 and 26 cycles a round) and measured engine_load_pct 72 and fft512_cycles 2644 in
        sign-off's bench check on the derivative from 417f1e2 on, again in the first full pass (``make
-       signoff_5ch`` at 9e7c28e). Sign-off's power on that run: 49.10 mW (same pass).
+       signoff_5ch`` at 9e7c28e). Sign-off's power on that run: 49.10 mW (same pass), and 48.60 mW in the release
+       1.4 run (049b350), with the same 72% and 2,644 cycles.
    * - 5.2
      - The four-channel block must stay as released, and nothing shows that it does. Any later change for the
        derivative in the common RTL (a register on ring 4's paths, an identifier, a cut for size) can move the
@@ -520,7 +521,7 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - The section states the size bar as sign-off applies it and drops the open point. The RTL is not cut for
        size. A project goal of 66,000 would need a reason of its own.
      - Sign-off's size check in the first full pass: "66077 cells (at most 99000), buffers and ties aside;
-       66000 planned". The open point is dropped.
+       66000 planned". The open point is dropped. Release 1.4 run (049b350): "66447 cells (at most 99000)".
    * - 5.4
      - Both configurations return ID 0x474430, and the interface specification tells them apart by 0x0C, which
        reads 0x000004 after reset only in the derivative. After a write of 0 to CHAN 4 (channel 4 off at SF 7) the
@@ -534,7 +535,8 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
        four-state reset simulation, which reads 0x00 (daf3481). ``sf7_basic_5ch`` now writes 0 to CHAN 4, reads
        0 back and then reads 0x474435 from 0x00, each against the model's response. Sign-off's bench check on
        5652ce5 with that case passes all 12 runs (``signoff run signoff/glacier_demod_5ch.toml --only bench``):
-       "PASS  bench  17 of 17 items passed, 46 s". The first full pass predates f364fbf.
+       "PASS  bench  17 of 17 items passed, 46 s". The first full pass predates f364fbf. The release 1.4 run
+       (049b350) passes the bench and gatesim with that case on the final netlist.
    * - 5.5
      - The scan shift simulation shifts for 1,500 clk_scan cycles (The project's checks). The derivative's clk_core
        chains hold 1,514 and 1,515 flops in its first scan stage (6d6c5c9), against 1,424 at four channels, so a
@@ -546,7 +548,7 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
        derivative's placed database it passes on all eight chains (six of 1,514 and 1,515 clk_core flops, 1,196
        and 1,197 clk_smp) and both broken copies fail on their chains (dbcbfc8). On the routed netlist of the
        first full pass ``make scan_shift_5ch`` passes with 1,643 shift cycles, and ``make scan_shift_test_5ch``
-       sees both broken copies fail on exactly their chains.
+       sees both broken copies fail on exactly their chains. The release 1.4 run (049b350) reads the same.
    * - 5.6
      - Only the four-channel block is in continuous integration and in ``make signoff``. CI runs ``make ci``, which
        takes the four-channel configuration, and the four-state reset simulation reads the four-channel design
