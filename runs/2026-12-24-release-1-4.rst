@@ -217,8 +217,11 @@ Not run or not met
 
 - Both sign-offs end open on the mutant check, so neither configuration is signed off, and ``signoff run
   --release`` cannot pass while the row stands.
-- The four-channel gatesim time-outs above: its rerun alone on the same build was stopped after a few minutes
-  to leave the machine to the derivative's ``--release`` read, and was not run again.
+- The four-channel ``make signoff`` itself ends with those gatesim time-outs. A first rerun of gatesim alone was
+  stopped after a few minutes to leave the machine to the derivative's ``--release`` read. Run again on the same
+  build once the derivative's runs and CI had ended (``signoff run signoff/glacier_demod.toml --only gatesim``),
+  it passed: ``PASS  gatesim  24 of 24 items passed, 1635 s``, the final netlist's ``half_bin`` runs taking up to
+  1,265 s of wall time.
 - The derivative's bench alone on an idle machine, after the runs (``signoff run --only bench`` at 049b350), read
   38.3 s of simulation (24 s wall), against 41 s in the loaded run and 29.7 s at 83f2c7d on an earlier machine.
   The four-channel bench was not timed alone.

@@ -177,7 +177,8 @@ release 1.3's, and `make signoff` at 049b350 reproduced release 1.3's stages and
 proved all 62,613 equivalence cells of the two netlists equal (`NETLIST EQUIVALENCE PASS`, 1,799 s under load).
 That run's sign-off ended SIGNOFF FAIL on gatesim alone: two of its 24 runs gave no verdict within sign-off's 20
 minutes while it ran under `nice -n 10` beside the derivative's run at a load of about 30, runs that passed on the
-same netlist in release 1.3's run. Its rerun alone was stopped to leave the machine to the derivative.
+same netlist in release 1.3's run. Run again alone on the same build after the derivative's runs (`signoff run
+--only gatesim` of 049b350), gatesim passed all 24 runs in 1,635 s.
 
 The release 1.4 run ended SIGNOFF OPEN glacier_demod_5ch, 28 checks passed with the mutant check open on its row,
 and every project check passed (`make signoff: every check passed`). The derivative's outline is its RTL freeze's,
