@@ -77,7 +77,7 @@ $(BUILD_DIR)/place_global/inputs.sha256: $(BUILD_DIR)/scan/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/place_global.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/place_global/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(MODE_SDCS))
@@ -189,8 +189,10 @@ check_views: $(VIEW_DIR)/done
 
 # The check must fail on each bad view, with the lines that its case file expects. Each case
 # runs only the part that it breaks, the timing part for func at the slow corner.
+# The derivative has no spare cells, so its spare list case removes the line that says so
+VIEW_SPARES_CASE := $(if $(filter glacier_demod,$(DESIGN)),views_spares_moved_cell,views_spares_none_removed)
 VIEW_CHECK_CASES := views_lef_missing_pin views_liberty_skewed_arc views_netlist_missing_cell \
-  views_sdc_missing_port views_scan_swapped_flops
+  views_sdc_missing_port views_scan_swapped_flops $(VIEW_SPARES_CASE)
 
 check_views_test: $(VIEW_DIR)/done
 	@failed=0; \
@@ -223,7 +225,8 @@ check_floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 
 # The check must fail on a macro turned against its row and on a stream pin west of the south row's last
 # macro, and name each. At five channels the settings fence ring 4's read register and the drop counter, and
-# the check must also fail on one register moved out of each fence. The cases run at once.
+# the check must also fail on one register moved out of each fence. At four channels it must fail on a spare
+# island removed from the middle of the band. The cases run at once.
 check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	@CHECK_OVERRIDE=tests/cases/floorplan_rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/check_floorplan_test.log 2>&1 & rotated=$$!; \
@@ -234,6 +237,10 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	    > $(BUILD_DIR)/check_floorplan_fence_test.log 2>&1 & fence=$$!; \
 	  CHECK_OVERRIDE=tests/cases/floorplan_drop_fence_missing.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD_DIR)/check_floorplan_drop_test.log 2>&1 & drop=$$!; \
+	fi; \
+	if [ "$(CHANNELS)" = 4 ]; then \
+	  CHECK_OVERRIDE=tests/cases/floorplan_spare_island_missing.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/check_floorplan_spare_test.log 2>&1 & spare=$$!; \
 	fi; \
 	wait $$rotated && status=0 || status=$$?; \
 	wait $$pin && pin_status=0 || pin_status=$$?; \
@@ -270,12 +277,41 @@ check_floorplan_test: $(BUILD_DIR)/place/$(DESIGN).odb
 	    echo "check_floorplan did not report the drop counter register moved out of its fence"; failed=1; \
 	  fi; \
 	fi; \
+	if [ "$(CHANNELS)" = 4 ]; then \
+	  wait $$spare && spare_status=0 || spare_status=$$?; \
+	  grep "MISS\|CHECK FLOORPLAN" $(BUILD_DIR)/check_floorplan_spare_test.log || true; \
+	  if [ $$spare_status -ne 0 ] && grep -q "^MISS: 58 spare islands, the specification's 59" $(BUILD_DIR)/check_floorplan_spare_test.log \
+	      && grep -q "^MISS: largest distance from the rows to a spare island [0-9.]* um at [0-9.]* [0-9.]* ([0-9.]* um with the grid's bound), over the reach of [0-9.]* um" \
+	      $(BUILD_DIR)/check_floorplan_spare_test.log && grep -q "^CHECK FLOORPLAN FAIL: 2 misses" $(BUILD_DIR)/check_floorplan_spare_test.log; then \
+	    echo "check_floorplan failed on the spare island removed from the middle of the band, as it must"; \
+	  else \
+	    echo "check_floorplan did not report the spare island removed from the middle of the band"; failed=1; \
+	  fi; \
+	fi; \
 	exit $$failed
 
 # Every fast-domain clock pin behind its controller, on the synthesized netlist unless CHECK_NETLIST names another
 .PHONY: check_clocking controller_checks
 check_clocking: $(BUILD_DIR)/synth/$(DESIGN).v
 	sta -no_init -exit scripts/check_clocking.tcl
+
+# The clocking check must fail on a register clocked from a tie-low net, a spare's where the netlist has spares,
+# and on a spare flop whose scan enable is in use, and name both. CHECK_NETLIST names a layout netlist as above.
+.PHONY: check_clocking_test
+check_clocking_test: $(BUILD_DIR)/synth/$(DESIGN).v
+	@CHECK_OVERRIDE=tests/cases/clocking_spare_tied_register.tcl sta -no_init -exit scripts/check_clocking.tcl \
+	  > $(BUILD_DIR)/check_clocking_test.log 2>&1 && status=0 || status=$$?; \
+	grep "^Case\|^OFFENDING\|^CLOCKING" $(BUILD_DIR)/check_clocking_test.log; \
+	if grep -q "^Case: spare_[0-9]*_[0-9]*/SCE moved onto scan_en" $(BUILD_DIR)/check_clocking_test.log; then offending=2; else offending=1; fi; \
+	if [ $$status -ne 0 ] && grep -q "^OFFENDING .*/CLK (.*): clock from constant .*/L_LO (sg13g2_tielo), not through a controller" \
+	    $(BUILD_DIR)/check_clocking_test.log \
+	  && { [ $$offending = 1 ] || grep -q "^OFFENDING spare_[0-9]*_[0-9]*/CLK (sg13g2_sdfrbpq_1): spare flop with its clock tied" \
+	    $(BUILD_DIR)/check_clocking_test.log; } \
+	  && grep -q "^CLOCKING FAIL: $$offending offending" $(BUILD_DIR)/check_clocking_test.log; then \
+	  echo "check_clocking failed on the tied register clock, as it must"; \
+	else \
+	  echo "check_clocking did not report the tied register clock"; exit 1; \
+	fi
 
 # Controller simulation, and the clocking check on a small design with its failing inputs. Neither reads the
 # top level, so both configurations run the same simulation.
@@ -366,6 +402,37 @@ check_setup_margin_test:
 	  echo "check_setup_margin did not report the edited slack"; exit 1; \
 	fi
 
+# Worst func-mode setup endpoints at the slow corner by class, on the global-route database (parasitics
+# from a global route of its placement) or on the ECO database with the ECO stage's slow-corner SPEF
+.PHONY: setup_classes setup_classes_test
+SETUP_CLASSES_ODB := $(if $(filter route_global eco,$(STAGE)),$(BUILD_DIR)/$(STAGE)/$(DESIGN).odb)
+SETUP_CLASSES_SPEF := $(if $(filter eco,$(STAGE)),$(BUILD_DIR)/eco/nominal_slow.spef)
+
+setup_classes: $(SETUP_CLASSES_ODB)
+	@if [ -z "$(SETUP_CLASSES_ODB)" ]; then echo "setup_classes: STAGE must be route_global or eco"; exit 1; fi; \
+	mkdir -p $(BUILD_DIR)/$(STAGE)/reports; \
+	CLASSES_ODB=$(SETUP_CLASSES_ODB) CLASSES_SPEF=$(SETUP_CLASSES_SPEF) \
+	  CLASSES_OUT=$(BUILD_DIR)/$(STAGE)/reports/setup_classes.rpt \
+	  $(OPENROAD) scripts/setup_endpoint_classes.tcl > $(BUILD_DIR)/$(STAGE)/setup_classes.log 2>&1 && status=0 || status=$$?; \
+	grep "^SETUP CLASSES" $(BUILD_DIR)/$(STAGE)/setup_classes.log || tail -n 20 $(BUILD_DIR)/$(STAGE)/setup_classes.log; \
+	exit $$status
+
+# The script must stop on a database that does not exist and on constraints without a clock
+setup_classes_test: $(BUILD_DIR)/eco/$(DESIGN).odb
+	@dir=$(BUILD_DIR)/setup_classes_test; rm -rf $$dir; mkdir -p $$dir; \
+	CLASSES_ODB=$$dir/missing.odb CLASSES_OUT=$$dir/missing.rpt \
+	  $(OPENROAD) scripts/setup_endpoint_classes.tcl > $$dir/missing.log 2>&1 && missing=0 || missing=$$?; \
+	CLASSES_ODB=$< CLASSES_SPEF=$(BUILD_DIR)/eco/nominal_slow.spef CLASSES_SDC=tests/cases/setup_classes_no_clock.sdc \
+	  CLASSES_OUT=$$dir/no_clock.rpt $(OPENROAD) scripts/setup_endpoint_classes.tcl > $$dir/no_clock.log 2>&1 \
+	  && no_clock=0 || no_clock=$$?; \
+	grep -h "^SETUP CLASSES" $$dir/missing.log $$dir/no_clock.log; \
+	if [ $$missing -ne 0 ] && grep -q "^SETUP CLASSES FAIL: .*missing.odb is not readable" $$dir/missing.log \
+	  && [ $$no_clock -ne 0 ] && grep -q "^SETUP CLASSES FAIL: .*setup_classes_no_clock.sdc defines no clock" $$dir/no_clock.log \
+	  && [ ! -e $$dir/missing.rpt ] && [ ! -e $$dir/no_clock.rpt ]; then \
+	  echo "setup_endpoint_classes failed on both bad inputs, as it must"; \
+	else \
+	  echo "setup_endpoint_classes did not stop on a bad input"; exit 1; \
+	fi
 # The clock tree stage must stop on a hold miss in one of sign-off's modes that it may not mend, and its
 # mode report must list the missed endpoints. It runs in a folder of its own whose place/ is this build's.
 .PHONY: modes_test
@@ -530,6 +597,7 @@ ci_configuration:
 	  > $(BUILD_DIR)/ci/early.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory -j3 --output-sync=target check_floorplan flow_checks_test check_floorplan_test || status=1; \
 	sta -no_init -exit scripts/check_clocking.tcl || status=1; \
+	$(MAKE) --no-print-directory check_clocking_test || status=1; \
 	wait $$early || status=1; \
 	cat $(BUILD_DIR)/ci/early.log; \
 	wait $$function || status=1; \
@@ -652,12 +720,16 @@ signoff_release: $(BUILD_DIR)/views/done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check_floorplan_test || status=1; \
 	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v sta -no_init -exit scripts/check_clocking.tcl || status=1; \
+	CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v $(MAKE) --no-print-directory check_clocking_test || status=1; \
 	tests/controller/run.sh || status=1; \
 	for check in reset_four_state reset_four_state_test check_clock_tree check_clock_tree_test scan_shift scan_shift_test \
 	    check_views check_views_test check_setup_margin check_setup_margin_test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	for stage in route_global eco; do $(MAKE) --no-print-directory setup_classes STAGE=$$stage || status=1; done; \
+	$(MAKE) --no-print-directory setup_classes_test || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff_release: every check passed"; else echo "make signoff_release: some checks failed, see above"; fi; \
 	exit $$status
 

@@ -1600,6 +1600,296 @@ configuration's frozen table with the reason. The release 1.1 run added 170 cell
 register and 7 buffers for fanout) and removed 95, moved and resized none of the 1.0 cells, and sign-off counted
 477 nets routed again, of the 328 whose wires the script destroyed (runs/2026-12-22-eco-half-bin.rst).
 
+Release 1.5 layout
+------------------
+
+Release 1.5 is a new layout of release 1.3's function in a smaller die, with spare cells for metal-only ECOs. The
+synthesized netlist is release 1.3's, byte for byte, and ``make equiv_release`` proves it. The ports, their order
+and their edges are release 1.1's. What changes is the outline, the pin positions along the edges, and the spare
+islands placed after global placement. The five-channel derivative keeps the layout of release 1.4.
+
+Outline
+~~~~~~~
+
+The die must stay under 3,000,000 um2 (13% under release 1.3's 3,458,688 um2) and remain a 4:1 strip. With the
+core margins of 10.08 um at the ends and 11.34 um at the edges, a 4:1 die of height H has an area of 4H^2, so H is
+at most 866.03 um and the core at most 843.35 um high. That is 223 rows (842.94 um), which makes the die 865.62 um
+high. Four times that is 3,462.48 um, and the core width of 3,442.32 um is half a site off the grid, so we take
+7,171 sites (3,442.08 um). The die is then 3,462.24 x 865.62 um, 2,996,985 um2, with an aspect ratio of 3.9997.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5
+   * - Die (um)
+     - 3,719.52 x 929.88
+     - 3,462.24 x 865.62
+   * - Die area (um2)
+     - 3,458,688
+     - 2,996,985
+   * - Core (um), rows
+     - 3,699.36 x 907.2, 240
+     - 3,442.08 x 842.94, 223
+   * - Core area (um2)
+     - 3,356,060
+     - 2,901,467
+   * - Utilization at the floorplan, without spares
+     - 53.85%
+     - 62.29%
+   * - Utilization at the floorplan, with the spares
+     - none
+     - 63.05%
+
+Release 1.3's floorplan counts 1,148,767 um2 of standard cells (62,183 cells, scan flops included) and 658,436 um2
+of macros (the four-channel floorplan of the release 1.4 run at 049b350, which synthesizes release 1.3's netlist
+byte for byte). Over the new core that is 62.29%. The spare islands add 22,159 um2 (Spare cells, below), 0.76%
+of the core, so the floorplan carries 63.05%. The floorplan check holds 63% within one point, and the
+derivative keeps its 53%.
+
+The cells lose more room than the core does. Without the macros, their keep-outs and the channels, 2,186,615 um2
+of rows remain (2,641,208 um2 in release 1.3), and the cells fill 52.5% of them before placement adds its buffers
+(43.5% in release 1.3). The global placer pads every cell by a site on each side, about a fifth of the mean cell
+width of 4.89 um, which brings the cells to about 63% of the rows, above release 1.3's density target of 0.62. The
+target is raised to 0.70 for this outline, which still spreads the cells nearly evenly.
+
+Macros
+~~~~~~
+
+The macros keep their columns, rows and orientations (Floorplan and power grid, above). Because the columns are
+packed from the west end, every macro keeps its x position, and the north row moves down with the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - North row (y, um)
+     - South row (y, um)
+   * - A
+     - 10.08 to 794.56
+     - ring 0 at 735.50
+     - ring 1 at 11.34
+   * - B
+     - 824.64 to 1,609.12
+     - ring 2 at 735.50
+     - ring 3 at 11.34
+   * - C
+     - 1,639.20 to 2,342.03
+     - FFT bank 0 at 717.31
+     - FFT bank 1 at 11.34
+   * - D
+     - 2,371.68 to 3,156.16
+     - burst state at 735.50
+     - none
+
+The four columns take 3,146.27 um of the 3,442.08 um core, which leaves 296 um of full-height band east of column
+D (553 um in release 1.3), and the south slot of column D stays with the configuration and output unit. Across
+the strip the band is 605.38 um high under columns A, B and D (669.64 um in release 1.3) and 569.00 um under
+column C, where the banks' pin rows now face each other at that distance (633.26 um). The butterfly's reads and
+writes therefore get about 32 um shorter on each side. The ring reads from column A into the replay unit keep
+their length along the strip, which the outline does not change, and the clk_core feed and branches keep the
+same reach to within the 257 um that the strip loses at its east end.
+
+Pins
+~~~~
+
+The ports, their order along each edge and the edges are release 1.1's, and sign-off's frozen table keeps the
+ports and the pin order against release 1.1's interface. That interface is committed beside the sign-off
+configuration as the frozen table's start, written from release 1.1's power grid stage. The positions come from
+flow/floorplan.tcl, which reads it and moves each pin with its own corner of the die:
+
+- North and west edges keep their distance from the north-west corner, so their pins move down by 64.26 um,
+  exactly 153 Metal3 tracks, and stay on the track grid.
+- South edge pins keep their distance from the south-west corner and do not move.
+
+The shapes and layers are unchanged (Metal4 on the north and south edges, Metal3 on the west edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.1 span (um)
+     - Release 1.5 span (um)
+   * - North, samples
+     - 28
+     - x 796.80 to 848.64, over the A-B channel (809.60 um)
+     - unchanged in x
+   * - South, both streams
+     - 68
+     - x 2,373.12 to 2,501.76, east of bank 1
+     - unchanged
+   * - West, clocks, resets and test
+     - 25
+     - y 457.38 to 780.78
+     - y 393.12 to 716.52, inside the band (130.12 to 735.50 um beside column A)
+
+The west pins still lie between the macros of column A and face the clock controllers. The floorplan writes the
+positions of every pin to its report (pins.rpt), and the integration notes list them.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths, pitches and offsets of Floorplan and power grid (above), and pdngen fills the
+new core with them. The TopMetal1 straps, the block's supply pins, start 13.6 um east of the core edge with a
+pitch of 75.6 um. pdngen makes 46 VSS straps (22.58 to 3,424.58 um) and 45 VDD straps (60.38 to 3,386.78 um) over
+the 3,442 um core, so the last 65 um of each VDD rail at the east end is fed from its west end only. The Metal5
+core straps repeat every 16 rows, and 223 rows hold 13 full periods and a part.
+
+The current sits in the rows, and the cells now fill 2,186,615 um2 of rows instead of 2,641,208, so the mean
+current density rises by 1.208 to about 0.026 uA per um2 at the typical corner. The estimate of IR drop above then
+gives about 0.31 mV, and a rail end fed from one side drops four times as much as one fed from both over the same
+span, which still leaves it under 0.15 mV. Sign-off's release 1.3 reading of 0.086% would grow to about 0.104%, a
+thirtieth of the 3% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO can change only wires and vias, so every gate that it needs must already be in the layout.
+Release 1.5 places islands of spare gates and flops over the whole standard-cell area, the front end's clk_smp
+rows under the A-B channel included, so that every point of the standard-cell area lies within 150 um of an
+island. A change then finds its gates near the logic that it modifies, and no new wire of the patch is longer
+than about 300 um.
+
+Each island holds the same mix. It follows the gate types of the synthesized netlist of release 1.3 and the
+cells that release 1.1's functional ECO added, the only functional change made so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each island
+     - Share of release 1.3's gates and inverters
+     - Share of release 1.1's ECO
+   * - sg13g2_nand2_1
+     - 3
+     - 18.7%
+     - 16.5%
+   * - sg13g2_nor2_1
+     - 2
+     - 13.3%
+     - 11.4%
+   * - sg13g2_inv_1
+     - 2
+     - 14.2%
+     - 12.0%
+   * - sg13g2_o21ai_1
+     - 2
+     - 9.1%
+     - 12.7%
+   * - sg13g2_a21oi_1
+     - 2
+     - 8.9%
+     - 11.4%
+   * - sg13g2_xnor2_1
+     - 2
+     - 9.5%
+     - 10.1%
+   * - sg13g2_xor2_1
+     - 1
+     - 3.5%
+     - 8.2%
+   * - sg13g2_a22oi_1
+     - 1
+     - 4.3%
+     - 3.8%
+   * - sg13g2_nor2b_1
+     - 1
+     - 5.1%
+     - 1.9%
+   * - sg13g2_nand3_1
+     - 1
+     - 3.7%
+     - 1.9%
+   * - sg13g2_buf_4
+     - 1
+     - buffers
+     - 7 fanout buffers (sg13g2_buf_4)
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - hold repair only
+     - none
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 10,558 scan flops
+     - 1 register
+   * - sg13g2_antennanp
+     - 2
+     - antenna repair only
+     - diodes of the ECO's antenna repair
+
+Release 1.3's netlist has 51,351 gates and inverters once the buffers that the floorplan removes are left aside.
+Release 1.1's cone step, run again on the two synthesized netlists of its commit, gives 160 of the 163 cells that
+the ECO added (139 gates, 19 inverters, a tie cell and the new register). The three others could not be typed
+without the routed release 1.0 database, which was not rebuilt. Each function got the mean of its shares in the
+two sources, times 17 gates and inverters, rounded, which gives 16 cells. A nand3 was added because a three-input
+term otherwise takes two or three cells. A buf_4, the cell that the release 1.1 ECO used for its fanout splits,
+serves a net that a change pushes over the fanout limit of 8, a long new wire, or a spare flop's own leaf (Metal-only
+ECOs, below). A delay cell, the flow's only hold cell, mends a hold miss that a patch brings, since no placement can
+change to add one later. Two scan flops cover a new register, because a metal-only change cannot turn a plain flop
+into a scan flop. Two antenna diodes serve a long patch wire, because a metal-only change cannot add a diode either.
+Rarer functions (a21o, and2, nand2b, mux2 and others, each under a third of a cell an island) are built from two or
+three cells of the mix. The release 1.1 change would use 8 to 10 islands for each of nand2, o21ai, a21oi, nor2, inv
+and xnor2, and 13 for its xor2 cells at one an island, so it would take 13 islands, or about 10 with xor2 built as
+xnor2 and an inverter where an island runs out.
+
+An island is 21 gates and flops (18 gates, the delay cell and 2 flops), 2 antenna diodes and 7 sg13g2_tielo cells
+for its 53 inputs, laid in three rows 39.36 um wide. Every input is tied low, at most 8 inputs a tie cell (the
+kit's fanout limit), and every output stays open. A spare flop thus has its clock, data, scan inputs and reset all
+low, so it is held in reset with Q at 0 and never clocked, and a spare diode's pin sits at ground. The spares and
+tie cells are fixed (FIRM) where they are put, before detailed placement, which then legalizes the globally placed
+cells around them. The gates, diodes and tie cells are dont_touch, so that repair and sizing leave them. The flops
+are not, because a dont_touch flop stops the tree builder (ODB-0370), and they have no timing path for repair to
+act on. The functional ECO's sweep of dead logic leaves every spare, although none drives anything.
+
+The islands are placed after the scan stage, so the flops stay outside the chains. Their 118 clock pins are the
+only unclocked register pins, which the flow's constraint check accepts by name and by no other rule, and the
+clocking check lists them as unclocked, with that reason, and passes. Sign-off's function and logic checks compare
+the layout with the RTL at the block's ports and registers, and a cell that drives nothing is outside every cone
+that they compare. The spares' leakage is counted in sign-off's power figure.
+
+The islands sit on a lattice 210 um apart along the strip and 190 um across it, with its middle row on the centre
+of the band and its columns centred on the core, so that the first column is at 51.12 um and the last at 3,411.12 um. An
+island that does not fit at its lattice point, across a keep-out or off the end of a row, moves up to 80 um along
+the strip and six rows across it. Three lattice rows fall in the band and reach its edges: the band is 605 um high, so its edges lie at
+most 113 um across the strip from an island's centre, and a point halfway between two islands is 105 um along it,
+which leaves it hypot(105 - 18.2, 113 - 5.7) = 138 um from the nearer island's box. Lattice points off the rows are
+dropped, and the flow then adds islands where rows remain farther than 150 um from every island, first where they
+cover the most such points. With 17 lattice columns the band gets 51 islands, and the two outer lattice rows give 8
+more in the east end and in the free south slot of column D, 59 in all, so that no island has to be added. The 59
+islands hold 1,239 spare gates and flops, 1.99% of release 1.3's 62,181 logic cells, with 118 diodes and 413 tie
+cells, 22,159 um2 in all.
+The floorplan check holds the count, the mix of every island, the tie-offs, and the largest distance from a point
+of the rows to an island, and it fails on a database with one island removed.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO on release 1.5 keeps every layer up to and including Metal1 and changes only Via1 to Via4 and
+Metal2 to Metal5. Metal1 stays, because it carries the cells' pins and the rails, and a Metal1 edit would cost a
+mask that the signal routing does not otherwise need. TopVia1, TopMetal1 and everything above stay too, because
+they hold the supply grid and the block's supply pins, which the chip has already joined to its TopMetal2. The
+placement does not change, and the fill cells stay where they are.
+
+A patch is mapped onto the spares as follows:
+
+1. The changed RTL is synthesized with the frozen settings, and the changed cones are found as for a functional
+   ECO (Functional ECOs, above).
+2. Each new gate is mapped onto a spare of its function in the nearest island with one left, or onto two or three
+   spares where the mix lacks the function (and2 as nand2 and inverter, mux2 as a22oi and two inverters). A new
+   register takes a spare sdfrbpq_1.
+3. A used spare's inputs are cut from their tie net (a Via1 or Metal2 edit next to the cell) and routed to the
+   patch's nets. A register's clock pin joins the leaf net of the nearest leaf driver of its clock gate, its reset
+   the domain's reset net, and its SCE scan_en. It stays out of the chains unless the patch itself restitches one.
+4. Only the changed nets lose their wires. The router routes them with every other net held, and the netlist
+   goes to sign-off with a frozen table that keeps base_layers, placement and the ports.
+
+A spare flop clocked from a leaf adds a pin load of about 2 fF to a leaf that drives at most eight registers, which
+moves that leaf's arrival by a few picoseconds, and the clock tree check is run again. The script comes with the
+first metal-only ECO.
+
 Five-channel derivative
 -----------------------
 
@@ -2093,6 +2383,14 @@ is not signed off:
   survivors are argued against this configuration's RTL (Mutant survivors).
 - No testbench case measures the reach of refinement step 1 at five channels. The model's busy sweep does (Known
   limitations, Refinement reach at five channels).
+- The scheduler's job path still indexes five-entry arrays with a 3-bit channel number. That is the pattern that
+  failed the rtl check on the open path, where channel numbers 5 to 7 left the read undefined and synthesis and the
+  check filled it in differently. The rtl check passes on the job path in the release 1.4 run, but nothing bounds
+  the index there. The derivative's RTL stays frozen at release 1.4, so the job path keeps it, and a change to the
+  derivative should clamp it as the open path is clamped.
+- The derivative's testbench takes 38.3 s of simulation alone on an idle machine (``signoff run --only bench`` at
+  049b350), under the 40 s budget by 1.7 s. The testbench is locked while release 1.5 is laid out, so the margin
+  stays as it is.
 
 The first full pass's other misses are closed: the rtl check passes since the open logic's channel index was
 fixed, and clk_smp's skew is 0.261 ns since the drop counter was fenced (Clock trees at five channels).
@@ -2129,9 +2427,15 @@ alone and runs at the end of its ``make signoff``.
      - Icarus on the RTL of the configuration's design file, both resets held with every other input unknown,
        then register reads (one CHAN register a channel).
    * - ``make check_floorplan``
-     - utilization 53% at the floorplan, keep-outs, pin sides, macro orientation, chains, routing layers, and in the
-       derivative the fences of ring 4's read register and of the drop counter
-     - The placed database and the flow's settings. A fenced ring's region must be exclusive, and each edge of its box
+     - utilization at the floorplan (63% with the spares at four channels, 53% in the derivative, each within one
+       point), keep-outs, pin sides, macro orientation, chains, routing layers, the four-channel block's spare
+       islands, and in the derivative the fences of ring 4's read register and of the drop counter
+     - The placed database and the flow's settings. The spare islands must number 59 (Release 1.5 layout, Spare
+       cells), each with exactly the settings' mix, fixed, with every input on a tie-low net of at most 8 loads and
+       no output connected. The gates, diodes and tie cells must be dont_touch and the flops not, the spare gates and
+       flops must be 1 to 2% of the placed logic cells, and no point of the rows may lie farther than 150 um from an
+       island's box (rows sampled every 10 um along and every three rows across, plus the 5.35 um that sampling can
+       miss). A fenced ring's region must be exclusive, and each edge of its box
        must lie within two site widths (0.96 um) of the settings' rows along the macro's pin edge over the macro's
        width. Every read register of the ring must be in the region's group and placed inside the box. The drop
        counter's region must be exclusive and lie within the same tolerance of the settings' rows under ring 0 about
@@ -2139,7 +2443,14 @@ alone and runs at the end of its ``make signoff``.
        buffers, must be in its group and inside its box.
    * - ``tests/controller/run.sh`` and ``scripts/check_clocking.tcl``
      - the controllers' pulses, and every fast-domain flop clocked through its controller
-     - Icarus on the controllers, OpenSTA on the netlist.
+     - Icarus on the controllers, OpenSTA on the netlist. On a layout netlist the spare flops are listed as
+       unclocked, with the reason, and pass only where every input is tied by their own island's tie cells and
+       every output is open. ``make check_clocking_test`` moves a register's clock onto a tie-low net and must fail.
+   * - ``make setup_classes``
+     - the 20 worst func setup endpoints at the slow corner by class, after global route and after the ECO stage
+     - OpenSTA on the global-route database (parasitics from a global route of it) or on the ECO database with the
+       ECO stage's slow-corner SPEF. ``make setup_classes_test`` gives it a missing database and constraints
+       without a clock and must see it stop.
    * - ``make check_setup_margin``
      - setup at least +0.10 ns in func and capture at the slow corner (Setup margin)
      - The line ``worst max`` of sign-off's timing table of each mode at the slow corner

@@ -53,11 +53,24 @@ proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set report [sta::redirect_string_end]
+
+  # Spare flops have their clock pins tied low, so they are the only registers allowed no clock
+  set spares 0
+  set blocks [regexp -all -inline -indices {Warning: There are \d+ unclocked register/latch pins\.\n(?:  \S+\n?)*} $report]
+  foreach range [lreverse $blocks] {
+    lassign $range first last
+    set pins [lrange [split [string trim [string range $report $first $last]] \n] 1 end]
+    set others [lsearch -all -inline -not -regexp $pins {^\s*spare_\d+_\d+/CLK$}]
+    if {[llength $others] == 0} {
+      incr spares [llength $pins]
+      set report [string replace $report $first $last]
+    }
+  }
   if {[regexp {Warning} $report]} {
     puts $report
     fail "timing setup is incomplete"
   }
-  puts "Constraints: every endpoint constrained, every register clocked, no loops"
+  puts "Constraints: every endpoint constrained, every register clocked but $spares spare flops, no loops"
 }
 
 proc check_supplies {} {

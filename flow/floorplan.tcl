@@ -264,12 +264,23 @@ if {$pin_start_def eq ""} {
 } else {
   # Pins of a released interface
   # The pin placer follows the netlist, so a new netlist would move the pins. Every signal pin is
-  # put back exactly where the released interface has it.
+  # put back where the released interface has it, with its shape and layer. In a die of another size,
+  # pins on the north and west edges keep their distance from the north-west corner and those on the
+  # south edge from the south-west corner, which keeps every edge and the order along it.
   set channel [open $pin_start_def]
   set def_text [read $channel]
   close $channel
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $def_text - start_width start_height]} {
+    fail "$pin_start_def: no DIEAREA from the origin"
+  }
+  set die_box [$block getDieArea]
+  set shift_y [expr {[$die_box yMax] - $start_height}]
+  set shift_x [expr {[$die_box xMax] - $start_width}]
   set tech [[ord::get_db] getTech]
   set placed 0
+  set pin_report [open $report_dir/pins.rpt w]
+  puts $pin_report "# Written by flow/floorplan.tcl: signal pins of $design, from $pin_start_def"
+  puts $pin_report [format "%-20s %-5s %-7s %10s %10s" port edge layer x_um y_um]
   foreach {match name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
       {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;} $def_text] {
     if {$orient ne "N"} {
@@ -282,11 +293,26 @@ if {$pin_start_def eq ""} {
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
     }
+    if {$x + $x0 <= 0} {
+      set edge west
+      set y [expr {$y + $shift_y}]
+    } elseif {$y + $y1 >= $start_height} {
+      set edge north
+      set y [expr {$y + $shift_y}]
+    } elseif {$y + $y0 <= 0} {
+      set edge south
+    } else {
+      set edge east
+      set x [expr {$x + $shift_x}]
+    }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
     $bpin setPlacementStatus FIRM
+    puts $pin_report [format "%-20s %-5s %-7s %10.3f %10.3f" [string map {\\ {}} $name] $edge $layer \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr placed
   }
+  close $pin_report
   set ports 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {

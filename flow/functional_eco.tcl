@@ -270,10 +270,10 @@ dict for {name net} $nets {
 }
 
 # Dead logic: a cell whose outputs reach no pin and no port goes, with the antenna diodes on its
-# nets, and then its own drivers are looked at
+# nets, and then its own drivers are looked at. Spare cells drive nothing by design and stay.
 proc dead_candidate {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {

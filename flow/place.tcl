@@ -2,6 +2,11 @@
 source flow/common.tcl
 open_stage place_global
 set_dont_use $dont_use_cells
+
+# Spare islands
+if {[llength $spare_mix]} {
+  source flow/spares.tcl
+}
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

@@ -76,11 +76,12 @@ set signal_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_min_distance 1.92
-# The outline is frozen at the RTL freeze for four channels: a 3,719.52 x 929.88 um die
-# (3,699.36 x 907.2 um core, 240 rows), the strip that the 53% target gave then. A later
-# netlist change no longer moves it; the floorplan check still reports the utilization against
-# 53%. Other channel counts size the core from the target utilization.
-set core_size [expr {$channels == 4 ? {3699.36 907.2} : {}}]
+# Release 1.5 lays the four-channel block out in a smaller strip: a 3,462.24 x 865.62 um die
+# (3,442.08 x 842.94 um core, 223 rows), under the 3,000,000 um2 goal, which release 1.3's cells, macros
+# and the spares fill to about 63% at the floorplan (specification, Release 1.5 layout). Other channel
+# counts size the core from the target utilization.
+set core_size [expr {$channels == 4 ? {3442.08 842.94} : {}}]
+set floorplan_utilization [expr {$channels == 4 ? 0.63 : $target_utilization}]
 
 # Macro slots: column (0 = A from the west) and row (north, south or the central band).
 # The burst state moves into the central band of column A when the fourth column does
@@ -156,14 +157,31 @@ set scan_balance 0.10
 set scan_end_excluded {u_sample_crossing.entries* u_sample_crossing.smp_run* core_run* *.u_sync.d*}
 
 # Placement
-set place_density 0.62
+# The smaller strip of release 1.5 leaves the placer less room: its cells, with their padding, fill
+# about 63% of the row area, so the density target is raised for it
+set place_density [expr {$channels == 4 ? 0.70 : 0.62}]
 set place_pad_global 1
 set place_pad_detail 0
 set scan_place_overflow 0.3
-# Runs of rebuffer cells that setup repair leaves at placement and after the clock tree are
-# taken out where this is 1. The four-channel release keeps the layout that it was built with;
-# a new four-channel layout should take 1 as well.
-set remove_rebuffer_chains [expr {$design eq "glacier_demod" ? 0 : 1}]
+# Runs of rebuffer cells that setup repair leaves at placement and after the clock tree are taken out
+set remove_rebuffer_chains 1
+
+# Spare cells
+# Islands of spare gates and flops for metal-only ECOs, fixed after global placement over the whole
+# standard-cell area, so that every point of it lies within spare_reach of an island. The mix, master
+# and count, is derived in the specification (Release 1.5 layout, Spare cells). Every input is tied low
+# through tie cells of at most spare_tie_fanout loads, and the outputs stay open. The five-channel
+# derivative has none.
+set spare_mix [expr {$design eq "glacier_demod" ? {
+  sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_o21ai_1 2 sg13g2_a21oi_1 2 sg13g2_xnor2_1 2
+  sg13g2_xor2_1 1 sg13g2_a22oi_1 1 sg13g2_nor2b_1 1 sg13g2_nand3_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+  sg13g2_antennanp 2 sg13g2_sdfrbpq_1 2
+} : {}}]
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 150.0
+set spare_pitch {210.0 190.0}
+set spare_island_rows 3
 
 # Clock trees
 # Every clock net obeys the kit's fanout limit of 8: a leaf driver takes at most eight registers,
@@ -247,9 +265,10 @@ set route_end_iteration 64
 set antenna_route_rounds 3
 # ECO rounds, each routed and read against the limits again, before the stage gives up
 set eco_rounds 3
-# Hold slack in sign-off's modes under this floor is mended in the ECO stage as a miss would be. The
-# derivative keeps the clock uncertainty's worth (50 ps): its first full pass ended at +0.042 ns.
-set eco_mode_hold_floor [expr {$design eq "glacier_demod" ? 0 : 0.05}]
+# Hold slack in sign-off's modes under this floor is mended in the ECO stage as a miss would be. Both
+# configurations keep the clock uncertainty's worth (50 ps): the derivative's first full pass ended at
+# +0.042 ns, and release 1.3 at +0.033 ns.
+set eco_mode_hold_floor 0.05
 
 # Hand-off views
 set corner_libs_typ [list \

@@ -119,6 +119,61 @@ if {$part eq "layout"} {
       "Copied by flow/views.tcl from $build_dir/scan/$file at $revision"]
   }
 
+  # Spare cells, island by island
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set digits [expr {int(ceil(log10($dbu)))}]
+  set spare_cells {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(tie_)?(\d+)$} [$inst getName] - island tie index]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set kind [expr {$tie ne "" ? "tie" : ([$master isSequential] ? "flop" : "gate")}]
+    set box [$inst getBBox]
+    lappend spare_cells [list $island [expr {$tie eq "" ? 0 : 1}] $index [$inst getName] [$master getName] \
+      [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+      [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}] [$inst getOrient] $kind]
+  }
+  set spare_cells [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $spare_cells]]]
+  set islands {}
+  foreach cell $spare_cells {
+    lassign $cell island - - - - x0 y0 x1 y1 - kind
+    if {![dict exists $islands $island]} {
+      dict set islands $island [dict create box [list $x0 $y0 $x1 $y1] gate 0 flop 0 tie 0]
+    }
+    dict with islands $island {
+      set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+        [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+      incr $kind
+    }
+  }
+  set um "%.${digits}f"
+  set channel [open $out_dir/$design.spares w]
+  puts $channel "# $design spare cells for metal-only ECOs, every corner and mode, written by flow/views.tcl from $source_odb at $revision"
+  if {![llength $spare_cells]} {
+    puts $channel "no spare cells in $design"
+  } else {
+    puts $channel "# Positions in um from the die's lower-left corner to each cell's lower-left corner. R0 is N in DEF and MX is FS."
+    set counts [lmap kind {gate flop tie} {llength [lsearch -all -exact -index 10 $spare_cells $kind]}]
+    puts $channel [format "# %d islands, %d gates, %d flops and %d tie cells" [dict size $islands] {*}$counts]
+    puts $channel ""
+    puts $channel "# island        x0        y0         x1        y1  gates flops ties"
+    dict for {island found} $islands {
+      puts $channel [format "island %3d %10s %9s %10s %9s  %5d %5d %4d" $island \
+        {*}[lmap value [dict get $found box] {format $um [expr {$value / double($dbu)}]}] \
+        [dict get $found gate] [dict get $found flop] [dict get $found tie]]
+    }
+    puts $channel ""
+    puts $channel "# instance        master             island          x         y  orientation  kind"
+    foreach cell $spare_cells {
+      lassign $cell island - - name master x0 y0 - - orient kind
+      puts $channel [format "%-17s %-18s %4d %10s %9s  %-11s  %s" $name $master $island \
+        [format $um [expr {$x0 / double($dbu)}]] [format $um [expr {$y0 / double($dbu)}]] $orient $kind]
+    }
+  }
+  close $channel
+
   # What each view is for, beside the views
   set channel [open $out_dir/README.txt w]
   puts $channel "$design hand-off views
@@ -134,6 +189,7 @@ ${design}_MODE.sdc          every   MODE     constraints for flat timing, func, 
 ${design}_MODE_CORNER.lib   CORNER  MODE     timing model, one for each mode and corner
 $design.chains              every   shift    scan chains, scan_in\[k\] to scan_out\[k\], one flop a line
 $design.scandef             every   shift    the same chains as a DEF SCANCHAINS section
+$design.spares              every   every    spare cells for metal-only ECOs, island by island
 
 The slow corner is 1.08 V and 125 C with maximum RC, typ 1.2 V and 25 C with nominal RC, and
 fast 1.32 V and -40 C (the SRAMs' -55 C) with minimum RC. The SPEF of each corner scales the
@@ -154,6 +210,10 @@ cover rst_core_n, rst_smp_n, scan_trig_core and scan_trig_smp, in func and captu
 scan_out, and in shift scan_en into the controllers' synchronizers. The models give those ports an
 ordinary setup arc that counts the clock's latency. Time them on the netlist with the SPEF and the
 mode's SDC.
+
+The spare cell list gives each island's box and cell counts, then every spare and tie cell with its
+master, island, lower-left corner in um from the die's lower-left corner, orientation and kind (gate,
+flop or tie). Without spares the list holds its title and the line \"no spare cells in $design\".
 
 scripts/check_views.tcl reads every view back and compares the port slack of each model with the
 flat block, in $build_dir/check_views/check_views.rpt."

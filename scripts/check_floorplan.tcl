@@ -29,21 +29,37 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-# Utilization at the floorplan: cells, scan flops included, and macros over the core
+# Utilization at the floorplan: cells, scan flops included, and macros over the core, without and with
+# the spare islands, which only the placed design holds
 set floorplan [[[odb::read_db [odb::dbDatabase_create] $floorplan_db] getChip] getBlock]
 set used 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core [$floorplan getCoreArea]
-set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
-puts [format "Utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
-if {abs($utilization - 0.53) > 0.01} {
-  miss [format "utilization at the floorplan %.2f%%, target 53%% within one point" [expr {100 * $utilization}]]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_(tie_)?\d+$} [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
 }
-if {$target_utilization != 0.53} {
-  miss "settings: target utilization $target_utilization, target 0.53"
+set core [$floorplan getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$used / $core_area}]
+set spare_utilization [expr {($used + $spare_area) / $core_area}]
+puts [format "Utilization at the floorplan %.2f%% without spares, %.2f%% with %.0f um2 of spare islands" \
+  [expr {100 * $utilization}] [expr {100 * $spare_utilization}] $spare_area]
+# The specification's figure for each configuration (Release 1.5 layout, Outline)
+set specified_utilization [dict create 4 0.63 5 0.53]
+if {![dict exists $specified_utilization $channels]} {
+  miss "settings: no specified utilization for CHANNELS = $channels"
+} elseif {$floorplan_utilization != [dict get $specified_utilization $channels]} {
+  miss "settings: floorplan utilization $floorplan_utilization, target [dict get $specified_utilization $channels]"
+}
+if {abs($spare_utilization - $floorplan_utilization) > 0.01} {
+  miss [format "utilization at the floorplan with spares %.2f%%, target %.0f%% within one point" \
+    [expr {100 * $spare_utilization}] [expr {100 * $floorplan_utilization}]]
 }
 
 # Macros: rows, orientation, edges, columns and channels
@@ -593,7 +609,8 @@ for {set index 0} {$index < 8} {incr index} {
 set scan_flops 0
 set domain_flops {clk_core 0 clk_smp 0}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  # Spare flops stay off the chains, and the spares' own checks below hold them there
+  if {[[$inst getMaster] getName] in $scan_masters && ![regexp {^spare_\d+_\d+$} [$inst getName]]} {
     incr scan_flops
     dict incr domain_flops [domain_of $inst $roots]
     if {![dict exists $chained [plain [$inst getName]]]} {
@@ -620,6 +637,288 @@ dict for {domain counts} $lengths {
   set shortest [tcl::mathfunc::min {*}$counts]
   if {($longest - $shortest) > 0.10 * $longest} {
     miss "$domain chains from $shortest to $longest flops, more than 10% apart"
+  }
+}
+
+# Spare islands: island n holds spare_<n>_<k>, k in the order of spare_mix, and its tie cells spare_<n>_tie_<t>
+set spare_cells {}
+set spare_ties {}
+set spare_others {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_(\d+)_tie_\d+$} $name - island]} {
+    dict lappend spare_ties $island $inst
+  } elseif {[regexp {^spare_(\d+)_(\d+)$} $name - island index]} {
+    dict lappend spare_cells $island [list $index $inst]
+  } elseif {[string match spare_* $name]} {
+    lappend spare_others [plain $name]
+  }
+}
+set spare_total 0
+set tie_total 0
+dict for {island members} $spare_cells {
+  incr spare_total [llength $members]
+}
+dict for {island members} $spare_ties {
+  incr tie_total [llength $members]
+}
+
+if {![llength $spare_mix]} {
+  set found [expr {$spare_total + $tie_total + [llength $spare_others]}]
+  if {$found} {
+    miss "$found spare_* cells in a configuration without spares, first [lindex [concat $spare_others \
+      [lmap member [concat {*}[dict values $spare_cells]] {[lindex $member 1] getName}]] 0]"
+  }
+  puts "Spares: none set, $found spare_* cells in the design"
+} else {
+  set spare_misses {}
+  proc spare_miss {kind message} {
+    dict incr ::spare_misses $kind
+    if {[dict get $::spare_misses $kind] <= 5} {
+      miss $message
+    }
+  }
+  proc mix_text {masters} {
+    set runs {}
+    foreach master $masters {
+      if {[llength $runs] && [lindex $runs end-1] eq $master} {
+        lset runs end [expr {[lindex $runs end] + 1}]
+      } else {
+        lappend runs $master 1
+      }
+    }
+    return [join [lmap {master count} $runs {list $master $count}] ", "]
+  }
+
+  # The specification's island count for this outline (Release 1.5 layout, Spare cells). The flow derives
+  # the islands from the lattice and the rows, so another outline needs its own figure here.
+  set specified_islands 59
+  set expected_mix {}
+  foreach {master count} $spare_mix {
+    lappend expected_mix {*}[lrepeat $count $master]
+  }
+  set expected_indices {}
+  for {set index 0} {$index < [llength $expected_mix]} {incr index} {
+    lappend expected_indices $index
+  }
+  set islands [lsort -integer -unique [concat [dict keys $spare_cells] [dict keys $spare_ties]]]
+  if {[llength $islands] != $specified_islands} {
+    miss "[llength $islands] spare islands, the specification's $specified_islands"
+  }
+  foreach name $spare_others {
+    spare_miss name "cell $name is named neither as a spare nor as a spare tie cell"
+  }
+
+  # Mix, placement status, dont_touch and bounding box of every island
+  set island_boxes {}
+  set spare_flops 0
+  set off_mix 0
+  foreach island $islands {
+    set members {}
+    if {[dict exists $spare_cells $island]} {
+      set members [lsort -integer -index 0 [dict get $spare_cells $island]]
+    }
+    set ties {}
+    if {[dict exists $spare_ties $island]} {
+      set ties [dict get $spare_ties $island]
+    }
+    set masters [lmap member $members {[[lindex $member 1] getMaster] getName}]
+    if {$masters ne $expected_mix} {
+      spare_miss mix "spare island $island holds [mix_text $masters], target [mix_text $expected_mix]"
+      incr off_mix
+    } elseif {[lmap member $members {lindex $member 0}] ne $expected_indices} {
+      spare_miss mix "spare island $island numbers its cells [lmap member $members {lindex $member 0}]"
+      incr off_mix
+    }
+    set box {}
+    foreach inst [concat [lmap member $members {lindex $member 1}] $ties] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        spare_miss status "spare cell $name is [$inst getPlacementStatus], target FIRM"
+      }
+      # Flops stay free of dont_touch, since the tree builder stops on a dont_touch flop
+      if {[[$inst getMaster] isSequential]} {
+        incr spare_flops
+        if {[$inst isDoNotTouch]} {
+          spare_miss touch "spare flop $name is dont_touch"
+        }
+        if {[dict exists $chained $name]} {
+          spare_miss scan "spare flop $name is on chain [dict get $chained $name]"
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        spare_miss touch "spare cell $name is not dont_touch"
+      }
+      set cell [$inst getBBox]
+      set corners [list [um [$cell xMin]] [um [$cell yMin]] [um [$cell xMax]] [um [$cell yMax]]]
+      if {![llength $box]} {
+        set box $corners
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+          [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+      }
+    }
+    if {[llength $box]} {
+      lappend island_boxes $island $box
+    }
+
+    # Spare inputs on a tie net of the island, outputs open
+    foreach member $members {
+      set inst [lindex $member 1]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin "[$inst getName]/[$mterm getName]"
+        set net [$iterm getNet]
+        if {[$mterm getIoType] ne "INPUT"} {
+          if {$net ne "NULL"} {
+            spare_miss output "spare output $pin drives [plain [$net getName]]"
+          }
+          continue
+        }
+        if {$net eq "NULL"} {
+          spare_miss input "spare input $pin is unconnected"
+          continue
+        }
+        set drivers [lsearch -all -inline -not [lmap term [$net getITerms] \
+          {expr {[$term isOutputSignal] ? [[$term getInst] getName] : ""}}] ""]
+        if {[llength $drivers] != 1 || ![regexp "^spare_${island}_tie_\\d+$" [lindex $drivers 0]]
+            || [[[$block findInst [lindex $drivers 0]] getMaster] getName] ne $spare_tie_cell || [llength [$net getBTerms]]} {
+          spare_miss input "spare input $pin is on [plain [$net getName]], not on a $spare_tie_cell net of island $island"
+        }
+      }
+    }
+
+    # Tie nets: dont_touch, at most spare_tie_fanout loads, only spare inputs of the island
+    foreach tie $ties {
+      set name [$tie getName]
+      if {[[$tie getMaster] getName] ne $spare_tie_cell} {
+        spare_miss tie "tie cell $name is [[$tie getMaster] getName], target $spare_tie_cell"
+      }
+      foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          spare_miss tie "tie cell $name drives no net"
+          continue
+        }
+        set loads 0
+        foreach term [$net getITerms] {
+          if {[$term getId] == [$iterm getId]} {
+            continue
+          }
+          incr loads
+          set load [$term getInst]
+          if {[$term isOutputSignal] || ![regexp "^spare_${island}_\\d+$" [$load getName]]} {
+            spare_miss load "tie net [plain [$net getName]] reaches [plain [$load getName]]/[[$term getMTerm] getName], not a spare of island $island"
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          spare_miss load "tie net [plain [$net getName]] reaches a port"
+        }
+        if {$loads > $spare_tie_fanout} {
+          spare_miss fanout "tie net [plain [$net getName]] has $loads loads, at most $spare_tie_fanout"
+        }
+        if {![$net isDoNotTouch]} {
+          spare_miss touch "tie net [plain [$net getName]] is not dont_touch"
+        }
+      }
+    }
+  }
+  dict for {kind count} $spare_misses {
+    if {$count > 5} {
+      miss "[expr {$count - 5}] more spare misses of the kind $kind"
+    }
+  }
+
+  # Share of the logic: spare gates and flops over logic cells. Both are standard cells of class CORE, so
+  # the physical-only cells (fill, decap and antenna diodes, of other CORE classes) count on neither side.
+  # Logic cells are the placed design's, the buffers of repair and the clock tree included, without the
+  # spares and without any tie cell.
+  set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0] $spare_tie_cell]
+  set logic 0
+  set spare_logic 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master getName] in $tie_masters} {
+      continue
+    }
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+      incr spare_logic
+    } elseif {![string match spare_* [$inst getName]]} {
+      incr logic
+    }
+  }
+  set spare_share [expr {$spare_logic / double(max(1, $logic))}]
+  if {$spare_share < 0.01 || $spare_share > 0.02} {
+    miss [format "%d spare gates and flops are %.2f%% of %d logic cells, target 1%% to 2%%" $spare_logic \
+      [expr {100 * $spare_share}] $logic]
+  }
+  puts [format "Spares: %d islands, %d off the mix {%s}, %d spare cells (%d gates and flops, %d of them flops), %d tie cells" \
+    [llength $islands] $off_mix [mix_text $expected_mix] $spare_total $spare_logic $spare_flops $tie_total]
+  puts [format "Spare share: %d spare gates and flops, %.2f%% of %d logic cells" $spare_logic [expr {100 * $spare_share}] $logic]
+
+  # Reach: points every 10 um or less along both edges of every row, so that every point of the rows lies
+  # within half a grid cell's diagonal of one. That bound is added to the largest sampled distance before
+  # it is held to spare_reach, because the specification's reach holds for every point of the rows.
+  set grid 10.0
+  set grid_bound [expr {hypot($grid / 2, $row_height / 2)}]
+  set largest -1.0
+  set where {}
+  set candidates_at {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set x0 [um [$row_box xMin]]
+    set x1 [um [$row_box xMax]]
+    set steps [expr {max(1, int(ceil(($x1 - $x0) / $grid)))}]
+    foreach y [list [um [$row_box yMin]] [um [$row_box yMax]]] {
+      # Islands by their distance across the strip, nearest first
+      if {![dict exists $candidates_at $y]} {
+        set candidates {}
+        foreach {island box} $island_boxes {
+          lassign $box bx0 by0 bx1 by1
+          lappend candidates [list [expr {max(0.0, $by0 - $y, $y - $by1)}] $bx0 $bx1 $island]
+        }
+        dict set candidates_at $y [lsort -real -index 0 $candidates]
+      }
+      set candidates [dict get $candidates_at $y]
+      for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + $step * ($x1 - $x0) / $steps}]
+        set nearest 1e9
+        set nearest_island -
+        foreach candidate $candidates {
+          lassign $candidate dy bx0 bx1 island
+          if {$dy >= $nearest} {
+            break
+          }
+          set distance [expr {hypot(max(0.0, $bx0 - $x, $x - $bx1), $dy)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_island $island
+          }
+        }
+        if {$nearest > $largest} {
+          set largest $nearest
+          set where [list $x $y $nearest_island]
+        }
+      }
+    }
+  }
+  if {![llength $island_boxes]} {
+    miss "no spare island to reach the rows"
+  } elseif {$largest < 0} {
+    miss "no row to sample for the spares' reach"
+  } else {
+    puts [format "Spare reach: largest distance %.1f um, at %.2f %.2f to island %s, %.1f um with the grid's %.2f um, limit %.1f um" \
+      $largest {*}$where [expr {$largest + $grid_bound}] $grid_bound $spare_reach]
+    if {$largest + $grid_bound > $spare_reach} {
+      miss [format "largest distance from the rows to a spare island %.1f um at %.2f %.2f (%.1f um with the grid's bound), over the reach of %.1f um" \
+        $largest {*}[lrange $where 0 1] [expr {$largest + $grid_bound}] $spare_reach]
+    }
   }
 }
 

@@ -6,7 +6,7 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_d
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/final/$design.odb"}]
 set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$build_dir/check_views"}]
 set jobs [expr {[info exists ::env(CHECK_JOBS)] ? $::env(CHECK_JOBS) : 4}]
-set parts [expr {[info exists ::env(CHECK_PARTS)] ? $::env(CHECK_PARTS) : "lef netlist scan sdc timing"}]
+set parts [expr {[info exists ::env(CHECK_PARTS)] ? $::env(CHECK_PARTS) : "lef netlist scan sdc timing spares"}]
 set modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func shift capture"}]
 set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "slow typ fast"}]
 dict set corner_libs typ $corner_libs_typ
@@ -36,7 +36,7 @@ proc plain {name} {
 
 # Session
 # A session writes its findings to its own result file, one Tcl list a line: "miss TEXT",
-# "port NAME SETUP HOLD" and "done" once it has finished.
+# "port NAME SETUP HOLD", "spares ISLANDS CELLS TIES" and "done" once it has finished.
 
 proc session_miss {message} {
   puts $::result [list miss $message]
@@ -490,6 +490,187 @@ proc check_scan {} {
   puts "Scan: [dict size $listing] chains, $flops flops traced in the netlist"
 }
 
+# Spare cell list against the database: every cell's master, island, corner, orientation and kind, and
+# every island's box and counts
+proc spare_misses {names each rest} {
+  foreach name [lrange $names 0 9] {
+    session_miss "spares: $name $each"
+  }
+  if {[llength $names] > 10} {
+    session_miss "spares: [expr {[llength $names] - 10}] more $rest"
+  }
+}
+
+proc run_spares {} {
+  global odb_file view_dir design spare_mix
+  set file $view_dir/$design.spares
+  set lines [split [file_text $file] \n]
+  if {![regexp "^# $design spare cells .*written by flow/views.tcl" [lindex $lines 0]]} {
+    session_miss "spares: $file does not begin with its title written by flow/views.tcl"
+  }
+  if {[checked "database $odb_file" [list read_db $odb_file]]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Database
+  set database {}
+  set database_islands {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(tie_)?(\d+)$} [$inst getName] - island tie]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set kind [expr {$tie ne "" ? "tie" : ([$master isSequential] ? "flop" : "gate")}]
+    set box [$inst getBBox]
+    set corner [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}]]
+    set island [scan $island %d]
+    dict set database [$inst getName] [list [$master getName] $island {*}$corner [$inst getOrient] $kind]
+    set far [list [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+    if {![dict exists $database_islands $island]} {
+      dict set database_islands $island [list {*}$corner {*}$far 0 0 0]
+    }
+    lassign [dict get $database_islands $island] x0 y0 x1 y1 gates flops ties
+    dict set database_islands $island [list [expr {min($x0, [lindex $corner 0])}] [expr {min($y0, [lindex $corner 1])}] \
+      [expr {max($x1, [lindex $far 0])}] [expr {max($y1, [lindex $far 1])}] \
+      [expr {$gates + ($kind eq "gate")}] [expr {$flops + ($kind eq "flop")}] [expr {$ties + ($kind eq "tie")}]]
+  }
+
+  # List, in database units
+  set number {(-?\d+(?:\.\d+)?)}
+  set listed {}
+  set listed_islands {}
+  set none 0
+  set line_number 0
+  foreach line $lines {
+    incr line_number
+    set line [string trimright $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp "^island\\s+(\\d+)\\s+$number\\s+$number\\s+$number\\s+$number\\s+(\\d+)\\s+(\\d+)\\s+(\\d+)\$" $line - \
+        island x0 y0 x1 y1 gates flops ties]} {
+      if {[dict exists $listed_islands $island]} {
+        session_miss "spares: island $island is listed twice, again on line $line_number"
+      }
+      dict set listed_islands $island [list {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] \
+        [scan $gates %d] [scan $flops %d] [scan $ties %d]]
+    } elseif {[regexp "^(spare_\\d+_(?:tie_)?\\d+)\\s+(\\S+)\\s+(\\d+)\\s+$number\\s+$number\\s+(R0|R90|R180|R270|MX|MY|MXR90|MYR90)\\s+(gate|flop|tie)\$" \
+        $line - name master island x y orient kind]} {
+      if {[dict exists $listed $name]} {
+        session_miss "spares: $name is listed twice, again on line $line_number"
+      }
+      dict set listed $name [list $master [scan $island %d] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient $kind]
+    } elseif {$line eq "no spare cells in $design"} {
+      set none 1
+    } else {
+      session_miss "spares: $file line $line_number unparsed: $line"
+    }
+  }
+  if {$none && ([dict size $listed] || [dict size $listed_islands])} {
+    session_miss "spares: $file lists spare cells and says that $design has none"
+  }
+  if {!$none && ![dict size $listed]} {
+    session_miss "spares: $file lists no spare cell and does not say that $design has none"
+  }
+  if {[llength $spare_mix] && $none} {
+    session_miss "spares: the settings give $design spare cells, and $file says that it has none"
+  }
+  if {![llength $spare_mix] && [dict size $database]} {
+    session_miss "spares: the settings give $design no spare cells, and $odb_file holds [dict size $database]"
+  }
+
+  # Cells
+  set missing {}
+  set extra {}
+  set differing {}
+  set differing_names {}
+  dict for {name found} $database {
+    if {![dict exists $listed $name]} {
+      lappend missing $name
+      continue
+    }
+    set entry [dict get $listed $name]
+    if {$entry ne $found} {
+      lassign $entry master island x y orient kind
+      lassign $found database_master database_island database_x database_y database_orient database_kind
+      lappend differing [format "is %s in island %d at %.3f %.3f %s (%s) in the list, %s in island %d at %.3f %.3f %s (%s) in the database" \
+        $master $island [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient $kind \
+        $database_master $database_island [expr {$database_x / double($dbu)}] [expr {$database_y / double($dbu)}] \
+        $database_orient $database_kind]
+      lappend differing_names $name
+    }
+  }
+  foreach name [dict keys $listed] {
+    if {![dict exists $database $name]} {
+      lappend extra $name
+    }
+  }
+  spare_misses $missing "of the database is not listed" "cells of the database are not listed"
+  spare_misses $extra "is listed, and the database has no such instance" "listed cells are not in the database"
+  foreach name [lrange $differing_names 0 9] text [lrange $differing 0 9] {
+    session_miss "spares: $name $text"
+  }
+  if {[llength $differing] > 10} {
+    session_miss "spares: [expr {[llength $differing] - 10}] more cells differ from the database"
+  }
+
+  # Islands
+  dict for {island found} $database_islands {
+    if {![dict exists $listed_islands $island]} {
+      session_miss "spares: island $island of the database is not listed"
+    } elseif {[dict get $listed_islands $island] ne $found} {
+      set text {}
+      foreach values [list [dict get $listed_islands $island] $found] {
+        lassign $values x0 y0 x1 y1 gates flops ties
+        lappend text [format "box %.3f %.3f %.3f %.3f, %d gates, %d flops, %d ties" {*}[lmap value [list $x0 $y0 $x1 $y1] \
+          {expr {$value / double($dbu)}}] $gates $flops $ties]
+      }
+      session_miss "spares: island $island has [lindex $text 0] in the list, [lindex $text 1] in the database"
+    }
+  }
+  foreach island [dict keys $listed_islands] {
+    if {![dict exists $database_islands $island]} {
+      session_miss "spares: island $island is listed, and the database has no such island"
+    }
+  }
+
+  # Every island of the final database holds the mix of the settings
+  set mix {}
+  foreach {master count} $spare_mix {
+    dict set mix $master $count
+  }
+  set masters {}
+  dict for {name found} $database {
+    lassign $found master island - - - kind
+    if {$kind ne "tie"} {
+      dict incr masters $island,$master
+    }
+  }
+  set off_mix {}
+  foreach island [lsort -integer [dict keys $database_islands]] {
+    set held {}
+    dict for {key count} $masters {
+      lassign [split $key ,] key_island master
+      if {$key_island == $island} {
+        dict set held $master $count
+      }
+    }
+    if {[lsort -stride 2 $held] ne [lsort -stride 2 $mix]} {
+      lappend off_mix $island
+    }
+  }
+  if {[llength $off_mix]} {
+    session_miss "spares: [llength $off_mix] islands of the database are off the settings' mix, island [lindex $off_mix 0] first"
+  }
+
+  set ties [llength [lsearch -all -exact -index 5 [dict values $database] tie]]
+  puts $::result [list spares [dict size $database_islands] [expr {[dict size $database] - $ties}] $ties]
+  puts "Spares: [dict size $database_islands] islands, [expr {[dict size $database] - $ties}] spare cells and $ties tie cells compared"
+}
+
 # Constraints of one mode as written for the hand-off
 proc run_sdc {mode} {
   global view_dir design
@@ -586,6 +767,7 @@ proc run_session {} {
   puts "Session $::env(CHECK_SESSION)"
   switch -- $kind {
     layout {run_layout}
+    spares {run_spares}
     netlist {run_netlist}
     sdc {run_sdc $mode}
     flat {run_flat $mode $corner}
@@ -665,6 +847,9 @@ proc run_driver {} {
   if {"scan" in $parts} {
     lappend inputs $odb_file $view_dir/$design.chains $view_dir/$design.scandef
   }
+  if {"spares" in $parts} {
+    lappend inputs $odb_file $view_dir/$design.spares
+  }
   foreach mode $modes {
     if {![dict exists $::mode_sdcs $mode]} {
       puts "CHECK VIEWS FAIL: unknown mode $mode"
@@ -691,12 +876,12 @@ proc run_driver {} {
     }
   }
   foreach part $parts {
-    if {$part ni {lef netlist scan sdc timing}} {
+    if {$part ni {lef netlist scan sdc timing spares}} {
       puts "CHECK VIEWS FAIL: unknown part $part"
       exit 1
     }
   }
-  if {[lsort $parts] ne [lsort {lef netlist scan sdc timing}] || $modes ne "func shift capture" || $corners ne "slow typ fast"} {
+  if {[lsort $parts] ne [lsort {lef netlist scan sdc timing spares}] || $modes ne "func shift capture" || $corners ne "slow typ fast"} {
     lappend ::misses "only {$parts} for modes {$modes} at corners {$corners} were run, not every part, mode and corner"
   }
 
@@ -707,6 +892,9 @@ proc run_driver {} {
   }
   if {"netlist" in $parts || "scan" in $parts} {
     lappend pending {netlist {} layout}
+  }
+  if {"spares" in $parts} {
+    lappend pending {spares {} {}}
   }
   if {"sdc" in $parts} {
     foreach mode $modes {
@@ -736,7 +924,7 @@ proc run_driver {} {
       }
       set pending [lsearch -all -inline -not -exact $pending $entry]
       set name [join [concat $kind $arguments] _]
-      set tool [expr {$kind eq "layout" ? [info nameofexecutable] : $sta}]
+      set tool [expr {$kind in {layout spares} ? [info nameofexecutable] : $sta}]
       set ::env(CHECK_SESSION) [concat $kind $arguments]
       set process [exec sh -c "$tool -no_init -exit [info script] > $out_dir/$name.log 2>&1; echo \$? > $out_dir/$name.status" &]
       unset ::env(CHECK_SESSION)
@@ -769,6 +957,11 @@ proc run_driver {} {
     foreach line [session_lines $name] {
       switch -- [lindex $line 0] {
         miss {lappend ::misses [lindex $line 1]}
+        spares {
+          set line [format "Spare cells: %d islands, %d spare cells and %d tie cells compared with the database" {*}[lrange $line 1 3]]
+          puts $line
+          puts $report "# $line"
+        }
         port - done {}
         default {lappend ::misses "$name: unparsed result line: $line"}
       }

@@ -1,8 +1,10 @@
 # Settings of the block that every sign-off configuration of glacier_demod shares
 
-# The power check's workload run on the final netlist takes about 27 minutes of its 40 on an idle machine, and
-# the release run at 9e23b8e timed out there with two other runs beside it
-patience = 2
+# Time-outs at three times sign-off's own. A gatesim run gets 20 minutes for each unit of patience, and half_bin
+# on the final netlist takes 1,265 s of CPU at four channels (alone, on the build of the release run at 049b350)
+# and 1,500 s at five (the derivative's --release read at 049b350). At 2 it times out on less than 63% of a core,
+# which two sign-off runs side by side can leave it, and at 3 on less than 42%
+patience = 3
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -6,12 +6,17 @@ synth = "build/synth/glacier_demod.v"
 odb = "build/final/glacier_demod.odb"
 gds = "build/final/glacier_demod.gds"
 
-# The hand-off's interface is that of release 1.1: its ports, pin shapes, layers and order, and its
-# outline, from the power grid stage of the release 1.1 build
+# The hand-off's ports and their order along each edge are release 1.1's, from the power grid stage of the
+# release 1.1 build. Release 1.5 has a smaller outline, so the pins move with it.
 [frozen]
 start = "signoff/glacier_demod_1_1_interface.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the clock tree and register enables only; the chip integrates it in release 1.1's place"
+keep = ["ports", "pin_order"]
+reason = "release 1.5 recovers area in a smaller strip with the same ports on the same edges in the same order, so the chip's connections to the block keep their order and only their positions along the edges move"
+
+# Outline of release 1.5 (specification, Release 1.5 layout)
+[[goal]]
+figure = "die_area_um2"
+max = 3000000
 
 # Power of release 1.2 at sign-off's workload (specification, Power)
 [[goal]]
