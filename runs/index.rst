@@ -374,6 +374,15 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,093,278
+   * - release 1.5 trial, smaller strip and spare islands (global route; placement -0.063 ns, clock tree -0.043 ns)
+     - working tree of ee8ab86
+     - global route
+     - +0.140
+     - 0
+     - +0.053
+     - 0
+     - not routed
+     - 2,108,840
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -428,3 +437,5 @@ Records:
   and its fence at the front end.
 - 2026-12-24-release-1-4.rst: the release 1.4 run of the five-channel derivative and the four-channel block's run
   at the same commit, with both sign-offs and the project checks.
+- 2026-12-24-release-1-5-trial.rst: release 1.5's smaller strip and spare islands judged at placement, after the
+  clock tree and at global route, with the congestion maps of release 1.3 and 1.5.

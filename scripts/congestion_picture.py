@@ -56,7 +56,7 @@ def main():
     counts = [sum(1 for cell in cells if low <= cell[4] < high) for low, high in bands]
     print('GCells: %d, %.1f x %.1f um die' % (len(cells), die_x, die_y))
     for (low, high), count in zip(bands, counts):
-        label = 'at 100%% or more' if low == 100 else 'from %d to %d%%' % (low, high)
+        label = 'at 100% or more' if low == 100 else 'from %d to %d%%' % (low, high)
         print('  %-16s %6d (%.2f%%)' % (label, count, 100.0 * count / len(cells)))
 
 
