@@ -21,24 +21,44 @@ release 1.0). Its ports, pins, outline, supplies and clock tree cells are those 
 its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from commit 289876d, the views of
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
-Figures name the run that made them. The power, supply and clock figures come from the release 1.2 run at
-7d1ab54; the others from the release run at c13b64d, carried on from its ECO stage at
-8323ea4 (called the release run at 8323ea4 below), which is Release 1.0. Its outline is the one that the
-flow's settings freeze.
+Figures name the run that made them. The outline, pins, supply straps, scan chains and spare cells are release
+1.5's, from the floorplan to placement stages of the release 1.5 run at ee8ab86. The power and clock figures come
+from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
+at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
 Outline
 -------
 
-The die is 3,719.52 um from west to east and 929.88 um from south to north (3.459 mm2), with its origin at the
-south-west corner. The core is inset by 10.08 um at both ends and by 11.34 um at the north and south edges. The
-views describe the block in R0, which puts the channelizer to the north, and every side named below is for R0.
-The outline is frozen for four channels and no longer moves with the netlist.
+Release 1.5 puts the block in a smaller die, 3,462.24 um from west to east and 865.62 um from south to north
+(2.997 mm2), with its origin at the south-west corner. The core is 3,442.08 x 842.94 um (223 rows), inset by
+10.08 um at both ends and by 11.34 um at the north and south edges, so it runs from (10.08, 11.34) to (3,452.16,
+854.28) um. These are the figures of the floorplan stage of the release 1.5 run at ee8ab86. The block is still a
+4:1 strip, with the channelizer to the north, and the views describe it in R0. Every side named below is for R0.
 
-Signals are routed on Metal1 to Metal5, and TopMetal1 holds the supply straps. TopMetal2 is left to the chip, which
-can route over the whole block on it.
+Up to release 1.4 the four-channel die was release 1.1's, 3,719.52 x 929.88 um. Release 1.5 is 257.28 um shorter
+at the east end and 64.26 um lower, so its outline is no longer release 1.1's. Sign-off's frozen table now keeps
+only the ports and their order along each edge against release 1.1's interface. The flow settings fix the new
+outline for four channels, so it does not move with the netlist.
+
+Signals are routed on Metal2 to Metal5. Metal1 holds the cells' pins and the rails, and TopMetal1 the supply
+straps. TopMetal2 is left to the chip, which can route over the whole block on it.
 
 Pins
 ----
+
+The ports, the edge of each port and the order of the pins along each edge are those of release 1.1. Since
+release 1.2 the pin placer no longer chooses the positions of the four-channel block. The floorplan reads release
+1.1's interface, which is kept beside the sign-off configuration, and puts every signal pin back with its shape and
+layer. In release 1.5's smaller die each pin moves with its own corner of the die:
+
+- Pins on the north and west edges keep their distance from the north-west corner, so they move down by 64.26 um
+  (153 Metal3 tracks of 0.42 um). The north pins keep their x positions.
+- Pins on the south edge keep their distance from the south-west corner and do not move.
+
+A chip floorplan made for the four-channel block of releases 1.1 to 1.3 therefore keeps every south connection and
+moves every north and west connection down by 64.26 um. The table gives the first and last pin of each group in the
+floorplan stage of the release 1.5 run at ee8ab86, and every position of every pin is listed in "Glacier-DEMOD pin
+positions, release 1.5". A position is the centre of the pin shape.
 
 .. list-table::
    :header-rows: 1
@@ -47,40 +67,39 @@ Pins
      - Ports
      - Side
      - Layer
-     - Span of positions (um)
+     - First to last pin (um)
    * - Channelizer samples
      - smp_i[11:0], smp_q[11:0], smp_chan[2:0], smp_valid (28)
      - north
      - Metal4
-     - x = 769.56 to 849.56
+     - x = 796.80 to 848.64
    * - Packet processor, both streams
      - cfg_data[31:0], cfg_valid, cfg_ready, sym_data[31:0], sym_valid, sym_ready (68)
      - south
      - Metal4
-     - x = 2,372.03 to 3,709.44
+     - x = 2,373.12 to 2,501.76
    * - Clocks and resets
      - clk_core, clk_smp, clk_scan, rst_core_n, rst_smp_n (5)
      - west
      - Metal3
-     - y = 148.31 to 781.57
+     - y = 395.22 to 409.92
    * - Test controller
      - scan_mode, scan_en, scan_in[7:0], scan_out[7:0], scan_trig_core, scan_trig_smp (20)
      - west
      - Metal3
-     - y = 148.31 to 781.57
+     - y = 393.12 to 716.52
    * - Supplies
-     - VDD, VSS (49 straps each)
+     - VDD (45 straps), VSS (46 straps)
      - top face
      - TopMetal1
      - see Supplies
 
-The spans are fixed by the floorplan script from the macro positions. The north span is 80 um wide and centred on
-the channel between the first two ring columns, through which the sample wires reach the logic. The south span
-starts one channel east of the south FFT bank and runs to the east end of the core. The west span is the part of
-the west edge between the tallest macros of the two rows. The pin placer picks the positions inside each span
-again at each build, after a rough placement, and the exact places are those in the LEF of the release. A signal
-pin is a 0.20 x 0.72 um rectangle on Metal4, or 0.72 x 0.20 um on Metal3, at the die edge, and neighbouring pins
-are at least 1.92 um apart.
+The north pins lie over and just east of the channel between columns A and B (x = 794.56 to 824.64 um), through
+which the sample wires reach the logic. The south pins start one channel east of the south FFT bank, where the
+configuration and output unit sits. The 25 west pins lie in the band between the macros of column A (y = 130.12 to
+735.50 um), next to the clock controllers. A signal pin is a 0.20 x 0.72 um rectangle on Metal4, or 0.72 x 0.20 um
+on Metal3, at the die edge, and it is placed FIRM. Neighbouring pins are 1.92 um apart on the north and south edges
+and at least 2.10 um apart on the west edge.
 
 Each input drives a port buffer inside the block. The LEF is the abstract written by OpenROAD, which gives no
 antenna area for a pin, and a router at chip level therefore cannot judge a long wire that ends on one of our
@@ -90,25 +109,30 @@ Supplies
 --------
 
 The block has one supply pair, VDD and VSS. The VDD!, VDDARRAY! and VSS! pins of each SRAM are joined to them
-inside. The supply pins are the TopMetal1 straps of the block, 49 for each net. They are 2.2 um wide, run north to
-south over the core height (y from about 11 to 919 um), and repeat every 75.6 um for each net, so VDD and VSS
-alternate every 37.8 um. The first VSS strap is centred at x = 23.68 um and the first VDD strap at x = 61.48 um, so
-strap k (k = 0 to 48) is centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD).
+inside. The supply pins are the TopMetal1 straps of the block, 45 for VDD and 46 for VSS in release 1.5 (power grid
+stage of the release 1.5 run at ee8ab86). They are 2.2 um wide and run south to north over the core height, from
+y = 11.12 to 854.50 um (some reach down to 10.71 um or up to 854.91 um). They repeat every 75.6 um for each net,
+so VDD and VSS alternate every 37.8 um. Strap k is centred at x = 23.68 + 75.6 k um for VSS (k = 0 to 45, the last
+at 3,425.68 um) and at x = 61.48 + 75.6 k um for VDD (k = 0 to 44, the last at 3,387.88 um). Every strap keeps its
+release 1.1 x position, because the core still starts 10.08 um from the west edge, and the east end, 257.28 um
+shorter, has three VSS and four VDD straps fewer than release 1.1's 49 of each.
 
 We expect the chip's TopMetal2 straps to run east to west across the block and to drop TopVia2 wherever a strap
 crosses a TopMetal1 strap of its own net. The block needs no other supply connection.
 
 The specification's static IR-drop limit is 3% a rail, and it covers the drop in the chip and ours together,
-because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure,
-0.087% at the workload's 48.96 mW (release 1.2 run at 7d1ab54, typical corner; 0.085% at 76.7 mW in release
-1.0), is the drop from TopMetal1 down to the cells. That is under a thirtieth of the limit. It leaves 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the
-stretches of our TopMetal1 straps between two of its crossings. The figure is an estimate as far as the SRAMs go,
-because sign-off sees each SRAM through its abstract, with the macro's current drawn at its supply pins.
+because they add. Our sign-off feeds each rail over the full length of its TopMetal1 straps, so its figure is the
+drop from TopMetal1 down to the cells. Release 1.3 read 0.078% at the workload (release 1.3 run at b0ec83d, typical
+corner), under a thirtieth of the limit. Release 1.5's sign-off figure is given in the README. The limit leaves
+about 2.9% to the chip for its pads or bumps, its grid, the TopVia2 arrays and the stretches of our TopMetal1
+straps between two of its crossings. The figure is an estimate as far as the SRAMs go, because sign-off sees each
+SRAM through its abstract, with the macro's current drawn at its supply pins.
 
 The TopMetal1 stretches cost little if the crossings are dense. At 87.6 mW (release run at 60c5dcd; release 1.2
-draws 48.96 mW, so the drops below shrink in proportion) each rail carries 73 mA at 1.2 V, about
-1.5 mA for each strap spread over its 907 um, and TopMetal1 has 0.021 ohm a square. A strap fed at crossings P
-apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the resistance per um:
+draws 48.96 mW, so the drops below shrink in proportion) each rail carries 73 mA at 1.2 V. Over release 1.5's 45 VDD
+straps that is about 1.6 mA for each strap, spread over its 843 um, and TopMetal1 has 0.021 ohm a square. A strap
+fed at crossings P apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um and r the
+resistance per um:
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +141,17 @@ apart drops i r P^2 / 8 in the middle of a stretch, with i the current per um an
      - Drop along TopMetal1
      - Share of 1.2 V
    * - 150 um
-     - 0.04 mV
+     - 0.05 mV
      - 0.004%
    * - 300 um
-     - 0.18 mV
-     - 0.015%
-   * - 907 um (one at each of the north and south edges)
+     - 0.21 mV
+     - 0.017%
+   * - 843 um (one at each of the north and south edges)
      - 1.6 mV
-     - 0.13%
+     - 0.14%
 
-TopVia2 has 2.2 ohm a cut. At a 150 um pitch a crossing passes about 0.25 mA, so a single cut adds 0.54 mV
-(0.045%) and four cuts about a quarter of that.
+TopVia2 has 2.2 ohm a cut. At a 150 um pitch a crossing passes about 0.29 mA, so a single cut adds 0.63 mV
+(0.053%) and four cuts about a quarter of that.
 
 Clocks
 ------
@@ -304,9 +328,12 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
    * - Chains
      - Domain
      - Flops each
-   * - 0 to 5
+   * - 0
      - clk_core
-     - 1,371
+     - 1,423
+   * - 1 to 5
+     - clk_core
+     - 1,424
    * - 6
      - clk_smp
      - 1,007
@@ -314,9 +341,12 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - clk_smp
      - 1,008
 
-These are the chains of the release run at 8323ea4, whose scan shift simulation (``make scan_shift``) passed on
-all eight. At 25 MHz a full load of the longest chain takes 1,371 clk_scan cycles, 54.84 us. The flops of the
-controllers, the synchronizers and the reset synchronizers are not scanned.
+These are the chains of release 1.5, 10,558 scan flops in all, from the scan stage of the release 1.5 run at
+ee8ab86. At 25 MHz a full load of the longest chain takes 1,424 clk_scan cycles, 56.96 us. The 82 flops of the
+controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
+outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
+are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.5 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be
@@ -328,6 +358,100 @@ Release 1.1 changes the test view in one place: the ECO adds one scan flop,
 ``u_preamble_search.down_right_larger``, to chain 4, just ahead of ``u_preamble_search.found``, so chain 4 holds
 1,372 flops and a full load of it takes 1,372 clk_scan cycles. The scan listing and scan DEF of release 1.1 give the
 new order.
+
+Spare cells
+-----------
+
+Release 1.5 carries spare gates and flops, so that a later change of the function can be made as a metal-only ECO,
+in the wiring layers alone. They sit in 59 islands spread over the whole standard-cell area, so that every point of
+the rows lies within 150 um of an island (specification, Release 1.5 layout, Spare cells). The floorplan check on
+the placed database of the release 1.5 run at ee8ab86 found the farthest point 133.0 um from its nearest island.
+Each island is a block of three rows, about 39 um wide and 11.34 um high, and every island holds the same cells. The
+mix follows the gate types of release 1.3's netlist and of release 1.1's functional ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each island
+     - Release 1.5, 59 islands
+   * - sg13g2_nand2_1
+     - 3
+     - 177
+   * - sg13g2_nor2_1
+     - 2
+     - 118
+   * - sg13g2_inv_1
+     - 2
+     - 118
+   * - sg13g2_o21ai_1
+     - 2
+     - 118
+   * - sg13g2_a21oi_1
+     - 2
+     - 118
+   * - sg13g2_xnor2_1
+     - 2
+     - 118
+   * - sg13g2_xor2_1
+     - 1
+     - 59
+   * - sg13g2_a22oi_1
+     - 1
+     - 59
+   * - sg13g2_nor2b_1
+     - 1
+     - 59
+   * - sg13g2_nand3_1
+     - 1
+     - 59
+   * - sg13g2_buf_4
+     - 1
+     - 59
+   * - sg13g2_dlygate4sd3_1 (delay cell)
+     - 1
+     - 59
+   * - sg13g2_sdfrbpq_1 (scan flop with reset)
+     - 2
+     - 118
+   * - sg13g2_antennanp (antenna diode)
+     - 2
+     - 118
+   * - sg13g2_tielo (tie cell)
+     - 7
+     - 413
+
+In all, release 1.5 holds 1,239 spare gates and flops (118 of them flops), 118 diodes and 413 tie cells, 22,159 um2
+of cells. The place stage of the release 1.5 run at ee8ab86 reports the 59 islands, 1,357 spare cells (the gates,
+flops and diodes) and 413 tie cells. The floorplan check passed on its placed database, with every island's mix,
+tie-offs and placement status as described here.
+
+Every input of a spare is tied low through a tie cell of its own island, at most eight inputs a tie cell, and every
+output is left open, so no spare drives anything. A spare flop thus has its clock, data, scan inputs and reset low.
+It is held in reset with Q at 0 and is never clocked, and the 118 spare clock pins are the only unclocked register
+pins of the block. A spare diode's pin sits at ground. The spares and their tie cells are placed FIRM after global
+placement, and the gates, diodes, tie cells and tie nets are dont_touch, so later placement, repair and routing
+leave them as they are. The chip needs to make no connection to them. Their leakage is counted in sign-off's power
+figure.
+
+The hand-off includes the spare cell list, ``glacier_demod.spares`` (Views), which gives the position of every spare
+and tie cell. Its first line names the database and commit that it was written from. After a line with the counts,
+it gives one line for each island with its box (lower-left and upper-right corners) and its numbers of gates, flops
+and tie cells, then one line for each cell with its instance name, master, island, lower-left corner, orientation
+(R0 or MX, which DEF calls N and FS) and kind (gate, flop or tie). Positions are in um from the die's lower-left
+corner. Note that the list counts the diodes as gates, which for release 1.5 makes 1,239 gates (1,121 logic gates
+and 118 diodes), 118 flops and 413 tie cells. The cells are named spare_I_K and their tie cells spare_I_tie_K, with
+I the island. ``make check_views`` reads the list back against the routed database.
+
+A metal-only ECO on release 1.5 changes only Via1 to Via4 and Metal2 to Metal5 (specification, Release 1.5 layout,
+Metal-only ECOs). Every layer up to and including Metal1 stays, because Metal1 carries the cells' pins and the
+rails, and so do TopVia1, TopMetal1 and everything above, which hold the supply grid and the block's supply pins.
+The placement, the fill cells, the ports and the pins do not move. Each new gate of a patch is mapped onto a spare
+of its function in a nearby island, or onto two or three spares where the mix lacks the function, and a new
+register takes a spare flop. A used spare's inputs are cut from their tie net next to the cell and routed to the
+patch's nets, and only the changed nets are routed again. For the chip, such a change keeps the block's outline,
+pins and supply straps and gives new masks for Via1 to Via4 and Metal2 to Metal5 over the block. No metal-only ECO
+has been made on release 1.5, and the flow has no script for one yet. It comes with the first.
 
 Views
 -----
@@ -373,6 +497,11 @@ too.
      - every
      - shift
      - the eight scan chains, scan_in[k] through its flops to scan_out[k], as a listing and as DEF
+   * - ``glacier_demod.spares``
+     - every
+     - every
+     - spare cell list for metal-only ECOs, every island's box and every spare and tie cell's master and position
+       (Spare cells)
 
 The slow corner is 1.08 V and 125 C with maximum RC, typ 1.2 V and 25 C with nominal RC, and fast 1.32 V and
 -40 C (the SRAMs' -55 C) with minimum RC. We extract once with the OpenRCX rules of the PDK, as sign-off does, and

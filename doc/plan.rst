@@ -1615,7 +1615,7 @@ The die must stay under 3,000,000 um2 (13% under release 1.3's 3,458,688 um2) an
 core margins of 10.08 um at the ends and 11.34 um at the edges, a 4:1 die of height H has an area of 4H^2, so H is
 at most 866.03 um and the core at most 843.35 um high. That is 223 rows (842.94 um), which makes the die 865.62 um
 high. Four times that is 3,462.48 um, and the core width of 3,442.32 um is half a site off the grid, so we take
-7,171 sites (3,442.08 um). The die is then 3,462.24 x 865.62 um, 2,996,985 um2, with an aspect ratio of 3.9997.
+7,171 sites (3,442.08 um). The die is then 3,462.24 x 865.62 um, 2,996,984 um2, with an aspect ratio of 3.9997.
 
 .. list-table::
    :header-rows: 1
@@ -1628,7 +1628,7 @@ high. Four times that is 3,462.48 um, and the core width of 3,442.32 um is half 
      - 3,462.24 x 865.62
    * - Die area (um2)
      - 3,458,688
-     - 2,996,985
+     - 2,996,984
    * - Core (um), rows
      - 3,699.36 x 907.2, 240
      - 3,442.08 x 842.94, 223
@@ -1715,7 +1715,7 @@ The shapes and layers are unchanged (Metal4 on the north and south edges, Metal3
      - Release 1.5 span (um)
    * - North, samples
      - 28
-     - x 796.80 to 848.64, over the A-B channel (809.60 um)
+     - x 796.80 to 848.64, over the A-B channel (794.56 to 824.64 um) and the west end of column B
      - unchanged in x
    * - South, both streams
      - 68
@@ -1734,14 +1734,14 @@ Power grid
 
 The grid keeps the layers, widths, pitches and offsets of Floorplan and power grid (above), and pdngen fills the
 new core with them. The TopMetal1 straps, the block's supply pins, start 13.6 um east of the core edge with a
-pitch of 75.6 um. pdngen makes 46 VSS straps (22.58 to 3,424.58 um) and 45 VDD straps (60.38 to 3,386.78 um) over
+pitch of 75.6 um. pdngen makes 46 VSS straps (centred at 23.68 to 3,425.68 um) and 45 VDD straps (61.48 to 3,387.88 um) over
 the 3,442 um core, so the last 65 um of each VDD rail at the east end is fed from its west end only. The Metal5
 core straps repeat every 16 rows, and 223 rows hold 13 full periods and a part.
 
 The current sits in the rows, and the cells now fill 2,186,615 um2 of rows instead of 2,641,208, so the mean
 current density rises by 1.208 to about 0.026 uA per um2 at the typical corner. The estimate of IR drop above then
 gives about 0.31 mV, and a rail end fed from one side drops four times as much as one fed from both over the same
-span, which still leaves it under 0.15 mV. Sign-off's release 1.3 reading of 0.086% would grow to about 0.104%, a
+span, which still leaves it under 0.15 mV. Sign-off's release 1.3 reading of 0.078% would grow to about 0.094%, a
 thirtieth of the 3% limit.
 
 Spare cells
