@@ -645,3 +645,135 @@ each figure. The derivative's first full pass is ``make signoff_5ch`` at 9e7c28e
      - The bound is given as one input's spacing, the push figure is marked as the four-channel one, and the
        outline's growth is stated in both directions.
      - None needed.
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5's layout, the specification's section Release 1.5 layout (outline, macros, pins, power
+grid, spare cells and metal-only ECOs), was reviewed from that specification and the requirements alone, before
+any layout of it was judged. The review recomputed the outline, the utilization, the band heights, the pin shift,
+the island mix, the tie count and the spare count, and found them right. It found the lattice's origin unstated
+(6.3) and the strap count and the IR scaling wrong (6.12). The last column gives what has covered each finding
+since, with the commit or run of each figure. Findings 6.6 to 6.10 concern the metal-only ECO procedure, whose
+script comes with the first metal-only ECO, so their tests are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 6.1
+     - Routability at 63% is claimed and not shown. The row area falls 17% and the band under column C to 569 um,
+       and buffers, the tree, hold cells and 59 islands all come after the 63% figure. Zero overflow and no router
+       violation are limits.
+     - high
+     - Judge the outline at placement and global route with the islands in: overflow by layer, the congestion map
+       and the layout picture, before detailed routing.
+     - Trial of ee8ab86's tree to global route (runs/2026-12-24-release-1-5-trial.rst): 0 overflow at the first
+       global route, 33.71% usage (29.78% in release 1.3), Metal2 67.09%, no GCell outside the macros at 100%,
+       setup +0.140 ns, hold +0.053 ns, with the congestion maps of both releases. Release run at ee8ab86 (runs/2026-12-24-release-1-5.rst): 0 router violations, DRC and LVS pass.
+   * - 6.2
+     - Nothing estimates the new layout's clock power (release 1.3: 17.70 mW against 18 mW) or setup margin, and the
+       four-channel flow still kept rebuffer chains for the sake of release 1.3's layout.
+     - high
+     - Take the clock tree stage's estimates beside release 1.3's, and remove rebuffer chains in the new layout.
+     - Rebuffer chains are removed in both configurations from ee8ab86 on. Clock tree stage of the trial: setup
+       -0.043 ns on one path through a 0.7 ns hold cell (+0.155 ns in release 1.3), recovered at global route
+       (+0.140 ns). scripts/power_report.tcl on the trial's clock tree database with the workload of the synthesized
+       netlist: 45.25 mW, clock group 17.87 mW (release 1.3's estimate 45.68 and 18.03 mW, sign-off 45.32 and 17.70
+       mW). Release run at ee8ab86: 45.12 mW, clock network 17.69 mW, setup +0.158 ns in func and capture, clk_core
+       2.424 ns and 0.329 ns of skew.
+   * - 6.3
+     - The lattice's origin along the strip is not given, and with another origin an island could fall off the
+       core or onto a keep-out, with islands added to fill the gap. The south slot island of column D lies about
+       47 um above the stream pins, where the port logic sits.
+     - medium
+     - The origin is stated (columns centred on the core), and an island that does not fit moves up to 80 um
+       along the strip and six rows across. The congestion map is read at the stream pins.
+     - The flow places all 59 islands at their lattice points (place stage of the trial and of the release run).
+       The trial's congestion map shows no hot spot at the stream pins.
+   * - 6.4
+     - The islands are not said to be fixed, detailed placement could move them, and the functional ECO's sweep of
+       dead logic would remove cells that drive nothing. The island check runs on the placed database only.
+     - medium
+     - Spares and tie cells are FIRM from the moment they are placed, the ECO sweep leaves every ``spare_`` cell, and
+       the hand-off's spare list is read back against the final database.
+     - ``make check_views`` reads the spare list back against the final database and holds every island to the
+       settings' mix. That mix check failed as it must on a database with one spare removed from island 3 and from
+       the list alike (run by hand at ee8ab86, not kept as a case). ``views_spares_moved_cell`` is the kept case.
+       Release run at ee8ab86: ``CHECK VIEWS PASS`` with the spares part, and the case failed as it must.
+   * - 6.5
+     - Spare flops with tied clocks meet the flow's constraint check, the clocking check, sign-off's rtl and
+       equivalence checks and the chain checks, and the plan does not say how each treats them.
+     - medium
+     - The flow's constraint check accepts exactly the spare flops' clock pins as unclocked, by name. The clocking
+       check lists them and passes. The specification says how sign-off's checks see a cell that drives nothing.
+     - Place stage of the trial: "every register clocked but 118 spare flops". ``make check_floorplan`` on the trial:
+       59 islands, none off the mix, 1.79% of the placed logic cells, largest distance 133.0 um. ``make
+       check_clocking_test`` fails on a register moved onto a tie net. ``signoff run --early`` on the trial's placed
+       database passed (lock, exceptions, constrained, sdc). Release run at ee8ab86: sign-off's structure, equiv, rtl,
+       crossings, frozen, clocks and LVS passed with the spares in, and the clocking check listed the 118 spare
+       flops and passed.
+   * - 6.6
+     - The metal-only layer rule may be unusable: a tie net inside an island could be routed on Metal1, and Metal5
+       and Via1 to Via4 also carry grid shapes. The procedure is not tried.
+     - medium
+     - Signal routing is on Metal2 to Metal5, so Metal1 holds only the cells' own pins. The procedure keeps every
+       shape of the supply grid on every layer. The script and its trial come with the first metal-only ECO.
+     - Open: no metal-only ECO has been run on release 1.5.
+   * - 6.7
+     - A long patch wire into a spare's gate can break the antenna rule, and the islands hold no diode, which a
+       metal-only change cannot add.
+     - medium
+     - Two antenna diodes in every island, tied low until used, and layer hops otherwise.
+     - The mix in the flow settings and the floorplan check's mix (SPARE_CHECKS). Their use is open with the first
+       metal-only ECO.
+   * - 6.8
+     - "Every other net held" conflicts with the clock trunk nets, which the router reads back without their rule
+       and routes again.
+     - medium
+     - The procedure names the trunk nets: either their rule is restored on read-back, or they are routed again on
+       purpose and the clock tree check is run again.
+     - Open with the first metal-only ECO.
+   * - 6.9
+     - The patch reach is understated: release 1.1's 13 xor2 cells need 13 islands at one each, the islands used
+       lie 400 um apart, spares are single drive and no island holds a delay cell for hold.
+     - medium
+     - The island gets a buf_4 in place of the buf_1 and a delay cell, the specification states the islands that
+       release 1.1's change would use, and a patch larger than that or one that misses timing falls back to a
+       base-layer ECO.
+     - The mix in the flow settings (SPARE_CHECKS). Open with the first metal-only ECO.
+   * - 6.10
+     - A spare flop's clock from the nearest leaf adds up to about 22 fF of wire to a leaf driver, which moves
+       its slew near the limit.
+     - medium
+     - The spare flop is clocked from its island's spare buf_4 as a leaf driver of its own, fed from the group
+       buffer of its tap, and the clock tree check is run again.
+     - Open with the first metal-only ECO.
+   * - 6.11
+     - The pins come from release 1.1's interface, which the reviewer could not see in the plan, so a clean
+       checkout might not build.
+     - low
+     - The interface is committed beside the sign-off configuration as the frozen table's start, and the
+       specification says so.
+     - CI from a clean clone of 56e57db with an empty HOME: CI PASS in 1,041 s, beside the release run.
+   * - 6.12
+     - The plan counted 46 VDD straps where pdngen makes 45, leaving the last 65 um of each VDD rail fed from one
+       end, and it scaled the current density by the core area rather than the row area.
+     - low
+     - Strap counts from pdngen's grid, and the density scaled by the row area (1.208).
+     - Power grid stage of the release run: 46 VSS and 45 VDD TopMetal1 straps. Sign-off's IR drop
+       0.075% (release run at ee8ab86).
+   * - 6.13
+     - The checks table still gives 53% at the floorplan, "byte for byte" is claimed of an equivalence proof, and
+       nothing shows that the derivative keeps release 1.4's layout.
+     - low
+     - The floorplan check holds each configuration's figure, ``make equiv_release`` compares the netlists as text
+       before proving them, and the derivative's netlist and databases are compared byte for byte with release
+       1.4's.
+     - ``make equiv_release`` in the release run at ee8ab86: the netlists are identical text and all 62,613 equivalence cells are proven (884 s). The derivative at ee8ab86 (``make place_5ch THREADS=8`` in a clean clone): synthesized netlist
+       and floorplan, power grid, scan, global placement and placement databases byte-equal to release 1.4's.

@@ -8,13 +8,20 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.2 is the current release. Sign-off passes it, ``signoff run --release`` passes it, and every check of the
-project passes (README, Release 1.2). It has the function of release 1.1
-and a new layout that takes less power: 48.96 mW at the workload against 76.7 mW, from register clock enables and a rebuilt clock tree (specification,
-Power). Its ports, pins, pin order, outline, supply pins and port budgets are those of release 1.1, and sign-off's
-frozen table shows the pins and outline unchanged. Its netlist, scan chain order, clock tree, timing figures and
-views are new, so the chip must take all of its views again. Its views are in ``build/views/`` of a
-``make signoff`` build of the tree, and its figures are in the README.
+Release 1.5 is the current release of the four-channel block. It has the function and the synthesized netlist of
+release 1.3, byte for byte, in a new layout: a die 13% smaller, 3,462.24 x 865.62 um, and 59 islands of spare cells
+for metal-only ECOs (Spare cells below). Its ports, their order and their edges are release 1.1's, and sign-off's
+frozen table shows them unchanged, but the outline, every north and west pin position, the supply straps at the
+east end, the scan chain order, the clock tree, the timing figures and the views are new, so the chip must take all
+of its views again. Sign-off ends SIGNOFF OPEN on the mutant check alone and every check of the project passes
+(README, Release 1.5), so it is not signed off. Its views are in ``build/views/`` of a ``make signoff`` build of
+commit ee8ab86. Power at the workload is 45.12 mW with 17.69 mW in the clock network, clk_core's insertion is
+2.424 ns with 0.329 ns of skew and clk_smp's 1.929 ns with 0.308 ns, setup +0.158 ns and hold +0.053 ns (release
+1.5 run at ee8ab86). The clock and port budget sections below still give earlier releases' figures where they name
+them.
+
+Release 1.2 had release 1.1's outline and pins, with a new layout that took less power (48.96 mW against 76.7 mW).
+Releases 1.3 and 1.4 are in the README.
 
 Release 1.1 is a functional ECO of Release 1.0 (a change in the preamble search, specification, Changes since
 release 1.0). Its ports, pins, outline, supplies and clock tree cells are those of Release 1.0, and only its netlist,

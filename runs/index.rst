@@ -383,6 +383,15 @@ macro area reported by OpenROAD.
      - 0
      - not routed
      - 2,108,840
+   * - release 1.5 run (SIGNOFF OPEN: mutants pending; release 1.5)
+     - ee8ab86
+     - sign-off
+     - +0.158
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 2,110,152
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -439,3 +448,6 @@ Records:
   at the same commit, with both sign-offs and the project checks.
 - 2026-12-24-release-1-5-trial.rst: release 1.5's smaller strip and spare islands judged at placement, after the
   clock tree and at global route, with the congestion maps of release 1.3 and 1.5.
+- 2026-12-24-release-1-5.rst: the release 1.5 run of the four-channel block in its smaller strip with spare
+  islands, with sign-off, the project checks, the worst setup endpoints by class and the derivative's byte
+  comparison.

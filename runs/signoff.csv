@@ -1,20 +1,20 @@
 name,figure,value
 glacier_demod,bench_engine_load_pct,57
 glacier_demod,bench_fft512_cycles,2644
-glacier_demod,cell_area_um2,1.43484e+06
-glacier_demod,core_area_um2,3.35606e+06
-glacier_demod,die_area_um2,3.45871e+06
+glacier_demod,cell_area_um2,1.45172e+06
+glacier_demod,core_area_um2,2.90147e+06
+glacier_demod,die_area_um2,2.99698e+06
 glacier_demod,engine_load_pct,57
-glacier_demod,excepted_endpoints,13812
+glacier_demod,excepted_endpoints,13792
 glacier_demod,exceptions,37
-glacier_demod,hold_slack_ns,0.033018
+glacier_demod,hold_slack_ns,0.052686
 glacier_demod,max_delays_ns,73.888
 glacier_demod,period_ns,6.944
-glacier_demod,power_mw,45.3158
-glacier_demod,setup_slack_ns,0.171638
+glacier_demod,power_mw,45.1224
+glacier_demod,setup_slack_ns,0.157621
 glacier_demod,synth_cells,129598
-glacier_demod,timed_endpoints,90071
-glacier_demod,wire_length_um,4.39603e+06
+glacier_demod,timed_endpoints,90185
+glacier_demod,wire_length_um,4.15951e+06
 glacier_demod_5ch,bench_engine_load_pct,72
 glacier_demod_5ch,bench_fft512_cycles,2644
 glacier_demod_5ch,cell_area_um2,1.56661e+06

@@ -12,35 +12,43 @@ frequency offsets; release 1.2 is a new layout of release 1.1's function that re
 in release 1.1's interface. Release 1.3 refines each burst's timing and frequency to a fraction of a sample and of a
 bin at burst open, which removes the loss of a third of the bursts at random timing, in the same interface.
 Release 1.4 is the five-channel derivative `glacier_demod_5ch` of the same RTL, with eight SRAMs in a longer strip,
-beside the four-channel block, which stays as release 1.3 built it.
+beside the four-channel block. Release 1.5 is a new layout of release 1.3's four-channel function in a die 13%
+smaller, 3,462.24 x 865.62 um, with 59 islands of spare cells for metal-only ECOs, the same ports in the same order
+on the same edges; the derivative stays as release 1.4 built it.
+
+![Routed layout of the release 1.5 run at ee8ab86](runs/figures/release-1-5.png)
+
+![Spare islands of release 1.5 (red, tie cells yellow) over its placement](runs/figures/release-1-5-spares.png)
 
 ![Routed layout of the release 1.3 run at b0ec83d](runs/figures/release-1-3.png)
 
 ![Routed layout of the release 1.4 run (five-channel derivative) at 049b350](runs/figures/release-1-4.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) |
-|---|---|---|---|---|---|
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) |
-| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) |
-| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 |
+|---|---|---|---|---|---|---|
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them |
+| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners |
+| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) |
+| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
@@ -48,8 +56,70 @@ to end without a stop in 117 minutes, gave the same figures to the last digit, a
 gave the release 1.1 power figures and the breakdown in runs/2026-12-22-power-breakdown-1-1.rst. The release 1.2
 column comes from the release 1.2 run of 7d1ab54 (runs/2026-12-22-release-1-2.rst, third run), and the release 1.3
 column from the release 1.3 run of b0ec83d (runs/2026-12-23-release-1-3.rst), and the release 1.4 column from the
-release 1.4 run of 049b350 (runs/2026-12-24-release-1-4.rst), with the model sweep named in its cell. The bench's
-time is CPU time as sign-off reads it and varies with the machine's load.
+release 1.4 run of 049b350 (runs/2026-12-24-release-1-4.rst), with the model sweep named in its cell, and the
+release 1.5 column from the release 1.5 run of ee8ab86 (runs/2026-12-24-release-1-5.rst). The bench's time is CPU
+time as sign-off reads it and varies with the machine's load.
+
+## Release 1.5
+
+Release 1.5 recovers area and makes room for late changes. Its synthesized netlist is release 1.3's, byte for
+byte, and the layout is new (specification, Release 1.5 layout, with its independent review in
+doc/design_review.rst).
+
+- Outline. A 4:1 die of 3,462.24 x 865.62 um (2,996,984 um2, 13% under release 1.3's 3,458,688), which release
+  1.3's cells and macros fill to 62.29% at the floorplan and 63.05% with the spares. The macros keep their columns
+  and rows. The global placer's density target is 0.70, and the trial through global route had no overflow
+  (runs/2026-12-24-release-1-5-trial.rst, with the congestion maps of releases 1.3 and 1.5).
+- Pins. The ports, their order and their edges are release 1.1's. The floorplan moves each pin with its corner of
+  the die: north and west pins 64.26 um down, south pins unchanged. doc/pins.rst lists every position, generated
+  by scripts/pin_table.py, and sign-off's frozen table keeps the ports and the pin order.
+- Spare cells. 59 islands over the whole standard-cell area, fixed after global placement by flow/spares.tcl,
+  each with 18 gates, a delay cell, two scan flops, two antenna diodes and seven tie cells (the mix is derived from
+  release 1.3's netlist and release 1.1's ECO). Inputs are tied low, outputs open, gates dont_touch, flops free
+  and outside the chains. The floorplan check holds their count, mix, tie-offs and reach, and fails on a removed
+  island; the clocking check lists the 118 spare flops as unclocked; the hand-off has a spare cell list that
+  `make check_views` reads back. The specification gives the metal-only ECO procedure; its script comes with the
+  first such ECO.
+- Flow. Rebuffer chains are removed and the ECO stage mends mode hold slack under 50 ps in both configurations.
+
+Verdicts of the release 1.5 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of ee8ab86 in a clean clone with
+an empty build folder: sign-off ended `SIGNOFF OPEN glacier_demod (not signed off): 29 passed; open: mutants` (the
+frozen table, crossings, equivalence, rtl, DRC, LVS, gatesim with 24 of 24 runs and the goals, die area among them,
+passed), every project check passed with its failing input (`make signoff_release: every check passed`), and
+`make equiv_release` found the netlists identical text and proved all 62,613 equivalence cells (`NETLIST
+EQUIVALENCE PASS`, 884 s), after which `make signoff` ended `make signoff: every check passed`. Release 1.5 is therefore not signed off: the mutant check catches 25 of 30
+against 26, the same survivors as release 1.3. `signoff run --release -j 8` was started on the same build once sign-off's own part had ended, and cannot pass while
+the mutant row stands; its verdict is not in this commit.
+
+| Figure | Release 1.5 (ee8ab86) |
+|---|---|
+| Setup, slow corner: func and capture; shift | +0.158 ns; +1.868 ns |
+| Setup, typical and fast corners, func | +1.644 ns; +2.383 ns |
+| Hold, every mode: slow, typical, fast corner | +0.197 ns, +0.102 ns, +0.053 ns |
+| clk_core insertion and skew, slow corner (fast), func and capture | 2.424 ns, 0.329 ns (0.977 ns, 0.137 ns) |
+| clk_core in shift, slow corner (fast) | 2.261 ns, 0.329 ns (0.914 ns, 0.137 ns) |
+| clk_smp insertion and skew, slow corner (fast), func and capture | 1.929 ns, 0.308 ns (0.745 ns, 0.117 ns) |
+| clk_smp in shift, slow corner (fast) | 1.760 ns, 0.308 ns (0.681 ns, 0.117 ns) |
+| Power; clock network | 45.12 mW; 17.69 mW |
+| Spares: islands, gates and flops, diodes, tie cells; largest distance | 59, 1,239 (118 flops), 118, 413; 133.0 um |
+| Worst 20 func setup endpoints after global route; after the ECO stage | register data 20; register data 11, gate copy enable 8, SRAM output 1 |
+
+The worst setup endpoints after the ECO stage are the scheduler's register paths and the copies of four of its
+clock gates, whose enable logic sits 400 to 570 um from the copies; routed before the ECO they read -0.153 ns, and
+the ECO's repair brought them to +0.159 ns. That cause is not fixed in this release (runs/2026-12-24-release-1-5.rst).
+
+The derivative was not run again. Its synthesized netlist and its floorplan, power grid, scan, global placement and
+placement databases at ee8ab86 are byte-equal to release 1.4's at THREADS=8 (`make place_5ch` in a clean clone).
+
+### Release procedure
+
+A release run has the machine to itself. The release 1.4 run's four-channel gatesim timed out with two of its
+gate-level runs (half_bin and workload on the final netlist) because it ran under `nice` beside the derivative's
+run, at a load of about 30 on 15 cores. Sign-off runs up to 15 simulations at once, whatever THREADS is. A
+gatesim run gets 20 minutes for each unit of patience, and half_bin took 1,265 s of CPU alone at four channels and
+1,500 s at five, so patience is now 3 (signoff/glacier_demod.block.toml). Patience cannot cover a niced run beside
+another release, so the procedure is one release run at a time, never under `nice`, with THREADS and sign-off's
+`-j` together no more than the cores. The release 1.5 run's gatesim passed inside the run, 24 of 24 in 2,218 s.
 
 ## Release 1.3
 
@@ -89,11 +159,13 @@ open.
 How to build each release:
 
 | Release | Commit | Command |
-|---|---|---|
+|---|---|---|---|
 | 1.0 | 289876d | `make signoff THREADS=8` there builds release 1.0, then its ECO |
 | 1.1 | 289876d | the same run; release 1.1 is build/eco_half_bin_rounding/ |
 | 1.2 | 7d1ab54 | `make signoff THREADS=8` |
 | 1.3 | b0ec83d | `make signoff THREADS=8` |
+| 1.4 | 049b350 | `make signoff_5ch THREADS=8` (five-channel derivative) |
+| 1.5 | ee8ab86 | `make signoff THREADS=8` |
 
 ## Release 1.2
 
@@ -188,7 +260,7 @@ keeps at least +0.060 ns of hold at the fast corner (+0.197 ns at the slow corne
 uncertainty that the limits add.
 
 | Figure | Release 1.4 (049b350) | First full pass (9e7c28e) |
-|---|---|---|
+|---|---|---|---|
 | Sign-off verdict | SIGNOFF OPEN: 28 passed, mutants open | SIGNOFF FAIL: mutants, rtl |
 | rtl check | PASS, 7 of 7 items (2 of 37,222 points on random cycles) | FAIL, 1,232 of 11,727 registers |
 | Setup, slow corner: func and capture; shift | +0.210 ns; +3.246 ns | +0.149 ns; +2.343 ns |
@@ -198,7 +270,7 @@ uncertainty that the limits add.
 | Power at the workload; clock network | 48.60 mW; 18.97 mW | 49.10 mW; 19.53 mW |
 | Synthesized cells (without ABC buffers); placed cells | 138,893 (66,447); 94,075 | 138,174 (66,077) |
 | IR drop; router violations; DRC and LVS | 0.086%; 0; pass | 0.079%; 0; pass |
-| Mutants | 25 of 30 (bar 26), 19 of 20 | 25 of 30, 19 of 20 |
+| Mutants | 25 of 30 (bar 26), 19 of 20 | 25 of 30, 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 |
 
 Open for the derivative: the mutant check catches 25 of 30 against 26, with five survivors that are argued against
 this configuration's RTL in the specification (The project's checks, Mutant survivors); the row stands in
@@ -207,27 +279,37 @@ passed (its record check among them, every figure equal to the recorded one), wi
 
 ## Closed and open
 
-Closed: release 1.3's function (refinement at burst open, fractional replay), with the specification and interface
-(doc/plan.rst, doc/interface.rst), the release 1.3 review rows (doc/design_review.rst), the model and its sweep, the
-bench cases for fractional bursts on every channel at SF 7, 8 and 9; every limit and both power goals in the
-release 1.3 run (above); the setup margin of +0.10 ns; the peak detector's stream enables with their proof; the
-flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks; and the project's own
-checks, each with a failing input: controller simulation, clocking through the controllers, skew and insertion
-delay, scan shift through every chain, four-state reset simulation in Icarus, floorplan and scan targets, the
-views read back (`make check_views`), the setup margin (`make check_setup_margin`), the clock tree stage's mode
-readings (`make modes_test`) and the ECO stage's stops (`make eco_test`, outside CI and `make signoff` because
-each case runs the stage for 20 to 50 minutes). Releases 1.0 to 1.2 stay as built by their commits.
+Figures here are from the release 1.5 run of ee8ab86 unless another run is named.
+
+Closed: release 1.5's outline, pins, power grid and spare islands, with their specification and its review
+(doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13); every limit and both power goals, the die area goal of
+3,000,000 um2, the setup margin of +0.10 ns in func and capture, and hold of at least +50 ps at the fast corner in
+every mode after the ECO stage; gatesim inside the release run; the four-channel netlist unchanged
+(`make equiv_release`); the derivative's netlist and databases through placement unchanged; CI with both
+configurations in 1,041 s (a clean clone of 56e57db with an empty HOME, beside the release run); release 1.3's
+function (refinement at burst open, fractional replay) with its specification, interface, review rows, model, sweep
+and bench cases; the flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks; and
+the project's own checks, each with a failing input: controller simulation, clocking through the controllers (spare
+flops listed), skew and insertion delay, scan shift through every chain, four-state reset simulation in Icarus,
+floorplan and scan targets (spares included), the views read back (`make check_views`, spare list included), the
+setup margin (`make check_setup_margin`), the worst setup endpoints by class (`make setup_classes`), the clock tree
+stage's mode readings (`make modes_test`) and the ECO stage's stops (`make eco_test`, outside CI and `make signoff`
+because each case runs the stage for 20 to 50 minutes). Releases 1.0 to 1.4 stay as built by their commits.
 
 Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 (18 of 20 in control logic
-against 14), so release 1.3 is not signed off: sign-off ends SIGNOFF OPEN with that one item in signoff/pending.
-The five survivors are argued in the specification (The project's checks, Mutant survivors); one of them (a
-scheduler register loaded a cycle late) is new with the refinement, and three attempts at a test for them failed.
-`signoff run --release` can't pass while an item is open. The stream proof holds the reset inactive and replaces the squarer. The refinement's base rule
-after 1,020 samples is covered by a model test only (the bench would need 2^23 samples). The kit's extra DRC rules
-and density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC
-and LVS. Known limitations of the design are listed with their causes in the specification ("Known limitations"):
-the largest left are symbols under a stronger burst's preamble and, at the detection limit, refinement steps that
-fail. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+against 14), so release 1.5, like release 1.3, is not signed off: sign-off ends SIGNOFF OPEN with that one item in
+signoff/pending. The five survivors are argued in the specification (The project's checks, Mutant survivors), and
+three attempts at a test for them failed. `signoff run --release` can't pass while an item is open. The gate copy
+enables of four scheduler clock gates tie the register paths after the ECO stage (+0.159 ns against +0.158 ns); their
+cause, enable logic far from the copies, is found and not fixed (Release 1.5). No metal-only ECO has been made on
+release 1.5, so that procedure and review rows 6.6 to 6.10 are untried. The spare mix's ECO figures cover 160 of the
+163 cells that release 1.1's ECO added, because the routed release 1.0 database was not rebuilt. The stream proof
+holds the reset inactive and replaces the squarer. The refinement's base rule after 1,020 samples is covered by a
+model test only (the bench would need 2^23 samples). The kit's extra DRC rules and density are not run by sign-off at
+this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known limitations of the design
+are listed with their causes in the specification ("Known limitations"): the largest left are symbols under a
+stronger burst's preamble and, at the detection limit, refinement steps that fail. The design is 2.6 times the
+planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 Release 1.4, the five-channel derivative (above), has its specification, review, model and busy sweep, bench,
 cases, flow and checks, and its release run at 049b350: every limit and goal met, the rtl check passed after the
@@ -236,15 +318,15 @@ mode after the ECO stage, and every project check passed with its failing input.
 (25 of 30 against 26, listed in signoff/pending, survivors argued against its RTL), so it is not signed off either.
 The model's busy sweep found that the other channels' background bursts at SF 9 lose refinement step 1 in 18% of
 their openings (1,400 of 7,679; 15% at four channels), when they are found by a window that starts after their
-down-chirps, the late-finding case under Known limitations; their decoding was not scored. The placement and clock
-tree stages of the derivative remove runs of rebuffer cells that setup repair strings
-(runs/2026-12-23-rebuffer-chains.rst); the four-channel release keeps its flow, and a new four-channel layout
-should take the same setting.
+down-chirps, the late-finding case under Known limitations; their decoding was not scored. Two points stay open with its RTL frozen: the
+scheduler's job path still indexes five-entry arrays with a 3-bit channel number, the pattern that failed the rtl
+check on the open path (the rtl check passes on it, and nothing bounds the index), and its bench takes 38.3 s alone
+on an idle machine (`signoff run --only bench` at 049b350) against the 40 s budget, with the testbench locked.
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
@@ -277,7 +359,9 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of 800b046 (the release 1.4 commit
+Both configurations stay in CI and run at the same time. In a clean clone of 56e57db (release 1.5's commit ee8ab86
+with documents on top) with an empty HOME, `.ci/run` passed in 17 min 21 s (1,041 s) while the release 1.5 run routed
+beside it: the shared part in 395 s, the four-channel block in 970 s and the derivative in 1,041 s. In a clean clone of 800b046 (the release 1.4 commit
 049b350 with documents on top) with an empty HOME, `.ci/run` passed in 13 min 30 s (810 s): the shared part in
 346 s, the four-channel block in 737 s and the derivative in 810 s, whose mutant check ended OPEN on its row. For
 its first few minutes the machine also ran the end of the derivative's `--release` read, at a load of about 17.
