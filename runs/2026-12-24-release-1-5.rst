@@ -197,8 +197,14 @@ synthesized netlist and floorplan, power grid, scan, global placement and placem
 to those of the release 1.4 run at the same thread count (md5 62c926f8 for the netlist, f3d94d25 for the placed
 database).
 
-``signoff run --release -j 8`` was started on the same build after sign-off's own part, with the project checks and
-the equivalence proof beside it.
+``signoff run --release -j 8`` on the same build, started after sign-off's own part with the project checks and the
+equivalence proof beside it, failed on the mutant check alone, since it counts no pending row:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3545 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL glacier_demod (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 Not run or not checked
 ----------------------

@@ -88,8 +88,10 @@ frozen table, crossings, equivalence, rtl, DRC, LVS, gatesim with 24 of 24 runs 
 passed), every project check passed with its failing input (`make signoff_release: every check passed`), and
 `make equiv_release` found the netlists identical text and proved all 62,613 equivalence cells (`NETLIST
 EQUIVALENCE PASS`, 884 s), after which `make signoff` ended `make signoff: every check passed`. Release 1.5 is therefore not signed off: the mutant check catches 25 of 30
-against 26, the same survivors as release 1.3. `signoff run --release -j 8` was started on the same build once sign-off's own part had ended, and cannot pass while
-the mutant row stands; its verdict is not in this commit.
+against 26, the same survivors as release 1.3. `signoff run --release -j 8` on the same build, started once sign-off's own part had ended and run beside the project
+checks and the equivalence proof, ended `SIGNOFF FAIL glacier_demod (not signed off): 30 passed; failed: mutants`:
+it takes no pending row, its record check found all 18 figures equal to the recorded ones, and its gatesim passed
+24 of 24 in 3,545 s.
 
 | Figure | Release 1.5 (ee8ab86) |
 |---|---|
