@@ -311,8 +311,10 @@ reset of one domain alone never clears flops of the other domain.
        the reset may return any value.
      - Every tracked burst closes with a close record (reason 2), and the search restarts on every channel.
    * - rst_core_n
-     - Samples are dropped until the 256-cycle burst-state sweep after the release has ended.
-     - cfg_ready is low from the first clk_core edge of the reset until the sweep ends. A packet offered then is
+     - Samples are dropped until the 256-cycle burst-state sweep after the release has ended. Samples from the
+       third clk_smp edge after cfg_ready rises are taken.
+     - cfg_ready is low from the first clk_core edge of the reset and rises at the 259th clk_core edge after
+       rst_core_n rises, or one edge later when the release falls close to an edge. A packet offered then is
        accepted in that cycle.
      - sym_valid is low over the same time. Records still in the output FIFO are lost, and bursts that were open
        end without a close record, because every register on clk_core resets.

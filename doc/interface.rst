@@ -101,10 +101,15 @@ Sample input
 A sample is taken at every clk_smp edge with smp_valid high, outside reset, at most one every 8 clk_smp cycles
 (nominally one every 32, or every 25.6 in the five-channel derivative). A sample with ``smp_chan >= CHANNELS`` (4 to
 7 in the four-channel block, 5 to 7 in the derivative) or one that comes too soon is dropped and counted in
-INPUT_DROPS. Samples are ignored while clk_smp or clk_core is in reset and in the burst-state sweep after a clk_core
-reset. After a clk_smp reset the first sample taken is the one at the tenth clk_smp edge after rst_smp_n rises (two
-edges in the reset synchronizer, then eight). Within a channel, samples are taken in order, and each second input
-gives one decimated chip sample in the ring of that channel.
+INPUT_DROPS. Within a channel, samples are taken in order, and each second input gives one decimated chip sample in
+the ring of that channel.
+
+Samples are ignored while clk_smp or clk_core is in reset and in the burst-state sweep after a clk_core reset. The
+front end restarts after either reset, with its delay lines and levels at zero and the next input of each channel
+the first of a pair. After a clk_smp reset the first sample taken is the one at the tenth clk_smp edge after
+rst_smp_n rises (two edges in the reset synchronizer, then eight). After a clk_core reset, samples from the third
+clk_smp edge after cfg_ready rises are taken. Whether those at the first two edges are taken depends on the phase of
+the two clocks.
 
 Configuration packets
 ---------------------
@@ -212,16 +217,19 @@ Registers
      - 0
      - [23:0] cycles in which the engine had a job, wrapping
 
-Writes to read-only or unused addresses are accepted and ignored. Reads of unused addresses return 0. Addresses 0x0C
-to 0x0F are unused in the four-channel block and 0x0D to 0x0F in the derivative. ID tells the two apart at any time,
-whatever has been written to the channel registers, so a host needs no write to identify the block. The counters
-start from the clk_core reset. INPUT_DROPS is counted on clk_smp and crosses as a Gray code, so it may lag by a few
-cycles. It restarts at 0 after either reset, and a read in the cycle of a clk_smp reset may return any value.
+Bits outside a register's fields read 0, and writes to them are ignored. Writes to read-only or unused addresses are
+accepted and ignored. Reads of unused addresses return 0. Addresses 0x0C to 0x0F are unused in the four-channel
+block and 0x0D to 0x0F in the derivative. ID tells the two apart at any time, whatever has been written to the
+channel registers, so a host needs no write to identify the block. The counters start from the clk_core reset.
+INPUT_DROPS is counted on clk_smp and crosses as a Gray code, so it may lag by a few cycles. It restarts at 0 after
+either reset, and a read in the cycle of a clk_smp reset may return any value.
 
 Output stream
 -------------
 
-Records leave through an 8-entry output FIFO in the order in which they entered it.
+Records leave through an 8-entry output FIFO in the order in which they entered it. A record that enters an empty
+FIFO is on sym_data, with sym_valid, from the cycle after it enters, so a read response can transfer four clk_core
+edges after its read.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +260,9 @@ Admission to the FIFO depends on its occupancy (the number of records in it) plu
    * - Entry
      - Admitted when occupancy plus outstanding is
      - Otherwise
-   * - Read (cfg stream)
-     - below 8, which keeps a slot for its response
-     - not accepted
+   * - Read or write (cfg stream)
+     - below 8, which keeps a slot for a read's response
+     - not accepted (cfg_ready low)
    * - Symbol record
      - below 7
      - dropped and counted in RECORD_DROPS
@@ -303,9 +311,10 @@ Where requests meet
      - Everything on clk_core resets and the sample FIFO empties. cfg_ready and sym_valid are low until the
        256-cycle sweep ends. Samples that arrive meanwhile are dropped.
    * - First access after a reset
-     - After a clk_core reset, cfg_ready rises at the end of the sweep, and a packet offered then is accepted in
-       that cycle. After a clk_smp reset, the first sample taken is at the tenth clk_smp edge after rst_smp_n
-       rises.
+     - After a clk_core reset, cfg_ready rises at the 259th clk_core edge after rst_core_n rises (two
+       synchronizer edges, 256 sweep cycles and one for cfg_ready), or one edge later when the release falls close
+       to an edge. A packet offered then is accepted in that cycle. After a clk_smp reset, the first sample taken
+       is at the tenth clk_smp edge after rst_smp_n rises.
    * - Inputs during and after reset
      - scan_mode, scan_en and clk_scan must be low while a reset is asserted. cfg_valid, cfg_data and sym_ready
        may be unknown until cfg_ready first rises, the smp inputs until the tenth clk_smp edge after rst_smp_n

@@ -63,7 +63,7 @@ Each channel has a 15-entry delay line for I and one for Q, d[0] the newest. Aft
 ``>>>`` is an arithmetic shift (floor). The coefficients are a Blackman-windowed halfband quantized to 12
 fractional bits with a DC gain of exactly 4096. It is down 0.1 dB at an eighth of the input rate and 39 dB at
 three eighths, and reaches -40 dB from about 0.377 of the input rate. y fits 13 bits signed. The delay lines start
-at zero after a clk_smp reset. One multiply-accumulate for I and one for Q are time-shared over the five folded
+at zero after either reset. One multiply-accumulate for I and one for Q are time-shared over the five folded
 terms. An output then takes about 8 cycles, well inside the 64 cycles that a channel allows.
 
 The reference documents use the same time-shared filter-and-decimate structure ("Detector de señales satelitales
@@ -112,7 +112,7 @@ can only come 8 clk_smp cycles after ``smp_run`` rises, which the read side sees
 new sample is discarded.
 
 When clk_core is reset alone, everything on clk_core resets. The write side sees ``core_run`` fall within 3 clk_smp
-cycles, clears its pointer and accepts nothing, and the samples of the front end are dropped until the read side is
+cycles, clears its pointer and accepts nothing, and the front end is held in its reset state until the read side is
 out of reset and has swept burst state. ``core_run`` stays low for at least 258 clk_core cycles, which makes even a
 short reset pulse visible.
 
@@ -438,8 +438,8 @@ Up job of window j:
 
 - IDLE: if the largest bin is above threshold, RUN with count 1 and that bin.
 - RUN: the first of the three bins (largest first) that is above threshold and matches the run's bin continues it:
-  count + 1 and the bin becomes that bin. At count RUN_MIN the slot becomes CANDIDATE with wait 0 and pu = its P.
-  If nothing matches, the slot restarts as in IDLE.
+  count + 1 and the bin becomes that bin. At a count of RUN_MIN or more the slot becomes CANDIDATE with wait 0 and
+  pu = its P. If nothing matches, the slot restarts as in IDLE.
 - CANDIDATE: a match sets the bin, pu = its P and wait 0. No match sets pu = 0 and wait + 1, and after the fourth
   window without a match the slot goes IDLE.
 
@@ -642,6 +642,8 @@ Cycle table, counted from cycle 0 (peak result ready):
      - row written, pending cleared
    * - 12
      - spare
+
+A symbol record is admitted to the output FIFO in cycle 11 and enters it in cycle 12.
 
 The back_to_back run of the testbench decodes back-to-back symbols of one burst exactly, and an assertion in the
 tracker checks that each write-back lands within 12 cycles.
@@ -892,6 +894,8 @@ These follow from the text above but were open in it, so we state them here.
   without moving a counter. No burst opens on data from before a gap.
 - The duplicate test compares every valid row of the channel, pending and closing ones included. The start distance
   is taken modulo N within 2 samples and nu2 as a plain signed difference of at most 4.
+- An open is decided at least 15 cycles after the search result that asks for it, so a pick made in the cycle
+  after that result never serves the new row. If no job is ready then, the new row takes part in the next pick.
 - ``track_closing`` is the row's closing bit as it stood when the result reached the tracker. A close that arrives
   while the tracker works lets that symbol through, and the close record follows it. The close record's count is the
   number of symbol records the burst emitted. A second close keeps the first reason.
