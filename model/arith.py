@@ -33,6 +33,7 @@ def round_half_up(value):
 SINE_TABLE = [round_half_up(511 * math.sin(2 * math.pi * (i + 0.5) / 1024)) for i in range(256)]
 TWIDDLE_QUARTER = [round_half_up(32767 * math.cos(2 * math.pi * j / 512)) for j in range(128)]
 RECIPROCAL_TABLE = [(1 << 20) // (64 + i) for i in range(64)]
+LOOP_DEAD_ZONE = 4
 
 
 def refine_ratio(length, offset):
@@ -334,8 +335,13 @@ def fractional_samples(samples, fraction):
 
 
 def loop_update(f_b, r_b, eps, sf):
-    """Second-order loop. f_b and r_b are 24-bit, eps signed. Returns (f_b', r_b')."""
-    ferr = signed24(eps << (18 - sf))
-    r_new = wrap24(r_b + (signed24(ferr + (1 << (sf + 2))) >> (sf + 3)))
-    f_new = wrap24(f_b + (signed24(ferr + 1) >> 1) + (r_new << sf))
+    """Second-order loop. f_b and r_b are 24-bit, eps signed. Returns (f_b', r_b').
+
+    eps is floored, so 2 eps + 1 centres it. Within LOOP_DEAD_ZONE of zero the loop only adds the rate."""
+    if -LOOP_DEAD_ZONE <= eps < LOOP_DEAD_ZONE:
+        ferr = 0
+    else:
+        ferr = signed24((2 * eps + 1) << (17 - sf))
+    r_new = wrap24(r_b + (signed24(ferr + (1 << (sf + 4))) >> (sf + 5)))
+    f_new = wrap24(f_b + (ferr >> 3) + (r_new << sf))
     return f_new, r_new

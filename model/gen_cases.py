@@ -303,6 +303,10 @@ def case_preamble_phases(channels=4):
     return case
 
 
+LONG_BURST_SYMBOLS = (50, 112, 114, 25, 52, 1, 87, 12, 43, 61, 37, 70, 31, 16, 111, 55, 122, 45, 19, 5, 66, 21, 77,
+                      114, 20, 105, 26, 13, 95, 113, 78, 28, 102, 104, 116, 68, 116, 13, 105, 126)
+
+
 def case_back_to_back(channels=4):
     # The five-channel case sends its SF 8 burst on channel 4
     second = 1 if channels == 4 else channels - 1
@@ -310,7 +314,10 @@ def case_back_to_back(channels=4):
                 'burst (channel %d, 5 data symbols). CTRL is held at 0 for 600 and 800 chips of samples, so that '
                 'four SF 7 and three SF 8 windows of the burst queue up. The engine is then restarted with search '
                 'still off, so that the queued windows are transformed back to back, each issued right after the '
-                'previous write-back, and the last of them closes the burst by MAX_SYMBOLS.' % second,
+                'previous write-back, and the last of them closes the burst by MAX_SYMBOLS. Then a long clean SF 7 '
+                'burst (channel 2, 40 data symbols) that starts 0.375 of a chip off the chip grid, found with search '
+                'on and tracked with search off, which must decode every data symbol and close by MAX_SYMBOLS.'
+                % second,
                 options='samples at spacing 8 while the engine is stopped', channels=channels)
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_TRACK, track_word(3, 6))
@@ -348,10 +355,29 @@ def case_back_to_back(channels=4):
     case.feed_to_chip(second, start + 2 * 256 + 800)
     case.write(REG_CTRL, 0x1)
     case.idle(3000)
+    case.write(REG_CHAN + second, chan_word(False, 8))
+
+    # A long burst without noise or drift whose data symbols each carry the interpolator's bias at a fraction of
+    # 3/8, which the loop must not integrate into a drift
+    case.stimulus.spacing(20)
+    case.write(REG_CTRL, 0x3)
+    case.write(REG_TRACK, track_word(7, 40))
+    case.write(REG_CHAN + 2, chan_word(True, 7))
+    case.idle(32)
+    burst = signal.Burst(7, start=150.375, symbols=LONG_BURST_SYMBOLS, preamble=6, offset=-0.7, amplitude=1200)
+    sent[8] = burst.symbols
+    case.stream(2, [burst])
+    case.feed_to_chip(2, int(burst.data_start) + 128)
+    case.idle(1500)
+    require(8 in opened_rows(case.probe()), '%s: the long burst does not open' % case.name)
+    case.write(REG_CTRL, 0x1)
+    case.stimulus.spacing(8)
+    case.feed_to_chip(2, int(burst.end) + 2 * 128)
+    case.idle(3000)
     case.stimulus.wait(RECORD_WAIT)
 
     def check(models, expected):
-        for row, count in ((0, 6), (4 * second, 5)):
+        for row, count in ((0, 6), (4 * second, 5), (8, 40)):
             records = records_of(expected, row)
             require(len(records) == count + 1 and records[-1][1] >> 30 == 1 and (records[-1][1] >> 23) & 3 == 3,
                     '%s row %d' % (case.name, row))

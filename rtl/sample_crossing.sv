@@ -102,6 +102,12 @@ module sample_crossing (
     end
   end
 
+  always_ff @(posedge smp_clk) begin
+    if (core_run_sync) begin
+      assert (write_gray == (write_binary ^ (write_binary >> 1)));
+    end
+  end
+
   // The front end pushes at most once in 8 clk_smp cycles against a pop every clk_core cycle
   always_ff @(posedge smp_clk) begin
     if (push && write_open) begin

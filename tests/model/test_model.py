@@ -173,15 +173,25 @@ def test_interpolation():
 
 
 def test_loop_update():
-    f_b, r_b = arith.loop_update(0, 0, 0, 7)
-    assert (f_b, r_b) == (0, 0)
-    f_b, r_b = arith.loop_update(0, 0, 32, 7)
-    ferr = 32 << 11
-    rate = (ferr + (1 << 9)) >> 10
-    assert r_b == rate and f_b == ((ferr + 1) >> 1) + (rate << 7)
+    # Inside the dead zone only the rate moves the frequency
+    for eps in (-4, 0, 3):
+        assert arith.loop_update(100, 3, eps, 7) == (100 + (3 << 7), 3)
+
+    # Just outside it, the centred error 2 eps + 1 drives both terms
+    f_b, r_b = arith.loop_update(0, 0, 4, 7)
+    ferr = 9 << 10
+    rate = (ferr + (1 << 11)) >> 12
+    assert (f_b, r_b) == ((ferr >> 3) + (rate << 7), rate)
+    f_b, r_b = arith.loop_update(0, 0, -5, 7)
+    assert arith.signed24(r_b) == (-(9 << 10) + (1 << 11)) >> 12 == -2
+
+    # At SF 9 the rate moves only for an error of 16/64 bin or more
+    assert arith.loop_update(0, 0, 15, 9)[1] == 0
+    assert arith.loop_update(0, 0, 16, 9)[1] == 1
+    assert arith.signed24(arith.loop_update(0, 0, -17, 9)[1]) == -1
     f_b, r_b = arith.loop_update(5, 0, -32, 9)
-    assert arith.signed24(r_b) == (-(32 << 9) + (1 << 11)) >> 12
-    assert arith.signed24(f_b) == 5 + ((-(32 << 9) + 1) >> 1) + (arith.signed24(r_b) << 9)
+    assert arith.signed24(r_b) == -1
+    assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (1 << 9)
 
 
 # Refinement at burst open
@@ -1019,7 +1029,9 @@ def test_half_bin_sweep():
 
     Either rule misdecodes about a third of such bursts, most of them with the start between 0.25 and 0.75 chip
     past a whole chip, where the up peak often lands off its nearest bin. The 160 bursts of SF 7 jobs 0 to 19 lose
-    45 with release 1.0 and 36 with the down-neighbour rule, and the new rule breaks none of them. The runs holding
+    50 with release 1.0 and 39 with the down-neighbour rule, and the new rule breaks none of them. These bursts open
+    without the refinement, up to half a bin off, so the figures also depend on how fast the tracking loop pulls
+    them in. The runs holding
     the five bursts that the new rule breaks in the wider sweep are run again, and no other burst may join them.
     """
     runs = [(7, noisy, job) for noisy in (True, False) for job in range(20)]
@@ -1027,7 +1039,7 @@ def test_half_bin_sweep():
     print('      SF 7 jobs 0 to 19: %d bursts, %d misdecoded with the pairing of release 1.0, %d with the '
           'down-neighbour rule, %d by the new rule only' % (4 * len(runs), len(former), len(current),
                                                            len(current - former)))
-    assert len(current) <= 36
+    assert len(current) <= 39
 
     # Known misses of the new rule
     listed = sorted({(sf, noisy, job) for sf, noisy, job, _ in HALF_BIN_SWEEP_BROKEN})
