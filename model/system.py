@@ -66,10 +66,10 @@ class Timing:
         return self.transform_scale * (half + 8 + sf * (half + 12) + 20)
 
 
-NOMINAL = Timing('nominal')
-FAST = Timing('fast', front_latency=6, pop_latency=2, transform_scale=0.8, issue_cycles=2,
+NOMINAL = Timing('nominal', pop_latency=5)
+FAST = Timing('fast', front_latency=6, pop_latency=4, transform_scale=0.8, issue_cycles=2,
               tracker_cycles=9, search_cycles=3, smp_event_delay=2.0)
-SLOW = Timing('slow', front_latency=24, pop_latency=4, transform_scale=1.3, issue_cycles=8,
+SLOW = Timing('slow', front_latency=24, pop_latency=7, transform_scale=1.3, issue_cycles=8,
               sample_overhead=1, tracker_cycles=11, search_cycles=12, smp_event_delay=3.0)
 VARIANTS = [NOMINAL, FAST, SLOW]
 

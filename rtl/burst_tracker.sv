@@ -453,13 +453,14 @@ module burst_tracker (
     end
   end
 
-  // Loop update. With ferr = eps << (18 - SF), the new rate is r_b + rate_change and the new frequency is
-  // f_b + (r_b << SF) + (step << 8), where rate_change and step are small functions of eps and SF:
-  //   SF 7: rate_change = 2 eps,                 step = 5 eps
-  //   SF 8: rate_change = (eps + 1) >>> 1,       step = 2 eps + rate_change
-  //   SF 9: rate_change = (eps + 4) >>> 3,       step = eps + 2 rate_change
-  // f_b + (r_b << SF) does not depend on eps and is summed a byte per cycle ahead of it. The low byte of each
-  // final sum is added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
+  // Loop update. eps is floored, so c = 2 eps + 1 is the centred error, and eps from -4 to 3 leaves the loop
+  // alone. With ferr = c << (17 - SF), the new rate is r_b + rate_change and the new frequency is
+  // f_b + (r_b << SF) + (step << 5), where rate_change and step are small functions of c and SF:
+  //   SF 7: rate_change = (c + 2) >>> 2,         step = (c + rate_change) << 2
+  //   SF 8: rate_change = (c + 8) >>> 4,         step = (c + 4 rate_change) << 1
+  //   SF 9: rate_change = (c + 32) >>> 6,        step = c + 16 rate_change
+  // f_b + (r_b << SF) does not depend on eps and is summed a byte per cycle ahead of it. Bits 15:5 of each
+  // final sum are added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
   // job takes eps and the rate as 0 here, which leaves r_b as it was and f_b for its own step in cycle 9.
 
   // Cycles 6 to 8: f_b + (r_b << SF) a byte at a time
@@ -527,46 +528,57 @@ module burst_tracker (
 
   // Cycle 7: eps of the symbol, 0 when weak, the rate change and the frequency step
   logic signed [5:0] eps_7;
-  logic signed [6:0] eps_up_1;
-  logic signed [6:0] eps_up_4;
+  logic              dead_zone_7;
+  logic signed [6:0] centred_7;
+  logic signed [7:0] centred_up_2;
+  logic signed [7:0] centred_up_4;
+  logic signed [7:0] centred_up_6;
   logic signed [5:0] eps_8;
   logic signed [7:0] rate_change_8;
-  logic signed [8:0] frequency_step_8;
+  logic signed [9:0] frequency_step_8;
 
   always_comb begin
     eps_7 = symbol[7].weak_symbol ? 6'sd0 : peak_eps;
-    eps_up_1 = (7'(eps_7) + 7'sd1) >>> 1;
-    eps_up_4 = (7'(eps_7) + 7'sd4) >>> 3;
+    dead_zone_7 = (eps_7[5:2] == 4'b0000) || (eps_7[5:2] == 4'b1111);
+    centred_7 = {eps_7, 1'b1};
+    centred_up_2 = (8'(centred_7) + 8'sd2) >>> 2;
+    centred_up_4 = (8'(centred_7) + 8'sd8) >>> 4;
+    centred_up_6 = (8'(centred_7) + 8'sd32) >>> 6;
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_8 <= eps_7;
-      case (symbol[7].sf)
-        2'd0: begin
-          rate_change_8 <= 8'(eps_7) <<< 1;
-          frequency_step_8 <= (9'(eps_7) <<< 2) + 9'(eps_7);
-        end
-        2'd1: begin
-          rate_change_8 <= 8'(eps_up_1);
-          frequency_step_8 <= (9'(eps_7) <<< 1) + 9'(eps_up_1);
-        end
-        default: begin
-          rate_change_8 <= 8'(eps_up_4);
-          frequency_step_8 <= 9'(eps_7) + (9'(eps_up_4) <<< 1);
-        end
-      endcase
+      if (dead_zone_7) begin
+        rate_change_8 <= 8'sd0;
+        frequency_step_8 <= 10'sd0;
+      end else begin
+        case (symbol[7].sf)
+          2'd0: begin
+            rate_change_8 <= centred_up_2;
+            frequency_step_8 <= (10'(centred_7) + 10'(centred_up_2)) <<< 2;
+          end
+          2'd1: begin
+            rate_change_8 <= centred_up_4;
+            frequency_step_8 <= (10'(centred_7) + (10'(centred_up_4) <<< 2)) <<< 1;
+          end
+          default: begin
+            rate_change_8 <= centred_up_6;
+            frequency_step_8 <= 10'(centred_7) + (10'(centred_up_6) <<< 4);
+          end
+        endcase
+      end
     end
   end
 
-  // Cycle 8: low bytes of the new rate and frequency, with their carry or borrow in bits 9:8
-  logic signed [9:0] rate_low_9;
-  logic signed [9:0] frequency_low_9;
+  // Cycle 8: low byte of the new rate and bits 15:5 of the new frequency, each with its carry and borrow above
+  logic signed [9:0]  rate_low_9;
+  logic signed [12:0] frequency_low_9;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       rate_low_9 <= $signed({2'b00, symbol[8].r_b[7:0]}) + 10'(rate_change_8);
-      frequency_low_9 <= $signed({2'b00, base_middle_8}) + 10'(frequency_step_8);
+      frequency_low_9 <= $signed({2'b00, base_middle_8, base_low_8[7:5]}) + 13'(frequency_step_8);
     end
   end
 
@@ -702,16 +714,16 @@ module burst_tracker (
     end else begin
       rate = {rate_high_9, rate_low_9[7:0]};
     end
-    if (frequency_low_9[9]) begin
-      frequency = {base_high_down_9, frequency_low_9[7:0], base_low_9};
-    end else if (frequency_low_9[8]) begin
-      frequency = {base_high_up_9, frequency_low_9[7:0], base_low_9};
+    if (frequency_low_9[12]) begin
+      frequency = {base_high_down_9, frequency_low_9[10:0], base_low_9[4:0]};
+    end else if (frequency_low_9[11]) begin
+      frequency = {base_high_up_9, frequency_low_9[10:0], base_low_9[4:0]};
     end else begin
-      frequency = {base_high_9, frequency_low_9[7:0], base_low_9};
+      frequency = {base_high_9, frequency_low_9[10:0], base_low_9[4:0]};
     end
-    refined_high = {base_high_9, frequency_low_9[7:0]} + 16'(step_9);
+    refined_high = {base_high_9, frequency_low_9[10:3]} + 16'(step_9);
     if (|refine_9) begin
-      frequency = {refined_high, base_low_9};
+      frequency = {refined_high, frequency_low_9[2:0], base_low_9[4:0]};
     end
   end
 

@@ -73,25 +73,40 @@ module sample_crossing (
     );
   end
 
-  // Write pointer. It has no asynchronous reset on purpose: a reset-time jump of the pointer
-  // could reach the read side before the read side sees smp_run fall. It is cleared only while
-  // the synchronized core_run is low, when the read side ignores it.
-  logic [3:0] write_binary;
+  // Write pointer, held only as a Gray code, and without a reset: a reset-time jump of the pointer could reach
+  // the read side before the read side sees smp_run fall, so it is cleared only while the synchronized core_run
+  // is low, when the read side ignores it. The entry is written at the accepting edge and the pointer steps one
+  // edge later, under write_step. A clk_smp reset that falls around the accepting edge clears write_step before
+  // the next edge, so an entry that the reset left half written is never shown, and a reset that falls around
+  // the stepping edge can only decide whether the single changing Gray bit moves.
   logic [3:0] write_gray;
+  logic [3:0] write_binary;
   logic [3:0] write_binary_next;
+  logic       write_step;
   logic       full;
   logic       accept;
 
+  assign write_binary[3] = write_gray[3];
+  assign write_binary[2] = write_binary[3] ^ write_gray[2];
+  assign write_binary[1] = write_binary[2] ^ write_gray[1];
+  assign write_binary[0] = write_binary[1] ^ write_gray[0];
+  assign write_binary_next = write_binary + 4'd1;
+
   assign full = write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]};
   assign accept = push & write_open & ~full;
-  assign write_binary_next = write_binary + 4'd1;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      write_step <= 1'b0;
+    end else begin
+      write_step <= accept;
+    end
+  end
 
   always_ff @(posedge smp_clk) begin
     if (!core_run_sync) begin
-      write_binary <= '0;
       write_gray <= '0;
-    end else if (accept) begin
-      write_binary <= write_binary_next;
+    end else if (write_step) begin
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
@@ -102,9 +117,15 @@ module sample_crossing (
     end
   end
 
+  // Each step moves one bit of the pointer, and no push comes while a step is pending
+  logic [3:0] step_change;
+
+  assign step_change = write_gray ^ write_binary_next ^ (write_binary_next >> 1);
+
   always_ff @(posedge smp_clk) begin
-    if (core_run_sync) begin
-      assert (write_gray == (write_binary ^ (write_binary >> 1)));
+    if (core_run_sync && write_step) begin
+      assert (step_change != 4'd0 && (step_change & (step_change - 4'd1)) == 4'd0);
+      assert (!accept);
     end
   end
 

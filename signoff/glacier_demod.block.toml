@@ -78,7 +78,7 @@ reason = "run levels of each side, held for many cycles of the other clock: smp_
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_crossing.entries"]
-reason = "FIFO words, loaded at the clk_smp edge that moves the write pointer; the read side selects a word only after that pointer change has passed its two-flop synchronizer, and the word's path is bounded to one clk_core period (6.944 ns)"
+reason = "FIFO words, loaded one clk_smp edge before the edge that moves the write pointer; the read side selects a word only after that pointer change has passed its two-flop synchronizer, and the word's path is bounded to one clk_core period (6.944 ns)"
 
 # INPUT_DROPS count from the front end
 [[crossing]]
