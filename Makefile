@@ -357,8 +357,8 @@ equiv_stream_test:
 	  echo "the proof did not fail on the enable without the drain"; exit 1; \
 	fi
 
-# The four-channel synthesized netlist proven equal to the one that release 1.3's commit synthesizes. The
-# proof must fail on a copy of the netlist with one NAND2 turned into a NOR2.
+# The four-channel synthesized netlist proven equal to the one that release 1.3's commit synthesizes, for release
+# 1.5 (ee8ab86), outside make signoff. The proof must fail on a copy of the netlist with one NAND2 turned into a NOR2.
 EQUIV_RELEASE ?= b0ec83d
 .PHONY: equiv_release equiv_release_test
 equiv_release: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -761,11 +761,10 @@ signoff_eco_checks: $(BUILD_DIR)/views/done
 	done; \
 	exit $$status
 
-# The four-channel release also proves its netlist equal to release 1.3's
+# equiv_release belongs to release 1.5, whose netlist had release 1.3's function; it runs at ee8ab86
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_release || status=1; \
-	if [ "$(DESIGN)" = glacier_demod ]; then $(MAKE) --no-print-directory equiv_release || status=1; fi; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed, see above"; fi; \
 	exit $$status
 
