@@ -620,6 +620,12 @@ sweep_busy:
 	python3 tests/model/sweep.py --busy --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) \
 	  | tee $(BUILD_DIR)/sweep_busy/summary.txt
 
+# Long bursts through the tracking loop with the present and the former loop update (168 bursts), outside CI
+.PHONY: sweep_long
+sweep_long:
+	@mkdir -p $(BUILD_DIR)/sweep_long
+	python3 tests/model/long_sweep.py --processes $(SWEEP_PROCESSES) | tee $(BUILD_DIR)/sweep_long/summary.txt
+
 # Functional ECO on the routed database of build/final
 # The patch eco/$(ECO_NAME).patch is applied to a copy of the sources, whose RTL is synthesized with
 # the frozen settings. flow/eco_cones.py finds the endpoints whose logic changed, flow/functional_eco.tcl
