@@ -98,14 +98,23 @@ each side learns of the state of the other through a synchronized level.
   synchronized ``core_run`` is 0 it clears the write pointer synchronously. The write pointer and the ``core_run``
   synchronizer are not reset by the clk_smp reset, because a reset-time jump of the pointer could otherwise reach
   the read side before the read side knows of the reset.
+- The write pointer is held only as its Gray code. A push writes its entry at the accepting clk_smp edge, and the
+  pointer steps at the next edge under ``write_step``, a flag that the clk_smp reset clears.
 - The read side pops only while ``core_run`` and the synchronized ``smp_run`` are 1. In any cycle in which it may
   not pop, it sets its read pointer to the synchronized write pointer, which discards all entries written before
   the reset. Following the write pointer while ``core_run`` is low matters too. After a clk_core reset of a few
   cycles the read side is out of reset before the write side has cleared its pointer, and a read pointer frozen
   at the old value would replay up to 15 stale entries when the write pointer drops to 0.
 
-When clk_smp is reset alone, the front end stops at once and the write pointer holds. The read side sees
-``smp_run`` fall 2 to 3 clk_core cycles later and from then on discards what is in the FIFO. That falling edge is
+When clk_smp is reset alone, the front end stops at once and the write pointer holds. The reset is asserted
+asynchronously, so it can fall inside the setup and hold window of an edge at which a push is accepted, and the
+accept signal then changes under that edge. The entry may be left half written, and ``write_step`` may be caught
+either way, but the reset clears ``write_step`` before the next edge, so the pointer does not step and the read side
+never shows that entry. When the reset falls around the stepping edge instead, the entry is whole and only the one
+pointer bit that changes can be caught either way, so the pointer either steps or holds. Either way the read side
+sees a pointer that moved by one entry at most.
+
+The read side sees ``smp_run`` fall 2 to 3 clk_core cycles later and from then on discards what is in the FIFO. That falling edge is
 the one sample reset event in clk_core. The ring writer drops all partial ring words and marks a gap, the search
 restarts on all channels, and each tracked burst is closed with a close record (reason 2). A push after the reset
 can only come 8 clk_smp cycles after ``smp_run`` rises, which the read side sees within 3 clk_core cycles, so no
@@ -122,7 +131,15 @@ four-channel block, and one every 56 to 59 cycles at the five-channel derivative
 the crossing checks that no push meets a full FIFO.
 
 Each reset is asserted asynchronously and released through a two-flop reset synchronizer, which is bypassed when
-``scan_mode`` is high. After a clk_core reset, a sweep writes zeros into all 256 burst-state rows, one a cycle.
+``scan_mode`` is high. A register without a reset that loads under an enable from registers that a reset clears
+can be left in any state when that reset falls close to an edge. That is harmless wherever the register is written
+again before it is read. The front end's delay lines and pipeline registers are cleared or reloaded while the write
+side is closed. On clk_core it rests on the restart after a reset, in which every job loads its registers before
+it reads them and burst state is swept. No test holds that to an arbitrary reset moment, because zero-delay
+simulation cannot place a reset inside an edge's window. The sample FIFO's write pointer and entries, whose
+contents outlive a clk_smp reset, load as described above.
+
+After a clk_core reset, a sweep writes zeros into all 256 burst-state rows, one a cycle.
 ``cfg_ready`` stays low until the sweep is done, and no port accepts a transfer while the logic behind it is in
 reset or in that sweep.
 
@@ -604,9 +621,27 @@ Parabolic interpolation on the largest bin k (power P0, neighbours Pm = P(k-1), 
 The symbol value is k. When P0 is not above threshold the symbol is weak, eps counts as 0 and the miss count goes
 up. Otherwise the miss count is cleared. The loop update is 24-bit and wraps::
 
-    ferr = eps << (18 - SF)
-    r_b' = r_b + ((ferr + 2^(SF+2)) >>> (SF + 3))
-    f_b' = f_b + ((ferr + 1) >>> 1) + (r_b' << SF)
+    ferr = 0                          when -4 <= eps <= 3
+    ferr = (2*eps + 1) << (17 - SF)   otherwise
+    r_b' = r_b + ((ferr + 2^(SF+4)) >>> (SF + 5))
+    f_b' = f_b + (ferr >>> 3) + (r_b' << SF)
+
+f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units, and the loop's gains are 1/8 on frequency and
+1/32 on rate. eps is floored, so 2 eps + 1 is its centre. The dead zone and the low gains are there because eps
+of a data symbol is a poor error signal near zero. Parabolic interpolation on power moves by only about d^3 bin
+for a tone d bins off its bin in a rectangular window (0.007 bin at d = 0.19), so within about a quarter of a bin
+eps hardly follows the frequency error. At the same time the replay's interpolation at a fractional start gives
+each data symbol a bias of a few 1/64 bin that depends on its value. A loop that acts on every small eps turns that
+bias into a drift. Take the back_to_back run's long burst, a clean SF 7 burst starting 0.375 of a chip off the grid
+with an offset of -0.7 bin. Under gains of 1/2 and 1/8 without a dead zone, it reads eps = -1 for its first six
+data symbols while its rate walks from -1 to -13 steps and its frequency moves by 0.19 bin, and from data symbol 12
+on every symbol decodes one bin high. With the dead zone the loop leaves such a burst at the refinement's estimate,
+and acts once eps passes 4/64 bin, which happens from about 0.3 bin of error or under a real drift.
+
+A tracked rate moves only on a large eps. At SF 7 it moves by at least 2 steps whenever eps is outside the dead
+zone, at SF 8 by 1 step from eps of 4 (or -5), and at SF 9 by 1 step only from eps of 16 (or -17). Rate resolution
+(Known limitations) gives what that means for a drift. ``tests/model/long_sweep.py`` (``make sweep_long``) runs
+long bursts with the present loop and with the former one.
 
 A missed symbol (its window was dropped) takes eps = 0, counts as weak, and gives value 0 with the missed flag.
 The symbol count goes up by one for each symbol. The tracker closes the burst when the miss count reaches
@@ -631,7 +666,7 @@ Cycle table, counted from cycle 0 (peak result ready):
    * - 6
      - shift and clamp, eps
    * - 7
-     - ferr, r_b'
+     - dead zone, ferr, rate change
    * - 8
      - f_b', counts, close decision
    * - 9
@@ -1035,6 +1070,15 @@ new layout of it with the clock and register power changes below. The hand-off's
        tree (Five-channel derivative). Without the define the top module, the identifier and the four-channel
        settings read as in release 1.3. The south pin span now starts past the last macro of the south row, which
        at four channels is bank 1 as before.
+   * - 1.6
+     - none (in the tree)
+     - burst_tracker, sample_crossing, both configurations
+     - Tracking. The loop update has a dead zone, a centred error and gains of 1/8 and 1/32 (Burst tracker),
+       because a long clean burst at a fractional start drifted out of its bins. Records of a burst from its
+       second data symbol on can differ from release 1.5's in eps and, where release 1.5 slipped, in value.
+       Crossing. The sample FIFO's write pointer is held as its Gray code and steps one clk_smp edge after its
+       entry is written (Sample crossing and resets), because a clk_smp reset that fell at an accepting edge
+       could leave the pointer's bits disagreeing. Samples reach the rings one clk_smp cycle later.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -2691,6 +2735,38 @@ at 250 ksample/s). A larger offset aliases with a delta N/2 away and places the 
 example, at N = 128 an offset of 32.5 bins with delta 20 can give peaks 52 and 13, t = 65 and nu2 = -63. The channelizer's channels
 must therefore keep the carrier within a quarter of the band.
 
+Long bursts
+~~~~~~~~~~~
+
+The tracking loop cannot see a frequency error of less than about 0.3 bin, because eps hardly moves there
+(Burst tracker). A burst therefore keeps the refinement's frequency until something moves it by that much, and at
+SF 9 its own opening rate can. A burst without drift usually opens at h = -1 (Rate resolution), which at SF 9 walks
+the tone 1/64 bin a symbol, and the loop moves r_b back only once eps reaches 16/64 bin. At the middle start
+fractions a data symbol's eps is already unreliable at that error, and a wrong-signed reading can push the rate
+further off. ``make sweep_long`` at f174798 (168 bursts, 2 processes) shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - Decoded in full
+     - With release 1.5's loop
+   * - Clean, 100 data symbols, SF 7, 8, 9 (24 each)
+     - 24, 24, 22
+     - 14, 22, 12
+   * - Noise of 120 on an amplitude of 800 to 1,200, 100 data symbols, SF 7, 8, 9 (24 each)
+     - 22, 24, 22
+     - 16, 15, 20
+   * - Drifting 1 or 2 rate steps a symbol, 60 data symbols, SF 7, 8, 9 (8 each)
+     - 8, 8, 7
+     - 6, 7, 6
+
+The two clean SF 9 bursts that fail start at 0.375 and 0.414 of a chip, and one of them loses 61 of its 100
+symbols. The SF 9 burst drifting +2 steps a symbol that fails (50 of 60 symbols wrong) is the one burst that release
+1.5's loop decodes and the present loop does not. Bursts that open without the refinement, up to half a bin off,
+are also pulled in more slowly than with release 1.5's loop (39 of 160 against 36 misdecoded in the model's
+half-bin sweep, test_half_bin_sweep).
+
 Rate resolution
 ~~~~~~~~~~~~~~~
 
@@ -2700,10 +2776,12 @@ search count in these steps. With RATE_STEP at its reset value of one step, the 
 +3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
 
 No carrier frequency is given for the block, so we can only say what the step resolves. Rates are held in whole
-steps of 3.7 kHz/s. The loop brings r_b to within one step of the true rate and no closer, because at SF 9 the rate
-update rounds to zero until eps reaches 4/64 bin, and a residual of one step leaves eps only 2/64 bin behind. A
-drift well under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the
-hypothesis that found the preamble, and the frequency path carries the difference. With a drift that small all three
-hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s. For
+steps of 3.7 kHz/s, and the loop moves r_b only on a large eps (Burst tracker), at SF 9 only from 16/64 bin. A drift
+under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the hypothesis
+that found the preamble, and the frequency path carries the difference. With a drift that small all three
+hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s.
+At SF 9 such a burst walks 1/64 bin a symbol, which the frequency path's gain of 1/8 can only hold at an eps of
+about 8/64 bin, so its frequency error grows until eps reaches 16/64 bin and r_b moves back to 0. At SF 7 and 8 the
+same opening moves the tone by only 1/1024 and 1/256 bin a symbol. For
 orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of the
 carrier a second, which reaches one step only at carriers above about 12 GHz.
