@@ -8,17 +8,21 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.5 is the current release of the four-channel block. It has the function and the synthesized netlist of
-release 1.3, byte for byte, in a new layout: a die 13% smaller, 3,462.24 x 865.62 um, and 59 islands of spare cells
-for metal-only ECOs (Spare cells below). Its ports, their order and their edges are release 1.1's, and sign-off's
-frozen table shows them unchanged, but the outline, every north and west pin position, the supply straps at the
-east end, the scan chain order, the clock tree, the timing figures and the views are new, so the chip must take all
-of its views again. Sign-off ends SIGNOFF OPEN on the mutant check alone and every check of the project passes
-(README, Release 1.5), so it is not signed off. Its views are in ``build/views/`` of a ``make signoff`` build of
-commit ee8ab86. Power at the workload is 45.12 mW with 17.69 mW in the clock network, clk_core's insertion is
-2.424 ns with 0.329 ns of skew and clk_smp's 1.929 ns with 0.308 ns, setup +0.158 ns and hold +0.053 ns (release
-1.5 run at ee8ab86). The clock and port budget sections below still give earlier releases' figures where they name
-them.
+Release 1.6 is the current release of both configurations. It mends the burst tracker's loop update and the sample
+FIFO's write pointer (specification, Changes since release 1.0), so its netlist is new, and it is laid out again in
+release 1.5's outline for the four-channel block and in release 1.4's for the derivative. The ports, their order
+and edges, the pin positions, the supply straps and the spare islands are those of release 1.5, and the record
+format, the registers and the interface's timing are unchanged. The scan chain order, the clock tree, the timing
+figures and the views are new, so the chip must take all of the views again. A symbol record can differ from
+release 1.5's in eps from a burst's second data symbol on, and in value where release 1.5 slipped. Sign-off ends
+SIGNOFF OPEN on the mutant check alone and every check of the project passes (README, Release 1.6), so it is not
+signed off. Its views are in ``build/views/`` of a ``make signoff`` build of commit fc6dd37. Power at the workload is
+44.73 mW with 17.39 mW in the clock network, clk_core's insertion is 2.424 ns with 0.381 ns of skew and clk_smp's
+1.754 ns with 0.263 ns, setup +0.191 ns and hold +0.059 ns (release 1.6 run at fc6dd37). The clock and port budget
+sections below still give earlier releases' figures where they name them.
+
+Release 1.5 had release 1.3's function and netlist in that outline, with 59 islands of spare cells for metal-only
+ECOs (Spare cells below), built from commit ee8ab86.
 
 Release 1.2 had release 1.1's outline and pins, with a new layout that took less power (48.96 mW against 76.7 mW).
 Releases 1.3 and 1.4 are in the README.
@@ -28,8 +32,9 @@ release 1.0). Its ports, pins, outline, supplies and clock tree cells are those 
 its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from commit 289876d, the views of
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
-Figures name the run that made them. The outline, pins, supply straps, scan chains and spare cells are release
-1.5's, from the floorplan to placement stages of the release 1.5 run at ee8ab86. The power and clock figures come
+Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
+floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.6 run at fc6dd37 placed them
+the same. The scan chains are release 1.6's. The power and clock figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
@@ -337,25 +342,25 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
    * - Chains
      - Domain
      - Flops each
-   * - 0
+   * - 0, 2, 4
      - clk_core
      - 1,423
-   * - 1 to 5
+   * - 1, 3, 5
      - clk_core
      - 1,424
    * - 6
      - clk_smp
-     - 1,007
+     - 1,006
    * - 7
      - clk_smp
-     - 1,008
+     - 1,007
 
-These are the chains of release 1.5, 10,558 scan flops in all, from the scan stage of the release 1.5 run at
-ee8ab86. At 25 MHz a full load of the longest chain takes 1,424 clk_scan cycles, 56.96 us. The 82 flops of the
+These are the chains of release 1.6, 10,554 scan flops in all, from the scan stage of the release 1.6 run at
+fc6dd37. At 25 MHz a full load of the longest chain takes 1,424 clk_scan cycles, 56.96 us. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
-simulation (``make scan_shift``) on all eight chains, and its result for release 1.5 is given in the README.
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.6 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be
@@ -589,8 +594,8 @@ smp_chan accepts tag 4, and the ID register reads 0x474435 (interface specificat
 it in ``build/glacier_demod_5ch`` and writes its views to ``build/glacier_demod_5ch/views/``.
 
 The four-channel column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
-release 1.1. The derivative's column gives release 1.4 (release run of 049b350, ``make signoff_5ch``), whose views
-carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed item, the mutant check (25 of 30
+release 1.1. The derivative's column gives release 1.6 (release run of fc6dd37, ``make signoff_5ch THREADS=6``), in
+release 1.4's outline, whose views carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed item, the mutant check (25 of 30
 mutants caught, 83.3% against at least 85%), so the derivative is not signed off, though its layout meets every
 limit. Every project check passed, each with its failing input caught, and ``make check_views_5ch`` read every view
 back and found every timing model within 0.020 ns of flat timing.
@@ -621,10 +626,10 @@ back and found every timing model within 0.020 ns of flat timing.
      - 52 for each net, y from about 11 to 972 um
    * - Scan chains 0 to 5 (clk_core), 6 and 7 (clk_smp)
      - 1,423 (chain 0) or 1,424 flops each, 1,007 and 1,008
-     - 1,514 (chain 0) or 1,515 flops each, 1,196 and 1,197
+     - 1,514 (chain 0) or 1,515 flops each, 1,195 and 1,196
    * - Power at the workload, typical corner
      - 45.32 mW, 17.70 mW of it in the clock network
-     - 48.60 mW, 18.97 mW of it in the clock network
+     - 48.79 mW, 19.02 mW of it in the clock network
 
 The derivative's pins are not fixed from an earlier release. The pin placer places them within the spans at each
 build, and the exact places are those in the LEF of the build that the chip takes. The north span is the
@@ -632,16 +637,16 @@ four-channel one, centred on the A-B channel. The south span starts one channel 
 the south row, and runs to the east end of the core. The west span runs between the tallest macros of the two rows,
 which the taller core moves 52.92 um up (floorplan stage of the release 1.4 run). The straps keep their positions,
 strap k centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD) for k = 0 to 51, and sign-off's IR-drop check fed
-each rail over its 52 TopMetal1 shapes and read 0.086% on VDD and 0.080% on VSS at the workload, under a thirtieth
-of the 3% that the chip and the block share.
+each rail over its 52 TopMetal1 shapes and read 0.073% on VDD and 0.072% on VSS at the workload (release 1.6 run),
+under a thirtieth of the 3% that the chip and the block share.
 
 Power comes from sign-off's power check on the derivative's workload run (``workload_5ch``, SF 9 on all five
-channels and 20 tracked bursts), in func mode at the typical corner: 48.60 mW against the limit of 60 mW, of which
-18.97 mW in the clock network, 17.52 mW in registers, 6.98 mW in the SRAMs and 5.14 mW in logic (by tree level,
-scripts/power_levels.py). The same run
+channels and 20 tracked bursts), in func mode at the typical corner: 48.79 mW against the limit of 60 mW, of which
+19.02 mW in the clock network, 17.69 mW in registers, 6.98 mW in the SRAMs and 5.10 mW in logic (release 1.6 run,
+sign-off's power figures). The same run
 measured an engine load of 72% and 2,644 cycles for a 512-point transform.
 
-``make check_clock_tree`` on the derivative's routed block (release 1.4 run) reads these arrivals, from the block's
+``make check_clock_tree`` on the derivative's routed block (release 1.6 run) reads these arrivals, from the block's
 clock port with the controller included and the controllers' own flops left out:
 
 .. list-table::
@@ -655,46 +660,46 @@ clock port with the controller included and the controllers' own flops left out:
    * - clk_core
      - func, capture
      - slow
-     - 2.196 to 2.588
-     - 0.392
+     - 2.244 to 2.598
+     - 0.354
    * - clk_core
      - func, capture
      - fast
-     - 0.894 to 1.071
-     - 0.177
+     - 0.926 to 1.063
+     - 0.137
    * - clk_core
      - shift
      - slow
-     - 2.030 to 2.422
-     - 0.392
+     - 2.089 to 2.443
+     - 0.354
    * - clk_core
      - shift
      - fast
-     - 0.829 to 1.007
-     - 0.178
+     - 0.866 to 1.003
+     - 0.137
    * - clk_smp
      - func, capture
      - slow
-     - 1.527 to 1.788
-     - 0.261
+     - 1.541 to 1.863
+     - 0.322
    * - clk_smp
      - func, capture
      - fast
-     - 0.604 to 0.704
-     - 0.100
+     - 0.607 to 0.729
+     - 0.122
    * - clk_smp
      - shift
      - slow
-     - 1.375 to 1.636
-     - 0.261
+     - 1.362 to 1.684
+     - 0.322
    * - clk_smp
      - shift
      - fast
-     - 0.544 to 0.644
-     - 0.100
+     - 0.540 to 0.662
+     - 0.122
 
-Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 112 ps inside the 2.7 ns limit.
+Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 102 ps inside the 2.7 ns limit.
 clk_smp's registers all lie at the front end now, its drop counter included, so its tree spans columns A and B only.
 Port budgets count from the mean arrival at the registers on port paths, as for the four-channel block. In the
-release 1.4 run it is 2.353 ns for clk_core and 1.644 ns for clk_smp at the slow corner in func (sign-off's clocks
+release 1.6 run it is 2.344 ns for clk_core and 1.687 ns for clk_smp at the slow corner in func (sign-off's clocks
 check).

@@ -451,3 +451,6 @@ Records:
 - 2026-12-24-release-1-5.rst: the release 1.5 run of the four-channel block in its smaller strip with spare
   islands, with sign-off, the project checks, the worst setup endpoints by class and the derivative's byte
   comparison.
+- 2026-12-24-release-1-6.rst: the tracking loop's runaway on long bursts and the sample FIFO write pointer's reset
+  race, their causes and mends, the cases that fail before the mend, and the release 1.6 runs of both
+  configurations side by side, with sign-off, the project checks and the ECO stage's long port wire.
