@@ -392,6 +392,24 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,110,152
+   * - release 1.6 run, four channels (SIGNOFF OPEN: mutants pending; release 1.6)
+     - fc6dd37
+     - sign-off
+     - +0.191
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2,105,077
+   * - release 1.6 run, five-channel derivative at THREADS=6 (SIGNOFF OPEN: mutants pending; release 1.6)
+     - fc6dd37
+     - sign-off
+     - +0.153
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 2,326,035
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
