@@ -418,7 +418,10 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of 56e57db (release 1.5's commit ee8ab86
+Both configurations stay in CI and run at the same time. In a clean clone of 7ba8f9b (release 1.6's RTL and flow
+with its specification) with an empty HOME and a bare environment, `.ci/run` passed in 11 min 42 s (702 s), just
+after the release 1.6 runs had ended: the shared part in 270 s, the four-channel block in 649 s and the derivative in
+702 s. In a clean clone of 56e57db (release 1.5's commit ee8ab86
 with documents on top) with an empty HOME, `.ci/run` passed in 17 min 21 s (1,041 s) while the release 1.5 run routed
 beside it: the shared part in 395 s, the four-channel block in 970 s and the derivative in 1,041 s. In a clean clone of 800b046 (the release 1.4 commit
 049b350 with documents on top) with an empty HOME, `.ci/run` passed in 13 min 30 s (810 s): the shared part in
