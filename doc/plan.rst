@@ -2504,17 +2504,19 @@ alone and runs at the end of its ``make signoff``.
      - The line ``worst max`` of sign-off's timing table of each mode at the slow corner
        (build/signoff/full/timing/MODE/slow_1p08V_125C/sta.tsv). A missing table or line fails.
    * - ``make equiv_release``
-     - the four-channel block exactly as released
+     - release 1.5's four-channel netlist equal to release 1.3's
      - Yosys's equivalence checker on this checkout's four-channel synthesized netlist against the one that release
-       1.3's commit (b0ec83d) gives with its own flow. ``make equiv_release_test`` turns one NAND2 into a NOR2 and
-       must see the proof fail.
+       1.3's commit (b0ec83d) gives with its own flow. It holds at release 1.5's commit ee8ab86 and does not
+       apply from release 1.6 on, whose RTL differs (not run there). ``make equiv_release_test`` turns one NAND2 into a NOR2 and must see the
+       proof fail.
 
 Continuous integration (``make ci``) runs the four-channel block and the derivative side by side. For each it runs
 sign-off's lock, design, bench, coverage and mutant checks, the four-state reset simulation, the flow through
 detailed placement with sign-off's early checks on the placed database, the floorplan and scan target check and the
 clocking check. The model, the case files and the controller simulation are common to both and run once. The scan
 shift, the clock tree check, the views and the setup margin need the routed block and run in ``make signoff`` and
-``make signoff_5ch`` only. ``make equiv_release`` runs in neither yet.
+``make signoff_5ch`` only. ``make equiv_release`` runs in neither. The model's sweeps (``make sweep``, ``make
+sweep_5ch``, ``make sweep_busy_5ch`` and ``make sweep_long``) run by hand, outside both.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
