@@ -334,14 +334,27 @@ def fractional_samples(samples, fraction):
     return result
 
 
-def loop_update(f_b, r_b, eps, sf):
-    """Second-order loop. f_b and r_b are 24-bit, eps signed. Returns (f_b', r_b').
+def mid_wrap(value, sf, fraction):
+    """True when a data symbol of a burst at a fractional start wraps within N/8 of its window's middle: its three
+    top bits are 011 or 100. The replay's linear interpolation bends the chirp's phase and gain near the band edges,
+    which lie at the wrap, and a wrap near the middle turns that into an eps that can take the wrong sign once the
+    frequency error passes about a quarter of a bin, so the loop leaves such a symbol's eps out."""
+    return fraction != 0 and (value >> (sf - 3)) & 7 in (3, 4)
 
-    eps is floored, so 2 eps + 1 centres it. Within LOOP_DEAD_ZONE of zero the loop only adds the rate."""
+
+def loop_update(f_b, r_b, rate_fraction, eps, sf):
+    """Second-order loop. f_b and r_b are 24-bit, rate_fraction the rate's 5 bits below r_b, eps signed.
+    Returns (f_b', r_b', rate_fraction').
+
+    eps is floored, so 2 eps + 1 centres it. Within LOOP_DEAD_ZONE of zero the loop only adds the rate. The rate is
+    held in 1/32 steps, r_b whole and rate_fraction below it, so the rate path keeps what a single symbol moves it by;
+    at SF 9 the 1/64 steps of (2 eps + 1) / 64 are cut toward zero."""
     if -LOOP_DEAD_ZONE <= eps < LOOP_DEAD_ZONE:
         ferr = 0
     else:
         ferr = signed24((2 * eps + 1) << (17 - sf))
-    r_new = wrap24(r_b + (signed24(ferr + (1 << (sf + 4))) >> (sf + 5)))
-    f_new = wrap24(f_b + (ferr >> 3) + (r_new << sf))
-    return f_new, r_new
+    change = -((-ferr) >> sf) if ferr < 0 else ferr >> sf
+    rate = (signed24(r_b) << 5) + rate_fraction + change
+    r_new = wrap24(rate >> 5)
+    f_new = wrap24(f_b + (ferr >> 3) + (rate << (sf - 5)))
+    return f_new, r_new, rate & 31

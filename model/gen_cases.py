@@ -387,6 +387,20 @@ def case_back_to_back(channels=4):
     return case
 
 
+def lcg_symbols(seed, count, sf):
+    """Data symbol k is (x(k+1) >> 16) mod N, with x(k+1) = (1103515245 x(k) + 12345) mod 2^32."""
+    x = seed
+    result = []
+    for _ in range(count):
+        x = (1103515245 * x + 12345) % (1 << 32)
+        result.append((x >> 16) % (1 << sf))
+    return result
+
+
+# A long clean SF 9 burst at 0.375 of a chip off the grid that opens at h = -1, one rate step off
+SF9_LONG_SYMBOLS = 40
+SF9_LONG_SEED = 38560
+
 SF9_SWEEP_OFFSET = -6.816457
 SF9_SWEEP_PHASE = 0.631015
 
@@ -407,7 +421,10 @@ def case_sf9_sweep(channels=4):
                 'The channel is enabled 194 chips before the down-chirps with RUN_MIN 1, so the first search window '
                 'finds the preamble and the up refinement window, which starts before the search base, is dropped '
                 '(JOB_DROPS reads 1) and the burst keeps the search\'s opening. '
-                'Search is turned off once the burst is open, and the data symbols come at spacing 8.' % channel,
+                'Search is turned off once the burst is open, and the data symbols come at spacing 8. '
+                'Then a long clean SF 9 burst on channel 0 (40 data symbols, -1.47 bin, 0.375 of a chip off the '
+                'chip grid) with RATE_STEP at one step: it opens at h = -1, a rate step off, and must decode every '
+                'data symbol and close by MAX_SYMBOLS.' % channel,
                 options='samples at spacing 8 after search is off', channels=channels)
 
     # With a RATE_STEP of 8 the burst opens with r_b = -8, so bit 2 of the first tracked rate is 0. The offset
@@ -431,7 +448,38 @@ def case_sf9_sweep(channels=4):
     case.read(REG_JOB_DROPS)
     case.stimulus.wait(RECORD_WAIT)
 
+    # Without drift the burst opens at h = -1, whose down job runs first, and walks 1/64 bin a symbol until the
+    # loop moves its rate. The loop must do so before the tone passes half a bin.
+    case.stimulus.spacing(21)
+    case.write(REG_CHAN + channel, chan_word(False, 9))
+    case.write(REG_CTRL, 0x3)
+    case.write(REG_SEARCH, 0x000104)
+    case.write(REG_TRACK, track_word(7, SF9_LONG_SYMBOLS))
+    case.write(REG_CHAN, chan_word(True, 9))
+    case.idle(32)
+    long_burst = signal.Burst(9, start=170.375, symbols=lcg_symbols(SF9_LONG_SEED, SF9_LONG_SYMBOLS, 9), preamble=6,
+                              offset=-1.47, amplitude=1000)
+    case.stream(0, [long_burst])
+    case.feed_to_chip(0, int(long_burst.data_start) + 256)
+    case.idle(6000)
+    require(0 in opened_rows(case.probe()), '%s: the long burst does not open' % case.name)
+    case.write(REG_CTRL, 0x1)
+    case.stimulus.spacing(8)
+    case.feed_to_chip(0, int(long_burst.end) + 2 * 512)
+    case.idle(3000)
+    case.stimulus.wait(RECORD_WAIT)
+
     def check(models, expected):
+        require(symbol_values(expected, 0) == [long_burst.symbols], '%s long burst decodes %s, sent %s'
+                % (case.name, symbol_values(expected, 0), long_burst.symbols))
+        long_records = records_of(expected, 0)
+        require(long_records[-1][1] >> 30 == 1 and (long_records[-1][1] >> 23) & 3 == 3,
+                '%s long burst close %s' % (case.name, hex(long_records[-1][1])))
+        for model in models:
+            opens = [text for _, _, text in model.trace if text.startswith('open row 0 ')]
+            require(len(opens) == 1, '%s long burst opens %s' % (case.name, opens))
+            found = [text for _, _, text in model.trace if text.startswith('preamble found: channel 0 ')]
+            require(' h -1 ' in found[0], '%s long burst found %s under %s' % (case.name, found[0], model.timing.name))
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
         values = [(w >> 14) & 511 for w in words[:-1]]
         require(values == [511, 256, 1] and words[-1] >> 30 == 1, '%s records %s'

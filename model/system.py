@@ -98,6 +98,7 @@ class Row:
         # Burst-state word
         self.f_b = 0
         self.r_b = 0
+        self.rate_fraction = 0
         self.symbol_count = 0
         self.miss_count = 0
 
@@ -611,7 +612,9 @@ class Demod:
         count_before = row.symbol_count
         row.miss_count = min(row.miss_count + 1, 7) if weak else 0
         row.symbol_count = (row.symbol_count + 1) & 0xFF
-        row.f_b, row.r_b = arith.loop_update(row.f_b, row.r_b, eps, row.sf)
+        loop_eps = 0 if arith.mid_wrap(value, row.sf, row.fraction) else eps
+        row.f_b, row.r_b, row.rate_fraction = arith.loop_update(row.f_b, row.r_b, row.rate_fraction, loop_eps,
+                                                                row.sf)
         word = ((row.index << 25) | (int(weak) << 24) | (int(missed) << 23) | ((value & 511) << 14)
                 | ((eps & 127) << 7) | (count_before & 127))
         self.note('row %d symbol %d value %d eps %d weak %d missed %d' % (row.index, count_before, value, eps,

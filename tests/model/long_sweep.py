@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Long bursts through the tracking loop: clean and noisy bursts of 100 data symbols at fractional starts, and
-bursts that drift by one or two rate steps a symbol, each decoded with the present loop update and with release
-1.5's. The sweep fails when a clean burst does not decode in full, or when one that release 1.5 decodes is lost."""
+bursts that drift by one or two rate steps a symbol, each decoded with the present loop and with release 1.6's.
+The sweep fails when any burst does not decode in full."""
 
 import argparse
 import os
@@ -25,14 +25,31 @@ DRIFT_SYMBOLS = 60
 DRIFT_STEPS = (1, -1, 2, -2)
 NOISE = 120.0
 PRESENT_LOOP = arith.loop_update
+PRESENT_MID_WRAP = arith.mid_wrap
 
 
-def former_loop_update(f_b, r_b, eps, sf):
-    """Release 1.5's loop: gains 1/2 and 1/8 on the floored eps, no dead zone."""
-    ferr = arith.signed24(eps << (18 - sf))
-    r_new = arith.wrap24(r_b + (arith.signed24(ferr + (1 << (sf + 2))) >> (sf + 3)))
-    f_new = arith.wrap24(f_b + (arith.signed24(ferr + 1) >> 1) + (r_new << sf))
-    return f_new, r_new
+def former_loop_update(f_b, r_b, rate_fraction, eps, sf):
+    """Release 1.6's loop: the rate in whole steps, and every symbol's eps taken."""
+    del rate_fraction
+    ferr = 0 if -4 <= eps < 4 else arith.signed24((2 * eps + 1) << (17 - sf))
+    r_new = arith.wrap24(r_b + (arith.signed24(ferr + (1 << (sf + 4))) >> (sf + 5)))
+    f_new = arith.wrap24(f_b + (ferr >> 3) + (r_new << sf))
+    return f_new, r_new, 0
+
+
+def former_mid_wrap(value, sf, fraction):
+    del value, sf, fraction
+    return False
+
+
+def lcg_symbols(seed, count, sf):
+    """Data symbol k is (x(k+1) >> 16) mod N, x(k+1) = (1103515245 x(k) + 12345) mod 2^32."""
+    x = seed
+    result = []
+    for _ in range(count):
+        x = (1103515245 * x + 12345) % (1 << 32)
+        result.append((x >> 16) % (1 << sf))
+    return result
 
 
 def bursts():
@@ -57,6 +74,10 @@ def bursts():
             symbols = [int(value) for value in generator.integers(0, n_points, DRIFT_SYMBOLS)]
             result.append(('drift %+d' % steps, sf, start, symbols, float(generator.uniform(-3.0, 3.0)), 1000.0, 0.0,
                            1, steps * 2.0 ** (2 * sf - 24)))
+    # Two SF 9 bursts that open a rate step or two off: without drift, and drifting up a step a symbol
+    result.append(('clean', 9, 170.375, lcg_symbols(38560, SYMBOLS, 9), -1.47, 1000.0, 0.0, 1, 0.0))
+    result.append(('drift +1', 9, 170.375, lcg_symbols(74379, DRIFT_SYMBOLS, 9), 0.49, 1000.0, 0.0, 1,
+                   2.0 ** (2 * 9 - 24)))
     return result
 
 
@@ -64,6 +85,7 @@ def decode(task):
     """Symbols decoded wrong (a missing record counts as wrong) with the present or the former loop."""
     (kind, sf, start, symbols, offset, amplitude, noise, seed, rate), former = task
     arith.loop_update = former_loop_update if former else PRESENT_LOOP
+    arith.mid_wrap = former_mid_wrap if former else PRESENT_MID_WRAP
     burst = signal.Burst(sf, start=start, symbols=symbols, preamble=6, offset=offset, amplitude=amplitude, rate=rate)
     stimulus = system.Stimulus()
     stimulus.write(system.REG_TRACK, 7)
@@ -90,7 +112,7 @@ def main():
     former = wrong[1::2]
 
     kinds = sorted({case[0] for case in cases}, key=lambda kind: (kind[0] != 'c', kind[0] != 'n', kind))
-    print('%-5s %-9s %7s %20s %20s %5s' % ('SF', 'bursts', 'count', 'decoded, rel. 1.5', 'decoded, present',
+    print('%-5s %-9s %7s %20s %20s %5s' % ('SF', 'bursts', 'count', 'decoded, rel. 1.6', 'decoded, present',
                                           'lost'))
     for sf in (7, 8, 9):
         for kind in kinds:
@@ -104,12 +126,11 @@ def main():
     failures = []
     for i, case in enumerate(cases):
         if present[i]:
-            line = 'SF %d %s start %.3f offset %+.2f: %d of %d symbols wrong (release 1.5: %d)' % (
+            line = 'SF %d %s start %.3f offset %+.2f: %d of %d symbols wrong (release 1.6: %d)' % (
                 case[1], case[0], case[2], case[4], present[i], len(case[3]), former[i])
             print('miss: ' + line)
-            if case[0] == 'clean' or former[i] == 0:
-                failures.append(line)
-    print('%d bursts, %d processes, %.0f s; %d clean bursts not decoded in full or bursts lost against release 1.5'
+            failures.append(line)
+    print('%d bursts, %d processes, %.0f s; %d bursts not decoded in full'
           % (len(cases), arguments.processes, time.time() - started, len(failures)))
     print('LONG SWEEP %s' % ('FAIL' if failures else 'PASS'))
     return 1 if failures else 0

@@ -173,25 +173,40 @@ def test_interpolation():
 
 
 def test_loop_update():
-    # Inside the dead zone only the rate moves the frequency
+    # Inside the dead zone only the rate moves the frequency, whole steps and 1/32 steps alike
     for eps in (-4, 0, 3):
-        assert arith.loop_update(100, 3, eps, 7) == (100 + (3 << 7), 3)
+        assert arith.loop_update(100, 3, 0, eps, 7) == (100 + (3 << 7), 3, 0)
+        assert arith.loop_update(100, 3, 16, eps, 9) == (100 + (3 << 9) + (16 << 4), 3, 16)
 
-    # Just outside it, the centred error 2 eps + 1 drives both terms
-    f_b, r_b = arith.loop_update(0, 0, 4, 7)
-    ferr = 9 << 10
-    rate = (ferr + (1 << 11)) >> 12
-    assert (f_b, r_b) == ((ferr >> 3) + (rate << 7), rate)
-    f_b, r_b = arith.loop_update(0, 0, -5, 7)
-    assert arith.signed24(r_b) == (-(9 << 10) + (1 << 11)) >> 12 == -2
+    # Just outside it, the centred error 2 eps + 1 drives both terms. At SF 7 the rate moves by c/4 steps.
+    assert arith.loop_update(0, 0, 0, 4, 7) == (((9 << 10) >> 3) + (9 << 5), 2, 8)
+    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 7)
+    assert (arith.signed24(r_b), fraction) == (-3, 24)
+    assert arith.signed24(f_b) == ((-9 << 10) >> 3) + ((-72) << 2)
 
-    # At SF 9 the rate moves only for an error of 16/64 bin or more
-    assert arith.loop_update(0, 0, 15, 9)[1] == 0
-    assert arith.loop_update(0, 0, 16, 9)[1] == 1
-    assert arith.signed24(arith.loop_update(0, 0, -17, 9)[1]) == -1
-    f_b, r_b = arith.loop_update(5, 0, -32, 9)
-    assert arith.signed24(r_b) == -1
-    assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (1 << 9)
+    # At SF 8 by c/16 steps, at SF 9 by c/64 steps cut toward zero to 1/32
+    assert arith.loop_update(0, 0, 0, 4, 8)[1:] == (0, 18)
+    assert arith.loop_update(0, 0, 0, 4, 9)[1:] == (0, 4)
+    assert arith.loop_update(0, 0, 0, 15, 9)[1:] == (0, 15)
+    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 9)
+    assert (arith.signed24(r_b), fraction) == (-1, 28)
+    f_b, r_b, fraction = arith.loop_update(5, 0, 0, -32, 9)
+    assert (arith.signed24(r_b), fraction) == (-1, 1)
+    assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (31 << 4)
+
+    # The fraction carries into r_b, and r_b wraps at 24 bits
+    assert arith.loop_update(0, 0, 28, 4, 9)[1:] == (1, 0)
+    assert arith.loop_update(0, 0xFFFFFF, 31, 4, 8)[1:] == (0, 17)
+
+
+def test_mid_wrap():
+    # Only at a fractional start, and only for values whose top three bits are 011 or 100
+    for sf in (7, 8, 9):
+        n_points = 1 << sf
+        left = [value for value in range(n_points) if arith.mid_wrap(value, sf, 3)]
+        assert left == list(range(3 * n_points // 8, 5 * n_points // 8))
+        assert not any(arith.mid_wrap(value, sf, 0) for value in range(n_points))
+        assert all(arith.mid_wrap(n_points // 2, sf, fraction) for fraction in range(1, 8))
 
 
 # Refinement at burst open
