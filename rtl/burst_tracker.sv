@@ -17,6 +17,8 @@ module burst_tracker (
   input  logic [1:0]  track_sf,
   input  logic [23:0] track_f_b,
   input  logic [23:0] track_r_b,
+  input  logic [4:0]  track_rate_fraction,
+  input  logic        track_fractional,
   input  logic [7:0]  track_symbol_count,
   input  logic [2:0]  track_miss_count,
   input  logic        track_closing,
@@ -54,6 +56,8 @@ module burst_tracker (
     logic        right_larger;
     logic [23:0] f_b;
     logic [23:0] r_b;
+    logic [4:0]  rate_fraction;
+    logic        fractional;
     logic [7:0]  count;
     logic [2:0]  miss;
   } symbol_t;
@@ -91,6 +95,8 @@ module burst_tracker (
     incoming.right_larger = 1'b0;
     incoming.f_b = track_f_b;
     incoming.r_b = track_r_b;
+    incoming.rate_fraction = track_rate_fraction;
+    incoming.fractional = track_fractional;
     incoming.count = track_symbol_count;
     incoming.miss = track_miss_count;
     marked = symbol[1];
@@ -453,17 +459,19 @@ module burst_tracker (
     end
   end
 
-  // Loop update. eps is floored, so c = 2 eps + 1 is the centred error, and eps from -4 to 3 leaves the loop
-  // alone. With ferr = c << (17 - SF), the new rate is r_b + rate_change and the new frequency is
-  // f_b + (r_b << SF) + (step << 5), where rate_change and step are small functions of c and SF:
-  //   SF 7: rate_change = (c + 2) >>> 2,         step = (c + rate_change) << 2
-  //   SF 8: rate_change = (c + 8) >>> 4,         step = (c + 4 rate_change) << 1
-  //   SF 9: rate_change = (c + 32) >>> 6,        step = c + 16 rate_change
-  // f_b + (r_b << SF) does not depend on eps and is summed a byte per cycle ahead of it. Bits 15:5 of each
+  // Loop update. eps is floored, so c = 2 eps + 1 is the centred error. eps from -4 to 3 leaves the loop alone, and
+  // so does the eps of a mid-wrap symbol: at a fractional start, a value whose top three bits are 011 or 100. The
+  // rate R is held in 1/32 steps, r_b above the row word's five fraction bits q. With ferr = c << (17 - SF), the
+  // new rate is R + rate_change and the new frequency is f_b + (R << (SF - 5)) + (step << 4), where rate_change
+  // (ferr >> SF cut toward zero) and step are small functions of c and SF:
+  //   SF 7: rate_change = 8 c,                     step = 10 c
+  //   SF 8: rate_change = 2 c,                     step = 5 c
+  //   SF 9: rate_change = eps + 1 if eps < 0, else eps,   step = 2 c + rate_change
+  // f_b + (R << (SF - 5)) does not depend on eps and is summed a byte per cycle ahead of it. Bits 15:4 of each
   // final sum are added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
-  // job takes eps and the rate as 0 here, which leaves r_b as it was and f_b for its own step in cycle 9.
+  // job takes eps and the rate as 0 here, which leaves R as it was and f_b for its own step in cycle 9.
 
-  // Cycles 6 to 8: f_b + (r_b << SF) a byte at a time
+  // Cycles 6 to 8: f_b + (R << (SF - 5)) a byte at a time. The fraction bits sit in the low byte only.
   function automatic logic [7:0] shifted_rate_byte(input logic [23:0] rate, input logic [1:0] sf,
                                                    input int byte_index);
     logic [23:0] shifted;
@@ -475,8 +483,16 @@ module burst_tracker (
     return shifted[8 * byte_index +: 8];
   endfunction
 
+  function automatic logic [8:0] shifted_fraction(input logic [4:0] fraction, input logic [1:0] sf);
+    case (sf)
+      2'd0: return {2'b00, fraction, 2'b00};
+      2'd1: return {1'b0, fraction, 3'b000};
+      default: return {fraction, 4'b0000};
+    endcase
+  endfunction
+
   logic [7:0] base_low_7;
-  logic       base_carry_7;
+  logic [1:0] base_carry_7;
   logic [7:0] base_low_8;
   logic [7:0] base_middle_8;
   logic       base_carry_8;
@@ -486,20 +502,24 @@ module burst_tracker (
   logic [7:0] base_high_up_9;
   logic [7:0] base_high_down_9;
   logic [7:0] shifted_low;
+  logic [8:0] fraction_low;
   logic [7:0] shifted_middle;
   logic [7:0] shifted_high;
 
   assign shifted_low = (|symbol[6].refine) ? 8'd0 : shifted_rate_byte(symbol[6].r_b, symbol[6].sf, 0);
+  assign fraction_low = (|symbol[6].refine) ? 9'd0 : shifted_fraction(symbol[6].rate_fraction, symbol[6].sf);
   assign shifted_middle = (|symbol[7].refine) ? 8'd0 : shifted_rate_byte(symbol[7].r_b, symbol[7].sf, 1);
   assign shifted_high = (|symbol[8].refine) ? 8'd0 : shifted_rate_byte(symbol[8].r_b, symbol[8].sf, 2);
   assign base_high_sum = symbol[8].f_b[23:16] + shifted_high;
 
+  // The low byte's sum is below 3 x 2^8, so its carry into the middle byte is 0, 1 or 2, and the middle byte's
+  // carry out is at most 1.
   always_ff @(posedge clk) begin
     if (advance) begin
-      {base_carry_7, base_low_7} <= {1'b0, symbol[6].f_b[7:0]} + {1'b0, shifted_low};
+      {base_carry_7, base_low_7} <= {2'b00, symbol[6].f_b[7:0]} + {2'b00, shifted_low} + {1'b0, fraction_low};
 
       base_low_8 <= base_low_7;
-      {base_carry_8, base_middle_8} <= {1'b0, symbol[7].f_b[15:8]} + {1'b0, shifted_middle} + {8'd0, base_carry_7};
+      {base_carry_8, base_middle_8} <= {1'b0, symbol[7].f_b[15:8]} + {1'b0, shifted_middle} + {7'd0, base_carry_7};
 
       base_low_9 <= base_low_8;
       base_high_9 <= base_high_sum + {7'd0, base_carry_8};
@@ -528,57 +548,60 @@ module burst_tracker (
 
   // Cycle 7: eps of the symbol, 0 when weak, the rate change and the frequency step
   logic signed [5:0] eps_7;
+  logic [2:0]        top_bits_7;
+  logic              mid_wrap_7;
   logic              dead_zone_7;
   logic signed [6:0] centred_7;
-  logic signed [7:0] centred_up_2;
-  logic signed [7:0] centred_up_4;
-  logic signed [7:0] centred_up_6;
   logic signed [5:0] eps_8;
-  logic signed [7:0] rate_change_8;
-  logic signed [9:0] frequency_step_8;
+  logic signed [9:0] rate_change_8;
+  logic signed [10:0] frequency_step_8;
 
   always_comb begin
     eps_7 = symbol[7].weak_symbol ? 6'sd0 : peak_eps;
-    dead_zone_7 = (eps_7[5:2] == 4'b0000) || (eps_7[5:2] == 4'b1111);
+    case (symbol[7].sf)
+      2'd0: top_bits_7 = peak_bin[6:4];
+      2'd1: top_bits_7 = peak_bin[7:5];
+      default: top_bits_7 = peak_bin[8:6];
+    endcase
+    mid_wrap_7 = symbol[7].fractional && (top_bits_7 == 3'b011 || top_bits_7 == 3'b100);
+    dead_zone_7 = (eps_7[5:2] == 4'b0000) || (eps_7[5:2] == 4'b1111) || mid_wrap_7;
     centred_7 = {eps_7, 1'b1};
-    centred_up_2 = (8'(centred_7) + 8'sd2) >>> 2;
-    centred_up_4 = (8'(centred_7) + 8'sd8) >>> 4;
-    centred_up_6 = (8'(centred_7) + 8'sd32) >>> 6;
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_8 <= eps_7;
       if (dead_zone_7) begin
-        rate_change_8 <= 8'sd0;
-        frequency_step_8 <= 10'sd0;
+        rate_change_8 <= 10'sd0;
+        frequency_step_8 <= 11'sd0;
       end else begin
         case (symbol[7].sf)
           2'd0: begin
-            rate_change_8 <= centred_up_2;
-            frequency_step_8 <= (10'(centred_7) + 10'(centred_up_2)) <<< 2;
+            rate_change_8 <= 10'(centred_7) <<< 3;
+            frequency_step_8 <= (11'(centred_7) <<< 3) + (11'(centred_7) <<< 1);
           end
           2'd1: begin
-            rate_change_8 <= centred_up_4;
-            frequency_step_8 <= (10'(centred_7) + (10'(centred_up_4) <<< 2)) <<< 1;
+            rate_change_8 <= 10'(centred_7) <<< 1;
+            frequency_step_8 <= (11'(centred_7) <<< 2) + 11'(centred_7);
           end
           default: begin
-            rate_change_8 <= centred_up_6;
-            frequency_step_8 <= 10'(centred_7) + (10'(centred_up_6) <<< 4);
+            rate_change_8 <= 10'(eps_7) + {9'd0, eps_7[5]};
+            frequency_step_8 <= (11'(centred_7) <<< 1) + 11'(eps_7) + {10'd0, eps_7[5]};
           end
         endcase
       end
     end
   end
 
-  // Cycle 8: low byte of the new rate and bits 15:5 of the new frequency, each with its carry and borrow above
-  logic signed [9:0]  rate_low_9;
-  logic signed [12:0] frequency_low_9;
+  // Cycle 8: bits 7:0 of r_b with the fraction, and bits 15:4 of the new frequency, each with its carry and
+  // borrow above
+  logic signed [14:0] rate_low_9;
+  logic signed [13:0] frequency_low_9;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      rate_low_9 <= $signed({2'b00, symbol[8].r_b[7:0]}) + 10'(rate_change_8);
-      frequency_low_9 <= $signed({2'b00, base_middle_8, base_low_8[7:5]}) + 13'(frequency_step_8);
+      rate_low_9 <= $signed({2'b00, symbol[8].r_b[7:0], symbol[8].rate_fraction}) + 15'(rate_change_8);
+      frequency_low_9 <= $signed({2'b00, base_middle_8, base_low_8[7:4]}) + 14'(frequency_step_8);
     end
   end
 
@@ -692,6 +715,7 @@ module burst_tracker (
   // Cycle 9: new rate and frequency, row word and symbol record
   logic [4:0]        row_9;
   logic [23:0]       rate;
+  logic [4:0]        rate_fraction_9;
   logic [23:0]       frequency;
   logic [15:0]       refined_high;
   logic [6:0]        count_9;
@@ -707,23 +731,24 @@ module burst_tracker (
   assign value = missed_9 ? 9'd0 : peak_bin;
 
   always_comb begin
-    if (rate_low_9[9]) begin
-      rate = {rate_high_down_9, rate_low_9[7:0]};
-    end else if (rate_low_9[8]) begin
-      rate = {rate_high_up_9, rate_low_9[7:0]};
+    rate_fraction_9 = rate_low_9[4:0];
+    if (rate_low_9[14]) begin
+      rate = {rate_high_down_9, rate_low_9[12:5]};
+    end else if (rate_low_9[13]) begin
+      rate = {rate_high_up_9, rate_low_9[12:5]};
     end else begin
-      rate = {rate_high_9, rate_low_9[7:0]};
+      rate = {rate_high_9, rate_low_9[12:5]};
     end
-    if (frequency_low_9[12]) begin
-      frequency = {base_high_down_9, frequency_low_9[10:0], base_low_9[4:0]};
-    end else if (frequency_low_9[11]) begin
-      frequency = {base_high_up_9, frequency_low_9[10:0], base_low_9[4:0]};
+    if (frequency_low_9[13]) begin
+      frequency = {base_high_down_9, frequency_low_9[11:0], base_low_9[3:0]};
+    end else if (frequency_low_9[12]) begin
+      frequency = {base_high_up_9, frequency_low_9[11:0], base_low_9[3:0]};
     end else begin
-      frequency = {base_high_9, frequency_low_9[10:0], base_low_9[4:0]};
+      frequency = {base_high_9, frequency_low_9[11:0], base_low_9[3:0]};
     end
-    refined_high = {base_high_9, frequency_low_9[10:3]} + 16'(step_9);
+    refined_high = {base_high_9, frequency_low_9[11:4]} + 16'(step_9);
     if (|refine_9) begin
-      frequency = {refined_high, frequency_low_9[2:0], base_low_9[4:0]};
+      frequency = {refined_high, frequency_low_9[3:0], base_low_9[3:0]};
     end
   end
 
@@ -756,7 +781,7 @@ module burst_tracker (
       reason_9 <= lost ? 2'd0 : 2'd3;
 
       row_10 <= row_9;
-      word_10 <= {frequency, rate, count_next_9, miss_next_9, 5'd0};
+      word_10 <= {frequency, rate, count_next_9, miss_next_9, rate_fraction_9};
       record_10 <= {2'b00, row_9, weak_9, missed_9, value, {eps_9[5], eps_9}, count_9};
       count_10 <= count_next_9;
       close_10 <= close_9;

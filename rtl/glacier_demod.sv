@@ -316,6 +316,8 @@ module glacier_demod #(
   logic [1:0]  track_sf;
   logic [23:0] track_f_b;
   logic [23:0] track_r_b;
+  logic [4:0]  track_rate_fraction;
+  logic        track_fractional;
   logic [7:0]  track_symbol_count;
   logic [2:0]  track_miss_count;
   logic        track_closing;
@@ -376,6 +378,8 @@ module glacier_demod #(
     .track_sf            (track_sf),
     .track_f_b           (track_f_b),
     .track_r_b           (track_r_b),
+    .track_rate_fraction (track_rate_fraction),
+    .track_fractional    (track_fractional),
     .track_symbol_count  (track_symbol_count),
     .track_miss_count    (track_miss_count),
     .track_closing       (track_closing),
@@ -569,6 +573,8 @@ module glacier_demod #(
     .track_sf           (track_sf),
     .track_f_b          (track_f_b),
     .track_r_b          (track_r_b),
+    .track_rate_fraction (track_rate_fraction),
+    .track_fractional    (track_fractional),
     .track_symbol_count (track_symbol_count),
     .track_miss_count   (track_miss_count),
     .track_closing      (track_closing),

@@ -53,6 +53,8 @@ module scheduler #(
   output logic [1:0]                    track_sf,
   output logic [23:0]                   track_f_b,
   output logic [23:0]                   track_r_b,
+  output logic [4:0]                    track_rate_fraction,
+  output logic                          track_fractional,
   output logic [7:0]                    track_symbol_count,
   output logic [2:0]                    track_miss_count,
   output logic                          track_closing,
@@ -303,6 +305,7 @@ module scheduler #(
   logic [1:0]  job_hyp;
   logic [23:0] job_f_b;
   logic [23:0] job_r_b;
+  logic [4:0]  job_rate_fraction;
   logic [7:0]  job_symbol_count;
   logic [2:0]  job_miss_count;
   logic [4:0]  last_row;
@@ -401,6 +404,7 @@ module scheduler #(
       job_hyp <= 2'd0;
       job_f_b <= 24'd0;
       job_r_b <= 24'd0;
+      job_rate_fraction <= 5'd0;
       job_symbol_count <= 8'd0;
       job_miss_count <= 3'd0;
       job_f0 <= 24'd0;
@@ -478,6 +482,7 @@ module scheduler #(
           job_r_b <= read_data[39:16];
           job_symbol_count <= read_data[15:8];
           job_miss_count <= read_data[7:5];
+          job_rate_fraction <= read_data[4:0];
           if (job_overrun) begin
             job_state <= S_MISS;
           end else begin
@@ -631,6 +636,8 @@ module scheduler #(
   assign track_sf = job_sf;
   assign track_f_b = job_f_b;
   assign track_r_b = job_r_b;
+  assign track_rate_fraction = job_rate_fraction;
+  assign track_fractional = |job_fraction;
   assign track_symbol_count = job_symbol_count;
   assign track_miss_count = job_miss_count;
   // The tracker reads the closing bit only at its write-back decision, while it is busy, so it gets the copy frozen
