@@ -52,9 +52,12 @@ def lcg_symbols(seed, count, sf):
     return result
 
 
-def bursts():
+SEED = 1505
+
+
+def bursts(seed=SEED):
     """(kind, SF, start, symbols, offset, amplitude, noise, seed, rate) of every burst of the sweep."""
-    generator = np.random.default_rng(1505)
+    generator = np.random.default_rng(seed)
     result = []
     for sf in (7, 8, 9):
         n_points = 1 << sf
@@ -102,9 +105,11 @@ def decode(task):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--processes', type=int, default=4, help='parallel processes')
+    parser.add_argument('--seed', type=int, default=SEED, help='seed of the random bursts (the two fixed SF 9 '
+                        'bursts stay)')
     arguments = parser.parse_args()
     started = time.time()
-    cases = bursts()
+    cases = bursts(arguments.seed)
     tasks = [(case, former) for case in cases for former in (False, True)]
     with ProcessPoolExecutor(max_workers=arguments.processes) as pool:
         wrong = list(pool.map(decode, tasks, chunksize=4))
@@ -130,8 +135,8 @@ def main():
                 case[1], case[0], case[2], case[4], present[i], len(case[3]), former[i])
             print('miss: ' + line)
             failures.append(line)
-    print('%d bursts, %d processes, %.0f s; %d bursts not decoded in full'
-          % (len(cases), arguments.processes, time.time() - started, len(failures)))
+    print('%d bursts (seed %d), %d processes, %.0f s; %d bursts not decoded in full'
+          % (len(cases), arguments.seed, arguments.processes, time.time() - started, len(failures)))
     print('LONG SWEEP %s' % ('FAIL' if failures else 'PASS'))
     return 1 if failures else 0
 
