@@ -103,9 +103,11 @@ set row_orientation {north R0 south MX band R0}
 # The fifth ring sits two columns east of the replay unit, which pulled its read register, left free,
 # into column C, with only 0.05 ns left on the macro's 5.5 ns read. A fence of a few rows along the
 # pin edge holds that register at its macro, and the path on to the replay's lane register has
-# 2.6 ns to cross the columns.
+# 2.6 ns to cross the columns. Six rows: in five, the 64 flops under their pins stayed above the
+# density target (the region's overflow held at about 0.15), and once the design's wirelength had
+# grown by a fifth the global placer took that for a divergence and stopped.
 set ring_fence_rings [expr {$channels == 5 ? {4} : {}}]
-set ring_fence_rows 5
+set ring_fence_rows 6
 # The output unit's INPUT_DROPS synchronizers lie at the east end of the derivative's strip, and the
 # placer, left free, took the front end's drop counter with them, 1.3 mm east of every other clk_smp
 # register. The counter is fenced in a few rows under the samples' pins instead (width in um, rows), so
