@@ -602,9 +602,9 @@ half a symbol).
 
 Open. The search asks the scheduler to open a burst on channel c. The request is a duplicate when a valid row of the
 channel has ``(start - next_start) mod N`` within 2 samples of 0 (circularly) and an ``nu2`` within 4 of the new
-one. A duplicate is discarded and counted in MERGED. This catches the second phase, the other hypotheses and the other
-down window of one preamble. Otherwise the lowest free row of the channel is written (f_b, r_b, counts 0) and made
-valid with next start = start. With no free row the request is counted in NO_ROW.
+one. A duplicate is discarded and counted in MERGED. This catches the second phase, the other hypotheses and the
+other down window of one preamble. Otherwise the lowest free row of the channel is written (f_b, r_b, counts and q
+0) and made valid with next start = start. With no free row the request is counted in NO_ROW.
 
 Burst tracker
 -------------
@@ -619,29 +619,48 @@ Parabolic interpolation on the largest bin k (power P0, neighbours Pm = P(k-1), 
     eps = clamp((num * R[idx]) >>> (9 + e), -32, 31)     (in 1/64 bin)
 
 The symbol value is k. When P0 is not above threshold the symbol is weak, eps counts as 0 and the miss count goes
-up. Otherwise the miss count is cleared. The loop update is 24-bit and wraps::
+up. Otherwise the miss count is cleared. The loop holds the rate in 1/32 steps: r_b is its whole part and q, the
+row word's five fraction bits, the rest, so rate = 32 r_b + q. The update is 24-bit in f_b and r_b and wraps::
 
-    ferr = 0                          when -4 <= eps <= 3
+    ferr = 0                          when -4 <= eps <= 3, or when the symbol is mid-wrap
     ferr = (2*eps + 1) << (17 - SF)   otherwise
-    r_b' = r_b + ((ferr + 2^(SF+4)) >>> (SF + 5))
-    f_b' = f_b + (ferr >>> 3) + (r_b' << SF)
+    rate' = rate + (ferr >> SF, cut toward zero)        (in 1/32 steps)
+    r_b'  = rate' >>> 5,  q' = rate' mod 32
+    f_b'  = f_b + (ferr >>> 3) + (rate' << (SF - 5))
+
+A symbol is mid-wrap when the burst's start fraction is not 0 and the three top bits of its value k are 011 or 100,
+that is when its chirp wraps within N/8 of the window's middle. Its record keeps the eps it measured.
 
 f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units, and the loop's gains are 1/8 on frequency and
-1/32 on rate. eps is floored, so 2 eps + 1 is its centre. The dead zone and the low gains are there because eps
-of a data symbol is a poor error signal near zero. Parabolic interpolation on power moves by only about d^3 bin
-for a tone d bins off its bin in a rectangular window (0.007 bin at d = 0.19), so within about a quarter of a bin
-eps hardly follows the frequency error. At the same time the replay's interpolation at a fractional start gives
-each data symbol a bias of a few 1/64 bin that depends on its value. A loop that acts on every small eps turns that
-bias into a drift. Take the back_to_back run's long burst, a clean SF 7 burst starting 0.375 of a chip off the grid
-with an offset of -0.7 bin. Under gains of 1/2 and 1/8 without a dead zone, it reads eps = -1 for its first six
-data symbols while its rate walks from -1 to -13 steps and its frequency moves by 0.19 bin, and from data symbol 12
-on every symbol decodes one bin high. With the dead zone the loop leaves such a burst at the refinement's estimate,
-and acts once eps passes 4/64 bin, which happens from about 0.3 bin of error or under a real drift.
+1/32 on rate. eps is floored, so 2 eps + 1 is its centre. The rate change is 8 (2 eps + 1), 2 (2 eps + 1) and
+(2 eps + 1) / 2 cut toward zero (eps, or eps + 1 when eps is negative) at SF 7, 8 and 9, in 1/32 steps.
 
-A tracked rate moves only on a large eps. At SF 7 it moves by at least 2 steps whenever eps is outside the dead
-zone, at SF 8 by 1 step from eps of 4 (or -5), and at SF 9 by 1 step only from eps of 16 (or -17). Rate resolution
-(Known limitations) gives what that means for a drift. ``tests/model/long_sweep.py`` (``make sweep_long``) runs
-long bursts with the present loop and with the former one.
+The dead zone and the low gains are there because eps of a data symbol is a poor error signal near zero. Parabolic
+interpolation on power moves by only about d^3 bin for a tone d bins off its bin in a rectangular window (0.007 bin
+at d = 0.19), so within about a quarter of a bin eps hardly follows the frequency error. At the same time the
+replay's interpolation at a fractional start gives each data symbol a bias of a few 1/64 bin that depends on its
+value. A loop that acts on every small eps turns that bias into a drift. Take the back_to_back run's long burst, a
+clean SF 7 burst starting 0.375 of a chip off the grid with an offset of -0.7 bin. Under gains of 1/2 and 1/8
+without a dead zone, it reads eps = -1 for its first six data symbols while its rate walks from -1 to -13 steps
+and its frequency moves by 0.19 bin, and from data symbol 12 on every symbol decodes one bin high. With the dead
+zone the loop leaves such a burst at the refinement's estimate, and acts once eps passes 4/64 bin, which happens
+from about 0.3 bin of error or under a real drift.
+
+The rate fraction and the mid-wrap rule are there for a burst that opens a rate step or more off, which at SF 9
+walks its tone by 1/64 bin a symbol for each step. A burst without drift usually opens at h = -1, whose down job
+runs first (Rate resolution), so this is the common case. The loop sees such a walk only from about 0.3 bin of error
+on, and has until half a bin to turn it: after that the peak moves to the neighbouring bin, the symbol decodes one
+bin high, and eps, measured from that bin, drives the loop further the wrong way. Two things made it lose that race.
+A rate held in whole steps moved at SF 9 only when a single eps reached 16/64 bin, so the rate path dropped every
+smaller reading. And at a fractional start the replay's linear interpolation bends the chirp's phase and gain near
+the band edges, which lie at the wrap. When the wrap falls near the middle of the window that bend biases eps by
+about a quarter of a bin once the error passes a quarter of a bin. The clean SF 9 burst that the sf9_sweep run ends
+with (-1.47 bin, 0.375 of a chip), run alone through the model with release 1.6's loop, reads eps of -6 to -11 on
+its mid-wrap symbols among data symbols 16 to 32, at errors of about +0.28 to +0.48 bin, and +5 to +13 on symbols
+that wrap near the window's edges; from data symbol 33 on it decodes one bin high. Held in 1/32 steps, the rate
+keeps each reading's share, and without the mid-wrap symbols the readings that it keeps have the right sign, so the
+rate turns before the tone reaches half a bin. ``tests/model/long_sweep.py`` (``make sweep_long``) runs long bursts
+with the present loop and with release 1.6's.
 
 A missed symbol (its window was dropped) takes eps = 0, counts as weak, and gives value 0 with the missed flag.
 The symbol count goes up by one for each symbol. The tracker closes the burst when the miss count reaches
@@ -666,7 +685,7 @@ Cycle table, counted from cycle 0 (peak result ready):
    * - 6
      - shift and clamp, eps
    * - 7
-     - dead zone, ferr, rate change
+     - dead zone and mid-wrap, ferr, rate change
    * - 8
      - f_b', counts, close decision
    * - 9
@@ -866,7 +885,7 @@ slot read and write.
      - Bits
      - Content
    * - tracked, 0 .. 4 x CHANNELS - 1
-     - [63:40] f_b, [39:16] r_b, [15:8] symbol count, [7:5] miss count, rest 0
+     - [63:40] f_b, [39:16] r_b, [15:8] symbol count, [7:5] miss count, [4:0] rate fraction q (Burst tracker)
      - one burst
    * - search slot, 4 x CHANNELS + (c x 2 + p) x 3 + (h + 1)
      - [63:62] state (0 IDLE, 1 RUN, 2 CANDIDATE), [61:58] count or wait, [57:49] bin, [48:17] pu, rest 0
@@ -1079,6 +1098,13 @@ new layout of it with the clock and register power changes below. The hand-off's
        Crossing. The sample FIFO's write pointer is held as its Gray code and steps one clk_smp edge after its
        entry is written (Sample crossing and resets), because a clk_smp reset that fell at an accepting edge
        could leave the pointer's bits disagreeing. Samples reach the rings one clk_smp cycle later.
+   * - 1.7
+     - none (in the tree)
+     - burst_tracker, scheduler, both configurations
+     - Tracking. The loop holds the rate in 1/32 steps, with the fraction in the row word's bits 4:0, and leaves
+       out the eps of mid-wrap symbols at a fractional start (Burst tracker), because a long SF 9 burst that opened
+       a rate step or more off walked out of its bins. Records of a burst whose eps leaves the dead zone can
+       differ from release 1.6's in eps after that symbol and, where release 1.6 slipped, in value.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -2219,14 +2245,20 @@ placer can put channel 4's word register at either end of it.
 The read register needs a fence. Left free at the first placement, the placer pulled ring 4's read register toward
 the replay unit into column C, about 1,000 um from its macro, and the macro's read, which takes about 5.5 ns of the
 cycle, kept only +0.054 ns of setup. So the floorplan fences the 64 bits of ring 4's read register
-(``g_ring[4].u_ring.read_data``) in an exclusive region of five rows along the macro's pin edge, over the macro's
-width (x from 2,371.68 to 3,156.16 um, y from 136.08 to 154.98 um in the derivative's first full pass). Fenced, the
-macro's read has +0.665 ns at placement, and the path on from the read register across the columns to the replay's
-lane register keeps 2.601 ns (commit 121505c, placement parasitics). The ring's read register and the replay's lane
-register are therefore the two registers of the read path, and the columns are crossed between them with 2.6 ns to
-spare, so no pipeline register is added on either path and ring 4 keeps the slot timing of the other rings. The
-fence is set for ring 4 in the derivative only. The floorplan stage fails when it finds no register for a fence, and
-the floorplan check holds the placed database to the fence (The project's checks).
+(``g_ring[4].u_ring.read_data``) in an exclusive region of six rows along the macro's pin edge, over the macro's
+width (x from 2,371.68 to 3,156.16 um, y from 136.08 to 158.76 um since release 1.7; five rows, to 154.98 um, in the
+derivative's first full pass and up to release 1.6). Fenced, the macro's read has +0.665 ns at placement, and the
+path on from the read register across the columns to the replay's lane register keeps 2.601 ns (commit 121505c,
+placement parasitics). The ring's read register and the replay's lane register are therefore the two registers of
+the read path, and the columns are crossed between them with 2.6 ns to spare, so no pipeline register is added on
+either path and ring 4 keeps the slot timing of the other rings. The fence is set for ring 4 in the derivative only.
+The floorplan stage fails when it finds no register for a fence, and the floorplan check holds the placed database
+to the fence (The project's checks). The sixth row came with release 1.7: in five rows the 64 flops gather under
+their pins above the placement's density target, the region's overflow held at about 0.15 while the rest of the
+block spread, and with release 1.7's netlist the global placer stopped on its divergence test (the region's overflow
+0.02 over its minimum while the block's wirelength had grown by more than a fifth since that minimum). In six rows
+the region meets the target within two iterations, and global placement ends normally (the derivative's global
+placement of 798b197 with six rows, 360 iterations).
 
 Outline at five channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2507,8 +2539,8 @@ alone and runs at the end of its ``make signoff``.
      - release 1.5's four-channel netlist equal to release 1.3's
      - Yosys's equivalence checker on this checkout's four-channel synthesized netlist against the one that release
        1.3's commit (b0ec83d) gives with its own flow. It holds at release 1.5's commit ee8ab86 and does not
-       apply from release 1.6 on, whose RTL differs (not run there). ``make equiv_release_test`` turns one NAND2 into a NOR2 and must see the
-       proof fail.
+       apply from release 1.6 on, whose RTL differs (not run there). ``make equiv_release_test`` turns one NAND2
+       into a NOR2 and must see the proof fail.
 
 Continuous integration (``make ci``) runs the four-channel block and the derivative side by side. For each it runs
 sign-off's lock, design, bench, coverage and mutant checks, the four-state reset simulation, the flow through
@@ -2740,34 +2772,38 @@ must therefore keep the carrier within a quarter of the band.
 Long bursts
 ~~~~~~~~~~~
 
-The tracking loop cannot see a frequency error of less than about 0.3 bin, because eps hardly moves there
-(Burst tracker). A burst therefore keeps the refinement's frequency until something moves it by that much, and at
-SF 9 its own opening rate can. A burst without drift usually opens at h = -1 (Rate resolution), which at SF 9 walks
-the tone 1/64 bin a symbol, and the loop moves r_b back only once eps reaches 16/64 bin. At the middle start
-fractions a data symbol's eps is already unreliable at that error, and a wrong-signed reading can push the rate
-further off. ``make sweep_long`` at f174798 (168 bursts, 2 processes) shows it:
+The tracking loop sees a frequency error only from about 0.3 bin on, because eps hardly moves below that (Burst
+tracker), and it has until half a bin to act. A burst that opens k rate steps off its drift walks its tone by k/64
+bin a symbol at SF 9 (Rate resolution), so the loop has about 0.2 bin of walk to turn the rate in, and the larger k,
+the fewer symbols that leaves. In the model's sweeps the loop holds bursts that open one or two steps off: a burst
+without drift usually opens at h = -1, one step off, and one drifting up a step a symbol usually opens at h = -1,
+two steps off. ``make sweep_long`` at bc744c6 (170 bursts, seed 1505, 4 processes) decodes every burst in full:
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Decoded in full
-     - With release 1.5's loop
-   * - Clean, 100 data symbols, SF 7, 8, 9 (24 each)
+     - With release 1.6's loop
+   * - Clean, 100 data symbols, SF 7, 8 (24 each), SF 9 (25)
+     - 24, 24, 25
      - 24, 24, 22
-     - 14, 22, 12
    * - Noise of 120 on an amplitude of 800 to 1,200, 100 data symbols, SF 7, 8, 9 (24 each)
+     - 24, 24, 24
      - 22, 24, 22
-     - 16, 15, 20
-   * - Drifting 1 or 2 rate steps a symbol, 60 data symbols, SF 7, 8, 9 (8 each)
+   * - Drifting 1 or 2 rate steps a symbol, 60 data symbols, SF 7, 8 (8 each), SF 9 (9)
+     - 8, 8, 9
      - 8, 8, 7
-     - 6, 7, 6
 
-The two clean SF 9 bursts that fail start at 0.375 and 0.414 of a chip, and one of them loses 61 of its 100
-symbols. The SF 9 burst drifting +2 steps a symbol that fails (50 of 60 symbols wrong) is the one burst that release
-1.5's loop decodes and the present loop does not. Bursts that open without the refinement, up to half a bin off,
-are also pulled in more slowly than with release 1.5's loop (39 of 160 against 36 misdecoded in the model's
-half-bin sweep, test_half_bin_sweep).
+The SF 9 rows hold two fixed bursts besides the random ones: the clean burst that the sf9_sweep run ends with (-1.47
+bin, 0.375 of a chip, 100 data symbols here) and one at 0.49 bin drifting up a step a symbol, which release 1.6's
+loop decodes from data symbols 33 and 17 on a bin high. Two other draws of the random bursts (``--seed 77`` and
+``--seed 4242``) decode 339 of 340 in full. The one that fails, in the seed 77 draw, is an SF 9 burst drifting up
+two rate steps a symbol from -2.55 bin. It opens at h = -1, three steps off, so its tone walks 3/64 bin a symbol and
+passes half a bin at data symbol 10, before the loop has turned the rate; 50 of its 60 data symbols decode wrong, as
+with release 1.6's loop. A drift of two steps lies outside the three hypotheses at a RATE_STEP of one step. Bursts
+that open without the refinement, up to half a bin off, are pulled in more slowly than with release 1.5's loop (39
+of 160 against 36 misdecoded in the model's half-bin sweep, test_half_bin_sweep).
 
 Rate resolution
 ~~~~~~~~~~~~~~~
@@ -2777,13 +2813,13 @@ of the rate term is then fs^2 / 2^24 = 3,725 Hz/s, about 3.7 kHz/s. The tracked 
 search count in these steps. With RATE_STEP at its reset value of one step, the three hypotheses are -3.7, 0 and
 +3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
 
-No carrier frequency is given for the block, so we can only say what the step resolves. Rates are held in whole
-steps of 3.7 kHz/s, and the loop moves r_b only on a large eps (Burst tracker), at SF 9 only from 16/64 bin. A drift
-under one step is therefore never resolved as a rate. r_b keeps its opening value, h x RATE_STEP of the hypothesis
-that found the preamble, and the frequency path carries the difference. With a drift that small all three
-hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at -3.7 kHz/s.
-At SF 9 such a burst walks 1/64 bin a symbol, which the frequency path's gain of 1/8 can only hold at an eps of
-about 8/64 bin, so its frequency error grows until eps reaches 16/64 bin and r_b moves back to 0. At SF 7 and 8 the
-same opening moves the tone by only 1/1024 and 1/256 bin a symbol. For
+No carrier frequency is given for the block, so we can only say what the step resolves. A burst opens at h x
+RATE_STEP of the hypothesis that found its preamble, in whole steps of 3.7 kHz/s. The loop then holds the rate in
+1/32 steps, 116 Hz/s, r_b whole and q below it (Burst tracker), and moves it only on an eps outside the dead zone,
+so a drift that never brings the error to about 0.3 bin is carried by the frequency path. A tracked job's
+oscillator dechirps at r_b, the whole part; q enters only f_b from one symbol to the next. With a drift under one
+step all three hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at
+-3.7 kHz/s. At SF 9 such a burst walks 1/64 bin a symbol until the loop has moved its rate back (Long bursts). At
+SF 7 and 8 the same opening moves the tone by only 1/1024 and 1/256 bin a symbol. For
 orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of the
 carrier a second, which reaches one step only at carriers above about 12 GHz.
