@@ -948,8 +948,10 @@ These follow from the text above but were open in it, so we state them here.
   without moving a counter. No burst opens on data from before a gap.
 - The duplicate test compares every valid row of the channel, pending and closing ones included. The start distance
   is taken modulo N within 2 samples and nu2 as a plain signed difference of at most 4.
-- An open is decided at least 15 cycles after the search result that asks for it, so a pick made in the cycle
-  after that result never serves the new row. If no job is ready then, the new row takes part in the next pick.
+- An open takes effect 20 to 21 cycles after the search result that asks for it. A pick made before then never
+  serves the new row, and the first pick after it can. The search result's cycle counts as cycle 0. The row write
+  is granted in cycle 18, or in cycle 19 when the tracker's write-back of a missed job picked in cycle 1 holds the
+  burst-state port, and the row's ready flag follows two cycles after the grant.
 - ``track_closing`` is the row's closing bit as it stood when the result reached the tracker. A close that arrives
   while the tracker works lets that symbol through, and the close record follows it. The close record's count is the
   number of symbol records the burst emitted. A second close keeps the first reason.
