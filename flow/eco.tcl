@@ -239,6 +239,24 @@ foreach bterm [$block getBTerms] {
     [[lindex $cells 0] getName] [[[lindex $cells 0] getMaster] getName] [llength $diodes] $distance]
 }
 
+# The moves above and the chain drivers' reconnections edit the database directly, and the
+# parasitics estimator only marks their nets. A marked net still pending when a repair command
+# starts stops it (EST-0104): a limit or margin buffer ahead of the repairs used to clear the marks,
+# and the derivative's round 1 of d1c9e07, which had none, stopped at its hold repair. The nets
+# are set again here: placement estimates for all, the extracted parasitics read over them, and
+# placement estimates again for every net of a moved cell or a chain driver.
+if {[llength $port_cells_moved] || [llength $chain_drivers]} {
+  estimate_parasitics -placement
+  read_corner_spefs $out_dir/nominal.spef
+  foreach name $port_cells_moved {
+    estimate_cell_nets $name
+  }
+  foreach driver $chain_drivers {
+    estimate_cell_nets [[$driver getInst] getName]
+  }
+  puts "Parasitics set again: [llength $port_cells_moved] moved cells and [llength $chain_drivers] chain drivers on placement estimates"
+}
+
 # Slew and capacitance
 # Pins over their limit at the slow corner, by kind. Antenna diodes add to a net's capacitance
 # but are no fanout here, so fanout is left out.
