@@ -241,21 +241,28 @@ foreach bterm [$block getBTerms] {
 
 # The moves above and the chain drivers' reconnections edit the database directly, and the
 # parasitics estimator only marks their nets. A marked net still pending when a repair command
-# starts stops it (EST-0104): a limit or margin buffer ahead of the repairs used to clear the marks,
-# and the derivative's round 1 of d1c9e07, which had none, stopped at its hold repair. The nets
-# are set again here: placement estimates for all, the extracted parasitics read over them, and
-# placement estimates again for every net of a moved cell or a chain driver.
-if {[llength $port_cells_moved] || [llength $chain_drivers]} {
+# starts stops it (EST-0104). A limit or margin buffer ahead of the repairs used to clear the marks,
+# and the derivative's round 1 of d1c9e07, which had none, stopped at its first port hold buffer.
+# Setting the nets again right after the moves was not enough: after a setup repair that found
+# nothing to do, the first port hold buffer of 5fd447f's round 1 still stopped, and with the nets set
+# again just ahead of it the round went on. So the nets are set again after the moves and ahead of
+# each hold repair: placement estimates for all, the extracted parasitics read over them, and
+# placement estimates again for every net of a moved cell or chain driver.
+proc set_parasitics_again {where} {
+  if {![llength $::port_cells_moved] && ![llength $::chain_drivers]} {
+    return
+  }
   estimate_parasitics -placement
-  read_corner_spefs $out_dir/nominal.spef
-  foreach name $port_cells_moved {
+  read_corner_spefs $::out_dir/nominal.spef
+  foreach name $::port_cells_moved {
     estimate_cell_nets $name
   }
-  foreach driver $chain_drivers {
+  foreach driver $::chain_drivers {
     estimate_cell_nets [[$driver getInst] getName]
   }
-  puts "Parasitics set again: [llength $port_cells_moved] moved cells and [llength $chain_drivers] chain drivers on placement estimates"
+  puts "Parasitics set again $where: [llength $::port_cells_moved] moved cells and [llength $::chain_drivers] chain drivers on placement estimates"
 }
+set_parasitics_again "after the moves"
 
 # Slew and capacitance
 # Pins over their limit at the slow corner, by kind. Antenna diodes add to a net's capacitance
@@ -458,11 +465,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_utilization $repair_max_utilization -verbose
 set eco_hold_margin 0.06
 if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
+  set_parasitics_again "ahead of the hold repair"
   repair_port_holds $eco_hold_margin $mode_setup_floor
   unset_dont_use $hold_delay_cell
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
   set_dont_use $hold_delay_cell
 }
+set_parasitics_again "ahead of the mode holds"
 repair_mode_holds [mode_misses $mode_results] $mode_flow_holds $eco_mode_hold_floor
 
 # What the edits changed
