@@ -1247,8 +1247,11 @@ def test_sf9_sweep_sees_frequency_error():
         wrong = system.run(entries, system.NOMINAL, 21)
     finally:
         arith.oscillator_recurrence = recurrence
-    good_values = [(record.word >> 14) & 511 for record in good.delivered if record.kind == 'symbol']
-    wrong_values = [(record.word >> 14) & 511 for record in wrong.delivered if record.kind == 'symbol']
+    # The run's first burst is on channel 2 (row 8); the long burst after it on channel 0 is not this test's
+    good_values = [(record.word >> 14) & 511 for record in good.delivered
+                   if record.kind == 'symbol' and record.row == 8]
+    wrong_values = [(record.word >> 14) & 511 for record in wrong.delivered
+                    if record.kind == 'symbol' and record.row == 8]
     assert good_values == [511, 256, 1]
     assert wrong_values[0] == 510
 
