@@ -410,6 +410,33 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,326,035
+   * - release 1.7 run, four channels (SIGNOFF FAIL: record, then renewed with --only exceptions; mutants pending)
+     - 798b197
+     - sign-off
+     - +0.183
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2,113,378
+   * - release 1.7 run, five-channel derivative at THREADS=6 (stopped: GPL-0307, fence of ring 4's read register)
+     - 798b197
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.7 run, five-channel derivative at THREADS=6 (stopped: EST-0104 in ECO round 1); global route
+     - d1c9e07
+     - ECO stage
+     - +0.057
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 2,332,679
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -472,3 +499,6 @@ Records:
 - 2026-12-24-release-1-6.rst: the tracking loop's runaway on long bursts and the sample FIFO write pointer's reset
   race, their causes and mends, the cases that fail before the mend, and the release 1.6 runs of both
   configurations side by side, with sign-off, the project checks and the ECO stage's long port wire.
+- 2026-12-25-release-1-7.rst: the tracking loop's loss of long SF 9 bursts that open a rate step off, its cause and
+  mend (rate in 1/32 steps, mid-wrap symbols left out), the model studies and the case that fails before the mend,
+  the four-channel release 1.7 run, and the derivative's stops in global placement and in the ECO stage.

@@ -5,7 +5,7 @@ glacier_demod,cell_area_um2,1.44664e+06
 glacier_demod,core_area_um2,2.90147e+06
 glacier_demod,die_area_um2,2.99698e+06
 glacier_demod,engine_load_pct,57
-glacier_demod,excepted_endpoints,13784
+glacier_demod,excepted_endpoints,13828
 glacier_demod,exceptions,37
 glacier_demod,hold_slack_ns,0.059404
 glacier_demod,max_delays_ns,73.888
