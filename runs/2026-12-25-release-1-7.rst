@@ -253,10 +253,20 @@ with the nets set again just ahead of the port holds went on through the port ho
 holds into routing, and 9942b6f sets them again ahead of each hold repair. The third run, of 9942b6f from the
 routed database of the second (the stages before the ECO stage are unchanged), started at 06:46.
 
-At 07:28 the third run's ECO round 0 (10 port hold buffers, 39 mode hold endpoints mended by the flow's own
-repair) and round 1 (8 port hold buffers, 2 mode hold delay cells) had both passed their repairs with the nets set
-again, and round 1 was routing. The run had not finished when this record was written; its result is not in it, and
-the derivative's layout and views stay release 1.6's.
+The third run's ECO round 0 (10 port hold buffers, 39 mode hold endpoints mended by the flow's own repair) and
+round 1 (8 port hold buffers, 2 mode hold delay cells) both passed their repairs with the nets set again. The stage
+ended at 07:36 after the two rounds: 83 cells added and 9 resized, no miss after routing, 0 router violations. The
+final stage read, with extracted parasitics:
+
+.. code-block:: text
+
+   slow  setup WNS    0.308 ns  TNS      0.000 ns  hold WNS    0.200 ns  TNS      0.000 ns
+   fast  setup WNS    2.268 ns  TNS      0.000 ns  hold WNS    0.060 ns  TNS      0.000 ns
+
+.. image:: figures/release-1-7-5ch-unsigned.png
+
+The run was writing the views at 07:43, with sign-off and the project checks still to come, when this record was
+written. Its result is not in it, and the derivative's layout and views stay release 1.6's.
 
 Not run or not checked
 ----------------------
@@ -264,7 +274,7 @@ Not run or not checked
 The four-channel sign-off was not run again in full after the exceptions figures were renewed, so its verdict
 stays FAIL on the record item. ``signoff run --release`` was not run, because the mutant item is open and it would
 fail on it. The derivative's release 1.7 layout and sign-off are open (above); its RTL, bench (12 of 12 runs) and
-model are release 1.7's. The ECO stage's parasitics step was tried on a hand-run copy of one round, and the fix has
-not yet run through a whole stage to the end. No timing simulation puts a reset inside an edge's window, so release
+model are release 1.7's. The ECO stage's parasitics step ran through the derivative's whole ECO stage in the third
+run, and not yet on the four-channel block. No timing simulation puts a reset inside an edge's window, so release
 1.6's crossing mend stays argued. The loop studies' scripts are not in the tree; ``make sweep_long`` with
 ``--seed`` is their committed form. No metal-only ECO was made on the new layout.

@@ -22,6 +22,8 @@ four-channel block out again in its outline; the derivative's layout of release 
 
 ![Routed layout of the release 1.7 run of the four-channel block at 798b197](runs/figures/release-1-7.png)
 
+![Routed layout of the derivative's third release 1.7 run at 9942b6f, before sign-off (not a release)](runs/figures/release-1-7-5ch-unsigned.png)
+
 ![Routed layout of the release 1.6 run of the four-channel block at fc6dd37](runs/figures/release-1-6.png)
 
 ![Routed layout of the release 1.6 run of the five-channel derivative at fc6dd37](runs/figures/release-1-6-5ch.png)
@@ -125,9 +127,11 @@ normally. The run of d1c9e07 then placed, routed (0 violations) and stopped in E
 moves input port cells through the database after the parasitics estimator is set up, and a limit buffer ahead of
 the repairs had always cleared the marks that leaves, until a round had none. 9942b6f sets the nets again after
 the moves and ahead of each hold repair (tried on a hand-run copy of that round first). The third run, of 9942b6f from the second run's routed
-database (the stages before the ECO stage are unchanged), got past the point where the second stopped: round 1 set
-its nets again, added 8 port hold buffers and 2 mode hold delay cells, and went on to route them. It had not
-finished when this was written, and its result is not part of release 1.7. The
+database (the stages before the ECO stage are unchanged), got past the point where the second stopped: its ECO
+stage ended after two rounds (83 cells added and 9 resized, no miss after routing, 0 router violations) and its
+final stage read setup +0.308 ns and hold +0.060 ns at the fast corner with extracted parasitics (the flow's
+reading, not sign-off's). It was writing the views, with sign-off still to come, when this was written, and its
+result is not part of release 1.7. The
 derivative's layout and views therefore stay release 1.6's (fc6dd37), with release 1.6's loop; its RTL, model and
 bench in the tree are release 1.7's, and its bench passes 12 of 12 runs.
 
@@ -432,7 +436,8 @@ item (Release 1.7), whose figure was renewed with `--only exceptions` and not re
 are argued in the specification (The project's checks, Mutant survivors), and three attempts at a test for them
 failed. `signoff run --release` can't pass while an item is open. The derivative's release 1.7 layout is open: two runs stopped (in global placement, mended by a six-row
 fence, and in the ECO stage, mended by setting the parasitics again) and the third had not finished when this was
-written (Release 1.7), so the derivative's layout and views are still release 1.6's, with release 1.6's loop. The bench's runs take 46 s
+written (its ECO and final stages had passed; Release 1.7), so the derivative's layout and views are still release
+1.6's, with release 1.6's loop. The bench's runs take 46 s
 of CPU in all at four channels, over the 40 s they aim for, since sf9_sweep carries the long SF 9 burst. The bench does not reach the
 frequency add's borrow select in the tracker (the rate add's carry and borrow are now reached). In the
 model, an SF 9 burst that opens three rate steps off its drift (drifting two steps a symbol with RATE_STEP at one
