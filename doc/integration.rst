@@ -8,21 +8,20 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.7 is the current release of the four-channel block. It mends the burst tracker's loop for long bursts
-that open a rate step off (specification, Changes since release 1.0), so its netlist is new, and it is laid out
-again in release 1.5's outline. The ports, their order and edges, the pin positions, the supply straps and the
-spare islands are those of release 1.5, and the record format, the registers and the interface's timing are
-unchanged. The scan chain order, the clock tree, the timing figures and the views are new, so the chip must take
-all of the views again. A symbol record can differ from release 1.6's in eps after the first symbol whose eps
-leaves the dead zone, and in value where release 1.6 slipped. Sign-off ended SIGNOFF FAIL on the record item, whose
-one moved figure was then renewed, with the mutant check open on its row, and every check of the project passes
-(README, Release 1.7), so it is not signed off. Its views are in ``build/views/`` of a ``make signoff`` build of
-commit 798b197. Power at the workload is 44.86 mW with 17.43 mW in the clock network, clk_core's insertion is
-2.478 ns with 0.395 ns of skew and clk_smp's 1.813 ns with 0.339 ns, setup +0.183 ns and hold +0.061 ns (release
-1.7 run at 798b197). The clock and port budget sections below still give earlier releases' figures where they
-name them. The five-channel derivative's current
-layout is still release 1.6's (Five-channel derivative below): its release 1.7 layout did not finish (README,
-Release 1.7).
+Release 1.7 is the current release of the four-channel block and of the derivative. It mends the burst tracker's
+loop for long bursts that open a rate step off (specification, Changes since release 1.0), so its netlist is new,
+and it is laid out again in release 1.5's outline. The ports, their order and edges, the pin positions, the supply
+straps and the spare islands are those of release 1.5, and the record format, the registers and the interface's
+timing are unchanged. The scan chain order, the clock tree, the timing figures and the views are new, so the chip
+must take all of the views again. A symbol record can differ from release 1.6's in eps after the first symbol whose
+eps leaves the dead zone, and in value where release 1.6 slipped. Sign-off ended SIGNOFF OPEN with the mutant check
+open on its row, and every check of the project passes (README, Release 1.7), so it is not signed off. Its views are
+in ``build/views/`` of a ``make signoff THREADS=8`` build of commit 191ca61. Power at the workload is 44.86 mW with
+17.44 mW in the clock network, clk_core's insertion is 2.478 ns with 0.395 ns of skew and clk_smp's 1.813 ns with
+0.340 ns, setup +0.183 ns and hold +0.058 ns (release 1.7 run at 191ca61). The clock and port budget sections below
+still give earlier releases' figures where they name them. A first release 1.7 run at 798b197 is superseded: its
+ECO stage came before the stage's parasitics step. The five-channel derivative's release 1.7 layout is built by
+the same commit (Five-channel derivative below).
 
 Release 1.6 had release 1.5's outline with the loop update and the sample FIFO write pointer of that release, built
 from commit fc6dd37.
@@ -39,7 +38,7 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
-floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.7 run at 798b197 placed them
+floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.7 run at 191ca61 placed them
 the same. The scan chains are release 1.7's. The power and clock figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
@@ -362,7 +361,7 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - 1,007
 
 These are the chains of release 1.7, 10,634 scan flops in all, from the scan stage of the release 1.7 run at
-798b197. At 25 MHz a full load of the longest chain takes 1,437 clk_scan cycles, 57.48 us. The 82 flops of the
+191ca61. At 25 MHz a full load of the longest chain takes 1,437 clk_scan cycles, 57.48 us. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
@@ -600,10 +599,10 @@ smp_chan accepts tag 4, and the ID register reads 0x474435 (interface specificat
 it in ``build/glacier_demod_5ch`` and writes its views to ``build/glacier_demod_5ch/views/``.
 
 The four-channel column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
-release 1.1. The derivative's column gives release 1.6 (release run of fc6dd37, ``make signoff_5ch THREADS=6``), in
-release 1.4's outline, whose views carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed item, the mutant check (25 of 30
-mutants caught, 83.3% against at least 85%), so the derivative is not signed off, though its layout meets every
-limit. Every project check passed, each with its failing input caught, and ``make check_views_5ch`` read every view
+release 1.1. The derivative's column gives release 1.7 (release run of 191ca61, ``make signoff_5ch THREADS=6``), in
+release 1.4's outline, whose views carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed
+item, the mutant check (25 of 30 mutants caught, 83.3% against at least 85%), so the derivative is not signed off,
+though its layout meets every limit. Every project check passed, each with its failing input caught, and ``make check_views_5ch`` read every view
 back and found every timing model within 0.020 ns of flat timing.
 
 .. list-table::
@@ -632,10 +631,10 @@ back and found every timing model within 0.020 ns of flat timing.
      - 52 for each net, y from about 11 to 972 um
    * - Scan chains 0 to 5 (clk_core), 6 and 7 (clk_smp)
      - 1,423 (chain 0) or 1,424 flops each, 1,007 and 1,008
-     - 1,514 (chain 0) or 1,515 flops each, 1,195 and 1,196
+     - 1,527 (chain 0) or 1,528 flops each, 1,195 and 1,196
    * - Power at the workload, typical corner
      - 45.32 mW, 17.70 mW of it in the clock network
-     - 48.79 mW, 19.02 mW of it in the clock network
+     - 48.81 mW, 19.04 mW of it in the clock network
 
 The derivative's pins are not fixed from an earlier release. The pin placer places them within the spans at each
 build, and the exact places are those in the LEF of the build that the chip takes. The north span is the
@@ -643,16 +642,16 @@ four-channel one, centred on the A-B channel. The south span starts one channel 
 the south row, and runs to the east end of the core. The west span runs between the tallest macros of the two rows,
 which the taller core moves 52.92 um up (floorplan stage of the release 1.4 run). The straps keep their positions,
 strap k centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD) for k = 0 to 51, and sign-off's IR-drop check fed
-each rail over its 52 TopMetal1 shapes and read 0.073% on VDD and 0.072% on VSS at the workload (release 1.6 run),
+each rail over its 52 TopMetal1 shapes and read 0.079% on VDD and 0.073% on VSS at the workload (release 1.7 run),
 under a thirtieth of the 3% that the chip and the block share.
 
 Power comes from sign-off's power check on the derivative's workload run (``workload_5ch``, SF 9 on all five
-channels and 20 tracked bursts), in func mode at the typical corner: 48.79 mW against the limit of 60 mW, of which
-19.02 mW in the clock network, 17.69 mW in registers, 6.98 mW in the SRAMs and 5.10 mW in logic (release 1.6 run,
+channels and 20 tracked bursts), in func mode at the typical corner: 48.81 mW against the limit of 60 mW, of which
+19.04 mW in the clock network, 17.73 mW in registers, 6.98 mW in the SRAMs and 5.07 mW in logic (release 1.7 run,
 sign-off's power figures). The same run
 measured an engine load of 72% and 2,644 cycles for a 512-point transform.
 
-``make check_clock_tree`` on the derivative's routed block (release 1.6 run) reads these arrivals, from the block's
+``make check_clock_tree`` on the derivative's routed block (release 1.7 run) reads these arrivals, from the block's
 clock port with the controller included and the controllers' own flops left out:
 
 .. list-table::
@@ -666,46 +665,46 @@ clock port with the controller included and the controllers' own flops left out:
    * - clk_core
      - func, capture
      - slow
-     - 2.244 to 2.598
-     - 0.354
+     - 2.154 to 2.515
+     - 0.361
    * - clk_core
      - func, capture
      - fast
-     - 0.926 to 1.063
-     - 0.137
+     - 0.876 to 1.015
+     - 0.139
    * - clk_core
      - shift
      - slow
-     - 2.089 to 2.443
-     - 0.354
+     - 1.985 to 2.346
+     - 0.361
    * - clk_core
      - shift
      - fast
-     - 0.866 to 1.003
-     - 0.137
+     - 0.811 to 0.950
+     - 0.139
    * - clk_smp
      - func, capture
      - slow
-     - 1.541 to 1.863
-     - 0.322
+     - 1.472 to 1.763
+     - 0.291
    * - clk_smp
      - func, capture
      - fast
-     - 0.607 to 0.729
-     - 0.122
+     - 0.594 to 0.703
+     - 0.109
    * - clk_smp
      - shift
      - slow
-     - 1.362 to 1.684
-     - 0.322
+     - 1.322 to 1.613
+     - 0.291
    * - clk_smp
      - shift
      - fast
-     - 0.540 to 0.662
-     - 0.122
+     - 0.534 to 0.643
+     - 0.109
 
-Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 102 ps inside the 2.7 ns limit.
+Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 185 ps inside the 2.7 ns limit.
 clk_smp's registers all lie at the front end now, its drop counter included, so its tree spans columns A and B only.
 Port budgets count from the mean arrival at the registers on port paths, as for the four-channel block. In the
-release 1.6 run it is 2.344 ns for clk_core and 1.687 ns for clk_smp at the slow corner in func (sign-off's clocks
+release 1.7 run it is 2.292 ns for clk_core and 1.625 ns for clk_smp at the slow corner in func (sign-off's clocks
 check).

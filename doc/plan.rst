@@ -2550,7 +2550,8 @@ detailed placement with sign-off's early checks on the placed database, the floo
 clocking check. The model, the case files and the controller simulation are common to both and run once. The scan
 shift, the clock tree check, the views and the setup margin need the routed block and run in ``make signoff`` and
 ``make signoff_5ch`` only. ``make equiv_release`` runs in neither. The model's sweeps (``make sweep``, ``make
-sweep_5ch``, ``make sweep_busy_5ch`` and ``make sweep_long``) run by hand, outside both.
+sweep_5ch``, ``make sweep_busy_5ch`` and ``make sweep_long``) and the long-burst rates (``make population_long``,
+a measurement without a verdict) run by hand, outside both.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -2803,7 +2804,37 @@ loop decodes from data symbols 33 and 17 on a bin high. Two other draws of the r
 ``--seed 4242``) decode 339 of 340 in full. The one that fails, in the seed 77 draw, is an SF 9 burst drifting up
 two rate steps a symbol from -2.55 bin. It opens at h = -1, three steps off, so its tone walks 3/64 bin a symbol and
 passes half a bin at data symbol 10, before the loop has turned the rate; 50 of its 60 data symbols decode wrong, as
-with release 1.6's loop. A drift of two steps lies outside the three hypotheses at a RATE_STEP of one step. Bursts
+with release 1.6's loop. A drift of two steps lies outside the three hypotheses at a RATE_STEP of one step.
+
+How often that happens was measured on populations of SF 9 bursts that all start 0.375 of a chip off the chip grid,
+with random data and carrier offsets within 3 bins (``make population_long``, tests/model/long_population.py on the
+model of 191ca61, one process beside two layout runs, 14 minutes for the clean draws and 6 for the drifting ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - Lost
+     - Lost with release 1.6's loop
+   * - Clean, 100 data symbols, two draws of 64 (seeds 40 and 41)
+     - 0 of 128
+     - 2
+   * - Drifting up one step a symbol, 60 data symbols (8 in each of seeds 40, 41 and 42)
+     - 0 of 24
+     - 1
+   * - Drifting down one step a symbol
+     - 0 of 24
+     - 0
+   * - Drifting up two steps a symbol
+     - 4 of 24
+     - 8
+   * - Drifting down two steps a symbol
+     - 0 of 24
+     - 2
+
+Each burst lost drifts up two steps a symbol and loses 48 to 51 of its 60 data symbols, the same walk as above. One
+of the four (seed 40, -2.57 bin) is decoded by release 1.6's loop; release 1.6's loop loses the other three too.
+These draws are a measurement only: no check holds their counts. Bursts
 that open without the refinement, up to half a bin off, are pulled in more slowly than with release 1.5's loop (39
 of 160 against 36 misdecoded in the model's half-bin sweep, test_half_bin_sweep).
 

@@ -2,12 +2,17 @@ Release 1.7 runs: tracking loop for long bursts that open a rate step off, both 
 ================================================================================================
 
 Release 1.7 mends the tracking loop of both configurations, which let a long SF 9 burst that opened a rate step or
-more off walk out of its bins. The four-channel block was laid out again by ``make signoff THREADS=8`` of 798b197
+more off walk out of its bins. The four-channel block was first laid out by ``make signoff THREADS=8`` of 798b197
 (the mended RTL and release 1.6's flow) in a clean clone with an empty build folder, from 03:31 to 06:20. The
-derivative's run is given below: it stopped twice, once in global placement and once in the ECO stage, and the
-flow was mended at its cause each time.
+derivative's runs stopped twice, once in global placement and once in the ECO stage, and the flow was mended at its
+cause each time (d1c9e07, 9942b6f). Release 1.7 is then built by one commit, 191ca61, in both configurations: ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` and ``make signoff_5ch THREADS=6 SIGNOFF_FLAGS=--record``, each in a
+clean clone with an empty build folder, side by side from 08:57 (Release 1.7 runs at 191ca61,
+below). The 798b197 run stays in this record; its figures are superseded.
 
-.. image:: figures/release-1-7.png
+.. image:: figures/release-1-7-191ca61.png
+
+.. image:: figures/release-1-7-5ch.png
 
 Tracking loop
 -------------
@@ -98,8 +103,12 @@ and now got the long burst's 40 as well; the test now reads the first burst's ro
 (100% decoded; the traffic's late SF 9 finds drop step 1 in 1,400 of 7,679 openings, as in release 1.6) pass on the
 model of 21ebaf4. ``make sweep_long`` at bc744c6: 170 of 170 decoded in full (release 1.6's loop 161).
 
-Four-channel verdicts
----------------------
+Four-channel run at 798b197: verdicts
+-------------------------------------
+
+The routed layout of the 798b197 run:
+
+.. image:: figures/release-1-7.png
 
 .. code-block:: text
 
@@ -129,8 +138,8 @@ in the tracker's loop or the scheduler's new fields. The bench's runs took 46 s 
 (the sf9_sweep run 5.7 s alone with the long burst, against 2.1 s before), over the 40 s that the bench aims for;
 gatesim passed in 2,495 s inside the run.
 
-Four-channel stages
--------------------
+Four-channel run at 798b197: stages
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +159,8 @@ Four-channel stages
    * - ECO stage: rounds; cells added and resized; run time
      - 2; 66 and 3; 2,814 s
 
-Four-channel sign-off figures
------------------------------
+Four-channel run at 798b197: sign-off figures
+---------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -265,16 +274,176 @@ final stage read, with extracted parasitics:
 
 .. image:: figures/release-1-7-5ch-unsigned.png
 
-The run was writing the views at 07:43, with sign-off and the project checks still to come, when this record was
-written. Its result is not in it, and the derivative's layout and views stay release 1.6's.
+The third run was writing the views at 07:43, with sign-off and the project checks still to come, when the machine
+stopped and ended it. It never reached sign-off. Its ECO and final figures above are the same, to the last digit
+printed, as those of the derivative's run at 191ca61 (below), which built every stage again from an empty folder.
+
+Release 1.7 runs at 191ca61
+---------------------------
+
+191ca61 holds release 1.7's RTL and model, the derivative's six-row fence (d1c9e07) and the ECO stage that sets the
+nets' parasitics again after it moves port cells and ahead of each hold repair (9942b6f). Both configurations were
+built by it, each in a clean clone with an empty build folder, side by side: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from 08:58 to 12:10 (3 h 12 min) and ``make signoff_5ch THREADS=6 SIGNOFF_FLAGS=--record``
+from 08:58 to 12:27 (3 h 29 min). The load stayed near 14 during layout and rose to about 23 while both sign-offs
+ran.
+
+Verdicts:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1502 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  gatesim      24 of 24 items passed, 3729 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN glacier_demod (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
+   make signoff: every check passed
+
+   OPEN  mutants      1 of 2 items passed, 2603 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF OPEN glacier_demod_5ch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+   make signoff: every check passed
+
+Neither configuration is signed off: the mutant check catches 25 of 30 against 26 in both, with the survivors of
+release 1.6 (four channels 7, 9, 11, 13 and 15, in control logic 94 and 97; five channels 7, 11, 13, 16 and 17, in
+control logic 97), and the item stays open on its row in signoff/pending. Every other item passed, gatesim with
+24 of 24 runs in each (3,729 s and 4,036 s), and every project check passed with its failing input. Both runs wrote their figures to
+runs/signoff.csv (``--record``), which now holds the figures of these two runs. The bench's runs took 44 s of CPU in
+all at four channels and 41 s at five as sign-off read them, over the 40 s that the bench aims for.
+
+The four-channel stages up to detailed routing gave the figures of the 798b197 run to the last digit printed
+(placement -0.028 ns; global route +0.192 ns, hold +0.046 ns at the fast corner, no overflow; routed before the
+ECO -0.054 ns and -0.036 ns), since their inputs are the same; detailed routing took 1,519 s. The ECO stage is
+9942b6f's: it took two rounds (51 cells added and 3 resized, then 17 added; no miss after routing, 0 router
+violations, 3,165 s), against 66 added and 3 resized at 798b197. The derivative's stages up to detailed routing gave
+the second run's figures of d1c9e07 (global route +0.057 ns, hold +0.051 ns, no overflow; 0 violations, 1,842 s),
+and its ECO stage the third run's (71 added and 8 resized, then 12 added and 1 resized; final stage +0.308 ns and
++0.060 ns at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four channels
+     - Five channels
+   * - Placement, setup WNS
+     - -0.028 ns
+     - -0.206 ns
+   * - Clock tree stage, setup; hold at the fast corner
+     - +0.149 ns; +0.040 ns
+     - +0.204 ns; +0.036 ns
+   * - Global route, setup; hold at the fast corner; overflow
+     - +0.192 ns; +0.046 ns; 0
+     - +0.057 ns; +0.051 ns; 0
+   * - Detailed route, violations; run time
+     - 0; 1,519 s
+     - 0; 1,842 s
+   * - Routed, before the ECO: setup; hold at the fast corner
+     - -0.054 ns; -0.036 ns
+     - +0.178 ns; -0.003 ns
+   * - ECO stage: rounds; cells added and resized; run time
+     - 2; 68 and 3; 3,165 s
+     - 2; 83 and 9; 3,201 s
+   * - Sign-off setup, slow corner: func and capture; shift
+     - +0.183 ns; +1.330 ns
+     - +0.158 ns; +2.009 ns
+   * - Sign-off setup, typical and fast corners, func
+     - +1.603 ns; +2.367 ns
+     - +1.583 ns; +2.298 ns
+   * - Sign-off hold, slow, typical and fast corners: func and capture
+     - +0.208, +0.110, +0.061 ns
+     - +0.198, +0.111, +0.061 ns
+   * - Sign-off hold, fast corner, shift
+     - +0.058 ns
+     - +0.055 ns
+   * - Power at the workload; clock network; registers; SRAMs; logic
+     - 44.86 mW; 17.44 mW; 16.69 mW; 6.43 mW; 4.31 mW
+     - 48.81 mW; 19.04 mW; 17.73 mW; 6.98 mW; 5.07 mW
+   * - IR drop, worst rail
+     - 0.099% (1.19 mV, VDD)
+     - 0.079% (0.94 mV, VDD)
+   * - Synthesized cells; logic cells; registers
+     - 129,611; 62,196; 10,716
+     - 139,547; 66,813; 11,640
+   * - Placed cells; utilization at the floorplan
+     - 88,207; 62.42%, 63.19% with the spares
+     - 94,848; 53.15%
+   * - Wire length; vias
+     - 4,183,180 um; 576,289
+     - 5,354,494 um; 626,262
+   * - Coverage, lines and branches
+     - 99.01%, 98.60%
+     - 99.01%, 98.50%
+   * - Worst slew, slow corner (limit 0.6 ns)
+     - 0.589 ns
+     - 0.599 ns
+
+``make check_clock_tree`` and ``make check_clock_tree_5ch`` (parasitics scaled from the typical SPEF of the views),
+slow corner and fast corner:
+
+.. code-block:: text
+
+   clk_core  func     slow   clk_core    8674     2.083     2.478     0.395  pass
+   clk_smp   func     slow   clk_smp     2025     1.473     1.813     0.340  pass
+   clk_core  func     fast   clk_core    8674     0.843     1.009     0.166  pass
+   clk_smp   func     fast   clk_smp     2025     0.580     0.708     0.128  pass
+   clk_core  shift    slow   clk_scan    8674     1.917     2.312     0.395  pass
+   clk_smp   shift    slow   clk_scan    2025     1.304     1.644     0.340  pass
+   CHECK CLOCK TREE PASS: 12 rows, insertion at most 2.7 ns, skew at most 0.6 ns
+
+   clk_core  func     slow   clk_core    9221     2.154     2.515     0.361  pass
+   clk_smp   func     slow   clk_smp     2403     1.472     1.763     0.291  pass
+   clk_core  func     fast   clk_core    9221     0.876     1.015     0.139  pass
+   clk_smp   func     fast   clk_smp     2403     0.594     0.703     0.109  pass
+   clk_core  shift    slow   clk_scan    9221     1.985     2.346     0.361  pass
+   clk_smp   shift    slow   clk_scan    2403     1.322     1.613     0.291  pass
+   CHECK CLOCK TREE PASS: 12 rows, insertion at most 2.7 ns, skew at most 0.6 ns
+
+Scan chains: at four channels six on clk_core (1,436 or 1,437 flops) and two on clk_smp (1,006 and 1,007); at five
+channels six on clk_core (1,527 or 1,528) and two on clk_smp (1,195 and 1,196); every chain shifts (``make
+scan_shift``, ``make scan_shift_5ch``). Views read back within 20 ps on every port, mode and corner (largest
+difference 0.006 ns at four channels, 0.005 ns at five), with the spare list at four channels. The outline, pins
+and spare islands are release 1.5's at four channels (59 islands, 1,239 spare gates and flops, reach 133.0 um; the
+frozen table and the die area goal passed) and release 1.4's at five.
+
+Setup endpoint classes after the ECO stage (``make setup_classes``): at four channels register data 13, gate copy
+enable 4, input port 3 (worst +0.183 ns, ``u_scheduler.search_ready[0]`` from ``level[3]``; the gate copy enables
+at +0.211 ns); at five channels register data 12, gate copy enable 7, SRAM output 1
+(worst +0.158 ns, the enable of a copy of the gate ``_253850_`` from ``u_config_output.write_pointer[2]``; the
+gate copy enables of the output FIFO's clock gates hold 4 of the worst 5). At global route the worst 20 were all
+register data in both configurations.
+
+Long-burst populations
+----------------------
+
+``make population_long`` (tests/model/long_population.py, on the model of 191ca61, one process beside the two
+layout runs) decoded populations like those of the long-burst report, all SF 9 and 0.375 of a chip off the grid,
+with random data and offsets within 3 bins, with the present loop and with release 1.6's:
+
+.. code-block:: text
+
+   seed 40, clean: 64 bursts, 0 lost with the present loop, 1 with release 1.6's loop
+   seed 41, clean: 64 bursts, 0 lost with the present loop, 1 with release 1.6's loop
+   seeds 40, 41, 42, drift +1: 24 bursts, 0 lost with the present loop, 1 with release 1.6's loop
+   seeds 40, 41, 42, drift -1: 24 bursts, 0 lost with the present loop, 0 with release 1.6's loop
+   seeds 40, 41, 42, drift +2: 24 bursts, 4 lost with the present loop, 8 with release 1.6's loop
+   seeds 40, 41, 42, drift -2: 24 bursts, 0 lost with the present loop, 2 with release 1.6's loop
+
+(the drift lines sum the script's per-seed lines). The four bursts lost drift up two steps a symbol and lose 48 to
+51 of their 60 data symbols; release 1.6's loop loses three of them too and decodes the fourth (seed 40, -2.57
+bin). The report counted 2 of 64 clean and 8 of 32 drifting bursts lost by release 1.6's RTL; the model's draws
+here give release 1.6's loop 1 of 64 clean and 2, 6 and 3 of 32 drifting. No check holds these counts, and the
+loop was not changed for the drift of two steps (specification, Long bursts).
 
 Not run or not checked
 ----------------------
 
-The four-channel sign-off was not run again in full after the exceptions figures were renewed, so its verdict
-stays FAIL on the record item. ``signoff run --release`` was not run, because the mutant item is open and it would
-fail on it. The derivative's release 1.7 layout and sign-off are open (above); its RTL, bench (12 of 12 runs) and
-model are release 1.7's. The ECO stage's parasitics step ran through the derivative's whole ECO stage in the third
-run, and not yet on the four-channel block. No timing simulation puts a reset inside an edge's window, so release
-1.6's crossing mend stays argued. The loop studies' scripts are not in the tree; ``make sweep_long`` with
-``--seed`` is their committed form. No metal-only ECO was made on the new layout.
+The 798b197 four-channel sign-off was not run again in full after its exceptions figures were renewed; the runs at
+191ca61 supersede it, and their sign-offs wrote every recorded figure with ``--record``, so the record item was not
+judged against a reference in them. ``signoff run --release`` was not run, because the mutant item is open and it
+would fail on it. The databases of the runs at 191ca61 were not compared byte for byte with those of the earlier
+runs: the stages' printed figures matched, nothing more was checked. No timing simulation puts a reset inside an
+edge's window, so release 1.6's crossing mend stays argued. The loop studies' scripts are not in the tree; ``make
+sweep_long`` with ``--seed`` and ``make population_long`` are their committed forms. No metal-only ECO was made on
+the new layouts. The worst slow-corner slews (0.599 ns at five channels, 0.589 ns at four) pass the 0.6 ns limit by
+1 and 11 ps; nothing was done to widen that margin.

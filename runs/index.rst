@@ -437,6 +437,34 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,332,679
+   * - release 1.7 run, five-channel derivative at THREADS=6, third run from the second's routed database (ended by
+       the machine's stop while writing views); final stage
+     - 9942b6f
+     - views
+     - +0.308
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 2,334,022
+   * - release 1.7 run, four-channel block at THREADS=8 with --record, clean clone
+     - 191ca61
+     - sign-off
+     - +0.183
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 2,113,423
+   * - release 1.7 run, five-channel derivative at THREADS=6 with --record, clean clone
+     - 191ca61
+     - sign-off
+     - +0.158
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2,334,022
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -501,4 +529,5 @@ Records:
   configurations side by side, with sign-off, the project checks and the ECO stage's long port wire.
 - 2026-12-25-release-1-7.rst: the tracking loop's loss of long SF 9 bursts that open a rate step off, its cause and
   mend (rate in 1/32 steps, mid-wrap symbols left out), the model studies and the case that fails before the mend,
-  the four-channel release 1.7 run, and the derivative's stops in global placement and in the ECO stage.
+  the first four-channel release 1.7 run (798b197), the derivative's stops in global placement and in the ECO stage,
+  and the release 1.7 runs of both configurations at 191ca61 with sign-off and the project checks.

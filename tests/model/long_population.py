@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Rates of long SF 9 bursts decoded in full, a measurement and not a check: clean bursts of 100 data symbols, or
+bursts of 60 data symbols drifting one or two rate steps a symbol either way, all starting 0.375 of a chip off the
+chip grid with random data and carrier offsets within 3 bins, each decoded with the present loop and with release
+1.6's loop (the decoder of long_sweep.py). It prints each burst that either loop loses and the counts, and exits 0
+whenever every burst was decoded by both loops, whatever the counts; a crash exits non-zero."""
+
+import argparse
+import os
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import long_sweep  # noqa: E402
+
+SF = 9
+START_FRACTION = 0.375
+
+
+def population(kind, seed):
+    """The bursts of one draw: 64 clean ones, or 32 drifting ones (+1, -1, +2, -2 rate steps in turn)."""
+    generator = np.random.default_rng(seed)
+    n_points = 1 << SF
+    result = []
+    for index in range(64 if kind == 'clean' else 32):
+        steps = 0 if kind == 'clean' else (1, -1, 2, -2)[index % 4]
+        start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) + START_FRACTION
+        symbols = [int(value) for value in generator.integers(0, n_points, 100 if kind == 'clean' else 60)]
+        offset = float(generator.uniform(-3.0, 3.0))
+        result.append(('clean' if kind == 'clean' else 'drift %+d' % steps, SF, start, symbols, offset, 1000.0,
+                       0.0, 1, steps * 2.0 ** (2 * SF - 24)))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('kind', choices=('clean', 'drift'))
+    parser.add_argument('--seeds', type=int, nargs='+', default=[40, 41, 42])
+    parser.add_argument('--processes', type=int, default=1)
+    arguments = parser.parse_args()
+    started = time.time()
+    for seed in arguments.seeds:
+        cases = population(arguments.kind, seed)
+        tasks = [(case, former) for case in cases for former in (False, True)]
+        with ProcessPoolExecutor(max_workers=arguments.processes) as pool:
+            wrong = list(pool.map(long_sweep.decode, tasks, chunksize=1))
+        present, former = wrong[0::2], wrong[1::2]
+        for case, now, before in zip(cases, present, former):
+            if now or before:
+                print('seed %d, %s, start %.3f, offset %+.2f bin: %d of %d symbols wrong, %d with release 1.6\'s '
+                      'loop' % (seed, case[0], case[2], case[4], now, len(case[3]), before))
+        for kind in sorted({case[0] for case in cases}):
+            group = [i for i, case in enumerate(cases) if case[0] == kind]
+            print('seed %d, %s: %d bursts, %d lost with the present loop, %d with release 1.6\'s loop'
+                  % (seed, kind, len(group), sum(present[i] > 0 for i in group), sum(former[i] > 0 for i in group)))
+    print('%d s, %d processes' % (time.time() - started, arguments.processes))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

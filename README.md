@@ -17,12 +17,12 @@ smaller, 3,462.24 x 865.62 um, with 59 islands of spare cells for metal-only ECO
 on the same edges; the derivative stays as release 1.4 built it. Release 1.6 mends the tracking loop, which let
 long bursts at a fractional start drift out of their bins, and the sample FIFO's write pointer, which a clk_smp reset
 could leave broken, in both configurations, each laid out again in its own outline. Release 1.7 mends the tracking
-loop again, for long SF 9 bursts that open a rate step off, in the RTL of both configurations, and lays the
-four-channel block out again in its outline; the derivative's layout of release 1.7 is reported in Release 1.7.
+loop again, for long SF 9 bursts that open a rate step off, in the RTL of both configurations, and lays both out
+again in their own outlines, each built by 191ca61.
 
-![Routed layout of the release 1.7 run of the four-channel block at 798b197](runs/figures/release-1-7.png)
+![Routed layout of the release 1.7 run of the four-channel block at 191ca61](runs/figures/release-1-7-191ca61.png)
 
-![Routed layout of the derivative's third release 1.7 run at 9942b6f, before sign-off (not a release)](runs/figures/release-1-7-5ch-unsigned.png)
+![Routed layout of the release 1.7 run of the five-channel derivative at 191ca61](runs/figures/release-1-7-5ch.png)
 
 ![Routed layout of the release 1.6 run of the four-channel block at fc6dd37](runs/figures/release-1-6.png)
 
@@ -36,31 +36,31 @@ four-channel block out again in its outline; the derivative's layout of release 
 
 ![Routed layout of the release 1.4 run (five-channel derivative) at 049b350](runs/figures/release-1-4.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels (the derivative's run at the end of this README's Release 1.7 section) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels |
 |---|---|---|---|---|---|---|---| --- |
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.43 mW |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.334 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.061 ns in every mode |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns (`make check_clock_tree`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.339 ns; 0.166 and 0.128 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels |
 | 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57% |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,206 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5 |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) |
 | Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) |
-| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`) |
-| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass; 46 s of CPU in the run as sign-off read it, over the 40 s aim |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of releases 1.5 and 1.6 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner, the spare cell list read back (`make check_views`) |
-| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6) |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins |
+| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% |
+| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
@@ -71,16 +71,17 @@ column from the release 1.3 run of b0ec83d (runs/2026-12-23-release-1-3.rst), an
 release 1.4 run of 049b350 (runs/2026-12-24-release-1-4.rst), with the model sweep named in its cell, and the
 release 1.5 column from the release 1.5 run of ee8ab86 (runs/2026-12-24-release-1-5.rst), and the release 1.6
 column from the release 1.6 runs of fc6dd37, one for each configuration (runs/2026-12-24-release-1-6.rst), and the
-release 1.7 column from the four-channel release 1.7 run of 798b197 (runs/2026-12-25-release-1-7.rst). The
+release 1.7 column from the release 1.7 runs of 191ca61, one for each configuration (runs/2026-12-25-release-1-7.rst),
+with the model figures named in its cell. The
 bench's time is CPU time as sign-off reads it and varies with the machine's load.
 
 ## Release 1.7
 
 Release 1.7 mends the tracking loop of both configurations in the specification, the model and the RTL, and lays
-the four-channel block out again in its outline; the derivative's layout is open (below). Ports, registers, record
-format and the interface's timing stay as they were; the row word of the burst-state memory uses its five spare
-bits. The four-channel release is built by 798b197. The ECO stage changed after it (9942b6f, below), so a build at a
-later commit runs that stage with the new parasitics step and gives a layout of its own.
+both out again in their own outlines. Ports, registers, record format and the interface's timing stay as they were;
+the row word of the burst-state memory uses its five spare bits. Both configurations of release 1.7 are built by
+191ca61. A first four-channel run at 798b197 came before the ECO stage's parasitics step (9942b6f, below) and is
+superseded; it stays in the run record.
 
 - Tracking loop. A burst without drift usually opens at the rate hypothesis h = -1, and at SF 9 a rate one step off
   walks its tone 1/64 bin a symbol. Release 1.6's loop held the rate in whole steps and moved it at SF 9 only on a
@@ -92,48 +93,49 @@ later commit runs that stage with the new parasitics step and gives a layout of 
   ends with that burst (40 data symbols) and fails on release 1.6's RTL. `make sweep_long` (170 long bursts at
   fractional starts, clean, noisy and drifting, at every SF) decodes all 170 in full against 161 with release 1.6's
   loop, and two other draws (`--seed 77`, `--seed 4242`) 339 of 340; the miss is an SF 9 burst drifting two rate
-  steps a symbol that opens three steps off, which release 1.6 loses too (Known limitations, Long bursts).
+  steps a symbol that opens three steps off, which release 1.6 loses too (Known limitations, Long bursts). On
+  populations like those of the long-burst report, all SF 9 at 0.375 of a chip off the grid (`make
+  population_long`, a measurement without a verdict), the loop decodes 128 of 128 clean bursts of 100 data symbols
+  (release 1.6's loop 126) and 92 of 96 bursts of 60 data symbols drifting one or two steps a symbol either way
+  (release 1.6's loop 85). The four it loses all drift up two steps a symbol, 4 of the 24 such bursts; the
+  specification's Long bursts gives the table.
 - Derivative floorplan. The fence of ring 4's read register is six rows high instead of five: with release 1.7's
   netlist the global placer stopped on its divergence test in that region, whose 64 flops sat above the density
   target under their pins (specification, Five-channel derivative, Floorplan).
 
-Verdict of the four-channel run, `make signoff THREADS=8` of 798b197 in a clean clone with an empty build folder
-(03:31 to 06:20): sign-off ended `SIGNOFF FAIL glacier_demod (not signed off): 28 passed; failed: record; open:
-mutants`, with gatesim passing 24 of 24 runs, and every project check passed with its failing input, so `make
-signoff` ended "some checks failed" on sign-off's exit alone. The record item failed because the run was started
-without `SIGNOFF_FLAGS=--record` (Release procedure) and one figure moved by more than its tolerance: 13,828
-endpoints under timing exceptions against 13,784. `signoff run signoff/glacier_demod.toml --record --only
-exceptions` on the same build renewed that check's figures in runs/signoff.csv; the full sign-off was not run
-again. The mutant check catches 25 of 30 against 26, with the survivors of releases 1.5 and 1.6, so the block is not
-signed off.
+Verdicts of the release 1.7 runs, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` and `make signoff_5ch THREADS=6
+SIGNOFF_FLAGS=--record` of 191ca61 in two clean clones with empty build folders, side by side: sign-off ended
+`SIGNOFF OPEN glacier_demod (not signed off): 28 passed; open: mutants` and `SIGNOFF OPEN glacier_demod_5ch (not
+signed off): 27 passed; open: mutants`, with gatesim passing 24 of 24 runs in each, and both ended `make signoff:
+every check passed`, every project check with its failing input. Neither configuration is signed off: the mutant
+check catches 25 of 30 against 26 in both, with the survivors of release 1.6.
 
-| Figure | Four channels |
-|---|---|
-| Setup, slow corner: func and capture; shift | +0.183 ns; +1.334 ns |
-| Hold, fast corner, every mode | +0.061 ns |
-| Routed before the ECO stage: setup; hold at the fast corner | -0.054 ns; -0.036 ns |
-| ECO stage: rounds; cells added and resized | 2; 66 and 3 |
-| Power; clock network | 44.86 mW; 17.43 mW |
-| Worst 20 func setup endpoints after the ECO stage | register data 13, gate copy enable 4, input port 3 |
-| Run time | 2 h 49 min |
+| Figure | Four channels | Five channels |
+|---|---|---|
+| Setup, slow corner: func and capture; shift | +0.183 ns; +1.330 ns | +0.158 ns; +2.009 ns |
+| Hold, fast corner: func and capture; shift | +0.061 ns; +0.058 ns | +0.061 ns; +0.055 ns |
+| Routed before the ECO stage: setup; hold at the fast corner | -0.054 ns; -0.036 ns | +0.178 ns; -0.003 ns |
+| ECO stage: rounds; cells added and resized | 2; 68 and 3 | 2; 83 and 9 |
+| Power; clock network | 44.86 mW; 17.44 mW | 48.81 mW; 19.04 mW |
+| Worst 20 func setup endpoints after the ECO stage | register data 13, gate copy enable 4, input port 3 | register data 12, gate copy enable 7, SRAM output 1 |
+| Run time | 3 h 12 min | 3 h 29 min |
+
+- ECO stage parasitics (9942b6f). The stage moves input port cells to their ports through the database after the
+  parasitics estimator is set up, which only marks those nets, and a repair that starts with marks pending stops
+  with EST-0104. A limit buffer inserted ahead of the repairs had cleared them in every earlier round; the
+  derivative's first release 1.7 ECO round had none and stopped. The stage now sets the moved cells' nets again
+  after the moves and ahead of each hold repair. The four-channel block's run at 191ca61 is the first to use it
+  there: 68 cells added against 66 at 798b197, setup the same, hold at the fast corner 3 ps lower in shift.
+- The four-channel stages up to detailed routing gave the 798b197 run's figures to the last digit printed, and the
+  derivative's stages those of its earlier stopped runs (the second run of d1c9e07 through detailed routing, the
+  third of 9942b6f through the final stage): as far as those figures show, the stops did not change the layout.
 
 The gate copy enables of the scheduler's clock gates, the worst endpoints of releases 1.5 and 1.6, are at
-+0.211 ns, behind register data paths from the search (+0.183 ns).
-
-The derivative's release 1.7 layout is open (runs/2026-12-25-release-1-7.rst). `make signoff_5ch THREADS=6` of
-798b197 stopped in global placement on a false divergence in the fence of ring 4's read register, whose 64 flops
-held an overflow of about 0.15 under their pins; with the fence six rows high (d1c9e07) global placement ends
-normally. The run of d1c9e07 then placed, routed (0 violations) and stopped in ECO round 1 with EST-0104: the stage
-moves input port cells through the database after the parasitics estimator is set up, and a limit buffer ahead of
-the repairs had always cleared the marks that leaves, until a round had none. 9942b6f sets the nets again after
-the moves and ahead of each hold repair (tried on a hand-run copy of that round first). The third run, of 9942b6f from the second run's routed
-database (the stages before the ECO stage are unchanged), got past the point where the second stopped: its ECO
-stage ended after two rounds (83 cells added and 9 resized, no miss after routing, 0 router violations) and its
-final stage read setup +0.308 ns and hold +0.060 ns at the fast corner with extracted parasitics (the flow's
-reading, not sign-off's). It was writing the views, with sign-off still to come, when this was written, and its
-result is not part of release 1.7. The
-derivative's layout and views therefore stay release 1.6's (fc6dd37), with release 1.6's loop; its RTL, model and
-bench in the tree are release 1.7's, and its bench passes 12 of 12 runs.
++0.211 ns at four channels, behind register data paths from the search (+0.183 ns). At five channels the worst
+endpoint is a gate copy enable of the output FIFO's clock gates (+0.158 ns, from its write pointer), the same
+class of path. The worst slow-corner slew at
+five channels is 0.599 ns on the 0.6 ns limit (u_burst_tracker.marked[76], a register data pin), and 0.589 ns at
+four channels (a clock gate's enable); both pass, with little margin.
 
 ## Release 1.6
 
@@ -245,10 +247,12 @@ another release, so the procedure is one release run at a time, never under `nic
 `-j` together no more than the cores. The release 1.5 run's gatesim passed inside the run, 24 of 24 in 2,218 s.
 Release 1.6 broke the first rule to fit both configurations into one session: its two runs went side by side,
 neither under `nice`, at 8 and 6 threads, and their sign-offs overlapped at loads of up to about 30. Gatesim passed
-in both (3,135 s and 3,060 s), inside patience 3, but the margin is smaller than alone. Release 1.7's four-channel
-run went beside the derivative's runs in the same way, and its gatesim passed in 2,495 s. It was started without
-`SIGNOFF_FLAGS=--record`, so its sign-off failed the record item on the one figure that moved; a release run after
-a change of the RTL takes `SIGNOFF_FLAGS=--record`.
+in both (3,135 s and 3,060 s), inside patience 3, but the margin is smaller than alone. Release 1.7's first
+four-channel run (798b197) went beside the derivative's runs in the same way, and its gatesim passed in 2,495 s. It
+was started without `SIGNOFF_FLAGS=--record`, so its sign-off failed the record item on the one figure that moved; a
+release run after a change of the RTL takes `SIGNOFF_FLAGS=--record`. Release 1.7's runs at 191ca61 went side by
+side with each other, at 8 and 6 threads, at loads of up to about 24 while both signed off; gatesim passed in both (3,729 s
+and 4,036 s).
 
 ## Release 1.3
 
@@ -296,7 +300,7 @@ How to build each release:
 | 1.4 | 049b350 | `make signoff_5ch THREADS=8` (five-channel derivative) |
 | 1.5 | ee8ab86 | `make signoff THREADS=8` |
 | 1.6 | fc6dd37 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative) |
-| 1.7 | 798b197 | `make signoff THREADS=8` (four channels; the derivative's release 1.7 layout is open) |
+| 1.7 | 191ca61 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative) |
 
 ## Release 1.2
 
@@ -410,51 +414,50 @@ passed (its record check among them, every figure equal to the recorded one), wi
 
 ## Closed and open
 
-Figures here are from the four-channel release 1.7 run of 798b197 unless another run is named.
+Figures here are from the release 1.7 runs of 191ca61 (four channels and the five-channel derivative) unless
+another run is named.
 
 Closed: release 1.7's tracking loop (rate in 1/32 steps, mid-wrap symbols left out at a fractional start) in the
 specification, the model and the RTL of both configurations, with the sf9_sweep run's long SF 9 burst that fails on
 release 1.6's RTL; `make sweep_long` decoding all 170 of its bursts, and `make sweep`, `make sweep_5ch` and
-`make sweep_busy_5ch` at 100% on the model of 21ebaf4; the four-channel block laid out again, with every limit, both
-power goals, the die area goal of 3,000,000 um2, the setup margin of +0.10 ns in func and capture, and hold of at
-least +50 ps at the fast corner in every mode after the ECO stage; gatesim inside its run; the derivative's RTL,
-bench and model at release 1.7 (all 12 bench runs pass); release
-1.5's outline, pins, power grid and spare islands with their specification and review (doc/plan.rst,
-doc/design_review.rst, rows 6.1 to 6.13); release 1.6's sample FIFO write pointer; release 1.3's function
-(refinement at burst open, fractional replay); the flow from synthesis through the ECO stage to GDS and hand-off
-views with its stage checks; and the project's own checks, each with a failing input: controller simulation,
-clocking through the controllers (spare flops listed), skew and insertion delay, scan shift through every chain,
-four-state reset simulation in Icarus, floorplan and scan targets (spares included), the views read back (`make
-check_views`, spare list included), the setup margin (`make check_setup_margin`), the worst setup endpoints by
-class (`make setup_classes`), the clock tree stage's mode readings (`make modes_test`) and the ECO stage's stops
-(`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50 minutes). Releases 1.0
-to 1.6 stay as built by their commits.
+`make sweep_busy_5ch` at 100% on the model of 21ebaf4; both configurations laid out again by one commit, each with
+every limit, the four-channel block with both power goals, the die area goal of 3,000,000 um2, the setup margin of
++0.10 ns in func and capture, and hold of at least +50 ps at the fast corner in every mode after the ECO stage, the
+derivative within its own outline and setup margin; gatesim inside both runs; release 1.5's outline, pins, power
+grid and spare islands with their specification and review (doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13);
+release 1.6's sample FIFO write pointer; release 1.3's function (refinement at burst open, fractional replay); the
+flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks; and the project's own
+checks, each with a failing input: controller simulation, clocking through the controllers (spare flops listed),
+skew and insertion delay, scan shift through every chain, four-state reset simulation in Icarus, floorplan and scan
+targets (spares included), the views read back (`make check_views`, spare list included), the setup margin (`make
+check_setup_margin`), the worst setup endpoints by class (`make setup_classes`), the clock tree stage's mode
+readings (`make modes_test`) and the ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each
+case runs the stage for 20 to 50 minutes). Releases 1.0 to 1.6 stay as built by their commits.
 
-Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 (18 of 20 in control logic
-against 14), so the four-channel block is not signed off, and its release 1.7 sign-off also ended FAIL on the record
-item (Release 1.7), whose figure was renewed with `--only exceptions` and not re-judged in a full run. The survivors
-are argued in the specification (The project's checks, Mutant survivors), and three attempts at a test for them
-failed. `signoff run --release` can't pass while an item is open. The derivative's release 1.7 layout is open: two runs stopped (in global placement, mended by a six-row
-fence, and in the ECO stage, mended by setting the parasitics again) and the third had not finished when this was
-written (its ECO and final stages had passed; Release 1.7), so the derivative's layout and views are still release
-1.6's, with release 1.6's loop. The bench's runs take 46 s
-of CPU in all at four channels, over the 40 s they aim for, since sf9_sweep carries the long SF 9 burst. The bench does not reach the
-frequency add's borrow select in the tracker (the rate add's carry and borrow are now reached). In the
-model, an SF 9 burst that opens three rate steps off its drift (drifting two steps a symbol with RATE_STEP at one
-step) still slips (Known limitations, Long bursts). The crossing mend of release 1.6 is argued, not simulated,
-because zero-delay simulation cannot put a reset inside an edge's window, and the claim that clk_core's registers
-without a reset are written again before use rests on reading the RTL. The ECO stage mends a slow edge at a load
-pin with a buffer at the pin, which cannot shorten a long wire from a port cell that the stage moved to its port;
-release 1.6's four-channel run got under the limit by its margin alone. The gate copy enables of the scheduler's
-clock gates are at +0.211 ns; their cause, enable logic far from the copies, is found and not fixed (Release 1.5).
-No metal-only ECO has been made, so that procedure and review rows 6.6 to 6.10 are untried. The spare mix's ECO
-figures cover 160 of the 163 cells that release 1.1's ECO added. The stream proof holds the reset inactive and
-replaces the squarer. The refinement's base rule after 1,020 samples is covered by a model test only. The kit's
-extra DRC rules and density are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are
-black boxes to DRC and LVS. Known limitations of the design are listed with their causes in the specification
-("Known limitations"): the largest left are symbols under a stronger burst's preamble, refinement steps that fail
-at the detection limit, and SF 9 bursts that open three or more rate steps off. The design is 2.6 times the planned
-cell count (runs/2026-12-20-trial-synthesis.rst).
+Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 in both configurations (18 of
+20 in control logic against 14 at four channels, 19 of 20 at five), so neither is signed off. The survivors are
+argued in the specification (The project's checks, Mutant survivors), and three attempts at a test for them
+failed. `signoff run --release` can't pass while an item is open. In the model, an SF 9 burst that opens three rate
+steps off its drift (drifting up two steps a symbol with RATE_STEP at one step) still slips: 4 of 24 such bursts in
+`make population_long`, none of the clean bursts or of those drifting one step either way or down two (Known
+limitations, Long bursts); a drift of two steps lies outside the three hypotheses at that RATE_STEP, and the loop
+was left as it is. The bench's runs take 44 s of CPU in all at four channels and 41 s at five, over the 40 s they
+aim for, since sf9_sweep carries the long SF 9 burst. The bench does not reach the frequency add's borrow select in
+the tracker (the rate add's carry and borrow are reached). The worst slow-corner slews are 0.599 ns at five
+channels and 0.589 ns at four against the 0.6 ns limit: they pass, with almost no margin. The crossing mend of
+release 1.6 is argued, not simulated, because zero-delay simulation cannot put a reset inside an edge's window, and
+the claim that clk_core's registers without a reset are written again before use rests on reading the RTL. The ECO
+stage mends a slow edge at a load pin with a buffer at the pin, which cannot shorten a long wire from a port cell
+that the stage moved to its port; release 1.6's four-channel run got under the limit by its margin alone. The gate
+copy enables of the scheduler's clock gates are at +0.211 ns at four channels; their cause, enable logic far from
+the copies, is found and not fixed (Release 1.5). No metal-only ECO has been made, so that procedure and review rows
+6.6 to 6.10 are untried. The spare mix's ECO figures cover 160 of the 163 cells that release 1.1's ECO added. The
+stream proof holds the reset inactive and replaces the squarer. The refinement's base rule after 1,020 samples is
+covered by a model test only. The kit's extra DRC rules and density are not run by sign-off at this size
+(decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known limitations of the design are
+listed with their causes in the specification ("Known limitations"): the largest left are symbols under a stronger
+burst's preamble, refinement steps that fail at the detection limit, and SF 9 bursts that open three or more rate
+steps off. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 For the five-channel derivative two points stay open as well: the scheduler's job path still indexes five-entry
 arrays with a 3-bit channel number, the pattern that failed the rtl check on the open path (the rtl check passes on
@@ -524,7 +527,8 @@ landing. Before the derivative, the four-channel CI alone took 6 min 56 s to 7 m
 
     make signoff THREADS=8
 
-It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (112 minutes on 8 threads in the release 1.3 run of b0ec83d, alone on the machine; 3 hours 21 minutes in the release 1.6 run of fc6dd37, sign-off included, beside the derivative's run; 2 hours 49 minutes in the release 1.7 run of 798b197, beside the derivative's runs), and
+It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (112 minutes on 8 threads in the release 1.3 run of b0ec83d, alone on the machine; 3 hours 21 minutes in the release 1.6 run of fc6dd37, sign-off included, beside the derivative's run; 2 hours 49 minutes in the first release 1.7 run of 798b197, beside the derivative's runs; 3 hours 12 minutes in the
+release 1.7 run of 191ca61, beside the derivative's run), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
@@ -534,8 +538,9 @@ runs/signoff.csv instead of comparing them. Results are under build/, the hand-o
 
 `make signoff_5ch THREADS=8` does the same for the five-channel derivative in build/glacier_demod_5ch/, with
 signoff/glacier_demod_5ch.toml and the same project checks (3 hours 24 minutes in the release 1.4 run of 049b350,
-beside the four-channel run). Release 1.6's derivative was built with THREADS=6, so that the two runs fit the
-machine's 15 cores together, and `make signoff_5ch THREADS=6` rebuilds its databases. `make equiv_release`, which
+beside the four-channel run; 3 hours 29 minutes in the release 1.7 run of 191ca61, beside the four-channel run).
+The derivatives of releases 1.6 and 1.7 were built with THREADS=6, so that the two runs fit the machine's 15 cores
+together, and `make signoff_5ch THREADS=6` rebuilds their databases. `make equiv_release`, which
 proves the four-channel synthesized netlist equal to release 1.3's, belongs to release 1.5 and runs at ee8ab86.
 
 Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. The stamps include
