@@ -500,7 +500,10 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of de7fa25 (release 1.7's RTL with the
+Both configurations stay in CI and run at the same time. In a clean clone of 0a9156a (release 1.7's commit 191ca61
+with the records of its runs and the long-burst measurement on top) with an empty HOME and a bare environment,
+`.ci/run` passed in 11 min 57 s (717 s), with one Icarus simulation running beside it: the shared part in 225 s, the
+four-channel block in 639 s and the derivative in 717 s. In a clean clone of de7fa25 (release 1.7's RTL with the
 ECO stage's parasitics step and the mended model test) with an empty HOME and a bare environment, `.ci/run` passed
 in 12 min 43 s (763 s) while the derivative's release run held 6 threads in its ECO stage: the shared part in 255 s,
 the four-channel block in 708 s and the derivative in 763 s. The clean clone of 9942b6f before it failed on the
