@@ -435,6 +435,33 @@ bin). The report counted 2 of 64 clean and 8 of 32 drifting bursts lost by relea
 here give release 1.6's loop 1 of 64 clean and 2, 6 and 3 of 32 drifting. No check holds these counts, and the
 loop was not changed for the drift of two steps (specification, Long bursts).
 
+The report's drifting burst in the RTL
+--------------------------------------
+
+The report's case 2 was run once through the RTL, as a bench case made for the purpose and not committed. The case
+generator's own functions (model/gen_cases.py), called from a script outside the tree in a scratch clone of
+0a9156a, wrote a case of that burst: SF 9 on channel 0, 0.49 bin at the first up-chirp drifting up one rate step a
+symbol, 170.375 chips into the channel's stream, 60 data symbols from x(0) = 74379, TRACK with LOSS_LIMIT 7 and
+MAX_SYMBOLS 60 (the report has 0; 60 closes the burst after its last symbol), one input every 34 clk_smp cycles and
+every 8 once search is paused. Its expected records come from the model, which decodes all 60 symbols. The
+top-level testbench ran it in Icarus with the kit's cell and SRAM models, built as the four-state reset simulation
+builds them:
+
+.. code-block:: text
+
+   RTL of 191ca61:
+   case drift_report: 63 records, 61 matched, 0 optional skipped, 0 case reads, 2 own reads
+   BENCH PASS                                                  (1,544 s)
+
+   release 1.6's RTL (fc6dd37), the same testbench and case:
+   BENCH FAIL: row 0: received 00160389, expected 00160309 (flags 0, expected entry 10) at clk_core cycle 883641
+
+With the mended RTL the 60 symbols and the close arrive as sent. Release 1.6's RTL differs first at data symbol 9,
+whose eps reads +7 where the mended loop reads +6 (the value, 88, is the same); the testbench stops at the first
+difference, so the later slips that the report lists were not seen in that run. A Verilator build of the same
+sources with the kit's cell models did not bring cfg_ready up after reset, so Icarus was used. The case is not in
+the bench, which holds 12 runs and is over its 40 s aim already.
+
 Not run or not checked
 ----------------------
 
