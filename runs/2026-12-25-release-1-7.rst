@@ -417,7 +417,7 @@ Long-burst populations
 ----------------------
 
 ``make population_long`` (tests/model/long_population.py, on the model of 191ca61, one process beside the two
-layout runs) decoded populations like those of the long-burst report, all SF 9 and 0.375 of a chip off the grid,
+layout runs) decoded populations of long bursts, all SF 9 and 0.375 of a chip off the grid,
 with random data and offsets within 3 bins, with the present loop and with release 1.6's:
 
 .. code-block:: text
@@ -431,18 +431,18 @@ with random data and offsets within 3 bins, with the present loop and with relea
 
 (the drift lines sum the script's per-seed lines). The four bursts lost drift up two steps a symbol and lose 48 to
 51 of their 60 data symbols; release 1.6's loop loses three of them too and decodes the fourth (seed 40, -2.57
-bin). The report counted 2 of 64 clean and 8 of 32 drifting bursts lost by release 1.6's RTL; the model's draws
-here give release 1.6's loop 1 of 64 clean and 2, 6 and 3 of 32 drifting. No check holds these counts, and the
+bin). The model's draws here give release 1.6's loop 1 of 64 clean and 2, 6 and 3 of 32 drifting. No check holds these counts, and the
 loop was not changed for the drift of two steps (specification, Long bursts).
 
-The report's drifting burst in the RTL
---------------------------------------
+The drifting SF 9 burst in the RTL
+----------------------------------
 
-The report's case 2 was run once through the RTL, as a bench case made for the purpose and not committed. The case
+The SF 9 burst drifting up one step a symbol from 0.49 bin, the second fixed SF 9 burst of ``make
+sweep_long``, was run once through the RTL, as a bench case made for the purpose and not committed. The case
 generator's own functions (model/gen_cases.py), called from a script outside the tree in a scratch clone of
 0a9156a, wrote a case of that burst: SF 9 on channel 0, 0.49 bin at the first up-chirp drifting up one rate step a
 symbol, 170.375 chips into the channel's stream, 60 data symbols from x(0) = 74379, TRACK with LOSS_LIMIT 7 and
-MAX_SYMBOLS 60 (the report has 0; 60 closes the burst after its last symbol), one input every 34 clk_smp cycles and
+MAX_SYMBOLS 60 (60 closes the burst after its last symbol), one input every 34 clk_smp cycles and
 every 8 once search is paused. Its expected records come from the model, which decodes all 60 symbols. The
 top-level testbench ran it in Icarus with the kit's cell and SRAM models, built as the four-state reset simulation
 builds them:
@@ -458,7 +458,8 @@ builds them:
 
 With the mended RTL the 60 symbols and the close arrive as sent. Release 1.6's RTL differs first at data symbol 9,
 whose eps reads +7 where the mended loop reads +6 (the value, 88, is the same); the testbench stops at the first
-difference, so the later slips that the report lists were not seen in that run. A Verilator build of the same
+difference, so the later slips (from data symbol 17 on in the model with release 1.6's loop) were not seen in
+that run. A Verilator build of the same
 sources with the kit's cell models did not bring cfg_ready up after reset, so Icarus was used. The case is not in
 the bench, which holds 12 runs and is over its 40 s aim already.
 

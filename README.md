@@ -94,12 +94,12 @@ superseded; it stays in the run record.
   fractional starts, clean, noisy and drifting, at every SF) decodes all 170 in full against 161 with release 1.6's
   loop, and two other draws (`--seed 77`, `--seed 4242`) 339 of 340; the miss is an SF 9 burst drifting two rate
   steps a symbol that opens three steps off, which release 1.6 loses too (Known limitations, Long bursts). On
-  populations like those of the long-burst report, all SF 9 at 0.375 of a chip off the grid (`make
+  populations of long SF 9 bursts, all at 0.375 of a chip off the grid (`make
   population_long`, a measurement without a verdict), the loop decodes 128 of 128 clean bursts of 100 data symbols
   (release 1.6's loop 126) and 92 of 96 bursts of 60 data symbols drifting one or two steps a symbol either way
   (release 1.6's loop 85). The four it loses all drift up two steps a symbol, 4 of the 24 such bursts; the
-  specification's Long bursts gives the table. The report's burst drifting up one step a symbol, run once through
-  the RTL of 191ca61 as a case outside the bench (Icarus, 1,544 s), decodes all 60 data symbols; release 1.6's RTL
+  specification's Long bursts gives the table. The burst drifting up one step a symbol from 0.49 bin (the second fixed SF 9
+  burst of `make sweep_long`), run once through the RTL of 191ca61 as a case outside the bench (Icarus, 1,544 s), decodes all 60 data symbols; release 1.6's RTL
   fails the same case at data symbol 9 (run record).
 - Derivative floorplan. The fence of ring 4's read register is six rows high instead of five: with release 1.7's
   netlist the global placer stopped on its divergence test in that region, whose 64 flops sat above the density
