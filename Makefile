@@ -620,19 +620,24 @@ sweep_busy:
 	python3 tests/model/sweep.py --busy --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) \
 	  | tee $(BUILD_DIR)/sweep_busy/summary.txt
 
-# Long bursts through the tracking loop with the present and the former loop update (170 bursts), outside CI
+# Long bursts through the tracking loop with the present and release 1.7's opening and loop (177 bursts), outside CI
 .PHONY: sweep_long
 sweep_long:
 	@mkdir -p $(BUILD_DIR)/sweep_long
 	python3 tests/model/long_sweep.py --processes $(SWEEP_PROCESSES) | tee $(BUILD_DIR)/sweep_long/summary.txt
 
-# Rates of long SF 9 bursts decoded in full, clean (two draws of 64) and drifting (three draws of 32), with the
-# present and the former loop update: a measurement without a verdict, outside CI (about 20 minutes on one process)
+# Rates of long bursts decoded in full, clean SF 9 (two draws of 64), drifting SF 9 (three draws of 32) and across
+# SF, RATE_STEP, drift and data (two draws of 180), with the present and release 1.7's opening and loop: a
+# measurement without a verdict, outside CI (about 3 hours of CPU)
 .PHONY: population_long
 population_long:
 	@mkdir -p $(BUILD_DIR)/population_long
-	python3 tests/model/long_population.py clean --seeds 40 41 | tee $(BUILD_DIR)/population_long/clean.txt
-	python3 tests/model/long_population.py drift --seeds 40 41 42 | tee $(BUILD_DIR)/population_long/drift.txt
+	python3 tests/model/long_population.py clean --seeds 40 41 --processes $(SWEEP_PROCESSES) \
+	  | tee $(BUILD_DIR)/population_long/clean.txt
+	python3 tests/model/long_population.py drift --seeds 40 41 42 --processes $(SWEEP_PROCESSES) \
+	  | tee $(BUILD_DIR)/population_long/drift.txt
+	python3 tests/model/long_population.py span --seeds 50 51 --processes $(SWEEP_PROCESSES) \
+	  | tee $(BUILD_DIR)/population_long/span.txt
 
 # Functional ECO on the routed database of build/final
 # The patch eco/$(ECO_NAME).patch is applied to a copy of the sources, whose RTL is synthesized with

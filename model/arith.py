@@ -347,13 +347,15 @@ def loop_update(f_b, r_b, rate_fraction, eps, sf):
     Returns (f_b', r_b', rate_fraction').
 
     eps is floored, so 2 eps + 1 centres it. Within LOOP_DEAD_ZONE of zero the loop only adds the rate. The rate is
-    held in 1/32 steps, r_b whole and rate_fraction below it, so the rate path keeps what a single symbol moves it by;
-    at SF 9 the 1/64 steps of (2 eps + 1) / 64 are cut toward zero."""
+    held in 1/32 steps, r_b whole and rate_fraction below it, so the rate path keeps what a single symbol moves it by.
+    The rate gain is 1/32 at SF 7 and 8 and 1/8 at SF 9, where a rate step moves a tone furthest: the change is
+    ferr >> SF cut toward zero at SF 7 and 8, and ferr >> (SF - 2) = 2 (2 eps + 1) at SF 9."""
     if -LOOP_DEAD_ZONE <= eps < LOOP_DEAD_ZONE:
         ferr = 0
     else:
         ferr = signed24((2 * eps + 1) << (17 - sf))
-    change = -((-ferr) >> sf) if ferr < 0 else ferr >> sf
+    shift = sf - 2 if sf == 9 else sf
+    change = -((-ferr) >> shift) if ferr < 0 else ferr >> shift
     rate = (signed24(r_b) << 5) + rate_fraction + change
     r_new = wrap24(rate >> 5)
     f_new = wrap24(f_b + (ferr >> 3) + (rate << (sf - 5)))

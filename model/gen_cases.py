@@ -397,9 +397,16 @@ def lcg_symbols(seed, count, sf):
     return result
 
 
-# A long clean SF 9 burst at 0.375 of a chip off the grid that opens at h = -1, one rate step off
+# A long clean SF 9 burst at 0.375 of a chip off the grid, at RATE_STEP one step
 SF9_LONG_SYMBOLS = 40
 SF9_LONG_SEED = 38560
+
+# A clean SF 9 burst at RATE_STEP 8, and an SF 9 burst at the reset RATE_STEP whose data all wrap within N/8 of
+# the window's middle, both 0.375 of a chip off the grid
+SF9_STEP8_SYMBOLS = 12
+SF9_STEP8_SEED = 86356
+SF9_MID_SYMBOLS = 48
+SF9_MID_SEED = 70998
 
 SF9_SWEEP_OFFSET = -6.816457
 SF9_SWEEP_PHASE = 0.631015
@@ -410,6 +417,18 @@ SF9_SWEEP_PHASE = 0.631015
 SF9_SWEEP_BASE = 1536
 
 
+def mid_wrap_symbols(seed, count, sf):
+    """Data symbol k is 3N/8 + ((x(k+1) >> 16) mod N/4), with x as in lcg_symbols: every value's top three bits are
+    011 or 100."""
+    n_points = 1 << sf
+    x = seed
+    result = []
+    for _ in range(count):
+        x = (1103515245 * x + 12345) % (1 << 32)
+        result.append(3 * n_points // 8 + (x >> 16) % (n_points // 4))
+    return result
+
+
 def case_sf9_sweep(channels=4):
     # The five-channel case sends the burst on channel 4
     channel = 2 if channels == 4 else channels - 1
@@ -417,19 +436,22 @@ def case_sf9_sweep(channels=4):
     case = Case(five_channel('sf9_sweep', channels), 21, 'One SF 9 burst on channel %d with a frequency offset of '
                 '-6.82 bins and three data symbols, so that every transform dechirps over a full 512-sample sweep; '
                 'closes by MAX_SYMBOLS. '
-                'RATE_STEP is 8, and the first data symbol\'s powers at bins 511 and 510 differ by 0.02%%. '
+                'RATE_STEP is 8. '
                 'The channel is enabled 194 chips before the down-chirps with RUN_MIN 1, so the first search window '
                 'finds the preamble and the up refinement window, which starts before the search base, is dropped '
                 '(JOB_DROPS reads 1) and the burst keeps the search\'s opening. '
                 'Search is turned off once the burst is open, and the data symbols come at spacing 8. '
                 'Then a long clean SF 9 burst on channel 0 (40 data symbols, -1.47 bin, 0.375 of a chip off the '
-                'chip grid) with RATE_STEP at one step: it opens at h = -1, a rate step off, and must decode every '
-                'data symbol and close by MAX_SYMBOLS.' % channel,
+                'chip grid) with RATE_STEP at one step. Then, on channel 1, a clean SF 9 burst at RATE_STEP 8 (12 '
+                'data symbols, 1.554 bin) and a clean SF 9 burst at RATE_STEP one step whose 48 data symbols all '
+                'wrap within N/8 of the window\'s middle (2.216 bin), both 0.375 of a chip off the grid. Each of the '
+                'three opens at h = 0, with rate 0, and must decode every data symbol and close by MAX_SYMBOLS.'
+                % channel,
                 options='samples at spacing 8 after search is off', channels=channels)
 
-    # With a RATE_STEP of 8 the burst opens with r_b = -8, so bit 2 of the first tracked rate is 0. The offset
-    # and phase put the first data symbol almost exactly between bins 511 and 510, so a frequency accumulator
-    # that runs 8 (of 2^24) a pair too fast, as with that rate bit stuck at 1, decodes 510.
+    # The burst opens at h = 0, rate 0, and keeps the search's frequency, a multiple of 2^14, so its oscillator
+    # phases fall on the sine table's steps. An odd-sample frequency that runs 8 (of 2^24) a pair too fast shows in
+    # the refined bursts after it (test_sf9_sweep_sees_frequency_error).
     case.write(REG_SEARCH, 0x000801)
     case.write(REG_TRACK, track_word(3, 3))
     case.idle(32)
@@ -448,8 +470,7 @@ def case_sf9_sweep(channels=4):
     case.read(REG_JOB_DROPS)
     case.stimulus.wait(RECORD_WAIT)
 
-    # Without drift the burst opens at h = -1, whose down job runs first, and walks 1/64 bin a symbol until the
-    # loop moves its rate. The loop must do so before the tone passes half a bin.
+    # Without drift the burst opens at h = 0, whose down job runs first, at rate 0
     case.stimulus.spacing(21)
     case.write(REG_CHAN + channel, chan_word(False, 9))
     case.write(REG_CTRL, 0x3)
@@ -469,6 +490,32 @@ def case_sf9_sweep(channels=4):
     case.idle(3000)
     case.stimulus.wait(RECORD_WAIT)
 
+    # Two more clean bursts on channel 1, each opened from a fresh search base: at RATE_STEP 8, where an opening at
+    # h = -1 would walk the tone 1/8 bin a symbol, and at RATE_STEP one step with every data symbol mid-wrap, which
+    # leaves the loop without an error signal, so the burst must open at its own rate
+    def long_part(rate_step, symbols, offset):
+        case.stimulus.spacing(21)
+        case.write(REG_CHAN, chan_word(False, 9))
+        case.write(REG_CHAN + 1, chan_word(False, 9))
+        case.write(REG_CTRL, 0x3)
+        case.write(REG_SEARCH, (rate_step << 8) | 4)
+        case.write(REG_TRACK, track_word(7, len(symbols)))
+        case.write(REG_CHAN + 1, chan_word(True, 9))
+        case.idle(32)
+        burst = signal.Burst(9, start=170.375, symbols=symbols, preamble=6, offset=offset, amplitude=1000)
+        case.stream(1, [burst])
+        case.feed_to_chip(1, int(burst.data_start) + 256)
+        case.idle(6000)
+        case.write(REG_CTRL, 0x1)
+        case.stimulus.spacing(8)
+        case.feed_to_chip(1, int(burst.end) + 2 * 512)
+        case.idle(3000)
+        case.stimulus.wait(RECORD_WAIT)
+        return burst
+
+    step8_burst = long_part(8, lcg_symbols(SF9_STEP8_SEED, SF9_STEP8_SYMBOLS, 9), 1.554)
+    mid_burst = long_part(1, mid_wrap_symbols(SF9_MID_SEED, SF9_MID_SYMBOLS, 9), 2.216)
+
     def check(models, expected):
         require(symbol_values(expected, 0) == [long_burst.symbols], '%s long burst decodes %s, sent %s'
                 % (case.name, symbol_values(expected, 0), long_burst.symbols))
@@ -479,7 +526,25 @@ def case_sf9_sweep(channels=4):
             opens = [text for _, _, text in model.trace if text.startswith('open row 0 ')]
             require(len(opens) == 1, '%s long burst opens %s' % (case.name, opens))
             found = [text for _, _, text in model.trace if text.startswith('preamble found: channel 0 ')]
-            require(' h -1 ' in found[0], '%s long burst found %s under %s' % (case.name, found[0], model.timing.name))
+            require(' h 0 ' in found[0], '%s long burst found %s under %s' % (case.name, found[0], model.timing.name))
+        # The two bursts on channel 1 take row 4 in turn
+        channel_one = records_of(expected, 4)
+        closes = [index for index, entry in enumerate(channel_one) if entry[1] >> 30 == 1]
+        require(len(closes) == 2, '%s channel 1 closes %s' % (case.name, closes))
+        for burst, records in ((step8_burst, channel_one[:closes[0] + 1]),
+                               (mid_burst, channel_one[closes[0] + 1:closes[1] + 1])):
+            values = [(entry[1] >> 14) & 511 for entry in records[:-1]]
+            require(values == burst.symbols, '%s channel 1 burst decodes %s, sent %s'
+                    % (case.name, values, burst.symbols))
+            require((records[-1][1] >> 23) & 3 == 3, '%s channel 1 close %s' % (case.name, hex(records[-1][1])))
+        for model in models:
+            # Every hypothesis finds each preamble; the first to find it, which opens the row, is h = 0
+            found = [text for _, _, text in model.trace if text.startswith('preamble found: channel 1 ')]
+            first = {}
+            for text in found:
+                first.setdefault(text.split(' start ')[1].split()[0], text)
+            require(len(first) == 2 and all(' h 0 ' in text for text in first.values()),
+                    '%s channel 1 found %s under %s' % (case.name, found, model.timing.name))
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
         values = [(w >> 14) & 511 for w in words[:-1]]
         require(values == [511, 256, 1] and words[-1] >> 30 == 1, '%s records %s'

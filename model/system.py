@@ -131,6 +131,10 @@ class FrontEndChannel:
         return ni, nq
 
 
+# Order of a window's three up jobs and of its three down jobs, by rate hypothesis h
+SEARCH_HYPOTHESES = (0, -1, 1)
+
+
 class SearchChannel:
     def __init__(self):
         self.enabled = False
@@ -484,7 +488,8 @@ class Demod:
     def issue_search(self, c, window):
         channel = self.search[c]
         sub = channel.sub_job
-        hypothesis = (-1, 0, 1)[sub % 3]
+        # The centre hypothesis first, so that a burst that it finds opens at rate 0 (specification, Scheduler)
+        hypothesis = SEARCH_HYPOTHESES[sub % 3]
         down = sub >= 3
         sf = channel.sf
         if down:

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Rates of long SF 9 bursts decoded in full, a measurement and not a check: clean bursts of 100 data symbols, or
-bursts of 60 data symbols drifting one or two rate steps a symbol either way, all starting 0.375 of a chip off the
-chip grid with random data and carrier offsets within 3 bins, each decoded with the present loop and with release
-1.6's loop (the decoder of long_sweep.py). It prints each burst that either loop loses and the counts, and exits 0
-whenever every burst was decoded by both loops, whatever the counts; a crash exits non-zero."""
+"""Rates of long bursts decoded in full, a measurement and not a check. 'clean': SF 9 bursts of 100 data symbols;
+'drift': SF 9 bursts of 60 data symbols drifting one or two rate steps a symbol either way; both starting 0.375 of a
+chip off the chip grid with random data and carrier offsets within 3 bins. 'span': bursts of 100 data symbols at
+SF 7, 8 and 9 and RATE_STEP 1, 2, 3 and 8, each with a drift of 0, RATE_STEP / 2 (rounded down) or -RATE_STEP or
++RATE_STEP steps a symbol, random data or data that all wrap within N/8 of the window's middle, random start
+fractions and carrier offsets within 3 bins, two of each. Each burst is decoded with the present opening and loop
+and with release 1.7's (the decoder of long_sweep.py). It prints each burst that either loses and the counts, and
+exits 0 whatever the counts; a crash exits non-zero."""
 
 import argparse
 import os
@@ -21,8 +24,34 @@ SF = 9
 START_FRACTION = 0.375
 
 
+def span_population(seed):
+    """The bursts of one 'span' draw: 180 of 100 data symbols, the last field of each its RATE_STEP."""
+    generator = np.random.default_rng(seed)
+    result = []
+    for sf in (7, 8, 9):
+        n_points = 1 << sf
+        for rate_step in (1, 2, 3, 8):
+            for steps in sorted({0, rate_step, -rate_step, rate_step // 2 if rate_step > 1 else 0}):
+                for mid in (False, True):
+                    for _ in range(2):
+                        start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) \
+                            + float(generator.random())
+                        if mid:
+                            symbols = [int(3 * n_points // 8 + value)
+                                       for value in generator.integers(0, n_points // 4, 100)]
+                        else:
+                            symbols = [int(value) for value in generator.integers(0, n_points, 100)]
+                        offset = float(generator.uniform(-3.0, 3.0))
+                        result.append(('SF %d, RATE_STEP %d, drift %+d, %s data' % (
+                            sf, rate_step, steps, 'mid-wrap' if mid else 'random'), sf, start, symbols, offset,
+                            1000.0, 0.0, 1, steps * 2.0 ** (2 * sf - 24), rate_step))
+    return result
+
+
 def population(kind, seed):
-    """The bursts of one draw: 64 clean ones, or 32 drifting ones (+1, -1, +2, -2 rate steps in turn)."""
+    """The bursts of one draw: 64 clean ones, 32 drifting ones (+1, -1, +2, -2 rate steps in turn), or the span."""
+    if kind == 'span':
+        return span_population(seed)
     generator = np.random.default_rng(seed)
     n_points = 1 << SF
     result = []
@@ -38,7 +67,7 @@ def population(kind, seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('kind', choices=('clean', 'drift'))
+    parser.add_argument('kind', choices=('clean', 'drift', 'span'))
     parser.add_argument('--seeds', type=int, nargs='+', default=[40, 41, 42])
     parser.add_argument('--processes', type=int, default=1)
     arguments = parser.parse_args()
@@ -51,11 +80,11 @@ def main():
         present, former = wrong[0::2], wrong[1::2]
         for case, now, before in zip(cases, present, former):
             if now or before:
-                print('seed %d, %s, start %.3f, offset %+.2f bin: %d of %d symbols wrong, %d with release 1.6\'s '
-                      'loop' % (seed, case[0], case[2], case[4], now, len(case[3]), before))
+                print('seed %d, %s, start %.3f, offset %+.2f bin: %d of %d symbols wrong, %d with release 1.7\'s '
+                      'opening and loop' % (seed, case[0], case[2], case[4], now, len(case[3]), before))
         for kind in sorted({case[0] for case in cases}):
             group = [i for i, case in enumerate(cases) if case[0] == kind]
-            print('seed %d, %s: %d bursts, %d lost with the present loop, %d with release 1.6\'s loop'
+            print('seed %d, %s: %d bursts, %d lost with the present opening and loop, %d with release 1.7\'s'
                   % (seed, kind, len(group), sum(present[i] > 0 for i in group), sum(former[i] > 0 for i in group)))
     print('%d s, %d processes' % (time.time() - started, arguments.processes))
     return 0

@@ -184,18 +184,18 @@ def test_loop_update():
     assert (arith.signed24(r_b), fraction) == (-3, 24)
     assert arith.signed24(f_b) == ((-9 << 10) >> 3) + ((-72) << 2)
 
-    # At SF 8 by c/16 steps, at SF 9 by c/64 steps cut toward zero to 1/32
+    # At SF 8 by c/16 steps, at SF 9 by c/16 steps as well (rate gain 1/8 there)
     assert arith.loop_update(0, 0, 0, 4, 8)[1:] == (0, 18)
-    assert arith.loop_update(0, 0, 0, 4, 9)[1:] == (0, 4)
-    assert arith.loop_update(0, 0, 0, 15, 9)[1:] == (0, 15)
+    assert arith.loop_update(0, 0, 0, 4, 9)[1:] == (0, 18)
+    assert arith.loop_update(0, 0, 0, 15, 9)[1:] == (1, 30)
     f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 9)
-    assert (arith.signed24(r_b), fraction) == (-1, 28)
+    assert (arith.signed24(r_b), fraction) == (-1, 14)
     f_b, r_b, fraction = arith.loop_update(5, 0, 0, -32, 9)
-    assert (arith.signed24(r_b), fraction) == (-1, 1)
-    assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (31 << 4)
+    assert (arith.signed24(r_b), fraction) == (-4, 2)
+    assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (126 << 4)
 
     # The fraction carries into r_b, and r_b wraps at 24 bits
-    assert arith.loop_update(0, 0, 28, 4, 9)[1:] == (1, 0)
+    assert arith.loop_update(0, 0, 28, 4, 9)[1:] == (1, 14)
     assert arith.loop_update(0, 0xFFFFFF, 31, 4, 8)[1:] == (0, 17)
 
 
@@ -1225,7 +1225,10 @@ def test_case_files():
 
 
 def test_sf9_sweep_sees_frequency_error():
-    """sf9_sweep decodes a different first symbol when the odd-sample frequency gains 8 a pair too many."""
+    """sf9_sweep changes a record when the odd-sample frequency gains 8 a pair too many, as with bit 2 of the rate
+    stuck at 1 in the oscillator. That error only moves the oscillator's phase index in jobs whose frequency or rate
+    lies off multiples of 2^14, so the opening of the run's first burst, whose refinement is dropped, does not show
+    it; the refined bursts after it, opened at rate 0, do."""
     def fast_frequency(length, f0, r, phase0=0):
         phase = wrap24(phase0)
         frequency = wrap24(f0)
@@ -1247,13 +1250,12 @@ def test_sf9_sweep_sees_frequency_error():
         wrong = system.run(entries, system.NOMINAL, 21)
     finally:
         arith.oscillator_recurrence = recurrence
-    # The run's first burst is on channel 2 (row 8); the long burst after it on channel 0 is not this test's
-    good_values = [(record.word >> 14) & 511 for record in good.delivered
-                   if record.kind == 'symbol' and record.row == 8]
-    wrong_values = [(record.word >> 14) & 511 for record in wrong.delivered
-                    if record.kind == 'symbol' and record.row == 8]
-    assert good_values == [511, 256, 1]
-    assert wrong_values[0] == 510
+    good_words = [record.word for record in good.delivered]
+    wrong_words = [record.word for record in wrong.delivered]
+    assert [(word >> 14) & 511 for word in good_words if (word >> 30) == 0 and (word >> 25) & 31 == 8][:3] \
+        == [511, 256, 1]
+    assert len(good_words) == len(wrong_words)
+    assert any(a != b for a, b in zip(good_words, wrong_words))
 
 
 # False-alarm rate of the reset threshold
