@@ -463,10 +463,10 @@ module burst_tracker (
   // so does the eps of a mid-wrap symbol: at a fractional start, a value whose top three bits are 011 or 100. The
   // rate R is held in 1/32 steps, r_b above the row word's five fraction bits q. With ferr = c << (17 - SF), the
   // new rate is R + rate_change and the new frequency is f_b + (R << (SF - 5)) + (step << 4), where rate_change
-  // (ferr >> SF cut toward zero) and step are small functions of c and SF:
-  //   SF 7: rate_change = 8 c,                     step = 10 c
-  //   SF 8: rate_change = 2 c,                     step = 5 c
-  //   SF 9: rate_change = eps + 1 if eps < 0, else eps,   step = 2 c + rate_change
+  // (ferr >> SF at SF 7 and 8, ferr >> (SF - 2) at SF 9, all exact) and step are small multiples of c:
+  //   SF 7: rate_change = 8 c,   step = 10 c
+  //   SF 8: rate_change = 2 c,   step = 5 c
+  //   SF 9: rate_change = 2 c,   step = 4 c
   // f_b + (R << (SF - 5)) does not depend on eps and is summed a byte per cycle ahead of it. Bits 15:4 of each
   // final sum are added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
   // job takes eps and the rate as 0 here, which leaves R as it was and f_b for its own step in cycle 9.
@@ -585,8 +585,8 @@ module burst_tracker (
             frequency_step_8 <= (11'(centred_7) <<< 2) + 11'(centred_7);
           end
           default: begin
-            rate_change_8 <= 10'(eps_7) + {9'd0, eps_7[5]};
-            frequency_step_8 <= (11'(centred_7) <<< 1) + 11'(eps_7) + {10'd0, eps_7[5]};
+            rate_change_8 <= 10'(centred_7) <<< 1;
+            frequency_step_8 <= 11'(centred_7) <<< 2;
           end
         endcase
       end

@@ -450,9 +450,10 @@ module scheduler #(
             job_fraction <= 3'd0;
             job_phase <= search_next_phase[job_channel[CHANNEL_BITS-1:0]];
             job_down <= (search_next_job[job_channel] >= 3'd3);
+            // The centre hypothesis first, then h = -1 and h = +1, for the up and the down jobs alike
             case (search_next_job[job_channel])
-              3'd0, 3'd3: job_hyp <= 2'd0;
-              3'd1, 3'd4: job_hyp <= 2'd1;
+              3'd0, 3'd3: job_hyp <= 2'd1;
+              3'd1, 3'd4: job_hyp <= 2'd0;
               default: job_hyp <= 2'd2;
             endcase
             if (job_overrun) begin
