@@ -461,19 +461,8 @@ foreach controller {u_clock_ctrl_core u_clock_ctrl_smp} {
 # where it is under its margin, to keep the edits small. With a hold margin of zero, an SRAM
 # data pin repaired here still missed by 0.3 ps at sign-off; with 0.03 ns, routing again took one
 # SRAM data pin from 0.030 ns or more to -0.001 ns (release run at c13b64d).
-# The setup repair's buffering builds each net's tree from its global route. In the derivative's
-# round 1 at 2dbeb23 it stopped at once with RSZ-0074 on a net whose global route reached one of its
-# four pins; no earlier round had edited that net. There the repair runs again without buffering,
-# so it can still resize, swap, clone and split.
-set setup_repair_args [list -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -max_utilization $repair_max_utilization -verbose]
-if {[catch {repair_timing {*}$setup_repair_args} message]} {
-  if {![string match *RSZ-0074* $message] && ![string match *RSZ-0074* $::errorInfo]} {
-    error $message $::errorInfo
-  }
-  puts "Setup repair stopped on RSZ-0074 (a global route that misses pins of its net); repaired again without buffering"
-  repair_timing {*}$setup_repair_args -skip_buffering
-}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -max_utilization $repair_max_utilization -verbose
 set eco_hold_margin 0.06
 if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
   set_parasitics_again "ahead of the hold repair"
