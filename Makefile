@@ -620,7 +620,7 @@ sweep_busy:
 	python3 tests/model/sweep.py --busy --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) \
 	  | tee $(BUILD_DIR)/sweep_busy/summary.txt
 
-# Long bursts through the tracking loop with the present and release 1.7's opening and loop (177 bursts), outside CI
+# Long bursts through the tracking loop with the present and release 1.7's opening and loop (175 bursts), outside CI
 .PHONY: sweep_long
 sweep_long:
 	@mkdir -p $(BUILD_DIR)/sweep_long

@@ -8,20 +8,26 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.7 is the current release of the four-channel block and of the derivative. It mends the burst tracker's
-loop for long bursts that open a rate step off (specification, Changes since release 1.0), so its netlist is new,
+Release 1.8 is the current release of the four-channel block. It opens each burst at the centre rate hypothesis
+and raises the tracking loop's rate gain at SF 9 (specification, Changes since release 1.0), so its netlist is new,
 and it is laid out again in release 1.5's outline. The ports, their order and edges, the pin positions, the supply
 straps and the spare islands are those of release 1.5, and the record format, the registers and the interface's
 timing are unchanged. The scan chain order, the clock tree, the timing figures and the views are new, so the chip
-must take all of the views again. A symbol record can differ from release 1.6's in eps after the first symbol whose
-eps leaves the dead zone, and in value where release 1.6 slipped. Sign-off ended SIGNOFF OPEN with the mutant check
-open on its row, and every check of the project passes (README, Release 1.7), so it is not signed off. Its views are
-in ``build/views/`` of a ``make signoff THREADS=8`` build of commit 191ca61. Power at the workload is 44.86 mW with
-17.44 mW in the clock network, clk_core's insertion is 2.478 ns with 0.395 ns of skew and clk_smp's 1.813 ns with
-0.340 ns, setup +0.183 ns and hold +0.058 ns (release 1.7 run at 191ca61). The clock and port budget sections below
-still give earlier releases' figures where they name them. A first release 1.7 run at 798b197 is superseded: its
-ECO stage came before the stage's parasitics step. The five-channel derivative's release 1.7 layout is built by
-the same commit (Five-channel derivative below).
+must take all of the views again. A burst's records can differ from release 1.7's in eps from its first data symbol
+on, and in value where release 1.7 lost track; SEARCH.RATE_STEP keeps its meaning, but a burst that every hypothesis
+finds now opens at rate 0 rather than at -RATE_STEP. Sign-off ended SIGNOFF OPEN with the mutant check open on its
+row, and every check of the project passes (README, Release 1.8), so it is not signed off. Its views are in
+``build/views/`` of a ``make signoff THREADS=8`` build of commit 2dbeb23. Power at the workload is 45.06 mW with
+17.59 mW in the clock network, clk_core's insertion is 2.446 ns with 0.363 ns of skew and clk_smp's 1.891 ns with
+0.283 ns, setup +0.156 ns and hold +0.059 ns (release 1.8 run at 2dbeb23). The clock and port budget sections below
+still give earlier releases' figures where they name them.
+
+The five-channel derivative's release 1.8 RTL is in the tree, but its release 1.8 layout stopped in the ECO stage
+(README, Release 1.8), so the derivative's current release stays 1.7, built by 191ca61 (Five-channel derivative
+below).
+
+Release 1.7 had release 1.5's outline with the loop that holds the rate in 1/32 steps and leaves mid-wrap symbols
+out, built from commit 191ca61 in both configurations.
 
 Release 1.6 had release 1.5's outline with the loop update and the sample FIFO write pointer of that release, built
 from commit fc6dd37.
@@ -38,8 +44,8 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
-floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.7 run at 191ca61 placed them
-the same. The scan chains are release 1.7's. The power and clock figures come
+floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.8 run at 2dbeb23 placed them
+the same. The scan chains are release 1.8's. The power and clock figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
@@ -347,10 +353,10 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
    * - Chains
      - Domain
      - Flops each
-   * - 0
+   * - 0 and 3
      - clk_core
      - 1,436
-   * - 1 to 5
+   * - 1, 2, 4 and 5
      - clk_core
      - 1,437
    * - 6
@@ -360,12 +366,12 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - clk_smp
      - 1,007
 
-These are the chains of release 1.7, 10,634 scan flops in all, from the scan stage of the release 1.7 run at
-191ca61. At 25 MHz a full load of the longest chain takes 1,437 clk_scan cycles, 57.48 us. The 82 flops of the
+These are the chains of release 1.8, 10,633 scan flops in all, from the scan stage of the release 1.8 run at
+2dbeb23 (the derivative's are release 1.7's, below). At 25 MHz a full load of the longest chain takes 1,437 clk_scan cycles, 57.48 us. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
-simulation (``make scan_shift``) on all eight chains, and its result for release 1.7 is given in the README.
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.8 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be

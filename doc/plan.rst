@@ -169,8 +169,9 @@ not ready, not dropped). A ready window that is no longer intact is dropped and 
 
 Search jobs. An enabled channel with ``CTRL.search_run`` set walks windows ``w_j = base + j x N/2``, with
 ``base`` the channel's level at enable, at a SF change or at the sample reset event. Window j has phase
-``p = j mod 2``. Each ready window gives six jobs in this order: up-chirp reference at rate hypotheses h = -1, 0, +1,
-then down-chirp reference at h = -1, 0, +1. A dropped window drops all six and moves on.
+``p = j mod 2``. Each ready window gives six jobs in this order: up-chirp reference at rate hypotheses h = 0, -1, +1,
+then down-chirp reference at h = 0, -1, +1. A dropped window drops all six and moves on. The centre hypothesis
+comes first so that a preamble that it finds opens its burst at rate 0 (Preamble search, Open).
 
 Tracked jobs. Row r (channel ``r / 4``) holds in flops: valid, pending, closing, close-pending, next start sample
 (24 bits), SF, the opening frequency ``nu2`` (10 bits), the refinement step (2 bits) and the start fraction (3 bits,
@@ -606,6 +607,14 @@ one. A duplicate is discarded and counted in MERGED. This catches the second pha
 other down window of one preamble. Otherwise the lowest free row of the channel is written (f_b, r_b, counts and q
 0) and made valid with next start = start. With no free row the request is counted in NO_ROW.
 
+The opening rate is that of the first request, h x RATE_STEP of the hypothesis whose down job asked first. A
+hypothesis a few rate steps off a burst's own rate still finds its preamble: at SF 9 a step moves a tone by 1/64
+bin a symbol (Rate resolution), so even eight steps smear a window's peak by only 1/8 bin. All three hypotheses
+then find the preamble in the same window, and since the window's down jobs run h = 0 first (Scheduler), the
+burst opens at rate 0, the centre of the span from -RATE_STEP to +RATE_STEP. Only a burst that the centre
+hypothesis misses opens at -RATE_STEP or +RATE_STEP. The tracking loop takes the rate on from there (Burst
+tracker).
+
 Burst tracker
 -------------
 
@@ -624,16 +633,16 @@ row word's five fraction bits, the rest, so rate = 32 r_b + q. The update is 24-
 
     ferr = 0                          when -4 <= eps <= 3, or when the symbol is mid-wrap
     ferr = (2*eps + 1) << (17 - SF)   otherwise
-    rate' = rate + (ferr >> SF, cut toward zero)        (in 1/32 steps)
+    rate' = rate + (ferr >> G, cut toward zero)         (in 1/32 steps; G = SF at SF 7 and 8, SF - 2 at SF 9)
     r_b'  = rate' >>> 5,  q' = rate' mod 32
     f_b'  = f_b + (ferr >>> 3) + (rate' << (SF - 5))
 
 A symbol is mid-wrap when the burst's start fraction is not 0 and the three top bits of its value k are 011 or 100,
 that is when its chirp wraps within N/8 of the window's middle. Its record keeps the eps it measured.
 
-f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units, and the loop's gains are 1/8 on frequency and
-1/32 on rate. eps is floored, so 2 eps + 1 is its centre. The rate change is 8 (2 eps + 1), 2 (2 eps + 1) and
-(2 eps + 1) / 2 cut toward zero (eps, or eps + 1 when eps is negative) at SF 7, 8 and 9, in 1/32 steps.
+f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units, and the loop's gains are 1/8 on frequency, and
+on rate 1/32 at SF 7 and 8 and 1/8 at SF 9. eps is floored, so 2 eps + 1 is its centre. The rate change is
+8 (2 eps + 1), 2 (2 eps + 1) and 2 (2 eps + 1) at SF 7, 8 and 9, in 1/32 steps, so the cut never acts.
 
 The dead zone and the low gains are there because eps of a data symbol is a poor error signal near zero. Parabolic
 interpolation on power moves by only about d^3 bin for a tone d bins off its bin in a rectangular window (0.007 bin
@@ -646,21 +655,22 @@ and its frequency moves by 0.19 bin, and from data symbol 12 on every symbol dec
 zone the loop leaves such a burst at the refinement's estimate, and acts once eps passes 4/64 bin, which happens
 from about 0.3 bin of error or under a real drift.
 
-The rate fraction and the mid-wrap rule are there for a burst that opens a rate step or more off, which at SF 9
-walks its tone by 1/64 bin a symbol for each step. A burst without drift usually opens at h = -1, whose down job
-runs first (Rate resolution), so this is the common case. The loop sees such a walk only from about 0.3 bin of error
-on, and has until half a bin to turn it: after that the peak moves to the neighbouring bin, the symbol decodes one
-bin high, and eps, measured from that bin, drives the loop further the wrong way. Two things made it lose that race.
-A rate held in whole steps moved at SF 9 only when a single eps reached 16/64 bin, so the rate path dropped every
-smaller reading. And at a fractional start the replay's linear interpolation bends the chirp's phase and gain near
-the band edges, which lie at the wrap. When the wrap falls near the middle of the window that bend biases eps by
-about a quarter of a bin once the error passes a quarter of a bin. The clean SF 9 burst that the sf9_sweep run ends
-with (-1.47 bin, 0.375 of a chip), run alone through the model with release 1.6's loop, reads eps of -6 to -11 on
-its mid-wrap symbols among data symbols 16 to 32, at errors of about +0.28 to +0.48 bin, and +5 to +13 on symbols
-that wrap near the window's edges; from data symbol 33 on it decodes one bin high. Held in 1/32 steps, the rate
-keeps each reading's share, and without the mid-wrap symbols the readings that it keeps have the right sign, so the
-rate turns before the tone reaches half a bin. ``tests/model/long_sweep.py`` (``make sweep_long``) runs long bursts
-with the present loop and with release 1.6's.
+The rate fraction, the mid-wrap rule and the larger rate gain at SF 9 are there for a burst whose own rate differs
+from the one it opened at, which at SF 9 walks its tone by 1/64 bin a symbol for each step. A clean burst opens at
+rate 0 (Preamble search, Open), so this is a drifting burst, or one that only an outer hypothesis found. The loop
+sees such a walk only from about 0.3 bin of error on, and has until half a bin to turn it: after that the peak
+moves to the neighbouring bin, the symbol decodes one bin high, and eps, measured from that bin, drives the loop
+further the wrong way. A burst k steps off crosses those 0.2 bin in about 13/k symbols, and its readings there, of
+about 4 to 20 (1/64 bin), move the rate by about eps/8 step each at a gain of 1/8, four times as far as at 1/32. At
+SF 7 and 8 a step moves a tone 16 and 4 times less far, and the rate gain stays 1/32. Held in 1/32 steps, the rate
+keeps each reading's share. At a fractional start the replay's linear interpolation bends the chirp's phase and
+gain near the band edges, which lie at the wrap. When the wrap falls near the middle of the window, at start
+fractions of 3/8 to 5/8 that bend turns eps against the error at every error the model traced (means of 1/64 to
+7/64 bin the wrong way, run record of release 1.8), at 2/8 and 6/8 it leaves eps weak and mixed, and at 1/8 and
+7/8 eps follows the error. The loop leaves all such symbols out at any fraction other than 0. A burst whose data
+all wrap near the middle gives the loop no error signal, and keeps the rate it opened at (Known limitations, Long
+bursts). ``tests/model/long_sweep.py`` (``make sweep_long``)
+runs long bursts with the present opening and loop and with release 1.7's.
 
 A missed symbol (its window was dropped) takes eps = 0, counts as weak, and gives value 0 with the missed flag.
 The symbol count goes up by one for each symbol. The tracker closes the burst when the miss count reaches
@@ -1107,6 +1117,14 @@ new layout of it with the clock and register power changes below. The hand-off's
        out the eps of mid-wrap symbols at a fractional start (Burst tracker), because a long SF 9 burst that opened
        a rate step or more off walked out of its bins. Records of a burst whose eps leaves the dead zone can
        differ from release 1.6's in eps after that symbol and, where release 1.6 slipped, in value.
+   * - 1.8
+     - none (in the tree)
+     - scheduler, burst_tracker, both configurations
+     - Opening and tracking. Each search window's jobs run at h = 0, -1, +1 (Scheduler), so a burst that the
+       centre hypothesis finds opens at rate 0 instead of -RATE_STEP (Preamble search, Open), and the loop's rate
+       gain at SF 9 is 1/8 (Burst tracker), because long SF 8 and 9 bursts that opened off their own rate lost
+       track. A burst's r_b and, from its first data symbol on, its eps and values can differ from release
+       1.7's; MERGED counts the same duplicates.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -2745,24 +2763,25 @@ Refinement reach at five channels
 At SF 9 step 1 of a burst must be picked within 188 + d samples of its finding window becoming ready, where d is how
 far that window starts before the down-chirps (Timing at a fraction of a sample). Channels that were enabled together
 have their search windows ready in the same cycle, and since the turn passes after every search job (Five-channel
-derivative, Burst state, scheduler and tracker at five channels), the last channel's down job at h = +1 comes after
-the jobs of all the others.
+derivative, Burst state, scheduler and tracker at five channels), the last channel's down job at h = +1, the last
+of its window, comes after the jobs of all the others.
 
-The model's busy sweep gives the figures (run record, Refinement step 1's reach at five channels), from ``make
-sweep_busy_5ch`` and ``make sweep_busy`` on the working tree after 5652ce5. It runs each of the sweep's 1,440 bursts
-on the last channel at the nominal rate while every other channel tracks four bursts, with every channel's windows
-ready at once.
-At SF 9 the finding window's down results came at most 112, 156 and 184 samples after the window became ready for
-h = -1, 0 and +1 at five channels, against 88, 120 and 144 at four, and step 1 follows about one job, 4.7 samples,
-after its burst opens. A burst found by h = -1 therefore keeps its refinement with about 72 + d samples to spare at
-five channels (96 + d at four). One found by h = +1 would have step 1 picked about 189 samples after its window
-became ready, so at five channels it loses its refinement when d is below about 1 sample and opens from the pairing
-alone, where four channels keep about 39 + d samples. The sweep's own bursts start their down-chirps at least N/8
-after a window and have no frequency drift, so all of them are found by h = -1. All decode in full and none loses
-step 1, and the h = +1 case is derived from the figures, not measured. The design review's probe of the pick rules
-(finding 5.8) had given 190 and 147 samples for h = +1 and 138 and 111 for h = -1. No testbench case measures this
-reach. The five-channel workload pauses its input at each group's opening, so that every refinement window is taken
-under every timing estimate (Testbench cases, Five-channel cases).
+The model's busy sweep gives the figures, from ``make sweep_busy_5ch`` and ``make sweep_busy`` on the model of 2dbeb23
+(two processes each, beside the release 1.8 layout runs). It runs each of the sweep's 1,440 bursts on the last channel
+at the nominal rate while every other channel tracks four bursts, with every channel's windows ready at once. At SF 9
+the finding window's down results came at most 112, 156 and 184 samples after the window became ready for h = 0, -1
+and +1 (the order in which they run) at five channels, against 88, 120 and 144 at four, and step 1 came at most 116
+and 92 samples after it. A burst found by h = 0 therefore keeps its refinement with about 72 + d samples to spare at
+five channels (96 + d at four). One found by h = +1 would have step 1 picked about 189 samples after its window became
+ready, so at five channels it loses its refinement when d is below about 1 sample and opens from the pairing alone,
+where four channels keep about 39 + d samples. The sweep's own bursts start their down-chirps at least N/8 after a
+window and have no frequency drift, so all of them are found by h = 0. All decode in full and none loses step 1, and
+the h = +1 case is derived from the figures, not measured. The bursts of the other channels, found late by windows
+that start after their down-chirps, lose step 1 in 1,400 of 7,679 SF 9 openings at five channels and 861 of 5,759 at
+four, the counts of the earlier busy sweeps with h = -1 first. The design review's probe of the pick rules (finding
+5.8), with h = -1 first, had given 190 and 147 samples for h = +1 and 138 and 111 for h = -1. No testbench case
+measures this reach. The five-channel workload pauses its input at each group's opening, so that every refinement
+window is taken under every timing estimate (Testbench cases, Five-channel cases).
 
 Large frequency offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2776,67 +2795,126 @@ Long bursts
 ~~~~~~~~~~~
 
 The tracking loop sees a frequency error only from about 0.3 bin on, because eps hardly moves below that (Burst
-tracker), and it has until half a bin to act. A burst that opens k rate steps off its drift walks its tone by k/64
-bin a symbol at SF 9 (Rate resolution), so the loop has about 0.2 bin of walk to turn the rate in, and the larger k,
-the fewer symbols that leaves. In the model's sweeps the loop holds bursts that open one or two steps off: a burst
-without drift usually opens at h = -1, one step off, and one drifting up a step a symbol usually opens at h = -1,
-two steps off. ``make sweep_long`` at bc744c6 (170 bursts, seed 1505, 4 processes) decodes every burst in full:
+tracker), and it has until half a bin to act. A burst that opens k rate steps off its own rate walks its tone by
+k/64 bin a symbol at SF 9, k/256 at SF 8 and k/1024 at SF 7 (Rate resolution). Every hypothesis finds a preamble
+whose rate lies within the span, and the centre one opens it at rate 0 (Preamble search, Open), so k is the burst's
+own drift in steps. Three kinds of long burst are still lost:
+
+- A drift of four steps or more at SF 9, which at RATE_STEP 8 includes the outer hypotheses' own rates. A burst
+  eight steps off passes half a bin within two or three data symbols, before any reading leaves the dead zone, and
+  the loop cannot turn it; four steps off it sometimes does. Smaller drifts can cost a single symbol while the
+  loop turns (two bursts drifting two steps down, below).
+- A drifting burst whose data all wrap within N/8 of the window's middle, at a fractional start. The loop leaves
+  the eps of such symbols out (Burst tracker), so the burst keeps its opening rate and is lost once the walk reaches
+  half a bin, at SF 9 after about 32/k symbols. A clean one decodes, because its opening rate is its own.
+- A burst that only an outer hypothesis finds opens RATE_STEP off; none of the bursts below was opened that way.
+
+Release 1.7 ran h = -1 first and opened at -RATE_STEP every burst that all three found. That lost clean bursts at a
+RATE_STEP of 3 or more at SF 9 and clean bursts with mid-wrap data at SF 8 and 9, and it decoded bursts whose drift
+was exactly -RATE_STEP, which now open RATE_STEP off. Those are the bursts that release 1.7 decodes and this loop
+loses: 34 of the 96 such bursts in the span population below (6 of 48 with random data, all at SF 9, and 28 of 48 with
+mid-wrap data).
+
+``make sweep_long`` at 2dbeb23 (175 bursts, seed 1505, two processes beside the two layout runs) decodes every
+burst in full; release 1.7's opening and loop decode 170, all but the five fixed bursts at the end of the list:
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Decoded in full
-     - With release 1.6's loop
-   * - Clean, 100 data symbols, SF 7, 8 (24 each), SF 9 (25)
+     - With release 1.7's opening and loop
+   * - Clean, 100 data symbols, SF 7, 8 (24 each), SF 9 (25), RATE_STEP one step
      - 24, 24, 25
-     - 24, 24, 22
+     - 24, 24, 25
    * - Noise of 120 on an amplitude of 800 to 1,200, 100 data symbols, SF 7, 8, 9 (24 each)
      - 24, 24, 24
-     - 22, 24, 22
+     - 24, 24, 24
    * - Drifting 1 or 2 rate steps a symbol, 60 data symbols, SF 7, 8 (8 each), SF 9 (9)
      - 8, 8, 9
-     - 8, 8, 7
+     - 8, 8, 9
+   * - Fixed, 0.375 of a chip off the grid: clean SF 9 at RATE_STEP 8 (12 data symbols, 1.554 bin) and 3 (40,
+       -0.711 bin); SF 9 drifting up a step a symbol at RATE_STEP 2 (30, -0.044 bin); clean, all data mid-wrap, SF 9
+       (48, 2.216 bin) and SF 8 (160, -0.167 bin) at RATE_STEP one step
+     - 5
+     - 0
 
-The SF 9 rows hold two fixed bursts besides the random ones: the clean burst that the sf9_sweep run ends with (-1.47
-bin, 0.375 of a chip, 100 data symbols here) and one at 0.49 bin drifting up a step a symbol, which release 1.6's
-loop decodes from data symbols 33 and 17 on a bin high. Two other draws of the random bursts (``--seed 77`` and
-``--seed 4242``) decode 339 of 340 in full. The one that fails, in the seed 77 draw, is an SF 9 burst drifting up
-two rate steps a symbol from -2.55 bin. It opens at h = -1, three steps off, so its tone walks 3/64 bin a symbol and
-passes half a bin at data symbol 10, before the loop has turned the rate; 50 of its 60 data symbols decode wrong, as
-with release 1.6's loop. A drift of two steps lies outside the three hypotheses at a RATE_STEP of one step.
+The SF 9 rows hold two further fixed bursts: the clean burst that the sf9_sweep run's channel 0 carries (-1.47 bin,
+100 data symbols here) and one at 0.49 bin drifting up a step a symbol. Two other draws of the random bursts
+(``--seed 77`` and ``--seed 4242``) decode 175 of 175 each, against 169 and 170 with release 1.7's opening and loop.
 
-How often that happens was measured on populations of SF 9 bursts that all start 0.375 of a chip off the chip grid,
-with random data and carrier offsets within 3 bins (``make population_long``, tests/model/long_population.py on the
-model of 191ca61, one process beside two layout runs, 14 minutes for the clean draws and 6 for the drifting ones):
+The span population (``make population_long``, tests/model/long_population.py span, seeds 50 and 51, 753 s on two
+processes beside the layout runs) draws two bursts of 100 data symbols for each SF (7, 8, 9), RATE_STEP (1, 2, 3,
+8), drift (0, -RATE_STEP, +RATE_STEP and, from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start
+fractions and carrier offsets within 3 bins, 360 in all. Bursts lost (any data symbol wrong):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drift
+     - Random data
+     - Random data, release 1.7
+     - Mid-wrap data
+     - Mid-wrap data, release 1.7
+   * - 0 (48 bursts each)
+     - 0
+     - 7
+     - 0
+     - 31
+   * - -RATE_STEP (48)
+     - 6
+     - 0
+     - 28
+     - 0
+   * - +RATE_STEP (48)
+     - 2
+     - 13
+     - 29
+     - 36
+   * - RATE_STEP / 2 (36)
+     - 2
+     - 8
+     - 16
+     - 24
+   * - All (180)
+     - 10
+     - 28
+     - 73
+     - 91
+
+The ten bursts with random data that are lost are all SF 9: drift -8 and +8 at RATE_STEP 8 (four and two, 95 to 99
+of their 100 data symbols wrong), +4 at RATE_STEP 8 (two, 92 and 94 wrong) and -2 at RATE_STEP 2 (two, one symbol
+wrong each). With mid-wrap data 39 of 60 are lost at SF 9, 26 at SF 8 and 8 at SF 7, all of them drifting. These draws are a measurement only: no check holds their counts.
+
+At the reset RATE_STEP, populations of SF 9 bursts that all start 0.375 of a chip off the chip grid, with random
+data and carrier offsets within 3 bins (``make population_long``, clean and drift, on the model of 2dbeb23, two
+processes beside the layout runs, 383 s and 172 s):
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Lost
-     - Lost with release 1.6's loop
+     - Lost with release 1.7's opening and loop
    * - Clean, 100 data symbols, two draws of 64 (seeds 40 and 41)
      - 0 of 128
-     - 2
+     - 0
    * - Drifting up one step a symbol, 60 data symbols (8 in each of seeds 40, 41 and 42)
      - 0 of 24
-     - 1
+     - 0
    * - Drifting down one step a symbol
      - 0 of 24
      - 0
    * - Drifting up two steps a symbol
-     - 4 of 24
-     - 8
+     - 0 of 24
+     - 4
    * - Drifting down two steps a symbol
      - 0 of 24
-     - 2
+     - 0
 
-Each burst lost drifts up two steps a symbol and loses 48 to 51 of its 60 data symbols, the same walk as above. One
-of the four (seed 40, -2.57 bin) is decoded by release 1.6's loop; release 1.6's loop loses the other three too.
-These draws are a measurement only: no check holds their counts. Bursts
-that open without the refinement, up to half a bin off, are pulled in more slowly than with release 1.5's loop (39
-of 160 against 36 misdecoded in the model's half-bin sweep, test_half_bin_sweep).
+Bursts that open without the refinement, up to half a bin off, are pulled in more slowly than with release 1.5's loop:
+39 of the 160 SF 7 bursts of the model's half-bin sweep are misdecoded (test_half_bin_sweep, 36 with release 1.5's
+loop), as with release 1.7's.
 
 Rate resolution
 ~~~~~~~~~~~~~~~
@@ -2850,9 +2928,10 @@ No carrier frequency is given for the block, so we can only say what the step re
 RATE_STEP of the hypothesis that found its preamble, in whole steps of 3.7 kHz/s. The loop then holds the rate in
 1/32 steps, 116 Hz/s, r_b whole and q below it (Burst tracker), and moves it only on an eps outside the dead zone,
 so a drift that never brings the error to about 0.3 bin is carried by the frequency path. A tracked job's
-oscillator dechirps at r_b, the whole part; q enters only f_b from one symbol to the next. With a drift under one
-step all three hypotheses find the preamble alike, so h = -1, whose down job runs first, usually opens the burst at
--3.7 kHz/s. At SF 9 such a burst walks 1/64 bin a symbol until the loop has moved its rate back (Long bursts). At
-SF 7 and 8 the same opening moves the tone by only 1/1024 and 1/256 bin a symbol. For
+oscillator dechirps at r_b, the whole part; q enters only f_b from one symbol to the next. Rates a few steps apart
+smear a window's peak so little that all three hypotheses find a preamble alike, and the burst opens at rate 0, the
+centre hypothesis's (Preamble search, Open). A burst that drifts by d steps a symbol therefore opens d steps off,
+and at SF 9 walks d/64 bin a symbol until the loop has moved its rate (Long bursts); at SF 7 and 8 the same opening
+moves the tone by only d/1024 and d/256 bin a symbol. For
 orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of the
 carrier a second, which reaches one step only at carriers above about 12 GHz.

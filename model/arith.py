@@ -337,8 +337,8 @@ def fractional_samples(samples, fraction):
 def mid_wrap(value, sf, fraction):
     """True when a data symbol of a burst at a fractional start wraps within N/8 of its window's middle: its three
     top bits are 011 or 100. The replay's linear interpolation bends the chirp's phase and gain near the band edges,
-    which lie at the wrap, and a wrap near the middle turns that into an eps that can take the wrong sign once the
-    frequency error passes about a quarter of a bin, so the loop leaves such a symbol's eps out."""
+    which lie at the wrap, and a wrap near the middle turns that into an eps that takes the wrong sign at start
+    fractions of 3/8 to 5/8 and is weak at 2/8 and 6/8, so the loop leaves such a symbol's eps out."""
     return fraction != 0 and (value >> (sf - 3)) & 7 in (3, 4)
 
 

@@ -465,6 +465,34 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,334,022
+   * - release 1.8 run, four-channel block at THREADS=8 with --record, clean clone
+     - 2dbeb23
+     - sign-off
+     - +0.156
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2,111,300
+   * - release 1.8 run, five-channel derivative at THREADS=6 with --record, clean clone; stopped in ECO round 1
+       (RSZ-0074), figures of round 0's database before its edits
+     - 2dbeb23
+     - ECO round 1
+     - -0.053
+     - -0.102
+     - -0.015
+     - 0
+     - 0
+     - 2,332,022
+   * - the same run restarted at its ECO stage, setup repair retried without buffering
+     - d7b17f2
+     - ECO round 1, the same stop
+     - -0.053
+     - -0.102
+     - -0.015
+     - 0
+     - 0
+     - 2,332,022
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -531,3 +559,6 @@ Records:
   mend (rate in 1/32 steps, mid-wrap symbols left out), the model studies and the case that fails before the mend,
   the first four-channel release 1.7 run (798b197), the derivative's stops in global placement and in the ECO stage,
   and the release 1.7 runs of both configurations at 191ca61 with sign-off and the project checks.
+- 2026-12-25-release-1-8.rst: long SF 8 and 9 bursts that opened off their own rate, the mend (centre hypothesis
+  first, SF 9 rate gain 1/8), the model studies, the cases that fail before the mend, the four-channel release 1.8
+  run at 2dbeb23 with sign-off and the project checks, and the derivative's stop in its ECO stage.

@@ -18,7 +18,12 @@ on the same edges; the derivative stays as release 1.4 built it. Release 1.6 men
 long bursts at a fractional start drift out of their bins, and the sample FIFO's write pointer, which a clk_smp reset
 could leave broken, in both configurations, each laid out again in its own outline. Release 1.7 mends the tracking
 loop again, for long SF 9 bursts that open a rate step off, in the RTL of both configurations, and lays both out
-again in their own outlines, each built by 191ca61.
+again in their own outlines, each built by 191ca61. Release 1.8 opens each burst at the centre rate hypothesis and
+raises the loop's rate gain at SF 9, for long SF 8 and 9 bursts that opened off their own rate, in the RTL of both
+configurations. The four-channel block is laid out again in its outline, built by 2dbeb23. The derivative's release
+1.8 layout stopped in its ECO stage and is open; its layout and views stay release 1.7's (Release 1.8).
+
+![Routed layout of the release 1.8 run of the four-channel block at 2dbeb23](runs/figures/release-1-8.png)
 
 ![Routed layout of the release 1.7 run of the four-channel block at 191ca61](runs/figures/release-1-7-191ca61.png)
 
@@ -36,31 +41,31 @@ again in their own outlines, each built by 191ca61.
 
 ![Routed layout of the release 1.4 run (five-channel derivative) at 049b350](runs/figures/release-1-4.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels |
-|---|---|---|---|---|---|---|---| --- |
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) |
-| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins |
-| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% |
-| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) |
-| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) |
+|---|---|---|---|---|---|---|---| --- | --- |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner | 0.363 and 0.283 ns; 0.143 and 0.108 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels | met; 0.6 ns transition limit in every mode, worst 0.596 ns |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts | 57% |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) | 88,172 (62,210 logic cells in synthesis, 10,715 registers), spares as in release 1.5 |
+| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted | not counted |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) |
+| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% | 62.39%, 63.16% with the spares (`make check_floorplan`) |
+| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
@@ -72,8 +77,66 @@ release 1.4 run of 049b350 (runs/2026-12-24-release-1-4.rst), with the model swe
 release 1.5 column from the release 1.5 run of ee8ab86 (runs/2026-12-24-release-1-5.rst), and the release 1.6
 column from the release 1.6 runs of fc6dd37, one for each configuration (runs/2026-12-24-release-1-6.rst), and the
 release 1.7 column from the release 1.7 runs of 191ca61, one for each configuration (runs/2026-12-25-release-1-7.rst),
+and the release 1.8 column from the four-channel release 1.8 run of 2dbeb23 (runs/2026-12-25-release-1-8.rst), each
 with the model figures named in its cell. The
 bench's time is CPU time as sign-off reads it and varies with the machine's load.
+
+## Release 1.8
+
+Release 1.8 mends how a burst opens and how fast the tracking loop turns its rate at SF 9, in the specification, the
+model and the RTL of both configurations, and lays the four-channel block out again in its outline; the derivative's
+layout stopped in its ECO stage (below). Ports, registers, record format, the row word and the interface's timing
+stay as they were.
+
+- Opening. Every rate hypothesis within a few steps of a burst's own rate finds its preamble in the same window,
+  and the first down job to ask opens the burst. Release 1.7 ran h = -1 first, so it opened a clean burst at
+  -RATE_STEP, which at SF 9 walks the tone RATE_STEP/64 bin a symbol: a clean SF 9 burst at RATE_STEP 8 decoded
+  wrong from data symbol 4. Each window's jobs now run at h = 0, -1, +1, so a burst that the centre hypothesis
+  finds opens at rate 0 (specification, Scheduler; Preamble search, Open). A clean burst then needs no rate
+  correction at all, which also covers clean bursts whose data all wrap near the window's middle, whose eps the
+  loop leaves out at a fractional start.
+- Loop. The rate gain at SF 9 is 1/8 instead of 1/32 (rate change 2 (2 eps + 1) in 1/32 steps), so a burst that
+  opens a few steps off its drift is turned before its tone reaches half a bin; SF 7 and 8 keep 1/32
+  (specification, Burst tracker).
+- The bench's sf9_sweep run ends with two of the reported bursts, a clean SF 9 burst at RATE_STEP 8 and a clean one
+  at the reset RATE_STEP whose 48 data symbols are all mid-wrap; release 1.7's RTL fails both (at data symbols 2 and
+  1, on eps). `make sweep_long` (175 bursts, now with the report's five) decodes all 175 in full, release 1.7's
+  opening and loop 170; `make population_long` loses none of 128 clean and 96 drifting SF 9 bursts at the reset
+  RATE_STEP (release 1.7: 4 drifting), and of its span draws across SF, RATE_STEP 1 to 8 and drift, 10 of 180 with
+  random data (release 1.7: 28) and 73 of 180 with mid-wrap data (91).
+- Not all that release 1.7 decodes: bursts drifting at exactly -RATE_STEP opened at their own rate in release 1.7
+  and now open RATE_STEP off; 34 of the span draws' 96 such bursts are lost now (6 of 48 with random data, all SF 9,
+  and 28 of 48 with mid-wrap data). Still lost: a drift of four steps or more at SF 9 (RATE_STEP 8), and drifting
+  bursts whose data all wrap near the middle (Known limitations, Long bursts).
+- Derivative layout. `make signoff_5ch THREADS=6 SIGNOFF_FLAGS=--record` of 2dbeb23 stopped in ECO round 1: the
+  setup repair, on its one endpoint under the stage's 0.15 ns margin (+0.028 ns), failed at once with RSZ-0074 on a
+  net whose route in the incremental global router reached one of its four pins. A retry without buffering
+  (d7b17f2) failed the same way and was taken out again (0e5f9b2). The derivative's release 1.8 RTL, model and
+  bench are in the tree (bench 12 of 12); its layout, views and sign-off stay release 1.7's, built by 191ca61, with
+  release 1.7's function.
+
+Verdicts of the four-channel release 1.8 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of 2dbeb23 in a
+clean clone with an empty build folder, from 15:02 to 17:51 (2 h 49 min), beside the derivative's runs: sign-off
+ended `SIGNOFF OPEN glacier_demod (not signed off): 28 passed; open: mutants`, with gatesim passing 24 of 24 runs
+(2,679 s), and `make signoff: every check passed`, every project check with its failing input. It is not signed
+off: the mutant check catches 25 of 30 against 26, with the survivors of release 1.7.
+
+| Figure | Four channels |
+|---|---|
+| Setup, slow corner: func and capture; shift | +0.156 ns; +1.896 ns |
+| Hold, fast corner: func and capture; shift | +0.059 ns; +0.059 ns |
+| Routed before the ECO stage: setup; hold at the fast corner | +0.106 ns; -0.025 ns |
+| ECO stage: rounds; cells added and resized | 2; 93 and 4 |
+| Power; clock network | 45.06 mW; 17.59 mW |
+| Worst 20 func setup endpoints after the ECO stage | register data 18, gate copy enable 2 |
+| Coverage, lines and branches | 98.83%, 98.40% |
+| Bench's CPU in the run | 48 s |
+| Run time | 2 h 49 min |
+
+The worst setup endpoint is register data from the output unit's close flag to its FIFO room flags (+0.156 ns);
+the scheduler's gate copy enables are at +0.285 ns. The worst slow-corner slew is 0.596 ns (a logic input) against
+the 0.6 ns limit. The bench no longer reaches the rate add's borrow in the tracker (line 737) or the quotient's
+negative clamp (line 430), which release 1.7's bench reached; coverage fell from 99.01% and 98.60%.
 
 ## Release 1.7
 
@@ -254,7 +317,8 @@ four-channel run (798b197) went beside the derivative's runs in the same way, an
 was started without `SIGNOFF_FLAGS=--record`, so its sign-off failed the record item on the one figure that moved; a
 release run after a change of the RTL takes `SIGNOFF_FLAGS=--record`. Release 1.7's runs at 191ca61 went side by
 side with each other, at 8 and 6 threads, at loads of up to about 24 while both signed off; gatesim passed in both (3,729 s
-and 4,036 s).
+and 4,036 s). Release 1.8's four-channel run at 2dbeb23 went beside the derivative's runs, which stopped in their
+ECO stage, and beside model measurements on two processes; its gatesim passed in 2,679 s.
 
 ## Release 1.3
 
@@ -303,6 +367,7 @@ How to build each release:
 | 1.5 | ee8ab86 | `make signoff THREADS=8` |
 | 1.6 | fc6dd37 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative) |
 | 1.7 | 191ca61 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative) |
+| 1.8 | 2dbeb23 | `make signoff THREADS=8` (four channels; the derivative's release 1.8 layout is open, so it stays 1.7's) |
 
 ## Release 1.2
 
@@ -416,50 +481,58 @@ passed (its record check among them, every figure equal to the recorded one), wi
 
 ## Closed and open
 
-Figures here are from the release 1.7 runs of 191ca61 (four channels and the five-channel derivative) unless
-another run is named.
+Figures here are from the release 1.8 run of 2dbeb23 (four channels) and the release 1.7 run of 191ca61 (the
+five-channel derivative's layout) unless another run is named.
 
-Closed: release 1.7's tracking loop (rate in 1/32 steps, mid-wrap symbols left out at a fractional start) in the
-specification, the model and the RTL of both configurations, with the sf9_sweep run's long SF 9 burst that fails on
-release 1.6's RTL; `make sweep_long` decoding all 170 of its bursts, and `make sweep`, `make sweep_5ch` and
-`make sweep_busy_5ch` at 100% on the model of 21ebaf4; both configurations laid out again by one commit, each with
-every limit, the four-channel block with both power goals, the die area goal of 3,000,000 um2, the setup margin of
-+0.10 ns in func and capture, and hold of at least +50 ps at the fast corner in every mode after the ECO stage, the
-derivative within its own outline and setup margin; gatesim inside both runs; release 1.5's outline, pins, power
-grid and spare islands with their specification and review (doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13);
-release 1.6's sample FIFO write pointer; release 1.3's function (refinement at burst open, fractional replay); the
-flow from synthesis through the ECO stage to GDS and hand-off views with its stage checks; and the project's own
-checks, each with a failing input: controller simulation, clocking through the controllers (spare flops listed),
-skew and insertion delay, scan shift through every chain, four-state reset simulation in Icarus, floorplan and scan
-targets (spares included), the views read back (`make check_views`, spare list included), the setup margin (`make
-check_setup_margin`), the worst setup endpoints by class (`make setup_classes`), the clock tree stage's mode
-readings (`make modes_test`) and the ECO stage's stops (`make eco_test`, outside CI and `make signoff` because each
-case runs the stage for 20 to 50 minutes). Releases 1.0 to 1.6 stay as built by their commits.
+Closed: release 1.8's opening at the centre rate hypothesis and SF 9 rate gain in the specification, the model and
+the RTL of both configurations, with the sf9_sweep run's RATE_STEP 8 and mid-wrap bursts that fail on release 1.7's
+RTL, the bench passing 12 of 12 runs in both configurations; `make sweep_long` decoding all 175 of its bursts in
+three draws, and `make sweep`, `make sweep_5ch`, `make sweep_busy` and `make sweep_busy_5ch` at 100% on the model
+of 8166c06; the four-channel block laid out again with every limit, both power goals, the die area goal of
+3,000,000 um2, the setup margin of +0.10 ns in func and capture, and hold of at least +50 ps at the fast corner in
+every mode after the ECO stage; gatesim inside its run; release 1.5's outline, pins, power grid and spare islands
+with their specification and review (doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13); release 1.7's
+derivative layout with its figures; release 1.6's sample FIFO write pointer; release 1.3's function (refinement at
+burst open, fractional replay); the flow from synthesis through the ECO stage to GDS and hand-off views with its
+stage checks; and the project's own checks, each with a failing input: controller simulation, clocking through the
+controllers (spare flops listed), skew and insertion delay, scan shift through every chain, four-state reset
+simulation in Icarus, floorplan and scan targets (spares included), the views read back (`make check_views`, spare
+list included), the setup margin (`make check_setup_margin`), the worst setup endpoints by class (`make
+setup_classes`), the clock tree stage's mode readings (`make modes_test`) and the ECO stage's stops (`make
+eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50 minutes). Releases 1.0 to
+1.7 stay as built by their commits.
 
-Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 in both configurations (18 of
-20 in control logic against 14 at four channels, 19 of 20 at five), so neither is signed off. The survivors are
-argued in the specification (The project's checks, Mutant survivors), and three attempts at a test for them
-failed. `signoff run --release` can't pass while an item is open. In the model, an SF 9 burst that opens three rate
-steps off its drift (drifting up two steps a symbol with RATE_STEP at one step) still slips: 4 of 24 such bursts in
-`make population_long`, none of the clean bursts or of those drifting one step either way or down two (Known
-limitations, Long bursts); a drift of two steps lies outside the three hypotheses at that RATE_STEP, and the loop
-was left as it is. The bench's runs take 44 s of CPU in all at four channels and 41 s at five, over the 40 s they
-aim for, since sf9_sweep carries the long SF 9 burst. The bench does not reach the frequency add's borrow select in
-the tracker (the rate add's carry and borrow are reached). The worst slow-corner slews are 0.599 ns at five
-channels and 0.589 ns at four against the 0.6 ns limit: they pass, with almost no margin. The crossing mend of
+Open: the derivative's release 1.8 layout. Its release run of 2dbeb23 stopped in ECO round 1 on RSZ-0074 (the
+setup repair's tree for a net whose global route reaches one of its four pins; retried without buffering at
+d7b17f2, and with a full global route ahead of the round and without buffer removal in scratch runs, all stopping on
+RSZ-0074, the last on another net; the routes of many nets in that round do not reach their pins, run record), so the derivative's layout, views and sign-off stay release 1.7's, with release 1.7's
+function; its release 1.8 RTL, model and bench are in the tree. The mutant check catches 25 of 30 mutants over all
+modules against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
+configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
+survivors), and three attempts at a test for them failed. `signoff run --release` can't pass while an item is open.
+In the model, long bursts are still lost where the opening rate is far from their own and the loop cannot turn it:
+at SF 9 a drift of four steps or more (RATE_STEP 8: 8 of the span draws' 12 bursts with random data at a drift of
++-8 or +4), and drifting bursts whose data all wrap near the window's middle at a fractional start, which give the
+loop no error signal (73 of 180 span bursts with mid-wrap data, all drifting). Bursts drifting at exactly
+-RATE_STEP, which release 1.7 opened at their own rate, now open RATE_STEP off: 34 of 96 such bursts that release
+1.7 decodes are lost (Known limitations, Long bursts). At start fractions of 3/8 to 5/8 a mid-wrap symbol's eps
+takes the sign against the error; no rule uses it. The bench no longer reaches the tracker's rate borrow (line 737)
+or the quotient's negative clamp (line 430), nor the frequency add's borrow select (742), the quotient clamp
+(426, 427) or the saturated miss count (705). The bench's runs took 48 s of CPU in the four-channel run, over the
+40 s they aim for, since sf9_sweep carries three long SF 9 bursts. The worst slow-corner slews are 0.596 ns at four
+channels and 0.599 ns at five against the 0.6 ns limit: they pass, with almost no margin. The crossing mend of
 release 1.6 is argued, not simulated, because zero-delay simulation cannot put a reset inside an edge's window, and
 the claim that clk_core's registers without a reset are written again before use rests on reading the RTL. The ECO
 stage mends a slow edge at a load pin with a buffer at the pin, which cannot shorten a long wire from a port cell
-that the stage moved to its port; release 1.6's four-channel run got under the limit by its margin alone. The gate
-copy enables of the scheduler's clock gates are at +0.211 ns at four channels; their cause, enable logic far from
-the copies, is found and not fixed (Release 1.5). No metal-only ECO has been made, so that procedure and review rows
-6.6 to 6.10 are untried. The spare mix's ECO figures cover 160 of the 163 cells that release 1.1's ECO added. The
-stream proof holds the reset inactive and replaces the squarer. The refinement's base rule after 1,020 samples is
-covered by a model test only. The kit's extra DRC rules and density are not run by sign-off at this size
-(decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known limitations of the design are
-listed with their causes in the specification ("Known limitations"): the largest left are symbols under a stronger
-burst's preamble, refinement steps that fail at the detection limit, and SF 9 bursts that open three or more rate
-steps off. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
+that the stage moved to its port. The gate copy enables of the scheduler's clock gates are at +0.285 ns at four
+channels; their cause, enable logic far from the copies, is found and not fixed (Release 1.5). No metal-only ECO
+has been made, so that procedure and review rows 6.6 to 6.10 are untried. The spare mix's ECO figures cover 160 of
+the 163 cells that release 1.1's ECO added. The stream proof holds the reset inactive and replaces the squarer. The
+refinement's base rule after 1,020 samples is covered by a model test only. The kit's extra DRC rules and density
+are not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS.
+Known limitations of the design are listed with their causes in the specification ("Known limitations"): the
+largest left are symbols under a stronger preamble, refinement steps that fail at the detection limit, and the long
+bursts above. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 For the five-channel derivative two points stay open as well: the scheduler's job path still indexes five-entry
 arrays with a 3-bit channel number, the pattern that failed the rtl check on the open path (the rtl check passes on
@@ -502,7 +575,11 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of 0a9156a (release 1.7's commit 191ca61
+Both configurations stay in CI and run at the same time. In a clean clone of 0e5f9b2 (release 1.8's RTL and flow,
+before its documents) with an empty HOME and a bare environment, `.ci/run` passed in 11 min 41 s (701 s), after the
+release 1.8 run had ended and beside a scratch ECO run of the derivative: the shared part in 230 s, the
+four-channel block in 644 s and the derivative in 701 s, whose function checks read the derivative's release 1.8
+RTL with bench 12 of 12 and the mutant check open at 25 of 30 with release 1.7's survivors. In a clean clone of 0a9156a (release 1.7's commit 191ca61
 with the records of its runs and the long-burst measurement on top) with an empty HOME and a bare environment,
 `.ci/run` passed in 11 min 57 s (717 s), with one Icarus simulation running beside it: the shared part in 225 s, the
 four-channel block in 639 s and the derivative in 717 s. In a clean clone of de7fa25 (release 1.7's RTL with the
@@ -533,7 +610,8 @@ landing. Before the derivative, the four-channel CI alone took 6 min 56 s to 7 m
     make signoff THREADS=8
 
 It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (112 minutes on 8 threads in the release 1.3 run of b0ec83d, alone on the machine; 3 hours 21 minutes in the release 1.6 run of fc6dd37, sign-off included, beside the derivative's run; 2 hours 49 minutes in the first release 1.7 run of 798b197, beside the derivative's runs; 3 hours 12 minutes in the
-release 1.7 run of 191ca61, beside the derivative's run), and
+release 1.7 run of 191ca61, beside the derivative's run; 2 hours 49 minutes in the release 1.8 run of 2dbeb23,
+beside the derivative's stopped runs), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
@@ -543,7 +621,8 @@ runs/signoff.csv instead of comparing them. Results are under build/, the hand-o
 
 `make signoff_5ch THREADS=8` does the same for the five-channel derivative in build/glacier_demod_5ch/, with
 signoff/glacier_demod_5ch.toml and the same project checks (3 hours 24 minutes in the release 1.4 run of 049b350,
-beside the four-channel run; 3 hours 29 minutes in the release 1.7 run of 191ca61, beside the four-channel run).
+beside the four-channel run; 3 hours 29 minutes in the release 1.7 run of 191ca61, beside the four-channel run;
+the release 1.8 run of 2dbeb23 stopped in its ECO stage, see Release 1.8).
 The derivatives of releases 1.6 and 1.7 were built with THREADS=6, so that the two runs fit the machine's 15 cores
 together, and `make signoff_5ch THREADS=6` rebuilds their databases. `make equiv_release`, which
 proves the four-channel synthesized netlist equal to release 1.3's, belongs to release 1.5 and runs at ee8ab86.
