@@ -261,6 +261,13 @@ Three attempts failed on the same net and the same error:
   RSZ-0075 (makeBufferedNet failed) named 13 other drivers, and then stopped with RSZ-0074 on another net
   (net11634, fanout11642/X, 1 of 2 pins reached).
 
+- Scratch run of round 1, not committed: the setup repair by sizing and pin swaps alone (-sequence sizeup,swap),
+  which builds no tree from a route. It ended without an error: the endpoint at +0.126 ns on placement estimates
+  (two cells resized, nine pin swaps), the hold repair 7 cells, 93 nets changed and 117 routed again with 0
+  violations, and no miss after routing, so the stage would have ended there. Its reading after routing is
+  +0.034 ns of setup at the slow corner and +0.057 ns of hold at the fast corner, and +0.034 ns is under the
+  +0.10 ns that ``make check_setup_margin`` asks in func and capture, which the stage does not count as a miss.
+
 So in a round that starts from an ECO round's database the router's routes of many nets in that part of the block
 do not reach their pins, and a full global route ahead of the session does not change that; round 0, on the routed
 stage's database, has no such stop. The cause was not found. The next place to look is what the incremental

@@ -505,7 +505,9 @@ eco_test`, outside CI and `make signoff` because each case runs the stage for 20
 Open: the derivative's release 1.8 layout. Its release run of 2dbeb23 stopped in ECO round 1 on RSZ-0074 (the
 setup repair's tree for a net whose global route reaches one of its four pins; retried without buffering at
 d7b17f2, and with a full global route ahead of the round and without buffer removal in scratch runs, all stopping on
-RSZ-0074, the last on another net; the routes of many nets in that round do not reach their pins, run record), so the derivative's layout, views and sign-off stay release 1.7's, with release 1.7's
+RSZ-0074, the last on another net; the routes of many nets in that round do not reach their pins. A scratch round
+that repaired setup by sizing and pin swaps alone ended without a miss but at +0.034 ns, under the +0.10 ns setup
+margin; run record), so the derivative's layout, views and sign-off stay release 1.7's, with release 1.7's
 function; its release 1.8 RTL, model and bench are in the tree. The mutant check catches 25 of 30 mutants over all
 modules against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
 configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
