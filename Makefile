@@ -620,15 +620,16 @@ sweep_busy:
 	python3 tests/model/sweep.py --busy --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) \
 	  | tee $(BUILD_DIR)/sweep_busy/summary.txt
 
-# Long bursts through the tracking loop with the present and release 1.7's opening and loop (175 bursts), outside CI
+# Long bursts through the tracking loop with the present opening and loop and releases 1.7's and 1.8's (180
+# bursts), outside CI
 .PHONY: sweep_long
 sweep_long:
 	@mkdir -p $(BUILD_DIR)/sweep_long
 	python3 tests/model/long_sweep.py --processes $(SWEEP_PROCESSES) | tee $(BUILD_DIR)/sweep_long/summary.txt
 
-# Rates of long bursts decoded in full, clean SF 9 (two draws of 64), drifting SF 9 (three draws of 32) and across
-# SF, RATE_STEP, drift and data (two draws of 180), with the present and release 1.7's opening and loop: a
-# measurement without a verdict, outside CI (about 3 hours of CPU)
+# Rates of long bursts decoded in full, clean SF 9 (two draws of 64), drifting SF 9 (three draws of 32), across
+# SF, RATE_STEP, drift and data (two draws of 180) and at RATE_STEP up to twice the loop's reach (one draw of 72),
+# with the present opening and loop and releases 1.7's and 1.8's: a measurement without a verdict, outside CI
 .PHONY: population_long
 population_long:
 	@mkdir -p $(BUILD_DIR)/population_long
@@ -638,6 +639,8 @@ population_long:
 	  | tee $(BUILD_DIR)/population_long/drift.txt
 	python3 tests/model/long_population.py span --seeds 50 51 --processes $(SWEEP_PROCESSES) \
 	  | tee $(BUILD_DIR)/population_long/span.txt
+	python3 tests/model/long_population.py limit --seeds 70 --processes $(SWEEP_PROCESSES) \
+	  | tee $(BUILD_DIR)/population_long/limit.txt
 
 # Functional ECO on the routed database of build/final
 # The patch eco/$(ECO_NAME).patch is applied to a copy of the sources, whose RTL is synthesized with

@@ -33,7 +33,6 @@ def round_half_up(value):
 SINE_TABLE = [round_half_up(511 * math.sin(2 * math.pi * (i + 0.5) / 1024)) for i in range(256)]
 TWIDDLE_QUARTER = [round_half_up(32767 * math.cos(2 * math.pi * j / 512)) for j in range(128)]
 RECIPROCAL_TABLE = [(1 << 20) // (64 + i) for i in range(64)]
-LOOP_DEAD_ZONE = 4
 
 
 def refine_ratio(length, offset):
@@ -245,8 +244,10 @@ def fft(re, im, sf, plan_stride=False):
 # Peak detector
 
 class PeakResult:
-    def __init__(self, bins, powers, above, left, right, threshold, total):
+    def __init__(self, bins, powers, above, left, right, threshold, total, cross_left=None, cross_right=None):
         self.bins = bins
+        self.cross_left = cross_left
+        self.cross_right = cross_right
         self.powers = powers
         self.above = above
         self.left = left
@@ -277,7 +278,15 @@ def peak_detect(re, im, sf, alpha):
     above = [p > threshold for p in powers]
     left = [power[(k - 1) % n_points] for k in bins]
     right = [power[(k + 1) % n_points] for k in bins]
-    return PeakResult(bins, powers, above, left, right, threshold, total)
+    re_list = [int(v) for v in re]
+    im_list = [int(v) for v in im]
+
+    def cross(a, b):
+        return signed(re_list[a] * re_list[b] + im_list[a] * im_list[b], 32)
+
+    cross_left = [cross((k - 1) % n_points, k) for k in bins]
+    cross_right = [cross((k + 1) % n_points, k) for k in bins]
+    return PeakResult(bins, powers, above, left, right, threshold, total, cross_left, cross_right)
 
 
 def transform(samples_i, samples_q, sf, f0, r, alpha):
@@ -293,6 +302,24 @@ def interpolate(p0, pm, pp):
     """Parabolic interpolation in 1/64 bin."""
     num = pp - pm
     den = 2 * p0 - pm - pp
+    if den <= 0:
+        return 0
+    e = den.bit_length() - 1
+    if e >= 6:
+        index = (den >> (e - 6)) & 63
+    else:
+        index = (den << (6 - e)) & 63
+    product = num * RECIPROCAL_TABLE[index]
+    return max(-32, min(31, product >> (9 + e)))
+
+
+def interpolate_cross(p0, cm, cp):
+    """Offset of a data symbol's tone from its largest bin k, in 1/64 bin, from the real parts of the neighbours'
+    products with bin k, cm = Re(X(k-1) X(k)*) and cp = Re(X(k+1) X(k)*). For a tone d bins above bin k in a
+    rectangular window cm / P0 = d / (1 + d) and cp / P0 = -d / (1 - d), so d = (cm - cp) / (2 P0 - cm - cp), which
+    is linear in d through zero. The divide is interpolate's, on num = cm - cp and den = (2 P0 - cm - cp) / 2."""
+    num = cm - cp
+    den = (2 * p0 - cm - cp) >> 1
     if den <= 0:
         return 0
     e = den.bit_length() - 1
@@ -334,29 +361,21 @@ def fractional_samples(samples, fraction):
     return result
 
 
-def mid_wrap(value, sf, fraction):
-    """True when a data symbol of a burst at a fractional start wraps within N/8 of its window's middle: its three
-    top bits are 011 or 100. The replay's linear interpolation bends the chirp's phase and gain near the band edges,
-    which lie at the wrap, and a wrap near the middle turns that into an eps that takes the wrong sign at start
-    fractions of 3/8 to 5/8 and is weak at 2/8 and 6/8, so the loop leaves such a symbol's eps out."""
-    return fraction != 0 and (value >> (sf - 3)) & 7 in (3, 4)
+def loop_update(f_b, r_b, rate_fraction, eps, sf, first):
+    """Second-order loop. f_b and r_b are 24-bit, rate_fraction the rate's 5 bits below r_b, eps signed, or None for
+    a weak or missed symbol, which only adds the rate. Returns (f_b', r_b', rate_fraction').
 
-
-def loop_update(f_b, r_b, rate_fraction, eps, sf):
-    """Second-order loop. f_b and r_b are 24-bit, rate_fraction the rate's 5 bits below r_b, eps signed.
-    Returns (f_b', r_b', rate_fraction').
-
-    eps is floored, so 2 eps + 1 centres it. Within LOOP_DEAD_ZONE of zero the loop only adds the rate. The rate is
-    held in 1/32 steps, r_b whole and rate_fraction below it, so the rate path keeps what a single symbol moves it by.
-    The rate gain is 1/32 at SF 7 and 8 and 1/8 at SF 9, where a rate step moves a tone furthest: the change is
-    ferr >> SF cut toward zero at SF 7 and 8, and ferr >> (SF - 2) = 2 (2 eps + 1) at SF 9."""
-    if -LOOP_DEAD_ZONE <= eps < LOOP_DEAD_ZONE:
-        ferr = 0
+    eps is floored, so 2 eps + 1 centres it. The rate is held in 1/32 steps, r_b whole and rate_fraction below it.
+    The first data symbol after a completed refinement (first) takes gains of 1/2 on frequency and 3/8 on rate,
+    because its error is what the burst's own rate has walked the tone since the up refinement, 2 7/8 symbols
+    earlier. Other symbols take 1/8 on frequency, and on rate 1/32 at SF 7 and 8 and 1/8 at SF 9. Every shift
+    below is exact."""
+    ferr = 0 if eps is None else signed24((2 * eps + 1) << (17 - sf))
+    if first:
+        change = (12 * ferr) >> sf
+        step = ferr >> 1
     else:
-        ferr = signed24((2 * eps + 1) << (17 - sf))
-    shift = sf - 2 if sf == 9 else sf
-    change = -((-ferr) >> shift) if ferr < 0 else ferr >> shift
+        change = ferr >> (sf - 2 if sf == 9 else sf)
+        step = ferr >> 3
     rate = (signed24(r_b) << 5) + rate_fraction + change
-    r_new = wrap24(rate >> 5)
-    f_new = wrap24(f_b + (ferr >> 3) + (rate << (sf - 5)))
-    return f_new, r_new, rate & 31
+    return wrap24(f_b + step + (rate << (sf - 5))), wrap24(rate >> 5), rate & 31

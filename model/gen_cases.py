@@ -316,7 +316,12 @@ def case_back_to_back(channels=4):
                 'still off, so that the queued windows are transformed back to back, each issued right after the '
                 'previous write-back, and the last of them closes the burst by MAX_SYMBOLS. Then a long clean SF 7 '
                 'burst (channel 2, 40 data symbols) that starts 0.375 of a chip off the chip grid, found with search '
-                'on and tracked with search off, which must decode every data symbol and close by MAX_SYMBOLS.'
+                'on and tracked with search off, which must decode every data symbol and close by MAX_SYMBOLS. '
+                'Last, two clean SF 9 bursts on channel 0 with drifting carriers, each from a fresh search base, whose '
+                '60 data symbols all wrap within N/8 of the window\'s middle: RATE_STEP 1 at 0.940 bin drifting down '
+                'one rate step a symbol, and RATE_STEP 2 at 2.903 bin drifting up one step a symbol. Search runs with '
+                'samples at spacing 34 and is paused once each burst has opened and both refinement jobs are done. '
+                'Each must decode every data symbol and close by MAX_SYMBOLS.'
                 % second,
                 options='samples at spacing 8 while the engine is stopped', channels=channels)
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
@@ -376,13 +381,20 @@ def case_back_to_back(channels=4):
     case.idle(3000)
     case.stimulus.wait(RECORD_WAIT)
 
+    # Two drifting SF 9 bursts on channel 0 whose data symbols all wrap within N/8 of the window's middle
+    drift_parts = [drift_part(case, 0, DRIFT_STEP1_MID, {2: 7})]
+    drift_parts.append(drift_part(case, 0, DRIFT_STEP2_MID, {0: 9}))
+
     def check(models, expected):
         for row, count in ((0, 6), (4 * second, 5), (8, 40)):
-            records = records_of(expected, row)
-            require(len(records) == count + 1 and records[-1][1] >> 30 == 1 and (records[-1][1] >> 23) & 3 == 3,
+            bursts = row_bursts(expected, row)
+            require(bursts and len(bursts[0][0]) == count and (bursts[0][1] >> 23) & 3 == 3,
                     '%s row %d' % (case.name, row))
-            require(symbol_values(expected, row) == [sent[row]], '%s row %d decodes %s, sent %s'
-                    % (case.name, row, symbol_values(expected, row), sent[row]))
+            require(bursts[0][0] == sent[row], '%s row %d decodes %s, sent %s'
+                    % (case.name, row, bursts[0][0], sent[row]))
+        require(len(row_bursts(expected, 4 * second)) == 1 and len(row_bursts(expected, 8)) == 1,
+                '%s: rows %d and 8 hold one burst each' % (case.name, 4 * second))
+        check_drift_parts(case, models, expected, 0, drift_parts, 1)
     case.expect(check)
     return case
 
@@ -400,6 +412,11 @@ def lcg_symbols(seed, count, sf):
 # A long clean SF 9 burst at 0.375 of a chip off the grid, at RATE_STEP one step
 SF9_LONG_SYMBOLS = 40
 SF9_LONG_SEED = 38560
+
+# Carrier phase of the long burst in cycles. At 7/8 its 38th data symbol sits on an eps step, so an odd-sample
+# frequency 8 (of 2^24) a pair too fast moves that symbol's eps by one and the 40th's after it
+# (test_sf9_sweep_sees_frequency_error). Most phases leave no such near-tie in the burst.
+SF9_LONG_PHASE = 0.875
 
 # A clean SF 9 burst at RATE_STEP 8, and an SF 9 burst at the reset RATE_STEP whose data all wrap within N/8 of
 # the window's middle, both 0.375 of a chip off the grid
@@ -429,6 +446,105 @@ def mid_wrap_symbols(seed, count, sf):
     return result
 
 
+# Long clean bursts whose carrier drifts linearly, each alone on channel 0 from a fresh search base: SF,
+# SEARCH.RATE_STEP, offset at the first up-chirp in bins, drift in rate steps a symbol, data symbols. A rate step
+# moves a tone by N^2 / 2^24 bin a symbol.
+DRIFT_STEP8_DOWN = (9, 8, -0.136, -8, lcg_symbols(22680, 24, 9))
+DRIFT_STEP8_UP = (9, 8, 1.943, 4, lcg_symbols(45413, 40, 9))
+DRIFT_STEP1_MID = (9, 1, 0.940, -1, mid_wrap_symbols(31112, 60, 9))
+DRIFT_STEP2_MID = (9, 2, 2.903, 1, mid_wrap_symbols(16397, 60, 9))
+DRIFT_SF8_MID = (8, 1, -2.952, 1, mid_wrap_symbols(26359, 200, 8))
+
+# Input spacing while search looks for a drifting burst, by SF
+DRIFT_SEARCH_SPACING = {8: 32, 9: 34}
+
+
+class DriftPart:
+    def __init__(self, burst, enable_op, track_op):
+        self.burst = burst
+        self.enable_op = enable_op
+        self.track_op = track_op
+
+
+def drift_part(case, channel, setting, channels_on):
+    """Appends one drifting burst on `channel`, after turning off the channels in `channels_on` ({channel: SF})."""
+    sf, rate_step, offset, drift, symbols = setting
+    n_points = 1 << sf
+    row = 4 * channel
+
+    # The burst starts 170.375 chips after the search base, so the ring count must sit on a word boundary when the
+    # channel is enabled. The channel's earlier stream is silent by now and is padded to the next word.
+    case.stimulus.spacing(DRIFT_SEARCH_SPACING[sf])
+    earlier = case.streams.get(channel)
+    if earlier is not None:
+        case.feed_to_chip(channel, -(-earlier.chips // 4) * 4)
+    for other, other_sf in channels_on.items():
+        case.write(REG_CHAN + other, chan_word(False, other_sf))
+    case.write(REG_CTRL, 0x3)
+    case.write(REG_SEARCH, (rate_step << 8) | 4)
+    case.write(REG_TRACK, track_word(7, len(symbols)))
+    enable_op = len(case.stimulus.entries)
+    case.write(REG_CHAN + channel, chan_word(True, sf))
+    case.idle(32)
+    burst = signal.Burst(sf, start=170.375, symbols=symbols, preamble=6, offset=offset, amplitude=1000,
+                         rate=drift * 2.0 ** (2 * sf - 24))
+    stream = case.stream(channel, [burst])
+    case.feed_to_chip(channel, int(burst.data_start) + n_points // 2)
+    case.idle(6000)
+
+    probe = case.probe()
+    enabled = [text for _, index, text in probe.trace if index == enable_op and text.startswith('CHAN %d' % channel)]
+    base = int(enabled[0].split('level=')[1])
+    require(base % 4 == 0 and probe.count[channel] == base + stream.chips,
+            '%s: channel %d enabled at level %d, ring count %d' % (case.name, channel, base,
+                                                                   probe.count[channel] - stream.chips))
+    require(row in opened_rows(probe), '%s: the burst at %.3f bin does not open' % (case.name, offset))
+
+    # Search pauses and the data symbols come at spacing 8
+    track_op = len(case.stimulus.entries)
+    case.write(REG_CTRL, 0x1)
+    case.stimulus.spacing(8)
+    case.feed_to_chip(channel, int(burst.end) + 2 * n_points)
+    case.idle(3000)
+    case.stimulus.wait(RECORD_WAIT)
+    return DriftPart(burst, enable_op, track_op)
+
+
+def row_bursts(expected, row):
+    """A row's bursts in order, each as the values of its symbol records and its close word."""
+    bursts = []
+    values = []
+    for _, word, _ in records_of(expected, row):
+        if word >> 30 == 1:
+            bursts.append((values, word & 0xFFFFFFFF))
+            values = []
+        else:
+            values.append((word >> 14) & 511)
+    return bursts
+
+
+def check_drift_parts(case, models, expected, row, parts, earlier_bursts):
+    """Every drifting burst decodes in full and closes by MAX_SYMBOLS. Each opens once, in `row`, and both of its
+    refinement jobs end with a result before search pauses."""
+    bursts = row_bursts(expected, row)
+    require(len(bursts) == earlier_bursts + len(parts), '%s row %d holds %d bursts' % (case.name, row, len(bursts)))
+    for part, (values, close) in zip(parts, bursts[earlier_bursts:]):
+        sent = part.burst.symbols
+        require(values == sent, '%s drifting burst at %.3f bin decodes %s, sent %s'
+                % (case.name, part.burst.offset, values, sent))
+        require(close == (1 << 30) | (row << 25) | (3 << 23) | len(sent), '%s drifting burst at %.3f bin closes %s'
+                % (case.name, part.burst.offset, hex(close)))
+    for model in models:
+        for part in parts:
+            texts = [text for _, index, text in model.trace if part.enable_op <= index <= part.track_op]
+            opens = [text for text in texts if text.startswith('open row')]
+            refinements = [text.split(' offset')[0] for text in texts if text.startswith('row %d refinement' % row)]
+            require(len(opens) == 1 and opens[0].startswith('open row %d ' % row)
+                    and refinements == ['row %d refinement 1' % row, 'row %d refinement 2' % row],
+                    '%s drifting burst at %.3f bin under %s: %s %s'
+                    % (case.name, part.burst.offset, model.timing.name, opens, refinements))
+
+
 def case_sf9_sweep(channels=4):
     # The five-channel case sends the burst on channel 4
     channel = 2 if channels == 4 else channels - 1
@@ -445,13 +561,17 @@ def case_sf9_sweep(channels=4):
                 'chip grid) with RATE_STEP at one step. Then, on channel 1, a clean SF 9 burst at RATE_STEP 8 (12 '
                 'data symbols, 1.554 bin) and a clean SF 9 burst at RATE_STEP one step whose 48 data symbols all '
                 'wrap within N/8 of the window\'s middle (2.216 bin), both 0.375 of a chip off the grid. Each of the '
-                'three opens at h = 0, with rate 0, and must decode every data symbol and close by MAX_SYMBOLS.'
+                'three opens at h = 0, with rate 0, and must decode every data symbol and close by MAX_SYMBOLS. '
+                'Last, a clean SF 9 burst on channel 0 at RATE_STEP 8 whose carrier starts at -0.136 bin and drifts '
+                'down 8 rate steps a symbol (24 data symbols). It is found from a fresh search base with samples at '
+                'spacing 34, search is paused once it has opened and both refinement jobs are done, and it must '
+                'decode every data symbol and close by MAX_SYMBOLS.'
                 % channel,
                 options='samples at spacing 8 after search is off', channels=channels)
 
     # The burst opens at h = 0, rate 0, and keeps the search's frequency, a multiple of 2^14, so its oscillator
     # phases fall on the sine table's steps. An odd-sample frequency that runs 8 (of 2^24) a pair too fast shows in
-    # the refined bursts after it (test_sf9_sweep_sees_frequency_error).
+    # the long burst after it (SF9_LONG_PHASE).
     case.write(REG_SEARCH, 0x000801)
     case.write(REG_TRACK, track_word(3, 3))
     case.idle(32)
@@ -479,7 +599,7 @@ def case_sf9_sweep(channels=4):
     case.write(REG_CHAN, chan_word(True, 9))
     case.idle(32)
     long_burst = signal.Burst(9, start=170.375, symbols=lcg_symbols(SF9_LONG_SEED, SF9_LONG_SYMBOLS, 9), preamble=6,
-                              offset=-1.47, amplitude=1000)
+                              offset=-1.47, amplitude=1000, phase=SF9_LONG_PHASE)
     case.stream(0, [long_burst])
     case.feed_to_chip(0, int(long_burst.data_start) + 256)
     case.idle(6000)
@@ -516,14 +636,18 @@ def case_sf9_sweep(channels=4):
     step8_burst = long_part(8, lcg_symbols(SF9_STEP8_SEED, SF9_STEP8_SYMBOLS, 9), 1.554)
     mid_burst = long_part(1, mid_wrap_symbols(SF9_MID_SEED, SF9_MID_SYMBOLS, 9), 2.216)
 
+    # A drifting burst at RATE_STEP 8 on channel 0
+    drift_parts = [drift_part(case, 0, DRIFT_STEP8_DOWN, {1: 9})]
+
     def check(models, expected):
-        require(symbol_values(expected, 0) == [long_burst.symbols], '%s long burst decodes %s, sent %s'
-                % (case.name, symbol_values(expected, 0), long_burst.symbols))
-        long_records = records_of(expected, 0)
-        require(long_records[-1][1] >> 30 == 1 and (long_records[-1][1] >> 23) & 3 == 3,
-                '%s long burst close %s' % (case.name, hex(long_records[-1][1])))
+        long_values, long_close = row_bursts(expected, 0)[0]
+        require(long_values == long_burst.symbols, '%s long burst decodes %s, sent %s'
+                % (case.name, long_values, long_burst.symbols))
+        require((long_close >> 23) & 3 == 3, '%s long burst close %s' % (case.name, hex(long_close)))
+        check_drift_parts(case, models, expected, 0, drift_parts, 1)
         for model in models:
-            opens = [text for _, _, text in model.trace if text.startswith('open row 0 ')]
+            opens = [text for _, index, text in model.trace if text.startswith('open row 0 ')
+                     and index < drift_parts[0].enable_op]
             require(len(opens) == 1, '%s long burst opens %s' % (case.name, opens))
             found = [text for _, _, text in model.trace if text.startswith('preamble found: channel 0 ')]
             require(' h 0 ' in found[0], '%s long burst found %s under %s' % (case.name, found[0], model.timing.name))
@@ -826,9 +950,15 @@ def case_sf_change(channels=4):
                 '(reason 1, count 3) is the burst\'s last. Search restarts at SF 8 and opens nothing until a second '
                 'burst, at SF 8, opens the same row. A write that turns channel %d off lands in that row\'s up '
                 'refinement job (about 40%% into the transform in the nominal run), so the row closes when the job '
-                'ends, with reason 1 and count 0, and the refinement\'s result is discarded. The input stops before '
-                'the burst\'s first data window is complete, so under every timing estimate the write lands between '
-                'the open and the first data job and the close record is the same.' % (channel, channel),
+                'ends, with reason 1 and count 0, and the refinement\'s result is discarded. The channel\'s input '
+                'stops before the burst\'s first data window is complete, so under every timing estimate the write '
+                'lands between the open and the first data job and the close record is the same. '
+                'Then two clean bursts on channel 0 with drifting carriers, each from a fresh search base and tracked '
+                'with search paused once it has opened and both refinement jobs are done: SF 8 at RATE_STEP 1 '
+                '(-2.952 bin, drifting up one rate step a symbol, 200 data symbols that all wrap within N/8 of the '
+                'window\'s middle, search at spacing 32) and SF 9 at RATE_STEP 8 (1.943 bin, drifting up 4 rate steps '
+                'a symbol, 40 data symbols, search at spacing 34). Each must decode every data symbol and close by '
+                'MAX_SYMBOLS.' % (channel, channel),
                 channels=channels)
     case.write(REG_SEARCH, SEARCH_RUN_MIN_2)
     case.write(REG_CHAN + channel, chan_word(True, 7))
@@ -877,7 +1007,13 @@ def case_sf_change(channels=4):
     case.read(REG_ROWS)
     case.stimulus.wait(RECORD_WAIT)
 
+    # Drifting bursts on channel 0: 200 SF 8 data symbols, all within N/8 of the window's middle, then SF 9 at
+    # RATE_STEP 8
+    drift_parts = [drift_part(case, 0, DRIFT_SF8_MID, {})]
+    drift_parts.append(drift_part(case, 0, DRIFT_STEP8_UP, {0: 8}))
+
     def check(models, expected):
+        check_drift_parts(case, models, expected, 0, drift_parts, 0)
         words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
         require(len(words) == 5 and words[3] == (1 << 30) | (row << 25) | (1 << 23) | 3
                 and words[4] == (1 << 30) | (row << 25) | (1 << 23),

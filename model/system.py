@@ -95,6 +95,8 @@ class Row:
         # Refinement step (0 data, 1 up job next, 2 down job next) and the start's fraction in eighths
         self.refine = 0
         self.fraction = 0
+        # Set by a completed refinement, for the first data symbol's loop gains
+        self.acquire = False
         # Burst-state word
         self.f_b = 0
         self.r_b = 0
@@ -162,7 +164,7 @@ class SearchChannel:
 
 class Job:
     def __init__(self, kind, channel, window, sf, f0, r, row=None, phase=0, hypothesis=0, down=False,
-                 epoch=0, refine=0, fraction=0):
+                 epoch=0, refine=0, fraction=0, acquire=False):
         self.kind = kind
         self.channel = channel
         self.window = window
@@ -176,6 +178,7 @@ class Job:
         self.epoch = epoch
         self.refine = refine
         self.fraction = fraction
+        self.acquire = acquire
         self.peak = None
         self.issue_time = 0.0
         self.done_time = 0.0
@@ -435,7 +438,7 @@ class Demod:
                     if not row.refine:
                         row.next_start = wrap24(row.next_start + n_points)
                     self.note('row %d window %d dropped (missed)' % (r, window))
-                    job = Job('track', c, window, row.sf, 0, 0, row=r, refine=row.refine)
+                    job = Job('track', c, window, row.sf, 0, 0, row=r, refine=row.refine, acquire=row.acquire)
                     self.at(self.time + T_CORE, self.tracker, job, True)
                     break
                 self.issue_tracked(row)
@@ -478,7 +481,8 @@ class Demod:
         reference = 'down' if row.refine == 2 else 'up'
         f0, r = arith.oscillator_parameters(sf, reference, f_b=row.f_b, r_b=row.r_b, tracked=True)
         window = self.row_window(row)
-        job = Job('track', c, window, sf, f0, r, row=row.index, refine=row.refine, fraction=row.fraction)
+        job = Job('track', c, window, sf, f0, r, row=row.index, refine=row.refine, fraction=row.fraction,
+                  acquire=row.acquire)
         self.note('issue row %d window %d refine %d fraction %d' % (row.index, window, row.refine, row.fraction))
         row.pending = True
         if not row.refine:
@@ -613,13 +617,12 @@ class Demod:
             peak = job.peak
             value = peak.bins[0]
             weak = not peak.above[0]
-            eps = 0 if weak else arith.interpolate(peak.powers[0], peak.left[0], peak.right[0])
+            eps = 0 if weak else self.symbol_eps(peak)
         count_before = row.symbol_count
         row.miss_count = min(row.miss_count + 1, 7) if weak else 0
         row.symbol_count = (row.symbol_count + 1) & 0xFF
-        loop_eps = 0 if arith.mid_wrap(value, row.sf, row.fraction) else eps
-        row.f_b, row.r_b, row.rate_fraction = arith.loop_update(row.f_b, row.r_b, row.rate_fraction, loop_eps,
-                                                                row.sf)
+        row.f_b, row.r_b, row.rate_fraction = self.loop_update(row, None if weak else eps, value, job.acquire)
+        row.acquire = False
         word = ((row.index << 25) | (int(weak) << 24) | (int(missed) << 23) | ((value & 511) << 14)
                 | ((eps & 127) << 7) | (count_before & 127))
         self.note('row %d symbol %d value %d eps %d weak %d missed %d' % (row.index, count_before, value, eps,
@@ -632,6 +635,14 @@ class Demod:
         elif self.max_symbols and row.symbol_count == self.max_symbols:
             reason = REASON_LENGTH
         self.at(self.time + T_CORE, self.tracker_written, row.index, reason)
+
+    @staticmethod
+    def symbol_eps(peak):
+        return arith.interpolate_cross(peak.powers[0], peak.cross_left[0], peak.cross_right[0])
+
+    @staticmethod
+    def loop_update(row, eps, value, first):
+        return arith.loop_update(row.f_b, row.r_b, row.rate_fraction, eps, row.sf, first)
 
     def refine_update(self, row, job, missed):
         """Folds a refinement job's peak into the row. A weak, missed or implausible peak ends the refinement."""
@@ -660,6 +671,7 @@ class Demod:
         row.f_b = wrap24(row.f_b + (shift << (21 - sf)))
         row.next_start = wrap24(row.next_start + (shift >> 3))
         row.fraction = shift & 7
+        row.acquire = True
         self.note('row %d refinement 2 offset %d shift %d' % (row.index, offset, shift))
 
     def tracker_written(self, index, reason):

@@ -20,7 +20,7 @@ rm -rf "$out"
 mkdir -p "$out/old"
 command -v yosys > /dev/null || fail "yosys not found"
 
-modules="fft_engine peak_detector carry_save_tree"
+modules="fft_engine peak_detector carry_save_tree product_sum_csa"
 for module in $modules; do
   git show "$old_commit:rtl/$module.sv" > "$out/old/$module.sv" 2> /dev/null || fail "rtl/$module.sv not found at $old_commit"
   [ -r "$new_dir/$module.sv" ] || fail "$new_dir/$module.sv not found"

@@ -156,6 +156,9 @@ def test_peak_detector_wrap_and_ties():
     assert peak.left[0] == 300 * 300 and peak.right[0] == 200 * 200
     assert peak.left[1] == 100 * 100 and peak.right[1] == 700 * 700
     assert peak.left[2] == 1000 * 1000
+    assert peak.cross_left[0] == 300 * 1000 and peak.cross_right[0] == 200 * 1000
+    assert peak.cross_left[1] == 100 * 1000 and peak.cross_right[1] == 700 * 1000
+    assert peak.cross_left[2] == 1000 * 700
     total = 2 * 1000 ** 2 + 300 ** 2 + 200 ** 2 + 700 ** 2 + 100 ** 2
     assert peak.threshold == (0x50 * (total >> 7)) >> 4
     assert peak.above == [True, True, True]
@@ -172,41 +175,56 @@ def test_interpolation():
     assert arith.interpolate(1000, 990, 0) == -32
 
 
-def test_loop_update():
-    # Inside the dead zone only the rate moves the frequency, whole steps and 1/32 steps alike
-    for eps in (-4, 0, 3):
-        assert arith.loop_update(100, 3, 0, eps, 7) == (100 + (3 << 7), 3, 0)
-        assert arith.loop_update(100, 3, 16, eps, 9) == (100 + (3 << 9) + (16 << 4), 3, 16)
+def test_interpolation_cross():
+    # A tone d bins above bin 20 in a rectangular window reads 64 d, floored and within the reciprocal table's
+    # 1.6%, through zero and out to a half bin
+    n_points = 128
+    for d in np.linspace(-0.49, 0.49, 99):
+        tone = 4000 * np.exp(2j * np.pi * (20 + d) * np.arange(n_points) / n_points + 0.7j)
+        spectrum = np.fft.fft(tone) / 8
+        re = np.round(spectrum.real).astype(np.int64)
+        im = np.round(spectrum.imag).astype(np.int64)
+        peak = arith.peak_detect(re, im, 7, 0x50)
+        assert peak.bins[0] == 20
+        eps = arith.interpolate_cross(peak.powers[0], peak.cross_left[0], peak.cross_right[0])
+        assert abs(eps - max(-32, min(31, 64 * d))) <= 1.5, (d, eps)
+    assert arith.interpolate_cross(1000, 0, 0) == 0
+    assert arith.interpolate_cross(100, 100, 100) == 0
 
-    # Just outside it, the centred error 2 eps + 1 drives both terms. At SF 7 the rate moves by c/4 steps.
-    assert arith.loop_update(0, 0, 0, 4, 7) == (((9 << 10) >> 3) + (9 << 5), 2, 8)
-    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 7)
+
+def test_loop_update():
+    # A weak symbol only adds the rate, whole steps and 1/32 steps alike
+    assert arith.loop_update(100, 3, 0, None, 7, False) == (100 + (3 << 7), 3, 0)
+    assert arith.loop_update(100, 3, 16, None, 9, False) == (100 + (3 << 9) + (16 << 4), 3, 16)
+    assert arith.loop_update(100, 3, 16, None, 9, True) == (100 + (3 << 9) + (16 << 4), 3, 16)
+
+    # Every eps moves the loop, by its centre 2 eps + 1. At SF 7 the rate moves by c/4 steps.
+    assert arith.loop_update(0, 0, 0, 0, 7, False) == (((1 << 10) >> 3) + (8 << 2), 0, 8)
+    assert arith.loop_update(0, 0, 0, 4, 7, False) == (((9 << 10) >> 3) + (9 << 5), 2, 8)
+    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 7, False)
     assert (arith.signed24(r_b), fraction) == (-3, 24)
     assert arith.signed24(f_b) == ((-9 << 10) >> 3) + ((-72) << 2)
 
     # At SF 8 by c/16 steps, at SF 9 by c/16 steps as well (rate gain 1/8 there)
-    assert arith.loop_update(0, 0, 0, 4, 8)[1:] == (0, 18)
-    assert arith.loop_update(0, 0, 0, 4, 9)[1:] == (0, 18)
-    assert arith.loop_update(0, 0, 0, 15, 9)[1:] == (1, 30)
-    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -5, 9)
-    assert (arith.signed24(r_b), fraction) == (-1, 14)
-    f_b, r_b, fraction = arith.loop_update(5, 0, 0, -32, 9)
+    assert arith.loop_update(0, 0, 0, 4, 8, False)[1:] == (0, 18)
+    assert arith.loop_update(0, 0, 0, 4, 9, False)[1:] == (0, 18)
+    assert arith.loop_update(0, 0, 0, 15, 9, False)[1:] == (1, 30)
+    f_b, r_b, fraction = arith.loop_update(5, 0, 0, -32, 9, False)
     assert (arith.signed24(r_b), fraction) == (-4, 2)
     assert arith.signed24(f_b) == 5 + ((-63 << 8) >> 3) - (126 << 4)
 
+    # The first symbol: half the error on frequency, 3/8 of it a symbol on rate (96 c, 24 c and 6 c in 1/32 steps)
+    for sf, change in ((7, 96), (8, 24), (9, 6)):
+        f_b, r_b, fraction = arith.loop_update(0, 0, 0, 10, sf, True)
+        rate = 32 * arith.signed24(r_b) + fraction
+        assert rate == 21 * change
+        assert arith.signed24(f_b) == ((21 << (17 - sf)) >> 1) + (rate << (sf - 5))
+    f_b, r_b, fraction = arith.loop_update(0, 0, 0, -32, 9, True)
+    assert 32 * arith.signed24(r_b) + fraction == -63 * 6
+
     # The fraction carries into r_b, and r_b wraps at 24 bits
-    assert arith.loop_update(0, 0, 28, 4, 9)[1:] == (1, 14)
-    assert arith.loop_update(0, 0xFFFFFF, 31, 4, 8)[1:] == (0, 17)
-
-
-def test_mid_wrap():
-    # Only at a fractional start, and only for values whose top three bits are 011 or 100
-    for sf in (7, 8, 9):
-        n_points = 1 << sf
-        left = [value for value in range(n_points) if arith.mid_wrap(value, sf, 3)]
-        assert left == list(range(3 * n_points // 8, 5 * n_points // 8))
-        assert not any(arith.mid_wrap(value, sf, 0) for value in range(n_points))
-        assert all(arith.mid_wrap(n_points // 2, sf, fraction) for fraction in range(1, 8))
+    assert arith.loop_update(0, 0, 28, 4, 9, False)[1:] == (1, 14)
+    assert arith.loop_update(0, 0xFFFFFF, 31, 4, 8, False)[1:] == (0, 17)
 
 
 # Refinement at burst open
@@ -1228,7 +1246,9 @@ def test_sf9_sweep_sees_frequency_error():
     """sf9_sweep changes a record when the odd-sample frequency gains 8 a pair too many, as with bit 2 of the rate
     stuck at 1 in the oscillator. That error only moves the oscillator's phase index in jobs whose frequency or rate
     lies off multiples of 2^14, so the opening of the run's first burst, whose refinement is dropped, does not show
-    it; the refined bursts after it, opened at rate 0, do."""
+    it. The error is far below an eps step, so it needs a near-tie. The long burst on channel 0 has one at its carrier
+    phase of 7/8 cycle (SF9_LONG_PHASE in the generator): the fault takes its 38th data symbol's eps from -5 to -6,
+    and the loop then carries that into the 40th symbol's eps."""
     def fast_frequency(length, f0, r, phase0=0):
         phase = wrap24(phase0)
         frequency = wrap24(f0)
