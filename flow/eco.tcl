@@ -27,6 +27,23 @@ if {![info exists ::env(ECO_ROUND)]} {
     close $file
     puts "== ECO round $round"
     puts $text
+
+    # The derivative's round 1 at 2dbeb23 stopped in the setup repair with RSZ-0074, a net whose
+    # incremental global route reached one of its four pins, also when the repair ran again in the
+    # same session without buffering. A fresh session of that round that repaired setup by sizing and
+    # pin swaps alone ended without a miss. Such a round runs once more that way, and the setup margin
+    # check still reads what it leaves.
+    if {$failed && [regexp {ERROR RSZ-0074} $text]} {
+      set ::env(ECO_SETUP_SEQUENCE) sizeup,swap
+      set failed [catch {exec openroad -no_init -exit -threads $threads flow/eco.tcl >& $log}]
+      unset ::env(ECO_SETUP_SEQUENCE)
+      set file [open $log]
+      set text [read $file]
+      close $file
+      puts "== ECO round $round again, setup repaired by sizing and pin swaps alone"
+      puts $text
+      puts $summary "round $round ran again with setup repaired by sizing and pin swaps alone (RSZ-0074)"
+    }
     if {$failed} {
       # The round's own stop is in its log, shown above
       if {[regexp -line {^FLOW FAIL: } $text]} {
@@ -461,8 +478,12 @@ foreach controller {u_clock_ctrl_core u_clock_ctrl_smp} {
 # where it is under its margin, to keep the edits small. With a hold margin of zero, an SRAM
 # data pin repaired here still missed by 0.3 ps at sign-off; with 0.03 ns, routing again took one
 # SRAM data pin from 0.030 ns or more to -0.001 ns (release run at c13b64d).
+set setup_sequence {}
+if {[info exists ::env(ECO_SETUP_SEQUENCE)]} {
+  set setup_sequence [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -max_utilization $repair_max_utilization -verbose
+  -max_utilization $repair_max_utilization -verbose {*}$setup_sequence
 set eco_hold_margin 0.06
 if {[sta::worst_slack -min -scene fast] < $eco_hold_margin || [sta::worst_slack -min -scene slow] < $eco_hold_margin} {
   set_parasitics_again "ahead of the hold repair"

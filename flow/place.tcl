@@ -14,8 +14,10 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 check_supplies
 
 # Setup repair with placement parasitics. The clock tree stage repairs again with real clocks;
-# doing it here too shows what the RTL itself leaves, which is what we judge at placement.
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
+# doing it here too shows what the RTL itself leaves, which is what we judge at placement. Release
+# 1.9's cells fill the four-channel core to 65.5% before buffering, and a cap of 70% stopped this
+# repair (RSZ-0025), so the cap is 75%.
+repair_timing -setup -setup_margin 0.05 -max_utilization 75
 
 # Rebuffer chains
 if {$remove_rebuffer_chains} {

@@ -77,11 +77,13 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_min_distance 1.92
 # Release 1.5 lays the four-channel block out in a smaller strip: a 3,462.24 x 865.62 um die
-# (3,442.08 x 842.94 um core, 223 rows), under the 3,000,000 um2 goal, which release 1.3's cells, macros
-# and the spares fill to about 63% at the floorplan (specification, Release 1.5 layout). Other channel
-# counts size the core from the target utilization.
-set core_size [expr {$channels == 4 ? {3442.08 842.94} : {}}]
-set floorplan_utilization [expr {$channels == 4 ? 0.63 : $target_utilization}]
+# (3,442.08 x 842.94 um core, 223 rows), under the 3,000,000 um2 goal (specification, Release 1.5
+# layout). The derivative keeps the outline of its RTL freeze, a 3,931.20 x 982.80 um die (3,911.04 x
+# 960.12 um core, 254 rows), which its die area limit holds (specification, Outline at five channels).
+set core_size [expr {$channels == 4 ? {3442.08 842.94} : {3911.04 960.12}}]
+# Release 1.9's netlist fills the frozen outlines to about 66% (spares included) and 56% at the
+# floorplan (specification, Release 1.5 layout and Outline at five channels)
+set floorplan_utilization [expr {$channels == 4 ? 0.66 : 0.56}]
 
 # Macro slots: column (0 = A from the west) and row (north, south or the central band).
 # The burst state moves into the central band of column A when the fourth column does

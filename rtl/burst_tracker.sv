@@ -13,12 +13,12 @@ module burst_tracker (
   input  logic        track_valid,
   input  logic        track_missed,
   input  logic [1:0]  track_refine,
+  input  logic        track_acquire,
   input  logic [4:0]  track_row,
   input  logic [1:0]  track_sf,
   input  logic [23:0] track_f_b,
   input  logic [23:0] track_r_b,
   input  logic [4:0]  track_rate_fraction,
-  input  logic        track_fractional,
   input  logic [7:0]  track_symbol_count,
   input  logic [2:0]  track_miss_count,
   input  logic        track_closing,
@@ -27,6 +27,8 @@ module burst_tracker (
   input  logic        peak_above,
   input  logic [31:0] left_power,
   input  logic [31:0] right_power,
+  input  logic signed [32:0] cross_numerator,
+  input  logic [33:0] cross_denominator,
   input  logic [2:0]  loss_limit,
   input  logic [7:0]  max_symbols,
   output logic        tracker_request,
@@ -51,13 +53,13 @@ module burst_tracker (
     logic [4:0]  row;
     logic [1:0]  sf;
     logic [1:0]  refine;
+    logic        acquire;
     logic        missed;
     logic        weak_symbol;
     logic        right_larger;
     logic [23:0] f_b;
     logic [23:0] r_b;
     logic [4:0]  rate_fraction;
-    logic        fractional;
     logic [7:0]  count;
     logic [2:0]  miss;
   } symbol_t;
@@ -90,13 +92,13 @@ module burst_tracker (
     incoming.row = track_row;
     incoming.sf = track_sf;
     incoming.refine = track_refine;
+    incoming.acquire = track_acquire;
     incoming.missed = track_missed;
     incoming.weak_symbol = 1'b0;
     incoming.right_larger = 1'b0;
     incoming.f_b = track_f_b;
     incoming.r_b = track_r_b;
     incoming.rate_fraction = track_rate_fraction;
-    incoming.fractional = track_fractional;
     incoming.count = track_symbol_count;
     incoming.miss = track_miss_count;
     marked = symbol[1];
@@ -133,43 +135,25 @@ module burst_tracker (
     return propagate ^ {group_generate[32:0], carry_in};
   endfunction
 
-  logic [33:0]        twice_centre;
-  logic [33:0]        minus_left;
-  logic [33:0]        minus_right;
-  logic [32:0]        majority;
-  logic [33:0]        partial_sum;
-  logic [33:0]        partial_carry;
-  logic [32:0]        numerator_sum;
-  logic [33:0]        denominator_sum;
+  logic [32:0]        power_difference;
   logic signed [32:0] numerator;
   logic signed [33:0] denominator;
   logic               refinement_next;
   logic               refinement_result;
 
-  // The +1 of the numerator's negation is the carry input. The two +1 of the denominator go into the free
-  // carry bit 0 and the carry input.
-  always_comb begin
-    numerator_sum = 33'(prefix_sum({2'b00, right_power}, {2'b11, ~left_power}, 1'b1));
-
-    twice_centre = {1'b0, peak_power, 1'b0};
-    minus_left = {2'b11, ~left_power};
-    minus_right = {2'b11, ~right_power};
-    majority = (twice_centre[32:0] & minus_left[32:0]) | (twice_centre[32:0] & minus_right[32:0])
-             | (minus_left[32:0] & minus_right[32:0]);
-    partial_sum = twice_centre ^ minus_left ^ minus_right;
-    partial_carry = {majority, 1'b1};
-    denominator_sum = prefix_sum(partial_sum, partial_carry, 1'b1);
-  end
+  // A data job divides the peak detector's Cm - Cp by (2 P0 - Cm - Cp) / 2, a refinement job the neighbours'
+  // power difference by P0. The +1 of the negation is the carry input.
+  assign power_difference = 33'(prefix_sum({2'b00, right_power}, {2'b11, ~left_power}, 1'b1));
 
   // The clamp in cycle 7 reads positive and saturated as the stages recompute them from the held peak bundle, not
-  // as they were loaded for its job. The denominator's select is therefore held with the bundle. It follows the
-  // last job that was not missed, because a missed job uses no peak.
+  // as they were loaded for its job. The selects are therefore held with the bundle. They follow the last job that
+  // was not missed, because a missed job uses no peak.
   assign refinement_next = (track_valid && !track_missed) ? (|track_refine) : refinement_result;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      numerator <= numerator_sum;
-      denominator <= refinement_next ? {2'b00, peak_power} : denominator_sum;
+      numerator <= refinement_next ? power_difference : cross_numerator;
+      denominator <= refinement_next ? {2'b00, peak_power} : cross_denominator;
       refinement_result <= refinement_next;
     end
   end
@@ -459,14 +443,15 @@ module burst_tracker (
     end
   end
 
-  // Loop update. eps is floored, so c = 2 eps + 1 is the centred error. eps from -4 to 3 leaves the loop alone, and
-  // so does the eps of a mid-wrap symbol: at a fractional start, a value whose top three bits are 011 or 100. The
-  // rate R is held in 1/32 steps, r_b above the row word's five fraction bits q. With ferr = c << (17 - SF), the
-  // new rate is R + rate_change and the new frequency is f_b + (R << (SF - 5)) + (step << 4), where rate_change
-  // (ferr >> SF at SF 7 and 8, ferr >> (SF - 2) at SF 9, all exact) and step are small multiples of c:
-  //   SF 7: rate_change = 8 c,   step = 10 c
-  //   SF 8: rate_change = 2 c,   step = 5 c
-  //   SF 9: rate_change = 2 c,   step = 4 c
+  // Loop update. eps is floored, so c = 2 eps + 1 is the centred error, and ferr = c << (17 - SF). The rate R is
+  // held in 1/32 steps, r_b above the row word's five fraction bits q. The new rate is R + rate_change and the new
+  // frequency f_b + (R << (SF - 5)) + (step << 4), where rate_change and step are small multiples of c. The first
+  // data symbol after a completed refinement (track_acquire) takes gains of 1/2 on frequency and 3/8 on rate,
+  // because its error is what the burst's own rate has walked the tone since the up refinement, 2 7/8 symbols
+  // earlier. Other symbols take 1/8 on frequency, and on rate 1/32 at SF 7 and 8 and 1/8 at SF 9. A weak or missed symbol only adds the rate:
+  //   SF 7: rate_change = 8 c, step = 10 c; first symbol 96 c, 56 c
+  //   SF 8: rate_change = 2 c, step = 5 c;  first symbol 24 c, 28 c
+  //   SF 9: rate_change = 2 c, step = 4 c;  first symbol 6 c,  14 c
   // f_b + (R << (SF - 5)) does not depend on eps and is summed a byte per cycle ahead of it. Bits 15:4 of each
   // final sum are added in cycle 8, and cycle 9 picks the upper bits from three precomputed values. A refinement
   // job takes eps and the rate as 0 here, which leaves R as it was and f_b for its own step in cycle 9.
@@ -547,46 +532,53 @@ module burst_tracker (
   end
 
   // Cycle 7: eps of the symbol, 0 when weak, the rate change and the frequency step
-  logic signed [5:0] eps_7;
-  logic [2:0]        top_bits_7;
-  logic              mid_wrap_7;
-  logic              dead_zone_7;
-  logic signed [6:0] centred_7;
-  logic signed [5:0] eps_8;
-  logic signed [9:0] rate_change_8;
-  logic signed [10:0] frequency_step_8;
+  logic signed [5:0]  eps_7;
+  logic               first_7;
+  logic signed [6:0]  centred_7;
+  logic signed [5:0]  eps_8;
+  logic signed [13:0] rate_change_8;
+  logic signed [12:0] frequency_step_8;
 
   always_comb begin
     eps_7 = symbol[7].weak_symbol ? 6'sd0 : peak_eps;
-    case (symbol[7].sf)
-      2'd0: top_bits_7 = peak_bin[6:4];
-      2'd1: top_bits_7 = peak_bin[7:5];
-      default: top_bits_7 = peak_bin[8:6];
-    endcase
-    mid_wrap_7 = symbol[7].fractional && (top_bits_7 == 3'b011 || top_bits_7 == 3'b100);
-    dead_zone_7 = (eps_7[5:2] == 4'b0000) || (eps_7[5:2] == 4'b1111) || mid_wrap_7;
+    first_7 = symbol[7].acquire;
     centred_7 = {eps_7, 1'b1};
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_8 <= eps_7;
-      if (dead_zone_7) begin
-        rate_change_8 <= 10'sd0;
-        frequency_step_8 <= 11'sd0;
+      if ((|symbol[7].refine) || symbol[7].weak_symbol) begin
+        rate_change_8 <= 14'sd0;
+        frequency_step_8 <= 13'sd0;
+      end else if (first_7) begin
+        case (symbol[7].sf)
+          2'd0: begin
+            rate_change_8 <= (14'(centred_7) <<< 6) + (14'(centred_7) <<< 5);
+            frequency_step_8 <= (13'(centred_7) <<< 5) + (13'(centred_7) <<< 4) + (13'(centred_7) <<< 3);
+          end
+          2'd1: begin
+            rate_change_8 <= (14'(centred_7) <<< 4) + (14'(centred_7) <<< 3);
+            frequency_step_8 <= (13'(centred_7) <<< 4) + (13'(centred_7) <<< 3) + (13'(centred_7) <<< 2);
+          end
+          default: begin
+            rate_change_8 <= (14'(centred_7) <<< 2) + (14'(centred_7) <<< 1);
+            frequency_step_8 <= (13'(centred_7) <<< 3) + (13'(centred_7) <<< 2) + (13'(centred_7) <<< 1);
+          end
+        endcase
       end else begin
         case (symbol[7].sf)
           2'd0: begin
-            rate_change_8 <= 10'(centred_7) <<< 3;
-            frequency_step_8 <= (11'(centred_7) <<< 3) + (11'(centred_7) <<< 1);
+            rate_change_8 <= 14'(centred_7) <<< 3;
+            frequency_step_8 <= (13'(centred_7) <<< 3) + (13'(centred_7) <<< 1);
           end
           2'd1: begin
-            rate_change_8 <= 10'(centred_7) <<< 1;
-            frequency_step_8 <= (11'(centred_7) <<< 2) + 11'(centred_7);
+            rate_change_8 <= 14'(centred_7) <<< 1;
+            frequency_step_8 <= (13'(centred_7) <<< 2) + 13'(centred_7);
           end
           default: begin
-            rate_change_8 <= 10'(centred_7) <<< 1;
-            frequency_step_8 <= 11'(centred_7) <<< 2;
+            rate_change_8 <= 14'(centred_7) <<< 1;
+            frequency_step_8 <= 13'(centred_7) <<< 2;
           end
         endcase
       end

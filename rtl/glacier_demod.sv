@@ -317,11 +317,11 @@ module glacier_demod #(
   logic [23:0] track_f_b;
   logic [23:0] track_r_b;
   logic [4:0]  track_rate_fraction;
-  logic        track_fractional;
   logic [7:0]  track_symbol_count;
   logic [2:0]  track_miss_count;
   logic        track_closing;
   logic [1:0]  track_refine;
+  logic        track_acquire;
   logic        done_valid;
   logic [4:0]  done_row;
   logic        done_close;
@@ -379,11 +379,11 @@ module glacier_demod #(
     .track_f_b           (track_f_b),
     .track_r_b           (track_r_b),
     .track_rate_fraction (track_rate_fraction),
-    .track_fractional    (track_fractional),
     .track_symbol_count  (track_symbol_count),
     .track_miss_count    (track_miss_count),
     .track_closing       (track_closing),
     .track_refine        (track_refine),
+    .track_acquire       (track_acquire),
     .done_valid          (done_valid),
     .done_row            (done_row),
     .done_close          (done_close),
@@ -503,29 +503,33 @@ module glacier_demod #(
   );
 
   // Peak detector
-  logic [2:0][8:0]  peak_bin;
-  logic [2:0][31:0] peak_power;
-  logic [2:0]       peak_above;
-  logic [2:0][31:0] left_power;
-  logic [2:0][31:0] right_power;
-  logic [39:0]      threshold;
+  logic [2:0][8:0]    peak_bin;
+  logic [2:0][31:0]   peak_power;
+  logic [2:0]         peak_above;
+  logic [2:0][31:0]   left_power;
+  logic [2:0][31:0]   right_power;
+  logic signed [32:0] cross_numerator;
+  logic [33:0]        cross_denominator;
+  logic [39:0]        threshold;
 
   peak_detector u_peak_detector (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .alpha        (alpha),
-    .stream_valid (stream_valid),
-    .stream_index (stream_index),
-    .stream_low   (stream_low),
-    .stream_high  (stream_high),
-    .stream_last  (stream_last),
-    .result_valid (result_valid),
-    .peak_bin     (peak_bin),
-    .peak_power   (peak_power),
-    .peak_above   (peak_above),
-    .left_power   (left_power),
-    .right_power  (right_power),
-    .threshold    (threshold)
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .alpha             (alpha),
+    .stream_valid      (stream_valid),
+    .stream_index      (stream_index),
+    .stream_low        (stream_low),
+    .stream_high       (stream_high),
+    .stream_last       (stream_last),
+    .result_valid      (result_valid),
+    .peak_bin          (peak_bin),
+    .peak_power        (peak_power),
+    .peak_above        (peak_above),
+    .left_power        (left_power),
+    .right_power       (right_power),
+    .cross_numerator   (cross_numerator),
+    .cross_denominator (cross_denominator),
+    .threshold         (threshold)
   );
 
   // Preamble search
@@ -574,16 +578,18 @@ module glacier_demod #(
     .track_f_b          (track_f_b),
     .track_r_b          (track_r_b),
     .track_rate_fraction (track_rate_fraction),
-    .track_fractional    (track_fractional),
     .track_symbol_count (track_symbol_count),
     .track_miss_count   (track_miss_count),
     .track_closing      (track_closing),
     .track_refine       (track_refine),
+    .track_acquire      (track_acquire),
     .peak_bin           (peak_bin[0]),
     .peak_power         (peak_power[0]),
     .peak_above         (peak_above[0]),
     .left_power         (left_power[0]),
     .right_power        (right_power[0]),
+    .cross_numerator    (cross_numerator),
+    .cross_denominator  (cross_denominator),
     .loss_limit         (loss_limit),
     .max_symbols        (max_symbols),
     .tracker_request    (tracker_request),

@@ -1,8 +1,9 @@
 // Peak detector on the last FFT stage. Each stream cycle brings bins k and k + N/2, and three stages later their
 // powers go into a carry-save sum and, one stream each, into two sorted top-three lists that take one candidate
-// bin a cycle together with both its neighbours. After the last bin the lists are merged, the sum becomes the
-// threshold and all results load together with result_valid. The transform size is taken from the index of the
-// last bin.
+// bin a cycle together with both its neighbours' powers. The first slot of each list also keeps the words of its
+// bin and both neighbours. After the last bin the lists are merged, the largest bin's neighbour products pass one
+// product-sum tree, the sum becomes the threshold and all results load together with result_valid. The transform
+// size is taken from the index of the last bin.
 module peak_detector (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,6 +19,8 @@ module peak_detector (
   output logic [2:0]        peak_above,
   output logic [2:0][31:0]  left_power,
   output logic [2:0][31:0]  right_power,
+  output logic signed [32:0] cross_numerator,
+  output logic [33:0]       cross_denominator,
   output logic [39:0]       threshold
 );
 
@@ -138,6 +141,10 @@ module peak_detector (
   logic [1:0][2:0][31:0] slot_left;
   logic [1:0][2:0][31:0] slot_right;
   logic [1:0][2:0]       slot_pending;
+  logic [1:0][31:0]      slot_left_word;
+  logic [1:0][31:0]      slot_word;
+  logic [1:0][31:0]      slot_right_word;
+  logic [1:0]            slot_left_unknown;
 
   // Finish after the last bin: three cycles for the lists to settle, three to drain the high one. drain_n is
   // finish[3:1] inverted in a register of its own, which synthesis does not merge with finish, so the drain
@@ -221,6 +228,29 @@ module peak_detector (
         merge_index <= slot_index[1][2];
       end else begin
         merge_index <= square_index[1];
+      end
+    end
+  end
+
+  // Bin words for the products. Each stream's own words pass through a four-stage history, so that when a bin is
+  // in the power register the words of the bin and its neighbours are in stages 1 to 3. The first words stay for the
+  // right neighbour of the other stream's last bin. The history shifts only while a stream's tags are in flight,
+  // which keeps it aligned through the last bin's decision and leaves its clock gated between transforms.
+  logic [1:0][31:0]      input_word;
+  logic [1:0][3:0][31:0] word_history;
+  logic [1:0][31:0]      first_word;
+  logic                  history_shift;
+
+  assign input_word = {input_high, input_low};
+  assign history_shift = input_valid || (|square_valid) || merge_valid;
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 2; stream++) begin
+      if (history_shift) begin
+        word_history[stream] <= {word_history[stream][2:0], input_word[stream]};
+      end
+      if (input_first) begin
+        first_word[stream] <= input_word[stream];
       end
     end
   end
@@ -408,6 +438,25 @@ module peak_detector (
       end
     end
 
+    // Words only for slot 0. They load one cycle ahead of the slot, on the decision itself, which saves a history
+    // stage. A bin enters a list at its own place and then only moves down, so the overall largest bin is the slot
+    // 0 bin of its own stream's list. Drained bins leave the low words alone, which are read while the high list
+    // drains. A left neighbour in the other stream is resolved after the stream, like the powers.
+    logic        take_words;
+    logic [31:0] right_word;
+
+    assign take_words = next_beats[0] && (stream == 1 || !merge_high);
+    assign right_word = (merge_valid && merge_last) ? first_word[1-stream] : word_history[stream][1];
+
+    always_ff @(posedge clk) begin
+      if (take_words) begin
+        slot_left_word[stream] <= word_history[stream][3];
+        slot_word[stream] <= word_history[stream][2];
+        slot_right_word[stream] <= right_word;
+        slot_left_unknown[stream] <= merge_first;
+      end
+    end
+
     // Insertion: a slot takes the one above it when the candidate beat that, or else the candidate when the
     // candidate beat the slot
     for (genvar i = 0; i < 3; i++) begin : g_slot
@@ -576,6 +625,136 @@ module peak_detector (
     assign left_result[k] = slot_pending[0][k] ? last_power[1] : slot_left[0][k];
   end
 
+  // Neighbour products of the largest bin, Cm = Re(X(k - 1) X(k)*) and Cp = Re(X(k + 1) X(k)*), on one
+  // product-sum tree after the stream. The stream of the largest bin is known from the two slot 0 powers (ties to
+  // the low one), Cm and Cp pass the tree in turn, and each is resolved in the cycle after its tree stage.
+  //   finish[1]  winner
+  //   finish[2]  operands of Cm
+  //   finish[3]  operands of Cp, tree stage of Cm
+  //   finish[4]  tree stage of Cp, Cm resolved
+  //   finish[5]  Cp resolved
+  //   finish[6]  numerator and denominator with the results
+
+  // Radix-4 Booth digits {negative, two, one}
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value);
+    logic [16:0] extended;
+    logic        one;
+    logic        two;
+    extended = {value, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      one = extended[2*j+1] ^ extended[2*j];
+      two = extended[2*j+:3] == 3'b100 || extended[2*j+:3] == 3'b011;
+      booth_digits[j] = {extended[2*j+2] && (one || two), two, one};
+    end
+  endfunction
+
+  // Parallel-prefix adder. A ripple carry over this width does not fit the cycle.
+  function automatic logic [34:0] prefix_sum(input logic [34:0] a, input logic [34:0] b, input logic carry_in);
+    logic [34:0] propagate;
+    logic [34:0] group_generate;
+    logic [34:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = (a & b) | {34'd0, propagate[0] & carry_in};
+    group_propagate = propagate;
+    for (int distance = 1; distance < 35; distance = 2 * distance) begin
+      group_generate = group_generate | (group_propagate & (group_generate << distance));
+      group_propagate = group_propagate & ((group_propagate << distance) | ((35'd1 << distance) - 35'd1));
+    end
+    return propagate ^ {group_generate[33:0], carry_in};
+  endfunction
+
+  logic winner_high;
+
+  always_ff @(posedge clk) begin
+    if (finish[1]) begin
+      winner_high <= slot_power[1][0] > slot_power[0][0];
+    end
+  end
+
+  logic [31:0]         winner_word;
+  logic [31:0]         winner_left;
+  logic [31:0]         winner_right;
+  logic [31:0]         multiplicand;
+  logic [1:0][7:0][2:0] digits;
+  logic [31:0]         tree_sum_next;
+  logic [31:0]         tree_carry_next;
+  logic [31:0]         tree_sum;
+  logic [31:0]         tree_carry;
+  logic [31:0]         product;
+  logic [31:0]         left_product;
+  logic [31:0]         right_product;
+
+  // The input registers still hold both streams' last bins, the left neighbours of bins N/2 and 0
+  always_comb begin
+    if (winner_high) begin
+      winner_word = slot_word[1];
+      winner_left = slot_left_unknown[1] ? input_low : slot_left_word[1];
+      winner_right = slot_right_word[1];
+    end else begin
+      winner_word = slot_word[0];
+      winner_left = slot_left_unknown[0] ? input_high : slot_left_word[0];
+      winner_right = slot_right_word[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish[2]) begin
+      multiplicand <= winner_word;
+    end
+    if (finish[2] || finish[3]) begin
+      digits <= finish[2] ? {booth_digits(winner_left[31:16]), booth_digits(winner_left[15:0])}
+                          : {booth_digits(winner_right[31:16]), booth_digits(winner_right[15:0])};
+    end
+  end
+
+  product_sum_csa u_product (
+    .x0                 (multiplicand[31:16]),
+    .x0_inverted        (~multiplicand[31:16]),
+    .y0_digits          (digits[1]),
+    .y0_digits_inverted (~digits[1]),
+    .x1                 (multiplicand[15:0]),
+    .x1_inverted        (~multiplicand[15:0]),
+    .y1_digits          (digits[0]),
+    .y1_digits_inverted (~digits[0]),
+    .sum                (tree_sum_next),
+    .carry              (tree_carry_next)
+  );
+
+  assign product = 32'(prefix_sum({3'd0, tree_sum}, {3'd0, tree_carry}, 1'b0));
+
+  always_ff @(posedge clk) begin
+    if (finish[3] || finish[4]) begin
+      tree_sum <= tree_sum_next;
+      tree_carry <= tree_carry_next;
+    end
+    if (finish[4]) begin
+      left_product <= product;
+    end
+    if (finish[5]) begin
+      right_product <= product;
+    end
+  end
+
+  // num = Cm - Cp and den = (2 P0 - Cm - Cp) >> 1, with P0 from the low list, which holds the largest bin from
+  // the first drain cycle on. The two +1 of the negations in den go into the free bit 0 of the carry row and the
+  // carry input.
+  logic [34:0]        denominator_rows [3];
+  logic [34:0]        denominator_sum;
+  logic [34:0]        denominator_carry;
+  logic signed [32:0] numerator_result;
+  logic [33:0]        denominator_result;
+
+  assign denominator_rows[0] = {2'd0, slot_power[0][0], 1'b0};
+  assign denominator_rows[1] = ~{{3{left_product[31]}}, left_product};
+  assign denominator_rows[2] = ~{{3{right_product[31]}}, right_product};
+  assign denominator_sum = denominator_rows[0] ^ denominator_rows[1] ^ denominator_rows[2];
+  assign denominator_carry = {(denominator_rows[0][33:0] & denominator_rows[1][33:0])
+                              | (denominator_rows[0][33:0] & denominator_rows[2][33:0])
+                              | (denominator_rows[1][33:0] & denominator_rows[2][33:0]), 1'b1};
+  assign numerator_result = 33'(prefix_sum({{3{left_product[31]}}, left_product},
+                                           ~{{3{right_product[31]}}, right_product}, 1'b1));
+  assign denominator_result = 34'(prefix_sum(denominator_sum, denominator_carry, 1'b1) >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -584,6 +763,8 @@ module peak_detector (
       peak_above <= '0;
       left_power <= '0;
       right_power <= '0;
+      cross_numerator <= '0;
+      cross_denominator <= '0;
       threshold <= '0;
     end else begin
       result_valid <= finish[6];
@@ -593,6 +774,8 @@ module peak_detector (
         peak_above <= above_result;
         left_power <= left_result;
         right_power <= slot_right[0];
+        cross_numerator <= numerator_result;
+        cross_denominator <= denominator_result;
         threshold <= {2'd0, level};
       end
     end

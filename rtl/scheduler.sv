@@ -54,11 +54,11 @@ module scheduler #(
   output logic [23:0]                   track_f_b,
   output logic [23:0]                   track_r_b,
   output logic [4:0]                    track_rate_fraction,
-  output logic                          track_fractional,
   output logic [7:0]                    track_symbol_count,
   output logic [2:0]                    track_miss_count,
   output logic                          track_closing,
   output logic [1:0]                    track_refine,
+  output logic                          track_acquire,
   input  logic                          done_valid,
   input  logic [4:0]                    done_row,
   input  logic                          done_close,
@@ -182,6 +182,7 @@ module scheduler #(
   logic [ROWS-1:0][1:0]   row_sf;
   logic [ROWS-1:0][1:0]   row_refine;
   logic [ROWS-1:0][2:0]   row_fraction;
+  logic [ROWS-1:0]        row_acquire;
   logic [ROWS-1:0]        row_up_early;
   logic [ROWS-1:0]        row_down_early;
 
@@ -298,6 +299,7 @@ module scheduler #(
   logic        tracker_closing;
   logic        job_tracked;
   logic        job_overrun;
+  logic        job_acquire;
   logic        job_cancelled;
   logic [4:0]  job_row;
   logic        job_down;
@@ -410,6 +412,7 @@ module scheduler #(
       job_f0 <= 24'd0;
       job_r <= 24'd0;
       job_refine <= 2'd0;
+      job_acquire <= 1'b0;
       job_fraction <= 3'd0;
       last_row <= 5'(ROWS - 1);
       last_channel <= 3'(CHANNELS - 1);
@@ -440,6 +443,7 @@ module scheduler #(
             job_window <= row_window[job_row[ROW_BITS-1:0]];
             job_sf <= row_sf[job_row];
             job_refine <= row_refine[job_row];
+            job_acquire <= row_acquire[job_row[ROW_BITS-1:0]];
             job_fraction <= row_fraction[job_row];
             job_down <= 1'b0;
             job_state <= S_READ;
@@ -447,6 +451,7 @@ module scheduler #(
             job_window <= selected_search_next;
             job_sf <= channel_sf[job_channel];
             job_refine <= 2'd0;
+            job_acquire <= 1'b0;
             job_fraction <= 3'd0;
             job_phase <= search_next_phase[job_channel[CHANNEL_BITS-1:0]];
             job_down <= (search_next_job[job_channel] >= 3'd3);
@@ -638,13 +643,13 @@ module scheduler #(
   assign track_f_b = job_f_b;
   assign track_r_b = job_r_b;
   assign track_rate_fraction = job_rate_fraction;
-  assign track_fractional = |job_fraction;
   assign track_symbol_count = job_symbol_count;
   assign track_miss_count = job_miss_count;
   // The tracker reads the closing bit only at its write-back decision, while it is busy, so it gets the copy frozen
   // at track_valid straight from the flop. The live bit would put a row mux in front of the burst-state port.
   assign track_closing = tracker_closing;
   assign track_refine = job_refine;
+  assign track_acquire = job_acquire;
 
   assign search_result_valid = result_valid & ~job_tracked & ~job_cancelled & ~restart_now[job_channel[CHANNEL_BITS-1:0]];
   assign search_down = job_down;
@@ -990,6 +995,7 @@ module scheduler #(
       row_sf <= '0;
       row_refine <= '0;
       row_fraction <= '0;
+      row_acquire <= '0;
       row_up_early <= '0;
       row_down_early <= '0;
     end else begin
@@ -1006,6 +1012,13 @@ module scheduler #(
         if (refine_hit[r] && done_shift_valid) begin
           row_fraction[r] <= done_shift[2:0];
         end
+
+        // A completed refinement marks the row for the first data symbol's loop gains
+        if (refine_hit[r] && done_shift_valid) begin
+          row_acquire[r] <= 1'b1;
+        end else if (done_hit[r] && job_refine == 2'd0) begin
+          row_acquire[r] <= 1'b0;
+        end
         if (open_hit[r]) begin
           row_count[r] <= 8'd0;
           row_window[r] <= open_window;
@@ -1013,6 +1026,7 @@ module scheduler #(
           row_nu2[r] <= open_nu2;
           row_refine[r] <= 2'd1;
           row_fraction[r] <= 3'd0;
+          row_acquire[r] <= 1'b0;
           row_up_early[r] <= open_up_early;
           row_down_early[r] <= open_down_early;
         end

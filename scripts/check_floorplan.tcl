@@ -51,7 +51,7 @@ set spare_utilization [expr {($used + $spare_area) / $core_area}]
 puts [format "Utilization at the floorplan %.2f%% without spares, %.2f%% with %.0f um2 of spare islands" \
   [expr {100 * $utilization}] [expr {100 * $spare_utilization}] $spare_area]
 # The specification's figure for each configuration (Release 1.5 layout, Outline)
-set specified_utilization [dict create 4 0.63 5 0.53]
+set specified_utilization [dict create 4 0.66 5 0.56]
 if {![dict exists $specified_utilization $channels]} {
   miss "settings: no specified utilization for CHANNELS = $channels"
 } elseif {$floorplan_utilization != [dict get $specified_utilization $channels]} {
