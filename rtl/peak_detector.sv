@@ -245,13 +245,12 @@ module peak_detector (
   assign history_shift = input_valid || (|square_valid) || merge_valid;
 
   always_ff @(posedge clk) begin
-    for (int stream = 0; stream < 2; stream++) begin
-      if (history_shift) begin
-        word_history[stream] <= {word_history[stream][2:0], input_word[stream]};
-      end
-      if (input_first) begin
-        first_word[stream] <= input_word[stream];
-      end
+    if (history_shift) begin
+      word_history[0] <= {word_history[0][2:0], input_word[0]};
+      word_history[1] <= {word_history[1][2:0], input_word[1]};
+    end
+    if (input_first) begin
+      first_word <= input_word;
     end
   end
 
