@@ -8,23 +8,26 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.8 is the current release of the four-channel block. It opens each burst at the centre rate hypothesis
-and raises the tracking loop's rate gain at SF 9 (specification, Changes since release 1.0), so its netlist is new,
-and it is laid out again in release 1.5's outline. The ports, their order and edges, the pin positions, the supply
-straps and the spare islands are those of release 1.5, and the record format, the registers and the interface's
-timing are unchanged. The scan chain order, the clock tree, the timing figures and the views are new, so the chip
-must take all of the views again. A burst's records can differ from release 1.7's in eps from its first data symbol
-on, and in value where release 1.7 lost track; SEARCH.RATE_STEP keeps its meaning, but a burst that every hypothesis
-finds now opens at rate 0 rather than at -RATE_STEP. Sign-off ended SIGNOFF OPEN with the mutant check open on its
-row, and every check of the project passes (README, Release 1.8), so it is not signed off. Its views are in
-``build/views/`` of a ``make signoff THREADS=8`` build of commit 2dbeb23. Power at the workload is 45.06 mW with
-17.59 mW in the clock network, clk_core's insertion is 2.446 ns with 0.363 ns of skew and clk_smp's 1.891 ns with
-0.283 ns, setup +0.156 ns and hold +0.059 ns (release 1.8 run at 2dbeb23). The clock and port budget sections below
+Release 1.9 is the current release of both configurations. It takes the tracking loop's error from the peak bin's
+neighbour products and gives the first data symbol after the refinement the gains that take a burst's own rate
+(specification, Changes since release 1.0), so its netlist is new, and both configurations are laid out again in their
+outlines, the four-channel block in release 1.5's and the derivative in release 1.4's. The ports, their order and
+edges, the pin positions, the supply straps and the four-channel block's spare islands are unchanged, and so are the
+record format, the registers and the interface's timing. The scan chain order, the clock tree, the timing figures and
+the views are new, so the chip must take all of the views again. A burst's records differ from release 1.8's in eps
+from its first data symbol on, and in value where release 1.8 lost track. SEARCH.RATE_STEP keeps its meaning; the loop
+follows a burst whose own rate lies anywhere in the hypotheses' span for RATE_STEP up to 8 at SF 9, 32 at SF 8 and 128
+at SF 7 (specification, Known limitations, Long bursts). Neither configuration is signed off: the four-channel block's
+sign-off ended SIGNOFF FAIL on one goal, the clock network's power (18.341 mW against at most 18 mW), with the mutant
+check open on its row, and the derivative's sign-off was still running at this record (README, Release 1.9). Its views
+are in ``build/views/`` of a ``make signoff THREADS=8`` build of commit 7dcfef9, the derivative's in
+``build/glacier_demod_5ch/views/`` of a ``make signoff_5ch THREADS=6`` build of the same commit; b89d6bc has the same
+logic with a text change for Icarus. Power at the workload is 46.08 mW with 18.341 mW in the clock network, setup
++0.128 ns and hold +0.060 ns at four channels (release 1.9 run at 7dcfef9). The clock and port budget sections below
 still give earlier releases' figures where they name them.
 
-The five-channel derivative's release 1.8 RTL is in the tree, but its release 1.8 layout stopped in the ECO stage
-(README, Release 1.8), so the derivative's current release stays 1.7, built by 191ca61 (Five-channel derivative
-below).
+Release 1.8 had the opening at the centre rate hypothesis and the SF 9 rate gain of 1/8, four channels only, built
+from commit 2dbeb23; the derivative's release 1.8 layout stopped in its ECO stage.
 
 Release 1.7 had release 1.5's outline with the loop that holds the rate in 1/32 steps and leaves mid-wrap symbols
 out, built from commit 191ca61 in both configurations.
@@ -44,8 +47,8 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
-floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.8 run at 2dbeb23 placed them
-the same. The scan chains are release 1.8's. The power and clock figures come
+floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.9 run at 7dcfef9 placed them
+the same. The scan chains are release 1.9's. The power and clock figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
@@ -353,25 +356,25 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
    * - Chains
      - Domain
      - Flops each
-   * - 0 and 3
+   * - 0, 1, 2, 4 and 5
      - clk_core
-     - 1,436
-   * - 1, 2, 4 and 5
+     - 1,347
+   * - 3 and 6
      - clk_core
-     - 1,437
-   * - 6
-     - clk_smp
-     - 1,006
+     - 1,348
    * - 7
      - clk_smp
-     - 1,007
+     - 2,013
 
-These are the chains of release 1.8, 10,633 scan flops in all, from the scan stage of the release 1.8 run at
-2dbeb23 (the derivative's are release 1.7's, below). At 25 MHz a full load of the longest chain takes 1,437 clk_scan cycles, 57.48 us. The 82 flops of the
+These are the chains of release 1.9, 11,444 scan flops in all, from the scan stage of the release 1.9 run at
+7dcfef9 (the derivative's are below). Release 1.9's peak detector adds clk_core flops, so clk_smp's share of the
+scan flops fell to 0.176. clk_smp gets the whole number of the eight chains nearest to eight times its share, and
+1.41 rounds to one chain instead of two. The longest chain is now the clk_smp one, and a full load of it takes 2,013 clk_scan cycles at 25 MHz,
+80.52 us, against 57.48 us in release 1.8. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
-simulation (``make scan_shift``) on all eight chains, and its result for release 1.8 is given in the README.
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.9 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be

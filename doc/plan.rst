@@ -174,8 +174,10 @@ then down-chirp reference at h = 0, -1, +1. A dropped window drops all six and m
 comes first so that a preamble that it finds opens its burst at rate 0 (Preamble search, Open).
 
 Tracked jobs. Row r (channel ``r / 4``) holds in flops: valid, pending, closing, close-pending, next start sample
-(24 bits), SF, the opening frequency ``nu2`` (10 bits), the refinement step (2 bits) and the start fraction (3 bits,
-eighths of a sample). A valid, not pending, not closing row whose window is ready gets a job. At issue the
+(24 bits), SF, the opening frequency ``nu2`` (10 bits), the refinement step (2 bits), the start fraction (3 bits,
+eighths of a sample) and the first-symbol flag, which an accepted down refinement sets and the row's next data job
+carries to the tracker (Burst tracker). A valid, not pending, not closing row whose window is ready gets a job. At
+issue the
 scheduler reads the row from burst state for the frequency and rate, sets pending and advances the next start by
 N. A dropped tracked window is not lost. It goes to the tracker as a missed symbol (see Burst tracker), and the
 tracker writes back and clears pending.
@@ -336,8 +338,18 @@ The threshold is::
 
 A bin is above threshold when ``P > thr``. This is the periodogram peak search with a threshold set for a fixed
 false-alarm rate (Neyman-Pearson) of "Detector de señales satelitales en VHDL" (section on the detection model).
-The result (three bins with powers, above-threshold flags, the largest bin's neighbours, and thr) is ready a fixed
-number of cycles after the last bin streams, and that cycle is cycle 0 of the tracker's table.
+
+For the tracker's eps the detector also forms the real parts of the largest bin k's products with its neighbours,
+``Cm = Re(X(k-1) X(k)*)`` and ``Cp = Re(X(k+1) X(k)*)``, each re x re + im x im of the two bins' 16-bit parts
+taken modulo 2^32 as a signed number, with the neighbours wrapping as above. The first slot of each list keeps the
+words of its bin and of both neighbours, because a bin that leaves the first slot never returns to it and the
+largest bin always ends in the first slot of its own stream's list. After the last bin one product-sum tree forms
+Cm and then Cp of the winner, and the result carries ``num = Cm - Cp`` and ``den = (2 P0 - Cm - Cp) >> 1`` for the
+tracker (Burst tracker). The words shift through a four-stage history per stream only while a stream's bins are in
+flight, so their clocks are gated between transforms like the rest of the stream pipeline.
+
+The result (three bins with powers, above-threshold flags, the largest bin's neighbour powers, num and den, and thr)
+is ready a fixed number of cycles after the last bin streams, and that cycle is cycle 0 of the tracker's table.
 
 Threshold at reset
 ~~~~~~~~~~~~~~~~~~
@@ -612,65 +624,82 @@ hypothesis a few rate steps off a burst's own rate still finds its preamble: at 
 bin a symbol (Rate resolution), so even eight steps smear a window's peak by only 1/8 bin. All three hypotheses
 then find the preamble in the same window, and since the window's down jobs run h = 0 first (Scheduler), the
 burst opens at rate 0, the centre of the span from -RATE_STEP to +RATE_STEP. Only a burst that the centre
-hypothesis misses opens at -RATE_STEP or +RATE_STEP. The tracking loop takes the rate on from there (Burst
-tracker).
+hypothesis misses opens at -RATE_STEP or +RATE_STEP. The opening rate is therefore a start and not a
+measurement. The first data symbol after the refinement measures how far the burst's own rate lies from it, and the
+loop follows from there (Burst tracker).
 
 Burst tracker
 -------------
 
-Parabolic interpolation on the largest bin k (power P0, neighbours Pm = P(k-1), Pp = P(k+1))::
+eps is the tone's offset from the largest bin k in 1/64 bin. It comes from the real parts of the neighbours'
+products with bin k, from which the peak detector forms num and den with the peak (Peak detector)::
 
-    num = Pp - Pm                         (signed)
-    den = 2*P0 - Pm - Pp                  (eps = 0 when den <= 0)
+    Cm  = Re(X(k-1) X(k)*),  Cp = Re(X(k+1) X(k)*)     (32-bit signed)
+    num = Cm - Cp                         (signed)
+    den = (2*P0 - Cm - Cp) >> 1           (eps = 0 when den <= 0)
     e   = position of den's leading one
     idx = the 6 bits below it
     R[idx] = floor(2^20 / (64 + idx))
     eps = clamp((num * R[idx]) >>> (9 + e), -32, 31)     (in 1/64 bin)
 
+For a tone d bins above bin k in the transform's rectangular window, Cm / P0 = d / (1 + d) and Cp / P0 =
+-d / (1 - d), so num / (2 den) = d, and eps is 64 d floored, within the reciprocal table's 1.6%. The estimate is
+linear through zero. Parabolic interpolation on the three powers, which releases 1.0 to 1.8 used, moves by only
+about d^3 near zero (0.007 bin at d = 0.19), so the loop saw an error only from about 0.3 bin on. The products also
+keep the reading of a mid-wrap symbol, one whose chirp wraps within N/8 of the window's middle. At a fractional start the replay's linear interpolation dips the gain and
+bends the phase near the band edges, which lie at the symbol's wrap, and when the wrap falls near the middle of the
+window the dip adds the same amount to both neighbours of the peak with the sign opposite to bin k. That turned the
+power difference Pp - Pm against the error at start fractions of 3/8 to 5/8, but it cancels in Cm - Cp.
+
 The symbol value is k. When P0 is not above threshold the symbol is weak, eps counts as 0 and the miss count goes
 up. Otherwise the miss count is cleared. The loop holds the rate in 1/32 steps: r_b is its whole part and q, the
 row word's five fraction bits, the rest, so rate = 32 r_b + q. The update is 24-bit in f_b and r_b and wraps::
 
-    ferr = 0                          when -4 <= eps <= 3, or when the symbol is mid-wrap
-    ferr = (2*eps + 1) << (17 - SF)   otherwise
-    rate' = rate + (ferr >> G, cut toward zero)         (in 1/32 steps; G = SF at SF 7 and 8, SF - 2 at SF 9)
+    ferr  = 0                         for a weak or missed symbol
+    ferr  = (2*eps + 1) << (17 - SF)  otherwise
+    rate' = rate + (A * ferr >> SF)           (in 1/32 steps)
     r_b'  = rate' >>> 5,  q' = rate' mod 32
-    f_b'  = f_b + (ferr >>> 3) + (rate' << (SF - 5))
+    f_b'  = f_b + (ferr >>> F) + (rate' << (SF - 5))
 
-A symbol is mid-wrap when the burst's start fraction is not 0 and the three top bits of its value k are 011 or 100,
-that is when its chirp wraps within N/8 of the window's middle. Its record keeps the eps it measured.
+.. list-table::
+   :header-rows: 1
 
-f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units, and the loop's gains are 1/8 on frequency, and
-on rate 1/32 at SF 7 and 8 and 1/8 at SF 9. eps is floored, so 2 eps + 1 is its centre. The rate change is
-8 (2 eps + 1), 2 (2 eps + 1) and 2 (2 eps + 1) at SF 7, 8 and 9, in 1/32 steps, so the cut never acts.
+   * - Symbol
+     - A (rate)
+     - F (frequency)
+     - Gains on rate and frequency
+   * - First data symbol after a completed refinement
+     - 12
+     - 1
+     - 3/8 a symbol, 1/2
+   * - Any other, SF 7 and 8
+     - 1
+     - 3
+     - 1/32, 1/8
+   * - Any other, SF 9
+     - 4
+     - 3
+     - 1/8, 1/8
 
-The dead zone and the low gains are there because eps of a data symbol is a poor error signal near zero. Parabolic
-interpolation on power moves by only about d^3 bin for a tone d bins off its bin in a rectangular window (0.007 bin
-at d = 0.19), so within about a quarter of a bin eps hardly follows the frequency error. At the same time the
-replay's interpolation at a fractional start gives each data symbol a bias of a few 1/64 bin that depends on its
-value. A loop that acts on every small eps turns that bias into a drift. Take the back_to_back run's long burst, a
-clean SF 7 burst starting 0.375 of a chip off the grid with an offset of -0.7 bin. Under gains of 1/2 and 1/8
-without a dead zone, it reads eps = -1 for its first six data symbols while its rate walks from -1 to -13 steps
-and its frequency moves by 0.19 bin, and from data symbol 12 on every symbol decodes one bin high. With the dead
-zone the loop leaves such a burst at the refinement's estimate, and acts once eps passes 4/64 bin, which happens
-from about 0.3 bin of error or under a real drift.
+f_b counts 2^(24-SF) to the bin, so ferr is the error in f_b's units. eps is floored, so 2 eps + 1 is its centre.
+Every shift is exact: the rate change is 96 c, 24 c and 6 c at SF 7, 8 and 9 on the first symbol and 8 c, 2 c and 2 c
+after it, in 1/32 steps, with c = 2 eps + 1.
 
-The rate fraction, the mid-wrap rule and the larger rate gain at SF 9 are there for a burst whose own rate differs
-from the one it opened at, which at SF 9 walks its tone by 1/64 bin a symbol for each step. A clean burst opens at
-rate 0 (Preamble search, Open), so this is a drifting burst, or one that only an outer hypothesis found. The loop
-sees such a walk only from about 0.3 bin of error on, and has until half a bin to turn it: after that the peak
-moves to the neighbouring bin, the symbol decodes one bin high, and eps, measured from that bin, drives the loop
-further the wrong way. A burst k steps off crosses those 0.2 bin in about 13/k symbols, and its readings there, of
-about 4 to 20 (1/64 bin), move the rate by about eps/8 step each at a gain of 1/8, four times as far as at 1/32. At
-SF 7 and 8 a step moves a tone 16 and 4 times less far, and the rate gain stays 1/32. Held in 1/32 steps, the rate
-keeps each reading's share. At a fractional start the replay's linear interpolation bends the chirp's phase and
-gain near the band edges, which lie at the wrap. When the wrap falls near the middle of the window, at start
-fractions of 3/8 to 5/8 that bend turns eps against the error at every error the model traced (means of 1/64 to
-7/64 bin the wrong way, run record of release 1.8), at 2/8 and 6/8 it leaves eps weak and mixed, and at 1/8 and
-7/8 eps follows the error. The loop leaves all such symbols out at any fraction other than 0. A burst whose data
-all wrap near the middle gives the loop no error signal, and keeps the rate it opened at (Known limitations, Long
-bursts). ``tests/model/long_sweep.py`` (``make sweep_long``)
-runs long bursts with the present opening and loop and with release 1.7's.
+The first symbol's gains take the burst's own rate. A burst opens at the rate of the hypothesis that asked first,
+which is 0 for any burst that the centre hypothesis finds (Preamble search, Open), and refinement step 1 measures
+its frequency on the middle of the last up-chirp, 2 7/8 symbols before the middle of the first data symbol. A burst
+whose own rate lies d steps off its opening rate has walked its tone by 2 7/8 d N^2 / 2^24 bin by then (Rate
+resolution), and that is the first symbol's error, so 3/8 of it a symbol is its rate within 8%. At SF 9 and RATE_STEP
+8 a burst at the rate of an outer hypothesis has moved 0.36 bin, still inside its bin, and each further symbol at
+the old rate adds 1/8 bin. The ordinary gains alone decode the reported bursts, but they lose such walks at SF 7
+and 8, where their rate gain is 1/32 (run record of release 1.9). The scheduler marks a row for these gains when its
+down refinement is accepted, and the mark goes with the row's next data job (track_acquire) and is cleared when that job is done. A
+burst whose refinement ended early keeps the search's frequency, up to half a bin off without any rate, and its
+first symbol takes the ordinary gains: the first symbol's gains would read that offset as a rate. The ordinary
+gains then hold the rate that the first symbol found and follow any error left. The rate gain is 1/8 at SF 9, where a
+rate step moves a tone furthest, and 1/32 at SF 7 and 8. Held in 1/32 steps, the rate keeps each reading's share. A
+tracked job's oscillator dechirps at r_b, the whole part. ``tests/model/long_sweep.py`` (``make sweep_long``) runs
+long bursts with the present opening and loop and with those of releases 1.7 and 1.8.
 
 A missed symbol (its window was dropped) takes eps = 0, counts as weak, and gives value 0 with the missed flag.
 The symbol count goes up by one for each symbol. The tracker closes the burst when the miss count reaches
@@ -695,7 +724,7 @@ Cycle table, counted from cycle 0 (peak result ready):
    * - 6
      - shift and clamp, eps
    * - 7
-     - dead zone and mid-wrap, ferr, rate change
+     - ferr, rate change and frequency step (first-symbol gains when marked)
    * - 8
      - f_b', counts, close decision
    * - 9
@@ -1125,6 +1154,16 @@ new layout of it with the clock and register power changes below. The hand-off's
        gain at SF 9 is 1/8 (Burst tracker), because long SF 8 and 9 bursts that opened off their own rate lost
        track. A burst's r_b and, from its first data symbol on, its eps and values can differ from release
        1.7's; MERGED counts the same duplicates.
+   * - 1.9
+     - none (in the tree)
+     - peak_detector, burst_tracker, scheduler, glacier_demod, both configurations
+     - Tracking. eps comes from the neighbours' products with the peak bin instead of parabolic interpolation on
+       the powers, the loop acts on every eps (no dead zone, no mid-wrap rule), and the first data symbol after
+       a completed refinement takes gains of 1/2 and 3/8 (Burst tracker), because long SF 8 and 9 bursts whose
+       own rate lay between the hypotheses, or whose data all wrapped near the middle of the window, lost track.
+       The peak detector gains one product-sum tree and the bin words of its first slots, and the scheduler one
+       flag per row. Every data symbol's eps differs from release 1.8's, and so can the values of a burst that
+       release 1.8 lost.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -1739,14 +1778,21 @@ high. Four times that is 3,462.48 um, and the core width of 3,442.32 um is half 
 Release 1.3's floorplan counts 1,148,767 um2 of standard cells (62,183 cells, scan flops included) and 658,436 um2
 of macros (the four-channel floorplan of the release 1.4 run at 049b350, which synthesizes release 1.3's netlist
 byte for byte). Over the new core that is 62.29%. The spare islands add 22,159 um2 (Spare cells, below), 0.76%
-of the core, so the floorplan carries 63.05%. The floorplan check holds 63% within one point, and the
-derivative keeps its 53%.
+of the core, so the floorplan carries 63.05%.
+
+Release 1.9 adds the peak detector's neighbour products (Peak detector), about 92,000 um2 of cells, in the same
+outline. Its netlist puts 1,242,000 um2 of standard cells (67,031 cells) at the floorplan, 65.47% of the core and
+66.24% with the spares (floorplan stage and ``make check_floorplan`` of the release 1.9 run at 7dcfef9), so the
+floorplan check holds 66% within one point from release 1.9 on (63% before). The cells then fill 56.8% of the free
+rows before placement adds its buffers, and the placement stage's setup repair
+may fill the core to 75% (70% before).
 
 The cells lose more room than the core does. Without the macros, their keep-outs and the channels, 2,186,615 um2
 of rows remain (2,641,208 um2 in release 1.3), and the cells fill 52.5% of them before placement adds its buffers
 (43.5% in release 1.3). The global placer pads every cell by a site on each side, about a fifth of the mean cell
 width of 4.89 um, which brings the cells to about 63% of the rows, above release 1.3's density target of 0.62. The
-target is raised to 0.70 for this outline, which still spreads the cells nearly evenly.
+target is raised to 0.70 for this outline, which still spreads the cells nearly evenly. Release 1.9's cells, at
+56.8% of the rows, come to about 68% with the padding, still under the target.
 
 Macros
 ~~~~~~
@@ -2088,9 +2134,10 @@ register bits that scale are these:
      - 350
    * - Scheduler, row state
      - window (24), nu2 (10), symbol count (8), refinement step, SF and close reason (6), start fraction (3), valid,
-       pending, closing and close-pending (4), early flags (2), ready and overrun flags (2), 59 a row
-     - 944
-     - 1,180
+       pending, closing and close-pending (4), early flags (2), ready and overrun flags (2), first-symbol flag (1),
+       60 a row
+     - 960
+     - 1,200
    * - Preamble search
      - slot valid flags, 6 a channel
      - 24
@@ -2104,12 +2151,13 @@ register bits that scale are these:
      - 16
      - 20
    * - All units
-     - 897 a channel
-     - 3,588
-     - 4,485
+     - 901 a channel
+     - 3,604
+     - 4,505
 
 The RTL of 6d6c5c9, elaborated with Yosys at both values of CHANNELS and its flops counted, grows by exactly these
-amounts, from 10,666 to 11,563 register bits. The first synthesis (``make synth_5ch`` at 6d6c5c9) grows by 924 flops,
+amounts less the first-symbol flag, which release 1.9 adds, from 10,666 to 11,563 register bits (the release 1.9 RTL
+was not counted again). The first synthesis (``make synth_5ch`` at 6d6c5c9) grows by 924 flops,
 from 10,640 to 11,564. The other 27 lie in how synthesis maps the two netlists, which we have not traced. The logic
 that scales with them is the replay unit's ring select (five words of 64 bits), the scheduler's window tests (one
 24-bit difference a row and a channel) and its round-robin picks over 20 rows and five channels.
@@ -2313,8 +2361,11 @@ core 3,911.04 um wide (8,148 sites) and the die 3,931.20 x 982.80 um, exactly 4:
      - 52.89%
 
 The four-channel outline is frozen, and release 1.3's netlist fills it to 53.85% (floorplan stage of the release run
-of b0ec83d). The derivative's core is sized from the target at every floorplan, so it follows the netlist until its
-own RTL freeze, when the outline joins its limits. Both lie within the floorplan check's one point of 53%.
+of b0ec83d). The derivative's core was sized from the target at every floorplan until its own RTL freeze, when the
+outline joined its limits (a die of at most 3,865,000 um2). From release 1.9 on the flow keeps that outline,
+3,911.04 x 960.12 um of core, because release 1.9's netlist (1,332,396 um2 of standard cells, 71,538 cells, at
+the floorplan of the release 1.9 run at 7dcfef9) sized at 53% would need a larger die. It fills the core to 55.46%,
+and the floorplan check holds 56% within one point for the derivative (53% before).
 
 Clock trees at five channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2324,7 +2375,7 @@ band to the middle of the strip, now at x = 1,965.60 um. With the mux anywhere a
 1,966 um, so it keeps two steps of at most 983 um, inside the reach of 1,000 um. The branches halve the strip three
 times, so a branch end lies 7/16 of the strip, 1,711 um, from the middle (1,618 um at four channels), and each of the
 eight branch ends serves 489 um of the strip. Below them the taps, groups and leaves are built as before. The cells
-fill the core to the same 53%, so the clusters and the leaf levels do not change.
+filled the core to the same 53% (55.5% from release 1.9 on), so the clusters and the leaf levels do not change.
 
 The insertion budget follows the four-channel estimate (Clock trees) with the longer wires.
 
@@ -2527,9 +2578,9 @@ alone and runs at the end of its ``make signoff``.
      - Icarus on the RTL of the configuration's design file, both resets held with every other input unknown,
        then register reads (one CHAN register a channel).
    * - ``make check_floorplan``
-     - utilization at the floorplan (63% with the spares at four channels, 53% in the derivative, each within one
-       point), keep-outs, pin sides, macro orientation, chains, routing layers, the four-channel block's spare
-       islands, and in the derivative the fences of ring 4's read register and of the drop counter
+     - utilization at the floorplan (66% with the spares at four channels, 56% in the derivative, each within one
+       point, 63% and 53% before release 1.9), keep-outs, pin sides, macro orientation, chains, routing layers,
+       the four-channel block's spare islands, and in the derivative the fences of ring 4's read register and of the drop counter
      - The placed database and the flow's settings. The spare islands must number 59 (Release 1.5 layout, Spare
        cells), each with exactly the settings' mix, fixed, with every input on a tie-low net of at most 8 loads and
        no output connected. The gates, diodes and tie cells must be dont_touch and the flops not, the spare gates and
@@ -2766,8 +2817,9 @@ have their search windows ready in the same cycle, and since the turn passes aft
 derivative, Burst state, scheduler and tracker at five channels), the last channel's down job at h = +1, the last
 of its window, comes after the jobs of all the others.
 
-The model's busy sweep gives the figures, from ``make sweep_busy_5ch`` and ``make sweep_busy`` on the model of 2dbeb23
-(two processes each, beside the release 1.8 layout runs). It runs each of the sweep's 1,440 bursts on the last channel
+The model's busy sweep gives the figures, from ``make sweep_busy_5ch`` and ``make sweep_busy`` on the model of e5ad626
+(one process each, beside the release 1.9 layout runs; the model of 2dbeb23 gave the same figures). It runs each of
+the sweep's 1,440 bursts on the last channel
 at the nominal rate while every other channel tracks four bursts, with every channel's windows ready at once. At SF 9
 the finding window's down results came at most 112, 156 and 184 samples after the window became ready for h = 0, -1
 and +1 (the order in which they run) at five channels, against 88, 120 and 144 at four, and step 1 came at most 116
@@ -2794,43 +2846,38 @@ must therefore keep the carrier within a quarter of the band.
 Long bursts
 ~~~~~~~~~~~
 
-The tracking loop sees a frequency error only from about 0.3 bin on, because eps hardly moves below that (Burst
-tracker), and it has until half a bin to act. A burst that opens k rate steps off its own rate walks its tone by
-k/64 bin a symbol at SF 9, k/256 at SF 8 and k/1024 at SF 7 (Rate resolution). Every hypothesis finds a preamble
-whose rate lies within the span, and the centre one opens it at rate 0 (Preamble search, Open), so k is the burst's
-own drift in steps. Three kinds of long burst are still lost:
+The loop follows a long burst whose own rate lies within the hypotheses' span, from -RATE_STEP to +RATE_STEP,
+whichever hypothesis opened it, for any RATE_STEP up to 2^21 / N^2: 8 at SF 9, 32 at SF 8 and 128 at SF 7. That
+is a walk of up to 1/8 bin a symbol, which takes a burst opened at the far end of the span 0.36 bin from its
+refined frequency by its first data symbol (Burst tracker). Beyond it the first symbol comes too close to half a
+bin. The limit draw of ``make population_long`` (tests/model/long_population.py limit, seed 70) has six bursts of
+40 data symbols at each RATE_STEP, three drifting at +RATE_STEP and three at -RATE_STEP, with random data, start
+fractions and offsets. At the reach and at 1.25 times it none is lost (SF 9 RATE_STEP 8 and 10, SF 8 32 and 40, SF 7
+128 and 160). At 1.5 times it 1, 1 and 0 of six are lost at SF 9, 8 and 7, and at twice the reach all six. The
+project's own cases use RATE_STEP 1, 2 and 8. A burst that only an outer hypothesis finds while its own rate
+lies at the other end of the span is twice as far off, which the search's alike peaks make unlikely but do not
+rule out.
 
-- A drift of four steps or more at SF 9, which at RATE_STEP 8 includes the outer hypotheses' own rates. A burst
-  eight steps off passes half a bin within two or three data symbols, before any reading leaves the dead zone, and
-  the loop cannot turn it; four steps off it sometimes does. Smaller drifts can cost a single symbol while the
-  loop turns (two bursts drifting two steps down, below).
-- A drifting burst whose data all wrap within N/8 of the window's middle, at a fractional start. The loop leaves
-  the eps of such symbols out (Burst tracker), so the burst keeps its opening rate and is lost once the walk reaches
-  half a bin, at SF 9 after about 32/k symbols. A clean one decodes, because its opening rate is its own.
-- A burst that only an outer hypothesis finds opens RATE_STEP off; none of the bursts below was opened that way.
-
-Release 1.7 ran h = -1 first and opened at -RATE_STEP every burst that all three found. That lost clean bursts at a
-RATE_STEP of 3 or more at SF 9 and clean bursts with mid-wrap data at SF 8 and 9, and it decoded bursts whose drift
-was exactly -RATE_STEP, which now open RATE_STEP off. Those are the bursts that release 1.7 decodes and this loop
-loses: 34 of the 96 such bursts in the span population below (6 of 48 with random data, all at SF 9, and 28 of 48 with
-mid-wrap data).
-
-``make sweep_long`` at 2dbeb23 (175 bursts, seed 1505, two processes beside the two layout runs) decodes every
-burst in full; release 1.7's opening and loop decode 170, all but the five fixed bursts at the end of the list:
+``make sweep_long`` on the model of e5ad626 (180 bursts, seed 1505) decodes every burst in full; release 1.7's
+opening and loop decode 172 and release 1.8's 175:
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Decoded in full
-     - With release 1.7's opening and loop
+     - Release 1.7
+     - Release 1.8
    * - Clean, 100 data symbols, SF 7, 8 (24 each), SF 9 (25), RATE_STEP one step
+     - 24, 24, 25
      - 24, 24, 25
      - 24, 24, 25
    * - Noise of 120 on an amplitude of 800 to 1,200, 100 data symbols, SF 7, 8, 9 (24 each)
      - 24, 24, 24
      - 24, 24, 24
+     - 24, 24, 24
    * - Drifting 1 or 2 rate steps a symbol, 60 data symbols, SF 7, 8 (8 each), SF 9 (9)
+     - 8, 8, 9
      - 8, 8, 9
      - 8, 8, 9
    * - Fixed, 0.375 of a chip off the grid: clean SF 9 at RATE_STEP 8 (12 data symbols, 1.554 bin) and 3 (40,
@@ -2838,83 +2885,105 @@ burst in full; release 1.7's opening and loop decode 170, all but the five fixed
        (48, 2.216 bin) and SF 8 (160, -0.167 bin) at RATE_STEP one step
      - 5
      - 0
+     - 5
+   * - Fixed, 0.375 of a chip off the grid: SF 9 at RATE_STEP 8 drifting down 8 (24, -0.136 bin) and up 4 steps a
+       symbol (40, 1.943 bin); mid-wrap data, SF 9 at RATE_STEP 1 drifting down a step (60, 0.940 bin) and at
+       RATE_STEP 2 drifting up a step (60, 2.903 bin), SF 8 at RATE_STEP 1 drifting up a step (200, -2.952 bin)
+     - 5
+     - 2
+     - 0
 
-The SF 9 rows hold two further fixed bursts: the clean burst that the sf9_sweep run's channel 0 carries (-1.47 bin,
-100 data symbols here) and one at 0.49 bin drifting up a step a symbol. Two other draws of the random bursts
-(``--seed 77`` and ``--seed 4242``) decode 175 of 175 each, against 169 and 170 with release 1.7's opening and loop.
+A mid-wrap symbol is one whose value's three top bits are 011 or 100, so that its chirp wraps within N/8 of the
+window's middle. The SF 9 rows hold two further fixed bursts: the clean burst that the sf9_sweep run's channel 0
+carries (-1.47 bin, 100 data symbols here) and one at 0.49 bin drifting up a step a symbol. Two other draws of the
+random bursts (``--seed 77`` and ``--seed 4242``) decode 180 of 180 each, against 171 and 172 with release 1.7's
+opening and loop and 175 each with release 1.8's.
 
-The span population (``make population_long``, tests/model/long_population.py span, seeds 50 and 51, 753 s on two
-processes beside the layout runs) draws two bursts of 100 data symbols for each SF (7, 8, 9), RATE_STEP (1, 2, 3,
-8), drift (0, -RATE_STEP, +RATE_STEP and, from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start
-fractions and carrier offsets within 3 bins, 360 in all. Bursts lost (any data symbol wrong):
+The span population (``make population_long``, tests/model/long_population.py span, seeds 50 and 51) draws two
+bursts of 100 data symbols for each SF (7, 8, 9), RATE_STEP (1, 2, 3, 8), drift (0, -RATE_STEP, +RATE_STEP and,
+from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start fractions and carrier offsets within 3 bins,
+360 in all. Bursts lost (any data symbol wrong):
 
 .. list-table::
    :header-rows: 1
 
    * - Drift
      - Random data
-     - Random data, release 1.7
+     - Release 1.7
+     - Release 1.8
      - Mid-wrap data
-     - Mid-wrap data, release 1.7
+     - Release 1.7
+     - Release 1.8
    * - 0 (48 bursts each)
      - 0
      - 7
      - 0
+     - 0
      - 31
+     - 0
    * - -RATE_STEP (48)
+     - 0
+     - 0
      - 6
      - 0
-     - 28
      - 0
-   * - +RATE_STEP (48)
-     - 2
-     - 13
-     - 29
-     - 36
-   * - RATE_STEP / 2 (36)
-     - 2
-     - 8
-     - 16
-     - 24
-   * - All (180)
-     - 10
      - 28
-     - 73
+   * - +RATE_STEP (48)
+     - 0
+     - 13
+     - 2
+     - 0
+     - 36
+     - 29
+   * - RATE_STEP / 2 (36)
+     - 0
+     - 8
+     - 2
+     - 0
+     - 24
+     - 16
+   * - All (180)
+     - 0
+     - 28
+     - 10
+     - 0
      - 91
-
-The ten bursts with random data that are lost are all SF 9: drift -8 and +8 at RATE_STEP 8 (four and two, 95 to 99
-of their 100 data symbols wrong), +4 at RATE_STEP 8 (two, 92 and 94 wrong) and -2 at RATE_STEP 2 (two, one symbol
-wrong each). With mid-wrap data 39 of 60 are lost at SF 9, 26 at SF 8 and 8 at SF 7, all of them drifting. These draws are a measurement only: no check holds their counts.
+     - 73
 
 At the reset RATE_STEP, populations of SF 9 bursts that all start 0.375 of a chip off the chip grid, with random
-data and carrier offsets within 3 bins (``make population_long``, clean and drift, on the model of 2dbeb23, two
-processes beside the layout runs, 383 s and 172 s):
+data and carrier offsets within 3 bins (``make population_long``, clean and drift):
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Lost
-     - Lost with release 1.7's opening and loop
+     - Release 1.7
+     - Release 1.8
    * - Clean, 100 data symbols, two draws of 64 (seeds 40 and 41)
      - 0 of 128
+     - 0
      - 0
    * - Drifting up one step a symbol, 60 data symbols (8 in each of seeds 40, 41 and 42)
      - 0 of 24
      - 0
+     - 0
    * - Drifting down one step a symbol
      - 0 of 24
+     - 0
      - 0
    * - Drifting up two steps a symbol
      - 0 of 24
      - 4
+     - 0
    * - Drifting down two steps a symbol
      - 0 of 24
      - 0
+     - 0
 
-Bursts that open without the refinement, up to half a bin off, are pulled in more slowly than with release 1.5's loop:
-39 of the 160 SF 7 bursts of the model's half-bin sweep are misdecoded (test_half_bin_sweep, 36 with release 1.5's
-loop), as with release 1.7's.
+These draws are measurements only: no check holds their counts. Bursts that open without the refinement, up to
+half a bin off, are pulled in by the ordinary gains alone: 38 of the 160 SF 7 bursts of the model's half-bin sweep
+are misdecoded (test_half_bin_sweep), against 39 with release 1.8's loop and 36 with release 1.5's.
 
 Rate resolution
 ~~~~~~~~~~~~~~~
@@ -2925,13 +2994,12 @@ search count in these steps. With RATE_STEP at its reset value of one step, the 
 +3.7 kHz/s. At SF 9 a rate of one step moves a tone by 1/64 bin a symbol.
 
 No carrier frequency is given for the block, so we can only say what the step resolves. A burst opens at h x
-RATE_STEP of the hypothesis that found its preamble, in whole steps of 3.7 kHz/s. The loop then holds the rate in
-1/32 steps, 116 Hz/s, r_b whole and q below it (Burst tracker), and moves it only on an eps outside the dead zone,
-so a drift that never brings the error to about 0.3 bin is carried by the frequency path. A tracked job's
-oscillator dechirps at r_b, the whole part; q enters only f_b from one symbol to the next. Rates a few steps apart
-smear a window's peak so little that all three hypotheses find a preamble alike, and the burst opens at rate 0, the
-centre hypothesis's (Preamble search, Open). A burst that drifts by d steps a symbol therefore opens d steps off,
-and at SF 9 walks d/64 bin a symbol until the loop has moved its rate (Long bursts); at SF 7 and 8 the same opening
-moves the tone by only d/1024 and d/256 bin a symbol. For
+RATE_STEP of the hypothesis that found its preamble, in whole steps of 3.7 kHz/s. Rates a few steps apart smear a
+window's peak so little that all three hypotheses find a preamble alike, and the burst opens at rate 0, the centre
+hypothesis's (Preamble search, Open). Its first data symbol after the refinement then measures its own rate, and
+the loop holds the rate in 1/32 steps, 116 Hz/s, r_b whole and q below it (Burst tracker). A tracked job's
+oscillator dechirps at r_b, the whole part; q enters only f_b from one symbol to the next. A burst d steps off its
+opening rate walks its tone by d N^2 / 2^24 bin a symbol, d/64 at SF 9, d/256 at SF 8 and d/1024 at SF 7, and the
+first symbol's reading holds that walk only while it stays inside the bin (Known limitations, Long bursts). For
 orientation, a satellite passing straight overhead at 550 km changes its Doppler by at most about 0.32 ppm of the
 carrier a second, which reaches one step only at carriers above about 12 GHz.

@@ -493,6 +493,35 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,332,022
+   * - trial of release 1.9's RTL with a product-sum tree per stream in the peak detector, four channels at
+       THREADS=4, working tree on e5ad626; placement's setup repair stopped at its 70% cap (RSZ-0025)
+     - e5ad626 and changes
+     - placement
+     - -0.801
+     - -11.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.9 run, four-channel block at THREADS=8 with --record, clean clone; sign-off failed one goal
+       (clock network power)
+     - 7dcfef9
+     - sign-off
+     - +0.128
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 2,219,898
+   * - release 1.9 run, five-channel derivative at THREADS=6 with --record, clean clone
+     - 7dcfef9
+     - sign-off (running at this record); final stage
+     - +0.245
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 2,445,658
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -562,3 +591,7 @@ Records:
 - 2026-12-25-release-1-8.rst: long SF 8 and 9 bursts that opened off their own rate, the mend (centre hypothesis
   first, SF 9 rate gain 1/8), the model studies, the cases that fail before the mend, the four-channel release 1.8
   run at 2dbeb23 with sign-off and the project checks, and the derivative's stop in its ECO stage.
+- 2026-12-26-release-1-9.rst: long SF 8 and 9 bursts whose rate lies between the hypotheses or whose data wrap near
+  the window's middle, the mend (eps from the neighbour products, the loop on every eps, first-symbol gains), the
+  model studies, the cases that fail before the mend, the trial placement of a larger peak detector, and the release
+  1.9 runs of both configurations at 7dcfef9 with sign-off and the project checks.
