@@ -236,10 +236,14 @@ equiv_induct over 5 cycles) proves all 30,820 equivalence cells, and the same pr
 from the other stream's word leaves 32 unproven. ``make reset_four_state`` and ``make reset_four_state_5ch`` pass at
 b89d6bc, with the failing input caught. A synthesis of b89d6bc differs from 7dcfef9's netlist in its mapping
 (``cmp`` differs from line 139,692), so the layouts and views are 7dcfef9's and b89d6bc has the same logic.
-The other project checks of the four-channel run: check_floorplan (65.50%, 66.26% with the spares, on the placed
-database), clocking, the controller simulation, check_clock_tree (clk_core 2.484 ns and 0.363 ns, clk_smp 1.790 ns and
-0.346 ns at the slow corner; 12 rows) and scan_shift (eight chains, 2,141 shift cycles) passed, each failing input
-caught; check_views, check_setup_margin and setup_classes were still running when this record was written.
+The other project checks of the four-channel run passed, each with its failing input caught: check_floorplan
+(65.50%, 66.26% with the spares, on the placed database), clocking through the controllers, the controller
+simulation, check_clock_tree (clk_core 2.484 ns and 0.363 ns, clk_smp 1.790 ns and 0.346 ns at the slow corner; 12
+rows), scan_shift (eight chains, 2,141 shift cycles), check_views (largest difference 0.005 ns on 118 ports),
+check_setup_margin (+0.128 ns in func and capture, at u_scheduler.row_overrun[1] from level[0]) and setup_classes
+(among the worst 20 endpoints, register data 20 at global route; register data 14, gate copy enable 5 and SRAM
+output 1 after the ECO stage). ``make signoff`` ended ``make signoff: some checks failed`` on the reset simulation
+alone.
 
 CI: ``.ci/run`` in a clean clone of b89d6bc with an empty HOME and a bare environment passed in 1,102 s (18 min
 22 s) beside the release runs: the shared part in 335 s, the four-channel block in 1,035 s and the derivative in

@@ -69,7 +69,7 @@ both out again in their outlines, built by 7dcfef9 (Release 1.9).
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) |
 | Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; not yet read |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | being read back at this record (`make check_views`, `_5ch`) |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read |
 | Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
@@ -129,11 +129,13 @@ at most 18 mW (release 1.8: 17.59 mW): the peak detector's new registers, most o
 clock gates and leaf and group buffers with them. Gatesim passed 24 of 24 runs (5,302 s), and every other limit
 passed. The mutant check caught 25 of 30 against 26 (in control logic 18 of 20), with release 1.7's survivors. Of the
 project's checks in `make signoff`, the four-state reset simulation failed at 7dcfef9 on Icarus's elaboration (above)
-and passes at b89d6bc; check_floorplan, clocking, controller simulation, check_clock_tree and scan_shift passed with
-their failing inputs caught, and the views, setup margin and setup classes checks were still running when this record
-was written. Derivative: its layout, final stage and views were built (final stage, extracted parasitics: setup +0.245
-ns, hold +0.062 ns at the fast corner), and its sign-off had passed 22 items, none failed, and was still running
-gatesim, mutants, power and IR drop when this record was written, so its verdict is open.
+and passes at b89d6bc; check_floorplan, clocking, controller simulation, check_clock_tree, scan_shift, check_views
+(largest difference 0.005 ns), check_setup_margin (+0.128 ns) and setup_classes (register data 14, gate copy enable 5
+and SRAM output 1 among the worst 20 after the ECO stage) passed with their failing inputs caught, so `make signoff`
+ended "some checks failed" on the reset simulation alone. Derivative: its layout, final stage and views were built
+(final stage, extracted parasitics: setup +0.245 ns, hold +0.062 ns at the fast corner), and its sign-off had passed
+22 items, none failed, and was still running gatesim, mutants, power and IR drop when this record was written, so its
+verdict is open.
 
 | Figure | Four channels | Five channels |
 |---|---|---|
