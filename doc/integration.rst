@@ -607,7 +607,9 @@ protocol and set of views are those of the four-channel block, with ``glacier_de
 smp_chan accepts tag 4, and the ID register reads 0x474435 (interface specification). ``make signoff_5ch`` builds
 it in ``build/glacier_demod_5ch`` and writes its views to ``build/glacier_demod_5ch/views/``.
 
-The four-channel column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
+The derivative's release 1.9 layout (run of 7dcfef9) keeps this outline, and the pin placer placed its pins again;
+they were not compared with the table below, which, like the figures after it, is release 1.7's. The four-channel
+column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
 release 1.1. The derivative's column gives release 1.7 (release run of 191ca61, ``make signoff_5ch THREADS=6``), in
 release 1.4's outline, whose views carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed
 item, the mutant check (25 of 30 mutants caught, 83.3% against at least 85%), so the derivative is not signed off,
