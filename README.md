@@ -65,7 +65,7 @@ both out again in their outlines, built by 7dcfef9 (Release 1.9).
 | Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels |
 | Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196); all shift at four channels (`make scan_shift`), the derivative's not yet run |
 | Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; not yet read, the survivors of release 1.7 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 |
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) |
 | Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; not yet read |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both |
@@ -575,7 +575,7 @@ Open: the four-channel block fails one sign-off goal: its clock network takes 18
 most 18 mW (release 1.8: 17.59 mW), because the peak detector's new registers, gated or not, add clock gates and
 leaf and group buffers to the tree. No layout change for it was tried. The four-state reset simulation failed in
 the release runs' `make signoff` on Icarus's elaboration of 7dcfef9's peak detector; b89d6bc mends the text, and
-the release layouts are 7dcfef9's (Release 1.9). The derivative's sign-off verdict at release 1.9 is open: its run was still in gatesim, mutants, power and IR drop when this record was written (its layout and views are built). The mutant check catches 25 of 30 mutants over all modules
+the release layouts are 7dcfef9's (Release 1.9). The derivative's sign-off verdict at release 1.9 is open: its run was still in gatesim, power and IR drop when this record was written, with the mutant check open at 25 of 30 (its layout and views are built). The mutant check catches 25 of 30 mutants over all modules
 against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
 configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
 survivors), and three attempts at a test for them failed. `signoff run --release` can't pass while an item is open.
