@@ -214,18 +214,18 @@ passed; runs/signoff.csv holds this run's figures for the four-channel block.
      - sign-off running at this record
    * - Power at the workload; clock network
      - 46.08 mW; 18.341 mW
-     - not yet read
+     - 50.16 mW; 20.24 mW (scripts/power_levels.py on the run's power table)
    * - IR drop, worst rail
      - 0.08%
-     - not yet read
+     - 0.08%
    * - Scan chains
      - 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013)
      - 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196)
 
-The derivative's sign-off had passed 23 items with none failed when this record was written, with the mutant check
-open at 25 of 30 (survivors 7, 11, 13, 16 and 17; in control logic 19 of 20, survivor 97), release 1.7's, and gatesim
-(87 of its 96 runs done), power and IR drop still running; its verdict and its project checks are not in this
-record.
+The derivative's sign-off had passed 25 items with none failed when this record was written, with the mutant check
+open at 25 of 30 (survivors 7, 11, 13, 16 and 17; in control logic 19 of 20, survivor 97), release 1.7's, power and IR drop
+passed, and gatesim (88 of its 96 runs done, half_bin_5ch and workload_5ch left) was still running; its verdict and
+its project checks are not in this record.
 
 Neither ECO stage met RSZ-0074, so the stage's new retry did not run. Of the project's checks in ``make signoff``,
 the four-state reset simulation failed in both runs: Icarus did not elaborate 7dcfef9's peak detector

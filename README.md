@@ -48,9 +48,9 @@ both out again in their outlines, built by 7dcfef9 (Release 1.9).
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) | Release 1.9: four channels; five channels |
 |---|---|---|---|---|---|---|---| --- | --- | --- |
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; not yet read |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); not yet read (no goal at five channels) |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); not yet read |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; 50.16 mW (scripts/power_levels.py) |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); 20.24 mW (no goal at five channels) |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); 17.94 mW |
 | Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.128 ns; +0.245 ns on the final stage's reading; at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) |
 | Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode | +0.060 ns; +0.062 ns on the final stage's reading |
 | Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) | clk_core 2.484 ns (2.309 ns in shift), clk_smp 1.790 ns; not yet read (`make check_clock_tree`, `_5ch`) |
@@ -67,7 +67,7 @@ both out again in their outlines, built by 7dcfef9 (Release 1.9).
 | Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 |
 | Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; not yet read |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; 0.08% |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both |
 | Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read |
 | Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) |
@@ -145,11 +145,11 @@ verdict is open.
 | Detailed route, violations | 0 | 0 |
 | Routed before the ECO stage: setup; hold at the fast corner | -0.064 ns; -0.015 ns | +0.064 ns; -0.012 ns |
 | ECO stage: rounds; cells added and resized; run time | 2; 94 and 16; 3,948 s | 2; 103 and 12; 5,034 s |
-| Power at the workload; clock network | 46.08 mW; 18.341 mW (goal at most 18 mW: failed) | not yet read (sign-off running) |
+| Power at the workload; clock network | 46.08 mW; 18.341 mW (goal at most 18 mW: failed) | 50.16 mW; 20.24 mW (scripts/power_levels.py on sign-off's power table; no clock goal at five channels) |
 | Synthesized cells; placed cells at the floorplan | 139,264; 67,031 (65.47%, 66.24% with spares) | not read for this record; 71,538 (55.46%) |
 | Scan chains | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013) | 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196) |
 | Bench's CPU in the run | 67 s (40 s aim) | 98 s |
-| IR drop, worst rail | 0.08% | not yet read |
+| IR drop, worst rail | 0.08% | 0.08% |
 | Run time | about 3 h 50 min to the sign-off verdict | sign-off still running at this record |
 
 ## Release 1.8
