@@ -134,8 +134,9 @@ and passes at b89d6bc; check_floorplan, clocking, controller simulation, check_c
 and SRAM output 1 among the worst 20 after the ECO stage) passed with their failing inputs caught, so `make signoff`
 ended "some checks failed" on the reset simulation alone. Derivative: its layout, final stage and views were built
 (final stage, extracted parasitics: setup +0.245 ns, hold +0.062 ns at the fast corner), and its sign-off had passed
-22 items, none failed, and was still running gatesim, mutants, power and IR drop when this record was written, so its
-verdict is open.
+25 items, none failed (power 50.16 mW, IR drop 0.08%), with the mutant check open at 25 of 30 (19 of 20 in control
+logic) with release 1.7's survivors, and was still running gatesim (88 of 96 runs done) when this record was written,
+so its verdict is open.
 
 | Figure | Four channels | Five channels |
 |---|---|---|
@@ -575,7 +576,7 @@ Open: the four-channel block fails one sign-off goal: its clock network takes 18
 most 18 mW (release 1.8: 17.59 mW), because the peak detector's new registers, gated or not, add clock gates and
 leaf and group buffers to the tree. No layout change for it was tried. The four-state reset simulation failed in
 the release runs' `make signoff` on Icarus's elaboration of 7dcfef9's peak detector; b89d6bc mends the text, and
-the release layouts are 7dcfef9's (Release 1.9). The derivative's sign-off verdict at release 1.9 is open: its run was still in gatesim, power and IR drop when this record was written, with the mutant check open at 25 of 30 (its layout and views are built). The mutant check catches 25 of 30 mutants over all modules
+the release layouts are 7dcfef9's (Release 1.9). The derivative's sign-off verdict at release 1.9 is open: its run was still in gatesim when this record was written, with the mutant check open at 25 of 30 and power and IR drop passed (its layout and views are built). The mutant check catches 25 of 30 mutants over all modules
 against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
 configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
 survivors), and three attempts at a test for them failed. `signoff run --release` can't pass while an item is open.
