@@ -34,8 +34,11 @@ set trunk_nets {}
 set tap_nets {}
 set gate_master [$db findMaster $clock_gate_cell]
 
-proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::trunk_buffer] $name]
+proc trunk_buffer {name x y input {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_buffer
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   set x [expr {round($x / $::site_width) * $::site_width}]
   set y [expr {round($y / $::row_height) * $::row_height}]
   $inst setLocation [dbu $x] [dbu $y]
@@ -218,7 +221,7 @@ proc make_taps {leaves net name} {
   set index 0
   foreach group [bisect $leaves $::tap_fanout $::tap_size] {
     lassign [centre $group] x y
-    set tap [trunk_buffer ${name}_$index $x $y $net]
+    set tap [trunk_buffer ${name}_$index $x $y $net $::tap_buffer]
     set gated {}
     set ungated {}
     set macro_pins {}

@@ -206,6 +206,11 @@ set cts_buffer_distance 100
 # clock_trunk to 0 for the tree builder's own tree.
 set clock_trunk 1
 set trunk_buffer sg13g2_buf_16
+# A tap drives at most eight group buffers or cluster drivers near it. At four channels it is a
+# buf_8, which has half a buf_16's internal energy and input: on the clock tree stage of 6f9906b's
+# placement (typical corner, placement parasitics) the 74 taps alone took 0.41 mW less, and the
+# latest clk_core register moved 0.01 ns later. The derivative keeps the buf_16 (below).
+set tap_buffer [expr {$channels == 4 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
 # The clk_core feed is cut into the fewest equal steps of at most trunk_feed_reach. Routed on
 # Metal4 and Metal5 at double width, a buf_16 step of 606 um took 22 ps of wire at the slow corner
 # (release run of fc2a8fe), and wire delay grows with the square of the length, so two steps of about
@@ -230,7 +235,14 @@ set gated_leaf_buffer sg13g2_buf_8
 # 60 fF of wire and gets a buf_8
 set leaf_long_span 200.0
 set long_leaf_buffer sg13g2_buf_8
-set group_buffer sg13g2_buf_8
+# Group buffers drive eight leaf drivers or gate copies spread over a tap, in every cycle. At four
+# channels they are buf_4: on the clock tree stage of 6f9906b's placement (typical corner, placement
+# parasitics) the 275 group buffers took 0.81 mW less with buf_4 (1.47 mW less with the buf_8 taps
+# above), and the latest clk_core register moved 0.11 ns later (2.65 to 2.76 ns in that reading,
+# with no derate; the sign-off reading of release 1.9 was 2.484 ns against the 2.7 ns limit). The
+# derivative's release 1.4 insertion was 2.588 ns, too close to the limit for that step, so its
+# group buffers stay buf_8 and its taps buf_16.
+set group_buffer [expr {$channels == 4 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
 # clk_smp registers farther than this from the middle of the domain, the output unit's drop
 # counter synchronizers in the east, get a feed of their own
 set smp_reach 800.0

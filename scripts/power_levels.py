@@ -40,7 +40,7 @@ def clock_role(name, master):
         return "group buffers"
     if re.search(r"_delay_\d+$", name):
         return "balance buffers"
-    if re.match(r"clk_(core|smp)_tap_[0-9a-z_]*\d$", name) and master.startswith("sg13g2_buf_16"):
+    if re.match(r"clk_(core|smp)_tap_(\d+|remote)_\d+$", name):
         return "taps"
     if re.search(r"_leaf_\d+$", name):
         return "leaf drivers, ungated"
@@ -73,7 +73,7 @@ def main():
             master = cells[driver][0]
             if master == "sg13g2_slgcp_1":
                 return True
-            if re.match(r"clk_(core|smp)_tap_", driver) and master.startswith("sg13g2_buf_16"):
+            if re.match(r"clk_(core|smp)_tap_(\d+|remote)_\d+$", driver):
                 return False
             net = cells[driver][1].get("A")
         return False

@@ -318,7 +318,7 @@ set levels {
   ports "Port buffers (clk_*_port, clk_*_flops_*)"
   trunk "Trunk feed and branches"
   balance "Balance delay buffers (*_delay_*)"
-  taps "Taps (clk_*_tap_*_N, buf_16)"
+  taps "Taps (clk_*_tap_*_N)"
   groups "Group buffers (*_group_*)"
   gates "Clock gates and copies (sg13g2_slgcp_1)"
   gated_leaves "Leaf buffers behind a gate (*_leaf)"
