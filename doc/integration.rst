@@ -8,23 +8,24 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.9 is the current release of both configurations. It takes the tracking loop's error from the peak bin's
-neighbour products and gives the first data symbol after the refinement the gains that take a burst's own rate
-(specification, Changes since release 1.0), so its netlist is new, and both configurations are laid out again in their
-outlines, the four-channel block in release 1.5's and the derivative in release 1.4's. The ports, their order and
-edges, the pin positions, the supply straps and the four-channel block's spare islands are unchanged, and so are the
-record format, the registers and the interface's timing. The scan chain order, the clock tree, the timing figures and
-the views are new, so the chip must take all of the views again. A burst's records differ from release 1.8's in eps
-from its first data symbol on, and in value where release 1.8 lost track. SEARCH.RATE_STEP keeps its meaning; the loop
-follows a burst whose own rate lies anywhere in the hypotheses' span for RATE_STEP up to 8 at SF 9, 32 at SF 8 and 128
-at SF 7 (specification, Known limitations, Long bursts). Neither configuration is signed off: the four-channel block's
-sign-off ended SIGNOFF FAIL on one goal, the clock network's power (18.341 mW against at most 18 mW), with the mutant
-check open on its row, and the derivative's sign-off was still running at this record (README, Release 1.9). Its views
-are in ``build/views/`` of a ``make signoff THREADS=8`` build of commit 7dcfef9, the derivative's in
-``build/glacier_demod_5ch/views/`` of a ``make signoff_5ch THREADS=6`` build of the same commit; b89d6bc has the same
-logic with a text change for Icarus. Power at the workload is 46.08 mW with 18.341 mW in the clock network, setup
-+0.128 ns and hold +0.060 ns at four channels (release 1.9 run at 7dcfef9). The clock and port budget sections below
-still give earlier releases' figures where they name them.
+Release 1.10 is the current release of the four-channel block, and release 1.9 that of the derivative. Release 1.10
+is a new layout of release 1.9's four-channel function whose clock tree has buf_8 taps and buf_4 group buffers
+(specification, Clock trees), so that its clock network meets the 18 mW goal. The ports, their order and edges, the
+pin positions, the supply straps, the spare islands, the record format, the registers and the interface's timing are
+release 1.9's; the scan chain order, the clock tree and its arrivals (Clocks, below), the timing figures and the views
+are new, so the chip must take all of the four-channel views again. Its sign-off ended SIGNOFF OPEN, with every item
+passed but the mutant check, which stays open on its row (README, Release 1.10). Its views are in ``build/views/`` of
+a ``make signoff THREADS=8`` build of commit f9d6f4b. Power at the workload is 43.84 mW with 16.09 mW in the clock
+network, setup +0.128 ns and hold +0.040 ns (release 1.10 run at f9d6f4b). The port budget sections below still give
+earlier releases' figures where they name them.
+
+Release 1.9 took the tracking loop's error from the peak bin's neighbour products and gave the first data symbol after
+the refinement the gains that take a burst's own rate (specification, Changes since release 1.0). SEARCH.RATE_STEP
+keeps its meaning; the loop follows a burst whose own rate lies anywhere in the hypotheses' span for RATE_STEP up to 8
+at SF 9, 32 at SF 8 and 128 at SF 7 (specification, Known limitations, Long bursts). Its four-channel layout, built
+from commit 7dcfef9, failed the clock network's power goal (18.341 mW). The derivative's release 1.9 views are in
+``build/glacier_demod_5ch/views/`` of a ``make signoff_5ch THREADS=6`` build of 7dcfef9; its sign-off verdict is not
+recorded (README, Release 1.9), and b89d6bc has the same logic with a text change for Icarus.
 
 Release 1.8 had the opening at the centre rate hypothesis and the SF 9 rate gain of 1/8, four channels only, built
 from commit 2dbeb23; the derivative's release 1.8 layout stopped in its ECO stage.
@@ -47,8 +48,8 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
-floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.9 run at 7dcfef9 placed them
-the same. The scan chains are release 1.9's. The power and clock figures come
+floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.10 run at f9d6f4b placed them
+the same. The scan chains and the clock arrivals are release 1.10's. The power figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
@@ -186,8 +187,8 @@ clk_core (144 MHz) and clk_smp (64 MHz) each pass a port buffer and their clock 
 their trees. In shift, both controllers select clk_scan (25 MHz), which then clocks both domains. The specification
 asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
-behind each controller, from the block's clock port with the controller included (``make check_clock_tree``,
-release 1.2 run at 7d1ab54). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+behind each controller, from the block's clock port with the controller included (``make check_clock_tree``
+on the release 1.10 build of f9d6f4b). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
 SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
@@ -203,55 +204,56 @@ SDC derates. The flops of the controllers are left out, because they run ahead o
      - clk_core
      - func, capture
      - slow
-     - 2.232 to 2.587
-     - 0.355
+     - 2.192 to 2.614
+     - 0.422
    * - clk_core
      - clk_core
      - func, capture
      - fast
-     - 0.914 to 1.071
-     - 0.157
+     - 0.887 to 1.046
+     - 0.159
    * - clk_core
      - clk_scan
      - shift
      - slow
-     - 2.069 to 2.423
-     - 0.354
+     - 2.031 to 2.453
+     - 0.422
    * - clk_core
      - clk_scan
      - shift
      - fast
-     - 0.851 to 1.008
-     - 0.157
+     - 0.825 to 0.984
+     - 0.159
    * - clk_smp
      - clk_smp
      - func, capture
      - slow
-     - 1.442 to 1.771
-     - 0.329
+     - 1.460 to 1.772
+     - 0.312
    * - clk_smp
      - clk_smp
      - func, capture
      - fast
-     - 0.561 to 0.691
-     - 0.130
+     - 0.558 to 0.681
+     - 0.123
    * - clk_smp
      - clk_scan
      - shift
      - slow
-     - 1.284 to 1.614
-     - 0.330
+     - 1.310 to 1.622
+     - 0.312
    * - clk_smp
      - clk_scan
      - shift
      - fast
-     - 0.500 to 0.630
-     - 0.130
+     - 0.499 to 0.622
+     - 0.123
 
-Insertion delay and skew are met in every mode and at both corners; the latest clk_core pins arrive 113 ps inside
-the 2.7 ns limit. Release 1.1 read 2.243 to 2.632 ns for clk_core in func at the slow corner, so release 1.2's
-registers arrive from 11 ps earlier to 45 ps earlier than a neighbour balanced to release 1.1 expects. A neighbour need not match our latest pin, because the port budgets below count from the mean arrival at our
-registers.
+Insertion delay and skew are met in every mode and at both corners; the latest clk_core pins arrive 86 ps inside
+the 2.7 ns limit. Release 1.10's taps and group buffers are smaller than release 1.9's (specification, Clock trees),
+and release 1.9 read 2.121 to 2.484 ns for clk_core in func at the slow corner, so release 1.10's clk_core registers
+arrive from 71 ps to 130 ps later than a neighbour balanced to release 1.9 expects. A neighbour need not match our
+latest pin, because the port budgets below count from the mean arrival at our registers.
 
 Port budgets
 ------------
@@ -366,15 +368,15 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
      - clk_smp
      - 2,013
 
-These are the chains of release 1.9, 11,444 scan flops in all, from the scan stage of the release 1.9 run at
-7dcfef9 (the derivative's are below). Release 1.9's peak detector adds clk_core flops, so clk_smp's share of the
+These are the chains of release 1.10, 11,444 scan flops in all, from the scan stage of the release 1.10 run at
+f9d6f4b (the derivative's are below); their lengths are release 1.9's. Release 1.9's peak detector adds clk_core flops, so clk_smp's share of the
 scan flops fell to 0.176. clk_smp gets the whole number of the eight chains nearest to eight times its share, and
 1.41 rounds to one chain instead of two. The longest chain is now the clk_smp one, and a full load of it takes 2,013 clk_scan cycles at 25 MHz,
 80.52 us, against 57.48 us in release 1.8. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
-simulation (``make scan_shift``) on all eight chains, and its result for release 1.9 is given in the README.
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.10 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be

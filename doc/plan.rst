@@ -1164,6 +1164,13 @@ new layout of it with the clock and register power changes below. The hand-off's
        The peak detector gains one product-sum tree and the bin words of its first slots, and the scheduler one
        flag per row. Every data symbol's eps differs from release 1.8's, and so can the values of a burst that
        release 1.8 lost.
+   * - 1.10
+     - none (in the tree)
+     - the clock tree stage, four channels
+     - Layout. The four-channel block's taps are buf_8 and its group buffers buf_4 (Clock trees), because with
+       release 1.9's peak detector its clock network took more than the 18 mW goal (Power, Targets). The
+       function, the RTL and the derivative are release 1.9's; the four-channel block's clock tree, scan chain
+       order, timing figures and views are new.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -1350,8 +1357,9 @@ into the fewest clusters of at most eight, by cuts across the longer side in pro
 side, so that the clusters come out nearly full. Each ungated cluster is driven by one buf_4 at its middle. A
 cluster of gated registers gets a copy of their clock gate, on the same enable, with a buf_8 behind it, and each
 SRAM clock pin gets a buf_8 of its own. The tap
-then drives these cluster drivers through group buffers (buf_8), at most eight a group, split the same way and
-placed at the middle of their clusters. An ungated register therefore sits two cells below its tap (group
+then drives these cluster drivers through group buffers, at most eight a group, split the same way and
+placed at the middle of their clusters. At four channels the taps are buf_8 and the group buffers buf_4; the
+derivative's taps are buf_16 and its group buffers buf_8 (below). An ungated register therefore sits two cells below its tap (group
 buffer, leaf driver) and a gated one three (group buffer, gate copy, leaf driver). A tap with at most eight cluster
 drivers needs no group buffers. The tree builder did this part before release 1.0, with the gate copies as sinks,
 and gave a tap two to five levels above its registers. After the tap balancing the deepest tap set the insertion
@@ -1366,9 +1374,18 @@ keeps a buf_8. An SRAM clock pin in such a cluster read 154 ps, hence its own dr
 made the gated registers the latest of clk_core, 33 ps later than with a buf_8, and those leaves switch only while
 their gate is open, so they keep the buf_8. Up to release 1.1 every leaf driver and group buffer was a buf_8 (8.6 fF of input). A buf_8 leaf took
 16.7 uW in the routed release 1.1 run, most of it the cell's own internal power, and the group buffers paid for the
-larger inputs on their nets as well. The group buffers stay buf_8, because with buf_4 groups the latest clk_core
-register moved 0.17 ns later, more than the insertion margin. Fuller clusters need about a fifth fewer drivers
-than halving did, which left clusters of four to eight registers.
+larger inputs on their nets as well. Fuller clusters need about a fifth fewer drivers than halving did, which
+left clusters of four to eight registers.
+
+Taps and group buffers switch in every cycle, whatever the gates do, so their size is paid for at the clock
+network's power goal. A buf_8 has half a buf_16's internal energy and input, and a buf_4 half a buf_8's. On the
+clock tree stage of 6f9906b's placement (four channels, typical corner, placement parasitics, every clock pin at
+the clock's activity), buf_8 taps and buf_4 group buffers took the tree from 23.32 to 21.85 mW, and moved the
+latest clk_core register from 2.65 to 2.76 ns in that reading (no derate); buf_8 taps alone moved it by 0.01 ns.
+At four channels the sign-off reading of clk_core's insertion was 2.484 ns in release 1.9, which leaves room for
+that step under the 2.7 ns limit, so the four-channel block takes both. The derivative's insertion was 2.588 ns in
+release 1.4, too close to the limit, and it keeps buf_16 taps and buf_8 group buffers; it has no clock power
+goal.
 
 A tap that arrives early gets one buf_8 in front of it for every 0.12 ns, judged at the slow corner after the tree.
 An SRAM clock pin gets the same against the earliest register of its tap, so that no macro is clocked early
@@ -1591,6 +1608,11 @@ sign-off's figure, so release 1.3 should keep about 0.8 mW under the goal before
 100 flops in the replay's interpolator and the tracker's refinement) costs about 0.15 mW of clock network even
 if none of it is gated, one leaf driver (12 uW) for every eight ungated flops. These are estimates on the clock
 tree database, not sign-off figures.
+
+At four channels the taps are buf_8 and the group buffers buf_4 (Clock trees). The release 1.10 run at f9d6f4b read
+43.84 mW at the workload and 16.09 mW in the clock network, of which 1.35 mW in the 74 taps and 4.53 mW in the 275
+group buffers (scripts/power_levels.py), with release 1.9's peak detector and its 2,399 registers; release 1.9's
+buf_16 taps and buf_8 group buffers took 2.24 and 5.78 mW in the run at 7dcfef9, and its clock network 18.341 mW.
 
 ECO stage
 ---------

@@ -522,6 +522,26 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,445,658
+   * - trial clock tree stages on 6f9906b's placement (four channels): taps buf_16 or buf_8, group buffers buf_8
+       or buf_4, THREADS=2; the buf_8 / buf_4 row
+     - 6f9906b and changes (f9d6f4b's settings)
+     - clock tree
+     - +0.049
+     - 0
+     - +0.044
+     - not routed
+     - not routed
+     - 2,211,909
+   * - release 1.10 run, four-channel block at THREADS=8 with --record, clean clone; sign-off open on the mutant
+       check
+     - f9d6f4b
+     - sign-off
+     - +0.128
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 2,216,287
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -595,3 +615,6 @@ Records:
   the window's middle, the mend (eps from the neighbour products, the loop on every eps, first-symbol gains), the
   model studies, the cases that fail before the mend, the trial placement of a larger peak detector, and the release
   1.9 runs of both configurations at 7dcfef9 with sign-off and the project checks.
+- 2026-12-27-release-1-10.rst: the four-channel clock network over its power goal and the record's mismatch after
+  release 1.9, the trial of smaller taps and group buffers at the clock tree stage, and the release 1.10 run at
+  f9d6f4b with sign-off and the project checks.

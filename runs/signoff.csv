@@ -1,20 +1,20 @@
 name,figure,value
 glacier_demod,bench_engine_load_pct,57
 glacier_demod,bench_fft512_cycles,2644
-glacier_demod,cell_area_um2,1.56146e+06
+glacier_demod,cell_area_um2,1.55785e+06
 glacier_demod,core_area_um2,2.90147e+06
 glacier_demod,die_area_um2,2.99698e+06
 glacier_demod,engine_load_pct,57
-glacier_demod,excepted_endpoints,14204
+glacier_demod,excepted_endpoints,14196
 glacier_demod,exceptions,37
-glacier_demod,hold_slack_ns,0.0601
+glacier_demod,hold_slack_ns,0.040313
 glacier_demod,max_delays_ns,73.888
 glacier_demod,period_ns,6.944
-glacier_demod,power_mw,46.0803
-glacier_demod,setup_slack_ns,0.127566
+glacier_demod,power_mw,43.8429
+glacier_demod,setup_slack_ns,0.128069
 glacier_demod,synth_cells,139264
-glacier_demod,timed_endpoints,97113
-glacier_demod,wire_length_um,4.46782e+06
+glacier_demod,timed_endpoints,97119
+glacier_demod,wire_length_um,4.48747e+06
 glacier_demod_5ch,bench_engine_load_pct,72
 glacier_demod_5ch,bench_fft512_cycles,2644
 glacier_demod_5ch,cell_area_um2,1.58241e+06

@@ -24,7 +24,11 @@ configurations; its four-channel block was built by 2dbeb23, and the derivative'
 ECO stage. Release 1.9 takes the tracking loop's error from the peak bin's neighbour products and gives the first
 data symbol after the refinement the gains that take a burst's own rate, for long SF 8 and 9 bursts whose rate lies
 between the hypotheses or whose data all wrap near the window's middle, in the RTL of both configurations, and lays
-both out again in their outlines, built by 7dcfef9 (Release 1.9).
+both out again in their outlines, built by 7dcfef9 (Release 1.9). Release 1.10 is a new layout of release 1.9's
+four-channel function whose clock tree has smaller taps and group buffers, so that its clock network meets its
+power goal, built by f9d6f4b (Release 1.10); the derivative stays release 1.9's.
+
+![Routed layout of the release 1.10 run of the four-channel block at f9d6f4b](runs/figures/release-1-10.png)
 
 ![Routed layout of the release 1.9 run of the four-channel block at 7dcfef9](runs/figures/release-1-9.png)
 
@@ -46,31 +50,31 @@ both out again in their outlines, built by 7dcfef9 (Release 1.9).
 
 ![Routed layout of the release 1.4 run (five-channel derivative) at 049b350](runs/figures/release-1-4.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) | Release 1.9: four channels; five channels |
-|---|---|---|---|---|---|---|---| --- | --- | --- |
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; 50.16 mW (scripts/power_levels.py) |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); 20.24 mW (no goal at five channels) |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); 17.94 mW |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.128 ns; +0.245 ns on the final stage's reading; at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode | +0.060 ns; +0.062 ns on the final stage's reading |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) | clk_core 2.484 ns (2.309 ns in shift), clk_smp 1.790 ns; not yet read (`make check_clock_tree`, `_5ch`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner | 0.363 and 0.283 ns; 0.143 and 0.108 ns at the fast corner | 0.363 and 0.346 ns, 0.164 and 0.131 ns at the fast corner; not yet read |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels | met; 0.6 ns transition limit in every mode, worst 0.596 ns | met in both (sign-off's electrical item); 0.6 ns transition limit in every mode |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts | 57% | 57%; 72% at five channels and 20 tracked bursts |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) | 88,172 (62,210 logic cells in synthesis, 10,715 registers), spares as in release 1.5 | 67,031 cells at the floorplan (139,264 in synthesis with its buffers), spares as in release 1.5; 71,538 at the floorplan |
-| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted | not counted | 9,411 of 11,618 registers in sign-off's power table at four channels |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins, now kept by the flow |
-| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% | 62.39%, 63.16% with the spares (`make check_floorplan`) | 65.47%, 66.24% with the spares (`make check_floorplan`, target 66% from release 1.9 on); 55.46% (target 56%) |
-| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196); all shift at four channels (`make scan_shift`), the derivative's not yet run |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; 0.08% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read |
-| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) | Release 1.9: four channels; five channels | Release 1.10: four channels (the derivative stays release 1.9's) |
+|---|---|---|---|---|---|---|---| --- | --- | --- | --- |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; 50.16 mW (scripts/power_levels.py) | 43.84 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); 20.24 mW (no goal at five channels) | 16.09 mW |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); 17.94 mW | 16.89 mW (scripts/power_levels.py) |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.128 ns; +0.245 ns on the final stage's reading; at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) | +0.128 ns, +1.685 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode | +0.060 ns; +0.062 ns on the final stage's reading | +0.040 ns (shift), +0.062 ns in func and capture |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) | clk_core 2.484 ns (2.309 ns in shift), clk_smp 1.790 ns; not yet read (`make check_clock_tree`, `_5ch`) | clk_core 2.614 ns (2.453 ns in shift), clk_smp 1.772 ns (`make check_clock_tree`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner | 0.363 and 0.283 ns; 0.143 and 0.108 ns at the fast corner | 0.363 and 0.346 ns, 0.164 and 0.131 ns at the fast corner; not yet read | 0.422 and 0.312 ns; 0.159 and 0.123 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels | met; 0.6 ns transition limit in every mode, worst 0.596 ns | met in both (sign-off's electrical item); 0.6 ns transition limit in every mode | met (sign-off's electrical item); worst clock slew 76.84 ps; 0.6 ns transition limit in every mode |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts | 57% | 57%; 72% at five channels and 20 tracked bursts | 57% |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) | 88,172 (62,210 logic cells in synthesis, 10,715 registers), spares as in release 1.5 | 67,031 cells at the floorplan (139,264 in synthesis with its buffers), spares as in release 1.5; 71,538 at the floorplan | 94,630 placed cells (66,972 at the floorplan), spares as in release 1.5 |
+| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted | not counted | 9,411 of 11,618 registers in sign-off's power table at four channels | 9,411 of 11,618 registers in sign-off's power table |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins, now kept by the flow | release 1.5's outline, ports and pin order (sign-off's frozen table) |
+| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% | 62.39%, 63.16% with the spares (`make check_floorplan`) | 65.47%, 66.24% with the spares (`make check_floorplan`, target 66% from release 1.9 on); 55.46% (target 56%) | 65.47%, 66.24% with the spares (`make check_floorplan`) |
+| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196); all shift at four channels (`make scan_shift`), the derivative's not yet run | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); all shift (`make scan_shift`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim | 12 runs, all pass; 108 s of CPU in the run, beside CI, over the 40 s aim |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) | 99.13% of lines, 98.74% of branches (sign-off's figures) |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; 0.08% | 0.102% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read | every model within 20 ps on every port, mode and corner, the spare cell list read back (`make check_views`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) | release 1.9's function, so release 1.9's sweep |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
@@ -83,8 +87,45 @@ release 1.5 column from the release 1.5 run of ee8ab86 (runs/2026-12-24-release-
 column from the release 1.6 runs of fc6dd37, one for each configuration (runs/2026-12-24-release-1-6.rst), and the
 release 1.7 column from the release 1.7 runs of 191ca61, one for each configuration (runs/2026-12-25-release-1-7.rst),
 and the release 1.8 column from the four-channel release 1.8 run of 2dbeb23 (runs/2026-12-25-release-1-8.rst), each
-with the model figures named in its cell. The
-bench's time is CPU time as sign-off reads it and varies with the machine's load.
+with the model figures named in its cell, and the release 1.10 column from the release 1.10 run of f9d6f4b
+(runs/2026-12-27-release-1-10.rst). The bench's time is CPU time as sign-off reads it and varies with the machine's
+load.
+
+## Release 1.10
+
+Release 1.10 is a new layout of release 1.9's four-channel function. Its clock tree has buf_8 taps and buf_4 group
+buffers (specification, Clock trees). Taps and group buffers switch in every cycle, whatever the clock gates do, and
+these cells take about half the internal energy and input of buf_16 taps and buf_8 group buffers, so the clock
+network takes 16.09 mW against its goal of at most 18 mW. The RTL (release 1.9's, in b89d6bc's text), the ports,
+pins, outline, spare islands, power grid, record format, registers and the interface's timing are release 1.9's; the
+clock tree, the scan chain order, the timing figures and the views are new, and clk_core's registers arrive 71 to
+130 ps later than in release 1.9 (insertion 2.614 ns against the 2.7 ns limit). The derivative's insertion (2.588 ns
+in release 1.4) leaves no room for that step and it has no clock power goal, so its settings keep buf_16 taps and
+buf_8 group buffers, and it stays release 1.9's. runs/signoff.csv holds this run's figures for the four-channel
+block.
+
+Verdict of the release 1.10 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of f9d6f4b in a clean clone with an
+empty build folder, from 06:44 (runs/2026-12-27-release-1-10.rst): sign-off ended `SIGNOFF OPEN glacier_demod (not
+signed off): 28 passed; open: mutants` at 11:21. Every limit and goal passed, gatesim 24 of 24 (4,871 s); the mutant
+check caught 25 of 30 against 26 (18 of 20 in control logic) with release 1.7's survivors, which its row in
+signoff/pending lists. The project's checks (floorplan and scan targets, clocking through the
+controllers, controller simulation, four-state reset simulation, check_clock_tree, scan_shift, check_views,
+check_setup_margin at +0.128 ns, setup_classes) passed with their failing inputs caught, run on a copy of the run's
+build beside its sign-off (runs/2026-12-27-release-1-10.rst).
+
+| Figure | Release 1.10, four channels |
+|---|---|
+| Setup, slow corner: func and capture; shift | +0.128 ns; +1.685 ns |
+| Hold, fast corner: shift; func and capture | +0.040 ns; +0.062 ns |
+| Clock tree stage; global route (setup, hold at the fast corner) | +0.049 ns, +0.044 ns; +0.163 ns, +0.053 ns, no overflow |
+| Routed before the ECO stage: setup; hold at the fast corner | +0.014 ns; +0.007 ns |
+| ECO stage: rounds; cells added, resized, removed; run time | 3 (99 and 10; 32; 4 added and 23 removed); 6,109 s |
+| Power at the workload; clock network | 43.84 mW; 16.09 mW (taps 1.35 mW, group buffers 4.53 mW by scripts/power_levels.py) |
+| clk_core insertion and skew, slow corner (fast) | 2.614 ns, 0.422 ns (1.046 ns, 0.159 ns) |
+| clk_smp insertion and skew, slow corner (fast) | 1.772 ns, 0.312 ns (0.681 ns, 0.123 ns) |
+| IR drop, worst rail | 0.102% |
+| Bench's CPU in the run | 108 s, beside a CI run (40 s aim) |
+| Run time | 4 h 37 min to the sign-off verdict |
 
 ## Release 1.9
 
@@ -441,6 +482,7 @@ How to build each release:
 | 1.7 | 191ca61 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative) |
 | 1.8 | 2dbeb23 | `make signoff THREADS=8` (four channels; the derivative's release 1.8 layout is open, so it stays 1.7's) |
 | 1.9 | 7dcfef9 | `make signoff THREADS=8`; `make signoff_5ch THREADS=6` (five-channel derivative); b89d6bc has the same logic (below) |
+| 1.10 | f9d6f4b | `make signoff THREADS=8` (four channels; the derivative stays release 1.9's) |
 
 ## Release 1.2
 
@@ -554,14 +596,17 @@ passed (its record check among them, every figure equal to the recorded one), wi
 
 ## Closed and open
 
-Figures here are from the release 1.9 runs of 7dcfef9 (both configurations) unless another run is named.
+Figures here are from the release 1.10 run of f9d6f4b (four channels) and the release 1.9 runs of 7dcfef9 (the
+derivative, and the function of both) unless another run is named.
 
 Closed: release 1.9's tracking loop (eps from the peak bin's neighbour products, the loop on every eps, the first
 symbol's gains after an accepted refinement) in the specification, the model and the RTL of both configurations,
 with the five reported bursts in the bench (sf9_sweep, back_to_back, sf_change), each failing on release 1.8's RTL
 and decoded in full now; `make sweep_long` decoding all 180 of its bursts in three draws, `make population_long`
 losing none of its clean, drifting and span bursts, and `make sweep` and `make sweep_5ch` at 100% on the model of
-e5ad626; both configurations laid out again from 7dcfef9 through the ECO stage, final stage and views, with setup, hold, slew, capacitance and fanout, DRC, LVS, routing, IR drop, the die area goals and the four-channel block's frozen pins and spares passing sign-off; gatesim inside the four-channel run; the ECO stage's new retry for RSZ-0074, which neither run needed; release 1.5's outline, pins, power grid and spare islands with their specification and
+e5ad626; the four-channel block laid out again from f9d6f4b (release 1.10) with every sign-off limit and goal passed,
+the clock network's power goal among them (16.09 mW against at most 18 mW), and gatesim 24 of 24 inside the run; the
+derivative laid out again from 7dcfef9 through the ECO stage, final stage and views, with setup, hold, slew, capacitance and fanout, DRC, LVS, routing, IR drop and the die area goal passing its sign-off items that ran; the ECO stage's retry for RSZ-0074, which none of the release 1.9 and 1.10 runs needed; release 1.5's outline, pins, power grid and spare islands with their specification and
 review (doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13); release 1.6's sample FIFO write pointer; release
 1.3's function (refinement at burst open, fractional replay); the flow from synthesis through the ECO stage to GDS
 and hand-off views with its stage checks; and the project's own checks, each with a failing input: controller
@@ -570,13 +615,14 @@ every chain, four-state reset simulation in Icarus, floorplan and scan targets (
 back (`make check_views`, spare list included), the setup margin (`make check_setup_margin`), the worst setup
 endpoints by class (`make setup_classes`), the clock tree stage's mode readings (`make modes_test`) and the ECO
 stage's stops (`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50
-minutes). Releases 1.0 to 1.8 stay as built by their commits.
+minutes). Releases 1.0 to 1.9 stay as built by their commits.
 
-Open: the four-channel block fails one sign-off goal: its clock network takes 18.341 mW at the workload against at
-most 18 mW (release 1.8: 17.59 mW), because the peak detector's new registers, gated or not, add clock gates and
-leaf and group buffers to the tree. No layout change for it was tried. The four-state reset simulation failed in
-the release runs' `make signoff` on Icarus's elaboration of 7dcfef9's peak detector; b89d6bc mends the text, and
-the release layouts are 7dcfef9's (Release 1.9). The derivative's sign-off verdict at release 1.9 is open: its run was still in gatesim when this record was written, with the mutant check open at 25 of 30 and power and IR drop passed (its layout and views are built). The mutant check catches 25 of 30 mutants over all modules
+Open: the derivative's sign-off verdict at release 1.9 is open: its run of 7dcfef9 was still in gatesim when its
+record was written, with the mutant check open at 25 of 30 and power and IR drop passed (its layout and views are
+built), and its rows in runs/signoff.csv are still release 1.7's, so `make signoff_5ch` fails its record item until
+a run of the derivative writes them. clk_core's insertion delay at four channels is now 2.614 ns, 86 ps inside the
+2.7 ns limit (Release 1.10). The worst hold slack of the four-channel block is +0.040 ns (shift, fast corner,
+rate_step[9]), under the ECO stage's own 50 ps floor and passed by sign-off. The mutant check catches 25 of 30 mutants over all modules
 against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
 configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
 survivors), and three attempts at a test for them failed. `signoff run --release` can't pass while an item is open.
@@ -587,13 +633,15 @@ own rate lies at the other end of the span is not covered. The peak detector gre
 the four-channel outline is 65.5% full at the floorplan and the floorplan check's targets moved to 66% and 56%
 (the derivative keeps its RTL-freeze outline); these are the specification's derived figures, and no limit
 changed. clk_smp now has one scan chain of 2,013 flops at four channels, by the chain rule, so a full load takes
-80.52 us instead of 57.48 us. The bench's runs took 67 s of CPU in the four-channel run, over the 40 s they aim
-for, because the five reported bursts (about 11.5 M clk_smp cycles) joined three runs; gatesim took 5,302 s. The
+80.52 us instead of 57.48 us. The bench's runs took 108 s of CPU in the release 1.10 run, beside a CI run (67 s in
+the release 1.9 run), over the 40 s they aim for, because the five reported bursts (about 11.5 M clk_smp cycles)
+joined three runs; gatesim took 4,871 s. The
 fault test's record in sf9_sweep rests on a near-tie found by a phase search (SF9_LONG_PHASE), which a later change
-of eps or the loop will probably lose again. Coverage: 13 points stay unreached (the quotient's saturated clamp,
-the saturated miss count, three output-FIFO branches, the butterfly's saturation, a search cancel, a scheduler
-default and two open paths). The worst slow-corner slews of release 1.8 (0.596 ns) were not read again for this
-run. The crossing mend of release 1.6 is argued, not simulated, because zero-delay simulation cannot put a reset
+of eps or the loop will probably lose again. Coverage: 99.13% of lines and 98.74% of branches by sign-off's figures
+in the release 1.10 run; 13 points stayed unreached in release 1.9 (the quotient's saturated clamp, the saturated
+miss count, three output-FIFO branches, the butterfly's saturation, a search cancel, a scheduler default and two
+open paths), and the list was not read again for release 1.10. The worst slow-corner data slews of release 1.8
+(0.596 ns) were not read again; sign-off's electrical item passed. The crossing mend of release 1.6 is argued, not simulated, because zero-delay simulation cannot put a reset
 inside an edge's window, and the claim that clk_core's registers without a reset are written again before use rests
 on reading the RTL. The ECO stage mends a slow edge at a load pin with a buffer at the pin, which cannot shorten a
 long wire from a port cell that the stage moved to its port. The gate copy enables of the scheduler's clock gates
@@ -690,7 +738,9 @@ landing. Before the derivative, the four-channel CI alone took 6 min 56 s to 7 m
 It builds the block from a clean checkout to GDS and hand-off views, the ECO stage included (112 minutes on 8 threads in the release 1.3 run of b0ec83d, alone on the machine; 3 hours 21 minutes in the release 1.6 run of fc6dd37, sign-off included, beside the derivative's run; 2 hours 49 minutes in the first release 1.7 run of 798b197, beside the derivative's runs; 3 hours 12 minutes in the
 release 1.7 run of 191ca61, beside the derivative's run; 2 hours 49 minutes in the release 1.8 run of 2dbeb23,
 beside the derivative's stopped runs; about 3 hours 50 minutes to the sign-off verdict in the release 1.9 run of
-7dcfef9, beside the derivative's run, with gatesim at 5,302 s), and
+7dcfef9, beside the derivative's run, with gatesim at 5,302 s; 4 hours 37 minutes to the sign-off verdict in the
+release 1.10 run of f9d6f4b, alone but for a CI run in its first 23 minutes, with an ECO stage of three rounds in
+6,109 s and gatesim at 4,871 s), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
