@@ -192,10 +192,11 @@ copied in); the copy's make rebuilt the views from the same databases because th
 the copied stamps. All passed, and each caught its failing input: check_floorplan (65.47%, 66.24% with the spares;
 59 islands, reach 133.0 um), check_clocking on the final netlist (13,233 clock pins, 37 excepted, 118 spare flops),
 the controller simulation, the four-state reset simulation (Icarus), check_clock_tree (12 rows, above), scan_shift
-(eight chains, 2,141 shift cycles), check_views (within 0.020 ns on every port, mode and corner), check_setup_margin
+(eight chains, 2,141 shift cycles), check_views (within 0.020 ns on every port, mode and corner; largest difference 0.005 ns in the release run), check_setup_margin
 (+0.128 ns in func and capture) and setup_classes (among the worst 20 endpoints, register data 16, clock gate enable
 1 and gate copy enable 3 at global route; register data 14, gate copy enable 4 and SRAM output 2 after the ECO
-stage). The release run's own ``make signoff`` was still running these checks when this record was written.
+stage). The release run's own ``make signoff`` then ran the same checks on its build after sign-off and ended ``make
+signoff: every check passed`` at 11:47.
 
 CI: ``.ci/run`` in a clean clone of f9d6f4b with an empty HOME passed in 1,406 s (23 min 27 s) beside the release
 run's first stages: the shared part in 407 s, the four-channel block in 1,312 s and the derivative in 1,406 s, with

@@ -110,8 +110,8 @@ signed off): 28 passed; open: mutants` at 11:21. Every limit and goal passed, ga
 check caught 25 of 30 against 26 (18 of 20 in control logic) with release 1.7's survivors, which its row in
 signoff/pending lists. The project's checks (floorplan and scan targets, clocking through the
 controllers, controller simulation, four-state reset simulation, check_clock_tree, scan_shift, check_views,
-check_setup_margin at +0.128 ns, setup_classes) passed with their failing inputs caught, run on a copy of the run's
-build beside its sign-off (runs/2026-12-27-release-1-10.rst).
+check_setup_margin at +0.128 ns, setup_classes) passed with their failing inputs caught, and `make signoff` ended
+`make signoff: every check passed` at 11:47.
 
 | Figure | Release 1.10, four channels |
 |---|---|
