@@ -361,6 +361,13 @@ def fractional_samples(samples, fraction):
     return result
 
 
+def mid_wrap(value, sf, fraction):
+    """A symbol whose chirp wraps within N/8 of the window's middle, at a fractional start: the top three bits of
+    its value are 011 or 100 and the start fraction is not 0."""
+    top = (value >> (sf - 3)) & 7
+    return fraction != 0 and top in (3, 4)
+
+
 def loop_update(f_b, r_b, rate_fraction, eps, sf, first):
     """Second-order loop. f_b and r_b are 24-bit, rate_fraction the rate's 5 bits below r_b, eps signed, or None for
     a weak or missed symbol, which only adds the rate. Returns (f_b', r_b', rate_fraction').

@@ -168,6 +168,7 @@ def require(condition, text):
 # Limit of the final wait for records, in clk_smp cycles. The last record comes at most about 1,500 cycles after
 # the wait begins, and a run that misses one ends this much later.
 RECORD_WAIT = 20000
+OPENING_HALF_SYMBOL_SEED = 3
 
 # Bit of a spacing entry that sends the samples after it through capture patterns of the clk_smp controller
 SMP_CAPTURE_FLAG = 1 << 16
@@ -264,13 +265,65 @@ PREAMBLE_PHASES_SYMBOLS = (17, 47, 77, 107, 7)
 PREAMBLE_PHASES_LAYOUTS = ((48.0, 3.0), (48.25, -5.5), (112.0, -2.0), (112.5, 6.5), (80.75, -4.5))
 
 
+# Two bursts of preamble_phases' second part, each from a fresh search base. The SF 8 burst's phase-0 windows meet
+# it at delta 120.2, 7.8 below N/2, so the window that holds the last up-chirp and the first down-chirp has nearly
+# equal powers and, in this noise draw, the larger down peak. The SF 7 burst starts 0.69 of a chip off the grid and
+# its first data symbol, N/2, wraps at the window's middle. A stream counts chip time from its first input, and the
+# first part leaves each channel 2,033 inputs, so the second part's chips lie half a chip later than its streams'
+# count against the search base of 1,016. The starts below are therefore half a chip below 903.794 and 414.69, where
+# the bursts lie from the base.
+OPENING_HALF_SYMBOL = dict(start=903.294, offset=-1.948, noise=300.0, seed=OPENING_HALF_SYMBOL_SEED,
+                           symbols=[220, 4, 101, 170, 35, 251, 198, 67, 130, 12, 243, 89])
+OPENING_MID_WRAP = dict(start=414.19, offset=2.608, symbols=[64, 26, 122, 113, 24, 32, 98, 123, 112, 28, 77, 5])
+
+
+def opening_part(case, channels):
+    """Appends the SF 8 burst near delta = N/2 on the last channel and the SF 7 burst with a mid-wrap first symbol on
+    channel 0, each from a search base at the level where its channel is enabled again. Returns the part's check."""
+    near = channels - 1
+    for channel in range(channels):
+        case.write(REG_CHAN + channel, chan_word(False, 7))
+    case.write(REG_SEARCH, 0x000104)
+    case.write(REG_TRACK, track_word(7, 12))
+    case.write(REG_CHAN, chan_word(True, 7))
+    case.write(REG_CHAN + near, chan_word(True, 8))
+    case.idle(32)
+    half = OPENING_HALF_SYMBOL
+    near_burst = signal.Burst(8, start=half['start'], symbols=half['symbols'], preamble=6, offset=half['offset'],
+                              amplitude=1000)
+    mid = OPENING_MID_WRAP
+    mid_burst = signal.Burst(7, start=mid['start'], symbols=mid['symbols'], preamble=6, offset=mid['offset'],
+                             amplitude=1000)
+    case.stream(near, [near_burst], noise=half['noise'], seed=half['seed'])
+    case.stream(0, [mid_burst])
+    case.feed([0, near], int(2 * (max(near_burst.end, mid_burst.end) + 8)))
+    case.idle(3000)
+    case.read(REG_MERGED)
+    case.stimulus.wait(RECORD_WAIT)
+
+    def check(models, expected):
+        for row, burst in ((4 * near, near_burst), (0, mid_burst)):
+            values = symbol_values(expected, row)
+            require(values[-1] == burst.symbols,
+                    '%s row %d decodes %s, sent %s' % (case.name, row, values[-1], burst.symbols))
+            words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
+            require(len(words) == 2 + 13 and words[-1] >> 30 == 1 and (words[-1] >> 23) & 3 == 3
+                    and words[-1] & 0xFF == 12, '%s row %d records %s' % (case.name, row, [hex(w) for w in words]))
+    return check
+
+
 def case_preamble_phases(channels=4):
     case = Case(five_channel('preamble_phases', channels), 19, '%s SF 7 bursts at once on channels 0 to %d: '
                 'whole-bin and half-bin frequency offsets, symbol boundaries such that either window phase has '
                 'delta below N/2, and fractional timing, found with RUN_MIN 3. Each opens exactly one row (%s), '
                 'MERGED counts the other detections of each, every burst closes by MAX_SYMBOLS (reason 3) after '
-                'one symbol.' % (('Four', 'Five')[channels - 4], channels - 1,
-                                 ', '.join(str(4 * c) for c in range(channels))), channels=channels)
+                'one symbol. Then, each from a fresh search base and found with RUN_MIN 4, an SF 8 burst on channel '
+                '%d whose phase-0 windows meet it 7.8 chips below delta = N/2, in noise of 300 per component, and a '
+                'clean SF 7 burst on channel 0 whose start lies 0.69 of a chip off the grid and whose first data '
+                'symbol is N/2. The first opens from the window that holds both chirps at its own start, and the '
+                'second takes the first-symbol gains on its second data symbol. Each decodes all of its 12 data '
+                'symbols and closes by MAX_SYMBOLS (reason 3).' % (('Four', 'Five')[channels - 4], channels - 1,
+                                 ', '.join(str(4 * c) for c in range(channels)), channels - 1), channels=channels)
     case.write(REG_SEARCH, SEARCH_RUN_MIN_3)
     case.write(REG_TRACK, track_word(3, 1))
     for channel in range(channels):
@@ -289,16 +342,18 @@ def case_preamble_phases(channels=4):
     case.read(REG_NO_ROW)
     case.read(REG_ROWS)
     case.stimulus.wait(RECORD_WAIT)
+    opening_check = opening_part(case, channels)
 
     def check(models, expected):
         opens = opened_rows(models[0])
         require(sorted(opens) == [4 * c for c in range(channels)], '%s opens rows %s' % (case.name, sorted(opens)))
         for row in opens:
-            words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)]
+            words = [entry[1] & 0xFFFFFFFF for entry in records_of(expected, row)][:2]
             require(len(words) == 2 and words[-1] >> 30 == 1 and (words[-1] >> 23) & 3 == 3,
                     '%s row %d records %s' % (case.name, row, [hex(w) for w in words]))
-            require(symbol_values(expected, row) == [[PREAMBLE_PHASES_SYMBOLS[row // 4]]],
+            require(symbol_values(expected, row)[0] == [PREAMBLE_PHASES_SYMBOLS[row // 4]],
                     '%s row %d decodes %s' % (case.name, row, symbol_values(expected, row)))
+        opening_check(models, expected)
     case.expect(check)
     return case
 
@@ -762,7 +817,7 @@ def case_reset_smp(channels=4):
                 'a burst on channel %d is in the engine and the last chip may still be in the sample FIFO. The '
                 'burst closes with reason 2 and count 3 as its last record, %s, INPUT_DROPS restarts at 0, and '
                 'MERGED keeps its value. A weak second burst with a '
-                'single up-chirp starts 4 chips after the reset and is found with RUN_MIN 1 while the normalizer '
+                'single up-chirp starts 34 chips after the reset and is found with RUN_MIN 1 while the normalizer '
                 'level builds up from 0, and it decodes exactly. Channel 1 has one chip in its ring at the reset, '
                 'so that its search restarts at 4. The engine is then stopped while channel 1 alone gets samples, '
                 'and JOB_DROPS counts its windows more than 1,020 chips behind the level at the restart but not '
@@ -806,11 +861,12 @@ def case_reset_smp(channels=4):
     case.write(REG_TRACK, track_word(3, 3))
     case.write(REG_SEARCH, 0x000101)
 
-    # The phase-1 window at base + 64 holds 68 chips of the up-chirp and 60 of the first down-chirp. Its up peak is
-    # the larger, so it does not pair. Had the level started from the first burst's instead of 0, the earlier
-    # chips would be scaled down more, the window would pair, and the burst would open a symbol early.
+    # The up refinement window keeps chips 48 to 111 of the up-chirp, 82 to 145 chips after the reset, while the
+    # level builds up from 0. Had the level started from the first burst's instead of 0, those chips would be
+    # scaled down more, and the refinement would move the start by an eighth of a sample and change the data
+    # symbols' eps.
     base = ((level + 2 + 3) // 4) * 4
-    second = signal.Burst(7, start=base + 4.0, symbols=[120, 7, 64], preamble=1, offset=-2.0, amplitude=90,
+    second = signal.Burst(7, start=base + 34.0, symbols=[120, 7, 64], preamble=1, offset=-2.0, amplitude=90,
                           phase=1.5)
     case.stream(channel, [second], chip_base=base, noise=30.0, seed=42)
     case.feed_to_chip(channel, int(second.end) + 8, pad)
@@ -1456,9 +1512,6 @@ def case_half_bin(channels=4):
     for channel, sf, start, offset, _, _, (k_u, k_d, right_larger) in half_bin_bursts:
         require(sfs[channel] == sf, 'half_bin channel %d has two SFs' % channel)
         n_points = 1 << sf
-        phase_delta = -start % (n_points // 2)
-        require(min(phase_delta, n_points // 2 - phase_delta) >= n_points / 12,
-                'half_bin burst at %.2f has delta near N/2' % start)
         kind = half_bin_kind(k_u, k_d, right_larger)
         kinds.add((sf, kind))
         pairs.append('channel %d at %.2f, k_u %d and k_d %d (t %d, %s neighbour larger)'
@@ -1467,10 +1520,6 @@ def case_half_bin(channels=4):
     fractions = []
     for channel, sf, start, offset, _, _ in fraction_bursts:
         require(sfs[channel] == sf, 'half_bin fraction burst on channel %d is not at SF %d' % (channel, sf))
-        n_points = 1 << sf
-        phase_delta = -start % (n_points // 2)
-        require(min(phase_delta, n_points // 2 - phase_delta) >= n_points / 12,
-                'half_bin burst at %.2f has delta near N/2' % start)
         require(0.25 <= start % 1 <= 0.75, 'half_bin burst at %.3f is not a fraction of a sample off' % start)
         fractions.append('channel %d at %.3f with %.1f bins' % (channel, start, offset))
     if channels == 4:
@@ -1487,8 +1536,8 @@ def case_half_bin(channels=4):
                 'sample early and decodes every data symbol of them one bin low. Every data symbol must decode to the '
                 'value sent, and the generator checks that the nominal run opens the bursts from these pairs: %s. The '
                 'bursts with t odd are exactly on a half-bin offset and those with t even 0.2 bin off it, because at '
-                'the half bin itself an even t leaves the first data symbol on a bin edge whatever the rounding. Both '
-                'window phases of every burst have delta at least N/12 away from N/2. After them each channel '
+                'the half bin itself an even t leaves the first data symbol on a bin edge whatever the rounding. After '
+                'them each channel '
                 'carries a burst timed a fraction of a sample off the sample grid with a fractional offset (%s), '
                 'which the refinement at burst open must place for its data symbols to decode. Last, a burst on '
                 'channel 0 whose last up-chirp is lost to a fade opens in row 0, which the fraction burst left '
@@ -1563,6 +1612,11 @@ def case_half_bin(channels=4):
                     '%s: row 0 under %s after its last open: %s' % (case.name, model.timing.name, after))
     case.expect(check)
     return case
+
+
+OPENING_HALF_SYMBOL = dict(start=903.294, offset=-1.948, noise=300.0, seed=OPENING_HALF_SYMBOL_SEED,
+                           symbols=[220, 4, 101, 170, 35, 251, 198, 67, 130, 12, 243, 89])
+OPENING_MID_WRAP = dict(start=414.19, offset=2.608, symbols=[64, 26, 122, 113, 24, 32, 98, 123, 112, 28, 77, 5])
 
 
 CASE_FUNCTIONS = {

@@ -90,22 +90,30 @@ def up_job(slot, peak, n_points, run_min):
             slot.bin = 0
 
 
-def pair(k_u, k_d, window, sf, down_rounded_down=False):
+def pair(k_u, k_d, window, sf, down_rounded_down=False, up_matched=False):
     """Timing and frequency from an up bin and a down bin. Returns (start, nu2, delta, T_d).
 
-    down_rounded_down says that the down peak's right neighbour is the larger, so k_d lies below the peak."""
+    down_rounded_down says that the down peak's right neighbour is the larger, so k_d lies below the peak.
+    up_matched says that the same window's up job continued the slot's run (pu is not 0), so the window holds a
+    part of the last up-chirp."""
     n_points = 1 << sf
     total = (k_u + k_d) % n_points
     nu2 = total - n_points if total > n_points // 2 else total
     # With t odd, delta rounds down when the up peak was the one rounded up
     rounding = -1 if (nu2 & 1) and down_rounded_down else 1
     delta = ((2 * k_u - nu2 + rounding) >> 1) % n_points
-    if delta < n_points // 2:
-        down_start = wrap24(window - delta)
-    else:
+    if starts_in_up_chirp(delta, up_matched, n_points):
         down_start = wrap24(window - delta + n_points)
+    else:
+        down_start = wrap24(window - delta)
     start = wrap24(down_start + 2 * n_points)
     return start, nu2, delta, down_start
+
+
+def starts_in_up_chirp(delta, up_matched, n_points):
+    """The window starts in the last up-chirp when its own up job continued the run and delta is at least N/4,
+    or when delta is at least 9N/16 (specification, Preamble search)."""
+    return delta >= 9 * n_points // 16 or (up_matched and delta >= n_points // 4)
 
 
 def down_job(slot, peak, window, sf):
@@ -114,7 +122,7 @@ def down_job(slot, peak, window, sf):
         return None
     if not peak.above[0] or peak.powers[0] <= slot.power:
         return None
-    start, nu2, _, _ = pair(slot.bin, peak.bins[0], window, sf, peak.right[0] > peak.left[0])
+    start, nu2, _, _ = pair(slot.bin, peak.bins[0], window, sf, peak.right[0] > peak.left[0], slot.power != 0)
     slot.state = IDLE
     slot.count = 0
     slot.bin = 0

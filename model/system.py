@@ -621,8 +621,11 @@ class Demod:
         count_before = row.symbol_count
         row.miss_count = min(row.miss_count + 1, 7) if weak else 0
         row.symbol_count = (row.symbol_count + 1) & 0xFF
-        row.f_b, row.r_b, row.rate_fraction = self.loop_update(row, None if weak else eps, value, job.acquire)
-        row.acquire = False
+        # A mid-wrap symbol at a fractional start takes the ordinary gains, and the first-symbol gains wait for the
+        # row's next data symbol (specification, Burst tracker)
+        first = job.acquire and not (not missed and arith.mid_wrap(value, row.sf, job.fraction))
+        row.f_b, row.r_b, row.rate_fraction = self.loop_update(row, None if weak else eps, value, first)
+        row.acquire = job.acquire and not first
         word = ((row.index << 25) | (int(weak) << 24) | (int(missed) << 23) | ((value & 511) << 14)
                 | ((eps & 127) << 7) | (count_before & 127))
         self.note('row %d symbol %d value %d eps %d weak %d missed %d' % (row.index, count_before, value, eps,

@@ -14,6 +14,7 @@ module burst_tracker (
   input  logic        track_missed,
   input  logic [1:0]  track_refine,
   input  logic        track_acquire,
+  input  logic        track_fractional,
   input  logic [4:0]  track_row,
   input  logic [1:0]  track_sf,
   input  logic [23:0] track_f_b,
@@ -44,7 +45,8 @@ module burst_tracker (
   output logic [7:0]  done_symbol_count,
   output logic [1:0]  done_refine,
   output logic        done_shift_valid,
-  output logic [4:0]  done_shift
+  output logic [4:0]  done_shift,
+  output logic        done_acquire
 );
 
   localparam int LAST = 10;
@@ -54,6 +56,7 @@ module burst_tracker (
     logic [1:0]  sf;
     logic [1:0]  refine;
     logic        acquire;
+    logic        fractional;
     logic        missed;
     logic        weak_symbol;
     logic        right_larger;
@@ -93,6 +96,7 @@ module burst_tracker (
     incoming.sf = track_sf;
     incoming.refine = track_refine;
     incoming.acquire = track_acquire;
+    incoming.fractional = track_fractional;
     incoming.missed = track_missed;
     incoming.weak_symbol = 1'b0;
     incoming.right_larger = 1'b0;
@@ -448,7 +452,10 @@ module burst_tracker (
   // frequency f_b + (R << (SF - 5)) + (step << 4), where rate_change and step are small multiples of c. The first
   // data symbol after a completed refinement (track_acquire) takes gains of 1/2 on frequency and 3/8 on rate,
   // because its error is what the burst's own rate has walked the tone since the up refinement, 2 7/8 symbols
-  // earlier. Other symbols take 1/8 on frequency, and on rate 1/32 at SF 7 and 8 and 1/8 at SF 9. A weak or missed symbol only adds the rate:
+  // earlier. A mid-wrap symbol at a fractional start (value's top three bits 011 or 100, start fraction not 0)
+  // takes the ordinary gains instead, and the mark stays with the row for its next data symbol (done_acquire),
+  // because its reading can be a quarter bin off. Other symbols take 1/8 on frequency, and on rate 1/32 at SF 7
+  // and 8 and 1/8 at SF 9. A weak or missed symbol only adds the rate:
   //   SF 7: rate_change = 8 c, step = 10 c; first symbol 96 c, 56 c
   //   SF 8: rate_change = 2 c, step = 5 c;  first symbol 24 c, 28 c
   //   SF 9: rate_change = 2 c, step = 4 c;  first symbol 6 c,  14 c
@@ -533,7 +540,10 @@ module burst_tracker (
 
   // Cycle 7: eps of the symbol, 0 when weak, the rate change and the frequency step
   logic signed [5:0]  eps_7;
+  logic [2:0]         top_bits_7;
+  logic               mid_wrap_7;
   logic               first_7;
+  logic               keep_acquire_8;
   logic signed [6:0]  centred_7;
   logic signed [5:0]  eps_8;
   logic signed [13:0] rate_change_8;
@@ -541,13 +551,20 @@ module burst_tracker (
 
   always_comb begin
     eps_7 = symbol[7].weak_symbol ? 6'sd0 : peak_eps;
-    first_7 = symbol[7].acquire;
+    case (symbol[7].sf)
+      2'd0: top_bits_7 = peak_bin[6:4];
+      2'd1: top_bits_7 = peak_bin[7:5];
+      default: top_bits_7 = peak_bin[8:6];
+    endcase
+    mid_wrap_7 = symbol[7].fractional && !symbol[7].missed && (top_bits_7 == 3'b011 || top_bits_7 == 3'b100);
+    first_7 = symbol[7].acquire && !mid_wrap_7;
     centred_7 = {eps_7, 1'b1};
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_8 <= eps_7;
+      keep_acquire_8 <= symbol[7].acquire && mid_wrap_7 && !(|symbol[7].refine);
       if ((|symbol[7].refine) || symbol[7].weak_symbol) begin
         rate_change_8 <= 14'sd0;
         frequency_step_8 <= 13'sd0;
@@ -755,6 +772,8 @@ module burst_tracker (
   logic [1:0]  next_refine_10;
   logic        shift_valid_10;
   logic [4:0]  shift_10;
+  logic        keep_acquire_9;
+  logic        keep_acquire_10;
 
   assign tracker_request = stage_valid[10] && !track_closing;
   assign tracker_address = {3'd0, row_10};
@@ -771,6 +790,7 @@ module burst_tracker (
       eps_9 <= eps_8;
       close_9 <= lost || long_enough;
       reason_9 <= lost ? 2'd0 : 2'd3;
+      keep_acquire_9 <= keep_acquire_8;
 
       row_10 <= row_9;
       word_10 <= {frequency, rate, count_next_9, miss_next_9, rate_fraction_9};
@@ -782,6 +802,7 @@ module burst_tracker (
       next_refine_10 <= (refine_9 == 2'd1 && accept_9) ? 2'd2 : 2'd0;
       shift_valid_10 <= (refine_9 == 2'd2) && accept_9;
       shift_10 <= shift_9;
+      keep_acquire_10 <= keep_acquire_9;
 
       record_data <= record_10;
       done_row <= row_10;
@@ -791,6 +812,7 @@ module burst_tracker (
       done_refine <= next_refine_10;
       done_shift_valid <= shift_valid_10;
       done_shift <= shift_10;
+      done_acquire <= keep_acquire_10;
     end
   end
 

@@ -322,6 +322,7 @@ module glacier_demod #(
   logic        track_closing;
   logic [1:0]  track_refine;
   logic        track_acquire;
+  logic        track_fractional;
   logic        done_valid;
   logic [4:0]  done_row;
   logic        done_close;
@@ -330,6 +331,7 @@ module glacier_demod #(
   logic [1:0]  done_refine;
   logic        done_shift_valid;
   logic [4:0]  done_shift;
+  logic        done_acquire;
 
   scheduler #(.CHANNELS(CHANNELS)) u_scheduler (
     .clk                 (core_clk),
@@ -384,6 +386,7 @@ module glacier_demod #(
     .track_closing       (track_closing),
     .track_refine        (track_refine),
     .track_acquire       (track_acquire),
+    .track_fractional    (track_fractional),
     .done_valid          (done_valid),
     .done_row            (done_row),
     .done_close          (done_close),
@@ -392,6 +395,7 @@ module glacier_demod #(
     .done_refine         (done_refine),
     .done_shift_valid    (done_shift_valid),
     .done_shift          (done_shift),
+    .done_acquire        (done_acquire),
     .schedule_request    (schedule_request),
     .schedule_address    (schedule_address),
     .schedule_grant      (schedule_grant),
@@ -583,6 +587,7 @@ module glacier_demod #(
     .track_closing      (track_closing),
     .track_refine       (track_refine),
     .track_acquire      (track_acquire),
+    .track_fractional   (track_fractional),
     .peak_bin           (peak_bin[0]),
     .peak_power         (peak_power[0]),
     .peak_above         (peak_above[0]),
@@ -605,7 +610,8 @@ module glacier_demod #(
     .done_symbol_count  (done_symbol_count),
     .done_refine        (done_refine),
     .done_shift_valid   (done_shift_valid),
-    .done_shift         (done_shift)
+    .done_shift         (done_shift),
+    .done_acquire       (done_acquire)
   );
 
 endmodule

@@ -90,6 +90,7 @@ module preamble_search #(
   logic                   granted;
   logic                   found;
   logic                   down_right_larger;
+  logic                   up_matched;
   logic [8:0]             hit_bin;
   logic [31:0]            hit_power;
 
@@ -270,6 +271,7 @@ module preamble_search #(
   logic [12:0]        rate_negated_low;
   logic               start_carry;
   logic signed [11:0] delta_rounding;
+  logic               starts_in_up;
 
   always_comb begin
     pair_sum = (slot.bin + peak_bin[0]) & mask;
@@ -278,7 +280,12 @@ module preamble_search #(
     delta_rounding = (nu2[0] && down_right_larger) ? -12'sd1 : 12'sd1;
     twice_offset = $signed({2'b00, slot.bin, 1'b0}) - $signed({{2{nu2[9]}}, nu2}) + delta_rounding;
     delta = 9'(twice_offset >>> 1) & mask;
-    start_offset = {size, 1'b0} + ((pair_value[8:0] >= 9'(size >> 1)) ? 12'(size) : 12'd0) - 12'(pair_value[8:0]);
+    // The window starts in the last up-chirp when its own up job continued the run (pu not 0) and delta is at
+    // least N/4, or when delta is at least 9N/16. Near N/2 the two powers of such a window are nearly equal, so the
+    // up job's match, not delta or the comparison that found the preamble, tells the two windows apart.
+    starts_in_up = (pair_value[8:0] >= 9'((size >> 1) + (size >> 4)))
+                   || (up_matched && (pair_value[8:0] >= 9'(size >> 2)));
+    start_offset = {size, 1'b0} + (starts_in_up ? 12'(size) : 12'd0) - 12'(pair_value[8:0]);
     rate_wide = {{8{job_rate[15]}}, job_rate};
     nu2_wide = {{14{nu2[9]}}, nu2};
   end
@@ -419,6 +426,7 @@ module preamble_search #(
         // Registered here, two steps before PAIR_DELTA uses it, because the comparison and the delta adder together
         // take longer than a cycle
         down_right_larger <= peak_right_power > peak_left_power;
+        up_matched <= |slot.power;
       end
       DECIDE: begin
         hit_bin <= hit_bin_next;

@@ -59,6 +59,7 @@ module scheduler #(
   output logic                          track_closing,
   output logic [1:0]                    track_refine,
   output logic                          track_acquire,
+  output logic                          track_fractional,
   input  logic                          done_valid,
   input  logic [4:0]                    done_row,
   input  logic                          done_close,
@@ -67,6 +68,7 @@ module scheduler #(
   input  logic [1:0]                    done_refine,
   input  logic                          done_shift_valid,
   input  logic [4:0]                    done_shift,
+  input  logic                          done_acquire,
   output logic                          schedule_request,
   output logic [7:0]                    schedule_address,
   input  logic                          schedule_grant,
@@ -650,6 +652,7 @@ module scheduler #(
   assign track_closing = tracker_closing;
   assign track_refine = job_refine;
   assign track_acquire = job_acquire;
+  assign track_fractional = |job_fraction;
 
   assign search_result_valid = result_valid & ~job_tracked & ~job_cancelled & ~restart_now[job_channel[CHANNEL_BITS-1:0]];
   assign search_down = job_down;
@@ -1013,10 +1016,11 @@ module scheduler #(
           row_fraction[r] <= done_shift[2:0];
         end
 
-        // A completed refinement marks the row for the first data symbol's loop gains
+        // A completed refinement marks the row for the first data symbol's loop gains. The mark stays when the
+        // tracker kept it (done_acquire, a mid-wrap symbol at a fractional start).
         if (refine_hit[r] && done_shift_valid) begin
           row_acquire[r] <= 1'b1;
-        end else if (done_hit[r] && job_refine == 2'd0) begin
+        end else if (done_hit[r] && job_refine == 2'd0 && !done_acquire) begin
           row_acquire[r] <= 1'b0;
         end
         if (open_hit[r]) begin
