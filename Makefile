@@ -612,6 +612,13 @@ sweep:
 	@mkdir -p $(BUILD_DIR)/sweep
 	python3 tests/model/sweep.py --processes $(SWEEP_PROCESSES) --channels $(CHANNELS) | tee $(BUILD_DIR)/sweep/summary.txt
 
+# The same 1,440 bursts opened without the refinement, with release 1.0's pairing and with the down-neighbour rule,
+# outside CI (the full form of test_half_bin_sweep)
+.PHONY: sweep_half_bin
+sweep_half_bin:
+	@mkdir -p $(BUILD_DIR)/sweep_half_bin
+	python3 tests/model/sweep.py --half-bin --processes $(SWEEP_PROCESSES) | tee $(BUILD_DIR)/sweep_half_bin/summary.txt
+
 # The same 1,440 bursts at the nominal input rate, each alone on the last channel while every other channel tracks
 # four bursts, with the windows that refinement step 1 loses, outside CI. make sweep_busy_5ch runs the derivative.
 .PHONY: sweep_busy

@@ -210,8 +210,10 @@ reviews' scale, in which high means a wrong function or a sign-off miss.
      - N = 128, true delta 63, offset 3.5, pair 67/68, the window that holds both chirps finds the preamble:
        release 1.0 placed the burst one sample early, release 1.1 places it a whole symbol early.
      - medium
-     - Documented under Timing near half a symbol. The bench keeps delta away from N/2.
-     - Model test test_pairing_delta_near_half_symbol.
+     - From release 1.11 the chirp of T_d comes from the window's own up match between N/4 and 9N/16, so the
+       rounding moves the start by a sample at most (Preamble search, Rounding of delta).
+     - Model tests test_pairing_delta_near_half_symbol and test_opening_near_half_symbol, and the second part of
+       the bench's preamble_phases case.
    * - 1.4
      - "Rounded apart" is not the condition: offset 3.3 with a timing fraction of 0.4 rounds both peaks up and
        gives odd t.

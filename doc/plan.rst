@@ -480,14 +480,28 @@ preamble is found. With k_u the slot's bin::
     nu2   = t > N/2 ? t - N : t                      (twice the offset, in bins)
     c     = (t odd and P(k_d + 1) > P(k_d - 1)) ? -1 : +1
     delta = ((2*k_u - nu2 + c) >>> 1) mod N          (>>> rounds towards minus infinity)
-    T_d   = delta < N/2 ? w - delta : w - delta + N  (start of the down-chirps)
+    up    = delta >= 9N/16 or (pu != 0 and delta >= N/4)
+    T_d   = up ? w - delta + N : w - delta           (start of the down-chirps)
     start = T_d + 2N                                 (first data symbol)
     f_b   = nu2 << (23 - SF),  r_b = h * RATE_STEP
 
-and the slot goes IDLE. The second case of T_d covers a window that starts in the last up-chirp, because such a
-window holds more down than up when delta is at least N/2. At delta close to N/2 the two powers are nearly equal,
-and a burst may then be placed a symbol early or late (Known limitations, Timing near half a symbol). We
-accept that, and the testbench avoids it.
+and the slot goes IDLE. up says that the window starts delta samples into the last up-chirp, so that the
+down-chirps begin N - delta after w; otherwise it starts delta samples into the first down-chirp. pu is what the
+same window's up job left in the slot, so it is not 0 exactly when that job continued the run.
+
+Which window finds the preamble. A window that starts delta into the last up-chirp holds N - delta samples of it and
+delta of the first down-chirp. Away from delta = N/2 its two peaks differ by several dB, and it finds the preamble
+exactly when delta is above N/2. Otherwise the next window of the phase, which starts delta into the first
+down-chirp and has no up-chirp, finds it. Near N/2 the two powers are nearly equal, and noise, peaks that fall
+between bins and a burst's own rate decide which is the larger. The window that holds both chirps can then find the
+preamble with delta just below N/2, or miss it with delta just above, and delta alone would place the burst a symbol
+early in the first case and a symbol late in the second. The up job's match tells the two windows apart: a window
+that holds nearly half an up-chirp gives an up peak about as strong as its down peak, so where its down peak passes
+the threshold its up peak nearly always does too, and a window in the down-chirps continues the run only by chance.
+Delta decides where the match says less. Below N/4 the window that holds both chirps has at most a ninth of its up
+power in its down peak and does not find the preamble. From 9N/16 on its up part may fall below the threshold at a
+weak signal, while its down peak exceeds the up peak by 2.2 dB or more, so it finds the preamble with or without a
+match. What the rule leaves is listed under Known limitations, Timing near half a symbol.
 
 Rounding of delta. A peak falls on the bin nearest to its true position, so the up peak lies at
 ``x_u = k_u - e_u`` and the down peak at ``x_d = k_d - e_d``, with rounding errors e_u and e_d of at most half a
@@ -516,8 +530,11 @@ A burst whose timing is not a whole number of samples is another matter. The two
 fraction, t can be odd with both peaks rounded the same way, and the down peak's side no longer tells the case.
 More often the up bin itself is off, because the up job of the window that finds the preamble takes it from that
 window's short up-chirp tail, and a whole-sample start leaves the phase step at each data symbol's wrap that the
-refinement's text describes. The model's sweep (tests/model, test_half_bin_sweep, and its full form of 1,440
-bursts with timing and offset fractions drawn evenly) gives the share of bursts with any data symbol wrong:
+refinement's text describes. The model's sweep of 1,440 bursts (``make sweep_half_bin``, the full form of
+test_half_bin_sweep in tests/model) draws the whole-sample timing over the whole symbol and the timing and offset
+fractions evenly, and opens every burst from the pairing alone, with release 1.0's rounding and with the
+down-neighbour rule. It gives the share of bursts with any data symbol wrong (run on the model of cd8c9f6, whose
+search is release 1.11's for both roundings):
 
 .. list-table::
    :header-rows: 1
@@ -528,24 +545,26 @@ bursts with timing and offset fractions drawn evenly) gives the share of bursts 
      - Fixed by 1.1
      - Broken by 1.1
    * - 7
-     - 30.8%
-     - 24.8%
-     - 31
-     - 2
-   * - 8
-     - 35.2%
-     - 34.2%
+     - 29.0%
+     - 23.1%
+     - 34
      - 6
-     - 1
+   * - 8
+     - 33.3%
+     - 28.3%
+     - 27
+     - 3
    * - 9
-     - 39.0%
-     - 37.5%
-     - 9
-     - 2
+     - 31.2%
+     - 27.5%
+     - 28
+     - 10
 
-Release 1.1 fixes the bursts with odd t whose up peak was rounded up and breaks those with odd t whose peaks both
-rounded down (5 of 1,440). Almost all of the remaining loss lies at timing fractions from 0.25 to 0.75 of a sample
-and is the same for both releases and for release 1.2. The pairing's start and frequency are therefore only the
+Release 1.1 fixes the bursts with odd t whose up peak was rounded up. The 19 bursts that it breaks are listed in
+test_half_bin_sweep and were not examined one by one. With the draw that kept delta N/8 from N/2 in both window
+phases, which the sweep used up to release 1.10, it broke 5, all with odd t and both peaks rounded down, and almost
+all of the remaining loss lay at timing fractions from 0.25 to 0.75 of a sample, the same for both releases and for
+release 1.2. The pairing's start and frequency are therefore only the
 coarse values, and from release 1.3 on the tracker refines both before the first data symbol (Burst tracker,
 Refinement at burst open). The table above compares the pairings with the refinement off, as release 1.2 opened.
 
@@ -605,13 +624,9 @@ out one bin off. At 20 dB the share falls to 2.9%. These figures come from an in
 spectrum, not from the model. Averaging the comparison over several windows would make it steadier, and release
 1.1 does not do that.
 
-Near delta = N/2 the rounding can move delta across N/2 and so change the chirp that T_d picks. c only lowers
-delta, so this happens when 2*k_u - nu2 = N - 1 with c = -1. With a true delta just below N/2 (63 at N = 128), the
-window that lies wholly in the down-chirps is now placed right where release 1.0 placed it a symbol late, but if
-the window that holds both chirps finds the preamble, release 1.1 places the burst a whole symbol early where
-release 1.0 placed it one sample early. With a true delta of N/2, only a comparison that noise reverses gives
-c = -1, and the burst is then placed a symbol early where release 1.0 was right (Known limitations, Timing near
-half a symbol).
+Near delta = N/2 the rounding can move delta across N/2 (c only lowers delta, so this happens when
+2*k_u - nu2 = N - 1 with c = -1). That moves T_d by a sample only, because the chirp comes from the up job's match
+there. Up to release 1.10 delta alone picked the chirp, and such a rounding placed the burst a whole symbol early.
 
 Open. The search asks the scheduler to open a burst on channel c. The request is a duplicate when a valid row of the
 channel has ``(start - next_start) mod N`` within 2 samples of 0 (circularly) and an ``nu2`` within 4 of the new
@@ -668,7 +683,7 @@ row word's five fraction bits, the rest, so rate = 32 r_b + q. The update is 24-
      - A (rate)
      - F (frequency)
      - Gains on rate and frequency
-   * - First data symbol after a completed refinement
+   * - First data symbol after a completed refinement that is not mid-wrap at a fractional start
      - 12
      - 1
      - 3/8 a symbol, 1/2
@@ -693,8 +708,23 @@ resolution), and that is the first symbol's error, so 3/8 of it a symbol is its 
 8 a burst at the rate of an outer hypothesis has moved 0.36 bin, still inside its bin, and each further symbol at
 the old rate adds 1/8 bin. The ordinary gains alone decode the reported bursts, but they lose such walks at SF 7
 and 8, where their rate gain is 1/32 (run record of release 1.9). The scheduler marks a row for these gains when its
-down refinement is accepted, and the mark goes with the row's next data job (track_acquire) and is cleared when that job is done. A
-burst whose refinement ended early keeps the search's frequency, up to half a bin off without any rate, and its
+down refinement is accepted, and the mark goes with the row's next data job (track_acquire) and is cleared when that
+job is done, unless the tracker keeps it.
+
+The tracker keeps the mark for a mid-wrap symbol at a fractional start: a symbol whose value's three top bits are 011
+or 100, so that its chirp wraps within N/8 of the window's middle, in a job whose start fraction is not 0. Such a
+symbol takes the ordinary gains, and the mark goes with the row's next data job. At a fractional start the replay's
+interpolation bends the phase near the band edges, which lie at the wrap, and the start's rounding to eighths of a
+sample leaves a phase step of up to 1/16 of a cycle there, so such a symbol can be read up to about a quarter of a bin
+off. The ordinary gains ride that out, but the first symbol's gains took it for a rate: a clean SF 7 burst 0.69 of a
+sample off the grid whose first data symbol was N/2 read eps -18, went to r_b -105 (about 0.1 bin a symbol) and
+decoded one high from its eighth data symbol on (``test_first_symbol_mid_wrap`` in tests/model, and the bench's
+``preamble_phases`` case). A mark that waits k symbols meets a walk of 2 7/8 + k symbols, less what the ordinary
+gains have taken of it, so the first-symbol gains then set the rate up to 3k/8 of the burst's own rate high, and the
+ordinary gains take that back. A burst whose data all wrap near the middle keeps the ordinary gains throughout. The
+tracker returns the kept mark with its write-back (done_acquire) and the scheduler then leaves the row's mark set.
+
+A burst whose refinement ended early keeps the search's frequency, up to half a bin off without any rate, and its
 first symbol takes the ordinary gains: the first symbol's gains would read that offset as a rate. The ordinary
 gains then hold the rate that the first symbol found and follow any error left. The rate gain is 1/8 at SF 9, where a
 rate step moves a tone furthest, and 1/32 at SF 7 and 8. Held in 1/32 steps, the rate keeps each reading's share. A
@@ -826,38 +856,39 @@ interpolation at fraction f, so the table holds the interpolator's own error too
    * - f
      - a = 0, r = 0
      - a = 0.05, r = 0.06
-     - a = 0.093, r = 0.059
+     - a = 0.098, r = 0.061
      - a = 0.1, r = 0.2
    * - 0
      - 133
      - 23
-     - 14
+     - 13
      - 3.9
    * - 1
      - 24
      - 8.4
-     - 6.1
+     - 5.8
      - 2.2
    * - 2
      - 10
      - 4.8
-     - 3.7
+     - 3.6
      - 1.6
    * - 3
      - 7.1
      - 3.9
-     - 3.2
+     - 3.1
      - 1.6
    * - 4
      - 7.5
      - 4.3
-     - 3.6
+     - 3.5
      - 2.0
 
 A symbol is lost below 1, and noise needs some margin above it. The interpolator alone brings the ratio from 133
 down to 7 at the middle fractions, because its gain and phase are uneven across the chirp's sweep. In the model's
-sweep the refinement leaves at most 0.093 sample and 0.059 bin (0.038 and 0.013 rms, of which the start's rounding
-to eighths is up to 1/16 of a sample), where every fraction keeps a ratio of at least 3.2 (5 dB). At 0.1 sample
+sweep the refinement leaves at most 0.098 sample and 0.061 bin (0.037 to 0.039 and 0.011 to 0.016 rms by SF, of
+which the start's rounding to eighths is up to 1/16 of a sample), where every fraction keeps a ratio of at least 3.0
+(4.8 dB). At 0.1 sample
 and 0.2 bin the middle fractions keep only 1.6, so the frequency is the tighter of the two. Release 1.2 left up to
 half a sample and half a bin.
 
@@ -887,9 +918,9 @@ The true down-chirps start at 812.5.
 The data symbols start at 1068.5, as sent, and decode as [64, 10, 100]. Release 1.2's opening, at 1069 and 3 bins,
 decodes them as [64, 11, 101].
 
-In the model's sweep (tests/model, the full form of the sweep, jobs 0 to 59 of every SF, with and without noise)
-the refinement decodes every data symbol of all 1,440 bursts, where release 1.2's opening decodes 977, and it
-loses none that release 1.2 decodes:
+In the model's sweep (``make sweep``, jobs 0 to 59 of every SF, with and without noise, the whole-sample timing
+drawn over the whole symbol, run on the model of cd8c9f6) the refinement decodes every data symbol of all 1,440
+bursts, where release 1.2's opening decodes 1,061, and it loses none that release 1.2 decodes:
 
 .. list-table::
    :header-rows: 1
@@ -897,19 +928,22 @@ loses none that release 1.2 decodes:
    * - SF
      - Bursts
      - Release 1.2
-     - Release 1.3
+     - Refinement
    * - 7
      - 480
-     - 361 (75.2%)
+     - 369 (76.9%)
      - 480 (100%)
    * - 8
      - 480
-     - 316 (65.8%)
+     - 344 (71.7%)
      - 480 (100%)
    * - 9
      - 480
-     - 300 (62.5%)
+     - 348 (72.5%)
      - 480 (100%)
+
+With the draw that kept delta N/8 from N/2 in both window phases, which the sweep used up to release 1.10, release
+1.2's opening decoded 977 and release 1.3's refinement all 1,440.
 
 Burst-state memory
 ------------------
@@ -1171,6 +1205,17 @@ new layout of it with the clock and register power changes below. The hand-off's
        release 1.9's peak detector its clock network took more than the 18 mW goal (Power, Targets). The
        function, the RTL and the derivative are release 1.9's; the four-channel block's clock tree, scan chain
        order, timing figures and views are new.
+   * - 1.11
+     - none (in the tree)
+     - preamble_search, burst_tracker, scheduler, glacier_demod, both configurations
+     - Opening. Between delta = N/4 and 9N/16 the pairing takes the chirp of the found window from that window's
+       own up match instead of from delta (Preamble search), because near N/2 noise, peaks between bins or a
+       rate placed a burst a symbol early or late. A mid-wrap first data symbol at a fractional start takes the
+       ordinary gains and leaves the first-symbol gains to the row's next data symbol (Burst tracker), because
+       its reading could be a quarter of a bin off and set a rate that lost the burst some symbols later. The
+       search gains one flag, the tracker and scheduler two signals. Bursts placed a symbol off before now open
+       at their start, and after a mid-wrap first symbol at a fractional start the eps of the later symbols, and
+       the values of a burst that release 1.10 lost, differ from release 1.10's.
 
 The floorplan that sized the core at the starting utilization of 53% gives this outline:
 
@@ -2778,16 +2823,20 @@ Timing near half a symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A search window whose delta is close to N/2 holds nearly equal parts of the last up-chirp and the first
-down-chirp, and noise decides which of its two powers is larger. When the down power wins in a window with delta
-just below N/2, the burst is placed a symbol early. When it loses in a window with delta just above N/2, the next
-window of that phase places the burst a symbol late. The other window phase sees the burst with delta N/2 away and
-places it correctly, but its request lies a whole symbol from the first and is merged into whichever request came
-first. A burst placed a symbol early reports the second down-chirp as its first symbol and each later symbol one
-count late. A burst placed late loses its first data symbol. The bench keeps delta away from N/2.
+down-chirp, and noise decides which of its two powers is the larger. Between N/4 and 9N/16 the search takes the chirp
+from the window's own up match (Preamble search), so the burst opens at its start whichever window of the phase
+finds it. Two cases remain, and neither came up in the model's sweeps or in the cases below:
 
-The rounded delta, not the powers alone, decides the chirp once the window that holds both chirps has found the
-preamble. From release 1.1 on, a delta with odd t and c = -1 that rounds to N/2 - 1 places the burst a whole
-symbol early where release 1.0 placed it one sample early (Preamble search, Rounding of delta).
+- Between N/2 and 9N/16, at a signal near the threshold, the window that holds both chirps can pass its down peak
+  and not its up peak. Without a match it counts as a window in the down-chirps, and the burst is placed a symbol
+  early: it reports the second down-chirp as its first symbol and each later symbol one record late.
+- Between N/4 and N/2, a window in the down-chirps whose up job continues the run by chance (noise above the
+  threshold within a bin of the run's bin) places the burst a symbol late, and its first data symbol is lost.
+
+Up to release 1.10 delta alone picked the chirp, so that the bursts at risk were those with a window phase within a
+few samples of N/2: within 8 samples, 32/N of all timings (6.25% at SF 9, 12.5% at SF 8). ``test_opening_near_half_symbol`` in tests/model runs an SF 9 burst in noise found at delta 253.7 and an SF 9
+burst drifting 8 rate steps a symbol found at delta 248.7, and the bench's ``preamble_phases`` case an SF 8 burst in
+noise found at delta 120.2. Each was placed a symbol early by release 1.10's rule and decodes in full now.
 
 Half-bin offsets
 ~~~~~~~~~~~~~~~~

@@ -35,7 +35,7 @@ def span_population(seed):
             for steps in sorted({0, rate_step, -rate_step, rate_step // 2 if rate_step > 1 else 0}):
                 for mid in (False, True):
                     for _ in range(2):
-                        start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) \
+                        start = n_points // 2 + int(generator.integers(0, n_points)) \
                             + float(generator.random())
                         if mid:
                             symbols = [int(3 * n_points // 8 + value)
@@ -60,7 +60,7 @@ def limit_population(seed):
         for rate_step in steps_list:
             for steps in (rate_step, -rate_step):
                 for _ in range(3):
-                    start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) \
+                    start = n_points // 2 + int(generator.integers(0, n_points)) \
                         + float(generator.random())
                     symbols = [int(value) for value in generator.integers(0, n_points, 40)]
                     result.append(('SF %d, RATE_STEP %d, drift %+d' % (sf, rate_step, steps), sf, start, symbols,
@@ -80,7 +80,7 @@ def population(kind, seed):
     result = []
     for index in range(64 if kind == 'clean' else 32):
         steps = 0 if kind == 'clean' else (1, -1, 2, -2)[index % 4]
-        start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) + START_FRACTION
+        start = n_points // 2 + int(generator.integers(0, n_points)) + START_FRACTION
         symbols = [int(value) for value in generator.integers(0, n_points, 100 if kind == 'clean' else 60)]
         offset = float(generator.uniform(-3.0, 3.0))
         result.append(('clean' if kind == 'clean' else 'drift %+d' % steps, SF, start, symbols, offset, 1000.0,

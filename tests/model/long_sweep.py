@@ -86,7 +86,7 @@ def bursts(seed=SEED):
         for kind in ('clean', 'noise'):
             for index in range(BURSTS):
                 fraction = 0.375 if index % 2 == 0 else float(generator.random())
-                start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) + fraction
+                start = n_points // 2 + int(generator.integers(0, n_points)) + fraction
                 symbols = [int(value) for value in generator.integers(0, n_points, SYMBOLS)]
                 result.append((kind, sf, start, symbols, float(generator.uniform(-3.0, 3.0)),
                                float(generator.uniform(800.0, 1200.0)), NOISE if kind == 'noise' else 0.0,
@@ -95,7 +95,7 @@ def bursts(seed=SEED):
         # One rate step moves the tone by 2^(2 SF - 24) bin a symbol (specification, Rate resolution)
         for index, steps in enumerate(DRIFT_STEPS * 2):
             fraction = 0.375 if index % 2 == 0 else float(generator.random())
-            start = n_points // 2 + int(generator.integers(n_points // 8, 3 * n_points // 8)) + fraction
+            start = n_points // 2 + int(generator.integers(0, n_points)) + fraction
             symbols = [int(value) for value in generator.integers(0, n_points, DRIFT_SYMBOLS)]
             result.append(('drift %+d' % steps, sf, start, symbols, float(generator.uniform(-3.0, 3.0)), 1000.0, 0.0,
                            1, steps * 2.0 ** (2 * sf - 24)))

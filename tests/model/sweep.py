@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Full opening sweep: jobs 0 to 59 of every SF, with and without noise, release 1.2's opening against the
 refinement, or with --channels 5 the refinement on the five-channel derivative, channel by channel. With --busy each
-burst runs on the last channel while the others track bursts of their own, all at the nominal input rate."""
+burst runs on the last channel while the others track bursts of their own, all at the nominal input rate. With
+--half-bin the same bursts open without the refinement, with the pairing of release 1.0 and with the down-neighbour
+rule (the full form of test_half_bin_sweep)."""
 
 import argparse
 import os
@@ -24,10 +26,14 @@ FRACTION_BANDS = ((0.0, 0.25), (0.25, 0.75), (0.75, 1.0))
 
 
 def run_chunk(task):
-    sf, noisy, first, channels, busy, round_cycles, jobs = task
+    sf, noisy, first, channels, busy, round_cycles, jobs, half_bin = task
     started = time.process_time()
     runs = [(sf, noisy, job) for job in range(first, min(first + CHUNK, jobs))]
-    if busy:
+    if half_bin:
+        former, current = test_model.half_bin_sweep(runs)
+        rows = [(sf, noisy, job, channel, (sf, noisy, job, channel) in former, (sf, noisy, job, channel) in current)
+                for _, _, job in runs for channel in range(4)]
+    elif busy:
         rows = test_model.busy_sweep(runs, channels, round_cycles)
     elif channels == 4:
         rows = test_model.opening_sweep(runs)
@@ -95,6 +101,26 @@ def channel_summary(rows, channels):
                      % (channel, max(timing), (sum(v * v for v in timing) / len(timing)) ** 0.5, max(frequency),
                         (sum(v * v for v in frequency) / len(frequency)) ** 0.5,
                         sum(1 for row in rows if row[3] == channel and row[6] is None)))
+    return lines
+
+
+def half_bin_summary(rows):
+    """Share of bursts with any data symbol wrong by SF, with each pairing, and the bursts that each one alone
+    misdecodes. A row is (SF, noisy, job, channel, wrong with release 1.0's pairing, wrong with the down-neighbour
+    rule)."""
+    lines = ['%-5s %7s %14s %14s %9s %10s' % ('SF', 'bursts', 'release 1.0', 'down rule', 'fixed', 'broken')]
+    for label, group in [(str(sf), [row for row in rows if row[0] == sf]) for sf in (7, 8, 9)] + [('all', rows)]:
+        former = sum(row[4] for row in group)
+        current = sum(row[5] for row in group)
+        lines.append('%-5s %7d %6d %s %6d %s %9d %10d'
+                     % (label, len(group), former, percent(former, len(group)), current,
+                        percent(current, len(group)), sum(row[4] and not row[5] for row in group),
+                        sum(row[5] and not row[4] for row in group)))
+    lines.append('')
+    for row in rows:
+        if row[5] and not row[4]:
+            lines.append('broken by the down-neighbour rule: SF %d %s job %d channel %d'
+                         % (row[0], 'noise' if row[1] else 'clean', row[2], row[3]))
     return lines
 
 
@@ -178,6 +204,8 @@ def main():
                         help='with --busy, clk_smp cycles of one input on every channel (%d: the nominal rate)'
                         % test_model.NOMINAL_ROUND)
     parser.add_argument('--jobs', type=int, default=JOBS, help='with --busy, jobs 0 to JOBS - 1 of every SF')
+    parser.add_argument('--half-bin', action='store_true',
+                        help='the pairings of release 1.0 and of the down-neighbour rule, without the refinement')
     arguments = parser.parse_args()
     if not 1 <= arguments.processes <= 4:
         parser.error('--processes must be 1 to 4')
@@ -187,12 +215,15 @@ def main():
         parser.error('--jobs must be 1 to %d' % JOBS)
     if arguments.round < 8 * arguments.channels:
         parser.error('--round must give every input 8 clk_smp cycles')
+    if arguments.half_bin and (arguments.busy or arguments.channels != 4):
+        parser.error('--half-bin runs four channels without --busy')
     channels = arguments.channels
     busy = arguments.busy
     jobs = arguments.jobs
 
-    tasks = [(sf, noisy, first, channels, busy, arguments.round, jobs) for sf in (9, 8, 7) for noisy in (False, True)
-             for first in range(0, jobs, CHUNK)]
+    half_bin = arguments.half_bin
+    tasks = [(sf, noisy, first, channels, busy, arguments.round, jobs, half_bin) for sf in (9, 8, 7)
+             for noisy in (False, True) for first in range(0, jobs, CHUNK)]
     started = time.time()
     rows = []
     cpu = 0.0
@@ -203,7 +234,11 @@ def main():
     rows.sort()
 
     expected = 3 * 2 * jobs * (4 if busy else channels)
-    if busy:
+    if half_bin:
+        failures = []
+        lines = half_bin_summary(rows)
+        lost = []
+    elif busy:
         failures = test_model.busy_verdict(rows, channels)
         lines = busy_summary(rows, channels, arguments.round)
         lost = []

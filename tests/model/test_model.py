@@ -379,17 +379,22 @@ def test_refine_base_test_ends():
 
 
 def test_pairing():
+    """The window starts in the last up-chirp when its up job continued the run and delta is at least N/4, or when
+    delta is at least 9N/16; otherwise in the first down-chirp."""
     for sf in (7, 8, 9):
         n_points = 1 << sf
-        for delta in (5, n_points // 4, n_points // 2 - 9, n_points // 2 + 9, n_points - 3):
+        for delta in (5, n_points // 4 - 1, n_points // 4, n_points // 2 - 9, n_points // 2, n_points // 2 + 9,
+                      9 * n_points // 16 - 1, 9 * n_points // 16, n_points - 3):
             for nu in (0, 3, -7, n_points // 8):
-                window = 5000
-                k_u = (delta + nu) % n_points
-                k_d = (nu - delta) % n_points
-                start, nu2, found_delta, down_start = search.pair(k_u, k_d, window, sf)
-                assert nu2 == 2 * nu and found_delta == delta
-                expected = window - delta if delta < n_points // 2 else window - delta + n_points
-                assert down_start == expected and start == expected + 2 * n_points
+                for up_matched in (False, True):
+                    window = 5000
+                    k_u = (delta + nu) % n_points
+                    k_d = (nu - delta) % n_points
+                    start, nu2, found_delta, down_start = search.pair(k_u, k_d, window, sf, up_matched=up_matched)
+                    assert nu2 == 2 * nu and found_delta == delta
+                    in_up = delta >= 9 * n_points // 16 or (up_matched and delta >= n_points // 4)
+                    expected = window - delta + n_points if in_up else window - delta
+                    assert down_start == expected and start == expected + 2 * n_points
 
 
 class FakePeak:
@@ -486,12 +491,14 @@ def test_pairing_half_bin_each_sf():
         n_points = 1 << sf
         for delta in (20, n_points // 4 + 3, n_points // 2 - 5, n_points // 2 + 7, 3 * n_points // 4 - 1):
             for offset in (3.5, -0.5, -7.5, n_points / 16 + 0.5):
-                expected = window - delta if delta < n_points // 2 else window - delta + n_points
+                # The window that holds both chirps finds a preamble with delta above N/2, and its up job matched
+                in_up = delta >= n_points // 2
+                expected = window - delta + n_points if in_up else window - delta
                 for k_u, k_d, up, down in half_bin_peaks(delta, offset, n_points):
-                    start, nu2, found, down_start = search.pair(k_u, k_d, window, sf, not down)
+                    start, nu2, found, down_start = search.pair(k_u, k_d, window, sf, not down, in_up)
                     assert nu2 == 2 * offset - 1 + up + down
                     assert (found, down_start, start) == (delta, expected, expected + 2 * n_points)
-                    former = search.pair(k_u, k_d, window, sf)[2]
+                    former = search.pair(k_u, k_d, window, sf, up_matched=in_up)[2]
                     assert former == (delta + 1 if up and not down else delta), (sf, delta, offset, k_u, k_d)
 
 
@@ -549,34 +556,29 @@ def test_down_job_neighbours_wrap():
 
 
 def test_pairing_delta_near_half_symbol():
-    """At a true delta of N/2 - 1, c = -1 takes 2*k_u - nu2 = N - 1 to delta = N/2 - 1 where release 1.0 gave N/2.
+    """Near delta = N/2 the chirp comes from the window's up job, not from delta, so the rounding of delta moves the
+    start by at most a sample.
 
-    T_d then moves from w + N/2 to w - N/2 + 1. That is right when the window that starts in the first down-chirp
-    finds the preamble, and a whole symbol early when the window that holds both chirps finds it (release 1.0 was
-    one sample early there). The specification accepts it (Known limitations, Timing near half a symbol).
+    A true delta of N/2 - 1 with c = -1 takes 2*k_u - nu2 = N - 1 to delta N/2 - 1, where release 1.0 gave N/2. For the
+    window that holds both chirps (its up job matched) T_d is w - delta + N, and for the window that starts in the
+    first down-chirp (no match) w - delta, with either rounding. A true delta of N/2 gives the same.
     """
     window = 9000
     for sf in (7, 8, 9):
         n_points = 1 << sf
         half = n_points // 2
-        for k_u, k_d, up, down in half_bin_peaks(half - 1, 2.5, n_points):
-            _, nu2, found, down_start = search.pair(k_u, k_d, window, sf, not down)
-            assert (found, down_start) == (half - 1, window - half + 1)
-            _, _, former, former_start = search.pair(k_u, k_d, window, sf)
-            if up and not down:
-                assert 2 * k_u - nu2 == n_points - 1
-                assert (former, former_start) == (half, window + half)
-                both_chirps = window - (half - 1) + n_points
-                assert (both_chirps - former_start, both_chirps - down_start) == (1, n_points)
-            else:
-                assert former == half - 1
-        for k_u, k_d, up, down in half_bin_peaks(half, 2.5, n_points):
-            _, _, found, down_start = search.pair(k_u, k_d, window, sf, not down)
-            assert (found, down_start) == (half, window + half)
+        for true_delta in (half - 1, half, half + 1):
+            for k_u, k_d, up, down in half_bin_peaks(true_delta, 2.5, n_points):
+                for up_matched, truth in ((True, window - true_delta + n_points), (False, window - true_delta)):
+                    for rounded_down in (not down, False):
+                        _, _, found, down_start = search.pair(k_u, k_d, window, sf, rounded_down, up_matched)
+                        assert abs(found - true_delta) <= 1
+                        assert abs(down_start - truth) <= 1, (sf, true_delta, k_u, k_d, up_matched)
 
-    # The example at N = 128 with an offset of 3.5
-    assert search.pair(67, 68, window, 7, True)[2:] == (63, window - 63)
-    assert search.pair(67, 68, window, 7)[2:] == (64, window + 64)
+    # The example at N = 128 with an offset of 3.5: delta 63 or 64, and the start within a sample either way
+    assert search.pair(67, 68, window, 7, True, True)[2:] == (63, window - 63 + 128)
+    assert search.pair(67, 68, window, 7, False, True)[2:] == (64, window - 64 + 128)
+    assert search.pair(67, 68, window, 7, True, False)[2:] == (63, window - 63)
 
 
 def test_down_job_rounding():
@@ -643,7 +645,8 @@ def half_bin_decoding(sf, bursts, former, noise=(60.0,) * 4, seeds=None, refine=
 
     search.down_job = recording_down_job
     if former:
-        search.pair = lambda k_u, k_d, window, job_sf, down_rounded_down=False: pair(k_u, k_d, window, job_sf)
+        search.pair = (lambda k_u, k_d, window, job_sf, down_rounded_down=False, up_matched=False:
+                       pair(k_u, k_d, window, job_sf, up_matched=up_matched))
     try:
         model = system.run(stimulus.entries, system.NOMINAL, 21, max(4, len(bursts)), trace=True, refine=refine)
     finally:
@@ -748,7 +751,7 @@ def test_half_bin_bursts():
 def sweep_bursts(sf, noisy, job, channels=4):
     """Bursts of one run of the half-bin sweep, one a channel, with the noise and noise seed of each channel.
 
-    Timing and offset fractions are uniform in [0, 1) and both window phases keep delta N/8 or more from N/2. A
+    The whole-sample timing is drawn over the whole symbol, timing and offset fractions are uniform in [0, 1). A
     fifth channel's burst is drawn after the other four, which stay as in the four-channel run.
     """
     n_points = 1 << sf
@@ -758,7 +761,7 @@ def sweep_bursts(sf, noisy, job, channels=4):
     seeds = []
     for _ in range(channels):
         half = int(generator.integers(1, 4))
-        whole = int(generator.integers(n_points // 8, 3 * n_points // 8))
+        whole = int(generator.integers(0, n_points))
         start = n_points // 2 * half + whole + float(generator.random())
         offset = int(generator.integers(-8, 8)) + float(generator.random())
         phase = float(generator.random())
@@ -1043,16 +1046,29 @@ def opening_verdict(rows, rate=0.95, lost_share=0.01):
     return failures
 
 
-# The sweep over jobs 0 to 59 of every SF, with and without noise, misdecodes 504 of its 1,440 bursts with release
-# 1.0 and 463 with the down-neighbour rule. These are the five that only the new rule misdecodes. All have t odd and
-# both peaks below their true positions, so the down peak's right neighbour is the larger although the up peak was
-# rounded down.
+# The sweep over jobs 0 to 59 of every SF, with and without noise (make sweep_half_bin), misdecodes 449 of its 1,440
+# bursts with release 1.0's pairing and 379 with the down-neighbour rule. These are the 19 that only the new rule
+# misdecodes. They have not been examined one by one.
 HALF_BIN_SWEEP_BROKEN = {
-    (7, True, 52, 0),
+    (7, False, 17, 2),
+    (7, False, 31, 0),
+    (7, False, 41, 1),
+    (7, False, 53, 0),
+    (7, False, 56, 3),
     (7, True, 57, 2),
-    (8, True, 27, 2),
-    (9, False, 7, 2),
-    (9, True, 30, 2),
+    (8, False, 26, 1),
+    (8, False, 29, 3),
+    (8, False, 31, 0),
+    (9, False, 4, 3),
+    (9, False, 24, 0),
+    (9, False, 31, 2),
+    (9, False, 32, 2),
+    (9, False, 35, 2),
+    (9, False, 58, 1),
+    (9, True, 2, 0),
+    (9, True, 31, 0),
+    (9, True, 37, 2),
+    (9, True, 44, 3),
 }
 
 
@@ -1060,19 +1076,18 @@ def test_half_bin_sweep():
     """Bursts with random timing and offset fractions, decoded with the pairing of release 1.0 and with the
     down-neighbour rule.
 
-    Either rule misdecodes about a third of such bursts, most of them with the start between 0.25 and 0.75 chip
-    past a whole chip, where the up peak often lands off its nearest bin. The 160 bursts of SF 7 jobs 0 to 19 lose
-    50 with release 1.0 and 39 with the down-neighbour rule, and the new rule breaks none of them. These bursts open
-    without the refinement, up to half a bin off, so the figures also depend on how fast the tracking loop pulls
-    them in. The runs holding
-    the five bursts that the new rule breaks in the wider sweep are run again, and no other burst may join them.
+    Either rule misdecodes a quarter to a third of such bursts. The 160 bursts of SF 7 jobs 0 to 19 lose 47 with
+    release 1.0 and 38 with the down-neighbour rule, which breaks one of them. These bursts open without the
+    refinement, up to half a bin off, so the figures also depend on how fast the tracking loop pulls them in. The
+    runs holding the 19 bursts that the new rule breaks in the wider sweep (make sweep_half_bin) are run again, and
+    no other burst may join them.
     """
     runs = [(7, noisy, job) for noisy in (True, False) for job in range(20)]
     former, current = half_bin_sweep(runs)
     print('      SF 7 jobs 0 to 19: %d bursts, %d misdecoded with the pairing of release 1.0, %d with the '
           'down-neighbour rule, %d by the new rule only' % (4 * len(runs), len(former), len(current),
                                                            len(current - former)))
-    assert len(current) <= 39
+    assert len(current) <= 38
 
     # Known misses of the new rule
     listed = sorted({(sf, noisy, job) for sf, noisy, job, _ in HALF_BIN_SWEEP_BROKEN})
@@ -1169,8 +1184,8 @@ def refinement_margin(fraction, timing, frequency, n_points=128):
 
 
 # Residuals of the specification's margin table, and the largest that the full sweep leaves
-MARGIN_COLUMNS = ((0.0, 0.0), (0.05, 0.06), (0.093, 0.059), (0.1, 0.2))
-SWEEP_RESIDUAL = (0.093, 0.059)
+MARGIN_COLUMNS = ((0.0, 0.0), (0.05, 0.06), (0.098, 0.061), (0.1, 0.2))
+SWEEP_RESIDUAL = (0.098, 0.061)
 
 
 def test_refinement_margin():
@@ -1240,6 +1255,87 @@ def test_case_files():
             index += 2 if ops[index] == 1 else 1
         with open(os.path.join(directory, name, 'notes.txt')) as handle:
             assert handle.readline().startswith('Generated by model/gen_cases.py')
+
+
+def single_burst_values(burst, noise=0.0, seed=1, rate_step=1):
+    """Symbol values of one burst alone on channel 0, from a search base at 0, found with RUN_MIN 4 at the given
+    RATE_STEP, with LOSS_LIMIT 7 and no MAX_SYMBOLS, and the model's trace."""
+    stimulus = system.Stimulus()
+    stimulus.write(system.REG_SEARCH, (rate_step << 8) | 4)
+    stimulus.write(system.REG_TRACK, 7)
+    stimulus.write(system.REG_CHAN, 1 | ((burst.sf - 7) << 1))
+    stimulus.idle(32)
+    count = int(2 * (burst.end + 8))
+    for i, q in signal.channel_inputs(count, [burst], noise=noise, seed=seed):
+        stimulus.sample(0, i, q)
+    stimulus.idle(3000)
+    model = system.run(stimulus.entries, system.NOMINAL, 21, 4, trace=True)
+    values = [(record.word >> 14) & 511 for record in model.delivered if record.kind == 'symbol' and record.row == 0]
+    return values, model.trace
+
+
+def former_search_rule(function, *arguments, **keywords):
+    """Runs function with the chirp of T_d taken from delta alone (delta >= N/2), as before the mend."""
+    present = search.starts_in_up_chirp
+    search.starts_in_up_chirp = lambda delta, up_matched, n_points: delta >= n_points // 2
+    try:
+        return function(*arguments, **keywords)
+    finally:
+        search.starts_in_up_chirp = present
+
+
+def test_opening_near_half_symbol():
+    """Bursts that a search window meets within a few samples of delta = N/2 (specification, Preamble search).
+
+    The window that holds the last up-chirp and the first down-chirp has nearly equal powers there. An SF 9 burst in
+    noise of 300 per component at delta 253.7 and an SF 9 burst drifting 8 rate steps a symbol without noise at
+    delta 248.7 are each found by that window with the larger down peak. Both decode every data symbol, and with the
+    chirp taken from delta alone both open a symbol early. The noisy one then decodes its second down-chirp first and
+    each data symbol one record late, within a count, and the drifting one decodes none of its symbols right.
+    """
+    rng = np.random.default_rng(55)
+    cases = (
+        (signal.Burst(9, start=1794.287, symbols=[476, 260, 101, 426, 31, 173, 285, 346, 218, 485, 428, 27],
+                      preamble=6, offset=-0.279), 300.0, 3, 1),
+        (signal.Burst(9, start=1799.324, symbols=[int(v) for v in rng.integers(0, 512, 16)], preamble=6,
+                      offset=-1.806, rate=1 / 8.0), 0.0, 1, 8),
+    )
+    for burst, noise, seed, rate_step in cases:
+        values, trace = single_burst_values(burst, noise, seed, rate_step)
+        found = [text for _, _, text in trace if text.startswith('preamble found')][0]
+        assert ' window 4608 ' in found, found
+        assert values == burst.symbols, (values, burst.symbols)
+        former, former_trace = former_search_rule(single_burst_values, burst, noise, seed, rate_step)
+        opens = [int(text.split()[4]) for trace_of in (trace, former_trace) for _, _, text in trace_of
+                 if text.startswith('open row 0 ')]
+        assert opens == [5891, 5891 - 512] if noise else opens == [5895, 5895 - 512], opens
+        assert former[0] != burst.symbols[0] and former != burst.symbols, former
+        if noise:
+            # Each later record carries the data symbol before it, within a count
+            assert all(min((a - b) % 512, (b - a) % 512) <= 1 for a, b in zip(former[1:], burst.symbols)), former
+        else:
+            assert not any(a == b for a, b in zip(former, burst.symbols)), former
+
+
+def test_first_symbol_mid_wrap():
+    """A clean SF 7 burst 0.69 of a sample off the grid whose first data symbol is N/2 (specification, Burst
+    tracker). The refinement leaves it a fraction of 6/8, and the first symbol wraps at the window's middle. It takes
+    the ordinary gains and the second data symbol the first-symbol gains, and every symbol decodes. Taking the
+    first-symbol gains on the first symbol reads its error as a rate, and the burst decodes one high from symbol 7.
+    """
+    symbols = [64, 26, 122, 113, 24, 32, 98, 123, 112, 28, 77, 5, 90, 41, 3, 118]
+    burst = signal.Burst(7, start=414.69, symbols=symbols, preamble=6, offset=2.608)
+    values, trace = single_burst_values(burst)
+    assert any(text.startswith('row 0 refinement 2') and text.endswith('shift -2') for _, _, text in trace)
+    assert values == symbols, values
+    present = arith.mid_wrap
+    arith.mid_wrap = lambda value, sf, fraction: False
+    try:
+        former, _ = single_burst_values(burst)
+    finally:
+        arith.mid_wrap = present
+    assert former[:7] == symbols[:7] and all(value == sent + 1 for value, sent in zip(former[7:], symbols[7:])), \
+        former
 
 
 def test_sf9_sweep_sees_frequency_error():
