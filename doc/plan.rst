@@ -2686,8 +2686,8 @@ detailed placement with sign-off's early checks on the placed database, the floo
 clocking check. The model, the case files and the controller simulation are common to both and run once. The scan
 shift, the clock tree check, the views and the setup margin need the routed block and run in ``make signoff`` and
 ``make signoff_5ch`` only. ``make equiv_release`` runs in neither. The model's sweeps (``make sweep``, ``make
-sweep_5ch``, ``make sweep_busy_5ch`` and ``make sweep_long``) and the long-burst rates (``make population_long``,
-a measurement without a verdict) run by hand, outside both.
+sweep_5ch``, ``make sweep_half_bin``, ``make sweep_busy``, ``make sweep_busy_5ch`` and ``make sweep_long``) and the
+long-burst rates (``make population_long``, a measurement without a verdict) run by hand, outside both.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -2929,8 +2929,9 @@ project's own cases use RATE_STEP 1, 2 and 8. A burst that only an outer hypothe
 lies at the other end of the span is twice as far off, which the search's alike peaks make unlikely but do not
 rule out.
 
-``make sweep_long`` on the model of e5ad626 (180 bursts, seed 1505) decodes every burst in full; release 1.7's
-opening and loop decode 172 and release 1.8's 175:
+``make sweep_long`` on the model of cd8c9f6 (180 bursts, seed 1505, each start's whole-sample part drawn over the
+whole symbol) decodes every burst in full; release 1.7's opening and loop decode 172 and release 1.8's 175, as they
+did on the model of e5ad626 with the draw that kept delta N/8 from N/2:
 
 .. list-table::
    :header-rows: 1
@@ -3054,7 +3055,8 @@ data and carrier offsets within 3 bins (``make population_long``, clean and drif
 
 These draws are measurements only: no check holds their counts. Bursts that open without the refinement, up to
 half a bin off, are pulled in by the ordinary gains alone: 38 of the 160 SF 7 bursts of the model's half-bin sweep
-are misdecoded (test_half_bin_sweep), against 39 with release 1.8's loop and 36 with release 1.5's.
+are misdecoded (test_half_bin_sweep, its draw over the whole symbol). With the draw that kept delta N/8 from N/2 it
+was 38 as well, against 39 with release 1.8's loop and 36 with release 1.5's.
 
 Rate resolution
 ~~~~~~~~~~~~~~~
