@@ -49,10 +49,13 @@ endef
 .PHONY: FORCE synth floorplan pdn scan place_global place cts route_global route eco final gds views signoff \
   check_floorplan check_floorplan_test flow_checks_test flow_ci clean_flow
 
-# Five-channel derivative: NAME_5ch makes NAME for glacier_demod_5ch in its own build folder
+# Five-channel derivative: NAME_5ch makes NAME for glacier_demod_5ch in its own build folder. Its release runs are
+# built at 6 threads, so that it fits the machine beside a four-channel run, and a placement repeats only at its own
+# thread count, so the derivative takes 6 unless THREADS is given.
 BUILD_DIR_5CH ?= $(BUILD_DIR)/glacier_demod_5ch
+THREADS_5CH := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),6)
 %_5ch: FORCE
-	@$(MAKE) --no-print-directory DESIGN=glacier_demod_5ch CHANNELS=5 BUILD_DIR=$(BUILD_DIR_5CH) $*
+	@$(MAKE) --no-print-directory DESIGN=glacier_demod_5ch CHANNELS=5 BUILD_DIR=$(BUILD_DIR_5CH) THREADS=$(THREADS_5CH) $*
 
 # Synthesis
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
