@@ -32,17 +32,27 @@ if {![info exists ::env(ECO_ROUND)]} {
     # incremental global route reached one of its four pins, also when the repair ran again in the
     # same session without buffering. A fresh session of that round that repaired setup by sizing and
     # pin swaps alone ended without a miss. Such a round runs once more that way, and the setup margin
-    # check still reads what it leaves.
+    # check still reads what it leaves. The four-channel round 0 at cd8c9f6 stopped in the same repair
+    # with GRT-0703 (no segment of the incremental global route at a pin's position) in the step that
+    # resized two gates and swapped the inputs of two; a fresh session that repaired setup by sizing
+    # alone went on. Such a round runs once more that way.
+    set retry {}
     if {$failed && [regexp {ERROR RSZ-0074} $text]} {
-      set ::env(ECO_SETUP_SEQUENCE) sizeup,swap
+      set retry {sizeup,swap "sizing and pin swaps alone" RSZ-0074}
+    } elseif {$failed && [regexp {ERROR GRT-0703} $text]} {
+      set retry {sizeup "sizing alone" GRT-0703}
+    }
+    if {[llength $retry] > 0} {
+      lassign $retry sequence how message
+      set ::env(ECO_SETUP_SEQUENCE) $sequence
       set failed [catch {exec openroad -no_init -exit -threads $threads flow/eco.tcl >& $log}]
       unset ::env(ECO_SETUP_SEQUENCE)
       set file [open $log]
       set text [read $file]
       close $file
-      puts "== ECO round $round again, setup repaired by sizing and pin swaps alone"
+      puts "== ECO round $round again, setup repaired by $how"
       puts $text
-      puts $summary "round $round ran again with setup repaired by sizing and pin swaps alone (RSZ-0074)"
+      puts $summary "round $round ran again with setup repaired by $how ($message)"
     }
     if {$failed} {
       # The round's own stop is in its log, shown above
