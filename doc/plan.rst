@@ -2921,10 +2921,13 @@ The loop follows a long burst whose own rate lies within the hypotheses' span, f
 whichever hypothesis opened it, for any RATE_STEP up to 2^21 / N^2: 8 at SF 9, 32 at SF 8 and 128 at SF 7. That
 is a walk of up to 1/8 bin a symbol, which takes a burst opened at the far end of the span 0.36 bin from its
 refined frequency by its first data symbol (Burst tracker). Beyond it the first symbol comes too close to half a
-bin. The limit draw of ``make population_long`` (tests/model/long_population.py limit, seed 70) has six bursts of
-40 data symbols at each RATE_STEP, three drifting at +RATE_STEP and three at -RATE_STEP, with random data, start
-fractions and offsets. At the reach and at 1.25 times it none is lost (SF 9 RATE_STEP 8 and 10, SF 8 32 and 40, SF 7
-128 and 160). At 1.5 times it 1, 1 and 0 of six are lost at SF 9, 8 and 7, and at twice the reach all six. The
+bin. The limit draw of ``make population_long`` (tests/model/long_population.py limit, seed 70, on the model of
+cd8c9f6) has six bursts of 40 data symbols at each RATE_STEP, three drifting at +RATE_STEP and three at -RATE_STEP,
+with random data, start fractions and offsets. At the reach and at 1.25 times it none is lost (SF 9 RATE_STEP 8 and
+10, SF 8 32 and 40, SF 7 128 and 160). At 1.5 times it 1, 4 and 1 of six are lost at SF 9, 8 and 7, and at twice the
+reach all six. With release 1.10's first-symbol rule on the same draw 1, 1 and 0 of six are lost at 1.5 times: a
+burst whose first data symbol is mid-wrap at a fractional start takes the first-symbol gains a symbol or more later,
+on a longer walk, and beyond the reach that sets its rate too far off (Burst tracker). The
 project's own cases use RATE_STEP 1, 2 and 8. A burst that only an outer hypothesis finds while its own rate
 lies at the other end of the span is twice as far off, which the search's alike peaks make unlikely but do not
 rule out.
@@ -2968,13 +2971,14 @@ did on the model of e5ad626 with the draw that kept delta N/8 from N/2:
 A mid-wrap symbol is one whose value's three top bits are 011 or 100, so that its chirp wraps within N/8 of the
 window's middle. The SF 9 rows hold two further fixed bursts: the clean burst that the sf9_sweep run's channel 0
 carries (-1.47 bin, 100 data symbols here) and one at 0.49 bin drifting up a step a symbol. Two other draws of the
-random bursts (``--seed 77`` and ``--seed 4242``) decode 180 of 180 each, against 171 and 172 with release 1.7's
-opening and loop and 175 each with release 1.8's.
+random bursts (``--seed 77`` and ``--seed 4242``, on the model of cd8c9f6) decode 180 of 180 each, against 171 and
+172 with release 1.7's opening and loop and 175 each with release 1.8's, the counts of the former draw as well.
 
-The span population (``make population_long``, tests/model/long_population.py span, seeds 50 and 51) draws two
-bursts of 100 data symbols for each SF (7, 8, 9), RATE_STEP (1, 2, 3, 8), drift (0, -RATE_STEP, +RATE_STEP and,
-from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start fractions and carrier offsets within 3 bins,
-360 in all. Bursts lost (any data symbol wrong):
+The span population (``make population_long``, tests/model/long_population.py span, seeds 50 and 51, on the model
+of cd8c9f6 with each start's whole-sample part drawn over the whole symbol) draws two bursts of 100 data symbols for
+each SF (7, 8, 9), RATE_STEP (1, 2, 3, 8), drift (0, -RATE_STEP, +RATE_STEP and, from RATE_STEP 2 on, RATE_STEP / 2)
+and kind of data, at random start fractions and carrier offsets within 3 bins, 360 in all. Bursts lost (any data
+symbol wrong):
 
 .. list-table::
    :header-rows: 1
@@ -3002,7 +3006,7 @@ from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start fractions 
      - 28
    * - +RATE_STEP (48)
      - 0
-     - 13
+     - 12
      - 2
      - 0
      - 36
@@ -3016,14 +3020,14 @@ from RATE_STEP 2 on, RATE_STEP / 2) and kind of data, at random start fractions 
      - 16
    * - All (180)
      - 0
-     - 28
+     - 27
      - 10
      - 0
      - 91
      - 73
 
 At the reset RATE_STEP, populations of SF 9 bursts that all start 0.375 of a chip off the chip grid, with random
-data and carrier offsets within 3 bins (``make population_long``, clean and drift):
+data and carrier offsets within 3 bins (``make population_long``, clean and drift, on the model of cd8c9f6):
 
 .. list-table::
    :header-rows: 1
@@ -3046,7 +3050,7 @@ data and carrier offsets within 3 bins (``make population_long``, clean and drif
      - 0
    * - Drifting up two steps a symbol
      - 0 of 24
-     - 4
+     - 5
      - 0
    * - Drifting down two steps a symbol
      - 0 of 24
