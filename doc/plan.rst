@@ -721,7 +721,7 @@ sample off the grid whose first data symbol was N/2 read eps -18, went to r_b -1
 decoded one high from its eighth data symbol on (``test_first_symbol_mid_wrap`` in tests/model, and the bench's
 ``preamble_phases`` case). A mark that waits k symbols meets a walk of 2 7/8 + k symbols, less what the ordinary
 gains have taken of it, so the first-symbol gains then set the rate up to 3k/8 of the burst's own rate high, and the
-ordinary gains take that back. A burst whose data all wrap near the middle keeps the ordinary gains throughout. The
+ordinary gains take that back within the loop's reach, though not always beyond it (Known limitations, Long bursts). A burst whose data all wrap near the middle keeps the ordinary gains throughout. The
 tracker returns the kept mark with its write-back (done_acquire) and the scheduler then leaves the row's mark set.
 
 A burst whose refinement ended early keeps the search's frequency, up to half a bin off without any rate, and its
