@@ -2888,20 +2888,21 @@ have their search windows ready in the same cycle, and since the turn passes aft
 derivative, Burst state, scheduler and tracker at five channels), the last channel's down job at h = +1, the last
 of its window, comes after the jobs of all the others.
 
-The model's busy sweep gives the figures, from ``make sweep_busy_5ch`` and ``make sweep_busy`` on the model of e5ad626
-(one process each, beside the release 1.9 layout runs; the model of 2dbeb23 gave the same figures). It runs each of
-the sweep's 1,440 bursts on the last channel
-at the nominal rate while every other channel tracks four bursts, with every channel's windows ready at once. At SF 9
-the finding window's down results came at most 112, 156 and 184 samples after the window became ready for h = 0, -1
-and +1 (the order in which they run) at five channels, against 88, 120 and 144 at four, and step 1 came at most 116
-and 92 samples after it. A burst found by h = 0 therefore keeps its refinement with about 72 + d samples to spare at
-five channels (96 + d at four). One found by h = +1 would have step 1 picked about 189 samples after its window became
-ready, so at five channels it loses its refinement when d is below about 1 sample and opens from the pairing alone,
-where four channels keep about 39 + d samples. The sweep's own bursts start their down-chirps at least N/8 after a
-window and have no frequency drift, so all of them are found by h = 0. All decode in full and none loses step 1, and
-the h = +1 case is derived from the figures, not measured. The bursts of the other channels, found late by windows
-that start after their down-chirps, lose step 1 in 1,400 of 7,679 SF 9 openings at five channels and 861 of 5,759 at
-four, the counts of the earlier busy sweeps with h = -1 first. The design review's probe of the pick rules (finding
+The model's busy sweep gives the figures, from ``make sweep_busy_5ch`` and ``make sweep_busy`` on the model of cd8c9f6
+(one process each, beside the release 1.11 layout runs), with each start's whole-sample part drawn over the whole
+symbol. It runs each of the sweep's 1,440 bursts on the last channel at the nominal rate while every other channel
+tracks four bursts, with every channel's windows ready at once. At SF 9 the finding window's down results came at
+most 112, 160 and 184 samples after the window became ready for h = 0, -1 and +1 (the order in which they run) at
+five channels, against 88, 120 and 144 at four, and step 1 came at most 116 and 92 samples after it. A burst found by
+h = 0 therefore keeps its refinement with about 72 + d samples to spare at five channels (96 + d at four); the
+least spare in the sweep was 52 and 80 samples, at d = -20, a window that starts 20 samples after the down-chirps.
+One found by h = +1 would have step 1 picked about 189 samples after its window became ready, so at five channels it
+loses its refinement when d is below about 1 sample and opens from the pairing alone, where four channels keep
+about 39 + d samples. The sweep's bursts have no frequency drift, and all of them are found by h = 0. All decode in
+full and none loses step 1, and the h = +1 case is derived from the figures, not measured. The bursts of the other
+channels, found late by windows that start after their down-chirps, lose step 1 in 1,313 of 7,678 SF 9 openings at
+five channels and 815 of 5,758 at four (with the draw that kept delta N/8 from N/2, and h = -1 first, 1,400 of 7,679
+and 861 of 5,759). The design review's probe of the pick rules (finding
 5.8), with h = -1 first, had given 190 and 147 samples for h = +1 and 138 and 111 for h = -1. No testbench case
 measures this reach. The five-channel workload pauses its input at each group's opening, so that every refinement
 window is taken under every timing estimate (Testbench cases, Five-channel cases).

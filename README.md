@@ -91,6 +91,38 @@ with the model figures named in its cell, and the release 1.10 column from the r
 (runs/2026-12-27-release-1-10.rst). The bench's time is CPU time as sign-off reads it and varies with the machine's
 load.
 
+## Release 1.11
+
+Release 1.11 mends two faults of the burst opening, in the specification, the model and the RTL of both
+configurations, and lays both configurations out again in their outlines. Ports, registers, record format, the row
+word and the interface's timing stay as they were.
+
+- Opening near half a symbol. The pairing took delta < N/2 to mean that the window that found the preamble starts in
+  the first down-chirp. Near delta = N/2 the window that holds the last up-chirp and the first down-chirp has nearly
+  equal powers, and noise, peaks between bins or a burst's own rate decided which was larger, so a burst was placed
+  a symbol early or late and every data symbol came out wrong. Between N/4 and 9N/16 the chirp now comes from the
+  window's own up match: the search registers pu != 0 and the start offset uses it (specification, Preamble search;
+  Known limitations, Timing near half a symbol, for what is left).
+- First data symbol. A mid-wrap symbol at a fractional start can be read up to a quarter of a bin off, and the
+  first-symbol gains took that for a rate; a clean SF 7 burst lost every symbol from its eighth. Such a symbol now
+  takes the ordinary gains and the first-symbol mark stays with the row for its next data symbol: the scheduler
+  passes the job's fraction to the tracker and keeps the mark when the tracker returns it (specification, Burst
+  tracker).
+- Tests. preamble_phases (both configurations) gains a second part with an SF 8 burst in noise found 7.8 samples
+  below delta = N/2 and a clean SF 7 burst 0.69 of a sample off the grid whose first data symbol is N/2. With release
+  1.10's preamble search the bench fails preamble_phases on the first (its row 12 decodes the second down-chirp
+  first), and with release 1.10's tracker and scheduler on the second (`signoff run --only design,bench` on
+  scratch trees of 4fdcf41 with those files of 57b7e35). reset_smp's second burst moved to 34 chips after the
+  reset, because its kept-level check had rested on the first fault. The model's tests test_opening_near_half_symbol
+  and test_first_symbol_mid_wrap fail with the former rules. The model's sweeps draw each start's whole-sample part
+  over the whole symbol: `make sweep` decodes 1,440 of 1,440, `make sweep_5ch` 100% on every channel, `make
+  sweep_busy` 1,440 of 1,440 with every other channel busy, `make sweep_long` 180 of 180 in each of three draws, and
+  `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts, nor any burst of its limit draw
+  within the loop's reach (model of cd8c9f6).
+- Flow. The ECO stage runs a round that stops on GRT-0703 in its setup repair once more with sizing alone (the
+  four-channel run's round 0 stopped so after a pin swap). `make NAME_5ch` takes 6 threads unless THREADS is given,
+  so that a plain `make signoff_5ch` repeats the derivative's release run.
+
 ## Release 1.10
 
 Release 1.10 is a new layout of release 1.9's four-channel function. Its clock tree has buf_8 taps and buf_4 group
