@@ -8,24 +8,28 @@ operation, the floorplan and the budgets in the Glacier-DEMOD specification. A f
 ``glacier_demod_5ch``, is built from the same sources, and its differences for the chip are given at the end
 (Five-channel derivative).
 
-Release 1.10 is the current release of the four-channel block, and release 1.9 that of the derivative. Release 1.10
-is a new layout of release 1.9's four-channel function whose clock tree has buf_8 taps and buf_4 group buffers
-(specification, Clock trees), so that its clock network meets the 18 mW goal. The ports, their order and edges, the
-pin positions, the supply straps, the spare islands, the record format, the registers and the interface's timing are
-release 1.9's; the scan chain order, the clock tree and its arrivals (Clocks, below), the timing figures and the views
-are new, so the chip must take all of the four-channel views again. Its sign-off ended SIGNOFF OPEN, with every item
-passed but the mutant check, which stays open on its row (README, Release 1.10). Its views are in ``build/views/`` of
-a ``make signoff THREADS=8`` build of commit f9d6f4b. Power at the workload is 43.84 mW with 16.09 mW in the clock
-network, setup +0.128 ns and hold +0.040 ns (release 1.10 run at f9d6f4b). The port budget sections below still give
+Release 1.11 is the current release of both configurations. It mends two faults of the burst opening in the RTL:
+near delta = N/2 a burst could be placed a symbol early or late, and a mid-wrap first data symbol at a fractional
+start could set a wrong rate (specification, Changes since release 1.0). The ports, their order and edges, the supply
+straps, the spare islands, the record format, the registers and the interface's timing are release 1.10's; the
+netlist, the scan chain order, the clock tree and its arrivals (Clocks, below), the timing figures and the views are
+new, so the chip must take all of the views again, of both configurations. Both sign-offs ended SIGNOFF OPEN, with
+every item passed but the mutant check, which stays open on its row (README, Release 1.11). The four-channel views
+are in ``build/views/`` of a ``make signoff THREADS=8`` build of commit 0db212f: power at the workload 44.17 mW with
+16.34 mW in the clock network, setup +0.164 ns and hold +0.055 ns. The derivative's are in
+``build/glacier_demod_5ch/views/`` of a ``make signoff_5ch`` build (6 threads) of cd8c9f6: 50.22 mW with 20.26 mW in
+the clock network, setup +0.120 ns and hold +0.061 ns (release 1.11 runs). The port budget sections below still give
 earlier releases' figures where they name them.
+
+Release 1.10 was a new layout of release 1.9's four-channel function whose clock tree has buf_8 taps and buf_4 group
+buffers, so that its clock network met the 18 mW goal, built from commit f9d6f4b.
 
 Release 1.9 took the tracking loop's error from the peak bin's neighbour products and gave the first data symbol after
 the refinement the gains that take a burst's own rate (specification, Changes since release 1.0). SEARCH.RATE_STEP
 keeps its meaning; the loop follows a burst whose own rate lies anywhere in the hypotheses' span for RATE_STEP up to 8
 at SF 9, 32 at SF 8 and 128 at SF 7 (specification, Known limitations, Long bursts). Its four-channel layout, built
-from commit 7dcfef9, failed the clock network's power goal (18.341 mW). The derivative's release 1.9 views are in
-``build/glacier_demod_5ch/views/`` of a ``make signoff_5ch THREADS=6`` build of 7dcfef9; its sign-off verdict is not
-recorded (README, Release 1.9), and b89d6bc has the same logic with a text change for Icarus.
+from commit 7dcfef9, failed the clock network's power goal (18.341 mW). The derivative's release 1.9 layout is built by
+7dcfef9 (``make signoff_5ch THREADS=6``); its sign-off verdict was not recorded (README, Release 1.9).
 
 Release 1.8 had the opening at the centre rate hypothesis and the SF 9 rate gain of 1/8, four channels only, built
 from commit 2dbeb23; the derivative's release 1.8 layout stopped in its ECO stage.
@@ -48,8 +52,9 @@ its timing figures and scan chain 4 differ. Releases 1.0 and 1.1 are built from 
 release 1.1 in ``build/eco_half_bin_rounding/views/`` there.
 
 Figures name the run that made them. The outline, pins, supply straps and spare cells are release 1.5's, from the
-floorplan to placement stages of the release 1.5 run at ee8ab86, and the release 1.10 run at f9d6f4b placed them
-the same. The scan chains and the clock arrivals are release 1.10's. The power figures come
+floorplan to placement stages of the release 1.5 run at ee8ab86. The release 1.11 run at 0db212f built them from the
+same floorplan settings, and sign-off's frozen item and the floorplan check passed on it; its pin positions were not
+compared with release 1.5's one by one. The scan chains and the clock arrivals are release 1.11's. The power figures come
 from the release 1.2 run at 7d1ab54, and the others from the release run at c13b64d, carried on from its ECO stage
 at 8323ea4 (called the release run at 8323ea4 below), which is Release 1.0.
 
@@ -188,7 +193,7 @@ their trees. In shift, both controllers select clk_scan (25 MHz), which then clo
 asks for at most 2.7 ns of insertion delay and 0.6 ns of skew in both fast domains in all modes, so that
 neighbours on the same clocks can match us. The table gives the rising arrival at every register and SRAM clock pin
 behind each controller, from the block's clock port with the controller included (``make check_clock_tree``
-on the release 1.10 build of f9d6f4b). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
+on the release 1.11 build of 0db212f). Late arrivals are taken at the slow corner and early ones at the fast corner, with the
 SDC derates. The flops of the controllers are left out, because they run ahead of the gate.
 
 .. list-table::
@@ -204,55 +209,54 @@ SDC derates. The flops of the controllers are left out, because they run ahead o
      - clk_core
      - func, capture
      - slow
-     - 2.192 to 2.614
-     - 0.422
+     - 2.232 to 2.556
+     - 0.324
    * - clk_core
      - clk_core
      - func, capture
      - fast
-     - 0.887 to 1.046
-     - 0.159
+     - 0.882 to 1.022
+     - 0.140
    * - clk_core
      - clk_scan
      - shift
      - slow
-     - 2.031 to 2.453
-     - 0.422
+     - 2.071 to 2.395
+     - 0.324
    * - clk_core
      - clk_scan
      - shift
      - fast
-     - 0.825 to 0.984
-     - 0.159
+     - 0.820 to 0.959
+     - 0.139
    * - clk_smp
      - clk_smp
      - func, capture
      - slow
-     - 1.460 to 1.772
-     - 0.312
+     - 1.467 to 1.773
+     - 0.306
    * - clk_smp
      - clk_smp
      - func, capture
      - fast
-     - 0.558 to 0.681
-     - 0.123
+     - 0.562 to 0.688
+     - 0.126
    * - clk_smp
      - clk_scan
      - shift
      - slow
-     - 1.310 to 1.622
-     - 0.312
+     - 1.314 to 1.620
+     - 0.306
    * - clk_smp
      - clk_scan
      - shift
      - fast
-     - 0.499 to 0.622
-     - 0.123
+     - 0.501 to 0.628
+     - 0.127
 
-Insertion delay and skew are met in every mode and at both corners; the latest clk_core pins arrive 86 ps inside
-the 2.7 ns limit. Release 1.10's taps and group buffers are smaller than release 1.9's (specification, Clock trees),
-and release 1.9 read 2.121 to 2.484 ns for clk_core in func at the slow corner, so release 1.10's clk_core registers
-arrive from 71 ps to 130 ps later than a neighbour balanced to release 1.9 expects. A neighbour need not match our
+Insertion delay and skew are met in every mode and at both corners; the latest clk_core pins arrive 144 ps inside
+the 2.7 ns limit. Release 1.10 read 2.192 to 2.614 ns for clk_core in func at the slow corner, so release 1.11's
+clk_core registers arrive from 40 ps later to 58 ps earlier than a neighbour balanced to release 1.10 expects. A neighbour need not match our
 latest pin, because the port budgets below count from the mean arrival at our registers.
 
 Port budgets
@@ -358,25 +362,22 @@ latch. Chain k runs from scan_in[k] to scan_out[k].
    * - Chains
      - Domain
      - Flops each
-   * - 0, 1, 2, 4 and 5
+   * - 0 to 6
      - clk_core
-     - 1,347
-   * - 3 and 6
-     - clk_core
-     - 1,348
+     - 1,349
    * - 7
      - clk_smp
      - 2,013
 
-These are the chains of release 1.10, 11,444 scan flops in all, from the scan stage of the release 1.10 run at
-f9d6f4b (the derivative's are below); their lengths are release 1.9's. Release 1.9's peak detector adds clk_core flops, so clk_smp's share of the
+These are the chains of release 1.11, 11,456 scan flops in all, from the scan stage of the release 1.11 run at
+0db212f (the derivative's are below); release 1.11's search and tracker add 12 clk_core flops to release 1.10's. Release 1.9's peak detector adds clk_core flops, so clk_smp's share of the
 scan flops fell to 0.176. clk_smp gets the whole number of the eight chains nearest to eight times its share, and
 1.41 rounds to one chain instead of two. The longest chain is now the clk_smp one, and a full load of it takes 2,013 clk_scan cycles at 25 MHz,
 80.52 us, against 57.48 us in release 1.8. The 82 flops of the
 controllers, the synchronizers and the reset synchronizers are not scanned. The 118 spare flops (Spare cells) are
 outside every chain too. They are placed after the scan stage, and their scan inputs, scan enable, clock and reset
 are tied low, so a shift never reaches them and their faults cannot be tested. ``make signoff`` runs the scan shift
-simulation (``make scan_shift``) on all eight chains, and its result for release 1.10 is given in the README.
+simulation (``make scan_shift``) on all eight chains, and its result for release 1.11 is given in the README.
 
 In shift (scan_mode and scan_en high) both domains run on clk_scan. A capture (scan_mode high, scan_en low) gives
 two at-speed pulses of one domain's functional clock when that domain's trigger rises, and only one trigger may be
@@ -609,14 +610,14 @@ protocol and set of views are those of the four-channel block, with ``glacier_de
 smp_chan accepts tag 4, and the ID register reads 0x474435 (interface specification). ``make signoff_5ch`` builds
 it in ``build/glacier_demod_5ch`` and writes its views to ``build/glacier_demod_5ch/views/``.
 
-The derivative's release 1.9 layout (run of 7dcfef9) keeps this outline, and the pin placer placed its pins again;
-they were not compared with the table below, which, like the figures after it, is release 1.7's. The four-channel
-column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of
-release 1.1. The derivative's column gives release 1.7 (release run of 191ca61, ``make signoff_5ch THREADS=6``), in
-release 1.4's outline, whose views carry that commit in their README. Sign-off ended SIGNOFF OPEN with one listed
+The derivative's release 1.11 layout (run of cd8c9f6) keeps this outline, and the pin placer placed its pins again;
+they were not compared with the table below, whose outline, spans and straps are release 1.7's. The four-channel
+column gives release 1.3 (release run of b0ec83d), whose outline, pins and straps are those of release 1.1. The
+derivative's scan chains and power are release 1.11's. Its release 1.11 sign-off ended SIGNOFF OPEN with one listed
 item, the mutant check (25 of 30 mutants caught, 83.3% against at least 85%), so the derivative is not signed off,
-though its layout meets every limit. Every project check passed, each with its failing input caught, and ``make check_views_5ch`` read every view
-back and found every timing model within 0.020 ns of flat timing.
+though its layout meets every limit. Every project check passed, each with its failing input caught, and ``make
+check_views_5ch`` read every view back and found every timing model within 0.020 ns of flat timing (largest
+difference 0.006 ns).
 
 .. list-table::
    :header-rows: 1
@@ -642,12 +643,12 @@ back and found every timing model within 0.020 ns of flat timing.
    * - TopMetal1 supply straps
      - 49 for each net, y from about 11 to 919 um
      - 52 for each net, y from about 11 to 972 um
-   * - Scan chains 0 to 5 (clk_core), 6 and 7 (clk_smp)
-     - 1,423 (chain 0) or 1,424 flops each, 1,007 and 1,008
-     - 1,527 (chain 0) or 1,528 flops each, 1,195 and 1,196
+   * - Scan chains 0 to 5 (clk_core), 6 and 7 (clk_smp) of the derivative; the four-channel block's are above
+     - 1,423 (chain 0) or 1,424 flops each, 1,007 and 1,008 (release 1.3)
+     - 1,665 or 1,666 flops each, 1,195 and 1,196
    * - Power at the workload, typical corner
-     - 45.32 mW, 17.70 mW of it in the clock network
-     - 48.81 mW, 19.04 mW of it in the clock network
+     - 45.32 mW, 17.70 mW of it in the clock network (release 1.3)
+     - 50.22 mW, 20.26 mW of it in the clock network
 
 The derivative's pins are not fixed from an earlier release. The pin placer places them within the spans at each
 build, and the exact places are those in the LEF of the build that the chip takes. The north span is the
@@ -655,16 +656,16 @@ four-channel one, centred on the A-B channel. The south span starts one channel 
 the south row, and runs to the east end of the core. The west span runs between the tallest macros of the two rows,
 which the taller core moves 52.92 um up (floorplan stage of the release 1.4 run). The straps keep their positions,
 strap k centred at 23.68 + 75.6 k (VSS) or 61.48 + 75.6 k (VDD) for k = 0 to 51, and sign-off's IR-drop check fed
-each rail over its 52 TopMetal1 shapes and read 0.079% on VDD and 0.073% on VSS at the workload (release 1.7 run),
-under a thirtieth of the 3% that the chip and the block share.
+each rail over its 52 TopMetal1 shapes and read 0.073% on the worse rail at the workload (release 1.11 run), under a
+fortieth of the 3% that the chip and the block share.
 
 Power comes from sign-off's power check on the derivative's workload run (``workload_5ch``, SF 9 on all five
-channels and 20 tracked bursts), in func mode at the typical corner: 48.81 mW against the limit of 60 mW, of which
-19.04 mW in the clock network, 17.73 mW in registers, 6.98 mW in the SRAMs and 5.07 mW in logic (release 1.7 run,
-sign-off's power figures). The same run
-measured an engine load of 72% and 2,644 cycles for a 512-point transform.
+channels and 20 tracked bursts), in func mode at the typical corner: 50.22 mW against the limit of 60 mW, of which
+20.26 mW in the clock network, 17.94 mW in registers (scripts/power_levels.py), 6.98 mW in the SRAMs and 4.89 mW in
+combinational logic (release 1.11 run, sign-off's power figures). The same run measured an engine load of 72% and
+2,644 cycles for a 512-point transform.
 
-``make check_clock_tree`` on the derivative's routed block (release 1.7 run) reads these arrivals, from the block's
+``make check_clock_tree_5ch`` on the derivative's routed block (release 1.11 run) reads these arrivals, from the block's
 clock port with the controller included and the controllers' own flops left out:
 
 .. list-table::
@@ -678,46 +679,46 @@ clock port with the controller included and the controllers' own flops left out:
    * - clk_core
      - func, capture
      - slow
-     - 2.154 to 2.515
-     - 0.361
+     - 2.159 to 2.587
+     - 0.428
    * - clk_core
      - func, capture
      - fast
-     - 0.876 to 1.015
-     - 0.139
+     - 0.894 to 1.051
+     - 0.157
    * - clk_core
      - shift
      - slow
-     - 1.985 to 2.346
-     - 0.361
+     - 2.008 to 2.437
+     - 0.429
    * - clk_core
      - shift
      - fast
-     - 0.811 to 0.950
-     - 0.139
+     - 0.835 to 0.991
+     - 0.156
    * - clk_smp
      - func, capture
      - slow
-     - 1.472 to 1.763
-     - 0.291
+     - 1.382 to 1.847
+     - 0.465
    * - clk_smp
      - func, capture
      - fast
-     - 0.594 to 0.703
-     - 0.109
+     - 0.558 to 0.722
+     - 0.164
    * - clk_smp
      - shift
      - slow
-     - 1.322 to 1.613
-     - 0.291
+     - 1.219 to 1.683
+     - 0.464
    * - clk_smp
      - shift
      - fast
-     - 0.534 to 0.643
-     - 0.109
+     - 0.495 to 0.659
+     - 0.164
 
-Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 185 ps inside the 2.7 ns limit.
+Insertion delay and skew are met everywhere, and the latest clk_core pins arrive 113 ps inside the 2.7 ns limit.
 clk_smp's registers all lie at the front end now, its drop counter included, so its tree spans columns A and B only.
 Port budgets count from the mean arrival at the registers on port paths, as for the four-channel block. In the
-release 1.7 run it is 2.292 ns for clk_core and 1.625 ns for clk_smp at the slow corner in func (sign-off's clocks
-check).
+release 1.11 run it is 2.329 ns for clk_core and 1.695 ns for clk_smp at the slow corner (sign-off's clock arrival
+figures).

@@ -1658,6 +1658,8 @@ At four channels the taps are buf_8 and the group buffers buf_4 (Clock trees). T
 43.84 mW at the workload and 16.09 mW in the clock network, of which 1.35 mW in the 74 taps and 4.53 mW in the 275
 group buffers (scripts/power_levels.py), with release 1.9's peak detector and its 2,399 registers; release 1.9's
 buf_16 taps and buf_8 group buffers took 2.24 and 5.78 mW in the run at 7dcfef9, and its clock network 18.341 mW.
+The release 1.11 run at 0db212f read 44.17 mW and 16.34 mW, 1.36 mW in the 74 taps and 4.58 mW in the 279 group
+buffers.
 
 ECO stage
 ---------
@@ -1687,6 +1689,13 @@ its result, and after three rounds with misses the stage fails. The reading afte
 rerouted SRAM pin nets come out with other lengths: in the release run at 7623291 one SRAM output met its limit
 before the ECO's routing and was 1.7 fF over after it, and in the first ECO of the release run at c13b64d hold was
 repaired to 0.03 ns and one SRAM data pin read -0.001 ns after routing, hence the hold margin of 0.06 ns.
+
+Two stops inside a round's setup repair are met by running the round once more in a fresh session with fewer
+moves. RSZ-0074 (a net whose incremental global route reached only some of its pins, the derivative's round 1 at
+2dbeb23) reruns with sizing and pin swaps alone. GRT-0703 (no segment of the incremental global route at a pin's
+position, right after the repair had swapped the inputs of two gates in the four-channel round 0 at cd8c9f6) reruns
+with sizing alone, which resized the same two gates and went on. The stage's summary names each rerun. Neither
+stop's cause inside the global router was traced.
 
 Timing modes in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~

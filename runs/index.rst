@@ -542,6 +542,26 @@ macro area reported by OpenROAD.
      - 0
      - 0
      - 2,216,287
+   * - release 1.11 run, four-channel block at THREADS=8 with --record, clean clone, started at cd8c9f6 and
+       continued from the ECO stage at 0db212f after GRT-0703; sign-off open on the mutant check
+     - 0db212f
+     - sign-off
+     - +0.164
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2,221,235
+   * - release 1.11 run, five-channel derivative at THREADS=6 with --record, clean clone; sign-off open on the
+       mutant check
+     - cd8c9f6
+     - sign-off
+     - +0.120
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2,442,124
 
 The two placements of d9e8f0a and 9a9311c (whose only RTL change gates assertions with the reset) differ by 55 ps
 of WNS at THREADS=4 because their netlists differ. Two builds of one commit at THREADS=8, run side by side, gave
@@ -618,3 +638,6 @@ Records:
 - 2026-12-27-release-1-10.rst: the four-channel clock network over its power goal and the record's mismatch after
   release 1.9, the trial of smaller taps and group buffers at the clock tree stage, and the release 1.10 run at
   f9d6f4b with sign-off and the project checks.
+- 2026-12-27-release-1-11.rst: bursts placed a symbol off near delta = N/2 and a wrong rate after a mid-wrap first
+  symbol, the mends, the cases and model tests that fail before them, the sweeps drawn over the whole symbol, the ECO
+  stage's stop on GRT-0703, and the release 1.11 runs of both configurations with sign-off and the project checks.

@@ -1,36 +1,36 @@
 name,figure,value
 glacier_demod,bench_engine_load_pct,57
 glacier_demod,bench_fft512_cycles,2644
-glacier_demod,cell_area_um2,1.55785e+06
+glacier_demod,cell_area_um2,1.5628e+06
 glacier_demod,core_area_um2,2.90147e+06
 glacier_demod,die_area_um2,2.99698e+06
 glacier_demod,engine_load_pct,57
-glacier_demod,excepted_endpoints,14196
+glacier_demod,excepted_endpoints,14204
 glacier_demod,exceptions,37
-glacier_demod,hold_slack_ns,0.040313
+glacier_demod,hold_slack_ns,0.055293
 glacier_demod,max_delays_ns,73.888
 glacier_demod,period_ns,6.944
-glacier_demod,power_mw,43.8429
-glacier_demod,setup_slack_ns,0.128069
-glacier_demod,synth_cells,139264
-glacier_demod,timed_endpoints,97119
-glacier_demod,wire_length_um,4.48747e+06
+glacier_demod,power_mw,44.1693
+glacier_demod,setup_slack_ns,0.163837
+glacier_demod,synth_cells,139468
+glacier_demod,timed_endpoints,97277
+glacier_demod,wire_length_um,4.50472e+06
 glacier_demod_5ch,bench_engine_load_pct,72
 glacier_demod_5ch,bench_fft512_cycles,2644
-glacier_demod_5ch,cell_area_um2,1.58241e+06
+glacier_demod_5ch,cell_area_um2,1.69051e+06
 glacier_demod_5ch,core_area_um2,3.75507e+06
 glacier_demod_5ch,die_area_um2,3.86358e+06
 glacier_demod_5ch,engine_load_pct,72
-glacier_demod_5ch,excepted_endpoints,15956
+glacier_demod_5ch,excepted_endpoints,16292
 glacier_demod_5ch,exceptions,37
-glacier_demod_5ch,hold_slack_ns,0.055246
+glacier_demod_5ch,hold_slack_ns,0.061182
 glacier_demod_5ch,max_delays_ns,73.888
 glacier_demod_5ch,period_ns,6.944
-glacier_demod_5ch,power_mw,48.8137
-glacier_demod_5ch,setup_slack_ns,0.157978
-glacier_demod_5ch,synth_cells,139547
-glacier_demod_5ch,timed_endpoints,99313
-glacier_demod_5ch,wire_length_um,5.35449e+06
+glacier_demod_5ch,power_mw,50.2152
+glacier_demod_5ch,setup_slack_ns,0.119775
+glacier_demod_5ch,synth_cells,148744
+glacier_demod_5ch,timed_endpoints,105791
+glacier_demod_5ch,wire_length_um,5.72584e+06
 glacier_demod_eco,bench_engine_load_pct,57
 glacier_demod_eco,bench_fft512_cycles,2644
 glacier_demod_eco,cell_area_um2,1.34586e+06

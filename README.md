@@ -26,7 +26,15 @@ data symbol after the refinement the gains that take a burst's own rate, for lon
 between the hypotheses or whose data all wrap near the window's middle, in the RTL of both configurations, and lays
 both out again in their outlines, built by 7dcfef9 (Release 1.9). Release 1.10 is a new layout of release 1.9's
 four-channel function whose clock tree has smaller taps and group buffers, so that its clock network meets its
-power goal, built by f9d6f4b (Release 1.10); the derivative stays release 1.9's.
+power goal, built by f9d6f4b (Release 1.10); the derivative stays release 1.9's. Release 1.11 mends the burst opening
+near half a symbol, where a burst could be placed a symbol early or late, and the first data symbol's gains after a
+mid-wrap symbol at a fractional start, in the RTL of both configurations, and lays both out again in their outlines:
+the four-channel block built by 0db212f and the derivative by cd8c9f6 (Release 1.11). Both sign-offs end SIGNOFF OPEN
+on the mutant check alone.
+
+![Routed layout of the release 1.11 run of the four-channel block at 0db212f](runs/figures/release-1-11.png)
+
+![Routed layout of the release 1.11 run of the five-channel derivative at cd8c9f6](runs/figures/release-1-11-5ch.png)
 
 ![Routed layout of the release 1.10 run of the four-channel block at f9d6f4b](runs/figures/release-1-10.png)
 
@@ -50,31 +58,31 @@ power goal, built by f9d6f4b (Release 1.10); the derivative stays release 1.9's.
 
 ![Routed layout of the release 1.4 run (five-channel derivative) at 049b350](runs/figures/release-1-4.png)
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) | Release 1.9: four channels; five channels | Release 1.10: four channels (the derivative stays release 1.9's) |
-|---|---|---|---|---|---|---|---| --- | --- | --- | --- |
-| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; 50.16 mW (scripts/power_levels.py) | 43.84 mW |
-| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); 20.24 mW (no goal at five channels) | 16.09 mW |
-| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); 17.94 mW | 16.89 mW (scripts/power_levels.py) |
-| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.128 ns; +0.245 ns on the final stage's reading; at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) | +0.128 ns, +1.685 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) |
-| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode | +0.060 ns; +0.062 ns on the final stage's reading | +0.040 ns (shift), +0.062 ns in func and capture |
-| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) | clk_core 2.484 ns (2.309 ns in shift), clk_smp 1.790 ns; not yet read (`make check_clock_tree`, `_5ch`) | clk_core 2.614 ns (2.453 ns in shift), clk_smp 1.772 ns (`make check_clock_tree`) |
-| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner | 0.363 and 0.283 ns; 0.143 and 0.108 ns at the fast corner | 0.363 and 0.346 ns, 0.164 and 0.131 ns at the fast corner; not yet read | 0.422 and 0.312 ns; 0.159 and 0.123 ns at the fast corner |
-| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels | met; 0.6 ns transition limit in every mode, worst 0.596 ns | met in both (sign-off's electrical item); 0.6 ns transition limit in every mode | met (sign-off's electrical item); worst clock slew 76.84 ps; 0.6 ns transition limit in every mode |
-| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
-| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts | 57% | 57%; 72% at five channels and 20 tracked bursts | 57% |
-| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) | 88,172 (62,210 logic cells in synthesis, 10,715 registers), spares as in release 1.5 | 67,031 cells at the floorplan (139,264 in synthesis with its buffers), spares as in release 1.5; 71,538 at the floorplan | 94,630 placed cells (66,972 at the floorplan), spares as in release 1.5 |
-| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted | not counted | 9,411 of 11,618 registers in sign-off's power table at four channels | 9,411 of 11,618 registers in sign-off's power table |
-| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins, now kept by the flow | release 1.5's outline, ports and pin order (sign-off's frozen table) |
-| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% | 62.39%, 63.16% with the spares (`make check_floorplan`) | 65.47%, 66.24% with the spares (`make check_floorplan`, target 66% from release 1.9 on); 55.46% (target 56%) | 65.47%, 66.24% with the spares (`make check_floorplan`) |
-| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um |
-| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196); all shift at four channels (`make scan_shift`), the derivative's not yet run | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); all shift (`make scan_shift`) |
-| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim | 12 runs, all pass; 108 s of CPU in the run, beside CI, over the 40 s aim |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 |
-| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) | 99.13% of lines, 98.74% of branches (sign-off's figures) |
-| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; 0.08% | 0.102% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass |
-| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read | every model within 20 ps on every port, mode and corner, the spare cell list read back (`make check_views`) |
-| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) | release 1.9's function, so release 1.9's sweep |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (five-channel derivative) | Release 1.5 | Release 1.6: four channels; five channels | Release 1.7: four channels; five channels | Release 1.8: four channels (the derivative stays release 1.7's) | Release 1.9: four channels; five channels | Release 1.10: four channels (the derivative stays release 1.9's) | Release 1.11: four channels; five channels |
+|---|---|---|---|---|---|---|---| --- | --- | --- | --- | --- |
+| Power at sign-off's workload (func, typical corner) | at most 60 mW | 76.69 mW | 48.96 mW | 45.32 mW | 48.60 mW (`workload_5ch`) | 45.12 mW | 44.73 mW; 48.79 mW | 44.86 mW; 48.81 mW | 45.06 mW | 46.08 mW; 50.16 mW (scripts/power_levels.py) | 43.84 mW | 44.17 mW; 50.22 mW |
+| Clock network power | at most 18 mW | 29.59 mW | 17.90 mW | 17.70 mW | 18.97 mW (no goal at five channels) | 17.69 mW | 17.39 mW; 19.02 mW (no goal at five channels) | 17.44 mW; 19.04 mW (no goal at five channels) | 17.59 mW | 18.341 mW, over the goal (sign-off's goals item failed); 20.24 mW (no goal at five channels) | 16.09 mW | 16.34 mW; 20.26 mW (no goal at five channels) |
+| Register power | | 34.99 mW | 19.02 mW | 16.65 mW | 17.52 mW | 16.64 mW | 16.62 mW; 17.69 mW | 16.69 mW; 17.73 mW | 16.71 mW | 16.88 mW (scripts/power_levels.py); 17.94 mW | 16.89 mW (scripts/power_levels.py) | 16.89 mW; 17.94 mW (scripts/power_levels.py) |
+| Setup, every mode, slow corner | met | +0.173 ns, +1.029 ns (shift) | +0.011 ns, +1.474 ns (shift) | +0.172 ns, +2.021 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.210 ns, +3.246 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin_5ch`) | +0.158 ns, +1.868 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.191 ns, +1.967 ns (shift); +0.153 ns, +2.226 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.183 ns, +1.330 ns (shift); +0.158 ns, +2.009 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `make check_setup_margin_5ch`) | +0.156 ns, +1.896 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.128 ns; +0.245 ns on the final stage's reading; at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) | +0.128 ns, +1.685 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`) | +0.164 ns, +1.918 ns (shift); +0.120 ns, +1.881 ns (shift); at least +0.10 ns in func and capture (`make check_setup_margin`, `_5ch`) |
+| Hold, every mode, fast corner | met | +0.018 ns | +0.053 ns | +0.033 ns | +0.060 ns | +0.053 ns in every mode, over the 50 ps floor of the ECO stage | +0.059 ns (shift), +0.062 ns in func and capture; +0.062 ns in every mode | +0.058 ns (shift), +0.061 ns in func and capture; +0.055 ns (shift), +0.061 ns in func and capture | +0.059 ns in every mode | +0.060 ns; +0.062 ns on the final stage's reading | +0.040 ns (shift), +0.062 ns in func and capture | +0.055 ns in every mode; +0.061 ns in every mode |
+| Insertion delay, both fast domains, slow corner | at most 2.7 ns | clk_core 2.628 ns, clk_smp 1.794 ns | clk_core 2.587 ns (2.423 ns in shift), clk_smp 1.771 ns (`make check_clock_tree`) | clk_core 2.531 ns (2.377 ns in shift), clk_smp 1.787 ns (`make check_clock_tree`) | clk_core 2.588 ns (2.422 ns in shift), clk_smp 1.788 ns (`make check_clock_tree_5ch`) | clk_core 2.424 ns (2.261 ns in shift), clk_smp 1.929 ns (`make check_clock_tree`) | clk_core 2.424 ns (2.260 ns in shift), clk_smp 1.754 ns; clk_core 2.598 ns (2.443 ns in shift), clk_smp 1.863 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.478 ns (2.312 ns in shift), clk_smp 1.813 ns; clk_core 2.515 ns (2.346 ns in shift), clk_smp 1.763 ns (`make check_clock_tree`, `_5ch`) | clk_core 2.446 ns (2.287 ns in shift), clk_smp 1.891 ns (`make check_clock_tree`) | clk_core 2.484 ns (2.309 ns in shift), clk_smp 1.790 ns; not yet read (`make check_clock_tree`, `_5ch`) | clk_core 2.614 ns (2.453 ns in shift), clk_smp 1.772 ns (`make check_clock_tree`) | clk_core 2.556 ns (2.395 ns in shift), clk_smp 1.773 ns; clk_core 2.587 ns (2.437 ns in shift), clk_smp 1.847 ns (`make check_clock_tree`, `_5ch`) |
+| Skew, both fast domains | at most 0.6 ns | 0.388 and 0.344 ns; 0.177 and 0.131 ns at the fast corner | 0.355 and 0.329 ns; 0.157 and 0.130 ns at the fast corner | 0.389 and 0.246 ns; 0.170 and 0.114 ns at the fast corner | 0.392 and 0.261 ns; 0.177 and 0.100 ns at the fast corner | 0.329 and 0.308 ns; 0.137 and 0.117 ns at the fast corner | 0.381 and 0.263 ns, 0.152 and 0.115 ns at the fast corner; 0.354 and 0.322 ns, 0.137 and 0.122 ns at the fast corner | 0.395 and 0.340 ns, 0.166 and 0.128 ns at the fast corner; 0.361 and 0.291 ns, 0.139 and 0.109 ns at the fast corner | 0.363 and 0.283 ns; 0.143 and 0.108 ns at the fast corner | 0.363 and 0.346 ns, 0.164 and 0.131 ns at the fast corner; not yet read | 0.422 and 0.312 ns; 0.159 and 0.123 ns at the fast corner | 0.324 and 0.306 ns, 0.140 and 0.126 ns at the fast corner; 0.428 and 0.465 ns, 0.157 and 0.164 ns at the fast corner |
+| Slew, capacitance, fanout | within the Liberty limits | met | met; worst register clock-pin slew 71 ps at typical (limit 150 ps) | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; worst register clock-pin slew 72 ps; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode | met; 0.6 ns transition limit in every mode, worst 0.589 ns; 0.599 ns at five channels | met; 0.6 ns transition limit in every mode, worst 0.596 ns | met in both (sign-off's electrical item); 0.6 ns transition limit in every mode | met (sign-off's electrical item); worst clock slew 76.84 ps; 0.6 ns transition limit in every mode | met in both (sign-off's electrical item); worst clock slew 73.61 ps and 69.66 ps; 0.6 ns transition limit in every mode |
+| 512-point transform, fill included | at most 2,900 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles | 2,644 cycles |
+| Engine load, SF 9, four channels, 16 tracked bursts | about two thirds | 57% | 57% | 57% | 72% at five channels and 20 tracked bursts (model 73.2%) | 57% | 57%; 72% at five channels and 20 tracked bursts | 57%; 72% at five channels and 20 tracked bursts | 57% | 57%; 72% at five channels and 20 tracked bursts | 57% | 57%; 72% at five channels and 20 tracked bursts |
+| Placed cells | about 32,000 | 82,729 (61,424 logic cells, 10,324 registers) | 79,831 (58,916 logic cells, 10,322 registers) | 86,658 (62,181 logic cells, 10,640 registers) | 94,075 (66,447 logic cells, 11,564 registers) | 88,164 (62,181 logic cells in synthesis, 10,640 registers), 1,357 spare cells and 413 tie cells among them | 87,916 (61,994 logic cells in synthesis, 10,636 registers), spares as in release 1.5; 94,411 (66,554 logic cells, 11,562 registers) | 88,207 (62,196 logic cells in synthesis, 10,716 registers), spares as in release 1.5; 94,848 (66,813 logic cells, 11,640 registers) | 88,172 (62,210 logic cells in synthesis, 10,715 registers), spares as in release 1.5 | 67,031 cells at the floorplan (139,264 in synthesis with its buffers), spares as in release 1.5; 71,538 at the floorplan | 94,630 placed cells (66,972 at the floorplan), spares as in release 1.5 | 94,877 placed cells, spares as in release 1.5; 101,232 |
+| Registers behind a clock gate | | 3,387 of 10,232 scan flops in sign-off's power table | 7,762 of 10,322 flops in synthesis | 190 clock gates in synthesis, the peak detector's stream pipeline among their registers (not counted by flop) | 9,324 of 11,538 registers in sign-off's power table | as release 1.3 (the same netlist) | not counted | not counted | not counted | 9,411 of 11,618 registers in sign-off's power table at four channels | 9,411 of 11,618 registers in sign-off's power table | 9,422 of 11,630 registers in sign-off's power table; 10,196 of 12,440 |
+| Die outline, pins | at most 3,460,000 um2; release 1.1's | 3,719.52 x 929.88 um | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | release 1.1's ports, pins, pin order and outline (sign-off's frozen table) | 3,931.20 x 982.80 um, 3,863,583 um2, within the derivative's goal of 3,865,000 um2; pins by the pin placer | 3,462.24 x 865.62 um, 2,996,984 um2, within the goal of 3,000,000 um2; release 1.1's ports and pin order (sign-off's frozen table), pins moved with their corners | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins | release 1.5's outline, ports and pin order (sign-off's frozen table) | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins, now kept by the flow | release 1.5's outline, ports and pin order (sign-off's frozen table) | release 1.5's outline, ports and pin order (sign-off's frozen table); release 1.4's outline and pins |
+| Utilization at the floorplan | 53% at the freeze; 63% within one point for release 1.5 (specification, Release 1.5 layout) | not listed | not listed | 53.85% | 52.91% | 62.29%, 63.05% with the spares (`make check_floorplan`) | 62.20%, with the spares within one point of 63% (`make check_floorplan`); 52.99% | 62.42%, 63.19% with the spares (`make check_floorplan`); 53.15% | 62.39%, 63.16% with the spares (`make check_floorplan`) | 65.47%, 66.24% with the spares (`make check_floorplan`, target 66% from release 1.9 on); 55.46% (target 56%) | 65.47%, 66.24% with the spares (`make check_floorplan`) | 65.57%, 66.33% with the spares (`make check_floorplan`); 55.51% |
+| Spare cells | none before release 1.5 | none | none | none | none | 59 islands of 21 gates and flops, 2 diodes and 7 tie cells; 1,239 spare gates and flops (1.99% of the synthesized logic cells); every point of the rows within 133.0 um of an island (limit 150 um) | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um | release 1.5's 59 islands, 1,239 spare gates and flops, reach 133.0 um; none at five channels |
+| Scan chains | 8, domain-pure, balanced in each domain | all shift (`make scan_shift`) | 6 on clk_core (1,370 or 1,371 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008); all shift (`make scan_shift`) | 6 on clk_core (1,514 or 1,515 flops), 2 on clk_smp (1,196 and 1,197); all shift (`make scan_shift_5ch`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,007 and 1,008), spare flops outside; all shift (`make scan_shift`) | 6 on clk_core (1,423 or 1,424 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,514 or 1,515), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); 6 on clk_core (1,527 or 1,528), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) | 6 on clk_core (1,436 or 1,437 flops), 2 on clk_smp (1,006 and 1,007); all shift (`make scan_shift`) | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); 6 on clk_core (1,663 or 1,664), 2 on clk_smp (1,195 and 1,196); all shift at four channels (`make scan_shift`), the derivative's not yet run | 7 on clk_core (1,347 or 1,348 flops), 1 on clk_smp (2,013); all shift (`make scan_shift`) | 7 on clk_core (1,349 flops), 1 on clk_smp (2,013); 6 on clk_core (1,665 or 1,666), 2 on clk_smp (1,195 and 1,196); all shift (`make scan_shift`, `_5ch`) |
+| Bench | at most 12 runs, under 40 s together | 12 runs; 49.1 s loaded | 12 runs, all pass; 18.2 s in that run, 20.2 s alone on an idle machine (`signoff run --only bench` at 160a1d8, the same RTL; 19.2 s for release 1.1's RTL) | 12 runs, all pass; 24.9 s in that run, 27.5 s alone on an idle machine (`signoff run --only bench` at b0ec83d, 19.0 s wall) | 12 runs, all pass; 41 s in that run, under load, and 38.3 s alone on an idle machine (`signoff run --only bench` at 049b350, 24 s wall) | 12 runs, all pass; 31.9 s in that run, the same RTL and testbench as release 1.3 | 12 runs, all pass in both configurations; 38.8 s and 39.6 s of CPU in the runs, beside each other, as sign-off read it | 12 runs, all pass in both configurations; 44 s and 41 s of CPU in the runs, beside each other, as sign-off read them, over the 40 s aim | 12 runs, all pass in both configurations (`signoff run --only bench` for the derivative); 48 s of CPU in the four-channel run, over the 40 s aim | 12 runs, all pass in both configurations; 67 s and 98 s of CPU in the runs, over the 40 s aim | 12 runs, all pass; 108 s of CPU in the run, beside CI, over the 40 s aim | 12 runs, all pass in both configurations; 63 s and 70 s of CPU in the runs, over the 40 s aim |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 19 of 20 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.3 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the same survivors as releases 1.5 and 1.4 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.6 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20, the survivors of release 1.7 | 25 of 30 (bar 26, listed in signoff/pending) and 18 of 20; 25 of 30 and 19 of 20, the survivors of release 1.7 |
+| Coverage by the bench's runs | 90% of lines and of branches | 99.00% of lines, 98.43% of branches | 98.81% of lines, 98.30% of branches | 99.00% of lines, 98.58% of branches | 99.00% of lines, 98.48% of branches | 99.00% of lines, 98.58% of branches | 98.92% of lines, 98.49% of branches; 98.92%, 98.39% (the loop's borrow paths are not reached) | 99.01% of lines, 98.60% of branches; 99.01%, 98.50% | 98.83% of lines, 98.40% of branches (the tracker's rate borrow and negative quotient clamp are no longer reached) | sign-off's coverage item passed in both; 13 points unreached at four channels (percentages not computed) | 99.13% of lines, 98.74% of branches (sign-off's figures) | 99.13% of lines, 98.74% of branches; 99.13%, 98.65% (sign-off's figures) |
+| Static IR drop | at most 3% a rail | 0.085% | 0.087% | 0.078% | 0.086% | 0.075% | 0.104%; 0.073% | 0.099%; 0.079% | 0.099% | 0.08%; 0.08% | 0.102% | 0.071%; 0.073% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, in both |
+| Hand-off views | every model within 20 ps of the flat block | met (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views`) | every model within 20 ps on every port, mode and corner (`make check_views_5ch`) | every model within 20 ps on every port, mode and corner, and the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner in both, the spare cell list read back (`make check_views`, `_5ch`) | every model within 20 ps on every port, mode and corner (largest 0.004 ns), the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner at four channels (largest 0.005 ns), the spare cell list read back (`make check_views`); the derivative's not yet read | every model within 20 ps on every port, mode and corner, the spare cell list read back (`make check_views`) | every model within 20 ps on every port, mode and corner in both (largest difference 0.004 ns and 0.006 ns), the spare cell list read back (`make check_views`, `_5ch`) |
+| Model sweep of 1,440 bursts, share decoded in full at SF 7, 8, 9 | at least 95% at every SF, with and without noise | 75.2%, 65.8%, 62.5% | 75.2%, 65.8%, 62.5% | 100%, 100%, 100%, and 100% with and without noise (`make sweep` at 8ee8346, whose model is release 1.3's) | 100% at every SF, with and without noise, every channel busy at the nominal rate (`make sweep_busy_5ch` at af72391) | release 1.3's function, so release 1.3's sweep | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of fc6dd37 | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy_5ch`), on the model of 21ebaf4; `make sweep_long` decodes 170 of 170 long bursts (bc744c6); `make population_long` 128 of 128 clean and 92 of 96 drifting long SF 9 bursts (model of 191ca61; the four lost drift up two rate steps a symbol) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`), on the model of 8166c06; `make sweep_long` decodes 175 of 175 long bursts (seeds 1505, 77 and 4242); `make population_long` 128 of 128 clean and 96 of 96 drifting long SF 9 bursts, and of its span draws 170 of 180 with random data and 107 of 180 with mid-wrap data (model of 2dbeb23) | 100% at every SF, with and without noise (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of e5ad626) | release 1.9's function, so release 1.9's sweep | 100% at every SF, with and without noise, each start drawn over the whole symbol (`make sweep`); 100% on every channel (`make sweep_5ch`) and busy (`make sweep_busy`, `make sweep_busy_5ch`); `make sweep_long` 180 of 180 in each of three draws; `make population_long` loses none of 128 clean, 96 drifting and 360 span bursts (model of cd8c9f6) |
 
 The release 1.1 column comes from the release 1.1 run (runs/2026-12-22-eco-half-bin.rst, `make signoff THREADS=8` of
 5b85377 and `make signoff_eco` of baf4bc9); a later clean `make signoff THREADS=8` of 289876d, which ran from start
@@ -88,7 +96,8 @@ column from the release 1.6 runs of fc6dd37, one for each configuration (runs/20
 release 1.7 column from the release 1.7 runs of 191ca61, one for each configuration (runs/2026-12-25-release-1-7.rst),
 and the release 1.8 column from the four-channel release 1.8 run of 2dbeb23 (runs/2026-12-25-release-1-8.rst), each
 with the model figures named in its cell, and the release 1.10 column from the release 1.10 run of f9d6f4b
-(runs/2026-12-27-release-1-10.rst). The bench's time is CPU time as sign-off reads it and varies with the machine's
+(runs/2026-12-27-release-1-10.rst), and the release 1.11 column from the release 1.11 runs of 0db212f (four channels)
+and cd8c9f6 (the derivative) (runs/2026-12-27-release-1-11.rst), with the model figures named in its cell. The bench's time is CPU time as sign-off reads it and varies with the machine's
 load.
 
 ## Release 1.11
@@ -123,6 +132,31 @@ word and the interface's timing stay as they were.
   four-channel run's round 0 stopped so after a pin swap). `make NAME_5ch` takes 6 threads unless THREADS is given,
   so that a plain `make signoff_5ch` repeats the derivative's release run.
 
+Verdicts of the release 1.11 runs, side by side in clean clones with empty build folders from 18:20
+(runs/2026-12-27-release-1-11.rst): `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, started at cd8c9f6 and, after
+its ECO stage stopped on GRT-0703, continued at 0db212f from that stage, and `make signoff_5ch THREADS=6
+SIGNOFF_FLAGS=--record` of cd8c9f6. Four channels: `SIGNOFF OPEN glacier_demod (not signed off): 28 passed; open:
+mutants` at 22:06, with goals 5 of 5 (clock network 16.34 mW against at most 18 mW) and gatesim 24 of 24 (5,286 s).
+Five channels: `SIGNOFF OPEN glacier_demod_5ch (not signed off): 27 passed; open: mutants` at 21:53, gatesim 24 of 24
+(5,943 s). The mutant checks caught 25 of 30 against 26 in both, with release 1.7's survivors (their rows in
+signoff/pending). Each run's own `make signoff` then ran the project's checks on its build: the derivative's ended
+`make signoff: every check passed` at 22:07, and the four-channel block's at 22:22, each check with its failing
+input caught. runs/signoff.csv holds both runs' figures, so the record items of
+a clean `make signoff` and `make signoff_5ch` compare with them.
+
+| Figure | Four channels (0db212f) | Five channels (cd8c9f6) |
+|---|---|---|
+| Setup, slow corner: func and capture; shift | +0.164 ns; +1.918 ns | +0.120 ns; +1.881 ns |
+| Hold, fast corner, every mode | +0.055 ns | +0.061 ns |
+| Clock tree stage; global route (setup, hold at the fast corner) | -0.132 ns, +0.045 ns; +0.126 ns, +0.044 ns, no overflow | -0.127 ns, +0.037 ns; -0.218 ns, +0.054 ns, no overflow |
+| ECO stage: rounds; run time | 2, round 0 twice (GRT-0703); 3,469 s | 2; 2,678 s |
+| Power at the workload; clock network | 44.17 mW; 16.34 mW | 50.22 mW; 20.26 mW |
+| clk_core insertion and skew, slow corner (fast) | 2.556 ns, 0.324 ns (1.022 ns, 0.140 ns) | 2.587 ns, 0.428 ns (1.051 ns, 0.157 ns) |
+| clk_smp insertion and skew, slow corner (fast) | 1.773 ns, 0.306 ns (0.688 ns, 0.126 ns) | 1.847 ns, 0.465 ns (0.722 ns, 0.164 ns) |
+| IR drop, worst rail | 0.071% | 0.073% |
+| Bench's CPU in the run | 63 s (40 s aim) | 70 s |
+| Run time to the sign-off verdict | 3 h 46 min, of which 8 min between the ECO stop and the restart | 3 h 33 min |
+
 ## Release 1.10
 
 Release 1.10 is a new layout of release 1.9's four-channel function. Its clock tree has buf_8 taps and buf_4 group
@@ -133,8 +167,8 @@ pins, outline, spare islands, power grid, record format, registers and the inter
 clock tree, the scan chain order, the timing figures and the views are new, and clk_core's registers arrive 71 to
 130 ps later than in release 1.9 (insertion 2.614 ns against the 2.7 ns limit). The derivative's insertion (2.588 ns
 in release 1.4) leaves no room for that step and it has no clock power goal, so its settings keep buf_16 taps and
-buf_8 group buffers, and it stays release 1.9's. runs/signoff.csv holds this run's figures for the four-channel
-block.
+buf_8 group buffers, and it stayed release 1.9's. runs/signoff.csv held this run's figures for the four-channel
+block until release 1.11.
 
 Verdict of the release 1.10 run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of f9d6f4b in a clean clone with an
 empty build folder, from 06:44 (runs/2026-12-27-release-1-10.rst): sign-off ended `SIGNOFF OPEN glacier_demod (not
@@ -463,7 +497,9 @@ was started without `SIGNOFF_FLAGS=--record`, so its sign-off failed the record 
 release run after a change of the RTL takes `SIGNOFF_FLAGS=--record`. Release 1.7's runs at 191ca61 went side by
 side with each other, at 8 and 6 threads, at loads of up to about 24 while both signed off; gatesim passed in both (3,729 s
 and 4,036 s). Release 1.8's four-channel run at 2dbeb23 went beside the derivative's runs, which stopped in their
-ECO stage, and beside model measurements on two processes; its gatesim passed in 2,679 s.
+ECO stage, and beside model measurements on two processes; its gatesim passed in 2,679 s. Release 1.11's two runs
+went side by side at 8 and 6 threads, beside model sweeps on up to four processes and, for 31 minutes, a CI run under
+`nice`, at loads of up to about 33; gatesim passed in both (5,286 s and 5,943 s).
 
 ## Release 1.3
 
@@ -628,17 +664,20 @@ passed (its record check among them, every figure equal to the recorded one), wi
 
 ## Closed and open
 
-Figures here are from the release 1.10 run of f9d6f4b (four channels) and the release 1.9 runs of 7dcfef9 (the
-derivative, and the function of both) unless another run is named.
+Figures here are from the release 1.11 runs of 0db212f (four channels) and cd8c9f6 (the derivative) unless another
+run is named.
 
-Closed: release 1.9's tracking loop (eps from the peak bin's neighbour products, the loop on every eps, the first
-symbol's gains after an accepted refinement) in the specification, the model and the RTL of both configurations,
-with the five reported bursts in the bench (sf9_sweep, back_to_back, sf_change), each failing on release 1.8's RTL
-and decoded in full now; `make sweep_long` decoding all 180 of its bursts in three draws, `make population_long`
-losing none of its clean, drifting and span bursts, and `make sweep` and `make sweep_5ch` at 100% on the model of
-e5ad626; the four-channel block laid out again from f9d6f4b (release 1.10) with every sign-off limit and goal passed,
-the clock network's power goal among them (16.09 mW against at most 18 mW), and gatesim 24 of 24 inside the run; the
-derivative laid out again from 7dcfef9 through the ECO stage, final stage and views, with setup, hold, slew, capacitance and fanout, DRC, LVS, routing, IR drop and the die area goal passing its sign-off items that ran; the ECO stage's retry for RSZ-0074, which none of the release 1.9 and 1.10 runs needed; release 1.5's outline, pins, power grid and spare islands with their specification and
+Closed: release 1.11's opening (the chirp of T_d from the finding window's own up match between delta = N/4 and
+9N/16, and the first-symbol gains held back from a mid-wrap symbol at a fractional start) in the specification, the
+model and the RTL of both configurations, with a bench case for each fault in preamble_phases (both configurations),
+each failing on release 1.10's RTL, and a model test for each failing on release 1.10's rules; the model's sweeps with
+each start drawn over the whole symbol (`make sweep`, `make sweep_5ch`, `make sweep_busy`, `make sweep_busy_5ch`,
+`make sweep_long` in three draws, `make population_long`), every burst within the loop's reach decoded in full, on the
+model of cd8c9f6; both configurations laid out again with every sign-off limit and goal passed, the four-channel
+clock network's power goal among them (16.34 mW against at most 18 mW), gatesim 24 of 24 inside both runs, and both
+runs' figures in runs/signoff.csv, the derivative's among them for the first time since release 1.7; the ECO stage's
+retries for RSZ-0074 (with sizing and pin swaps) and GRT-0703 (with sizing alone), the second needed by the release
+1.11 four-channel run; release 1.5's outline, pins, power grid and spare islands with their specification and
 review (doc/plan.rst, doc/design_review.rst, rows 6.1 to 6.13); release 1.6's sample FIFO write pointer; release
 1.3's function (refinement at burst open, fractional replay); the flow from synthesis through the ECO stage to GDS
 and hand-off views with its stage checks; and the project's own checks, each with a failing input: controller
@@ -647,50 +686,51 @@ every chain, four-state reset simulation in Icarus, floorplan and scan targets (
 back (`make check_views`, spare list included), the setup margin (`make check_setup_margin`), the worst setup
 endpoints by class (`make setup_classes`), the clock tree stage's mode readings (`make modes_test`) and the ECO
 stage's stops (`make eco_test`, outside CI and `make signoff` because each case runs the stage for 20 to 50
-minutes). Releases 1.0 to 1.9 stay as built by their commits.
+minutes). Releases 1.0 to 1.10 stay as built by their commits. No ECO or metal change is needed by the release 1.11
+layouts: the release 1.1 patch (eco/half_bin_rounding.patch) and the functional ECO scripts stay in the tree, outside
+`make signoff` and CI, and run at 289876d (Release 1.0 and release 1.1).
 
-Open: the derivative's sign-off verdict at release 1.9 is open: its run of 7dcfef9 was still in gatesim when its
-record was written, with the mutant check open at 25 of 30 and power and IR drop passed (its layout and views are
-built), and its rows in runs/signoff.csv are still release 1.7's, so `make signoff_5ch` fails its record item until
-a run of the derivative writes them. clk_core's insertion delay at four channels is now 2.614 ns, 86 ps inside the
-2.7 ns limit (Release 1.10). The worst hold slack of the four-channel block is +0.040 ns (shift, fast corner,
-rate_step[9]), under the ECO stage's own 50 ps floor and passed by sign-off. The mutant check catches 25 of 30 mutants over all modules
-against a bar of 26 (18 of 20 in control logic against 14 at four channels, 19 of 20 at five), so neither
-configuration is signed off; the survivors are argued in the specification (The project's checks, Mutant
-survivors), and three attempts at a test for them failed. `signoff run --release` can't pass while an item is open.
-The loop's reach is stated, not unbounded: it follows a burst whose rate lies within the hypotheses' span for
-RATE_STEP up to 8 at SF 9, 32 at SF 8 and 128 at SF 7; at 1.5 times that the model's limit draw loses 2 of 18
-bursts and at twice it all (Known limitations, Long bursts). A burst that only an outer hypothesis finds while its
-own rate lies at the other end of the span is not covered. The peak detector grew by about 92,000 um2 of cells, so
-the four-channel outline is 65.5% full at the floorplan and the floorplan check's targets moved to 66% and 56%
-(the derivative keeps its RTL-freeze outline); these are the specification's derived figures, and no limit
-changed. clk_smp now has one scan chain of 2,013 flops at four channels, by the chain rule, so a full load takes
-80.52 us instead of 57.48 us. The bench's runs took 108 s of CPU in the release 1.10 run, beside a CI run (67 s in
-the release 1.9 run), over the 40 s they aim for, because the five reported bursts (about 11.5 M clk_smp cycles)
-joined three runs; gatesim took 4,871 s. The
-fault test's record in sf9_sweep rests on a near-tie found by a phase search (SF9_LONG_PHASE), which a later change
-of eps or the loop will probably lose again. Coverage: 99.13% of lines and 98.74% of branches by sign-off's figures
-in the release 1.10 run; 13 points stayed unreached in release 1.9 (the quotient's saturated clamp, the saturated
-miss count, three output-FIFO branches, the butterfly's saturation, a search cancel, a scheduler default and two
-open paths), and the list was not read again for release 1.10. The worst slow-corner data slews of release 1.8
-(0.596 ns) were not read again; sign-off's electrical item passed. The crossing mend of release 1.6 is argued, not simulated, because zero-delay simulation cannot put a reset
-inside an edge's window, and the claim that clk_core's registers without a reset are written again before use rests
-on reading the RTL. The ECO stage mends a slow edge at a load pin with a buffer at the pin, which cannot shorten a
-long wire from a port cell that the stage moved to its port. The gate copy enables of the scheduler's clock gates
-were at +0.285 ns at four channels in release 1.8; their cause, enable logic far from the copies, is found and not
-fixed (Release 1.5). No metal-only ECO has been made, so that procedure and review rows 6.6 to 6.10 are untried.
-The spare mix's ECO figures cover 160 of the 163 cells that release 1.1's ECO added. The stream proof holds the
-reset inactive and replaces the squarer. The refinement's base rule after 1,020 samples is covered by a model test
-only. The kit's extra DRC rules and density are not run by sign-off at this size (decks.extra_rules is false), and
-the SRAMs are black boxes to DRC and LVS. Known limitations of the design are listed with their causes in the
-specification ("Known limitations"): the largest left are symbols under a stronger preamble, refinement steps that
-fail at the detection limit, and the long bursts' reach above. The design is 2.6 times the planned cell count
-(runs/2026-12-20-trial-synthesis.rst).
+Open: the mutant check catches 25 of 30 mutants over all modules against a bar of 26 in both configurations (18 of
+20 in control logic against 14 at four channels, 19 of 20 at five), so neither configuration is signed off; the
+survivors are argued in the specification (The project's checks, Mutant survivors), and three attempts at a test for
+them failed. `signoff run --release` can't pass while an item is open. Near delta = N/2 the search's rule leaves two
+cases, neither met in the sweeps or cases and neither measured: a window that holds both chirps whose up part misses
+the threshold between N/2 and 9N/16 at a weak signal (placed a symbol early), and a window in the down-chirps whose up
+job matches the run by chance between N/4 and N/2 (placed a symbol late) (specification, Known limitations, Timing
+near half a symbol). The loop's reach is stated, not unbounded: it follows a burst whose rate lies within the
+hypotheses' span for RATE_STEP up to 8 at SF 9, 32 at SF 8 and 128 at SF 7; at 1.5 times that the model's limit draw
+loses 6 of 18 bursts (2 with release 1.10's first-symbol rule, because a first symbol that waits for one that is not
+mid-wrap meets a longer walk) and at twice it all (Known limitations, Long bursts). A burst that only an outer
+hypothesis finds while its own rate lies at the other end of the span is not covered. The peak detector grew by about
+92,000 um2 of cells in release 1.9, so the four-channel outline is 65.57% full at the floorplan and the floorplan
+check's targets are 66% and 56% (the derivative keeps its RTL-freeze outline); these are the specification's derived
+figures, and no limit changed. clk_smp has one scan chain of 2,013 flops at four channels, by the chain rule, so a
+full load takes 80.52 us. The bench's runs took 63 s and 70 s of CPU in the release 1.11 runs, over the 40 s they aim
+for (preamble_phases grew from 0.37 M to 1.41 M clk_core cycles of simulated time); gatesim took 5,286 s and 5,943 s.
+The fault test's record in sf9_sweep rests on a near-tie found by a phase search (SF9_LONG_PHASE), which a later
+change of eps or the loop will probably lose again. Coverage: 99.13% of lines and 98.74% of branches at four channels,
+99.13% and 98.65% at five, by sign-off's figures; 13 points stayed unreached in release 1.9 (the quotient's saturated
+clamp, the saturated miss count, three output-FIFO branches, the butterfly's saturation, a search cancel, a scheduler
+default and two open paths), and the list was not read again. The worst slow-corner data slews of release 1.8
+(0.596 ns) were not read again; sign-off's electrical item passed in both. The crossing mend of release 1.6 is argued,
+not simulated, because zero-delay simulation cannot put a reset inside an edge's window, and the claim that clk_core's
+registers without a reset are written again before use rests on reading the RTL. The ECO stage mends a slow edge at a
+load pin with a buffer at the pin, which cannot shorten a long wire from a port cell that the stage moved to its
+port. GRT-0703 in the ECO stage's setup repair is met by a retry without pin swaps; its cause inside the incremental
+global route was not traced. The gate copy enables of the scheduler's clock gates were at +0.285 ns at four channels
+in release 1.8; their cause, enable logic far from the copies, is found and not fixed (Release 1.5). No metal-only ECO
+has been made, so that procedure and review rows 6.6 to 6.10 are untried. The spare mix's ECO figures cover 160 of
+the 163 cells that release 1.1's ECO added. The stream proof holds the reset inactive and replaces the squarer. The
+refinement's base rule after 1,020 samples is covered by a model test only. The kit's extra DRC rules and density are
+not run by sign-off at this size (decks.extra_rules is false), and the SRAMs are black boxes to DRC and LVS. Known
+limitations of the design are listed with their causes in the specification ("Known limitations"): the largest left
+are symbols under a stronger preamble, refinement steps that fail at the detection limit, and the long bursts' reach
+above. The design is 2.6 times the planned cell count (runs/2026-12-20-trial-synthesis.rst).
 
 For the five-channel derivative two points stay open as well: the scheduler's job path still indexes five-entry
 arrays with a 3-bit channel number, the pattern that failed the rtl check on the open path (the rtl check passes on
-it, and nothing bounds the index). The background bursts of its busy sweep at SF 9 lose refinement step 1 in 1,400
-of 7,679 openings when a window that starts after their down-chirps finds them; their decoding was not scored.
+it, and nothing bounds the index). The background bursts of its busy sweep at SF 9 lose refinement step 1 in 1,313
+of 7,678 openings when a window that starts after their down-chirps finds them; their decoding was not scored.
 
 ## Layout of the repository
 
@@ -728,7 +768,10 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of b89d6bc (release 1.9's RTL and flow,
+Both configurations stay in CI and run at the same time. In a clean clone of 68f3894 (release 1.11's RTL, model,
+cases and tests, before the ECO stage's retry and the derivative's thread default) with an empty HOME and a bare
+environment, `.ci/run` passed in 30 min 50 s (1,850 s) under `nice` beside the two release 1.11 layout runs: the
+shared part in 1,038 s, the four-channel block in 1,789 s and the derivative in 1,850 s. In a clean clone of b89d6bc (release 1.9's RTL and flow,
 before its documents) with an empty HOME and a bare environment, `.ci/run` passed in 18 min 22 s (1,102 s) beside
 the two release 1.9 runs: the shared part in 335 s, the four-channel block in 1,035 s and the derivative in
 1,102 s, with the bench's runs at 67 s and 80 s of CPU and both mutant checks open at 25 of 30 with release 1.7's
@@ -772,7 +815,9 @@ release 1.7 run of 191ca61, beside the derivative's run; 2 hours 49 minutes in t
 beside the derivative's stopped runs; about 3 hours 50 minutes to the sign-off verdict in the release 1.9 run of
 7dcfef9, beside the derivative's run, with gatesim at 5,302 s; 4 hours 37 minutes to the sign-off verdict in the
 release 1.10 run of f9d6f4b, alone but for a CI run in its first 23 minutes, with an ECO stage of three rounds in
-6,109 s and gatesim at 4,871 s), and
+6,109 s and gatesim at 4,871 s; 3 hours 46 minutes to the sign-off verdict in the release 1.11 run, started at
+cd8c9f6 and continued at 0db212f after 8 minutes stopped in its ECO stage, beside the derivative's run, with gatesim
+at 5,286 s), and
 signs it off: `signoff run` in all three modes and then the project's own checks on its database (floorplan and
 scan targets, clocking through the controllers, controller simulation, four-state reset simulation, skew and
 insertion delay with `make check_clock_tree`, scan shift through every chain with `make scan_shift`, and the views
@@ -780,12 +825,13 @@ read back with `make check_views`), each with its failing input. Every check run
 failed. After a change that moves the main figures, `SIGNOFF_FLAGS=--record` makes sign-off write them to
 runs/signoff.csv instead of comparing them. Results are under build/, the hand-off views in build/views/.
 
-`make signoff_5ch THREADS=8` does the same for the five-channel derivative in build/glacier_demod_5ch/, with
+`make signoff_5ch` does the same for the five-channel derivative in build/glacier_demod_5ch/, with
 signoff/glacier_demod_5ch.toml and the same project checks (3 hours 24 minutes in the release 1.4 run of 049b350,
 beside the four-channel run; 3 hours 29 minutes in the release 1.7 run of 191ca61, beside the four-channel run;
-the release 1.8 run of 2dbeb23 stopped in its ECO stage, see Release 1.8).
-The derivatives of releases 1.6 and 1.7 were built with THREADS=6, so that the two runs fit the machine's 15 cores
-together, and `make signoff_5ch THREADS=6` rebuilds their databases. `make equiv_release`, which
+the release 1.8 run of 2dbeb23 stopped in its ECO stage, see Release 1.8; 3 hours 33 minutes to the sign-off verdict
+in the release 1.11 run of cd8c9f6, beside the four-channel run, with gatesim at 5,943 s). The derivatives from
+release 1.6 on are built with THREADS=6, so that the two runs fit the machine's 15 cores together, and the
+derivative's targets take 6 threads unless THREADS is given, so `make signoff_5ch` rebuilds their databases. `make equiv_release`, which
 proves the four-channel synthesized netlist equal to release 1.3's, belongs to release 1.5 and runs at ee8ab86.
 
 Every stage keeps a content stamp of its inputs, so a rerun rebuilds only what changed. The stamps include
