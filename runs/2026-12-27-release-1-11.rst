@@ -251,14 +251,13 @@ CI
 ``.ci/run`` in a clean clone of 68f3894 (the RTL, model, cases and tests of this release, before the ECO stage's
 retry and the derivative's thread default) with an empty HOME and a bare environment, under ``nice`` beside the two
 layout runs, passed in 1,850 s (30 min 50 s): the shared part in 1,038 s, the four-channel block in 1,789 s and the
-derivative in 1,850 s.
+derivative in 1,850 s. After the runs, ``.ci/run`` in a clean clone of 9c8418a (this record's commit) with an empty
+HOME and a bare environment, alone on the machine, passed in 894 s (14 min 54 s): the shared part in 264 s, the
+four-channel block in 853 s and the derivative in 894 s, with both mutant checks open at 25 of 30.
 
 Not run or not checked
 ----------------------
 
-- CI was not run again at 0db212f or later. The later commits change the ECO stage's retry (not reached in CI's
-  flow, which stops at detailed placement), the derivative's default thread count for ``make NAME_5ch`` (CI's
-  derivative places at 6 threads from then on), the documents and runs/signoff.csv.
 - A clean ``make signoff`` and ``make signoff_5ch`` of the final commit were not run; their record items compare
   with the rows these runs wrote.
 - Near delta = N/2 the search's rule leaves two cases (specification, Known limitations, Timing near half a

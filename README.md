@@ -768,10 +768,12 @@ to build/ci/ (the derivative's checks to build/glacier_demod_5ch/ci/), and the r
 CI PASS or CI FAIL. `make ci_configuration` and `make ci_configuration_5ch` run one configuration alone, and
 `make place` and `make place_5ch` build the placed databases.
 
-Both configurations stay in CI and run at the same time. In a clean clone of 68f3894 (release 1.11's RTL, model,
-cases and tests, before the ECO stage's retry and the derivative's thread default) with an empty HOME and a bare
-environment, `.ci/run` passed in 30 min 50 s (1,850 s) under `nice` beside the two release 1.11 layout runs: the
-shared part in 1,038 s, the four-channel block in 1,789 s and the derivative in 1,850 s. In a clean clone of b89d6bc (release 1.9's RTL and flow,
+Both configurations stay in CI and run at the same time. In a clean clone of 9c8418a (release 1.11 with its record)
+with an empty HOME and a bare environment, `.ci/run` passed in 14 min 54 s (894 s) alone on the machine: the shared
+part in 264 s, the four-channel block in 853 s and the derivative in 894 s, both mutant checks open at 25 of 30 with
+release 1.7's survivors. Before it, a clean clone of 68f3894 (release 1.11's RTL, model, cases and tests, before the
+ECO stage's retry and the derivative's thread default) passed in 30 min 50 s (1,850 s) under `nice` beside the two
+release 1.11 layout runs. In a clean clone of b89d6bc (release 1.9's RTL and flow,
 before its documents) with an empty HOME and a bare environment, `.ci/run` passed in 18 min 22 s (1,102 s) beside
 the two release 1.9 runs: the shared part in 335 s, the four-channel block in 1,035 s and the derivative in
 1,102 s, with the bench's runs at 67 s and 80 s of CPU and both mutant checks open at 25 of 30 with release 1.7's
