@@ -266,7 +266,11 @@ def main():
     print('%d processes, %.0f s, %.0f s of CPU' % (arguments.processes, time.time() - started, cpu))
     for text in failures:
         print('miss: ' + text)
-    print('SWEEP %s' % ('FAIL' if failures else 'PASS'))
+    if half_bin and not failures:
+        # The two pairings' shares are a measurement; only a sweep that missed bursts fails
+        print('SWEEP DONE: a measurement without a verdict, every burst decoded with both pairings')
+    else:
+        print('SWEEP %s' % ('FAIL' if failures else 'PASS'))
     return 1 if failures else 0
 
 
